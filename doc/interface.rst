@@ -1,0 +1,433 @@
+Ornans-RRD interface
+====================
+
+Ornans-RRD sits between the command front end and the flash read path of
+the controller. Host reads come in on the west edge as descriptors, are
+split into 4-KB map units, and each unit is looked up in the open-write
+index. Fresh sectors are read from the buffer manager on the north edge,
+stale ones are requested from the map table on the north edge and return
+as media data on the east edge. Finished units leave on the west edge as a
+host stream, and one completion per descriptor follows. The write path
+drives index updates on the south edge, and the registers sit on APB on the
+south edge.
+
+This note gives what is seen at the ports and registers. The units behind
+them are described in the plan (Ornans-RRD plan).
+
+Conventions
+-----------
+
+- Every link marked valid/ready transfers in a cycle in which both are high
+  on a rising edge of its clock. Once a sender raises valid it holds valid
+  and the data stable until the transfer. A receiver may lower ready at any
+  time. Both directions hold for the redirector's outputs as well as for
+  its partners.
+- A sector is 512 bytes, a map unit is eight sectors (4 KB), and a beat is
+  128 bits (16 bytes), so a sector is 32 beats and a unit 256 beats.
+- Byte ``j`` of a beat is ``data[8*j+7:8*j]``. The first byte of a sector is
+  byte 0 of its first beat.
+- Reserved input bits are ignored. Reserved output bits are driven 0.
+- ``N`` is the scan chain count ``SCAN_CHAINS`` and ``T`` is
+  ``TRACKER_ENTRIES``, both in ``rrd_pkg``.
+
+Ports
+-----
+
+Core clock domain
+~~~~~~~~~~~~~~~~~
+
+All ports in this table are timed on ``clk`` and reset by ``rst_n``.
+
+=================  ====  =====  =====  ===========================================
+port               dir   width  edge   meaning
+=================  ====  =====  =====  ===========================================
+``clk``            in    1      west   core clock, 130 MHz
+``rst_n``          in    1      west   core reset, active low, asynchronous assert
+``rd_valid``       in    1      west   read descriptor valid
+``rd_ready``       out   1      west   read descriptor ready
+``rd_desc``        in    96     west   read descriptor
+``cpl_valid``      out   1      west   completion valid
+``cpl_ready``      in    1      west   completion ready
+``cpl_data``       out   32     west   completion
+``hs_tvalid``      out   1      west   host stream valid
+``hs_tready``      in    1      west   host stream ready
+``hs_tdata``       out   128    west   host stream data
+``hs_tlast``       out   1      west   last beat of a unit
+``hs_tid``         out   3      west   queue of the unit
+``hs_tuser``       out   34     west   unit and sector of the beat
+``bm_arvalid``     out   1      north  buffer read address valid
+``bm_arready``     in    1      north  buffer read address ready
+``bm_araddr``      out   32     north  buffer byte address
+``bm_arid``        out   3      north  read ID, the assembly slot
+``bm_arlen``       out   8      north  always 31 (32 beats)
+``bm_arsize``      out   3      north  always 4 (16 bytes)
+``bm_arburst``     out   2      north  always 1 (INCR)
+``bm_rvalid``      in    1      north  buffer read data valid
+``bm_rready``      out   1      north  buffer read data ready
+``bm_rdata``       in    128    north  buffer read data
+``bm_rid``         in    3      north  read ID
+``bm_rresp``       in    2      north  read response, 0 is OKAY
+``bm_rlast``       in    1      north  last beat of the burst
+``bm_ruser``       in    16     north  sector guard, valid with ``bm_rlast``
+``mt_valid``       out   1      north  map-table request valid
+``mt_ready``       in    1      north  map-table request ready
+``mt_req``         out   64     north  map-table request
+``iu_valid``       in    1      south  index update valid
+``iu_ready``       out   1      south  index update ready
+``iu_data``        in    64     south  index update
+``iu_rel_valid``   out   1      south  slot release valid
+``iu_rel_ready``   in    1      south  slot release ready
+``iu_rel_slot``    out   11     south  released buffer slot
+``mr_valid``       in    1      east   media return valid
+``mr_ready``       out   1      east   media return ready
+``mr_data``        in    128    east   media data
+``mr_tag``         in    7      east   media tag from the map-table request
+``mr_sector``      in    3      east   sector within the unit
+``mr_last``        in    1      east   last beat of the sector
+``mr_guard``       in    16     east   sector guard, valid with ``mr_last``
+=================  ====  =====  =====  ===========================================
+
+APB clock domain
+~~~~~~~~~~~~~~~~
+
+=================  ====  =====  =====  ===========================================
+port               dir   width  edge   meaning
+=================  ====  =====  =====  ===========================================
+``pclk``           in    1      south  APB clock, 50 MHz
+``presetn``        in    1      south  APB reset, active low, asynchronous assert
+``apb_psel``       in    1      south  select
+``apb_penable``    in    1      south  access phase
+``apb_pwrite``     in    1      south  write
+``apb_paddr``      in    8      south  byte address, bits 1:0 ignored
+``apb_pwdata``     in    32     south  write data
+``apb_prdata``     out   32     south  read data
+``apb_pready``     out   1      south  transfer done
+``apb_pslverr``    out   1      south  transfer error, valid with ``apb_pready``
+``apb_irq``        out   1      south  interrupt, level, active high
+=================  ====  =====  =====  ===========================================
+
+Test ports
+~~~~~~~~~~
+
+=================  ====  =====  =====  ===========================================
+port               dir   width  edge   meaning
+=================  ====  =====  =====  ===========================================
+``test_mode``      in    1      south  0 in function; 1 bypasses the reset
+                                       synchronizers and turns the SRAMs off
+``scan_en``        in    1      south  scan shift enable, also the clock-gate
+                                       test enable
+``scan_in``        in    N      south  scan chain inputs
+``scan_out``       out   N      south  scan chain outputs, 0 in the RTL
+=================  ====  =====  =====  ===========================================
+
+In function ``test_mode`` and ``scan_en`` are 0. The scan chains are
+stitched in the layout, so the RTL drives ``scan_out`` to 0 and reads
+``scan_in`` nowhere.
+
+Read descriptors
+----------------
+
+=========  ===================================================
+bits       field
+=========  ===================================================
+39:0       first sector address
+55:40      sector count, 1 to 65,535
+58:56      queue
+74:59      command tag
+95:75      reserved
+=========  ===================================================
+
+The map-unit address of a sector is its address shifted right by three
+(37 bits). A descriptor covers every unit from that of its first sector to
+that of its last, and unit index 0 is the unit of its first sector. The
+requested mask of a unit has bit ``s`` set for each sector ``s`` of the unit
+inside the descriptor's range. A unit with fewer than eight requested
+sectors is a partial unit.
+
+A descriptor with a count of 0 covers no unit. It is accepted and gets a
+completion with the invalid flag, in its queue's order.
+
+At most 32 descriptors are outstanding, from acceptance to the completion
+transfer. The intake splits one unit per cycle. ``rd_ready`` is low while 32
+descriptors are outstanding, while the previous descriptor is still being
+split, while the tracker has no free entry, during reset and during the
+index clear after a core reset.
+
+Lookup
+------
+
+Each unit is looked up in the four ways of its set (unit address bits 8:0)
+and compared with every landing entry. The decision takes, as one snapshot,
+the index and the landing table as they stand in the unit's merge cycle.
+
+1. A landing entry holding the same unit, with a sector mask that shares a
+   bit with the requested mask, makes the lookup wait. The lookup is
+   replayed until no such entry remains, and later units may pass it.
+2. A way whose entry is valid with the unit's tag is a hit. The fresh mask
+   of the decision is the entry's fresh mask, and its buffer slot the
+   entry's slot.
+3. No hit is a miss, with a fresh mask of 0.
+4. An uncorrectable word (double error) in any of the four ways, or hits in
+   two ways, is an index error. The unit is then treated as a miss and its
+   descriptor's completion carries the index-error flag. A single-bit error
+   is corrected, counted in ``CORRECTED``, and has no other effect.
+
+Sectors in the requested mask and the fresh mask are read from the buffer.
+The other requested sectors are read from media. A unit with no media
+sectors sends no map-table request.
+
+The decision lies between the descriptor's acceptance and the unit's first
+``mt_valid`` or ``bm_arvalid``. The testbench may take any index and landing
+state that held in that window as the snapshot, provided that one state
+explains every sector of the unit.
+
+Uncontended, the first unit of a descriptor raises ``mt_valid`` or
+``bm_arvalid`` at most 8 cycles after the descriptor's acceptance, and an
+all-miss descriptor of ``T`` less 8 units issues one map-table request per
+cycle when ``mt_ready`` stays high and the tracker starts empty.
+
+Map-table requests
+------------------
+
+=========  ===================================================
+bits       field
+=========  ===================================================
+36:0       map-unit address
+44:37      media mask, the sectors wanted from media
+51:45      media tag
+63:52      reserved
+=========  ===================================================
+
+Requests leave in decision order. The media tag names the tracker entry of
+the unit and is unique among units waiting for media. Every request is
+answered by exactly one media return.
+
+Media return
+------------
+
+The flash read path returns the sectors of one request back to back, in
+ascending sector order, 32 beats each, with ``mr_tag`` equal to the
+request's tag, ``mr_sector`` the sector number within the unit, and
+``mr_last`` on the 32nd beat of each sector. ``mr_guard`` on that beat is the
+sector's guard. Returns of different requests come in any order but never
+interleave.
+
+A unit takes an assembly slot at its first media beat and issues its buffer
+reads then. ``mr_ready`` stays low while no assembly slot is free for a new
+unit. A return whose tag names no unit waiting for media is accepted,
+dropped and flagged in ``ERROR``.
+
+Buffer reads
+------------
+
+Each fresh sector is one AXI4 read burst of 32 beats at
+``bm_araddr = slot * 4096 + sector * 512``, with ``bm_arid`` the unit's
+assembly slot (0 to 7). Bursts of one unit are issued in ascending sector
+order, and only while the unit holds its assembly slot. The buffer manager
+returns bursts of one ID in order. Bursts of different IDs may interleave
+beat by beat.
+
+``bm_ruser`` on the ``bm_rlast`` beat is the sector's guard. A response
+other than OKAY on any beat marks the sector bad, like a guard mismatch,
+and sets the response bit in ``ERROR``. Read data with an ID that has no
+burst outstanding is accepted, dropped and flagged.
+
+Guard
+-----
+
+The guard of a sector is CRC-16 with polynomial 0x1021, initial value
+0xFFFF, no reflection and no final XOR (the CCITT-FALSE variant, check value
+0x29B1 for the ASCII string ``123456789``), over the sector's 512 bytes in
+order, each byte most significant bit first. The splice computes it over
+the 32 beats of each sector from either source and compares it with the
+guard that came with the sector. A mismatch marks the sector bad. Bad data
+is delivered as received.
+
+Host stream
+-----------
+
+A unit is streamed once every requested sector is in its assembly slot.
+Its requested sectors leave in ascending order, 32 beats each, with
+``hs_tlast`` on the last beat of the unit. Units of all queues leave in any
+order.
+
+=========  ===================================================
+bits       ``hs_tuser`` field
+=========  ===================================================
+15:0       command tag
+29:16      unit index within the descriptor
+32:30      sector within the unit
+33         sector bad (guard mismatch or read error)
+=========  ===================================================
+
+``hs_tid`` is the descriptor's queue. ``hs_tuser`` is constant over a
+sector's 32 beats.
+
+Completions
+-----------
+
+One completion leaves for each descriptor after the last beat of its last
+unit has been transferred on the host stream. Completions of one queue
+leave in the order in which their descriptors were accepted. Completions of
+different queues leave in any order.
+
+=========  ===================================================
+bits       field
+=========  ===================================================
+15:0       command tag
+18:16      queue
+19         some sector of the descriptor was bad
+20         some unit of the descriptor had an index error
+21         invalid descriptor (count 0)
+31:22      reserved
+=========  ===================================================
+
+Index updates
+-------------
+
+The write path owns all buffer slots and all allocation. It opens a landing
+entry when it accepts a write, lands it when the data is complete, and
+evicts index entries. ``iu_data[1:0]`` gives the operation.
+
+======  ======  ==========================================================
+op      name    fields
+======  ======  ==========================================================
+0       none    reserved, dropped and flagged
+1       OPEN    6:2 landing entry, 43:7 map-unit address, 54:44 buffer
+                slot, 62:55 sector mask
+2       LAND    6:2 landing entry, 8:7 way, 36:9 tag, 47:37 buffer slot,
+                55:48 fresh mask
+3       EVICT   10:2 set, 12:11 way
+======  ======  ==========================================================
+
+Other bits are reserved.
+
+- OPEN fills the landing entry with the unit, slot and mask. From the next
+  cycle on, lookups of that unit whose requested mask shares a sector with
+  the mask wait.
+- LAND writes the new index entry (valid, tag, slot, fresh mask) into the
+  named way of the entry's set and clears the landing entry in the same
+  cycle. If the way held the same unit, its old slot is released. A unit
+  holds at most one way, so a LAND for a unit already in the index names
+  that unit's way, and the new slot holds every fresh sector of the unit.
+- EVICT writes an invalid entry into the named way. If the way held a valid
+  entry, its slot is released.
+- A lookup of the set that read the index before such a write and had not
+  reached its merge is replayed, so it sees either the landing entry or
+  the new index entry.
+
+An update that breaks the rules is dropped, with no other effect, and sets
+a bit in ``ERROR``:
+
+===================================================  =========
+update                                               ERROR bit
+===================================================  =========
+OPEN of a landing entry that is open                 0
+OPEN of a buffer slot that is held                   1
+LAND of a closed entry, or with another tag or slot  2
+LAND over a way holding another valid unit, or of
+a unit valid in another way                          3
+op 0                                                 4
+===================================================  =========
+
+A buffer slot is held from the acceptance of the OPEN that names it until
+the transfer of its release on ``iu_rel_``. After a core reset every slot is
+free.
+
+``iu_ready`` is low during reset and the index clear, while the release
+table is full, and for the cycles in which an accepted LAND or EVICT reads
+and writes the index (at most 5 cycles from acceptance). An OPEN is taken
+in one cycle.
+
+Slot release
+------------
+
+A slot taken out of the index (evicted, or the older slot of a unit landed
+again) enters the release table, which holds 8 slots. Once no decided
+lookup, tracker entry or assembly slot will still read the slot, it is
+offered on ``iu_rel_slot``. Releases leave in any order, and each slot taken
+out of the index is released exactly once.
+
+Resets
+------
+
+Each reset asserts asynchronously and releases through a two-flop
+synchronizer in its own domain. ``rst_n`` resets the whole core clock domain
+of the controller, including the front end, write path, buffer manager,
+flash read path and host DMA, so no transfer, read ID or media tag survives
+it on either side of any core-domain link.
+
+=====================  ==========================================================
+event                  behaviour
+=====================  ==========================================================
+``rst_n`` low          Every core-domain state is cleared. Every valid and ready
+                       output of the core domain is low. ``apb_irq`` and the
+                       APB-domain registers are not affected. An APB access to a
+                       core-domain register completes at once with
+                       ``apb_pslverr``.
+``rst_n`` release      Two ``clk`` cycles later the index clear starts. It writes
+                       an invalid entry, with its check bits, into every set of
+                       the four ways, taking 512 cycles. ``rd_ready`` and
+                       ``iu_ready`` stay low until it ends. Registers keep their
+                       reset values (``ERROR``, counters and ``INJECT`` are 0).
+``presetn`` low        The APB domain is cleared and ``apb_irq`` is low. An access
+                       in progress is abandoned. A write that had already crossed
+                       into the core domain takes effect there, others do not.
+                       Core-domain registers keep their values, and the core
+                       keeps working.
+``presetn`` release    Two ``pclk`` cycles later APB accesses are served
+                       normally, the first access included.
+both low               Both domains are cleared. Either may release first.
+=====================  ==========================================================
+
+Each reset must stay low for at least 62 ns, which is three ``pclk`` cycles
+and eight ``clk`` cycles, with both clocks running. That covers the
+synchronizers of both domains and the handshake of the register crossing.
+
+Registers
+---------
+
+APB accesses follow APB3. ``apb_pready`` rises in the first access cycle for
+APB-domain registers and for unmapped addresses, and after the crossing
+(a few cycles of both clocks) for core-domain registers. An unmapped
+address, and a core-domain register while the core is in reset, complete
+with ``apb_pslverr`` high, read data 0 and no write effect.
+
+======  ==============  ======  ======  ===================================================
+offset  name            domain  access  contents
+======  ==============  ======  ======  ===================================================
+0x00    ``ID``          APB     RO      31:16 0x5244, 15:8 version 0x01, 7:0 ``T``
+0x04    ``STATUS``      core    RO      0 index clear running, 15:8 tracker entries in
+                                        use, 21:16 landing entries open, 27:24 release
+                                        table entries in use
+0x08    ``ERROR``       core    RW1C    sticky error bits, below
+0x0C    ``IRQ_ENABLE``  core    RW      9:0 mask over ``ERROR``
+0x10    ``CORRECTED``   core    RW      single-bit index errors corrected; any write
+                                        clears it
+0x14    ``UNITS``       core    RW      units decided; any write clears it
+0x18    ``HITS``        core    RW      units decided with at least one sector from the
+                                        buffer; any write clears it
+0x1C    ``INJECT``      core    RW      1:0 index error injection, below
+======  ==============  ======  ======  ===================================================
+
+The counters are 32 bits and wrap.
+
+``ERROR`` bits 0 to 4 are the update errors above. The others are:
+
+===  =========================================================
+bit  set by
+===  =========================================================
+5    an index error (uncorrectable word or two-way hit)
+6    a guard mismatch from either source
+7    a buffer read response other than OKAY
+8    a media return whose tag names no waiting unit
+9    buffer read data with an ID that has no burst outstanding
+===  =========================================================
+
+``apb_irq`` is high while any bit of ``ERROR`` and ``IRQ_ENABLE`` is set in
+both, through a two-flop synchronizer into ``pclk``.
+
+``INJECT`` bit 0 flips one stored bit, and bit 1 two stored bits (bit 1
+wins when both are set), of the next index entry that a LAND writes. The
+field clears when it has been applied. A later lookup of that unit then
+sees a corrected entry, or an index error.

@@ -1,0 +1,71 @@
+// Sizes, field layouts and the records passed between units.
+package rrd_pkg;
+
+  // SIZES
+  localparam int TRACKER_ENTRIES = 96;          // planned 96, allowed 32 to 128
+  localparam int TAG_WIDTH       = 7;           // media tag, names a tracker entry
+  localparam int SCAN_CHAINS     = 24;
+  localparam int LANDING_ENTRIES = 32;
+  localparam int WAYS            = 4;
+  localparam int SETS            = 512;
+  localparam int SET_WIDTH       = 9;
+  localparam int UNIT_WIDTH      = 37;          // map-unit address
+  localparam int TAG_BITS        = UNIT_WIDTH - SET_WIDTH;
+  localparam int SLOT_WIDTH      = 11;          // buffer slot
+  localparam int ASM_SLOTS       = 8;           // assembly unit slots, two per bank
+  localparam int BANKS           = 4;
+  localparam int DESC_ENTRIES    = 32;          // outstanding descriptors
+  localparam int DESC_ID_WIDTH   = 5;
+  localparam int UNIT_INDEX_WIDTH = 14;
+  localparam int RELEASE_ENTRIES = 8;
+  localparam int BEAT_WIDTH      = 128;
+
+  // UPDATE OPERATIONS
+  localparam logic [1:0] OP_NONE  = 2'd0;
+  localparam logic [1:0] OP_OPEN  = 2'd1;
+  localparam logic [1:0] OP_LAND  = 2'd2;
+  localparam logic [1:0] OP_EVICT = 2'd3;
+
+  // ERROR BITS
+  localparam int ERR_OPEN_BUSY   = 0;
+  localparam int ERR_OPEN_SLOT   = 1;
+  localparam int ERR_LAND_ENTRY  = 2;
+  localparam int ERR_LAND_WAY    = 3;
+  localparam int ERR_OP          = 4;
+  localparam int ERR_INDEX       = 5;
+  localparam int ERR_GUARD       = 6;
+  localparam int ERR_RESP        = 7;
+  localparam int ERR_MEDIA_TAG   = 8;
+  localparam int ERR_READ_ID     = 9;
+  localparam int ERROR_BITS      = 10;
+
+  // INDEX WORD
+  // 0 valid, 28:1 tag, 39:29 slot, 47:40 fresh mask, 54:48 check bits, 63:55 zero
+  typedef struct packed {
+    logic [7:0]            fresh;
+    logic [SLOT_WIDTH-1:0] slot;
+    logic [TAG_BITS-1:0]   tag;
+    logic                  valid;
+  } index_entry_t;                              // 48 bits under SEC-DED
+
+  // LOOKUP DECISION, lookup to tracker
+  typedef struct packed {
+    logic [UNIT_WIDTH-1:0]       unit;
+    logic [7:0]                  requested;
+    logic [7:0]                  fresh;        // requested sectors held in the buffer
+    logic [SLOT_WIDTH-1:0]       slot;
+    logic                        index_error;
+    logic [DESC_ID_WIDTH-1:0]    desc_id;
+    logic [UNIT_INDEX_WIDTH-1:0] unit_index;
+    logic [2:0]                  queue;
+    logic [15:0]                 command_tag;
+  } decision_t;
+
+  // UNIT DELIVERED, host stream to completion
+  typedef struct packed {
+    logic [DESC_ID_WIDTH-1:0] desc_id;
+    logic                     sector_bad;
+    logic                     index_error;
+  } delivered_t;
+
+endpackage
