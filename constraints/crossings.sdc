@@ -1,0 +1,16 @@
+# RESETS
+# Both resets assert asynchronously and are released through a two-flop synchronizer, in test mode straight
+# to the registers. Bound them to one period of their own domain instead of timing them against a clock.
+set_max_delay -ignore_clock_latency 7.692 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n] ;# asynchronous assertion, no hold relation to core_clk
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn] ;# asynchronous assertion, no hold relation to apb_clk
+
+# CORE_CLK AND APB_CLK
+# The register crossing holds its data stable for two cycles of the receiving clock while the request or
+# acknowledge passes the synchronizer, and the interrupt has its own synchronizer. One receiving period
+# bounds the skew between them with a cycle to spare. Hold has no meaning between the two clocks.
+set_max_delay -ignore_clock_latency 7.692 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk] ;# asynchronous clocks, setup side bounded above
+set_max_delay -ignore_clock_latency 20.0 -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk] ;# asynchronous clocks, setup side bounded above
