@@ -1,0 +1,144 @@
+Ornans-RRD design review
+========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets, and every
+fault found is listed here with its fix and the test or run that covers
+it. Findings of the protocol models are added in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Unit U is in way 1 with slot X. OPEN E (U, new slot, mask 0xF0),
+       EVICT (set of U, way 1), LAND E. A read of U after OPEN E meets E
+       and replays. An EVICT held until no lookup reads X blocks LAND E,
+       and the read waits for LAND E, so the block deadlocks. The same
+       hold stopped the update link for a media latency behind any
+       partially fresh unit.
+     - high
+     - EVICT and LAND are accepted at once and replay lookups of their
+       set. Slots leaving the index go to a release table and return on
+       ``iu_rel_`` once no reader remains. ``iu_ready`` falls for lack of
+       room only with the table full.
+     - landing run with this sequence and a read in flight; protocol
+       models
+   * - R2
+     - A partially fresh unit took its assembly slot at its buffer read
+       in cycle 6 and held it for the media latency (about 22,000
+       cycles), so four such units cut the rate to one unit per 5,600
+       cycles.
+     - high
+     - A unit that needs media takes its slot at its first media beat and
+       issues its buffer reads then.
+     - workload run, at least one read in ten partially fresh,
+       ``unit_cycles`` at most 258
+   * - R3
+     - OPEN into slot A while a read in flight still fetched A returned
+       old and new beats of one sector, and the guard failed on good data.
+     - medium
+     - OPEN may name only a released slot. Any other OPEN is dropped and
+       flagged.
+     - errors run: OPEN into a held slot is flagged and dropped, and the
+       read returns the old data
+   * - R4
+     - A tracker entry lived from lookup to the last host-stream beat, so
+       (*L* + 512) / 96 cycles per unit exceeded 256 near the stated media
+       latency bound.
+     - medium
+     - The tracker entry is freed when its unit takes an assembly slot.
+       The workload runs at 95% of the bound.
+     - workload run at *L* = 0.95 x ``TRACKER_ENTRIES`` x 256
+   * - R5
+     - ``lookup_interval`` over a 1,000-unit descriptor is 232 cycles,
+       because the tracker fills after 96 units.
+     - medium
+     - The figure is taken over ``TRACKER_ENTRIES`` less 8 units from an
+       empty tracker.
+     - lookup run, ``lookup_interval`` at most 1.0
+   * - R6
+     - ``rst_n`` cleared flops only. After a reset the write path reused
+       slot 7 for unit W while way 2 still held unit V in slot 7, so a
+       read of V streamed W's data with a good guard. At power-on about
+       half the words decode as double errors.
+     - high
+     - After each core reset release the index clears every set of the
+       four ways (512 cycles), with ``rd_ready`` and ``iu_ready`` low.
+     - core_reset run: read and update offered in the first cycle after
+       the clear, and a read of a unit indexed before the reset misses
+   * - R7
+     - A core reset alone in mid-stream dropped ``hs_tvalid`` without
+       ``hs_tlast``, left old R beats and media beats on the links for new
+       IDs and tags, and cleared landing entries that the write path
+       still held open.
+     - high
+     - ``rst_n`` resets the whole core clock domain, partners included. A
+       reset of one domain alone is the core domain with its partners, or
+       the APB domain alone. The integration notes state it.
+     - core_reset, apb_reset and both_resets runs, in mid-traffic, at the
+       minimum length, from a random start and in each cycle of a
+       register crossing
+   * - R8
+     - Two units in one bank, one streamed and one filled, need the
+       single-port bank in the same cycle, and one access is lost.
+     - medium
+     - Each bank is arbitrated every cycle, splice first, DMA behind a
+       skid buffer, and allocation and streaming prefer different banks.
+     - workload and stress runs with bank clashes, and an assertion that
+       no bank sees two accesses in one cycle
+   * - R9
+     - The column west of the SRAMs had to hold 76k of 92k instances,
+       1.36 mm\ :sup:`2` in 1.51 mm\ :sup:`2`, which is 90% before the
+       tree and repair, with the bands at 31%.
+     - high
+     - The column is about 900 um wide, the bands carry about a third of
+       the logic, only a strip along each SRAM pin edge is kept, and the
+       tracker is fenced.
+     - floorplan check: utilization of the column, each band and the core
+       at every placement
+   * - R10
+     - At a fanout of 8, 15,000 flops need five levels above the leaves.
+       The tree builder made everything below the rib taps without the
+       trunk rule, so either the fanout limit or the trunk audit failed,
+       and the SRAM clock lead fell under 0.1 ns.
+     - high
+     - Every net above the leaves is trunk, on Metal4 and Metal5 at double
+       width, applied by script after the tree is built. SRAM clocks hang
+       from a high level.
+     - trunk audit on the routed design; fanout in sign-off's electrical
+       check
+   * - R11
+     - SRAM hold is 1.03 ns on data and mask at the slow corner. With a
+       lead of 0.3 to 0.5 ns and 0.33 ns clock to Q, every input failed
+       hold by 0.31 to 0.50 ns, which needs about 1,600 delay cells beyond
+       the 3k allowed for repair.
+     - medium
+     - The SRAM clock lead is 0.8 to 1.0 ns at the slow corner, and the
+       allowance for scan, tree, hold repair and port buffers is 5.5k
+       instances.
+     - sign-off's slack check at the SRAM pins at both corners after the
+       tree; cell count after repair
+   * - R12
+     - A leaf slew of 0.35 ns at the slow corner is about 0.23 ns at the
+       typical corner, over sign-off's 0.15 ns on clock pins. A clock gate
+       driving eight flops reached 0.167 ns at typical.
+     - medium
+     - Leaf slew is held to 0.22 ns at the slow corner, and a clock gate
+       drives at most four flops or one buffer.
+     - sign-off's clocks and electrical checks; worst clock transition in
+       the trunk audit
+   * - R13
+     - A block drop of 2.8% passes the 3% limit, and with 1% in the chip's
+       grid the cells see 3.8%.
+     - medium
+     - None. The requirement gives 3% per rail to this block, and the
+       block is flat, so no share goes to a lower level. The chip's drop
+       to the TopMetal2 crossings is the chip's, and the integration notes
+       state the feed points and pitch assumed.
+     - sign-off's ir check with sources at the stated crossings

@@ -1,0 +1,166 @@
+Ornans-RRD integration notes
+============================
+
+Ornans-RRD is delivered as one flat hard block on IHP SG13G2. It uses
+Metal1 to TopMetal1 and draws nothing on TopMetal2, which is left to the
+chip. The die is 2,540.16 x 1,814.40 um until RTL freeze, when the outline
+is fixed from the measured cell area (Ornans-RRD plan, section
+*Floorplan*). The ports, their encodings and the register map are in the
+interface note (Ornans-RRD interface).
+
+Edges and pins
+--------------
+
+Every functional port name starts with the prefix of its interface, and
+each prefix has one edge. The SRAM rows reach the north, south and east
+core edges, so the pins are kept off the parts of those edges that lie
+over the macros.
+
+=====  =====================================  =====  =============================
+edge   prefixes                               pins   where, from the die's south-west
+                                                     corner
+=====  =====================================  =====  =============================
+west   ``rd_``, ``cpl_``, ``hs_``, ``clk``,   302    y = 34 to 1,780 um, ``clk``
+       ``rst_n``                                     at mid-height on Metal5
+north  ``bm_``, ``mt_``                       268    x = 35 to 931 um
+south  ``iu_``, ``apb_``, ``pclk``,           209    x = 35 to 931 um, ``pclk`` at
+       ``presetn``, test ports                       x = 483 um on Metal4
+east   ``mr_``                                157    y = 227 to 420, 811 to 1,004
+                                                     and 1,394 to 1,587 um
+=====  =====================================  =====  =============================
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+north and south edges. The east pins are shared out over the three windows
+in the order of their names, north first. A pin-order table, with each
+pin's layer and position, is generated from the placed layout and is
+added to these notes from the first routed database.
+
+Clocks
+------
+
+=========  ===========  =========  ==============================================
+port       SDC clock    function   source
+=========  ===========  =========  ==============================================
+``clk``    core_clk     130 MHz    the controller's core clock, the same clock
+                                   as the command front end, write path, buffer
+                                   manager, flash read path and host DMA
+``pclk``   apb_clk      50 MHz     the controller's APB clock, asynchronous to
+                                   ``clk``
+both       both         25 MHz     the tester clock during scan shift, on both
+                                   ports under their own clock names
+=========  ===========  =========  ==============================================
+
+The block synchronizes everything that crosses between ``clk`` and
+``pclk`` itself. No chip-level timing relation between the two clocks is
+needed.
+
+Port budgets count from the mean clock arrival at the block's registers.
+The chip must balance its partners' clocks to that arrival, which the
+timing model gives as the block's clock insertion delay. An input budget
+is the time after the clock edge that the chip may take to bring the
+signal to the pin. An output budget is the time before the next edge that
+the chip needs from the pin to its own register.
+
+=====================  =====  ===========  ============  =============
+prefixes               edge   clock        input (ns)    output (ns)
+=====================  =====  ===========  ============  =============
+``rd_``, ``cpl_``,     west   core_clk     3.1           3.1
+``hs_``
+``bm_``, ``mt_``       north  core_clk     3.5           3.5
+``iu_``                south  core_clk     3.5           3.5
+``apb_``               south  apb_clk      10.0          10.0
+``mr_``                east   core_clk     4.2           4.2
+every port, shift      any    tester       10.0          10.0
+=====================  =====  ===========  ============  =============
+
+Minimum delays are 0 ns. The block is timed with an ``sg13g2_buf_4``
+driving every input and 10 fF on every output, and the chip's drivers and
+loads must be no weaker and no heavier. ``mr_`` has the largest budget
+because the flash read path sits across the die, and the block registers
+it at the east pins.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released through
+a two-flop synchronizer inside the block.
+
+- ``rst_n`` is the reset of the whole core clock domain of the controller.
+  The command front end, write path, buffer manager, flash read path and
+  host DMA must be reset by the same reset, because no transfer, read ID
+  or media tag of a core-domain link survives a reset of the block.
+- ``presetn`` is the reset of the APB domain.
+
+A reset of one domain alone is therefore the core domain together with
+those partners while APB runs, or the APB domain alone while the core
+runs. Either reset may be asserted at any time, and either may be released
+first when both are asserted.
+
+Each reset must stay low for at least 62 ns with both clocks running. That
+is three ``pclk`` cycles and eight ``clk`` cycles, and it lets the other
+domain's side of the register crossing see the reset.
+
+After ``rst_n`` is released the block clears its index, which takes about 514
+``clk`` cycles with the synchronizer. ``rd_ready`` and ``iu_ready`` stay
+low until then, and the partners need do nothing but wait for ready.
+
+Power
+-----
+
+The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``, which run
+north to south over the whole core. They are 4 um wide and alternate, each
+net repeating every 50 um, with the first ``VDD`` strap 12 um from the
+core's west edge. The SRAM array supply is joined to ``VDD`` inside the
+block.
+
+The block assumes that the chip feeds these straps from TopMetal2 straps
+that run east to west across them, one of each net every 100 um, with a
+via stack at every crossing of the same net. The IR analysis of the block
+takes its sources at those crossings. The block's static drop limit is 3%
+per rail, measured from the crossings. The chip's own drop from its pads
+to the crossings is outside that figure and must be budgeted by the chip.
+
+Test ports
+----------
+
+==============  ======  ====================================================
+port            width   use
+==============  ======  ====================================================
+``test_mode``   1       high for every scan test. It bypasses the reset
+                        synchronizers, so the tester drives ``rst_n`` and
+                        ``presetn`` directly, and turns the SRAMs off.
+``scan_en``     1       high to shift. It is also the test enable of every
+                        clock gate.
+``scan_in``     24      chain inputs
+``scan_out``    24      chain outputs
+==============  ======  ====================================================
+
+In function the chip ties ``test_mode`` and ``scan_en`` low. Every flop is
+on a chain. A chain holds at most 1,000 flops and stays in one clock
+domain, so each chain is shifted by the clock port of its own domain. The
+scan netlist and its chain report give the flops of each chain in order.
+The SRAMs are not tested through the chains, and their BIST ports are tied
+off inside the block.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the checkout and the installed tools.
+
+===================================  ===================================================
+view                                 contents
+===================================  ===================================================
+GDS                                  the routed layout, with the SRAM and cell layouts
+                                     merged in
+LEF                                  the abstract, with pins, supply pins on TopMetal1
+                                     and obstructions up to TopMetal1
+Liberty timing model                 the block's port timing and clock insertion at the
+                                     slow and fast corners, with the grade applied
+scan netlist                         the final netlist with scan flops and chains
+SPEF                                 parasitics extracted from the final layout
+SDC                                  the block's constraints for the function and shift
+                                     modes
+grade set-up script                  rebuilds the long-life grade (end-of-life derate,
+                                     transition limits, trunk rule) from the installed
+                                     kit, so that the chip is timed to the same grade
+===================================  ===================================================
