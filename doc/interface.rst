@@ -213,9 +213,12 @@ sector's guard. Returns of different requests come in any order but never
 interleave.
 
 A unit takes an assembly slot at its first media beat and issues its buffer
-reads then. ``mr_ready`` stays low while no assembly slot is free for a new
-unit. A return whose tag names no unit waiting for media is accepted,
-dropped and flagged in ``ERROR``.
+reads then. ``mr_ready`` may be low in any cycle. While no assembly slot is
+free, the first beat of a new return is held inside the redirector and
+``mr_ready`` falls within a few cycles, because the media bus is registered
+at the east edge and carried west in two more stages. No beat is lost. A
+return whose tag names no unit waiting for media is accepted, dropped and
+flagged in ``ERROR``.
 
 Buffer reads
 ------------
