@@ -19,6 +19,12 @@ package rrd_pkg;
   localparam int UNIT_INDEX_WIDTH = 14;
   localparam int RELEASE_ENTRIES = 8;
   localparam int BEAT_WIDTH      = 128;
+  localparam int LANDING_WIDTH   = 5;           // landing entry number
+  localparam int UNIT_COUNT_WIDTH = 14;         // units of one descriptor, 0 to 8,193
+  localparam int TRACKER_COUNT_WIDTH = $clog2(TRACKER_ENTRIES + 1);
+  localparam int ENTRY_BITS      = 48;          // index entry under SEC-DED
+  localparam int CHECK_BITS      = 7;
+  localparam int WORD_BITS       = ENTRY_BITS + CHECK_BITS;
 
   // UPDATE OPERATIONS
   localparam logic [1:0] OP_NONE  = 2'd0;
@@ -47,6 +53,24 @@ package rrd_pkg;
     logic [TAG_BITS-1:0]   tag;
     logic                  valid;
   } index_entry_t;                              // 48 bits under SEC-DED
+
+  // MAP UNIT, intake to lookup
+  typedef struct packed {
+    logic [UNIT_WIDTH-1:0]       unit;
+    logic [7:0]                  requested;
+    logic [DESC_ID_WIDTH-1:0]    desc_id;
+    logic [UNIT_INDEX_WIDTH-1:0] unit_index;
+    logic [2:0]                  queue;
+    logic [15:0]                 command_tag;
+  } lookup_unit_t;
+
+  // DESCRIPTOR, intake to completion; a unit count of 0 marks an invalid descriptor
+  typedef struct packed {
+    logic [DESC_ID_WIDTH-1:0]    desc_id;
+    logic [2:0]                  queue;
+    logic [15:0]                 command_tag;
+    logic [UNIT_COUNT_WIDTH-1:0] unit_count;
+  } descriptor_t;
 
   // LOOKUP DECISION, lookup to tracker
   typedef struct packed {
