@@ -19,6 +19,9 @@ package rrd_pkg;
   localparam int UNIT_INDEX_WIDTH = 14;
   localparam int RELEASE_ENTRIES = 8;
   localparam int BEAT_WIDTH      = 128;
+  localparam int ASM_SLOT_WIDTH  = 3;           // assembly slot, also the buffer read ID
+  localparam int BANK_WIDTH      = 2;
+  localparam int ROW_WIDTH       = 9;           // bank row: slot within bank, sector, beat
   localparam int LANDING_WIDTH   = 5;           // landing entry number
   localparam int UNIT_COUNT_WIDTH = 14;         // units of one descriptor, 0 to 8,193
   localparam int TRACKER_COUNT_WIDTH = $clog2(TRACKER_ENTRIES + 1);
@@ -84,6 +87,18 @@ package rrd_pkg;
     logic [2:0]                  queue;
     logic [15:0]                 command_tag;
   } decision_t;
+
+  // UNIT IN ASSEMBLY, tracker to assembly slot; the decision less its map-unit address
+  typedef struct packed {
+    logic [7:0]                  requested;
+    logic [7:0]                  fresh;
+    logic [SLOT_WIDTH-1:0]       slot;
+    logic                        index_error;
+    logic [DESC_ID_WIDTH-1:0]    desc_id;
+    logic [UNIT_INDEX_WIDTH-1:0] unit_index;
+    logic [2:0]                  queue;
+    logic [15:0]                 command_tag;
+  } unit_info_t;
 
   // UNIT DELIVERED, host stream to completion
   typedef struct packed {
