@@ -1,0 +1,200 @@
+// Completions, one per descriptor, in acceptance order within each queue.
+module rrd_completion
+  import rrd_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  input  logic                     descriptor_valid,
+  input  descriptor_t              descriptor,
+
+  input  logic                     delivered_valid,
+  input  delivered_t               delivered,
+
+  output logic                     cpl_valid,
+  input  logic                     cpl_ready,
+  output logic [31:0]              cpl_data,
+
+  output logic                     desc_free,
+  output logic [DESC_ID_WIDTH-1:0] desc_free_id
+);
+
+  localparam int QUEUES = 8;
+
+  // DESCRIPTOR TABLE
+  logic [DESC_ENTRIES-1:0]     entry_done;
+  logic [15:0]                 entry_tag [DESC_ENTRIES];
+  logic [UNIT_COUNT_WIDTH-1:0] entry_remaining [DESC_ENTRIES];
+  logic [DESC_ENTRIES-1:0]     entry_bad;
+  logic [DESC_ENTRIES-1:0]     entry_index_error;
+  logic [DESC_ENTRIES-1:0]     entry_invalid;
+  logic [DESC_ID_WIDTH-1:0]    entry_next [DESC_ENTRIES];
+
+  // One unit delivered, counted down against its descriptor
+  logic [UNIT_COUNT_WIDTH-1:0] remaining;
+  logic                        last_delivered;
+
+  assign remaining      = entry_remaining[delivered.desc_id];
+  assign last_delivered = remaining == UNIT_COUNT_WIDTH'(1);
+
+  // QUEUE LISTS
+  logic [DESC_ID_WIDTH-1:0]    queue_head [QUEUES];
+  logic [DESC_ID_WIDTH-1:0]    queue_tail [QUEUES];
+  logic [QUEUES-1:0]           queue_nonempty;
+  logic [QUEUES-1:0]           queue_single;
+  logic [QUEUES-1:0]           queue_ready;
+  logic [QUEUES-1:0]           queue_append;
+  logic [QUEUES-1:0]           queue_pop;
+  logic [$clog2(QUEUES)-1:0]   last_served;
+  logic [$clog2(QUEUES)-1:0]   serve_queue;
+  logic                        serve;
+  logic [DESC_ID_WIDTH-1:0]    serve_id;
+
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
+    assign queue_ready[queue]  = queue_nonempty[queue] && entry_done[queue_head[queue]];
+    assign queue_append[queue] = descriptor_valid && descriptor.queue == 3'(queue);
+    assign queue_pop[queue]    = serve && serve_queue == 3'(queue);
+  end
+
+  // Round robin from the queue after the one served last
+  always_comb begin
+    serve_queue = last_served;
+    for (int offset = QUEUES; offset >= 1; offset--) begin
+      if (queue_ready[3'(last_served + 3'(offset))]) begin
+        serve_queue = 3'(last_served + 3'(offset));
+      end
+    end
+  end
+
+  assign serve    = !cpl_valid && |queue_ready;
+  assign serve_id = queue_head[serve_queue];
+
+  // A queue also counts its entries, so that a pop and an append in one
+  // cycle leave the right head.
+  logic [DESC_ID_WIDTH:0] queue_count [QUEUES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        queue_count[queue] <= '0;
+      end
+      last_served <= '0;
+    end else begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        queue_count[queue] <= queue_count[queue] + (DESC_ID_WIDTH + 1)'(queue_append[queue]) -
+                              (DESC_ID_WIDTH + 1)'(queue_pop[queue]);
+      end
+      if (serve) begin
+        last_served <= serve_queue;
+      end
+    end
+  end
+
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_count
+    assign queue_nonempty[queue] = queue_count[queue] != '0;
+    assign queue_single[queue]   = queue_count[queue] == (DESC_ID_WIDTH + 1)'(1);
+  end
+
+  // Head and tail are qualified by queue_count, no reset
+  always_ff @(posedge clk) begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      if (queue_append[queue] && (!queue_nonempty[queue] || (queue_pop[queue] && queue_single[queue]))) begin
+        queue_head[queue] <= descriptor.desc_id;
+      end else if (queue_pop[queue]) begin
+        queue_head[queue] <= entry_next[queue_head[queue]];
+      end
+      if (queue_append[queue]) begin
+        queue_tail[queue] <= descriptor.desc_id;
+      end
+    end
+  end
+
+  // TABLE ENTRIES
+  for (genvar entry = 0; entry < DESC_ENTRIES; entry++) begin : g_entry
+    logic                        write_hit;
+    logic                        deliver_hit;
+    logic                        link_hit;
+    logic                        gated_clk;
+    logic                        done_q;
+    logic [15:0]                 tag_q;
+    logic [UNIT_COUNT_WIDTH-1:0] remaining_q;
+    logic                        bad_q;
+    logic                        index_error_q;
+    logic                        invalid_q;
+    logic [DESC_ID_WIDTH-1:0]    next_q;
+
+    assign write_hit   = descriptor_valid && descriptor.desc_id == DESC_ID_WIDTH'(entry);
+    assign deliver_hit = delivered_valid && delivered.desc_id == DESC_ID_WIDTH'(entry);
+    assign link_hit    = descriptor_valid && queue_nonempty[descriptor.queue] &&
+                         queue_tail[descriptor.queue] == DESC_ID_WIDTH'(entry);
+
+    rrd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_hit || deliver_hit || link_hit),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        done_q <= 1'b0;
+      end else if (write_hit) begin
+        done_q <= descriptor.unit_count == '0;
+      end else if (deliver_hit) begin
+        done_q <= last_delivered;
+      end
+    end
+
+    // Fields of an entry are used only once its descriptor is written
+    always_ff @(posedge gated_clk) begin
+      if (write_hit) begin
+        tag_q         <= descriptor.command_tag;
+        remaining_q   <= descriptor.unit_count;
+        bad_q         <= 1'b0;
+        index_error_q <= 1'b0;
+        invalid_q     <= descriptor.unit_count == '0;
+      end else if (deliver_hit) begin
+        remaining_q   <= remaining - 1'b1;
+        bad_q         <= bad_q || delivered.sector_bad;
+        index_error_q <= index_error_q || delivered.index_error;
+      end
+      if (link_hit) begin
+        next_q <= descriptor.desc_id;
+      end
+    end
+
+    assign entry_done[entry]        = done_q;
+    assign entry_tag[entry]         = tag_q;
+    assign entry_remaining[entry]   = remaining_q;
+    assign entry_bad[entry]         = bad_q;
+    assign entry_index_error[entry] = index_error_q;
+    assign entry_invalid[entry]     = invalid_q;
+    assign entry_next[entry]        = next_q;
+  end
+
+  // COMPLETION OUT
+  // A descriptor leaves its queue when its completion is loaded and frees
+  // its id when the completion transfers.
+  logic [DESC_ID_WIDTH-1:0] cpl_id;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cpl_valid    <= 1'b0;
+      cpl_data     <= '0;
+      cpl_id       <= '0;
+      desc_free    <= 1'b0;
+      desc_free_id <= '0;
+    end else begin
+      cpl_valid    <= serve || (cpl_valid && !cpl_ready);
+      desc_free    <= cpl_valid && cpl_ready;
+      desc_free_id <= cpl_id;
+      if (serve) begin
+        cpl_data <= {10'd0, entry_invalid[serve_id], entry_index_error[serve_id], entry_bad[serve_id],
+                     serve_queue, entry_tag[serve_id]};
+        cpl_id   <= serve_id;
+      end
+    end
+  end
+
+endmodule
