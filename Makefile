@@ -1,0 +1,119 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+include flow/settings/common.mk
+include flow/settings/floorplan.mk
+include flow/settings/scan.mk
+include flow/settings/power.mk
+include flow/settings/place.mk
+
+BUILD ?= build
+export SYNTH_DIR ?= $(BUILD)/synth
+export FLOW_DIR  ?= $(BUILD)/flow
+HASH_DIR ?= $(FLOW_DIR)/hash
+
+# DESIGN INPUTS
+RTL_SOURCES ?= rtl/rrd_pkg.sv $(filter-out rtl/rrd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SYNTH_SOURCES ?= $(RTL_SOURCES)
+export SYNTH_INCLUDE_DIRS ?= rtl
+export SDC_FILE ?= constraints/func.sdc
+export SYNTH_SDC ?= $(SDC_FILE)
+GRADE_DIR ?= $(BUILD)/grade
+export SDC_READ_DIRS ?= /opt/signoff $(GRADE_DIR)
+export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+# CONTENT HASHES
+# A stage is redone when the content of one of its inputs changes. Each input has a hash file that
+# is rewritten only when the sum differs, so its date moves only then.
+hash = $(patsubst %,$(HASH_DIR)/%.sha256,$(1))
+
+$(HASH_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+FORCE:
+
+PLATFORM_INPUTS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(RC_TCL)
+# The functional constraints source the other files in their folder and the grade.
+CONSTRAINTS = $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(GRADE_DIR)/grade.tcl
+STAGE_COMMON = flow/common.tcl flow/settings/common.mk tools/tools.mk $(PLATFORM_INPUTS)
+
+RUN_STAGE = mkdir -p $(FLOW_DIR)/logs && $(RUN_PNR) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(2).log
+
+.PHONY: all synth floorplan scan_swap power global_place scan_stitch detail_place report image check-floorplan \
+        test-floorplan-check clean-flow versions
+
+all: report image check-floorplan
+
+# GRADE
+$(GRADE_DIR)/grade.tcl: $(call hash,scripts/grade_setup.tcl)
+	tclsh scripts/grade_setup.tcl
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(call hash,$(SYNTH_SOURCES) $(CONSTRAINTS) tools/synth.tcl flow/settings/common.mk $(PLATFORM_INPUTS))
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# LAYOUT STAGES
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/1_floorplan.odb: $(call hash,$(SYNTH_NETLIST) flow/floorplan.tcl flow/settings/floorplan.mk \
+                               flow/settings/scan.mk $(CONSTRAINTS) $(STAGE_COMMON))
+	$(call RUN_STAGE,floorplan,1_floorplan)
+
+scan_swap: $(FLOW_DIR)/2_scan_swap.odb
+$(FLOW_DIR)/2_scan_swap.odb: $(call hash,$(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl flow/settings/scan.mk \
+                               $(CONSTRAINTS) $(STAGE_COMMON))
+	$(call RUN_STAGE,scan_swap,2_scan_swap)
+
+power: $(FLOW_DIR)/3_power.odb
+$(FLOW_DIR)/3_power.odb: $(call hash,$(FLOW_DIR)/2_scan_swap.odb flow/power.tcl flow/settings/power.mk \
+                           $(CONSTRAINTS) $(STAGE_COMMON))
+	$(call RUN_STAGE,power,3_power)
+
+global_place: $(FLOW_DIR)/4_global_place.odb
+$(FLOW_DIR)/4_global_place.odb: $(call hash,$(FLOW_DIR)/3_power.odb flow/global_place.tcl flow/settings/place.mk \
+                                  flow/settings/floorplan.mk $(CONSTRAINTS) $(STAGE_COMMON))
+	$(call RUN_STAGE,global_place,4_global_place)
+
+scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
+$(FLOW_DIR)/5_scan_stitch.odb: $(call hash,$(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl flow/settings/scan.mk \
+                                 flow/settings/floorplan.mk $(CONSTRAINTS) $(STAGE_COMMON))
+	$(call RUN_STAGE,scan_stitch,5_scan_stitch)
+
+detail_place: $(FLOW_DIR)/6_detail_place.odb
+$(FLOW_DIR)/6_detail_place.def: $(FLOW_DIR)/6_detail_place.odb
+$(FLOW_DIR)/6_detail_place.odb: $(call hash,$(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl flow/settings/place.mk \
+                                  flow/settings/floorplan.mk $(CONSTRAINTS) $(STAGE_COMMON))
+	$(call RUN_STAGE,detail_place,6_detail_place)
+
+# REPORTS
+report: $(FLOW_DIR)/reports/6_timing.rpt
+$(FLOW_DIR)/reports/6_timing.rpt: $(call hash,$(FLOW_DIR)/6_detail_place.odb flow/report.tcl \
+                                    flow/settings/place.mk $(CONSTRAINTS) $(STAGE_COMMON))
+	$(call RUN_STAGE,report,6_report)
+
+image: $(FLOW_DIR)/reports/layout.png
+$(FLOW_DIR)/reports/layout.png: $(call hash,$(FLOW_DIR)/6_detail_place.def flow/image.tcl)
+	mkdir -p $(FLOW_DIR)/logs
+	$(RUN_VIEW) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/image.log
+	test -s $@
+
+check-floorplan: $(FLOW_DIR)/6_detail_place.def
+	python3 scripts/floorplan_check.py --def $< --settings flow/settings
+
+test-floorplan-check:
+	tests/floorplan_check.sh
+
+versions:
+	@for tool in $(TOOL_VERSIONS); do $$tool --version | head -1; done
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

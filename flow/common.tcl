@@ -1,0 +1,309 @@
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "flow: setting $name is empty"
+  }
+  return $default
+}
+
+proc optional {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return ""
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap {microns grid} {
+  return [expr {round($microns / $grid) * $grid}]
+}
+
+# SESSION
+proc start_session {} {
+  set_thread_count [setting NUM_CORES]
+  foreach lib [setting LIB_FILES] {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {} {
+  foreach sdc [setting SDC_FILE] {
+    read_sdc $sdc
+  }
+  source [setting RC_TCL]
+  set_dont_use [setting DONT_USE_CELLS]
+}
+
+proc load_stage {name} {
+  start_session
+  read_db [setting FLOW_DIR]/$name.odb
+  read_constraints
+}
+
+proc save_stage {name {with_def 0}} {
+  set dir [setting FLOW_DIR]
+  write_db $dir/$name.odb
+  if {$with_def} {
+    write_def $dir/$name.def
+  }
+}
+
+proc report_file {name} {
+  set dir [setting FLOW_DIR]/reports
+  file mkdir $dir
+  return $dir/$name
+}
+
+# FLOORPLAN GEOMETRY
+# Every stage and the floorplan check derive the same boxes from the settings and the SRAM's size:
+# six SRAM rows of two flush with the core's east edge, the column west of them, and one band
+# between each pair of rows whose pins face each other.
+proc sram_master {} {
+  set master [[ord::get_db] findMaster [setting SRAM_MASTER]]
+  if {$master eq "NULL"} {
+    error "flow: SRAM master [setting SRAM_MASTER] is not in the libraries"
+  }
+  return $master
+}
+
+proc floorplan_geometry {} {
+  set master [sram_master]
+  set width  [um [$master getWidth]]
+  set height [um [$master getHeight]]
+  lassign [setting CORE_AREA] core_x0 core_y0 core_x1 core_y1
+  set gap_x [setting SRAM_GAP_X]
+  set gap_y [setting SRAM_GAP_Y]
+  set orients [setting SRAM_ROW_ORIENT]
+  if {[llength $orients] != 6} {
+    error "flow: SRAM_ROW_ORIENT must name six rows"
+  }
+
+  set band [expr {($core_y1 - $core_y0 - 6 * $height - 2 * $gap_y) / 3.0}]
+  if {$band < 20} {
+    error "flow: the core is too low for six SRAM rows and three bands ($band um per band)"
+  }
+  set east_x [expr {$core_x1 - $width}]
+  set west_x [expr {$east_x - $gap_x - $width}]
+
+  # Rows from north to south: a band under R1, R3 and R5, a back-to-back gap under R2 and R4.
+  set rows {}
+  set top $core_y1
+  for {set i 1} {$i <= 6} {incr i} {
+    set y [snap [expr {$top - $height}] 0.005]
+    set orient [lindex $orients [expr {$i - 1}]]
+    set pins [expr {$orient eq "R0" ? "south" : "north"}]
+    lappend rows [dict create name R$i y $y orient $orient pins $pins x [list $west_x $east_x]]
+    set top [expr {$y - ($i % 2 ? $band : $gap_y)}]
+  }
+
+  set bands {}
+  foreach {upper lower} {0 1 2 3 4 5} {
+    set y1 [dict get [lindex $rows $upper] y]
+    set y0 [expr {[dict get [lindex $rows $lower] y] + $height}]
+    lappend bands [list B[expr {$upper / 2 + 1}] $west_x $y0 $core_x1 $y1]
+  }
+
+  return [dict create sram_width $width sram_height $height \
+    core [list $core_x0 $core_y0 $core_x1 $core_y1] \
+    column [list $core_x0 $core_y0 $west_x $core_y1] \
+    rows $rows bands $bands]
+}
+
+# SRAM row of an instance, from the unit and number in its hierarchy name (u_bank2, u_way3).
+proc sram_key {name} {
+  if {[regexp {[._/][ug]_(bank|way)[^0-9._/]*([0-9]+)} $name -> unit number]} {
+    return $unit$number
+  }
+  error "flow: SRAM instance $name has no bank or way in its name"
+}
+
+proc sram_instances {} {
+  set found {}
+  set master_name [setting SRAM_MASTER]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# PINS
+# Each port goes to the edge of its prefix. North and south pins stay over the column, east pins
+# stay in the band ends. The clock pins are placed on their own layers by the floorplan.
+proc constrain_pins {} {
+  set geometry [floorplan_geometry]
+  set halo [setting MACRO_HALO]
+  set sides {WEST {} NORTH {} SOUTH {} EAST {}}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set side {}
+    foreach edge {WEST NORTH SOUTH EAST} {
+      foreach prefix [setting PINS_$edge] {
+        if {[string match $prefix* $name]} {
+          lappend side $edge
+        }
+      }
+    }
+    if {[llength [lsort -unique $side]] != 1} {
+      error "flow: port $name matches the pin sides {$side}"
+    }
+    if {$name ni {clk pclk}} {
+      dict lappend sides [lindex $side 0] $name
+    }
+  }
+
+  lassign [dict get $geometry core] core_x0 core_y0 core_x1 core_y1
+  set column_x1 [lindex [dict get $geometry column] 2]
+  clear_io_pin_constraints
+  set_io_pin_constraint -pin_names [dict get $sides WEST] -region left:$core_y0-$core_y1
+  set_io_pin_constraint -pin_names [dict get $sides NORTH] -region top:$core_x0-$column_x1
+  set_io_pin_constraint -pin_names [dict get $sides SOUTH] -region bottom:$core_x0-$column_x1
+
+  # The media pins are shared out over the three band ends in the order of their names.
+  set east [lsort -dictionary [dict get $sides EAST]]
+  set share [expr {int(ceil([llength $east] / 3.0))}]
+  foreach band [dict get $geometry bands] {
+    lassign $band name x0 y0 x1 y1
+    set part [lrange $east 0 [expr {$share - 1}]]
+    set east [lrange $east $share end]
+    if {[llength $part] > 0} {
+      set_io_pin_constraint -pin_names $part -region right:[expr {$y0 + $halo}]-[expr {$y1 - $halo}]
+    }
+  }
+}
+
+# REGIONS
+# Buffers that placement and repair add join no region. One whose every neighbour lies in one
+# strip or fence joins that region too, so that legalization keeps it beside them.
+proc adopt_new_cells {} {
+  set adopted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set groups {}
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        incr outside
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        set group [$neighbour getGroup]
+        if {$group eq "NULL"} {
+          incr outside
+        } else {
+          dict set groups $group 1
+        }
+      }
+    }
+    if {$outside == 0 && [dict size $groups] == 1} {
+      [lindex [dict keys $groups] 0] addInst $inst
+      incr adopted
+    }
+  }
+  puts "regions: $adopted new cells joined the region of their neighbours"
+}
+
+# Density caps steer the global placer alone; the legalizer would take them for hard blockages.
+proc remove_density_caps {} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
+
+# UTILIZATION
+proc box_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  if {$dx <= 0 || $dy <= 0} {
+    return 0.0
+  }
+  return [expr {$dx * $dy}]
+}
+
+proc inside {x y box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+}
+
+# Cell area over free area (region less macros) for the column, each band and the core. A cell
+# counts where its centre lies; fill, tap and tie cells count like any other.
+proc report_utilization {stage} {
+  set geometry [floorplan_geometry]
+  set regions [list [concat column [dict get $geometry column]]]
+  foreach band [dict get $geometry bands] {
+    lappend regions $band
+  }
+  lappend regions [concat core [dict get $geometry core]]
+
+  set macros {}
+  set cells {}
+  set unplaced 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    set rect [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $rect
+      continue
+    }
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+    lassign $rect x0 y0 x1 y1
+    lappend cells [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [expr {($x1 - $x0) * ($y1 - $y0)}]]
+  }
+
+  set out [open [report_file ${stage}_utilization.rpt] w]
+  set line [format "%-8s %10s %10s %10s %10s %12s %12s %7s" region x0 y0 x1 y1 free_um2 cells_um2 util]
+  puts $line
+  puts $out $line
+  foreach region $regions {
+    lassign $region name x0 y0 x1 y1
+    set box [list $x0 $y0 $x1 $y1]
+    set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+    foreach macro $macros {
+      set free [expr {$free - [box_overlap $box $macro]}]
+    }
+    set used 0.0
+    foreach cell $cells {
+      lassign $cell x y area
+      if {$name eq "core" || [inside $x $y $box]} {
+        set used [expr {$used + $area}]
+      }
+    }
+    set line [format "%-8s %10.2f %10.2f %10.2f %10.2f %12.0f %12.0f %6.1f%%" \
+      $name $x0 $y0 $x1 $y1 $free $used [expr {100.0 * $used / $free}]]
+    puts $line
+    puts $out $line
+  }
+  if {$unplaced > 0} {
+    puts $out "unplaced $unplaced"
+    puts "utilization: $unplaced cells are not placed yet and count where they stand"
+  }
+  close $out
+}

@@ -1,0 +1,14 @@
+# GLOBAL PLACEMENT
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_SEED = 1
+
+# DETAILED PLACEMENT
+# Repair keeps a margin under the grade's transition limit, which later wires eat into.
+export REPAIR_SLEW_MARGIN = 10
+export REPAIR_CAP_MARGIN  = 10
+export DPL_MAX_DISPLACEMENT = 200
+
+# REPORTS
+export REPORT_PATH_COUNT = 20
