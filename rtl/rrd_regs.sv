@@ -1,0 +1,129 @@
+// APB3 register slave, with the APB half of the register crossing.
+module rrd_regs
+  import rrd_pkg::*;
+(
+  input  logic        pclk,
+  input  logic        presetn,          // synchronized APB reset
+  input  logic        rst_n,            // core reset port, for the view of the core state
+  input  logic        test_mode,
+
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [7:0]  apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  output logic        apb_irq,
+
+  // crossing into the core domain
+  output logic        core_request,
+  output logic [2:0]  core_address,
+  output logic        core_write,
+  output logic [31:0] core_write_data,
+  input  logic        core_acknowledge,
+  input  logic [31:0] core_read_data,
+  input  logic        core_irq
+);
+
+  localparam logic [31:0] ID_VALUE = {16'h5244, 8'h01, 8'(TRACKER_ENTRIES)};
+
+  // SYNCHRONIZERS
+  logic core_out_of_reset;
+  logic core_running;
+  logic acknowledge;
+
+  rrd_reset_sync u_core_reset_sync (
+    .clk        (pclk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (core_out_of_reset)
+  );
+
+  // The synchronizer asserts asynchronously, so one flop resamples it
+  // before the transfer logic uses it as data.
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= core_out_of_reset;
+    end
+  end
+
+  rrd_sync u_acknowledge_sync (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (core_acknowledge),
+    .q     (acknowledge)
+  );
+
+  rrd_sync u_irq_sync (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (core_irq),
+    .q     (apb_irq)
+  );
+
+  // DECODE
+  logic setup;
+  logic local_id;
+  logic unmapped;
+
+  assign setup    = apb_psel && !apb_penable;
+  assign local_id = apb_paddr[7:2] == 6'd0;
+  assign unmapped = apb_paddr[7:5] != 3'd0;
+
+  // TRANSFER
+  // A core access holds the bus in pending until the acknowledge returns.
+  // The request rises only after the previous acknowledge has fallen, which
+  // completes the four-phase handshake.
+  logic pending;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      pending         <= 1'b0;
+      core_request    <= 1'b0;
+      core_address    <= '0;
+      core_write      <= 1'b0;
+      core_write_data <= '0;
+      apb_pready      <= 1'b0;
+      apb_pslverr     <= 1'b0;
+      apb_prdata      <= '0;
+    end else begin
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+
+      if (apb_pready) begin
+        apb_prdata <= '0;
+      end else if (setup && (local_id || unmapped)) begin
+        apb_pready  <= 1'b1;
+        apb_pslverr <= unmapped;
+        apb_prdata  <= local_id && !apb_pwrite ? ID_VALUE : '0;
+      end else if (setup && !core_running) begin
+        apb_pready  <= 1'b1;
+        apb_pslverr <= 1'b1;
+        apb_prdata  <= '0;
+      end else if (setup) begin
+        pending <= 1'b1;
+      end else if (pending && !core_running) begin
+        pending      <= 1'b0;
+        core_request <= 1'b0;
+        apb_pready   <= 1'b1;
+        apb_pslverr  <= 1'b1;
+        apb_prdata   <= '0;
+      end else if (pending && core_request && acknowledge) begin
+        pending      <= 1'b0;
+        core_request <= 1'b0;
+        apb_pready   <= 1'b1;
+        apb_prdata   <= core_write ? '0 : core_read_data;
+      end else if (pending && !core_request && !acknowledge) begin
+        core_request    <= 1'b1;
+        core_address    <= apb_paddr[4:2];
+        core_write      <= apb_pwrite;
+        core_write_data <= apb_pwdata;
+      end
+    end
+  end
+
+endmodule
