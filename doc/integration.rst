@@ -114,11 +114,15 @@ core's west edge. The SRAM array supply is joined to ``VDD`` inside the
 block.
 
 The block assumes that the chip feeds these straps from TopMetal2 straps
-that run east to west across them, one of each net every 100 um, with a
-via stack at every crossing of the same net. The IR analysis of the block
-takes its sources at those crossings. The block's static drop limit is 3%
-per rail, measured from the crossings. The chip's own drop from its pads
-to the crossings is outside that figure and must be budgeted by the chip.
+that run east to west across them, one strap of each net every 100 um and
+the two nets 50 um apart, the first ``VDD`` strap 50 um and the first
+``VSS`` strap 100 um above the core's south edge (84 um and 134 um above
+the die's). The chip places a via stack at every crossing of a TopMetal2
+strap with a TopMetal1 strap of the same net. The IR analysis of the block
+takes its sources at exactly those crossings. The block's static drop
+limit is 3% per rail, measured from the crossings. The chip's own drop
+from its pads to the crossings is outside that figure and must be
+budgeted by the chip.
 
 Test ports
 ----------

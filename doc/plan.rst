@@ -77,70 +77,88 @@ entries, and 32 to 128 are allowed after trial synthesis. It is written
 Lookup pipeline
 ---------------
 
-The lookup is a fixed pipeline with no queue between its stages. Cycle 0
-ends with the edge at which the descriptor transfers on ``rd_``, and the
-step of cycle *n* is registered at the edge that ends it.
+The lookup is a fixed pipeline with no queue between its stages. Edges of
+``clk`` are counted from the one at which the descriptor transfers on
+``rd_`` (edge 0). Cycle *n* ends at edge *n*, and its step is registered
+at that edge.
 
 =====  ==========  ==============================================================
 cycle  unit        step
 =====  ==========  ==============================================================
 0      intake      descriptor transfers on ``rd_``
-1      intake      first map unit split, set address (unit bits 8:0) registered
-                   in the strip beside the index SRAMs
-2      index       address clocked into the four ways
+1      intake      first map unit split and given a lookup entry, set address
+                   (unit bits 8:0) registered at the SRAM input pins
+2      index       address clocked into the four ways, at the SRAM clock, which
+                   leads edge 2 by 0.8 to 1.0 ns
 3      index       DOUT captured in the registers at the SRAM pins
 4      lookup      SEC-DED correction and tag compare in each way
 5      lookup      landing compare and merge with the four way hits in one
-                   cycle, decision registered
-6      tracker     tracker entry written, ``mt_valid`` or ``bm_arvalid``
-                   registered
+                   cycle, decision or replay registered
+6      tracker     tracker entry written, map-table request loaded into the
+                   ``mt_`` port register, or an assembly slot taken by a unit
+                   with every requested sector fresh
 =====  ==========  ==============================================================
 
-A new unit enters cycle 1 in every cycle. The snapshot of a lookup is the
-index as read in cycle 2, corrected for every write that reaches its set
-before cycle 5, and the landing table as it stands in cycle 5.
+A new unit can enter cycle 1 in every cycle. ``mt_valid`` goes high at
+edge 6. A unit with every requested sector fresh raises ``bm_arvalid`` at
+edge 7, once its slot is held. A unit that needs media issues its buffer
+reads only at its first media beat (rule 5).
+
+The lookup has eight entries. A unit takes one in cycle 1 and keeps it
+through any replays until its decision, so at most eight units are
+between the intake and their decisions. With all eight taken the intake
+holds its unit in cycle 1.
+
+The index has one port, and each SRAM cycle goes to one access, in this
+order: the clear after reset, an update's write, an update's read, a
+replay, a new unit.
 
 Replay
 ~~~~~~
 
-A replayed unit goes back to cycle 2 and reads the index again. Later
-units may pass it. A unit is replayed in two cases:
+A lookup reads its set at SRAM edge *r* and registers its decision at edge
+*r* + 3. A replayed unit keeps its entry and goes back to cycle 1. Later
+units may pass it.
 
-- A LAND or EVICT writes the unit's set while the unit is between its
-  index read (cycle 2) and its merge (cycle 5). Without the replay the
-  unit could miss both the landing entry, already cleared, and the new
-  index entry, read too early.
-- The merge finds a landing entry of the same unit whose sector mask shares
-  a bit with the unit's requested mask. The unit is replayed until no such
-  entry remains.
+- A LAND or EVICT that writes the unit's set at edge *r* + 1 or *r* + 2
+  replays it at once. Without the replay the unit could miss both the
+  landing entry, cleared by the LAND, and the new index entry, read too
+  early.
+- A write at edge *r* + 3 does not replay it. The landing entry of a LAND
+  clears at that same edge, so the merge sees the landing table and the
+  index both as they stood before the write. After an EVICT at that edge
+  the decision uses the old entry, and the release table counts the
+  decision as a reader of the evicted slot.
+- A landing entry of the same unit whose sector mask shares a bit with the
+  requested mask parks the unit at its merge. It is replayed after the
+  next LAND clears a landing entry, or at once if one clears in the cycle
+  of the merge.
 
 Stalls
 ~~~~~~
 
-- An index write (LAND, EVICT or the clear after reset) takes the SRAM
-  cycle of its set, and no lookup reads in that cycle. The unit in cycle 1
-  holds for one cycle.
-- A replayed unit takes the read slot ahead of a new unit, which holds in
-  cycle 1.
+- A LAND or EVICT takes two SRAM cycles, its read and, five cycles later,
+  its write. The clear after reset takes 512. A new unit waits in cycle 1
+  while the index is taken, and also while a replay is waiting.
 - ``rd_ready`` is low while the intake is still splitting a descriptor,
-  while 32 descriptors are outstanding and while the tracker has no free
-  entry.
-- ``mt_valid`` and ``bm_arvalid`` wait for their ready. A unit with every
-  requested sector fresh also waits for an assembly slot before its first
-  buffer read.
+  while 32 descriptors are outstanding, while every tracker entry is
+  counted as in use and during reset and the clear. The intake counts an
+  entry in use from the split of its unit until the tracker frees it.
+- The tracker queues map-table requests and all-fresh units in decision
+  order when ``mt_ready`` is low or no assembly slot is free.
 
 Latency bound
 ~~~~~~~~~~~~~
 
-The decision is registered at the end of cycle 5 and the request valid at
-the end of cycle 6, so the first ``mt_valid`` or ``bm_arvalid`` of a
-descriptor is high at its port from edge 6 and is sampled at edge 7. The
-limit is 8 cycles. The bound holds because every stage takes exactly one
-cycle and the only sources of delay are the stalls above, all of which
-are contention (an index write, a replay, a full tracker, a missing ready
-or a missing assembly slot). The limit matters for correctness as well as
-speed, since the replay window from cycle 2 to cycle 5 is what keeps the
-snapshot consistent.
+Uncontended, the first ``mt_valid`` of a descriptor is sampled high at
+edge 7 and the first ``bm_arvalid`` at edge 8, against the limit of 8. The bound
+holds because every step takes exactly one cycle and nothing else can
+add one without contention: the intake offers the first unit in cycle 1,
+a lookup entry and a tracker credit are free, the index is not taken, the
+request queue has room and an assembly slot is free. The extra cycle of a
+fully fresh unit is its slot allocation, so that path has no margin. The
+limit also bounds the window from index read to merge, which the replay
+rules above keep consistent.
 
 Ordering rules
 --------------
@@ -203,29 +221,42 @@ bits     field
 63:55    written 0
 =======  ================================================
 
-Six Hamming check bits cover the 48 data bits and the check bits
-themselves (2\ :sup:`6` = 64 is at least 48 + 6 + 1), and one more bit of
-overall parity tells a double error from a single one.
+The code is a Hsiao code over bits 54:0. Every data bit has an odd-weight
+column of check bits (all 35 columns of weight three and 13 of weight
+five, chosen so that each check bit covers 24 or 25 data bits), and each
+check bit covers itself alone. Bits 63:55 are written 0 and not checked.
+A syndrome that equals a data column, or has a single bit set, is a
+single error. Any other non-zero syndrome, which includes every double
+error, is uncorrectable.
 
 On every lookup each of the four words is decoded:
 
-- A single-bit error is corrected and counted in ``CORRECTED``. The
-  lookup goes on with the corrected word, and the stored word is not
-  written back.
-- A double error in any of the four ways, or a valid tag match in two
-  ways, is an index error. The unit is treated as a miss, so every
+- A single error, in a data bit or a check bit, is corrected and the
+  lookup goes on with the corrected word. The stored word is not written
+  back. ``CORRECTED`` counts decided lookups in which at least one word
+  was corrected, once per lookup however many ways were, and does not
+  count replayed passes.
+- An uncorrectable word in any of the four ways, or a valid tag match in
+  two ways, is an index error. The unit is treated as a miss, so every
   requested sector is read from media, ``ERROR`` bit 5 is set, and the
   completion of its descriptor carries the index-error flag.
 
-After each core reset release the index writes an invalid entry with
-correct check bits into every set of the four ways, one set per cycle.
-That takes 512 cycles, during which ``rd_ready`` and ``iu_ready`` are
-low. Without the clear, an entry left from before the reset could name a
-slot that the write path has since reused, and about half the words at
-power-on would decode as double errors.
+A LAND or EVICT decodes the four words of its set in its own read. An
+uncorrectable word there also sets ``ERROR`` bit 5 and counts as invalid,
+so the write goes ahead and no slot is released for that word. The write
+path can recover such a slot only through its own error handling.
 
-``INJECT`` corrupts one or two stored bits of the next entry that a LAND
-writes, so the testbench can reach both decoder outcomes.
+After each core reset release the index writes an all-zero word, which is
+an invalid entry with correct check bits, into every set of the four ways,
+one set per cycle. That takes 512 cycles, during which ``rd_ready`` and
+``iu_ready`` are low. Without the clear, an entry left from before the
+reset could name a slot that the write path has since reused, and about
+half the words at power-on would decode as uncorrectable.
+
+``INJECT`` bit 0 flips word bit 1 (the lowest tag bit), and bit 1 flips
+word bits 1 and 2, of the next entry that a LAND writes. A dropped LAND
+does not use it. The field clears when it is applied, so the testbench can
+reach both decoder outcomes on a unit of its choice.
 
 Guard and read errors
 ---------------------
@@ -240,8 +271,14 @@ records the cause.
 
 Beats that name no waiting transfer are accepted, so that the link keeps
 moving, then dropped and flagged. This covers read data with an ID that
-has no burst outstanding and a media return whose tag names no unit
-waiting for media.
+has no burst outstanding, and a media beat that would start a return but
+whose tag names no unit waiting for media. Such a return is dropped beat
+by beat.
+
+The splice gives every bank to a media beat first, because media beats
+are never held at the splice. A buffer beat waits while a media beat of
+the same cycle uses its bank, and a DMA read takes a bank only in a cycle
+in which no write uses it.
 
 Protocol errors
 ---------------
@@ -265,8 +302,29 @@ or of a unit valid in another way                   valid unit is evicted first
 operation 0                                         no such operation
 ==================================================  =========================================
 
+Counting from the edge at which an update transfers on ``iu_`` (edge 0),
+the update unit decodes it in cycle 1. An OPEN fills its landing entry at
+edge 1, so every lookup that merges after edge 1 sees it. A LAND or EVICT
+reads its set at SRAM edge 2, checks the four corrected words in cycle 4
+and writes the way at SRAM edge 6. A LAND clears its landing entry, and
+the slot that the write takes out of the index enters the release table,
+at edge 6 as well. ``iu_ready`` is low in cycles 1 to 5 after a LAND or
+EVICT, so one can transfer every six cycles, while an OPEN can transfer
+in every cycle.
+
+Release table
+~~~~~~~~~~~~~
+
 A slot is held from the OPEN that names it until its release transfers on
-``iu_rel_``. After a core reset every slot is free.
+``iu_rel_``, and an OPEN of that slot may transfer at the same edge as
+the release. After a core reset every slot is free.
+
+A slot in the release table is offered once nothing reads it for a whole
+cycle. The readers are a tracker entry with fresh sectors in that slot,
+an assembly slot whose fresh sectors have not all landed, and a decision
+that uses the slot in the cycle after it is registered. The table holds 8
+slots. ``iu_ready`` falls when the slots held and the one in flight
+would fill it.
 
 Resets
 ------
@@ -284,48 +342,88 @@ alone therefore means either the core domain together with those
 partners while the APB domain runs, or the APB domain while the core
 runs.
 
-=====================  =========================================================
-reset                  what happens
-=====================  =========================================================
-core alone             Every core-domain flop is cleared, including the index
-                       pipeline, the landing table, the tracker, the release
-                       table, the assembly slots and the core side of the
-                       register crossing. APB keeps running. An APB access to a
-                       core-domain register completes at once with
-                       ``apb_pslverr``, and APB-domain registers answer
-                       normally. Two ``clk`` cycles after release the index
-                       clear starts, and ``rd_ready`` and ``iu_ready`` rise in
-                       the first cycle after it ends.
-APB alone              The APB domain is cleared and ``apb_irq`` is low. An
-                       access in progress is abandoned. A write that had already
-                       crossed into the core domain takes effect there, and the
-                       core side of the crossing is cleared by ``presetn``
-                       synchronized into ``clk``. The core keeps working and its
-                       registers keep their values. Two ``pclk`` cycles after
-                       release APB accesses are served, the first one included.
-both                   Both domains are cleared. Either may release first. While
-                       the core is still in reset, accesses to core-domain
-                       registers complete with ``apb_pslverr``.
-=====================  =========================================================
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+The APB slave runs on ``pclk`` and answers ``ID`` and unmapped addresses
+itself. For a core-domain register it raises a request and holds the
+address, write flag and write data stable under it. The core side takes
+the request through a two-flop synchronizer, carries out the access in
+one ``clk`` cycle and raises its acknowledge with the read data held
+stable. The acknowledge returns through a two-flop synchronizer on
+``pclk``, the APB slave completes the access and drops the request, and a
+new request waits until the acknowledge has fallen. The interrupt is a
+core-domain flop, set while any bit of ``ERROR`` and ``IRQ_ENABLE`` is set
+in both, synchronized into ``pclk`` as ``apb_irq``.
+
+Each side watches the other side's reset. The APB side resynchronizes
+``rst_n`` on ``pclk`` (asynchronous assert, two-flop release, one more
+flop before use), and the core half of the crossing is reset by ``presetn``
+resynchronized on ``clk`` as well as by the core reset.
+
+Reset of each domain
+~~~~~~~~~~~~~~~~~~~~
+
+Edges below are counted from the first edge of the domain's clock that
+samples its reset high (edge 1).
+
+===========  ==================================================================
+reset        what happens
+===========  ==================================================================
+core alone   Every core-domain flop is cleared at once, including the lookup
+             pipeline, landing table, tracker, release table, assembly slots,
+             the core registers and the core half of the crossing. From the
+             first ``pclk`` edge after ``rst_n`` falls, an access to a
+             core-domain register completes at once with ``apb_pslverr``, and
+             an access already waiting for the core is ended the same way at
+             the next ``pclk`` edge. ``ID`` and unmapped addresses answer
+             normally. After release the core leaves reset at edge 2, the
+             clear writes sets 0 to 511 at SRAM edges 4 to 515, and
+             ``rd_ready`` and ``iu_ready`` rise at edge 515. The APB side
+             serves core-domain registers again from its third ``pclk`` edge
+             that samples ``rst_n`` high, so ``STATUS`` can be read during the
+             clear.
+APB alone    The APB domain is cleared at once, with ``apb_pready``,
+             ``apb_pslverr`` and ``apb_irq`` low, and so is the core half of
+             the crossing. An access in progress is abandoned. A write whose
+             request had already reached the core's synchronizer output has
+             taken effect, and any other has not. The core keeps working, and
+             its registers keep their values. APB accesses are served from
+             edge 2 on, the first one included. ``apb_irq`` follows the core
+             again two ``pclk`` edges later.
+both         Both domains are cleared. Either may release first. While the
+             APB side still sees the core in reset, core-domain accesses
+             complete with ``apb_pslverr``.
+===========  ==================================================================
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset must stay low for at least 62 ns with both clocks running. The
-assert is asynchronous, so the domain's own flops clear at once. The
-length is set by the other side of the register crossing, which must see
-the reset through its own synchronizer before it ends:
+Both resets assert asynchronously, so every flop of the domain and of the
+other domain's reset synchronizer clears at once. The length is set by the
+handshake of the register crossing:
 
-- The APB side learns of a core reset through a two-flop synchronizer of
-  ``rst_n`` on ``pclk``. One ``pclk`` cycle is needed for the asynchronous
-  edge to be sampled and two to pass the synchronizer, so ``rst_n`` must
-  last 3 x 20 ns = 60 ns.
-- The core side learns of an APB reset through a two-flop synchronizer of
-  ``presetn`` on ``clk``, which needs 3 x 7.692 ns = 23.1 ns.
+- A core reset in the middle of an access must not leave the request
+  standing when the core comes back, or the core would carry out an
+  access that APB has already ended with ``apb_pslverr``. The APB side
+  sees the reset at the first ``pclk`` edge after ``rst_n`` falls and drops
+  the request at the second, at most 2 x 20 = 40 ns after the fall. The
+  core samples requests again at the third ``clk`` edge after ``rst_n``
+  rises (two for its reset synchronizer, one for the request
+  synchronizer), at least 2 x 7.692 = 15.4 ns after the rise. ``rst_n``
+  must therefore stay low for at least 40 - 15.4 = 24.6 ns.
+- An APB reset clears both halves of the crossing at once. The core half
+  is released two ``clk`` edges after ``presetn`` rises and the APB slave
+  two ``pclk`` edges after. A request raised before the core half is
+  released waits at its synchronizer, so no order of release loses or
+  repeats an access, and ``presetn`` needs only the flops' minimum reset
+  pulse.
 
-We give one figure for both resets, 62 ns, which is at least three
-``pclk`` cycles (60 ns) and eight ``clk`` cycles (61.5 ns). The testbench
-runs every reset at this length.
+The specification's minimum for each reset is 62 ns with both clocks
+running, which is three ``pclk`` cycles and eight ``clk`` cycles and
+two and a half times the longer need above. The testbench runs every
+reset at this length, alone and together, from a random start and in
+each cycle of a register access.
 
 Performance
 -----------
@@ -335,19 +433,31 @@ the DMA, and a unit is 256 beats, so the block delivers one unit per 256
 cycles. The index accepts one unit per cycle, far more than the data
 path, so the lookup is never the limit in a sustained workload.
 
-A tracker entry lives from the unit's lookup to its first media beat, that
-is the media latency *L* plus the few cycles of the lookup (about 6). By
-Little's law the *T* entries sustain one unit per 256 cycles while
+A tracker credit is held from the split of a unit until the unit takes
+its assembly slot at its first media beat. That is the media latency *L*,
+from the request's transfer on ``mt_`` to the first beat on ``mr_``, plus
+about 11 cycles for the lookup, the three media register stages and the
+return of the credit (*estimate*). By Little's law the *T* credits sustain
+one unit per 256 cycles while
 
-    *L* + 6 < *T* x 256
+    *L* + 11 < *T* x 256
 
-which at *T* = 96 is a media latency under 24,570 cycles. An assembly slot
-lives from the first media beat to the last host-stream beat, at least 512
-cycles for a full unit, so the eight slots allow a unit every 64 cycles
-and are not the limit. The four banks are single ported. Each bank is
-arbitrated every cycle, splice first, with the DMA behind a short skid
-buffer, and the slot allocator and the DMA prefer banks that the other is
-not using, so a fill and a stream rarely meet in one bank.
+which at *T* = 96 is a media latency under 24,565 cycles.
+
+An assembly slot lives from the first media beat to the last host-stream
+beat, at least 512 cycles for a full unit, so the eight slots allow a unit
+every 64 cycles and are not the limit. The tracker hands out at most one
+slot per cycle, and when a media unit at its first beat and an all-fresh
+unit both wait, they take turns.
+
+Slots 2\ *b* and 2\ *b* + 1 live in bank *b*, and each bank is single
+ported. The splice's writes have the bank first and the DMA reads behind
+a two-entry skid buffer. A new unit goes first to a bank with both slots
+free, then to a bank whose other slot is not complete, since a complete
+unit is about to be streamed. The DMA takes complete units in turn after
+the one it streamed last, preferring a bank that the splice is not
+filling, and starts the next unit on the cycle after the last read of the
+current one. A fill and a stream therefore rarely meet in one bank.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
@@ -364,7 +474,8 @@ figure                  run               limit  measured as
                                                  cycles from the edge at which a
                                                  descriptor transfers to the first edge
                                                  at which its first unit's
-                                                 ``mt_valid`` or ``bm_arvalid`` is high
+                                                 ``mt_valid`` or ``bm_arvalid`` is
+                                                 sampled high
 ``lookup_interval``     lookup            1.0    cycles per map-table request over one
                                                  uncontended all-miss descriptor
 ======================  ================  =====  ======================================
@@ -391,7 +502,8 @@ high and no update on ``iu_``. The figure is the number of cycles from
 the first request transfer to the last, divided by the number of units
 less one. We take *T* - 8 units because the tracker fills after *T*
 units, and from then on a longer descriptor runs at the delivery rate.
-The eight spare entries cover the units still in the pipeline.
+The eight spare entries keep the figure clear of the point where the
+intake runs out of tracker credits.
 
 SRAM timing
 -----------
@@ -562,7 +674,10 @@ The pin counts are taken from the interface note with 24 scan chains.
 The media bus is registered at the east pins and carried west over the
 rows on Metal5 and TopMetal1, in two more register stages placed in the
 bands. No buffer can be placed over a macro, so the bus is re-registered
-before each unbuffered span becomes too long for one cycle.
+before each unbuffered span becomes too long for one cycle. Each stage is
+a skid pair with a registered ready, so that no ready crosses the die in
+one cycle. ``mr_ready`` therefore falls within three cycles of the stall
+that causes it, after at most five more beats are taken and held.
 
 Clock structure
 ---------------
@@ -599,19 +714,31 @@ trunk to the register block, which is placed by the south pins.
 Power grid
 ----------
 
-- Metal1 follow-pins along every row of cells.
-- TopMetal1 vertical straps over the whole core. They are the block's
-  supply pins.
-- Metal5 horizontal straps over the SRAM rows, which reach the macros'
-  Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
-- TopMetal2 is left to the chip.
+The block has two supply nets, ``VDD`` and ``VSS``. The SRAMs' ``VDD!``
+and ``VDDARRAY!`` pins join ``VDD`` and their ``VSS!`` pins join ``VSS``.
+
+==========  ==========  ==========================================================
+layer       direction   straps
+==========  ==========  ==========================================================
+Metal1      horizontal  follow-pins along every cell row, 0.44 um
+Metal5      horizontal  over each SRAM, 2 um wide, each net every 30 um, reaching
+                        the macro's Metal4 supply pins
+TopMetal1   vertical    over the whole core, 4 um wide, the two nets alternating
+                        and each repeating every 50 um, first ``VDD`` 12 um from the
+                        core's west edge. These are the block's supply pins.
+==========  ==========  ==========================================================
+
+Via stacks join Metal1 to TopMetal1 wherever a strap crosses a rail, and
+Metal4 to Metal5 to TopMetal1 over the SRAMs. The clock ribs run between
+the Metal5 straps. TopMetal2 is left to the chip.
 
 The chip feeds the block from TopMetal2 straps that cross the TopMetal1
-straps, so the IR analysis takes its sources at those crossings. The
-static drop limit is 3% per rail for the block, measured from the
-crossings. The block is flat, so no share of the limit goes to a lower
-level. The chip's own drop to the crossings is outside this figure, and
-the integration notes state the pitch of the crossings that we assume.
+straps, so the IR analysis takes its sources at those crossings, one
+strap of each net every 100 um (Ornans-RRD integration notes, section
+*Power*). The static drop limit is 3% per rail for the block, measured
+from the crossings. The block is flat, so no share of the limit goes to a
+lower level, and the chip's own drop to the crossings is outside this
+figure.
 
 Scan and test
 -------------
@@ -683,6 +810,6 @@ worst leaf clock slew, slow        0.22 ns                 not yet run
 worst clock transition             under 0.35 ns           not yet run
 static IR drop, worst rail         under 3%                not yet run
 ``unit_cycles``                    256 or less             not yet run
-``lookup_latency``                 7                       not yet run
+``lookup_latency``                 7, or 8 all fresh       not yet run
 ``lookup_interval``                1.0                     not yet run
 =================================  ======================  ==============  ==========
