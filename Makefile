@@ -46,7 +46,7 @@ STAGE_COMMON = flow/common.tcl flow/settings/common.mk tools/tools.mk $(PLATFORM
 
 RUN_STAGE = mkdir -p $(FLOW_DIR)/logs && $(RUN_PNR) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(2).log
 
-.PHONY: all synth floorplan scan_swap power global_place scan_stitch detail_place report image check-floorplan \
+.PHONY: all ci synth floorplan scan_swap power global_place scan_stitch detail_place report image check-floorplan \
         test-floorplan-check clean-flow versions
 
 all: report image check-floorplan
@@ -105,6 +105,10 @@ $(FLOW_DIR)/reports/layout.png: $(call hash,$(FLOW_DIR)/6_detail_place.def flow/
 	mkdir -p $(FLOW_DIR)/logs
 	$(RUN_VIEW) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/image.log
 	test -s $@
+
+# CHECKS
+CI_TARGETS += test-floorplan-check check-floorplan
+ci: $(CI_TARGETS)
 
 check-floorplan: $(FLOW_DIR)/6_detail_place.def
 	python3 scripts/floorplan_check.py --def $< --settings flow/settings

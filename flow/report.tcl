@@ -29,3 +29,16 @@ close $summary
 
 report_utilization 6_report
 file rename -force [report_file 6_timing.tmp] [report_file 6_timing.rpt]
+
+# SRAM CLOCK LEAD
+# The tree is to clock every SRAM ahead of the flops around it. The same lead as an ideal latency on the
+# SRAM clock pins shows which paths still fail once the read path has its designed margin.
+set lead [setting SRAM_CLOCK_LEAD]
+set_clock_latency -$lead [get_pins -filter "lib_pin_name == A_CLK" */A_CLK]
+report_checks -path_delay max -group_path_count $path_count -sort_by_slack -format end -digits 3 \
+  > [report_file 6_timing_sram_lead.rpt]
+set summary [open [report_file 6_summary.rpt] a]
+puts $summary [format "wns_sram_lead_%.2f %.3f" $lead [worst_slack -max]]
+puts $summary [format "tns_sram_lead_%.2f %.3f" $lead [total_negative_slack -max]]
+puts $summary [format "hold_wns_sram_lead_%.2f %.3f" $lead [worst_slack -min]]
+close $summary

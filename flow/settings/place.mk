@@ -12,3 +12,5 @@ export DPL_MAX_DISPLACEMENT = 200
 
 # REPORTS
 export REPORT_PATH_COUNT = 20
+# Planned lead of the SRAM clock over the flops around it, for the preview at placement.
+export SRAM_CLOCK_LEAD = 0.9

@@ -14,4 +14,4 @@ export SCAN_MAX_LENGTH  = 1000
 # Chains are stitched within one clock domain, named by the port that clocks it.
 export SCAN_DOMAINS = clk:core_clk pclk:apb_clk
 # First stages of the synchronizers, which no chain may end on.
-export SCAN_SYNC_FIRST = u_sync[^.]*[.]stage1
+export SCAN_SYNC_FIRST = [./]first_stage
