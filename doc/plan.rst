@@ -483,14 +483,20 @@ figure                  run               limit  measured as
 For ``unit_cycles`` the flash read path model offers the first beat of
 each request no earlier than *L* = 0.95 x *T* x 256 cycles after the
 request transfers on ``mt_`` (23,347 cycles at *T* = 96), and as soon as
-the link is free after that. At least one read in ten includes a
-partially fresh unit, which has some requested sectors in the buffer and
-some on media. ``hs_tready``, ``mt_ready`` and ``bm_arready`` stay high,
-and the buffer manager answers within a few cycles. The window opens at
-the last beat of the *T*-th unit delivered, when the tracker has reached
-its steady state, and closes at the last beat of the last unit offered.
-The figure is the window length in cycles divided by the number of units
-whose last beat falls in it.
+the link is free after that. The reads are of whole units, some missing
+and some in units that the write path holds, and at least one unit in ten
+is partially fresh, with some requested sectors in the buffer and some on
+media. The write path keeps opening, landing and evicting during the run,
+the buffer manager answers within a few cycles, and ``hs_tready``,
+``mt_ready`` and ``bm_arready`` stay high. At some point at least five
+units must be in assembly at once, so that two units share a bank.
+
+The window opens at the last beat of the first unit delivered more than
+*L* + 1,024 cycles after the first read is offered, when the tracker has
+reached its steady state. It closes at the last beat of the eighth unit
+from the end, before the flow of reads runs dry, and must hold at least
+64 units. The figure is the number of cycles between the two last beats
+divided by the number of units delivered after the first of them.
 
 For ``lookup_latency`` uncontended means no update on ``iu_`` in the
 window, no landing overlap, ``mt_ready`` and ``bm_arready`` high, a free
