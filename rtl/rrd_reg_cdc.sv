@@ -4,7 +4,8 @@ module rrd_reg_cdc
 (
   input  logic                  clk,
   input  logic                  rst_n,          // synchronized core reset
-  input  logic                  presetn,        // APB reset port
+  input  logic                  core_reset_n,   // core reset port
+  input  logic                  apb_reset_n,    // APB reset port
   input  logic                  test_mode,
 
   // crossing from the APB domain
@@ -41,18 +42,17 @@ module rrd_reg_cdc
   localparam logic [2:0] ADDR_INJECT     = 3'd7;
 
   // CROSSING RESET
-  // The core half of the handshake also restarts with the APB domain
-  logic apb_running;
+  // The core half of the handshake also restarts with the APB domain. Both
+  // reset ports meet ahead of one synchronizer, so that the reset of these
+  // flops comes from a single flop.
   logic crossing_rst_n;
 
-  rrd_reset_sync u_apb_reset_sync (
+  rrd_reset_sync u_crossing_reset_sync (
     .clk        (clk),
-    .rst_n      (presetn),
+    .rst_n      (core_reset_n && apb_reset_n),
     .test_mode  (test_mode),
-    .rst_n_sync (apb_running)
+    .rst_n_sync (crossing_rst_n)
   );
-
-  assign crossing_rst_n = rst_n && apb_running;
 
   // HANDSHAKE
   logic request;

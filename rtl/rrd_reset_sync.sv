@@ -19,7 +19,9 @@ module rrd_reset_sync (
     end
   end
 
-  // Scan drives the reset straight from the port
-  assign rst_n_sync = test_mode ? rst_n : second_stage;
+  // Scan drives the reset straight from the port. An AND-OR in place of a
+  // multiplexer, because second_stage is low whenever rst_n is, and the gate
+  // form cannot glitch as rst_n moves.
+  assign rst_n_sync = rst_n && (second_stage || test_mode);
 
 endmodule
