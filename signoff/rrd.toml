@@ -25,3 +25,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_request", "u_reg_cdc.core_acknowledge", "u_reg_cdc.irq"]
+reason = "request and acknowledge of the four-phase register handshake, and the interrupt level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_address", "u_regs.core_write", "u_regs.core_write_data"]
+reason = "held by the APB side while the request is high, and taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cdc.core_read_data"]
+reason = "held by the core side while the acknowledge is high, and taken by the APB side only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-flop reset synchronizer in each domain that uses the reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets high while it shifts"
