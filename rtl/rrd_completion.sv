@@ -129,9 +129,11 @@ module rrd_completion
     assign link_hit    = descriptor_valid && queue_nonempty[descriptor.queue] &&
                          queue_tail[descriptor.queue] == DESC_ID_WIDTH'(entry);
 
+    // Open in reset as well, so that done_q clears on clock edges when a
+    // simulation starts in reset with no reset edge
     rrd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_hit || deliver_hit || link_hit),
+      .enable      (write_hit || deliver_hit || link_hit || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

@@ -50,9 +50,12 @@ module rrd_landing
     assign entry_open_hit  = open && open_entry == LANDING_WIDTH'(entry);
     assign entry_clear_hit = clear && clear_entry == LANDING_WIDTH'(entry);
 
+    // The gate also opens in reset, so that the entry clears on clock edges
+    // as well. A simulation that starts in reset from a random state sees no
+    // reset edge.
     rrd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_open_hit || entry_clear_hit),
+      .enable      (entry_open_hit || entry_clear_hit || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

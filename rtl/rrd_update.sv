@@ -137,9 +137,11 @@ module rrd_update
     logic        gated_clk;
     logic [31:0] bits_q;
 
+    // Open in reset as well, so that the group clears on clock edges when a
+    // simulation starts in reset with no reset edge
     rrd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (toggle && toggle_slot[10:5] == 6'(group)),
+      .enable      ((toggle && toggle_slot[10:5] == 6'(group)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
