@@ -35,40 +35,62 @@ module rrd_completion
   logic [UNIT_COUNT_WIDTH-1:0] remaining;
   logic                        last_delivered;
 
+  logic [UNIT_COUNT_WIDTH-1:0] remaining_next;
+
   assign remaining      = entry_remaining[delivered.desc_id];
   assign last_delivered = remaining == UNIT_COUNT_WIDTH'(1);
+
+  // Decrement in two halves, the borrow taken from the low half as it stands
+  assign remaining_next = {remaining[13:7] - 7'(remaining[6:0] == '0), remaining[6:0] - 7'd1};
 
   // QUEUE LISTS
   logic [DESC_ID_WIDTH-1:0]    queue_head [QUEUES];
   logic [DESC_ID_WIDTH-1:0]    queue_tail [QUEUES];
   logic [QUEUES-1:0]           queue_nonempty;
   logic [QUEUES-1:0]           queue_single;
-  logic [QUEUES-1:0]           queue_ready;
+  logic [QUEUES-1:0]           queue_ready_now;
+  logic [QUEUES-1:0]           queue_ready;     // registered, one cycle behind
   logic [QUEUES-1:0]           queue_append;
   logic [QUEUES-1:0]           queue_pop;
   logic [$clog2(QUEUES)-1:0]   last_served;
   logic [$clog2(QUEUES)-1:0]   serve_queue;
   logic                        serve;
   logic [DESC_ID_WIDTH-1:0]    serve_id;
+  logic                        loading;
+  logic [$clog2(QUEUES)-1:0]   load_queue;
+  logic [DESC_ID_WIDTH-1:0]    load_id;
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
-    assign queue_ready[queue]  = queue_nonempty[queue] && entry_done[queue_head[queue]];
-    assign queue_append[queue] = descriptor_valid && descriptor.queue == 3'(queue);
-    assign queue_pop[queue]    = serve && serve_queue == 3'(queue);
+    assign queue_ready_now[queue] = queue_nonempty[queue] && entry_done[queue_head[queue]];
+    assign queue_append[queue]    = descriptor_valid && descriptor.queue == 3'(queue);
+    assign queue_pop[queue]       = serve && serve_queue == 3'(queue);
   end
 
-  // Round robin from the queue after the one served last
+  // Round robin: the lowest ready queue above the one served last, else the
+  // lowest ready queue
+  logic [QUEUES-1:0]         ready_above;
+  logic [$clog2(QUEUES)-1:0] pick_above;
+  logic [$clog2(QUEUES)-1:0] pick_any;
+
   always_comb begin
-    serve_queue = last_served;
-    for (int offset = QUEUES; offset >= 1; offset--) begin
-      if (queue_ready[3'(last_served + 3'(offset))]) begin
-        serve_queue = 3'(last_served + 3'(offset));
+    pick_above = '0;
+    pick_any   = '0;
+    for (int queue = QUEUES - 1; queue >= 0; queue--) begin
+      ready_above[queue] = queue_ready[queue] && 3'(queue) > last_served;
+      if (ready_above[queue]) begin
+        pick_above = 3'(queue);
+      end
+      if (queue_ready[queue]) begin
+        pick_any = 3'(queue);
       end
     end
   end
 
-  assign serve    = !cpl_valid && |queue_ready;
-  assign serve_id = queue_head[serve_queue];
+  // A completion is chosen only with the output and the loading stage empty,
+  // so queue_ready has caught up with the previous pop by then.
+  assign serve_queue = |ready_above ? pick_above : pick_any;
+  assign serve       = !cpl_valid && !loading && |queue_ready;
+  assign serve_id    = queue_head[serve_queue];
 
   // A queue also counts its entries, so that a pop and an append in one
   // cycle leave the right head.
@@ -79,8 +101,10 @@ module rrd_completion
       for (int queue = 0; queue < QUEUES; queue++) begin
         queue_count[queue] <= '0;
       end
+      queue_ready <= '0;
       last_served <= '0;
     end else begin
+      queue_ready <= queue_ready_now;
       for (int queue = 0; queue < QUEUES; queue++) begin
         queue_count[queue] <= queue_count[queue] + (DESC_ID_WIDTH + 1)'(queue_append[queue]) -
                               (DESC_ID_WIDTH + 1)'(queue_pop[queue]);
@@ -157,7 +181,7 @@ module rrd_completion
         index_error_q <= 1'b0;
         invalid_q     <= descriptor.unit_count == '0;
       end else if (deliver_hit) begin
-        remaining_q   <= remaining - 1'b1;
+        remaining_q   <= remaining_next;
         bad_q         <= bad_q || delivered.sector_bad;
         index_error_q <= index_error_q || delivered.index_error;
       end
@@ -176,25 +200,33 @@ module rrd_completion
   end
 
   // COMPLETION OUT
-  // A descriptor leaves its queue when its completion is loaded and frees
-  // its id when the completion transfers.
+  // A descriptor leaves its queue when it is chosen, is loaded into the
+  // output a cycle later, and frees its id when the completion transfers.
   logic [DESC_ID_WIDTH-1:0] cpl_id;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      loading      <= 1'b0;
+      load_queue   <= '0;
+      load_id      <= '0;
       cpl_valid    <= 1'b0;
       cpl_data     <= '0;
       cpl_id       <= '0;
       desc_free    <= 1'b0;
       desc_free_id <= '0;
     end else begin
-      cpl_valid    <= serve || (cpl_valid && !cpl_ready);
+      loading      <= serve;
+      cpl_valid    <= loading || (cpl_valid && !cpl_ready);
       desc_free    <= cpl_valid && cpl_ready;
       desc_free_id <= cpl_id;
       if (serve) begin
-        cpl_data <= {10'd0, entry_invalid[serve_id], entry_index_error[serve_id], entry_bad[serve_id],
-                     serve_queue, entry_tag[serve_id]};
-        cpl_id   <= serve_id;
+        load_queue <= serve_queue;
+        load_id    <= serve_id;
+      end
+      if (loading) begin
+        cpl_data <= {10'd0, entry_invalid[load_id], entry_index_error[load_id], entry_bad[load_id],
+                     load_queue, entry_tag[load_id]};
+        cpl_id   <= load_id;
       end
     end
   end

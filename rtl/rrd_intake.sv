@@ -66,26 +66,35 @@ module rrd_intake
   logic                        busy;
   logic                        accepted;
   logic [UNIT_WIDTH-1:0]       current_unit;
-  logic [2:0]                  first_sector;
-  logic [15:0]                 sectors_left;
+  logic [2:0]                  first_sector;  // of the current unit, 0 after the first
+  logic [15:0]                 sector_count;
   logic [UNIT_INDEX_WIDTH-1:0] unit_index;
+  logic [UNIT_INDEX_WIDTH-1:0] unit_number;   // unit_index plus one
+  logic [2:0]                  last_sector;   // of the last unit, from the cycle after acceptance
   logic [DESC_ID_WIDTH-1:0]    desc_id;
   logic [2:0]                  queue;
   logic [15:0]                 command_tag;
 
+  // The first unit is split before the unit count is known, so its end
+  // comes straight from the sector count. Later units compare against the
+  // count held in the descriptor register.
+  logic                        first_unit;
+  logic                        first_last;
+  logic [3:0]                  first_end;
   logic                        last_unit;
+  logic [2:0]                  high_sector;
   logic                        busy_next;
-  logic [3:0]                  end_sector;
   logic [7:0]                  requested;
 
-  // The unit ends the descriptor when first_sector plus sectors_left is 8 or less
-  assign last_unit  = sectors_left[15:4] == '0 && sectors_left[3:0] <= 4'd8 - 4'(first_sector);
-  assign end_sector = 4'(first_sector) + 4'(sectors_left[2:0]);
+  assign first_unit  = unit_index == '0;
+  assign first_last  = sector_count[15:4] == '0 && sector_count[3:0] <= 4'd8 - 4'(first_sector);
+  assign first_end   = 4'(first_sector) + sector_count[3:0] - 4'd1;
+  assign last_unit   = first_unit ? first_last : unit_number == descriptor.unit_count;
+  assign high_sector = !last_unit ? 3'd7 : first_unit ? first_end[2:0] : last_sector;
 
   always_comb begin
     for (int sector = 0; sector < 8; sector++) begin
-      requested[sector] = 3'(sector) >= first_sector &&
-                          (sectors_left[15:3] != '0 || 4'(sector) < end_sector);
+      requested[sector] = 3'(sector) >= first_sector && 3'(sector) <= high_sector;
     end
   end
 
@@ -108,21 +117,45 @@ module rrd_intake
     end
   end
 
+  // The unit address steps in three pieces, each carry taken from the
+  // pieces below as they stand, to keep the increment short.
+  logic [UNIT_WIDTH-1:0] next_unit;
+  logic                  carry_middle;
+  logic                  carry_high;
+
+  assign carry_middle = &current_unit[8:0];
+  assign carry_high   = carry_middle && &current_unit[22:9];
+  assign next_unit    = {current_unit[36:23] + 14'(carry_high),
+                         current_unit[22:9] + 14'(carry_middle),
+                         current_unit[8:0] + 9'd1};
+
   // Qualified by busy and accepted, no reset
   always_ff @(posedge clk) begin
     if (rd_accept) begin
       current_unit <= rd_desc[39:3];
       first_sector <= rd_desc[2:0];
-      sectors_left <= rd_desc[55:40];
+      sector_count <= rd_desc[55:40];
       unit_index   <= '0;
+      unit_number  <= UNIT_INDEX_WIDTH'(1);
       desc_id      <= id_pick;
       queue        <= rd_desc[58:56];
       command_tag  <= rd_desc[74:59];
     end else if (unit_take) begin
-      current_unit <= current_unit + 1'b1;
+      current_unit <= next_unit;
       first_sector <= '0;
-      sectors_left <= sectors_left - (16'd8 - 16'(first_sector));
       unit_index   <= unit_index + 1'b1;
+      unit_number  <= unit_number + 1'b1;
+    end
+  end
+
+  // Unit count and last sector, in the cycle after acceptance
+  logic [16:0] sector_span;
+
+  assign sector_span = 17'(first_sector) + 17'(sector_count) + 17'd7;
+
+  always_ff @(posedge clk) begin
+    if (accepted) begin
+      last_sector <= sector_span[2:0];
     end
   end
 
@@ -164,12 +197,6 @@ module rrd_intake
   end
 
   // DESCRIPTOR TO COMPLETION
-  // Computed in the cycle after acceptance, before the first split changes
-  // sectors_left.
-  logic [16:0] sector_span;
-
-  assign sector_span = 17'(first_sector) + 17'(sectors_left) + 17'd7;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       descriptor_valid <= 1'b0;
@@ -184,7 +211,7 @@ module rrd_intake
       descriptor.desc_id     <= desc_id;
       descriptor.queue       <= queue;
       descriptor.command_tag <= command_tag;
-      descriptor.unit_count  <= sectors_left == '0 ? '0 : sector_span[16:3];
+      descriptor.unit_count  <= sector_count == '0 ? '0 : sector_span[16:3];
     end
   end
 

@@ -72,6 +72,17 @@ module rrd_reg_cdc
 
   assign write_access = access && core_write;
 
+  // COUNTER STEP
+  // Three pieces, each carry taken from the pieces below as they stand, so
+  // that no carry ripples through all 32 bits in one cycle.
+  function automatic logic [31:0] count_step(input logic [31:0] value);
+    logic carry_middle;
+    logic carry_high;
+    carry_middle = &value[10:0];
+    carry_high   = carry_middle && &value[21:11];
+    return {value[31:22] + 10'(carry_high), value[21:11] + 11'(carry_middle), value[10:0] + 11'd1};
+  endfunction
+
   // REGISTERS
   logic [ERROR_BITS-1:0] error;
   logic [ERROR_BITS-1:0] irq_enable;
@@ -102,19 +113,19 @@ module rrd_reg_cdc
       if (write_access && core_address == ADDR_CORRECTED) begin
         corrected <= '0;
       end else if (count_corrected) begin
-        corrected <= corrected + 1'b1;
+        corrected <= count_step(corrected);
       end
 
       if (write_access && core_address == ADDR_UNITS) begin
         units <= '0;
       end else if (count_unit) begin
-        units <= units + 1'b1;
+        units <= count_step(units);
       end
 
       if (write_access && core_address == ADDR_HITS) begin
         hits <= '0;
       end else if (count_hit) begin
-        hits <= hits + 1'b1;
+        hits <= count_step(hits);
       end
 
       if (write_access && core_address == ADDR_INJECT) begin
