@@ -80,7 +80,7 @@ module rrd_intake
   // count held in the descriptor register.
   logic                        first_unit;
   logic                        first_last;
-  logic [3:0]                  first_end;
+  logic [2:0]                  first_end;
   logic                        last_unit;
   logic [2:0]                  high_sector;
   logic                        busy_next;
@@ -88,9 +88,9 @@ module rrd_intake
 
   assign first_unit  = unit_index == '0;
   assign first_last  = sector_count[15:4] == '0 && sector_count[3:0] <= 4'd8 - 4'(first_sector);
-  assign first_end   = 4'(first_sector) + sector_count[3:0] - 4'd1;
+  assign first_end   = first_sector + sector_count[2:0] - 3'd1;
   assign last_unit   = first_unit ? first_last : unit_number == descriptor.unit_count;
-  assign high_sector = !last_unit ? 3'd7 : first_unit ? first_end[2:0] : last_sector;
+  assign high_sector = !last_unit ? 3'd7 : first_unit ? first_end : last_sector;
 
   always_comb begin
     for (int sector = 0; sector < 8; sector++) begin
