@@ -112,26 +112,24 @@ module rrd_update
 
   // HELD SLOTS
   // A release clears its held bit through clear_pending in a cycle with no
-  // OPEN, so that each cycle toggles at most one bit. Set and clear are both
-  // toggles, because an OPEN sets only a free slot and a release clears only
-  // a held one.
+  // OPEN, so that each cycle writes at most one bit of the bitmap.
   logic [31:0]           held [GROUPS];
   logic                  clear_pending;
   logic [SLOT_WIDTH-1:0] clear_slot;
   logic                  slot_held;
   logic                  open_apply;
-  logic                  toggle;
-  logic [SLOT_WIDTH-1:0] toggle_slot;
-  logic [31:0]           toggle_bit;
+  logic                  held_write;
+  logic [SLOT_WIDTH-1:0] held_slot;
+  logic [31:0]           held_bit;
   logic                  release_transfer;
 
   assign slot_held = held[open_slot[10:5]][open_slot[4:0]] &&
                      !(clear_pending && clear_slot == open_slot);
 
   assign open_apply  = is_open && !landing_status_open && !slot_held;
-  assign toggle      = open_apply || clear_pending;
-  assign toggle_slot = open_apply ? open_slot : clear_slot;
-  assign toggle_bit  = 32'(1) << toggle_slot[4:0];
+  assign held_write = open_apply || clear_pending;
+  assign held_slot  = open_apply ? open_slot : clear_slot;
+  assign held_bit   = 32'(1) << held_slot[4:0];
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_held
     logic        gated_clk;
@@ -141,7 +139,7 @@ module rrd_update
     // simulation starts in reset with no reset edge
     rrd_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((toggle && toggle_slot[10:5] == 6'(group)) || !rst_n),
+      .enable      ((held_write && held_slot[10:5] == 6'(group)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -150,7 +148,7 @@ module rrd_update
       if (!rst_n) begin
         bits_q <= '0;
       end else begin
-        bits_q <= bits_q ^ toggle_bit;
+        bits_q <= (bits_q & ~held_bit) | (open_apply ? held_bit : '0);
       end
     end
 
