@@ -144,6 +144,10 @@ Stalls
   while 32 descriptors are outstanding, while every tracker entry is
   counted as in use and during reset and the clear. The intake counts an
   entry in use from the split of its unit until the tracker frees it.
+  ``rd_ready`` is registered, so it is also low in the cycle in which the
+  last unit of a descriptor is split, and back-to-back descriptors leave
+  one idle split cycle between them. A descriptor's ID is free again one
+  cycle after its completion transfers.
 - The tracker queues map-table requests and all-fresh units in decision
   order when ``mt_ready`` is low or no assembly slot is free.
 
@@ -358,8 +362,9 @@ in both, synchronized into ``pclk`` as ``apb_irq``.
 
 Each side watches the other side's reset. The APB side resynchronizes
 ``rst_n`` on ``pclk`` (asynchronous assert, two-flop release, one more
-flop before use), and the core half of the crossing is reset by ``presetn``
-resynchronized on ``clk`` as well as by the core reset.
+flop before use). The core half of the crossing has a reset synchronizer
+of its own on ``clk``, fed by ``rst_n`` and ``presetn`` together, so that
+either reset clears it.
 
 Reset of each domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -374,15 +379,17 @@ core alone   Every core-domain flop is cleared at once, including the lookup
              pipeline, landing table, tracker, release table, assembly slots,
              the core registers and the core half of the crossing. From the
              first ``pclk`` edge after ``rst_n`` falls, an access to a
-             core-domain register completes at once with ``apb_pslverr``, and
-             an access already waiting for the core is ended the same way at
-             the next ``pclk`` edge. ``ID`` and unmapped addresses answer
-             normally. After release the core leaves reset at edge 2, the
-             clear writes sets 0 to 511 at SRAM edges 4 to 515, and
-             ``rd_ready`` and ``iu_ready`` rise at edge 515. The APB side
-             serves core-domain registers again from its third ``pclk`` edge
-             that samples ``rst_n`` high, so ``STATUS`` can be read during the
-             clear.
+             core-domain register completes at once with ``apb_pslverr``. An
+             access that had already sent its request to the core ends with
+             ``apb_pslverr`` one to two ``pclk`` cycles later. ``ID`` and
+             unmapped addresses answer normally. No APB flop is reset by
+             ``rst_n``, but ``apb_irq`` falls within three ``pclk`` cycles,
+             because the core reset clears ``ERROR`` and ``IRQ_ENABLE``.
+             After release the core leaves reset at edge 2, the clear writes
+             sets 0 to 511 at SRAM edges 4 to 515, and ``rd_ready`` and
+             ``iu_ready`` rise at edge 515. The APB side serves core-domain
+             registers again from its third ``pclk`` edge that samples
+             ``rst_n`` high, so ``STATUS`` can be read during the clear.
 APB alone    The APB domain is cleared at once, with ``apb_pready``,
              ``apb_pslverr`` and ``apb_irq`` low, and so is the core half of
              the crossing. An access in progress is abandoned. A write whose
