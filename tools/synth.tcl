@@ -59,6 +59,11 @@ foreach sdc [setting SYNTH_SDC] {
   read_sdc {*}$read_dirs $sdc
 }
 
+# LAYOUT ESTIMATE
+# The estimate leaves out the grade's late derate (1.113 on cells at the slow corner), so it is given
+# here, and the aim is cut to 0.84 of the period to leave room for the clock skew of a large tree.
+set_layout_estimate -figures {derate 0.113 aim 0.84}
+
 # BUILD
 file delete -force $out_dir/stages
 synthesize -stages $out_dir/stages
