@@ -364,10 +364,14 @@ it on either side of any core-domain link.
 event                  behaviour
 =====================  ==========================================================
 ``rst_n`` low          Every core-domain state is cleared. Every valid and ready
-                       output of the core domain is low. ``apb_irq`` and the
-                       APB-domain registers are not affected. An APB access to a
-                       core-domain register completes at once with
-                       ``apb_pslverr``.
+                       output of the core domain is low. No APB-domain flop is
+                       reset, but ``apb_irq`` falls within three ``pclk`` cycles,
+                       because the core reset clears ``ERROR`` and
+                       ``IRQ_ENABLE``. An APB access to a core-domain register
+                       that starts during the reset completes in its first
+                       access cycle with ``apb_pslverr``. One that had already
+                       started completes with ``apb_pslverr`` within two ``pclk``
+                       cycles of the reset's assertion.
 ``rst_n`` release      Two ``clk`` cycles later the index clear starts. It writes
                        an invalid entry, with its check bits, into every set of
                        the four ways, taking 512 cycles. ``rd_ready`` and
