@@ -101,7 +101,6 @@ module rrd_top
   decision_t                                 decision;
   logic [1:0]                                entries_freed;
   logic [7:0]                                tracker_in_use;
-  logic [RELEASE_ENTRIES-1:0]                release_valid;
   logic [RELEASE_ENTRIES-1:0][SLOT_WIDTH-1:0] release_slot;
   logic [RELEASE_ENTRIES-1:0]                release_busy;
   logic                                      delivered_valid;
@@ -290,7 +289,6 @@ module rrd_top
     .decision_valid       (decision_valid),
     .decision_fresh       (decision.fresh),
     .decision_slot        (decision.slot),
-    .release_valid        (release_valid),
     .release_slot         (release_slot),
     .release_busy         (release_busy),
     .release_count        (release_count),

@@ -43,7 +43,6 @@ module rrd_update
   input  logic                                       decision_valid,
   input  logic [7:0]                                 decision_fresh,
   input  logic [SLOT_WIDTH-1:0]                      decision_slot,
-  output logic [RELEASE_ENTRIES-1:0]                 release_valid,
   output logic [RELEASE_ENTRIES-1:0][SLOT_WIDTH-1:0] release_slot,
   input  logic [RELEASE_ENTRIES-1:0]                 release_busy,
   output logic [3:0]                                 release_count,
@@ -300,6 +299,7 @@ module rrd_update
   assign landing_clear_entry = rmw_entry;
 
   // RELEASE TABLE
+  logic [RELEASE_ENTRIES-1:0] release_valid;
   logic [RELEASE_ENTRIES-1:0] release_free;    // no reader left
   logic [RELEASE_ENTRIES-1:0] release_insert;
   logic [RELEASE_ENTRIES-1:0] release_remove;
