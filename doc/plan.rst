@@ -564,6 +564,17 @@ corner, 0.38 ns on address at the fast corner).
 
 The assembly banks follow the same rules as the index ways.
 
+Logic paths
+~~~~~~~~~~~
+
+Synthesis times the netlist with the grade's late derate and aims for
+every path to arrive by 0.84 of the period, 6.46 ns at the slow corner.
+That leaves about 1 ns of the 7.692 ns cycle, beyond the 0.23 ns of
+uncertainty, for the skew of a five-level tree, placement and wire. The
+aim costs about 0.4% in area. Wide carry chains (the 32-bit counters and
+the 37-bit unit address of the intake) are therefore split into pieces
+with their carries taken from the pieces below.
+
 Floorplan
 ---------
 
