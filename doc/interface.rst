@@ -338,9 +338,10 @@ the transfer of its release on ``iu_rel_``. After a core reset every slot is
 free.
 
 ``iu_ready`` is low during reset and the index clear, while the release
-table is full, and for the cycles in which an accepted LAND or EVICT reads
-and writes the index (at most 5 cycles from acceptance). An OPEN is taken
-in one cycle.
+table is full, and for the cycles in which an accepted update reads and
+writes the index (at most 5 cycles from acceptance). Every operation reads
+the index first: OPEN for the slot's held bit, LAND and EVICT for the ways
+of the set.
 
 Slot release
 ------------
