@@ -225,6 +225,38 @@ proc adopt_new_cells {} {
   puts "regions: $adopted new cells joined the region of their neighbours"
 }
 
+proc adopt_cells_inside {regions} {
+  set block [ord::get_db_block]
+  foreach name $regions {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+      error "regions: no region $name"
+    }
+    set group [lindex [$region getGroups] 0]
+    set boxes {}
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set adopted 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+      }
+      set bbox [$inst getBBox]
+      set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+      set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+      foreach box $boxes {
+        if {[inside $x $y $box]} {
+          $group addInst $inst
+          incr adopted
+          break
+        }
+      }
+    }
+    puts "regions: $adopted cells placed inside $name joined it"
+  }
+}
+
 # Density caps steer the global placer alone; the legalizer would take them for hard blockages.
 proc remove_density_caps {} {
   foreach blockage [[ord::get_db_block] getBlockages] {

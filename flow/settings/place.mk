@@ -5,6 +5,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_SEED = 1
 
 # DETAILED PLACEMENT
+# Fences that take in the repair buffers that land inside them. Without that, nets that cross the
+# fence lose their buffers to its edges in legalization.
+export ADOPTING_FENCES = TRACKER
 # Repair keeps a margin under the grade's transition limit, which later wires eat into.
 export REPAIR_SLEW_MARGIN = 10
 export REPAIR_CAP_MARGIN  = 10
