@@ -1,4 +1,4 @@
-include = "signoff/rrd.limits.toml"
+include = ["signoff/rrd.limits.toml", "signoff/rrd_power.toml"]
 design = "design.json"
 
 [files]
