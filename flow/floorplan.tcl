@@ -56,16 +56,10 @@ if {[dict size $by_key] > 0} {
 set halo [setting MACRO_HALO]
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 10
 
-# TIE CELLS
-# Every tied pin gets a tie cell of its own next to it, so the SRAMs' test inputs don't share one net.
-foreach port [list [setting TIEHI_CELL_AND_PORT] [setting TIELO_CELL_AND_PORT]] {
-  lassign $port cell pin
-  repair_tie_fanout -separation 1 $cell/$pin
-}
-
 # KEEP-OUT STRIPS
 # One exclusive region a band, with a box at each of its two pin edges. Members are the registers
-# that capture DOUT or drive the SRAM inputs, the gates between them and the pins, and the tie cells.
+# that capture DOUT or drive the SRAM inputs, the gates between them and the pins, and the tie cells
+# of their own.
 set twins {}
 foreach pair [setting SCAN_TWINS] {
   lassign [split $pair :] plain scan
@@ -123,10 +117,14 @@ proc trace_pin {iterm depth} {
   if {[$master isBlock]} {
     return {}
   }
-  if {[$master isSequential] || [string match *tie* [$master getName]]} {
+  if {[$master isSequential]} {
     return [list $inst]
   }
-  if {$depth > 0 && [llength [$net getITerms]] <= 8} {
+  set small [expr {[llength [$net getITerms]] <= 8}]
+  if {$small && [string match *tie* [$master getName]]} {
+    return [list $inst]
+  }
+  if {$depth > 0 && $small} {
     lappend found $inst
     foreach input [$inst getITerms] {
       if {[$input isInputSignal]} {

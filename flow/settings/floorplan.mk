@@ -1,9 +1,10 @@
 # OUTLINE
-# 1,814.40 um is 480 rows. The core keeps 35 um to the die on each side, on the site and row grid.
-# The outline is sized for OUTLINE_UTIL of the core less the macros.
+# Sized for OUTLINE_UTIL of the core less the macros from the first full synthesis, whose cells
+# take 2.50 mm2 with scan flops, at 1.4:1. The die is 545 rows of 3.78 um high, and the core
+# keeps 35 um to the die on each side, on the site and row grid.
 export OUTLINE_UTIL = 0.66
-export DIE_AREA   = 0 0 2540.16 1814.40
-export CORE_AREA  = 35.04 34.02 2505.12 1780.38
+export DIE_AREA   = 0 0 2877.60 2060.10
+export CORE_AREA  = 35.04 34.02 2842.56 2026.08
 export PLACE_SITE = CoreSite
 
 # TRACKS

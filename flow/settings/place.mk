@@ -1,5 +1,7 @@
 # GLOBAL PLACEMENT
-export PLACE_DENSITY = 0.70
+# The column takes about three quarters of its area with the tracker fence at 70%, so the target
+# density must allow more than that around the fence.
+export PLACE_DENSITY = 0.78
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_SEED = 1
