@@ -37,13 +37,13 @@ FAIL  every flop is a scan flop
 FAIL  chain scan_in[0] at most 1000 flops in one domain
 FAIL  every scan flop on a chain
 FAIL  core utilization" \
-    --def tests/cases/floorplan_bad.def --settings flow/settings
+    --def tests/cases/floorplan_bad.def --settings tests/cases/floorplan_settings
 
 expect_failure "missing layout" "FAIL  floorplan check cannot run" \
-    --def tests/cases/no_such_layout.def --settings flow/settings
+    --def tests/cases/no_such_layout.def --settings tests/cases/floorplan_settings
 
 expect_failure "unreadable layout" "FAIL  floorplan check cannot run: DEF COMPONENTS: cannot read" \
-    --def tests/cases/floorplan_unreadable.def --settings flow/settings
+    --def tests/cases/floorplan_unreadable.def --settings tests/cases/floorplan_settings
 
 expect_failure "missing settings" "FAIL  floorplan check cannot run: no settings files" \
     --def tests/cases/floorplan_bad.def --settings tests/cases/no_such_settings
