@@ -363,5 +363,308 @@ module rrd_top
   );
 
   // DATA PATH
+  logic                          request_push_valid;
+  logic [UNIT_WIDTH-1:0]         request_push_unit;
+  logic [7:0]                    request_push_mask;
+  logic [TAG_WIDTH-1:0]          request_push_tag;
+  logic                          request_room;
+  logic                          request_sent_valid;
+  logic [TAG_WIDTH-1:0]          request_sent_tag;
+
+  logic [TAG_WIDTH-1:0]          media_lookup_tag;
+  logic                          media_lookup_waiting;
+  unit_info_t                    media_lookup_info;
+  logic                          media_bind_request;
+  logic [TAG_WIDTH-1:0]          media_bind_tag;
+  unit_info_t                    media_bind_info;
+  logic                          media_bind_grant;
+
+  logic                          slot_free;
+  logic [ASM_SLOT_WIDTH-1:0]     free_slot;
+  logic                          take_valid;
+  unit_info_t                    take_info;
+  logic [ASM_SLOTS-1:0]          slot_valid;
+  unit_info_t [ASM_SLOTS-1:0]    slot_info;
+  logic [ASM_SLOTS-1:0]          slot_complete;
+  logic [ASM_SLOTS-1:0][7:0]     slot_bad;
+  logic [ASM_SLOTS-1:0]          slot_reading;
+  logic [ASM_SLOTS-1:0]          slot_streaming;
+
+  logic                          media_beat_valid;
+  logic [ASM_SLOT_WIDTH-1:0]     media_beat_slot;
+  logic [2:0]                    media_beat_sector;
+  logic [4:0]                    media_beat_index;
+  logic [BEAT_WIDTH-1:0]         media_beat_data;
+  logic                          media_beat_last;
+  logic [15:0]                   media_beat_guard;
+  logic                          buffer_beat_valid;
+  logic                          buffer_beat_ready;
+  logic [ASM_SLOT_WIDTH-1:0]     buffer_beat_slot;
+  logic [2:0]                    buffer_beat_sector;
+  logic [4:0]                    buffer_beat_index;
+  logic [BEAT_WIDTH-1:0]         buffer_beat_data;
+  logic                          buffer_beat_error;
+  logic                          buffer_beat_last;
+  logic [15:0]                   buffer_beat_guard;
+
+  logic                          media_write;
+  logic [BANK_WIDTH-1:0]         media_write_bank;
+  logic [ROW_WIDTH-1:0]          media_write_row;
+  logic [BEAT_WIDTH-1:0]         media_write_data;
+  logic                          buffer_write;
+  logic [BANK_WIDTH-1:0]         buffer_write_bank;
+  logic [ROW_WIDTH-1:0]          buffer_write_row;
+  logic [BEAT_WIDTH-1:0]         buffer_write_data;
+  logic                          media_done;
+  logic [ASM_SLOT_WIDTH-1:0]     media_done_slot;
+  logic [2:0]                    media_done_sector;
+  logic                          media_done_bad;
+  logic                          buffer_done;
+  logic [ASM_SLOT_WIDTH-1:0]     buffer_done_slot;
+  logic [2:0]                    buffer_done_sector;
+  logic                          buffer_done_bad;
+
+  logic                          dma_read_valid;
+  logic                          dma_read_ready;
+  logic [ASM_SLOT_WIDTH-1:0]     dma_read_slot;
+  logic [ROW_WIDTH-1:0]          dma_read_row;
+  logic                          dma_read_last;
+  logic                          dma_read_data_valid;
+  logic [BEAT_WIDTH-1:0]         dma_read_data;
+
+  logic                          guard_error;
+  logic                          response_error;
+  logic                          tag_error;
+  logic                          id_error;
+
+  always_comb begin
+    error_event                = '0;
+    error_event[ERR_GUARD]     = guard_error;
+    error_event[ERR_RESP]      = response_error;
+    error_event[ERR_MEDIA_TAG] = tag_error;
+    error_event[ERR_READ_ID]   = id_error;
+  end
+
+  // TRACKER
+  rrd_tracker u_tracker (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .decision_valid (decision_valid),
+    .decision       (decision),
+    .entries_freed  (entries_freed),
+    .tracker_in_use (tracker_in_use),
+    .push_valid     (request_push_valid),
+    .push_unit      (request_push_unit),
+    .push_mask      (request_push_mask),
+    .push_tag       (request_push_tag),
+    .request_room   (request_room),
+    .sent_valid     (request_sent_valid),
+    .sent_tag       (request_sent_tag),
+    .lookup_tag     (media_lookup_tag),
+    .lookup_waiting (media_lookup_waiting),
+    .lookup_info    (media_lookup_info),
+    .bind_request   (media_bind_request),
+    .bind_tag       (media_bind_tag),
+    .bind_info      (media_bind_info),
+    .bind_grant     (media_bind_grant),
+    .slot_free      (slot_free),
+    .take_valid     (take_valid),
+    .take_info      (take_info),
+    .slot_reading   (slot_reading),
+    .slot_info      (slot_info),
+    .release_slot   (release_slot),
+    .release_busy   (release_busy)
+  );
+
+  // MAP-TABLE REQUESTS
+  rrd_request u_request (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .push_valid   (request_push_valid),
+    .push_unit    (request_push_unit),
+    .push_mask    (request_push_mask),
+    .push_tag     (request_push_tag),
+    .request_room (request_room),
+    .sent_valid   (request_sent_valid),
+    .sent_tag     (request_sent_tag),
+    .mt_valid     (mt_valid),
+    .mt_ready     (mt_ready),
+    .mt_req       (mt_req)
+  );
+
+  // BUFFER READS
+  rrd_fetch u_fetch (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .slot_valid     (slot_valid),
+    .slot_info      (slot_info),
+    .take_valid     (take_valid),
+    .take_slot      (free_slot),
+    .bm_arvalid     (bm_arvalid),
+    .bm_arready     (bm_arready),
+    .bm_araddr      (bm_araddr),
+    .bm_arid        (bm_arid),
+    .bm_arlen       (bm_arlen),
+    .bm_arsize      (bm_arsize),
+    .bm_arburst     (bm_arburst),
+    .bm_rvalid      (bm_rvalid),
+    .bm_rready      (bm_rready),
+    .bm_rdata       (bm_rdata),
+    .bm_rid         (bm_rid),
+    .bm_rresp       (bm_rresp),
+    .bm_rlast       (bm_rlast),
+    .bm_ruser       (bm_ruser),
+    .buffer_valid   (buffer_beat_valid),
+    .buffer_ready   (buffer_beat_ready),
+    .buffer_slot    (buffer_beat_slot),
+    .buffer_sector  (buffer_beat_sector),
+    .buffer_beat    (buffer_beat_index),
+    .buffer_data    (buffer_beat_data),
+    .buffer_error   (buffer_beat_error),
+    .buffer_last    (buffer_beat_last),
+    .buffer_guard   (buffer_beat_guard),
+    .error_response (response_error),
+    .error_id       (id_error)
+  );
+
+  // MEDIA RETURN
+  rrd_media u_media (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .mr_valid       (mr_valid),
+    .mr_ready       (mr_ready),
+    .mr_data        (mr_data),
+    .mr_tag         (mr_tag),
+    .mr_sector      (mr_sector),
+    .mr_last        (mr_last),
+    .mr_guard       (mr_guard),
+    .lookup_tag     (media_lookup_tag),
+    .lookup_waiting (media_lookup_waiting),
+    .lookup_info    (media_lookup_info),
+    .bind_request   (media_bind_request),
+    .bind_tag       (media_bind_tag),
+    .bind_info      (media_bind_info),
+    .bind_grant     (media_bind_grant),
+    .free_slot      (free_slot),
+    .beat_valid     (media_beat_valid),
+    .beat_slot      (media_beat_slot),
+    .beat_sector    (media_beat_sector),
+    .beat_index     (media_beat_index),
+    .beat_data      (media_beat_data),
+    .beat_last      (media_beat_last),
+    .beat_guard     (media_beat_guard),
+    .error_tag      (tag_error)
+  );
+
+  // SPLICE
+  rrd_splice u_splice (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .media_valid        (media_beat_valid),
+    .media_slot         (media_beat_slot),
+    .media_sector       (media_beat_sector),
+    .media_beat         (media_beat_index),
+    .media_data         (media_beat_data),
+    .media_last         (media_beat_last),
+    .media_guard        (media_beat_guard),
+    .buffer_valid       (buffer_beat_valid),
+    .buffer_ready       (buffer_beat_ready),
+    .buffer_slot        (buffer_beat_slot),
+    .buffer_sector      (buffer_beat_sector),
+    .buffer_beat        (buffer_beat_index),
+    .buffer_data        (buffer_beat_data),
+    .buffer_error       (buffer_beat_error),
+    .buffer_last        (buffer_beat_last),
+    .buffer_guard       (buffer_beat_guard),
+    .media_write        (media_write),
+    .media_write_bank   (media_write_bank),
+    .media_write_row    (media_write_row),
+    .media_write_data   (media_write_data),
+    .buffer_write       (buffer_write),
+    .buffer_write_bank  (buffer_write_bank),
+    .buffer_write_row   (buffer_write_row),
+    .buffer_write_data  (buffer_write_data),
+    .media_done         (media_done),
+    .media_done_slot    (media_done_slot),
+    .media_done_sector  (media_done_sector),
+    .media_done_bad     (media_done_bad),
+    .buffer_done        (buffer_done),
+    .buffer_done_slot   (buffer_done_slot),
+    .buffer_done_sector (buffer_done_sector),
+    .buffer_done_bad    (buffer_done_bad),
+    .error_guard        (guard_error)
+  );
+
+  // ASSEMBLY
+  rrd_assembly u_assembly (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .slot_free          (slot_free),
+    .free_slot          (free_slot),
+    .take_valid         (take_valid),
+    .take_info          (take_info),
+    .slot_streaming     (slot_streaming),
+    .slot_valid         (slot_valid),
+    .slot_info          (slot_info),
+    .slot_complete      (slot_complete),
+    .slot_bad           (slot_bad),
+    .slot_reading       (slot_reading),
+    .media_write        (media_write),
+    .media_write_bank   (media_write_bank),
+    .media_write_row    (media_write_row),
+    .media_write_data   (media_write_data),
+    .buffer_write       (buffer_write),
+    .buffer_write_bank  (buffer_write_bank),
+    .buffer_write_row   (buffer_write_row),
+    .buffer_write_data  (buffer_write_data),
+    .media_done         (media_done),
+    .media_done_slot    (media_done_slot),
+    .media_done_sector  (media_done_sector),
+    .media_done_bad     (media_done_bad),
+    .buffer_done        (buffer_done),
+    .buffer_done_slot   (buffer_done_slot),
+    .buffer_done_sector (buffer_done_sector),
+    .buffer_done_bad    (buffer_done_bad),
+    .read_valid         (dma_read_valid),
+    .read_ready         (dma_read_ready),
+    .read_slot          (dma_read_slot),
+    .read_row           (dma_read_row),
+    .read_last          (dma_read_last),
+    .read_data_valid    (dma_read_data_valid),
+    .read_data          (dma_read_data)
+  );
+
+  // HOST STREAM
+  rrd_dma u_dma (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .slot_valid      (slot_valid),
+    .slot_complete   (slot_complete),
+    .slot_info       (slot_info),
+    .slot_bad        (slot_bad),
+    .read_valid      (dma_read_valid),
+    .read_ready      (dma_read_ready),
+    .read_slot       (dma_read_slot),
+    .read_row        (dma_read_row),
+    .read_last       (dma_read_last),
+    .read_data_valid (dma_read_data_valid),
+    .read_data       (dma_read_data),
+    .hs_tvalid       (hs_tvalid),
+    .hs_tready       (hs_tready),
+    .hs_tdata        (hs_tdata),
+    .hs_tlast        (hs_tlast),
+    .hs_tid          (hs_tid),
+    .hs_tuser        (hs_tuser),
+    .delivered_valid (delivered_valid),
+    .delivered       (delivered),
+    .started         (slot_streaming)
+  );
 
 endmodule

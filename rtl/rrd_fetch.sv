@@ -1,0 +1,257 @@
+// Buffer-manager reads of the fresh sectors of each assembly slot.
+module rrd_fetch
+  import rrd_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  // assembly slots
+  input  logic [ASM_SLOTS-1:0]      slot_valid,
+  input  unit_info_t [ASM_SLOTS-1:0] slot_info,
+  input  logic                      take_valid,
+  input  logic [ASM_SLOT_WIDTH-1:0] take_slot,
+
+  // read address
+  output logic                      bm_arvalid,
+  input  logic                      bm_arready,
+  output logic [31:0]               bm_araddr,
+  output logic [2:0]                bm_arid,
+  output logic [7:0]                bm_arlen,
+  output logic [2:0]                bm_arsize,
+  output logic [1:0]                bm_arburst,
+
+  // read data
+  input  logic                      bm_rvalid,
+  output logic                      bm_rready,
+  input  logic [BEAT_WIDTH-1:0]     bm_rdata,
+  input  logic [2:0]                bm_rid,
+  input  logic [1:0]                bm_rresp,
+  input  logic                      bm_rlast,
+  input  logic [15:0]               bm_ruser,
+
+  // beats to the splice
+  output logic                      buffer_valid,
+  input  logic                      buffer_ready,
+  output logic [ASM_SLOT_WIDTH-1:0] buffer_slot,
+  output logic [2:0]                buffer_sector,
+  output logic [4:0]                buffer_beat,
+  output logic [BEAT_WIDTH-1:0]     buffer_data,
+  output logic                      buffer_error,
+  output logic                      buffer_last,
+  output logic [15:0]               buffer_guard,
+
+  output logic                      error_response,
+  output logic                      error_id
+);
+
+  // Each burst is one sector: 32 beats of 16 bytes, incrementing.
+  assign bm_arlen   = 8'd31;
+  assign bm_arsize  = 3'd4;
+  assign bm_arburst = 2'd1;
+
+  // PER-SLOT SEQUENCE
+  // issued marks the sectors whose burst has been put on AR, received those
+  // whose last beat has gone to the splice. Bursts of one ID return in
+  // order, so the lowest sector issued and not received is the one arriving.
+  logic [7:0]           issued   [ASM_SLOTS];
+  logic [7:0]           received [ASM_SLOTS];
+  logic [4:0]           beat     [ASM_SLOTS];
+  logic [ASM_SLOTS-1:0] issue_select;
+  logic [7:0]           issue_sector_bit;
+  logic [ASM_SLOTS-1:0] receive_select;
+  logic                 receive_last;
+  logic [7:0]           receive_sector_bit;
+
+  for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_sequence
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issued[k]   <= '0;
+        received[k] <= '0;
+        beat[k]     <= '0;
+      end else if (take_valid && take_slot == ASM_SLOT_WIDTH'(k)) begin
+        issued[k]   <= '0;
+        received[k] <= '0;
+        beat[k]     <= '0;
+      end else begin
+        if (issue_select[k]) begin
+          issued[k] <= issued[k] | issue_sector_bit;
+        end
+        if (receive_select[k]) begin
+          beat[k] <= receive_last ? 5'd0 : beat[k] + 5'd1;
+          if (receive_last) begin
+            received[k] <= received[k] | receive_sector_bit;
+          end
+        end
+      end
+    end
+  end
+
+  // ADDRESS ISSUE
+  // Slots take AR in turn, starting after the one served last. Each issues
+  // its fresh sectors in ascending order.
+  logic [ASM_SLOTS-1:0]      pending;
+  logic [ASM_SLOTS-1:0]      after_last;
+  logic [ASM_SLOTS-1:0]      candidates;
+  logic [ASM_SLOTS-1:0]      pick;
+  logic [ASM_SLOT_WIDTH-1:0] pick_index;
+  logic [7:0]                pick_sectors;
+  logic [2:0]                pick_sector;
+  logic [ASM_SLOT_WIDTH-1:0] last_served;
+  logic                      address_load;
+
+  for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_pending
+    assign pending[k] = slot_valid[k] && (slot_info[k].fresh & ~issued[k]) != 8'd0;
+  end
+
+  assign after_last   = pending & ~((ASM_SLOTS'(2) << last_served) - ASM_SLOTS'(1));
+  assign candidates   = (after_last != '0) ? after_last : pending;
+  assign pick         = candidates & ~(candidates - ASM_SLOTS'(1));
+  assign pick_index   = {|pick[7:4], |{pick[7:6], pick[3:2]}, |{pick[7], pick[5], pick[3], pick[1]}};
+  assign pick_sectors = slot_info[pick_index].fresh & ~issued[pick_index];
+
+  always_comb begin
+    pick_sector = 3'd0;
+    for (int s = 7; s >= 0; s--) begin
+      if (pick_sectors[s]) begin
+        pick_sector = 3'(s);
+      end
+    end
+  end
+
+  assign address_load     = !bm_arvalid || bm_arready;
+  assign issue_select     = address_load ? pick : '0;
+  assign issue_sector_bit = 8'd1 << pick_sector;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bm_arvalid  <= 1'b0;
+      last_served <= '0;
+    end else if (address_load) begin
+      bm_arvalid <= pending != '0;
+      if (pending != '0) begin
+        last_served <= pick_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_load && pending != '0) begin
+      bm_araddr <= {9'd0, slot_info[pick_index].slot, pick_sector, 9'd0};
+      bm_arid   <= pick_index;
+    end
+  end
+
+  // READ DATA SKID
+  typedef struct packed {
+    logic [2:0]            id;
+    logic [BEAT_WIDTH-1:0] data;
+    logic [1:0]            resp;
+    logic                  last;
+    logic [15:0]           user;
+  } read_beat_t;
+
+  read_beat_t incoming;
+  read_beat_t head;
+  read_beat_t spare;
+  logic       head_valid;
+  logic       spare_valid;
+  logic       accept;
+  logic       advance;
+  logic       consume;
+  logic       head_clk;
+  logic       spare_clk;
+
+  assign incoming.id   = bm_rid;
+  assign incoming.data = bm_rdata;
+  assign incoming.resp = bm_rresp;
+  assign incoming.last = bm_rlast;
+  assign incoming.user = bm_ruser;
+
+  assign accept  = bm_rvalid && bm_rready;
+  assign advance = !head_valid || consume;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      bm_rready   <= 1'b0;
+    end else begin
+      if (advance) begin
+        head_valid  <= spare_valid || accept;
+        spare_valid <= 1'b0;
+        bm_rready   <= 1'b1;
+      end else if (accept) begin
+        spare_valid <= 1'b1;
+        bm_rready   <= 1'b0;
+      end else begin
+        bm_rready   <= !spare_valid;
+      end
+    end
+  end
+
+  rrd_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (advance && (spare_valid || accept)),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  rrd_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (!advance && accept),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= spare_valid ? spare : incoming;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare <= incoming;
+  end
+
+  // READ DATA DISPATCH
+  // Data for an ID with no burst outstanding is dropped and flagged.
+  logic [7:0] awaited;
+  logic       outstanding;
+  logic       drop;
+
+  assign awaited     = issued[head.id] & ~received[head.id];
+  assign outstanding = awaited != 8'd0;
+  assign drop        = head_valid && !outstanding;
+  assign consume     = drop || (buffer_valid && buffer_ready);
+
+  always_comb begin
+    buffer_sector = 3'd0;
+    for (int s = 7; s >= 0; s--) begin
+      if (awaited[s]) begin
+        buffer_sector = 3'(s);
+      end
+    end
+  end
+
+  assign buffer_valid = head_valid && outstanding;
+  assign buffer_slot  = head.id;
+  assign buffer_beat  = beat[head.id];
+  assign buffer_data  = head.data;
+  assign buffer_error = head.resp != 2'd0;
+  assign buffer_last  = head.last;
+  assign buffer_guard = head.user;
+
+  assign receive_select     = (buffer_valid && buffer_ready) ? (ASM_SLOTS'(1) << head.id) : '0;
+  assign receive_last       = head.last;
+  assign receive_sector_bit = 8'd1 << buffer_sector;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_response <= 1'b0;
+      error_id       <= 1'b0;
+    end else begin
+      error_response <= buffer_valid && buffer_ready && buffer_error;
+      error_id       <= drop;
+    end
+  end
+
+endmodule
