@@ -4,7 +4,8 @@ Ornans-RRD design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets, and every
 fault found is listed here with its fix and the test or run that covers
-it. Findings of the protocol models are added in the same form.
+it. Rows M1 to M6 are the findings of the protocol models, which check the
+ordering rules at the smallest size at which requests collide.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +143,59 @@ it. Findings of the protocol models are added in the same form.
        to the TopMetal2 crossings is the chip's, and the integration notes
        state the feed points and pitch assumed.
      - sign-off's ir check with sources at the stated crossings
+   * - M1
+     - Slot X waits on ``iu_rel_`` with the release table full, so
+       ``iu_ready`` is low. The write path offers OPEN of X, then takes the
+       release of X, and the OPEN transfers afterwards. The redirector sees
+       a free slot and accepts the OPEN, although the write path offered
+       it before the release.
+     - low
+     - None in the redirector, which can judge an OPEN only when it takes
+       it. The write path offers an OPEN of a slot no earlier than the
+       cycle in which it takes that slot's release. The integration notes
+       state it.
+     - landing run, sequences T4 and T5
+   * - M2
+     - The R1 sequence under the original rule: the EVICT of way 1 is held
+       while a read of U still hits X, LAND E waits behind the EVICT, and
+       the read waits for LAND E, so the block deadlocks.
+     - high
+     - Rule 4 of the plan, as for R1.
+     - landing run, R1 case; model variant ``HOLD_EVICT_FOR_READERS``
+   * - M3
+     - A write path that takes a release only after its own pending update
+       has transferred. With the release table full ``iu_ready`` stays
+       low, the update never transfers and the release is never taken.
+     - high
+     - The write path holds ``iu_rel_ready`` independent of ``iu_valid``
+       and ``iu_ready``. The integration notes state it.
+     - landing run, release-table case (T6); model variant
+       ``RELEASE_WAITS_FOR_UPDATE``
+   * - M4
+     - Replay taken at the update's index read (edge *a* + 2) instead of
+       its write (edge *a* + 6). A unit that reads at *a* + 4 merges after
+       the write with the old miss and no landing entry, so it sees
+       neither.
+     - high
+     - A write at SRAM edge *r* + 1 or *r* + 2 replays a unit that read at
+       *r*.
+     - landing run, sequence T1; model variant ``REPLAY_AT_UPDATE_READ``
+   * - M5
+     - The release table counts only the tracker as a reader. A unit that
+       reads at *w* - 3 decides with the evicted slot at the EVICT's write
+       edge *w*, the slot is offered at *w* + 2 and taken at *w* + 3, and
+       the tracker entry then reads a released slot.
+     - high
+     - The decision register counts as a reader in the cycle after the
+       decision is registered.
+     - landing run, sequence T2; model variant
+       ``RELEASE_IGNORES_DECISION``
+   * - M6
+     - A LAND clears its landing entry at the merge edge of a unit that
+       overlaps it. The unit parks, the wake-up reaches only units parked
+       before that edge, and with no later LAND the unit waits for ever.
+     - high
+     - A unit is replayed at once if a landing entry clears in the cycle
+       of its merge.
+     - landing run, sequence T3; model variant
+       ``WAKE_MISSES_MERGE_CYCLE``

@@ -104,6 +104,28 @@ After ``rst_n`` is released the block clears its index, which takes about 514
 ``clk`` cycles with the synchronizer. ``rd_ready`` and ``iu_ready`` stay
 low until then, and the partners need do nothing but wait for ready.
 
+Write path
+----------
+
+The write path owns every buffer slot and drives the index updates on
+``iu_``. The redirector's ordering rules rely on it for the following,
+which the protocol models assume (Ornans-RRD protocol models):
+
+- It reuses a slot only after that slot's release has transferred on
+  ``iu_rel_``, and offers an OPEN of the slot no earlier than the cycle in
+  which it takes the release. The redirector can judge an OPEN only when
+  it takes it.
+- It takes a release whatever the state of its own pending update. A
+  write path that waits for its update to transfer before it raises
+  ``iu_rel_ready`` deadlocks once the release table is full, because
+  ``iu_ready`` then stays low.
+- It lands two open writes of one unit with overlapping masks in the order
+  in which it opened them, and a LAND for a unit already in the index
+  carries the newest version of every fresh sector.
+- It writes a unit's fresh sectors back to media before it sends the
+  EVICT, so that a read deciding after the EVICT finds the same data on
+  media.
+
 Power
 -----
 

@@ -804,9 +804,48 @@ The SRAM models keep their own, tighter pin transition limits.
 Protocol models
 ---------------
 
-The ordering rules are model-checked before the RTL of the units they
-cross. Their results, and the decisions they forced, are recorded here
-once the models have run.
+The ordering rules are model-checked in two Murphi models before the RTL
+of the units they cross (Ornans-RRD protocol models). The message model
+follows every transfer between the write path and the redirector one
+message at a time. The pipeline model follows the lookup and the update
+unit edge by edge, with the index, the landing table and the release table
+and only the stalls and bypasses stated here. Both run at one set, two
+ways, two units, two landing entries and three buffer slots, and both
+pass. They found no fault in the rules as stated above. Their findings
+M1 to M6 are rows of the design review, and M2 to M6 stay in the models
+as rule variants that must each give their counterexample.
+
+Writing the models fixed these points, which the sections above now
+state:
+
+- The replay window is a write at SRAM edge *r* + 1 or *r* + 2, taken at
+  the update's write and not at its read, and a unit that merges on the
+  write edge uses the old state.
+- The decision register counts as a reader of its slot in the cycle after
+  the decision, because a unit can decide with an evicted slot at the
+  EVICT's write edge.
+- A parked unit waits for any LAND to clear a landing entry, and one that
+  clears on the edge of its merge replays it at once.
+- A unit keeps its lookup entry through every replay, and replays go to
+  the index ahead of new units.
+- ``iu_ready`` counts the slot of an update still between its read and
+  its write, so a full release table never overflows.
+
+They also fixed what the redirector needs of the write path (Ornans-RRD
+integration notes, section *Write path*). It offers an OPEN of a slot no
+earlier than the cycle in which it takes that slot's release, since the
+redirector judges an OPEN only when it takes it (M1). It takes a release
+whatever the state of its own pending update (M3). It lands two open
+writes of one unit with overlapping masks in the order in which it opened
+them, and a LAND for a unit already in the index carries the newest
+version of every fresh sector. It writes a unit back to media before it
+sends the EVICT, so that a lookup deciding after the EVICT finds the same
+data on media.
+
+The models leave out resets and the index clear, index errors, more than
+one set, multi-unit descriptors, beats and bank arbitration, and in the
+pipeline model everything after the tracker write. The testbench covers
+those.
 
 Estimates and measured figures
 ------------------------------
