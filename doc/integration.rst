@@ -3,8 +3,8 @@ Ornans-RRD integration notes
 
 Ornans-RRD is delivered as one flat hard block on IHP SG13G2. It uses
 Metal1 to TopMetal1 and draws nothing on TopMetal2, which is left to the
-chip. The die is 2,540.16 x 1,814.40 um until RTL freeze, when the outline
-is fixed from the measured cell area (Ornans-RRD plan, section
+chip. The die is currently 2,877.60 x 2,060.10 um, and the outline is
+fixed at RTL freeze from the measured cell area (Ornans-RRD plan, section
 *Floorplan*). The ports, their encodings and the register map are in the
 interface note (Ornans-RRD interface).
 
@@ -20,13 +20,13 @@ over the macros.
 edge   prefixes                               pins   where, from the die's south-west
                                                      corner
 =====  =====================================  =====  =============================
-west   ``rd_``, ``cpl_``, ``hs_``, ``clk``,   302    y = 34 to 1,780 um, ``clk``
+west   ``rd_``, ``cpl_``, ``hs_``, ``clk``,   302    y = 34 to 2,026 um, ``clk``
        ``rst_n``                                     at mid-height on Metal5
-north  ``bm_``, ``mt_``                       268    x = 35 to 931 um
-south  ``iu_``, ``apb_``, ``pclk``,           209    x = 35 to 931 um, ``pclk`` at
-       ``presetn``, test ports                       x = 483 um on Metal4
-east   ``mr_``                                157    y = 227 to 420, 811 to 1,004
-                                                     and 1,394 to 1,587 um
+north  ``bm_``, ``mt_``                       268    x = 35 to 1,269 um
+south  ``iu_``, ``apb_``, ``pclk``,           225    x = 35 to 1,269 um, ``pclk``
+       ``presetn``, test ports                       at x = 652 um on Metal4
+east   ``mr_``                                157    y = 227 to 502, 893 to 1,167
+                                                     and 1,558 to 1,833 um
 =====  =====================================  =====  =============================
 
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the
@@ -157,8 +157,8 @@ port            width   use
                         ``presetn`` directly, and turns the SRAMs off.
 ``scan_en``     1       high to shift. It is also the test enable of every
                         clock gate.
-``scan_in``     24      chain inputs
-``scan_out``    24      chain outputs
+``scan_in``     32      chain inputs
+``scan_out``    32      chain outputs
 ==============  ======  ====================================================
 
 In function the chip ties ``test_mode`` and ``scan_en`` low. Every flop is

@@ -579,26 +579,28 @@ Floorplan
 ---------
 
 The outline is a rectangle of 1.4:1 at 66% utilization of the core less
-the macros, and it is fixed at RTL freeze from the measured cell area.
-Until then it is sized from the plan's 1.7 mm\ :sup:`2` of cells
-(*estimate*).
+the macros, with the core 35 um inside the die on the site and row grid.
+It is fixed at RTL freeze from the measured cell area *A*:
 
-=================================================  =======================
-item                                               size
-=================================================  =======================
-die, 480 rows of 3.78 um high                      2,540.16 x 1,814.40 um
-core, 35.04 um and 34.02 um inside the die         2,470.08 x 1,746.36 um
-core area                                          4.314 mm\ :sup:`2`
-twelve SRAMs of 784.48 x 191.34 um                 1.801 mm\ :sup:`2`
-core less macros                                   2.512 mm\ :sup:`2`
-cells at 66%                                       1.658 mm\ :sup:`2`
-=================================================  =======================
+    core area = 1.801 mm\ :sup:`2` + *A* / 0.66
 
-The plan's 1.7 mm\ :sup:`2` would fill this core to 68%. Note that the
-unit estimates add up to about 93k instances, and to 98.5k with the 5.5k
-of scan, tree, repair and port buffers, against the 95,000 of the
-requirement. The scan flops are most of the area, about 15,000 at 63.5
-um\ :sup:`2` each (``sg13g2_sdfrbpq_1``), or 0.95 mm\ :sup:`2`.
+The plan's estimate of *A* was 1.7 mm\ :sup:`2` (*estimate*). The first
+full synthesis gave 2.50 mm\ :sup:`2` with scan flops, mainly because the
+design has far more flops than the plan's 15,000, and the outline now
+follows that figure. It will be set again at RTL freeze.
+
+=======================================  ======================  ======================
+item                                     plan, *A* = 1.7         current, *A* = 2.50
+=======================================  ======================  ======================
+core area                                4.314 mm\ :sup:`2`      5.593 mm\ :sup:`2`
+core                                     2,470.08 x 1,746.36 um  2,807.52 x 1,992.06 um
+die                                      2,540.16 x 1,814.40 um  2,877.60 x 2,060.10 um
+cell rows in the die                     480                     545
+=======================================  ======================  ======================
+
+The twelve SRAMs of 784.48 x 191.34 um take 1.801 mm\ :sup:`2`. The
+current core less the macros is 3.791 mm\ :sup:`2`, of which 66% is 2.50
+mm\ :sup:`2`. The figures below are for the current outline.
 
 SRAM rows
 ~~~~~~~~~
@@ -622,15 +624,15 @@ The macros' shapes reach their outlines, so neighbours are kept 4.80 um
 apart in a row and 3.78 um (one cell row) apart back to back.
 
 - Two SRAMs and their gap take 1,573.76 um of the core width, which leaves
-  a column of 896.32 um west of them.
+  a column of 1,233.76 um west of them.
 - Six rows and two gaps take 1,155.60 um of the core height, which leaves
-  590.76 um for the three bands, or 196.92 um each.
+  836.46 um for the three bands, or 278.82 um each.
 
 ==========  ========================  ===================
 region      size                      area
 ==========  ========================  ===================
-column      896.32 x 1,746.36 um      1.565 mm\ :sup:`2`
-bands       3 x 1,573.76 x 196.92 um  0.930 mm\ :sup:`2`
+column      1,233.76 x 1,992.06 um    2.458 mm\ :sup:`2`
+bands       3 x 1,573.76 x 278.82 um  1.316 mm\ :sup:`2`
 ==========  ========================  ===================
 
 The bands are therefore not kept for the SRAM logic alone. Each band has
@@ -642,30 +644,30 @@ three parts:
   needs about 140 flops there (64 capture, 64 data, 9 address and the
   enables), about 8,900 um\ :sup:`2`, so four SRAMs give strips of about
   seven rows, 26.5 um (*estimate*).
-- The middle, about 140 um high, takes logic at a density of at most 60%,
+- The middle, about 222 um high, takes logic at a density of at most 60%,
   so that the channels between the rows keep room for their wires. The
   landing table and the merge sit in the middle of B2, where the index
   outputs meet the column, and the splice and the completion ordering in
   B1 and B3.
 - A halo of 2 um along each macro.
 
-The bands then hold about 0.50 mm\ :sup:`2` of cells, 0.11 in the strips
-and 0.40 in the middles, which is about 30% of the logic. The column takes
-the other 1.16 mm\ :sup:`2`, about 74% of its area (*estimate*). Without
-the bands it would have held 1.36 mm\ :sup:`2` at about 90% before the
-tree and repair.
+The bands then hold about 0.74 mm\ :sup:`2` of cells, 0.11 in the strips
+and 0.63 in the middles, which is about 30% of the logic. The column takes
+the other 1.76 mm\ :sup:`2`, about 72% of its area (*estimate*). The
+floorplan check holds the placed design to a core utilization of 60% to
+70%, the column to at most 80% and the band middles to at most 63%.
 
-The tracker, the largest unit at about 45k instances (*estimate*), has an
-exclusive fence in the column, 120 um from its west edge and 60 um from
-its east edge (716 um wide), centred in height. The fence is sized for
-70% density from the tracker's area. Together with the band cap it keeps
+The tracker, the largest unit, has an exclusive fence in the column, 120
+um from its west edge and 60 um from its east edge (1,053.76 um wide),
+centred in height with at least 100 um of the column left at each end.
+The fence is sized for 70% density from the tracker's area, and repair
+buffers placed inside it stay inside. Together with the band cap it keeps
 the tracker's read-port wiring out of the channels between the SRAM rows,
-where Metal1 to Metal4 are blocked over the macros. At the design's mean
-of about 18 um\ :sup:`2` an instance the tracker is about 0.81
-mm\ :sup:`2`, which needs a fence about 1,610 um high. The floorplan script
-allows at most 1,546 um (the column less 200 um), so the tracker's
-measured area after trial synthesis decides whether ``TRACKER_ENTRIES``
-stays at 96.
+where Metal1 to Metal4 are blocked over the macros. The fence may be
+1,792 um high, so the tracker may take up to 0.70 x 1,053.76 x 1,792 um,
+or 1.32 mm\ :sup:`2`. In the first outline the fence was 716 um wide and
+the tracker needed 1,879 um of the 1,546 um allowed, which is what moved
+the outline.
 
 The floorplan script reports the utilization of the column, of each band
 and of the whole core at every placement.
@@ -684,16 +686,16 @@ edge, and ``pclk`` on Metal4 at the middle of the column's south edge.
 =====  ============================================  ======  ================  ===========
 edge   prefixes                                      pins    length used       um per pin
 =====  ============================================  ======  ================  ===========
-west   ``rd_``, ``cpl_``, ``hs_``, ``clk``,          302     1,746 um          5.8
+west   ``rd_``, ``cpl_``, ``hs_``, ``clk``,          302     1,992 um          6.6
        ``rst_n``
-north  ``bm_``, ``mt_``                              268     896 um            3.3
-south  ``iu_``, ``apb_``, ``pclk``, ``presetn``,     209     896 um            4.3
+north  ``bm_``, ``mt_``                              268     1,234 um          4.6
+south  ``iu_``, ``apb_``, ``pclk``, ``presetn``,     225     1,234 um          5.5
        ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
-east   ``mr_``                                       157     3 x 193 um        3.7
+east   ``mr_``                                       157     3 x 275 um        5.3
 =====  ============================================  ======  ================  ===========
 
-The pin counts are taken from the interface note with 24 scan chains.
+The pin counts are taken from the interface note with 32 scan chains.
 
 The media bus is registered at the east pins and carried west over the
 rows on Metal5 and TopMetal1, in two more register stages placed in the
@@ -706,10 +708,12 @@ that causes it, after at most five more beats are taken and held.
 Clock structure
 ---------------
 
-``core_clk`` has about 15,000 flops. At a fanout limit of 8 they need
-five buffer levels above the flops, since 8\ :sup:`4` = 4,096 is less than
-15,000. The levels hold about 1, 4, 30, 235 and 1,875 drivers from the
-root down.
+``core_clk`` had about 15,000 flops in the plan (*estimate*). At a fanout
+limit of 8 they need five buffer levels above the flops, since 8\ :sup:`4`
+= 4,096 is less than 15,000. The levels hold about 1, 4, 30, 235 and 1,875
+drivers from the root down. Five levels serve up to 8\ :sup:`5` = 32,768
+flops, so they hold for the larger flop count of the first synthesis as
+well.
 
 - ``clk`` enters on the west edge at mid-height. A Metal5 net runs to the
   root driver near the centre of the column, a Metal4 spine runs the
@@ -769,8 +773,9 @@ Scan and test
 
 Every flop is a scan flop. The flops are swapped after the floorplan and
 stitched by location after global placement. A chain holds at most 1,000
-flops and stays in one clock domain. ``SCAN_CHAINS`` in ``rrd_pkg`` is 24,
-which for about 15,000 flops gives chains of about 650 (*estimate*).
+flops and stays in one clock domain. ``SCAN_CHAINS`` in ``rrd_pkg`` is 32,
+which at 1,000 flops a chain allows up to 32,000 flops, one chain or more
+of them in the APB domain.
 
 In ``test_mode`` the reset synchronizers are bypassed, so the tester
 drives the resets directly, and the SRAMs are disabled. ``scan_en`` is
@@ -859,12 +864,12 @@ figure                             estimate                measured        run
 instances after synthesis          about 95,000            not yet run
 cell area                          1.7 mm\ :sup:`2`        not yet run
 flops                              about 15,000            not yet run
-die outline                        2,540 x 1,815 um        not yet run
-utilization, column / bands /      74% / 54% / 66%         not yet run
+die outline at RTL freeze          2,878 x 2,060 um        not yet run
+utilization, column / bands /      72% / 56% / 66%         not yet run
 core
 tracker area, fence height         0.81 mm\ :sup:`2`,       not yet run
                                    1,610 um
-scan chains and longest chain      24, about 650           not yet run
+scan chains and longest chain      32, under 1,000         not yet run
 SRAM clock lead, slow corner       0.8 to 1.0 ns           not yet run
 SRAM read path slack, slow         0.76 to 0.96 ns         not yet run
 SRAM input hold slack, slow /      under 0.1 / about       not yet run
