@@ -193,10 +193,11 @@ Findings
        X before its release. Found on the message model's first run.
      - low
      - None in the redirector, which can judge an OPEN only at its
-       transfer. The write path may offer an OPEN of a slot no earlier than
-       the cycle in which it takes the slot's release. The model's bad
-       OPEN names only held slots that are not awaiting release.
-     - landing run, sequence T5
+       transfer. The write path offers an OPEN of a slot no earlier than
+       the cycle in which it takes the slot's release, as the integration
+       notes state. The model's bad OPEN names only held slots that are
+       not awaiting release.
+     - landing run, sequences T4 and T5
    * - M2
      - R1 of the design review with its original rule. Unit U is in way 1
        with slot X, a read of U hits X and waits for OPEN E (U, new slot),
@@ -213,9 +214,8 @@ Findings
        the update never transfers and the release is never taken:
        deadlock.
      - high
-     - The write path must hold ``iu_rel_ready`` independent of
-       ``iu_valid`` and ``iu_ready``. To be added to the integration
-       notes.
+     - The write path holds ``iu_rel_ready`` independent of ``iu_valid``
+       and ``iu_ready``. The integration notes state it.
      - landing run, release table case; ``make model-variants``
        (``RELEASE_WAITS_FOR_UPDATE``)
    * - M4
@@ -259,36 +259,37 @@ counterexample against the plan as it stands.
 Decisions for the specification
 -------------------------------
 
-Writing the models needed the following decisions. Those marked as stated
-are already in the plan or the interface note, the others must be added.
+Writing the models needed the following decisions. The redirector's side
+is stated in the plan (Ornans-RRD plan, sections *Replay*, *Protocol
+errors* and *Release table*), and the write path's side in the integration
+notes (Ornans-RRD integration notes, section *Write path*).
 
 - The replay window is a write at SRAM edge *r* + 1 or *r* + 2 for a unit
   that read at *r*, taken at the update's write and not at its read. A
-  unit whose merge falls on the write edge uses the old state. Stated.
+  unit whose merge falls on the write edge uses the old state.
 - Because an update reads at *a* + 2 and writes at *a* + 6, a unit can read
   at *a* + 3 and merge at the write edge. For an EVICT it then decides with
-  the evicted slot, so the decision register must count as a reader in
-  the cycle after the decision. Stated.
+  the evicted slot, so the decision register counts as a reader in the
+  cycle after the decision.
 - A parked unit waits for any LAND to clear a landing entry, and a LAND
-  that clears at the edge of its merge replays it at once. Stated.
+  that clears at the edge of its merge replays it at once.
 - A unit keeps its lookup entry through every replay, and parked units go
-  to the index read ahead of new units. Stated.
+  to the index read ahead of new units.
 - The held-slot check is made at the OPEN's transfer. An OPEN may transfer
-  at the same edge as the release of its slot and is then accepted, and
-  an OPEN offered earlier but transferred after the release is accepted
-  too (M1). Stated for the same edge, to be added for the earlier offer.
+  at the same edge as the release of its slot and is then accepted. An
+  OPEN offered earlier but transferred after the release is accepted too,
+  so the write path offers an OPEN of a slot no earlier than the cycle in
+  which it takes that slot's release (M1).
 - ``iu_ready`` counts the slot of an update still between its read and its
-  write, so a full table never overflows. Stated.
+  write, so a full table never overflows.
 - The write path takes a release whatever the state of its own update
-  (M3). To be added to the integration notes.
+  (M3).
 - The write path lands two open writes of one unit with overlapping masks
   in the order in which it opened them, and a LAND for a unit already in
   the index carries the newest version of every fresh sector. The
   redirector returns the last landed data and cannot order them itself.
-  To be added to the integration notes.
 - The write path flushes a unit to media before it sends the EVICT, so a
-  lookup that decides after the EVICT finds the same data in media. To be
-  added to the integration notes.
+  lookup that decides after the EVICT finds the same data in media.
 
 Test sequences for the testbench
 --------------------------------
