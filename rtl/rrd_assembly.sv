@@ -11,13 +11,16 @@ module rrd_assembly
   output logic                                  slot_free,
   output logic [ASM_SLOT_WIDTH-1:0]             free_slot,
   input  logic                                  take_valid,
-  input  unit_info_t                            take_info,
+  input  logic                                  fill_valid,
+  input  logic [ASM_SLOT_WIDTH-1:0]             fill_slot,
+  input  unit_info_t                            fill_info,
   input  logic [ASM_SLOTS-1:0]                  slot_streaming,
 
   // slot state
   output logic [ASM_SLOTS-1:0]                  slot_valid,
   output unit_info_t [ASM_SLOTS-1:0]            slot_info,
   output logic [ASM_SLOTS-1:0]                  slot_complete,
+  output logic [ASM_SLOTS-1:0]                  slot_filling,
   output logic [ASM_SLOTS-1:0][7:0]             slot_bad,
   output logic [ASM_SLOTS-1:0]                  slot_reading,
 
@@ -54,7 +57,12 @@ module rrd_assembly
   // Slot s lives in bank s[2:1], in the half of the bank given by s[0].
 
   // SLOT STATE
+  // A slot is reserved when a unit takes it and valid once the unit's fields
+  // fill it, in the same cycle for an all-fresh unit and two cycles later for
+  // a media unit, whose beats may already arrive while it is reserved.
   logic [ASM_SLOTS-1:0] take_select;
+  logic [ASM_SLOTS-1:0] fill_select;
+  logic [ASM_SLOTS-1:0] reserved;
   logic [ASM_SLOTS-1:0] free_select;
   logic [ASM_SLOTS-1:0] media_select;
   logic [ASM_SLOTS-1:0] buffer_select;
@@ -68,10 +76,12 @@ module rrd_assembly
 
   always_comb begin
     take_select   = '0;
+    fill_select   = '0;
     free_select   = '0;
     media_select  = '0;
     buffer_select = '0;
     take_select[free_slot]          = take_valid;
+    fill_select[fill_slot]          = fill_valid;
     free_select[read_main_slot]     = read_grant && read_main_last;
     media_select[media_done_slot]   = media_done;
     buffer_select[buffer_done_slot] = buffer_done;
@@ -94,22 +104,24 @@ module rrd_assembly
 
     rrd_clock_gate u_info_gate (
       .clk         (clk),
-      .enable      (take_select[k]),
+      .enable      (fill_select[k]),
       .test_enable (scan_en),
       .gated_clk   (info_clk)
     );
 
     always_ff @(posedge info_clk) begin
-      info_q <= take_info;
+      info_q <= fill_info;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_valid[k] <= 1'b0;
+        reserved[k]   <= 1'b0;
         landed_q      <= '0;
         bad_q         <= '0;
       end else begin
-        if (take_select[k]) begin
+        reserved[k] <= (reserved[k] || take_select[k]) && !fill_select[k];
+        if (fill_select[k]) begin
           slot_valid[k] <= 1'b1;
           landed_q      <= '0;
           bad_q         <= '0;
@@ -126,6 +138,7 @@ module rrd_assembly
     assign slot_info[k]     = info_q;
     assign slot_bad[k]      = bad_q;
     assign slot_complete[k] = slot_valid[k] && landed_q == info_q.requested;
+    assign slot_filling[k]  = reserved[k] || (slot_valid[k] && landed_q != info_q.requested);
     assign slot_reading[k]  = slot_valid[k] && (info_q.fresh & ~landed_q) != 8'd0;
   end
 
@@ -137,7 +150,6 @@ module rrd_assembly
   // one fills). A slot beside a unit being streamed is not offered: the new
   // unit waits until the stream ends, which frees the whole bank.
   logic [ASM_SLOTS-1:0]      vacant;
-  logic [ASM_SLOTS-1:0]      filling;
   logic [ASM_SLOTS-1:0]      partner_vacant;
   logic [ASM_SLOTS-1:0]      partner_filling;
   logic [ASM_SLOTS-1:0]      partner_streaming;
@@ -148,12 +160,11 @@ module rrd_assembly
   logic [ASM_SLOTS-1:0]      choice_first;
   logic [ASM_SLOT_WIDTH-1:0] choice_index;
 
-  assign vacant  = ~slot_valid & ~take_select;
-  assign filling = slot_valid & ~slot_complete;
+  assign vacant = ~slot_valid & ~reserved & ~take_select;
 
   for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_partner
     assign partner_vacant[k]    = vacant[k ^ 1];
-    assign partner_filling[k]   = filling[k ^ 1];
+    assign partner_filling[k]   = slot_filling[k ^ 1];
     assign partner_streaming[k] = slot_streaming[k ^ 1];
   end
 
@@ -274,6 +285,7 @@ module rrd_assembly
       .write      (write_q),
       .address    (address_q),
       .write_data (data_q[63:0]),
+      .write_mask ('1),
       .read_data  (bank_read_data[b][63:0])
     );
 
@@ -284,6 +296,7 @@ module rrd_assembly
       .write      (write_q),
       .address    (address_q),
       .write_data (data_q[127:64]),
+      .write_mask ('1),
       .read_data  (bank_read_data[b][127:64])
     );
   end

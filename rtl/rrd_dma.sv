@@ -9,6 +9,7 @@ module rrd_dma
   // assembly slots
   input  logic [ASM_SLOTS-1:0]       slot_valid,
   input  logic [ASM_SLOTS-1:0]       slot_complete,
+  input  logic [ASM_SLOTS-1:0]       slot_filling,
   input  unit_info_t [ASM_SLOTS-1:0] slot_info,
   input  logic [ASM_SLOTS-1:0][7:0]  slot_bad,
 
@@ -54,7 +55,6 @@ module rrd_dma
   // and not started, since that slot will not be written while this one is
   // read. A slot beside a free one, or beside the unit being streamed now
   // (which frees soon), may be taken by a new unit.
-  logic [ASM_SLOTS-1:0]      filling;
   logic [ASM_SLOTS-1:0]      waiting;
   logic [ASM_SLOTS-1:0]      eligible;
   logic [ASM_SLOTS-1:0]      beside_waiting;
@@ -70,14 +70,13 @@ module rrd_dma
   logic                      unit_load;
   logic [ASM_SLOTS-1:0]      load_select;
 
-  assign filling     = slot_valid & ~slot_complete;
   assign waiting     = slot_complete & ~started;
   assign load_select = unit_load ? (ASM_SLOTS'(1) << next_slot) : '0;
   assign eligible    = waiting & ~load_select;
 
   for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_preference
     assign beside_waiting[k] = eligible[k] && waiting[k ^ 1] && !load_select[k ^ 1];
-    assign beside_quiet[k]   = eligible[k] && !filling[k ^ 1];
+    assign beside_quiet[k]   = eligible[k] && !slot_filling[k ^ 1];
   end
 
   assign offered    = (beside_waiting != '0) ? beside_waiting : (beside_quiet != '0) ? beside_quiet : eligible;

@@ -9,8 +9,8 @@ module rrd_fetch
   // assembly slots
   input  logic [ASM_SLOTS-1:0]      slot_valid,
   input  unit_info_t [ASM_SLOTS-1:0] slot_info,
-  input  logic                      take_valid,
-  input  logic [ASM_SLOT_WIDTH-1:0] take_slot,
+  input  logic                      fill_valid,
+  input  logic [ASM_SLOT_WIDTH-1:0] fill_slot,
 
   // read address
   output logic                      bm_arvalid,
@@ -69,7 +69,7 @@ module rrd_fetch
         issued[k]   <= '0;
         received[k] <= '0;
         beat[k]     <= '0;
-      end else if (take_valid && take_slot == ASM_SLOT_WIDTH'(k)) begin
+      end else if (fill_valid && fill_slot == ASM_SLOT_WIDTH'(k)) begin
         issued[k]   <= '0;
         received[k] <= '0;
         beat[k]     <= '0;

@@ -17,12 +17,12 @@ module rrd_media
   // tracker lookup and binding
   output logic [TAG_WIDTH-1:0]      lookup_tag,
   input  logic                      lookup_waiting,
-  input  unit_info_t                lookup_info,
   output logic                      bind_request,
   output logic [TAG_WIDTH-1:0]      bind_tag,
-  output unit_info_t                bind_info,
   input  logic                      bind_grant,
   input  logic [ASM_SLOT_WIDTH-1:0] free_slot,
+  input  logic                      bind_mask_valid,
+  input  logic [7:0]                bind_mask,
 
   // beats to the splice, always taken
   output logic                      beat_valid,
@@ -47,7 +47,6 @@ module rrd_media
   typedef struct packed {
     media_beat_t beat;
     logic        waiting;
-    unit_info_t  info;
   } held_beat_t;
 
   // EAST AND MIDDLE STAGES
@@ -128,8 +127,9 @@ module rrd_media
   end
 
   // WEST STAGE
-  // The tracker is read with the middle stage's tag, and the result travels
-  // with the beat, because only a waiting entry can be bound.
+  // The tracker's waiting bit is read with the middle stage's tag and travels
+  // with the beat. It cannot change before the beat binds, since only this
+  // stage binds.
   held_beat_t west_in;
   held_beat_t west_main;
   held_beat_t west_spare;
@@ -146,7 +146,6 @@ module rrd_media
   assign lookup_tag      = stage_in[2].tag;
   assign west_in.beat    = stage_in[2];
   assign west_in.waiting = lookup_waiting;
-  assign west_in.info    = lookup_info;
 
   assign west_accept     = stage_valid[2] && stage_ready[2];
   assign west_advance    = !west_valid || west_take;
@@ -195,9 +194,10 @@ module rrd_media
   end
 
   // RETURN STATE
-  // A return lasts until every sector of its unit's media mask has had its
-  // last beat. A beat outside a return starts one: it binds if its tag names a
-  // waiting entry, and is dropped and flagged if not.
+  // A beat outside a return starts one: it binds if its tag names a waiting
+  // entry, and is dropped and flagged if not. The unit's media mask arrives
+  // two cycles after the bind, long before the first sector ends, and the
+  // return lasts until every sector of that mask has had its last beat.
   logic                      active;
   logic [ASM_SLOT_WIDTH-1:0] active_slot;
   logic [7:0]                remaining;
@@ -205,6 +205,7 @@ module rrd_media
   logic                      first;
   logic                      forward;
   logic                      drop;
+  logic [7:0]                known_remaining;
   logic [7:0]                base_remaining;
   logic [7:0]                sector_done;
   logic [7:0]                next_remaining;
@@ -213,15 +214,15 @@ module rrd_media
   assign first        = west_valid && !active;
   assign bind_request = first && west_main.waiting;
   assign bind_tag     = west_main.beat.tag;
-  assign bind_info    = west_main.info;
   assign drop         = first && !west_main.waiting;
   assign forward      = west_valid && (active || bind_grant);
   assign west_take    = forward || drop;
 
-  assign base_remaining = active ? remaining : (west_main.info.requested & ~west_main.info.fresh);
-  assign sector_done    = west_main.beat.last ? (8'd1 << west_main.beat.sector) : 8'd0;
-  assign next_remaining = base_remaining & ~sector_done;
-  assign base_count     = active ? beat_count : 5'd0;
+  assign known_remaining = bind_mask_valid ? (remaining & bind_mask) : remaining;
+  assign base_remaining  = active ? known_remaining : 8'hFF;
+  assign sector_done     = west_main.beat.last ? (8'd1 << west_main.beat.sector) : 8'd0;
+  assign next_remaining  = base_remaining & ~sector_done;
+  assign base_count      = active ? beat_count : 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,6 +236,8 @@ module rrd_media
         active     <= next_remaining != 8'd0;
         remaining  <= next_remaining;
         beat_count <= west_main.beat.last ? 5'd0 : base_count + 5'd1;
+      end else if (bind_mask_valid) begin
+        remaining  <= known_remaining;
       end
       if (bind_grant) begin
         active_slot <= free_slot;

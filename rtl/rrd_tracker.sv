@@ -23,22 +23,25 @@ module rrd_tracker
   // media tag lookup and binding
   input  logic [TAG_WIDTH-1:0]                       lookup_tag,
   output logic                                       lookup_waiting,
-  output unit_info_t                                 lookup_info,
   input  logic                                       bind_request,
   input  logic [TAG_WIDTH-1:0]                       bind_tag,
-  input  unit_info_t                                 bind_info,
   output logic                                       bind_grant,
+  output logic                                       bind_mask_valid,
+  output logic [7:0]                                 bind_mask,
 
   // assembly slots
   input  logic                                       slot_free,
+  input  logic [ASM_SLOT_WIDTH-1:0]                  free_slot,
   output logic                                       take_valid,
-  output unit_info_t                                 take_info,
+  output logic                                       fill_valid,
+  output logic [ASM_SLOT_WIDTH-1:0]                  fill_slot,
+  output unit_info_t                                 fill_info,
   input  logic [ASM_SLOTS-1:0]                       slot_reading,
   input  unit_info_t [ASM_SLOTS-1:0]                 slot_info,
 
   // release check
-  input  logic [RELEASE_ENTRIES-1:0][SLOT_WIDTH-1:0] release_slot,
-  output logic [RELEASE_ENTRIES-1:0]                 release_busy
+  input  logic [SLOT_WIDTH-1:0]                      release_check_slot,
+  output logic                                       release_check_busy
 );
 
   localparam int ENTRIES     = TRACKER_ENTRIES;
@@ -250,29 +253,65 @@ module rrd_tracker
   // SLOT TAKING
   // One unit takes a slot per cycle. A media unit binding at its first beat
   // and the oldest all-fresh unit alternate when both wait, so neither starves.
-  logic prefer_fresh;
+  // An all-fresh unit fills its slot at once. A media unit reserves its slot
+  // at the bind, and its entry is read out over the next cycle, so the slot
+  // fills two cycles after the bind. No all-fresh unit takes a slot in that
+  // fill cycle.
+  logic                      prefer_fresh;
+  logic                      bind_read_valid;
+  logic [TAG_WIDTH-1:0]      bind_read_tag;
+  logic [ASM_SLOT_WIDTH-1:0] bind_read_slot;
+  logic                      bind_fill_valid;
+  logic [TAG_WIDTH-1:0]      bind_fill_tag;
+  logic [ASM_SLOT_WIDTH-1:0] bind_fill_slot;
+  unit_info_t                bind_fill_info;
+  logic                      fresh_open;
 
-  assign bind_grant  = slot_free && bind_request && (!fresh_request || !prefer_fresh);
-  assign fresh_grant = slot_free && fresh_request && (!bind_request || prefer_fresh);
+  assign fresh_open  = slot_free && !bind_fill_valid;
+  assign bind_grant  = slot_free && bind_request && (!fresh_request || !prefer_fresh || bind_fill_valid);
+  assign fresh_grant = fresh_open && fresh_request && (!bind_request || prefer_fresh);
   assign take_valid  = bind_grant || fresh_grant;
+  assign fill_valid  = bind_fill_valid || fresh_grant;
+  assign fill_slot   = bind_fill_valid ? bind_fill_slot : free_slot;
 
   always_comb begin
-    if (bind_grant) begin
-      take_info = bind_info;
+    if (bind_fill_valid) begin
+      fill_info = bind_fill_info;
     end else if (fresh_next_valid) begin
-      take_info = fresh_next_info;
+      fill_info = fresh_next_info;
     end else begin
-      take_info = decision_info;
+      fill_info = decision_info;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prefer_fresh <= 1'b0;
-    end else if (bind_request && fresh_request && slot_free) begin
-      prefer_fresh <= bind_grant;
+      prefer_fresh    <= 1'b0;
+      bind_read_valid <= 1'b0;
+      bind_fill_valid <= 1'b0;
+    end else begin
+      if (bind_request && fresh_request && fresh_open) begin
+        prefer_fresh <= bind_grant;
+      end
+      bind_read_valid <= bind_grant;
+      bind_fill_valid <= bind_read_valid;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (bind_grant) begin
+      bind_read_tag  <= bind_tag;
+      bind_read_slot <= free_slot;
+    end
+    if (bind_read_valid) begin
+      bind_fill_tag  <= bind_read_tag;
+      bind_fill_slot <= bind_read_slot;
+      bind_fill_info <= entry_info[bind_read_tag];
+    end
+  end
+
+  assign bind_mask_valid = bind_fill_valid;
+  assign bind_mask       = bind_fill_info.requested & ~bind_fill_info.fresh;
 
   // ENTRY ALLOCATION
   // A decision that takes its slot at once still uses its allocated tag for
@@ -280,24 +319,29 @@ module rrd_tracker
   logic [ENTRIES-1:0]   entry_set;
   logic [ENTRIES-1:0]   entry_clear;
   logic [ENTRIES-1:0]   sent_set;
-  logic [ENTRIES-1:0]   bind_select;
+  logic [ENTRIES-1:0]   sent_clear;
+  logic [ENTRIES-1:0]   fill_select;
   logic [ENTRIES-1:0]   fresh_select;
   logic                 entry_freed;
 
   assign store       = decision_valid && !direct_grant;
-  assign entry_freed = bind_grant || fresh_taken;
+  assign entry_freed = bind_fill_valid || fresh_taken;
 
   always_comb begin
-    bind_select  = '0;
+    sent_clear   = '0;
+    fill_select  = '0;
     fresh_select = '0;
     sent_set     = '0;
-    bind_select[bind_tag]        = bind_grant;
+    sent_clear[bind_tag]         = bind_grant;
+    fill_select[bind_fill_tag]   = bind_fill_valid;
     fresh_select[fresh_next_tag] = fresh_taken;
     sent_set[sent_tag]           = sent_valid;
   end
 
+  // A bound entry stops waiting at the bind and is freed when its slot fills,
+  // so the release check sees its buffer slot without a gap.
   assign entry_set   = store ? free_select : '0;
-  assign entry_clear = bind_select | fresh_select;
+  assign entry_clear = fill_select | fresh_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -307,8 +351,8 @@ module rrd_tracker
       tracker_in_use <= '0;
     end else begin
       entry_valid    <= (entry_valid & ~entry_clear) | entry_set;
-      entry_sent     <= (entry_sent & ~entry_clear) | sent_set;
-      entries_freed  <= {1'b0, take_valid};
+      entry_sent     <= (entry_sent & ~sent_clear) | sent_set;
+      entries_freed  <= {1'b0, fill_valid};
       tracker_in_use <= tracker_in_use + 8'(store) - 8'(entry_freed);
     end
   end
@@ -366,21 +410,18 @@ module rrd_tracker
 
   assign waiting        = {{(2**TAG_WIDTH - ENTRIES){1'b0}}, entry_valid & entry_sent};
   assign lookup_waiting = waiting[lookup_tag];
-  assign lookup_info    = entry_info[lookup_tag];
 
   // RELEASE CHECK
   // A buffer slot is busy while an entry or an assembly slot may still read
   // it. Entries with no fresh sector never read the buffer.
   always_comb begin
-    for (int i = 0; i < RELEASE_ENTRIES; i++) begin
-      release_busy[i] = 1'b0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        release_busy[i] = release_busy[i]
-                          | (entry_valid[e] & (|entry_info[e].fresh) & (entry_info[e].slot == release_slot[i]));
-      end
-      for (int k = 0; k < ASM_SLOTS; k++) begin
-        release_busy[i] = release_busy[i] | (slot_reading[k] & (slot_info[k].slot == release_slot[i]));
-      end
+    release_check_busy = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      release_check_busy = release_check_busy
+                           | (entry_valid[e] & (|entry_info[e].fresh) & (entry_info[e].slot == release_check_slot));
+    end
+    for (int k = 0; k < ASM_SLOTS; k++) begin
+      release_check_busy = release_check_busy | (slot_reading[k] & (slot_info[k].slot == release_check_slot));
     end
   end
 
