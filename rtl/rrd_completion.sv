@@ -59,11 +59,14 @@ module rrd_completion
   logic                        loading;
   logic [$clog2(QUEUES)-1:0]   load_queue;
   logic [DESC_ID_WIDTH-1:0]    load_id;
+  logic [DESC_ID_WIDTH-1:0]    load_next;
+
+  assign load_next = entry_next[load_id];
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
     assign queue_ready_now[queue] = queue_nonempty[queue] && entry_done[queue_head[queue]];
     assign queue_append[queue]    = descriptor_valid && descriptor.queue == 3'(queue);
-    assign queue_pop[queue]       = serve && serve_queue == 3'(queue);
+    assign queue_pop[queue]       = loading && load_queue == 3'(queue);
   end
 
   // Round robin: the lowest ready queue above the one served last, else the
@@ -86,8 +89,9 @@ module rrd_completion
     end
   end
 
-  // A completion is chosen only with the output and the loading stage empty,
-  // so queue_ready has caught up with the previous pop by then.
+  // A completion is chosen only with the output and the loading stage empty.
+  // The chosen descriptor leaves its queue in the loading cycle, and
+  // queue_ready has caught up with that pop before the next choice.
   assign serve_queue = |ready_above ? pick_above : pick_any;
   assign serve       = !cpl_valid && !loading && |queue_ready;
   assign serve_id    = queue_head[serve_queue];
@@ -126,7 +130,7 @@ module rrd_completion
       if (queue_append[queue] && (!queue_nonempty[queue] || (queue_pop[queue] && queue_single[queue]))) begin
         queue_head[queue] <= descriptor.desc_id;
       end else if (queue_pop[queue]) begin
-        queue_head[queue] <= entry_next[queue_head[queue]];
+        queue_head[queue] <= load_next;
       end
       if (queue_append[queue]) begin
         queue_tail[queue] <= descriptor.desc_id;
@@ -200,8 +204,8 @@ module rrd_completion
   end
 
   // COMPLETION OUT
-  // A descriptor leaves its queue when it is chosen, is loaded into the
-  // output a cycle later, and frees its id when the completion transfers.
+  // A descriptor is chosen, leaves its queue as it is loaded into the output
+  // a cycle later, and frees its id when the completion transfers.
   logic [DESC_ID_WIDTH-1:0] cpl_id;
 
   always_ff @(posedge clk or negedge rst_n) begin

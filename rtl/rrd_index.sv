@@ -1,4 +1,4 @@
-// Four-way open-write index with SEC-DED protection and post-reset clear.
+// Four-way open-write index with SEC-DED protection, held-slot bits and post-reset clear.
 module rrd_index
   import rrd_pkg::*;
 (
@@ -16,15 +16,18 @@ module rrd_index
   // update reads and writes
   input  logic                    update_read,
   input  logic                    update_write,
+  input  logic                    update_held_write,  // held bit only, else the entry
+  input  logic                    update_held,
   input  logic [SET_WIDTH-1:0]    update_set,
   input  logic [1:0]              update_way,
-  input  index_entry_t            update_entry,
+  input  index_entry_t            update_entry,       // stable from the cycle before the write
   input  logic [1:0]              update_inject,
 
   // read result, in the third cycle after the request
   output index_entry_t [WAYS-1:0] way_entry,
   output logic [WAYS-1:0]         way_corrected,
   output logic [WAYS-1:0]         way_uncorrectable,
+  output logic [WAYS-1:0]         way_held,
 
   // write at the SRAM pins in this cycle
   output logic                    written,
@@ -67,31 +70,46 @@ module rrd_index
     end
   end
 
+  // ENCODE
+  // The entry is encoded a cycle ahead of its write, so that only the
+  // injection flip lies between this register and the SRAM data registers.
+  logic [WORD_BITS-1:0] encoded;
+  logic [WORD_BITS-1:0] inject_flip;
+
+  always_ff @(posedge clk) begin
+    encoded <= {check_bits(update_entry), update_entry};
+  end
+
+  assign inject_flip = update_inject[1] ? WORD_BITS'(3'b110) :
+                       update_inject[0] ? WORD_BITS'(3'b010) : '0;
+
   // PORT ARBITRATION
-  // Update accesses and the clear take the cycle, lookups wait
+  // Update accesses and the clear take the cycle, lookups wait. Word bit 55
+  // is the held bit of slot {way, set}, outside the code. Entry writes mask
+  // it off and held-bit writes mask off the entry. The clear writes both.
   assign lookup_allowed = !clear_running && !update_read && !update_write;
 
   logic [WAYS-1:0]      select_next;
   logic [WAYS-1:0]      write_next;
   logic [SET_WIDTH-1:0] address_next;
-  logic [WORD_BITS-1:0] word_next;
-  logic [WORD_BITS-1:0] update_word;
-  logic [WORD_BITS-1:0] inject_flip;
-
-  assign inject_flip = update_inject[1] ? WORD_BITS'(3'b110) :
-                       update_inject[0] ? WORD_BITS'(3'b010) : '0;
-  assign update_word = {check_bits(update_entry), update_entry} ^ inject_flip;
+  logic [WORD_BITS:0]   word_next;
+  logic                 entry_mask_next;
+  logic                 held_mask_next;
 
   always_comb begin
-    select_next  = '0;
-    write_next   = '0;
-    address_next = lookup_set;
-    word_next    = update_word;
+    select_next     = '0;
+    write_next      = '0;
+    address_next    = lookup_set;
+    word_next       = {update_held, encoded ^ inject_flip};
+    entry_mask_next = !update_held_write;
+    held_mask_next  = update_held_write;
     if (clear_running) begin
-      select_next  = '1;
-      write_next   = '1;
-      address_next = clear_set;
-      word_next    = '0;
+      select_next     = '1;
+      write_next      = '1;
+      address_next    = clear_set;
+      word_next       = '0;
+      entry_mask_next = 1'b1;
+      held_mask_next  = 1'b1;
     end else if (update_write) begin
       select_next[update_way] = 1'b1;
       write_next[update_way]  = 1'b1;
@@ -110,7 +128,9 @@ module rrd_index
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     logic                 select_q;
-    logic [WORD_BITS-1:0] word_q;
+    logic [WORD_BITS:0]   word_q;
+    logic                 entry_mask_q;
+    logic                 held_mask_q;
     logic [63:0]          read_data;
     logic [WORD_BITS-1:0] stored;
     logic [CHECK_BITS-1:0] syndrome;
@@ -128,10 +148,12 @@ module rrd_index
       end
     end
 
-    // Address and data are qualified by select and need no reset
+    // Address, data and mask are qualified by select and need no reset
     always_ff @(posedge clk) begin
       address_q[way] <= address_next;
       word_q         <= word_next;
+      entry_mask_q   <= entry_mask_next;
+      held_mask_q    <= held_mask_next;
     end
 
     rrd_sram_512x64 u_sram (
@@ -140,7 +162,8 @@ module rrd_index
       .select     (select_q),
       .write      (write_q[way]),
       .address    (address_q[way]),
-      .write_data ({{(64 - WORD_BITS){1'b0}}, word_q}),
+      .write_data ({{(63 - WORD_BITS){1'b0}}, word_q}),
+      .write_mask ({{(63 - WORD_BITS){entry_mask_q}}, held_mask_q, {WORD_BITS{entry_mask_q}}}),
       .read_data  (read_data)
     );
 
@@ -160,6 +183,7 @@ module rrd_index
 
     assign check_error = syndrome != '0 && (syndrome & (syndrome - 1'b1)) == '0;
 
+    assign way_held[way]          = read_data[WORD_BITS];
     assign way_entry[way]         = stored[ENTRY_BITS-1:0] ^ flip;
     assign way_corrected[way]     = |flip || check_error;
     assign way_uncorrectable[way] = syndrome != '0 && !(|flip) && !check_error;

@@ -1,4 +1,4 @@
-// Single-port 512x64 SRAM macro with its read data capture register.
+// Single-port 512x64 SRAM macro with bit mask and its read data capture register.
 module rrd_sram_512x64 (
   input  logic        clk,
   input  logic        test_mode,
@@ -6,6 +6,7 @@ module rrd_sram_512x64 (
   input  logic        write,
   input  logic [8:0]  address,
   input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
   output logic [63:0] read_data
 );
 
@@ -20,7 +21,7 @@ module rrd_sram_512x64 (
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
-    .A_BM        ({64{1'b1}}),
+    .A_BM        (write_mask),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),

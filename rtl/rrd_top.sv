@@ -101,8 +101,8 @@ module rrd_top
   decision_t                                 decision;
   logic [1:0]                                entries_freed;
   logic [7:0]                                tracker_in_use;
-  logic [RELEASE_ENTRIES-1:0][SLOT_WIDTH-1:0] release_slot;
-  logic [RELEASE_ENTRIES-1:0]                release_busy;
+  logic [SLOT_WIDTH-1:0]                     release_check_slot;
+  logic                                      release_check_busy;
   logic                                      delivered_valid;
   delivered_t                                delivered;
   logic [ERROR_BITS-1:0]                     error_event;
@@ -122,6 +122,8 @@ module rrd_top
   logic                          lookup_allowed;
   logic                          update_read;
   logic                          update_write;
+  logic                          update_held_write;
+  logic                          update_held;
   logic [SET_WIDTH-1:0]          update_set;
   logic [1:0]                    update_way;
   index_entry_t                  update_entry;
@@ -129,6 +131,7 @@ module rrd_top
   index_entry_t [WAYS-1:0]       way_entry;
   logic [WAYS-1:0]               way_corrected;
   logic [WAYS-1:0]               way_uncorrectable;
+  logic [WAYS-1:0]               way_held;
   logic                          index_written;
   logic [SET_WIDTH-1:0]          index_written_set;
 
@@ -194,6 +197,8 @@ module rrd_top
     .lookup_allowed    (lookup_allowed),
     .update_read       (update_read),
     .update_write      (update_write),
+    .update_held_write (update_held_write),
+    .update_held       (update_held),
     .update_set        (update_set),
     .update_way        (update_way),
     .update_entry      (update_entry),
@@ -201,6 +206,7 @@ module rrd_top
     .way_entry         (way_entry),
     .way_corrected     (way_corrected),
     .way_uncorrectable (way_uncorrectable),
+    .way_held          (way_held),
     .written           (index_written),
     .written_set       (index_written_set)
   );
@@ -259,7 +265,6 @@ module rrd_top
   rrd_update u_update (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .scan_en              (scan_en),
     .iu_valid             (iu_valid),
     .iu_ready             (iu_ready),
     .iu_data              (iu_data),
@@ -269,12 +274,15 @@ module rrd_top
     .clear_running        (clear_running),
     .index_read           (update_read),
     .index_write          (update_write),
+    .index_held_write     (update_held_write),
+    .index_held           (update_held),
     .index_set            (update_set),
     .index_way            (update_way),
     .index_entry          (update_entry),
     .index_inject         (update_inject),
     .way_entry            (way_entry),
     .way_uncorrectable    (way_uncorrectable),
+    .way_held             (way_held),
     .landing_open         (landing_open),
     .landing_open_entry   (landing_open_entry),
     .landing_open_unit    (landing_open_unit),
@@ -289,8 +297,8 @@ module rrd_top
     .decision_valid       (decision_valid),
     .decision_fresh       (decision.fresh),
     .decision_slot        (decision.slot),
-    .release_slot         (release_slot),
-    .release_busy         (release_busy),
+    .release_check_slot   (release_check_slot),
+    .release_check_busy   (release_check_busy),
     .release_count        (release_count),
     .error_event          (update_error),
     .inject               (inject),
@@ -373,19 +381,22 @@ module rrd_top
 
   logic [TAG_WIDTH-1:0]          media_lookup_tag;
   logic                          media_lookup_waiting;
-  unit_info_t                    media_lookup_info;
   logic                          media_bind_request;
   logic [TAG_WIDTH-1:0]          media_bind_tag;
-  unit_info_t                    media_bind_info;
   logic                          media_bind_grant;
+  logic                          media_bind_mask_valid;
+  logic [7:0]                    media_bind_mask;
 
   logic                          slot_free;
   logic [ASM_SLOT_WIDTH-1:0]     free_slot;
   logic                          take_valid;
-  unit_info_t                    take_info;
+  logic                          fill_valid;
+  logic [ASM_SLOT_WIDTH-1:0]     fill_slot;
+  unit_info_t                    fill_info;
   logic [ASM_SLOTS-1:0]          slot_valid;
   unit_info_t [ASM_SLOTS-1:0]    slot_info;
   logic [ASM_SLOTS-1:0]          slot_complete;
+  logic [ASM_SLOTS-1:0]          slot_filling;
   logic [ASM_SLOTS-1:0][7:0]     slot_bad;
   logic [ASM_SLOTS-1:0]          slot_reading;
   logic [ASM_SLOTS-1:0]          slot_streaming;
@@ -461,20 +472,23 @@ module rrd_top
     .request_room   (request_room),
     .sent_valid     (request_sent_valid),
     .sent_tag       (request_sent_tag),
-    .lookup_tag     (media_lookup_tag),
-    .lookup_waiting (media_lookup_waiting),
-    .lookup_info    (media_lookup_info),
-    .bind_request   (media_bind_request),
-    .bind_tag       (media_bind_tag),
-    .bind_info      (media_bind_info),
-    .bind_grant     (media_bind_grant),
-    .slot_free      (slot_free),
-    .take_valid     (take_valid),
-    .take_info      (take_info),
-    .slot_reading   (slot_reading),
-    .slot_info      (slot_info),
-    .release_slot   (release_slot),
-    .release_busy   (release_busy)
+    .lookup_tag         (media_lookup_tag),
+    .lookup_waiting     (media_lookup_waiting),
+    .bind_request       (media_bind_request),
+    .bind_tag           (media_bind_tag),
+    .bind_grant         (media_bind_grant),
+    .bind_mask_valid    (media_bind_mask_valid),
+    .bind_mask          (media_bind_mask),
+    .slot_free          (slot_free),
+    .free_slot          (free_slot),
+    .take_valid         (take_valid),
+    .fill_valid         (fill_valid),
+    .fill_slot          (fill_slot),
+    .fill_info          (fill_info),
+    .slot_reading       (slot_reading),
+    .slot_info          (slot_info),
+    .release_check_slot (release_check_slot),
+    .release_check_busy (release_check_busy)
   );
 
   // MAP-TABLE REQUESTS
@@ -500,8 +514,8 @@ module rrd_top
     .scan_en        (scan_en),
     .slot_valid     (slot_valid),
     .slot_info      (slot_info),
-    .take_valid     (take_valid),
-    .take_slot      (free_slot),
+    .fill_valid     (fill_valid),
+    .fill_slot      (fill_slot),
     .bm_arvalid     (bm_arvalid),
     .bm_arready     (bm_arready),
     .bm_araddr      (bm_araddr),
@@ -541,14 +555,14 @@ module rrd_top
     .mr_sector      (mr_sector),
     .mr_last        (mr_last),
     .mr_guard       (mr_guard),
-    .lookup_tag     (media_lookup_tag),
-    .lookup_waiting (media_lookup_waiting),
-    .lookup_info    (media_lookup_info),
-    .bind_request   (media_bind_request),
-    .bind_tag       (media_bind_tag),
-    .bind_info      (media_bind_info),
-    .bind_grant     (media_bind_grant),
-    .free_slot      (free_slot),
+    .lookup_tag      (media_lookup_tag),
+    .lookup_waiting  (media_lookup_waiting),
+    .bind_request    (media_bind_request),
+    .bind_tag        (media_bind_tag),
+    .bind_grant      (media_bind_grant),
+    .free_slot       (free_slot),
+    .bind_mask_valid (media_bind_mask_valid),
+    .bind_mask       (media_bind_mask),
     .beat_valid     (media_beat_valid),
     .beat_slot      (media_beat_slot),
     .beat_sector    (media_beat_sector),
@@ -608,11 +622,14 @@ module rrd_top
     .slot_free          (slot_free),
     .free_slot          (free_slot),
     .take_valid         (take_valid),
-    .take_info          (take_info),
+    .fill_valid         (fill_valid),
+    .fill_slot          (fill_slot),
+    .fill_info          (fill_info),
     .slot_streaming     (slot_streaming),
     .slot_valid         (slot_valid),
     .slot_info          (slot_info),
     .slot_complete      (slot_complete),
+    .slot_filling       (slot_filling),
     .slot_bad           (slot_bad),
     .slot_reading       (slot_reading),
     .media_write        (media_write),
@@ -647,6 +664,7 @@ module rrd_top
     .scan_en         (scan_en),
     .slot_valid      (slot_valid),
     .slot_complete   (slot_complete),
+    .slot_filling    (slot_filling),
     .slot_info       (slot_info),
     .slot_bad        (slot_bad),
     .read_valid      (dma_read_valid),

@@ -4,7 +4,6 @@ module rrd_update
 (
   input  logic                                       clk,
   input  logic                                       rst_n,
-  input  logic                                       scan_en,
 
   // write path
   input  logic                                       iu_valid,
@@ -19,12 +18,15 @@ module rrd_update
   // index
   output logic                                       index_read,
   output logic                                       index_write,
+  output logic                                       index_held_write,
+  output logic                                       index_held,
   output logic [SET_WIDTH-1:0]                       index_set,
   output logic [1:0]                                 index_way,
   output index_entry_t                               index_entry,
   output logic [1:0]                                 index_inject,
   input  index_entry_t [WAYS-1:0]                    way_entry,
   input  logic [WAYS-1:0]                            way_uncorrectable,
+  input  logic [WAYS-1:0]                            way_held,
 
   // landing table
   output logic                                       landing_open,
@@ -43,8 +45,8 @@ module rrd_update
   input  logic                                       decision_valid,
   input  logic [7:0]                                 decision_fresh,
   input  logic [SLOT_WIDTH-1:0]                      decision_slot,
-  output logic [RELEASE_ENTRIES-1:0][SLOT_WIDTH-1:0] release_slot,
-  input  logic [RELEASE_ENTRIES-1:0]                 release_busy,
+  output logic [SLOT_WIDTH-1:0]                      release_check_slot,
+  input  logic                                       release_check_busy,
   output logic [3:0]                                 release_count,
 
   // registers
@@ -54,7 +56,6 @@ module rrd_update
 );
 
   localparam int RELEASE_WIDTH = $clog2(RELEASE_ENTRIES);
-  localparam int GROUPS        = 64;            // held bitmap, 32 slots a group
 
   // REQUEST REGISTER
   logic        request_valid;
@@ -83,9 +84,7 @@ module rrd_update
   logic                     is_land;
   logic                     is_evict;
   logic                     is_none;
-  logic [UNIT_WIDTH-1:0]    open_unit;
   logic [SLOT_WIDTH-1:0]    open_slot;
-  logic [7:0]               open_mask;
   logic [1:0]               land_way;
   logic [TAG_BITS-1:0]      land_tag;
   logic [SLOT_WIDTH-1:0]    land_slot;
@@ -97,9 +96,7 @@ module rrd_update
   assign is_land    = request_valid && request[1:0] == OP_LAND;
   assign is_evict   = request_valid && request[1:0] == OP_EVICT;
   assign is_none    = request_valid && request[1:0] == OP_NONE;
-  assign open_unit  = request[43:7];
   assign open_slot  = request[54:44];
-  assign open_mask  = request[62:55];
   assign land_way   = request[8:7];
   assign land_tag   = request[36:9];
   assign land_slot  = request[47:37];
@@ -107,97 +104,40 @@ module rrd_update
   assign evict_set  = request[10:2];
   assign evict_way  = request[12:11];
 
+  // The request register holds the update until its write, so OPEN, LAND
+  // and the landing table all read the entry it names.
   assign landing_status_entry = request[6:2];
 
-  // HELD SLOTS
-  // A release clears its held bit through clear_pending in a cycle with no
-  // OPEN, so that each cycle writes at most one bit of the bitmap.
-  logic [31:0]           held [GROUPS];
-  logic                  clear_pending;
-  logic [SLOT_WIDTH-1:0] clear_slot;
-  logic                  slot_held;
-  logic                  open_apply;
-  logic                  held_write;
-  logic [SLOT_WIDTH-1:0] held_slot;
-  logic [31:0]           held_bit;
-  logic                  release_transfer;
-
-  assign slot_held = held[open_slot[10:5]][open_slot[4:0]] &&
-                     !(clear_pending && clear_slot == open_slot);
-
-  assign open_apply  = is_open && !landing_status_open && !slot_held;
-  assign held_write = open_apply || clear_pending;
-  assign held_slot  = open_apply ? open_slot : clear_slot;
-  assign held_bit   = 32'(1) << held_slot[4:0];
-
-  for (genvar group = 0; group < GROUPS; group++) begin : g_held
-    logic        gated_clk;
-    logic [31:0] bits_q;
-
-    // Open in reset as well, so that the group clears on clock edges when a
-    // simulation starts in reset with no reset edge
-    rrd_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((held_write && held_slot[10:5] == 6'(group)) || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bits_q <= '0;
-      end else begin
-        bits_q <= (bits_q & ~held_bit) | (open_apply ? held_bit : '0);
-      end
-    end
-
-    assign held[group] = bits_q;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clear_pending <= 1'b0;
-    end else begin
-      clear_pending <= release_transfer || (clear_pending && open_apply);
-    end
-  end
-
-  // Qualified by clear_pending, no reset
-  always_ff @(posedge clk) begin
-    if (release_transfer) begin
-      clear_slot <= iu_rel_slot;
-    end
-  end
-
-  // OPEN
-  assign landing_open       = open_apply;
-  assign landing_open_entry = request[6:2];
-  assign landing_open_unit  = open_unit;
-  assign landing_open_slot  = open_slot;
-  assign landing_open_mask  = open_mask;
-
-  // LAND AND EVICT, INDEX READ
+  // INDEX READ, cycle 1
+  // Slot s keeps its held bit in word bit 55 of way s[10:9], set s[8:0].
+  // Every update reads, a LAND of a bad entry too, so that the read does not
+  // wait for the entry check and the SRAM address registers see a short path.
   logic land_entry_ok;
   logic read_now;
 
   assign land_entry_ok = landing_status_open &&
                          landing_status_unit[UNIT_WIDTH-1:SET_WIDTH] == land_tag &&
                          landing_status_slot == land_slot;
-  assign read_now      = is_evict || (is_land && land_entry_ok);
-
-  assign index_read = read_now;
+  assign read_now      = is_open || is_land || is_evict;
 
   // Fields held for the read-modify-write
   logic                     stage2_valid;
   logic                     stage3_valid;
   logic                     stage4_valid;
+  logic                     rmw_open;
   logic                     rmw_land;
+  logic                     rmw_land_ok;
   logic [1:0]               rmw_way;
   logic [SET_WIDTH-1:0]     rmw_set;
   logic [TAG_BITS-1:0]      rmw_tag;
   logic [SLOT_WIDTH-1:0]    rmw_slot;
   logic [7:0]               rmw_fresh;
   logic [LANDING_WIDTH-1:0] rmw_entry;
+  logic                     rmw_clear_pending;   // release not yet written at the read
+  logic [SLOT_WIDTH-1:0]    rmw_clear_slot;
+
+  logic                     clear_pending;
+  logic [SLOT_WIDTH-1:0]    clear_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,17 +154,29 @@ module rrd_update
   // Qualified by the stage valid bits, no reset
   always_ff @(posedge clk) begin
     if (read_now) begin
-      rmw_land  <= is_land;
-      rmw_way   <= is_land ? land_way : evict_way;
-      rmw_set   <= is_land ? landing_status_unit[SET_WIDTH-1:0] : evict_set;
-      rmw_tag   <= land_tag;
-      rmw_slot  <= land_slot;
-      rmw_fresh <= land_fresh;
-      rmw_entry <= request[6:2];
+      rmw_open          <= is_open;
+      rmw_land          <= is_land;
+      rmw_land_ok       <= land_entry_ok;
+      rmw_way           <= is_open ? open_slot[10:9] : is_land ? land_way : evict_way;
+      rmw_set           <= index_set;
+      rmw_tag           <= land_tag;
+      rmw_slot          <= is_open ? open_slot : land_slot;
+      rmw_fresh         <= land_fresh;
+      rmw_entry         <= request[6:2];
+      rmw_clear_pending <= clear_pending;
+      rmw_clear_slot    <= clear_slot;
     end
   end
 
-  // RULE CHECK ON THE FOUR WAYS
+  // CHECKS, cycle 4
+  // A release that transferred at or before the OPEN but whose held bit was
+  // not yet written when the OPEN read its word counts as written.
+  logic            slot_held;
+  logic            open_ok;
+
+  assign slot_held = way_held[rmw_way] && !(rmw_clear_pending && rmw_clear_slot == rmw_slot);
+  assign open_ok   = !landing_status_open && !slot_held;
+
   index_entry_t    named;
   logic            named_valid;
   logic [WAYS-1:0] other_same;
@@ -242,16 +194,25 @@ module rrd_update
   end
 
   assign land_conflict  = rmw_land && ((named_valid && named.tag != rmw_tag) || |other_same);
-  assign write_ok       = stage4_valid && !land_conflict;
-  assign release_old    = write_ok && named_valid;
+  assign write_ok       = stage4_valid && (rmw_open ? open_ok : !rmw_land || (rmw_land_ok && !land_conflict));
+  assign release_old    = write_ok && !rmw_open && named_valid;
   assign inject_applied = write_ok && rmw_land && inject != '0;
+
+  // OPEN
+  // The landing entry fills at the edge that ends the check, before the
+  // held bit is written.
+  assign landing_open       = write_ok && rmw_open;
+  assign landing_open_entry = request[6:2];
+  assign landing_open_unit  = request[43:7];
+  assign landing_open_slot  = open_slot;
+  assign landing_open_mask  = request[62:55];
 
   // INDEX WRITE, cycle 5
   logic                     write_valid;
+  logic                     write_open;
   logic                     write_land;
   logic                     write_release;
   logic [SLOT_WIDTH-1:0]    write_release_slot;
-  index_entry_t             write_entry;
   logic [1:0]               write_inject;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -265,19 +226,61 @@ module rrd_update
   // Qualified by write_valid, no reset
   always_ff @(posedge clk) begin
     if (stage4_valid) begin
+      write_open         <= rmw_open;
       write_land         <= rmw_land;
       write_release      <= release_old;
       write_release_slot <= named.slot;
-      write_entry        <= rmw_land ? '{fresh: rmw_fresh, slot: rmw_slot, tag: rmw_tag, valid: 1'b1} : '0;
       write_inject       <= rmw_land ? inject : '0;
     end
   end
 
-  assign index_write  = write_valid;
-  assign index_set    = write_valid ? rmw_set : is_land ? landing_status_unit[SET_WIDTH-1:0] : evict_set;
-  assign index_way    = rmw_way;
-  assign index_entry  = write_entry;
-  assign index_inject = write_inject;
+  // HELD BIT CLEAR
+  // A released slot's held bit is cleared by a write of its own, in the
+  // first cycle that the update's read and write leave free.
+  logic clear_write;
+  logic release_transfer;
+
+  assign clear_write = clear_pending && !read_now && !write_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+    end else begin
+      clear_pending <= release_transfer || (clear_pending && !clear_write);
+    end
+  end
+
+  // Qualified by clear_pending, no reset
+  always_ff @(posedge clk) begin
+    if (release_transfer) begin
+      clear_slot <= iu_rel_slot;
+    end
+  end
+
+  // INDEX PORT
+  // The entry comes from the fields held since the read, so that the index
+  // can encode it a cycle ahead of the write.
+  assign index_read       = read_now;
+  assign index_write      = write_valid || clear_write;
+  assign index_held_write = write_valid ? write_open : 1'b1;
+  assign index_held       = write_valid;
+  assign index_way        = write_valid ? rmw_way : clear_slot[10:9];
+  assign index_entry      = rmw_land ? '{fresh: rmw_fresh, slot: rmw_slot, tag: rmw_tag, valid: 1'b1} : '0;
+  assign index_inject     = write_inject;
+
+  always_comb begin
+    if (write_valid) begin
+      index_set = rmw_set;
+    end else if (clear_write) begin
+      index_set = clear_slot[SET_WIDTH-1:0];
+    end else if (is_open) begin
+      index_set = open_slot[SET_WIDTH-1:0];
+    end else if (is_land) begin
+      index_set = landing_status_unit[SET_WIDTH-1:0];
+    end else begin
+      index_set = evict_set;
+    end
+  end
 
   // COMMIT, cycle 6
   // The landing entry clears and the old slot enters the release table on
@@ -301,6 +304,7 @@ module rrd_update
   // RELEASE TABLE
   logic [RELEASE_ENTRIES-1:0] release_valid;
   logic [RELEASE_ENTRIES-1:0] release_free;    // no reader left
+  logic [SLOT_WIDTH-1:0]      release_slot [RELEASE_ENTRIES];
   logic [RELEASE_ENTRIES-1:0] release_insert;
   logic [RELEASE_ENTRIES-1:0] release_remove;
   logic [RELEASE_ENTRIES-1:0] release_valid_next;
@@ -339,20 +343,62 @@ module rrd_update
 
   assign release_valid_next = (release_valid | release_insert) & ~release_remove;
 
+  // READER CHECK
+  // One entry a cycle, round robin over the entries not yet free, is offered
+  // to the data path from a register. An entry found with no reader stays
+  // free, because no new reader of a slot appears once it has left the
+  // index. The pipeline's own reader is the decision register.
+  logic [RELEASE_ENTRIES-1:0] check_candidate;
+  logic [RELEASE_WIDTH-1:0]   check_entry;
+  logic                       check_armed;
+  logic [RELEASE_WIDTH-1:0]   check_above;
+  logic [RELEASE_WIDTH-1:0]   check_any;
+  logic                       candidate_above;
+  logic [RELEASE_WIDTH-1:0]   check_next;
+  logic                       check_clear;
+
+  assign check_candidate = release_valid & ~release_free & ~release_remove;
+
+  always_comb begin
+    check_above     = '0;
+    check_any       = '0;
+    candidate_above = 1'b0;
+    for (int entry = RELEASE_ENTRIES - 1; entry >= 0; entry--) begin
+      if (check_candidate[entry] && RELEASE_WIDTH'(entry) > check_entry) begin
+        check_above     = RELEASE_WIDTH'(entry);
+        candidate_above = 1'b1;
+      end
+      if (check_candidate[entry]) begin
+        check_any = RELEASE_WIDTH'(entry);
+      end
+    end
+  end
+
+  assign check_next  = candidate_above ? check_above : check_any;
+  assign check_clear = check_armed && !release_check_busy &&
+                       !(decision_valid && decision_fresh != '0 && decision_slot == release_check_slot);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_armed        <= 1'b0;
+      check_entry        <= '0;
+      release_check_slot <= '0;
+    end else begin
+      check_armed        <= |check_candidate;
+      check_entry        <= check_next;
+      release_check_slot <= release_slot[check_next];
+    end
+  end
+
   for (genvar entry = 0; entry < RELEASE_ENTRIES; entry++) begin : g_release
-    logic reader;
-
-    // The pipeline's own reader is the decision register
-    assign reader = release_busy[entry] ||
-                    (decision_valid && decision_fresh != '0 && decision_slot == release_slot[entry]);
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         release_valid[entry] <= 1'b0;
         release_free[entry]  <= 1'b0;
       end else begin
         release_valid[entry] <= release_valid_next[entry];
-        release_free[entry]  <= release_valid[entry] && !reader;
+        release_free[entry]  <= release_valid_next[entry] &&
+                                (release_free[entry] || (check_clear && check_entry == RELEASE_WIDTH'(entry)));
       end
     end
 
@@ -391,13 +437,13 @@ module rrd_update
   end
 
   // READY
-  // A LAND or EVICT holds the link until its write; the next one is taken
-  // only with room for its slot, counting the insert still in flight.
+  // An update holds the link until its write; the next one is taken only
+  // with room for its slot, counting the insert still in flight.
   logic       rmw_next;
   logic [3:0] occupancy_next;
 
-  assign rmw_next = (iu_accept && (iu_data[1:0] == OP_LAND || iu_data[1:0] == OP_EVICT)) ||
-                    is_land || is_evict || stage2_valid || stage3_valid || stage4_valid;
+  assign rmw_next = (iu_accept && iu_data[1:0] != OP_NONE) ||
+                    is_open || is_land || is_evict || stage2_valid || stage3_valid || stage4_valid;
 
   always_comb begin
     occupancy_next = 4'(write_valid && write_release);
@@ -419,12 +465,12 @@ module rrd_update
     if (!rst_n) begin
       error_event <= '0;
     end else begin
-      error_event[ERR_OPEN_BUSY]  <= is_open && landing_status_open;
-      error_event[ERR_OPEN_SLOT]  <= is_open && slot_held;
+      error_event[ERR_OPEN_BUSY]  <= stage4_valid && rmw_open && landing_status_open;
+      error_event[ERR_OPEN_SLOT]  <= stage4_valid && rmw_open && slot_held;
       error_event[ERR_LAND_ENTRY] <= is_land && !land_entry_ok;
-      error_event[ERR_LAND_WAY]   <= stage4_valid && land_conflict;
+      error_event[ERR_LAND_WAY]   <= stage4_valid && rmw_land_ok && land_conflict;
       error_event[ERR_OP]         <= is_none;
-      error_event[ERR_INDEX]      <= stage4_valid && |way_uncorrectable;
+      error_event[ERR_INDEX]      <= stage4_valid && !rmw_open && (!rmw_land || rmw_land_ok) && |way_uncorrectable;
     end
   end
 
