@@ -357,7 +357,7 @@ module rrd_update
   logic [RELEASE_WIDTH-1:0]   check_next;
   logic                       check_clear;
 
-  assign check_candidate = release_valid & ~release_free & ~release_remove;
+  assign check_candidate = release_valid & ~release_free;
 
   always_comb begin
     check_above     = '0;
