@@ -110,8 +110,8 @@ between the intake and their decisions. With all eight taken the intake
 holds its unit in cycle 1.
 
 The index has one port, and each SRAM cycle goes to one access, in this
-order: the clear after reset, an update's write, an update's read, a
-replay, a new unit.
+order: the clear after reset, an update's write, an update's read, the
+held-bit clear of a released slot, a replay, a new unit.
 
 Replay
 ~~~~~~
@@ -123,7 +123,9 @@ units may pass it.
 - A LAND or EVICT that writes the unit's set at edge *r* + 1 or *r* + 2
   replays it at once. Without the replay the unit could miss both the
   landing entry, cleared by the LAND, and the new index entry, read too
-  early.
+  early. The held-bit writes of an OPEN and of a release are not told
+  apart from entry writes, so they replay lookups of their set too, which
+  costs a few cycles and changes no decision.
 - A write at edge *r* + 3 does not replay it. The landing entry of a LAND
   clears at that same edge, so the merge sees the landing table and the
   index both as they stood before the write. After an EVICT at that edge
@@ -137,9 +139,10 @@ units may pass it.
 Stalls
 ~~~~~~
 
-- A LAND or EVICT takes two SRAM cycles, its read and, five cycles later,
-  its write. The clear after reset takes 512. A new unit waits in cycle 1
-  while the index is taken, and also while a replay is waiting.
+- Every update takes two SRAM cycles, its read and, four cycles later,
+  its write, and a release takes one more for its held-bit clear. The
+  clear after reset takes 512. A new unit waits in cycle 1 while the index
+  is taken, and also while a replay is waiting.
 - ``rd_ready`` is low while the intake is still splitting a descriptor,
   while 32 descriptors are outstanding, while every tracker entry is
   counted as in use and during reset and the clear. The intake counts an
@@ -222,13 +225,19 @@ bits     field
 39:29    buffer slot
 47:40    fresh-sector mask
 54:48    check bits
-63:55    written 0
+55       held bit of buffer slot {way, set}
+63:56    written 0
 =======  ================================================
 
 The code is a Hsiao code over bits 54:0. Every data bit has an odd-weight
 column of check bits (all 35 columns of weight three and 13 of weight
 five, chosen so that each check bit covers 24 or 25 data bits), and each
-check bit covers itself alone. Bits 63:55 are written 0 and not checked.
+check bit covers itself alone. Bits 63:56 are written 0 and not checked.
+Bit 55 belongs to the buffer slot whose number is the word's way (slot
+bits 10:9) and set (slot bits 8:0), and is not covered by the code. The
+SRAM wrapper takes a bit mask, so an entry write leaves the held bit alone
+and a held-bit write leaves the entry alone. The 2,048 held bits then cost
+no flops and no 2,048-way read multiplexer.
 A syndrome that equals a data column, or has a single bit set, is a
 single error. Any other non-zero syndrome, which includes every double
 error, is uncorrectable.
@@ -307,28 +316,45 @@ operation 0                                         no such operation
 ==================================================  =========================================
 
 Counting from the edge at which an update transfers on ``iu_`` (edge 0),
-the update unit decodes it in cycle 1. An OPEN fills its landing entry at
-edge 1, so every lookup that merges after edge 1 sees it. A LAND or EVICT
-reads its set at SRAM edge 2, checks the four corrected words in cycle 4
-and writes the way at SRAM edge 6. A LAND clears its landing entry, and
-the slot that the write takes out of the index enters the release table,
-at edge 6 as well. ``iu_ready`` is low in cycles 1 to 5 after a LAND or
-EVICT, so one can transfer every six cycles, while an OPEN can transfer
-in every cycle.
+the update unit decodes it in cycle 1 and holds it until its write. Every
+update reads the index at SRAM edge 2 and checks what it read in cycle 4:
+
+- An OPEN reads the word that holds its slot's held bit. If its landing
+  entry is closed and the slot is free, the landing entry fills at edge
+  4, so every lookup that merges after edge 4 sees it, and the held bit is
+  set at SRAM edge 6.
+- A LAND or EVICT reads the four ways of its set, checks the corrected
+  words and writes the way at SRAM edge 6. A LAND clears its landing
+  entry, and the slot that the write takes out of the index enters the
+  release table, at edge 6 as well.
+
+``iu_ready`` is low in cycles 1 to 5 after every update but operation 0,
+so one update can transfer every six cycles.
 
 Release table
 ~~~~~~~~~~~~~
 
 A slot is held from the OPEN that names it until its release transfers on
-``iu_rel_``, and an OPEN of that slot may transfer at the same edge as
-the release. After a core reset every slot is free.
+``iu_rel_``. After a core reset every slot is free, because the clear
+writes whole words.
 
-A slot in the release table is offered once nothing reads it for a whole
-cycle. The readers are a tracker entry with fresh sectors in that slot,
-an assembly slot whose fresh sectors have not all landed, and a decision
-that uses the slot in the cycle after it is registered. The table holds 8
-slots. ``iu_ready`` falls when the slots held and the one in flight
-would fill it.
+The release table holds 8 slots. It checks one slot a cycle for readers,
+in turn over the slots not yet found free. The readers are a tracker
+entry with fresh sectors in that slot, an assembly slot with a buffer
+burst for it not yet issued or not fully received, and a decision that
+uses the slot in the cycle after it is registered. A slot found without a
+reader stays free, because no new reader of a slot can appear once it has
+left the index, and is then offered on ``iu_rel_``. A slot can therefore
+wait up to eight cycles longer than the last read of it. ``iu_ready``
+falls when the slots in the table and the one in flight would fill it.
+
+When a release transfers, the slot's held bit is cleared by a write of its
+own in the first cycle that no update's read or write takes, and the next
+offer waits for that write. An OPEN whose read comes before the clear
+counts the slot as free if the release transferred at or before the
+OPEN's own transfer edge. An OPEN of a slot may therefore transfer at the
+same edge as the slot's release, and one that transfers earlier is
+dropped (section *Protocol errors*).
 
 Resets
 ------
@@ -443,19 +469,22 @@ path, so the lookup is never the limit in a sustained workload.
 A tracker credit is held from the split of a unit until the unit takes
 its assembly slot at its first media beat. That is the media latency *L*,
 from the request's transfer on ``mt_`` to the first beat on ``mr_``, plus
-about 11 cycles for the lookup, the three media register stages and the
-return of the credit (*estimate*). By Little's law the *T* credits sustain
-one unit per 256 cycles while
+about 12 cycles for the lookup, the three media register stages, the read
+of the tracker entry into the slot and the return of the credit
+(*estimate*). By Little's law the *T* credits sustain one unit per 256
+cycles while
 
-    *L* + 11 < *T* x 256
+    *L* + 12 < *T* x 256
 
-which at *T* = 96 is a media latency under 24,565 cycles.
+which at *T* = 96 is a media latency under 24,564 cycles.
 
 An assembly slot lives from the first media beat to the last host-stream
 beat, at least 512 cycles for a full unit, so the eight slots allow a unit
 every 64 cycles and are not the limit. The tracker hands out at most one
 slot per cycle, and when a media unit at its first beat and an all-fresh
-unit both wait, they take turns.
+unit both wait, they take turns. A media unit reserves its slot at the
+bind, and its tracker entry fills the slot two cycles later, when the
+entry is freed. An all-fresh unit fills its slot at once.
 
 Slots 2\ *b* and 2\ *b* + 1 live in bank *b*, and each bank is single
 ported. The splice's writes have the bank first and the DMA reads behind
