@@ -104,8 +104,8 @@ module rrd_update
   assign evict_set  = request[10:2];
   assign evict_way  = request[12:11];
 
-  // The request register holds the update until its write, so OPEN, LAND
-  // and the landing table all read the entry it names.
+  // The request register holds the update until its write, and the landing
+  // table's status port reads the entry that it names throughout.
   assign landing_status_entry = request[6:2];
 
   // INDEX READ, cycle 1
