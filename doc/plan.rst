@@ -201,7 +201,9 @@ the protocol models check them (section *Protocol models* below).
    are issued only while the unit holds its slot. The flash read path
    returns the stale sectors of one unit back to back.
 6. The tracker entry is freed when its unit takes an assembly slot, and
-   the slot carries the unit's state from then on.
+   the slot carries the unit's state from then on. The slot is free again
+   in the cycle after the unit's ``hs_tlast`` transfers, so its number can
+   reappear on ``bm_arid`` only after that.
 7. The host stream carries units in any order, each tagged with its queue,
    command tag and unit index. Completions leave in submission order per
    queue.
