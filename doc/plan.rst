@@ -62,8 +62,9 @@ Every SRAM, clock gate and synchronizer is behind a wrapper.
 wrapper                  contents
 =======================  ==========================================================
 ``rrd_sram_512x64``      the macro (``RM_IHPSG13_1P_512x64_c2_bm_bist``), its DOUT
-                         capture register, BIST inputs tied low, ``A_DLY`` tied
-                         high, memory enable off in ``test_mode``
+                         capture register, the write bit mask on ``A_BM``, BIST
+                         inputs tied low, ``A_DLY`` tied high, memory enable off
+                         in ``test_mode``
 ``rrd_clock_gate``       ``sg13g2_slgcp_1``, test enable on ``scan_en``
 ``rrd_sync``             two-flop synchronizer
 ``rrd_reset_sync``       asynchronous assert, two-flop release, bypassed by
@@ -158,9 +159,9 @@ Latency bound
 ~~~~~~~~~~~~~
 
 Uncontended, the first ``mt_valid`` of a descriptor is sampled high at
-edge 7 and the first ``bm_arvalid`` at edge 8, against the limit of 8. The bound
-holds because every step takes exactly one cycle and nothing else can
-add one without contention: the intake offers the first unit in cycle 1,
+edge 7 and the first ``bm_arvalid`` at edge 8, against the limit of 8.
+The bound holds because every step takes exactly one cycle and nothing
+else can add one without contention: the intake offers the first unit in cycle 1,
 a lookup entry and a tracker credit are free, the index is not taken, the
 request queue has room and an assembly slot is free. The extra cycle of a
 fully fresh unit is its slot allocation, so that path has no margin. The
@@ -234,15 +235,16 @@ bits     field
 The code is a Hsiao code over bits 54:0. Every data bit has an odd-weight
 column of check bits (all 35 columns of weight three and 13 of weight
 five, chosen so that each check bit covers 24 or 25 data bits), and each
-check bit covers itself alone. Bits 63:56 are written 0 and not checked.
-Bit 55 belongs to the buffer slot whose number is the word's way (slot
-bits 10:9) and set (slot bits 8:0), and is not covered by the code. The
-SRAM wrapper takes a bit mask, so an entry write leaves the held bit alone
-and a held-bit write leaves the entry alone. The 2,048 held bits then cost
-no flops and no 2,048-way read multiplexer.
-A syndrome that equals a data column, or has a single bit set, is a
-single error. Any other non-zero syndrome, which includes every double
-error, is uncorrectable.
+check bit covers itself alone. A syndrome that equals a data column, or
+has a single bit set, is a single error. Any other non-zero syndrome,
+which includes every double error, is uncorrectable. Bits 63:56 are
+written 0 and not checked.
+
+Bit 55 is the held bit of the buffer slot whose number is the word's way
+(slot bits 10:9) and set (slot bits 8:0). It is not covered by the code.
+The SRAM wrapper takes a bit mask, so an entry write leaves the held bit
+alone and a held-bit write leaves the entry alone. Kept there, the 2,048
+held bits cost no flops and no 2,048-way read multiplexer.
 
 On every lookup each of the four words is decoded:
 
@@ -316,6 +318,9 @@ LAND over a way that holds another valid unit,      a unit holds at most one way
 or of a unit valid in another way                   valid unit is evicted first
 operation 0                                         no such operation
 ==================================================  =========================================
+
+Update timing
+~~~~~~~~~~~~~
 
 Counting from the edge at which an update transfers on ``iu_`` (edge 0),
 the update unit decodes it in cycle 1 and holds it until its write. Every
