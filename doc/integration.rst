@@ -31,9 +31,14 @@ east   ``mr_``                                157    y = 227 to 502, 893 to 1,16
 
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the
 north and south edges. The east pins are shared out over the three windows
-in the order of their names, north first. A pin-order table, with each
-pin's layer and position, is generated from the placed layout and is
-added to these notes from the first routed database.
+in the order of their names, north first.
+
+Pin order
+~~~~~~~~~
+
+The pin-order table, with each pin's edge, layer and position, is
+generated from the layout. It is added here from the first routed
+database and is not yet available.
 
 Clocks
 ------
@@ -100,9 +105,11 @@ Each reset must stay low for at least 62 ns with both clocks running. That
 is three ``pclk`` cycles and eight ``clk`` cycles, and it lets the other
 domain's side of the register crossing see the reset.
 
-After ``rst_n`` is released the block clears its index, which takes about 514
-``clk`` cycles with the synchronizer. ``rd_ready`` and ``iu_ready`` stay
-low until then, and the partners need do nothing but wait for ready.
+After ``rst_n`` is released the block clears its index. ``rd_ready`` and
+``iu_ready`` rise at the 515th ``clk`` edge, counting the first edge that
+samples ``rst_n`` high as the first, and the partners need do nothing but
+wait for ready. Core-domain registers can be read over APB during the
+clear.
 
 Write path
 ----------
