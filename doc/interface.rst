@@ -226,7 +226,9 @@ Buffer reads
 Each fresh sector is one AXI4 read burst of 32 beats at
 ``bm_araddr = slot * 4096 + sector * 512``, with ``bm_arid`` the unit's
 assembly slot (0 to 7). Bursts of one unit are issued in ascending sector
-order, and only while the unit holds its assembly slot. The buffer manager
+order, and only while the unit holds its assembly slot. A unit holds its
+slot until the cycle after its last host-stream beat transfers, so an ID is
+reused only after the unit that held it has been delivered. The buffer manager
 returns bursts of one ID in order. Bursts of different IDs may interleave
 beat by beat.
 
