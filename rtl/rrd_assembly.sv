@@ -47,11 +47,12 @@ module rrd_assembly
   // host DMA reads
   input  logic                                  read_valid,
   output logic                                  read_ready,
-  input  logic [ASM_SLOT_WIDTH-1:0]             read_slot,
+  input  logic [BANK_WIDTH-1:0]                 read_bank,
   input  logic [ROW_WIDTH-1:0]                  read_row,
-  input  logic                                  read_last,
   output logic                                  read_data_valid,
-  output logic [BEAT_WIDTH-1:0]                 read_data
+  output logic [BEAT_WIDTH-1:0]                 read_data,
+  input  logic                                  delivered_valid,
+  input  logic [ASM_SLOT_WIDTH-1:0]             delivered_slot
 );
 
   // Slot s lives in bank s[2:1], in the half of the bank given by s[0].
@@ -59,20 +60,20 @@ module rrd_assembly
   // SLOT STATE
   // A slot is reserved when a unit takes it and valid once the unit's fields
   // fill it, in the same cycle for an all-fresh unit and two cycles later for
-  // a media unit, whose beats may already arrive while it is reserved.
-  logic [ASM_SLOTS-1:0] take_select;
-  logic [ASM_SLOTS-1:0] fill_select;
-  logic [ASM_SLOTS-1:0] reserved;
-  logic [ASM_SLOTS-1:0] free_select;
-  logic [ASM_SLOTS-1:0] media_select;
-  logic [ASM_SLOTS-1:0] buffer_select;
-  logic [7:0]           media_sector_bit;
-  logic [7:0]           buffer_sector_bit;
-  logic                 read_grant;
-  logic                 read_main_valid;
-  logic [ASM_SLOT_WIDTH-1:0] read_main_slot;
-  logic [ROW_WIDTH-1:0] read_main_row;
-  logic                 read_main_last;
+  // a media unit, whose beats may already arrive while it is reserved. It is
+  // freed when the unit's last beat has left on the host stream.
+  logic [ASM_SLOTS-1:0]  take_select;
+  logic [ASM_SLOTS-1:0]  fill_select;
+  logic [ASM_SLOTS-1:0]  reserved;
+  logic [ASM_SLOTS-1:0]  free_select;
+  logic [ASM_SLOTS-1:0]  media_select;
+  logic [ASM_SLOTS-1:0]  buffer_select;
+  logic [7:0]            media_sector_bit;
+  logic [7:0]            buffer_sector_bit;
+  logic                  read_grant;
+  logic                  read_main_valid;
+  logic [BANK_WIDTH-1:0] read_main_bank;
+  logic [ROW_WIDTH-1:0]  read_main_row;
 
   always_comb begin
     take_select   = '0;
@@ -82,7 +83,7 @@ module rrd_assembly
     buffer_select = '0;
     take_select[free_slot]          = take_valid;
     fill_select[fill_slot]          = fill_valid;
-    free_select[read_main_slot]     = read_grant && read_main_last;
+    free_select[delivered_slot]     = delivered_valid;
     media_select[media_done_slot]   = media_done;
     buffer_select[buffer_done_slot] = buffer_done;
   end
@@ -190,9 +191,8 @@ module rrd_assembly
 
   // READ SKID
   logic                      read_spare_valid;
-  logic [ASM_SLOT_WIDTH-1:0] read_spare_slot;
+  logic [BANK_WIDTH-1:0]     read_spare_bank;
   logic [ROW_WIDTH-1:0]      read_spare_row;
-  logic                      read_spare_last;
   logic                      read_accept;
   logic                      read_advance;
 
@@ -220,14 +220,12 @@ module rrd_assembly
 
   always_ff @(posedge clk) begin
     if (read_advance) begin
-      read_main_slot <= read_spare_valid ? read_spare_slot : read_slot;
+      read_main_bank <= read_spare_valid ? read_spare_bank : read_bank;
       read_main_row  <= read_spare_valid ? read_spare_row : read_row;
-      read_main_last <= read_spare_valid ? read_spare_last : read_last;
     end
     if (!read_advance && read_accept) begin
-      read_spare_slot <= read_slot;
+      read_spare_bank <= read_bank;
       read_spare_row  <= read_row;
-      read_spare_last <= read_last;
     end
   end
 
@@ -248,7 +246,7 @@ module rrd_assembly
 
     assign media_hit[b]  = media_write && media_write_bank == BANK_WIDTH'(b);
     assign buffer_hit[b] = buffer_write && buffer_write_bank == BANK_WIDTH'(b);
-    assign read_hit[b]   = read_main_valid && read_main_slot[2:1] == BANK_WIDTH'(b) && !media_hit[b] && !buffer_hit[b];
+    assign read_hit[b]   = read_main_valid && read_main_bank == BANK_WIDTH'(b) && !media_hit[b] && !buffer_hit[b];
 
     rrd_clock_gate u_data_gate (
       .clk         (clk),
@@ -320,7 +318,7 @@ module rrd_assembly
   end
 
   always_ff @(posedge clk) begin
-    return_bank[0] <= read_main_slot[2:1];
+    return_bank[0] <= read_main_bank;
     return_bank[1] <= return_bank[0];
     return_bank[2] <= return_bank[1];
     read_data      <= bank_read_data[return_bank[2]];

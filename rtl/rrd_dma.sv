@@ -16,9 +16,8 @@ module rrd_dma
   // bank reads
   output logic                       read_valid,
   input  logic                       read_ready,
-  output logic [ASM_SLOT_WIDTH-1:0]  read_slot,
+  output logic [BANK_WIDTH-1:0]      read_bank,
   output logic [ROW_WIDTH-1:0]       read_row,
-  output logic                       read_last,
   input  logic                       read_data_valid,
   input  logic [BEAT_WIDTH-1:0]      read_data,
 
@@ -32,6 +31,7 @@ module rrd_dma
 
   output logic                       delivered_valid,
   output delivered_t                 delivered,
+  output logic [ASM_SLOT_WIDTH-1:0]  delivered_slot,
   output logic [ASM_SLOTS-1:0]       started
 );
 
@@ -40,6 +40,7 @@ module rrd_dma
 
   typedef struct packed {
     logic                        last;
+    logic [ASM_SLOT_WIDTH-1:0]   slot;
     logic [2:0]                  queue;
     logic                        bad;
     logic [2:0]                  sector;
@@ -132,9 +133,8 @@ module rrd_dma
   assign unit_end   = sector_end && unit_remaining == 8'd0;
   assign unit_load  = next_valid && (!unit_valid || (issue && unit_end));
 
-  assign read_slot = unit_slot;
+  assign read_bank = unit_slot[2:1];
   assign read_row  = {unit_slot[0], unit_sector, unit_beat};
-  assign read_last = unit_end;
 
   assign next_info       = slot_info[next_slot];
   assign next_bad        = slot_bad[next_slot];
@@ -197,6 +197,7 @@ module rrd_dma
   logic [DEPTH-1:0]        pop_select;
 
   assign issue_meta.last        = unit_end;
+  assign issue_meta.slot        = unit_slot;
   assign issue_meta.queue       = unit_queue;
   assign issue_meta.bad         = unit_bad[unit_sector];
   assign issue_meta.sector      = unit_sector;
@@ -260,7 +261,8 @@ module rrd_dma
   end
 
   // HOST STREAM REGISTER
-  delivered_t out_delivered;
+  delivered_t                out_delivered;
+  logic [ASM_SLOT_WIDTH-1:0] out_slot;
   logic       out_clk;
 
   rrd_clock_gate u_out_gate (
@@ -292,10 +294,12 @@ module rrd_dma
     hs_tuser      <= {queue_meta[pop_pointer].bad, queue_meta[pop_pointer].sector,
                       queue_meta[pop_pointer].unit_index, queue_meta[pop_pointer].command_tag};
     out_delivered <= queue_meta[pop_pointer].delivered;
+    out_slot      <= queue_meta[pop_pointer].slot;
   end
 
   always_ff @(posedge clk) begin
-    delivered <= out_delivered;
+    delivered      <= out_delivered;
+    delivered_slot <= out_slot;
   end
 
 

@@ -437,11 +437,11 @@ module rrd_top
 
   logic                          dma_read_valid;
   logic                          dma_read_ready;
-  logic [ASM_SLOT_WIDTH-1:0]     dma_read_slot;
+  logic [BANK_WIDTH-1:0]         dma_read_bank;
   logic [ROW_WIDTH-1:0]          dma_read_row;
-  logic                          dma_read_last;
   logic                          dma_read_data_valid;
   logic [BEAT_WIDTH-1:0]         dma_read_data;
+  logic [ASM_SLOT_WIDTH-1:0]     delivered_slot;
 
   logic                          guard_error;
   logic                          response_error;
@@ -650,11 +650,12 @@ module rrd_top
     .buffer_done_bad    (buffer_done_bad),
     .read_valid         (dma_read_valid),
     .read_ready         (dma_read_ready),
-    .read_slot          (dma_read_slot),
+    .read_bank          (dma_read_bank),
     .read_row           (dma_read_row),
-    .read_last          (dma_read_last),
     .read_data_valid    (dma_read_data_valid),
-    .read_data          (dma_read_data)
+    .read_data          (dma_read_data),
+    .delivered_valid    (delivered_valid),
+    .delivered_slot     (delivered_slot)
   );
 
   // HOST STREAM
@@ -669,9 +670,8 @@ module rrd_top
     .slot_bad        (slot_bad),
     .read_valid      (dma_read_valid),
     .read_ready      (dma_read_ready),
-    .read_slot       (dma_read_slot),
+    .read_bank       (dma_read_bank),
     .read_row        (dma_read_row),
-    .read_last       (dma_read_last),
     .read_data_valid (dma_read_data_valid),
     .read_data       (dma_read_data),
     .hs_tvalid       (hs_tvalid),
@@ -682,6 +682,7 @@ module rrd_top
     .hs_tuser        (hs_tuser),
     .delivered_valid (delivered_valid),
     .delivered       (delivered),
+    .delivered_slot  (delivered_slot),
     .started         (slot_streaming)
   );
 
