@@ -11,6 +11,7 @@ module rrd_fetch
   input  unit_info_t [ASM_SLOTS-1:0] slot_info,
   input  logic                      fill_valid,
   input  logic [ASM_SLOT_WIDTH-1:0] fill_slot,
+  input  unit_info_t                fill_info,
 
   // read address
   output logic                      bm_arvalid,
@@ -54,23 +55,32 @@ module rrd_fetch
   // issued marks the sectors whose burst has been put on AR, received those
   // whose last beat has gone to the splice. Bursts of one ID return in
   // order, so the lowest sector issued and not received is the one arriving.
-  logic [7:0]           issued   [ASM_SLOTS];
-  logic [7:0]           received [ASM_SLOTS];
-  logic [4:0]           beat     [ASM_SLOTS];
-  logic [ASM_SLOTS-1:0] issue_select;
-  logic [7:0]           issue_sector_bit;
-  logic [ASM_SLOTS-1:0] receive_select;
-  logic                 receive_last;
-  logic [7:0]           receive_sector_bit;
+  // A slot that fills in this cycle is seen through its fill fields, so that
+  // its first burst can be put on AR in the same cycle.
+  logic [7:0]                issued   [ASM_SLOTS];
+  logic [7:0]                received [ASM_SLOTS];
+  logic [4:0]                beat     [ASM_SLOTS];
+  logic [ASM_SLOTS-1:0]      fill_hit;
+  logic [ASM_SLOTS-1:0]      issue_select;
+  logic [7:0]                issue_sector_bit;
+  logic [ASM_SLOTS-1:0]      receive_select;
+  logic                      receive_last;
+  logic [7:0]                receive_sector_bit;
+  logic [7:0]                live_sectors [ASM_SLOTS];
+  logic [SLOT_WIDTH-1:0]     live_buffer  [ASM_SLOTS];
 
   for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_sequence
+    assign fill_hit[k]     = fill_valid && fill_slot == ASM_SLOT_WIDTH'(k);
+    assign live_sectors[k] = fill_hit[k] ? fill_info.fresh : (slot_valid[k] ? slot_info[k].fresh & ~issued[k] : 8'd0);
+    assign live_buffer[k]  = fill_hit[k] ? fill_info.slot : slot_info[k].slot;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         issued[k]   <= '0;
         received[k] <= '0;
         beat[k]     <= '0;
-      end else if (fill_valid && fill_slot == ASM_SLOT_WIDTH'(k)) begin
-        issued[k]   <= '0;
+      end else if (fill_hit[k]) begin
+        issued[k]   <= issue_select[k] ? issue_sector_bit : 8'd0;
         received[k] <= '0;
         beat[k]     <= '0;
       end else begin
@@ -101,14 +111,14 @@ module rrd_fetch
   logic                      address_load;
 
   for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_pending
-    assign pending[k] = slot_valid[k] && (slot_info[k].fresh & ~issued[k]) != 8'd0;
+    assign pending[k] = live_sectors[k] != 8'd0;
   end
 
   assign after_last   = pending & ~((ASM_SLOTS'(2) << last_served) - ASM_SLOTS'(1));
   assign candidates   = (after_last != '0) ? after_last : pending;
   assign pick         = candidates & ~(candidates - ASM_SLOTS'(1));
   assign pick_index   = {|pick[7:4], |{pick[7:6], pick[3:2]}, |{pick[7], pick[5], pick[3], pick[1]}};
-  assign pick_sectors = slot_info[pick_index].fresh & ~issued[pick_index];
+  assign pick_sectors = live_sectors[pick_index];
 
   always_comb begin
     pick_sector = 3'd0;
@@ -137,7 +147,7 @@ module rrd_fetch
 
   always_ff @(posedge clk) begin
     if (address_load && pending != '0) begin
-      bm_araddr <= {9'd0, slot_info[pick_index].slot, pick_sector, 9'd0};
+      bm_araddr <= {9'd0, live_buffer[pick_index], pick_sector, 9'd0};
       bm_arid   <= pick_index;
     end
   end

@@ -1,4 +1,4 @@
-// Map-table request link, a short queue whose head is the port register.
+// Map-table request link, two port registers in turn with a short queue behind them.
 module rrd_request
   import rrd_pkg::*;
 (
@@ -18,59 +18,81 @@ module rrd_request
   output logic [63:0]           mt_req
 );
 
-  localparam int DEPTH        = 4;
   localparam int REQUEST_BITS = UNIT_WIDTH + 8 + TAG_WIDTH;
+  localparam int CAPACITY     = 4;                   // two port registers and two queued
 
-  // Entry 0 drives the port. A push goes to the first place left free after
-  // this cycle's transfer, so the queue stays packed towards entry 0.
-  logic [DEPTH-1:0]        held;
-  logic [REQUEST_BITS-1:0] request [DEPTH];
-  logic [REQUEST_BITS-1:0] pushed;
+  // PORT REGISTERS
+  // The register under the pointer drives the port. A transfer only flips the
+  // pointer and empties that register, so mt_ready, which arrives late, loads
+  // four flops. The other register is refilled behind it in the next cycle.
+  logic [1:0]              port_valid;
+  logic [REQUEST_BITS-1:0] port_request [2];
+  logic                    pointer;
   logic                    transfer;
-  logic [DEPTH-1:0]        held_after;
-  logic [DEPTH-1:0]        held_next;
-  logic [DEPTH-1:0]        place;
+  logic                    front_valid;
+  logic                    back_valid;
 
-  assign pushed     = {push_tag, push_mask, push_unit};
-  assign transfer   = held[0] && mt_ready;
-  assign held_after = transfer ? (held >> 1) : held;
-  assign place      = held_after ^ (held_after << 1 | DEPTH'(1));
-  assign held_next  = held_after | (push_valid ? place : '0);
+  assign front_valid = port_valid[pointer];
+  assign back_valid  = port_valid[!pointer];
+  assign transfer    = front_valid && mt_ready;
+
+  // QUEUE
+  // Requests wait here while both port registers are full. A push goes to a
+  // port register only when nothing waits ahead of it.
+  logic [REQUEST_BITS-1:0] queued [2];
+  logic                    queue_read;
+  logic                    queue_write;
+  logic [1:0]              queue_count;
+  logic                    refill;
+  logic                    refill_target;
+  logic                    refill_from_queue;
+  logic [REQUEST_BITS-1:0] pushed;
+  logic [REQUEST_BITS-1:0] refill_request;
+  logic [2:0]              occupancy;
+
+  assign pushed            = {push_tag, push_mask, push_unit};
+  assign refill_target     = front_valid ? !pointer : pointer;
+  assign refill            = !back_valid && (queue_count != 2'd0 || push_valid);
+  assign refill_from_queue = queue_count != 2'd0;
+  assign refill_request    = refill_from_queue ? queued[queue_read] : pushed;
+  assign occupancy         = 3'(port_valid[0]) + 3'(port_valid[1]) + 3'(queue_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held         <= '0;
+      port_valid   <= '0;
+      pointer      <= 1'b0;
+      queue_read   <= 1'b0;
+      queue_write  <= 1'b0;
+      queue_count  <= '0;
       request_room <= 1'b0;
       sent_valid   <= 1'b0;
-      sent_tag     <= '0;
     end else begin
-      held         <= held_next;
-      request_room <= !held_next[DEPTH-1];
+      for (int i = 0; i < 2; i++) begin
+        port_valid[i] <= (port_valid[i] && !(transfer && pointer == 1'(i))) || (refill && refill_target == 1'(i));
+      end
+      pointer <= pointer ^ transfer;
+
+      queue_read  <= queue_read ^ (refill && refill_from_queue);
+      queue_write <= queue_write ^ (push_valid && !(refill && !refill_from_queue));
+      queue_count <= queue_count + 2'(push_valid && !(refill && !refill_from_queue)) - 2'(refill && refill_from_queue);
+
+      request_room <= occupancy + 3'(push_valid) < 3'(CAPACITY);
       sent_valid   <= transfer;
-      sent_tag     <= request[0][REQUEST_BITS-1 -: TAG_WIDTH];
       assert (!push_valid || request_room);
     end
   end
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_place
-    logic [REQUEST_BITS-1:0] shifted;
-
-    if (i < DEPTH - 1) begin : g_shift
-      assign shifted = request[i+1];
-    end else begin : g_last
-      assign shifted = request[i];
+  always_ff @(posedge clk) begin
+    if (refill) begin
+      port_request[refill_target] <= refill_request;
     end
-
-    always_ff @(posedge clk) begin
-      if (push_valid && place[i]) begin
-        request[i] <= pushed;
-      end else if (transfer) begin
-        request[i] <= shifted;
-      end
+    if (push_valid && !(refill && !refill_from_queue)) begin
+      queued[queue_write] <= pushed;
     end
+    sent_tag <= port_request[pointer][REQUEST_BITS-1 -: TAG_WIDTH];
   end
 
-  assign mt_valid = held[0];
-  assign mt_req   = {{(64 - REQUEST_BITS){1'b0}}, request[0]};
+  assign mt_valid = front_valid;
+  assign mt_req   = {{(64 - REQUEST_BITS){1'b0}}, port_request[pointer]};
 
 endmodule

@@ -516,6 +516,7 @@ module rrd_top
     .slot_info      (slot_info),
     .fill_valid     (fill_valid),
     .fill_slot      (fill_slot),
+    .fill_info      (fill_info),
     .bm_arvalid     (bm_arvalid),
     .bm_arready     (bm_arready),
     .bm_araddr      (bm_araddr),

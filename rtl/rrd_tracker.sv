@@ -63,11 +63,16 @@ module rrd_tracker
   assign decision_media            = |(decision.requested & ~decision.fresh);
 
   // ENTRY STATE
+  localparam int INFO_BITS = $bits(unit_info_t);
+
   logic [ENTRIES-1:0]    entry_valid;                  // decided, no assembly slot yet
   logic [ENTRIES-1:0]    entry_sent;                   // map-table request transferred
-  logic [UNIT_WIDTH-1:0] entry_unit [2**TAG_WIDTH];
-  unit_info_t            entry_info [2**TAG_WIDTH];
-  logic [TAG_WIDTH-1:0]  entry_next [2**TAG_WIDTH];    // next entry of the same queue
+  unit_info_t            entry_info [ENTRIES];
+  logic [ENTRIES-1:0]    unit_bits [UNIT_WIDTH];       // entry fields bit by bit, for the reads
+  logic [ENTRIES-1:0]    info_bits [INFO_BITS];
+  logic [ENTRIES-1:0]    next_bits [TAG_WIDTH];
+  logic [ENTRIES-1:0]    requested_bits [8];
+  logic [ENTRIES-1:0]    fresh_bits [8];
 
   logic [TAG_WIDTH-1:0]  free_index;
   logic                  free_any;
@@ -111,72 +116,123 @@ module rrd_tracker
       end
     end
 
-    assign entry_unit[e] = unit_q;
     assign entry_info[e] = info_q;
-    assign entry_next[e] = next_q;
+
+    for (genvar b = 0; b < UNIT_WIDTH; b++) begin : g_unit_bit
+      assign unit_bits[b][e] = unit_q[b];
+    end
+    for (genvar b = 0; b < INFO_BITS; b++) begin : g_info_bit
+      assign info_bits[b][e] = info_q[b];
+    end
+    for (genvar b = 0; b < TAG_WIDTH; b++) begin : g_next_bit
+      assign next_bits[b][e] = next_q[b];
+    end
+    for (genvar b = 0; b < 8; b++) begin : g_mask_bit
+      assign requested_bits[b][e] = info_q.requested[b];
+      assign fresh_bits[b][e]     = info_q.fresh[b];
+    end
   end
 
-  // Tags past the last entry read as zero, so that every read by tag is
-  // defined. The media tag comes from outside and may name no entry.
-  for (genvar e = ENTRIES; e < 2**TAG_WIDTH; e++) begin : g_absent
-    assign entry_unit[e] = '0;
-    assign entry_info[e] = '0;
-    assign entry_next[e] = '0;
+  // ENTRY READS
+  // Every read of a whole entry is selected by a registered one-hot vector,
+  // so each bit is one AND-OR tree with no decode or select fan-out in front.
+  logic [ENTRIES-1:0]    request_head_select;
+  logic [ENTRIES-1:0]    fresh_head_select;
+  logic [ENTRIES-1:0]    bind_read_select;
+  logic [UNIT_WIDTH-1:0] request_read_unit;
+  logic [7:0]            request_read_mask;
+  logic [TAG_WIDTH-1:0]  request_read_next;
+  unit_info_t            fresh_read_info;
+  logic [TAG_WIDTH-1:0]  fresh_read_next;
+  unit_info_t            bind_read_info;
+
+  for (genvar b = 0; b < UNIT_WIDTH; b++) begin : g_unit_read
+    assign request_read_unit[b] = |(unit_bits[b] & request_head_select);
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_mask_read
+    assign request_read_mask[b] = |(requested_bits[b] & request_head_select) && !(|(fresh_bits[b] & request_head_select));
+  end
+
+  for (genvar b = 0; b < INFO_BITS; b++) begin : g_info_read
+    assign fresh_read_info[b]   = |(info_bits[b] & fresh_head_select);
+    assign bind_read_info[b]    = |(info_bits[b] & bind_read_select);
+  end
+
+  for (genvar b = 0; b < TAG_WIDTH; b++) begin : g_next_read
+    assign request_read_next[b] = |(next_bits[b] & request_head_select);
+    assign fresh_read_next[b]   = |(next_bits[b] & fresh_head_select);
   end
 
   // QUEUES
   // Units waiting to send a map-table request, and all-fresh units waiting for
   // an assembly slot, are kept in decision order as two linked lists through
-  // entry_next. An entry is in at most one list, so one pointer per entry
-  // serves both.
+  // the entries' next pointers. An entry is in at most one list, so one
+  // pointer per entry serves both. Each head is kept as an index and as a
+  // one-hot select.
   logic                   request_enqueue;
   logic                   request_dequeue;
   logic [TAG_WIDTH-1:0]   request_head;
+  logic [TAG_WIDTH-1:0]   request_head_next;
   logic [TAG_WIDTH-1:0]   request_tail;
   logic [COUNT_WIDTH-1:0] request_count;
   logic                   fresh_enqueue;
   logic                   fresh_dequeue;
   logic [TAG_WIDTH-1:0]   fresh_head;
+  logic [TAG_WIDTH-1:0]   fresh_head_next;
   logic [TAG_WIDTH-1:0]   fresh_tail;
   logic [COUNT_WIDTH-1:0] fresh_count;
 
   assign link_write = (request_enqueue && request_count != '0) || (fresh_enqueue && fresh_count != '0);
   assign link_index = request_enqueue ? request_tail : fresh_tail;
 
+  always_comb begin
+    if (request_enqueue && (request_count == '0 || (request_count == COUNT_WIDTH'(1) && request_dequeue))) begin
+      request_head_next = free_index;
+    end else if (request_dequeue) begin
+      request_head_next = request_read_next;
+    end else begin
+      request_head_next = request_head;
+    end
+    if (fresh_enqueue && (fresh_count == '0 || (fresh_count == COUNT_WIDTH'(1) && fresh_dequeue))) begin
+      fresh_head_next = free_index;
+    end else if (fresh_dequeue) begin
+      fresh_head_next = fresh_read_next;
+    end else begin
+      fresh_head_next = fresh_head;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_head  <= '0;
-      request_tail  <= '0;
-      request_count <= '0;
-      fresh_head    <= '0;
-      fresh_tail    <= '0;
-      fresh_count   <= '0;
+      request_head        <= '0;
+      request_head_select <= '0;
+      request_tail        <= '0;
+      request_count       <= '0;
+      fresh_head          <= '0;
+      fresh_head_select   <= '0;
+      fresh_tail          <= '0;
+      fresh_count         <= '0;
     end else begin
+      request_head        <= request_head_next;
+      request_head_select <= ENTRIES'(1) << request_head_next;
       if (request_enqueue) begin
         request_tail <= free_index;
       end
-      if (request_enqueue && (request_count == '0 || (request_count == COUNT_WIDTH'(1) && request_dequeue))) begin
-        request_head <= free_index;
-      end else if (request_dequeue) begin
-        request_head <= entry_next[request_head];
-      end
       request_count <= request_count + COUNT_WIDTH'(request_enqueue) - COUNT_WIDTH'(request_dequeue);
 
+      fresh_head        <= fresh_head_next;
+      fresh_head_select <= ENTRIES'(1) << fresh_head_next;
       if (fresh_enqueue) begin
         fresh_tail <= free_index;
-      end
-      if (fresh_enqueue && (fresh_count == '0 || (fresh_count == COUNT_WIDTH'(1) && fresh_dequeue))) begin
-        fresh_head <= free_index;
-      end else if (fresh_dequeue) begin
-        fresh_head <= entry_next[fresh_head];
       end
       fresh_count <= fresh_count + COUNT_WIDTH'(fresh_enqueue) - COUNT_WIDTH'(fresh_dequeue);
     end
   end
 
   // REQUEST READ STAGE
-  // The oldest queued request is read out of its entry one cycle ahead, so the
-  // wide entry mux has a cycle to itself.
+  // The oldest queued request is read out of its entry one cycle ahead. With
+  // nothing queued, a decision goes straight to the request link.
   logic                  request_next_valid;
   logic [UNIT_WIDTH-1:0] request_next_unit;
   logic [7:0]            request_next_mask;
@@ -203,8 +259,8 @@ module rrd_tracker
 
   always_ff @(posedge clk) begin
     if (request_dequeue) begin
-      request_next_unit <= entry_unit[request_head];
-      request_next_mask <= entry_info[request_head].requested & ~entry_info[request_head].fresh;
+      request_next_unit <= request_read_unit;
+      request_next_mask <= request_read_mask;
       request_next_tag  <= request_head;
     end
   end
@@ -220,128 +276,123 @@ module rrd_tracker
   logic [TAG_WIDTH-1:0] fresh_next_tag;
   logic                 fresh_idle;
   logic                 direct_request;
-  logic                 fresh_request;
-  logic                 fresh_grant;
-  logic                 fresh_taken;
+  logic                 queue_grant;
   logic                 direct_grant;
 
   assign fresh_idle     = fresh_count == '0 && !fresh_next_valid;
   assign direct_request = decision_valid && !decision_media && fresh_idle;
-  assign fresh_request  = direct_request || fresh_next_valid;
-  assign fresh_taken    = fresh_grant && fresh_next_valid;
-  assign direct_grant   = fresh_grant && direct_request;
   assign fresh_enqueue  = decision_valid && !decision_media && !direct_grant;
-  assign fresh_dequeue  = fresh_count != '0 && (!fresh_next_valid || fresh_taken);
+  assign fresh_dequeue  = fresh_count != '0 && (!fresh_next_valid || queue_grant);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh_next_valid <= 1'b0;
     end else if (fresh_dequeue) begin
       fresh_next_valid <= 1'b1;
-    end else if (fresh_taken) begin
+    end else if (queue_grant) begin
       fresh_next_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fresh_dequeue) begin
-      fresh_next_info <= entry_info[fresh_head];
+      fresh_next_info <= fresh_read_info;
       fresh_next_tag  <= fresh_head;
     end
   end
 
   // SLOT TAKING
-  // One unit takes a slot per cycle. A media unit binding at its first beat
-  // and the oldest all-fresh unit alternate when both wait, so neither starves.
-  // An all-fresh unit fills its slot at once. A media unit reserves its slot
-  // at the bind, and its entry is read out over the next cycle, so the slot
-  // fills two cycles after the bind. No all-fresh unit takes a slot in that
-  // fill cycle.
+  // One unit takes an assembly slot per cycle and reserves it, and its fields
+  // fill the slot from a register: one cycle later for an all-fresh unit, two
+  // for a media unit, whose entry is read out after the bind. A media unit
+  // binding at its first beat and the oldest queued all-fresh unit alternate
+  // when both wait. A decision takes a slot at once only when no media unit
+  // binds, so the bind never waits on the live decision. No all-fresh unit
+  // takes a slot in the cycle after a bind, when the bind's read owns the
+  // fill register.
   logic                      prefer_fresh;
-  logic                      bind_read_valid;
-  logic [TAG_WIDTH-1:0]      bind_read_tag;
-  logic [ASM_SLOT_WIDTH-1:0] bind_read_slot;
-  logic                      bind_fill_valid;
-  logic [TAG_WIDTH-1:0]      bind_fill_tag;
-  logic [ASM_SLOT_WIDTH-1:0] bind_fill_slot;
-  unit_info_t                bind_fill_info;
   logic                      fresh_open;
+  logic                      bind_read_valid;
+  logic [ASM_SLOT_WIDTH-1:0] bind_read_slot;
+  logic                      fill_bind;
+  logic                      fill_clk;
 
-  assign fresh_open  = slot_free && !bind_fill_valid;
-  assign bind_grant  = slot_free && bind_request && (!fresh_request || !prefer_fresh || bind_fill_valid);
-  assign fresh_grant = fresh_open && fresh_request && (!bind_request || prefer_fresh);
-  assign take_valid  = bind_grant || fresh_grant;
-  assign fill_valid  = bind_fill_valid || fresh_grant;
-  assign fill_slot   = bind_fill_valid ? bind_fill_slot : free_slot;
-
-  always_comb begin
-    if (bind_fill_valid) begin
-      fill_info = bind_fill_info;
-    end else if (fresh_next_valid) begin
-      fill_info = fresh_next_info;
-    end else begin
-      fill_info = decision_info;
-    end
-  end
+  assign fresh_open   = slot_free && !bind_read_valid;
+  assign bind_grant   = slot_free && bind_request && (!fresh_next_valid || !prefer_fresh || bind_read_valid);
+  assign queue_grant  = fresh_open && fresh_next_valid && (!bind_request || prefer_fresh);
+  assign direct_grant = fresh_open && direct_request && !bind_request;
+  assign take_valid   = bind_grant || queue_grant || direct_grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prefer_fresh    <= 1'b0;
-      bind_read_valid <= 1'b0;
-      bind_fill_valid <= 1'b0;
+      prefer_fresh     <= 1'b0;
+      bind_read_valid  <= 1'b0;
+      bind_read_select <= '0;
+      fill_valid       <= 1'b0;
+      fill_bind        <= 1'b0;
     end else begin
-      if (bind_request && fresh_request && fresh_open) begin
+      if (bind_request && fresh_next_valid && fresh_open) begin
         prefer_fresh <= bind_grant;
       end
-      bind_read_valid <= bind_grant;
-      bind_fill_valid <= bind_read_valid;
+      bind_read_valid  <= bind_grant;
+      bind_read_select <= bind_grant ? (ENTRIES'(1) << bind_tag) : '0;
+      fill_valid       <= bind_read_valid || queue_grant || direct_grant;
+      fill_bind        <= bind_read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (bind_grant) begin
-      bind_read_tag  <= bind_tag;
       bind_read_slot <= free_slot;
-    end
-    if (bind_read_valid) begin
-      bind_fill_tag  <= bind_read_tag;
-      bind_fill_slot <= bind_read_slot;
-      bind_fill_info <= entry_info[bind_read_tag];
     end
   end
 
-  assign bind_mask_valid = bind_fill_valid;
-  assign bind_mask       = bind_fill_info.requested & ~bind_fill_info.fresh;
+  rrd_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (bind_read_valid || queue_grant || direct_grant),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    if (bind_read_valid) begin
+      fill_slot <= bind_read_slot;
+      fill_info <= bind_read_info;
+    end else begin
+      fill_slot <= free_slot;
+      fill_info <= fresh_next_valid ? fresh_next_info : decision_info;
+    end
+  end
+
+  assign bind_mask_valid = fill_bind;
+  assign bind_mask       = fill_info.requested & ~fill_info.fresh;
 
   // ENTRY ALLOCATION
   // A decision that takes its slot at once still uses its allocated tag for
-  // that cycle, so it is counted in entries_freed like any other.
+  // that cycle, so it is counted in entries_freed like any other. A bound
+  // entry stops waiting at the bind and is freed when its fields reach the
+  // fill register.
   logic [ENTRIES-1:0]   entry_set;
   logic [ENTRIES-1:0]   entry_clear;
   logic [ENTRIES-1:0]   sent_set;
   logic [ENTRIES-1:0]   sent_clear;
-  logic [ENTRIES-1:0]   fill_select;
   logic [ENTRIES-1:0]   fresh_select;
   logic                 entry_freed;
 
   assign store       = decision_valid && !direct_grant;
-  assign entry_freed = bind_fill_valid || fresh_taken;
+  assign entry_freed = bind_read_valid || queue_grant;
 
   always_comb begin
     sent_clear   = '0;
-    fill_select  = '0;
     fresh_select = '0;
     sent_set     = '0;
     sent_clear[bind_tag]         = bind_grant;
-    fill_select[bind_fill_tag]   = bind_fill_valid;
-    fresh_select[fresh_next_tag] = fresh_taken;
+    fresh_select[fresh_next_tag] = queue_grant;
     sent_set[sent_tag]           = sent_valid;
   end
 
-  // A bound entry stops waiting at the bind and is freed when its slot fills,
-  // so the release check sees its buffer slot without a gap.
   assign entry_set   = store ? free_select : '0;
-  assign entry_clear = fill_select | fresh_select;
+  assign entry_clear = (bind_read_valid ? bind_read_select : '0) | fresh_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,7 +403,7 @@ module rrd_tracker
     end else begin
       entry_valid    <= (entry_valid & ~entry_clear) | entry_set;
       entry_sent     <= (entry_sent & ~sent_clear) | sent_set;
-      entries_freed  <= {1'b0, fill_valid};
+      entries_freed  <= {1'b0, bind_read_valid || queue_grant || direct_grant};
       tracker_in_use <= tracker_in_use + 8'(store) - 8'(entry_freed);
     end
   end
@@ -412,17 +463,21 @@ module rrd_tracker
   assign lookup_waiting = waiting[lookup_tag];
 
   // RELEASE CHECK
-  // A buffer slot is busy while an entry or an assembly slot may still read
-  // it. Entries with no fresh sector never read the buffer.
-  always_comb begin
-    release_check_busy = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      release_check_busy = release_check_busy
-                           | (entry_valid[e] & (|entry_info[e].fresh) & (entry_info[e].slot == release_check_slot));
-    end
-    for (int k = 0; k < ASM_SLOTS; k++) begin
-      release_check_busy = release_check_busy | (slot_reading[k] & (slot_info[k].slot == release_check_slot));
-    end
+  // A buffer slot is busy while an entry, the fill register or an assembly
+  // slot may still read it. Units with no fresh sector never read the buffer.
+  logic [ENTRIES-1:0]   entry_match;
+  logic [ASM_SLOTS-1:0] slot_match;
+  logic                 fill_match;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_release
+    assign entry_match[e] = entry_valid[e] && entry_info[e].fresh != 8'd0 && entry_info[e].slot == release_check_slot;
   end
+
+  for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_slot_release
+    assign slot_match[k] = slot_reading[k] && slot_info[k].slot == release_check_slot;
+  end
+
+  assign fill_match         = fill_valid && fill_info.fresh != 8'd0 && fill_info.slot == release_check_slot;
+  assign release_check_busy = (|entry_match) || (|slot_match) || fill_match;
 
 endmodule
