@@ -49,6 +49,13 @@ proc load_stage {name} {
   read_constraints
 }
 
+# The tree is to clock every SRAM ahead of the flops around it (designed skew). Until it is built,
+# the lead stands as an ideal latency on the SRAM clock pins.
+proc apply_sram_clock_lead {} {
+  set pin [setting SRAM_CLOCK_PIN]
+  set_clock_latency -[setting SRAM_CLOCK_LEAD] [get_pins -filter "lib_pin_name == $pin" */$pin]
+}
+
 proc save_stage {name {with_def 0}} {
   set dir [setting FLOW_DIR]
   write_db $dir/$name.odb
@@ -264,6 +271,199 @@ proc remove_density_caps {} {
       odb::dbBlockage_destroy $blockage
     }
   }
+}
+
+# FANOUT TREES
+proc is_plain_buffer {inst} {
+  return [string match [setting BUFFER_CELLS] [[$inst getMaster] getName]]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Leaf loads of a net down through plain buffers, and the buffers on the way.
+proc net_leaves {net} {
+  set leaves {}
+  set buffers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_plain_buffer $inst] && ![$inst isDoNotTouch]} {
+        lappend buffers $inst
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      } else {
+        lappend leaves $iterm
+      }
+    }
+  }
+  return [list $leaves $buffers]
+}
+
+# Items {x y name} in groups of at most size, halved along the longer side each time.
+proc split_groups {items size} {
+  set count [llength $items]
+  if {$count <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set items [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
+  set groups [expr {($count + $size - 1) / $size}]
+  set left [expr {int(round($count * double(($groups + 1) / 2) / $groups))}]
+  return [concat [split_groups [lrange $items 0 [expr {$left - 1}]] $size] \
+                 [split_groups [lrange $items $left end] $size]]
+}
+
+# Each signal net over the fanout limit loses its buffers and gets a tree that is balanced by
+# location, one buffer at the centre of each group of loads, level by level up to the driver.
+proc rebuild_fanout_trees {limit leaf_cell branch_cell} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach inst [$block getInsts] {
+    if {[is_plain_buffer $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+        lappend roots $net
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend roots $net
+    }
+  }
+
+  set rebuilt 0
+  set removed 0
+  set inserted 0
+  foreach net $roots {
+    lassign [net_leaves $net] leaves buffers
+    if {[llength $leaves] <= $limit} {
+      continue
+    }
+    # Clock nets wait for the tree builder.
+    set clock 0
+    foreach iterm $leaves {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in [setting CLOCK_PINS]} {
+        set clock 1
+        break
+      }
+    }
+    if {$clock} {
+      continue
+    }
+
+    foreach iterm $leaves {
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    foreach buffer $buffers {
+      foreach iterm [$buffer getITerms] {
+        set old [$iterm getNet]
+        if {[$iterm isOutputSignal] && $old ne "NULL" && $old ne $net} {
+          $iterm disconnect
+          if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+          }
+        }
+      }
+      odb::dbInst_destroy $buffer
+      incr removed
+    }
+
+    set items {}
+    foreach iterm $leaves {
+      lassign [inst_centre [$iterm getInst]] x y
+      lappend items [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set ports [llength [$net getBTerms]]
+    set cell $leaf_cell
+    while {[llength $items] + $ports > $limit} {
+      set next {}
+      foreach group [split_groups $items $limit] {
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach item $group {
+          lassign $item x y name
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          lappend pins [sta::find_pin $name]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list [um $x] [um $y]] \
+          -buffer_name fanout_tree -net_name fanout_tree]
+        lappend next [list $x $y "[get_full_name $buffer]/A"]
+        incr inserted
+      }
+      set items $next
+      set cell $branch_cell
+    }
+    incr rebuilt
+  }
+  puts "fanout trees: $rebuilt nets rebuilt, $removed buffers removed, $inserted inserted"
+}
+
+# CONTROL TREES
+# Nets that reach the asynchronous resets and the scan enables, back through buffers and
+# inverters, with the cells on them.
+proc hold_control_trees {value} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach inst [$block getInsts] {
+    foreach pin [setting CONTROL_PINS] {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    $net setDoNotTouch $value
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isOutputSignal] || !([string match [setting BUFFER_CELLS] $master] || \
+                                         [string match [setting INVERTER_CELLS] $master])} {
+        continue
+      }
+      $inst setDoNotTouch $value
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  puts "control trees: [dict size $seen] nets [expr {$value ? "held" : "released"}]"
 }
 
 # UTILIZATION

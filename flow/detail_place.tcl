@@ -1,6 +1,13 @@
 source flow/common.tcl
 
 load_stage 5_scan_stitch
+apply_sram_clock_lead
+
+# FANOUT TREES
+# Repair builds the trees of large nets as chains, in which each buffer drives seven loads and the
+# next buffer, so a decision that reaches every tracker entry passed 18 buffers and 7 ns. Every
+# signal net over the fanout limit is rebuilt here as a balanced tree by location instead.
+rebuild_fanout_trees [setting FANOUT_LIMIT] [setting FANOUT_LEAF_CELL] [setting FANOUT_BRANCH_CELL]
 
 # REPAIR
 # The stitched chains and the scan enable are new loads, so slew, load and fanout are repaired
@@ -20,6 +27,23 @@ detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
 estimate_parasitics -placement
 repair_design -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN] \
   {*}[optional REPAIR_DESIGN_ARGS]
+adopt_cells_inside [setting ADOPTING_FENCES]
+detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
+
+# SETUP REPAIR
+# Setup repair does not time the recovery checks while it works, and once left the reset tree
+# 3 ns late, so the reset and scan enable trees are held out of it. Its rebuffering step replaced
+# about 6,000 tree buffers and, timed in full, ended 3 to 4.7 ns worse, so that the whole repair was
+# taken back. Sizing, pin swaps and rebuilt cones alone close the placement.
+estimate_parasitics -placement
+hold_control_trees 1
+repair_timing -setup -setup_margin [setting SETUP_REPAIR_MARGIN] -skip_buffering -skip_buffer_removal
+hold_control_trees 0
+
+estimate_parasitics -placement
+repair_design -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN] \
+  {*}[optional REPAIR_DESIGN_ARGS]
+adopt_new_cells
 adopt_cells_inside [setting ADOPTING_FENCES]
 detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
 

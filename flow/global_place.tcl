@@ -29,8 +29,10 @@ if {[setting GPL_TIMING_DRIVEN]} {
 if {[setting GPL_ROUTABILITY_DRIVEN]} {
   lappend options -routability_driven
 }
-global_placement {*}$options
-adopt_new_cells
+# The placer times the nets but leaves the netlist alone. Its own buffering added 12,000 cells,
+# chains of buffers and inverter pairs on the large nets, and slew, fanout and timing are repaired
+# after the stitch with trees built by location.
+global_placement {*}$options -keep_resize_below_overflow 0
 
 estimate_parasitics -placement
 report_worst_slack -max

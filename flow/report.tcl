@@ -13,7 +13,30 @@ report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_cl
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
   > [report_file 6_hold.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 6_electrical.rpt]
-check_setup -verbose > [report_file 6_check_setup.rpt]
+
+# CONSTRAINT COVERAGE
+# Unconstrained endpoints and the like, for the constraint check of the flow.
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
+  > [report_file 6_check_setup.rpt]
+
+# SRAM PATHS
+# Read paths start at the macros and write paths end at their inputs.
+set macros [get_cells -filter "ref_name == [setting SRAM_MASTER]" *]
+set sram_inputs [get_pins -of_objects $macros -filter "direction == input"]
+proc sram_slack {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "report: no SRAM path for $args"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc sram_figures {summary suffix} {
+  global macros sram_inputs
+  puts $summary [format "sram_read_setup%s %.3f" $suffix [sram_slack -from $macros -path_delay max]]
+  puts $summary [format "sram_write_setup%s %.3f" $suffix [sram_slack -to $sram_inputs -path_delay max]]
+  puts $summary [format "sram_write_hold%s %.3f" $suffix [sram_slack -to $sram_inputs -path_delay min]]
+}
 
 set summary [open [report_file 6_summary.rpt] w]
 foreach clock [all_clocks] {
@@ -23,6 +46,7 @@ foreach clock [all_clocks] {
 puts $summary [format "wns %.3f" [worst_slack -max]]
 puts $summary [format "tns %.3f" [total_negative_slack -max]]
 puts $summary [format "hold_wns %.3f" [worst_slack -min]]
+sram_figures $summary ""
 with_output_to_variable area { report_design_area }
 puts $summary [string trim $area]
 close $summary
@@ -34,11 +58,17 @@ file rename -force [report_file 6_timing.tmp] [report_file 6_timing.rpt]
 # The tree is to clock every SRAM ahead of the flops around it. The same lead as an ideal latency on the
 # SRAM clock pins shows which paths still fail once the read path has its designed margin.
 set lead [setting SRAM_CLOCK_LEAD]
-set_clock_latency -$lead [get_pins -filter "lib_pin_name == A_CLK" */A_CLK]
+apply_sram_clock_lead
 report_checks -path_delay max -group_path_count $path_count -sort_by_slack -format end -digits 3 \
   > [report_file 6_timing_sram_lead.rpt]
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3 > [report_file 6_worst_paths_sram_lead.rpt]
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
+  > [report_file 6_hold_sram_lead.rpt]
 set summary [open [report_file 6_summary.rpt] a]
-puts $summary [format "wns_sram_lead_%.2f %.3f" $lead [worst_slack -max]]
-puts $summary [format "tns_sram_lead_%.2f %.3f" $lead [total_negative_slack -max]]
-puts $summary [format "hold_wns_sram_lead_%.2f %.3f" $lead [worst_slack -min]]
+set suffix [format "_sram_lead_%.2f" $lead]
+puts $summary [format "wns%s %.3f" $suffix [worst_slack -max]]
+puts $summary [format "tns%s %.3f" $suffix [total_negative_slack -max]]
+puts $summary [format "hold_wns%s %.3f" $suffix [worst_slack -min]]
+sram_figures $summary $suffix
 close $summary

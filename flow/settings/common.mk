@@ -19,6 +19,12 @@ export RC_TCL    = $(PLATFORM_DIR)/setRC.tcl
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
                         sg13g2_sdf* sg13g2_antennanp sg13g2_dlygate*
 
+# Cell classes that the layout scripts look for.
+export BUFFER_CELLS   = sg13g2_buf_*
+export INVERTER_CELLS = sg13g2_inv_*
+export CLOCK_PINS     = CLK A_CLK
+export CONTROL_PINS   = RESET_B SET_B SCE
+
 export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
 export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
 
