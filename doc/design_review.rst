@@ -37,7 +37,7 @@ ordering rules at the smallest size at which requests collide.
        cycles.
      - high
      - A unit that needs media takes its slot at its first media beat and
-       issues its buffer reads then.
+       sends its buffer reads then.
      - workload run, at least one read in ten partially fresh,
        ``unit_cycles`` at most 258
    * - R3

@@ -102,7 +102,7 @@ cycle  unit        step
 
 A new unit can enter cycle 1 in every cycle. ``mt_valid`` goes high at
 edge 6. A unit with every requested sector fresh raises ``bm_arvalid`` at
-edge 7, once its slot is held. A unit that needs media issues its buffer
+edge 7, once its slot is held. A unit that needs media sends its buffer
 reads only at its first media beat (rule 5).
 
 The lookup has eight entries. A unit takes one in cycle 1 and keeps it
@@ -197,9 +197,9 @@ the protocol models check them (section *Protocol models* below).
    only after its release. ``iu_ready`` falls for lack of room only while
    the release table is full.
 5. A unit that needs media takes an assembly slot at its first media beat
-   and issues its buffer reads then. A unit with every requested sector
-   fresh takes a slot when it issues its first buffer read. Buffer reads
-   are issued only while the unit holds its slot. The flash read path
+   and sends its buffer reads then. A unit with every requested sector
+   fresh takes a slot when it sends its first buffer read. Buffer reads
+   are sent only while the unit holds its slot. The flash read path
    returns the stale sectors of one unit back to back.
 6. The tracker entry is freed when its unit takes an assembly slot, and
    the slot carries the unit's state from then on. The slot is free again
@@ -348,7 +348,7 @@ writes whole words.
 The release table holds 8 slots. It checks one slot a cycle for readers,
 in turn over the slots not yet found free. The readers are a tracker
 entry with fresh sectors in that slot, an assembly slot with a buffer
-burst for it not yet issued or not fully received, and a decision that
+burst for it not yet sent or not fully received, and a decision that
 uses the slot in the cycle after it is registered. A slot found without a
 reader stays free, because no new reader of a slot can appear once it has
 left the index, and is then offered on ``iu_rel_``. A slot can therefore
