@@ -1,0 +1,1338 @@
+  // BENCH STATE
+  rrd_random test_random = null;
+  rrd_random apb_random = null;
+  bit [9:0] irq_enable = 10'h000;
+  longint unsigned cycle_limit = 400000;
+  longint unsigned stall_limit = 40000;
+  bit finishing = 1'b0;
+
+  // RUN END
+  function automatic void finish_run();
+    finishing = 1'b1;
+    if (sb.errors == 0) $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed", sb.errors);
+    end
+    $finish;
+  endfunction
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (!finishing) begin
+      if (cycle > cycle_limit) begin
+        sb.fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
+        finish_run();
+      end else if (sb.outstanding() != 0 && cycle > sb.last_progress + stall_limit) begin
+        sb.fail($sformatf("watchdog: no transfer for %0d cycles with %0d descriptors outstanding", stall_limit,
+                          sb.outstanding()));
+        finish_run();
+      end else if (sb.errors >= ERROR_LIMIT) begin
+        $display("rrd_tb: stopping after %0d errors", sb.errors);
+        finish_run();
+      end
+    end
+  end
+
+  // RESETS
+  // Both resets are asserted between clock edges of their own domain.
+  task automatic core_reset(real length_ns);
+    @(posedge clk);
+    #(0.5 + real'(test_random.range(0, 1000)) / 1000.0 * (period - 1.0));
+    rst_n = 1'b0;
+    core_up = 0;
+    sb.core_reset();
+    irq_enable = 0;
+    #(length_ns);
+    rst_n = 1'b1;
+    core_up = 1;
+  endtask
+
+  task automatic wait_clear();
+    int waited = 0;
+    @(posedge clk);
+    while (!(rd_ready === 1'b1 && iu_ready === 1'b1)) begin
+      @(posedge clk);
+      waited++;
+      if (waited == 2000) begin
+        sb.fail("rd_ready and iu_ready still low 2000 cycles after the core reset");
+        return;
+      end
+    end
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic power_up(bit random_start);
+    if (random_start) repeat (8) @(posedge clk);
+    #(1.0 + real'(test_random.range(0, 3000)) / 1000.0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    core_up = 0;
+    apb_up = 0;
+    sb.core_reset();
+    #1.0;
+    checks_on = 1;
+    #(random_start ? RESET_MIN_NS - 1.0 : 100.0);
+    release_both();
+    wait_clear();
+  endtask
+
+  // The second reset releases after a random delay, either domain first.
+  task automatic release_both();
+    real delay = real'(test_random.range(0, 40000)) / 1000.0;
+    if (test_random.chance(50)) begin
+      rst_n = 1'b1;
+      core_up = 1;
+      #(delay);
+      presetn = 1'b1;
+      apb_up = 1;
+    end else begin
+      presetn = 1'b1;
+      apb_up = 1;
+      #(delay);
+      rst_n = 1'b1;
+      core_up = 1;
+    end
+  endtask
+
+  // REGISTER ACCESS
+  task automatic register_read(bit [7:0] address, output bit [31:0] value);
+    bit error;
+    int waits;
+    bit abandoned;
+    u_apb.access(1'b0, address, 32'h0, -1, value, error, waits, abandoned);
+    if (abandoned || error) sb.fail($sformatf("APB read of %h: error %0d abandoned %0d", address, error, abandoned));
+  endtask
+
+  task automatic register_write(bit [7:0] address, bit [31:0] value);
+    bit [31:0] data;
+    bit error;
+    int waits;
+    bit abandoned;
+    u_apb.access(1'b1, address, value, -1, data, error, waits, abandoned);
+    if (abandoned || error) sb.fail($sformatf("APB write of %h: error %0d abandoned %0d", address, error, abandoned));
+    if (address == REG_IRQ_ENABLE) irq_enable = value[9:0];
+    if (address == REG_UNITS) sb.units_decided = 0;
+    if (address == REG_HITS) sb.units_hit = 0;
+    if (address == REG_CORRECTED) begin
+      sb.corrected_low = 0;
+      sb.corrected_high = 0;
+    end
+    if (address == REG_INJECT) sb.model.inject = value[1:0];
+    if (address == REG_ERROR) sb.error_cleared(value[9:0]);
+  endtask
+
+  task automatic expect_register(bit [7:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    register_read(address, value);
+    if (value != expected) sb.fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  task automatic check_irq(string what);
+    bit [31:0] error;
+    bit expected;
+    repeat (4) @(posedge pclk);
+    register_read(REG_ERROR, error);
+    repeat (6) @(posedge pclk);
+    expected = |(error[9:0] & irq_enable);
+    if (apb_irq !== expected)
+      sb.fail($sformatf("%s: apb_irq %b with ERROR %h and IRQ_ENABLE %h", what, apb_irq, error, irq_enable));
+  endtask
+
+  // Reads ERROR, which must hold exactly the given bits, then clears them.
+  task automatic expect_errors(bit [9:0] bits, string what);
+    bit [31:0] value;
+    repeat (12) @(posedge clk);
+    if (sb.error_must != bits || (sb.error_may & ~sb.error_must) != 0)
+      sb.fail($sformatf("%s: the model expects ERROR %h (may %h), the test %h", what, sb.error_must, sb.error_may, bits));
+    register_read(REG_ERROR, value);
+    sb.check_error_register(value, what);
+    check_irq(what);
+    if (bits != 0) begin
+      register_write(REG_ERROR, {22'h3FFFFF, bits});
+      expect_register(REG_ERROR, 32'h0, {what, ", after clearing"});
+      check_irq({what, ", after clearing"});
+    end
+  endtask
+
+  // BACKGROUND REGISTER READS
+  initial begin
+    apb_random = new(plusarg_seed(), 22);
+    forever begin
+      @(posedge pclk);
+      if (cfg.apb_auto && core_up && apb_up) begin
+        bit [7:0] address;
+        bit [31:0] value;
+        bit error;
+        int waits;
+        bit abandoned;
+        repeat (apb_random.range(20, 200)) @(posedge pclk);
+        address = 8'(4 * apb_random.range(0, 7));
+        if (address == REG_ERROR || address == REG_INJECT) address = REG_STATUS;
+        u_apb.access(1'b0, address, 32'h0, -1, value, error, waits, abandoned);
+        if (!abandoned && core_up && !error) begin
+          if (address == REG_ID && value != {16'h5244, 8'h01, 8'(T)}) sb.fail($sformatf("ID reads %h", value));
+          if (address == REG_STATUS && (value[15:8] > T || value[21:16] > 32 || value[27:24] > 8 ||
+                                        value[7:1] != 0 || value[23:22] != 0 || value[31:28] != 0))
+            sb.fail($sformatf("STATUS reads %h", value));
+          if (address == REG_IRQ_ENABLE && value != {22'h0, irq_enable})
+            sb.fail($sformatf("IRQ_ENABLE reads %h, written %h", value, irq_enable));
+        end else if (!abandoned && core_up && address == REG_ID) begin
+          sb.fail("ID read fails");
+        end
+      end
+    end
+  end
+
+  // DESCRIPTORS
+  function automatic rrd_desc read(bit [39:0] first, int count, int queue);
+    rrd_desc d = sb.make_desc(first, 16'(count), 3'(queue));
+    u_reads.send(d);
+    return d;
+  endfunction
+
+  function automatic rrd_desc read_unit(bit [36:0] unit, int queue);
+    return read({unit, 3'd0}, 8, queue);
+  endfunction
+
+  function automatic rrd_desc read_sectors(bit [36:0] unit, int first, int count, int queue);
+    return read({unit, 3'd0} + 40'(first), count, queue);
+  endfunction
+
+  task automatic wait_desc(rrd_desc d, int limit, string what);
+    longint unsigned start = cycle;
+    while (!d.completed) begin
+      @(posedge clk);
+      if (cycle > start + limit) begin
+        sb.fail($sformatf("%s: descriptor %h not complete after %0d cycles (%0d of %0d units)", what, d.tag, limit,
+                          d.units_done, d.units));
+        if (!d.accepted) $display("rrd_tb: descriptor %h never accepted, %0d queued, rd_valid %b rd_ready %b", d.tag,
+                                  u_reads.pending.size(), rd_valid, rd_ready);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_requests(int count, int limit, string what);
+    longint unsigned start = cycle;
+    while (sb.media_accepts.size() < count) begin
+      @(posedge clk);
+      if (cycle > start + limit) begin
+        sb.fail($sformatf("%s: %0d map-table requests after %0d cycles, expected %0d", what, sb.media_accepts.size(),
+                          limit, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int limit, string what);
+    longint unsigned start = cycle;
+    while (!(sb.quiet() && u_reads.idle() && u_write.idle() && u_write.settled() && u_media.idle() &&
+             u_buffer.idle() && sb.model.release_count == 0 && sb.releases.size() == 0)) begin
+      @(posedge clk);
+      if (cycle > start + limit) begin
+        sb.fail($sformatf("%s: not quiet after %0d cycles: %0d descriptors, %0d units, %0d media waits, %0d reads, %0d releases due, write idle %0d, media idle %0d, buffer idle %0d",
+                          what, limit, sb.descs.size(), sb.units.size(), sb.media_waiting.size(), sb.reads_open_total(),
+                          sb.model.release_count, u_write.idle(), u_media.idle(), u_buffer.idle()));
+        return;
+      end
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  // UPDATES
+  task automatic update(bit [63:0] data, int expected, string what);
+    int error;
+    u_write.update(data, error);
+    if (error != expected)
+      sb.fail($sformatf("%s: update %h sets ERROR bit %0d in the model, the test expects %0d", what, data, error,
+                        expected));
+  endtask
+
+  task automatic open_entry(int entry, bit [36:0] unit, bit [10:0] slot, bit [7:0] mask, int expected, string what);
+    update(open_update(entry, unit, slot, mask, 9'(test_random.next())), expected, what);
+  endtask
+
+  task automatic land_entry(int entry, int way, bit [36:0] unit, bit [10:0] slot, bit [7:0] fresh, int expected,
+                            string what);
+    update(land_update(entry, way, unit[36:9], slot, fresh, 8'(test_random.next())), expected, what);
+  endtask
+
+  task automatic evict_way(bit [8:0] set, int way, int expected, string what);
+    update(evict_update(set, way, 51'(test_random.next())), expected, what);
+  endtask
+
+  // Writes a unit into the index through a landing entry. The fresh mask of a unit already
+  // held grows by the new sectors, as the write path copies the others into the new slot.
+  task automatic land_unit(bit [36:0] unit, bit [7:0] mask, int way, output bit [10:0] slot);
+    int entry = u_write.free_landing();
+    bit [8:0] set = unit[8:0];
+    int held = sb.model.find_way(set, unit[36:9]);
+    bit [7:0] fresh = mask;
+    slot = u_write.take_slot();
+    open_entry(entry, unit, slot, mask, -1, "land_unit open");
+    if (held >= 0) begin
+      fresh |= sb.model.index[set][held].fresh;
+      way = held;
+    end else if (way < 0) begin
+      for (int w = WAYS - 1; w >= 0; w--) if (!sb.model.index[set][w].valid) way = w;
+      if (way < 0) begin
+        way = 0;
+        evict_way(set, 0, -1, "land_unit evict");
+      end
+    end
+    land_entry(entry, way, unit, slot, fresh, -1, "land_unit land");
+  endtask
+
+  task automatic populate(int count);
+    bit [10:0] slot;
+    for (int k = 0; k < count; k++)
+      land_unit(cfg.pool_unit(k), k % 3 == 0 ? 8'hFF : test_random.mask(1'b0) & 8'h7F | 8'h01, -1, slot);
+  endtask
+
+  // FINAL CHECKS
+  task automatic final_checks();
+    bit [31:0] value;
+    cfg.read_auto = 0;
+    cfg.write_rate = 0;
+    cfg.apb_auto = 0;
+    cfg.hs_ready = 100;
+    cfg.cpl_ready = 100;
+    cfg.mt_ready = 100;
+    cfg.ar_ready = 100;
+    cfg.release_ready = 100;
+    cfg.buffer_gap = 0;
+    wait_quiet(200000, "end of run");
+    if (sb.media.size() != 0) sb.fail($sformatf("%0d map-table requests never reached the host stream", sb.media.size()));
+    if (sb.reads.size() != 0) sb.fail($sformatf("%0d buffer reads never reached the host stream", sb.reads.size()));
+    foreach (sb.reads[serial])
+      $display("rrd_tb: buffer read %0d of slot %0d sector %0d, ID %0d, accepted at cycle %0d", serial,
+               sb.reads[serial].slot, sb.reads[serial].sector, sb.reads[serial].id, sb.reads[serial].accept);
+    foreach (sb.media[serial])
+      $display("rrd_tb: media request %0d of unit %h, tag %0d, accepted at cycle %0d", serial, sb.media[serial].unit,
+               sb.media[serial].tag, sb.media[serial].accept);
+
+    register_read(REG_STATUS, value);
+    if (value[0] || value[15:8] != 0 || value[21:16] != 6'(sb.model.open_landings()) || value[27:24] != 0 ||
+        value[7:1] != 0 || value[23:22] != 0 || value[31:28] != 0)
+      sb.fail($sformatf("end of run: STATUS %h with %0d landing entries open", value, sb.model.open_landings()));
+    register_read(REG_ERROR, value);
+    sb.check_error_register(value, "end of run");
+    expect_register(REG_UNITS, 32'(sb.units_decided), "end of run, UNITS");
+    expect_register(REG_HITS, 32'(sb.units_hit), "end of run, HITS");
+    register_read(REG_CORRECTED, value);
+    if (value < sb.corrected_low || value > sb.corrected_high)
+      sb.fail($sformatf("end of run: CORRECTED %0d, expected %0d to %0d", value, sb.corrected_low, sb.corrected_high));
+    expect_register(REG_INJECT, {30'h0, sb.model.inject}, "end of run, INJECT");
+    expect_register(REG_IRQ_ENABLE, {22'h0, irq_enable}, "end of run, IRQ_ENABLE");
+    check_irq("end of run");
+    $display("rrd_tb: %0d units delivered, %0d with buffer sectors, %0d mixed, %0d updates, %0d APB accesses",
+             sb.units_delivered, sb.units_hit, sb.units_partial, u_write.accepted_count, u_apb.accesses);
+  endtask
+
+  function automatic void crc_self_test();
+    bit [15:0] crc = CRC_INIT;
+    string check = "123456789";
+    for (int i = 0; i < check.len(); i++) crc = crc16_byte(crc, check[i]);
+    if (crc != 16'h29B1) sb.fail($sformatf("CRC-16 of the check string is %h", crc));
+  endfunction
+
+  // MAIN
+  initial begin
+    string name;
+    test_random = new(plusarg_seed(), 21);
+    if ($value$plusargs("test=%s", name)) cfg.test = name;
+    trace = $test$plusargs("trace");
+    cfg.seed = plusarg_seed();
+    cfg.period_ns = period;
+    $display("rrd_tb: test %s, seed %0d, clk %0.3f ns, %0d tracker entries", cfg.test, cfg.seed, period, T);
+    crc_self_test();
+    power_up(cfg.test == "both_reset");
+    case (cfg.test)
+      "workload":   test_workload();
+      "lookup":     test_lookup();
+      "landing":    test_landing();
+      "errors":     test_errors();
+      "stress":     test_stress();
+      "core_reset": test_core_reset();
+      "apb_reset":  test_apb_reset();
+      "both_reset": test_both_reset();
+      default:      sb.fail($sformatf("unknown test %s", cfg.test));
+    endcase
+    final_checks();
+    finish_run();
+  end
+
+  // WORKLOAD
+  // Sustained full-unit reads, most missing and the rest hitting the write pool, where two
+  // units in three hold only some sectors fresh. Media latency is 95% of what the tracker
+  // covers at the delivery rate.
+  task automatic test_workload();
+    int latency = 95 * T * 256 / 100;
+    int total = 256;
+    int made = 0;
+    int first_delivered;
+    int first_partial;
+    int window_first = -1;
+    int window_last;
+    int crowded;
+    int peak;
+    longint unsigned start;
+    rrd_desc list [$];
+    bit [31:0] id;
+
+    cycle_limit = latency + total * 400 + 60000;
+    stall_limit = latency + 20000;
+    expect_register(REG_ID, {16'h5244, 8'h01, 8'(T)}, "workload, ID");
+    cfg.media_latency_min = latency;
+    cfg.media_latency_max = latency;
+    cfg.buffer_latency_min = 2;
+    cfg.buffer_latency_max = 12;
+    cfg.buffer_gap = 5;
+    cfg.buffer_switch = 20;
+    cfg.write_units = 64;
+    populate(64);
+
+    cfg.write_auto = 1;
+    cfg.write_rate = 1;
+    cfg.write_evict = 5;
+    cfg.write_full = 0;
+    cfg.write_open_max = 2;
+    cfg.write_hold_min = 16;
+    cfg.write_hold_max = 64;
+    cfg.apb_auto = 1;
+    start = cycle;
+    first_delivered = sb.units_delivered;
+    first_partial = sb.units_partial;
+    while (made < total) begin
+      int length = test_random.range(1, 8);
+      bit [36:0] unit;
+      if (length > total - made) length = total - made;
+      if (test_random.chance(45)) unit = cfg.pool_unit(test_random.range(0, 64 - length));
+      else unit = cfg.miss_base + 37'(test_random.range(0, 1 << 22));
+      list.push_back(read({unit, 3'd0}, length * 8, test_random.range(0, 7)));
+      made += length;
+    end
+    foreach (list[i]) wait_desc(list[i], latency + total * 400, "workload");
+    cfg.write_auto = 0;
+
+    for (int i = first_delivered; i < sb.delivered_cycles.size(); i++)
+      if (window_first < 0 && sb.delivered_cycles[i] > start + latency + 1024) window_first = i;
+    window_last = sb.delivered_cycles.size() - 8;
+    if (window_first < 0 || window_last - window_first < 64)
+      sb.fail($sformatf("workload: sustained window of %0d units is too short", window_last - window_first));
+    else
+      $display("FIGURE unit_cycles %0.2f", real'(sb.delivered_cycles[window_last] - sb.delivered_cycles[window_first]) /
+                                            real'(window_last - window_first));
+    if ((sb.units_partial - first_partial) * 10 < total)
+      sb.fail($sformatf("workload: %0d of %0d units mixed buffer and media", sb.units_partial - first_partial, total));
+    peak = sb.occupancy_peak(crowded);
+    $display("rrd_tb: workload window %0d units, %0d mixed units, assembly peak %0d units, %0d cycles with five or more",
+             window_last - window_first, sb.units_partial - first_partial, peak, crowded);
+    if (crowded == 0) sb.fail("workload: never five units in assembly, so no bank was shared");
+  endtask
+
+  // LOOKUP
+  task automatic test_lookup();
+    int worst = 0;
+    int interval_units = T - 8;
+    int base_requests;
+    real interval;
+    bit [10:0] slot;
+    rrd_desc d;
+
+    cycle_limit = 200000;
+    cfg.media_latency_min = 30;
+    cfg.media_latency_max = 30;
+    cfg.write_units = 16;
+    for (int k = 0; k < 16; k++) land_unit(cfg.pool_unit(k), k < 8 ? 8'hFF : 8'h0F, -1, slot);
+
+    // uncontended latency of the first unit
+    for (int probe = 0; probe < 24; probe++) begin
+      bit [36:0] unit;
+      wait_quiet(20000, "lookup probe");
+      repeat (test_random.range(4, 20)) @(posedge clk);
+      case (probe % 6)
+        0: d = read_unit(cfg.miss_base + 37'(test_random.range(0, 1 << 20)), probe % 8);
+        1: d = read_sectors(cfg.miss_base + 37'(test_random.range(0, 1 << 20)), 2, 3, probe % 8);
+        2: d = read({cfg.miss_base + 37'(test_random.range(0, 1 << 20)), 3'd5}, 20, probe % 8);
+        3: d = read_unit(cfg.pool_unit(test_random.range(0, 7)), probe % 8);
+        4: d = read_unit(cfg.pool_unit(test_random.range(8, 15)), probe % 8);
+        5: d = read_sectors(cfg.pool_unit(test_random.range(8, 15)), 1, 2, probe % 8);
+      endcase
+      wait_desc(d, 5000, "lookup probe");
+      if (d.first_latency > worst) worst = d.first_latency;
+    end
+    $display("FIGURE lookup_latency %0d", worst);
+    if (worst > 8) sb.fail($sformatf("lookup: first request %0d cycles after acceptance, limit 8", worst));
+
+    // map-table rate of an all-miss descriptor from an empty tracker
+    wait_quiet(20000, "lookup interval");
+    cfg.media_latency_min = 4000;
+    cfg.media_latency_max = 4000;
+    base_requests = sb.media_accepts.size();
+    d = read({cfg.miss_base + 37'h80_0000, 3'd0}, interval_units * 8, 0);
+    wait_requests(base_requests + interval_units, 2000, "lookup interval");
+    interval = real'(sb.media_accepts[base_requests + interval_units - 1] - sb.media_accepts[base_requests]) /
+               real'(interval_units - 1);
+    $display("FIGURE lookup_interval %0.2f", interval);
+    if (interval > 1.0) sb.fail($sformatf("lookup: %0.2f cycles per map-table request, limit 1", interval));
+    wait_desc(d, 4000 + interval_units * 300, "lookup interval");
+  endtask
+
+  // LANDING
+  task automatic test_landing();
+    cycle_limit = 200000;
+    cfg.media_latency_min = 50;
+    cfg.media_latency_max = 50;
+    register_write(REG_IRQ_ENABLE, 32'h3FF);
+    landing_overlap();
+    landing_two_entries();
+    landing_r1();
+    landing_r3();
+    landing_errors();
+    landing_release_table();
+    landing_replay_by_land();
+    landing_release_after_decision();
+    landing_wake_at_merge();
+    landing_open_at_release(0);
+    landing_open_at_release(1);
+    landing_open_before_release();
+  endtask
+
+  // A read that meets an open entry waits for its LAND, and later reads pass it.
+  task automatic landing_overlap();
+    bit [36:0] unit = cfg.pool_unit(100);
+    bit [36:0] other = cfg.pool_unit(101);
+    bit [10:0] slot = u_write.take_slot();
+    longint unsigned landed;
+    rrd_desc waiting;
+    rrd_desc passing;
+    rrd_desc elsewhere;
+
+    open_entry(3, unit, slot, 8'h0F, -1, "overlap open");
+    repeat (10) @(posedge clk);
+    waiting = read_unit(unit, 0);
+    passing = read_sectors(unit, 4, 4, 1);
+    elsewhere = read_unit(other, 2);
+    wait_desc(passing, 3000, "overlap, disjoint sectors");
+    wait_desc(elsewhere, 3000, "overlap, other unit");
+    repeat (1500) @(posedge clk);
+    if (waiting.units_done != 0) sb.fail("overlap: a read delivered while its sectors were still landing");
+    landed = cycle;
+    land_entry(3, 2, unit, slot, 8'h0F, -1, "overlap land");
+    wait_desc(waiting, 3000, "overlap, waiting read");
+    if (waiting.accept_cycle + longint'(waiting.first_latency) < landed)
+      sb.fail("overlap: the waiting read issued before the LAND");
+    wait_quiet(5000, "overlap");
+    expect_errors(10'h000, "overlap");
+  endtask
+
+  // Two entries of one unit, landed in both orders, with reads between them.
+  task automatic landing_two_entries();
+    bit [36:0] unit = cfg.pool_unit(110);
+    bit [36:0] second = cfg.pool_unit(111);
+    bit [10:0] low_slot = u_write.take_slot();
+    bit [10:0] high_slot = u_write.take_slot();
+    bit [10:0] wide_slot = u_write.take_slot();
+    bit [10:0] narrow_slot = u_write.take_slot();
+    rrd_desc reads [$];
+
+    open_entry(4, unit, low_slot, 8'h0F, -1, "two entries open low");
+    open_entry(5, unit, high_slot, 8'hF0, -1, "two entries open high");
+    repeat (8) @(posedge clk);
+    reads.push_back(read_unit(unit, 0));
+    reads.push_back(read_sectors(unit, 0, 4, 1));
+    reads.push_back(read_sectors(unit, 4, 4, 2));
+    repeat (300) @(posedge clk);
+    land_entry(5, 1, unit, high_slot, 8'hF0, -1, "two entries land high");
+    reads.push_back(read_sectors(unit, 4, 4, 3));
+    repeat (300) @(posedge clk);
+    land_entry(4, 1, unit, low_slot, 8'hFF, -1, "two entries land low");
+    reads.push_back(read_unit(unit, 4));
+
+    open_entry(6, second, wide_slot, 8'h3C, -1, "overlapping entries open wide");
+    open_entry(7, second, narrow_slot, 8'h0F, -1, "overlapping entries open narrow");
+    repeat (8) @(posedge clk);
+    reads.push_back(read_unit(second, 5));
+    reads.push_back(read_sectors(second, 6, 2, 6));
+    repeat (200) @(posedge clk);
+    land_entry(6, 3, second, wide_slot, 8'h3C, -1, "overlapping entries land wide");
+    reads.push_back(read_sectors(second, 2, 4, 7));
+    repeat (200) @(posedge clk);
+    land_entry(7, 3, second, narrow_slot, 8'h3F, -1, "overlapping entries land narrow");
+    reads.push_back(read_unit(second, 0));
+    foreach (reads[i]) wait_desc(reads[i], 5000, "two entries");
+    wait_quiet(5000, "two entries");
+    expect_errors(10'h000, "two entries");
+  endtask
+
+  // The sequence of review finding R1: OPEN, EVICT and LAND of a unit while a read of its
+  // old slot is in flight and another read waits for the LAND. Each update must be taken
+  // within the index write time.
+  task automatic landing_r1();
+    bit [36:0] unit = cfg.pool_unit(120);
+    bit [10:0] old_slot;
+    bit [10:0] new_slot;
+    longint unsigned offered;
+    int requests;
+    rrd_desc in_flight;
+    rrd_desc waiting;
+
+    land_unit(unit, 8'h0F, 1, old_slot);
+    cfg.media_latency_min = 1500;
+    cfg.media_latency_max = 1500;
+    requests = sb.media_accepts.size();
+    in_flight = read_unit(unit, 0);
+    wait_requests(requests + 1, 200, "R1 read in flight");
+    cfg.media_latency_min = 50;
+    cfg.media_latency_max = 50;
+
+    new_slot = u_write.take_slot();
+    offered = cycle;
+    open_entry(9, unit, new_slot, 8'hF0, -1, "R1 open");
+    if (cycle > offered + UPDATE_CYCLES + 3) sb.fail($sformatf("R1: OPEN taken after %0d cycles", cycle - offered));
+    repeat (4) @(posedge clk);
+    waiting = read_unit(unit, 1);
+    repeat (30) @(posedge clk);
+    offered = cycle;
+    evict_way(unit[8:0], 1, -1, "R1 evict");
+    if (cycle > offered + UPDATE_CYCLES + 3) sb.fail($sformatf("R1: EVICT taken after %0d cycles", cycle - offered));
+    offered = cycle;
+    land_entry(9, 1, unit, new_slot, 8'hF0, -1, "R1 land");
+    if (cycle > offered + UPDATE_CYCLES + 3) sb.fail($sformatf("R1: LAND taken after %0d cycles", cycle - offered));
+    if (in_flight.units_done != 0) sb.fail("R1: the read in flight ended before its media return");
+    wait_desc(waiting, 3000, "R1 waiting read");
+    wait_desc(in_flight, 3000, "R1 read in flight");
+    wait_quiet(5000, "R1");
+    if (sb.model.slot_state[old_slot] != SLOT_FREE) sb.fail("R1: the evicted slot was not released");
+    expect_errors(10'h000, "R1");
+  endtask
+
+  // Review finding R3: an OPEN that names a held slot is dropped and the read of that slot
+  // keeps its data.
+  task automatic landing_r3();
+    bit [36:0] unit = cfg.pool_unit(130);
+    bit [36:0] stranger = cfg.pool_unit(131);
+    bit [10:0] slot;
+    bit [10:0] landing_slot = u_write.take_slot();
+    int requests;
+    rrd_desc in_flight;
+    rrd_desc passing;
+
+    land_unit(unit, 8'h0F, 0, slot);
+    cfg.media_latency_min = 4000;
+    cfg.media_latency_max = 4000;
+    requests = sb.media_accepts.size();
+    in_flight = read_unit(unit, 0);
+    wait_requests(requests + 1, 200, "R3 read in flight");
+    cfg.media_latency_min = 50;
+    cfg.media_latency_max = 50;
+
+    // slot held in the index
+    open_entry(10, stranger, slot, 8'hFF, ERR_OPEN_SLOT, "R3 open of an indexed slot");
+    expect_errors(10'h002, "R3 open of an indexed slot");
+    passing = read_unit(stranger, 1);
+    wait_desc(passing, 2000, "R3 read of the dropped unit");
+    land_entry(10, 0, stranger, slot, 8'hFF, ERR_LAND_ENTRY, "R3 land of the dropped entry");
+    expect_errors(10'h004, "R3 land of the dropped entry");
+
+    // slot held by an open landing entry
+    open_entry(11, stranger, landing_slot, 8'h01, -1, "R3 open");
+    open_entry(12, cfg.pool_unit(132), landing_slot, 8'h01, ERR_OPEN_SLOT, "R3 open of a landing slot");
+    expect_errors(10'h002, "R3 open of a landing slot");
+    land_entry(11, 1, stranger, landing_slot, 8'h01, -1, "R3 land");
+
+    // slot in the release table, still read by the read in flight
+    evict_way(unit[8:0], 0, -1, "R3 evict");
+    open_entry(13, cfg.pool_unit(133), slot, 8'hFF, ERR_OPEN_SLOT, "R3 open of a slot awaiting release");
+    if (in_flight.units_done != 0) sb.fail("R3: the read in flight ended before its media return");
+    expect_errors(10'h002, "R3 open of a slot awaiting release");
+    wait_desc(in_flight, 6000, "R3 read in flight");
+    wait_quiet(5000, "R3");
+    expect_errors(10'h000, "R3");
+  endtask
+
+  // Every row of the update error table, each followed by proof that nothing changed.
+  task automatic landing_errors();
+    bit [36:0] first = cfg.pool_unit(140);
+    bit [36:0] second = cfg.pool_unit(141);
+    bit [36:0] neighbour = first + 37'd512;
+    bit [10:0] slot_a = u_write.take_slot();
+    bit [10:0] slot_b = u_write.take_slot();
+    bit [10:0] slot_d = u_write.take_slot();
+    bit [10:0] slot_e = u_write.take_slot();
+    rrd_desc d;
+
+    // OPEN of an open entry
+    open_entry(14, first, slot_a, 8'h01, -1, "open");
+    open_entry(14, second, slot_b, 8'h02, ERR_OPEN_BUSY, "open of an open entry");
+    expect_errors(10'h001, "open of an open entry");
+    open_entry(15, second, slot_b, 8'h02, -1, "open of the slot of a dropped OPEN");
+    d = read_sectors(second, 1, 1, 0);
+    repeat (200) @(posedge clk);
+    if (d.units_done != 0) sb.fail("errors: a read passed an open entry");
+    land_entry(15, 0, second, slot_b, 8'h02, -1, "land");
+    wait_desc(d, 2000, "read after the land");
+    land_entry(14, 0, first, slot_a, 8'h01, -1, "land of the entry kept by the dropped OPEN");
+
+    // LAND of a closed entry, with another tag, with another slot
+    land_entry(16, 1, first, slot_a, 8'h01, ERR_LAND_ENTRY, "land of a closed entry");
+    expect_errors(10'h004, "land of a closed entry");
+    open_entry(16, neighbour, slot_d, 8'hF0, -1, "open");
+    land_entry(16, 1, neighbour + 37'd512, slot_d, 8'hF0, ERR_LAND_ENTRY, "land with another tag");
+    expect_errors(10'h004, "land with another tag");
+    land_entry(16, 1, neighbour, slot_e, 8'hF0, ERR_LAND_ENTRY, "land with another slot");
+    expect_errors(10'h004, "land with another slot");
+
+    // LAND over another unit, and of a unit held in another way
+    land_entry(16, 0, neighbour, slot_d, 8'hF0, ERR_LAND_WAY, "land over another valid unit");
+    expect_errors(10'h008, "land over another valid unit");
+    land_entry(16, 1, neighbour, slot_d, 8'hF0, -1, "land");
+    open_entry(17, first, slot_e, 8'h10, -1, "open");
+    land_entry(17, 2, first, slot_e, 8'h11, ERR_LAND_WAY, "land of a unit valid in another way");
+    expect_errors(10'h008, "land of a unit valid in another way");
+    land_entry(17, 0, first, slot_e, 8'h11, -1, "land over the same unit");
+
+    // op 0, and EVICT of an empty way
+    update({62'(test_random.next()), OP_NONE}, ERR_OP, "op 0");
+    expect_errors(10'h010, "op 0");
+    evict_way(first[8:0], 3, -1, "evict of an empty way");
+    d = read_unit(first, 1);
+    wait_desc(d, 2000, "read after the errors");
+    d = read_unit(neighbour, 2);
+    wait_desc(d, 2000, "read after the errors");
+    wait_quiet(5000, "update errors");
+    expect_errors(10'h000, "update errors");
+    if (sb.model.slot_state[slot_a] != SLOT_FREE) sb.fail("errors: the slot of the landed-over unit was not released");
+  endtask
+
+  // With releases held back, the ninth slot out of the index finds the release table full.
+  // The write path takes releases while its EVICT waits, and the EVICT follows the first.
+  task automatic landing_release_table();
+    bit [10:0] slots [9];
+    bit [31:0] status;
+    longint unsigned offered;
+    int first;
+    for (int k = 0; k < 9; k++) land_unit(cfg.pool_unit(150 + k), 8'hFF, 0, slots[k]);
+    cfg.release_ready = 0;
+    repeat (5) @(posedge clk);
+    for (int k = 0; k < 8; k++) evict_way(cfg.pool_unit(150 + k) & 37'h1FF, 0, -1, "release table evict");
+    repeat (10) @(posedge clk);
+    register_read(REG_STATUS, status);
+    if (status[27:24] != 8) sb.fail($sformatf("release table: STATUS %h with 8 slots awaiting release", status));
+    first = u_write.release_cycles.size();
+    fork
+      begin
+        offered = cycle;
+        evict_way(cfg.pool_unit(158) & 37'h1FF, 0, -1, "evict into a full release table");
+        if (cycle < offered + 300) sb.fail("release table: an update was taken while the table was full");
+        else if (u_write.last_accept > u_write.release_cycles[first] + 3)
+          sb.fail($sformatf("release table: EVICT taken %0d cycles after the first release",
+                            u_write.last_accept - u_write.release_cycles[first]));
+      end
+      begin
+        repeat (300) @(posedge clk);
+        cfg.release_ready = 100;
+      end
+    join
+    wait_quiet(5000, "release table");
+    expect_errors(10'h000, "release table");
+  endtask
+
+  // Protocol model sequence T1: a read of the sectors of a LAND, transferred at every edge
+  // from four before the LAND to six after it, is replayed or waits and always hits.
+  task automatic landing_replay_by_land();
+    for (int offset = -4; offset <= 6; offset++) begin
+      bit [36:0] unit = cfg.pool_unit(400 + offset + 4);
+      bit [10:0] slot = u_write.take_slot();
+      longint target;
+      longint unsigned hits = sb.units_hit;
+      int error;
+      rrd_desc d;
+      open_entry(20, unit, slot, 8'h0F, -1, "T1 open");
+      repeat (12) @(posedge clk);
+      target = cycle + 10;
+      d = read_sectors(unit, 0, 4, (offset + 4) % 8);
+      d.not_before = target + offset;
+      u_write.update_at(land_update(20, 0, unit[36:9], slot, 8'h0F, 8'h0), target, -1, error);
+      if (error != -1) sb.fail($sformatf("T1: LAND sets ERROR bit %0d in the model", error));
+      wait_desc(d, 2000, "T1");
+      if (longint'(d.accept_cycle) - longint'(u_write.last_accept) != offset)
+        $display("rrd_tb: T1 descriptor at LAND plus %0d, aimed at plus %0d",
+                 longint'(d.accept_cycle) - longint'(u_write.last_accept), offset);
+      if (d.completed && sb.units_hit != hits + 1) sb.fail($sformatf("T1: the read at LAND plus %0d did not hit", offset));
+    end
+    wait_quiet(5000, "T1");
+    expect_errors(10'h000, "T1");
+  endtask
+
+  // Protocol model sequence T2: EVICT of a unit read at every edge around it, with the
+  // buffer read held back and the released slot opened again at once.
+  task automatic landing_release_after_decision();
+    for (int offset = -1; offset <= 3; offset++) begin
+      bit [36:0] unit = cfg.pool_unit(420 + offset + 1);
+      bit [36:0] other = cfg.pool_unit(430 + offset + 1);
+      bit [10:0] slot;
+      longint target;
+      int entry;
+      int error;
+      rrd_desc d;
+      land_unit(unit, 8'hFF, 0, slot);
+      entry = u_write.free_landing();
+      repeat (12) @(posedge clk);
+      u_write.reopen_slot = slot;
+      u_write.reopen_data = open_update(entry, other, slot, 8'hFF, 9'h0);
+      cfg.ar_stall = 100;
+      target = cycle + 10;
+      d = read_unit(unit, offset + 1);
+      d.not_before = target + offset;
+      u_write.update_at(evict_update(unit[8:0], 0, 51'h0), target, -1, error);
+      wait_desc(d, 3000, "T2");
+      cfg.ar_stall = 0;
+      wait_quiet(5000, "T2");
+      if (u_write.reopen_slot >= 0) sb.fail("T2: the evicted slot was never released");
+      else land_entry(entry, 1, other, slot, 8'hFF, -1, "T2 land of the reopened slot");
+    end
+    wait_quiet(5000, "T2");
+    expect_errors(10'h000, "T2");
+  endtask
+
+  // Protocol model sequence T3: a LAND that clears its entry in the merge cycle of a read
+  // that waits for it must wake that read.
+  task automatic landing_wake_at_merge();
+    for (int offset = -1; offset <= 3; offset++) begin
+      bit [36:0] unit = cfg.pool_unit(440 + offset + 1);
+      bit [10:0] slot = u_write.take_slot();
+      longint target;
+      int error;
+      rrd_desc d;
+      open_entry(21, unit, slot, 8'hFF, -1, "T3 open");
+      repeat (12) @(posedge clk);
+      target = cycle + 10;
+      d = read_unit(unit, offset + 1);
+      d.not_before = target + offset;
+      u_write.update_at(land_update(21, 0, unit[36:9], slot, 8'hFF, 8'h0), target, -1, error);
+      wait_desc(d, 2000, "T3");
+      if (d.completed && d.accept_cycle + longint'(d.first_latency) > u_write.last_accept + 36)
+        sb.fail($sformatf("T3: the read waited until %0d cycles after the LAND",
+                          d.accept_cycle + longint'(d.first_latency) - u_write.last_accept));
+    end
+    wait_quiet(5000, "T3");
+    expect_errors(10'h000, "T3");
+  endtask
+
+  // Protocol model sequence T4: an OPEN of a slot on the edge of its release is taken, and
+  // one edge earlier it is dropped.
+  task automatic landing_open_at_release(int early);
+    bit [36:0] unit = cfg.pool_unit(460 + 2 * early);
+    bit [36:0] other = cfg.pool_unit(461 + 2 * early);
+    bit [10:0] slot;
+    bit [31:0] status;
+    int entry;
+    int error;
+    int waited = 0;
+    int landings;
+    rrd_desc d;
+    land_unit(unit, 8'hFF, 0, slot);
+    cfg.release_ready = 0;
+    repeat (5) @(posedge clk);
+    evict_way(unit[8:0], 0, -1, "T4 evict");
+    while (!(iu_rel_valid === 1'b1 && iu_rel_slot == slot) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 200) sb.fail("T4: the evicted slot is not offered for release");
+    repeat (8) @(posedge clk);
+    landings = sb.model.open_landings();
+    entry = u_write.free_landing();
+    u_write.update_at(open_update(entry, other, slot, 8'hFF, 9'h0), 0, early, error);
+    repeat (3) @(posedge clk);
+    if (early == 0 && (error != -1 || u_write.last_release != u_write.last_accept))
+      sb.fail($sformatf("T4: OPEN on the release edge: model error %0d, release at %0d, OPEN at %0d", error,
+                        u_write.last_release, u_write.last_accept));
+    if (early == 1 && (error != ERR_OPEN_SLOT || u_write.last_release != u_write.last_accept + 1))
+      sb.fail($sformatf("T4: OPEN before the release edge: model error %0d, release at %0d, OPEN at %0d", error,
+                        u_write.last_release, u_write.last_accept));
+    void'(u_write.take_named_slot(slot));
+    cfg.release_ready = 100;
+    repeat (10) @(posedge clk);
+    register_read(REG_STATUS, status);
+    if (status[21:16] != 6'(sb.model.open_landings()) || sb.model.open_landings() != landings + (early ? 0 : 1))
+      sb.fail($sformatf("T4: STATUS %h with %0d landing entries open", status, sb.model.open_landings()));
+    if (early == 0) begin
+      d = read_unit(other, 0);
+      repeat (200) @(posedge clk);
+      if (d.units_done != 0) sb.fail("T4: a read passed the OPEN taken on the release edge");
+      land_entry(entry, 1, other, slot, 8'hFF, -1, "T4 land");
+      wait_desc(d, 2000, "T4");
+      expect_errors(10'h000, "T4, OPEN on the release edge");
+    end else begin
+      expect_errors(10'h002, "T4, OPEN before the release edge");
+    end
+    wait_quiet(5000, "T4");
+  endtask
+
+  // Protocol model sequence T5: an OPEN of the slot on offer for release, sent before the
+  // release while the full table holds iu_ready low, is taken after it.
+  task automatic landing_open_before_release();
+    bit [10:0] slots [8];
+    bit [10:0] slot;
+    bit [36:0] other = cfg.pool_unit(488);
+    int entry;
+    int error;
+    int waited = 0;
+    for (int k = 0; k < 8; k++) land_unit(cfg.pool_unit(470 + k), 8'hFF, 0, slots[k]);
+    cfg.release_ready = 0;
+    repeat (5) @(posedge clk);
+    for (int k = 0; k < 8; k++) evict_way(cfg.pool_unit(470 + k) & 37'h1FF, 0, -1, "T5 evict");
+    while (iu_rel_valid !== 1'b1 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    slot = iu_rel_slot;
+    entry = u_write.free_landing();
+    fork
+      u_write.update_at(open_update(entry, other, slot, 8'hFF, 9'h0), 0, -1, error);
+      begin
+        repeat (30) @(posedge clk);
+        if (u_write.busy == 0) sb.fail("T5: the OPEN was taken while the release table was full");
+        u_write.release_budget = 1;
+      end
+    join
+    if (error != -1) sb.fail($sformatf("T5: OPEN after the release sets ERROR bit %0d in the model", error));
+    if (u_write.last_accept > u_write.last_release + 3)
+      sb.fail($sformatf("T5: OPEN taken %0d cycles after the release", u_write.last_accept - u_write.last_release));
+    void'(u_write.take_named_slot(slot));
+    cfg.release_ready = 100;
+    land_entry(entry, 1, other, slot, 8'hFF, -1, "T5 land");
+    wait_quiet(5000, "T5");
+    expect_errors(10'h000, "T5");
+  endtask
+
+  // ERRORS
+  task automatic test_errors();
+    bit [36:0] single = cfg.pool_unit(200);
+    bit [36:0] double = cfg.pool_unit(201);
+    bit [36:0] plain = cfg.pool_unit(202);
+    bit [10:0] slot;
+    bit [31:0] value;
+    bit [31:0] corrected;
+    longint unsigned hits;
+    rrd_desc d;
+
+    cycle_limit = 200000;
+    cfg.media_latency_min = 40;
+    cfg.media_latency_max = 80;
+
+    // register map
+    expect_register(REG_ID, {16'h5244, 8'h01, 8'(T)}, "ID");
+    register_write(REG_ID, 32'hFFFF_FFFF);
+    expect_register(REG_ID, {16'h5244, 8'h01, 8'(T)}, "ID after a write");
+    for (int k = 0; k < 4; k++) begin
+      bit [7:0] address = k == 0 ? 8'h20 : k == 1 ? 8'h44 : k == 2 ? 8'hFC : 8'h23;
+      bit error;
+      int waits;
+      bit abandoned;
+      u_apb.access(1'b0, address, 0, -1, value, error, waits, abandoned);
+      if (!error || value != 0 || waits != 0)
+        sb.fail($sformatf("unmapped read of %h: error %0d data %h after %0d waits", address, error, value, waits));
+      u_apb.access(1'b1, address, 32'hFFFF_FFFF, -1, value, error, waits, abandoned);
+      if (!error || waits != 0) sb.fail($sformatf("unmapped write of %h: error %0d after %0d waits", address, error, waits));
+    end
+    expect_register(REG_ID + 8'h3, {16'h5244, 8'h01, 8'(T)}, "ID with address bits 1:0 set");
+    register_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_ENABLE, 32'h3FF, "IRQ_ENABLE");
+    register_write(REG_INJECT, 32'hFFFF_FFFC);
+    expect_register(REG_INJECT, 32'h0, "INJECT reserved bits");
+    expect_register(REG_STATUS, 32'h0, "STATUS when idle");
+    expect_errors(10'h000, "register map");
+
+    // single-bit error, corrected at every lookup of the set
+    register_write(REG_INJECT, 32'h1);
+    expect_register(REG_INJECT, 32'h1, "INJECT pending");
+    land_unit(single, 8'hFF, -1, slot);
+    expect_register(REG_INJECT, 32'h0, "INJECT after the LAND");
+    register_read(REG_CORRECTED, corrected);
+    hits = sb.units_hit;
+    d = read_unit(single, 0);
+    wait_desc(d, 2000, "single-bit error");
+    if (sb.units_hit != hits + 1) sb.fail("single-bit error: the unit did not hit");
+    expect_register(REG_CORRECTED, corrected + 1, "CORRECTED after one lookup");
+    d = read_unit(single + 37'd512, 1);
+    wait_desc(d, 2000, "single-bit error, other unit of the set");
+    expect_register(REG_CORRECTED, corrected + 2, "CORRECTED after a lookup of another unit of the set");
+    expect_errors(10'h000, "single-bit error");
+    register_write(REG_CORRECTED, 32'h0);
+    expect_register(REG_CORRECTED, 32'h0, "CORRECTED after a write");
+
+    // double error, seen as an index error by every lookup of the set
+    register_write(REG_INJECT, 32'h3);
+    expect_register(REG_INJECT, 32'h3, "INJECT pending");
+    land_unit(double, 8'hFF, -1, slot);
+    expect_register(REG_INJECT, 32'h0, "INJECT after the LAND");
+    hits = sb.units_hit;
+    d = read_unit(double, 2);
+    wait_desc(d, 2000, "double error");
+    if (!d.index_error_must) sb.fail("double error: the unit was not taken as an index error");
+    if (sb.units_hit != hits) sb.fail("double error: the unit hit");
+    d = read_sectors(double + 37'd1024, 3, 2, 3);
+    wait_desc(d, 2000, "double error, other unit of the set");
+    expect_errors(10'h020, "double error");
+
+    // guard errors from media and buffer, read response error
+    land_unit(plain, 8'hF0, -1, slot);
+    cfg.media_guard_error = 1000;
+    d = read_unit(plain, 4);
+    wait_desc(d, 2000, "media guard error");
+    cfg.media_guard_error = 0;
+    if (!d.bad) sb.fail("media guard error: no sector flagged");
+    expect_errors(10'h040, "media guard error");
+    cfg.buffer_guard_error = 1000;
+    d = read_sectors(plain, 4, 4, 5);
+    wait_desc(d, 2000, "buffer guard error");
+    cfg.buffer_guard_error = 0;
+    if (!d.bad) sb.fail("buffer guard error: no sector flagged");
+    expect_errors(10'h040, "buffer guard error");
+    cfg.buffer_resp_error = 1000;
+    d = read_unit(plain, 6);
+    wait_desc(d, 2000, "read response error");
+    cfg.buffer_resp_error = 0;
+    expect_errors(10'h080, "read response error");
+
+    // returns that nobody waits for
+    wait_quiet(5000, "stray returns");
+    u_media.send_stray(7'(T), 8'h01);
+    u_media.send_stray(7'(T - 1), 8'h06);
+    wait_quiet(5000, "stray media returns");
+    expect_errors(10'h100, "media tag that names no waiting unit");
+    u_buffer.send_stray(3'd3);
+    u_buffer.send_stray(3'd0);
+    wait_quiet(5000, "stray read data");
+    expect_errors(10'h200, "read ID with no burst outstanding");
+
+    // interrupt mask
+    register_write(REG_IRQ_ENABLE, 32'h040);
+    u_buffer.send_stray(3'd5);
+    wait_quiet(5000, "masked interrupt");
+    check_irq("masked interrupt");
+    register_write(REG_IRQ_ENABLE, 32'h240);
+    check_irq("unmasked interrupt");
+    if (apb_irq !== 1'b1) sb.fail("unmasked interrupt: apb_irq low");
+    expect_errors(10'h200, "interrupt mask");
+
+    // everything at once
+    cfg.media_latency_min = 20;
+    cfg.media_latency_max = 400;
+    cfg.media_any_order = 1;
+    cfg.media_guard_error = 20;
+    cfg.buffer_guard_error = 30;
+    cfg.buffer_resp_error = 30;
+    cfg.buffer_latency_max = 20;
+    cfg.buffer_gap = 20;
+    cfg.buffer_switch = 30;
+    cfg.hs_ready = 80;
+    cfg.write_units = 48;
+    cfg.write_auto = 1;
+    cfg.write_rate = 10;
+    cfg.read_auto = 1;
+    cfg.read_pool = 60;
+    repeat (15000) @(posedge clk);
+    cfg.read_auto = 0;
+    cfg.write_rate = 0;
+  endtask
+
+  // STRESS
+  task automatic test_stress();
+    cycle_limit = 250000;
+    cfg.hs_ready = 70;
+    cfg.cpl_ready = 60;
+    cfg.mt_ready = 70;
+    cfg.ar_ready = 60;
+    cfg.release_ready = 50;
+    cfg.descriptor_gap = 20;
+    cfg.media_latency_min = 10;
+    cfg.media_latency_max = 600;
+    cfg.media_any_order = 1;
+    cfg.media_gap = 20;
+    cfg.buffer_latency_min = 1;
+    cfg.buffer_latency_max = 30;
+    cfg.buffer_gap = 25;
+    cfg.buffer_switch = 40;
+    cfg.write_auto = 1;
+    cfg.write_rate = 20;
+    cfg.write_evict = 20;
+    cfg.write_full = 30;
+    cfg.write_open_max = 12;
+    cfg.write_hold_min = 2;
+    cfg.write_hold_max = 80;
+    cfg.write_units = 40;
+    cfg.write_sets = 8;
+    cfg.read_auto = 1;
+    cfg.read_units_max = 6;
+    cfg.read_pool = 60;
+    cfg.read_unaligned = 30;
+    cfg.read_empty = 10;
+    cfg.read_long = 4;
+    cfg.apb_auto = 1;
+    repeat (30000) @(posedge clk);
+  endtask
+
+  // CORE RESET
+  task automatic stress_traffic();
+    cfg.hs_ready = 80;
+    cfg.cpl_ready = 70;
+    cfg.mt_ready = 80;
+    cfg.ar_ready = 70;
+    cfg.release_ready = 60;
+    cfg.media_latency_min = 10;
+    cfg.media_latency_max = 300;
+    cfg.media_any_order = 1;
+    cfg.buffer_latency_min = 1;
+    cfg.buffer_latency_max = 20;
+    cfg.buffer_gap = 20;
+    cfg.buffer_switch = 30;
+    cfg.write_auto = 1;
+    cfg.write_rate = 15;
+    cfg.write_units = 32;
+    cfg.write_sets = 8;
+    cfg.read_auto = 1;
+    cfg.read_pool = 60;
+  endtask
+
+  task automatic stop_traffic();
+    cfg.read_auto = 0;
+    cfg.write_auto = 0;
+    cfg.apb_auto = 0;
+    cfg.hs_ready = 100;
+    cfg.cpl_ready = 100;
+    cfg.mt_ready = 100;
+    cfg.ar_ready = 100;
+    cfg.release_ready = 100;
+    cfg.buffer_gap = 0;
+    cfg.media_latency_min = 20;
+    cfg.media_latency_max = 20;
+  endtask
+
+  // Waits for a cycle in which the host stream, media returns and buffer reads all move.
+  task automatic wait_busy_links(int limit);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk);
+      if (hs_tvalid && mr_valid && bm_rvalid && iu_valid) return;
+    end
+  endtask
+
+  task automatic test_core_reset();
+    bit [36:0] held = cfg.pool_unit(300);
+    bit [10:0] slot;
+    bit [31:0] value;
+    bit error;
+    int waits;
+    bit abandoned;
+    longint unsigned hits;
+    rrd_desc d;
+
+    cycle_limit = 200000;
+    register_write(REG_IRQ_ENABLE, 32'h2AA);
+    land_unit(held, 8'hFF, -1, slot);
+    hits = sb.units_hit;
+    d = read_unit(held, 0);
+    wait_desc(d, 2000, "hit before the reset");
+    if (sb.units_hit != hits + 1) sb.fail("core reset: the held unit did not hit before the reset");
+
+    // minimum reset in mid-traffic, an access on every link in the first cycle after it
+    stress_traffic();
+    repeat (3000) @(posedge clk);
+    wait_busy_links(5000);
+    core_reset(RESET_MIN_NS);
+    cfg.read_auto = 0;
+    cfg.write_auto = 0;
+    cfg.hs_ready = 100;
+    cfg.cpl_ready = 100;
+    cfg.mt_ready = 100;
+    cfg.ar_ready = 100;
+    cfg.release_ready = 100;
+    cfg.media_latency_min = 20;
+    cfg.media_latency_max = 20;
+    u_media.send_stray(7'd3, 8'h01);
+    u_buffer.send_stray(3'd2);
+    d = read_unit(held, 1);
+    if (!u_write.take_named_slot(11'd5)) sb.fail("core reset: slot 5 not free after the reset");
+    fork
+      begin
+        bit [31:0] status;
+        u_apb.access(1'b0, REG_STATUS, 0, 0, status, error, waits, abandoned);
+        if (!error && !status[0]) sb.fail($sformatf("STATUS %h right after the core reset, clear not running", status));
+      end
+    join_none
+    update(open_update(0, cfg.pool_unit(301), 11'd5, 8'h0F, 9'h0), -1, "OPEN in the first cycle after the reset");
+    wait_desc(d, 3000, "read in the first cycle after the reset");
+    if (sb.units_hit != 0) sb.fail("core reset: a unit held before the reset still hits");
+    wait_quiet(5000, "after the core reset");
+    expect_errors(10'h300, "stray returns after the core reset");
+    expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the core reset");
+    land_entry(0, 0, cfg.pool_unit(301), 11'd5, 8'h0F, -1, "land after the reset");
+
+    // register access during a long core reset
+    fork
+      core_reset(1000.0);
+      begin
+        #200.0;
+        u_apb.access(1'b0, REG_UNITS, 0, 0, value, error, waits, abandoned);
+        if (!error || value != 0 || waits != 0)
+          sb.fail($sformatf("UNITS read in core reset: error %0d data %h after %0d waits", error, value, waits));
+        u_apb.access(1'b1, REG_IRQ_ENABLE, 32'h3FF, 0, value, error, waits, abandoned);
+        if (!error || waits != 0)
+          sb.fail($sformatf("IRQ_ENABLE write in core reset: error %0d after %0d waits", error, waits));
+        u_apb.access(1'b0, REG_ID, 0, 0, value, error, waits, abandoned);
+        if (error || value != {16'h5244, 8'h01, 8'(T)} || waits != 0)
+          sb.fail($sformatf("ID read in core reset: error %0d data %h after %0d waits", error, value, waits));
+      end
+    join
+    wait_clear();
+    expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a write in core reset");
+    expect_register(REG_UNITS, 32'h0, "UNITS after the core reset");
+
+    core_reset_sweep();
+
+    stress_traffic();
+    repeat (3000) @(posedge clk);
+    wait_busy_links(5000);
+    core_reset(RESET_MIN_NS + real'(test_random.range(0, 20)));
+    wait_clear();
+    stress_traffic();
+    repeat (3000) @(posedge clk);
+    stop_traffic();
+  endtask
+
+  // Core reset asserted at every point of a core-register read. A read not yet answered at
+  // the assertion must end with PSLVERR and data 0 within two pclk cycles.
+  task automatic core_reset_sweep();
+    bit [31:0] value;
+    bit error;
+    int waits;
+    bit abandoned;
+    int length;
+    real step = 3.7;
+
+    wait_quiet(5000, "core reset sweep");
+    register_write(REG_IRQ_ENABLE, 32'h155);
+    u_apb.access(1'b0, REG_IRQ_ENABLE, 0, 0, value, error, waits, abandoned);
+    length = waits + 2;
+    for (int point = 0; point * step < length * PCLK_NS; point++) begin
+      bit [9:0] enabled = irq_enable;
+      bit answered;
+      realtime asserted;
+      fork
+        u_apb.access(1'b0, REG_IRQ_ENABLE, 0, 0, value, error, waits, abandoned);
+        begin
+          @(posedge apb_psel);
+          #(point * step);
+          answered = apb_psel && apb_penable && apb_pready;
+          rst_n = 1'b0;
+          core_up = 0;
+          asserted = $realtime;
+          sb.core_reset();
+          irq_enable = 0;
+          #(RESET_MIN_NS);
+          rst_n = 1'b1;
+          core_up = 1;
+        end
+      join
+      if (abandoned) sb.fail("core reset sweep: access abandoned");
+      else if (u_apb.done_time > asserted && !answered) begin
+        if (!error || value != 0 || u_apb.done_time > asserted + 2 * PCLK_NS + 0.01)
+          sb.fail($sformatf("core reset sweep: read open at the reset ends %0.1f ns later, error %0d data %h",
+                            u_apb.done_time - asserted, error, value));
+      end else if (error || value != {22'h0, enabled}) begin
+        sb.fail($sformatf("core reset sweep: read before the reset gives error %0d data %h", error, value));
+      end
+      wait_clear();
+      expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a reset in the sweep");
+      register_write(REG_IRQ_ENABLE, 32'h155);
+    end
+  endtask
+
+  // APB RESET
+  // APB reset asserted at every point of a core-register access while the core keeps
+  // working, then an access in the first cycle after it.
+  task automatic test_apb_reset();
+    bit [31:0] value;
+    bit error;
+    int waits;
+    bit abandoned;
+    int length;
+    real step = 2.3;
+    bit [9:0] pattern;
+    bit [9:0] previous;
+
+    cycle_limit = 200000;
+    register_write(REG_IRQ_ENABLE, 32'h200);
+    u_buffer.send_stray(3'd1);
+    wait_quiet(3000, "APB reset set-up");
+    check_irq("APB reset set-up");
+    stress_traffic();
+    cfg.apb_auto = 0;
+    u_apb.access(1'b1, REG_IRQ_ENABLE, 32'h200, 0, value, error, waits, abandoned);
+    length = waits + 2;
+    previous = 10'h200;
+    for (int point = 0; point * step < length * PCLK_NS; point++) begin
+      bit write = point % 3 != 2;
+      pattern = 10'h200 | 10'(test_random.next());
+      fork
+        begin
+          u_apb.access(write, write ? REG_IRQ_ENABLE : REG_UNITS, {22'h0, pattern}, 0, value, error, waits, abandoned);
+          if (!abandoned && error) sb.fail("APB reset sweep: access before the reset fails");
+        end
+        begin
+          @(posedge apb_psel);
+          #(point * step);
+          presetn = 1'b0;
+          apb_up = 0;
+          #(RESET_MIN_NS);
+          presetn = 1'b1;
+          apb_up = 1;
+        end
+      join
+      u_apb.access(1'b0, REG_IRQ_ENABLE, 0, 0, value, error, waits, abandoned);
+      if (error || abandoned) sb.fail("APB reset sweep: first access after the reset fails");
+      else if (value != {22'h0, previous} && !(write && value == {22'h0, pattern}))
+        sb.fail($sformatf("APB reset sweep: IRQ_ENABLE reads %h, written %h over %h", value, pattern, previous));
+      previous = value[9:0];
+      irq_enable = previous;
+      repeat (8) @(posedge pclk);
+      if (apb_irq !== 1'b1) sb.fail("APB reset sweep: apb_irq low after the reset with an enabled error");
+    end
+    cfg.apb_auto = 1;
+    repeat (2000) @(posedge clk);
+    stop_traffic();
+  endtask
+
+  // BOTH RESETS
+  task automatic both_reset_pulse();
+    @(posedge clk);
+    #(0.5 + real'(test_random.range(0, 1000)) / 1000.0 * (period - 1.0));
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    core_up = 0;
+    apb_up = 0;
+    sb.core_reset();
+    irq_enable = 0;
+    #(RESET_MIN_NS);
+    release_both();
+  endtask
+
+  task automatic test_both_reset();
+    cycle_limit = 200000;
+    stress_traffic();
+    cfg.apb_auto = 1;
+    repeat (5000) @(posedge clk);
+    wait_busy_links(5000);
+    both_reset_pulse();
+    expect_register(REG_ID, {16'h5244, 8'h01, 8'(T)}, "ID after both resets");
+    wait_clear();
+    register_write(REG_IRQ_ENABLE, 32'h3FF);
+    stress_traffic();
+    repeat (5000) @(posedge clk);
+    stop_traffic();
+  endtask
