@@ -15,6 +15,82 @@ foreach sram [sram_instances] {
 }
 puts "global placement: $held DOUT nets held unbuffered"
 
+# CAPTURE FLOPS
+# The read path has no time for wire, and the placer once left a capture flop 800 um from its pin.
+# Each DOUT capture flop goes into one of the two rows beside its SRAM's pin edge, as near its pin
+# as the rows allow, with a site to spare for a larger size, and stays there.
+set block [ord::get_db_block]
+set placed 0
+foreach sram [sram_instances] {
+  set box [$sram getBBox]
+  set south [expr {[dict get {R0 1 MX 0} [$sram getOrient]]}]
+  set levels {}
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds xMin] > [$box xMin] || [$bounds xMax] < [$box xMax]} {
+      continue
+    }
+    if {$south && [$bounds yMax] <= [$box yMin]} {
+      lappend levels [list [expr {[$box yMin] - [$bounds yMax]}] $row]
+    } elseif {!$south && [$bounds yMin] >= [$box yMax]} {
+      lappend levels [list [expr {[$bounds yMin] - [$box yMax]}] $row]
+    }
+  }
+  set levels [lmap level [lrange [lsort -integer -index 0 $levels] 0 1] { lindex $level 1 }]
+  if {[llength $levels] != 2} {
+    error "global placement: no two rows beside the pins of [$sram getName]"
+  }
+
+  set flops {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set flop [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![[$flop getMaster] isSequential]} {
+      error "global placement: [$net getName] does not end on one capture flop"
+    }
+    set pin [$iterm getBBox]
+    lappend flops [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $flop]
+  }
+
+  set ends [lmap row $levels { [$row getBBox] xMin }]
+  foreach entry [lsort -integer -index 0 $flops] {
+    lassign $entry pin_x flop
+    set site [[[lindex $levels 0] getSite] getWidth]
+    set width [[$flop getMaster] getWidth]
+    set target [expr {($pin_x - $width / 2) / $site * $site}]
+    set best {}
+    foreach row $levels end $ends {
+      set x [expr {max($target, $end)}]
+      if {$best eq "" || abs($x - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($x - $target)}] $row $x]
+      }
+    }
+    lassign $best distance row x
+    if {$x + $width > [[$row getBBox] xMax]} {
+      error "global placement: the capture flops of [$sram getName] do not fit two rows"
+    }
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x [[$row getBBox] yMin]
+    $flop setPlacementStatus FIRM
+    set index [lsearch $levels $row]
+    lset ends $index [expr {$x + $width + $site}]
+    incr placed
+  }
+}
+puts "global placement: $placed capture flops placed at their DOUT pins"
+
 # The first pass places the cells with the pins free, so that the pins can then be placed on their
 # edges against real cell positions.
 set options [list -density [setting PLACE_DENSITY] -random_seed [setting PLACE_SEED]]
