@@ -429,8 +429,10 @@ APB alone    The APB domain is cleared at once, with ``apb_pready``,
              request had already reached the core's synchronizer output has
              taken effect, and any other has not. The core keeps working, and
              its registers keep their values. APB accesses are served from
-             edge 2 on, the first one included. ``apb_irq`` follows the core
-             again two ``pclk`` edges later.
+             edge 2 on, the first one included. The slave leaves reset just
+             after edge 2, so an access whose setup phase ends at edge 2 is
+             taken up in its first access cycle and has one more wait state.
+             ``apb_irq`` follows the core again two ``pclk`` edges later.
 both         Both domains are cleared. Either may release first. While the
              APB side still sees the core in reset, core-domain accesses
              complete with ``apb_pslverr``.

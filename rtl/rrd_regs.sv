@@ -8,7 +8,6 @@ module rrd_regs
   input  logic        test_mode,
 
   input  logic        apb_psel,
-  input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [7:0]  apb_paddr,
   input  logic [31:0] apb_pwdata,
@@ -42,13 +41,10 @@ module rrd_regs
   );
 
   // The synchronizer asserts asynchronously, so one flop resamples it
-  // before the transfer logic uses it as data.
-  always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
-      core_running <= 1'b0;
-    end else begin
-      core_running <= core_out_of_reset;
-    end
+  // before the transfer logic uses it as data. The flop has no APB reset,
+  // so that it shows the core state on the first edge after an APB reset.
+  always_ff @(posedge pclk) begin
+    core_running <= core_out_of_reset;
   end
 
   rrd_sync u_acknowledge_sync (
@@ -66,11 +62,16 @@ module rrd_regs
   );
 
   // DECODE
-  logic setup;
+  // An access starts on apb_psel while none is pending, which is its setup
+  // phase. One whose setup phase fell on the last edge of the APB reset
+  // starts in its access phase instead, one wait state later, so that the
+  // master is answered. apb_penable is therefore not needed.
+  logic pending;
+  logic start;
   logic local_id;
   logic unmapped;
 
-  assign setup    = apb_psel && !apb_penable;
+  assign start    = apb_psel && !pending;
   assign local_id = apb_paddr[7:2] == 6'd0;
   assign unmapped = apb_paddr[7:5] != 3'd0;
 
@@ -78,7 +79,6 @@ module rrd_regs
   // A core access holds the bus in pending until the acknowledge returns.
   // The request rises only after the previous acknowledge has fallen, which
   // completes the four-phase handshake.
-  logic pending;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
@@ -96,15 +96,15 @@ module rrd_regs
 
       if (apb_pready) begin
         apb_prdata <= '0;
-      end else if (setup && (local_id || unmapped)) begin
+      end else if (start && (local_id || unmapped)) begin
         apb_pready  <= 1'b1;
         apb_pslverr <= unmapped;
         apb_prdata  <= local_id && !apb_pwrite ? ID_VALUE : '0;
-      end else if (setup && !core_running) begin
+      end else if (start && !core_running) begin
         apb_pready  <= 1'b1;
         apb_pslverr <= 1'b1;
         apb_prdata  <= '0;
-      end else if (setup) begin
+      end else if (start) begin
         pending <= 1'b1;
       end else if (pending && !core_running) begin
         pending      <= 1'b0;

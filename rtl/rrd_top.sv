@@ -322,13 +322,14 @@ module rrd_top
   );
 
   // REGISTERS
+  // The register slave starts an access on apb_psel alone and leaves
+  // apb_penable unread.
   rrd_regs u_regs (
     .pclk             (pclk),
     .presetn          (apb_rst_n),
     .rst_n            (rst_n),
     .test_mode        (test_mode),
     .apb_psel         (apb_psel),
-    .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),
     .apb_paddr        (apb_paddr),
     .apb_pwdata       (apb_pwdata),
