@@ -410,11 +410,14 @@ reset        what happens
 ===========  ==================================================================
 core alone   Every core-domain flop is cleared at once, including the lookup
              pipeline, landing table, tracker, release table, assembly slots,
-             the core registers and the core half of the crossing. From the
-             first ``pclk`` edge after ``rst_n`` falls, an access to a
-             core-domain register completes at once with ``apb_pslverr``. An
-             access that had already sent its request to the core ends with
-             ``apb_pslverr`` one to two ``pclk`` cycles later. ``ID`` and
+             the core registers and the core half of the crossing. The APB
+             side resamples its view of ``rst_n`` at the first ``pclk`` edge
+             after the fall. An access to a core-domain register whose setup
+             phase ends after that edge completes in its first access cycle
+             with ``apb_pslverr``. One whose setup phase ended at or before it
+             is ended with ``apb_pslverr`` by the third ``pclk`` edge after
+             the fall (at most 60 ns), because the asynchronous reset is
+             never clocked into ``apb_pready`` through a single flop. ``ID`` and
              unmapped addresses answer normally. No APB flop is reset by
              ``rst_n``, but ``apb_irq`` falls within three ``pclk`` cycles,
              because the core reset clears ``ERROR`` and ``IRQ_ENABLE``.
