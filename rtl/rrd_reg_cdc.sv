@@ -89,16 +89,18 @@ module rrd_reg_cdc
   logic [31:0]           corrected;
   logic [31:0]           units;
   logic [31:0]           hits;
+  logic                  inject_written;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error      <= '0;
-      irq_enable <= '0;
-      corrected  <= '0;
-      units      <= '0;
-      hits       <= '0;
-      inject     <= '0;
-      irq        <= 1'b0;
+      error          <= '0;
+      irq_enable     <= '0;
+      corrected      <= '0;
+      units          <= '0;
+      hits           <= '0;
+      inject         <= '0;
+      inject_written <= 1'b0;
+      irq            <= 1'b0;
     end else begin
       if (write_access && core_address == ADDR_ERROR) begin
         error <= (error & ~core_write_data[ERROR_BITS-1:0]) | error_event;
@@ -128,11 +130,14 @@ module rrd_reg_cdc
         hits <= count_step(hits);
       end
 
+      // A LAND clears the field in the cycle after it took it, so a write in
+      // that cycle must survive the clear.
       if (write_access && core_address == ADDR_INJECT) begin
         inject <= core_write_data[1:0];
-      end else if (inject_applied) begin
+      end else if (inject_applied && !inject_written) begin
         inject <= '0;
       end
+      inject_written <= write_access && core_address == ADDR_INJECT;
 
       irq <= |(error & irq_enable);
     end

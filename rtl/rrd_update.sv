@@ -195,8 +195,7 @@ module rrd_update
 
   assign land_conflict  = rmw_land && ((named_valid && named.tag != rmw_tag) || |other_same);
   assign write_ok       = stage4_valid && (rmw_open ? open_ok : !rmw_land || (rmw_land_ok && !land_conflict));
-  assign release_old    = write_ok && !rmw_open && named_valid;
-  assign inject_applied = write_ok && rmw_land && inject != '0;
+  assign release_old    = !rmw_open && named_valid;
 
   // OPEN
   // The landing entry fills at the edge that ends the check, before the
@@ -223,7 +222,9 @@ module rrd_update
     end
   end
 
-  // Qualified by write_valid, no reset
+  // Qualified by write_valid, no reset. The release and the injection are
+  // taken with write_valid a cycle after the check, so that the syndrome
+  // does not reach the release table or INJECT in the cycle of the read.
   always_ff @(posedge clk) begin
     if (stage4_valid) begin
       write_open         <= rmw_open;
@@ -233,6 +234,8 @@ module rrd_update
       write_inject       <= rmw_land ? inject : '0;
     end
   end
+
+  assign inject_applied = write_valid && write_inject != '0;
 
   // HELD BIT CLEAR
   // A released slot's held bit is cleared by a write of its own, in the
