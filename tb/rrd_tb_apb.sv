@@ -41,7 +41,7 @@ module rrd_tb_apb (
   // with pready low. An access that presetn cuts short comes back abandoned.
   task automatic access(input bit write, input bit [7:0] address, input bit [31:0] wdata, input int idle,
                         output bit [31:0] rdata, output bit error, output int wait_cycles, output bit abandoned);
-    while (busy) @(posedge pclk);
+    while (busy) begin @(posedge pclk); #0.1; end
     busy = 1;
     request_write = write;
     request_address = address;
@@ -49,7 +49,7 @@ module rrd_tb_apb (
     idle_left = idle < 0 ? random.range(0, cfg.apb_idle_max) : idle;
     done = 0;
     request = 1;
-    while (!done) @(posedge pclk);
+    while (!done) begin @(posedge pclk); #0.1; end
     rdata = done_data;
     error = done_error;
     wait_cycles = done_waits;

@@ -128,8 +128,11 @@ module rrd_tb_buffer (
           for (int id = 0; id < 8; id++) if (head_ready(id)) choices.push_back(id);
           if (choices.size() != 0) begin
             driving = 1;
-            if (!(head_ready(current) && beat[current] != 0 && !data_random.chance(cfg.buffer_switch)))
+            if (!(head_ready(current) && beat[current] != 0 && !data_random.chance(cfg.buffer_switch))) begin
               current = choices[data_random.range(0, choices.size() - 1)];
+              if (cfg.buffer_in_order)
+                foreach (choices[i]) if (bursts[choices[i]][0].serial < bursts[current][0].serial) current = choices[i];
+            end
           end
         end
       end

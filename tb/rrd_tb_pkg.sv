@@ -76,6 +76,7 @@ package rrd_tb_pkg;
     int buffer_latency_max = 2;
     int buffer_gap = 0;                         // percent of idle beats
     int buffer_switch = 0;                      // percent of beats that move to another ID
+    bit buffer_in_order;                        // a new burst starts with the oldest one taken
     int buffer_guard_error = 0;                 // per mille of bursts
     int buffer_resp_error = 0;
     int ar_stall = 0;                           // cycles of bm_arready low after the next address

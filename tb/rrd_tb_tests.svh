@@ -1,3 +1,20 @@
+  // EDGES
+  // Test code samples 100 ps after an edge, when every register of that edge has settled,
+  // so that the order of waking processes at the edge cannot change what it sees.
+  task automatic tick(int count);
+    repeat (count) begin
+      @(posedge clk);
+      #0.1;
+    end
+  endtask
+
+  task automatic ptick(int count);
+    repeat (count) begin
+      @(posedge pclk);
+      #0.1;
+    end
+  endtask
+
   // BENCH STATE
   rrd_random test_random = null;
   rrd_random apb_random = null;
@@ -50,21 +67,22 @@
 
   task automatic wait_clear();
     int waited = 0;
-    @(posedge clk);
+    tick(1);
     while (!(rd_ready === 1'b1 && iu_ready === 1'b1)) begin
-      @(posedge clk);
+      tick(1);
       waited++;
       if (waited == 2000) begin
         sb.fail("rd_ready and iu_ready still low 2000 cycles after the core reset");
         return;
       end
     end
-    repeat (2) @(posedge clk);
+    tick(2);
   endtask
 
+  // Both resets assert before the first clock edge, so a random start state never runs
+  // unreset logic.
   task automatic power_up(bit random_start);
-    if (random_start) repeat (8) @(posedge clk);
-    #(1.0 + real'(test_random.range(0, 3000)) / 1000.0);
+    #(0.5 + real'(test_random.range(0, 2000)) / 1000.0);
     rst_n = 1'b0;
     presetn = 1'b0;
     core_up = 0;
@@ -131,9 +149,9 @@
   task automatic check_irq(string what);
     bit [31:0] error;
     bit expected;
-    repeat (4) @(posedge pclk);
+    ptick(4);
     register_read(REG_ERROR, error);
-    repeat (6) @(posedge pclk);
+    ptick(6);
     expected = |(error[9:0] & irq_enable);
     if (apb_irq !== expected)
       sb.fail($sformatf("%s: apb_irq %b with ERROR %h and IRQ_ENABLE %h", what, apb_irq, error, irq_enable));
@@ -142,7 +160,7 @@
   // Reads ERROR, which must hold exactly the given bits, then clears them.
   task automatic expect_errors(bit [9:0] bits, string what);
     bit [31:0] value;
-    repeat (12) @(posedge clk);
+    tick(12);
     if (sb.error_must != bits || (sb.error_may & ~sb.error_must) != 0)
       sb.fail($sformatf("%s: the model expects ERROR %h (may %h), the test %h", what, sb.error_must, sb.error_may, bits));
     register_read(REG_ERROR, value);
@@ -159,14 +177,14 @@
   initial begin
     apb_random = new(plusarg_seed(), 22);
     forever begin
-      @(posedge pclk);
+      ptick(1);
       if (cfg.apb_auto && core_up && apb_up) begin
         bit [7:0] address;
         bit [31:0] value;
         bit error;
         int waits;
         bit abandoned;
-        repeat (apb_random.range(20, 200)) @(posedge pclk);
+        ptick(apb_random.range(20, 200));
         address = 8'(4 * apb_random.range(0, 7));
         if (address == REG_ERROR || address == REG_INJECT) address = REG_STATUS;
         u_apb.access(1'b0, address, 32'h0, -1, value, error, waits, abandoned);
@@ -202,7 +220,7 @@
   task automatic wait_desc(rrd_desc d, int limit, string what);
     longint unsigned start = cycle;
     while (!d.completed) begin
-      @(posedge clk);
+      tick(1);
       if (cycle > start + limit) begin
         sb.fail($sformatf("%s: descriptor %h not complete after %0d cycles (%0d of %0d units)", what, d.tag, limit,
                           d.units_done, d.units));
@@ -216,7 +234,7 @@
   task automatic wait_requests(int count, int limit, string what);
     longint unsigned start = cycle;
     while (sb.media_accepts.size() < count) begin
-      @(posedge clk);
+      tick(1);
       if (cycle > start + limit) begin
         sb.fail($sformatf("%s: %0d map-table requests after %0d cycles, expected %0d", what, sb.media_accepts.size(),
                           limit, count));
@@ -229,7 +247,7 @@
     longint unsigned start = cycle;
     while (!(sb.quiet() && u_reads.idle() && u_write.idle() && u_write.settled() && u_media.idle() &&
              u_buffer.idle() && sb.model.release_count == 0 && sb.releases.size() == 0)) begin
-      @(posedge clk);
+      tick(1);
       if (cycle > start + limit) begin
         sb.fail($sformatf("%s: not quiet after %0d cycles: %0d descriptors, %0d units, %0d media waits, %0d reads, %0d releases due, write idle %0d, media idle %0d, buffer idle %0d",
                           what, limit, sb.descs.size(), sb.units.size(), sb.media_waiting.size(), sb.reads_open_total(),
@@ -237,7 +255,7 @@
         return;
       end
     end
-    repeat (20) @(posedge clk);
+    tick(20);
   endtask
 
   // UPDATES
@@ -369,7 +387,7 @@
   // covers at the delivery rate.
   task automatic test_workload();
     int latency = 95 * T * 256 / 100;
-    int total = 256;
+    int total = 320;
     int made = 0;
     int first_delivered;
     int first_partial;
@@ -386,10 +404,14 @@
     expect_register(REG_ID, {16'h5244, 8'h01, 8'(T)}, "workload, ID");
     cfg.media_latency_min = latency;
     cfg.media_latency_max = latency;
+    // The buffer manager answers bursts in the order it took them, within a few cycles.
+    // Interleaving all eight IDs would fill every assembly slot at once and leave the host
+    // stream idle, which the stress run covers.
     cfg.buffer_latency_min = 2;
     cfg.buffer_latency_max = 12;
     cfg.buffer_gap = 5;
-    cfg.buffer_switch = 20;
+    cfg.buffer_switch = 0;
+    cfg.buffer_in_order = 1;
     cfg.write_units = 64;
     populate(64);
 
@@ -404,8 +426,10 @@
     start = cycle;
     first_delivered = sb.units_delivered;
     first_partial = sb.units_partial;
+    // Descriptors of 4 to 16 units keep the 32 outstanding descriptors well above the
+    // tracker's entries, so the data path and not the descriptor limit sets the rate.
     while (made < total) begin
-      int length = test_random.range(1, 8);
+      int length = test_random.range(4, 16);
       bit [36:0] unit;
       if (length > total - made) length = total - made;
       if (test_random.chance(45)) unit = cfg.pool_unit(test_random.range(0, 64 - length));
@@ -451,7 +475,7 @@
     for (int probe = 0; probe < 24; probe++) begin
       bit [36:0] unit;
       wait_quiet(20000, "lookup probe");
-      repeat (test_random.range(4, 20)) @(posedge clk);
+      tick(test_random.range(4, 20));
       case (probe % 6)
         0: d = read_unit(cfg.miss_base + 37'(test_random.range(0, 1 << 20)), probe % 8);
         1: d = read_sectors(cfg.miss_base + 37'(test_random.range(0, 1 << 20)), 2, 3, probe % 8);
@@ -511,13 +535,13 @@
     rrd_desc elsewhere;
 
     open_entry(3, unit, slot, 8'h0F, -1, "overlap open");
-    repeat (10) @(posedge clk);
+    tick(10);
     waiting = read_unit(unit, 0);
     passing = read_sectors(unit, 4, 4, 1);
     elsewhere = read_unit(other, 2);
     wait_desc(passing, 3000, "overlap, disjoint sectors");
     wait_desc(elsewhere, 3000, "overlap, other unit");
-    repeat (1500) @(posedge clk);
+    tick(1500);
     if (waiting.units_done != 0) sb.fail("overlap: a read delivered while its sectors were still landing");
     landed = cycle;
     land_entry(3, 2, unit, slot, 8'h0F, -1, "overlap land");
@@ -540,26 +564,26 @@
 
     open_entry(4, unit, low_slot, 8'h0F, -1, "two entries open low");
     open_entry(5, unit, high_slot, 8'hF0, -1, "two entries open high");
-    repeat (8) @(posedge clk);
+    tick(8);
     reads.push_back(read_unit(unit, 0));
     reads.push_back(read_sectors(unit, 0, 4, 1));
     reads.push_back(read_sectors(unit, 4, 4, 2));
-    repeat (300) @(posedge clk);
+    tick(300);
     land_entry(5, 1, unit, high_slot, 8'hF0, -1, "two entries land high");
     reads.push_back(read_sectors(unit, 4, 4, 3));
-    repeat (300) @(posedge clk);
+    tick(300);
     land_entry(4, 1, unit, low_slot, 8'hFF, -1, "two entries land low");
     reads.push_back(read_unit(unit, 4));
 
     open_entry(6, second, wide_slot, 8'h3C, -1, "overlapping entries open wide");
     open_entry(7, second, narrow_slot, 8'h0F, -1, "overlapping entries open narrow");
-    repeat (8) @(posedge clk);
+    tick(8);
     reads.push_back(read_unit(second, 5));
     reads.push_back(read_sectors(second, 6, 2, 6));
-    repeat (200) @(posedge clk);
+    tick(200);
     land_entry(6, 3, second, wide_slot, 8'h3C, -1, "overlapping entries land wide");
     reads.push_back(read_sectors(second, 2, 4, 7));
-    repeat (200) @(posedge clk);
+    tick(200);
     land_entry(7, 3, second, narrow_slot, 8'h3F, -1, "overlapping entries land narrow");
     reads.push_back(read_unit(second, 0));
     foreach (reads[i]) wait_desc(reads[i], 5000, "two entries");
@@ -592,9 +616,9 @@
     offered = cycle;
     open_entry(9, unit, new_slot, 8'hF0, -1, "R1 open");
     if (cycle > offered + UPDATE_CYCLES + 3) sb.fail($sformatf("R1: OPEN taken after %0d cycles", cycle - offered));
-    repeat (4) @(posedge clk);
+    tick(4);
     waiting = read_unit(unit, 1);
-    repeat (30) @(posedge clk);
+    tick(30);
     offered = cycle;
     evict_way(unit[8:0], 1, -1, "R1 evict");
     if (cycle > offered + UPDATE_CYCLES + 3) sb.fail($sformatf("R1: EVICT taken after %0d cycles", cycle - offered));
@@ -670,7 +694,7 @@
     expect_errors(10'h001, "open of an open entry");
     open_entry(15, second, slot_b, 8'h02, -1, "open of the slot of a dropped OPEN");
     d = read_sectors(second, 1, 1, 0);
-    repeat (200) @(posedge clk);
+    tick(200);
     if (d.units_done != 0) sb.fail("errors: a read passed an open entry");
     land_entry(15, 0, second, slot_b, 8'h02, -1, "land");
     wait_desc(d, 2000, "read after the land");
@@ -716,9 +740,9 @@
     int first;
     for (int k = 0; k < 9; k++) land_unit(cfg.pool_unit(150 + k), 8'hFF, 0, slots[k]);
     cfg.release_ready = 0;
-    repeat (5) @(posedge clk);
+    tick(5);
     for (int k = 0; k < 8; k++) evict_way(cfg.pool_unit(150 + k) & 37'h1FF, 0, -1, "release table evict");
-    repeat (10) @(posedge clk);
+    tick(10);
     register_read(REG_STATUS, status);
     if (status[27:24] != 8) sb.fail($sformatf("release table: STATUS %h with 8 slots awaiting release", status));
     first = u_write.release_cycles.size();
@@ -732,7 +756,7 @@
                             u_write.last_accept - u_write.release_cycles[first]));
       end
       begin
-        repeat (300) @(posedge clk);
+        tick(300);
         cfg.release_ready = 100;
       end
     join
@@ -751,7 +775,7 @@
       int error;
       rrd_desc d;
       open_entry(20, unit, slot, 8'h0F, -1, "T1 open");
-      repeat (12) @(posedge clk);
+      tick(12);
       target = cycle + 10;
       d = read_sectors(unit, 0, 4, (offset + 4) % 8);
       d.not_before = target + offset;
@@ -780,7 +804,7 @@
       rrd_desc d;
       land_unit(unit, 8'hFF, 0, slot);
       entry = u_write.free_landing();
-      repeat (12) @(posedge clk);
+      tick(12);
       u_write.reopen_slot = slot;
       u_write.reopen_data = open_update(entry, other, slot, 8'hFF, 9'h0);
       cfg.ar_stall = 100;
@@ -808,7 +832,7 @@
       int error;
       rrd_desc d;
       open_entry(21, unit, slot, 8'hFF, -1, "T3 open");
-      repeat (12) @(posedge clk);
+      tick(12);
       target = cycle + 10;
       d = read_unit(unit, offset + 1);
       d.not_before = target + offset;
@@ -836,18 +860,18 @@
     rrd_desc d;
     land_unit(unit, 8'hFF, 0, slot);
     cfg.release_ready = 0;
-    repeat (5) @(posedge clk);
+    tick(5);
     evict_way(unit[8:0], 0, -1, "T4 evict");
     while (!(iu_rel_valid === 1'b1 && iu_rel_slot == slot) && waited < 200) begin
-      @(posedge clk);
+      tick(1);
       waited++;
     end
     if (waited == 200) sb.fail("T4: the evicted slot is not offered for release");
-    repeat (8) @(posedge clk);
+    tick(8);
     landings = sb.model.open_landings();
     entry = u_write.free_landing();
     u_write.update_at(open_update(entry, other, slot, 8'hFF, 9'h0), 0, early, error);
-    repeat (3) @(posedge clk);
+    tick(3);
     if (early == 0 && (error != -1 || u_write.last_release != u_write.last_accept))
       sb.fail($sformatf("T4: OPEN on the release edge: model error %0d, release at %0d, OPEN at %0d", error,
                         u_write.last_release, u_write.last_accept));
@@ -856,13 +880,13 @@
                         u_write.last_release, u_write.last_accept));
     void'(u_write.take_named_slot(slot));
     cfg.release_ready = 100;
-    repeat (10) @(posedge clk);
+    tick(10);
     register_read(REG_STATUS, status);
     if (status[21:16] != 6'(sb.model.open_landings()) || sb.model.open_landings() != landings + (early ? 0 : 1))
       sb.fail($sformatf("T4: STATUS %h with %0d landing entries open", status, sb.model.open_landings()));
     if (early == 0) begin
       d = read_unit(other, 0);
-      repeat (200) @(posedge clk);
+      tick(200);
       if (d.units_done != 0) sb.fail("T4: a read passed the OPEN taken on the release edge");
       land_entry(entry, 1, other, slot, 8'hFF, -1, "T4 land");
       wait_desc(d, 2000, "T4");
@@ -884,10 +908,10 @@
     int waited = 0;
     for (int k = 0; k < 8; k++) land_unit(cfg.pool_unit(470 + k), 8'hFF, 0, slots[k]);
     cfg.release_ready = 0;
-    repeat (5) @(posedge clk);
+    tick(5);
     for (int k = 0; k < 8; k++) evict_way(cfg.pool_unit(470 + k) & 37'h1FF, 0, -1, "T5 evict");
     while (iu_rel_valid !== 1'b1 && waited < 200) begin
-      @(posedge clk);
+      tick(1);
       waited++;
     end
     slot = iu_rel_slot;
@@ -895,7 +919,7 @@
     fork
       u_write.update_at(open_update(entry, other, slot, 8'hFF, 9'h0), 0, -1, error);
       begin
-        repeat (30) @(posedge clk);
+        tick(30);
         if (u_write.busy == 0) sb.fail("T5: the OPEN was taken while the release table was full");
         u_write.release_budget = 1;
       end
@@ -1037,7 +1061,7 @@
     cfg.write_rate = 10;
     cfg.read_auto = 1;
     cfg.read_pool = 60;
-    repeat (15000) @(posedge clk);
+    tick(15000);
     cfg.read_auto = 0;
     cfg.write_rate = 0;
   endtask
@@ -1075,7 +1099,7 @@
     cfg.read_empty = 10;
     cfg.read_long = 4;
     cfg.apb_auto = 1;
-    repeat (30000) @(posedge clk);
+    tick(30000);
   endtask
 
   // CORE RESET
@@ -1117,7 +1141,7 @@
   // Waits for a cycle in which the host stream, media returns and buffer reads all move.
   task automatic wait_busy_links(int limit);
     for (int i = 0; i < limit; i++) begin
-      @(posedge clk);
+      tick(1);
       if (hs_tvalid && mr_valid && bm_rvalid && iu_valid) return;
     end
   endtask
@@ -1142,7 +1166,7 @@
 
     // minimum reset in mid-traffic, an access on every link in the first cycle after it
     stress_traffic();
-    repeat (3000) @(posedge clk);
+    tick(3000);
     wait_busy_links(5000);
     core_reset(RESET_MIN_NS);
     cfg.read_auto = 0;
@@ -1196,12 +1220,12 @@
     core_reset_sweep();
 
     stress_traffic();
-    repeat (3000) @(posedge clk);
+    tick(3000);
     wait_busy_links(5000);
     core_reset(RESET_MIN_NS + real'(test_random.range(0, 20)));
     wait_clear();
     stress_traffic();
-    repeat (3000) @(posedge clk);
+    tick(3000);
     stop_traffic();
   endtask
 
@@ -1300,11 +1324,11 @@
         sb.fail($sformatf("APB reset sweep: IRQ_ENABLE reads %h, written %h over %h", value, pattern, previous));
       previous = value[9:0];
       irq_enable = previous;
-      repeat (8) @(posedge pclk);
+      ptick(8);
       if (apb_irq !== 1'b1) sb.fail("APB reset sweep: apb_irq low after the reset with an enabled error");
     end
     cfg.apb_auto = 1;
-    repeat (2000) @(posedge clk);
+    tick(2000);
     stop_traffic();
   endtask
 
@@ -1326,13 +1350,13 @@
     cycle_limit = 200000;
     stress_traffic();
     cfg.apb_auto = 1;
-    repeat (5000) @(posedge clk);
+    tick(5000);
     wait_busy_links(5000);
     both_reset_pulse();
     expect_register(REG_ID, {16'h5244, 8'h01, 8'(T)}, "ID after both resets");
     wait_clear();
     register_write(REG_IRQ_ENABLE, 32'h3FF);
     stress_traffic();
-    repeat (5000) @(posedge clk);
+    tick(5000);
     stop_traffic();
   endtask

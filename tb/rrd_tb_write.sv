@@ -61,7 +61,7 @@ module rrd_tb_write (
   task automatic update_at(bit [63:0] data, longint unsigned not_before, int release_step, output int error);
     int start = epoch;
     directed.push_back('{data: data, not_before: not_before, quiet: 1'b0, release_step: release_step});
-    while (results.size() == 0 && epoch == start) @(posedge clk);
+    while (results.size() == 0 && epoch == start) begin @(posedge clk); #0.1; end
     if (epoch != start) error = -2;
     else error = results.pop_front();
   endtask
