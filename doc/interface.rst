@@ -142,7 +142,8 @@ The map-unit address of a sector is its address shifted right by three
 that of its last, and unit index 0 is the unit of its first sector. The
 requested mask of a unit has bit ``s`` set for each sector ``s`` of the unit
 inside the descriptor's range. A unit with fewer than eight requested
-sectors is a partial unit.
+sectors is a short unit. A unit with some sectors from the buffer and some
+from media is a partially fresh unit.
 
 A descriptor with a count of 0 covers no unit. It is accepted and gets a
 completion with the invalid flag, in its queue's order.
@@ -210,7 +211,8 @@ ascending sector order, 32 beats each, with ``mr_tag`` equal to the
 request's tag, ``mr_sector`` the sector number within the unit, and
 ``mr_last`` on the 32nd beat of each sector. ``mr_guard`` on that beat is the
 sector's guard. Returns of different requests come in any order but never
-interleave.
+interleave. A return carries exactly the sectors of its request's media
+mask. A return that breaks this is outside the specification.
 
 A unit takes an assembly slot at its first media beat and issues its buffer
 reads then. ``mr_ready`` may be low in any cycle. While no assembly slot is
@@ -307,9 +309,11 @@ op      name    fields
 
 Other bits are reserved.
 
-- OPEN fills the landing entry with the unit, slot and mask. From the next
-  cycle on, lookups of that unit whose requested mask shares a sector with
-  the mask wait.
+- OPEN fills the landing entry with the unit, slot and mask four cycles
+  after its transfer, once it has read the slot's held bit. From then on,
+  lookups of that unit whose requested mask shares a sector with the mask
+  wait. A lookup that merges earlier reads the index as it was, which is
+  the state before the write.
 - LAND writes the new index entry (valid, tag, slot, fresh mask) into the
   named way of the entry's set and clears the landing entry in the same
   cycle. If the way held the same unit, its old slot is released. A unit
@@ -334,6 +338,11 @@ LAND over a way holding another valid unit, or of
 a unit valid in another way                          3
 op 0                                                 4
 ===================================================  =========
+
+A LAND or EVICT that reads an uncorrectable word in a way of its set sets
+``ERROR`` bit 5 and takes that word as invalid. It writes as usual, and no
+slot is released for the word, so the write path must recover that slot by
+its own means.
 
 A buffer slot is held from the acceptance of the OPEN that names it until
 the transfer of its release on ``iu_rel_``. After a core reset every slot is
@@ -412,8 +421,8 @@ offset  name            domain  access  contents
                                         table entries in use
 0x08    ``ERROR``       core    RW1C    sticky error bits, below
 0x0C    ``IRQ_ENABLE``  core    RW      9:0 mask over ``ERROR``
-0x10    ``CORRECTED``   core    RW      single-bit index errors corrected; any write
-                                        clears it
+0x10    ``CORRECTED``   core    RW      decided lookups with at least one corrected
+                                        word; any write clears it
 0x14    ``UNITS``       core    RW      units decided; any write clears it
 0x18    ``HITS``        core    RW      units decided with at least one sector from the
                                         buffer; any write clears it
