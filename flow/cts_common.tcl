@@ -1,0 +1,402 @@
+# CELLS OF THE TREE
+proc is_clock_gate {inst} {
+  return [expr {[[$inst getMaster] getName] in [setting CLOCK_GATE_CELLS]}]
+}
+
+proc is_tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match [setting BUFFER_CELLS] $master] || [string match [setting INVERTER_CELLS] $master] || \
+                [is_clock_gate $inst]}]
+}
+
+proc cell_output {gate} {
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: clock gate [$gate getName] has no output"
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Name of the net that a cell made by insert_buffer drives.
+proc output_net {buffer} {
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [[$iterm getNet] getName]
+    }
+  }
+  error "cts: [$inst getName] drives no net"
+}
+
+# CLOCK NETWORK
+# Nets from a clock port down through buffers, inverters and clock gates. A leaf net reaches the clock
+# pin of a register or an SRAM. Every other net of the network is trunk. Returns a dict of net name to
+# {leaf registers}.
+proc clock_network {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "cts: no clock port $port"
+  }
+  set found {}
+  set pending [list [$bterm getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        if {[is_clock_gate $inst] && [[$iterm getMTerm] getName] ni [setting CLOCK_PINS]} {
+          continue
+        }
+        set output [cell_output $inst]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] in [setting CLOCK_PINS]} {
+        incr registers
+      }
+    }
+    dict set found [$net getName] [list [expr {$registers > 0}] $registers]
+  }
+  return $found
+}
+
+# Register and SRAM clock pins below a net of the tree.
+proc tree_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        set output [cell_output $inst]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] in [setting CLOCK_PINS]} {
+        lappend sinks [iterm_name $iterm]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  if {[llength $pins] == 0} {
+    return 0.0
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# DELAY PADS
+# Buffers in front of a cell's input delay everything below it. Each pad is placed at the cell.
+proc add_pads {cell count} {
+  set name [get_full_name $cell]
+  set inst [[ord::get_db_block] findInst $name]
+  lassign [inst_centre $inst] x y
+  set pads {}
+  unset_dont_touch $cell
+  for {set i 0} {$i < $count} {incr i} {
+    set pad [insert_buffer -buffer_cell [setting CTS_PAD_CELL] -load_pins [list [get_pins $name/A]] \
+      -location [list [um $x] [um $y]] -buffer_name cts_pad -net_name cts_pad]
+    foreach iterm [[[ord::get_db_block] findInst [get_full_name $pad]] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    lappend pads $pad
+  }
+  set_dont_touch $cell
+  return $pads
+}
+
+# A net whose largest driver cannot hold the slew has a stray load far from the rest. One new buffer
+# beside the late loads drives them, and another beside the driver feeds it, so that the long wire
+# between them reaches no register and is routed as trunk.
+proc split_far_loads {net limit} {
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [get_property [get_pins [iterm_name $iterm]] slew_max] > $limit} {
+      lappend loads [get_pins [iterm_name $iterm]]
+      lassign [inst_centre [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set count [llength $loads]
+  set far [insert_buffer -buffer_cell [setting CTS_SPLIT_CELL] -load_pins $loads \
+    -location [list [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]] -buffer_name cts_split -net_name cts_split]
+  lassign [inst_centre [[$net getFirstOutput] getInst]] x y
+  set near [insert_buffer -buffer_cell [setting CTS_SPLIT_CELL] -load_pins [list [get_pins [get_full_name $far]/A]] \
+    -location [list [um $x] [um $y]] -buffer_name cts_split -net_name cts_split]
+  foreach buffer [list $far $near] {
+    [[ord::get_db_block] findNet [output_net $buffer]] setSigType CLOCK
+  }
+}
+
+# Every net of the clock networks is a clock net, so that estimates take the clock wire values for it.
+proc mark_clock_nets {ports} {
+  set block [ord::get_db_block]
+  foreach port $ports {
+    foreach name [dict keys [clock_network $port]] {
+      [$block findNet $name] setSigType CLOCK
+    }
+  }
+}
+
+# SLEW
+# The tree builder holds the slew at the registers, not on its upper nets. The driver of every clock net
+# whose slew passes the limit at a load is made larger, up to the largest of the tree's cells.
+proc repair_clock_slew {ports limit} {
+  set cells [setting CTS_BUFFERS]
+  set block [ord::get_db_block]
+  set resized 0
+  foreach port $ports {
+    foreach name [dict keys [clock_network $port]] {
+      set net [$block findNet $name]
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set worst [expr {max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max])}]
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$worst <= $limit || $driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set index [lsearch -exact $cells [[$inst getMaster] getName]]
+      if {$index < 0} {
+        continue
+      }
+      if {$index == [llength $cells] - 1} {
+        split_far_loads $net $limit
+        incr resized
+        continue
+      }
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell [$inst getName] [lindex $cells [expr {$index + 1}]]
+      $inst setDoNotTouch $held
+      incr resized
+    }
+  }
+  return $resized
+}
+
+# The cells of the clock trees are also fixed in place, so that legalizing around new cells leaves the
+# tree's wires as they were balanced.
+proc hold_clock_trees {ports value} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach port $ports {
+    foreach name [dict keys [clock_network $port]] {
+      set net [$block findNet $name]
+      $net setDoNotTouch $value
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [is_tree_cell [$driver getInst]]} {
+        set inst [$driver getInst]
+        $inst setDoNotTouch $value
+        $inst setPlacementStatus [expr {$value ? "FIRM" : "PLACED"}]
+      }
+      incr count
+    }
+  }
+  puts "clock trees: $count nets [expr {$value ? "held" : "released"}]"
+}
+
+# TRUNK RULES
+# Every trunk net gets the grade's double-width rule. The layer range of the clock nets that reach no
+# register is set once the tree is built.
+proc apply_trunk_rules {ports} {
+  global grade_trunk_rule grade_trunk_layers
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule $grade_trunk_rule] eq "NULL"} {
+    source [setting TRUNK_RULE_TCL]
+  }
+  set trunk 0
+  set leaves 0
+  foreach port $ports {
+    dict for {name info} [clock_network $port] {
+      if {[lindex $info 0]} {
+        incr leaves
+        [$block findNet $name] setNonDefaultRule NULL
+      } else {
+        assign_ndr -ndr $grade_trunk_rule -net $name
+        incr trunk
+      }
+    }
+  }
+  puts "cts: $trunk trunk nets on $grade_trunk_rule, $leaves leaf nets on the default rule"
+}
+
+# SRAM CLOCK LEAD
+# The flops around an SRAM capture its DOUT or launch its inputs.
+proc sram_neighbours {sram} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![is_tree_cell [$load getInst]] && [$load getInst] ne $sram} {
+          dict set flops [[$load getInst] getName] 1
+        }
+      }
+    }
+  }
+  set inputs [get_pins -quiet -of_objects [get_cells [$sram getName]] -filter "direction == input"]
+  foreach cell [get_fanin -to $inputs -startpoints_only -flat -only_cells] {
+    set name [get_full_name $cell]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      dict set flops $name 1
+    }
+  }
+  return [dict keys $flops]
+}
+
+# Latest rising clock arrival at a pin in one corner. The pin property is the worst over all corners.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 [get_pins $pin] }
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
+    error "cts: no rising arrival at $pin in $corner: $text"
+  }
+  return $arrival
+}
+
+proc report_sram_leads {channel corner} {
+  set pin [setting SRAM_CLOCK_PIN]
+  set least Inf
+  set most -Inf
+  puts $channel [format "%-44s %6s %8s %8s %8s %8s" "sram ($corner)" flops sram_ns mean_ns first_ns lead_ns]
+  foreach sram [sram_instances] {
+    set sram_arrival [clock_arrival [$sram getName]/$pin $corner]
+    set arrivals {}
+    foreach flop [sram_neighbours $sram] {
+      foreach clock [setting CLOCK_PINS] {
+        if {[llength [get_pins -quiet $flop/$clock]]} {
+          lappend arrivals [clock_arrival $flop/$clock $corner]
+        }
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "cts: no flop found around [$sram getName]"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set lead [expr {$mean - $sram_arrival}]
+    set least [expr {min($least, $lead)}]
+    set most [expr {max($most, $lead)}]
+    puts $channel [format "%-44s %6d %8.3f %8.3f %8.3f %8.3f" [$sram getName] [llength $arrivals] $sram_arrival \
+      $mean [tcl::mathfunc::min {*}$arrivals] $lead]
+  }
+  return [list $least $most]
+}
+
+# Largest slews on the pins of the clock networks, worst first.
+proc worst_clock_slews {ports count} {
+  set slews {}
+  set block [ord::get_db_block]
+  foreach port $ports {
+    foreach name [dict keys [clock_network $port]] {
+      foreach iterm [[$block findNet $name] getITerms] {
+        lappend slews [list [iterm_name $iterm] [get_property [get_pins [iterm_name $iterm]] slew_max]]
+      }
+    }
+  }
+  return [lrange [lsort -real -decreasing -index 1 $slews] 0 [expr {$count - 1}]]
+}
+
+# Spread of the clock arrival over the flops alone, without the SRAMs' designed lead and the gates.
+proc flop_latency {corner} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered -cells] -filter "lib_pin_name == CLK"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in [setting CLOCK_GATE_CELLS]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+}
+
+# TREE REPORT
+proc report_tree {stage} {
+  set ports [list [setting CORE_CLOCK_PORT] [setting APB_CLOCK_PORT]]
+  set channel [open [report_file ${stage}_clock.rpt] w]
+  foreach corner {slow fast} {
+    with_output_to_variable text { report_clock_latency -scenes $corner -digits 3 }
+    puts $channel "LATENCY ($corner)\n$text"
+    with_output_to_variable text { report_clock_skew -scenes $corner -digits 3 }
+    puts $channel "SKEW ($corner)\n$text"
+    lassign [report_sram_leads $channel $corner] least most
+    puts $channel ""
+    puts [format "cts: SRAM clock lead at the %s corner %.3f to %.3f ns" $corner $least $most]
+  }
+  lassign [flop_latency slow] least mean most count
+  puts $channel [format "flop clock arrival, slow corner: %.3f to %.3f ns, mean %.3f, spread %.3f, %d flops" \
+    $least $most $mean [expr {$most - $least}] $count]
+  puts [format "cts: flop clock arrival %.3f to %.3f ns, mean %.3f at the slow corner" $least $most $mean]
+  puts $channel "\nWORST CLOCK TRANSITIONS (slow)"
+  set worst [worst_clock_slews $ports 20]
+  foreach row $worst {
+    puts $channel [format "%8.3f %s" [lindex $row 1] [lindex $row 0]]
+  }
+  puts [format "cts: worst clock transition %.3f ns at %s" [lindex $worst 0 1] [lindex $worst 0 0]]
+  close $channel
+}
+
+# TIMING REPORT
+proc report_stage_timing {stage} {
+  set summary [open [report_file ${stage}_summary.rpt] w]
+  foreach corner {slow fast} {
+    foreach {kind delay} {setup max hold min} {
+      set worst [worst_slack -$delay -scene $corner]
+      set total [total_negative_slack -$delay -scene $corner]
+      puts $summary [format "%s_wns_%s %.3f\n%s_tns_%s %.3f" $kind $corner $worst $kind $corner $total]
+      puts [format "timing: %s at the %s corner, worst %.3f ns, total %.3f ns" $kind $corner $worst $total]
+    }
+    set inputs [get_pins -of_objects [get_cells -filter "ref_name == [setting SRAM_MASTER]" *] -filter "direction == input"]
+    foreach {kind delay} {setup max hold min} {
+      set paths [find_timing_paths -to $inputs -path_delay $delay -scene $corner -group_path_count 1]
+      if {[llength $paths] == 0} {
+        error "cts: no path into the SRAMs at the $corner corner"
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      puts $summary [format "sram_input_%s_%s %.3f" $kind $corner $slack]
+      puts [format "timing: SRAM input %s at the %s corner, worst %.3f ns" $kind $corner $slack]
+    }
+    report_checks -scene $corner -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 3 > [report_file ${stage}_${corner}_setup.rpt]
+    report_checks -scene $corner -path_delay min -group_path_count 3 -sort_by_slack -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 3 > [report_file ${stage}_${corner}_hold.rpt]
+  }
+  close $summary
+}
