@@ -1,0 +1,56 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+if [ -z "${RUN_PNR:-}" ] || [ -z "${TECH_LEF:-}" ] || [ -z "${TRUNK_WIDTH_FACTOR:-}" ]; then
+    echo "trunk audit test: FAIL: run it through make test-trunk-audit, which gives the tool, the kit and the settings"
+    exit 1
+fi
+
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+failures=0
+cases=tests/cases/trunk_audit
+
+# The audit reads the grade, which is written afresh for the test.
+tclsh scripts/grade_setup.tcl -out "$scratch/grade" > "$scratch/grade.log" 2>&1 || {
+    echo "FAIL grade set-up"
+    cat "$scratch/grade.log"
+    exit 1
+}
+
+# CASE RUNNER
+# expect NAME STATUS TEXT DEF: the audit of DEF must exit with STATUS and print TEXT.
+expect() {
+    local name=$1 status=$2 text=$3 def=$4
+    local log=$scratch/$name.log
+    GRADE_TCL=$scratch/grade/grade.tcl TRUNK_AUDIT_DEF=$def TRUNK_AUDIT_PORTS=clk \
+        TRUNK_AUDIT_SDC=$cases/clock.sdc timeout 300 $RUN_PNR scripts/trunk_audit.tcl > "$log" 2>&1
+    local got=$?
+    if [ "$got" -ne "$status" ] || ! grep -qF -- "$text" "$log"; then
+        echo "FAIL $name: exit $got, expected $status with '$text'"
+        sed 's/^/    /' "$log"
+        failures=$((failures + 1))
+        return
+    fi
+    echo "ok   $name"
+}
+
+# GOOD TRUNK
+expect good 0 "trunk audit: PASS" $cases/good.def
+grep -qF "checked the wires of 2 trunk nets" "$scratch/good.log" \
+    || { echo "FAIL good: the audit did not say what it checked"; failures=$((failures + 1)); }
+grep -qF "worst clock transition" "$scratch/good.log" \
+    || { echo "FAIL good: no clock transition"; failures=$((failures + 1)); }
+
+# BAD INPUTS
+expect metal2 1 "trunk runs on Metal2" $cases/metal2.def
+expect single_width 1 "trunk is 0.20 um wide on Metal" $cases/single_width.def
+expect unparsable 1 "FAIL" $cases/unparsable.def
+expect missing 1 "is missing or empty" $cases/no_such_file.def
+
+if [ "$failures" -ne 0 ]; then
+    echo "trunk audit test: $failures failed"
+    exit 1
+fi
+echo "trunk audit test: all passed"
