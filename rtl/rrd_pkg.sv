@@ -2,7 +2,7 @@
 package rrd_pkg;
 
   // SIZES
-  localparam int TRACKER_ENTRIES = 96;          // planned 96, allowed 32 to 128
+  localparam int TRACKER_ENTRIES = 102;         // planned 96, allowed 32 to 128; 102 places nearest 95,000 instances
   localparam int TAG_WIDTH       = 7;           // media tag, names a tracker entry
   localparam int SCAN_CHAINS     = 32;
   localparam int LANDING_ENTRIES = 32;
