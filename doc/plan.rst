@@ -417,7 +417,12 @@ core alone   Every core-domain flop is cleared at once, including the lookup
              with ``apb_pslverr``. One whose setup phase ended at or before it
              is ended with ``apb_pslverr`` by the third ``pclk`` edge after
              the fall (at most 60 ns), because the asynchronous reset is
-             never clocked into ``apb_pready`` through a single flop. ``ID`` and
+             never clocked into ``apb_pready`` through a single flop. The
+             exception is an access whose acknowledge had already entered
+             the APB side's synchronizer before the fall. The core carried
+             it out before the reset, so it completes at the first ``pclk``
+             edge after the fall without ``apb_pslverr``, with the value read
+             for a read. ``ID`` and
              unmapped addresses answer normally. No APB flop is reset by
              ``rst_n``, but ``apb_irq`` falls within three ``pclk`` cycles,
              because the core reset clears ``ERROR`` and ``IRQ_ENABLE``.

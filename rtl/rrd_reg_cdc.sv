@@ -162,12 +162,17 @@ module rrd_reg_cdc
   always_ff @(posedge clk or negedge crossing_rst_n) begin
     if (!crossing_rst_n) begin
       core_acknowledge <= 1'b0;
-      core_read_data   <= '0;
     end else begin
       core_acknowledge <= request;
-      if (access) begin
-        core_read_data <= read_value;
-      end
+    end
+  end
+
+  // The read data has no reset. An acknowledge that is already on its way
+  // when the core goes into reset still reaches the APB side, which then
+  // ends the access with the value that was read.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      core_read_data <= read_value;
     end
   end
 
