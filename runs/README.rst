@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, at the slow corner with
+the grade's derates and the 0.23 ns setup uncertainty. Placement rows use
+ideal clocks. No run has reached routing yet, so overflow and DRC counts are
+not available.
+
+===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
+run              RTL          stage reached  WNS (ns)   TNS (ns)   hold WNS (ns)   overflow  DRC    cell area (mm2), note
+===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
+synth-1          d92d215+     synthesis      n/a        n/a        n/a             n/a       n/a    2.31, 99,018 cells
+place-1          d92d215+     placement      -1.432     -1,107     -0.716          n/a       n/a    2.49, 125,690 inst.
+size-96..112     8c061a2      placement      see table  n/a        n/a             n/a       n/a    tracker sizing
+place-102        39bc4ea      placement      -0.030     -21.1      -0.711          n/a       n/a    2.20, 95,002 inst.
+cts-try14        8c061a2      clock tree     +0.435     0          +0.102          n/a       n/a    96 entries, see below
+===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
+
+``d92d215+`` is that commit with the data path's working tree of the time.
+With the SRAM clock lead of 0.9 ns applied as a preview, place-102 reads
++0.870 ns setup and +0.189 ns hold. cts-try14 is the clock tree stage on the
+placement of 8c061a2 at 96 entries, after repair at both corners: setup
++0.435 ns slow and +2.419 ns fast, hold +0.102 ns slow and +0.023 ns fast,
+with the SRAM clocks 0.88 to 0.96 ns ahead of their flops at the slow
+corner.
+
+Records of the runs that decided something:
+
+- First synthesis and trial placement (first_synthesis.rst): synth-1 and
+  place-1.
+- Tracker sizing (tracker_sizing.rst): size-96 to size-112 and place-102.
