@@ -420,7 +420,7 @@ core alone   Every core-domain flop is cleared at once, including the lookup
              never clocked into ``apb_pready`` through a single flop. The
              exception is an access whose acknowledge had already entered
              the APB side's synchronizer before the fall. The core carried
-             it out before the reset, so it completes at the first ``pclk``
+             it out before the reset, so it completes at the second ``pclk``
              edge after the fall without ``apb_pslverr``, with the value read
              for a read. ``ID`` and
              unmapped addresses answer normally. No APB flop is reset by
