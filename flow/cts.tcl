@@ -218,10 +218,6 @@ lappend trunk_cells $apb_root
 set apb_nets [list [output_net $apb_root]]
 
 # LEGALIZE
-# The trunk is held while the tree builder and the repairs work below it.
-foreach cell $trunk_cells {
-  set_dont_touch $cell
-}
 adopt_new_cells
 adopt_cells_inside [setting ADOPTING_FENCES]
 detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
@@ -240,13 +236,21 @@ adopt_cells_inside [setting ADOPTING_FENCES]
 detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
 estimate_parasitics -placement
 
+# FANOUT
+# The tree builder keeps the fanout limit at its leaves but may hang all of them on the net it was given,
+# or build nothing on a small one. Such nets get a tree by location below them.
+set clock_ports [list [setting CORE_CLOCK_PORT] [setting APB_CLOCK_PORT]]
+limit_clock_fanout $clock_ports [setting FANOUT_LIMIT]
+mark_clock_nets $clock_ports
+adopt_new_cells
+adopt_cells_inside [setting ADOPTING_FENCES]
+detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
+
 # CLOCK SLEW
 # With the trunk layers set for the clock nets that reach no register, estimates take the trunk's wire
 # values for those and the signal values for the leaf nets, as they will be routed.
-set clock_ports [list [setting CORE_CLOCK_PORT] [setting APB_CLOCK_PORT]]
 source [setting GRADE_TCL]
 set_routing_layers -clock [join $grade_trunk_layers -]
-mark_clock_nets $clock_ports
 estimate_parasitics -placement
 for {set round 0} {$round < 8} {incr round} {
   set resized [repair_clock_slew $clock_ports [setting CTS_CLOCK_SLEW]]

@@ -157,6 +157,50 @@ proc split_far_loads {net limit} {
   }
 }
 
+proc limit_clock_fanout {ports limit} {
+  set block [ord::get_db_block]
+  set nets 0
+  set inserted 0
+  foreach port $ports {
+    foreach name [dict keys [clock_network $port]] {
+      set net [$block findNet $name]
+      set items {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [inst_centre [$iterm getInst]] x y
+          lappend items [list $x $y [iterm_name $iterm]]
+        }
+      }
+      if {[llength $items] <= $limit} {
+        continue
+      }
+      incr nets
+      while {[llength $items] > $limit} {
+        set next {}
+        foreach group [split_groups $items $limit] {
+          set sum_x 0
+          set sum_y 0
+          set pins {}
+          foreach item $group {
+            lassign $item x y pin
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins [get_pins $pin]
+          }
+          set x [expr {$sum_x / [llength $group]}]
+          set y [expr {$sum_y / [llength $group]}]
+          set buffer [insert_buffer -buffer_cell [setting CTS_FANOUT_CELL] -load_pins $pins \
+            -location [list [um $x] [um $y]] -buffer_name cts_fanout -net_name cts_fanout]
+          lappend next [list $x $y "[get_full_name $buffer]/A"]
+          incr inserted
+        }
+        set items $next
+      }
+    }
+  }
+  puts "cts: $nets clock nets over the fanout limit, $inserted buffers below them"
+}
+
 # Every net of the clock networks is a clock net, so that estimates take the clock wire values for it.
 proc mark_clock_nets {ports} {
   set block [ord::get_db_block]
@@ -343,8 +387,10 @@ proc flop_latency {corner} {
     }
     lappend arrivals [get_property $pin arrival_max_rise]
   }
-  return [list [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
-    [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+  set sorted [lsort -real $arrivals]
+  set count [llength $sorted]
+  return [list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$sorted] / $count}] [lindex $sorted end] $count \
+    [lindex $sorted [expr {$count / 100}]] [lindex $sorted [expr {$count - 1 - $count / 100}]]]
 }
 
 # TREE REPORT
@@ -360,10 +406,13 @@ proc report_tree {stage} {
     puts $channel ""
     puts [format "cts: SRAM clock lead at the %s corner %.3f to %.3f ns" $corner $least $most]
   }
-  lassign [flop_latency slow] least mean most count
+  lassign [flop_latency slow] least mean most count low high
   puts $channel [format "flop clock arrival, slow corner: %.3f to %.3f ns, mean %.3f, spread %.3f, %d flops" \
     $least $most $mean [expr {$most - $least}] $count]
-  puts [format "cts: flop clock arrival %.3f to %.3f ns, mean %.3f at the slow corner" $least $most $mean]
+  puts $channel [format "flop clock arrival, slow corner, 1st to 99th percentile: %.3f to %.3f ns, spread %.3f" \
+    $low $high [expr {$high - $low}]]
+  puts [format "cts: flop clock arrival %.3f to %.3f ns (1st to 99th percentile %.3f to %.3f), mean %.3f at the slow corner" \
+    $least $most $low $high $mean]
   puts $channel "\nWORST CLOCK TRANSITIONS (slow)"
   set worst [worst_clock_slews $ports 20]
   foreach row $worst {
@@ -393,6 +442,8 @@ proc report_stage_timing {stage} {
       puts $summary [format "sram_input_%s_%s %.3f" $kind $corner $slack]
       puts [format "timing: SRAM input %s at the %s corner, worst %.3f ns" $kind $corner $slack]
     }
+    report_check_types -scene $corner -max_slew -max_capacitance -max_fanout -violators \
+      > [report_file ${stage}_${corner}_electrical.rpt]
     report_checks -scene $corner -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded \
       -fields {slew cap fanout} -digits 3 > [report_file ${stage}_${corner}_setup.rpt]
     report_checks -scene $corner -path_delay min -group_path_count 3 -sort_by_slack -format full_clock_expanded \

@@ -40,6 +40,7 @@ export CTS_LEAF_SLEW    = 0.22
 # Drivers of clock nets whose slew passes this are made larger, under the grade's limit of 0.35 ns.
 export CTS_CLOCK_SLEW   = 0.30
 export CTS_SPLIT_CELL   = sg13g2_buf_4
+export CTS_FANOUT_CELL  = sg13g2_buf_8
 # Clock wires are estimated as trunk: horizontal Metal5 and vertical Metal4 at the double width of the
 # trunk rule, that is at half the resistance that the platform's RC script gives each layer per micron
 # and at its capacitance. Leaf nets are short enough that this hardly moves them.
