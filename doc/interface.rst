@@ -382,8 +382,10 @@ event                  behaviour
                        ``IRQ_ENABLE``. An APB access to a core-domain register
                        that starts during the reset completes in its first
                        access cycle with ``apb_pslverr``. One that had already
-                       started completes with ``apb_pslverr`` by the third ``pclk``
-                       edge after the reset's assertion.
+                       started completes by the third ``pclk`` edge after the
+                       reset's assertion: normally, with its read data, if the
+                       core had answered it before the reset, and with
+                       ``apb_pslverr`` otherwise.
 ``rst_n`` release      Two ``clk`` cycles later the index clear starts. It writes
                        an invalid entry, with its check bits, into every set of
                        the four ways, taking 512 cycles. ``rd_ready`` and
