@@ -7,6 +7,9 @@ CTS_SCRIPTS = flow/cts.tcl flow/cts_common.tcl
 
 .PHONY: cts trunk-audit test-trunk-audit
 
+# The grade set-up writes the trunk rule beside the grade.
+$(GRADE_DIR)/trunk_ndr.tcl: $(GRADE_DIR)/grade.tcl
+
 # CLOCK TREE
 cts: $(FLOW_DIR)/7_cts.odb
 $(FLOW_DIR)/7_cts.def: $(FLOW_DIR)/7_cts.odb

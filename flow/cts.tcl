@@ -253,7 +253,7 @@ source [setting GRADE_TCL]
 set_routing_layers -clock [join $grade_trunk_layers -]
 estimate_parasitics -placement
 for {set round 0} {$round < 8} {incr round} {
-  set resized [repair_clock_slew $clock_ports [setting CTS_CLOCK_SLEW]]
+  set resized [repair_clock_slew $clock_ports [setting CTS_CLOCK_SLEW] [setting CTS_LEAF_SLEW]]
   mark_clock_nets $clock_ports
   puts "cts: slew round $round repaired $resized clock nets"
   estimate_parasitics -placement

@@ -212,15 +212,17 @@ proc mark_clock_nets {ports} {
 }
 
 # SLEW
-# The tree builder holds the slew at the registers, not on its upper nets. The driver of every clock net
-# whose slew passes the limit at a load is made larger, up to the largest of the tree's cells.
-proc repair_clock_slew {ports limit} {
+# The tree builder holds the slew at the registers only where the rows have room, and not on its upper
+# nets. The driver of every clock net whose slew passes its limit at a load (the leaf limit on nets that
+# reach registers) is made larger, up to the largest of the tree's cells.
+proc repair_clock_slew {ports trunk_limit leaf_limit} {
   set cells [setting CTS_BUFFERS]
   set block [ord::get_db_block]
   set resized 0
   foreach port $ports {
-    foreach name [dict keys [clock_network $port]] {
+    dict for {name info} [clock_network $port] {
       set net [$block findNet $name]
+      set limit [expr {[lindex $info 0] ? $leaf_limit : $trunk_limit}]
       set worst 0.0
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -413,6 +415,12 @@ proc report_tree {stage} {
     $low $high [expr {$high - $low}]]
   puts [format "cts: flop clock arrival %.3f to %.3f ns (1st to 99th percentile %.3f to %.3f), mean %.3f at the slow corner" \
     $least $most $low $high $mean]
+  set leaf 0.0
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == CLK"] {
+    set leaf [expr {max($leaf, [get_property $pin slew_max])}]
+  }
+  puts $channel [format "worst slew at a register clock pin, slow corner: %.3f ns" $leaf]
+  puts [format "cts: worst slew at a register clock pin %.3f ns at the slow corner" $leaf]
   puts $channel "\nWORST CLOCK TRANSITIONS (slow)"
   set worst [worst_clock_slews $ports 20]
   foreach row $worst {
