@@ -38,6 +38,7 @@ proc start_session {} {
 proc read_constraints {} {
   foreach sdc [setting SDC_FILE] {
     read_sdc $sdc
+    puts "constraints: read $sdc"
   }
   source [setting RC_TCL]
   set_dont_use [setting DONT_USE_CELLS]

@@ -64,10 +64,12 @@ foreach sram [sram_instances] {
     lappend flops [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $flop]
   }
 
-  set ends [lmap row $levels { [$row getBBox] xMin }]
+  # The strips start one halo east of the west SRAM's edge.
+  set site [[[lindex $levels 0] getSite] getWidth]
+  set first [expr {([$box xMin] + [dbu [setting MACRO_HALO]] + $site - 1) / $site * $site}]
+  set ends [lmap row $levels { expr {max($first, [[$row getBBox] xMin])} }]
   foreach entry [lsort -integer -index 0 $flops] {
     lassign $entry pin_x flop
-    set site [[[lindex $levels 0] getSite] getWidth]
     set width [[$flop getMaster] getWidth]
     set target [expr {($pin_x - $width / 2) / $site * $site}]
     set best {}
@@ -90,6 +92,26 @@ foreach sram [sram_instances] {
   }
 }
 puts "global placement: $placed capture flops placed at their DOUT pins"
+
+# RESET SYNCHRONIZER
+# The core reset fans out from its synchronizer to every flop in one cycle, and from a corner it
+# reached the far corner of the die 0.4 ns late. The synchronizer is held at the centre of the core.
+lassign [setting CORE_AREA] core_x0 core_y0 core_x1 core_y1
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set x [snap [expr {($core_x0 + $core_x1) / 2}] 0.48]
+set y [expr {$core_y0 + floor(($core_y1 - $core_y0) / 2 / $row_height) * $row_height}]
+set held 0
+foreach inst [$block getInsts] {
+  if {[regexp [setting RESET_SYNC_PATTERN] [$inst getName]]} {
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [um [[$inst getMaster] getWidth]] + 0.48}]
+    incr held
+  }
+}
+if {$held == 0} {
+  error "global placement: no cell matches [setting RESET_SYNC_PATTERN]"
+}
 
 # The first pass places the cells with the pins free, so that the pins can then be placed on their
 # edges against real cell positions.

@@ -13,9 +13,8 @@ foreach lef [setting ADDITIONAL_LEFS] {
 set flow_dir [setting FLOW_DIR build/flow]
 read_def [setting IMAGE_DEF $flow_dir/6_detail_place.def]
 
-# One picture of the whole die with the grid shown, and one of the cells alone.
+# One small picture of the whole die, cells and pins without the supply straps.
 set image [setting IMAGE_FILE $flow_dir/reports/layout.png]
 file mkdir [file dirname $image]
-save_image -width 2400 $image
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  [file rootname $image]_cells.png
+save_image -width [setting IMAGE_WIDTH 1200] -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $image

@@ -15,9 +15,16 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 6_electrical.rpt]
 
 # CONSTRAINT COVERAGE
-# Unconstrained endpoints and the like, for the constraint check of the flow.
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
-  > [report_file 6_check_setup.rpt]
+# Unconstrained endpoints, unclocked registers, loops and the like. The lines between the two markers
+# must stay empty.
+with_output_to_variable coverage {
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+}
+set out [open [report_file 6_check_setup.rpt] w]
+puts $out "# check_setup of [setting SDC_FILE]"
+puts -nonewline $out $coverage
+puts $out "# end of check_setup"
+close $out
 
 # SRAM PATHS
 # Read paths start at the macros and write paths end at their inputs.

@@ -1,10 +1,10 @@
 # OUTLINE
-# Sized for OUTLINE_UTIL of the core less the macros from the first full synthesis, whose cells
-# take 2.50 mm2 with scan flops, at 1.4:1. The die is 545 rows of 3.78 um high, and the core
-# keeps 35 um to the die on each side, on the site and row grid.
+# Sized for OUTLINE_UTIL of the core less the macros from the placed cell area at 102 tracker entries
+# (2.20 mm2 with scan flops, ties and repair buffers), at 1.4:1. The die is 522 rows of 3.78 um by
+# 5,755 sites of 0.48 um, and the core keeps 35.04 um and 34.02 um to the die, on the site and row grid.
 export OUTLINE_UTIL = 0.66
-export DIE_AREA   = 0 0 2877.60 2060.10
-export CORE_AREA  = 35.04 34.02 2842.56 2026.08
+export DIE_AREA   = 0 0 2762.40 1973.16
+export CORE_AREA  = 35.04 34.02 2727.36 1939.14
 export PLACE_SITE = CoreSite
 
 # TRACKS

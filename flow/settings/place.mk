@@ -1,4 +1,5 @@
 # GLOBAL PLACEMENT
+export RESET_SYNC_PATTERN = ^u_core_reset_sync[./]
 # The column takes about three quarters of its area with the tracker fence at 70%, so the target
 # density must allow more than that around the fence.
 export PLACE_DENSITY = 0.78
