@@ -34,15 +34,9 @@ interface_budget $core {mr_*} 4.2
 
 # SCAN PORTS
 # The chains carry data only while scan_en is high, and the shift mode times them. Here they get a quarter
-# of their clock's period, as in shift, and are then cut once they are stitched.
-set chained [scan_budget $core $apb [expr {0.25 * 7.692}] [expr {0.25 * 20.0}]]
-foreach port [get_ports -quiet $chained] {
-    if {[get_property $port direction] eq "input"} {
-        set_false_path -from $port ;# chain input, its data unused in function
-    } else {
-        set_false_path -to $port ;# chain output, its data unused in function
-    }
-}
+# of their clock's period, as in shift, and stay timed, so that the first flop of each chain has a constrained
+# scan input.
+scan_budget $core $apb [expr {0.25 * 7.692}] [expr {0.25 * 20.0}]
 
 # CROSSINGS
 source [file join [file dirname [info script]] crossings.sdc]

@@ -19,6 +19,10 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+[[timing.macro_pin]]
+name = ["*/A_DOUT*"]
+reason = "the SRAM Liberty states max_capacitance 6.4e-14 on A_DOUT in a pF file, which no load meets; its delay tables reach 0.064 pF, which the constraints set as the limit"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
