@@ -6,6 +6,10 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
 include tools/tools.mk
 include flow/settings/common.mk
 include flow/settings/floorplan.mk
@@ -46,7 +50,7 @@ STAGE_COMMON = flow/common.tcl flow/settings/common.mk tools/tools.mk $(PLATFORM
 
 RUN_STAGE = mkdir -p $(FLOW_DIR)/logs && $(RUN_PNR) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(2).log
 
-.PHONY: all ci synth floorplan scan_swap power global_place scan_stitch detail_place report image check-floorplan \
+.PHONY: all ci equiv test-checks check-constraints synth floorplan scan_swap power global_place scan_stitch detail_place report image check-floorplan \
         test-floorplan-check clean-flow versions
 
 all: report image check-floorplan
@@ -106,12 +110,52 @@ $(FLOW_DIR)/reports/layout.png: $(call hash,$(FLOW_DIR)/6_detail_place.def flow/
 	$(RUN_VIEW) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/image.log
 	test -s $@
 
-# CHECKS
-CI_TARGETS += test-floorplan-check check-floorplan
-ci: $(CI_TARGETS)
+# EQUIVALENCE
+# The synthesized netlist against the RTL. Only a proof passes.
+EQUIV_DIR ?= $(SYNTH_DIR)/equiv
 
+equiv: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/out
+	$(call EQUIV_REFERENCE,$(EQUIV_DIR))
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp $(LIB_FILES) $(EQUIV_DIR)/in/
+	$(call EQUIV_JOB,$(EQUIV_DIR))
+	$(call EQUIV_CHECK,$(EQUIV_DIR)) 2>&1 | tee $(EQUIV_DIR)/equiv.log
+
+# CONTINUOUS INTEGRATION
+# The steps run in this order and the first failure ends the run. CI_MUTANTS=1 adds the mutants to
+# the function checks once the testbench passes.
+CI_DIR     ?= $(BUILD)/ci
+CI_MUTANTS ?= 0
+CI_FUNCTION_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+ci:
+	signoff lock
+	signoff run signoff/rrd.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
+	$(MAKE) test-checks
+	$(MAKE) synth
+	$(MAKE) report
+	$(MAKE) check-constraints
+	signoff run signoff/rrd.toml --early $(FLOW_DIR)/6_detail_place.def --out $(CI_DIR)/early
+	$(MAKE) check-floorplan
+	$(MAKE) equiv
+
+# CHECKS
 check-floorplan: $(FLOW_DIR)/6_detail_place.def
 	python3 scripts/floorplan_check.py --def $< --settings flow/settings
+
+# The constraints as the report stage read them: nothing unmatched, nothing unconstrained.
+CONSTRAINT_LOG      ?= $(FLOW_DIR)/logs/6_report.log
+CONSTRAINT_COVERAGE ?= $(FLOW_DIR)/reports/6_check_setup.rpt
+check-constraints:
+	python3 scripts/constraint_check.py --log $(CONSTRAINT_LOG) --coverage $(CONSTRAINT_COVERAGE) \
+	  --warning $(SDC_UNMATCHED_WARNINGS)
+
+# Every test of the project's own checks. Some run the place-and-route tool, which they take from here.
+test-checks:
+	for test in tests/*.sh; do echo "== $$test"; RUN_PNR="$(RUN_PNR)" bash $$test || exit 1; done
 
 test-floorplan-check:
 	tests/floorplan_check.sh
