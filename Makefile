@@ -16,6 +16,8 @@ include flow/settings/floorplan.mk
 include flow/settings/scan.mk
 include flow/settings/power.mk
 include flow/settings/place.mk
+include flow/cts.mk
+include model/protocol/model.mk
 
 BUILD ?= build
 export SYNTH_DIR ?= $(BUILD)/synth
