@@ -10,13 +10,14 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include flow/settings/common.mk
 include flow/settings/floorplan.mk
 include flow/settings/scan.mk
 include flow/settings/power.mk
 include flow/settings/place.mk
-include flow/cts.mk
 include model/protocol/model.mk
 
 BUILD ?= build
@@ -167,3 +168,6 @@ versions:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# CLOCK TREE STAGE
+include flow/cts.mk
