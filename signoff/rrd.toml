@@ -24,6 +24,14 @@ name = ["*/A_DOUT*"]
 reason = "the SRAM Liberty states max_capacitance 6.4e-14 on A_DOUT in a pF file, which no load meets; its delay tables reach 0.064 pF, which the constraints set as the limit"
 
 # SCAN
+# Scan ports in function mode carry no data, since scan_en is held at 0, but stay timed. They get a
+# quarter of their chain's clock period, the same share as in shift.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
