@@ -14,11 +14,15 @@ place-1          d92d215+     placement      -1.432     -1,107     -0.716       
 size-96..112     8c061a2      placement      see table  n/a        n/a             n/a       n/a    tracker sizing
 place-102        39bc4ea      placement      -0.030     -21.1      -0.711          n/a       n/a    2.20, 95,002 inst.
 cts-try14        8c061a2      clock tree     +0.435     0          +0.102          n/a       n/a    96 entries, see below
+place-ci1        ba37e0b      placement      -0.030     -20.4      -0.720          n/a       n/a    2.22, 95,156 inst.
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
 With the SRAM clock lead of 0.9 ns applied as a preview, place-102 reads
-+0.870 ns setup and +0.189 ns hold. cts-try14 is the clock tree stage on the
++0.870 ns setup and +0.189 ns hold, and place-ci1 +0.870 ns and +0.180 ns.
+place-ci1 is the ``make ci`` run of a clean clone, on the outline sized
+for 66% at 102 entries (2,762.4 by 1,973.2 um): utilization 73.5% in the
+column, 55.7%, 54.5% and 54.7% in bands B1 to B3, and 66.6% in the core. cts-try14 is the clock tree stage on the
 placement of 8c061a2 at 96 entries, after repair at both corners: setup
 +0.435 ns slow and +2.419 ns fast, hold +0.102 ns slow and +0.023 ns fast,
 with the SRAM clocks 0.88 to 0.96 ns ahead of their flops at the slow

@@ -10,7 +10,7 @@ block on IHP SG13G2 with twelve 512x64 SRAMs, closed at 130 MHz at the slow
 corner with a long-life grade (6% end-of-life late derate, 0.8 ns data and
 0.35 ns clock transition, double-width clock trunks).
 
-![Placed design, run place-102](runs/placed.png)
+![Placed design, run place-ci1](runs/placed.png)
 
 **Status: not signed off.** The design is placed and its clock tree stage
 runs; routing, GDS and the whole sign-off run are still open. The RTL is not
@@ -20,23 +20,23 @@ frozen yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 130 MHz, WNS >= 0 | -0.030 ns at placement, ideal clocks; +0.870 ns with the 0.9 ns SRAM clock lead | place-102 |
+| core clock, slow corner | 130 MHz, WNS >= 0 | -0.030 ns at placement, ideal clocks; +0.870 ns with the 0.9 ns SRAM clock lead | place-ci1 |
 | setup after the clock tree | >= 0 | +0.435 ns slow, +2.419 ns fast (96 entries) | cts-try14 |
 | hold after the clock tree | >= 0 | +0.102 ns slow, +0.023 ns fast (96 entries) | cts-try14 |
 | SRAM clock lead | 0.8 to 1.0 ns, slow corner | 0.88 to 0.96 ns | cts-try14 |
-| instances as placed | about 95,000 | 95,002 at 102 tracker entries | place-102 |
-| core utilization | 66% | 58.1% (outline not yet resized) | place-102 |
-| outline | about 1.4:1 | 2,877.6 x 2,060.1 um (1.40:1), trial | place-102 |
+| instances as placed | about 95,000 | 95,156 at 102 tracker entries | place-ci1 |
+| core utilization | 66% | 66.6% (column 73.5%, bands 54.5% to 55.7%) | place-ci1 |
+| outline | about 1.4:1 | 2,762.4 x 1,973.2 um (1.40:1), until RTL freeze | place-ci1 |
 | unit_cycles | at most 258 | 256.04 | testbench, workload |
 | lookup_latency | at most 8 cycles | 8 | testbench, lookup |
 | lookup_interval | at most 1.0 | 1.0 | testbench, lookup |
-| testbench runs | all pass | 11 of 12 (core_reset fails) | signoff bench, commit 39bc4ea |
-| equivalence, synthesized netlist to RTL | proved | proved | equiv, commit 39bc4ea |
+| testbench runs | all pass | 11 of 12 (core_reset fails) | place-ci1's CI run |
+| equivalence, synthesized netlist to RTL | proved | proved | place-ci1's CI run |
 | static IR drop | 3% per rail | not yet run | |
 | DRC, LVS, antenna | clean | not yet run | |
 | SIGNOFF PASS | | not yet run | |
 
-The runs are described in [runs/README.rst](runs/README.rst).
+The runs are described in [runs/README.rst](runs/README.rst). place-ci1 is the `make ci` run of a clean clone of commit ba37e0b. Its `signoff run --early` on the placed DEF gives SIGNOFF PARTIAL with nothing failing once the scan ports have the function-mode budget of the next commit.
 
 ## Building and testing
 
@@ -62,11 +62,10 @@ the protocol models (outside CI).
   flight at a core reset ends later than the interface note allows, by the
   testbench's count of pclk edges.
 - Mutants and coverage are not yet run.
-- The outline is sized from the first synthesis, so the core is at 58.1%
-  instead of 66%; it is set again at RTL freeze.
-- `signoff run --early` passed on the placement of 96 entries; the
-  crossing check fails on the reset synchronizer's output gate in function
-  mode (found by a sign-off crossing run, not yet fixed).
+- The crossing check fails on the reset synchronizer's output gate in
+  function mode (seen in a sign-off crossing run, not yet fixed).
+- The clock tree stage was measured on the placement at 96 entries and the
+  earlier outline; it has not been run on place-ci1.
 - Clock tree (measured at 96 entries), routing, GDS, IR drop, DRC, LVS and
   the whole sign-off run are still to do.
 
