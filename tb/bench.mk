@@ -64,9 +64,10 @@ bench: $(BENCH_DIR)/bench.f
 	[ $$failed -eq 0 ]
 
 # VERILATOR
-# Built as sign-off builds the bench, with the same warnings left on.
+# Built as sign-off builds the bench, with unknown initial values drawn at random. Runs in
+# BENCH_RANDOM_START start from a random state.
 $(BENCH_DIR)/verilator/rrd_tb: $(BENCH_DIR)/bench.f
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps $(BENCH_DEFINES) -f $< \
+	verilator --binary --timing -Wno-fatal --x-initial unique --x-assign unique --timescale 1ns/1ps $(BENCH_DEFINES) -f $< \
 	  --top-module rrd_tb -j $(BENCH_JOBS) --Mdir $(@D) -o rrd_tb > $(@D).build.log 2>&1 \
 	  || { tail -n 30 $(@D).build.log; exit 1; }
 
@@ -76,7 +77,8 @@ bench-verilator: $(BENCH_DIR)/verilator/rrd_tb
 	for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr '@' ' '); name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	  log=$(BENCH_DIR)/verilator/$$name.log; start=$$(date +%s.%N); \
-	  timeout $(BENCH_LIMIT) $< $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  extra=""; case " $$args " in *" $(BENCH_RANDOM_START) "*) extra="+verilator+rand+reset+2";; esac; \
+	  timeout $(BENCH_LIMIT) $< $$args $$extra +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); total=$$(awk "BEGIN { print $$total + $$seconds }"); \
 	  $(call bench_judge,$(BENCH_DIR)/verilator/summary.txt); \
 	done; \

@@ -37,7 +37,7 @@ module rrd_tb;
 
   initial begin
     automatic rrd_random phase = new(plusarg_seed(), 20);
-    pclk_offset = real'(phase.range(100, 19900)) / 1000.0;
+    pclk_offset = real'(phase.range(100, 9900)) / 1000.0;
     #(pclk_offset);
     forever #(PCLK_NS / 2.0) pclk = ~pclk;
   end

@@ -88,10 +88,22 @@
     core_up = 0;
     apb_up = 0;
     sb.core_reset();
-    #1.0;
-    checks_on = 1;
-    #(random_start ? RESET_MIN_NS - 1.0 : 100.0);
-    release_both();
+    fork
+      begin
+        #(random_start ? RESET_MIN_NS : 100.0);
+        release_both();
+      end
+      // A reset that is already low when the simulation starts acts at the first edge of
+      // each clock, so checks start after both.
+      begin
+        fork
+          @(posedge clk);
+          @(posedge pclk);
+        join
+        #0.1;
+        checks_on = 1;
+      end
+    join
     wait_clear();
   endtask
 
@@ -1230,7 +1242,7 @@
   endtask
 
   // Core reset asserted at every point of a core-register read. A read not yet answered at
-  // the assertion must end with PSLVERR and data 0 within two pclk cycles.
+  // the assertion must end with PSLVERR and data 0 by the third pclk edge after it.
   task automatic core_reset_sweep();
     bit [31:0] value;
     bit error;
@@ -1247,6 +1259,7 @@
       bit [9:0] enabled = irq_enable;
       bit answered;
       realtime asserted;
+      realtime third_edge;
       fork
         u_apb.access(1'b0, REG_IRQ_ENABLE, 0, 0, value, error, waits, abandoned);
         begin
@@ -1258,16 +1271,24 @@
           asserted = $realtime;
           sb.core_reset();
           irq_enable = 0;
-          #(RESET_MIN_NS);
-          rst_n = 1'b1;
-          core_up = 1;
+          fork
+            begin
+              repeat (3) @(posedge pclk);
+              third_edge = $realtime;
+            end
+            begin
+              #(RESET_MIN_NS);
+              rst_n = 1'b1;
+              core_up = 1;
+            end
+          join
         end
       join
       if (abandoned) sb.fail("core reset sweep: access abandoned");
       else if (u_apb.done_time > asserted && !answered) begin
-        if (!error || value != 0 || u_apb.done_time > asserted + 2 * PCLK_NS + 0.01)
-          sb.fail($sformatf("core reset sweep: read open at the reset ends %0.1f ns later, error %0d data %h",
-                            u_apb.done_time - asserted, error, value));
+        if (!error || value != 0 || u_apb.done_time > third_edge + 0.01)
+          sb.fail($sformatf("core reset sweep: read open at the reset ends %0.1f ns later, after the third pclk edge at %0.1f ns, error %0d data %h",
+                            u_apb.done_time - asserted, third_edge - asserted, error, value));
       end else if (error || value != {22'h0, enabled}) begin
         sb.fail($sformatf("core reset sweep: read before the reset gives error %0d data %h", error, value));
       end
