@@ -34,15 +34,9 @@ interface_budget $core {mr_*} 4.2
 
 # SCAN PORTS
 # The chains carry data only while scan_en is high, and the shift mode times them. Here they get a quarter
-# of their clock's period, as in shift. The chip holds the chain inputs low in function, so the first flop
-# of each chain has a constant scan input, and the chain outputs are cut once they are stitched.
-set chained [scan_budget $core $apb [expr {0.25 * 7.692}] [expr {0.25 * 20.0}]]
-set_case_analysis 0 [get_ports scan_in*] ;# function: chain inputs held low by the chip
-foreach port [get_ports -quiet $chained] {
-    if {[get_property $port direction] eq "output"} {
-        set_false_path -to $port ;# chain output, its data unused in function
-    }
-}
+# of their clock's period, as in shift, and stay timed, so that the first flop of each chain has a constrained
+# scan input.
+scan_budget $core $apb [expr {0.25 * 7.692}] [expr {0.25 * 20.0}]
 
 # CROSSINGS
 source [file join [file dirname [info script]] crossings.sdc]
