@@ -132,6 +132,18 @@ which the protocol models assume (Ornans-RRD protocol models):
 - It writes a unit's fresh sectors back to media before it sends the
   EVICT, so that a read deciding after the EVICT finds the same data on
   media.
+- It gives every LAND and EVICT the slot that the named way holds before
+  the update, with its valid bit. That slot is released as given, also
+  when the index word behind it is uncorrectable.
+
+Flash read path
+---------------
+
+The flash read path answers every map-table request with one return
+tagged with the request's ``mt_req[52:45]``. A tag is live from its
+request to the last beat of its return, and the block never sends a live
+tag again, so the flash read path can key its own context by tag alone.
+The block can reuse a tag as soon as that last beat has transferred.
 
 Power
 -----

@@ -74,14 +74,14 @@ port               dir   width  edge   meaning
 ``mt_req``         out   64     north  map-table request
 ``iu_valid``       in    1      south  index update valid
 ``iu_ready``       out   1      south  index update ready
-``iu_data``        in    64     south  index update
+``iu_data``        in    76     south  index update
 ``iu_rel_valid``   out   1      south  slot release valid
 ``iu_rel_ready``   in    1      south  slot release ready
 ``iu_rel_slot``    out   11     south  released buffer slot
 ``mr_valid``       in    1      east   media return valid
 ``mr_ready``       out   1      east   media return ready
 ``mr_data``        in    128    east   media data
-``mr_tag``         in    7      east   media tag from the map-table request
+``mr_tag``         in    8      east   media tag from the map-table request
 ``mr_sector``      in    3      east   sector within the unit
 ``mr_last``        in    1      east   last beat of the sector
 ``mr_guard``       in    16     east   sector guard, valid with ``mr_last``
@@ -162,8 +162,11 @@ and compared with every landing entry. The decision takes, as one snapshot,
 the index and the landing table as they stand in the unit's merge cycle.
 
 1. A landing entry holding the same unit, with a sector mask that shares a
-   bit with the requested mask, makes the lookup wait. The lookup is
-   replayed until no such entry remains, and later units may pass it.
+   bit with the requested mask, makes the lookup wait. The lookup notes
+   every such entry at its first comparison and waits until each of them
+   has been cleared by its LAND. Entries opened after that first
+   comparison are not waited for, so a stream of writes to one sector
+   cannot hold a read back. Later units may pass a waiting lookup.
 2. A way whose entry is valid with the unit's tag is a hit. The fresh mask
    of the decision is the entry's fresh mask, and its buffer slot the
    entry's slot.
@@ -178,9 +181,12 @@ The other requested sectors are read from media. A unit with no media
 sectors sends no map-table request.
 
 The decision lies between the descriptor's acceptance and the unit's first
-``mt_valid`` or ``bm_arvalid``. The testbench may take any index and landing
-state that held in that window as the snapshot, provided that one state
-explains every sector of the unit.
+``mt_valid`` or ``bm_arvalid``. The testbench may take any index state that
+held in that window as the snapshot, provided that one state explains every
+sector of the unit and that no write which was open at the unit's first
+comparison, with an overlapping mask, was still open in that state. A write
+opened after the first comparison may still be open, and the unit then
+reads the data that the index held before that write lands.
 
 Uncontended, the first unit of a descriptor raises ``mt_valid`` or
 ``bm_arvalid`` at most 8 cycles after the descriptor's acceptance, and an
@@ -195,13 +201,18 @@ bits       field
 =========  ===================================================
 36:0       map-unit address
 44:37      media mask, the sectors wanted from media
-51:45      media tag
-63:52      reserved
+52:45      media tag
+63:53      reserved
 =========  ===================================================
 
-Requests leave in decision order. The media tag names the tracker entry of
-the unit and is unique among units waiting for media. Every request is
-answered by exactly one media return.
+Requests leave in decision order. Every request is answered by exactly one
+media return. A media tag is live from its request until the last beat of
+that return, and the redirector never sends a tag that is live. Tag bits
+6:0 name the unit's tracker entry and bit 7 is that entry's generation,
+which changes each time the entry is given to a unit that needs media.
+The entry itself is freed at the first media beat, and since returns never
+interleave, at most one freed entry can still have a live tag, the one of
+the return in progress, which its next holder's generation tells apart.
 
 Media return
 ------------
@@ -219,7 +230,8 @@ reads then. ``mr_ready`` may be low in any cycle. While no assembly slot is
 free, the first beat of a new return is held inside the redirector and
 ``mr_ready`` falls within a few cycles, because the media bus is registered
 at the east edge and carried west in two more stages. No beat is lost. A
-return whose tag names no unit waiting for media is accepted, dropped and
+return whose tag names no unit waiting for media (an entry that waits for
+no media, or waits with the other generation) is accepted, dropped and
 flagged in ``ERROR``.
 
 Buffer reads
@@ -303,11 +315,14 @@ op      name    fields
 1       OPEN    6:2 landing entry, 43:7 map-unit address, 54:44 buffer
                 slot, 62:55 sector mask
 2       LAND    6:2 landing entry, 8:7 way, 36:9 tag, 47:37 buffer slot,
-                55:48 fresh mask
-3       EVICT   10:2 set, 12:11 way
+                55:48 fresh mask, 74:64 outgoing slot, 75 outgoing valid
+3       EVICT   10:2 set, 12:11 way, 74:64 outgoing slot, 75 outgoing
+                valid
 ======  ======  ==========================================================
 
-Other bits are reserved.
+Other bits are reserved. The outgoing fields of LAND and EVICT give the
+slot that the named way holds before the update, as the write path knows
+it, and whether the way holds a valid unit at all.
 
 - OPEN fills the landing entry with the unit, slot and mask four cycles
   after its transfer, once it has read the slot's held bit. From then on,
@@ -316,11 +331,11 @@ Other bits are reserved.
   the state before the write.
 - LAND writes the new index entry (valid, tag, slot, fresh mask) into the
   named way of the entry's set and clears the landing entry in the same
-  cycle. If the way held the same unit, its old slot is released. A unit
+  cycle. If the outgoing valid bit is set, the outgoing slot is released. A unit
   holds at most one way, so a LAND for a unit already in the index names
   that unit's way, and the new slot holds every fresh sector of the unit.
-- EVICT writes an invalid entry into the named way. If the way held a valid
-  entry, its slot is released.
+- EVICT writes an invalid entry into the named way. If the outgoing valid
+  bit is set, the outgoing slot is released.
 - A lookup of the set that read the index before such a write and had not
   reached its merge is replayed, so it sees either the landing entry or
   the new index entry.
@@ -339,10 +354,13 @@ a unit valid in another way                          3
 op 0                                                 4
 ===================================================  =========
 
-A LAND or EVICT that reads an uncorrectable word in a way of its set sets
-``ERROR`` bit 5 and takes that word as invalid. It writes as usual, and no
-slot is released for the word, so the write path must recover that slot by
-its own means.
+The redirector releases the outgoing slot as the update gives it and does
+not compare it with the word that it reads from the index, which serves
+only the checks in the table above. A LAND or EVICT that reads an
+uncorrectable word in a way of its set sets ``ERROR`` bit 5 and takes that
+word as invalid for the checks. It writes as usual, and its outgoing slot
+is released as for any other update, so an index error costs no buffer
+slot.
 
 A buffer slot is held from the acceptance of the OPEN that names it until
 the transfer of its release on ``iu_rel_``. After a core reset every slot is

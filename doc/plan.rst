@@ -133,9 +133,12 @@ units may pass it.
   the decision uses the old entry, and the release table counts the
   decision as a reader of the evicted slot.
 - A landing entry of the same unit whose sector mask shares a bit with the
-  requested mask parks the unit at its merge. It is replayed after the
-  next LAND clears a landing entry, or at once if one clears in the cycle
-  of the merge.
+  requested mask parks the unit at its first merge, and the unit's lookup
+  entry notes every such landing entry in a 32-bit wait mask. Each LAND
+  clears its bit in every wait mask, also in the cycle of the merge, and
+  the unit is replayed once its mask is empty. From its first merge on, a
+  unit ignores the landing table, so a write opened later is not waited
+  for. A replay for an index write of the set still applies.
 
 Stalls
 ~~~~~~
@@ -179,19 +182,24 @@ the protocol models check them (section *Protocol models* below).
    the landing entry and carries the whole new index entry (way, tag,
    slot, fresh mask). A unit holds at most one way, so a LAND for a unit
    already in the index names that unit's way, and the new slot then holds
-   every fresh sector of the unit. EVICT names a set and a way. The
-   redirector never refuses an update for lack of room. An update that
+   every fresh sector of the unit. EVICT names a set and a way. LAND and
+   EVICT also carry the slot that the way holds before the update, as the
+   write path knows it, so that no release depends on reading the old
+   index word. The redirector never refuses an update for lack of room. An update that
    breaks these rules is dropped and flagged (section *Protocol errors*).
 2. LAND writes the index and clears its landing entry in the same cycle.
    EVICT writes an invalid entry. Either write to a set replays every
    lookup of that set between its index read and its merge, so a lookup
    sees the landing entry or the new index entry and never neither.
 3. A lookup whose unit matches a landing entry with an overlapping sector
-   mask waits. It is replayed from the index read until the overlap
-   clears, and later units may pass it.
+   mask waits. It notes those entries at its first merge and is replayed
+   from the index read once each of them has landed. Entries opened after
+   its first merge are not waited for, so a sector that the host keeps
+   rewriting cannot hold a read back. Later units may pass a waiting
+   lookup.
 4. EVICT and LAND are accepted at once. The slot that they take out of the
-   index (the evicted slot, or the older slot of a unit written again)
-   enters the release table, which holds 8 slots. Once no decided lookup,
+   index (the evicted slot, or the older slot of a unit written again, as
+   the update carries it) enters the release table, which holds 8 slots. Once no decided lookup,
    tracker entry or assembly slot will still read the slot, it is offered
    back to the write path on ``iu_rel_``. The write path reuses a slot
    only after its release. ``iu_ready`` falls for lack of room only while
@@ -202,7 +210,14 @@ the protocol models check them (section *Protocol models* below).
    are sent only while the unit holds its slot. The flash read path
    returns the stale sectors of one unit back to back.
 6. The tracker entry is freed when its unit takes an assembly slot, and
-   the slot carries the unit's state from then on. The slot is free again
+   the slot carries the unit's state from then on. The media tag of a
+   unit stays live until the last beat of its return, which can be long
+   after its entry was freed and taken again. The tag therefore holds the
+   entry's generation beside the entry number, and the generation changes
+   whenever the entry is given to a unit that needs media. Returns never
+   interleave, so only the return in progress can have a tag whose entry
+   was freed, and the entry's next holder is told apart by its
+   generation. The slot is free again
    in the cycle after the unit's ``hs_tlast`` transfers, so its number can
    reappear on ``bm_arid`` only after that.
 7. The host stream carries units in any order, each tagged with its queue,
@@ -332,8 +347,9 @@ update reads the index at SRAM edge 2 and checks what it read in cycle 4:
   set at SRAM edge 6.
 - A LAND or EVICT reads the four ways of its set, checks the corrected
   words and writes the way at SRAM edge 6. A LAND clears its landing
-  entry, and the slot that the write takes out of the index enters the
-  release table, at edge 6 as well.
+  entry, and the outgoing slot that the update carries enters the release
+  table, at edge 6 as well. Updates are taken one at a time, so a LAND
+  that follows an EVICT of its way reads the word that the EVICT wrote.
 
 ``iu_ready`` is low in cycles 1 to 5 after every update but operation 0,
 so one update can transfer every six cycles.
@@ -875,8 +891,8 @@ state:
 - The decision register counts as a reader of its slot in the cycle after
   the decision, because a unit can decide with an evicted slot at the
   EVICT's write edge.
-- A parked unit waits for any LAND to clear a landing entry, and one that
-  clears on the edge of its merge replays it at once.
+- A parked unit waits for the LANDs of the landing entries that it met at
+  its first merge, and a LAND on the edge of that merge counts.
 - A unit keeps its lookup entry through every replay, and replays go to
   the index ahead of new units.
 - ``iu_ready`` counts the slot of an update still between its read and
