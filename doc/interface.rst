@@ -401,9 +401,11 @@ event                  behaviour
                        that starts during the reset completes in its first
                        access cycle with ``apb_pslverr``. One that had already
                        started completes by the third ``pclk`` edge after the
-                       reset's assertion: normally, with its read data, if the
-                       core had answered it before the reset, and with
-                       ``apb_pslverr`` otherwise.
+                       reset's assertion, either normally with the read data
+                       from before the reset, if the core had answered it, or
+                       with ``apb_pslverr`` and read data 0. The ports do not
+                       show which, because the core's answer may still be in
+                       the synchronizer.
 ``rst_n`` release      Two ``clk`` cycles later the index clear starts. It writes
                        an invalid entry, with its check bits, into every set of
                        the four ways, taking 512 cycles. ``rd_ready`` and
