@@ -395,6 +395,22 @@ improve_placement
 check_placement -verbose
 hold_clock_trees $clock_ports 0
 
+# Legalizing around the repair cells moves registers away from their leaf drivers, so the clock slew
+# is repaired once more on the final placement.
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+  set resized [repair_clock_slew $clock_ports [setting CTS_CLOCK_SLEW] [setting CTS_LEAF_SLEW]]
+  puts "cts: final slew round $round repaired $resized clock nets"
+  if {$resized == 0} {
+    break
+  }
+  mark_clock_nets $clock_ports
+  adopt_new_cells
+  detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
+  estimate_parasitics -placement
+}
+check_placement -verbose
+
 # REPORTS
 estimate_parasitics -placement
 report_tree 7_cts
