@@ -13,6 +13,7 @@ space := $(empty) $(empty)
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/settings/common.mk
 include flow/settings/floorplan.mk
 include flow/settings/scan.mk
@@ -171,3 +172,6 @@ clean-flow:
 
 # CLOCK TREE STAGE
 include flow/cts.mk
+
+# SCAN SHIFT AND RESET SIMULATIONS
+include scripts/scan_shift.mk
