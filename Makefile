@@ -175,3 +175,4 @@ include flow/cts.mk
 
 # SCAN SHIFT AND RESET SIMULATIONS
 include scripts/scan_shift.mk
+include scripts/xsim.mk
