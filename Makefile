@@ -176,3 +176,6 @@ include flow/cts.mk
 # SCAN SHIFT AND RESET SIMULATIONS
 include scripts/scan_shift.mk
 include scripts/xsim.mk
+
+# HAND-OFF VIEWS
+include flow/views.mk
