@@ -187,25 +187,74 @@ scan netlist and its chain report give the flops of each chain in order.
 The SRAMs are not tested through the chains, and their BIST ports are tied
 off inside the block.
 
+Scan
+----
+
+The chains are stitched by location after global placement, each within
+one clock domain, and are listed in order from ``scan_in`` to ``scan_out``
+in the chain list that the stitch stage writes. The lengths below were
+measured by the scan shift simulation (``make scan-sim``) on the netlist of
+the placed and stitched database. It agrees with the chain list on every
+chain, in length and in the order of the flops.
+
+==========  ========  ==============================  ======  ===============
+domain      clock     chains                          flops   flops a chain
+==========  ========  ==============================  ======  ===============
+core        ``clk``   0 to 11, 13 to 31 (31 chains)   23,389  754 or 755
+APB         ``pclk``  12                              59      59
+==========  ========  ==============================  ======  ===============
+
+Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. Every chain takes
+exactly as many shift clocks as it has flops, with no lock-up latch and no
+inversion, so a flop's value reaches ``scan_out`` as shifted in. To shift,
+the tester holds ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` high
+and drives both clock ports with the 25 MHz tester clock in phase. All
+chains shift together, so the tester pads the patterns of the APB chain to
+the 755 shift clocks of the longest chain.
+
 Hand-off views
 --------------
 
-The Makefile builds every view from the checkout and the installed tools.
+``make views`` writes the views from the routed database into
+``build/vsim/views`` and then checks them (``make views-check``). Every
+view must exist and be non-empty, and the abstract and each timing model
+must have exactly the ports of the netlist. The GDS and the chain list come
+from the flow itself.
 
-===================================  ===================================================
-view                                 contents
-===================================  ===================================================
-GDS                                  the routed layout, with the SRAM and cell layouts
-                                     merged in
-LEF                                  the abstract, with pins, supply pins on TopMetal1
-                                     and obstructions up to TopMetal1
-Liberty timing model                 the block's port timing and clock insertion at the
-                                     slow and fast corners, with the grade applied
-scan netlist                         the final netlist with scan flops and chains
-SPEF                                 parasitics extracted from the final layout
-SDC                                  the block's constraints for the function and shift
-                                     modes
-grade set-up script                  rebuilds the long-life grade (end-of-life derate,
-                                     transition limits, trunk rule) from the installed
-                                     kit, so that the chip is timed to the same grade
-===================================  ===================================================
+====================  ====================================  ================================================
+view                  file                                  how it is made
+====================  ====================================  ================================================
+GDS                   ``build/flow/final.gds``              the routed DEF merged with the cell and SRAM
+                                                            layouts of the PDK (``make gds``)
+netlist               ``rrd_top.v``                         written from the routed database without fill
+                                                            cells. It is also the scan netlist.
+chain list            ``build/flow/scan_chains.txt``        written by the scan stitch stage, every chain's
+                                                            flops from ``scan_in`` to ``scan_out``
+LEF                   ``rrd_top.lef``                       abstract of the routed database, with pins,
+                                                            supply pins on TopMetal1 and every layer in use
+                                                            blocked over the die
+SDC                   ``rrd_top.func.sdc``,                 the constraints of each mode as the flow reads
+                      ``rrd_top.shift.sdc``                 them, written flat at the slow corner
+SPEF                  ``rrd_top.slow.spef``,                extracted from the routing with the platform's
+                      ``rrd_top.typ.spef``,                 extraction rules
+                      ``rrd_top.fast.spef``
+Liberty timing model  ``rrd_top.slow.lib``,                 one cell with the port timing and clock
+                      ``rrd_top.typ.lib``,                  insertion of one corner, written in a session
+                      ``rrd_top.fast.lib``                  that loads only that corner, from the functional
+                                                            constraints with the grade and without driving
+                                                            cells
+grade set-up script   ``scripts/grade_setup.tcl``           rebuilds the long-life grade (end-of-life
+                                                            derate, transition limits, trunk rule) from the
+                                                            installed kit, so that the chip is timed to the
+                                                            same grade
+====================  ====================================  ================================================
+
+The timing models leave out the driving cells of the constraints because
+the model would otherwise count the driver of the clock port into every
+arc. The chip's own drivers are timed at the chip level. The platform
+gives one set of extraction rules, so the three SPEF files hold the same
+parasitics and differ only in the corner that reads them.
+
+Until the routing stages write their database, the views have been made
+from the placed database (``VIEWS_DB``), with parasitics estimated from
+the placement in place of the SPEF.
