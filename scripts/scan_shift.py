@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Scan shift simulation: stimulus and harness from the netlist and the chain list, and the verdict."""
 
 import argparse
 import re
@@ -194,6 +193,8 @@ def prepare(args):
 # VERDICT
 def judge(args):
     header = Path(args.plan).read_text().splitlines()
+    if not header:
+        raise ScanError(f"{args.plan}: empty")
     settings = re.fullmatch(r"fill (\d+) load (\d+) cycles (\d+) max_length (\d+) width (\d+)", header[0])
     if not settings:
         raise ScanError(f"{args.plan}: cannot read '{header[0]}'")

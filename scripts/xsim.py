@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation: harness from the port list, and the verdict on the simulator's log."""
 
 import argparse
 import re
