@@ -18,7 +18,7 @@ module rrd_media
   output logic [TAG_WIDTH-1:0]      lookup_tag,
   input  logic                      lookup_waiting,
   output logic                      bind_request,
-  output logic [TAG_WIDTH-1:0]      bind_tag,
+  output logic [TRACKER_ENTRY_WIDTH-1:0] bind_tag,
   input  logic                      bind_grant,
   input  logic [ASM_SLOT_WIDTH-1:0] free_slot,
   input  logic                      bind_mask_valid,
@@ -127,9 +127,10 @@ module rrd_media
   end
 
   // WEST STAGE
-  // The tracker's waiting bit is read with the middle stage's tag and travels
-  // with the beat. It cannot change before the beat binds, since only this
-  // stage binds.
+  // The tracker's waiting bit, with the generation check, is read with the
+  // middle stage's tag and travels with the beat. It cannot change before the
+  // beat binds, since only this stage binds and an entry keeps its generation
+  // until it is freed.
   held_beat_t west_in;
   held_beat_t west_main;
   held_beat_t west_spare;
@@ -213,7 +214,7 @@ module rrd_media
 
   assign first        = west_valid && !active;
   assign bind_request = first && west_main.waiting;
-  assign bind_tag     = west_main.beat.tag;
+  assign bind_tag     = west_main.beat.tag[TRACKER_ENTRY_WIDTH-1:0];
   assign drop         = first && !west_main.waiting;
   assign forward      = west_valid && (active || bind_grant);
   assign west_take    = forward || drop;

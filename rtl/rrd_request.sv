@@ -11,7 +11,7 @@ module rrd_request
   input  logic [TAG_WIDTH-1:0]  push_tag,
   output logic                  request_room,
   output logic                  sent_valid,
-  output logic [TAG_WIDTH-1:0]  sent_tag,
+  output logic [TRACKER_ENTRY_WIDTH-1:0] sent_tag,
 
   output logic                  mt_valid,
   input  logic                  mt_ready,
@@ -89,7 +89,7 @@ module rrd_request
     if (push_valid && !(refill && !refill_from_queue)) begin
       queued[queue_write] <= pushed;
     end
-    sent_tag <= port_request[pointer][REQUEST_BITS-1 -: TAG_WIDTH];
+    sent_tag <= port_request[pointer][UNIT_WIDTH + 8 +: TRACKER_ENTRY_WIDTH];
   end
 
   assign mt_valid = front_valid;

@@ -50,7 +50,7 @@ module rrd_top
   input  logic                   mr_valid,
   output logic                   mr_ready,
   input  logic [127:0]           mr_data,
-  input  logic [6:0]             mr_tag,
+  input  logic [7:0]             mr_tag,
   input  logic [2:0]             mr_sector,
   input  logic                   mr_last,
   input  logic [15:0]            mr_guard,
@@ -378,12 +378,12 @@ module rrd_top
   logic [TAG_WIDTH-1:0]          request_push_tag;
   logic                          request_room;
   logic                          request_sent_valid;
-  logic [TAG_WIDTH-1:0]          request_sent_tag;
+  logic [TRACKER_ENTRY_WIDTH-1:0] request_sent_tag;
 
   logic [TAG_WIDTH-1:0]          media_lookup_tag;
   logic                          media_lookup_waiting;
   logic                          media_bind_request;
-  logic [TAG_WIDTH-1:0]          media_bind_tag;
+  logic [TRACKER_ENTRY_WIDTH-1:0] media_bind_tag;
   logic                          media_bind_grant;
   logic                          media_bind_mask_valid;
   logic [7:0]                    media_bind_mask;

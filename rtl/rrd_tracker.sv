@@ -18,13 +18,13 @@ module rrd_tracker
   output logic [TAG_WIDTH-1:0]                       push_tag,
   input  logic                                       request_room,
   input  logic                                       sent_valid,
-  input  logic [TAG_WIDTH-1:0]                       sent_tag,
+  input  logic [TRACKER_ENTRY_WIDTH-1:0]             sent_tag,
 
   // media tag lookup and binding
   input  logic [TAG_WIDTH-1:0]                       lookup_tag,
   output logic                                       lookup_waiting,
   input  logic                                       bind_request,
-  input  logic [TAG_WIDTH-1:0]                       bind_tag,
+  input  logic [TRACKER_ENTRY_WIDTH-1:0]             bind_tag,
   output logic                                       bind_grant,
   output logic                                       bind_mask_valid,
   output logic [7:0]                                 bind_mask,
@@ -45,6 +45,7 @@ module rrd_tracker
 );
 
   localparam int ENTRIES     = TRACKER_ENTRIES;
+  localparam int ENTRY_WIDTH = TRACKER_ENTRY_WIDTH;
   localparam int GROUPS      = (ENTRIES + 7) / 8;
   localparam int COUNT_WIDTH = $clog2(ENTRIES + 1);
 
@@ -70,17 +71,19 @@ module rrd_tracker
   unit_info_t            entry_info [ENTRIES];
   logic [ENTRIES-1:0]    unit_bits [UNIT_WIDTH];       // entry fields bit by bit, for the reads
   logic [ENTRIES-1:0]    info_bits [INFO_BITS];
-  logic [ENTRIES-1:0]    next_bits [TAG_WIDTH];
+  logic [ENTRIES-1:0]    next_bits [ENTRY_WIDTH];
   logic [ENTRIES-1:0]    requested_bits [8];
   logic [ENTRIES-1:0]    fresh_bits [8];
 
-  logic [TAG_WIDTH-1:0]  free_index;
+  logic [ENTRIES-1:0]    generation;                   // flips when the entry takes a media unit
+
+  logic [ENTRY_WIDTH-1:0] free_index;
   logic                  free_any;
   logic [ENTRIES-1:0]    free_select;
   logic                  store;
   logic [ENTRIES-1:0]    entry_write;
   logic                  link_write;
-  logic [TAG_WIDTH-1:0]  link_index;
+  logic [ENTRY_WIDTH-1:0] link_index;
 
   always_comb begin
     free_select = '0;
@@ -94,7 +97,7 @@ module rrd_tracker
     logic                  entry_clk;
     logic [UNIT_WIDTH-1:0] unit_q;
     unit_info_t            info_q;
-    logic [TAG_WIDTH-1:0]  next_q;
+    logic [ENTRY_WIDTH-1:0] next_q;
 
     assign entry_write[e] = store & free_select[e];
 
@@ -111,7 +114,7 @@ module rrd_tracker
     end
 
     always_ff @(posedge clk) begin
-      if (link_write && link_index == TAG_WIDTH'(e)) begin
+      if (link_write && link_index == ENTRY_WIDTH'(e)) begin
         next_q <= free_index;
       end
     end
@@ -124,7 +127,7 @@ module rrd_tracker
     for (genvar b = 0; b < INFO_BITS; b++) begin : g_info_bit
       assign info_bits[b][e] = info_q[b];
     end
-    for (genvar b = 0; b < TAG_WIDTH; b++) begin : g_next_bit
+    for (genvar b = 0; b < ENTRY_WIDTH; b++) begin : g_next_bit
       assign next_bits[b][e] = next_q[b];
     end
     for (genvar b = 0; b < 8; b++) begin : g_mask_bit
@@ -141,9 +144,9 @@ module rrd_tracker
   logic [ENTRIES-1:0]    bind_read_select;
   logic [UNIT_WIDTH-1:0] request_read_unit;
   logic [7:0]            request_read_mask;
-  logic [TAG_WIDTH-1:0]  request_read_next;
+  logic [ENTRY_WIDTH-1:0] request_read_next;
   unit_info_t            fresh_read_info;
-  logic [TAG_WIDTH-1:0]  fresh_read_next;
+  logic [ENTRY_WIDTH-1:0] fresh_read_next;
   unit_info_t            bind_read_info;
 
   for (genvar b = 0; b < UNIT_WIDTH; b++) begin : g_unit_read
@@ -159,7 +162,7 @@ module rrd_tracker
     assign bind_read_info[b]    = |(info_bits[b] & bind_read_select);
   end
 
-  for (genvar b = 0; b < TAG_WIDTH; b++) begin : g_next_read
+  for (genvar b = 0; b < ENTRY_WIDTH; b++) begin : g_next_read
     assign request_read_next[b] = |(next_bits[b] & request_head_select);
     assign fresh_read_next[b]   = |(next_bits[b] & fresh_head_select);
   end
@@ -172,15 +175,15 @@ module rrd_tracker
   // one-hot select.
   logic                   request_enqueue;
   logic                   request_dequeue;
-  logic [TAG_WIDTH-1:0]   request_head;
-  logic [TAG_WIDTH-1:0]   request_head_next;
-  logic [TAG_WIDTH-1:0]   request_tail;
+  logic [ENTRY_WIDTH-1:0] request_head;
+  logic [ENTRY_WIDTH-1:0] request_head_next;
+  logic [ENTRY_WIDTH-1:0] request_tail;
   logic [COUNT_WIDTH-1:0] request_count;
   logic                   fresh_enqueue;
   logic                   fresh_dequeue;
-  logic [TAG_WIDTH-1:0]   fresh_head;
-  logic [TAG_WIDTH-1:0]   fresh_head_next;
-  logic [TAG_WIDTH-1:0]   fresh_tail;
+  logic [ENTRY_WIDTH-1:0] fresh_head;
+  logic [ENTRY_WIDTH-1:0] fresh_head_next;
+  logic [ENTRY_WIDTH-1:0] fresh_tail;
   logic [COUNT_WIDTH-1:0] fresh_count;
 
   assign link_write = (request_enqueue && request_count != '0) || (fresh_enqueue && fresh_count != '0);
@@ -261,19 +264,19 @@ module rrd_tracker
     if (request_dequeue) begin
       request_next_unit <= request_read_unit;
       request_next_mask <= request_read_mask;
-      request_next_tag  <= request_head;
+      request_next_tag  <= {|(generation & request_head_select), request_head};
     end
   end
 
   assign push_valid = request_bypass || request_forward;
   assign push_unit  = request_bypass ? decision.unit : request_next_unit;
   assign push_mask  = request_bypass ? (decision.requested & ~decision.fresh) : request_next_mask;
-  assign push_tag   = request_bypass ? free_index : request_next_tag;
+  assign push_tag   = request_bypass ? {!(|(generation & free_select)), free_index} : request_next_tag;
 
   // FRESH READ STAGE
   logic                 fresh_next_valid;
   unit_info_t           fresh_next_info;
-  logic [TAG_WIDTH-1:0] fresh_next_tag;
+  logic [ENTRY_WIDTH-1:0] fresh_next_entry;
   logic                 fresh_idle;
   logic                 direct_request;
   logic                 queue_grant;
@@ -297,7 +300,7 @@ module rrd_tracker
   always_ff @(posedge clk) begin
     if (fresh_dequeue) begin
       fresh_next_info <= fresh_read_info;
-      fresh_next_tag  <= fresh_head;
+      fresh_next_entry  <= fresh_head;
     end
   end
 
@@ -386,9 +389,9 @@ module rrd_tracker
     sent_clear   = '0;
     fresh_select = '0;
     sent_set     = '0;
-    sent_clear[bind_tag]         = bind_grant;
-    fresh_select[fresh_next_tag] = queue_grant;
-    sent_set[sent_tag]           = sent_valid;
+    sent_clear[bind_tag]           = bind_grant;
+    fresh_select[fresh_next_entry] = queue_grant;
+    sent_set[sent_tag]             = sent_valid;
   end
 
   assign entry_set   = store ? free_select : '0;
@@ -398,11 +401,13 @@ module rrd_tracker
     if (!rst_n) begin
       entry_valid    <= '0;
       entry_sent     <= '0;
+      generation     <= '0;
       entries_freed  <= '0;
       tracker_in_use <= '0;
     end else begin
       entry_valid    <= (entry_valid & ~entry_clear) | entry_set;
       entry_sent     <= (entry_sent & ~sent_clear) | sent_set;
+      generation     <= generation ^ (decision_media ? entry_set : '0);
       entries_freed  <= {1'b0, bind_read_valid || queue_grant || direct_grant};
       tracker_in_use <= tracker_in_use + 8'(store) - 8'(entry_freed);
     end
@@ -415,7 +420,7 @@ module rrd_tracker
   logic [GROUPS-1:0]    group_vacant;
   logic [GROUPS-1:0]    group_first;
   logic [2:0]           group_index [GROUPS];
-  logic [TAG_WIDTH-1:0] next_index;
+  logic [ENTRY_WIDTH-1:0] next_index;
 
   assign vacant = {{(GROUPS * 8 - ENTRIES){1'b0}}, ~(entry_valid | (decision_valid ? free_select : '0))};
 
@@ -441,7 +446,7 @@ module rrd_tracker
   always_comb begin
     next_index = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      next_index = next_index | (group_first[g] ? TAG_WIDTH'(g * 8 + int'(group_index[g])) : '0);
+      next_index = next_index | (group_first[g] ? ENTRY_WIDTH'(g * 8 + int'(group_index[g])) : '0);
     end
   end
 
@@ -457,10 +462,17 @@ module rrd_tracker
   end
 
   // MEDIA TAG LOOKUP
-  logic [2**TAG_WIDTH-1:0] waiting;
+  // A tag finds its unit only with the entry's current generation, because
+  // the return of the entry's previous media unit may still be streaming.
+  // The generation flips only when a vacant entry is allocated, so a match
+  // read ahead of the bind holds until the bind.
+  logic [2**ENTRY_WIDTH-1:0] waiting;
+  logic [2**ENTRY_WIDTH-1:0] current_generation;
 
-  assign waiting        = {{(2**TAG_WIDTH - ENTRIES){1'b0}}, entry_valid & entry_sent};
-  assign lookup_waiting = waiting[lookup_tag];
+  assign waiting            = {{(2**ENTRY_WIDTH - ENTRIES){1'b0}}, entry_valid & entry_sent};
+  assign current_generation = {{(2**ENTRY_WIDTH - ENTRIES){1'b0}}, generation};
+  assign lookup_waiting     = waiting[lookup_tag[ENTRY_WIDTH-1:0]] &&
+                              current_generation[lookup_tag[ENTRY_WIDTH-1:0]] == lookup_tag[TAG_WIDTH-1];
 
   // RELEASE CHECK
   // A buffer slot is busy while an entry, the fill register or an assembly
