@@ -42,7 +42,7 @@ module rrd_top
 
   input  logic                   iu_valid,
   output logic                   iu_ready,
-  input  logic [63:0]            iu_data,
+  input  logic [75:0]            iu_data,
   output logic                   iu_rel_valid,
   input  logic                   iu_rel_ready,
   output logic [10:0]            iu_rel_slot,

@@ -8,7 +8,7 @@ module rrd_update
   // write path
   input  logic                                       iu_valid,
   output logic                                       iu_ready,
-  input  logic [63:0]                                iu_data,
+  input  logic [75:0]                                iu_data,
   output logic                                       iu_rel_valid,
   input  logic                                       iu_rel_ready,
   output logic [SLOT_WIDTH-1:0]                      iu_rel_slot,
@@ -59,7 +59,7 @@ module rrd_update
 
   // REQUEST REGISTER
   logic        request_valid;
-  logic [62:0] request;
+  logic [75:0] request;
   logic        iu_accept;
 
   assign iu_accept = iu_valid && iu_ready;
@@ -75,7 +75,7 @@ module rrd_update
   // Qualified by request_valid, no reset
   always_ff @(posedge clk) begin
     if (iu_accept) begin
-      request <= iu_data[62:0];
+      request <= iu_data;
     end
   end
 
@@ -91,6 +91,8 @@ module rrd_update
   logic [7:0]               land_fresh;
   logic [SET_WIDTH-1:0]     evict_set;
   logic [1:0]               evict_way;
+  logic [SLOT_WIDTH-1:0]    outgoing_slot;
+  logic                     outgoing_valid;
 
   assign is_open    = request_valid && request[1:0] == OP_OPEN;
   assign is_land    = request_valid && request[1:0] == OP_LAND;
@@ -103,6 +105,11 @@ module rrd_update
   assign land_fresh = request[55:48];
   assign evict_set  = request[10:2];
   assign evict_way  = request[12:11];
+
+  // LAND and EVICT name the slot that leaves the index, as the write path
+  // knows it, so that the release never depends on the word read back.
+  assign outgoing_slot  = request[74:64];
+  assign outgoing_valid = request[75];
 
   // The request register holds the update until its write, and the landing
   // table's status port reads the entry that it names throughout.
@@ -195,7 +202,7 @@ module rrd_update
 
   assign land_conflict  = rmw_land && ((named_valid && named.tag != rmw_tag) || |other_same);
   assign write_ok       = stage4_valid && (rmw_open ? open_ok : !rmw_land || (rmw_land_ok && !land_conflict));
-  assign release_old    = !rmw_open && named_valid;
+  assign release_old    = !rmw_open && outgoing_valid;
 
   // OPEN
   // The landing entry fills at the edge that ends the check, before the
@@ -230,7 +237,7 @@ module rrd_update
       write_open         <= rmw_open;
       write_land         <= rmw_land;
       write_release      <= release_old;
-      write_release_slot <= named.slot;
+      write_release_slot <= outgoing_slot;
       write_inject       <= rmw_land ? inject : '0;
     end
   end
@@ -286,8 +293,8 @@ module rrd_update
   end
 
   // COMMIT, cycle 6
-  // The landing entry clears and the old slot enters the release table on
-  // the edge on which the SRAM takes the write.
+  // The landing entry clears and the outgoing slot enters the release table
+  // on the edge on which the SRAM takes the write.
   logic commit_clear;
   logic commit_release;
 
