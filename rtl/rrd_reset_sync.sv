@@ -19,9 +19,10 @@ module rrd_reset_sync (
     end
   end
 
-  // Scan drives the reset straight from the port. An AND-OR in place of a
-  // multiplexer, because second_stage is low whenever rst_n is, and the gate
-  // form cannot glitch as rst_n moves.
-  assign rst_n_sync = rst_n && (second_stage || test_mode);
+  // In function mode the raw reset reaches only these two flops, and its
+  // assertion still passes at once through their clear. Scan takes the reset
+  // from the port. The gate form cannot glitch, because second_stage is low
+  // whenever rst_n is.
+  assign rst_n_sync = second_stage || (test_mode && rst_n);
 
 endmodule
