@@ -20,7 +20,7 @@ module rrd_landing
   // lookup compare, against the table as it stands in this cycle
   input  logic [UNIT_WIDTH-1:0]    compare_unit,
   input  logic [7:0]               compare_mask,
-  output logic                     compare_overlap,
+  output logic [LANDING_ENTRIES-1:0] compare_overlap,  // one bit per entry
 
   // update status
   input  logic [LANDING_WIDTH-1:0] status_entry,
@@ -35,7 +35,6 @@ module rrd_landing
   logic [UNIT_WIDTH-1:0]      entry_unit [LANDING_ENTRIES];
   logic [SLOT_WIDTH-1:0]      entry_slot [LANDING_ENTRIES];
   logic [7:0]                 entry_mask [LANDING_ENTRIES];
-  logic [LANDING_ENTRIES-1:0] entry_overlap;
 
   // ENTRIES
   for (genvar entry = 0; entry < LANDING_ENTRIES; entry++) begin : g_entry
@@ -80,13 +79,10 @@ module rrd_landing
     assign entry_slot[entry] = slot_q;
     assign entry_mask[entry] = mask_q;
 
-    assign entry_overlap[entry] = entry_open[entry] &&
-                                  entry_unit[entry] == compare_unit &&
-                                  (entry_mask[entry] & compare_mask) != '0;
+    assign compare_overlap[entry] = entry_open[entry] &&
+                                    entry_unit[entry] == compare_unit &&
+                                    (entry_mask[entry] & compare_mask) != '0;
   end
-
-  // COMPARE
-  assign compare_overlap = |entry_overlap;
 
   // STATUS
   assign status_open = entry_open[status_entry];

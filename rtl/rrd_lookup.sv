@@ -24,8 +24,9 @@ module rrd_lookup
   // landing table
   output logic [UNIT_WIDTH-1:0]   landing_unit,
   output logic [7:0]              landing_mask,
-  input  logic                    landing_overlap,
+  input  logic [LANDING_ENTRIES-1:0] landing_overlap,
   input  logic                    landing_cleared,
+  input  logic [LANDING_WIDTH-1:0] landing_cleared_entry,
 
   // decision to the tracker
   output logic                    decision_valid,
@@ -47,6 +48,7 @@ module rrd_lookup
   logic [ENTRIES-1:0]     entry_busy;     // from index read to decision
   logic [ENTRIES-1:0]     entry_parked;   // in the replay queue
   logic [ENTRIES-1:0]     entry_waiting;  // replay held for a landing clear
+  logic [LANDING_ENTRIES-1:0] entry_wait_mask [ENTRIES];  // landing entries met at the first merge
   lookup_unit_t           entry_unit [ENTRIES];
 
   logic [ENTRIES-1:0]     replay_ready;
@@ -55,6 +57,10 @@ module rrd_lookup
   logic                   free_valid;
   logic [ENTRY_WIDTH-1:0] free_pick;
   logic                   replay_take;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_waiting
+    assign entry_waiting[entry] = |entry_wait_mask[entry];
+  end
 
   assign replay_ready = entry_parked & ~entry_waiting;
   assign replay_valid = |replay_ready;
@@ -106,6 +112,10 @@ module rrd_lookup
   logic                    stage3_valid;
   logic                    stage4_valid;
   logic                    stage5_valid;
+  logic                    stage2_replayed;
+  logic                    stage3_replayed;
+  logic                    stage4_replayed;
+  logic                    stage5_replayed;
   logic [ENTRY_WIDTH-1:0]  stage2_entry;
   logic [ENTRY_WIDTH-1:0]  stage3_entry;
   logic [ENTRY_WIDTH-1:0]  stage4_entry;
@@ -140,7 +150,9 @@ module rrd_lookup
 
   // CYCLE 2, ADDRESS INTO THE WAYS
   always_ff @(posedge clk) begin
+    stage2_replayed  <= replay_valid;
     stage2_entry     <= replay_valid ? replay_pick : free_pick;
+    stage3_replayed  <= stage2_replayed;
     stage3_entry     <= stage2_entry;
     stage3_unit      <= entry_unit[stage2_entry].unit;
     stage3_requested <= entry_unit[stage2_entry].requested;
@@ -155,6 +167,7 @@ module rrd_lookup
   assign stage4_written_now = index_written && index_written_set == stage4_unit[SET_WIDTH-1:0];
 
   always_ff @(posedge clk) begin
+    stage4_replayed    <= stage3_replayed;
     stage4_entry       <= stage3_entry;
     stage4_unit        <= stage3_unit;
     stage4_requested   <= stage3_requested;
@@ -176,6 +189,7 @@ module rrd_lookup
   end
 
   always_ff @(posedge clk) begin
+    stage5_replayed      <= stage4_replayed;
     stage5_entry         <= stage4_entry;
     stage5_unit          <= stage4_unit;
     stage5_requested     <= stage4_requested;
@@ -185,6 +199,12 @@ module rrd_lookup
   end
 
   // CYCLE 5, LANDING COMPARE AND MERGE
+  // Only a unit's first merge looks at the landing table. The unit then waits
+  // for the entries that it met there, less one that lands on this edge, so
+  // writes opened later cannot hold it back.
+  logic                  landing_wait;
+  logic [LANDING_ENTRIES-1:0] landing_cleared_mask;
+  logic [LANDING_ENTRIES-1:0] first_wait_mask;
   logic                  replay;
   logic                  decide;
   logic                  multiple_hits;
@@ -196,7 +216,11 @@ module rrd_lookup
   assign landing_unit = stage5_unit;
   assign landing_mask = stage5_requested;
 
-  assign replay = stage5_valid && (landing_overlap || stage5_set_written);
+  assign landing_wait         = !stage5_replayed && |landing_overlap;
+  assign landing_cleared_mask = landing_cleared ? LANDING_ENTRIES'(1) << landing_cleared_entry : '0;
+  assign first_wait_mask      = landing_overlap & ~landing_cleared_mask;
+
+  assign replay = stage5_valid && (landing_wait || stage5_set_written);
   assign decide = stage5_valid && !replay;
 
   assign multiple_hits = (stage5_hit[0] && (stage5_hit[1] || stage5_hit[2] || stage5_hit[3])) ||
@@ -251,7 +275,6 @@ module rrd_lookup
     if (!rst_n) begin
       entry_busy    <= '0;
       entry_parked  <= '0;
-      entry_waiting <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (unit_take && free_pick == ENTRY_WIDTH'(entry)) begin
@@ -261,15 +284,28 @@ module rrd_lookup
         end
 
         if (replay && stage5_entry == ENTRY_WIDTH'(entry)) begin
-          entry_parked[entry]  <= 1'b1;
-          entry_waiting[entry] <= landing_overlap && !landing_cleared;
+          entry_parked[entry] <= 1'b1;
+        end else if (replay_take && replay_pick == ENTRY_WIDTH'(entry)) begin
+          entry_parked[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // WAIT MASKS
+  // A mask is empty whenever its entry is not parked, because a unit that
+  // decides at its first merge met no overlap.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        entry_wait_mask[entry] <= '0;
+      end
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (stage5_valid && !stage5_replayed && stage5_entry == ENTRY_WIDTH'(entry)) begin
+          entry_wait_mask[entry] <= first_wait_mask;
         end else begin
-          if (replay_take && replay_pick == ENTRY_WIDTH'(entry)) begin
-            entry_parked[entry] <= 1'b0;
-          end
-          if (landing_cleared) begin
-            entry_waiting[entry] <= 1'b0;
-          end
+          entry_wait_mask[entry] <= entry_wait_mask[entry] & ~landing_cleared_mask;
         end
       end
     end

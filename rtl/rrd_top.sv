@@ -144,7 +144,7 @@ module rrd_top
   logic [LANDING_WIDTH-1:0]      landing_clear_entry;
   logic [UNIT_WIDTH-1:0]         landing_compare_unit;
   logic [7:0]                    landing_compare_mask;
-  logic                          landing_overlap;
+  logic [LANDING_ENTRIES-1:0]    landing_overlap;
   logic [LANDING_WIDTH-1:0]      landing_status_entry;
   logic                          landing_status_open;
   logic [UNIT_WIDTH-1:0]         landing_status_unit;
@@ -253,6 +253,7 @@ module rrd_top
     .landing_mask      (landing_compare_mask),
     .landing_overlap   (landing_overlap),
     .landing_cleared   (landing_clear),
+    .landing_cleared_entry (landing_clear_entry),
     .decision_valid    (decision_valid),
     .decision          (decision),
     .count_unit        (count_unit),
