@@ -81,10 +81,10 @@ module xsim_tb;
     rst_n   = 1'b1;
     presetn = 1'b1;
     $display("XSIM STEP resets released at %0t", $time);
-    @(negedge clk);
-    core_checking = 1'b1;
-    @(negedge pclk);
-    apb_checking = 1'b1;
+    fork
+      @(negedge clk) core_checking = 1'b1;
+      @(negedge pclk) apb_checking = 1'b1;
+    join_none
 
     cpl_ready    = 1'b1;
     hs_tready    = 1'b1;
@@ -93,12 +93,14 @@ module xsim_tb;
     iu_rel_ready = 1'b1;
 
     // IDLE THROUGH THE INDEX CLEAR
+    // The first rising edge after the release is edge 1, and the falling edge after edge n shows
+    // its outputs.
     cycles = 0;
     while (cycles < IDLE_CYCLES) begin
       @(negedge clk);
       cycles++;
       if (rd_ready === 1'b1 && cycles < IDLE_CYCLES) begin
-        $display("XSIM STEP rd_ready high after clk edge %0d from the release", cycles);
+        $display("XSIM STEP rd_ready rose at clk edge %0d after the release", cycles);
         repeat (IDLE_CYCLES - cycles) @(negedge clk);
         cycles = IDLE_CYCLES;
       end
