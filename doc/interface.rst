@@ -163,10 +163,11 @@ the index and the landing table as they stand in the unit's merge cycle.
 
 1. A landing entry holding the same unit, with a sector mask that shares a
    bit with the requested mask, makes the lookup wait. The lookup notes
-   every such entry at its first comparison and waits until each of them
-   has been cleared by its LAND. Entries opened after that first
-   comparison are not waited for, so a stream of writes to one sector
-   cannot hold a read back. Later units may pass a waiting lookup.
+   every such entry at its first merge and waits until each of them has
+   been cleared by its LAND. Entries opened after that first merge are not
+   waited for, so a stream of writes to one sector cannot hold a read
+   back. A LAND on the edge of the first merge counts as done. Later units
+   may pass a waiting lookup.
 2. A way whose entry is valid with the unit's tag is a hit. The fresh mask
    of the decision is the entry's fresh mask, and its buffer slot the
    entry's slot.
@@ -180,13 +181,16 @@ Sectors in the requested mask and the fresh mask are read from the buffer.
 The other requested sectors are read from media. A unit with no media
 sectors sends no map-table request.
 
-The decision lies between the descriptor's acceptance and the unit's first
-``mt_valid`` or ``bm_arvalid``. The testbench may take any index state that
-held in that window as the snapshot, provided that one state explains every
-sector of the unit and that no write which was open at the unit's first
-comparison, with an overlapping mask, was still open in that state. A write
-opened after the first comparison may still be open, and the unit then
-reads the data that the index held before that write lands.
+The first merge is not seen at the ports. It lies at least five cycles
+after the descriptor's acceptance and before the unit's first ``mt_valid``
+or ``bm_arvalid``, and a landing entry counts from four cycles after its
+OPEN transfers. The testbench may take any index state that held between
+the acceptance and that first ``mt_valid`` or ``bm_arvalid`` as the
+snapshot, provided that one state explains every sector of the unit and
+that no overlapping write whose landing entry was filled before the
+descriptor's acceptance is still open in that state. A write filled later
+may still be open, and the unit then reads the data that the index held
+before that write lands.
 
 Uncontended, the first unit of a descriptor raises ``mt_valid`` or
 ``bm_arvalid`` at most 8 cycles after the descriptor's acceptance, and an
