@@ -214,6 +214,7 @@ media return. A media tag is live from its request until the last beat of
 that return, and the redirector never sends a tag that is live. Tag bits
 6:0 name the unit's tracker entry and bit 7 is that entry's generation,
 which changes each time the entry is given to a unit that needs media.
+Its value after a reset is not specified.
 The entry itself is freed at the first media beat, and since returns never
 interleave, at most one freed entry can still have a live tag, the one of
 the return in progress, which its next holder's generation tells apart.
@@ -326,7 +327,8 @@ op      name    fields
 
 Other bits are reserved. The outgoing fields of LAND and EVICT give the
 slot that the named way holds before the update, as the write path knows
-it, and whether the way holds a valid unit at all.
+it, and whether the way holds a valid unit at all. With bit 75 clear
+nothing is released, whatever the index holds.
 
 - OPEN fills the landing entry with the unit, slot and mask four cycles
   after its transfer, once it has read the slot's held bit. From then on,

@@ -751,10 +751,10 @@ edge   prefixes                                      pins    length used       u
 west   ``rd_``, ``cpl_``, ``hs_``, ``clk``,          302     1,992 um          6.6
        ``rst_n``
 north  ``bm_``, ``mt_``                              268     1,234 um          4.6
-south  ``iu_``, ``apb_``, ``pclk``, ``presetn``,     225     1,234 um          5.5
+south  ``iu_``, ``apb_``, ``pclk``, ``presetn``,     237     1,234 um          5.2
        ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
-east   ``mr_``                                       157     3 x 275 um        5.3
+east   ``mr_``                                       158     3 x 275 um        5.2
 =====  ============================================  ======  ================  ===========
 
 The pin counts are taken from the interface note with 32 scan chains.
