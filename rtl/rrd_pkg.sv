@@ -2,7 +2,7 @@
 package rrd_pkg;
 
   // SIZES
-  localparam int TRACKER_ENTRIES = 102;         // planned 96, allowed 32 to 128; 102 places nearest 95,000 instances
+  localparam int TRACKER_ENTRIES = 96;          // planned 96, allowed 32 to 128; places nearest 95,000 instances
   localparam int TRACKER_ENTRY_WIDTH = 7;       // tracker entry number
   localparam int TAG_WIDTH       = 8;           // media tag, tracker entry and its generation bit
   localparam int SCAN_CHAINS     = 32;
