@@ -4,3 +4,6 @@
 # cannot close ends the run in time and is judged by its markers.
 export GLOBAL_ROUTE_ARGS =
 export DETAIL_ROUTE_ARGS = -droute_time_limit $(DRT_TIME_LIMIT)
+# Extraction keeps its result on a layout with router shorts left, so that a failed route still gets
+# its timing and markers reported.
+export EXTRACT_ARGS = -allow_connection_faults
