@@ -54,7 +54,7 @@ STAGE_COMMON = flow/common.tcl flow/settings/common.mk tools/tools.mk $(PLATFORM
 
 RUN_STAGE = mkdir -p $(FLOW_DIR)/logs && $(RUN_PNR) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(2).log
 
-.PHONY: all ci equiv test-checks check-constraints synth floorplan scan_swap power global_place scan_stitch detail_place report image check-floorplan \
+.PHONY: all ci signoff equiv test-checks check-constraints synth floorplan scan_swap power global_place scan_stitch detail_place report image check-floorplan \
         test-floorplan-check clean-flow versions
 
 all: report image check-floorplan
@@ -144,7 +144,25 @@ ci:
 	$(MAKE) check-constraints
 	signoff run signoff/rrd.toml --early $(FLOW_DIR)/6_detail_place.def --out $(CI_DIR)/early
 	$(MAKE) check-floorplan
+	$(MAKE) route
+	$(MAKE) check-route
 	$(MAKE) equiv
+
+# SIGN-OFF
+# Every stage from a clean checkout to the GDS, the IR feed points from the final DEF, the sign-off
+# command and the project's own checks. Each runs even when one before it fails, and the target fails
+# if any did.
+SIGNOFF_DIR ?= $(BUILD)/signoff
+signoff:
+	$(MAKE) synth
+	$(MAKE) final
+	DEF=$(FLOW_DIR)/final.def OUT=signoff/rrd_power.toml openroad -no_init -exit scripts/power_sources.tcl
+	status=0; \
+	signoff run signoff/rrd.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) trunk-audit TRUNK_AUDIT_DEF=$(FLOW_DIR)/final.def || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) xsim || status=1; \
+	exit $$status
 
 # CHECKS
 check-floorplan: $(FLOW_DIR)/6_detail_place.def
@@ -172,6 +190,9 @@ clean-flow:
 
 # CLOCK TREE STAGE
 include flow/cts.mk
+
+# ROUTING STAGES
+include flow/route.mk
 
 # SCAN SHIFT AND RESET SIMULATIONS
 include scripts/scan_shift.mk

@@ -395,6 +395,41 @@ proc flop_latency {corner} {
     [lindex $sorted [expr {$count / 100}]] [lindex $sorted [expr {$count - 1 - $count / 100}]]]
 }
 
+# Clock arrival at every register of one clock at one corner, clock gates aside: least, 1st percentile,
+# mean, 99th percentile, most and count. report_clock_skew reads the skew between a register and its
+# clock gate, so the spread over the registers is taken pin by pin.
+proc register_arrivals {clock corner} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered -cells] -filter "lib_pin_name == CLK"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in [setting CLOCK_GATE_CELLS]} {
+      continue
+    }
+    lappend arrivals [clock_arrival [get_full_name $pin] $corner]
+  }
+  set count [llength $arrivals]
+  if {$count == 0} {
+    error "clock report: no register on $clock"
+  }
+  set sorted [lsort -real $arrivals]
+  return [list [lindex $sorted 0] [lindex $sorted [expr {$count / 100}]] [expr {[tcl::mathop::+ {*}$sorted] / $count}] \
+    [lindex $sorted [expr {$count - 1 - $count / 100}]] [lindex $sorted end] $count]
+}
+
+proc report_register_arrivals {stage} {
+  set channel [open [report_file ${stage}_arrival.rpt] w]
+  puts $channel [format "%-9s %-5s %7s %7s %7s %7s %7s %7s %7s" clock corner least 1st_pct mean 99th_pct most spread registers]
+  foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+    foreach corner {slow fast} {
+      lassign [register_arrivals $clock $corner] least low mean high most count
+      puts $channel [format "%-9s %-5s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7d" $clock $corner $least $low $mean $high \
+        $most [expr {$most - $least}] $count]
+      puts [format "clock: %s at the %s corner arrives %.3f to %.3f ns at %d registers, spread %.3f (%.3f from 1st to 99th percentile)" \
+        $clock $corner $least $most $count [expr {$most - $least}] [expr {$high - $low}]]
+    }
+  }
+  close $channel
+}
+
 # TREE REPORT
 proc report_tree {stage} {
   set ports [list [setting CORE_CLOCK_PORT] [setting APB_CLOCK_PORT]]
@@ -427,6 +462,8 @@ proc report_tree {stage} {
     puts $channel [format "%8.3f %s" [lindex $row 1] [lindex $row 0]]
   }
   puts [format "cts: worst clock transition %.3f ns at %s" [lindex $worst 0 1] [lindex $worst 0 0]]
+  source [setting GRADE_TCL]
+  puts $channel [format "\nworst clock transition %.3f ns, grade limit %.2f ns" [lindex $worst 0 1] $grade_max_transition_clock]
   close $channel
 }
 

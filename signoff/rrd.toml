@@ -1,10 +1,13 @@
 include = ["signoff/rrd.limits.toml", "signoff/rrd_power.toml"]
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/rrd_top.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # MODES
 [[mode]]

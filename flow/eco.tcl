@@ -1,0 +1,67 @@
+source flow/common.tcl
+source flow/cts_common.tcl
+source flow/route_common.tcl
+
+load_routing_stage 9_detail_route
+set_layers
+extract_routed 10_eco_before
+report_stage_timing 10_eco_before
+
+# VIOLATIONS
+# The routed database is repaired only where setup, hold or an electrical limit fails on extracted
+# wires. A clean database passes through unchanged.
+set failing 0
+foreach corner {slow fast} {
+  if {[worst_slack -max -scene $corner] < [setting ECO_SETUP_MARGIN] || [worst_slack -min -scene $corner] < 0} {
+    set failing 1
+  }
+}
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+puts "eco: setup or hold failing $failing, $slew slew and $capacitance capacitance violations"
+
+if {$failing || $slew > 0 || $capacitance > 0} {
+  # REPAIR
+  # Cells move and grow only where repair touches them; the rest are locked in place.
+  remove_fillers
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  hold_clock_trees [clock_ports] 1
+  repair_design -slew_margin 0 -cap_margin 0 {*}[optional REPAIR_DESIGN_ARGS]
+  hold_control_trees 1
+  repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN] -skip_buffering -skip_buffer_removal
+  hold_control_trees 0
+  repair_hold [setting ECO_HOLD_MARGIN]
+  adopt_new_cells
+  adopt_cells_inside [setting ADOPTING_FENCES]
+  detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  hold_clock_trees [clock_ports] 0
+  check_placement -verbose
+  global_route -end_incremental
+
+  # ROUTE
+  filler_placement [setting FILL_CELLS]
+  global_connect
+  set markers [report_file 10_eco_drc.rpt]
+  detailed_route -output_drc $markers -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
+    -top_routing_layer [setting MAX_ROUTING_LAYER] -droute_end_iter [setting DRT_END_ITERATION] -verbose 1 \
+    {*}[optional DETAIL_ROUTE_ARGS]
+} else {
+  set markers [report_file 10_eco_drc.rpt]
+  file copy -force [report_file 9_route_drc.rpt] $markers
+}
+save_stage 10_eco
+
+# REPORTS
+report_routing 10_eco $markers
+extract_routed 10_eco
+report_stage_timing 10_eco

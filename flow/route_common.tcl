@@ -1,0 +1,153 @@
+# SESSION
+# Routing stages time both corners with the clocks propagated, as the clock tree stage left them.
+proc load_routing_stage {name} {
+  set_thread_count [setting NUM_CORES]
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [setting CTS_[string toupper $corner]_LIB_FILES] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db [setting FLOW_DIR]/$name.odb
+  set ::clock_tree_built 1
+  read_constraints
+  set_wire_rc -clock {*}[setting CTS_CLOCK_WIRE_RC]
+}
+
+proc clock_ports {} {
+  return [list [setting CORE_CLOCK_PORT] [setting APB_CLOCK_PORT]]
+}
+
+# Trunk nets on the grade's layers, leaf nets and data on the full stack.
+proc set_layers {} {
+  global grade_trunk_layers
+  source [setting GRADE_TCL]
+  set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
+    -clock [join $grade_trunk_layers -]
+}
+
+# SRAM HOLD
+# Repair gives the SRAM inputs HOLD_SLACK_MARGIN more than the rest, as at the clock tree stage.
+proc repair_hold {margin} {
+  set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == [setting SRAM_MASTER]" *] \
+    -filter "lib_pin_name == [setting SRAM_CLOCK_PIN]"]
+  set_clock_uncertainty -hold [expr {[setting CTS_HOLD_UNCERTAINTY] + [setting HOLD_SLACK_MARGIN]}] $sram_clocks
+  unset_dont_use [setting CTS_HOLD_CELLS]
+  repair_timing -hold -hold_margin $margin
+  unset_clock_uncertainty -hold $sram_clocks
+  set_dont_use [setting CTS_HOLD_CELLS]
+}
+
+# CELL CLASSES
+# Instances by the class of their master, counted from the database.
+proc cell_class {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    return macro
+  }
+  if {$name in [setting FILL_CELLS]} {
+    return fill
+  }
+  if {$name eq [setting ANTENNA_DIODE_CELL]} {
+    return antenna
+  }
+  if {$name in [setting CLOCK_GATE_CELLS]} {
+    return clock_gate
+  }
+  if {$name in [setting CTS_HOLD_CELLS] || [string match hold* [$inst getName]]} {
+    return hold
+  }
+  if {[string match {*tie*} $name]} {
+    return tie
+  }
+  foreach pin [setting CLOCK_PINS] {
+    if {[$master findMTerm $pin] ne "NULL"} {
+      return register
+    }
+  }
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {$clock} {
+    return clock_tree
+  }
+  if {[string match [setting BUFFER_CELLS] $name] || [string match [setting INVERTER_CELLS] $name]} {
+    return buffer
+  }
+  return logic
+}
+
+proc report_cell_classes {stage} {
+  set counts {}
+  set areas {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set class [cell_class $inst]
+    set master [$inst getMaster]
+    dict incr counts $class
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    dict set areas $class [expr {[dict exists $areas $class] ? [dict get $areas $class] + $area : $area}]
+  }
+  set out [open [report_file ${stage}_cells.rpt] w]
+  set total 0
+  foreach class [lsort [dict keys $counts]] {
+    puts $out [format "%-12s %8d %12.0f" $class [dict get $counts $class] [dict get $areas $class]]
+    incr total [dict get $counts $class]
+  }
+  puts $out [format "%-12s %8d" total $total]
+  close $out
+  puts "cells: $total instances, [join [lmap class [lsort [dict keys $counts]] { expr {"$class [dict get $counts $class]"} }] {, }]"
+}
+
+# ROUTING CHECKS
+# Markers in a report of the router's checker, one "violation type" entry each.
+proc route_markers {path} {
+  set channel [open $path r]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Signal and clock nets with two pins or more and no wire.
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr count
+      if {$count <= 20} {
+        puts "route: [$net getName] has no wire"
+      }
+    }
+  }
+  return $count
+}
+
+# The timer takes extracted parasitics from a SPEF file, the same at both corners.
+proc extract_routed {stage} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [setting RCX_RULES] {*}[optional EXTRACT_ARGS]
+  set spef [setting FLOW_DIR]/$stage.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  return $spef
+}
+
+# Summary of a routed stage for the route check: router markers, unrouted nets and antennas.
+proc report_routing {stage markers} {
+  set summary [open [report_file ${stage}_route.rpt] w]
+  puts $summary "router_violations [route_markers $markers]"
+  puts $summary "unrouted_nets [unrouted_nets]"
+  puts $summary "antenna_nets [check_antennas -report_file [report_file ${stage}_antenna.rpt]]"
+  close $summary
+}
