@@ -1241,8 +1241,9 @@
     stop_traffic();
   endtask
 
-  // Core reset asserted at every point of a core-register read. A read not yet answered at
-  // the assertion must end with PSLVERR and data 0 by the third pclk edge after it.
+  // Core reset asserted at every point of a core-register read. A read still open at the
+  // assertion ends by the third pclk edge after it, either with the value from before the
+  // reset or with PSLVERR and data 0, because the core's answer may still be crossing.
   task automatic core_reset_sweep();
     bit [31:0] value;
     bit error;
@@ -1250,6 +1251,8 @@
     bit abandoned;
     int length;
     real step = 3.7;
+    int normal = 0;
+    int refused = 0;
 
     wait_quiet(5000, "core reset sweep");
     register_write(REG_IRQ_ENABLE, 32'h155);
@@ -1286,9 +1289,14 @@
       join
       if (abandoned) sb.fail("core reset sweep: access abandoned");
       else if (u_apb.done_time > asserted && !answered) begin
-        if (!error || value != 0 || u_apb.done_time > third_edge + 0.01)
-          sb.fail($sformatf("core reset sweep: read open at the reset ends %0.1f ns later, after the third pclk edge at %0.1f ns, error %0d data %h",
-                            u_apb.done_time - asserted, third_edge - asserted, error, value));
+        if (u_apb.done_time > third_edge + 0.01)
+          sb.fail($sformatf("core reset sweep: read open at the reset ends %0.1f ns later, after the third pclk edge at %0.1f ns",
+                            u_apb.done_time - asserted, third_edge - asserted));
+        if (error ? value != 0 : value != {22'h0, enabled})
+          sb.fail($sformatf("core reset sweep: read open at the reset ends with error %0d data %h, expected data %h, or 0 with an error",
+                            error, value, {22'h0, enabled}));
+        if (error) refused++;
+        else normal++;
       end else if (error || value != {22'h0, enabled}) begin
         sb.fail($sformatf("core reset sweep: read before the reset gives error %0d data %h", error, value));
       end
@@ -1296,6 +1304,8 @@
       expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a reset in the sweep");
       register_write(REG_IRQ_ENABLE, 32'h155);
     end
+    $display("rrd_tb: core reset sweep, %0d reads open at the reset ended with their data and %0d with PSLVERR", normal,
+             refused);
   endtask
 
   // APB RESET
