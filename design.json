@@ -56,7 +56,9 @@
       "+test=stress",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=both_reset"
+      "+test=both_reset",
+      "+test=stress +seed=2",
+      "+test=errors +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

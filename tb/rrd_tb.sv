@@ -36,7 +36,7 @@ module rrd_tb;
   end
 
   initial begin
-    automatic rrd_random phase = new(plusarg_seed(), 20);
+    automatic rrd_random phase = new(20);
     pclk_offset = real'(phase.range(100, 9900)) / 1000.0;
     #(pclk_offset);
     forever #(PCLK_NS / 2.0) pclk = ~pclk;

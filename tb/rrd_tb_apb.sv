@@ -34,7 +34,7 @@ module rrd_tb_apb (
   realtime done_time = 0.0;
   longint unsigned accesses = 0;
 
-  initial random = new(plusarg_seed(), 12);
+  initial random = new(12);
 
   // ACCESS
   // idle < 0 draws the idle cycles before the setup phase. Waits counts the access cycles

@@ -34,9 +34,9 @@ module rrd_tb_buffer (
   longint unsigned address_rise = 0;
 
   initial begin
-    random = new(plusarg_seed(), 7);
-    ready_random = new(plusarg_seed(), 8);
-    data_random = new(plusarg_seed(), 9);
+    random = new(7);
+    ready_random = new(8);
+    data_random = new(9);
   end
 
   // One beat with an ID that has no burst outstanding.

@@ -19,8 +19,8 @@ module rrd_tb_host (
   longint unsigned beats = 0;
 
   initial begin
-    stream_random = new(plusarg_seed(), 10);
-    completion_random = new(plusarg_seed(), 11);
+    stream_random = new(10);
+    completion_random = new(11);
   end
 
   // The stream is taken before the completions of the same edge, so a completion that

@@ -41,9 +41,9 @@ module rrd_tb_media (
   longint unsigned request_rise = 0;
 
   initial begin
-    random = new(plusarg_seed(), 4);
-    ready_random = new(plusarg_seed(), 5);
-    return_random = new(plusarg_seed(), 6);
+    random = new(4);
+    ready_random = new(5);
+    return_random = new(6);
   end
 
   // A return of a tag that no unit waits for.

@@ -18,11 +18,14 @@ package rrd_tb_pkg;
   endfunction
 
   // RANDOM SOURCE
-  // A bench-owned generator keeps the stimulus of a seed the same in every simulator.
+  // A bench-owned generator keeps the stimulus of a seed the same in every simulator. The
+  // constructor reads the seed itself, because Verilator passed 0 for a plusarg function
+  // called in the argument list of new, so every seed ran the same stimulus.
   class rrd_random;
     bit [63:0] state;
 
-    function new(int seed, int stream);
+    function new(int stream);
+      int seed = plusarg_seed();
       state = mix64({32'(seed), 32'(stream)} ^ 64'h2545F4914F6CDD1D);
       if (state == 0) state = 1;
     endfunction

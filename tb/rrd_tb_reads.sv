@@ -16,7 +16,7 @@ module rrd_tb_reads (
   rrd_desc current = null;
   int generated = 0;
 
-  initial random = new(plusarg_seed(), 1);
+  initial random = new(1);
 
   function automatic void send(rrd_desc d);
     pending.push_back(d);

@@ -187,7 +187,7 @@
 
   // BACKGROUND REGISTER READS
   initial begin
-    apb_random = new(plusarg_seed(), 22);
+    apb_random = new(22);
     forever begin
       ptick(1);
       if (cfg.apb_auto && core_up && apb_up) begin
@@ -370,7 +370,7 @@
   // MAIN
   initial begin
     string name;
-    test_random = new(plusarg_seed(), 21);
+    test_random = new(21);
     if ($value$plusargs("test=%s", name)) cfg.test = name;
     trace = $test$plusargs("trace");
     cfg.seed = plusarg_seed();

@@ -47,8 +47,8 @@ module rrd_tb_write (
   bit [63:0] reopen_data = 0;
 
   initial begin
-    random = new(plusarg_seed(), 2);
-    release_random = new(plusarg_seed(), 3);
+    random = new(2);
+    release_random = new(3);
     reset_slots();
   end
 
