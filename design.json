@@ -58,7 +58,9 @@
       "+test=apb_reset",
       "+test=both_reset",
       "+test=stress +seed=2",
-      "+test=errors +seed=2"
+      "+test=errors +seed=2",
+      "+test=tags",
+      "+test=updates"
     ]
   },
   "spec": "doc/plan.rst",

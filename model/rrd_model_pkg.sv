@@ -52,10 +52,12 @@ package rrd_model_pkg;
     set_t      ways;
   } set_version_t;
 
+  // One accepted write of a unit, from the version of its OPEN to that of its LAND.
   typedef struct packed {
-    bit [31:0] version;
-    bit [7:0]  mask;                            // union of the open landing masks of one unit
-  } landing_version_t;
+    bit [7:0]  mask;
+    bit [31:0] opened;
+    bit [31:0] closed;                          // all ones while open
+  } write_t;
 
   typedef struct packed {
     bit        open;
@@ -76,7 +78,9 @@ package rrd_model_pkg;
 
   typedef decision_t decision_queue_t[$];
   typedef set_version_t set_history_t[$];
-  typedef landing_version_t landing_history_t[$];
+  typedef write_t write_history_t[$];
+
+  localparam bit [31:0] STILL_OPEN = 32'hFFFF_FFFF;
 
   // DESCRIPTOR AND UPDATE ENCODING
   function automatic bit [36:0] unit_of(bit [39:0] sector_address);
@@ -223,7 +227,8 @@ package rrd_model_pkg;
     bit [31:0]        version;                  // updates accepted so far
     longint unsigned  version_cycle [$];        // acceptance cycle of update v at index v-1
     set_history_t     set_history [SETS];
-    landing_history_t landing_history [bit [36:0]];
+    write_history_t   write_history [bit [36:0]];
+    int               landing_write [LANDINGS]; // place of each open entry's write in its history
 
     function new();
       foreach (slot_generation[i]) slot_generation[i] = 0;
@@ -240,7 +245,7 @@ package rrd_model_pkg;
       foreach (slot_state[i]) slot_state[i] = SLOT_FREE;
       inject = 0;
       release_count = 0;
-      landing_history.delete();
+      write_history.delete();
       entry.version = version;
       entry.ways = '0;
       foreach (set_history[s]) begin
@@ -257,21 +262,31 @@ package rrd_model_pkg;
       set_history[set].push_back(entry);
     endfunction
 
-    function bit [7:0] landing_union(bit [36:0] unit);
-      bit [7:0] mask = 0;
-      foreach (landing[e]) if (landing[e].open && landing[e].unit == unit) mask |= landing[e].mask;
-      return mask;
+    function void record_open(int entry, bit [36:0] unit, bit [7:0] mask);
+      write_t write;
+      write.mask = mask;
+      write.opened = version;
+      write.closed = STILL_OPEN;
+      landing_write[entry] = write_history[unit].size();
+      write_history[unit].push_back(write);
     endfunction
 
-    function void record_landing(bit [36:0] unit);
-      landing_version_t entry;
-      entry.version = version;
-      entry.mask = landing_union(unit);
-      landing_history[unit].push_back(entry);
+    function void record_land(int entry, bit [36:0] unit);
+      write_history[unit][landing_write[entry]].closed = version;
     endfunction
 
     function int find_way(bit [8:0] set, bit [27:0] tag);
       for (int w = 0; w < WAYS; w++) if (index[set][w].valid && index[set][w].tag == tag) return w;
+      return -1;
+    endfunction
+
+    // A LAND or EVICT takes an uncorrectable word as invalid for its checks.
+    function bit way_valid(bit [8:0] set, int way);
+      return index[set][way].valid && index[set][way].fault != FAULT_DOUBLE;
+    endfunction
+
+    function int find_checked_way(bit [8:0] set, bit [27:0] tag);
+      for (int w = 0; w < WAYS; w++) if (way_valid(set, w) && index[set][w].tag == tag) return w;
       return -1;
     endfunction
 
@@ -303,7 +318,7 @@ package rrd_model_pkg;
             landing[entry] = '{open: 1'b1, unit: unit, slot: slot, mask: mask};
             slot_state[slot] = SLOT_OPEN;
             slot_generation[slot]++;
-            record_landing(unit);
+            record_open(entry, unit, mask);
           end
         end
         OP_LAND: begin
@@ -317,10 +332,11 @@ package rrd_model_pkg;
           end else begin
             bit [36:0] unit = landing[entry].unit;
             bit [8:0] set = unit[8:0];
-            int held = find_way(set, tag);
-            if (index[set][way].valid && index[set][way].tag != tag) error = ERR_LAND_WAY;
+            int held = find_checked_way(set, tag);
+            if (way_valid(set, way) && index[set][way].tag != tag) error = ERR_LAND_WAY;
             else if (held >= 0 && held != way) error = ERR_LAND_WAY;
             else begin
+              if (set_has_double(set)) error = ERR_INDEX;
               if (index[set][way].valid) take_out(index[set][way].slot);
               index[set][way] = '{valid: 1'b1, tag: tag, slot: slot, fresh: fresh,
                                   generation: slot_generation[slot],
@@ -329,13 +345,14 @@ package rrd_model_pkg;
               slot_state[slot] = SLOT_INDEX;
               landing[entry] = '0;
               record_set(set);
-              record_landing(unit);
+              record_land(entry, unit);
             end
           end
         end
         OP_EVICT: begin
           bit [8:0] set = data[10:2];
           int way = data[12:11];
+          if (set_has_double(set)) error = ERR_INDEX;
           if (index[set][way].valid) take_out(index[set][way].slot);
           index[set][way] = '0;
           record_set(set);
@@ -390,21 +407,27 @@ package rrd_model_pkg;
       return set_history[set][0].ways;
     endfunction
 
-    function bit [7:0] landing_at(bit [36:0] unit, bit [31:0] at);
-      if (!landing_history.exists(unit)) return 8'h00;
-      for (int i = landing_history[unit].size() - 1; i >= 0; i--)
-        if (landing_history[unit][i].version <= at) return landing_history[unit][i].mask;
-      return 8'h00;
+    // A state is ruled out for a lookup while a write that was open at its first comparison,
+    // with an overlapping mask, is still open. The first comparison can be as early as the
+    // version first, so only writes open then are taken, and later ones may still be open.
+    function bit write_pending(bit [36:0] unit, bit [7:0] requested, bit [31:0] first, bit [31:0] at);
+      if (!write_history.exists(unit)) return 1'b0;
+      foreach (write_history[unit][i]) begin
+        write_t write = write_history[unit][i];
+        if ((write.mask & requested) != 0 && write.opened <= first && write.closed > first && write.closed > at)
+          return 1'b1;
+      end
+      return 1'b0;
     endfunction
 
-    function decision_t decide(bit [36:0] unit, bit [7:0] requested, bit [31:0] at);
+    function decision_t decide(bit [36:0] unit, bit [7:0] requested, bit [31:0] first, bit [31:0] at);
       decision_t decision = '0;
       set_t ways = set_at(unit[8:0], at);
       int hits = 0;
       int hit_way = 0;
       bit double = 0;
       decision.version = at;
-      decision.waits = (landing_at(unit, at) & requested) != 0;
+      decision.waits = write_pending(unit, requested, first, at);
       for (int w = 0; w < WAYS; w++) begin
         if (ways[w].fault == FAULT_DOUBLE) double = 1'b1;
         if (ways[w].fault == FAULT_SINGLE) decision.corrected = 1'b1;
@@ -422,7 +445,7 @@ package rrd_model_pkg;
       return decision;
     endfunction
 
-    // Every distinct state of the unit's set and landing entries between two versions.
+    // Every distinct state of the unit's set and writes between two versions.
     function decision_queue_t decisions(bit [36:0] unit, bit [7:0] requested, bit [31:0] low, bit [31:0] high);
       decision_queue_t result;
       bit [31:0] points [$];
@@ -431,11 +454,11 @@ package rrd_model_pkg;
       for (int i = 0; i < set_history[set].size(); i++)
         if (set_history[set][i].version > low && set_history[set][i].version <= high)
           points.push_back(set_history[set][i].version);
-      if (landing_history.exists(unit))
-        for (int i = 0; i < landing_history[unit].size(); i++)
-          if (landing_history[unit][i].version > low && landing_history[unit][i].version <= high)
-            points.push_back(landing_history[unit][i].version);
-      foreach (points[i]) result.push_back(decide(unit, requested, points[i]));
+      if (write_history.exists(unit))
+        foreach (write_history[unit][i])
+          if (write_history[unit][i].closed > low && write_history[unit][i].closed <= high)
+            points.push_back(write_history[unit][i].closed);
+      foreach (points[i]) result.push_back(decide(unit, requested, low, points[i]));
       return result;
     endfunction
 

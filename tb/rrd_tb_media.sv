@@ -25,11 +25,11 @@ module rrd_tb_media (
   rrd_media_request active = null;
   bit returning = 0;                           // a return is chosen and on the link
   int choice = 0;
-  bit [6:0] stray_tags [$];
+  media_tag_t stray_tags [$];
   bit [7:0] stray_masks [$];
   bit stray = 0;
   bit [36:0] unit = 0;
-  bit [6:0] tag = 0;
+  media_tag_t tag = 0;
   bit [23:0] serial = 0;
   bit [7:0] left = 0;
   int sector = 0;
@@ -47,7 +47,7 @@ module rrd_tb_media (
   end
 
   // A return of a tag that no unit waits for.
-  function automatic void send_stray(bit [6:0] stray_tag, bit [7:0] mask);
+  function automatic void send_stray(media_tag_t stray_tag, bit [7:0] mask);
     stray_tags.push_back(stray_tag);
     stray_masks.push_back(mask);
   endfunction
@@ -72,6 +72,7 @@ module rrd_tb_media (
   function automatic int pick();
     int choice = -1;
     int ready [$];
+    if (cfg.media_hold) return -1;
     foreach (pending[i]) if (pending[i].ready_at <= cycle) ready.push_back(i);
     if (ready.size() == 0) return -1;
     if (cfg.media_any_order) return ready[return_random.range(0, ready.size() - 1)];
@@ -122,10 +123,7 @@ module rrd_tb_media (
           beat = 0;
           if (left == 0) begin
             if (stray) sb.error_must[ERR_MEDIA_TAG] = 1'b1;
-            else begin
-              active.finished = 1'b1;
-              active.finish_cycle = cycle;
-            end
+            else sb.media_finished(active, cycle);
             active = null;
             returning = 0;
             stray = 0;
@@ -170,7 +168,10 @@ module rrd_tb_media (
         start_sector();
       end
 
-      if (returning) begin
+      // A beat that is not yet offered may be held back, so that a return lasts long.
+      if (returning && cfg.media_beat_gap > 0 && !(mr_valid && !mr_ready) && return_random.chance(cfg.media_beat_gap)) begin
+        mr_valid <= 1'b0;
+      end else if (returning) begin
         mr_valid <= 1'b1;
         mr_data <= media_beat(unit, 3'(sector), 5'(beat), serial);
         mr_tag <= tag;
@@ -180,7 +181,7 @@ module rrd_tb_media (
       end else begin
         mr_valid <= 1'b0;
         mr_data <= {return_random.next(), return_random.next()};
-        mr_tag <= 7'(return_random.next());
+        mr_tag <= media_tag_t'(return_random.next());
         mr_sector <= 3'(return_random.next());
         mr_last <= 1'(return_random.next());
         mr_guard <= 16'(return_random.next());

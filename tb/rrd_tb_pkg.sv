@@ -5,6 +5,10 @@ package rrd_tb_pkg;
   localparam int TRACKER_ENTRIES = rrd_pkg::TRACKER_ENTRIES;
   localparam int ERROR_LIMIT     = 20;
 
+  // MEDIA TAG
+  localparam int MEDIA_TAG_BITS = 7;
+  typedef bit [MEDIA_TAG_BITS-1:0] media_tag_t;
+
   longint unsigned cycle = 0;                   // core clock edges since time 0
   bit checks_on = 1'b0;                         // set once the first reset has acted
   bit core_up = 1'b0;                           // rst_n high
@@ -72,7 +76,9 @@ package rrd_tb_pkg;
     int media_latency_min = 40;
     int media_latency_max = 40;
     bit media_any_order;
+    bit media_hold;                             // no return starts
     int media_gap = 0;                          // percent chance of idle cycles between returns
+    int media_beat_gap = 0;                     // percent of idle cycles inside a return
     int media_guard_error = 0;                  // per mille of sectors
 
     int buffer_latency_min = 2;
@@ -126,6 +132,7 @@ package rrd_tb_pkg;
     bit              accepted;
     bit              completed;
     int              units_done;
+    int              units_hit;                 // units with sectors from the buffer
     bit              bad;
     bit              index_error_must;
     bit              index_error_may;
@@ -139,7 +146,7 @@ package rrd_tb_pkg;
     int              serial;
     bit [36:0]       unit;
     bit [7:0]        mask;
-    bit [6:0]        tag;
+    media_tag_t      tag;
     longint unsigned rise;
     longint unsigned accept;
     longint unsigned ready_at;
@@ -203,8 +210,11 @@ package rrd_tb_pkg;
     rrd_unit units [bit [29:0]];
 
     rrd_media_request media [int];
-    int media_waiting [bit [6:0]];
+    int media_waiting [media_tag_t];
+    int media_live [media_tag_t];               // request sent, last beat of its return not yet
     int media_serial;
+    int return_serial = -1;                     // return on the link
+    int tags_retaken;                           // requests for the entry of the return on the link
     longint unsigned media_accepts [$];
 
     rrd_buffer_read reads [int];
@@ -257,6 +267,8 @@ package rrd_tb_pkg;
       foreach (queue_order[q]) queue_order[q].delete();
       units.delete();
       media_waiting.delete();
+      media_live.delete();
+      return_serial = -1;
       media.delete();
       reads.delete();
       reads_open.delete();
@@ -310,16 +322,20 @@ package rrd_tb_pkg;
       r.serial = media_serial++;
       r.unit = request[36:0];
       r.mask = request[44:37];
-      r.tag = request[51:45];
+      r.tag = request[45 +: MEDIA_TAG_BITS];
       r.rise = rise;
       r.accept = at;
-      if (request[63:52] != 0) fail($sformatf("mt_req reserved bits %h", request[63:52]));
+      if (request[63:45+MEDIA_TAG_BITS] != 0) fail($sformatf("mt_req reserved bits %h", request[63:45+MEDIA_TAG_BITS]));
       if (r.mask == 0) fail($sformatf("map-table request for unit %h with an empty media mask", r.unit));
-      if (r.tag >= TRACKER_ENTRIES) fail($sformatf("media tag %0d names no tracker entry", r.tag));
-      if (media_waiting.exists(r.tag))
-        fail($sformatf("media tag %0d reused while serial %0d still waits", r.tag, media_waiting[r.tag]));
-      note($sformatf("mt serial %0d unit %h mask %b tag %0d", r.serial, r.unit, r.mask, r.tag));
+      if (r.tag[6:0] >= TRACKER_ENTRIES) fail($sformatf("media tag %h names no tracker entry", r.tag));
+      if (media_live.exists(r.tag))
+        fail($sformatf("media tag %h sent while live: the return of request %0d has not ended", r.tag,
+                       media_live[r.tag]));
+      if (return_serial >= 0 && media.exists(return_serial) && media[return_serial].tag[6:0] == r.tag[6:0])
+        tags_retaken++;
+      note($sformatf("mt serial %0d unit %h mask %b tag %h", r.serial, r.unit, r.mask, r.tag));
       media_waiting[r.tag] = r.serial;
+      media_live[r.tag] = r.serial;
       media[r.serial] = r;
       media_accepts.push_back(at);
       last_progress = at;
@@ -331,8 +347,16 @@ package rrd_tb_pkg;
       r.first_beat = at;
       note($sformatf("mr serial %0d first beat", r.serial));
       if (media_waiting.exists(r.tag) && media_waiting[r.tag] == r.serial) media_waiting.delete(r.tag);
+      return_serial = r.serial;
       occupancy_start.push_back(at);
       last_progress = at;
+    endfunction
+
+    function void media_finished(rrd_media_request r, longint unsigned at);
+      r.finished = 1'b1;
+      r.finish_cycle = at;
+      if (media_live.exists(r.tag) && media_live[r.tag] == r.serial) media_live.delete(r.tag);
+      return_serial = -1;
     endfunction
 
     // BUFFER READS
@@ -625,6 +649,7 @@ package rrd_tb_pkg;
       // counters and figures
       units_decided++;
       if (u.buffer != 0) units_hit++;
+      if (u.buffer != 0) d.units_hit++;
       if (u.buffer != 0 && u.media != 0) units_partial++;
       if (u.bad != 0) d.bad = 1'b1;
       if (u.index == 0) d.first_latency = int'(request_cycle - d.accept_cycle);

@@ -387,6 +387,8 @@
       "core_reset": test_core_reset();
       "apb_reset":  test_apb_reset();
       "both_reset": test_both_reset();
+      "tags":       test_tags();
+      "updates":    test_updates();
       default:      sb.fail($sformatf("unknown test %s", cfg.test));
     endcase
     final_checks();
@@ -946,6 +948,202 @@
     expect_errors(10'h000, "T5");
   endtask
 
+  // TAGS
+  // Every return is held until the tracker is full of all-miss units and more descriptors
+  // wait, then the returns come slowly. An entry freed at a first media beat is taken again,
+  // by a miss unit or by all-fresh units in turn, while its old return is still on the link.
+  task automatic test_tags();
+    bit [10:0] slot;
+    int requests;
+    rrd_desc list [$];
+
+    cycle_limit = 150000;
+    cfg.media_latency_min = 20;
+    cfg.media_latency_max = 20;
+    cfg.write_units = 8;
+    for (int k = 0; k < 8; k++) land_unit(cfg.pool_unit(k), 8'hFF, -1, slot);
+
+    cfg.media_hold = 1;
+    requests = sb.media_accepts.size();
+    for (int i = 0; i < 32; i++) begin
+      if (i >= 20 && i % 3 != 0)
+        list.push_back(read({cfg.pool_unit(test_random.range(0, 6)), 3'd0}, 16, i % 8));
+      else
+        list.push_back(read({cfg.miss_base + 37'(i * 64 + test_random.range(0, 32)), 3'(test_random.range(0, 7))},
+                            test_random.range(25, 40), i % 8));
+    end
+    wait_requests(requests + T, 3000, "tags, tracker filled");
+    tick(50);
+    if (rd_ready === 1'b1) sb.fail("tags: rd_ready high with every tracker entry waiting for media");
+
+    cfg.media_beat_gap = 70;
+    cfg.media_hold = 0;
+    tick(4000);
+    cfg.media_beat_gap = 10;
+    foreach (list[i]) wait_desc(list[i], 60000, "tags");
+    $display("rrd_tb: tags, %0d map-table requests named the entry of the return on the link", sb.tags_retaken);
+    if (sb.tags_retaken == 0) sb.fail("tags: no entry was taken again during its return");
+    cfg.media_beat_gap = 0;
+  endtask
+
+  // UPDATES
+  task automatic test_updates();
+    cycle_limit = 100000;
+    cfg.media_latency_min = 40;
+    cfg.media_latency_max = 40;
+    register_write(REG_IRQ_ENABLE, 32'h3FF);
+    updates_evict_then_land(0);
+    updates_evict_then_land(1);
+    updates_rewritten_sector();
+    updates_evict_double();
+  endtask
+
+  // EVICT of a way with the LAND of another unit into it as the next update. A read of the
+  // new unit hits its slot and the evicted slot is released once, also when a read of the
+  // evicted unit still holds it.
+  task automatic updates_evict_then_land(bit in_flight);
+    bit [36:0] unit = cfg.pool_unit(500 + 2 * in_flight);
+    bit [36:0] other = unit + 37'd512;
+    bit [10:0] old_slot;
+    bit [10:0] new_slot;
+    int entry;
+    bit [63:0] list [$];
+    int errors [$];
+    longint unsigned at [$];
+    rrd_desc evicted_read = null;
+    rrd_desc d;
+
+    land_unit(unit, 8'hFF, 0, old_slot);
+    new_slot = u_write.take_slot();
+    entry = u_write.free_landing();
+    open_entry(entry, other, new_slot, 8'hFF, -1, "evict then land, open");
+    tick(8);
+    if (in_flight) begin
+      cfg.ar_stall = 150;
+      evicted_read = read_unit(unit, 0);
+      while (!evicted_read.accepted) tick(1);
+      tick(12);
+    end
+
+    list.push_back(evict_update(unit[8:0], 0, 51'(test_random.next())));
+    list.push_back(land_update(entry, 0, other[36:9], new_slot, 8'hFF, 8'(test_random.next())));
+    u_write.update_burst(list, errors, at);
+    if (errors[0] != -1 || errors[1] != -1)
+      sb.fail($sformatf("evict then land: the model gives ERROR bits %0d and %0d", errors[0], errors[1]));
+    if (at[1] > at[0] + UPDATE_CYCLES + 2)
+      sb.fail($sformatf("evict then land: LAND taken %0d cycles after the EVICT", at[1] - at[0]));
+
+    d = read_unit(other, 1);
+    wait_desc(d, 2000, "evict then land, read of the landed unit");
+    if (d.units_hit != 1) sb.fail("evict then land: the read of the landed unit did not hit");
+    if (evicted_read != null) wait_desc(evicted_read, 3000, "evict then land, read of the evicted unit");
+    wait_quiet(5000, "evict then land");
+    if (sb.model.slot_state[old_slot] != SLOT_FREE)
+      sb.fail($sformatf("evict then land: slot %0d is %s", old_slot, sb.model.slot_state[old_slot].name()));
+    expect_errors(10'h000, "evict then land");
+  endtask
+
+  // EVICT of a way whose word holds a double error. The EVICT flags the index error and its
+  // slot still comes back, so the write path can open it again.
+  task automatic updates_evict_double();
+    bit [36:0] unit = cfg.pool_unit(510);
+    bit [10:0] slot;
+    int waited = 0;
+    int entry;
+    rrd_desc d;
+
+    register_write(REG_INJECT, 32'h2);
+    land_unit(unit, 8'hFF, 2, slot);
+    expect_register(REG_INJECT, 32'h0, "evict double, INJECT after the LAND");
+    evict_way(unit[8:0], 2, ERR_INDEX, "evict double");
+    while (sb.model.slot_state[slot] != SLOT_FREE && waited < 300) begin
+      tick(1);
+      waited++;
+    end
+    if (waited == 300) sb.fail($sformatf("evict double: slot %0d not released 300 cycles after the EVICT", slot));
+    expect_errors(10'h020, "evict double");
+
+    void'(u_write.take_named_slot(slot));
+    entry = u_write.free_landing();
+    open_entry(entry, unit, slot, 8'hFF, -1, "evict double, OPEN of the evicted slot");
+    land_entry(entry, 2, unit, slot, 8'hFF, -1, "evict double, LAND");
+    d = read_unit(unit, 2);
+    wait_desc(d, 2000, "evict double, read");
+    if (d.units_hit != 1) sb.fail("evict double: the unit landed again does not hit");
+    wait_quiet(5000, "evict double");
+    expect_errors(10'h000, "evict double, after the OPEN");
+  endtask
+
+  // A read of a sector that the write path lands and opens again round after round waits
+  // only for the write that was open at its first comparison. Once that write has landed,
+  // its index write and landing clear take UPDATE_CYCLES, and the replayed lookup takes the
+  // 8 cycles of an uncontended one. The OPEN that follows the LAND and the release of the
+  // older slot may each hold the index for two cycles and replay the lookup once more, so
+  // 6 cycles each. The second LAND comes at least 60 cycles after its OPEN, well past that.
+  localparam int REWRITE_BOUND = UPDATE_CYCLES + 8 + 2 * 6;
+
+  task automatic updates_rewritten_sector();
+    bit [36:0] unit = cfg.pool_unit(520);
+    int way = 1;
+    int rounds = 12;
+    bit [10:0] slot;
+    longint unsigned lands [$];
+    longint unsigned decided = 0;
+    bit watching = 1;
+    int errors [$];
+    longint unsigned at [$];
+    rrd_desc d;
+
+    slot = u_write.take_slot();
+    open_entry(24, unit, slot, 8'h01, -1, "rewritten sector, first OPEN");
+    tick(8);
+    d = read_sectors(unit, 0, 1, 3);
+    fork
+      begin
+        while (!d.accepted) tick(1);
+        while (watching && decided == 0) begin
+          if (mt_valid === 1'b1 || bm_arvalid === 1'b1) decided = cycle;
+          tick(1);
+        end
+      end
+    join_none
+    tick(60);
+    if (decided != 0) sb.fail("rewritten sector: the read did not wait for the write open at its first comparison");
+
+    for (int round = 0; round < rounds; round++) begin
+      bit [10:0] next = u_write.take_slot();
+      bit [63:0] list [$];
+      list.push_back(land_update(24 + round % 2, way, unit[36:9], slot, 8'h01, 8'(test_random.next())));
+      list.push_back(open_update(24 + (round + 1) % 2, unit, next, 8'h01, 9'(test_random.next())));
+      u_write.update_burst(list, errors, at);
+      if (errors[0] != -1 || errors[1] != -1)
+        sb.fail($sformatf("rewritten sector: round %0d gives ERROR bits %0d and %0d in the model", round, errors[0],
+                          errors[1]));
+      if (at[1] > at[0] + UPDATE_CYCLES + 2)
+        sb.fail($sformatf("rewritten sector: OPEN taken %0d cycles after the LAND", at[1] - at[0]));
+      lands.push_back(at[0]);
+      slot = next;
+      tick(round == 0 ? 60 : test_random.range(0, 30));
+    end
+    if (!d.completed) sb.fail($sformatf("rewritten sector: the read is not complete after %0d rewrites of its sector",
+                                        rounds));
+    land_entry(24 + rounds % 2, way, unit, slot, 8'h01, -1, "rewritten sector, last LAND");
+    lands.push_back(u_write.last_accept);
+    wait_desc(d, 2000, "rewritten sector");
+    watching = 0;
+
+    if (decided == 0 || decided > lands[0] + REWRITE_BOUND) begin
+      int later = 0;
+      foreach (lands[i]) if (i > 0 && (decided == 0 || lands[i] < decided)) later++;
+      sb.fail($sformatf("rewritten sector: the read decided %0d cycles after the first LAND, bound %0d, after %0d later LANDs",
+                        decided == 0 ? -1 : longint'(decided - lands[0]), REWRITE_BOUND, later));
+    end else begin
+      $display("rrd_tb: rewritten sector, the read decided %0d cycles after the first LAND", decided - lands[0]);
+    end
+    wait_quiet(5000, "rewritten sector");
+    expect_errors(10'h000, "rewritten sector");
+  endtask
+
   // ERRORS
   task automatic test_errors();
     bit [36:0] single = cfg.pool_unit(200);
@@ -1038,8 +1236,8 @@
 
     // returns that nobody waits for
     wait_quiet(5000, "stray returns");
-    u_media.send_stray(7'(T), 8'h01);
-    u_media.send_stray(7'(T - 1), 8'h06);
+    u_media.send_stray(media_tag_t'(T), 8'h01);
+    u_media.send_stray(media_tag_t'(T - 1), 8'h06);
     wait_quiet(5000, "stray media returns");
     expect_errors(10'h100, "media tag that names no waiting unit");
     u_buffer.send_stray(3'd3);
@@ -1190,7 +1388,7 @@
     cfg.release_ready = 100;
     cfg.media_latency_min = 20;
     cfg.media_latency_max = 20;
-    u_media.send_stray(7'd3, 8'h01);
+    u_media.send_stray(media_tag_t'(3), 8'h01);
     u_buffer.send_stray(3'd2);
     d = read_unit(held, 1);
     if (!u_write.take_named_slot(11'd5)) sb.fail("core reset: slot 5 not free after the reset");

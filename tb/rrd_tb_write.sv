@@ -30,6 +30,7 @@ module rrd_tb_write (
   longint unsigned land_at [LANDINGS];
   directed_t directed [$];
   int results [$];
+  longint unsigned result_cycles [$];
   directed_t current;
   bit busy = 1'b0;
   bit busy_directed = 1'b0;
@@ -63,7 +64,31 @@ module rrd_tb_write (
     directed.push_back('{data: data, not_before: not_before, quiet: 1'b0, release_step: release_step});
     while (results.size() == 0 && epoch == start) begin @(posedge clk); #0.1; end
     if (epoch != start) error = -2;
-    else error = results.pop_front();
+    else begin
+      error = results.pop_front();
+      void'(result_cycles.pop_front());
+    end
+  endtask
+
+  // Offers the updates one after another, each as soon as iu_ready takes the one before,
+  // and returns their ERROR bits and acceptance cycles.
+  task automatic update_burst(input bit [63:0] list [$], output int errors [$], output longint unsigned at [$]);
+    int start = epoch;
+    errors.delete();
+    at.delete();
+    foreach (list[i]) directed.push_back('{data: list[i], not_before: 0, quiet: 1'b0, release_step: -1});
+    while (errors.size() < list.size() && epoch == start) begin
+      @(posedge clk);
+      #0.1;
+      while (results.size() != 0) begin
+        errors.push_back(results.pop_front());
+        at.push_back(result_cycles.pop_front());
+      end
+    end
+    while (errors.size() < list.size()) begin
+      errors.push_back(-2);
+      at.push_back(0);
+    end
   endtask
 
   // Returns the ERROR bit that the update must set, -1 for none, or -2 when a core reset
@@ -163,6 +188,7 @@ module rrd_tb_write (
       cleared = 0;
       directed.delete();
       results.delete();
+      result_cycles.delete();
       release_budget = 0;
       release_pulse = 0;
       reopen_slot = -1;
@@ -201,7 +227,10 @@ module rrd_tb_write (
         last_index_update = cycle;
         if (iu_data[1:0] == OP_OPEN && error < 0) land_at[iu_data[6:2]] =
           busy_directed ? 0 : cycle + longint'(random.range(cfg.write_hold_min, cfg.write_hold_max));
-        if (busy_directed && !current.quiet) results.push_back(error);
+        if (busy_directed && !current.quiet) begin
+          results.push_back(error);
+          result_cycles.push_back(cycle);
+        end
         else if (error >= 0) sb.fail($sformatf("update %h sets ERROR bit %0d", iu_data, error));
         busy = 0;
         busy_directed = 0;
