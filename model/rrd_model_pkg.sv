@@ -12,6 +12,9 @@ package rrd_model_pkg;
   localparam int UPDATE_CYCLES = 5;
 
   // UPDATE FIELDS
+  localparam int UPDATE_BITS = 76;
+  typedef bit [UPDATE_BITS-1:0] update_t;
+
   localparam bit [1:0] OP_NONE  = 2'd0;
   localparam bit [1:0] OP_OPEN  = 2'd1;
   localparam bit [1:0] OP_LAND  = 2'd2;
@@ -109,18 +112,26 @@ package rrd_model_pkg;
     return {reserved, command_tag, queue, count, first};
   endfunction
 
-  function automatic bit [63:0] open_update(int entry, bit [36:0] unit, bit [10:0] slot, bit [7:0] mask,
-                                            bit [8:0] reserved);
+  // LAND and EVICT leave the outgoing slot (74:64) and its valid bit (75) clear, for the
+  // write path to fill from what it knows the way holds.
+  function automatic update_t open_update(int entry, bit [36:0] unit, bit [10:0] slot, bit [7:0] mask,
+                                          bit [12:0] reserved);
     return {reserved, mask, slot, unit, 5'(entry), OP_OPEN};
   endfunction
 
-  function automatic bit [63:0] land_update(int entry, int way, bit [27:0] tag, bit [10:0] slot,
-                                            bit [7:0] fresh, bit [7:0] reserved);
-    return {reserved, fresh, slot, tag, 2'(way), 5'(entry), OP_LAND};
+  function automatic update_t land_update(int entry, int way, bit [27:0] tag, bit [10:0] slot,
+                                          bit [7:0] fresh, bit [7:0] reserved);
+    return {1'b0, 11'h0, reserved, fresh, slot, tag, 2'(way), 5'(entry), OP_LAND};
   endfunction
 
-  function automatic bit [63:0] evict_update(bit [8:0] set, int way, bit [50:0] reserved);
-    return {reserved, 2'(way), set, OP_EVICT};
+  function automatic update_t evict_update(bit [8:0] set, int way, bit [50:0] reserved);
+    return {1'b0, 11'h0, reserved, 2'(way), set, OP_EVICT};
+  endfunction
+
+  function automatic update_t with_outgoing(update_t data, bit valid, bit [10:0] slot);
+    data[75] = valid;
+    data[74:64] = slot;
+    return data;
   endfunction
 
   // GUARD
@@ -301,7 +312,7 @@ package rrd_model_pkg;
     endfunction
 
     // Applies one accepted update and returns the ERROR bit that it must set, or -1.
-    function int apply(bit [63:0] data, longint unsigned cycle);
+    function int apply(update_t data, longint unsigned cycle);
       int error = -1;
       version++;
       version_cycle.push_back(cycle);
@@ -337,7 +348,7 @@ package rrd_model_pkg;
             else if (held >= 0 && held != way) error = ERR_LAND_WAY;
             else begin
               if (set_has_double(set)) error = ERR_INDEX;
-              if (index[set][way].valid) take_out(index[set][way].slot);
+              if (data[75]) take_out(data[74:64]);
               index[set][way] = '{valid: 1'b1, tag: tag, slot: slot, fresh: fresh,
                                   generation: slot_generation[slot],
                                   fault: inject[1] ? FAULT_DOUBLE : inject[0] ? FAULT_SINGLE : FAULT_NONE};
@@ -353,7 +364,7 @@ package rrd_model_pkg;
           bit [8:0] set = data[10:2];
           int way = data[12:11];
           if (set_has_double(set)) error = ERR_INDEX;
-          if (index[set][way].valid) take_out(index[set][way].slot);
+          if (data[75]) take_out(data[74:64]);
           index[set][way] = '0;
           record_set(set);
         end

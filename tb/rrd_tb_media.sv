@@ -7,7 +7,7 @@ module rrd_tb_media (
   output logic         mr_valid,
   input  logic         mr_ready,
   output logic [127:0] mr_data,
-  output logic [6:0]   mr_tag,
+  output logic [7:0]   mr_tag,
   output logic [2:0]   mr_sector,
   output logic         mr_last,
   output logic [15:0]  mr_guard

@@ -6,7 +6,7 @@ package rrd_tb_pkg;
   localparam int ERROR_LIMIT     = 20;
 
   // MEDIA TAG
-  localparam int MEDIA_TAG_BITS = 7;
+  localparam int MEDIA_TAG_BITS = 8;
   typedef bit [MEDIA_TAG_BITS-1:0] media_tag_t;
 
   longint unsigned cycle = 0;                   // core clock edges since time 0
@@ -395,7 +395,7 @@ package rrd_tb_pkg;
     endfunction
 
     // UPDATES AND RELEASES
-    function int update_accepted(bit [63:0] data, longint unsigned at);
+    function int update_accepted(update_t data, longint unsigned at);
       int error;
       if (data[1:0] == OP_OPEN)
         foreach (releases[i]) if (releases[i] == data[54:44] && !released_early.exists(releases[i])) begin

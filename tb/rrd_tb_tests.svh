@@ -271,7 +271,7 @@
   endtask
 
   // UPDATES
-  task automatic update(bit [63:0] data, int expected, string what);
+  task automatic update(update_t data, int expected, string what);
     int error;
     u_write.update(data, error);
     if (error != expected)
@@ -280,7 +280,7 @@
   endtask
 
   task automatic open_entry(int entry, bit [36:0] unit, bit [10:0] slot, bit [7:0] mask, int expected, string what);
-    update(open_update(entry, unit, slot, mask, 9'(test_random.next())), expected, what);
+    update(open_update(entry, unit, slot, mask, 13'(test_random.next())), expected, what);
   endtask
 
   task automatic land_entry(int entry, int way, bit [36:0] unit, bit [10:0] slot, bit [7:0] fresh, int expected,
@@ -733,7 +733,7 @@
     land_entry(17, 0, first, slot_e, 8'h11, -1, "land over the same unit");
 
     // op 0, and EVICT of an empty way
-    update({62'(test_random.next()), OP_NONE}, ERR_OP, "op 0");
+    update({74'(test_random.next()), OP_NONE}, ERR_OP, "op 0");
     expect_errors(10'h010, "op 0");
     evict_way(first[8:0], 3, -1, "evict of an empty way");
     d = read_unit(first, 1);
@@ -820,7 +820,7 @@
       entry = u_write.free_landing();
       tick(12);
       u_write.reopen_slot = slot;
-      u_write.reopen_data = open_update(entry, other, slot, 8'hFF, 9'h0);
+      u_write.reopen_data = open_update(entry, other, slot, 8'hFF, 13'h0);
       cfg.ar_stall = 100;
       target = cycle + 10;
       d = read_unit(unit, offset + 1);
@@ -884,7 +884,7 @@
     tick(8);
     landings = sb.model.open_landings();
     entry = u_write.free_landing();
-    u_write.update_at(open_update(entry, other, slot, 8'hFF, 9'h0), 0, early, error);
+    u_write.update_at(open_update(entry, other, slot, 8'hFF, 13'h0), 0, early, error);
     tick(3);
     if (early == 0 && (error != -1 || u_write.last_release != u_write.last_accept))
       sb.fail($sformatf("T4: OPEN on the release edge: model error %0d, release at %0d, OPEN at %0d", error,
@@ -931,7 +931,7 @@
     slot = iu_rel_slot;
     entry = u_write.free_landing();
     fork
-      u_write.update_at(open_update(entry, other, slot, 8'hFF, 9'h0), 0, -1, error);
+      u_write.update_at(open_update(entry, other, slot, 8'hFF, 13'h0), 0, -1, error);
       begin
         tick(30);
         if (u_write.busy == 0) sb.fail("T5: the OPEN was taken while the release table was full");
@@ -976,6 +976,10 @@
     tick(50);
     if (rd_ready === 1'b1) sb.fail("tags: rd_ready high with every tracker entry waiting for media");
 
+    // A return with the tag of a waiting entry but the other generation names no waiting unit.
+    u_media.send_stray(u_media.pending[0].tag ^ 8'h80, u_media.pending[0].mask);
+    tick(400);
+
     cfg.media_beat_gap = 70;
     cfg.media_hold = 0;
     tick(4000);
@@ -984,6 +988,8 @@
     $display("rrd_tb: tags, %0d map-table requests named the entry of the return on the link", sb.tags_retaken);
     if (sb.tags_retaken == 0) sb.fail("tags: no entry was taken again during its return");
     cfg.media_beat_gap = 0;
+    wait_quiet(5000, "tags");
+    expect_errors(10'h100, "tags, return with the other generation");
   endtask
 
   // UPDATES
@@ -1007,7 +1013,7 @@
     bit [10:0] old_slot;
     bit [10:0] new_slot;
     int entry;
-    bit [63:0] list [$];
+    update_t list [$];
     int errors [$];
     longint unsigned at [$];
     rrd_desc evicted_read = null;
@@ -1112,9 +1118,9 @@
 
     for (int round = 0; round < rounds; round++) begin
       bit [10:0] next = u_write.take_slot();
-      bit [63:0] list [$];
+      update_t list [$];
       list.push_back(land_update(24 + round % 2, way, unit[36:9], slot, 8'h01, 8'(test_random.next())));
-      list.push_back(open_update(24 + (round + 1) % 2, unit, next, 8'h01, 9'(test_random.next())));
+      list.push_back(open_update(24 + (round + 1) % 2, unit, next, 8'h01, 13'(test_random.next())));
       u_write.update_burst(list, errors, at);
       if (errors[0] != -1 || errors[1] != -1)
         sb.fail($sformatf("rewritten sector: round %0d gives ERROR bits %0d and %0d in the model", round, errors[0],
@@ -1399,7 +1405,7 @@
         if (!error && !status[0]) sb.fail($sformatf("STATUS %h right after the core reset, clear not running", status));
       end
     join_none
-    update(open_update(0, cfg.pool_unit(301), 11'd5, 8'h0F, 9'h0), -1, "OPEN in the first cycle after the reset");
+    update(open_update(0, cfg.pool_unit(301), 11'd5, 8'h0F, 13'h0), -1, "OPEN in the first cycle after the reset");
     wait_desc(d, 3000, "read in the first cycle after the reset");
     if (sb.units_hit != 0) sb.fail("core reset: a unit held before the reset still hits");
     wait_quiet(5000, "after the core reset");

@@ -3,7 +3,7 @@ module rrd_tb_write (
   input  logic        rst_n,
   output logic        iu_valid,
   input  logic        iu_ready,
-  output logic [63:0] iu_data,
+  output logic [75:0] iu_data,
   input  logic        iu_rel_valid,
   output logic        iu_rel_ready,
   input  logic [10:0] iu_rel_slot
@@ -18,7 +18,7 @@ module rrd_tb_write (
   // raises iu_rel_ready for one transfer, on the edge that offers the update (0) or on
   // the next (1).
   typedef struct {
-    bit [63:0]       data;
+    update_t         data;
     longint unsigned not_before;
     bit              quiet;
     int              release_step;
@@ -45,7 +45,7 @@ module rrd_tb_write (
   int release_budget = 0;                       // releases to take while release_ready is 0
   int release_pulse = 0;
   int reopen_slot = -1;                         // opened again at once when released
-  bit [63:0] reopen_data = 0;
+  update_t reopen_data = 0;
 
   initial begin
     random = new(2);
@@ -59,7 +59,7 @@ module rrd_tb_write (
     foreach (land_at[e]) land_at[e] = 0;
   endfunction
 
-  task automatic update_at(bit [63:0] data, longint unsigned not_before, int release_step, output int error);
+  task automatic update_at(update_t data, longint unsigned not_before, int release_step, output int error);
     int start = epoch;
     directed.push_back('{data: data, not_before: not_before, quiet: 1'b0, release_step: release_step});
     while (results.size() == 0 && epoch == start) begin @(posedge clk); #0.1; end
@@ -72,7 +72,7 @@ module rrd_tb_write (
 
   // Offers the updates one after another, each as soon as iu_ready takes the one before,
   // and returns their ERROR bits and acceptance cycles.
-  task automatic update_burst(input bit [63:0] list [$], output int errors [$], output longint unsigned at [$]);
+  task automatic update_burst(input update_t list [$], output int errors [$], output longint unsigned at [$]);
     int start = epoch;
     errors.delete();
     at.delete();
@@ -93,7 +93,7 @@ module rrd_tb_write (
 
   // Returns the ERROR bit that the update must set, -1 for none, or -2 when a core reset
   // dropped it.
-  task automatic update(bit [63:0] data, output int error);
+  task automatic update(update_t data, output int error);
     update_at(data, 0, -1, error);
   endtask
 
@@ -126,10 +126,27 @@ module rrd_tb_write (
     return 1'b1;
   endfunction
 
+  // The write path gives LAND and EVICT the slot that the named way holds, as it knows it,
+  // filled in when the update is offered.
+  function automatic update_t outgoing(update_t data);
+    bit [8:0] set;
+    int way;
+    if (data[1:0] == OP_EVICT) begin
+      set = data[10:2];
+      way = data[12:11];
+    end else if (data[1:0] == OP_LAND && sb.model.landing[data[6:2]].open) begin
+      set = sb.model.landing[data[6:2]].unit[8:0];
+      way = data[8:7];
+    end else begin
+      return data;
+    end
+    return with_outgoing(data, sb.model.index[set][way].valid, sb.model.index[set][way].slot);
+  endfunction
+
   // RANDOM UPDATES
   // Each one is legal for the model state in which it is offered. Only releases change
   // that state while it waits, and they only free slots.
-  function automatic bit choose(output bit [63:0] data);
+  function automatic bit choose(output update_t data);
     int landing_due = -1;
     foreach (sb.model.landing[e])
       if (sb.model.landing[e].open && land_at[e] != 0 && land_at[e] <= cycle && landing_due < 0) landing_due = e;
@@ -169,7 +186,7 @@ module rrd_tb_write (
       bit [36:0] unit = cfg.pool_unit(random.range(0, cfg.write_units - 1));
       if (entry < 0 || sb.model.set_has_double(unit[8:0])) return 1'b0;
       data = open_update(entry, unit, free_slots.pop_front(), random.mask(random.chance(cfg.write_full)),
-                         9'(random.next()));
+                         13'(random.next()));
       return 1'b1;
     end
     return 1'b0;
@@ -237,22 +254,22 @@ module rrd_tb_write (
       end
 
       if (!busy) begin
-        automatic bit [63:0] data;
+        automatic update_t data;
         if (directed.size() != 0 && directed[0].not_before <= cycle) begin
           current = directed.pop_front();
           busy = 1;
           busy_directed = 1;
           iu_valid <= 1'b1;
-          iu_data <= current.data;
+          iu_data <= outgoing(current.data);
           if (current.release_step == 0) release_pulse = 1;
           if (current.release_step == 1) release_pulse = 2;
         end else if (directed.size() == 0 && choose(data)) begin
           busy = 1;
           iu_valid <= 1'b1;
-          iu_data <= data;
+          iu_data <= outgoing(data);
         end else begin
           iu_valid <= 1'b0;
-          iu_data <= {random.next()};
+          iu_data <= UPDATE_BITS'({random.next(), random.next()});
         end
       end
 
