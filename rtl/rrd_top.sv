@@ -42,7 +42,7 @@ module rrd_top
 
   input  logic                   iu_valid,
   output logic                   iu_ready,
-  input  logic [63:0]            iu_data,
+  input  logic [75:0]            iu_data,
   output logic                   iu_rel_valid,
   input  logic                   iu_rel_ready,
   output logic [10:0]            iu_rel_slot,
@@ -50,7 +50,7 @@ module rrd_top
   input  logic                   mr_valid,
   output logic                   mr_ready,
   input  logic [127:0]           mr_data,
-  input  logic [6:0]             mr_tag,
+  input  logic [7:0]             mr_tag,
   input  logic [2:0]             mr_sector,
   input  logic                   mr_last,
   input  logic [15:0]            mr_guard,
@@ -144,7 +144,7 @@ module rrd_top
   logic [LANDING_WIDTH-1:0]      landing_clear_entry;
   logic [UNIT_WIDTH-1:0]         landing_compare_unit;
   logic [7:0]                    landing_compare_mask;
-  logic                          landing_overlap;
+  logic [LANDING_ENTRIES-1:0]    landing_overlap;
   logic [LANDING_WIDTH-1:0]      landing_status_entry;
   logic                          landing_status_open;
   logic [UNIT_WIDTH-1:0]         landing_status_unit;
@@ -253,6 +253,7 @@ module rrd_top
     .landing_mask      (landing_compare_mask),
     .landing_overlap   (landing_overlap),
     .landing_cleared   (landing_clear),
+    .landing_cleared_entry (landing_clear_entry),
     .decision_valid    (decision_valid),
     .decision          (decision),
     .count_unit        (count_unit),
@@ -378,12 +379,12 @@ module rrd_top
   logic [TAG_WIDTH-1:0]          request_push_tag;
   logic                          request_room;
   logic                          request_sent_valid;
-  logic [TAG_WIDTH-1:0]          request_sent_tag;
+  logic [TRACKER_ENTRY_WIDTH-1:0] request_sent_tag;
 
   logic [TAG_WIDTH-1:0]          media_lookup_tag;
   logic                          media_lookup_waiting;
   logic                          media_bind_request;
-  logic [TAG_WIDTH-1:0]          media_bind_tag;
+  logic [TRACKER_ENTRY_WIDTH-1:0] media_bind_tag;
   logic                          media_bind_grant;
   logic                          media_bind_mask_valid;
   logic [7:0]                    media_bind_mask;
