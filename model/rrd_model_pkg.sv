@@ -418,27 +418,39 @@ package rrd_model_pkg;
       return set_history[set][0].ways;
     endfunction
 
-    // A state is ruled out for a lookup while a write that was open at its first comparison,
-    // with an overlapping mask, is still open. The first comparison can be as early as the
-    // version first, so only writes open then are taken, and later ones may still be open.
-    function bit write_pending(bit [36:0] unit, bit [7:0] requested, bit [31:0] first, bit [31:0] at);
+    // Versions whose OPEN had filled its landing entry, four cycles after its transfer, before
+    // the given cycle.
+    function bit [31:0] version_filled_before(longint unsigned cycle);
+      int low = 0;
+      int high = version_cycle.size();
+      while (low < high) begin
+        int middle = (low + high) / 2;
+        if (version_cycle[middle] + 4 < cycle) low = middle + 1;
+        else high = middle;
+      end
+      return low;
+    endfunction
+
+    // A state is ruled out for a lookup while an overlapping write whose landing entry was
+    // filled before the descriptor's acceptance (an OPEN up to version filled) is still open.
+    // Writes filled later may still be open.
+    function bit write_pending(bit [36:0] unit, bit [7:0] requested, bit [31:0] filled, bit [31:0] at);
       if (!write_history.exists(unit)) return 1'b0;
       foreach (write_history[unit][i]) begin
         write_t write = write_history[unit][i];
-        if ((write.mask & requested) != 0 && write.opened <= first && write.closed > first && write.closed > at)
-          return 1'b1;
+        if ((write.mask & requested) != 0 && write.opened <= filled && write.closed > at) return 1'b1;
       end
       return 1'b0;
     endfunction
 
-    function decision_t decide(bit [36:0] unit, bit [7:0] requested, bit [31:0] first, bit [31:0] at);
+    function decision_t decide(bit [36:0] unit, bit [7:0] requested, bit [31:0] filled, bit [31:0] at);
       decision_t decision = '0;
       set_t ways = set_at(unit[8:0], at);
       int hits = 0;
       int hit_way = 0;
       bit double = 0;
       decision.version = at;
-      decision.waits = write_pending(unit, requested, first, at);
+      decision.waits = write_pending(unit, requested, filled, at);
       for (int w = 0; w < WAYS; w++) begin
         if (ways[w].fault == FAULT_DOUBLE) double = 1'b1;
         if (ways[w].fault == FAULT_SINGLE) decision.corrected = 1'b1;
@@ -457,7 +469,8 @@ package rrd_model_pkg;
     endfunction
 
     // Every distinct state of the unit's set and writes between two versions.
-    function decision_queue_t decisions(bit [36:0] unit, bit [7:0] requested, bit [31:0] low, bit [31:0] high);
+    function decision_queue_t decisions(bit [36:0] unit, bit [7:0] requested, bit [31:0] low, bit [31:0] high,
+                                        bit [31:0] filled);
       decision_queue_t result;
       bit [31:0] points [$];
       bit [8:0] set = unit[8:0];
@@ -469,7 +482,7 @@ package rrd_model_pkg;
         foreach (write_history[unit][i])
           if (write_history[unit][i].closed > low && write_history[unit][i].closed <= high)
             points.push_back(write_history[unit][i].closed);
-      foreach (points[i]) result.push_back(decide(unit, requested, low, points[i]));
+      foreach (points[i]) result.push_back(decide(unit, requested, filled, points[i]));
       return result;
     endfunction
 

@@ -614,7 +614,7 @@ package rrd_tb_pkg;
       low = model.version_before(d.accept_cycle);
       high = model.version_by(request_cycle);
       if (high < low) high = low;
-      options = model.decisions(u.unit, u.requested, low, high);
+      options = model.decisions(u.unit, u.requested, low, high, model.version_filled_before(d.accept_cycle));
       foreach (options[i]) begin
         decision_t o = options[i];
         if (o.waits) continue;
