@@ -56,7 +56,11 @@
       "+test=stress",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=both_reset"
+      "+test=both_reset",
+      "+test=stress +seed=2",
+      "+test=errors +seed=2",
+      "+test=tags",
+      "+test=updates"
     ]
   },
   "spec": "doc/plan.rst",

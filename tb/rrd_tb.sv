@@ -36,7 +36,7 @@ module rrd_tb;
   end
 
   initial begin
-    automatic rrd_random phase = new(plusarg_seed(), 20);
+    automatic rrd_random phase = new(20);
     pclk_offset = real'(phase.range(100, 9900)) / 1000.0;
     #(pclk_offset);
     forever #(PCLK_NS / 2.0) pclk = ~pclk;
@@ -78,14 +78,14 @@ module rrd_tb;
   logic [63:0] mt_req;
   logic        iu_valid;
   logic        iu_ready;
-  logic [63:0] iu_data;
+  logic [75:0] iu_data;
   logic        iu_rel_valid;
   logic        iu_rel_ready;
   logic [10:0] iu_rel_slot;
   logic        mr_valid;
   logic        mr_ready;
   logic [127:0] mr_data;
-  logic [6:0]  mr_tag;
+  logic [7:0]  mr_tag;
   logic [2:0]  mr_sector;
   logic        mr_last;
   logic [15:0] mr_guard;

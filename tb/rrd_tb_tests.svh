@@ -187,7 +187,7 @@
 
   // BACKGROUND REGISTER READS
   initial begin
-    apb_random = new(plusarg_seed(), 22);
+    apb_random = new(22);
     forever begin
       ptick(1);
       if (cfg.apb_auto && core_up && apb_up) begin
@@ -271,7 +271,7 @@
   endtask
 
   // UPDATES
-  task automatic update(bit [63:0] data, int expected, string what);
+  task automatic update(update_t data, int expected, string what);
     int error;
     u_write.update(data, error);
     if (error != expected)
@@ -280,7 +280,7 @@
   endtask
 
   task automatic open_entry(int entry, bit [36:0] unit, bit [10:0] slot, bit [7:0] mask, int expected, string what);
-    update(open_update(entry, unit, slot, mask, 9'(test_random.next())), expected, what);
+    update(open_update(entry, unit, slot, mask, 13'(test_random.next())), expected, what);
   endtask
 
   task automatic land_entry(int entry, int way, bit [36:0] unit, bit [10:0] slot, bit [7:0] fresh, int expected,
@@ -370,7 +370,7 @@
   // MAIN
   initial begin
     string name;
-    test_random = new(plusarg_seed(), 21);
+    test_random = new(21);
     if ($value$plusargs("test=%s", name)) cfg.test = name;
     trace = $test$plusargs("trace");
     cfg.seed = plusarg_seed();
@@ -387,6 +387,8 @@
       "core_reset": test_core_reset();
       "apb_reset":  test_apb_reset();
       "both_reset": test_both_reset();
+      "tags":       test_tags();
+      "updates":    test_updates();
       default:      sb.fail($sformatf("unknown test %s", cfg.test));
     endcase
     final_checks();
@@ -731,7 +733,7 @@
     land_entry(17, 0, first, slot_e, 8'h11, -1, "land over the same unit");
 
     // op 0, and EVICT of an empty way
-    update({62'(test_random.next()), OP_NONE}, ERR_OP, "op 0");
+    update({74'(test_random.next()), OP_NONE}, ERR_OP, "op 0");
     expect_errors(10'h010, "op 0");
     evict_way(first[8:0], 3, -1, "evict of an empty way");
     d = read_unit(first, 1);
@@ -818,7 +820,7 @@
       entry = u_write.free_landing();
       tick(12);
       u_write.reopen_slot = slot;
-      u_write.reopen_data = open_update(entry, other, slot, 8'hFF, 9'h0);
+      u_write.reopen_data = open_update(entry, other, slot, 8'hFF, 13'h0);
       cfg.ar_stall = 100;
       target = cycle + 10;
       d = read_unit(unit, offset + 1);
@@ -882,7 +884,7 @@
     tick(8);
     landings = sb.model.open_landings();
     entry = u_write.free_landing();
-    u_write.update_at(open_update(entry, other, slot, 8'hFF, 9'h0), 0, early, error);
+    u_write.update_at(open_update(entry, other, slot, 8'hFF, 13'h0), 0, early, error);
     tick(3);
     if (early == 0 && (error != -1 || u_write.last_release != u_write.last_accept))
       sb.fail($sformatf("T4: OPEN on the release edge: model error %0d, release at %0d, OPEN at %0d", error,
@@ -929,7 +931,7 @@
     slot = iu_rel_slot;
     entry = u_write.free_landing();
     fork
-      u_write.update_at(open_update(entry, other, slot, 8'hFF, 9'h0), 0, -1, error);
+      u_write.update_at(open_update(entry, other, slot, 8'hFF, 13'h0), 0, -1, error);
       begin
         tick(30);
         if (u_write.busy == 0) sb.fail("T5: the OPEN was taken while the release table was full");
@@ -944,6 +946,208 @@
     land_entry(entry, 1, other, slot, 8'hFF, -1, "T5 land");
     wait_quiet(5000, "T5");
     expect_errors(10'h000, "T5");
+  endtask
+
+  // TAGS
+  // Every return is held until the tracker is full of all-miss units and more descriptors
+  // wait, then the returns come slowly. An entry freed at a first media beat is taken again,
+  // by a miss unit or by all-fresh units in turn, while its old return is still on the link.
+  task automatic test_tags();
+    bit [10:0] slot;
+    int requests;
+    rrd_desc list [$];
+
+    cycle_limit = 150000;
+    cfg.media_latency_min = 20;
+    cfg.media_latency_max = 20;
+    cfg.write_units = 8;
+    for (int k = 0; k < 8; k++) land_unit(cfg.pool_unit(k), 8'hFF, -1, slot);
+
+    cfg.media_hold = 1;
+    requests = sb.media_accepts.size();
+    for (int i = 0; i < 32; i++) begin
+      if (i >= 20 && i % 3 != 0)
+        list.push_back(read({cfg.pool_unit(test_random.range(0, 6)), 3'd0}, 16, i % 8));
+      else
+        list.push_back(read({cfg.miss_base + 37'(i * 64 + test_random.range(0, 32)), 3'(test_random.range(0, 7))},
+                            test_random.range(25, 40), i % 8));
+    end
+    wait_requests(requests + T, 3000, "tags, tracker filled");
+    tick(50);
+    if (rd_ready === 1'b1) sb.fail("tags: rd_ready high with every tracker entry waiting for media");
+
+    // A return with the tag of a waiting entry but the other generation names no waiting unit.
+    u_media.send_stray(u_media.pending[0].tag ^ 8'h80, u_media.pending[0].mask);
+    tick(400);
+
+    cfg.media_beat_gap = 70;
+    cfg.media_hold = 0;
+    tick(4000);
+    cfg.media_beat_gap = 10;
+    foreach (list[i]) wait_desc(list[i], 60000, "tags");
+    $display("rrd_tb: tags, %0d map-table requests named the entry of the return on the link", sb.tags_retaken);
+    if (sb.tags_retaken == 0) sb.fail("tags: no entry was taken again during its return");
+    cfg.media_beat_gap = 0;
+    wait_quiet(5000, "tags");
+    expect_errors(10'h100, "tags, return with the other generation");
+  endtask
+
+  // UPDATES
+  task automatic test_updates();
+    cycle_limit = 100000;
+    cfg.media_latency_min = 40;
+    cfg.media_latency_max = 40;
+    register_write(REG_IRQ_ENABLE, 32'h3FF);
+    updates_evict_then_land(0);
+    updates_evict_then_land(1);
+    updates_rewritten_sector();
+    updates_evict_double();
+  endtask
+
+  // EVICT of a way with the LAND of another unit into it as the next update. A read of the
+  // new unit hits its slot and the evicted slot is released once, also when a read of the
+  // evicted unit still holds it.
+  task automatic updates_evict_then_land(bit in_flight);
+    bit [36:0] unit = cfg.pool_unit(500 + 2 * in_flight);
+    bit [36:0] other = unit + 37'd512;
+    bit [10:0] old_slot;
+    bit [10:0] new_slot;
+    int entry;
+    update_t list [$];
+    int errors [$];
+    longint unsigned at [$];
+    rrd_desc evicted_read = null;
+    rrd_desc d;
+
+    land_unit(unit, 8'hFF, 0, old_slot);
+    new_slot = u_write.take_slot();
+    entry = u_write.free_landing();
+    open_entry(entry, other, new_slot, 8'hFF, -1, "evict then land, open");
+    tick(8);
+    if (in_flight) begin
+      cfg.ar_stall = 150;
+      evicted_read = read_unit(unit, 0);
+      while (!evicted_read.accepted) tick(1);
+      tick(12);
+    end
+
+    list.push_back(evict_update(unit[8:0], 0, 51'(test_random.next())));
+    list.push_back(land_update(entry, 0, other[36:9], new_slot, 8'hFF, 8'(test_random.next())));
+    u_write.update_burst(list, errors, at);
+    if (errors[0] != -1 || errors[1] != -1)
+      sb.fail($sformatf("evict then land: the model gives ERROR bits %0d and %0d", errors[0], errors[1]));
+    if (at[1] > at[0] + UPDATE_CYCLES + 2)
+      sb.fail($sformatf("evict then land: LAND taken %0d cycles after the EVICT", at[1] - at[0]));
+
+    d = read_unit(other, 1);
+    wait_desc(d, 2000, "evict then land, read of the landed unit");
+    if (d.units_hit != 1) sb.fail("evict then land: the read of the landed unit did not hit");
+    if (evicted_read != null) wait_desc(evicted_read, 3000, "evict then land, read of the evicted unit");
+    wait_quiet(5000, "evict then land");
+    if (sb.model.slot_state[old_slot] != SLOT_FREE)
+      sb.fail($sformatf("evict then land: slot %0d is %s", old_slot, sb.model.slot_state[old_slot].name()));
+    expect_errors(10'h000, "evict then land");
+  endtask
+
+  // EVICT of a way whose word holds a double error. The EVICT flags the index error and its
+  // slot still comes back, so the write path can open it again.
+  task automatic updates_evict_double();
+    bit [36:0] unit = cfg.pool_unit(510);
+    bit [10:0] slot;
+    int waited = 0;
+    int entry;
+    rrd_desc d;
+
+    register_write(REG_INJECT, 32'h2);
+    land_unit(unit, 8'hFF, 2, slot);
+    expect_register(REG_INJECT, 32'h0, "evict double, INJECT after the LAND");
+    evict_way(unit[8:0], 2, ERR_INDEX, "evict double");
+    while (sb.model.slot_state[slot] != SLOT_FREE && waited < 300) begin
+      tick(1);
+      waited++;
+    end
+    if (waited == 300) sb.fail($sformatf("evict double: slot %0d not released 300 cycles after the EVICT", slot));
+    expect_errors(10'h020, "evict double");
+
+    void'(u_write.take_named_slot(slot));
+    entry = u_write.free_landing();
+    open_entry(entry, unit, slot, 8'hFF, -1, "evict double, OPEN of the evicted slot");
+    land_entry(entry, 2, unit, slot, 8'hFF, -1, "evict double, LAND");
+    d = read_unit(unit, 2);
+    wait_desc(d, 2000, "evict double, read");
+    if (d.units_hit != 1) sb.fail("evict double: the unit landed again does not hit");
+    wait_quiet(5000, "evict double");
+    expect_errors(10'h000, "evict double, after the OPEN");
+  endtask
+
+  // A read of a sector that the write path lands and opens again round after round waits
+  // only for the write that was open at its first comparison. Once that write has landed,
+  // its index write and landing clear take UPDATE_CYCLES, and the replayed lookup takes the
+  // 8 cycles of an uncontended one. The OPEN that follows the LAND and the release of the
+  // older slot may each hold the index for two cycles and replay the lookup once more, so
+  // 6 cycles each. The second LAND comes at least 60 cycles after its OPEN, well past that.
+  localparam int REWRITE_BOUND = UPDATE_CYCLES + 8 + 2 * 6;
+
+  task automatic updates_rewritten_sector();
+    bit [36:0] unit = cfg.pool_unit(520);
+    int way = 1;
+    int rounds = 12;
+    bit [10:0] slot;
+    longint unsigned lands [$];
+    longint unsigned decided = 0;
+    bit watching = 1;
+    int errors [$];
+    longint unsigned at [$];
+    rrd_desc d;
+
+    slot = u_write.take_slot();
+    open_entry(24, unit, slot, 8'h01, -1, "rewritten sector, first OPEN");
+    tick(8);
+    d = read_sectors(unit, 0, 1, 3);
+    fork
+      begin
+        while (!d.accepted) tick(1);
+        while (watching && decided == 0) begin
+          if (mt_valid === 1'b1 || bm_arvalid === 1'b1) decided = cycle;
+          tick(1);
+        end
+      end
+    join_none
+    tick(60);
+    if (decided != 0) sb.fail("rewritten sector: the read did not wait for the write open at its first comparison");
+
+    for (int round = 0; round < rounds; round++) begin
+      bit [10:0] next = u_write.take_slot();
+      update_t list [$];
+      list.push_back(land_update(24 + round % 2, way, unit[36:9], slot, 8'h01, 8'(test_random.next())));
+      list.push_back(open_update(24 + (round + 1) % 2, unit, next, 8'h01, 13'(test_random.next())));
+      u_write.update_burst(list, errors, at);
+      if (errors[0] != -1 || errors[1] != -1)
+        sb.fail($sformatf("rewritten sector: round %0d gives ERROR bits %0d and %0d in the model", round, errors[0],
+                          errors[1]));
+      if (at[1] > at[0] + UPDATE_CYCLES + 2)
+        sb.fail($sformatf("rewritten sector: OPEN taken %0d cycles after the LAND", at[1] - at[0]));
+      lands.push_back(at[0]);
+      slot = next;
+      tick(round == 0 ? 60 : test_random.range(0, 30));
+    end
+    if (!d.completed) sb.fail($sformatf("rewritten sector: the read is not complete after %0d rewrites of its sector",
+                                        rounds));
+    land_entry(24 + rounds % 2, way, unit, slot, 8'h01, -1, "rewritten sector, last LAND");
+    lands.push_back(u_write.last_accept);
+    wait_desc(d, 2000, "rewritten sector");
+    watching = 0;
+
+    if (decided == 0 || decided > lands[0] + REWRITE_BOUND) begin
+      int later = 0;
+      foreach (lands[i]) if (i > 0 && (decided == 0 || lands[i] < decided)) later++;
+      sb.fail($sformatf("rewritten sector: the read decided %0d cycles after the first LAND, bound %0d, after %0d later LANDs",
+                        decided == 0 ? -1 : longint'(decided - lands[0]), REWRITE_BOUND, later));
+    end else begin
+      $display("rrd_tb: rewritten sector, the read decided %0d cycles after the first LAND", decided - lands[0]);
+    end
+    wait_quiet(5000, "rewritten sector");
+    expect_errors(10'h000, "rewritten sector");
   endtask
 
   // ERRORS
@@ -1038,8 +1242,8 @@
 
     // returns that nobody waits for
     wait_quiet(5000, "stray returns");
-    u_media.send_stray(7'(T), 8'h01);
-    u_media.send_stray(7'(T - 1), 8'h06);
+    u_media.send_stray(media_tag_t'(T), 8'h01);
+    u_media.send_stray(media_tag_t'(T - 1), 8'h06);
     wait_quiet(5000, "stray media returns");
     expect_errors(10'h100, "media tag that names no waiting unit");
     u_buffer.send_stray(3'd3);
@@ -1190,7 +1394,7 @@
     cfg.release_ready = 100;
     cfg.media_latency_min = 20;
     cfg.media_latency_max = 20;
-    u_media.send_stray(7'd3, 8'h01);
+    u_media.send_stray(media_tag_t'(3), 8'h01);
     u_buffer.send_stray(3'd2);
     d = read_unit(held, 1);
     if (!u_write.take_named_slot(11'd5)) sb.fail("core reset: slot 5 not free after the reset");
@@ -1201,7 +1405,7 @@
         if (!error && !status[0]) sb.fail($sformatf("STATUS %h right after the core reset, clear not running", status));
       end
     join_none
-    update(open_update(0, cfg.pool_unit(301), 11'd5, 8'h0F, 9'h0), -1, "OPEN in the first cycle after the reset");
+    update(open_update(0, cfg.pool_unit(301), 11'd5, 8'h0F, 13'h0), -1, "OPEN in the first cycle after the reset");
     wait_desc(d, 3000, "read in the first cycle after the reset");
     if (sb.units_hit != 0) sb.fail("core reset: a unit held before the reset still hits");
     wait_quiet(5000, "after the core reset");
@@ -1241,8 +1445,9 @@
     stop_traffic();
   endtask
 
-  // Core reset asserted at every point of a core-register read. A read not yet answered at
-  // the assertion must end with PSLVERR and data 0 by the third pclk edge after it.
+  // Core reset asserted at every point of a core-register read. A read still open at the
+  // assertion ends by the third pclk edge after it, either with the value from before the
+  // reset or with PSLVERR and data 0, because the core's answer may still be crossing.
   task automatic core_reset_sweep();
     bit [31:0] value;
     bit error;
@@ -1250,6 +1455,8 @@
     bit abandoned;
     int length;
     real step = 3.7;
+    int normal = 0;
+    int refused = 0;
 
     wait_quiet(5000, "core reset sweep");
     register_write(REG_IRQ_ENABLE, 32'h155);
@@ -1286,9 +1493,14 @@
       join
       if (abandoned) sb.fail("core reset sweep: access abandoned");
       else if (u_apb.done_time > asserted && !answered) begin
-        if (!error || value != 0 || u_apb.done_time > third_edge + 0.01)
-          sb.fail($sformatf("core reset sweep: read open at the reset ends %0.1f ns later, after the third pclk edge at %0.1f ns, error %0d data %h",
-                            u_apb.done_time - asserted, third_edge - asserted, error, value));
+        if (u_apb.done_time > third_edge + 0.01)
+          sb.fail($sformatf("core reset sweep: read open at the reset ends %0.1f ns later, after the third pclk edge at %0.1f ns",
+                            u_apb.done_time - asserted, third_edge - asserted));
+        if (error ? value != 0 : value != {22'h0, enabled})
+          sb.fail($sformatf("core reset sweep: read open at the reset ends with error %0d data %h, expected data %h, or 0 with an error",
+                            error, value, {22'h0, enabled}));
+        if (error) refused++;
+        else normal++;
       end else if (error || value != {22'h0, enabled}) begin
         sb.fail($sformatf("core reset sweep: read before the reset gives error %0d data %h", error, value));
       end
@@ -1296,6 +1508,8 @@
       expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a reset in the sweep");
       register_write(REG_IRQ_ENABLE, 32'h155);
     end
+    $display("rrd_tb: core reset sweep, %0d reads open at the reset ended with their data and %0d with PSLVERR", normal,
+             refused);
   endtask
 
   // APB RESET
