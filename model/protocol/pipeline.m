@@ -16,6 +16,7 @@ const
   REPLAY_AT_UPDATE_READ: false;    -- replay taken at the update's index read, not at its write
   RELEASE_IGNORES_DECISION: false; -- the decision register is not counted as a reader
   WAKE_MISSES_MERGE_CYCLE: false;  -- a LAND clearing in the merge cycle does not wake the unit
+  WAIT_FOR_ANY_LAND: false;        -- a parked unit waits for any LAND, then compares again
 
 type
   unit_t: scalarset(UNITS);
@@ -51,6 +52,8 @@ type
     slot: slot_t;
     mask: mask_t;                  -- OPEN sector mask or LAND fresh mask
     way: way_t;
+    out_valid: boolean;            -- LAND and EVICT: the way's slot before the update
+    out_slot: slot_t;
   end;
 
   sram_t: enum { IDLE_CYCLE, UPDATE_READ, UPDATE_WRITE };
@@ -66,7 +69,9 @@ type
     slot: slot_t;
     fresh: mask_t;
     replay: boolean;
-    waiting: boolean;              -- parked until a LAND clears a landing entry
+    merged: boolean;               -- past its first merge
+    wait: array [entry_t] of boolean;  -- landing entries it waits for
+    met: array [entry_t] of boolean;   -- writes open at its first merge and not landed, checks only
     reads: boolean;                -- buffer reads of slot still to come
     age: age_t;                    -- cycles since accept, while uncontended
     contended: boolean;
@@ -178,10 +183,15 @@ begin
   return count;
 end;
 
+function waiting(r: read_t): boolean;
+begin
+  return exists e: entry_t do lookup[r].wait[e] endexists;
+end;
+
 function first_parked(): 0..READS;
 begin
   for r: read_t do
-    if lookup[r].phase = PARKED & !lookup[r].waiting then
+    if lookup[r].phase = PARKED & !waiting(r) then
       return r;
     endif;
   endfor;
@@ -215,10 +225,9 @@ begin
   endif;
 end;
 
-procedure park(r: read_t; waiting: boolean);
+procedure park(r: read_t);
 begin
   lookup[r].phase := PARKED;
-  lookup[r].waiting := waiting;
   undefine lookup[r].stage;
   undefine lookup[r].hit;
   undefine lookup[r].slot;
@@ -301,6 +310,7 @@ ruleset e: entry_t; u: unit_t; s: slot_t; m: mask_t do
     update.unit := u;
     update.slot := s;
     update.mask := m;
+    update.out_valid := false;
     update_valid := true;
   end;
 endruleset;
@@ -322,6 +332,7 @@ ruleset e: entry_t; u: unit_t; m: mask_t do
     update.unit := u;
     update.slot := release_slot;
     update.mask := m;
+    update.out_valid := false;
     update_valid := true;
   end;
 endruleset;
@@ -333,8 +344,10 @@ ruleset e: entry_t; w: way_t do
   var fresh: mask_t;
   begin
     fresh := write_entry[e].mask;
+    update.out_valid := write_index[w].valid;
     if write_index[w].valid then
       fresh := merged(fresh, write_index[w].fresh);
+      update.out_slot := write_index[w].slot;
     endif;
     write_index[w].valid := true;
     write_index[w].unit := write_entry[e].unit;
@@ -357,6 +370,8 @@ ruleset w: way_t do
     !update_valid & write_index[w].valid
   ==>
   begin
+    update.out_valid := true;
+    update.out_slot := write_index[w].slot;
     undefine write_index[w];
     write_index[w].valid := false;
     update.operation := EVICT;
@@ -397,7 +412,8 @@ var read_accept: boolean;
 var update_accept: boolean;
 var occupancy: 0..SLOTS;
 var clears: boolean;
-var waiting: boolean;
+var cleared: entry_t;
+var parks: boolean;
 var reader: array [slot_t] of boolean;
 var parked_before: array [read_t] of boolean;
 begin
@@ -408,6 +424,9 @@ begin
   clears := false;
   if sram = UPDATE_WRITE then
     clears := pending.operation = LAND;
+    if clears then
+      cleared := pending.entry;
+    endif;
   endif;
   for r: read_t do
     parked_before[r] := lookup[r].phase = PARKED;
@@ -436,7 +455,7 @@ begin
   -- port handshakes, the release table counting the insert still in flight
   occupancy := release_count();
   if sram = UPDATE_WRITE then
-    if old_entry.valid then
+    if pending.out_valid then
       occupancy := occupancy + 1;
     endif;
   endif;
@@ -461,7 +480,9 @@ begin
       undefine lookup[r].hit;
       undefine lookup[r].fresh;
       undefine lookup[r].replay;
-      undefine lookup[r].waiting;
+      undefine lookup[r].merged;
+      undefine lookup[r].wait;
+      undefine lookup[r].met;
       undefine lookup[r].age;
       undefine lookup[r].contended;
     endif;
@@ -470,12 +491,24 @@ begin
   -- STAGE 5: landing compare and merge, as the tables stand in this cycle
   for r: read_t do
     if in_stage(r, 5) then
-      if lookup[r].replay | landing_overlap(lookup[r].unit, lookup[r].mask) then
-        waiting := landing_overlap(lookup[r].unit, lookup[r].mask);
-        if !WAKE_MISSES_MERGE_CYCLE & clears then
-          waiting := false;
+      parks := false;
+      if !lookup[r].merged | WAIT_FOR_ANY_LAND then
+        for e: entry_t do
+          lookup[r].wait[e] := landing[e].open & landing[e].unit = lookup[r].unit
+                               & overlaps(landing[e].mask, lookup[r].mask);
+          if lookup[r].wait[e] then
+            parks := true;
+          endif;
+        endfor;
+        if !lookup[r].merged then
+          for e: entry_t do
+            lookup[r].met[e] := lookup[r].wait[e];
+          endfor;
         endif;
-        park(r, waiting);
+        lookup[r].merged := true;
+      endif;
+      if lookup[r].replay | parks then
+        park(r);
       else
         assert lookup[r].hit = (exists w: way_t do
                   index[w].valid & index[w].unit = lookup[r].unit endexists)
@@ -486,6 +519,11 @@ begin
                    "lookup sees neither the landing entry nor the new index entry";
           endif;
         endfor;
+        assert !exists e: entry_t do
+                  landing[e].open & landing[e].unit = lookup[r].unit
+                  & overlaps(landing[e].mask, lookup[r].mask) & lookup[r].met[e]
+                endexists
+               "lookup decides before a write it met has landed";
         if !lookup[r].contended then
           assert lookup[r].age = 5 & lookup[r].age + 2 <= LATENCY "uncontended lookup too slow";
         endif;
@@ -542,7 +580,6 @@ begin
   if winner != READS then
     lookup[winner].phase := PIPE;
     lookup[winner].stage := 2;
-    undefine lookup[winner].waiting;
   endif;
   for r: read_t do
     if lookup[r].phase = PIPE & !isundefined(lookup[r].age) then
@@ -581,8 +618,11 @@ begin
            & (old_entry.valid -> (old_entry.unit = index[pending.way].unit
                                   & old_entry.slot = index[pending.way].slot))
            "index changed under an update";
-    if old_entry.valid then
-      releasing[old_entry.slot] := true;
+    assert old_entry.valid = pending.out_valid
+           & (old_entry.valid -> old_entry.slot = pending.out_slot)
+           "outgoing slot differs from the index";
+    if pending.out_valid then
+      releasing[pending.out_slot] := true;
     endif;
     if pending.operation = LAND then
       assert !old_entry.valid | old_entry.unit = pending.unit "LAND over another unit";
@@ -605,12 +645,23 @@ begin
     update_stage := update_stage + 1;
   endif;
 
-  -- A LAND wakes every unit parked before this cycle. One parked in this
-  -- cycle saw the clear above and is not waiting.
+  -- A LAND clears its bit in every wait mask, also in a mask written at
+  -- this edge, because the merge above saw the entry still open.
   if clears then
     for r: read_t do
-      if parked_before[r] & lookup[r].phase = PARKED then
-        lookup[r].waiting := false;
+      if !isundefined(lookup[r].merged) then
+        if lookup[r].merged then
+          lookup[r].met[cleared] := false;
+        endif;
+      endif;
+      if lookup[r].phase = PARKED & (parked_before[r] | !WAKE_MISSES_MERGE_CYCLE) then
+        if WAIT_FOR_ANY_LAND then
+          for e: entry_t do
+            lookup[r].wait[e] := false;
+          endfor;
+        else
+          lookup[r].wait[cleared] := false;
+        endif;
       endif;
     endfor;
   endif;
@@ -645,6 +696,7 @@ begin
         lookup[r].mask := offer_mask;
         lookup[r].age := 1;
         lookup[r].contended := false;
+        lookup[r].merged := false;
         read_accept := false;
       endif;
     endfor;
@@ -672,6 +724,25 @@ invariant "a unit holds at most one way"
 
 invariant "release table within its size"
   release_count() <= RELEASE;
+
+invariant "a parked unit waits for a write that is still open"
+  forall r: read_t do
+    (lookup[r].phase = PARKED & waiting(r)) ->
+      exists e: entry_t do
+        landing[e].open & landing[e].unit = lookup[r].unit & overlaps(landing[e].mask, lookup[r].mask)
+      endexists
+  endforall;
+
+-- Bounded form of the read's progress, since Murphi has no fairness: a unit
+-- waits for at most the LANDs of the writes open at its first merge.
+invariant "a parked unit waits only for writes it met at its first merge"
+  forall r: read_t do
+    (lookup[r].phase = PARKED & waiting(r)) ->
+      exists e: entry_t do
+        landing[e].open & landing[e].unit = lookup[r].unit & overlaps(landing[e].mask, lookup[r].mask)
+        & lookup[r].met[e]
+      endexists
+  endforall;
 
 liveness "every lookup and update completes"
   !update_valid & update_stage = 0 & !read_offer
