@@ -9,13 +9,15 @@ const
   ASSEMBLY: 1;
   RELEASE: 1;                      -- release table, pending slots and the iu_rel_ output
   OPENS: 2;                        -- writes the write path may open
-  BAD_OPENS: 1;                    -- OPENs of a held slot
+  BAD_OPENS: 0;                    -- OPENs of a held slot, 1 in the run of its own
 
 -- RULE VARIANTS
 -- Each is false here. Set one to true to see the counterexample it gives.
 const
   HOLD_EVICT_FOR_READERS: false;   -- EVICT waits while a lookup still hits its slot
   RELEASE_WAITS_FOR_UPDATE: false; -- the write path takes a release only with no update pending
+  TAG_IS_ENTRY: false;             -- media tag without the generation bit
+  GENERATION_ON_EVERY_UNIT: false; -- generation flips for all-fresh units too
 
 type
   unit_t: scalarset(UNITS);
@@ -23,6 +25,8 @@ type
   entry_t: scalarset(ENTRIES);
   slot_t: scalarset(SLOTS);
   read_t: 0..READS-1;
+  tracker_t: scalarset(TRACKER);
+  generation_t: 0..1;
   half_t: 0..1;                    -- sectors 0 to 3, sectors 4 to 7
   mask_t: 0..3;
   version_t: 0..OPENS;
@@ -52,6 +56,8 @@ type
     slot: slot_t;
     mask: mask_t;                  -- OPEN sector mask or LAND fresh mask
     way: way_t;
+    out_valid: boolean;            -- LAND and EVICT: the way's slot before the update
+    out_slot: slot_t;
     data: versions_t;
     bad: boolean;                  -- the write path knows it breaks a rule
   end;
@@ -67,6 +73,11 @@ type
 
   phase_t: enum { IDLE, QUEUED, READ, WAITING, DECIDED, MEDIA, ASSEMBLED, STREAMED, COMPLETED };
 
+  tag_t: record
+    entry: tracker_t;
+    generation: generation_t;
+  end;
+
   lookup_t: record
     phase: phase_t;
     unit: unit_t;
@@ -79,6 +90,8 @@ type
     buffer_mask: mask_t;           -- decision
     media_mask: mask_t;
     expect: versions_t;
+    entry: tracker_t;              -- tracker entry, held until the assembly slot is taken
+    tag: tag_t;                    -- live from the request to the last media beat
     media_done: boolean;
     buffer_done: boolean;
   end;
@@ -92,6 +105,7 @@ var
   release_valid: boolean;
   release_slot: slot_t;
   lookup: array [read_t] of lookup_t;
+  generation: array [tracker_t] of generation_t;
 
   -- UPDATE LINK
   update_valid: boolean;
@@ -194,17 +208,29 @@ begin
   return count;
 end;
 
-function tracker_count(): 0..READS;
-var count: 0..READS;
+function holds_entry(r: read_t): boolean;
 begin
-  count := 0;
-  for r: read_t do
-    switch lookup[r].phase
-    case QUEUED, READ, WAITING, DECIDED, MEDIA:
-      count := count + 1;
-    endswitch;
-  endfor;
-  return count;
+  switch lookup[r].phase
+  case QUEUED, READ, WAITING, DECIDED, MEDIA:
+    return true;
+  else
+    return false;
+  endswitch;
+end;
+
+function entry_free(t: tracker_t): boolean;
+begin
+  return forall r: read_t do holds_entry(r) -> lookup[r].entry != t endforall;
+end;
+
+function tag_live(r: read_t): boolean;
+begin
+  return lookup[r].phase = MEDIA | (lookup[r].phase = ASSEMBLED & !lookup[r].media_done);
+end;
+
+function returning(): boolean;
+begin
+  return exists r: read_t do lookup[r].phase = ASSEMBLED & !lookup[r].media_done endexists;
 end;
 
 function assembly_count(): 0..READS;
@@ -272,6 +298,9 @@ begin
   for r: read_t do
     undefine lookup[r];
     lookup[r].phase := IDLE;
+  endfor;
+  for t: tracker_t do
+    generation[t] := 0;
   endfor;
   update_valid := false;
   undefine update;
@@ -362,6 +391,10 @@ ruleset e: entry_t; w: way_t do
       endfor;
     endif;
     content[write_entry[e].slot] := data;
+    update.out_valid := write_index[w].valid;
+    if write_index[w].valid then
+      update.out_slot := write_index[w].slot;
+    endif;
     write_index[w].valid := true;
     write_index[w].unit := write_entry[e].unit;
     write_index[w].slot := write_entry[e].slot;
@@ -391,6 +424,10 @@ ruleset e: entry_t; w: way_t do
     update.slot := write_entry[e].slot;
     update.mask := 3;
     update.way := w;
+    update.out_valid := write_index[w].valid;
+    if write_index[w].valid then
+      update.out_slot := write_index[w].slot;
+    endif;
     update.bad := true;
     update_valid := true;
     undefine write_entry[e];
@@ -408,6 +445,8 @@ ruleset w: way_t do
         media[write_index[w].unit][h] := content[write_index[w].slot][h];
       endif;
     endfor;
+    update.out_valid := true;
+    update.out_slot := write_index[w].slot;
     undefine write_index[w];
     write_index[w].valid := false;
     update.operation := EVICT;
@@ -463,8 +502,11 @@ begin
       assert update.bad "good LAND dropped for its way";
     else
       assert !update.bad "bad LAND accepted";
-      if index[update.way].valid then
-        releasing[index[update.way].slot] := true;
+      assert update.out_valid = index[update.way].valid
+             & (update.out_valid -> update.out_slot = index[update.way].slot)
+             "outgoing slot differs from the index";
+      if update.out_valid then
+        releasing[update.out_slot] := true;
       endif;
       index[update.way].valid := true;
       index[update.way].unit := update.unit;
@@ -481,8 +523,13 @@ begin
     endif;
 
   case EVICT:
+    assert update.out_valid = index[update.way].valid
+           & (update.out_valid -> update.out_slot = index[update.way].slot)
+           "outgoing slot differs from the index";
+    if update.out_valid then
+      releasing[update.out_slot] := true;
+    endif;
     if index[update.way].valid then
-      releasing[index[update.way].slot] := true;
       undefine index[update.way];
       index[update.way].valid := false;
       replay_set();
@@ -505,13 +552,14 @@ ruleset s: slot_t do
 endruleset;
 
 -- LOOKUP
-ruleset r: read_t; u: unit_t; m: mask_t do
+ruleset r: read_t; u: unit_t; m: mask_t; t: tracker_t do
   rule "host read accepted"
     lookup[r].phase = IDLE & m != 0 & (r = 0 | lookup[r - 1].phase != IDLE)
-    & tracker_count() < TRACKER
+    & entry_free(t)
   ==>
   begin
     lookup[r].phase := QUEUED;
+    lookup[r].entry := t;
     lookup[r].unit := u;
     lookup[r].mask := m;
     for h: half_t do
@@ -591,10 +639,19 @@ ruleset r: read_t do
       undefine lookup[r].replay;
       undefine lookup[r].floor;
       -- The map-table request leaves with the decision.
+      if lookup[r].media_mask != 0 | GENERATION_ON_EVERY_UNIT then
+        generation[lookup[r].entry] := 1 - generation[lookup[r].entry];
+      endif;
       if lookup[r].media_mask = 0 then
         lookup[r].phase := DECIDED;
       else
         lookup[r].phase := MEDIA;
+        lookup[r].tag.entry := lookup[r].entry;
+        if TAG_IS_ENTRY then
+          lookup[r].tag.generation := 0;
+        else
+          lookup[r].tag.generation := generation[lookup[r].entry];
+        endif;
       endif;
       lookup[r].media_done := lookup[r].media_mask = 0;
       lookup[r].buffer_done := lookup[r].buffer_mask = 0;
@@ -611,14 +668,31 @@ ruleset r: read_t do
   end;
 
   -- DATA PATH
-  -- Media returns never interleave, and the one assembly slot already serializes
-  -- them, so a return is taken whole at its first beat.
-  rule "media return takes an assembly slot"
-    lookup[r].phase = MEDIA & assembly_count() < ASSEMBLY
+  -- A return is its first and its last beat, and returns never interleave.
+  rule "first media beat takes an assembly slot"
+    lookup[r].phase = MEDIA & !returning() & assembly_count() < ASSEMBLY
   ==>
   begin
+    assert lookup[r].tag.entry = lookup[r].entry
+           & (TAG_IS_ENTRY | lookup[r].tag.generation = generation[lookup[r].entry])
+           "media return finds no unit waiting with its tag";
     lookup[r].phase := ASSEMBLED;
+    undefine lookup[r].entry;
+  end;
+
+  rule "last media beat"
+    lookup[r].phase = ASSEMBLED & !lookup[r].media_done
+  ==>
+  var entry: tracker_t;
+  begin
+    entry := lookup[r].tag.entry;
     lookup[r].media_done := true;
+    undefine lookup[r].tag;
+    -- Reset a generation that no live tag names. Every use of it is a flip or
+    -- a compare, so this only merges states that behave alike.
+    if !exists q: read_t do tag_live(q) & lookup[q].tag.entry = entry endexists then
+      generation[entry] := 0;
+    endif;
   end;
 
   rule "fresh unit takes an assembly slot"
@@ -626,6 +700,7 @@ ruleset r: read_t do
   ==>
   begin
     lookup[r].phase := ASSEMBLED;
+    undefine lookup[r].entry;
   end;
 
   rule "buffer read returns"
@@ -695,6 +770,12 @@ invariant "held slots are the write path's open ones"
 
 invariant "release table within its size"
   release_count() <= RELEASE;
+
+invariant "no two live requests share a media tag"
+  forall r: read_t do forall q: read_t do
+    (r != q & tag_live(r) & tag_live(q)) ->
+      !(lookup[r].tag.entry = lookup[q].tag.entry & lookup[r].tag.generation = lookup[q].tag.generation)
+  endforall endforall;
 
 invariant "completions in submission order"
   forall r: read_t do
