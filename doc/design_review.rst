@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets, and every
 fault found is listed here with its fix and the test or run that covers
 it. Rows M1 to M6 are the findings of the protocol models, which check the
-ordering rules at the smallest size at which requests collide.
+ordering rules at the smallest size at which requests collide. Rows S1 to
+S3 are cases from a second review of the plan, each run on the design as
+it then stood before the fix.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +201,41 @@ ordering rules at the smallest size at which requests collide.
        of its merge.
      - landing run, sequence T3; model variant
        ``WAKE_MISSES_MERGE_CYCLE``
+   * - S1
+     - The tracker is full and unit A holds entry 5, so its media tag is 5.
+       A's first media beat frees entry 5, unit B takes it and sends its
+       map-table request with tag 5 while up to 255 beats of A are still
+       to come. The flash read path then holds two live requests with one
+       tag.
+     - high
+     - The tag is the entry number and a generation bit, which changes
+       whenever the entry is given to a unit that needs media. Returns
+       never interleave, so only the return in progress can have a freed
+       entry, and its next holder differs in generation. A tag stays live
+       until the last beat of its return.
+     - tags run, and the live-tag check of the media model in every run;
+       model variants ``TAG_IS_ENTRY`` and ``GENERATION_ON_EVERY_UNIT``
+   * - S2
+     - EVICT of way 0 in set s and LAND of V into the same way one cycle
+       later. If LAND reads the old word before EVICT's write, it finds U
+       and is dropped. Also, an EVICT or LAND over an uncorrectable word
+       cannot tell which slot to release, and that slot is lost until a
+       core reset.
+     - high
+     - Updates were already taken one at a time, each a read-modify-write
+       with ``iu_ready`` low until its write, so the first part could not
+       occur. LAND and EVICT now carry the outgoing slot and its valid bit,
+       and the release no longer depends on the old word.
+     - updates run, EVICT then LAND into one way (passed before the
+       fix) and EVICT of an uncorrectable word (failed before it)
+   * - S3
+     - The host keeps rewriting sector 0 of unit U. Each LAND clears the
+       overlap of a waiting read of that sector, but the next OPEN is in
+       the landing table before the read's next merge, so the read waits
+       for ever and holds every later completion of its queue.
+     - high
+     - A lookup notes the overlapping landing entries at its first merge
+       and waits only for their LANDs. Entries opened later are ignored,
+       and the replay on index writes is kept.
+     - updates run, rewritten sector; model variant
+       ``WAIT_FOR_ANY_LAND``
