@@ -218,8 +218,7 @@ lappend trunk_cells $apb_root
 set apb_nets [list [output_net $apb_root]]
 
 # LEGALIZE
-adopt_new_cells
-adopt_cells_inside [setting ADOPTING_FENCES]
+adopt_tree_cells
 detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
 
 # TREE
@@ -231,8 +230,7 @@ set tree_args [list -buf_list [setting CTS_BUFFERS] -sink_clustering_size [setti
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_args
 clock_tree_synthesis -clk_nets [concat $tap_nets $apb_nets] {*}$tree_args
 
-adopt_new_cells
-adopt_cells_inside [setting ADOPTING_FENCES]
+adopt_tree_cells
 detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
 estimate_parasitics -placement
 
@@ -242,8 +240,7 @@ estimate_parasitics -placement
 set clock_ports [list [setting CORE_CLOCK_PORT] [setting APB_CLOCK_PORT]]
 limit_clock_fanout $clock_ports [setting FANOUT_LIMIT]
 mark_clock_nets $clock_ports
-adopt_new_cells
-adopt_cells_inside [setting ADOPTING_FENCES]
+adopt_tree_cells
 detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
 
 # CLOCK SLEW
@@ -329,8 +326,7 @@ foreach cell $sram_cells {
 foreach cell $trunk_cells {
   set_dont_touch $cell
 }
-adopt_new_cells
-adopt_cells_inside [setting ADOPTING_FENCES]
+adopt_tree_cells
 detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
 estimate_parasitics -placement
 
@@ -347,7 +343,7 @@ foreach cell $sram_cells {
     }
   }
 }
-adopt_new_cells
+adopt_tree_cells
 detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
 mark_clock_nets $clock_ports
 estimate_parasitics -placement
@@ -388,8 +384,7 @@ repair_timing -hold -hold_margin [setting CTS_HOLD_MARGIN]
 unset_clock_uncertainty -hold $sram_clocks
 set_dont_use [setting CTS_HOLD_CELLS]
 
-adopt_new_cells
-adopt_cells_inside [setting ADOPTING_FENCES]
+adopt_tree_cells
 detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
 improve_placement
 check_placement -verbose
@@ -405,7 +400,7 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   mark_clock_nets $clock_ports
-  adopt_new_cells
+  adopt_tree_cells
   detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
   estimate_parasitics -placement
 }

@@ -1,3 +1,12 @@
+# REGIONS OF NEW CELLS
+# New cells of the tree and of repair join the region that they stand in, the strips included. Every
+# part of a band is an exclusive region, so the legalizer would otherwise push them out to the column.
+proc adopt_tree_cells {} {
+  adopt_new_cells
+  adopt_cells_inside [lmap region [[ord::get_db_block] getRegions] { $region getName }]
+}
+
+# CELLS OF THE TREE
 # CELLS OF THE TREE
 proc is_clock_gate {inst} {
   return [expr {[[$inst getMaster] getName] in [setting CLOCK_GATE_CELLS]}]

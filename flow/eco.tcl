@@ -38,8 +38,7 @@ if {$failing || $slew > 0 || $capacitance > 0} {
   repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN] -skip_buffering -skip_buffer_removal
   hold_control_trees 0
   repair_hold [setting ECO_HOLD_MARGIN]
-  adopt_new_cells
-  adopt_cells_inside [setting ADOPTING_FENCES]
+  adopt_tree_cells
   detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
   foreach inst $locked {
     $inst setPlacementStatus PLACED

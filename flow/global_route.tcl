@@ -24,8 +24,7 @@ hold_control_trees 1
 repair_timing -setup -setup_margin [setting GRT_SETUP_MARGIN] -skip_buffering -skip_buffer_removal
 hold_control_trees 0
 repair_hold [setting GRT_HOLD_MARGIN]
-adopt_new_cells
-adopt_cells_inside [setting ADOPTING_FENCES]
+adopt_tree_cells
 detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
 check_placement -verbose
 hold_clock_trees [clock_ports] 0
