@@ -9,7 +9,8 @@ report_stage_timing 10_eco_before
 
 # VIOLATIONS
 # The routed database is repaired only where setup, hold or an electrical limit fails on extracted
-# wires. A clean database passes through unchanged.
+# wires. A clean database passes through unchanged, and so does one that the router left with
+# violations, whose timing is not worth repairing and whose second route would take as long as the first.
 set failing 0
 foreach corner {slow fast} {
   if {[worst_slack -max -scene $corner] < [setting ECO_SETUP_MARGIN] || [worst_slack -min -scene $corner] < 0} {
@@ -18,9 +19,10 @@ foreach corner {slow fast} {
 }
 set slew [sta::max_slew_violation_count]
 set capacitance [sta::max_capacitance_violation_count]
-puts "eco: setup or hold failing $failing, $slew slew and $capacitance capacitance violations"
+set markers [route_markers [report_file 9_route_drc.rpt]]
+puts "eco: setup or hold failing $failing, $slew slew and $capacitance capacitance violations, $markers router violations"
 
-if {$failing || $slew > 0 || $capacitance > 0} {
+if {$markers == 0 && ($failing || $slew > 0 || $capacitance > 0)} {
   # REPAIR
   # Cells move and grow only where repair touches them; the rest are locked in place.
   remove_fillers
