@@ -879,7 +879,7 @@ unit edge by edge, with the index, the landing table and the release table
 and only the stalls and bypasses stated here. Both run at one set, two
 ways, two units, two landing entries and three buffer slots, and both
 pass. They found no fault in the rules as stated above. Their findings
-M1 to M6 are rows of the design review, and M2 to M6 stay in the models
+M1 to M9 are rows of the design review, and M2 to M9 stay in the models
 as rule variants that must each give their counterexample.
 
 Writing the models fixed these points, which the sections above now
@@ -892,7 +892,10 @@ state:
   the decision, because a unit can decide with an evicted slot at the
   EVICT's write edge.
 - A parked unit waits for the LANDs of the landing entries that it met at
-  its first merge, and a LAND on the edge of that merge counts.
+  its first merge, and a LAND on the edge of that merge counts (M7).
+- The media tag holds the entry's generation, which flips only for a unit
+  that needs media (M8, M9).
+- The release table takes the outgoing slot that LAND and EVICT carry.
 - A unit keeps its lookup entry through every replay, and replays go to
   the index ahead of new units.
 - ``iu_ready`` counts the slot of an update still between its read and
@@ -910,9 +913,9 @@ sends the EVICT, so that a lookup deciding after the EVICT finds the same
 data on media.
 
 The models leave out resets and the index clear, index errors, more than
-one set, multi-unit descriptors, beats and bank arbitration, and in the
-pipeline model everything after the tracker write. The testbench covers
-those.
+one set, multi-unit descriptors, beats within a return and bank
+arbitration, and in the pipeline model everything after the tracker
+write. The testbench covers those.
 
 Estimates and measured figures
 ------------------------------

@@ -33,14 +33,30 @@ assembly slots                          1               not modelled
 release table, with the ``iu_rel_``     1               1
 output register
 writes opened by the write path         2               2
-OPENs of a held slot                    1               0
+OPENs of a held slot                    0               0
+media beats per return                  2 (first,       not modelled
+                                        last)
 ======================================  ==============  ===============
 
 A release table of one slot makes ``iu_ready`` fall whenever a slot waits
-for release, so every case of a full table is reached. With three writes
-the message model did not finish in five minutes (more than 48 million
-states), so it opens two, which is what the R1 sequence of the design
-review needs.
+for release, so every case of a full table is reached.
+
+The message model runs at two more sizes, each the smallest at which its
+own requests collide. With the OPEN of a held slot added at two reads it
+passed 13 million states without finishing in 450 s, so that OPEN runs
+with one read. A media tag can come round to a unit that needs media only
+after a unit with every sector fresh has taken and freed the same tracker
+entry during a return, which needs three reads and two assembly slots, so
+the tags get a run of their own with one write.
+
+===============================  ==========================================
+run                              differs from the size above
+===============================  ==========================================
+OPEN of a held slot              1 read, 1 tracker entry, 1 OPEN of a held
+                                 slot
+media tags                       3 reads, 1 tracker entry, 2 assembly
+                                 slots, 1 write
+===============================  ==========================================
 
 Message model
 -------------
@@ -49,7 +65,9 @@ The write path keeps its own view of the index, its free slots and its
 open writes. It sends OPEN, LAND and EVICT over a link one message deep,
 flushes a unit's fresh sectors to media before it sends its EVICT, and
 copies the fresh sectors of the old slot into the new one before a LAND
-for a unit already in the index. It takes a release whenever one is
+for a unit already in the index. Every LAND and EVICT carries the slot
+that the named way holds in the write path's view, with its valid bit,
+and the redirector releases that outgoing slot. It takes a release whenever one is
 offered. The redirector applies an update in the step in which it takes
 it, and takes none while the release table is full.
 
@@ -57,11 +75,15 @@ A lookup is accepted, reads the index, and merges in three separate
 steps, so any update can fall between its read and its merge. A LAND or
 EVICT marks every lookup that has read the index but not merged, and a
 marked lookup reads again. A lookup that overlaps an open landing entry
-of its unit waits until none remains. After its decision a unit with
-media sectors sends its map-table request, takes the assembly slot when
-its media return starts, and reads the buffer then. A unit with every
-requested sector fresh takes the assembly slot and reads the buffer. The
-tracker entry is freed when the unit takes the slot, and completions leave
+of its unit waits until none remains. A read takes a free tracker entry
+when it is accepted. After its decision a unit with media sectors sends
+its map-table request, tagged with the entry number and the entry's
+generation bit, which flips at the decision of every unit that needs
+media. The return is a first beat and a last beat, and returns never
+interleave. At the first beat the unit takes the assembly slot, frees its
+tracker entry and reads the buffer, and its tag stays live until the last
+beat. A unit with every requested sector fresh takes the assembly slot
+and reads the buffer without flipping the generation. Completions leave
 in acceptance order.
 
 Data is tracked as versions. Every write gives each of its sector groups a
@@ -71,6 +93,9 @@ new version, and the buffer slots and media hold versions. The checks are:
   redirector refers, a release transfers only for a slot with no pending
   buffer read and no index or landing entry, and a buffer read finds its
   slot held and unchanged since the decision;
+- tags: no two live requests share a media tag, and a first media beat
+  finds the tracker entry that its tag names held by its unit with the
+  same generation;
 - data: every requested sector group is taken from the newest landed
   version, in a slot or in media, never from a slot that is being
   written, and never older than a write that the redirector had accepted
@@ -81,8 +106,10 @@ new version, and the buffer slots and media hold versions. The checks are:
   must name a slot that the write path does not own, and a media return
   must find its unit waiting;
 - consistency: a unit holds at most one way, the index equals the write
-  path's view whenever the link is empty, and the held slots are exactly
-  those the write path has opened and not got back;
+  path's view whenever the link is empty, the outgoing slot of a LAND or
+  EVICT equals the slot that the redirector's index holds for that way,
+  and the held slots are exactly those the write path has opened and not
+  got back;
 - deadlock: a state in which no step is enabled, other than the finished
   state, is an error.
 
@@ -96,9 +123,10 @@ its set at SRAM edge *r*, which is edge 2 after its descriptor transfers
 when uncontended, and registers its decision or its replay at edge *r* + 3.
 A LAND or EVICT that transfers on ``iu_`` at edge *a* reads its set at SRAM
 edge *a* + 2 and writes it at SRAM edge *a* + 6, where the landing entry of
-a LAND clears and the old slot enters the release table. ``iu_ready`` is low
-from cycle *a* + 1 to *a* + 5, and an OPEN fills its landing entry at the
-edge after its transfer. Each SRAM edge goes to one access, in the plan's
+a LAND clears and the outgoing slot that the update carries enters the
+release table. ``iu_ready`` is low
+from cycle *a* + 1 to *a* + 5, and an OPEN fills its landing entry at its
+transfer edge, so that a unit merging at the next edge meets it. Each SRAM edge goes to one access, in the plan's
 order: an update's write, an update's read, a replay, a new unit.
 
 The model keeps the plan's rules for replay and release as built:
@@ -106,8 +134,14 @@ The model keeps the plan's rules for replay and release as built:
 - a write at edge *r* + 1 or *r* + 2 replays the unit, and a write at edge
   *r* + 3 does not, because the merge then sees both tables as they stood
   before the write;
-- a unit that overlaps a landing entry parks at its merge and waits until
-  a LAND clears a landing entry, unless one clears at that same edge;
+- at its first merge a unit notes in a wait mask every landing entry of
+  its unit whose mask overlaps its own, also when the same merge is
+  replayed for an index write, and parks if there is one;
+- every LAND clears its entry's bit in every wait mask, including a mask
+  written at the same edge, and a parked unit with an empty mask goes
+  back to the index read;
+- from its first merge on a unit ignores the landing table, and only the
+  replay for an index write of its set applies;
 - parked units go back to the index read ahead of new units;
 - a slot in the release table has its free bit registered from a cycle in
   which neither the decision register nor the tracker reads it, is
@@ -119,8 +153,17 @@ The model keeps the plan's rules for replay and release as built:
 The checks are:
 
 - snapshot: a unit that decides at its merge matches the index as it
-  stands in that cycle and finds no overlapping landing entry, so it has
-  seen the landing entry or the new index entry and never neither;
+  stands in that cycle, and no write that was open with an overlapping
+  mask at its first merge is still open, so it has seen the landing entry
+  or the new index entry and never neither. A write opened after the first
+  merge may still be open, and the unit then reads the index as it was
+  before that write;
+- bounded wait: a parked unit with a non-empty wait mask waits for a
+  landing entry that is still open, and only for one that it met at its
+  first merge. Murphi has no fairness, and the model opens two writes,
+  so this is the form in which a read that a reopened sector holds back
+  for ever shows up. A unit waits for at most the LANDs of the writes it
+  met;
 - ownership: a decision that reads the buffer names a held slot, a
   release transfers only when neither the decision register nor the
   tracker reads the slot (a decision registered in the same cycle
@@ -139,31 +182,39 @@ The checks are:
 Results
 -------
 
-Both models pass. Times are for four threads on the project's build
-machine with other jobs running. The pipeline model spends most of its
-time in the liveness check, which runs on one thread.
+Every run passes. Times are for one thread (``MODEL_THREADS=1``) on the
+project's build machine with other jobs running, and more threads make
+the state search faster. The pipeline model spends about half of its time
+in the liveness check, which runs on one thread whatever the setting.
 
-==============  ============  ========  =======
-model           states        time (s)  verdict
-==============  ============  ========  =======
-message         18,480,972    164       pass
-pipeline        3,175,238     126       pass
-==============  ============  ========  =======
+===============================  ============  ========  =======
+run                              states        time (s)  verdict
+===============================  ============  ========  =======
+message                          2,738,819     119       pass
+message, OPEN of a held slot     326,889       9         pass
+message, media tags              250,676       14        pass
+pipeline                         3,940,086     239       pass
+===============================  ============  ========  =======
 
 ``make model-variants`` runs each rule variant of the findings below and
-passes only when it gives its counterexample. Runs with more than one
-thread can stop at a different counterexample each time, so the state
-counts of these runs vary.
+passes only when it gives its counterexample. With one thread the search
+is breadth first, so each counterexample is a shortest one and the counts
+repeat. Runs with more threads can stop at a different counterexample.
 
-=================================  =========  ========  ===================
-variant                            states     time (s)  counterexample
-=================================  =========  ========  ===================
-``HOLD_EVICT_FOR_READERS``         549,527    3         deadlock
-``RELEASE_WAITS_FOR_UPDATE``       4,335,614  25        deadlock
-``REPLAY_AT_UPDATE_READ``          390,633    2         sees neither
-``RELEASE_IGNORES_DECISION``       1,667,925  10        slot still read
-``WAKE_MISSES_MERGE_CYCLE``        3,391,657  158       liveness violated
-=================================  =========  ========  ===================
+================================  =========  ========  ===========================
+variant                           states     time (s)  counterexample
+================================  =========  ========  ===========================
+``HOLD_EVICT_FOR_READERS``        688,403    22        deadlock
+``RELEASE_WAITS_FOR_UPDATE``      1,726,432  63        deadlock
+``TAG_IS_ENTRY``                  18,812     0         two live requests, one tag
+``GENERATION_ON_EVERY_UNIT``,     46,400     3         two live requests, one tag
+media tag size
+``REPLAY_AT_UPDATE_READ``         507,827    12        sees neither
+``RELEASE_IGNORES_DECISION``      2,735,986  77        slot still read
+``WAKE_MISSES_MERGE_CYCLE``       342,033    8         waits for a closed entry
+``WAIT_FOR_ANY_LAND``             1,226,276  31        waits for a write it did
+                                                       not meet
+================================  =========  ========  ===========================
 
 ``model/protocol/trace_cycles.py`` prints a counterexample of the pipeline
 model as one line per edge, with the stage of each unit, the update's
@@ -242,27 +293,69 @@ Findings
        (``RELEASE_IGNORES_DECISION``)
    * - M6
      - A LAND that clears its landing entry at the merge edge of a unit
-       that overlaps it. The unit sees the entry and parks, and a wake-up
-       that reaches only units parked before that edge is lost. With no
-       later LAND the unit waits for ever.
+       that overlaps it. The unit sees the entry and parks with its bit
+       set, and a clear that reaches only masks written before that edge
+       is lost. The unit waits for an entry that is already closed, and
+       with no other LAND for ever.
      - high
-     - The plan's replay rule: a unit is replayed at once if a landing
-       entry clears in the cycle of its merge.
+     - The plan's replay rule: a LAND clears its bit in every wait mask,
+       also in the cycle of the merge.
      - landing run, sequence T3; ``make model-variants``
        (``WAKE_MISSES_MERGE_CYCLE``)
+   * - M7
+     - The earlier wait rule, in which a parked unit waits for any LAND
+       and then compares with the landing table again. OPEN E0 (U, sectors
+       0 to 3) transfers, a read of U's sectors 0 to 3 parks on E0, LAND
+       E0 transfers at edge *a* and the write path sends OPEN E1 (U,
+       sectors 0 to 3) at *a* + 6, as soon as ``iu_ready`` rises. The
+       woken unit reads the index at *a* + 8, merges at *a* + 11, meets E1
+       and parks again. A write path that reopens the sector after every
+       LAND holds the read back for ever.
+     - high
+     - The plan's rule 3: the wait mask is noted at the first merge, and
+       later entries are not waited for.
+     - testbench directed case for a sector rewritten while a read
+       waits; ``make model-variants`` (``WAIT_FOR_ANY_LAND``)
+   * - M8
+     - The media tag as the tracker entry number alone. With one tracker
+       entry, unit A misses, sends its request with tag 0 and its first
+       media beat frees the entry. Unit B takes the entry, misses and
+       sends tag 0 while A's return is still in progress, so two live
+       requests share a tag.
+     - high
+     - The plan's rule 6: the tag carries the entry's generation, which
+       flips for a unit that needs media.
+     - testbench directed case for a tracker entry taken again during a
+       return; ``make model-variants`` (``TAG_IS_ENTRY``)
+   * - M9
+     - A generation that flips at every tracker write, all-fresh units
+       included. With one tracker entry, unit A misses and flips the
+       generation to 1, and its first beat frees the entry. All-fresh
+       unit B takes the entry, flips to 0 and frees it at its assembly
+       slot. Unit C takes the entry, misses and flips back to 1 while A's
+       return is in progress, so both live tags are (0, 1).
+     - high
+     - The generation flips only for a unit that needs media, so only one
+       unit that needs media can take the entry between the first and the
+       last beat of a return.
+     - testbench directed case for a tracker entry taken again during a
+       return; ``make model-variants`` (``GENERATION_ON_EVERY_UNIT``)
 
-M2 to M6 are rule variants that the plan had already ruled out. Each is
-kept in the model as a constant, false by default, so that the model shows
-why the rule is there and fails if the rule is lost. The models found no
-counterexample against the plan as it stands.
+M2 to M9 are rule variants that the plan rules out. Each is kept in the
+model as a constant, false by default, so that the model shows why the
+rule is there and fails if the rule is lost. M7 to M9 were found when the
+rules for waiting lookups and media tags changed, and the variants are the
+rules as they stood before. The models found no counterexample against
+the plan as it stands.
 
 Decisions for the specification
 -------------------------------
 
 Writing the models needed the following decisions. The redirector's side
-is stated in the plan (Ornans-RRD plan, sections *Replay*, *Protocol
-errors* and *Release table*), and the write path's side in the integration
-notes (Ornans-RRD integration notes, section *Write path*).
+is stated in the plan (Ornans-RRD plan, sections *Ordering rules*,
+*Replay*, *Protocol errors* and *Release table*), and the side of the
+write path and the flash read path in the integration notes (Ornans-RRD
+integration notes, sections *Write path* and *Flash read path*).
 
 - The replay window is a write at SRAM edge *r* + 1 or *r* + 2 for a unit
   that read at *r*, taken at the update's write and not at its read. A
@@ -271,8 +364,10 @@ notes (Ornans-RRD integration notes, section *Write path*).
   at *a* + 3 and merge at the write edge. For an EVICT it then decides with
   the evicted slot, so the decision register counts as a reader in the
   cycle after the decision.
-- A parked unit waits for any LAND to clear a landing entry, and a LAND
-  that clears at the edge of its merge replays it at once.
+- A parked unit waits for the LANDs of the landing entries that it met at
+  its first merge, and a LAND on the edge of that merge counts. The wait
+  mask is noted at the first merge also when that merge is replayed for
+  an index write, and later merges ignore the landing table (M7).
 - A unit keeps its lookup entry through every replay, and parked units go
   to the index read ahead of new units.
 - The held-slot check is made at the OPEN's transfer. An OPEN may transfer
@@ -290,6 +385,14 @@ notes (Ornans-RRD integration notes, section *Write path*).
   redirector returns the last landed data and cannot order them itself.
 - The write path flushes a unit to media before it sends the EVICT, so a
   lookup that decides after the EVICT finds the same data in media.
+- LAND and EVICT carry the outgoing slot as the write path knows it, and
+  the release table takes that slot. With clean index words it always
+  equals the slot read from the index, which both models assert.
+- The media tag is the tracker entry and its generation bit. The bit flips
+  when the tracker entry is written for a unit that needs media, and not
+  for an all-fresh unit (M8, M9). The model resets the generation of an
+  entry that no live tag names to 0. Every use of the bit is a flip or a
+  compare, so this only merges states that behave alike.
 
 Test sequences for the testbench
 --------------------------------
@@ -379,17 +482,25 @@ What the models leave out
 - Resets, the index clear after a core reset, and APB. Both models start
   from the state after the clear.
 - Index errors, two-way hits and error injection. Every word decodes
-  cleanly.
+  cleanly, so a release after an uncorrectable word, which takes the
+  outgoing slot all the same, is left to the testbench.
 - More than one set, two ways, two units, two landing entries, three
-  slots, two reads and two writes. A third write was cut for time.
+  slots, two reads and two writes. A third write was cut for time, the
+  OPEN of a held slot runs with one read only, and the media tags with
+  one write and one tracker entry.
 - Descriptors of more than one unit, the split, several queues and the
   limit of 32 outstanding descriptors. Both reads are single units of one
   queue.
-- Beats. A media return, a buffer read and the host stream are each one
-  step, and bank arbitration in the assembly buffer (R8 of the design
+- Beats within a return. A media return is its first and its last beat,
+  a buffer read and the host stream are each one step, and bank
+  arbitration in the assembly buffer (R8 of the design
   review) is not modelled. The testbench's bank assertion covers it.
 - Media data after a request. The map-table request is taken to point at
   the data that media held when the request left.
+- In the pipeline model, the SRAM cycles of an OPEN and of a release's
+  held-bit clear, and the OPEN's own check. An OPEN fills its landing
+  entry at its transfer edge rather than at the plan's edge 4, so a lookup
+  meets it four cycles sooner than in the RTL.
 - In the pipeline model, everything after the tracker write. A unit holds
   its slot until an input says that its buffer reads have ended, and the
   tracker and assembly slots are not limited.
