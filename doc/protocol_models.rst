@@ -74,8 +74,10 @@ it, and takes none while the release table is full.
 A lookup is accepted, reads the index, and merges in three separate
 steps, so any update can fall between its read and its merge. A LAND or
 EVICT marks every lookup that has read the index but not merged, and a
-marked lookup reads again. A lookup that overlaps an open landing entry
-of its unit waits until none remains. A read takes a free tracker entry
+marked lookup reads again. At its first merge a lookup notes every open
+landing entry of its unit with an overlapping mask and waits until the
+LAND of each has been taken. Later merges ignore the landing table, as in
+the pipeline model below. A read takes a free tracker entry
 when it is accepted. After its decision a unit with media sectors sends
 its map-table request, tagged with the entry number and the entry's
 generation bit, which flips at the decision of every unit that needs
@@ -184,15 +186,16 @@ Results
 
 Every run passes. Times are for one thread (``MODEL_THREADS=1``) on the
 project's build machine with other jobs running, and more threads make
-the state search faster. The pipeline model spends about half of its time
+the state search faster. The message model at two reads uses most of
+the five minutes, so any growth of it needs a cut elsewhere. The pipeline model spends about half of its time
 in the liveness check, which runs on one thread whatever the setting.
 
 ===============================  ============  ========  =======
 run                              states        time (s)  verdict
 ===============================  ============  ========  =======
-message                          2,738,819     119       pass
-message, OPEN of a held slot     326,889       9         pass
-message, media tags              250,676       14        pass
+message                          5,257,585     255       pass
+message, OPEN of a held slot     450,171       12        pass
+message, media tags              317,036       19        pass
 pipeline                         3,940,086     239       pass
 ===============================  ============  ========  =======
 
@@ -204,10 +207,10 @@ repeat. Runs with more threads can stop at a different counterexample.
 ================================  =========  ========  ===========================
 variant                           states     time (s)  counterexample
 ================================  =========  ========  ===========================
-``HOLD_EVICT_FOR_READERS``        688,403    22        deadlock
-``RELEASE_WAITS_FOR_UPDATE``      1,726,432  63        deadlock
-``TAG_IS_ENTRY``                  18,812     0         two live requests, one tag
-``GENERATION_ON_EVERY_UNIT``,     46,400     3         two live requests, one tag
+``HOLD_EVICT_FOR_READERS``        926,602    33        deadlock
+``RELEASE_WAITS_FOR_UPDATE``      2,793,178  119       deadlock
+``TAG_IS_ENTRY``                  18,841     0         two live requests, one tag
+``GENERATION_ON_EVERY_UNIT``,     49,057     3         two live requests, one tag
 media tag size
 ``REPLAY_AT_UPDATE_READ``         507,827    12        sees neither
 ``RELEASE_IGNORES_DECISION``      2,735,986  77        slot still read

@@ -87,6 +87,8 @@ type
     slot: slot_t;
     fresh: mask_t;
     replay: boolean;
+    merged: boolean;               -- past its first merge
+    wait: array [entry_t] of boolean;  -- landing entries it waits for
     buffer_mask: mask_t;           -- decision
     media_mask: mask_t;
     expect: versions_t;
@@ -167,13 +169,6 @@ begin
 end;
 
 -- REDIRECTOR STATE QUERIES
-function landing_overlap(unit: unit_t; mask: mask_t): boolean;
-begin
-  return exists e: entry_t do
-    landing[e].open & landing[e].unit = unit & overlaps(landing[e].mask, mask)
-  endexists;
-end;
-
 function reads_pending(slot: slot_t): boolean;
 begin
   return exists r: read_t do
@@ -519,6 +514,13 @@ begin
       endfor;
       undefine landing[update.entry];
       landing[update.entry].open := false;
+      for r: read_t do
+        if lookup[r].phase = READ | lookup[r].phase = WAITING | lookup[r].phase = QUEUED then
+          if lookup[r].merged then
+            lookup[r].wait[update.entry] := false;
+          endif;
+        endif;
+      endfor;
       replay_set();
     endif;
 
@@ -560,6 +562,7 @@ ruleset r: read_t; u: unit_t; m: mask_t; t: tracker_t do
   begin
     lookup[r].phase := QUEUED;
     lookup[r].entry := t;
+    lookup[r].merged := false;
     lookup[r].unit := u;
     lookup[r].mask := m;
     for h: half_t do
@@ -596,14 +599,24 @@ ruleset r: read_t do
     lookup[r].phase = READ
   ==>
   var source: version_t;
+  var parks: boolean;
   begin
-    if lookup[r].replay then
+    parks := false;
+    if !lookup[r].merged then
+      for e: entry_t do
+        lookup[r].wait[e] := landing[e].open & landing[e].unit = lookup[r].unit
+                             & overlaps(landing[e].mask, lookup[r].mask);
+        if lookup[r].wait[e] then parks := true; endif;
+      endfor;
+      lookup[r].merged := true;
+    endif;
+    if lookup[r].replay & !parks then
       lookup[r].phase := QUEUED;
       undefine lookup[r].hit;
       undefine lookup[r].slot;
       undefine lookup[r].fresh;
       undefine lookup[r].replay;
-    elsif landing_overlap(lookup[r].unit, lookup[r].mask) then
+    elsif parks then
       lookup[r].phase := WAITING;
       if !HOLD_EVICT_FOR_READERS then
         undefine lookup[r].hit;
@@ -637,6 +650,8 @@ ruleset r: read_t do
       undefine lookup[r].hit;
       undefine lookup[r].fresh;
       undefine lookup[r].replay;
+      undefine lookup[r].merged;
+      undefine lookup[r].wait;
       undefine lookup[r].floor;
       -- The map-table request leaves with the decision.
       if lookup[r].media_mask != 0 | GENERATION_ON_EVERY_UNIT then
@@ -659,7 +674,7 @@ ruleset r: read_t do
   end;
 
   rule "waiting lookup replays"
-    lookup[r].phase = WAITING & !landing_overlap(lookup[r].unit, lookup[r].mask)
+    lookup[r].phase = WAITING & !exists e: entry_t do lookup[r].wait[e] endexists
   ==>
   begin
     lookup[r].phase := QUEUED;
