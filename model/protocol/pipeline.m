@@ -733,8 +733,8 @@ invariant "a parked unit waits for a write that is still open"
       endexists
   endforall;
 
--- Bounded form of the read's progress, since Murphi has no fairness: a unit
--- waits for at most the LANDs of the writes open at its first merge.
+-- Murphi has no fairness, so a read's progress is checked in bounded form.
+-- A unit waits for at most the LANDs of the writes open at its first merge.
 invariant "a parked unit waits only for writes it met at its first merge"
   forall r: read_t do
     (lookup[r].phase = PARKED & waiting(r)) ->
