@@ -132,6 +132,116 @@ if {[setting GPL_ROUTABILITY_DRIVEN]} {
 # after the stitch with trees built by location.
 global_placement {*}$options -keep_resize_below_overflow 0
 
+# BAND MIDDLES
+# A cell that serves two bands lands in the band between them, and its wires then cross back-to-back
+# SRAM rows, over which only TopMetal1 runs north to south. Such cells, those of a band middle that
+# drive a net into another band or share a small net with a cell or SRAM of another band, are placed
+# again in the column. The cells that
+# stay are held where they stand while the middles are blocked, and are freed again afterwards.
+set geometry [floorplan_geometry]
+set middles {}
+foreach band [dict get $geometry bands] {
+  lassign $band name x0 y0 x1 y1
+  set strip [$block findRegion KEEPOUT_$name]
+  if {$strip eq "NULL"} {
+    error "global placement: no strip region KEEPOUT_$name"
+  }
+  set low $y0
+  set high $y1
+  foreach box [$strip getBoundaries] {
+    if {[um [$box yMax]] < ($y0 + $y1) / 2} {
+      set low [um [$box yMax]]
+    } else {
+      set high [um [$box yMin]]
+    }
+  }
+  dict set middles $name [list $x0 $low $x1 $high]
+}
+
+# Band of each cell: its strip, its middle, or for an SRAM the band that its pins face.
+proc band_of {inst geometry middles} {
+  lassign [inst_centre $inst] x y
+  set x [um $x]
+  set y [um $y]
+  if {[[$inst getMaster] isBlock]} {
+    foreach row [dict get $geometry rows] {
+      if {abs([dict get $row y] - [um [lindex [$inst getLocation] 1]]) < 0.01} {
+        set index [lsearch -exact {R1 R2 R3 R4 R5 R6} [dict get $row name]]
+        return B[expr {$index / 2 + 1}]
+      }
+    }
+    return ""
+  }
+  foreach band [dict get $geometry bands] {
+    lassign $band name x0 y0 x1 y1
+    if {[inside $x $y [list $x0 $y0 $x1 $y1]]} {
+      return $name
+    }
+  }
+  return ""
+}
+
+set band {}
+foreach inst [$block getInsts] {
+  dict set band $inst [band_of $inst $geometry $middles]
+}
+set fanout [setting BAND_NET_FANOUT]
+set movers {}
+foreach inst [$block getInsts] {
+  set home [dict get $band $inst]
+  if {$home eq "" || [$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {![inside {*}[lmap value [inst_centre $inst] { um $value }] [dict get $middles $home]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {![$iterm isOutputSignal] && [llength [$net getITerms]] > $fanout} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_band [dict get $band [$other getInst]]
+      if {$other_band ne "" && $other_band ne $home} {
+        dict set movers $inst $home
+        break
+      }
+    }
+    if {[dict exists $movers $inst]} {
+      break
+    }
+  }
+}
+set moved {B1 0 B2 0 B3 0}
+dict for {inst home} $movers {
+  dict incr moved $home
+}
+puts "global placement: cells serving another band, moved to the column: [join [lmap {name count} $moved { expr {"$name $count"} }] {, }]"
+
+set held {}
+foreach inst [$block getInsts] {
+  set home [dict get $band $inst]
+  if {$home ne "" && ![dict exists $movers $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+set blockages {}
+dict for {name box} $middles {
+  lassign $box x0 y0 x1 y1
+  lappend blockages [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+}
+global_placement {*}$options -keep_resize_below_overflow 0
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -1,5 +1,7 @@
 include = ["signoff/rrd.limits.toml", "signoff/rrd_power.toml"]
 design = "design.json"
+# The flat design with fill is over 200,000 instances, so every tool gets three times its time-out.
+patience = 3
 
 [vars]
 flow = "build/flow"

@@ -28,3 +28,8 @@ export REPORT_PATH_COUNT = 20
 # Planned lead of the SRAM clock over the flops around it, for the preview at placement.
 export SRAM_CLOCK_LEAD = 0.9
 export SRAM_CLOCK_PIN  = A_CLK
+
+# BAND MIDDLES
+# A net that a cell drives ties it to the bands of all its loads. Of the nets that it only reads,
+# those of up to this many pins tie it too; larger ones are trees that repair rebuilds by location.
+export BAND_NET_FANOUT = 32

@@ -1,7 +1,8 @@
 # GLOBAL ROUTE
-# Share of each layer's capacity that global routing leaves to detailed routing. Metal2 carries the
-# cells' pin access and most short wires, and is the first to crowd the router.
-export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+# Share of each layer's capacity that global routing leaves to detailed routing. Metal2 and Metal3 carry
+# the cells' pin access. Shares of 0.65 and 0.5 there left the column itself short: on one placement the
+# overflow fell from 85,600 to 14,700 with these, and what is left lies over the SRAM rows.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.15 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0.05
 export GRT_SETUP_MARGIN = 0
 export GRT_HOLD_MARGIN  = 0.03
 
