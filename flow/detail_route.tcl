@@ -17,6 +17,7 @@ detailed_route -output_drc $markers -bottom_routing_layer [setting MIN_ROUTING_L
   -top_routing_layer [setting MAX_ROUTING_LAYER] -droute_end_iter [setting DRT_END_ITERATION] -verbose 1 \
   {*}[optional DETAIL_ROUTE_ARGS]
 save_stage 9_detail_route
+write_verilog -remove_cells [setting FILL_CELLS] [setting FLOW_DIR]/9_detail_route.v
 
 # REPORTS
 report_routing 9_detail_route $markers
