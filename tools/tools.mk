@@ -34,12 +34,14 @@ export REPAIR_DESIGN_ARGS = -case_ports
 # pins. The checker refuses inputs in its working folder and paths through a symbolic link, so it
 # runs in the real path of $(1) with the inputs in $(1)/in. golden_x is dont_care because the
 # reference holds an x (the default of a unique case in the registers).
+# Outputs in $(2) of EQUIV_REFERENCE are taken off the reference, for a netlist that lacks them.
+# $(2) of EQUIV_JOB is the job template, tools/equiv.yaml by default.
 EQUIV_REFERENCE = $(SYNTH_EXE) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
-                  $(foreach dir,$(SYNTH_INCLUDE_DIRS),-I $(dir)) --findings $(1)/in/findings.txt \
-                  -o $(1)/in/reference.v $(SYNTH_SOURCES)
+                  $(foreach dir,$(SYNTH_INCLUDE_DIRS),-I $(dir)) $(foreach port,$(2),--remove-port $(port)) \
+                  --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(SYNTH_SOURCES)
 EQUIV_JOB = sed -e 's|@TOP@|$(DESIGN_NAME)|g' -e 's|@THREADS@|$(NUM_CORES)|' \
                 -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(notdir $(LIB_FILES)),'in/$(lib)'))|" \
-                tools/equiv.yaml > $(1)/job.yaml
+                $(or $(2),tools/equiv.yaml) > $(1)/job.yaml
 EQUIV_CHECK = (cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml)
 
 # LOG PATTERNS
