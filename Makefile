@@ -54,7 +54,7 @@ STAGE_COMMON = flow/common.tcl flow/settings/common.mk tools/tools.mk $(PLATFORM
 
 RUN_STAGE = mkdir -p $(FLOW_DIR)/logs && $(RUN_PNR) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(2).log
 
-.PHONY: all ci signoff equiv test-checks check-constraints synth floorplan scan_swap power global_place scan_stitch detail_place report image check-floorplan \
+.PHONY: all ci signoff equiv equiv-routed test-checks check-constraints synth floorplan scan_swap power global_place scan_stitch detail_place report image check-floorplan \
         test-floorplan-check clean-flow versions
 
 all: report image check-floorplan
@@ -128,6 +128,25 @@ equiv: $(SYNTH_NETLIST)
 	$(call EQUIV_JOB,$(EQUIV_DIR))
 	$(call EQUIV_CHECK,$(EQUIV_DIR)) 2>&1 | tee $(EQUIV_DIR)/equiv.log
 
+# The routed netlist against the RTL, with scan shift held off. The RTL ties the chain outputs low
+# and the layout stitches them, so they are taken off the reference and off a copy of the netlist,
+# where they become internal wires. The edit fails when it finds no such output.
+EQUIV_NETLIST      ?= $(FLOW_DIR)/9_detail_route.v
+EQUIV_ROUTED_DIR   ?= $(FLOW_DIR)/equiv
+EQUIV_SCAN_OUTPUTS ?= scan_out
+REMOVE_OUTPUTS = perl -0777 -pe 'for $$port (qw($(EQUIV_SCAN_OUTPUTS))) { \
+                   s/^(module\s+\w+\s*\([^;]*?)\s*,\s*$$port\b/$$1/s or die "no port $$port in the header\n"; \
+                   s/^\s*output\s+((?:\[[^\]]*\]\s*)?)$$port\s*;/ wire $$1$$port;/m or die "no output $$port\n" }'
+
+equiv-routed: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_ROUTED_DIR)
+	mkdir -p $(EQUIV_ROUTED_DIR)/in $(EQUIV_ROUTED_DIR)/out
+	$(call EQUIV_REFERENCE,$(EQUIV_ROUTED_DIR),$(EQUIV_SCAN_OUTPUTS))
+	$(REMOVE_OUTPUTS) $(EQUIV_NETLIST) > $(EQUIV_ROUTED_DIR)/in/netlist.v
+	cp $(LIB_FILES) $(EQUIV_ROUTED_DIR)/in/
+	$(call EQUIV_JOB,$(EQUIV_ROUTED_DIR),tools/equiv_routed.yaml)
+	$(call EQUIV_CHECK,$(EQUIV_ROUTED_DIR)) 2>&1 | tee $(EQUIV_ROUTED_DIR)/equiv.log
+
 # CONTINUOUS INTEGRATION
 # The steps run in this order and the first failure ends the run. CI_MUTANTS=1 adds the mutants to
 # the function checks once the testbench passes.
@@ -146,7 +165,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) route
 	$(MAKE) check-route
-	$(MAKE) equiv
+	$(MAKE) equiv-routed
 
 # SIGN-OFF
 # Every stage from a clean checkout to the GDS, the IR feed points from the final DEF, the sign-off
