@@ -122,7 +122,9 @@ port               dir   width  edge   meaning
 
 In function ``test_mode`` and ``scan_en`` are 0. The scan chains are
 stitched in the layout, so the RTL drives ``scan_out`` to 0 and reads
-``scan_in`` nowhere.
+``scan_in`` nowhere. In the layout netlist each ``scan_out`` is the output
+of the last flop of its chain, so in function it follows that flop's state
+and carries no meaning. The testbench checks it only for being 0 or 1.
 
 Read descriptors
 ----------------
