@@ -1,8 +1,9 @@
 # ROUTING
 # Options of the place-and-route tool's own that the routing stages append to standard commands.
 # The router stops after DRT_TIME_LIMIT seconds with what violations are left, so that a route that
-# cannot close ends the run in time and is judged by its markers.
-export GLOBAL_ROUTE_ARGS =
+# cannot close ends the run in time and is judged by its markers. Global routing goes on past its
+# overflow, because no placement routes yet and CI must still reach detailed routing and its markers.
+export GLOBAL_ROUTE_ARGS = -allow_congestion
 export DETAIL_ROUTE_ARGS = -droute_time_limit $(DRT_TIME_LIMIT)
 # Extraction keeps its result on a layout with router shorts left, so that a failed route still gets
 # its timing and markers reported.
