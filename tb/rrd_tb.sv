@@ -27,6 +27,7 @@ module rrd_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
+  logic test_mode = 1'b0;
   real period = 7.692;
   real pclk_offset = 0.0;
 
@@ -156,7 +157,7 @@ module rrd_tb;
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
     .apb_irq      (apb_irq),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_en      (1'b0),
     .scan_in      ({CHAINS{1'b0}}),
     .scan_out     (scan_out)

@@ -516,6 +516,32 @@
     $display("FIGURE lookup_interval %0.2f", interval);
     if (interval > 1.0) sb.fail($sformatf("lookup: %0.2f cycles per map-table request, limit 1", interval));
     wait_desc(d, 4000 + interval_units * 300, "lookup interval");
+    completion_handover();
+  endtask
+
+  // A descriptor joins a queue around the cycle in which the only completion outstanding in
+  // that queue leaves, at every offset from a few cycles before to a few after, in each queue.
+  task automatic completion_handover();
+    wait_quiet(20000, "completion handover");
+    cfg.media_latency_min = 30;
+    cfg.media_latency_max = 30;
+    for (int queue = 0; queue < 8; queue++)
+      for (int offset = -2; offset <= 8; offset++) begin
+        rrd_desc first;
+        rrd_desc second;
+        longint target;
+        cfg.cpl_ready = 0;
+        first = read_sectors(cfg.pool_unit(queue), offset & 7, 1, queue);
+        while (cpl_valid !== 1'b1) tick(1);
+        tick(4);
+        target = cycle + 4;
+        second = read_sectors(cfg.pool_unit(queue + 8), 0, 1, queue);
+        second.not_before = target + offset;
+        while (cycle < target) tick(1);
+        cfg.cpl_ready = 100;
+        wait_desc(first, 500, "completion handover, first");
+        wait_desc(second, 500, "completion handover, second");
+      end
   endtask
 
   // LANDING
@@ -536,6 +562,55 @@
     landing_open_at_release(0);
     landing_open_at_release(1);
     landing_open_before_release();
+    landing_every_entry();
+  endtask
+
+  // Every landing entry holds back a read of each sector of its mask, one sector per round,
+  // and lets a read of another sector of the unit pass. Four entries are read at a time,
+  // because a waiting read keeps its lookup entry and the lookup has eight, and the passing
+  // reads go to other queues, so that their completions need not wait.
+  task automatic landing_every_entry();
+    for (int round = 0; round < 8; round++) begin
+      bit [10:0] slots [LANDINGS];
+      for (int entry = 0; entry < LANDINGS; entry++) begin
+        slots[entry] = u_write.take_slot();
+        open_entry(entry, cfg.pool_unit(600 + entry), slots[entry], 8'h01 << ((entry + round) % 8), -1,
+                   "every entry, open");
+      end
+      tick(8);
+      for (int group = 0; group < LANDINGS / 4; group++) begin
+        rrd_desc waiting [4];
+        rrd_desc passing [4];
+        for (int i = 0; i < 4; i++) begin
+          int entry = group * 4 + i;
+          waiting[i] = read_sectors(cfg.pool_unit(600 + entry), (entry + round) % 8, 1, i);
+          passing[i] = read_sectors(cfg.pool_unit(600 + entry), (entry + round + 4) % 8, 1, 4 + i);
+        end
+        foreach (passing[i]) wait_desc(passing[i], 20000, "every entry, other sector");
+        foreach (waiting[i])
+          if (waiting[i].units_done != 0)
+            sb.fail($sformatf("every entry: a read of sector %0d passed open landing entry %0d",
+                              (group * 4 + i + round) % 8, group * 4 + i));
+        for (int i = 0; i < 4; i++) begin
+          int entry = group * 4 + i;
+          bit [36:0] unit = cfg.pool_unit(600 + entry);
+          int way = sb.model.find_way(unit[8:0], unit[36:9]);
+          bit [7:0] fresh = 8'h01 << ((entry + round) % 8);
+          if (way >= 0) fresh |= sb.model.index[unit[8:0]][way].fresh;
+          else begin
+            for (int w = WAYS - 1; w >= 0; w--) if (!sb.model.index[unit[8:0]][w].valid) way = w;
+            if (way < 0) begin
+              way = 0;
+              evict_way(unit[8:0], 0, -1, "every entry, evict");
+            end
+          end
+          land_entry(entry, way, unit, slots[entry], fresh, -1, "every entry, land");
+        end
+        foreach (waiting[i]) wait_desc(waiting[i], 20000, "every entry, landed sector");
+      end
+    end
+    wait_quiet(20000, "every entry");
+    expect_errors(10'h000, "every entry");
   endtask
 
   // A read that meets an open entry waits for its LAND, and later reads pass it.
@@ -954,6 +1029,7 @@
   // by a miss unit or by all-fresh units in turn, while its old return is still on the link.
   task automatic test_tags();
     bit [10:0] slot;
+    bit [31:0] status;
     int requests;
     rrd_desc list [$];
 
@@ -965,7 +1041,13 @@
 
     cfg.media_hold = 1;
     requests = sb.media_accepts.size();
-    for (int i = 0; i < 32; i++) begin
+    list.push_back(read({cfg.miss_base + 37'h4_0000, 3'd0}, 11 * 8, 0));
+    wait_requests(requests + 11, 500, "tags, eleven units");
+    tick(10);
+    register_read(REG_STATUS, status);
+    if (status[15:8] != 11 || status[21:16] != 0 || status[27:24] != 0 || status[0])
+      sb.fail($sformatf("tags: STATUS %h with 11 units waiting for media", status));
+    for (int i = 1; i < 32; i++) begin
       if (i >= 20 && i % 3 != 0)
         list.push_back(read({cfg.pool_unit(test_random.range(0, 6)), 3'd0}, 16, i % 8));
       else
@@ -975,6 +1057,8 @@
     wait_requests(requests + T, 3000, "tags, tracker filled");
     tick(50);
     if (rd_ready === 1'b1) sb.fail("tags: rd_ready high with every tracker entry waiting for media");
+    register_read(REG_STATUS, status);
+    if (status[15:8] != T) sb.fail($sformatf("tags: STATUS %h with every tracker entry waiting for media", status));
 
     // A return with the tag of a waiting entry but the other generation names no waiting unit.
     u_media.send_stray(u_media.pending[0].tag ^ 8'h80, u_media.pending[0].mask);
@@ -990,6 +1074,31 @@
     cfg.media_beat_gap = 0;
     wait_quiet(5000, "tags");
     expect_errors(10'h100, "tags, return with the other generation");
+    tracker_queues();
+  endtask
+
+  // All-fresh units wait for the few assembly slots that a slow host stream frees, while
+  // map-table requests wait for a stalling link, so both tracker queues fill and drain at once.
+  task automatic tracker_queues();
+    rrd_desc list [$];
+    cfg.hs_ready = 35;
+    cfg.mt_ready = 40;
+    cfg.media_latency_min = 20;
+    cfg.media_latency_max = 200;
+    cfg.media_any_order = 1;
+    for (int i = 0; i < 48; i++) begin
+      if (test_random.chance(65))
+        list.push_back(read({cfg.pool_unit(test_random.range(0, 6)), 3'(test_random.range(0, 7))},
+                            test_random.range(1, 12), i % 8));
+      else
+        list.push_back(read({cfg.miss_base + 37'(test_random.range(0, 1 << 20)), 3'(test_random.range(0, 7))},
+                            test_random.range(1, 20), i % 8));
+      if (test_random.chance(30)) list[$].not_before = cycle + longint'(test_random.range(0, 400));
+    end
+    foreach (list[i]) wait_desc(list[i], 150000, "tracker queues");
+    cfg.hs_ready = 100;
+    cfg.mt_ready = 100;
+    cfg.media_any_order = 0;
   endtask
 
   // UPDATES
@@ -1443,6 +1552,48 @@
     stress_traffic();
     tick(3000);
     stop_traffic();
+    test_mode_reset();
+  endtask
+
+  // With test_mode high the core reset bypasses its synchronizer, so the core-domain
+  // registers answer while rst_n is high and refuse an access that starts while it is low.
+  // The reset drops the traffic still in flight. The phase stays well inside the index clear
+  // and sends no traffic, because the SRAMs are off in test mode.
+  task automatic test_mode_reset();
+    bit [31:0] value;
+    bit error;
+    int waits;
+    bit abandoned;
+
+    @(posedge clk);
+    #(period / 4.0);
+    rst_n = 1'b0;
+    core_up = 0;
+    sb.core_reset();
+    irq_enable = 0;
+    test_mode = 1'b1;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    core_up = 1;
+    register_write(REG_IRQ_ENABLE, 32'h0AA);
+    expect_register(REG_IRQ_ENABLE, 32'h0AA, "test mode");
+
+    @(posedge clk);
+    #(period / 4.0);
+    rst_n = 1'b0;
+    core_up = 0;
+    sb.core_reset();
+    irq_enable = 0;
+    u_apb.access(1'b0, REG_IRQ_ENABLE, 0, 0, value, error, waits, abandoned);
+    if (!error || value != 0 || waits != 0)
+      sb.fail($sformatf("test mode: IRQ_ENABLE read in core reset gives error %0d data %h after %0d waits", error,
+                        value, waits));
+    test_mode = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    core_up = 1;
+    wait_clear();
+    expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after test mode");
   endtask
 
   // Core reset asserted at every point of a core-register read. A read still open at the
