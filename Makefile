@@ -151,7 +151,7 @@ equiv-routed: $(EQUIV_NETLIST)
 # The steps run in this order and the first failure ends the run. CI_MUTANTS=1 adds the mutants to
 # the function checks once the testbench passes.
 CI_DIR     ?= $(BUILD)/ci
-CI_MUTANTS ?= 0
+CI_MUTANTS ?= 1
 CI_FUNCTION_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 ci:
