@@ -4,7 +4,7 @@ Ornans-RRD design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets, and every
 fault found is listed here with its fix and the test or run that covers
-it. Rows M1 to M6 are the findings of the protocol models, which check the
+it. Rows M1 to M9 are the findings of the protocol models, which check the
 ordering rules at the smallest size at which requests collide. Rows S1 to
 S3 are cases from a second review of the plan, each run on the design as
 it then stood before the fix.
@@ -201,6 +201,27 @@ it then stood before the fix.
        of its merge.
      - landing run, sequence T3; model variant
        ``WAKE_MISSES_MERGE_CYCLE``
+   * - M7
+     - A parked unit that waits for any LAND and then compares with the
+       landing table again. A write path that reopens the sector after
+       every LAND parks the read again each time, for ever.
+     - high
+     - Rule 3 of the plan, as for S3.
+     - updates run, rewritten sector; model variant ``WAIT_FOR_ANY_LAND``
+   * - M8
+     - The media tag as the tracker entry alone. With one entry, unit B
+       takes the entry freed by A's first beat and sends A's tag while A's
+       return is still in progress.
+     - high
+     - Rule 6 of the plan, as for S1.
+     - tags run; model variant ``TAG_IS_ENTRY``
+   * - M9
+     - A generation that flips at every allocation. An all-fresh unit takes
+       and frees the entry during A's return, and the next unit that needs
+       media gets A's tag back.
+     - high
+     - The generation flips only for a unit that needs media.
+     - tags run; model variant ``GENERATION_ON_EVERY_UNIT``
    * - S1
      - The tracker is full and unit A holds entry 5, so its media tag is 5.
        A's first media beat frees entry 5, unit B takes it and sends its

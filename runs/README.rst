@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow on the full design, at the slow corner with
 the grade's derates and the 0.23 ns setup uncertainty. Placement rows use
-ideal clocks. No run has reached routing yet, so overflow and DRC counts are
-not available.
+ideal clocks. Overflow is the global router's share of the die over
+capacity, and DRC the detailed router's violations.
 
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 run              RTL          stage reached  WNS (ns)   TNS (ns)   hold WNS (ns)   overflow  DRC    cell area (mm2), note
@@ -15,6 +15,11 @@ size-96..112     8c061a2      placement      see table  n/a        n/a          
 place-102        39bc4ea      placement      -0.030     -21.1      -0.711          n/a       n/a    2.20, 95,002 inst.
 cts-try14        8c061a2      clock tree     +0.435     0          +0.102          n/a       n/a    96 entries, see below
 place-ci1        ba37e0b      placement      -0.030     -20.4      -0.720          n/a       n/a    2.22, 95,156 inst.
+cts-r1           ada76a3      clock tree     -0.040     -0.062     +0.093          n/a       n/a    102 entries, 103,617 inst.
+rt-1             ada76a3      detail route   -2.42      n/a        -0.10           22%       374k   not routable
+lead-2..5        39f2af5+     global route   -13.4      -12,270    -0.357          34%       n/a    band fences, see record
+rt-3             8cf475f      global route   +0.254     0          +0.054          13.0k     n/a    two-pass band placement
+dirty-1          934321e      final, GDS     -1.516     -38.5      +0.026          18%       106k   111,274 inst., 96 entries
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -33,3 +38,14 @@ Records of the runs that decided something:
 - First synthesis and trial placement (first_synthesis.rst): synth-1 and
   place-1.
 - Tracker sizing (tracker_sizing.rst): size-96 to size-112 and place-102.
+- Routing congestion (routing_congestion.rst): rt-1, lead-2 to lead-5,
+  rt-3 and dirty-1.
+- Whole sign-off run on the first routed layout (signoff_dirty1.rst):
+  dirty-1.
+
+Overflow of rt-3 is in units of the congestion report (13.0k against rt-1's
+56.6k), since that run stopped at global routing. lead-2 to lead-5 ran the
+working tree of the time on commit 39f2af5. dirty-1 ran with global routing
+forced on past its overflow and a 30-minute limit on the detailed router;
+its WNS and hold figures are the flow's own after the ECO stage, and the
+sign-off figures are in its record.
