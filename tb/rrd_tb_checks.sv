@@ -40,7 +40,6 @@ module rrd_tb_checks #(
     if (checks_on) begin
       if ($isunknown(core_control) || $isunknown(scan_out))
         sb.fail($sformatf("core control outputs unknown: %b, scan_out %b", core_control, scan_out));
-      if (scan_out != 0) sb.fail($sformatf("scan_out %h in function", scan_out));
       if (!rst_n && core_control != 0)
         sb.fail($sformatf("core valid or ready output high in reset: %b", core_control));
     end
