@@ -926,23 +926,23 @@ figure is entered with the name of the run that made it.
 =================================  ======================  =====================  ==========
 figure                             estimate                measured               run
 =================================  ======================  =====================  ==========
-instances after synthesis          about 95,000            75,876                 place-102
+instances after synthesis          about 95,000            76,070                 dirty-1
 cell area                          1.7 mm\ :sup:`2`        2.20 mm2 placed        place-102
-flops                              about 15,000            23,448                 place-102
+flops                              about 15,000            23,127                 dirty-1
 die outline at RTL freeze          2,878 x 2,060 um        not yet run
 utilization, column / bands /      72% / 56% / 66%         68 / 32-49 / 58        place-102
 core
 tracker area, fence height         0.81 mm\ :sup:`2`,      not yet run
                                    1,610 um
-scan chains and longest chain      32, under 1,000         not yet run
-SRAM clock lead, slow corner       0.8 to 1.0 ns           0.88 to 0.96 ns        cts-try14
+scan chains and longest chain      32, under 1,000         32, 745                dirty-1
+SRAM clock lead, slow corner       0.8 to 1.0 ns           0.946 to 1.027 ns      dirty-1
 SRAM read path slack, slow         0.76 to 0.96 ns         not yet run
 SRAM input hold slack, slow /      under 0.1 / about       not yet run
 fast                               0.15 ns
-worst leaf clock slew, slow        0.22 ns                 not yet run
-worst clock transition             under 0.35 ns           not yet run
+worst leaf clock slew, slow        0.22 ns                 0.219 ns               cts-r1
+worst clock transition             under 0.35 ns           0.951 ns, detoured     dirty-1
 static IR drop, worst rail         under 3%                not yet run
-``unit_cycles``                    256 or less             256.04                 workload
+``unit_cycles``                    256 or less             256.0                  dirty-1
 ``lookup_latency``                 7, or 8 all fresh       8                      lookup
 ``lookup_interval``                1.0                     1.0                    lookup
 =================================  ======================  =====================  ==========
