@@ -70,7 +70,12 @@ Diagnosis
 - gatesim, power and ir: the testbench checked that ``scan_out`` is 0 in
   function, which holds for the RTL but not for the layout netlist, where
   each chain output is its last flop. The interface now leaves
-  ``scan_out`` free in function. These checks have not been run again.
+  ``scan_out`` free in function. With the testbench of commit 0ccf2a7,
+  ``signoff run --only bench,gatesim,power,ir`` on the same layout (16
+  minutes) passed all four: gatesim 24 of 24 runs on the layout netlist,
+  92.9 mW at the typical corner on the workload, and a static drop of
+  0.054% on VDD and 0.054% on VSS from the feed points of the integration
+  notes.
 - mutants: this run used the testbench of 715455e. The testbench of
   dd344bb catches 27 of 30 and 17 of 20 and passes that check; three
   survivors in the tracker and the lookup remain.

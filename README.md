@@ -24,7 +24,9 @@ DMA units split by band.
 
 Figures of run dirty-1 come from the layout that commit 934321e built at 96
 tracker entries, judged by the whole sign-off run of commit 715455e
-(runs/signoff_dirty1.rst).
+(runs/signoff_dirty1.rst). "Sign-off of c2" is a second run of that
+command on the same layout, `--only bench,gatesim,power,ir`, at commit
+0ccf2a7, after the testbench stopped reading scan_out in function.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,7 +39,9 @@ tracker entries, judged by the whole sign-off run of commit 715455e
 | router violations | 0 | 106,447 after the ECO stage | dirty-1 |
 | antenna | clean | 589 nets over the ratio | dirty-1, sign-off |
 | DRC, LVS | clean | DRC 30,198 violations; LVS 9 opens and 192 shorts | dirty-1, sign-off |
-| static IR drop | 3% per rail | not measured: the activity run failed on the layout netlist | dirty-1, sign-off |
+| static IR drop | 3% per rail | 0.054% on VDD and on VSS, fed at the 100-um TopMetal2 crossings | dirty-1, sign-off of c2 |
+| power, typical corner, workload | | 92.9 mW | dirty-1, sign-off of c2 |
+| testbench on the layout netlist | all pass | 24 of 24 | dirty-1, sign-off of c2 |
 | instances as placed | about 95,000 | 94,500 at 96 tracker entries; 111,274 after tree, repair and routing, without fill | dirty-1 |
 | core utilization | 66% | 65.5% placed (column 73.5%, bands 49.4% to 53.5%); 76.2% after tree, repair and routing | dirty-1 |
 | outline | about 1.4:1 | 2,762.4 x 1,973.2 um (1.40:1), not frozen | dirty-1 |
@@ -85,7 +89,7 @@ and `make model` for the protocol models (outside CI).
 
 - The layout does not route (see above). The listed rows in
   signoff/pending give the router, antenna and slack figures.
-- Every check that fails in the whole sign-off run (runs/signoff_dirty1.rst) stands in signoff/pending with its figure: gatesim, power and IR (run again after the testbench's scan_out change, see below), structure (the `[[allow]]` entries for the fixed AXI4 fields and the ignored input bits are still to write), routing, antenna, DRC, LVS, parasitics, slack, clocks, electrical and the record of figures.
+- Every check that fails in the whole sign-off run (runs/signoff_dirty1.rst) stands in signoff/pending with its figure: structure (the `[[allow]]` entries for the fixed AXI4 fields and the ignored input bits are still to write), routing, antenna, DRC, LVS, parasitics, slack, clocks, electrical and the record of figures.
 - The trunk audit fails on the routed layout: the congested router
   dropped the double-width rule on some trunk nets and put some on Metal3.
 - Tree and repair add about 10,000 cells against the plan's 5,500, since
