@@ -20,6 +20,7 @@ rt-1             ada76a3      detail route   -2.42      n/a        -0.10        
 lead-2..5        39f2af5+     global route   -13.4      -12,270    -0.357          34%       n/a    band fences, see record
 rt-3             8cf475f      global route   +0.254     0          +0.054          13.0k     n/a    two-pass band placement
 dirty-1          934321e      final, GDS     -1.516     -38.5      +0.026          18%       106k   111,274 inst., 96 entries
+ci-1             c115c1d      detail route   -2.09      n/a        -0.12           n/a       647k   make ci of a clean clone
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -48,4 +49,6 @@ Overflow of rt-3 is in units of the congestion report (13.0k against rt-1's
 working tree of the time on commit 39f2af5. dirty-1 ran with global routing
 forced on past its overflow and a 30-minute limit on the detailed router;
 its WNS and hold figures are the flow's own after the ECO stage, and the
-sign-off figures are in its record.
+sign-off figures are in its record. ci-1 is the ``make ci`` run of a clean
+clone with an empty HOME (48 minutes without the mutants), on the two-pass
+band placement, and its figures are the route check's at detailed routing.
