@@ -98,9 +98,11 @@ and `make model` for the protocol models (outside CI).
   interface allows it, but under a slow host stream one unit waited about
   75,000 cycles while later units passed, and its queue's completions
   waited behind it.
-- Three mutants survive (a two-way-hit term of the lookup, the tracker's
-  fresh-queue head select without reset and its idle flag), and want
-  better tests.
+- Six mutants of the two draws survive and want better tests: a two-way
+  hit term of the lookup, the tracker's fresh-queue head select without
+  reset, its idle flag and its link write, a queue flag of the completion
+  unit, and the injection enable of the update unit. Both mutant bars are
+  met (27 of 30, 17 of 20).
 - RTL freeze and the fixed outline wait for a placement that routes.
 
 ## Documents
