@@ -329,10 +329,39 @@ proc split_groups {items size} {
                  [split_groups [lrange $items $left end] $size]]
 }
 
+# ZONES
+# The bands in database units. A point in no band lies in the column.
+proc placement_zones {} {
+  set zones {}
+  foreach band [dict get [floorplan_geometry] bands] {
+    lassign $band name x0 y0 x1 y1
+    dict set zones $name [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  }
+  return $zones
+}
+
+# Items {x y name} by the zone of their point, so that no buffer of a tree serves two bands.
+proc zone_items {items zones} {
+  set found {}
+  foreach item $items {
+    lassign $item x y
+    set zone column
+    dict for {name box} $zones {
+      if {[inside $x $y $box]} {
+        set zone $name
+        break
+      }
+    }
+    dict lappend found $zone $item
+  }
+  return $found
+}
+
 # Each signal net over the fanout limit loses its buffers and gets a tree that is balanced by
 # location, one buffer at the centre of each group of loads, level by level up to the driver.
 proc rebuild_fanout_trees {limit leaf_cell branch_cell} {
   set block [ord::get_db_block]
+  set zones [placement_zones]
   set roots {}
   foreach inst [$block getInsts] {
     if {[is_plain_buffer $inst] || [[$inst getMaster] isBlock]} {
@@ -401,7 +430,19 @@ proc rebuild_fanout_trees {limit leaf_cell branch_cell} {
     set cell $leaf_cell
     while {[llength $items] + $ports > $limit} {
       set next {}
-      foreach group [split_groups $items $limit] {
+      set groups {}
+      dict for {zone members} [zone_items $items $zones] {
+        if {[llength $members] == 1} {
+          lappend next [lindex $members 0]
+          continue
+        }
+        lappend groups {*}[split_groups $members $limit]
+      }
+      if {[llength $groups] == 0} {
+        set next {}
+        set groups [split_groups $items $limit]
+      }
+      foreach group $groups {
         set sum_x 0
         set sum_y 0
         set pins {}

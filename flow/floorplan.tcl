@@ -56,6 +56,17 @@ if {[dict size $by_key] > 0} {
 set halo [setting MACRO_HALO]
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 10
 
+# ROUTING STREET
+# The gap between the two SRAMs of a row is kept free of cells over the back-to-back pairs, so
+# that Metal2 and Metal4 can carry wires north to south between the bands there.
+foreach row [dict get $geometry rows] {
+  lassign [dict get $row x] west_x east_x
+  set street_x0 [expr {$west_x + [dict get $geometry sram_width]}]
+  set street_y0 [dict get $row y]
+  set street_y1 [expr {$street_y0 + [dict get $geometry sram_height]}]
+  odb::dbBlockage_create $block [dbu $street_x0] [dbu $street_y0] [dbu $east_x] [dbu $street_y1]
+}
+
 # KEEP-OUT STRIPS
 # One exclusive region a band, with a box at each of its two pin edges. Members are the registers
 # that capture DOUT or drive the SRAM inputs, the gates between them and the pins, and the tie cells

@@ -100,9 +100,17 @@ lassign [setting CORE_AREA] core_x0 core_y0 core_x1 core_y1
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set x [snap [expr {($core_x0 + $core_x1) / 2}] 0.48]
 set y [expr {$core_y0 + floor(($core_y1 - $core_y0) / 2 / $row_height) * $row_height}]
+set orient R0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [dbu $y]} {
+    set orient [$row getOrient]
+    break
+  }
+}
 set held 0
 foreach inst [$block getInsts] {
   if {[regexp [setting RESET_SYNC_PATTERN] [$inst getName]]} {
+    $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus FIRM
     set x [expr {$x + [um [[$inst getMaster] getWidth]] + 0.48}]

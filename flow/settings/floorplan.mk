@@ -1,25 +1,30 @@
 # OUTLINE
-# Sized for OUTLINE_UTIL of the core less the macros from the placed cell area at 102 tracker entries
-# (2.20 mm2 with scan flops, ties and repair buffers), at 1.4:1. The die is 522 rows of 3.78 um by
-# 5,755 sites of 0.48 um, and the core keeps 35.04 um and 34.02 um to the die, on the site and row grid.
+# Sized for OUTLINE_UTIL of the core less the macros from the standard-cell area of the first routed
+# layout (2.53 mm2 with scan flops, tree, repair and ties), at 1.4:1. The die is 549 rows of 3.78 um by
+# 6,001 sites of 0.48 um, and the core keeps 35.04 um and 34.02 um to the die, on the site and row grid.
 export OUTLINE_UTIL = 0.66
-export DIE_AREA   = 0 0 2762.40 1973.16
-export CORE_AREA  = 35.04 34.02 2727.36 1939.14
+export DIE_AREA   = 0 0 2880.48 2075.22
+export CORE_AREA  = 35.04 34.02 2845.44 2041.20
 export PLACE_SITE = CoreSite
 
 # TRACKS
 # Metal1 to Metal5 on the cells' pin grid in both directions.
 export TRACK_PITCH_X = 0.48
 export TRACK_PITCH_Y = 0.42
-export TOP_TRACK_PITCH  = 2.28
+# TopMetal1 at its own pitch of 3.28 um (1.64 um wires and spaces). Global routing counted tracks at
+# 2.28 um as free, which detailed routing can never fill.
+export TOP_TRACK_PITCH  = 3.28
 export TOP_TRACK_OFFSET = 1.64
 
 # SRAM ROWS
 # From north to south. Each entry names the bank or ways in the row, west first.
-export SRAM_ROWS       = bank0 bank1 way0+way1 way2+way3 bank2 bank3
+# The four assembly banks share bands B1 and B2, so that their read and write paths cross one pair
+# of rows, and the index ways have band B3 to themselves beside the update unit.
+export SRAM_ROWS       = bank0 bank1 bank2 bank3 way0+way1 way2+way3
 export SRAM_ROW_ORIENT = R0 MX R0 MX R0 MX
-# The macros' shapes reach their outline, so they never abut.
-export SRAM_GAP_X = 4.80
+# The macros' shapes reach their outline, so they never abut. The gap between the two SRAMs of a
+# row is a street without cells, 48 um wide, for wires north to south across the pairs of rows.
+export SRAM_GAP_X = 48.00
 export SRAM_GAP_Y = 3.78
 export MACRO_HALO = 2.0
 
@@ -52,6 +57,8 @@ export APB_CLOCK_PIN_LAYER = Metal4
 
 # TARGETS
 # The floorplan check holds the placed design to these.
-export TARGET_CORE_UTIL        = 60 70
+# The outline follows the routed cell area, and the tree, repair and hold cells add about nine
+# points after placement.
+export TARGET_CORE_UTIL        = 55 70
 export TARGET_COLUMN_UTIL      = 80
 export TARGET_BAND_MIDDLE_UTIL = 63
