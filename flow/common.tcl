@@ -180,11 +180,16 @@ proc constrain_pins {} {
   set_io_pin_constraint -pin_names [dict get $sides NORTH] -region top:$core_x0-$column_x1
   set_io_pin_constraint -pin_names [dict get $sides SOUTH] -region bottom:$core_x0-$column_x1
 
-  # The media pins are shared out over the three band ends in the order of their names.
+  # The media pins are shared out over the ends of the bands that hold the assembly banks, in the
+  # order of their names.
   set east [lsort -dictionary [dict get $sides EAST]]
-  set share [expr {int(ceil([llength $east] / 3.0))}]
+  set east_bands [setting PINS_EAST_BANDS]
+  set share [expr {int(ceil([llength $east] / double([llength $east_bands])))}]
   foreach band [dict get $geometry bands] {
     lassign $band name x0 y0 x1 y1
+    if {$name ni $east_bands} {
+      continue
+    }
     set part [lrange $east 0 [expr {$share - 1}]]
     set east [lrange $east $share end]
     if {[llength $part] > 0} {

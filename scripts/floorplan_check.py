@@ -448,6 +448,8 @@ def check_pins(report, design, settings, shape):
     halo = numbers(settings, "MACRO_HALO", 1)[0]
     prefixes = {edge: need(settings, f"PINS_{edge}").split() for edge in EDGES}
     layers = {"clk": need(settings, "CLOCK_PIN_LAYER"), "pclk": need(settings, "APB_CLOCK_PIN_LAYER")}
+    east_bands = settings.get("PINS_EAST_BANDS", " ".join(name for name, _ in shape["bands"])).split()
+    east_boxes = [box for name, box in shape["bands"] if name in east_bands]
     wrong = []
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
@@ -466,8 +468,8 @@ def check_pins(report, design, settings, shape):
             wrong.append(f"{name} on {side.lower()}")
         elif side in ("NORTH", "SOUTH") and not shape["core"][0] <= x <= shape["column"][2]:
             wrong.append(f"{name} beyond the column at x {x:.2f}")
-        elif side == "EAST" and not any(b[1] + halo - 0.01 <= y <= b[3] - halo + 0.01 for _, b in shape["bands"]):
-            wrong.append(f"{name} outside the band ends at y {y:.2f}")
+        elif side == "EAST" and not any(b[1] + halo - 0.01 <= y <= b[3] - halo + 0.01 for b in east_boxes):
+            wrong.append(f"{name} outside the ends of bands {' '.join(east_bands)} at y {y:.2f}")
         if name in layers and layers[name] not in pin["layers"]:
             wrong.append(f"{name} not on {layers[name]}")
     report.item(not wrong, "pin sides by prefix", "; ".join(wrong[:8]) + (" ..." if len(wrong) > 8 else ""))

@@ -39,6 +39,9 @@ FAIL  every scan flop on a chain
 FAIL  core utilization" \
     --def tests/cases/floorplan_bad.def --settings tests/cases/floorplan_settings
 
+expect_failure "media pin at the end of B3" "FAIL  pin sides by prefix: mr_valid outside the ends of bands B1 B2 at y 300.30" \
+    --def tests/cases/floorplan_east_band.def --settings tests/cases/floorplan_settings_east
+
 expect_failure "missing layout" "FAIL  floorplan check cannot run" \
     --def tests/cases/no_such_layout.def --settings tests/cases/floorplan_settings
 

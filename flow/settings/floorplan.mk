@@ -52,6 +52,7 @@ export PINS_WEST   = rd_ cpl_ hs_ clk rst_n
 export PINS_NORTH  = bm_ mt_
 export PINS_SOUTH  = iu_ apb_ pclk presetn scan_ test_mode
 export PINS_EAST   = mr_
+export PINS_EAST_BANDS = B1 B2
 export CLOCK_PIN_LAYER     = Metal5
 export APB_CLOCK_PIN_LAYER = Metal4
 
