@@ -9,6 +9,11 @@ apply_sram_clock_lead
 # signal net over the fanout limit is rebuilt here as a balanced tree by location instead.
 rebuild_fanout_trees [setting FANOUT_LIMIT] [setting FANOUT_LEAF_CELL] [setting FANOUT_BRANCH_CELL]
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own at the edge. This follows the trees, which
+# would otherwise take a port's buffer into the tree of its net.
+buffer_ports -inputs -outputs
+
 # REPAIR
 # The stitched chains and the scan enable are new loads, so slew, load and fanout are repaired
 # before the cells are legalized.
