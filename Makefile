@@ -131,7 +131,7 @@ equiv: $(SYNTH_NETLIST)
 # The routed netlist against the RTL, with scan shift held off. The RTL ties the chain outputs low
 # and the layout stitches them, so they are taken off the reference and off a copy of the netlist,
 # where they become internal wires. The edit fails when it finds no such output.
-EQUIV_NETLIST      ?= $(FLOW_DIR)/9_detail_route.v
+EQUIV_NETLIST      ?= $(FLOW_DIR)/10_eco.v
 EQUIV_ROUTED_DIR   ?= $(FLOW_DIR)/equiv
 EQUIV_SCAN_OUTPUTS ?= scan_out
 REMOVE_OUTPUTS = perl -0777 -pe 'for $$port (qw($(EQUIV_SCAN_OUTPUTS))) { \
@@ -163,7 +163,7 @@ ci:
 	$(MAKE) check-constraints
 	signoff run signoff/rrd.toml --early $(FLOW_DIR)/6_detail_place.def --out $(CI_DIR)/early
 	$(MAKE) check-floorplan
-	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) check-route
 	$(MAKE) equiv-routed
 

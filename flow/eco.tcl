@@ -62,6 +62,7 @@ if {$markers == 0 && ($failing || $slew > 0)} {
   file copy -force [report_file 9_route_drc.rpt] $markers
 }
 save_stage 10_eco
+write_verilog -remove_cells [setting FILL_CELLS] [setting FLOW_DIR]/10_eco.v
 
 # REPORTS
 report_routing 10_eco $markers

@@ -20,6 +20,7 @@ $(FLOW_DIR)/9_detail_route.odb: $(call hash,$(FLOW_DIR)/8_global_route.odb flow/
 # ECO
 # Repairs on the routed database, which passes through unchanged when nothing fails.
 eco: $(FLOW_DIR)/10_eco.odb
+$(FLOW_DIR)/10_eco.v: $(FLOW_DIR)/10_eco.odb
 $(FLOW_DIR)/10_eco.odb: $(call hash,$(FLOW_DIR)/9_detail_route.odb flow/eco.tcl $(ROUTE_INPUTS))
 	$(call RUN_STAGE,eco,10_eco)
 
@@ -44,8 +45,8 @@ $(FLOW_DIR)/final.gds: $(call hash,$(FLOW_DIR)/final.def scripts/gds_merge.py)
 # ROUTE CHECK
 # Router markers, unrouted nets and negative slack of the last routed stage, unless signoff/pending
 # lists them.
-ROUTE_CHECK_STAGE ?= 9_detail_route
-check-route: $(FLOW_DIR)/9_detail_route.odb
+ROUTE_CHECK_STAGE ?= 10_eco
+check-route: $(FLOW_DIR)/10_eco.odb
 	python3 scripts/route_check.py --reports $(FLOW_DIR)/reports --stage $(ROUTE_CHECK_STAGE) --pending signoff/pending
 
 test-route-check:
