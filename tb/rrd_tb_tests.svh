@@ -1111,6 +1111,7 @@
     updates_evict_then_land(1);
     updates_rewritten_sector();
     updates_evict_double();
+    updates_inject_race();
   endtask
 
   // EVICT of a way with the LAND of another unit into it as the next update. A read of the
@@ -1187,6 +1188,81 @@
     if (d.units_hit != 1) sb.fail("evict double: the unit landed again does not hit");
     wait_quiet(5000, "evict double");
     expect_errors(10'h000, "evict double, after the OPEN");
+  endtask
+
+  // The model takes INJECT when it accepts a LAND. Where the ports leave open which value the
+  // LAND applied, the test sets the fault of the landed word afterwards.
+  function automatic void set_fault(bit [36:0] unit, int way, bit [1:0] fault);
+    bit [8:0] set = unit[8:0];
+    int last = sb.model.set_history[set].size() - 1;
+    set_version_t entry = sb.model.set_history[set][last];
+    entry.ways[way].fault = fault;
+    sb.model.set_history[set][last] = entry;
+    sb.model.index[set][way].fault = fault;
+  endfunction
+
+  // A write of 2 to INJECT crosses while a LAND takes the field, with 1 pending. The LAND
+  // applies either the pending value, and the written one waits for the next LAND, or the
+  // written value, and the field clears. A written value never clears unapplied. The LAND
+  // is offered at every core edge around the one at which the request of the write reaches
+  // the core, counted from the pclk edge that raises it.
+  task automatic updates_inject_race();
+    // The LAND is timed from a core edge that lies this many edges ahead of the request.
+    int lead = int'((6.0 * PCLK_NS - 10.0) / period);
+    int early = 0;
+    int late = 0;
+    for (int offset = -8; offset <= 1; offset++) begin
+      bit [36:0] unit = cfg.pool_unit(540 + offset);
+      bit [10:0] slot = u_write.take_slot();
+      int entry = u_write.free_landing();
+      bit [31:0] value;
+      realtime start;
+      rrd_desc d;
+
+      register_write(REG_INJECT, 32'h1);
+      open_entry(entry, unit, slot, 8'hFF, -1, "inject race, open");
+      // The acknowledge of the last access must have fallen, or the request would wait for it.
+      ptick(8);
+      start = $realtime - 0.1;
+      fork
+        begin
+          bit [31:0] data;
+          bit error;
+          int waits;
+          bit abandoned;
+          u_apb.access(1'b1, REG_INJECT, 32'h2, 3, data, error, waits, abandoned);
+          if (error || abandoned) sb.fail("inject race: the INJECT write fails");
+        end
+        begin
+          longint request_edge;
+          int error;
+          // After three idle pclk edges the setup phase starts, and the request rises two
+          // pclk edges later.
+          #(start + 6.0 * PCLK_NS - real'(lead) * period - $realtime);
+          tick(1);
+          request_edge = longint'(cycle) + lead;
+          u_write.update_at(land_update(entry, 0, unit[36:9], slot, 8'hFF, 8'h0), request_edge + offset, -1, error);
+          if (error != -1) sb.fail($sformatf("inject race: LAND sets ERROR bit %0d in the model", error));
+        end
+      join
+
+      register_read(REG_INJECT, value);
+      if (value == 32'h2) begin
+        late++;
+        sb.model.inject = 2'h2;
+        register_write(REG_INJECT, 32'h0);
+      end else if (value == 32'h0) begin
+        early++;
+        set_fault(unit, 0, FAULT_DOUBLE);
+      end else begin
+        sb.fail($sformatf("inject race: INJECT reads %h after the LAND", value));
+      end
+      d = read_unit(unit, (offset + 8) % 8);
+      wait_desc(d, 2000, "inject race, read");
+      expect_errors(value == 32'h0 ? 10'h020 : 10'h000, "inject race");
+    end
+    $display("rrd_tb: inject race, %0d LANDs took the written value and %0d the pending one", early, late);
+    if (early == 0 || late == 0) sb.fail("inject race: the LANDs did not meet the write on both sides");
   endtask
 
   // A read of a sector that the write path lands and opens again round after round waits
