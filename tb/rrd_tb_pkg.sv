@@ -436,6 +436,13 @@ package rrd_tb_pkg;
       released_early.delete();
     endfunction
 
+    // One simulator read the descriptor of a missing tag in spite of the exists test before
+    // it, and stopped on the null handle, so the two tests are kept apart.
+    function bit tag_outstanding(bit [15:0] tag);
+      if (!descs.exists(tag)) return 1'b0;
+      return descs[tag].accepted;
+    endfunction
+
     // HOST STREAM
     function void hs_beat(bit [127:0] data, bit last, bit [2:0] queue, bit [33:0] user, longint unsigned at);
       bit [15:0] tag = user[15:0];
@@ -449,7 +456,7 @@ package rrd_tb_pkg;
       bit expect_last;
 
       last_progress = at;
-      if (!descs.exists(tag) || !descs[tag].accepted) begin
+      if (!tag_outstanding(tag)) begin
         fail($sformatf("host beat with command tag %h, which is not outstanding", tag));
         return;
       end
@@ -668,7 +675,7 @@ package rrd_tb_pkg;
       rrd_desc d;
       last_progress = at;
       note($sformatf("cpl %h", data));
-      if (!descs.exists(tag) || !descs[tag].accepted) begin
+      if (!tag_outstanding(tag)) begin
         fail($sformatf("completion %h for a command tag that is not outstanding", data));
         return;
       end

@@ -517,6 +517,7 @@
     if (interval > 1.0) sb.fail($sformatf("lookup: %0.2f cycles per map-table request, limit 1", interval));
     wait_desc(d, 4000 + interval_units * 300, "lookup interval");
     completion_handover();
+    completion_join_at_pop();
   endtask
 
   // A descriptor joins a queue around the cycle in which the only completion outstanding in
@@ -542,6 +543,45 @@
         wait_desc(first, 500, "completion handover, first");
         wait_desc(second, 500, "completion handover, second");
       end
+  endtask
+
+  // A descriptor joins a queue around the cycle in which the only descriptor of that queue,
+  // already delivered, leaves it for the completion port. That descriptor waits behind a
+  // completion of the next queue that the host holds, so it leaves a fixed number of cycles
+  // after the host takes that one. Every offset runs twice, the second time with a spare
+  // descriptor of the next queue accepted before the joining one, so that the joining
+  // descriptor gets another ID than the one that last followed the leaving descriptor's ID.
+  task automatic completion_join_at_pop();
+    wait_quiet(20000, "completion join");
+    for (int queue = 0; queue < 8; queue++)
+      for (int offset = -3; offset <= 3; offset++)
+        for (int spare = 0; spare < 2; spare++) begin
+          int next_queue = (queue + 1) % 8;
+          rrd_desc held;
+          rrd_desc leaving;
+          rrd_desc between = null;
+          rrd_desc joining;
+          longint target;
+
+          cfg.cpl_ready = 0;
+          held = read_sectors(cfg.pool_unit(queue + 8), 0, 1, next_queue);
+          while (cpl_valid !== 1'b1) tick(1);
+          leaving = read_sectors(cfg.pool_unit(queue), 0, 1, queue);
+          if (spare) between = read_sectors(cfg.pool_unit(queue + 8), 1, 1, next_queue);
+          while (leaving.units_done != leaving.units || (between != null && between.units_done != between.units))
+            tick(1);
+          tick(8);
+
+          target = cycle + 4;
+          joining = read_sectors(cfg.pool_unit(queue + 8), 2, 1, queue);
+          joining.not_before = target + offset;
+          while (cycle < target) tick(1);
+          cfg.cpl_ready = 100;
+          wait_desc(held, 500, $sformatf("completion join, queue %0d offset %0d, held", queue, offset));
+          wait_desc(leaving, 500, $sformatf("completion join, queue %0d offset %0d, leaving", queue, offset));
+          if (between != null) wait_desc(between, 500, $sformatf("completion join, queue %0d offset %0d, spare", queue, offset));
+          wait_desc(joining, 500, $sformatf("completion join, queue %0d offset %0d, joining", queue, offset));
+        end
   endtask
 
   // LANDING
