@@ -32,10 +32,11 @@ module rrd_tb_host (
     end else begin
       if (hs_tvalid && hs_tready) begin
         beats++;
+        if (cfg.hs_beats > 0) cfg.hs_beats--;
         sb.hs_beat(hs_tdata, hs_tlast, hs_tid, hs_tuser, cycle);
       end
       if (cpl_valid && cpl_ready) sb.completion(cpl_data, cycle);
-      hs_tready <= stream_random.chance(cfg.hs_ready);
+      hs_tready <= stream_random.chance(cfg.hs_ready) && cfg.hs_beats != 0;
       cpl_ready <= completion_random.chance(cfg.cpl_ready);
     end
   end

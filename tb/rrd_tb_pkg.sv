@@ -67,6 +67,7 @@ package rrd_tb_pkg;
     real   period_ns = 7.692;
 
     int hs_ready = 100;                         // percent of cycles with ready high
+    int hs_beats = -1;                          // beats that the host still takes, -1 for no limit
     int cpl_ready = 100;
     int mt_ready = 100;
     int ar_ready = 100;

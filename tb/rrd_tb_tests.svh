@@ -1115,6 +1115,7 @@
     wait_quiet(5000, "tags");
     expect_errors(10'h100, "tags, return with the other generation");
     tracker_queues();
+    tracker_fresh_at_free_slot();
   endtask
 
   // All-fresh units wait for the few assembly slots that a slow host stream frees, while
@@ -1139,6 +1140,50 @@
     cfg.hs_ready = 100;
     cfg.mt_ready = 100;
     cfg.media_any_order = 0;
+  endtask
+
+  // The first all-fresh unit of one sector is complete and streamed, which also keeps the
+  // other slot of its bank. Six more fill the other banks, held back by a slow buffer, so that
+  // no other unit is streamed, and an eighth waits for a slot in the tracker. The host takes all
+  // but the last beat of the first unit and holds that one, so that the bank frees after a known
+  // edge. A new all-fresh unit decides at every offset around that cycle. The waiting unit takes
+  // the slot, and the new one must queue behind it.
+  task automatic tracker_fresh_at_free_slot();
+    int latency_min = cfg.buffer_latency_min;
+    int latency_max = cfg.buffer_latency_max;
+    wait_quiet(5000, "fresh unit at a free slot");
+    for (int offset = -6; offset <= 0; offset++) begin
+      rrd_desc list [$];
+      rrd_desc probe;
+      bit [31:0] status;
+      longint target;
+
+      cfg.hs_beats = 0;
+      list.push_back(read_sectors(cfg.pool_unit(0), 0, 1, 0));
+      while (!list[0].accepted) tick(1);
+      tick(40);
+      cfg.buffer_latency_min = 400;
+      cfg.buffer_latency_max = 400;
+      for (int i = 1; i < 8; i++) list.push_back(read_sectors(cfg.pool_unit(i % 7), i, 1, i));
+      while (!list[7].accepted) tick(1);
+      tick(20);
+      register_read(REG_STATUS, status);
+      if (status[15:8] != 1)
+        sb.fail($sformatf("fresh unit at a free slot: STATUS %h with one unit waiting for a slot", status));
+      cfg.hs_beats = 31;
+      while (cfg.hs_beats != 0) tick(1);
+
+      target = cycle + 10;
+      probe = read_sectors(cfg.pool_unit(7), (offset + 8) % 8, 1, (offset + 8) % 8);
+      probe.not_before = target + offset;
+      while (cycle < target) tick(1);
+      cfg.hs_beats = -1;
+      cfg.buffer_latency_min = latency_min;
+      cfg.buffer_latency_max = latency_max;
+      foreach (list[i])
+        wait_desc(list[i], 2000, $sformatf("fresh unit at a free slot, offset %0d, earlier units", offset));
+      wait_desc(probe, 2000, $sformatf("fresh unit at a free slot, offset %0d, new unit", offset));
+    end
   endtask
 
   // UPDATES
