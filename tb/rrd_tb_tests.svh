@@ -1116,6 +1116,7 @@
     expect_errors(10'h100, "tags, return with the other generation");
     tracker_queues();
     tracker_fresh_at_free_slot();
+    tracker_entry_in_both_queues();
   endtask
 
   // All-fresh units wait for the few assembly slots that a slow host stream frees, while
@@ -1184,6 +1185,46 @@
         wait_desc(list[i], 2000, $sformatf("fresh unit at a free slot, offset %0d, earlier units", offset));
       wait_desc(probe, 2000, $sformatf("fresh unit at a free slot, offset %0d, new unit", offset));
     end
+  endtask
+
+  // An all-fresh unit waits for a slot in the lowest tracker entry while map-table requests
+  // queue behind a stalled link. Once it has its slot, the next unit that needs media takes
+  // that entry again, in the middle of the request queue. The all-fresh queue still names the
+  // entry as its tail, and nothing written through that stale tail may change the entry's
+  // link in the request queue.
+  task automatic tracker_entry_in_both_queues();
+    rrd_desc held [$];
+    rrd_desc waiting;
+    rrd_desc first;
+    rrd_desc second;
+    bit [31:0] status;
+
+    wait_quiet(5000, "entry in both queues");
+    cfg.hs_ready = 0;
+    for (int i = 0; i < 8; i++) held.push_back(read_sectors(cfg.pool_unit(i % 7), i, 1, i));
+    waiting = read_sectors(cfg.pool_unit(7), 0, 1, 0);
+    while (!waiting.accepted) tick(1);
+    tick(20);
+
+    cfg.mt_ready = 0;
+    first = read({cfg.miss_base + 37'h10_0000, 3'd0}, 8 * 8, 1);
+    while (!first.accepted) tick(1);
+    tick(30);
+    register_read(REG_STATUS, status);
+    if (status[15:8] != 9) sb.fail($sformatf("entry in both queues: STATUS %h with 9 units in the tracker", status));
+
+    cfg.hs_ready = 100;
+    wait_desc(waiting, 2000, "entry in both queues, waiting unit");
+    foreach (held[i]) wait_desc(held[i], 2000, "entry in both queues, held units");
+    second = read({cfg.miss_base + 37'h20_0000, 3'd0}, 2 * 8, 2);
+    while (!second.accepted) tick(1);
+    tick(30);
+    register_read(REG_STATUS, status);
+    if (status[15:8] != 10) sb.fail($sformatf("entry in both queues: STATUS %h with 10 units in the tracker", status));
+
+    cfg.mt_ready = 100;
+    wait_desc(first, 5000, "entry in both queues, first misses");
+    wait_desc(second, 5000, "entry in both queues, second misses");
   endtask
 
   // UPDATES
