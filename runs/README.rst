@@ -43,6 +43,8 @@ Records of the runs that decided something:
   rt-3 and dirty-1.
 - Whole sign-off run on the first routed layout (signoff_dirty1.rst):
   dirty-1.
+- Surviving mutants of the c115c1d draw (mutant_survivors.rst): the
+  mutants check before and after the tests written for them.
 
 Overflow of rt-3 is in units of the congestion report (13.0k against rt-1's
 56.6k), since that run stopped at global routing. lead-2 to lead-5 ran the

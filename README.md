@@ -50,7 +50,7 @@ command on the same layout, `--only bench,gatesim,power,ir`, at commit
 | lookup_interval | at most 1.0 | 1.0 | sign-off bench |
 | testbench runs on the RTL | all pass | 12 of 12 | sign-off bench |
 | coverage, lines and branches | 90% | 99.65% lines, 99.55% branches | sign-off coverage |
-| mutants | 85% of all, 70% of control | 27 of 30 (90%) and 17 of 20 (85%) at commit c115c1d | sign-off mutants |
+| mutants | 85% of all, 70% of control | 28 of 30 (93%) and 20 of 20 (100%), draw of commit c115c1d, testbench of 2338610 | sign-off mutants |
 | equivalence of the routed netlist | proved | proved (eqcheck, exit 0) | make equiv-routed on dirty-1 |
 | SIGNOFF PASS | | SIGNOFF FAIL | dirty-1, sign-off |
 
@@ -98,11 +98,12 @@ and `make model` for the protocol models (outside CI).
   interface allows it, but under a slow host stream one unit waited about
   75,000 cycles while later units passed, and its queue's completions
   waited behind it.
-- Six mutants of the two draws survive and want better tests: a two-way
-  hit term of the lookup, the tracker's fresh-queue head select without
-  reset, its idle flag and its link write, a queue flag of the completion
-  unit, and the injection enable of the update unit. Both mutant bars are
-  met (27 of 30, 17 of 20).
+- Two mutants of the draw survive, and neither changes anything at the
+  ports (runs/mutant_survivors.rst): a two-way hit term of the lookup,
+  since no sequence of updates puts one unit in two ways, and the
+  tracker's fresh-queue head select without reset, which is reloaded at
+  every edge and read only after the index clear. The other four are
+  caught by directed tests written for them.
 - RTL freeze and the fixed outline wait for a placement that routes.
 
 ## Documents
