@@ -517,6 +517,7 @@
     if (interval > 1.0) sb.fail($sformatf("lookup: %0.2f cycles per map-table request, limit 1", interval));
     wait_desc(d, 4000 + interval_units * 300, "lookup interval");
     completion_handover();
+    completion_join_at_pop();
   endtask
 
   // A descriptor joins a queue around the cycle in which the only completion outstanding in
@@ -542,6 +543,45 @@
         wait_desc(first, 500, "completion handover, first");
         wait_desc(second, 500, "completion handover, second");
       end
+  endtask
+
+  // A descriptor joins a queue around the cycle in which the only descriptor of that queue,
+  // already delivered, leaves it for the completion port. That descriptor waits behind a
+  // completion of the next queue that the host holds, so it leaves a fixed number of cycles
+  // after the host takes that one. Every offset runs twice, the second time with a spare
+  // descriptor of the next queue accepted before the joining one, so that the joining
+  // descriptor gets another ID than the one that last followed the leaving descriptor's ID.
+  task automatic completion_join_at_pop();
+    wait_quiet(20000, "completion join");
+    for (int queue = 0; queue < 8; queue++)
+      for (int offset = -3; offset <= 3; offset++)
+        for (int spare = 0; spare < 2; spare++) begin
+          int next_queue = (queue + 1) % 8;
+          rrd_desc held;
+          rrd_desc leaving;
+          rrd_desc between = null;
+          rrd_desc joining;
+          longint target;
+
+          cfg.cpl_ready = 0;
+          held = read_sectors(cfg.pool_unit(queue + 8), 0, 1, next_queue);
+          while (cpl_valid !== 1'b1) tick(1);
+          leaving = read_sectors(cfg.pool_unit(queue), 0, 1, queue);
+          if (spare) between = read_sectors(cfg.pool_unit(queue + 8), 1, 1, next_queue);
+          while (leaving.units_done != leaving.units || (between != null && between.units_done != between.units))
+            tick(1);
+          tick(8);
+
+          target = cycle + 4;
+          joining = read_sectors(cfg.pool_unit(queue + 8), 2, 1, queue);
+          joining.not_before = target + offset;
+          while (cycle < target) tick(1);
+          cfg.cpl_ready = 100;
+          wait_desc(held, 500, $sformatf("completion join, queue %0d offset %0d, held", queue, offset));
+          wait_desc(leaving, 500, $sformatf("completion join, queue %0d offset %0d, leaving", queue, offset));
+          if (between != null) wait_desc(between, 500, $sformatf("completion join, queue %0d offset %0d, spare", queue, offset));
+          wait_desc(joining, 500, $sformatf("completion join, queue %0d offset %0d, joining", queue, offset));
+        end
   endtask
 
   // LANDING
@@ -1075,6 +1115,8 @@
     wait_quiet(5000, "tags");
     expect_errors(10'h100, "tags, return with the other generation");
     tracker_queues();
+    tracker_fresh_at_free_slot();
+    tracker_entry_in_both_queues();
   endtask
 
   // All-fresh units wait for the few assembly slots that a slow host stream frees, while
@@ -1101,6 +1143,90 @@
     cfg.media_any_order = 0;
   endtask
 
+  // The first all-fresh unit of one sector is complete and streamed, which also keeps the
+  // other slot of its bank. Six more fill the other banks, held back by a slow buffer, so that
+  // no other unit is streamed, and an eighth waits for a slot in the tracker. The host takes all
+  // but the last beat of the first unit and holds that one, so that the bank frees after a known
+  // edge. A new all-fresh unit decides at every offset around that cycle. The waiting unit takes
+  // the slot, and the new one must queue behind it.
+  task automatic tracker_fresh_at_free_slot();
+    int latency_min = cfg.buffer_latency_min;
+    int latency_max = cfg.buffer_latency_max;
+    wait_quiet(5000, "fresh unit at a free slot");
+    for (int offset = -6; offset <= 0; offset++) begin
+      rrd_desc list [$];
+      rrd_desc probe;
+      bit [31:0] status;
+      longint target;
+
+      cfg.hs_beats = 0;
+      list.push_back(read_sectors(cfg.pool_unit(0), 0, 1, 0));
+      while (!list[0].accepted) tick(1);
+      tick(40);
+      cfg.buffer_latency_min = 400;
+      cfg.buffer_latency_max = 400;
+      for (int i = 1; i < 8; i++) list.push_back(read_sectors(cfg.pool_unit(i % 7), i, 1, i));
+      while (!list[7].accepted) tick(1);
+      tick(20);
+      register_read(REG_STATUS, status);
+      if (status[15:8] != 1)
+        sb.fail($sformatf("fresh unit at a free slot: STATUS %h with one unit waiting for a slot", status));
+      cfg.hs_beats = 31;
+      while (cfg.hs_beats != 0) tick(1);
+
+      target = cycle + 10;
+      probe = read_sectors(cfg.pool_unit(7), (offset + 8) % 8, 1, (offset + 8) % 8);
+      probe.not_before = target + offset;
+      while (cycle < target) tick(1);
+      cfg.hs_beats = -1;
+      cfg.buffer_latency_min = latency_min;
+      cfg.buffer_latency_max = latency_max;
+      foreach (list[i])
+        wait_desc(list[i], 2000, $sformatf("fresh unit at a free slot, offset %0d, earlier units", offset));
+      wait_desc(probe, 2000, $sformatf("fresh unit at a free slot, offset %0d, new unit", offset));
+    end
+  endtask
+
+  // An all-fresh unit waits for a slot in the lowest tracker entry while map-table requests
+  // queue behind a stalled link. Once it has its slot, the next unit that needs media takes
+  // that entry again, in the middle of the request queue. The all-fresh queue still names the
+  // entry as its tail, and nothing written through that stale tail may change the entry's
+  // link in the request queue.
+  task automatic tracker_entry_in_both_queues();
+    rrd_desc held [$];
+    rrd_desc waiting;
+    rrd_desc first;
+    rrd_desc second;
+    bit [31:0] status;
+
+    wait_quiet(5000, "entry in both queues");
+    cfg.hs_ready = 0;
+    for (int i = 0; i < 8; i++) held.push_back(read_sectors(cfg.pool_unit(i % 7), i, 1, i));
+    waiting = read_sectors(cfg.pool_unit(7), 0, 1, 0);
+    while (!waiting.accepted) tick(1);
+    tick(20);
+
+    cfg.mt_ready = 0;
+    first = read({cfg.miss_base + 37'h10_0000, 3'd0}, 8 * 8, 1);
+    while (!first.accepted) tick(1);
+    tick(30);
+    register_read(REG_STATUS, status);
+    if (status[15:8] != 9) sb.fail($sformatf("entry in both queues: STATUS %h with 9 units in the tracker", status));
+
+    cfg.hs_ready = 100;
+    wait_desc(waiting, 2000, "entry in both queues, waiting unit");
+    foreach (held[i]) wait_desc(held[i], 2000, "entry in both queues, held units");
+    second = read({cfg.miss_base + 37'h20_0000, 3'd0}, 2 * 8, 2);
+    while (!second.accepted) tick(1);
+    tick(30);
+    register_read(REG_STATUS, status);
+    if (status[15:8] != 10) sb.fail($sformatf("entry in both queues: STATUS %h with 10 units in the tracker", status));
+
+    cfg.mt_ready = 100;
+    wait_desc(first, 5000, "entry in both queues, first misses");
+    wait_desc(second, 5000, "entry in both queues, second misses");
+  endtask
+
   // UPDATES
   task automatic test_updates();
     cycle_limit = 100000;
@@ -1111,6 +1237,7 @@
     updates_evict_then_land(1);
     updates_rewritten_sector();
     updates_evict_double();
+    updates_inject_race();
   endtask
 
   // EVICT of a way with the LAND of another unit into it as the next update. A read of the
@@ -1187,6 +1314,81 @@
     if (d.units_hit != 1) sb.fail("evict double: the unit landed again does not hit");
     wait_quiet(5000, "evict double");
     expect_errors(10'h000, "evict double, after the OPEN");
+  endtask
+
+  // The model takes INJECT when it accepts a LAND. Where the ports leave open which value the
+  // LAND applied, the test sets the fault of the landed word afterwards.
+  function automatic void set_fault(bit [36:0] unit, int way, bit [1:0] fault);
+    bit [8:0] set = unit[8:0];
+    int last = sb.model.set_history[set].size() - 1;
+    set_version_t entry = sb.model.set_history[set][last];
+    entry.ways[way].fault = fault;
+    sb.model.set_history[set][last] = entry;
+    sb.model.index[set][way].fault = fault;
+  endfunction
+
+  // A write of 2 to INJECT crosses while a LAND takes the field, with 1 pending. The LAND
+  // applies either the pending value, and the written one waits for the next LAND, or the
+  // written value, and the field clears. A written value never clears unapplied. The LAND
+  // is offered at every core edge around the one at which the request of the write reaches
+  // the core, counted from the pclk edge that raises it.
+  task automatic updates_inject_race();
+    // The LAND is timed from a core edge that lies this many edges ahead of the request.
+    int lead = int'((6.0 * PCLK_NS - 10.0) / period);
+    int early = 0;
+    int late = 0;
+    for (int offset = -8; offset <= 1; offset++) begin
+      bit [36:0] unit = cfg.pool_unit(540 + offset);
+      bit [10:0] slot = u_write.take_slot();
+      int entry = u_write.free_landing();
+      bit [31:0] value;
+      realtime start;
+      rrd_desc d;
+
+      register_write(REG_INJECT, 32'h1);
+      open_entry(entry, unit, slot, 8'hFF, -1, "inject race, open");
+      // The acknowledge of the last access must have fallen, or the request would wait for it.
+      ptick(8);
+      start = $realtime - 0.1;
+      fork
+        begin
+          bit [31:0] data;
+          bit error;
+          int waits;
+          bit abandoned;
+          u_apb.access(1'b1, REG_INJECT, 32'h2, 3, data, error, waits, abandoned);
+          if (error || abandoned) sb.fail("inject race: the INJECT write fails");
+        end
+        begin
+          longint request_edge;
+          int error;
+          // After three idle pclk edges the setup phase starts, and the request rises two
+          // pclk edges later.
+          #(start + 6.0 * PCLK_NS - real'(lead) * period - $realtime);
+          tick(1);
+          request_edge = longint'(cycle) + lead;
+          u_write.update_at(land_update(entry, 0, unit[36:9], slot, 8'hFF, 8'h0), request_edge + offset, -1, error);
+          if (error != -1) sb.fail($sformatf("inject race: LAND sets ERROR bit %0d in the model", error));
+        end
+      join
+
+      register_read(REG_INJECT, value);
+      if (value == 32'h2) begin
+        late++;
+        sb.model.inject = 2'h2;
+        register_write(REG_INJECT, 32'h0);
+      end else if (value == 32'h0) begin
+        early++;
+        set_fault(unit, 0, FAULT_DOUBLE);
+      end else begin
+        sb.fail($sformatf("inject race: INJECT reads %h after the LAND", value));
+      end
+      d = read_unit(unit, (offset + 8) % 8);
+      wait_desc(d, 2000, "inject race, read");
+      expect_errors(value == 32'h0 ? 10'h020 : 10'h000, "inject race");
+    end
+    $display("rrd_tb: inject race, %0d LANDs took the written value and %0d the pending one", early, late);
+    if (early == 0 || late == 0) sb.fail("inject race: the LANDs did not meet the write on both sides");
   endtask
 
   // A read of a sector that the write path lands and opens again round after round waits
