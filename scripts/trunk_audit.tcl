@@ -151,6 +151,22 @@ if {$def ne ""} {
 foreach fault [lrange $faults 0 49] {
   puts "trunk audit: $fault"
 }
+set kinds {}
+set nets {}
+foreach fault $faults {
+  foreach {pattern kind} {{ runs on } "segments off the trunk layers" { um wide on } "segments under the trunk width"} {
+    if {[string first $pattern $fault] >= 0} {
+      dict incr kinds $kind
+      dict set nets [lindex $fault 0] 1
+    }
+  }
+}
+dict for {kind count} $kinds {
+  puts "trunk audit: $count $kind"
+}
+if {[dict size $nets] > 0} {
+  puts "trunk audit: [dict size $nets] of the trunk nets have such segments"
+}
 
 # CLOCK TRANSITION
 # Routed wires are extracted. Before routing the clock wires are estimated as the clock tree stage
