@@ -7,7 +7,9 @@ fault found is listed here with its fix and the test or run that covers
 it. Rows M1 to M9 are the findings of the protocol models, which check the
 ordering rules at the smallest size at which requests collide. Rows S1 to
 S3 are cases from a second review of the plan, each run on the design as
-it then stood before the fix.
+it then stood before the fix. Rows F1 to F6 come from a review of the
+floorplan change that put the assembly banks in B1 and B2, opened a street
+between the SRAMs of each row and set the outline from the routed area.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +262,63 @@ it then stood before the fix.
        and the replay on index writes is kept.
      - updates run, rewritten sector; model variant
        ``WAIT_FOR_ANY_LAND``
+   * - F1
+     - The 158 media pins were shared over the three band ends, so about
+       53 of them entered at B3. The splice and all four banks are in B1
+       and B2, so those bits crossed the pair R4 and R5 and, for banks 0
+       and 1, the pair R2 and R3 as well.
+     - medium
+     - The media pins are shared over the ends of B1 and B2 only (3.5 um a
+       pin), and the floorplan check holds them there.
+     - floorplan check (its test puts a pin at the end of B3); runs rt-8
+       and rt-11 in the congestion record
+   * - F2
+     - The clock root near the centre of the column and the taps of the
+       column ribs fall inside the exclusive tracker fence, and tree and
+       hold cells for the tracker's flops would be legalized outside it,
+       so that leaf nets run 480 to 540 um.
+     - medium
+     - No change. Tree, repair and hold cells that are placed inside the
+       fence join its group before each legalization, so they are not
+       pushed out of it.
+     - leaf slew and worst clock transition in the tree report of each
+       routing run
+   * - F3
+     - The lookup decision is registered in B3 and must reach the ``mt_``
+       port flops on the north edge and tracker entries up to 2.4 mm away
+       in one cycle. An extra register stage there would break the
+       lookup latency of 8 or open a hole in the release table.
+     - medium
+     - No stage is added. The paths are timed at every stage of the flow
+       and by sign-off. The worst such path (``u_lookup.decision`` to
+       ``u_request``) had +0.14 ns at the slow corner after global routing
+       in run rt-8.
+     - setup at the slow corner in every run; lookup latency goal in the
+       bench
+   * - F4
+     - The outline's area basis did not add up: 2.50 mm\ :sup:`2` from
+       synthesis plus nine points of tree and repair is 74% of the core
+       less the macros, and the street and back-to-back gaps hold no cells.
+     - medium
+     - The plan now states the outline and utilization of run dirty-1,
+       from which the routed area of 2.53 mm\ :sup:`2` comes, and that the
+       street and gaps make 66% of the core less the macros 67.1% of the
+       area where cells can be placed.
+     - utilization report of each routing run
+   * - F5
+     - The plan claimed five tree levels for all flops, but a clock gate
+       drives at most four flops or one buffer, so the gated branches need
+       more levels.
+     - low
+     - The plan now says that the gated branches have more levels and that
+       the SRAM lead is set against the tree as built.
+     - SRAM clock lead in the tree report of each run
+   * - F6
+     - Stale figures: the core inset stated as 35 um where the height gives
+       34.02 um, a row count taken from the die, and the band cap of 60%
+       against the check's 63%.
+     - low
+     - Corrected in the plan. The band middles are placed at a density of
+       at most 60%, and the check allows 63% for the repair cells added
+       after placement.
+     - floorplan check on every placement

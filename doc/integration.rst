@@ -3,7 +3,7 @@ Ornans-RRD integration notes
 
 Ornans-RRD is delivered as one flat hard block on IHP SG13G2. It uses
 Metal1 to TopMetal1 and draws nothing on TopMetal2, which is left to the
-chip. The die is currently 2,877.60 x 2,060.10 um, and the outline is
+chip. The die is currently 2,880.48 x 2,075.22 um, and the outline is
 fixed at RTL freeze from the measured cell area (Ornans-RRD plan, section
 *Floorplan*). The ports, their encodings and the register map are in the
 interface note (Ornans-RRD interface).
@@ -20,18 +20,19 @@ over the macros.
 edge   prefixes                               pins   where, from the die's south-west
                                                      corner
 =====  =====================================  =====  =============================
-west   ``rd_``, ``cpl_``, ``hs_``, ``clk``,   302    y = 34 to 2,026 um, ``clk``
+west   ``rd_``, ``cpl_``, ``hs_``, ``clk``,   302    y = 34 to 2,041 um, ``clk``
        ``rst_n``                                     at mid-height on Metal5
-north  ``bm_``, ``mt_``                       268    x = 35 to 1,269 um
-south  ``iu_``, ``apb_``, ``pclk``,           225    x = 35 to 1,269 um, ``pclk``
-       ``presetn``, test ports                       at x = 652 um on Metal4
-east   ``mr_``                                157    y = 227 to 502, 893 to 1,167
-                                                     and 1,558 to 1,833 um
+north  ``bm_``, ``mt_``                       268    x = 35 to 1,228 um
+south  ``iu_``, ``apb_``, ``pclk``,           225    x = 35 to 1,228 um, ``pclk``
+       ``presetn``, test ports                       at x = 632 um on Metal4
+east   ``mr_``                                157    y = 898 to 1,178 and 1,568 to
+                                                     1,848 um
 =====  =====================================  =====  =============================
 
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the
-north and south edges. The east pins are shared out over the three windows
-in the order of their names, north first.
+north and south edges. The east pins are shared out over the two windows,
+at the ends of the bands that hold the assembly banks, in the order of
+their names, north first.
 
 Pin order
 ~~~~~~~~~

@@ -641,28 +641,34 @@ Floorplan
 ---------
 
 The outline is a rectangle of 1.4:1 at 66% utilization of the core less
-the macros, with the core 35 um inside the die on the site and row grid.
+the macros, with the core 35.04 um inside the die at the sides and 34.02
+um at the top and bottom, on the site and row grid.
 It is fixed at RTL freeze from the measured cell area *A*:
 
     core area = 1.801 mm\ :sup:`2` + *A* / 0.66
 
 The plan's estimate of *A* was 1.7 mm\ :sup:`2` (*estimate*). The first
 full synthesis gave 2.50 mm\ :sup:`2` with scan flops, mainly because the
-design has far more flops than the plan's 15,000, and the outline now
-follows that figure. It will be set again at RTL freeze.
+design has far more flops than the plan's 15,000. The first routed layout
+measured 2.53 mm\ :sup:`2` of standard cells with the tree, repair and
+hold cells (run dirty-1), and the outline now follows that figure.
 
 =======================================  ======================  ======================
-item                                     plan, *A* = 1.7         current, *A* = 2.50
+item                                     plan, *A* = 1.7         current, *A* = 2.53
 =======================================  ======================  ======================
-core area                                4.314 mm\ :sup:`2`      5.593 mm\ :sup:`2`
-core                                     2,470.08 x 1,746.36 um  2,807.52 x 1,992.06 um
-die                                      2,540.16 x 1,814.40 um  2,877.60 x 2,060.10 um
-cell rows in the die                     480                     545
+core area                                4.314 mm\ :sup:`2`      5.641 mm\ :sup:`2`
+core                                     2,470.08 x 1,746.36 um  2,810.40 x 2,007.18 um
+die                                      2,540.16 x 1,814.40 um  2,880.48 x 2,075.22 um
+cell rows in the core                    462                     531
 =======================================  ======================  ======================
 
 The twelve SRAMs of 784.48 x 191.34 um take 1.801 mm\ :sup:`2`. The
-current core less the macros is 3.791 mm\ :sup:`2`, of which 66% is 2.50
-mm\ :sup:`2`. The figures below are for the current outline.
+current core less the macros is 3.840 mm\ :sup:`2`, of which 66% is 2.53
+mm\ :sup:`2`. The street and the gaps between back-to-back rows hold no
+cells (0.067 mm\ :sup:`2`), so the same area fills 67.1% of the core where
+cells can be placed. Run dirty-1 had a die of 2,762.40 x 1,973.16 um, in
+which the 2.53 mm\ :sup:`2` filled 76.2% of the core less the macros. The
+figures below are for the current outline.
 
 SRAM rows
 ~~~~~~~~~
@@ -676,25 +682,32 @@ row, from north        orientation  pins face   contents
 =====================  ===========  ==========  ============================
 R1, at the north edge  R0           south, B1   assembly bank 0
 R2                     MX           north, B1   assembly bank 1
-R3, back to R2         R0           south, B2   index ways 0 and 1
-R4                     MX           north, B2   index ways 2 and 3
-R5, back to R4         R0           south, B3   assembly bank 2
-R6, at the south edge  MX           north, B3   assembly bank 3
+R3, back to R2         R0           south, B2   assembly bank 2
+R4                     MX           north, B2   assembly bank 3
+R5, back to R4         R0           south, B3   index ways 0 and 1
+R6, at the south edge  MX           north, B3   index ways 2 and 3
 =====================  ===========  ==========  ============================
 
-The macros' shapes reach their outlines, so neighbours are kept 4.80 um
-apart in a row and 3.78 um (one cell row) apart back to back.
+Over a back-to-back pair only TopMetal1 runs north to south, and at its
+pitch of 3.28 um, less the supply straps, it carries about 330 wires across
+the width of a pair. The assembly banks therefore fill B1 and B2, so that
+no read or write path of the assembly crosses more than one pair, and the
+index ways have B3 to themselves beside the update unit on the south edge.
+The two SRAMs of a row stand 48 um apart, and that gap is a street without
+cells over every row, where Metal2 and Metal4 add about 170 wires north to
+south across each pair. Neighbours back to back are 3.78 um (one cell row)
+apart.
 
-- Two SRAMs and their gap take 1,573.76 um of the core width, which leaves
-  a column of 1,233.76 um west of them.
+- Two SRAMs and their street take 1,616.96 um of the core width, which
+  leaves a column of 1,193.44 um west of them.
 - Six rows and two gaps take 1,155.60 um of the core height, which leaves
-  836.46 um for the three bands, or 278.82 um each.
+  851.58 um for the three bands, or 283.86 um each.
 
 ==========  ========================  ===================
 region      size                      area
 ==========  ========================  ===================
-column      1,233.76 x 1,992.06 um    2.458 mm\ :sup:`2`
-bands       3 x 1,573.76 x 278.82 um  1.316 mm\ :sup:`2`
+column      1,193.44 x 2,007.18 um    2.395 mm\ :sup:`2`
+bands       3 x 1,616.96 x 283.86 um  1.377 mm\ :sup:`2`
 ==========  ========================  ===================
 
 The bands are therefore not kept for the SRAM logic alone. Each band has
@@ -706,28 +719,29 @@ three parts:
   needs about 140 flops there (64 capture, 64 data, 9 address and the
   enables), about 8,900 um\ :sup:`2`, so four SRAMs give strips of about
   seven rows, 26.5 um (*estimate*).
-- The middle, about 222 um high, takes logic at a density of at most 60%,
+- The middle, about 227 um high, takes logic at a density of at most 60%,
   so that the channels between the rows keep room for their wires. The
-  landing table and the merge sit in the middle of B2, where the index
-  outputs meet the column, and the splice and the completion ordering in
-  B1 and B3.
+  splice, the assembly's bank logic and part of the host stream queue sit
+  in B1 and B2, and the lookup, the landing table and the update unit's
+  index writes in B3.
 - A halo of 2 um along each macro.
 
-The bands then hold about 0.74 mm\ :sup:`2` of cells, 0.11 in the strips
-and 0.63 in the middles, which is about 30% of the logic. The column takes
-the other 1.76 mm\ :sup:`2`, about 72% of its area (*estimate*). The
-floorplan check holds the placed design to a core utilization of 60% to
-70%, the column to at most 80% and the band middles to at most 63%.
+The plan expected the bands to hold about 30% of the logic. A cell of a
+band middle that shares a net with another band is placed again in the
+column, since its wires would cross a pair, and so the bands hold less.
+The floorplan check holds the placed design to a core utilization of 55%
+to 70% (the tree, repair and hold cells add about nine points after
+placement), the column to at most 80% and the band middles to at most 63%.
 
 The tracker, the largest unit, has an exclusive fence in the column, 120
-um from its west edge and 60 um from its east edge (1,053.76 um wide),
+um from its west edge and 60 um from its east edge (1,013.44 um wide),
 centred in height with at least 100 um of the column left at each end.
 The fence is sized for 70% density from the tracker's area, and repair
 buffers placed inside it stay inside. Together with the band cap it keeps
 the tracker's read-port wiring out of the channels between the SRAM rows,
 where Metal1 to Metal4 are blocked over the macros. The fence may be
-1,792 um high, so the tracker may take up to 0.70 x 1,053.76 x 1,792 um,
-or 1.32 mm\ :sup:`2`. In the first outline the fence was 716 um wide and
+1,807 um high, so the tracker may take up to 0.70 x 1,013.44 x 1,807 um,
+or 1.28 mm\ :sup:`2`. In the first outline the fence was 716 um wide and
 the tracker needed 1,879 um of the 1,546 um allowed, which is what moved
 the outline.
 
@@ -739,22 +753,22 @@ Pins
 
 Pins are placed on the edges by interface prefix. R1 and R6 reach the
 north and south core edges, so the north and south pins sit along the
-column's part of those edges. The east pins are shared out over the three
-band ends in the order of their names, because the rest of the east edge
-is SRAM. West and east pins are on Metal3, north and south pins on Metal2,
+column's part of those edges. The east pins are shared out over the ends
+of B1 and B2, where the splice and the assembly banks are, in the order of
+their names, because the rest of the east edge is SRAM. West and east pins are on Metal3, north and south pins on Metal2,
 at least two tracks apart. ``clk`` is on Metal5 at the middle of the west
 edge, and ``pclk`` on Metal4 at the middle of the column's south edge.
 
 =====  ============================================  ======  ================  ===========
 edge   prefixes                                      pins    length used       um per pin
 =====  ============================================  ======  ================  ===========
-west   ``rd_``, ``cpl_``, ``hs_``, ``clk``,          302     1,992 um          6.6
+west   ``rd_``, ``cpl_``, ``hs_``, ``clk``,          302     2,007 um          6.6
        ``rst_n``
-north  ``bm_``, ``mt_``                              268     1,234 um          4.6
-south  ``iu_``, ``apb_``, ``pclk``, ``presetn``,     237     1,234 um          5.2
+north  ``bm_``, ``mt_``                              268     1,193 um          4.5
+south  ``iu_``, ``apb_``, ``pclk``, ``presetn``,     237     1,193 um          5.0
        ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
-east   ``mr_``                                       158     3 x 275 um        5.2
+east   ``mr_``                                       158     2 x 280 um        3.5
 =====  ============================================  ======  ================  ===========
 
 The pin counts are taken from the interface note with 32 scan chains.
@@ -775,7 +789,11 @@ limit of 8 they need five buffer levels above the flops, since 8\ :sup:`4`
 = 4,096 is less than 15,000. The levels hold about 1, 4, 30, 235 and 1,875
 drivers from the root down. Five levels serve up to 8\ :sup:`5` = 32,768
 flops, so they hold for the larger flop count of the first synthesis as
-well.
+well, but only for the free branches. A clock gate drives at most four
+flops or one buffer, and each gated branch has its own tree behind the
+gate, so the gated branches have one to three levels more. The tree
+builder adds the levels that it needs, and the SRAM lead is set against
+the tree as built (*SRAM timing*), not against a level count.
 
 - ``clk`` enters on the west edge at mid-height. A Metal5 net runs to the
   root driver near the centre of the column, a Metal4 spine runs the
@@ -927,22 +945,28 @@ figure is entered with the name of the run that made it.
 figure                             estimate                measured               run
 =================================  ======================  =====================  ==========
 instances after synthesis          about 95,000            76,070                 dirty-1
-cell area                          1.7 mm\ :sup:`2`        2.20 mm2 placed        place-102
+cell area                          1.7 mm\ :sup:`2`        2.55 mm2 routed        clean-1
 flops                              about 15,000            23,127                 dirty-1
-die outline at RTL freeze          2,878 x 2,060 um        not yet run
-utilization, column / bands /      72% / 56% / 66%         68 / 32-49 / 58        place-102
+die outline at RTL freeze          2,878 x 2,060 um        2,880.48 x 2,075.22    clean-1
+                                                           um
+utilization, column / bands /      72% / 56% / 66%         81 / 33-54 / 66        clean-1
 core
-tracker area, fence height         0.81 mm\ :sup:`2`,      not yet run
+tracker area, fence height         0.81 mm\ :sup:`2`,      0.95 mm2, 1,338 um     clean-1
                                    1,610 um
 scan chains and longest chain      32, under 1,000         32, 745                dirty-1
-SRAM clock lead, slow corner       0.8 to 1.0 ns           0.946 to 1.027 ns      dirty-1
+SRAM clock lead, slow corner       0.8 to 1.0 ns           0.920 to 1.121 ns      clean-1
 SRAM read path slack, slow         0.76 to 0.96 ns         not yet run
 SRAM input hold slack, slow /      under 0.1 / about       not yet run
 fast                               0.15 ns
 worst leaf clock slew, slow        0.22 ns                 0.219 ns               cts-r1
-worst clock transition             under 0.35 ns           0.951 ns, detoured     dirty-1
-static IR drop, worst rail         under 3%                not yet run
-``unit_cycles``                    256 or less             256.0                  dirty-1
+worst clock transition             under 0.35 ns           0.512 ns               clean-1
+static IR drop, worst rail         under 3%                0.077%                 clean-1
+``unit_cycles``                    256 or less             256.0                  clean-1
 ``lookup_latency``                 7, or 8 all fresh       8                      lookup
 ``lookup_interval``                1.0                     1.0                    lookup
 =================================  ======================  =====================  ==========
+
+The SRAM clock lead and the worst clock transition of clean-1 come from
+the flow's own extraction, which used a tenth of the kit's via resistance,
+and are optimistic. Sign-off read a clock pin slew of 0.183 ns at the
+typical corner on that layout.

@@ -21,6 +21,11 @@ lead-2..5        39f2af5+     global route   -13.4      -12,270    -0.357       
 rt-3             8cf475f      global route   +0.254     0          +0.054          13.0k     n/a    two-pass band placement
 dirty-1          934321e      final, GDS     -1.516     -38.5      +0.026          18%       106k   111,274 inst., 96 entries
 ci-1             c115c1d      detail route   -2.09      n/a        -0.12           n/a       647k   make ci of a clean clone
+rt-5..7          2bdf22a+     global route   -1.69      n/a        -0.41           22-26%    n/a    outline, rows, street apart
+rt-8             9ff0954      detail route   +0.037     0          -0.053          9%        2,347  114,297 inst., stopped at limit
+rt-9,10,12,13    9ff0954+     global route   -0.775     n/a        -0.191          11-19%    n/a    placement ideas, taken back
+rt-11            84d7272      detail route   -0.002     -0.002     -0.075          8%        0      109,595 inst. at global route
+clean-1          e114db8      final, GDS     -0.145     -0.381     +0.002          11%       0      116,126 inst., 2.55 mm2
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -33,6 +38,15 @@ placement of 8c061a2 at 96 entries, after repair at both corners: setup
 +0.435 ns slow and +2.419 ns fast, hold +0.102 ns slow and +0.023 ns fast,
 with the SRAM clocks 0.88 to 0.96 ns ahead of their flops at the slow
 corner.
+
+rt-5 to rt-13 are the floorplan and placement runs of the routing
+congestion record; ``2bdf22a+`` and ``9ff0954+`` are those commits with
+the change under test in the working tree. Their overflow is the global
+router's share of the die over capacity after repair. clean-1 is the
+layout that the flow of commit e114db8 built at eight threads, taken
+through the ECO stage, the final views and the GDS; its figures here are
+the flow's own after the ECO stage, with the sign-off figures in its
+record. Its instance count leaves out the 120,805 fill cells.
 
 Records of the runs that decided something:
 

@@ -10,51 +10,62 @@ block on IHP SG13G2 with twelve 512x64 SRAMs, closed at 130 MHz at the slow
 corner with a long-life grade (6% end-of-life late derate, 0.8 ns data and
 0.35 ns clock transition, double-width clock trunks).
 
-![Routed design, run dirty-1](runs/routed.png)
+![Routed design, run clean-1](runs/routed.png)
 
-**Status: not signed off.** The whole flow runs to a merged GDS and the
-sign-off command has run on it, but the layout does not route: global
-routing is over capacity at the band mouths and over the back-to-back SRAM
-rows, and the detailed router leaves violations (runs/routing_congestion.rst).
-Every miss stands in signoff/pending. The RTL is not frozen yet, because the
-fix for the congestion may need the bank multiplexers of the assembly and
-DMA units split by band.
+**Status: not signed off.** The layout routes: the flow of commit e114db8
+builds it to a merged GDS with no router violation, open, short, antenna
+or LVS fault (run clean-1, runs/signoff_clean1.rst). The whole sign-off
+run on it ended SIGNOFF FAIL. Four checks failed only on pending rows from
+the first layout that had nothing left under them, and those rows are
+gone. The real misses are setup by 1.341 ns at the slow corner, hold by up
+to 0.273 ns, data slew on 396 pins, clock pin slew on 55 pins and two DRC
+markers, each in signoff/pending. Most of them follow from one fault of
+the flow, found in this run: every stage used a tenth of the kit's via
+resistance, so repair worked against wires that were too fast.
+
+**RTL freeze** is declared at commit 39f2af5, the last commit that changed
+rtl/. The outline is fixed with it (2,880.48 x 2,075.22 um) and stands in
+the locked limits as goals on the die's width and height. An RTL change
+now needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures of run dirty-1 come from the layout that commit 934321e built at 96
-tracker entries, judged by the whole sign-off run of commit 715455e
-(runs/signoff_dirty1.rst). "Sign-off of c2" is a second run of that
-command on the same layout, `--only bench,gatesim,power,ir`, at commit
-0ccf2a7, after the testbench stopped reading scan_out in function.
+Figures of run clean-1 come from the layout that the flow of commit
+e114db8 built at eight threads, judged by the whole sign-off run of commit
+bede46b (the same flow, with the testbench that kills four more mutants).
+Figures of the flow are its own after the ECO stage. The runs before it
+are listed in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 130 MHz, WNS >= 0 | -2.975 ns slow (shift -2.932), +0.444 typical, +1.131 fast | dirty-1, sign-off |
-| hold, fast and slow corners | >= 0 | -0.303 ns slow, -0.437 typical, -0.538 fast | dirty-1, sign-off |
-| setup after the clock tree | >= 0 | -0.040 ns slow, +2.40 ns fast | cts-r1 |
-| SRAM clock lead | 0.8 to 1.0 ns, slow corner | 0.946 to 1.027 ns after routing, 0.866 to 0.944 ns after the tree | dirty-1, cts-r1 |
-| leaf clock slew, slow corner | at most 0.22 ns | 0.213 to 0.219 ns after the tree | cts-r1 to rt-3 |
-| worst clock transition | at most 0.35 ns | 0.951 ns after routing (detoured clock nets) | dirty-1 |
-| router violations | 0 | 106,447 after the ECO stage | dirty-1 |
-| antenna | clean | 589 nets over the ratio | dirty-1, sign-off |
-| DRC, LVS | clean | DRC 30,198 violations; LVS 9 opens and 192 shorts | dirty-1, sign-off |
-| static IR drop | 3% per rail | 0.054% on VDD and on VSS, fed at the 100-um TopMetal2 crossings | dirty-1, sign-off of c2 |
-| power, typical corner, workload | | 92.9 mW | dirty-1, sign-off of c2 |
-| testbench on the layout netlist | all pass | 24 of 24 | dirty-1, sign-off of c2 |
-| instances as placed | about 95,000 | 94,500 at 96 tracker entries; 111,274 after tree, repair and routing, without fill | dirty-1 |
-| core utilization | 66% | 65.5% placed (column 73.5%, bands 49.4% to 53.5%); 76.2% after tree, repair and routing | dirty-1 |
-| outline | about 1.4:1 | 2,762.4 x 1,973.2 um (1.40:1), not frozen | dirty-1 |
-| unit_cycles | at most 258 | 256.0 | sign-off bench |
-| lookup_latency | at most 8 cycles | 8 | sign-off bench |
-| lookup_interval | at most 1.0 | 1.0 | sign-off bench |
-| testbench runs on the RTL | all pass | 12 of 12 | sign-off bench |
-| coverage, lines and branches | 90% | 99.65% lines, 99.55% branches | sign-off coverage |
-| mutants | 85% of all, 70% of control | 28 of 30 (93%) and 20 of 20 (100%), draw of commit c115c1d, testbench of 2338610 | sign-off mutants |
-| equivalence of the routed netlist | proved | proved (eqcheck, exit 0) | make equiv-routed on dirty-1 |
-| SIGNOFF PASS | | SIGNOFF FAIL | dirty-1, sign-off |
-
-The runs are listed in [runs/README.rst](runs/README.rst).
+| core clock, slow corner | 130 MHz, WNS >= 0 | -1.341 ns slow in function (shift +1.664), +1.358 typical, +1.976 fast | clean-1, sign-off |
+| hold, every corner | >= 0 | -0.164 ns slow, -0.225 typical, -0.273 fast, in both modes | clean-1, sign-off |
+| setup and hold after the ECO stage, flow's own extraction | >= 0 | -0.145 ns setup slow, +0.002 ns hold fast, with a tenth of the kit's via resistance | clean-1 |
+| SRAM clock lead | 0.8 to 1.0 ns, slow corner | 0.920 to 1.121 ns after routing (flow's extraction) | clean-1 |
+| clock pin slew, typical corner | at most 0.15 ns | 0.183 ns on 55 of 23,127 pins | clean-1, sign-off |
+| worst clock transition | at most 0.35 ns | 0.512 ns (flow's extraction); clocks check fails only on pin slew | clean-1 |
+| data transition | at most 0.8 ns | 396 pins over at the slow corner, worst 2.316 ns | clean-1, sign-off |
+| router violations, opens, shorts | 0 | 0 | clean-1, sign-off |
+| antenna | clean | clean | clean-1, sign-off |
+| DRC | clean | 2 markers of NW.b1 beside rows R2 and R4 | clean-1, sign-off |
+| LVS | clean | clean, SRAMs as the kit's black boxes | clean-1, sign-off |
+| static IR drop | 3% per rail | 0.077% (0.93 mV) on VDD and on VSS, fed at the 100-um TopMetal2 crossings | clean-1, sign-off |
+| power, typical corner, workload | | 90.9 mW | clean-1, sign-off |
+| testbench on the layout netlist | all pass | 24 of 24 | clean-1, sign-off |
+| instances | about 95,000 | 116,114 placed without fill: 76,058 from synthesis, 890 port buffers, 5,457 tree cells, 14,268 hold cells and repair | clean-1, sign-off |
+| routed standard-cell area | | 2.550 mm2 | clean-1, sign-off |
+| core utilization | 66% | 66.4% of the core less the macros after routing (column 80.6%, bands 32.7% to 53.7%) | clean-1 |
+| outline | about 1.4:1, fixed at RTL freeze | 2,880.48 x 2,075.22 um die, 2,810.40 x 2,007.18 um core (1.39:1), fixed | clean-1 |
+| unit_cycles | at most 258 | 256.0 | clean-1, sign-off bench |
+| lookup_latency | at most 8 cycles | 8 | clean-1, sign-off bench |
+| lookup_interval | at most 1.0 | 1.0 | clean-1, sign-off bench |
+| testbench runs on the RTL | all pass | 12 of 12 | clean-1, sign-off bench |
+| coverage, lines and branches | 90% | 99.65% lines, 99.55% branches | clean-1, sign-off coverage |
+| mutants | 85% of all, 70% of control | 28 of 30 (93%) and 20 of 20 (100%) with the testbench of 2338610; 27 of 30 and 17 of 20 with that of e114db8 in clean-1 | sign-off mutants, runs/mutant_survivors.rst |
+| equivalence of the routed netlist | proved | proved (eqcheck, exit 0) on the ECO netlist | clean-1, make equiv-routed |
+| scan shift, four-state reset | pass | SCAN SHIFT PASS (32 chains), XSIM PASS on RTL and netlist | clean-1, make signoff |
+| trunk audit | pass | FAIL, 18,740 segments of 932 trunk nets off Metal4 and Metal5 or under double width | clean-1, make signoff |
+| SIGNOFF PASS | | SIGNOFF FAIL, four checks only on stale pending rows, since removed | clean-1, sign-off |
 
 ## Building and testing
 
@@ -69,13 +80,15 @@ packages. It runs, in order: `signoff lock`; the sign-off function checks
 (lock, design, bench, mutants); the tests of the project's own checks;
 synthesis; the flow to detailed placement; the constraint check;
 `signoff run --early` on the placed DEF; the floorplan check; the clock
-tree, global and detailed routing; the route check, which fails on an
-unrouted net, a router violation, an antenna or a negative slack that
-signoff/pending does not list; and the equivalence proof of the routed
-netlist against the RTL. On a clean clone with an empty HOME this took
-48 minutes without the mutants (run ci-1, commit c115c1d), and the mutants
-add about 8, well over the 30 minutes aimed at. Most of it is detailed
-routing, which runs to its 30-minute limit while the layout does not route.
+tree, global and detailed routing and the ECO stage; the route check,
+which fails on an unrouted net, a router violation, an antenna or a
+negative slack of the ECO stage that signoff/pending does not list; and
+the equivalence proof of the ECO netlist against the RTL. The last clean
+clone run (ci-1, commit c115c1d) took 48 minutes without the mutants, on a
+layout that did not route. On the present floorplan the detailed router
+takes about 9 minutes and the ECO stage about 5 at eight threads, but CI
+has not been run on a clean clone since, and its time is above the 30
+minutes aimed at.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS,
 regenerates the IR feed points from the final DEF, and runs the sign-off
@@ -87,13 +100,29 @@ and `make model` for the protocol models (outside CI).
 
 ## Open items
 
-- The layout does not route (see above). The listed rows in
-  signoff/pending give the router, antenna and slack figures.
-- Every check that fails in the whole sign-off run (runs/signoff_dirty1.rst) stands in signoff/pending with its figure: structure (the `[[allow]]` entries for the fixed AXI4 fields and the ignored input bits are still to write), routing, antenna, DRC, LVS, parasitics, slack, clocks, electrical and the record of figures.
-- The trunk audit fails on the routed layout: the congested router
-  dropped the double-width rule on some trunk nets and put some on Metal3.
-- Tree and repair add about 10,000 cells against the plan's 5,500, since
-  the design has about 23,000 flops against the plan's 15,000.
+- Via resistance: the platform's RC script, which every stage sources,
+  sets each via to 2 ohm against the technology LEF's 20, so placement,
+  the clock tree, repair and the flow's extraction see wires that are too
+  fast. Reports of the flow, the route check and the trunk audit's clock
+  transition are optimistic for the same reason. ECO stages with the
+  kit's values on the routed database did not close the gap
+  (runs/signoff_clean1.rst). The next full run gives every stage the
+  kit's values.
+- Setup misses by 1.341 ns at the slow corner on the enables of clock
+  gates whose own registers sit behind them, whose gated trees are about
+  1.7 ns deep. Hold misses by up to 0.273 ns, mostly scan data between
+  tracker entries. 396 pins break the 0.8 ns data slew and 55 clock pins
+  the typical clock pin slew.
+- Two DRC markers of NW.b1 where the column's cell rows end beside the
+  MX rows R2 and R4: the 2-um macro halo is too narrow there.
+- The trunk audit fails: 16,106 segments of trunk nets run on Metal2 or
+  Metal3 and 2,634 are narrower than double width, outside pin access, in
+  932 of 1,912 trunk nets.
+- Instances: 116,114 against about 95,000. The design has about 23,000
+  flops against the plan's 15,000, and tree, hold and repair cells add
+  about 20,000 against the plan's 5,500.
+- runs/signoff.csv holds the figures of a `--record` run of the quicker
+  checks only; the whole run's figures were not recorded.
 - The host stream serves ready assembly slots in no age order. The
   interface allows it, but under a slow host stream one unit waited about
   75,000 cycles while later units passed, and its queue's completions
@@ -102,9 +131,10 @@ and `make model` for the protocol models (outside CI).
   ports (runs/mutant_survivors.rst): a two-way hit term of the lookup,
   since no sequence of updates puts one unit in two ways, and the
   tracker's fresh-queue head select without reset, which is reloaded at
-  every edge and read only after the index clear. The other four are
-  caught by directed tests written for them.
-- RTL freeze and the fixed outline wait for a placement that routes.
+  every edge and read only after the index clear. Both arguments are
+  reasoned from the RTL, not proved.
+- The locked limits plan 190,000 cells where the requirements give about
+  95,000 instances. Nothing fails under that figure.
 
 ## Documents
 
