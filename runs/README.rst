@@ -54,9 +54,11 @@ Records of the runs that decided something:
   place-1.
 - Tracker sizing (tracker_sizing.rst): size-96 to size-112 and place-102.
 - Routing congestion (routing_congestion.rst): rt-1, lead-2 to lead-5,
-  rt-3 and dirty-1.
+  rt-3, dirty-1 and rt-5 to rt-13.
 - Whole sign-off run on the first routed layout (signoff_dirty1.rst):
   dirty-1.
+- Whole sign-off run on the first routable layout (signoff_clean1.rst):
+  clean-1, and the ECO stages rt-15 and rt-16 tried on it.
 - Surviving mutants of the c115c1d draw (mutant_survivors.rst): the
   mutants check before and after the tests written for them.
 
