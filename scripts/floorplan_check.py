@@ -138,12 +138,14 @@ def read_def(path):
                 continue
         if section is None:
             key = words[0]
+            if key == "END" and len(words) >= 2 and words[1] != "DESIGN":
+                raise Unreadable(f"DEF: END {words[1]} outside its section")
             if key == "UNITS":
                 design["units"] = float(words[3])
             elif key == "DIEAREA":
                 xs = [float(w) for w in words if re.fullmatch(r"-?\d+(\.\d+)?", w)]
                 design["die"] = (min(xs[0::2]), min(xs[1::2]), max(xs[0::2]), max(xs[1::2]))
-            elif key in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS", "GROUPS", "VIAS"):
+            elif key in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS", "GROUPS", "VIAS", "BLOCKAGES"):
                 section = key
             continue
         if words[0] != "-":

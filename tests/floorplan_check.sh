@@ -48,6 +48,9 @@ expect_failure "missing layout" "FAIL  floorplan check cannot run" \
 expect_failure "unreadable layout" "FAIL  floorplan check cannot run: DEF COMPONENTS: cannot read" \
     --def tests/cases/floorplan_unreadable.def --settings tests/cases/floorplan_settings
 
+expect_failure "section that the check does not read" "FAIL  floorplan check cannot run: DEF: END FILLS outside its section" \
+    --def tests/cases/floorplan_unknown_section.def --settings tests/cases/floorplan_settings
+
 expect_failure "missing settings" "FAIL  floorplan check cannot run: no settings files" \
     --def tests/cases/floorplan_bad.def --settings tests/cases/no_such_settings
 
