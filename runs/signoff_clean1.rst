@@ -45,7 +45,7 @@ drc            open      2 markers of NW.b1, see below
 slack          open      setup -1.341 ns slow, hold -0.273 ns fast, see below
 clocks         open      typical clock pin slew 182.5 ps against 150 on 55 pins
 electrical     open      396 pins over 0.8 ns at the slow corner
-record         open      no row in runs/signoff.csv yet
+record         open      no runs/signoff.csv yet; written by a later --record run
 =============  ========  ===========================================================
 
 "stale" marks a check whose only failing item was its pending row from
@@ -144,6 +144,12 @@ Own checks
   outside pin access. Its worst clock transition, 0.159 ns, comes from the
   flow's extraction with the platform's via resistance, and so is too
   optimistic as well.
+
+runs/signoff.csv is written by the sign-off command (``signoff run
+--record``) from a second run on the same layout, of the checks that give
+the main figures (size, placement, slack, clocks, electrical, corners,
+power, ir, routing, bench, coverage, goals). Its twelve figures equal the
+whole run's.
 
 Not run: DRC density (the deck's note says density was not checked), and
 sign-off on any of the ECO stages above.

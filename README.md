@@ -121,8 +121,6 @@ and `make model` for the protocol models (outside CI).
 - Instances: 116,114 against about 95,000. The design has about 23,000
   flops against the plan's 15,000, and tree, hold and repair cells add
   about 20,000 against the plan's 5,500.
-- runs/signoff.csv holds the figures of a `--record` run of the quicker
-  checks only; the whole run's figures were not recorded.
 - The host stream serves ready assembly slots in no age order. The
   interface allows it, but under a slow host stream one unit waited about
   75,000 cycles while later units passed, and its queue's completions
