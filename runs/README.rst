@@ -26,6 +26,7 @@ rt-8             9ff0954      detail route   +0.037     0          -0.053       
 rt-9,10,12,13    9ff0954+     global route   -0.775     n/a        -0.191          11-19%    n/a    placement ideas, taken back
 rt-11            84d7272      detail route   -0.002     -0.002     -0.075          8%        0      109,595 inst. at global route
 clean-1          e114db8      final, GDS     -0.145     -0.381     +0.002          11%       0      116,126 inst., 2.55 mm2
+rt-17            aa6f168+     final, GDS     -0.489     -2.703     -0.061          9%        45     kit's via resistance, taken back
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -46,7 +47,10 @@ router's share of the die over capacity after repair. clean-1 is the
 layout that the flow of commit e114db8 built at eight threads, taken
 through the ECO stage, the final views and the GDS; its figures here are
 the flow's own after the ECO stage, with the sign-off figures in its
-record. Its instance count leaves out the 120,805 fill cells.
+record. Its instance count leaves out the 120,805 fill cells. rt-17 is the same
+flow with the kit's via resistance in every stage; its figures are the
+flow's own after the ECO stage, and sign-off's timing checks on it are in
+the clean-1 record.
 
 Records of the runs that decided something:
 
@@ -58,7 +62,7 @@ Records of the runs that decided something:
 - Whole sign-off run on the first routed layout (signoff_dirty1.rst):
   dirty-1.
 - Whole sign-off run on the first routable layout (signoff_clean1.rst):
-  clean-1, and the ECO stages rt-15 and rt-16 tried on it.
+  clean-1, the ECO stages rt-15 and rt-16 tried on it, and rt-17.
 - Surviving mutants of the c115c1d draw (mutant_survivors.rst): the
   mutants check before and after the tests written for them.
 

@@ -122,9 +122,30 @@ drivers and with hold margin 0                                      transition
 
 Resizing clock drivers on the routed tree broke its balance (rt-15), and
 rt-16 gained 0.3 ns of setup but left the slews and a worst clock
-transition of 1.35 ns, so neither was taken. The right fix is to give
-every stage the kit's via resistance, so that placement, the tree and
-repair see the real wires. That changes the whole layout and was not run.
+transition of 1.35 ns, so neither was taken.
+
+The whole flow was then run once more with the kit's via resistance set
+after the platform's RC script in every stage (rt-17, the flow of commit
+aa6f168 with that change in the working tree, at four threads). Sign-off's
+timing and electrical checks (``--only slack,clocks,electrical,routing``)
+on its layout:
+
+=============================  ===========  ===========
+figure                         clean-1      rt-17
+=============================  ===========  ===========
+setup, function, slow          -1.341 ns    -0.783 ns
+hold, fast                     -0.273 ns    -0.013 ns
+setup, shift, slow             +1.664 ns    -0.048 ns
+pins over 0.8 ns, slow         396          318
+router violations (flow)       0            45
+antenna nets (flow)            0            63
+=============================  ===========  ===========
+
+Repair on honest wires closed most of the hold and half of the setup miss,
+but the ECO stage put in 2,511 hold buffers and its reroute left 45 router
+violations and 63 antenna nets, so rt-17 was not taken and the change is
+not committed. It is the next step, with the ECO's hold repair moved ahead
+of detailed routing.
 
 Own checks
 ----------
@@ -151,5 +172,5 @@ the main figures (size, placement, slack, clocks, electrical, corners,
 power, ir, routing, bench, coverage, goals). Its twelve figures equal the
 whole run's.
 
-Not run: DRC density (the deck's note says density was not checked), and
-sign-off on any of the ECO stages above.
+Not run: DRC density (the deck's note says density was not checked),
+sign-off on rt-15 and rt-16, and a whole sign-off run on rt-17.

@@ -106,8 +106,11 @@ and `make model` for the protocol models (outside CI).
   fast. Reports of the flow, the route check and the trunk audit's clock
   transition are optimistic for the same reason. ECO stages with the
   kit's values on the routed database did not close the gap
-  (runs/signoff_clean1.rst). The next full run gives every stage the
-  kit's values.
+  (runs/signoff_clean1.rst). A full run with the kit's values in every
+  stage (rt-17) read setup -0.783 ns and hold -0.013 ns in sign-off's
+  timing checks, but its ECO stage left 45 router violations and 63
+  antenna nets, so it was not taken; that change, with the ECO's hold
+  repair moved ahead of detailed routing, is the next step.
 - Setup misses by 1.341 ns at the slow corner on the enables of clock
   gates whose own registers sit behind them, whose gated trees are about
   1.7 ns deep. Hold misses by up to 0.273 ns, mostly scan data between
