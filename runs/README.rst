@@ -26,6 +26,7 @@ rt-8             9ff0954      detail route   +0.037     0          -0.053       
 rt-9,10,12,13    9ff0954+     global route   -0.775     n/a        -0.191          11-19%    n/a    placement ideas, taken back
 rt-11            84d7272      detail route   -0.002     -0.002     -0.075          8%        0      109,595 inst. at global route
 clean-1          e114db8      final, GDS     -0.145     -0.381     +0.002          11%       0      116,126 inst., 2.55 mm2
+ci-2             74f30ca      ECO stage      -0.145     -0.381     +0.002          11%       0      make ci of a clean clone, 29 min
 rt-17            aa6f168+     final, GDS     -0.489     -2.703     -0.061          9%        45     kit's via resistance, taken back
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
@@ -50,7 +51,9 @@ the flow's own after the ECO stage, with the sign-off figures in its
 record. Its instance count leaves out the 120,805 fill cells. rt-17 is the same
 flow with the kit's via resistance in every stage; its figures are the
 flow's own after the ECO stage, and sign-off's timing checks on it are in
-the clean-1 record.
+the clean-1 record. ci-2 is the ``make ci`` run of a clean clone with an
+empty HOME, mutants included, which passed in 1,750 s; its layout equals
+clean-1's up to the ECO stage.
 
 Records of the runs that decided something:
 

@@ -31,8 +31,10 @@ now needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures of run clean-1 come from the layout that the flow of commit
-e114db8 built at eight threads, judged by the whole sign-off run of commit
-bede46b (the same flow, with the testbench that kills four more mutants).
+e114db8 built at eight threads, judged by the whole sign-off run of the
+same commit (`make signoff`). Later commits change the testbench (four
+more mutants caught), the documents, the record and the project's own
+checks, not the flow.
 Figures of the flow are its own after the ECO stage. The runs before it
 are listed in [runs/README.rst](runs/README.rst).
 
@@ -83,12 +85,11 @@ synthesis; the flow to detailed placement; the constraint check;
 tree, global and detailed routing and the ECO stage; the route check,
 which fails on an unrouted net, a router violation, an antenna or a
 negative slack of the ECO stage that signoff/pending does not list; and
-the equivalence proof of the ECO netlist against the RTL. The last clean
-clone run (ci-1, commit c115c1d) took 48 minutes without the mutants, on a
-layout that did not route. On the present floorplan the detailed router
-takes about 9 minutes and the ECO stage about 5 at eight threads, but CI
-has not been run on a clean clone since, and its time is above the 30
-minutes aimed at.
+the equivalence proof of the ECO netlist against the RTL. On a clean
+clone of commit 74f30ca with an empty HOME this passed in 29 minutes,
+mutants included (run ci-2), within the 30 minutes aimed at. Its route
+check read the same ECO stage as clean-1: no router violation or antenna,
+setup -0.145 ns slow (listed), hold +0.031 and +0.002 ns.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS,
 regenerates the IR feed points from the final DEF, and runs the sign-off
