@@ -52,8 +52,8 @@ record. Its instance count leaves out the 120,805 fill cells. rt-17 is the same
 flow with the kit's via resistance in every stage; its figures are the
 flow's own after the ECO stage, and sign-off's timing checks on it are in
 the clean-1 record. ci-2 is the ``make ci`` run of a clean clone with an
-empty HOME, mutants included, which passed in 1,750 s; its layout equals
-clean-1's up to the ECO stage.
+empty HOME, mutants included, which passed in 1,750 s; its route check
+figures equal clean-1's.
 
 Records of the runs that decided something:
 
