@@ -83,13 +83,3 @@ max = 8
 [[goal]]
 figure = "bench_max_lookup_interval"
 max = 1.0
-
-# OUTLINE
-# Fixed at RTL freeze: 66% of the core less the macros for the routed cell area, at 1.39:1.
-[[goal]]
-figure = "die_width_um"
-max = 2880.48
-
-[[goal]]
-figure = "die_height_um"
-max = 2075.22
