@@ -54,7 +54,7 @@ if {[dict size $by_key] > 0} {
 
 # Rows are removed under the macros, their halos and the gaps between them.
 set halo [setting MACRO_HALO]
-cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 10
+cut_rows -halo_width_x [setting MACRO_HALO_X] -halo_width_y $halo -row_min_width 10
 
 # ROUTING STREET
 # The gap between the two SRAMs of a row is kept free of cells over the back-to-back pairs, so

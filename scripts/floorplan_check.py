@@ -312,6 +312,9 @@ def cell_box(component, macros):
 
 
 def check_macros(report, design, settings, macros, shape):
+    die = numbers(settings, "DIE_AREA", 4)
+    report.item(all(abs(a - b) < 0.001 for a, b in zip(design["die"], die)), "die outline as DIE_AREA",
+                " ".join(f"{value:.2f}" for value in design["die"]))
     master = settings["SRAM_MASTER"]
     srams = {name: c for name, c in design["components"].items() if c["master"] == master}
     report.item(len(srams) == 12, "twelve SRAMs", f"{len(srams)} found")
@@ -416,14 +419,15 @@ def check_keepouts(report, design, settings, macros, shape, cells):
 
     macro_boxes = [(name, cell_box(c, macros)) for name, c in design["components"].items()
                    if macros[c["master"]]["class"].startswith("BLOCK")]
+    halo_x = numbers(settings, "MACRO_HALO_X", 1)[0]
     crowded = []
     for cell, b in cells:
         for macro, m in macro_boxes:
-            grown = (m[0] - halo + 0.001, m[1] - halo + 0.001, m[2] + halo - 0.001, m[3] + halo - 0.001)
+            grown = (m[0] - halo_x + 0.001, m[1] - halo + 0.001, m[2] + halo_x - 0.001, m[3] + halo - 0.001)
             if overlap(b, grown) > 0:
                 crowded.append(cell)
                 break
-    report.item(not crowded, f"no cell within the {halo} um macro halo",
+    report.item(not crowded, f"no cell within the macro halo of {halo_x} um east and west, {halo} um north and south",
                 f"{len(crowded)}, such as {crowded[0]}" if crowded else "")
 
     fence = design["regions"].get("TRACKER")

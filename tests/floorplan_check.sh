@@ -30,7 +30,7 @@ expect_failure() {
 expect_failure "bad floorplan" "FAIL  row R3 orientation R0: u_index/g_way[1].u_sram/u_macro is MX
 FAIL  keep-out strips of B1 hold only their registers
 FAIL  keep-out registers of B2 inside their strips
-FAIL  no cell within the 2.0 um macro halo
+FAIL  no cell within the macro halo of 2.5 um east and west, 2.0 um north and south
 FAIL  pin sides by prefix: mr_valid on north
 FAIL  no shape above TopMetal1: TopMetal2
 FAIL  every flop is a scan flop
@@ -41,6 +41,9 @@ FAIL  core utilization" \
 
 expect_failure "media pin at the end of B3" "FAIL  pin sides by prefix: mr_valid outside the ends of bands B1 B2 at y 300.30" \
     --def tests/cases/floorplan_east_band.def --settings tests/cases/floorplan_settings_east
+
+expect_failure "die other than the settings" "FAIL  die outline as DIE_AREA: 0.00 0.00 2540.16 1814.40" \
+    --def tests/cases/floorplan_bad.def --settings tests/cases/floorplan_settings_die
 
 expect_failure "missing layout" "FAIL  floorplan check cannot run" \
     --def tests/cases/no_such_layout.def --settings tests/cases/floorplan_settings

@@ -27,6 +27,9 @@ export SRAM_ROW_ORIENT = R0 MX R0 MX R0 MX
 export SRAM_GAP_X = 48.00
 export SRAM_GAP_Y = 3.78
 export MACRO_HALO = 2.0
+# East and west of a macro the rows stop further off: at 2.0 um the last cell's N-well stood 1.78 um
+# from the SRAM's own beside the MX rows, under the 1.8 um of rule NW.b1.
+export MACRO_HALO_X = 2.5
 
 # KEEP-OUTS
 # A strip at each pin edge holds only the capture and input registers of that row and the gates

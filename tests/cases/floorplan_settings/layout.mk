@@ -14,6 +14,7 @@ export SRAM_ROW_ORIENT = R0 MX R0 MX R0 MX
 export SRAM_GAP_X = 4.80
 export SRAM_GAP_Y = 3.78
 export MACRO_HALO = 2.0
+export MACRO_HALO_X = 2.5
 export STRIP_MIN_ROWS = 4
 export TRACKER_PATTERN = ^u_tracker[./]
 
