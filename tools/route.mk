@@ -8,3 +8,8 @@ export DETAIL_ROUTE_ARGS = -droute_time_limit $(DRT_TIME_LIMIT)
 # Extraction keeps its result on a layout with router shorts left, so that a failed route still gets
 # its timing and markers reported.
 export EXTRACT_ARGS = -allow_connection_faults
+
+# TRUNK LAYERS
+# The router's per-net layer setting, which the routing stages source with the trunk nets in
+# trunk_nets and the grade's layers in grade_trunk_layers.
+export TRUNK_LAYERS_TCL = tools/trunk_layers.tcl
