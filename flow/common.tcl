@@ -41,7 +41,63 @@ proc read_constraints {} {
     puts "constraints: read $sdc"
   }
   source [setting RC_TCL]
+  set_corner_rc
   set_dont_use [setting DONT_USE_CELLS]
+}
+
+# PARASITICS
+# The platform's script gives the cuts a tenth of the kit's resistance: CUT_RESISTANCE restores the
+# kit's values, in ohms. Wire capacitance is scaled at each corner by CORNER_CAP_SCALE, as the
+# sign-off extraction scales it, in the estimates here and in the extracted SPEF (extract_routed).
+# A session with one corner, as through placement, reads the slow libraries and takes the first factor.
+proc corner_cap_scale {corner} {
+  set scales [setting CORNER_CAP_SCALE]
+  if {[dict exists $scales $corner]} {
+    return [dict get $scales $corner]
+  }
+  return [lindex $scales 1]
+}
+
+proc session_corners {} {
+  return [lmap corner [sta::corners] { $corner name }]
+}
+
+proc set_corner_rc {} {
+  foreach {layer ohms} [setting CUT_RESISTANCE] {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+  # The platform script's layer and wire values, each line read back and set again for each corner.
+  set channel [open [setting RC_TCL] r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set count 0
+  foreach line $lines {
+    if {![regexp {^\s*(set_layer_rc\s+-layer\s+\S+|set_wire_rc\s+-(?:signal|clock))\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} \
+            $line -> head ohms farads]} {
+      continue
+    }
+    foreach corner [session_corners] {
+      {*}$head -resistance $ohms -capacitance [expr {$farads * [corner_cap_scale $corner]}] -corner $corner
+    }
+    incr count
+  }
+  if {$count == 0} {
+    error "flow: no layer or wire values in [setting RC_TCL]"
+  }
+}
+
+# Clock wires are estimated as trunk (CTS_CLOCK_WIRE_RC), with the corner's capacitance.
+proc set_clock_wire_rc {} {
+  foreach corner [session_corners] {
+    set args {}
+    foreach {option value} [setting CTS_CLOCK_WIRE_RC] {
+      if {[string match *capacitance $option]} {
+        set value [expr {$value * [corner_cap_scale $corner]}]
+      }
+      lappend args $option $value
+    }
+    set_wire_rc -clock {*}$args -corner $corner
+  }
 }
 
 proc load_stage {name} {
@@ -362,6 +418,27 @@ proc zone_items {items zones} {
   return $found
 }
 
+# A gate without a clock pin whose output reaches more loads than the limit, through plain buffers.
+proc drives_tree {inst limit} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [is_plain_buffer $inst]} {
+    return 0
+  }
+  foreach pin [setting CLOCK_PINS] {
+    if {[$master findMTerm $pin] ne "NULL"} {
+      return 0
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && \
+          [llength [lindex [net_leaves $net] 0]] > $limit} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Each signal net over the fanout limit loses its buffers and gets a tree that is balanced by
 # location, one buffer at the centre of each group of loads, level by level up to the driver.
 proc rebuild_fanout_trees {limit leaf_cell branch_cell} {
@@ -426,12 +503,21 @@ proc rebuild_fanout_trees {limit leaf_cell branch_cell} {
       incr removed
     }
 
+    # A gate that drives a tree of its own stays on the root net. Taken into a group, it was
+    # reached through a buffer at the group's centre, which on the reset put 1 mm of detour ahead
+    # of its second tree.
     set items {}
+    set direct 0
+    set room [expr {$limit / 2 - [llength [$net getBTerms]]}]
     foreach iterm $leaves {
+      if {$direct < $room && [drives_tree [$iterm getInst] $limit]} {
+        incr direct
+        continue
+      }
       lassign [inst_centre [$iterm getInst]] x y
       lappend items [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
-    set ports [llength [$net getBTerms]]
+    set ports [expr {[llength [$net getBTerms]] + $direct}]
     set cell $leaf_cell
     while {[llength $items] + $ports > $limit} {
       set next {}

@@ -224,7 +224,7 @@ detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
 # TREE
 # Clock wires are estimated as trunk. The gated trees are built first, so that the trees under the
 # taps are balanced against the time behind each gate.
-set_wire_rc -clock {*}[setting CTS_CLOCK_WIRE_RC]
+set_clock_wire_rc
 set tree_args [list -buf_list [setting CTS_BUFFERS] -sink_clustering_size [setting CTS_CLUSTER_SIZE] \
   -apply_ndr none {*}[optional CLOCK_TREE_ARGS]]
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_args
@@ -360,7 +360,7 @@ set tree_count [llength [$block getInsts]]
 # read again. They reset the wire values.
 set ::clock_tree_built 1
 read_constraints
-set_wire_rc -clock {*}[setting CTS_CLOCK_WIRE_RC]
+set_clock_wire_rc
 estimate_parasitics -placement
 report_stage_timing 7_cts_tree
 

@@ -131,16 +131,43 @@ proc unrouted_nets {} {
   return $count
 }
 
-# The timer takes extracted parasitics from a SPEF file, the same at both corners.
+# The timer takes extracted parasitics from a SPEF file. Each corner reads a copy whose capacitance
+# unit carries the corner's factor, as in the sign-off extraction.
 proc extract_routed {stage} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [setting RCX_RULES] {*}[optional EXTRACT_ARGS]
   set spef [setting FLOW_DIR]/$stage.spef
   write_spef $spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    set copy [setting FLOW_DIR]/${stage}_$corner.spef
+    scale_spef_capacitance $spef $copy [corner_cap_scale $corner]
+    read_spef -corner $corner $copy
   }
   return $spef
+}
+
+# Copies a SPEF file with its capacitance unit multiplied by a factor; the unit line must be found.
+proc scale_spef_capacitance {from to factor} {
+  set in [open $from r]
+  set out [open $to w]
+  set found 0
+  for {set i 0} {$i < 100 && [gets $in line] >= 0} {incr i} {
+    if {!$found && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+      set line "*C_UNIT [format %.6g [expr {$value * $factor}]] $unit"
+      set found 1
+    }
+    puts $out $line
+    if {$found} {
+      break
+    }
+  }
+  fcopy $in $out
+  close $in
+  close $out
+  if {!$found} {
+    file delete $to
+    error "flow: no C_UNIT line in the header of $from"
+  }
 }
 
 # Summary of a routed stage for the route check: router markers, unrouted nets and antennas.

@@ -13,6 +13,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 export RC_TCL    = $(PLATFORM_DIR)/setRC.tcl
+# The kit's cut resistance in ohms, from its technology LEF, in place of the platform script's tenth.
+export CUT_RESISTANCE = Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
+# Wire capacitance at each corner against the extracted value, as the sign-off extraction takes it:
+# 12% more at the slow corner and 12% less at the fast one.
+export CORNER_CAP_SCALE = slow 1.12 fast 0.88
 
 # Clock gates are instantiated through their wrapper, and scan flops come from the swap after the
 # floorplan, so neither is inferred. The second drive of the reset flop has no scan twin.
