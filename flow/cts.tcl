@@ -37,17 +37,6 @@ foreach iterm [$core_net getITerms] {
 }
 puts "cts: [setting CORE_CLOCK_PORT] drives [llength $registers] registers, [llength $gates] clock gates and [llength $srams] SRAMs"
 
-# GATE BUFFERS
-# A gate drives one buffer, and the tree builder grows the gated tree from that buffer's net.
-set gated_nets {}
-foreach gate $gates {
-  set output [cell_output $gate]
-  lassign [inst_centre $gate] x y
-  set buffer [insert_buffer -net [[$output getNet] getName] -buffer_cell [setting CTS_GATE_CELL] \
-    -location [list [um $x] [um $y]] -buffer_name cts_gate -net_name cts_gate]
-  lappend gated_nets [output_net $buffer]
-}
-
 # TRUNK PLAN
 # Every place comes from the floorplan's geometry: the column, the bands and the SRAM pin edges.
 set geometry [floorplan_geometry]
@@ -80,22 +69,82 @@ foreach rib $ribs {
   }
 }
 
-# Each register and gate goes to its nearest tap.
-set tap_count [llength $taps]
-foreach iterm [concat $registers [lmap gate $gates { $gate findITerm CLK }]] {
-  lassign [inst_centre [$iterm getInst]] x y
-  set x [um $x]
-  set y [um $y]
-  set best 0
-  set best_distance Inf
-  for {set i 0} {$i < $tap_count} {incr i} {
-    set tap [lindex $taps $i]
-    set distance [expr {abs($x - [dict get $tap x]) + abs($y - [dict get $tap y])}]
-    if {$distance < $best_distance} {
-      set best $i
-      set best_distance $distance
+# GATE COPIES
+# The tracker's gates each clocked registers over a millimetre or more, and their gated trees then
+# arrived up to 0.5 ns apart on global routes, which cost thousands of hold cells on the scan data,
+# and ran most of the clock wire above the leaves. A gate gets a copy for each tap that is the nearest
+# to some of its registers, and for each further group of CTS_GATE_COPY_GROUP registers there. Each
+# copy stands at the centre of its registers.
+set copies {}
+foreach gate $gates {
+  set gate_net [[cell_output $gate] getNet]
+  set by_tap {}
+  foreach iterm [$gate_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      dict lappend by_tap [nearest_tap $taps [$iterm getInst]] [list {*}[inst_centre [$iterm getInst]] $iterm]
     }
   }
+  set groups {}
+  foreach items [dict values $by_tap] {
+    lappend groups {*}[split_groups $items [setting CTS_GATE_COPY_GROUP]]
+  }
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      set sum_x [expr {$sum_x + [lindex $item 0]}]
+      set sum_y [expr {$sum_y + [lindex $item 1]}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+      incr index
+      continue
+    }
+    set name "[$gate getName]_copy$index"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block ${name}_clock]
+    $copy_net setSigType [$gate_net getSigType]
+    [$copy findITerm [[[cell_output $gate] getMTerm] getName]] connect $copy_net
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] addInst $copy
+    }
+    lappend copies $copy
+    incr index
+  }
+}
+lappend gates {*}$copies
+global_connect
+puts "cts: [llength $copies] clock gate copies, [llength $gates] gates in all"
+
+# GATE BUFFERS
+# A gate drives one buffer, and the tree builder grows the gated tree from that buffer's net.
+set gated_nets {}
+foreach gate $gates {
+  set output [cell_output $gate]
+  lassign [inst_centre $gate] x y
+  set buffer [insert_buffer -net [[$output getNet] getName] -buffer_cell [setting CTS_GATE_CELL] \
+    -location [list [um $x] [um $y]] -buffer_name cts_gate -net_name cts_gate]
+  lappend gated_nets [output_net $buffer]
+}
+
+# Each register and gate goes to its nearest tap.
+foreach iterm [concat $registers [lmap gate $gates { $gate findITerm CLK }]] {
+  set best [nearest_tap $taps [$iterm getInst]]
   set tap [lindex $taps $best]
   dict lappend tap pins [sta::find_pin [iterm_name $iterm]]
   lset taps $best $tap
@@ -405,6 +454,7 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 check_placement -verbose
+apply_trunk_rules $clock_ports
 
 # REPORTS
 estimate_parasitics -placement

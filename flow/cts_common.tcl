@@ -27,6 +27,25 @@ proc cell_output {gate} {
   error "cts: clock gate [$gate getName] has no output"
 }
 
+# Index of the tap nearest to a cell.
+proc nearest_tap {taps inst} {
+  lassign [inst_centre $inst] x y
+  set x [um $x]
+  set y [um $y]
+  set best 0
+  set best_distance Inf
+  set index 0
+  foreach tap $taps {
+    set distance [expr {abs($x - [dict get $tap x]) + abs($y - [dict get $tap y])}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }

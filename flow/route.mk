@@ -2,7 +2,7 @@ include flow/settings/route.mk
 include tools/route.mk
 
 ROUTE_SCRIPTS = flow/common.tcl flow/cts_common.tcl flow/route_common.tcl
-ROUTE_INPUTS  = $(ROUTE_SCRIPTS) flow/settings/route.mk tools/route.mk flow/settings/cts.mk flow/settings/place.mk \
+ROUTE_INPUTS  = $(ROUTE_SCRIPTS) flow/settings/route.mk tools/route.mk $(TRUNK_LAYERS_TCL) flow/settings/cts.mk flow/settings/place.mk \
                 flow/settings/floorplan.mk $(GRADE_DIR)/trunk_ndr.tcl $(CONSTRAINTS) $(STAGE_COMMON)
 
 .PHONY: global_route detail_route route eco final gds check-route test-route-check

@@ -11,19 +11,30 @@ proc load_routing_stage {name} {
   read_db [setting FLOW_DIR]/$name.odb
   set ::clock_tree_built 1
   read_constraints
-  set_wire_rc -clock {*}[setting CTS_CLOCK_WIRE_RC]
+  set_clock_wire_rc
 }
 
 proc clock_ports {} {
   return [list [setting CORE_CLOCK_PORT] [setting APB_CLOCK_PORT]]
 }
 
-# Trunk nets on the grade's layers, leaf nets and data on the full stack.
+# Trunk nets on the grade's layers, leaf nets and data on the full stack. The clock layer range leaves
+# out nets into a clock gate and gives way where the trunk layers fill, so each trunk net is also held
+# to the trunk layers by name, in the router's own terms (TRUNK_LAYERS_TCL).
 proc set_layers {} {
   global grade_trunk_layers
   source [setting GRADE_TCL]
   set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
     -clock [join $grade_trunk_layers -]
+  set trunk_nets {}
+  foreach port [clock_ports] {
+    dict for {name info} [clock_network $port] {
+      if {![lindex $info 0]} {
+        lappend trunk_nets $name
+      }
+    }
+  }
+  source [setting TRUNK_LAYERS_TCL]
 }
 
 # SRAM HOLD

@@ -19,6 +19,7 @@ export CTS_SPINE_CELL   = sg13g2_buf_16
 export CTS_RIB_CELL     = sg13g2_buf_16
 export CTS_TAP_CELL     = sg13g2_buf_8
 export CTS_GATE_CELL    = sg13g2_buf_4
+export CTS_GATE_COPY_GROUP = 20
 export CLOCK_GATE_CELLS = sg13g2_slgcp_1 sg13g2_lgcp_1
 export APB_CLOCK_PORT   = pclk
 export CORE_CLOCK_PORT  = clk
@@ -32,13 +33,14 @@ export CTS_PAD_CELL    = sg13g2_buf_2
 
 # TREE BUILDER
 # Leaves drive at most the Liberty's fanout limit. The leaf slew is held well under the grade's clock
-# limit so that the typical corner stays under sign-off's clock pin slew.
+# limit so that the typical corner stays under sign-off's clock pin slew. At 0.22 ns on estimated
+# wires 24 routed clock pins read up to 0.160 ns at the typical corner, and gate buffers 0.44 ns.
 export CTS_BUFFERS      = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW     = 0.15
-export CTS_LEAF_SLEW    = 0.22
+export CTS_LEAF_SLEW    = 0.20
 # Drivers of clock nets whose slew passes this are made larger, under the grade's limit of 0.35 ns.
-export CTS_CLOCK_SLEW   = 0.30
+export CTS_CLOCK_SLEW   = 0.26
 export CTS_SPLIT_CELL   = sg13g2_buf_4
 export CTS_FANOUT_CELL  = sg13g2_buf_8
 # Clock wires are estimated as trunk: horizontal Metal5 and vertical Metal4 at the double width of the
