@@ -11,19 +11,29 @@ report_stage_timing 10_eco_before
 # The routed database is repaired only where setup, hold or an electrical limit fails on extracted
 # wires. A clean database passes through unchanged, and so does one that the router left with
 # violations, whose timing is not worth repairing and whose second route would take as long as the first.
-set failing 0
-foreach corner {slow fast} {
-  if {[worst_slack -max -scene $corner] < [setting ECO_SETUP_MARGIN] || [worst_slack -min -scene $corner] < 0} {
-    set failing 1
+# A repair can itself leave a long new net that misses setup once routed, so the stage extracts again
+# and repairs once more, for ECO_ROUNDS rounds at most.
+set markers [report_file 10_eco_drc.rpt]
+file copy -force [report_file 9_route_drc.rpt] $markers
+for {set round 0} {$round < [setting ECO_ROUNDS]} {incr round} {
+  if {$round > 0} {
+    extract_routed 10_eco_round$round
   }
-}
-# Load limits do not start a repair: every SRAM DOUT pin breaks its Liberty limit, which no load meets,
-# and those nets are held unbuffered.
-set slew [sta::max_slew_violation_count]
-set markers [route_markers [report_file 9_route_drc.rpt]]
-puts "eco: setup or hold failing $failing, $slew slew violations, $markers router violations"
+  set failing 0
+  foreach corner {slow fast} {
+    if {[worst_slack -max -scene $corner] < [setting ECO_SETUP_MARGIN] || [worst_slack -min -scene $corner] < 0} {
+      set failing 1
+    }
+  }
+  # Load limits do not start a repair: every SRAM DOUT pin breaks its Liberty limit, which no load meets,
+  # and those nets are held unbuffered.
+  set slew [sta::max_slew_violation_count]
+  set count [route_markers $markers]
+  puts "eco: round $round, setup or hold failing $failing, $slew slew violations, $count router violations"
+  if {$count > 0 || !($failing || $slew > 0)} {
+    break
+  }
 
-if {$markers == 0 && ($failing || $slew > 0)} {
   # REPAIR
   # Cells move and grow only where repair touches them; the rest are locked in place.
   remove_fillers
@@ -53,13 +63,9 @@ if {$markers == 0 && ($failing || $slew > 0)} {
   # ROUTE
   filler_placement [setting FILL_CELLS]
   global_connect
-  set markers [report_file 10_eco_drc.rpt]
   detailed_route -output_drc $markers -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
     -top_routing_layer [setting MAX_ROUTING_LAYER] -droute_end_iter [setting DRT_END_ITERATION] -verbose 1 \
     {*}[optional DETAIL_ROUTE_ARGS]
-} else {
-  set markers [report_file 10_eco_drc.rpt]
-  file copy -force [report_file 9_route_drc.rpt] $markers
 }
 save_stage 10_eco
 write_verilog -remove_cells [setting FILL_CELLS] [setting FLOW_DIR]/10_eco.v

@@ -3,13 +3,19 @@
 # the cells' pin access. Shares of 0.65 and 0.5 there left the column itself short: on one placement the
 # overflow fell from 85,600 to 14,700 with these, and what is left lies over the SRAM rows.
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.15 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0.05
-export GRT_SETUP_MARGIN = 0
-export GRT_HOLD_MARGIN  = 0.03
+# Repair at global route keeps margins for the detailed routes: with the kit's cut resistance, hold at
+# the fast corner read 0.17 ns worse on extracted wires than on the global routes.
+export GRT_SETUP_MARGIN = 0.1
+export GRT_HOLD_MARGIN  = 0.05
+# Slew is repaired here with a margin of a quarter: on extracted wires 136 pins went over 0.8 ns after
+# a repair at 10%, and the ECO stage's buffers for them made long nets of their own.
+export GRT_SLEW_MARGIN  = 25
 
 # ANTENNAS
 export ANTENNA_DIODE_CELL   = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 30
 export ANTENNA_ITERATIONS   = 5
+export ANTENNA_ROUTE_ROUNDS = 1
 
 # DETAILED ROUTE
 # Fill cells only: the kit's decap cells break rule M1.b next to routed Metal1.
@@ -20,3 +26,4 @@ export DRT_TIME_LIMIT    = 1800
 # ECO
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN  = 0.01
+export ECO_ROUNDS       = 1
