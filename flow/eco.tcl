@@ -46,7 +46,9 @@ for {set round 0} {$round < [setting ECO_ROUNDS]} {incr round} {
   }
   global_route -start_incremental
   hold_clock_trees [clock_ports] 1
+  free_mode_ports 1
   repair_design -slew_margin 0 -cap_margin 0 {*}[optional REPAIR_DESIGN_ARGS]
+  free_mode_ports 0
   hold_control_trees 1
   repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN] -skip_buffering -skip_buffer_removal
   hold_control_trees 0

@@ -18,8 +18,10 @@ report_stage_timing 8_global_route_first
 # The clock trees stay out of repair, as at the clock tree stage.
 global_route -start_incremental
 hold_clock_trees [clock_ports] 1
+free_mode_ports 1
 repair_design -slew_margin [setting GRT_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN] \
   {*}[optional REPAIR_DESIGN_ARGS]
+free_mode_ports 0
 hold_control_trees 1
 repair_timing -setup -setup_margin [setting GRT_SETUP_MARGIN] -skip_buffering -skip_buffer_removal
 hold_control_trees 0

@@ -37,6 +37,20 @@ proc set_layers {} {
   source [setting TRUNK_LAYERS_TCL]
 }
 
+# MODE PORTS
+# The function mode holds the test and scan enables at 0, so repair took their nets and all behind them
+# for constants and left them unbuffered, while sign-off limits their slew in every mode. They are freed
+# while repair_design works, and held again at the values of the function constraints.
+proc free_mode_ports {free} {
+  foreach {port value} [setting FUNCTION_CASE_PORTS] {
+    if {$free} {
+      unset_case_analysis [get_ports $port]
+    } else {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+}
+
 # SRAM HOLD
 # Repair gives the SRAM inputs HOLD_SLACK_MARGIN more than the rest, as at the clock tree stage.
 proc repair_hold {margin} {

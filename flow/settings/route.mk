@@ -11,6 +11,10 @@ export GRT_HOLD_MARGIN  = 0.05
 # a repair at 10%, and the ECO stage's buffers for them made long nets of their own.
 export GRT_SLEW_MARGIN  = 25
 
+# MODE PORTS
+# The function constraints' case analysis, freed during repair_design.
+export FUNCTION_CASE_PORTS = test_mode 0 scan_en 0
+
 # ANTENNAS
 export ANTENNA_DIODE_CELL   = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 30
