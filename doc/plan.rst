@@ -812,9 +812,18 @@ the tree as built (*SRAM timing*), not against a level count.
   0.14 ns at the typical corner, where sign-off allows 0.15 ns on clock
   pins, and it keeps the grade's 0.35 ns on clock nets with margin.
 - There is one clock gate per tracker entry, one per landing entry and
-  one per pipeline group with an enable. A gate drives at most four flops
-  or one buffer, because a gate driving eight flops reaches about 0.17 ns
-  of slew at the typical corner.
+  one per pipeline group with an enable in the RTL. A gate drives at most
+  four flops or one buffer, because a gate driving eight flops reaches
+  about 0.17 ns of slew at the typical corner.
+- The registers of one tracker entry lie over about 1.0 by 1.2 mm of the
+  column, so one gated tree for each entry would run most of the clock
+  wire above the leaves and spread its arrivals by up to 0.5 ns. The clock
+  tree stage therefore copies each gate for every tap that is the nearest
+  to some of its registers, and again for every further 20 registers
+  there, and places each copy at the centre of its registers. The 208
+  gates of the netlist become 2,630. The copies share the gate's enable
+  and test enable, so the function is unchanged, which the equivalence
+  proof of the routed netlist confirms.
 
 ``apb_clk`` enters on ``pclk`` on the south edge and has a short Metal4
 trunk to the register block, which is placed by the south pins.
