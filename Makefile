@@ -165,7 +165,17 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) eco
 	$(MAKE) check-route
-	$(MAKE) equiv-routed
+	$(MAKE) equiv-listed
+
+# The routed proof fails the run unless signoff/pending lists it as route_equiv, and a listed row
+# under a proof that passes is stale and fails as well.
+equiv-listed:
+	if $(MAKE) equiv-routed; then \
+	  if grep -q '^route_equiv ' signoff/pending; then echo "FAIL  signoff/pending lists route_equiv, which passes"; exit 1; fi; \
+	else \
+	  grep -q '^route_equiv ' signoff/pending || { echo "FAIL  routed equivalence not proved and not listed"; exit 1; }; \
+	  echo "pending route_equiv: $$(grep '^route_equiv ' signoff/pending | cut -c20-)"; \
+	fi
 
 # SIGN-OFF
 # Every stage from a clean checkout to the GDS, the IR feed points from the final DEF, the sign-off
