@@ -28,6 +28,11 @@ rt-11            84d7272      detail route   -0.002     -0.002     -0.075       
 clean-1          e114db8      final, GDS     -0.145     -0.381     +0.002          11%       0      116,126 inst., 2.55 mm2
 ci-2             74f30ca      ECO stage      -0.145     -0.381     +0.002          11%       0      make ci of a clean clone, 29 min
 rt-17            aa6f168+     final, GDS     -0.489     -2.703     -0.061          9%        45     kit's via resistance, taken back
+rt-18            33b15f8+     detail route   -1.057     -12.5      -0.213          12%       1      corner RC, 498 antenna nets
+rt-19            33b15f8+     final, GDS     -0.210     -0.210     +0.011          n/a       0      clock gate copies, 108,985 inst.
+rt-20            f636999+     final, GDS     +0.446     0          +0.014          n/a       0      slew margin 25% at global route
+clean-2          703b37e      final, GDS     +0.301     0          +0.020          n/a       0      sign-off: all slack passes
+rt-21            6ebca3b+     final, GDS     +0.103     0          +0.014          n/a       0      ECO slew margin, not taken
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -54,6 +59,18 @@ flow's own after the ECO stage, and sign-off's timing checks on it are in
 the clean-1 record. ci-2 is the ``make ci`` run of a clean clone with an
 empty HOME, mutants included, which passed in 1,750 s; its route check
 figures equal clean-1's.
+
+rt-18 to rt-21 and clean-2 run the flow with the kit's cut resistance and
+the sign-off extraction's corner capacitance in every stage. rt-18 added
+the fanout tree change for the reset and margins at global route, and its
+detailed route stopped at the time limit with 498 antenna nets. rt-19
+added the clock gate copies and the trunk layers, and its ECO stage lost
+0.66 ns on a buffer across the SRAM rows; sign-off read -0.222 ns on it,
+against the flow's -0.210. rt-20 repaired slew at global route with a 25%
+margin, and sign-off read every slack item passing. clean-2 also frees the
+test and scan enables from case analysis during repair. Its whole sign-off
+run ended SIGNOFF FAIL on the record check alone, with five data pins and
+one clock pin open and listed.
 
 Records of the runs that decided something:
 
