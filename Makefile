@@ -130,10 +130,13 @@ equiv: $(SYNTH_NETLIST)
 
 # The routed netlist against the RTL, with scan shift held off. The RTL ties the chain outputs low
 # and the layout stitches them, so they are taken off the reference and off a copy of the netlist,
-# where they become internal wires. The edit fails when it finds no such output.
+# where they become internal wires. The edit fails when it finds no such output. The clock tree
+# stage's copies of clock gates have no partner in the RTL: each is merged onto its gate where its
+# inputs reach the gate's nets through buffers, and the merge fails otherwise.
 EQUIV_NETLIST      ?= $(FLOW_DIR)/10_eco.v
 EQUIV_ROUTED_DIR   ?= $(FLOW_DIR)/equiv
 EQUIV_SCAN_OUTPUTS ?= scan_out
+CLOCK_GATE_OUTPUT  ?= GCLK
 REMOVE_OUTPUTS = perl -0777 -pe 'for $$port (qw($(EQUIV_SCAN_OUTPUTS))) { \
                    s/^(module\s+\w+\s*\([^;]*?)\s*,\s*$$port\b/$$1/s or die "no port $$port in the header\n"; \
                    s/^\s*output\s+((?:\[[^\]]*\]\s*)?)$$port\s*;/ wire $$1$$port;/m or die "no output $$port\n" }'
@@ -142,7 +145,10 @@ equiv-routed: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_ROUTED_DIR)
 	mkdir -p $(EQUIV_ROUTED_DIR)/in $(EQUIV_ROUTED_DIR)/out
 	$(call EQUIV_REFERENCE,$(EQUIV_ROUTED_DIR),$(EQUIV_SCAN_OUTPUTS))
-	$(REMOVE_OUTPUTS) $(EQUIV_NETLIST) > $(EQUIV_ROUTED_DIR)/in/netlist.v
+	$(REMOVE_OUTPUTS) $(EQUIV_NETLIST) > $(EQUIV_ROUTED_DIR)/stitched.v
+	python3 scripts/merge_gate_copies.py --gates $(CLOCK_GATE_CELLS) --buffers '$(BUFFER_CELLS)' \
+	  --buffer-cell $(lastword $(CTS_BUFFERS)) --output-pin $(CLOCK_GATE_OUTPUT) $(EQUIV_ROUTED_DIR)/stitched.v \
+	  $(EQUIV_ROUTED_DIR)/in/netlist.v
 	cp $(LIB_FILES) $(EQUIV_ROUTED_DIR)/in/
 	$(call EQUIV_JOB,$(EQUIV_ROUTED_DIR),tools/equiv_routed.yaml)
 	$(call EQUIV_CHECK,$(EQUIV_ROUTED_DIR)) 2>&1 | tee $(EQUIV_ROUTED_DIR)/equiv.log
@@ -167,14 +173,19 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) equiv-listed
 
-# The routed proof fails the run unless signoff/pending lists it as route_equiv, and a listed row
-# under a proof that passes is stale and fails as well.
+# A routed proof that does not end (the checker's exit code 2 in its report) fails the run unless
+# signoff/pending lists it as route_equiv. A difference, a refused job or a missing report fails it
+# always, and a listed row under a proof that passes is stale and fails as well.
+PENDING_FILE ?= signoff/pending
 equiv-listed:
 	if $(MAKE) equiv-routed; then \
-	  if grep -q '^route_equiv ' signoff/pending; then echo "FAIL  signoff/pending lists route_equiv, which passes"; exit 1; fi; \
+	  if grep -q '^route_equiv ' $(PENDING_FILE); then echo "FAIL  $(PENDING_FILE) lists route_equiv, which passes"; exit 1; fi; \
 	else \
-	  grep -q '^route_equiv ' signoff/pending || { echo "FAIL  routed equivalence not proved and not listed"; exit 1; }; \
-	  echo "pending route_equiv: $$(grep '^route_equiv ' signoff/pending | cut -c20-)"; \
+	  code=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["exit_code"])' \
+	          $(EQUIV_ROUTED_DIR)/out/report.json 2>/dev/null || echo none); \
+	  [ "$$code" = 2 ] || { echo "FAIL  routed equivalence: checker exit $$code, not an open proof"; exit 1; }; \
+	  grep -q '^route_equiv ' $(PENDING_FILE) || { echo "FAIL  routed equivalence not proved and not listed"; exit 1; }; \
+	  echo "pending route_equiv: $$(grep '^route_equiv ' $(PENDING_FILE) | cut -c20-)"; \
 	fi
 
 # SIGN-OFF

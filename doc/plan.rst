@@ -822,8 +822,13 @@ the tree as built (*SRAM timing*), not against a level count.
   to some of its registers, and again for every further 20 registers
   there, and places each copy at the centre of its registers. The 208
   gates of the netlist become 2,630. The copies share the gate's enable
-  and test enable, so the function is unchanged, which the equivalence
-  proof of the routed netlist confirms.
+  and test enable, so the function is unchanged. The equivalence checker
+  finds no partner in the RTL for a copy, so the routed equivalence proof
+  first merges each copy onto its gate: a copy whose enable, test enable
+  and clock reach its gate's nets through buffers alone has the gate's
+  output once its clock has been low, and is written as a buffer from the
+  gate's output. A copy that fails this stops the proof. The merged
+  netlist is then proved equal to the RTL.
 
 ``apb_clk`` enters on ``pclk`` on the south edge and has a short Metal4
 trunk to the register block, which is placed by the south pins.

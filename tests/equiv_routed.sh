@@ -42,6 +42,34 @@ run "an OR for an AND fails" 1 $cases/chain_routed_bad.v
 run "netlist without scan outputs fails" fail $cases/chain_no_scan_out.v
 run "missing netlist fails" fail $cases/chain_missing.v
 
+# listed NAME STATUS NETLIST PENDING: the CI's listed-miss rule on the small design. A difference fails
+# the rule even where the pending file lists route_equiv, and a proof that passes fails it where the
+# file lists one; STATUS is pass or fail. The small design gives no proof that does not end, so the
+# rule's one passing case for a listed miss runs only on the full design.
+listed() {
+    local name=$1 status=$2 netlist=$3 pending=$4
+    local folder=$scratch/${name// /_}
+    make -s --no-print-directory equiv-listed DESIGN_NAME=chain SYNTH_SOURCES=$cases/chain.sv \
+        SYNTH_INCLUDE_DIRS=$cases EQUIV_NETLIST="$netlist" EQUIV_ROUTED_DIR="$folder/equiv" NUM_CORES=1 \
+        PENDING_FILE="$pending" > "$folder.log" 2>&1
+    local got=$?
+    if { [ $status = pass ] && [ $got -ne 0 ]; } || { [ $status = fail ] && [ $got -eq 0 ]; }; then
+        echo "FAIL  $name: make exit $got, expected $status"
+        sed 's/^/    /' "$folder.log" | tail -20
+        failures=$((failures + 1))
+        return
+    fi
+    echo "PASS  $name (make exit $got)"
+}
+
+printf 'route_equiv        the proof does not end\n' > $scratch/listed
+printf 'rrd:clocks:*       another row\n' > $scratch/unlisted
+listed "difference, listed, fails" fail $cases/chain_routed_bad.v $scratch/listed
+listed "difference, not listed, fails" fail $cases/chain_routed_bad.v $scratch/unlisted
+listed "missing netlist, listed, fails" fail $cases/chain_missing.v $scratch/listed
+listed "passing proof, not listed, passes" pass $cases/chain_routed.v $scratch/unlisted
+listed "passing proof, listed, fails as stale" fail $cases/chain_routed.v $scratch/listed
+
 if [ $failures -gt 0 ]; then
     echo "routed equivalence check test: $failures failed"
     exit 1

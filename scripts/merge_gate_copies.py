@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+"""Merge the clock tree stage's clock gate copies back onto their gates, for the equivalence proof.
+
+The clock tree stage copies a clock gate NAME as NAME_copyN, with the gate's own enable, test enable
+and clock. The equivalence checker finds no partner in the RTL for such a copy. In the zero-delay
+model of the proof, a copy whose every input pin reaches, through buffers alone, the same net as the
+same pin of its gate has the gate's output from the first low phase of its clock on, since its latch
+then holds the same value. Each such copy is written as a buffer from its gate's output to its own
+output net, under its own name.
+
+A copy whose inputs do not trace back to its gate's nets, or a copy without its gate, is an error:
+the script then writes nothing and exits 1, so that no proof runs on a netlist that it did not merge
+in full. A netlist without copies is written unchanged.
+
+Usage: merge_gate_copies.py --gates CELL... --buffers GLOB... --buffer-cell CELL --output-pin PIN IN.v OUT.v
+"""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+# One instance statement of a structural netlist: cell, instance name, pin list.
+INSTANCE = re.compile(r'^[ \t]*([A-Za-z_][\w$]*)[ \t]+(\\\S+[ \t]|[A-Za-z_][\w$]*)[ \t]*\((.*?)\);[ \t]*\n',
+                      re.M | re.S)
+PIN = re.compile(r'\.([A-Za-z_]\w*)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)')
+
+
+def net_name(text):
+    return text.strip()
+
+
+def written(net):
+    # An escaped identifier ends at white space.
+    return net + ' ' if net.startswith('\\') else net
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument('--gates', nargs='+', required=True, help='clock gate cells')
+    parser.add_argument('--buffers', nargs='+', required=True, help='buffer cells, as glob patterns')
+    parser.add_argument('--buffer-cell', required=True, help='cell written in place of a merged copy')
+    parser.add_argument('--buffer-pins', nargs=2, default=['A', 'X'], help='input and output pin of buffers')
+    parser.add_argument('--output-pin', required=True, help="a gate's output pin")
+    parser.add_argument('netlist')
+    parser.add_argument('out')
+    args = parser.parse_args()
+
+    try:
+        text = open(args.netlist).read()
+    except OSError as error:
+        sys.exit(f'merge_gate_copies: {error}')
+
+    # Buffers: each output net to the input net.
+    buffer_in, buffer_out = args.buffer_pins
+    driven_by = {}
+    gates = {}
+    for match in INSTANCE.finditer(text):
+        cell, name = match.group(1), match.group(2).strip()
+        if cell in ('module', 'endmodule', 'input', 'output', 'wire', 'assign'):
+            continue
+        pins = {pin: net_name(net) for pin, net in PIN.findall(match.group(3))}
+        if any(fnmatch.fnmatchcase(cell, pattern) for pattern in args.buffers):
+            if buffer_in not in pins or buffer_out not in pins:
+                sys.exit(f'merge_gate_copies: buffer {name} lacks pin {buffer_in} or {buffer_out}')
+            driven_by[pins[buffer_out]] = pins[buffer_in]
+        elif cell in args.gates:
+            gates[name] = (cell, pins, match.span())
+
+    def root(net):
+        seen = set()
+        while net in driven_by and net not in seen:
+            seen.add(net)
+            net = driven_by[net]
+        return net
+
+    copy_name = re.compile(r'^(.*)_copy\d+$')
+    faults = []
+    edits = []
+    for name, (cell, pins, span) in gates.items():
+        # Escaped names end before the space: the copy suffix sits inside the escape.
+        found = copy_name.match(name)
+        if not found:
+            continue
+        gate = found.group(1)
+        if gate not in gates:
+            faults.append(f'{name}: no gate {gate}')
+            continue
+        gate_cell, gate_pins, _ = gates[gate]
+        if gate_cell != cell:
+            faults.append(f'{name}: cell {cell}, its gate {gate_cell}')
+            continue
+        inputs = sorted(pin for pin in pins if pin != args.output_pin)
+        if inputs != sorted(pin for pin in gate_pins if pin != args.output_pin):
+            faults.append(f'{name}: pins {inputs} differ from its gate\'s')
+            continue
+        differ = [pin for pin in inputs if root(pins[pin]) != root(gate_pins[pin])]
+        if differ:
+            faults.append(f'{name}: pins {", ".join(differ)} reach other nets than its gate\'s')
+            continue
+        if args.output_pin not in pins or args.output_pin not in gate_pins:
+            faults.append(f'{name}: no {args.output_pin} on the copy or its gate')
+            continue
+        edits.append((span, f' {args.buffer_cell} {written(name)} (.{buffer_in}({written(gate_pins[args.output_pin])}),\n'
+                             f'    .{buffer_out}({written(pins[args.output_pin])}));\n'))
+
+    if faults:
+        for fault in faults[:20]:
+            print(f'merge_gate_copies: {fault}', file=sys.stderr)
+        sys.exit(f'merge_gate_copies: FAIL: {len(faults)} copies not merged, nothing written')
+
+    parts = []
+    last = 0
+    for (start, end), replacement in sorted(edits):
+        parts.append(text[last:start])
+        parts.append(replacement)
+        last = end
+    parts.append(text[last:])
+    with open(args.out, 'w') as out:
+        out.write(''.join(parts))
+    print(f'merge_gate_copies: {len(edits)} clock gate copies merged onto their gates, '
+          f'{len(gates) - len(edits)} gates kept')
+
+
+if __name__ == '__main__':
+    main()
