@@ -2,6 +2,223 @@ source flow/common.tcl
 source flow/cts_common.tcl
 source flow/route_common.tcl
 
+# CLOCK SLEW
+# The clock tree stage holds its limits on estimated wires, and some routed clock nets come out slower:
+# the nets from a clock gate's buffer to its leaf buffers, and leaf nets to registers far apart. The
+# driver of each clock net whose slew at a load passes its limit on the extracted wires (the leaf limit
+# on nets that reach registers) is found here, and given the next larger cell of the tree's.
+proc clock_slew_drivers {ports trunk_limit leaf_limit} {
+  set cells [setting CTS_BUFFERS]
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach port $ports {
+    dict for {name info} [clock_network $port] {
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set index [lsearch -exact $cells [[[$driver getInst] getMaster] getName]]
+      if {$index < 0 || $index == [llength $cells] - 1} {
+        continue
+      }
+      set limit [expr {[lindex $info 0] ? $leaf_limit : $trunk_limit}]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [get_property [get_pins [iterm_name $iterm]] slew_max] > $limit} {
+          lappend drivers [[$driver getInst] getName]
+          break
+        }
+      }
+    }
+  }
+  return $drivers
+}
+
+# Each cell grows by one size in place and is left free for the legalizer, which moves it only as far as
+# its new width needs.
+proc upsize_clock_drivers {names} {
+  set cells [setting CTS_BUFFERS]
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set index [lsearch -exact $cells [[$inst getMaster] getName]]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $name [lindex $cells [expr {$index + 1}]]
+    $inst setDoNotTouch $held
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $names] clock drivers made one size larger"
+}
+
+# DETOURS
+# A net from one side of an SRAM row to the other can be routed around the row's end, two or three
+# times its pins' distance, and its load then sees a slow edge that the driver's size does not mend
+# (0.12 ns at the driver and 1.49 ns at the load on one 2.3 mm route). Repair cannot buffer it, since
+# the straight line between its pins runs over the SRAMs. A two-pin data net whose load is slower than
+# ECO_DETOUR_SLEW and whose wire is over ECO_DETOUR_RATIO times its pins' distance gets a buffer at the
+# point of its route farthest from both pins, outside the SRAMs, which halves each part of the route.
+proc macro_boxes {halo} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
+proc inside_any {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc detoured_nets {slew_limit ratio} {
+  set block [ord::get_db_block]
+  set boxes [macro_boxes [dbu [setting MACRO_HALO_X]]]
+  set step [dbu 5]
+  lassign [setting CORE_AREA] x0 y0 x1 y1
+  set core [list [dbu [expr {$x0 + 5}]] [dbu [expr {$y0 + 5}]] [dbu [expr {$x1 - 5}]] [dbu [expr {$y1 - 5}]]]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load $iterm
+      }
+    }
+    if {$load eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    lassign [$load getAvgXY] ok lx ly
+    set span [expr {abs($dx - $lx) + abs($dy - $ly)}]
+    set length [[$net getWire] getLength]
+    if {$length <= $ratio * $span || [get_property [get_pins [iterm_name $load]] slew_max] <= $slew_limit} {
+      continue
+    }
+    set best -1
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+      set from [expr {$horizontal ? $x0 : $y0}]
+      set to [expr {$horizontal ? $x1 : $y1}]
+      for {set at $from} {$at <= $to} {incr at $step} {
+        set x [expr {$horizontal ? $at : ($x0 + $x1) / 2}]
+        set y [expr {$horizontal ? ($y0 + $y1) / 2 : $at}]
+        set reach [expr {min(abs($x - $dx) + abs($y - $dy), abs($x - $lx) + abs($y - $ly))}]
+        if {$reach > $best && [inside_any $x $y [list $core]] && ![inside_any $x $y $boxes]} {
+          set best $reach
+          set point [list $x $y]
+        }
+      }
+    }
+    if {$best > 0} {
+      lappend found [list [iterm_name $load] [um [lindex $point 0]] [um [lindex $point 1]]]
+      puts [format "eco: %s routed %.0f um for %.0f um between its pins, buffered at (%.1f %.1f)" [$net getName] \
+        [um $length] [um $span] [um [lindex $point 0]] [um [lindex $point 1]]]
+    }
+  }
+  return $found
+}
+
+proc buffer_detours {detours} {
+  foreach item $detours {
+    lassign $item load x y
+    insert_buffer -buffer_cell [setting ECO_DETOUR_CELL] -load_pins [list [get_pins $load]] -location [list $x $y] \
+      -buffer_name eco_detour -net_name eco_detour
+  }
+}
+
+# SLOW DATA NETS
+# Sign-off's extraction reads some slews a little above the flow's (0.806 ns where the flow read under
+# 0.8). The driver of a data net whose slew at a load passes ECO_SLEW_TARGET on the extracted wires is
+# given the next size of its chain (ECO_BUFFER_CHAIN or ECO_INVERTER_CHAIN), where it is a buffer or an
+# inverter and not the largest. Another driver gets a buffer beside it (ECO_DETOUR_CELL) that drives its
+# loads. Nets that get a buffer on their route are left to that.
+proc slow_data_drivers {limit skip} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getName] in $skip} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    set chain {}
+    foreach name {ECO_BUFFER_CHAIN ECO_INVERTER_CHAIN} {
+      if {[lsearch -exact [setting $name] $master] >= 0} {
+        set chain [setting $name]
+      }
+    }
+    if {$master eq [lindex $chain end] || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [get_property [get_pins [iterm_name $iterm]] slew_max] > $limit} {
+        lappend drivers [list [[$driver getInst] getName] [$net getName]]
+        break
+      }
+    }
+  }
+  return $drivers
+}
+
+proc mend_data_drivers {drivers} {
+  set block [ord::get_db_block]
+  set grown 0
+  set buffered 0
+  foreach item $drivers {
+    lassign $item name net
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set done 0
+    foreach chain [list [setting ECO_BUFFER_CHAIN] [setting ECO_INVERTER_CHAIN]] {
+      set index [lsearch -exact $chain $master]
+      if {$index >= 0} {
+        replace_cell $name [lindex $chain [expr {$index + 1}]]
+        $inst setPlacementStatus PLACED
+        incr grown
+        set done 1
+        break
+      }
+    }
+    if {!$done} {
+      lassign [inst_centre $inst] x y
+      insert_buffer -net $net -buffer_cell [setting ECO_DETOUR_CELL] -location [list [um $x] [um $y]] \
+        -buffer_name eco_drive -net_name eco_drive
+      incr buffered
+    }
+  }
+  puts "eco: $grown data net drivers made one size larger, $buffered given a buffer"
+}
+
 load_routing_stage 9_detail_route
 set_layers
 extract_routed 10_eco_before
@@ -29,8 +246,21 @@ for {set round 0} {$round < [setting ECO_ROUNDS]} {incr round} {
   # and those nets are held unbuffered.
   set slew [sta::max_slew_violation_count]
   set count [route_markers $markers]
-  puts "eco: round $round, setup or hold failing $failing, $slew slew violations, $count router violations"
-  if {$count > 0 || !($failing || $slew > 0)} {
+  # Clock nets are judged on the extracted wires by the clock tree stage's limits, before the
+  # incremental global route takes over the parasitics.
+  # Data nets are judged with the test and scan enables free, as sign-off judges their slew in every
+  # mode: under the function mode's case analysis their nets have no slew at all.
+  set clock_drivers [clock_slew_drivers [clock_ports] [setting CTS_CLOCK_SLEW] [setting CTS_LEAF_SLEW]]
+  free_mode_ports 1
+  set detours [detoured_nets [setting ECO_DETOUR_SLEW] [setting ECO_DETOUR_RATIO]]
+  set detoured_names [lmap item $detours { get_full_name [get_nets -of_objects [get_pins [lindex $item 0]]] }]
+  set data_drivers [slow_data_drivers [setting ECO_SLEW_TARGET] $detoured_names]
+  free_mode_ports 0
+  puts "eco: round $round, setup or hold failing $failing, $slew slew violations,\
+    [llength $clock_drivers] clock drivers over the tree's limits, [llength $detours] detours,\
+    [llength $data_drivers] data drivers over the slew target, $count router violations"
+  if {$count > 0 || !($failing || $slew > 0 || [llength $clock_drivers] > 0 || [llength $detours] > 0 || \
+                      [llength $data_drivers] > 0)} {
     break
   }
 
@@ -46,8 +276,17 @@ for {set round 0} {$round < [setting ECO_ROUNDS]} {incr round} {
   }
   global_route -start_incremental
   hold_clock_trees [clock_ports] 1
+  upsize_clock_drivers $clock_drivers
+  buffer_detours $detours
+  mend_data_drivers $data_drivers
   free_mode_ports 1
-  repair_design -slew_margin 0 -cap_margin 0 {*}[optional REPAIR_DESIGN_ARGS]
+  # Repair works on the incremental global routes, which read many nets slower than their extraction
+  # (655 slew misses against 93 in run clean-2). In later rounds it strung buffers on a reset path
+  # that missed its shift-mode bound by 0.67 ns (run rt-23), so it runs in the first round only, and
+  # later rounds mend what extraction shows by the steps above.
+  if {$round == 0} {
+    repair_design -slew_margin 0 -cap_margin 0 {*}[optional REPAIR_DESIGN_ARGS]
+  }
   free_mode_ports 0
   hold_control_trees 1
   repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN] -skip_buffering -skip_buffer_removal

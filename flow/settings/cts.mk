@@ -18,7 +18,9 @@ export CTS_ROOT_CELL    = sg13g2_buf_16
 export CTS_SPINE_CELL   = sg13g2_buf_16
 export CTS_RIB_CELL     = sg13g2_buf_16
 export CTS_TAP_CELL     = sg13g2_buf_8
-export CTS_GATE_CELL    = sg13g2_buf_4
+# Each clock gate drives one buffer, which feeds the gate's leaf buffers. At sg13g2_buf_4, 46 of those
+# nets came out over CTS_CLOCK_SLEW once routed and extracted, up to 0.39 ns (run clean-2).
+export CTS_GATE_CELL    = sg13g2_buf_8
 export CTS_GATE_COPY_GROUP = 20
 export CLOCK_GATE_CELLS = sg13g2_slgcp_1 sg13g2_lgcp_1
 export APB_CLOCK_PORT   = pclk

@@ -28,6 +28,18 @@ export DRT_END_ITERATION = 64
 export DRT_TIME_LIMIT    = 1800
 
 # ECO
+# Each round extracts the routed wires again and mends what they show. After one round a repair's new
+# net across the SRAM rows was at 1.83 ns (run clean-2); in run rt-25 the third round found nothing left.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN  = 0.01
-export ECO_ROUNDS       = 1
+export ECO_ROUNDS       = 3
+# Two-pin data nets that detour around an SRAM row, with the slew at their load over this at the slow
+# corner, get a buffer on their route.
+export ECO_DETOUR_SLEW  = 0.7
+export ECO_DETOUR_RATIO = 1.5
+export ECO_DETOUR_CELL  = sg13g2_buf_4
+# Drivers of data nets with a load slower than this on the extracted wires at the slow corner grow one
+# size along their chain, or get a buffer beside them where they are not on a chain.
+export ECO_SLEW_TARGET    = 0.75
+export ECO_BUFFER_CHAIN   = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export ECO_INVERTER_CHAIN = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
