@@ -33,6 +33,11 @@ rt-19            33b15f8+     final, GDS     -0.210     -0.210     +0.011       
 rt-20            f636999+     final, GDS     +0.446     0          +0.014          n/a       0      slew margin 25% at global route
 clean-2          703b37e      final, GDS     +0.301     0          +0.020          n/a       0      sign-off: all slack passes
 rt-21            6ebca3b+     final, GDS     +0.103     0          +0.014          n/a       0      ECO slew margin, not taken
+rt-22b           5378ea2+     final, GDS     +0.306     0          +0.020          n/a       0      ECO clock drivers, 3 rounds
+rt-22            5378ea2+     final, GDS     +0.399     0          +0.021          n/a       0      gate buffers of buf_8
+rt-23            5378ea2+     final, GDS     +0.398     0          +0.021          n/a       0      detours; shift -0.671 (sign-off)
+rt-24            5378ea2+     final, GDS     +0.398     0          +0.021          n/a       0      repair in first round only
+rt-25            5378ea2+     final, GDS     +0.398     0          +0.021          n/a       0      slack, clocks, slew pass
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -71,6 +76,27 @@ margin, and sign-off read every slack item passing. clean-2 also frees the
 test and scan enables from case analysis during repair. Its whole sign-off
 run ended SIGNOFF FAIL on the record check alone, with five data pins and
 one clock pin open and listed.
+
+rt-22b to rt-25 start from the placement of clean-2 and change the clock
+tree and ECO stages only. rt-22b judges clock nets on the extracted wires
+in the ECO stage and grows each clock driver over the tree stage's limits
+by a size, in up to three rounds: 126 drivers grew, most of them the
+buffers after the clock gates. rt-22 gives those buffers a buf_8 from the
+start, and 7 drivers grew. Its routed netlist, with the clock gate copies
+merged onto their gates, is the first that the equivalence checker proved
+equal to the RTL. Both still left two data pins over 0.8 ns, on nets that
+run 2.3 and 2.6 mm around an SRAM row between pins 0.45 mm apart. rt-23
+buffers such nets at the point of their route farthest from both pins;
+its sign-off slack check then failed in shift mode by 0.671 ns on a reset
+path on which repair had strung buffers in every round. rt-24 runs repair
+in the first round only; sign-off read five pins at up to 0.806 ns, on
+nets of the test enable, which the flow's function-mode timing did not
+see. rt-25 judges data nets with the enables free and grows or buffers
+their drivers above 0.75 ns: sign-off's slack (42 of 42, setup +0.204 ns,
+hold +0.048 ns), clocks (worst typical clock pin 124.7 ps) and electrical
+(worst 0.766 ns) checks all pass. rt-25 ran the working tree that became
+commit 2fe3e40; WNS and hold in the table are the flow's own after the ECO
+stage.
 
 Records of the runs that decided something:
 
