@@ -38,6 +38,8 @@ rt-22            5378ea2+     final, GDS     +0.399     0          +0.021       
 rt-23            5378ea2+     final, GDS     +0.398     0          +0.021          n/a       0      detours; shift -0.671 (sign-off)
 rt-24            5378ea2+     final, GDS     +0.398     0          +0.021          n/a       0      repair in first round only
 rt-25            5378ea2+     final, GDS     +0.398     0          +0.021          n/a       0      slack, clocks, slew pass
+ci-3             6cc1ed5      ECO stage      +0.398     0          +0.021          n/a       0      make ci of a clean clone, 20 min
+clean-3          f6861bc      final, GDS     +0.398     0          +0.021          n/a       0      SIGNOFF PASS, 109,906 inst.
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -98,6 +100,13 @@ hold +0.048 ns), clocks (worst typical clock pin 124.7 ps) and electrical
 commit 2fe3e40; WNS and hold in the table are the flow's own after the ECO
 stage.
 
+ci-3 is ``make ci`` on a clean clone of commit 6cc1ed5 with an empty
+HOME: it passed in 20 minutes, mutants included, and its routed proof
+ended EQUIVALENT. clean-3 is ``make signoff`` on a clean clone of commit
+f6861bc, whose flow is that of 2fe3e40: its final DEF has the checksum of
+rt-25's, and the whole sign-off run ended SIGNOFF PASS, with the lock
+check not applicable in the clone's folder (it passes in the project's).
+
 Records of the runs that decided something:
 
 - First synthesis and trial placement (first_synthesis.rst): synth-1 and
@@ -109,6 +118,8 @@ Records of the runs that decided something:
   dirty-1.
 - Whole sign-off run on the first routable layout (signoff_clean1.rst):
   clean-1, the ECO stages rt-15 and rt-16 tried on it, and rt-17.
+- Whole sign-off run on the signed-off layout (signoff_clean3.rst):
+  clean-3, with the project's own checks of ``make signoff``.
 - Surviving mutants of the c115c1d draw (mutant_survivors.rst): the
   mutants check before and after the tests written for them.
 

@@ -1,0 +1,117 @@
+Whole sign-off run of run clean-3
+=================================
+
+Run clean-3 is the layout that a clean clone of commit f6861bc built at
+eight threads with ``make signoff``, from synthesis to a merged GDS, and
+the whole sign-off run that the same target then made on it, in both
+modes at every corner, followed by the project's own trunk audit, scan
+shift simulation and four-state reset simulation. The flow of f6861bc is
+that of commit 2fe3e40 (the commits between change documents and runs/
+only), and its final DEF has the same checksum as that of the working
+tree that gave rt-25 and the ``--record`` run. The flow took 11 minutes
+from synthesis to GDS. The clone stood outside the project's folder,
+where there is no lock folder beside it, so the lock check was not
+applicable there; ``signoff run --only lock`` in the project's folder
+passed on the same commit.
+
+Verdict::
+
+    SIGNOFF PASS rrd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Results
+-------
+
+=============  ========  ===========================================================
+check          result    figure
+=============  ========  ===========================================================
+design         pass      14 of 14
+bench          pass      16 of 16, ``unit_cycles`` 256, latency 8, interval 1.0
+coverage       pass      3 of 3
+mutants        pass      2 of 2; survivors 6 and 7 as in the mutant record
+equiv          pass      6 of 6, with ``scan_en`` at 0
+rtl            pass      7 of 7; 46 of 73,142 compare points rest on 20,000
+                         random cycles, not on a proof (its note)
+gatesim        pass      24 of 24 on the layout netlist
+crossings      pass      7 of 7
+structure      pass      7 of 7
+sdc            pass      23 of 23
+constrained    pass      19 of 19
+exceptions     pass      3 of 3
+size           pass      67,739 logic cells
+placement      pass      109,906 placed cells
+grid, macros   pass      7 of 7 each
+corners        pass      12 of 12
+parasitics     pass      3 of 3
+slack          pass      42 of 42, see below
+clocks         pass      16 of 16, worst typical clock pin slew 124.7 ps
+electrical     pass      19 of 19, worst data transition 0.766 ns at the slow corner
+routing        pass      6 of 6, no router violation, open or short
+antenna        pass      no net over the ratio
+lvs            pass      10 of 10, SRAMs as the kit's black boxes
+power          pass      100.9 mW at the typical corner on the workload
+ir             pass      VDD 1.78 mV (0.15%), VSS 1.12 mV (0.09%)
+drc            pass      3 of 3, 862 KLayout rules, 0 markers, 5,021 s
+goals          pass      3 of 3
+record         pass      18 of 18, figures within 2% of runs/signoff.csv
+lock           n/a       no lock folder beside the clone; passes in the project's folder
+=============  ========  ===========================================================
+
+Slack by mode and corner, in ns:
+
+=====  ==========  =========  =========
+mode   corner      setup      hold
+=====  ==========  =========  =========
+func   slow        +0.488     +0.144
+func   typical     +1.765     +0.114
+func   fast        +2.283     +0.048
+shift  slow        +0.204     +0.144
+shift  typical     +3.284     +0.114
+shift  fast        +4.788     +0.048
+=====  ==========  =========  =========
+
+The worst setup item is the shift-mode bound from ``rst_n`` to the enable
+of a landing-table clock gate copy; in function mode it is an SRAM read.
+The worst hold item is scan data between tracker entries at the fast
+corner.
+
+Other figures: cell area 2,449,721 um2 (63.8% of the core less the SRAMs)
+in a core of 2,810.40 x 2,007.18 um (die 2,880.48 x 2,075.22 um), 11.27 m
+of signal wire and 1,095,774 vias, port register skew 0.294 ns at the
+slow corner, clock latency 2.11 ns at the slow corner. The flow's own figures after the ECO stage: setup +0.398 ns
+slow, hold +0.139 ns slow and +0.021 ns fast, 109,906 instances without
+fill (2,595 hold cells, 2,630 clock gates, 5,781 clock tree cells), SRAM
+clock lead 0.838 to 1.052 ns at the slow corner, worst clock transition
+0.248 ns, worst register clock pin slew 0.193 ns.
+
+Project's own checks
+--------------------
+
+``make trunk-audit`` on the routed DEF: FAIL, 318 of 74,232 wire
+segments under double width on 82 of the 4,158 trunk nets, none off
+Metal4 and Metal5; worst clock transition 0.193 ns at the slow corner on
+extracted wires, against 0.35 ns. 313 of the 318 lie on segments that the
+router writes as TAPER in the DEF (its pin access taper of the
+double-width rule, carried up to Metal5), at up to about 80 um from a pin
+of the net; the other five are slivers 0.02 to 0.10 um wide.
+
+``make scan-sim``: SCAN SHIFT PASS, every one of the 23,127 scan flops on
+a chain. ``make xsim``: XSIM PASS on the RTL and on the layout netlist, no
+control output unknown after reset.
+
+As the trunk audit failed, ``make signoff`` exited with status 2.
+
+What changed from clean-2
+-------------------------
+
+- The buffer after each clock gate is a buf_8 (46 of those nets were
+  over 0.26 ns once routed at buf_4).
+- The ECO stage judges clock and data nets on the extracted wires, with
+  the test and scan enables free for data nets, in up to three rounds:
+  clock drivers over the tree stage's limits grow a size, two-pin data
+  nets that detour around an SRAM row get a buffer on their route, and
+  drivers of data nets over 0.75 ns grow a size or get a buffer.
+  repair_design runs in the first round only. In clean-3 the first round
+  grew 7 clock drivers, buffered 26 detours and mended 40 data drivers;
+  the second buffered 2 more detours; the third found nothing.
+- The routed equivalence proof merges each clock gate copy onto its gate
+  first, and passes.

@@ -10,47 +10,56 @@ block on IHP SG13G2 with twelve 512x64 SRAMs, closed at 130 MHz at the slow
 corner with a long-life grade (6% end-of-life late derate, 0.8 ns data and
 0.35 ns clock transition, double-width clock trunks).
 
-![Routed design, run clean-1](runs/routed.png)
+![Routed design, run clean-3](runs/routed.png)
 
-**Status: not signed off.** The whole sign-off run of commit 703b37e
-(run clean-2, runs/README.rst) ended SIGNOFF FAIL. Every slack item passes
-in both modes at every corner, and DRC, LVS, antenna, routing, IR, power,
-equivalence, the testbench on the layout netlist and coverage pass. Open
-are five data pins over the 0.8 ns transition, one clock pin at 150.26 ps
-against 150, and the record check, because runs/signoff.csv still holds
-the figures of clean-1 and no `--record` run was made on clean-2. The
-routed equivalence proof of CI ends inconclusive on the clock gate copies
-and is a listed miss. The flow now uses the kit's cut resistance and the
-sign-off corner capacitance in every stage, copies each clock gate for
-every tap near its registers, and holds every trunk net to Metal4 and
-Metal5.
+**Status: signed off (SIGNOFF PASS).** The whole sign-off run of commit f6861bc (run
+clean-3, runs/README.rst), on the layout that a clean clone of that commit
+rebuilt from synthesis to GDS at eight threads, ended `SIGNOFF PASS rrd: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults`. The clone stood outside the project's folder,
+with no lock folder beside it, so the lock check had nothing to compare
+there; `signoff lock` and `signoff run --only lock` in the project's
+folder pass on the same commit. The
+flow of that layout is that of commit 2fe3e40; the commits after it change
+documents and runs/ only. signoff/pending is empty. The project's own
+trunk audit fails (see the open items), so `make signoff` as a whole
+exits non-zero, while its scan shift and four-state reset simulations
+pass.
 
 **RTL freeze** is declared at commit 39f2af5, the last commit that changed
 rtl/. The outline is fixed with it (2,880.48 x 2,075.22 um), and the
 floorplan check holds the die to it. An RTL change
-now needs a reason from a report, a review or a failing test.
+now needs a reason from a report, a review or a failing test. At the
+routed standard-cell area of clean-3 (2,449,721 um2, fill left out), 66%
+of the core less the SRAMs at 1.4:1 gives a core of 2,778.1 x 1,984.4 um
+and, with the same margins, a die of 2,848.2 x 2,052.4 um; the fixed
+outline holds the cells at 63.8%.
 
 ## Targets and results
 
-Figures come from run clean-2, the layout that the flow of commit 703b37e
-built at eight threads, judged by the whole sign-off run of the same
-commit (`make signoff`). Flow figures are its own after the ECO stage.
+Figures come from run clean-3, judged by the whole sign-off run
+(`make signoff`) of a clean clone of commit f6861bc. Flow figures are the
+flow's own after the ECO stage of the same run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, every mode and corner | >= 0 | +0.375 ns worst, 42 of 42 slack items pass | clean-2, sign-off |
-| hold, every mode and corner | >= 0 | +0.033 ns worst | clean-2, sign-off |
-| setup and hold after the ECO stage, flow's extraction | >= 0 | +0.301 ns slow, +0.020 ns hold fast | clean-2 |
-| clock pin slew, typical corner | at most 0.15 ns | 0.150 ns on 1 of 23,127 pins (listed) | clean-2, sign-off |
-| data transition | at most 0.8 ns | 5 pins over at the slow corner, worst 1.832 ns (listed) | clean-2, sign-off |
-| router violations, opens, shorts, antenna | 0 | 0 | clean-2, sign-off |
-| DRC, LVS | clean | clean, SRAMs as the kit's black boxes | clean-2, sign-off |
-| IR, power, testbench on layout, coverage, mutants | | all pass | clean-2, sign-off |
-| instances | about 95,000 | 110,403 without fill, 3,063 of them hold cells | clean-2 |
-| trunk audit | pass | FAIL, 460 segments under double width, none off Metal4 and Metal5 | clean-2, make signoff |
-| scan shift, four-state reset | pass | SCAN SHIFT PASS, XSIM PASS | clean-2, make signoff |
-| routed equivalence in CI | proved | INCONCLUSIVE on the clock gate copies (listed) | rt-20 |
-| SIGNOFF PASS | | SIGNOFF FAIL, record check only; clocks and electrical open | clean-2, sign-off |
+| setup, every mode and corner | >= 0 | +0.204 ns worst (shift, slow), +0.488 ns in function mode; 42 of 42 slack items pass | clean-3, sign-off |
+| hold, every mode and corner | >= 0 | +0.048 ns worst (fast) | clean-3, sign-off |
+| setup and hold after the ECO stage, flow's extraction | >= 0 | +0.398 ns slow, +0.021 ns hold fast | clean-3 |
+| clock pin slew, typical corner | at most 0.15 ns | 0.125 ns worst of 23,127 pins | clean-3, sign-off |
+| data transition | at most 0.8 ns | 0.766 ns worst, slow corner | clean-3, sign-off |
+| worst clock transition, slow corner | at most 0.35 ns | 0.248 ns (flow), 0.193 ns (trunk audit) | clean-3 |
+| SRAM clock lead, slow corner | 0.8 to 1.0 ns | 0.838 to 1.052 ns (flow) | clean-3 |
+| router violations, opens, shorts, antenna | 0 | 0 violations, 0 opens, 0 shorts, 0 antenna nets | clean-3, sign-off |
+| DRC, LVS | clean | DRC clean (862 rules), LVS clean with the SRAMs as the kit's black boxes | clean-3, sign-off |
+| IR drop per rail | at most 3% | VDD 1.78 mV (0.15%), VSS 1.12 mV (0.09%) | clean-3, sign-off |
+| power, typical corner, workload | | 100.9 mW | clean-3, sign-off |
+| testbench on layout, coverage, mutants | | bench 16 of 16 and gatesim 24 of 24 pass; 99.65% of lines and 99.55% of branches; 28 of 30 mutants (93%) and 20 of 20 control mutants | clean-3, sign-off |
+| routed equivalence in CI | proved | EQUIVALENT, with the 2,422 clock gate copies merged onto their gates | rt-22, ci-3 |
+| instances | about 95,000 | 109,906 without fill, 2,595 of them hold cells | clean-3 |
+| standard-cell area, utilization | 66% of the core less the SRAMs | 2.450 mm2, 63.8% | clean-3 |
+| trunk audit | pass | FAIL, 318 segments under double width on 82 of 4,158 trunk nets, none off Metal4 and Metal5 | clean-3, make signoff |
+| scan shift, four-state reset | pass | SCAN SHIFT PASS, XSIM PASS (RTL and layout netlist) | clean-3, make signoff |
+| SIGNOFF PASS | | SIGNOFF PASS, 29 checks passed, 5 not applicable | clean-3, sign-off |
 
 ## Building and testing
 
@@ -68,11 +77,15 @@ synthesis; the flow to detailed placement; the constraint check;
 tree, global and detailed routing and the ECO stage; the route check,
 which fails on an unrouted net, a router violation, an antenna or a
 negative slack of the ECO stage that signoff/pending does not list; and
-the equivalence proof of the ECO netlist against the RTL. On a clean
-clone of commit 74f30ca with an empty HOME this passed in 29 minutes,
-mutants included (run ci-2), within the 30 minutes aimed at. Its route
-check read the same ECO stage as clean-1: no router violation or antenna,
-setup -0.145 ns slow (listed), hold +0.031 and +0.002 ns.
+the equivalence proof of the ECO netlist against the RTL, with each clock
+gate copy merged onto its gate first (scripts/merge_gate_copies.py). A
+proof that does not end passes only where signoff/pending lists
+`route_equiv`, and a difference never does. On a clean
+clone of commit 6cc1ed5 with an empty HOME this passed in 20 minutes,
+mutants included (run ci-3), within the 30 minutes aimed at, while other
+runs shared the machine. Its route check read the same figures as the ECO stage of clean-3: no
+router violation or antenna, setup +0.398 ns slow, hold +0.139 and
++0.021 ns, and its routed proof ended EQUIVALENT (exit 0).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS,
 regenerates the IR feed points from the final DEF, and runs the sign-off
@@ -84,21 +97,24 @@ and `make model` for the protocol models (outside CI).
 
 ## Open items
 
-- Five data pins over 0.8 ns, behind a buffer that the ECO stage adds
-  across the SRAM rows R2 and R3, and one clock pin at 150.26 ps. A run
-  with a 25% slew margin in the ECO stage and a 0.19 ns leaf slew (rt-21)
-  left other pins at up to 1.08 ns and was not taken.
-- runs/signoff.csv holds the figures of clean-1, so the record check
-  fails until a `--record` run on clean-2 is made.
-- The routed equivalence proof in CI is inconclusive on the 2,422 clock
-  gate copies. Sign-off's own equiv check passes on the same netlist.
-- The trunk audit fails on 460 short segments under double width, most
-  of them via patches under 1 um.
-- Instances: 110,403 against about 95,000.
+- The trunk audit fails: 318 wire segments of 82 of the 4,158 trunk nets
+  are at single width on Metal4 or Metal5, most of them under 5 um long
+  and more than 20 um from any pin of their net, already in the detailed
+  route before the ECO stage (run rt-22). None is off Metal4 and Metal5.
+  313 of them lie on segments that the router itself writes as TAPER in
+  the routed DEF of clean-3, the pin access taper of the double-width
+  rule, which it carries up to Metal5 and along it; the other five are
+  slivers 0.02 to 0.10 um wide. The audit counts pin access only within
+  5 um of a pin and is left so.
+- The SRAM clock lead reaches 1.052 ns at the slow corner on the flow's
+  extraction, over the plan's 0.8 to 1.0 ns; every slack item passes.
+- Instances: 109,906 against about 95,000, 2,595 of them hold cells.
 - The host stream serves ready assembly slots in no age order, two
   mutants of the draw survive (runs/mutant_survivors.rst), and the locked
   limits plan 190,000 cells against the requirements' 95,000.
-- CI was not run on a clean clone of the last commits.
+- The routed equivalence rule's one passing case for a listed miss (a
+  proof that does not end) is exercised on the full design only; its test
+  on the small design covers the failing cases and the stale row.
 
 ## Documents
 
