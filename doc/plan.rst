@@ -959,28 +959,31 @@ figure is entered with the name of the run that made it.
 figure                             estimate                measured               run
 =================================  ======================  =====================  ==========
 instances after synthesis          about 95,000            76,070                 dirty-1
-cell area                          1.7 mm\ :sup:`2`        2.55 mm2 routed        clean-1
+cell area                          1.7 mm\ :sup:`2`        2.45 mm2 routed        clean-3
 flops                              about 15,000            23,127                 dirty-1
 die outline at RTL freeze          2,878 x 2,060 um        2,880.48 x 2,075.22    clean-1
                                                            um
-utilization, column / bands /      72% / 56% / 66%         81 / 33-54 / 66        clean-1
+utilization, column / bands /      72% / 56% / 66%         78 / 33-49 / 64        clean-3
 core
 tracker area, fence height         0.81 mm\ :sup:`2`,      0.95 mm2, 1,338 um     clean-1
                                    1,610 um
 scan chains and longest chain      32, under 1,000         32, 745                dirty-1
-SRAM clock lead, slow corner       0.8 to 1.0 ns           0.920 to 1.121 ns      clean-1
-SRAM read path slack, slow         0.76 to 0.96 ns         not yet run
-SRAM input hold slack, slow /      under 0.1 / about       not yet run
+SRAM clock lead, slow corner       0.8 to 1.0 ns           0.838 to 1.052 ns      clean-3
+SRAM read path slack, slow         0.76 to 0.96 ns         +0.488 ns              clean-3
+SRAM input hold slack, slow /      under 0.1 / about       +0.415 / +0.160 ns     clean-3
 fast                               0.15 ns
-worst leaf clock slew, slow        0.22 ns                 0.219 ns               cts-r1
-worst clock transition             under 0.35 ns           0.512 ns               clean-1
-static IR drop, worst rail         under 3%                0.077%                 clean-1
+worst leaf clock slew, slow        0.22 ns                 0.193 ns               clean-3
+worst clock transition             under 0.35 ns           0.248 ns               clean-3
+static IR drop, worst rail         under 3%                0.15%                  clean-3
 ``unit_cycles``                    256 or less             256.0                  clean-1
 ``lookup_latency``                 7, or 8 all fresh       8                      lookup
 ``lookup_interval``                1.0                     1.0                    lookup
 =================================  ======================  =====================  ==========
 
-The SRAM clock lead and the worst clock transition of clean-1 come from
-the flow's own extraction, which used a tenth of the kit's via resistance,
-and are optimistic. Sign-off read a clock pin slew of 0.183 ns at the
-typical corner on that layout.
+The SRAM clock lead, the SRAM input hold slack, the worst leaf clock slew
+and the worst clock transition of clean-3 come from the flow's own
+extraction after the ECO stage, with the kit's via resistance; the SRAM
+read path slack, the IR drop and the cell area come from sign-off. The
+lead of one SRAM is 52 ps over the planned range; every slack item passes.
+Sign-off read a worst clock pin slew of 0.125 ns at the typical corner on
+clean-3. The tracker area and fence height are those of clean-1.
