@@ -113,8 +113,9 @@ and `make model` for the protocol models (outside CI).
   mutants of the draw survive (runs/mutant_survivors.rst), and the locked
   limits plan 190,000 cells against the requirements' 95,000.
 - The routed equivalence rule's one passing case for a listed miss (a
-  proof that does not end) is exercised on the full design only; its test
-  on the small design covers the failing cases and the stale row.
+  proof that does not end, listed as `route_equiv`) is exercised by no
+  test: the small design gives no such proof, and the full design's proof
+  now passes. Its test covers the failing cases and the stale row.
 
 ## Documents
 
