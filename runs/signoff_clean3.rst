@@ -14,8 +14,43 @@ where there is no lock folder beside it, so the lock check was not
 applicable there; ``signoff run --only lock`` in the project's folder
 passed on the same commit.
 
-Verdict::
+From the report (its check lines, cut at 110 characters; one message left
+out, as marked)::
 
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         [its message, which names the lock folder, left out: none stood beside the clone]
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  structure    7 of 7 items passed, 67 s
+    PASS  placement    3 of 3 items passed, 119 s
+    PASS  antenna      1 of 1 items passed, 127 s
+    PASS  grid         7 of 7 items passed, 157 s
+    PASS  macros       7 of 7 items passed, 442 s
+    PASS  equiv        6 of 6 items passed, 443 s
+    PASS  bench        16 of 16 items passed, 508 s
+    PASS  crossings    7 of 7 items passed, 634 s
+    PASS  parasitics   3 of 3 items passed, 634 s
+    PASS  electrical   19 of 19 items passed, 642 s
+    PASS  corners      12 of 12 items passed, 646 s
+    PASS  slack        42 of 42 items passed, 656 s
+    PASS  coverage     3 of 3 items passed, 691 s
+    PASS  gatesim      24 of 24 items passed, 1048 s
+    PASS  rtl          7 of 7 items passed, 1077 s
+    PASS  power        4 of 4 items passed, 1122 s
+    PASS  routing      6 of 6 items passed, 1170 s
+    PASS  exceptions   3 of 3 items passed, 1176 s
+    PASS  clocks       16 of 16 items passed, 1177 s
+    PASS  constrained  19 of 19 items passed, 1177 s
+    PASS  sdc          23 of 23 items passed, 1177 s
+    PASS  mutants      2 of 2 items passed, 1195 s
+    PASS  lvs          10 of 10 items passed, 1303 s
+    PASS  ir           2 of 2 items passed, 1476 s
+    PASS  drc          3 of 3 items passed, 5021 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS rrd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Results
