@@ -40,6 +40,7 @@ rt-24            5378ea2+     final, GDS     +0.398     0          +0.021       
 rt-25            5378ea2+     final, GDS     +0.398     0          +0.021          n/a       0      slack, clocks, slew pass
 ci-3             6cc1ed5      ECO stage      +0.398     0          +0.021          n/a       0      make ci of a clean clone, 20 min
 clean-3          f6861bc      final, GDS     +0.398     0          +0.021          n/a       0      SIGNOFF PASS, 109,906 inst.
+clean-4          f6861bc      final, GDS     +0.398     0          +0.021          n/a       0      SIGNOFF PASS, lock checked
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -106,6 +107,10 @@ ended EQUIVALENT. clean-3 is ``make signoff`` on a clean clone of commit
 f6861bc, whose flow is that of 2fe3e40: its final DEF has the checksum of
 rt-25's, and the whole sign-off run ended SIGNOFF PASS, with the lock
 check not applicable in the clone's folder (it passes in the project's).
+clean-4 repeated it on a clean clone beside the project's folder: the
+same final DEF by checksum, the same sign-off figures (the RTL simulation
+time aside), and SIGNOFF PASS with the lock check passing (30 passed;
+not applicable: frozen, rebuilt, levels, faults).
 
 Records of the runs that decided something:
 
@@ -118,8 +123,8 @@ Records of the runs that decided something:
   dirty-1.
 - Whole sign-off run on the first routable layout (signoff_clean1.rst):
   clean-1, the ECO stages rt-15 and rt-16 tried on it, and rt-17.
-- Whole sign-off run on the signed-off layout (signoff_clean3.rst):
-  clean-3, with the project's own checks of ``make signoff``.
+- Whole sign-off runs on the signed-off layout (signoff_clean3.rst):
+  clean-3 and clean-4, with the project's own checks of ``make signoff``.
 - Surviving mutants of the c115c1d draw (mutant_survivors.rst): the
   mutants check before and after the tests written for them.
 

@@ -1,5 +1,5 @@
-Whole sign-off run of run clean-3
-=================================
+Whole sign-off runs clean-3 and clean-4
+=======================================
 
 Run clean-3 is the layout that a clean clone of commit f6861bc built at
 eight threads with ``make signoff``, from synthesis to a merged GDS, and
@@ -14,7 +14,21 @@ where there is no lock folder beside it, so the lock check was not
 applicable there; ``signoff run --only lock`` in the project's folder
 passed on the same commit.
 
-From the report (its check lines, cut at 110 characters; one message left
+Run clean-4 repeated ``make signoff`` on another clean clone of f6861bc,
+standing beside the project's folder. Its final DEF has the same
+checksum, its sign-off figures are the same as clean-3's (the RTL
+simulation time aside), its own checks ended the same (trunk audit FAIL
+with 318 faults, SCAN SHIFT PASS, XSIM PASS on RTL and netlist), and its
+sign-off run ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 5014 s
+    SIGNOFF PASS rrd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The tables below are clean-3's, and hold for clean-4. The DRC deck's
+note in both says that density was not checked.
+
+From clean-3's report (its check lines, cut at 110 characters; one message left
 out, as marked)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
