@@ -83,3 +83,9 @@ max = 8
 [[goal]]
 figure = "bench_max_lookup_interval"
 max = 1.0
+
+# OUTLINE
+# Fixed at RTL freeze: 2,880.48 x 2,075.22 um, 66% of the core less the SRAMs for the routed cell area.
+[[goal]]
+figure = "die_area_um2"
+max = 5977700
