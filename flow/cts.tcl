@@ -459,6 +459,8 @@ apply_trunk_rules $clock_ports
 # REPORTS
 estimate_parasitics -placement
 report_tree 7_cts
+
+check_sram_lead_range
 report_stage_timing 7_cts
 foreach cell $trunk_cells {
   unset_dont_touch $cell

@@ -393,6 +393,48 @@ proc report_sram_leads {channel corner} {
   return [list $least $most]
 }
 
+# Worst slack of each SRAM's paths at both corners: read (clock to the DOUT capture), inputs, and
+# the hold of the DOUT capture. The plan derives the lead range from these.
+proc report_sram_slacks {stage} {
+  set clock [setting SRAM_CLOCK_PIN]
+  set channel [open [report_file ${stage}_sram_slack.rpt] w]
+  set columns {read_slow read_fast in_setup_slow in_setup_fast in_hold_slow in_hold_fast out_hold_slow out_hold_fast}
+  puts $channel [format "%-44s %14s %14s %14s %14s %14s %14s %14s %14s" sram {*}$columns]
+  foreach sram [sram_instances] {
+    set name [$sram getName]
+    set clock_pin [get_pins $name/$clock]
+    set inputs [get_pins -filter "direction == input && lib_pin_name != $clock" $name/*]
+    set row {}
+    foreach {through delay} {from max to max to min from min} {
+      foreach corner {slow fast} {
+        set target [expr {$through eq "from" ? $clock_pin : $inputs}]
+        set paths [find_timing_paths -$through $target -path_delay $delay -corner $corner -group_path_count 1]
+        if {[llength $paths]} {
+          lappend row [format %.3f [get_property [lindex $paths 0] slack]]
+        } else {
+          lappend row none
+        }
+      }
+    }
+    lassign $row read_slow read_fast in_setup_slow in_setup_fast in_hold_slow in_hold_fast out_hold_slow out_hold_fast
+    puts $channel [format "%-44s %14s %14s %14s %14s %14s %14s %14s %14s" $name $read_slow $read_fast \
+      $in_setup_slow $in_setup_fast $in_hold_slow $in_hold_fast $out_hold_slow $out_hold_fast]
+  }
+  close $channel
+}
+
+# The lead of every SRAM at the slow corner must lie within SRAM_CLOCK_LEAD_RANGE.
+proc check_sram_lead_range {} {
+  set null [open /dev/null w]
+  lassign [report_sram_leads $null slow] least most
+  close $null
+  lassign [setting SRAM_CLOCK_LEAD_RANGE] low high
+  if {$least < $low || $most > $high} {
+    error [format "cts: SRAM clock lead %.3f to %.3f ns at the slow corner, outside %.2f to %.2f ns" $least $most $low $high]
+  }
+  puts [format "cts: SRAM clock lead %.3f to %.3f ns, within %.2f to %.2f ns at the slow corner" $least $most $low $high]
+}
+
 # Largest slews on the pins of the clock networks, worst first.
 proc worst_clock_slews {ports count} {
   set slews {}

@@ -16,6 +16,7 @@ write_verilog -include_pwr_gnd -remove_cells [setting FILL_CELLS] $dir/final_pg.
 file copy -force [extract_routed 11_final] $dir/final.spef
 report_stage_timing 11_final
 report_tree 11_final
+report_sram_slacks 11_final
 report_register_arrivals 11_final
 report_cell_classes 11_final
 

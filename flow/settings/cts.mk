@@ -32,6 +32,8 @@ export CTS_SRAM_CELL   = sg13g2_buf_4
 export CTS_SRAM_OFFSET = 30
 # Delay pads in front of the early taps and the SRAM drivers.
 export CTS_PAD_CELL    = sg13g2_buf_2
+# Range of the SRAM clock lead at the slow corner, derived in the plan from the routed SRAM slacks.
+export SRAM_CLOCK_LEAD_RANGE = 0.7 1.2
 
 # TREE BUILDER
 # Leaves drive at most the Liberty's fanout limit. The leaf slew is held well under the grade's clock
