@@ -191,14 +191,15 @@ equiv-listed:
 # SIGN-OFF
 # Every stage from a clean checkout to the GDS, the IR feed points from the final DEF, the sign-off
 # command and the project's own checks. Each runs even when one before it fails, and the target fails
-# if any did.
+# if any did. SIGNOFF_ARGS=--release runs the release bars.
 SIGNOFF_DIR ?= $(BUILD)/signoff
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) synth
 	$(MAKE) final
 	DEF=$(FLOW_DIR)/final.def OUT=signoff/rrd_power.toml openroad -no_init -exit scripts/power_sources.tcl
 	status=0; \
-	signoff run signoff/rrd.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/rrd.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) trunk-audit TRUNK_AUDIT_DEF=$(FLOW_DIR)/final.def || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xsim || status=1; \
