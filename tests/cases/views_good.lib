@@ -21,9 +21,29 @@ library (rrd_top_slow) {
       bus_type : d_bus;
       direction : input;
       capacitance : 0.01;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("0.5"); }
+        fall_constraint (scalar) { values ("0.5"); }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("0.1"); }
+        fall_constraint (scalar) { values ("0.1"); }
+      }
     }
     pin (y) {
       direction : output;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (scalar) { values ("1.0"); }
+        cell_fall (scalar) { values ("1.0"); }
+        rise_transition (scalar) { values ("0.1"); }
+        fall_transition (scalar) { values ("0.1"); }
+      }
     }
   }
 }

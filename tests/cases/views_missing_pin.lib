@@ -21,6 +21,18 @@ library (rrd_top_slow) {
       bus_type : d_bus;
       direction : input;
       capacitance : 0.01;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("0.5"); }
+        fall_constraint (scalar) { values ("0.5"); }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("0.1"); }
+        fall_constraint (scalar) { values ("0.1"); }
+      }
     }
   }
 }

@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 7.6920 [get_ports {clk}]
+set_load -pin_load 0.0100 [get_ports {y}]
+set_input_delay 0 -clock [get_clocks {core_clk}] [get_ports {d[0]}]
+set_input_delay 0 -clock [get_clocks {core_clk}] [get_ports {d[1]}]
+set_output_delay 0 -clock [get_clocks {core_clk}] [get_ports {y}]
