@@ -216,46 +216,119 @@ the 755 shift clocks of the longest chain.
 Hand-off views
 --------------
 
-``make views`` writes the views from the routed database into
-``build/vsim/views`` and then checks them (``make views-check``). Every
-view must exist and be non-empty, and the abstract and each timing model
-must have exactly the ports of the netlist. The GDS and the chain list come
-from the flow itself.
+``make views`` writes the views from the routed database (``10_eco.odb``
+of the flow, with the final DEF and GDS of the same run) into
+``build/vsim/views`` and then checks them (``make views-check``). On the
+database of run clean-4 it takes 70 to 80 s at four threads. Only the
+pin-order document is committed.
 
-====================  ====================================  ================================================
-view                  file                                  how it is made
-====================  ====================================  ================================================
-GDS                   ``build/flow/final.gds``              the routed DEF merged with the cell and SRAM
-                                                            layouts of the PDK (``make gds``)
-netlist               ``rrd_top.v``                         written from the routed database without fill
-                                                            cells. It is also the scan netlist.
-chain list            ``build/flow/scan_chains.txt``        written by the scan stitch stage, every chain's
-                                                            flops from ``scan_in`` to ``scan_out``
-LEF                   ``rrd_top.lef``                       abstract of the routed database, with pins,
-                                                            supply pins on TopMetal1 and every layer in use
-                                                            blocked over the die
-SDC                   ``rrd_top.func.sdc``,                 the constraints of each mode as the flow reads
-                      ``rrd_top.shift.sdc``                 them, written flat at the slow corner
-SPEF                  ``rrd_top.slow.spef``,                extracted from the routing with the platform's
-                      ``rrd_top.typ.spef``,                 extraction rules
-                      ``rrd_top.fast.spef``
-Liberty timing model  ``rrd_top.slow.lib``,                 one cell with the port timing and clock
-                      ``rrd_top.typ.lib``,                  insertion of one corner, written in a session
-                      ``rrd_top.fast.lib``                  that loads only that corner, from the functional
-                                                            constraints with the grade and without driving
-                                                            cells
-grade set-up script   ``scripts/grade_setup.tcl``           rebuilds the long-life grade (end-of-life
-                                                            derate, transition limits, trunk rule) from the
-                                                            installed kit, so that the chip is timed to the
-                                                            same grade
-====================  ====================================  ================================================
+=====================  ====================================  ================================================
+view                   file                                  how it is made
+=====================  ====================================  ================================================
+GDS                    ``rrd_top.gds``                       the flow's merged GDS (``make gds``). The check
+                                                             finds shapes on Metal1 to TopMetal1 in the top
+                                                             cell and the cells under it, and none on
+                                                             TopMetal2.
+scan netlist           ``rrd_top.v``                         written from the routed database without fill
+                                                             cells, with every scan flop, clock gate and
+                                                             clock gate copy
+chain description      ``rrd_top.scan_chains.txt``           the shift-mode settings from the shift
+                                                             constraints, each chain's ports, clock, clock
+                                                             port and length, and its flops from
+                                                             ``scan_in`` to ``scan_out``. Every flop is
+                                                             found in the database as a scan flop.
+LEF                    ``rrd_top.lef``                       abstract with the die size, the pins with their
+                                                             layers and shapes, the supply pins on
+                                                             TopMetal1, every layer in use blocked over the
+                                                             die, and antenna figures on every signal pin
+SDC                    ``rrd_top.func.sdc``,                 each mode's constraints as the flow reads them
+                       ``rrd_top.shift.sdc``                 at the slow corner on the routed parasitics,
+                                                             written out as resolved commands
+SPEF                   ``rrd_top.slow.spef``,                one extraction of the routing, as the final
+                       ``rrd_top.typ.spef``,                 stage makes it with the kit's cut resistance,
+                       ``rrd_top.fast.spef``                 with the capacitance scaled by 1.12, 1.0 and
+                                                             0.88
+Liberty timing model   ``rrd_top.slow.lib``,                 one cell of the function mode for each corner,
+                       ``rrd_top.typ.lib``,                  written in a session that loads only that
+                       ``rrd_top.fast.lib``                  corner, from the functional constraints with
+                                                             the grade and without driving cells
+insertion delay        ``rrd_top.insertion.txt``             clock arrival at the registers of each clock
+                                                             at each corner
+grade set-up script    ``scripts/grade_setup.tcl``           rebuilds the long-life grade (end-of-life
+                                                             derate, transition limits, trunk rule) from the
+                                                             installed kit, so that the chip is timed to the
+                                                             same grade
+pin order              Ornans-RRD pin order                  generated from the final DEF by
+                                                             ``scripts/pin_order.py``. ``make views``
+                                                             generates it again and fails when the committed
+                                                             document differs.
+=====================  ====================================  ================================================
 
-The timing models leave out the driving cells of the constraints because
-the model would otherwise count the driver of the clock port into every
-arc. The chip's own drivers are timed at the chip level. The platform
-gives one set of extraction rules, so the three SPEF files hold the same
-parasitics and differ only in the corner that reads them.
+The check also fails when a view is missing or empty, when the abstract or
+a timing model lacks a port of the netlist or has one more, when a signal
+pin of the abstract has no antenna figures (gate area on an input,
+diffusion area on an output), and when a constraints file sources a file
+or names a path into the sign-off installation or the build folder.
 
-Until the routing stages write their database, the views have been made
-from the placed database (``VIEWS_DB``), with parasitics estimated from
-the placement in place of the SPEF.
+The abstract leaves out the antenna figures of the 47 inputs that reach no
+cell (unused bits of ``rd_desc``, ``apb_paddr``, ``apb_pwdata`` and
+``iu_data``, and ``apb_penable``). They are added from the database, with
+a gate and diffusion area of 0 and the pin's own metal.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Each model states the mean clock arrival at the registers in its
+``comment`` attribute. The arrivals count from an ideal edge at the clock
+pin, like the model's arcs, so the chip's own clock driver comes on top.
+The flow, which drives ``clk`` through the ``sg13g2_buf_4`` of the
+constraints, reads a mean of 2.333 ns at the slow corner.
+
+======  ==============================  ==============================
+corner  ``clk`` (core_clk), ns          ``pclk`` (apb_clk), ns
+        mean (least to most)            mean (least to most)
+======  ==============================  ==============================
+slow    2.086 (1.734 to 2.434)          0.332 (0.329 to 0.334)
+typ     1.287 (1.079 to 1.524)          0.201 (0.199 to 0.203)
+fast    0.889 (0.751 to 1.068)          0.137 (0.135 to 0.139)
+======  ==============================  ==============================
+
+Timing model and derates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup and hold checks of a model hold the grade's derates. Its clock
+to output arcs hold none, like the delay arcs of any cell, so the chip
+must derate the block's instance with the grade (late cell delay 1.113 at
+the slow corner and 1.05 at the others, early 0.95), which the grade
+set-up script gives. The path exceptions between ``core_clk`` and
+``apb_clk`` do not reach the model, which can only make it tighter.
+
+Each model is compared with the flat block at its corner. Both are timed
+under the model's constraints with every port delay set to 0 against the
+port's clock, the flat block with its netlist and the corner's SPEF, and
+the model in a wrapper with the same clocks, uncertainty, case analysis,
+loads and derates. For every input the setup and hold slack from the
+port are compared, and for every output the setup and hold slack to the
+port, which give the clock to output time, late and early. A model slack
+may lie at most 5 ps above the flat block's and at most 50 ps below it.
+
+- Above, the model would be optimistic. Only rounding in the tables can
+  put it there, and we measured at most 0.1 ps.
+- Below, the model is pessimistic. At the slow corner the chip derates a
+  whole clock to output arc by the cell derate of 1.113, while the flat
+  block derates the wire part by the net derate of 1.05, so the model
+  reads later. The limit of 50 ps covers the longest output wires. At
+  the typical and fast corners both derates are 1.05.
+
+=======  =========================  =========================  ==============  ========
+corner   setup, most below          hold, most below           most above      slacks
+=======  =========================  =========================  ==============  ========
+slow     35.8 ps, ``hs_tdata[57]``  3.7 ps, ``hs_tdata[119]``  0.0 ps          1,776
+typ      3.5 ps, ``mt_req[52]``     2.6 ps, ``hs_tdata[126]``  0.0 ps          1,776
+fast     1.7 ps, ``bm_araddr[0]``   1.6 ps, ``hs_tdata[125]``  0.1 ps          1,776
+=======  =========================  =========================  ==============  ========
+
+The figures are those of run clean-4. Ports without a timed path in the
+function mode (the inputs that reach no cell and the outputs driven by tie
+cells, such as ``bm_arlen``) must have none in the model either. The
+clock, reset and mode ports have no port delay and are not compared.
