@@ -35,6 +35,9 @@ VIEWS_GDS_EMPTY = TopMetal2
 
 .PHONY: views views-check pin-order
 
+# The stitch stage writes the chain list beside its database.
+$(VIEWS_SCAN_CHAINS): $(FLOW_DIR)/5_scan_stitch.odb ;
+
 views: $(VIEWS_DB) $(VIEWS_DEF) $(VIEWS_GDS) $(VIEWS_SCAN_CHAINS) $(GRADE_DIR)/grade.tcl
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
