@@ -249,8 +249,8 @@ SPEF                   ``rrd_top.slow.spef``,                one extraction of t
                        ``rrd_top.fast.spef``                 with the capacitance scaled by 1.12, 1.0 and
                                                              0.88
 Liberty timing model   ``rrd_top.slow.lib``,                 one cell of the function mode for each corner,
-                       ``rrd_top.typ.lib``,                  written in a session that loads only that
-                       ``rrd_top.fast.lib``                  corner, from the functional constraints with
+                       ``rrd_top.typ.lib``,                  written with only that corner's libraries
+                       ``rrd_top.fast.lib``                  loaded, from the functional constraints with
                                                              the grade and without driving cells
 insertion delay        ``rrd_top.insertion.txt``             clock arrival at the registers of each clock
                                                              at each corner
