@@ -156,8 +156,8 @@ Own checks
   cycles.
 - four-state reset simulation: XSIM PASS on the RTL and on the layout
   netlist.
-- equivalence of the ECO netlist (``make equiv-routed``): eqcheck exit 0,
-  no difference found.
+- equivalence of the ECO netlist (``make equiv-routed``): the
+  equivalence checker ended with exit 0 and found no difference.
 - route check at the ECO stage: PASS with signoff/pending, setup -0.145 ns
   slow listed.
 - trunk audit: FAIL, 18,740 faults in 932 of 1,912 trunk nets: 16,106
