@@ -79,7 +79,7 @@ coverage       pass      3 of 3
 mutants        pass      2 of 2; survivors 6 and 7 as in the mutant record
 equiv          pass      6 of 6, with ``scan_en`` at 0
 rtl            pass      7 of 7; 46 of 73,142 compare points rest on 20,000
-                         random cycles, not on a proof (its note)
+                         random cycles, not on a proof (its note; see below)
 gatesim        pass      24 of 24 on the layout netlist
 crossings      pass      7 of 7
 structure      pass      7 of 7
@@ -148,6 +148,65 @@ a chain. ``make xsim``: XSIM PASS on the RTL and on the layout netlist, no
 control output unknown after reset.
 
 As the trunk audit failed, ``make signoff`` exited with status 2.
+
+Compare points left to random cycles
+------------------------------------
+
+Sign-off's rtl check compares the final netlist with the RTL at 73,142
+points: 365 outputs, the next state, clock and reset of 23,123 registers,
+and 3,408 SRAM inputs, with ``scan_en`` at 0. In clean-4 it proved all
+but 46 register next states, which its note leaves on 64 random runs of
+20,000 cycles (0 differences). points.txt in the check's folder lists
+the 46 as undecided registers:
+
+==============================================  ======  ==========================================
+registers                                       points  logic in front of them
+==============================================  ======  ==========================================
+``u_splice.media_term[15:0]``                   16      CRC-16 data term of a 128-bit media beat,
+                                                        each bit an XOR of fixed bits of the beat
+``u_splice.buffer_term[15:0]``                  16      the same for a buffer beat
+``u_index.encoded[50]``, ``[52]``, ``[53]``,    4       check bits 2, 4, 5 and 6 of the Hsiao code
+``[54]``                                                of an index entry, XORs of 24 or 25 data
+                                                        bits
+``u_lookup.stage5_slot[3][2]``, ``[3]``,        5       slot bits of way 3 after the SEC-DED
+``[7]``, ``[8]``, ``[9]``                               syndrome and correction
+``u_landing.open_count[4:0]``                   5       count of open landing entries, a sum of 32
+                                                        bits
+==============================================  ======  ==========================================
+
+The check's last proof step, as its log gives the command line, sweeps
+the remaining comparison for equal internal nodes and then calls the SAT
+solver on each open point, both with a conflict limit of 3,000 (``&fraig
+-x -C 3000; &sat -a -z -C 3000``). Its case file holds no
+counterexample, so the 46 points were neither proved nor disproved:
+the solver stopped at its limit. Every one of them sits behind a wide
+XOR tree or a sum, which synthesis is free to build in another shape
+than the RTL's. We read this as the usual reason that a sweep finds few
+equal nodes inside such logic and leaves the whole cone to the solver.
+Nothing in the report or the log names a difference.
+
+The points are closed by proof through the synthesized netlist:
+
+===========================  ================  ===================================  ==============
+comparison                   check             points                               result
+===========================  ================  ===================================  ==============
+final netlist, RTL           sign-off ``rtl``  73,142                               73,096 proved,
+                                                                                    46 on random
+                                                                                    cycles
+final netlist, synthesized   sign-off          365 outputs, 23,127 registers,       all proved
+netlist                      ``equiv``         3,408 SRAM inputs
+synthesized netlist, RTL     ``make equiv``    every output, register input and     proved, exit 0
+                                               SRAM pin, registers free
+===========================  ================  ===================================  ==============
+
+``make equiv`` was run for this record at four threads on the
+synthesized netlist and synthesis stages of clean-4, copied into a build
+folder of commit 5eaa1b9, whose RTL is that of f6861bc. The equivalence
+checker proved the netlist equal to the RTL in about 20 s. The two proofs
+together take the final netlist to the RTL without random cycles, in
+function mode only, as both sign-off checks hold ``scan_en`` at 0. The
+rtl check's own figure stays at 46 points on random cycles, because its
+solver limit is not set by the project.
 
 What changed from clean-2
 -------------------------
