@@ -71,9 +71,9 @@ wrapper                  contents
                          ``test_mode``
 =======================  ==========================================================
 
-``TRACKER_ENTRIES`` in ``rrd_pkg`` sets the size of the block. We plan 96
-entries, and 32 to 128 are allowed after trial synthesis. It is written
-*T* below.
+``TRACKER_ENTRIES`` in ``rrd_pkg`` sets the size of the block. We planned
+96 entries, and 32 to 128 are allowed after trial synthesis. The RTL has
+96 (section *Size*). It is written *T* below.
 
 Lookup pipeline
 ---------------
@@ -637,6 +637,103 @@ aim costs about 0.4% in area. Wide carry chains (the 32-bit counters and
 the 37-bit unit address of the intake) are therefore split into pieces
 with their carries taken from the pieces below.
 
+Size
+----
+
+The first plan estimated about 95,000 instances and 1.7 mm\ :sup:`2` of
+standard cells, most of it about 15,000 scan flops at 63.5 um\ :sup:`2`.
+The routed layout of run clean-4 is larger, and its figures are the size
+of the block from here on:
+
+==================================  ======================  =============================
+figure                              first plan (estimate)   clean-4
+==================================  ======================  =============================
+registers                           about 15,000            23,127
+cells after synthesis               about 93,000            76,058 and 12 SRAMs
+instances, routed, without fill     about 95,000            109,906 and 12 SRAMs
+standard-cell area, routed          1.7 mm\ :sup:`2`        2.450 mm\ :sup:`2`
+                                                            (2,449,721 um\ :sup:`2`)
+utilization of the core less SRAMs  66%                     63.8%
+==================================  ======================  =============================
+
+Clean-4 has 96 tracker entries. Tracker sizing had set 102, the value
+whose placement came nearest 95,000 instances (95,002 placed, before the
+clock tree), and the RTL went back to 96 at commit 39f2af5 when the
+review fixes added about 2,400 cells. We correct the estimate and keep
+the entries, because the entries set the media latency over which the
+delivery rate holds.
+
+The table below counts the synthesized netlist of clean-4 by unit. The
+synthesis report lists every module on its own, so each unit's clock
+gates, synchronizers and SRAM wrappers are added to it, and the SRAM
+macros are left out of the cells and the area. Counting the instances of
+the flat netlist by the unit path at the start of their names
+(``u_tracker``, ``u_index`` and so on) gives the same figures. The area
+is that of synthesis, with plain flops before the scan swap.
+
+===============  ================  ===========  ======  =========  =================
+unit             module            first plan   cells   registers  area
+                                   (instances)                     (mm\ :sup:`2`)
+===============  ================  ===========  ======  =========  =================
+intake           rrd_intake        2,000        1,041   193        0.017
+index            rrd_index         2,000        1,102   565        0.033
+landing          rrd_landing       6,000        2,350   1,830      0.095
+lookup           rrd_lookup        8,000        5,040   1,283      0.106
+update           rrd_update        3,000        4,999   329        0.068
+tracker          rrd_tracker       45,000       33,574  11,399     0.781
+request          rrd_request       1,000        1,058   228        0.019
+fetch            rrd_fetch         3,000        1,924   512        0.038
+media            rrd_media         2,000        2,431   963        0.060
+splice           rrd_splice        5,000        2,290   559        0.048
+assembly         rrd_assembly      4,000        4,639   1,907      0.117
+dma              rrd_dma           3,000        3,666   1,701      0.103
+completion       rrd_completion    4,000        7,779   1,440      0.128
+registers        rrd_regs,         5,000        1,051   214        0.018
+                 rrd_reg_cdc
+reset            rrd_reset_sync                 4       4          0.000
+synchronizers
+top level        rrd_top                        3,110   0          0.031
+total                              93,000       76,058  23,127     1.663
+===============  ================  ===========  ======  =========  =================
+
+The 3,110 top-level cells have no unit path in their names. ``rrd_top``
+holds almost no logic of its own, so these are cells that synthesis
+moved across the unit boundaries, which it may do while it keeps each
+module's boundary for naming.
+
+Two things make the block larger than the estimate:
+
+- The netlist holds 23,127 registers against about 15,000, and the
+  tracker alone holds 11,399 of them (about 119 an entry, its shared
+  registers included). After the scan swap the registers take 1.469
+  mm\ :sup:`2`, against the 0.95 mm\ :sup:`2` planned for them. The
+  units together have fewer cells than planned (76,058 against 93,000).
+- The layout adds 33,848 instances to the synthesized netlist, against
+  the 5,500 planned for scan, tree, repair and port buffers.
+
+=======================  ===========  ===========  ===================
+class                    synthesized  routed       routed area
+                                      (clean-4)    (mm\ :sup:`2`)
+=======================  ===========  ===========  ===================
+registers                23,127       23,127       1.469
+logic                    38,328       38,328       0.421
+buffers and inverters    14,337       35,153       0.311
+clock tree               0            5,781        0.125
+clock gates              208          2,630        0.081
+hold cells               0            2,595        0.026
+tie cells                58           2,292        0.017
+total                    76,058       109,906      2.450
+=======================  ===========  ===========  ===================
+
+Most of the 20,816 added buffers and inverters come in at placement
+(repair, port buffers and fanout trees), the rest with repair after the
+clock tree and 78 after global routing. The clock tree stage copies the
+208 clock gates into 2,630 (section *Clock structure*). Repair split the
+tie cells that held too many pins. The cell area grows at each stage of
+clean-4: 1.664 mm\ :sup:`2` at the floorplan, 2.000 after the scan swap,
+2.202 after detailed placement, 2.431 after the clock tree, 2.445 after
+global routing and 2.450 after the ECO stage.
+
 Floorplan
 ---------
 
@@ -958,9 +1055,10 @@ figure is entered with the name of the run that made it.
 =================================  ======================  =====================  ==========
 figure                             estimate                measured               run
 =================================  ======================  =====================  ==========
-instances after synthesis          about 95,000            76,070                 dirty-1
-cell area                          1.7 mm\ :sup:`2`        2.45 mm2 routed        clean-3
-flops                              about 15,000            23,127                 dirty-1
+instances, routed                  about 95,000            109,906 and 12 SRAMs   clean-4
+cells after synthesis              about 93,000            76,058 and 12 SRAMs    clean-4
+cell area                          1.7 mm\ :sup:`2`        2.450 mm2 routed       clean-4
+flops                              about 15,000            23,127                 clean-4
 die outline at RTL freeze          2,878 x 2,060 um        2,880.48 x 2,075.22    clean-1
                                                            um
 utilization, column / bands /      72% / 56% / 66%         78 / 33-49 / 64        clean-3
