@@ -1,45 +1,108 @@
 Ornans-RRD integration notes
 ============================
 
-Ornans-RRD is delivered as one flat hard block on IHP SG13G2. It uses
-Metal1 to TopMetal1 and draws nothing on TopMetal2, which is left to the
-chip. The die is currently 2,880.48 x 2,075.22 um, and the outline is
-fixed at RTL freeze from the measured cell area (Ornans-RRD plan, section
-*Floorplan*). The ports, their encodings and the register map are in the
-interface note (Ornans-RRD interface).
+Ornans-RRD is delivered as one flat hard block on IHP SG13G2, with twelve
+512x64 SRAMs inside. It uses Metal1 to TopMetal1 and draws nothing on
+TopMetal2, which is left to the chip. The ports, their encodings and the
+register map are in the interface note (Ornans-RRD interface). Figures
+below come from run clean-4, the signed-off layout, unless a row names
+another run.
+
+Outline and keep-outs
+---------------------
+
+The outline was fixed at RTL freeze. Positions below are for the block
+in orientation R0, in um from the die's south-west corner.
+
+==========================  ================================================
+item                        size
+==========================  ================================================
+die                         2,880.48 x 2,075.22 um (5.978 mm\ :sup:`2`)
+core                        35.04 um inside the die at the west and east
+                            edges, 34.02 um at the south and north edges
+                            (2,810.40 x 2,007.18 um)
+SRAMs                       six rows of two at the east core edge, x =
+                            1,228.48 to 2,845.44 um, the first and last
+                            rows at the south and north core edges
+==========================  ================================================
+
+The chip must respect these keep-outs:
+
+- No chip cell and no chip wire on Metal1 to TopMetal1, with their vias,
+  inside the die outline. The block's abstract blocks every one of those
+  layers over the whole die.
+- Chip wires reach a pin only from outside the outline, on the pin's own
+  layer and at its position (next section).
+- TopMetal2 is free over the whole block, for the chip's own supply straps
+  and signals. The chip's supply straps over the block must keep the pitch
+  that the IR figures assume (section *Power*).
+- Metal fill over the block is the chip's (section *Metal density and
+  fill*).
+
+The block's cell rows and SRAMs stay at least 34.02 um inside the die, and
+only pin wires cross that margin.
 
 Edges and pins
 --------------
 
 Every functional port name starts with the prefix of its interface, and
 each prefix has one edge. The SRAM rows reach the north, south and east
-core edges, so the pins are kept off the parts of those edges that lie
-over the macros.
+core edges, so pins sit only on the parts of those edges that face logic.
+The spans below are the pin centres in the final DEF of clean-4.
 
-=====  =====================================  =====  =============================
-edge   prefixes                               pins   where, from the die's south-west
-                                                     corner
-=====  =====================================  =====  =============================
-west   ``rd_``, ``cpl_``, ``hs_``, ``clk``,   302    y = 34 to 2,041 um, ``clk``
-       ``rst_n``                                     at mid-height on Metal5
-north  ``bm_``, ``mt_``                       268    x = 35 to 1,228 um
-south  ``iu_``, ``apb_``, ``pclk``,           225    x = 35 to 1,228 um, ``pclk``
-       ``presetn``, test ports                       at x = 632 um on Metal4
-east   ``mr_``                                157    y = 898 to 1,178 and 1,568 to
-                                                     1,848 um
-=====  =====================================  =====  =============================
+=====  =====================================  =====  =======  =========================================
+edge   prefixes                               pins   layer    span
+=====  =====================================  =====  =======  =========================================
+west   ``rd_``, ``cpl_``, ``hs_``, ``clk``,   302    Metal3   y = 34.44 to 2,041.20 um
+       ``rst_n``
+north  ``bm_``, ``mt_``                       268    Metal2   x = 462.72 to 1,227.84 um
+south  ``iu_``, ``apb_``, ``pclk``,           237    Metal2   x = 35.52 to 1,227.84 um
+       ``presetn``, test ports
+east   ``mr_``                                158    Metal3   y = 1,021.44 to 1,176.84 um and
+                                                              1,568.28 to 1,785.84 um
+=====  =====================================  =====  =======  =========================================
 
-Signal pins are on Metal3 on the west and east edges and on Metal2 on the
-north and south edges. The east pins are shared out over the two windows,
-at the ends of the bands that hold the assembly banks, in the order of
-their names, north first.
+``clk`` is on Metal5 at y = 1,037.82 um on the west edge, and ``pclk`` on
+Metal4 at x = 631.68 um on the south edge. ``rst_n`` is at y = 442.68 um on
+the west edge and ``presetn`` at x = 559.68 um on the south edge. The east
+pins are shared out over two windows, at the ends of the bands that hold
+the assembly banks.
 
-Pin order
-~~~~~~~~~
+Every pin, with its edge, layer and position, is listed in the pin-order
+document (doc/pin_order.rst), which is generated from the routed layout.
 
-The pin-order table, with each pin's edge, layer and position, is
-generated from the layout. It is added here from the first routed
-database and is not yet available.
+Power
+-----
+
+The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``, which run
+north to south over the whole core height. There are 56 straps of each net,
+4 um wide. ``VDD`` straps are centred at x = 47.04 um and every 50 um after
+it, up to 2,797.04 um, and ``VSS`` straps 25 um east of them, from 72.04 to
+2,822.04 um. The SRAM supplies (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are
+joined to ``VDD`` and ``VSS`` inside the block.
+
+The chip feeds the straps from TopMetal2 straps that run east to west
+across them, one of each net every 100 um. The ``VDD`` straps are centred
+at y = 84.02 um and every 100 um after it, up to 1,984.02 um, and the
+``VSS`` straps at 134.02 to 2,034.02 um. The chip places a via stack at
+every crossing of a TopMetal2 strap with a TopMetal1 strap of the same
+net, which gives 1,120 feed points on each net. The block's IR analysis
+takes its sources at exactly those points (scripts/power_sources.tcl
+writes them from the final DEF). A coarser pitch raises the block's drop,
+and the chip must then analyse the block again with its own feed points.
+
+The specification allows a static drop of 3% per rail, and the drops of
+the chip and the block add, so the chip's own drop from its pads to the
+feed points must stay within what the block leaves. The block's figures
+come from sign-off's static analysis at 1.2 V, with the power of the
+workload run at the typical corner (100.9 mW).
+
+=====  ===================  ==================  ==========================
+rail   limit, 3% of 1.2 V   block, clean-4      left to the chip
+=====  ===================  ==================  ==========================
+VDD    36.0 mV              1.78 mV (0.15%)     34.2 mV (2.85%)
+VSS    36.0 mV              1.12 mV (0.09%)     34.9 mV (2.91%)
+=====  ===================  ==================  ==========================
 
 Clocks
 ------
@@ -60,12 +123,26 @@ The block synchronizes everything that crosses between ``clk`` and
 ``pclk`` itself. No chip-level timing relation between the two clocks is
 needed.
 
-Port budgets count from the mean clock arrival at the block's registers.
-The chip must balance its partners' clocks to that arrival, which the
-timing model gives as the block's clock insertion delay. An input budget
-is the time after the clock edge that the chip may take to bring the
-signal to the pin. An output budget is the time before the next edge that
-the chip needs from the pin to its own register.
+The insertion delay is the mean arrival of the clock at the block's
+register clock pins, from the clock port. Until the timing models state
+it, the figures below are taken from the sign-off timing reports of
+clean-4 (function mode, the shift mode reads the same). The spread is that
+of the 23,068 core registers, and the port registers stay within 0.294 ns
+of the mean at the slow corner.
+
+==================  =====================  ==================  =====================
+corner              ``clk`` insertion      ``clk`` spread      ``pclk`` insertion
+==================  =====================  ==================  =====================
+slow, 1.08 V, 125C  2.114 ns               1.802 to 2.438 ns   0.382 ns
+typical, 1.20 V,    1.335 ns               1.146 to 1.561 ns   0.231 ns
+25C
+fast, 1.32 V, -40C  0.922 ns               0.785 to 1.092 ns   0.153 ns
+==================  =====================  ==================  =====================
+
+Port budgets count from that mean arrival. An input budget is the time
+after the clock edge that the chip may take to bring the signal to the
+pin. An output budget is the time before the next edge that the chip
+needs from the pin to its own register.
 
 =====================  =====  ===========  ============  =============
 prefixes               edge   clock        input (ns)    output (ns)
@@ -79,6 +156,16 @@ prefixes               edge   clock        input (ns)    output (ns)
 every port, shift      any    tester       10.0          10.0
 =====================  =====  ===========  ============  =============
 
+The chip must balance the clocks of the block's partners to the block's
+mean arrival. In its clock tree the chip treats ``clk`` and ``pclk`` as
+sinks with the insertion delay of the table at each corner, so that a
+partner's registers are clocked when the block's registers are on
+average. A partner register whose clock arrives *d* later than that mean
+takes *d* from the input budget of a path into the block and needs *d* of
+minimum delay on a path out of it. One whose clock arrives *d* earlier
+needs *d* of minimum delay on a path into the block and takes *d* from the
+output budget.
+
 Minimum delays are 0 ns. The block is timed with an ``sg13g2_buf_4``
 driving every input and 10 fF on every output, and the chip's drivers and
 loads must be no weaker and no heavier. ``mr_`` has the largest budget
@@ -89,7 +176,8 @@ Resets
 ------
 
 Both resets are active low, assert asynchronously and are released through
-a two-flop synchronizer inside the block.
+a two-flop synchronizer inside the block, so their release need not be
+timed to a clock.
 
 - ``rst_n`` is the reset of the whole core clock domain of the controller.
   The command front end, write path, buffer manager, flash read path and
@@ -97,20 +185,38 @@ a two-flop synchronizer inside the block.
   or media tag of a core-domain link survives a reset of the block.
 - ``presetn`` is the reset of the APB domain.
 
-A reset of one domain alone is therefore the core domain together with
-those partners while APB runs, or the APB domain alone while the core
-runs. Either reset may be asserted at any time, and either may be released
-first when both are asserted.
+==============  ======================================================================
+reset           effect
+==============  ======================================================================
+``rst_n``       Every core-domain flop clears at once. The core ports accept nothing
+alone           and every core valid and ready output is low. APB keeps running.
+                A core-domain register access that starts in the reset completes
+                at once with ``apb_pslverr``. One open at the fall ends by the third
+                ``pclk`` edge after it, with ``apb_pslverr`` or, where the core had
+                already answered, with its data. ``ID`` answers normally. ``apb_irq``
+                falls within three ``pclk`` cycles. After release the index is
+                cleared, and ``rd_ready`` and ``iu_ready`` rise at the 515th
+                ``clk`` edge, counting the first edge that samples ``rst_n`` high
+                as the first. Core-domain registers can be read from the third
+                ``pclk`` edge after release, during the clear.
+``presetn``     The APB slave and the core half of the register crossing clear at
+alone           once, and ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are low.
+                An access in progress is abandoned. A write whose request had
+                already reached the core has taken effect, any other has not. The
+                core keeps working and its registers keep their values. Accesses
+                are served from the second ``pclk`` edge after release.
+both            Both domains clear. Either may be released first.
+==============  ======================================================================
 
-Each reset must stay low for at least 62 ns with both clocks running. That
-is three ``pclk`` cycles and eight ``clk`` cycles, and it lets the other
-domain's side of the register crossing see the reset.
+Each reset must stay low for at least 62 ns, with both clocks running.
+That is three ``pclk`` cycles and eight ``clk`` cycles, and it lets the
+other domain's side of the register crossing see the reset. No order of
+release is needed: either reset may be released first, at any time after
+the other, and no access is lost or repeated. The partners on core-domain
+links need do nothing after a core reset but wait for ready.
 
-After ``rst_n`` is released the block clears its index. ``rd_ready`` and
-``iu_ready`` rise at the 515th ``clk`` edge, counting the first edge that
-samples ``rst_n`` high as the first, and the partners need do nothing but
-wait for ready. Core-domain registers can be read over APB during the
-clear.
+With ``test_mode`` high the synchronizers are bypassed, and the tester
+drives the resets directly.
 
 Write path
 ----------
@@ -146,72 +252,123 @@ request to the last beat of its return, and the block never sends a live
 tag again, so the flash read path can key its own context by tag alone.
 The block can reuse a tag as soon as that last beat has transferred.
 
-Power
------
-
-The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``, which run
-north to south over the whole core. They are 4 um wide and alternate, each
-net repeating every 50 um, with the first ``VDD`` strap 12 um from the
-core's west edge. The SRAM array supply is joined to ``VDD`` inside the
-block.
-
-The block assumes that the chip feeds these straps from TopMetal2 straps
-that run east to west across them, one strap of each net every 100 um and
-the two nets 50 um apart, the first ``VDD`` strap 50 um and the first
-``VSS`` strap 100 um above the core's south edge (84 um and 134 um above
-the die's). The chip places a via stack at every crossing of a TopMetal2
-strap with a TopMetal1 strap of the same net. The IR analysis of the block
-takes its sources at exactly those crossings. The block's static drop
-limit is 3% per rail, measured from the crossings. The chip's own drop
-from its pads to the crossings is outside that figure and must be
-budgeted by the chip.
-
-Test ports
-----------
+Scan test
+---------
 
 ==============  ======  ====================================================
 port            width   use
 ==============  ======  ====================================================
 ``test_mode``   1       high for every scan test. It bypasses the reset
-                        synchronizers, so the tester drives ``rst_n`` and
-                        ``presetn`` directly, and turns the SRAMs off.
+                        synchronizers and turns the SRAMs off.
 ``scan_en``     1       high to shift. It is also the test enable of every
                         clock gate.
 ``scan_in``     32      chain inputs
 ``scan_out``    32      chain outputs
 ==============  ======  ====================================================
 
-In function the chip ties ``test_mode`` and ``scan_en`` low. Every flop is
-on a chain. A chain holds at most 1,000 flops and stays in one clock
-domain, so each chain is shifted by the clock port of its own domain. The
-scan netlist and its chain report give the flops of each chain in order.
-The SRAMs are not tested through the chains, and their BIST ports are tied
-off inside the block.
-
-Scan
-----
-
-The chains are stitched by location after global placement, each within
-one clock domain, and are listed in order from ``scan_in`` to ``scan_out``
-in the chain list that the stitch stage writes. The lengths below were
-measured by the scan shift simulation (``make scan-sim``) on the netlist of
-the placed and stitched database. It agrees with the chain list on every
-chain, in length and in the order of the flops.
+In function the chip ties ``test_mode`` and ``scan_en`` low. Every flop
+is on one of 32 chains, and each chain stays in one clock domain. Chain
+*n* runs from ``scan_in[n]`` to ``scan_out[n]`` and is shifted by the
+clock port of its domain. The chain list that the stitch stage writes
+(``build/flow/scan_chains.txt``) gives the flops of every chain in order.
+The lengths below are those of clean-4, and its scan shift simulation
+(``make scan-sim``) on the layout netlist agreed with the chain list on
+every chain.
 
 ==========  ========  ==============================  ======  ===============
 domain      clock     chains                          flops   flops a chain
 ==========  ========  ==============================  ======  ===============
-core        ``clk``   0 to 11, 13 to 31 (31 chains)   23,389  754 or 755
-APB         ``pclk``  12                              59      59
+core        ``clk``   0 to 15, 17 to 31 (31 chains)   23,068  744 or 745
+APB         ``pclk``  16                              59      59
 ==========  ========  ==============================  ======  ===============
 
-Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. Every chain takes
-exactly as many shift clocks as it has flops, with no lock-up latch and no
-inversion, so a flop's value reaches ``scan_out`` as shifted in. To shift,
-the tester holds ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` high
-and drives both clock ports with the 25 MHz tester clock in phase. All
-chains shift together, so the tester pads the patterns of the APB chain to
-the 755 shift clocks of the longest chain.
+To shift, the tester holds ``test_mode``, ``scan_en``, ``rst_n`` and
+``presetn`` high and drives both clock ports with the 25 MHz tester clock
+in phase. Every chain takes exactly as many shift clocks as it has flops,
+with no lock-up latch and no inversion, so a flop's value reaches
+``scan_out`` as shifted in. All chains shift together, so the tester pads
+the patterns of the APB chain to the 745 shift clocks of the longest
+chain. Shift is timed with 10 ns on every constrained port, and sign-off
+of clean-4 read +0.204 ns of setup at the slow corner and +0.048 ns of
+hold at the fast corner in that mode. The block is constrained in
+function and shift only.
+
+The SRAMs are not tested through the chains. Their BIST ports are tied
+off inside the block.
+
+Metal density and fill
+----------------------
+
+The block was not checked for metal density. The DRC deck of the sign-off
+run (clean-4, 862 rules, no marker) notes that density was not checked,
+and the block holds filler cells in its rows but no metal fill. The SRAM
+outlines hold the kit's own layout and were checked as black boxes.
+
+The chip must therefore fill the block's area at chip level, on the merged
+layout, and check density over the whole chip with the block in it. The
+die is larger than an 800 x 800 um window in both directions, so the
+windows that lie inside the block must pass on the block's metal and the
+chip's fill alone. These rules of the kit's density deck apply:
+
+===================  ===================================  =====================
+layers               rule                                 limit
+===================  ===================================  =====================
+Metal1 to Metal5     global density (M1.j to M5.j, M1.k   35% to 60%
+                     to M5.k)
+Metal1 to Metal5     with fill, any 800 x 800 um window   25% to 75%
+                     (M1Fil.h to M5Fil.h, M1Fil.k to
+                     M5Fil.k)
+TopMetal1            global density (TM1.c, TM1.d)        25% to 70%
+TopMetal2            global density (TM2.c, TM2.d)        25% to 70%
+Activ                global density (AFil.g, AFil.g1)     35% to 55%
+Activ                any 800 x 800 um window              25% to 65%
+                     (AFil.g2, AFil.g3)
+GatPoly              global density (GFil.g)              at least 15%
+===================  ===================================  =====================
+
+The block was extracted and timed without metal fill. Fill adds
+capacitance that this timing did not see, and the worst slacks of clean-4
+are +0.204 ns of setup (shift, slow corner) and +0.048 ns of hold (fast
+corner), so the chip must time the block with its fill in the
+extraction.
+
+Grade set-up
+------------
+
+The block is timed to a long-life grade on top of the kit's limits. The
+script ``scripts/grade_setup.tcl`` builds the grade from the installed kit
+(IHP SG13G2 under ``$PDK_ROOT``). It reads the standard-cell Liberty and
+the SRAM Liberty at the three corners and the technology LEF, and writes
+``build/grade``: ``grade.tcl``, which the constraints read through
+``constraints/grade.sdc``, ``trunk_ndr.tcl`` with the double-width rule
+for the clock trunks, and ``grade.txt`` with the table below. ``make``
+builds it ahead of every stage that reads the constraints, and again
+whenever the script changes. To time the block
+against another installation of the kit, the chip runs ``tclsh
+scripts/grade_setup.tcl`` with ``-lib``, ``-macro_lib``, ``-lef`` and
+``-out`` pointing at its own files.
+
+The script only tightens. It prints each value beside the kit's, and it
+fails if any value is looser than the kit's, or if the kit's Liberty
+holds OCV tables, which it does not read. From ``grade.txt`` of clean-4:
+
+===========================================  ==========  ==========
+item                                         kit         grade
+===========================================  ==========  ==========
+late cell derate, slow corner                1           1.113
+late cell derate, typical and fast           1           1.05
+late net derate                              1           1.05
+early cell and net derate                    1           0.95
+maximum transition, data nets (ns)           2.507       0.8
+maximum transition, clock nets (ns)          2.507       0.35
+trunk width on Metal4 and Metal5 (um)        0.2         0.4
+trunk spacing on Metal4 and Metal5 (um)      0.24        0.42
+===========================================  ==========  ==========
+
+The slow-corner late derate is 1.06 for end of life on top of 5% OCV. The
+early derate stays at the OCV value, so hold takes no credit for aging.
+The SRAMs keep their own, tighter pin transition limits (0.595 ns at the
+slow corner).
 
 Hand-off views
 --------------
