@@ -487,9 +487,9 @@ handshake of the register crossing:
 
 The specification's minimum for each reset is 62 ns with both clocks
 running, which is three ``pclk`` cycles and eight ``clk`` cycles and
-two and a half times the longer need above. The testbench runs every
-reset at this length, alone and together, from a random start and in
-each cycle of a register access.
+two and a half times the longer need above. Section *Verification*
+gives the runs that test this length and the reset cases that no run
+covers yet.
 
 Performance
 -----------
@@ -1045,6 +1045,144 @@ The models leave out resets and the index clear, index errors, more than
 one set, multi-unit descriptors, beats within a return and bank
 arbitration, and in the pipeline model everything after the tracker
 write. The testbench covers those.
+
+Verification
+------------
+
+The self-checking testbench drives the ports of ``rrd_top`` and checks
+every transfer against the reference model. Its runs are the plusargs of
+the bench list in design.json. Sign-off runs each of them on the RTL
+(check ``bench``) and on the synthesized and layout netlists from three
+random start states and from all ones (check ``gatesim``). The checker
+module of the testbench runs in every run: it fails an unknown core
+control output, any core valid or ready output high while ``rst_n`` is
+low, ``apb_irq`` high in an APB reset, and ``rd_ready`` or ``iu_ready``
+high within the 512 cycles of the index clear. Results are those of run
+clean-4.
+
+Function and performance:
+
+=======================================  ==============================================  ===================
+requirement                              run or check                                    clean-4
+=======================================  ==============================================  ===================
+every transfer as the reference model    every run; ``stress`` and ``stress +seed=2``    bench 12 of 12,
+gives it, with stalls on every link      with random readies, latencies, updates and     gatesim 24 of 24
+                                         reads
+one unit per 256 cycles while media      ``workload``, media latency 0.95 x *T* x 256,   ``unit_cycles``
+latency is under *T* x 256 cycles,       at least one unit in ten partly fresh; its      256.0 (limit 258),
+and the activity for power               activity feeds sign-off's power check           100.9 mW
+decision within 8 cycles of accept       ``lookup``, 24 uncontended probes of misses,    ``lookup_latency`` 8
+                                         fresh and partly fresh units
+one map unit per cycle                   ``lookup``, one all-miss descriptor of *T* - 8  ``lookup_interval``
+                                         units from an empty tracker                     1.0
+landing overlap waits, replay on a       ``landing``: overlap, every entry, two entries  pass
+write to the set, later units pass       of one unit, model sequences T1 to T3
+update rules, dropped updates, release   ``landing``: every row of the update error      pass
+table, OPEN at the release edge          table, full release table, R1, R3, T4, T5;
+                                         ``updates``
+SEC-DED correction and index errors,     ``errors`` and ``errors +seed=2``; ``updates``  pass
+``CORRECTED``, ``INJECT``                (EVICT of a double error, ``INJECT`` race)
+guard and read errors, stray returns     ``errors``                                      pass
+and read IDs, interrupt mask,
+register map
+clearing ``UNITS`` and ``HITS`` by a     no run (coverage misses these four lines of     open
+write                                    ``rrd_reg_cdc``)
+media tag generation, entry reuse        ``tags``                                        pass
+during a return, tracker queues
+completions in submission order per      ``lookup``: a descriptor joins each queue at    pass
+queue                                    every offset around the last completion; the
+                                         model's order in every run
+host stream wait bound of 8 units        ``slow_host``, being added to the bench list    not run
+=======================================  ==============================================  ===================
+
+Resets, each case of the specification. A minimum-length reset is 62 ns.
+
+=======================================  ==============================================  ===================
+case                                     run                                             clean-4
+=======================================  ==============================================  ===================
+core reset alone, in mid-traffic         ``core_reset``: minimum-length ``rst_n`` while  pass
+                                         the host stream, media returns, buffer reads
+                                         and updates all move, APB running; no unit
+                                         from before the reset hits after it
+APB reset alone, in mid-traffic          ``apb_reset``: minimum-length ``presetn``       pass
+                                         during register accesses, core traffic
+                                         running; core registers keep their values
+access in the first cycle after the      ``core_reset``: a descriptor, an OPEN, a stray  pass
+core reset                               media beat, stray read data and a ``STATUS``
+                                         read offered in the cycle after ``rst_n``
+                                         rises, every core ready input high
+access in the first cycle after the      ``apb_reset``: a read right after ``presetn``   pass
+APB reset                                rises, at every point of the sweep
+minimum length, alone                    ``core_reset`` (also once at 62 to 82 ns),      pass
+                                         ``apb_reset``
+minimum length, together                 ``both_reset``: both at a random point of busy  pass
+                                         traffic, released in either order up to 40 ns
+                                         apart
+from a random start state, together      ``both_reset`` powers up at minimum length;     pass
+                                         ``gatesim`` starts every run on both netlists
+                                         from three random states and all ones
+from a random start state, alone         no run: every run powers up with both resets,   open
+                                         and a lone reset starts from the state that
+                                         traffic leaves
+in each cycle of a transfer between      ``core_reset``: ``rst_n`` at every 3.7 ns       reads pass,
+the clocks, core alone                   point of a core-register read; no sweep over a  writes open
+                                         write
+in each cycle of a transfer between      ``apb_reset``: ``presetn`` at every 2.3 ns      pass
+the clocks, APB alone                    point of register writes and reads
+in each cycle of a transfer between      no run: ``both_reset`` asserts both once, at a  open
+the clocks, together                     random point
+reset bypass in ``test_mode``            ``core_reset``, test mode phase                 pass
+no control output unknown after reset    four-state reset simulation (``make xsim``) on  XSIM PASS
+                                         the RTL and the layout netlist
+=======================================  ==============================================  ===================
+
+A sweep step under the 7.692 ns ``clk`` period and the 20 ns ``pclk``
+period puts the reset in every cycle of both clocks during the access.
+
+Sign-off and the project's own checks:
+
+=======================================  ==============================================  ===================
+check                                    what it covers                                  clean-4
+=======================================  ==============================================  ===================
+``bench``                                the bench list on the RTL, with the three       16 of 16
+                                         figures against their limits
+``gatesim``                              the bench list on the synthesized and layout    24 of 24
+                                         netlists from random states
+``coverage``                             lines and branches of the RTL                   99.65%, 99.55%
+``mutants``                              30 mutants and 20 control mutants               28 of 30, 20 of 20
+                                                                                         (survivors 6, 7)
+``equiv``                                the layout netlist against the synthesized      6 of 6
+                                         one, register by register, ``scan_en`` at 0
+``rtl``                                  the layout netlist against the RTL              7 of 7, 46 points on
+                                                                                         random cycles
+``crossings``                            every crossing in function mode, by structure   7 of 7
+``slack``, ``clocks``, ``electrical``,   setup, hold, recovery, removal and port         42 of 42, 16 of 16,
+``corners``                              budgets in function and shift at the slow,      19 of 19, 12 of 12
+                                         typical and fast corners with extracted
+                                         parasitics and the grade; port register skew,
+                                         clock pin slew, transition, load, fanout
+scan shift simulation                    ``make scan-sim``: every chain of the layout    SCAN SHIFT PASS,
+                                         netlist, with ``test_mode`` and ``scan_en`` at  32 chains
+                                         1 and both clocks at 25 MHz
+four-state reset simulation              ``make xsim``: no control output unknown after  XSIM PASS
+                                         reset, on the RTL and the layout netlist
+=======================================  ==============================================  ===================
+
+- The two surviving mutants are a term of ``multiple_hits`` in the lookup
+  and ``fresh_head_select`` in the tracker left without reset. Their run
+  record (Surviving mutants of the c115c1d draw) finds both equivalent at
+  the ports.
+- The 46 points that the rtl check leaves to random cycles are proved
+  through the synthesized netlist (Whole sign-off runs clean-3 and
+  clean-4, section *Compare points left to random cycles*).
+- The crossings check judges structure only, and leaves pulse widths,
+  data stability and reset-domain crossings to the bench. The bench
+  exercises them at the register crossing, ``apb_irq`` and in the reset
+  sweeps above, and no other check judges them.
+- The protocol models (``make model``) check the ordering rules outside
+  sign-off, and their counterexamples T1 to T5 are sequences of the
+  ``landing`` run. No timing across a hierarchy is needed, because the
+  block is flat.
 
 Estimates and measured figures
 ------------------------------
