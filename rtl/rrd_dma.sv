@@ -50,54 +50,79 @@ module rrd_dma
   } beat_meta_t;
 
   // NEXT UNIT
-  // The next complete unit is chosen a cycle ahead, in turn after the slot
-  // streamed last. Banks whose other slot is filling are avoided, because the
-  // splice goes first at the bank. Best is a unit beside one that is complete
-  // and not started, since that slot will not be written while this one is
-  // read. A slot beside a free one, or beside the unit being streamed now
-  // (which frees soon), may be taken by a new unit.
-  logic [ASM_SLOTS-1:0]      waiting;
-  logic [ASM_SLOTS-1:0]      eligible;
-  logic [ASM_SLOTS-1:0]      beside_waiting;
-  logic [ASM_SLOTS-1:0]      beside_quiet;
-  logic [ASM_SLOTS-1:0]      offered;
-  logic [ASM_SLOTS-1:0]      after_last;
-  logic [ASM_SLOTS-1:0]      candidates;
-  logic [ASM_SLOTS-1:0]      pick;
-  logic [ASM_SLOT_WIDTH-1:0] pick_index;
-  logic                      next_valid;
-  logic [ASM_SLOT_WIDTH-1:0] next_slot;
-  logic [ASM_SLOT_WIDTH-1:0] last_streamed;
-  logic                      unit_load;
-  logic [ASM_SLOTS-1:0]      load_select;
+  // Complete units are served oldest first, and the next one is chosen a cycle
+  // ahead. The splice goes first at a bank, so while the other slot of the
+  // oldest unit's bank is filling, a unit of another bank may go ahead of it:
+  // best one beside a complete unit that is not started, then one beside a
+  // slot that is not filling, oldest first within each. A unit that has been
+  // passed once by a younger unit is due, and goes next whatever its bank, so
+  // a complete unit waits for at most the other seven slots and one younger
+  // unit.
+  logic [ASM_SLOTS-1:0]                waiting;
+  logic [ASM_SLOTS-1:0]                queued;          // waiting, a cycle later
+  logic [ASM_SLOTS-1:0]                arriving;
+  logic [ASM_SLOTS-1:0][ASM_SLOTS-1:0] ahead;           // queued slots that completed earlier
+  logic [ASM_SLOTS-1:0]                passed;          // a younger unit was loaded first
+  logic [ASM_SLOTS-1:0]                overtaken;       // older slots passed by this load
+  logic [ASM_SLOTS-1:0]                eligible;
+  logic [ASM_SLOTS-1:0]                beside_waiting;
+  logic [ASM_SLOTS-1:0]                beside_quiet;
+  logic [ASM_SLOTS-1:0]                offered;
+  logic [ASM_SLOTS-1:0]                oldest;
+  logic [ASM_SLOTS-1:0]                oldest_offered;
+  logic                                oldest_first;
+  logic [ASM_SLOTS-1:0]                pick;
+  logic [ASM_SLOT_WIDTH-1:0]           pick_index;
+  logic                                next_valid;
+  logic [ASM_SLOT_WIDTH-1:0]           next_slot;
+  logic                                unit_load;
+  logic [ASM_SLOTS-1:0]                load_select;
 
   assign waiting     = slot_complete & ~started;
+  assign arriving    = waiting & ~queued;
   assign load_select = unit_load ? (ASM_SLOTS'(1) << next_slot) : '0;
-  assign eligible    = waiting & ~load_select;
+  assign overtaken   = unit_load ? ahead[next_slot] : '0;
+  assign eligible    = queued & ~load_select;
 
   for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_preference
     assign beside_waiting[k] = eligible[k] && waiting[k ^ 1] && !load_select[k ^ 1];
     assign beside_quiet[k]   = eligible[k] && !slot_filling[k ^ 1];
+    assign oldest[k]         = eligible[k] && (ahead[k] & eligible) == '0;
+    assign oldest_offered[k] = offered[k] && (ahead[k] & offered) == '0;
   end
 
-  assign offered    = (beside_waiting != '0) ? beside_waiting : (beside_quiet != '0) ? beside_quiet : eligible;
-  assign after_last = offered & ~((ASM_SLOTS'(2) << last_streamed) - ASM_SLOTS'(1));
-  assign candidates = (after_last != '0) ? after_last : offered;
-  assign pick       = candidates & ~(candidates - ASM_SLOTS'(1));
-  assign pick_index = {|pick[7:4], |{pick[7:6], pick[3:2]}, |{pick[7], pick[5], pick[3], pick[1]}};
+  assign offered      = (beside_waiting != '0) ? beside_waiting : (beside_quiet != '0) ? beside_quiet : eligible;
+  assign oldest_first = (oldest & (passed | beside_quiet)) != '0;
+  assign pick         = oldest_first ? oldest : oldest_offered;
+  assign pick_index   = {|pick[7:4], |{pick[7:6], pick[3:2]}, |{pick[7], pick[5], pick[3], pick[1]}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      started       <= '0;
-      next_valid    <= 1'b0;
-      next_slot     <= '0;
-      last_streamed <= '0;
+      started    <= '0;
+      queued     <= '0;
+      passed     <= '0;
+      next_valid <= 1'b0;
+      next_slot  <= '0;
     end else begin
       started    <= (started & slot_valid) | load_select;
+      queued     <= waiting & ~load_select;
+      passed     <= waiting & ~load_select & (passed | overtaken);
       next_valid <= eligible != '0;
       next_slot  <= pick_index;
-      if (unit_load) begin
-        last_streamed <= next_slot;
+    end
+  end
+
+  // AGE ORDER
+  // Each slot keeps the queued slots that completed before it. Slots that
+  // complete in the same cycle are ordered by slot number.
+  for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_age
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ahead[k] <= '0;
+      end else if (arriving[k]) begin
+        ahead[k] <= (queued & ~load_select) | (arriving & ((ASM_SLOTS'(1) << k) - ASM_SLOTS'(1)));
+      end else begin
+        ahead[k] <= ahead[k] & ~load_select;
       end
     end
   end
