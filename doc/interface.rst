@@ -272,10 +272,32 @@ is delivered as received.
 Host stream
 -----------
 
-A unit is streamed once every requested sector is in its assembly slot.
-Its requested sectors leave in ascending order, 32 beats each, with
-``hs_tlast`` on the last beat of the unit. Units of all queues leave in any
-order.
+A unit is ready once the last of its requested sectors has been accepted,
+that is, in the cycle in which the last beat (``mr_last`` or ``bm_rlast``)
+of the last of those sectors transfers on ``mr_`` or ``bm_r``. A ready unit
+is streamed. Its requested sectors leave in ascending order, 32 beats each,
+with ``hs_tlast`` on the last beat of the unit. A unit begins on the host
+stream in the cycle in which its first beat transfers.
+
+Ready units are served oldest first, and queues play no part in the
+order. The order on the stream is still not exactly the order of
+readiness, because a unit may be passed while the other slot of its
+assembly bank is being filled, and because a buffer sector accepted
+earlier can land later than a media sector accepted after it. The wait
+has a bound:
+
+- Between the cycle in which a unit becomes ready and the cycle in which
+  it begins on the host stream, at most 8 other units (``ASM_SLOTS``)
+  begin on the host stream. A unit that begins in the cycle in which the
+  unit becomes ready is counted.
+- At most 2,048 beats of other units transfer in that time, the rest of a
+  unit that began before it included.
+- If ``hs_tready`` is high in at least one cycle of every *N*, the unit
+  begins at most 2,049 *N* + 2,576 cycles after it becomes ready.
+
+The bound holds whatever the partners do, provided that they keep to this
+note. The cycle figure is a worst case over bank clashes and is derived
+in the plan (Ornans-RRD plan, section *Host stream order*).
 
 =========  ===================================================
 bits       ``hs_tuser`` field

@@ -220,9 +220,10 @@ the protocol models check them (section *Protocol models* below).
    generation. The slot is free again
    in the cycle after the unit's ``hs_tlast`` transfers, so its number can
    reappear on ``bm_arid`` only after that.
-7. The host stream carries units in any order, each tagged with its queue,
-   command tag and unit index. Completions leave in submission order per
-   queue.
+7. The host stream carries units oldest first, each tagged with its
+   queue, command tag and unit index, and a unit may be passed by at most
+   one younger unit (section *Host stream order*). Completions leave in
+   submission order per queue.
 
 Rule 4 is what keeps the update link from stopping behind a unit that
 waits in the landing table. Rules 5 and 6 keep an assembly slot and a
@@ -523,10 +524,75 @@ Slots 2\ *b* and 2\ *b* + 1 live in bank *b*, and each bank is single
 ported. The splice's writes have the bank first and the DMA reads behind
 a two-entry skid buffer. A new unit goes first to a bank with both slots
 free, then to a bank whose other slot is not complete, since a complete
-unit is about to be streamed. The DMA takes complete units in turn after
-the one it streamed last, preferring a bank that the splice is not
-filling, and starts the next unit on the cycle after the last read of the
-current one. A fill and a stream therefore rarely meet in one bank.
+unit is about to be streamed. The DMA takes the oldest complete unit
+unless the splice is filling the other slot of its bank, and starts the
+next unit on the cycle after the last read of the current one. A fill and
+a stream therefore rarely meet in one bank.
+
+Host stream order
+~~~~~~~~~~~~~~~~~
+
+A unit that waits for the host stream holds its assembly slot, and since
+completions leave in order per queue, it also holds every later
+completion of its queue. The DMA therefore serves complete units by age,
+with one exception for the banks, and the wait of a unit has a bound.
+
+- Each slot keeps, in a row of eight flops, the slots that became
+  complete before it and have not been started. Slots that become
+  complete in the same cycle are ordered by slot number.
+- The oldest complete unit is chosen unless the other slot of its bank is
+  filling. In that case the oldest unit of the best bank group goes
+  instead: first a unit beside a complete unit that is not started, then
+  one beside a slot that is not filling, then any.
+- A unit that has been passed by one younger unit is marked, and once the
+  oldest unit is marked it is chosen whatever its bank.
+- The choice is registered a cycle ahead, as before. The path to it is
+  about 24 gates deep and had 3.7 ns of slack at the slow corner on the
+  synthesized netlist without wires.
+
+The bound counts units that begin on the host stream (first beat
+transferred) between the cycle in which unit *U* becomes ready (its last
+sector accepted on ``mr_`` or ``bm_r``) and the first beat of *U*.
+
+- Every such unit either holds one of the other seven slots when *U*
+  becomes ready, or takes a slot later. A unit that takes a slot later
+  fills at least one sector after that, so it becomes complete after
+  *U*, and is younger. *U* is complete 6 cycles after a media sector is
+  accepted and 5 after a buffer sector, unless its last buffer beat waits
+  in the splice for its bank. Then only the media return into the other
+  slot of that bank can complete meanwhile, since the buffer path is held
+  behind that beat.
+- Younger units pass *U* at most once. The mark is monotone in age,
+  because every load that passes *U* also passes all older waiting units,
+  so after the first pass the oldest unit is marked and every later load
+  is older than *U* or is *U*.
+- Hence at most 7 units that held a slot and 1 younger unit begin first,
+  which is 8 (``ASM_SLOTS``). If a unit was already streaming when *U*
+  became ready, it holds one of the seven slots and is not counted, so
+  the count is 7.
+
+In beats, at most 8 x 256 = 2,048 beats of other units leave first, or
+255 + 7 x 256 = 2,047 with a unit already streaming. For a host that
+raises ``hs_tready`` at least once in every *N* cycles, each of these
+beats and *U*'s first beat waits at most *N* cycles once it is valid,
+which gives 2,049 *N* cycles. The stream can also be empty in the window,
+and we bound those cycles separately:
+
+- The splice writes at most 256 beats into the other slot of a bank while
+  one unit is read from it, because no unit is placed beside a unit that
+  is being streamed. At most 9 units are read in the window (8 others and
+  *U*, or one already streaming, 7 others and *U*), so bank clashes cost
+  at most 2,304 cycles.
+- *U*'s last buffer beat can wait in the splice for up to 256 cycles while
+  a media return fills the other slot of its bank.
+- From acceptance to the first beat on an idle stream takes 16 cycles for
+  a media sector and 15 for a buffer sector in simulation of the RTL.
+
+The wait is therefore at most 2,049 *N* + 2,576 cycles. With the old
+choice, in turn after the slot streamed last, a unit could be passed
+without bound, and the testbench run on a layout found a ready unit that
+waited about 75,000 cycles under a slow host (Ornans-RRD design review,
+row L1).
 
 Measured figures
 ~~~~~~~~~~~~~~~~
