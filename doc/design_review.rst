@@ -10,6 +10,8 @@ S3 are cases from a second review of the plan, each run on the design as
 it then stood before the fix. Rows F1 to F6 come from a review of the
 floorplan change that put the assembly banks in B1 and B2, opened a street
 between the SRAMs of each row and set the outline from the routed area.
+Row L1 is a fault that a testbench run on a layout found after RTL
+freeze.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +324,18 @@ between the SRAMs of each row and set the outline from the routed area.
        at most 60%, and the check allows 63% for the repair cells added
        after placement.
      - floorplan check on every placement
+   * - L1
+     - Under a slow host, a ready unit waited about 75,000 cycles for the
+       host stream in the testbench run on a layout, and every later
+       completion of its queue waited behind it. The DMA chose among
+       complete slots by bank preference and then in turn after the slot
+       streamed last, so ready slots were served in no age order and a
+       slot could be passed over without bound.
+     - high
+     - Complete units are served oldest first. The oldest may be passed
+       while the other slot of its bank is filling, but only by one
+       younger unit, so at most 8 other units begin on the host stream
+       between a unit's last sector and its first beat. The plan derives
+       the bound in units and cycles.
+     - slow_host run (``+test=slow_host``), and the workload run with
+       ``unit_cycles`` unchanged at 256.00
