@@ -14,7 +14,7 @@ module rrd_assembly
   input  logic                                  fill_valid,
   input  logic [ASM_SLOT_WIDTH-1:0]             fill_slot,
   input  unit_info_t                            fill_info,
-  input  logic [ASM_SLOTS-1:0]                  slot_streaming,
+  input  logic [ASM_SLOTS-1:0]                  slot_claimed,
 
   // slot state
   output logic [ASM_SLOTS-1:0]                  slot_valid,
@@ -148,12 +148,13 @@ module rrd_assembly
   // being streamed would stall the host stream. A new unit goes to a bank
   // with both slots free, else beside a unit still filling, else beside a
   // complete unit that the host DMA has not started (it then waits while this
-  // one fills). A slot beside a unit being streamed is not offered: the new
-  // unit waits until the stream ends, which frees the whole bank.
+  // one fills). A slot beside a unit that the host DMA claims (one being
+  // streamed, or one of the two oldest complete units) is not offered. The new
+  // unit waits until that unit has been streamed, which frees the whole bank.
   logic [ASM_SLOTS-1:0]      vacant;
   logic [ASM_SLOTS-1:0]      partner_vacant;
   logic [ASM_SLOTS-1:0]      partner_filling;
-  logic [ASM_SLOTS-1:0]      partner_streaming;
+  logic [ASM_SLOTS-1:0]      partner_claimed;
   logic [ASM_SLOTS-1:0]      empty_bank;
   logic [ASM_SLOTS-1:0]      beside_filling;
   logic [ASM_SLOTS-1:0]      beside_waiting;
@@ -166,12 +167,12 @@ module rrd_assembly
   for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_partner
     assign partner_vacant[k]    = vacant[k ^ 1];
     assign partner_filling[k]   = slot_filling[k ^ 1];
-    assign partner_streaming[k] = slot_streaming[k ^ 1];
+    assign partner_claimed[k]   = slot_claimed[k ^ 1];
   end
 
   assign empty_bank     = vacant & partner_vacant;
   assign beside_filling = vacant & partner_filling;
-  assign beside_waiting = vacant & ~partner_streaming;
+  assign beside_waiting = vacant & ~partner_claimed;
   assign choice         = (empty_bank != '0) ? empty_bank
                           : (beside_filling != '0) ? beside_filling
                           : beside_waiting;

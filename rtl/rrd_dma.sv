@@ -32,7 +32,7 @@ module rrd_dma
   output logic                       delivered_valid,
   output delivered_t                 delivered,
   output logic [ASM_SLOT_WIDTH-1:0]  delivered_slot,
-  output logic [ASM_SLOTS-1:0]       started
+  output logic [ASM_SLOTS-1:0]       slot_claimed
 );
 
   localparam int DEPTH       = 8;
@@ -58,10 +58,12 @@ module rrd_dma
   // passed once by a younger unit is due, and goes next whatever its bank, so
   // a complete unit waits for at most the other seven slots and one younger
   // unit.
+  logic [ASM_SLOTS-1:0]                started;
   logic [ASM_SLOTS-1:0]                waiting;
-  logic [ASM_SLOTS-1:0]                queued;          // waiting, a cycle later
+  logic [ASM_SLOTS-1:0]                queued;          // waiting in the cycle before
   logic [ASM_SLOTS-1:0]                arriving;
-  logic [ASM_SLOTS-1:0][ASM_SLOTS-1:0] ahead;           // queued slots that completed earlier
+  logic [ASM_SLOTS-1:0][ASM_SLOTS-1:0] ahead;           // waiting slots that completed earlier
+  logic [ASM_SLOTS-1:0][ASM_SLOTS-1:0] ahead_now;
   logic [ASM_SLOTS-1:0]                passed;          // a younger unit was loaded first
   logic [ASM_SLOTS-1:0]                overtaken;       // older slots passed by this load
   logic [ASM_SLOTS-1:0]                eligible;
@@ -70,6 +72,8 @@ module rrd_dma
   logic [ASM_SLOTS-1:0]                offered;
   logic [ASM_SLOTS-1:0]                oldest;
   logic [ASM_SLOTS-1:0]                oldest_offered;
+  logic [ASM_SLOTS-1:0]                second;
+  logic [ASM_SLOTS-1:0]                next_two;       // the two oldest complete units
   logic                                oldest_first;
   logic [ASM_SLOTS-1:0]                pick;
   logic [ASM_SLOT_WIDTH-1:0]           pick_index;
@@ -82,13 +86,14 @@ module rrd_dma
   assign arriving    = waiting & ~queued;
   assign load_select = unit_load ? (ASM_SLOTS'(1) << next_slot) : '0;
   assign overtaken   = unit_load ? ahead[next_slot] : '0;
-  assign eligible    = queued & ~load_select;
+  assign eligible    = waiting & ~load_select;
 
   for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_preference
     assign beside_waiting[k] = eligible[k] && waiting[k ^ 1] && !load_select[k ^ 1];
     assign beside_quiet[k]   = eligible[k] && !slot_filling[k ^ 1];
-    assign oldest[k]         = eligible[k] && (ahead[k] & eligible) == '0;
-    assign oldest_offered[k] = offered[k] && (ahead[k] & offered) == '0;
+    assign oldest[k]         = eligible[k] && (ahead_now[k] & eligible) == '0;
+    assign oldest_offered[k] = offered[k] && (ahead_now[k] & offered) == '0;
+    assign second[k]         = eligible[k] && !oldest[k] && (ahead_now[k] & eligible & ~oldest) == '0;
   end
 
   assign offered      = (beside_waiting != '0) ? beside_waiting : (beside_quiet != '0) ? beside_quiet : eligible;
@@ -103,26 +108,34 @@ module rrd_dma
       passed     <= '0;
       next_valid <= 1'b0;
       next_slot  <= '0;
+      next_two   <= '0;
     end else begin
       started    <= (started & slot_valid) | load_select;
       queued     <= waiting & ~load_select;
       passed     <= waiting & ~load_select & (passed | overtaken);
       next_valid <= eligible != '0;
       next_slot  <= pick_index;
+      next_two   <= oldest | second;
     end
   end
 
+  // A new unit is kept out of the bank of a unit being streamed, and also out
+  // of the banks of the two oldest complete units. Those go next, and a fill
+  // beside them would hold their reads back.
+  assign slot_claimed = started | next_two;
+
   // AGE ORDER
-  // Each slot keeps the queued slots that completed before it. Slots that
+  // Each slot keeps the waiting slots that completed before it. A slot that
+  // completes now is behind every slot already waiting, and slots that
   // complete in the same cycle are ordered by slot number.
   for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_age
+    assign ahead_now[k] = arriving[k] ? (queued | (arriving & ((ASM_SLOTS'(1) << k) - ASM_SLOTS'(1)))) : ahead[k];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         ahead[k] <= '0;
-      end else if (arriving[k]) begin
-        ahead[k] <= (queued & ~load_select) | (arriving & ((ASM_SLOTS'(1) << k) - ASM_SLOTS'(1)));
       end else begin
-        ahead[k] <= ahead[k] & ~load_select;
+        ahead[k] <= ahead_now[k] & ~load_select;
       end
     end
   end

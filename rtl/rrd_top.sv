@@ -401,7 +401,7 @@ module rrd_top
   logic [ASM_SLOTS-1:0]          slot_filling;
   logic [ASM_SLOTS-1:0][7:0]     slot_bad;
   logic [ASM_SLOTS-1:0]          slot_reading;
-  logic [ASM_SLOTS-1:0]          slot_streaming;
+  logic [ASM_SLOTS-1:0]          slot_claimed;
 
   logic                          media_beat_valid;
   logic [ASM_SLOT_WIDTH-1:0]     media_beat_slot;
@@ -628,7 +628,7 @@ module rrd_top
     .fill_valid         (fill_valid),
     .fill_slot          (fill_slot),
     .fill_info          (fill_info),
-    .slot_streaming     (slot_streaming),
+    .slot_claimed       (slot_claimed),
     .slot_valid         (slot_valid),
     .slot_info          (slot_info),
     .slot_complete      (slot_complete),
@@ -686,7 +686,7 @@ module rrd_top
     .delivered_valid (delivered_valid),
     .delivered       (delivered),
     .delivered_slot  (delivered_slot),
-    .started         (slot_streaming)
+    .slot_claimed    (slot_claimed)
   );
 
 endmodule
