@@ -524,10 +524,12 @@ Slots 2\ *b* and 2\ *b* + 1 live in bank *b*, and each bank is single
 ported. The splice's writes have the bank first and the DMA reads behind
 a two-entry skid buffer. A new unit goes first to a bank with both slots
 free, then to a bank whose other slot is not complete, since a complete
-unit is about to be streamed. The DMA takes the oldest complete unit
-unless the splice is filling the other slot of its bank, and starts the
-next unit on the cycle after the last read of the current one. A fill and
-a stream therefore rarely meet in one bank.
+unit is about to be streamed. It never goes beside a unit being streamed
+or beside one of the two oldest complete units, which are streamed next.
+The DMA takes the oldest complete unit unless the splice is filling the
+other slot of its bank, and starts the next unit on the cycle after the
+last read of the current one. A fill and a stream therefore rarely meet
+in one bank.
 
 Host stream order
 ~~~~~~~~~~~~~~~~~
@@ -546,9 +548,14 @@ with one exception for the banks, and the wait of a unit has a bound.
   one beside a slot that is not filling, then any.
 - A unit that has been passed by one younger unit is marked, and once the
   oldest unit is marked it is chosen whatever its bank.
+- The allocation does not place a new unit beside the two oldest complete
+  units, so that a marked unit seldom meets a fill in its bank. Without
+  this, the workload run gave ``unit_cycles`` of 257.26 and 256.44 with
+  seeds 2 and 3 (256.44 and 256.00 with the old choice). With it, seeds 1
+  to 6 give 256.00, except 256.03 with seed 6, as with the old choice.
 - The choice is registered a cycle ahead, as before. The path to it is
-  about 24 gates deep and had 3.7 ns of slack at the slow corner on the
-  synthesized netlist without wires.
+  about 20 gates deep and had 3.6 ns of slack at the slow corner on the
+  synthesized netlist without wires, with the grade's derate.
 
 The bound counts units that begin on the host stream (first beat
 transferred) between the cycle in which unit *U* becomes ready (its last
@@ -585,8 +592,9 @@ and we bound those cycles separately:
   at most 2,304 cycles.
 - *U*'s last buffer beat can wait in the splice for up to 256 cycles while
   a media return fills the other slot of its bank.
-- From acceptance to the first beat on an idle stream takes 16 cycles for
-  a media sector and 15 for a buffer sector in simulation of the RTL.
+- From acceptance to the first beat on an idle stream takes at most 16
+  cycles (15 for a media sector and 14 for a buffer sector in simulation
+  of the RTL).
 
 The wait is therefore at most 2,049 *N* + 2,576 cycles. With the old
 choice, in turn after the slot streamed last, a unit could be passed
