@@ -335,7 +335,9 @@ freeze.
      - Complete units are served oldest first. The oldest may be passed
        while the other slot of its bank is filling, but only by one
        younger unit, so at most 8 other units begin on the host stream
-       between a unit's last sector and its first beat. The plan derives
-       the bound in units and cycles.
+       between a unit's last sector and its first beat. No new unit is
+       placed beside the two oldest complete units, so that a unit that
+       must go next seldom meets a fill in its bank. The plan derives the
+       bound in units and cycles.
      - slow_host run (``+test=slow_host``), and the workload run with
        ``unit_cycles`` unchanged at 256.00
