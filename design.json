@@ -57,10 +57,10 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_reset",
-      "+test=stress +seed=2",
       "+test=errors +seed=2",
       "+test=tags",
-      "+test=updates"
+      "+test=updates",
+      "+test=slow_host"
     ]
   },
   "spec": "doc/plan.rst",

@@ -17,6 +17,7 @@ module rrd_tb_host (
   rrd_random stream_random = null;
   rrd_random completion_random = null;
   longint unsigned beats = 0;
+  int pattern = 0;                             // cycle within the ready pattern
 
   initial begin
     stream_random = new(10);
@@ -36,7 +37,12 @@ module rrd_tb_host (
         sb.hs_beat(hs_tdata, hs_tlast, hs_tid, hs_tuser, cycle);
       end
       if (cpl_valid && cpl_ready) sb.completion(cpl_data, cycle);
-      hs_tready <= stream_random.chance(cfg.hs_ready) && cfg.hs_beats != 0;
+      if (cfg.hs_on > 0) begin
+        hs_tready <= pattern < cfg.hs_on && cfg.hs_beats != 0;
+        pattern = (pattern + 1) % (cfg.hs_on + cfg.hs_off);
+      end else begin
+        hs_tready <= stream_random.chance(cfg.hs_ready) && cfg.hs_beats != 0;
+      end
       cpl_ready <= completion_random.chance(cfg.cpl_ready);
     end
   end

@@ -5,6 +5,10 @@ package rrd_tb_pkg;
   localparam int TRACKER_ENTRIES = rrd_pkg::TRACKER_ENTRIES;
   localparam int ERROR_LIMIT     = 20;
 
+  // Units that may begin on the host stream between the last sector of a unit arriving and
+  // the unit's own first beat, one for each assembly slot.
+  localparam int HOST_WAIT_UNITS = rrd_pkg::ASM_SLOTS;
+
   // MEDIA TAG
   localparam int MEDIA_TAG_BITS = 8;
   typedef bit [MEDIA_TAG_BITS-1:0] media_tag_t;
@@ -68,6 +72,8 @@ package rrd_tb_pkg;
 
     int hs_ready = 100;                         // percent of cycles with ready high
     int hs_beats = -1;                          // beats that the host still takes, -1 for no limit
+    int hs_on = 0;                              // ready for hs_on cycles in every hs_on + hs_off, 0 for hs_ready
+    int hs_off = 0;
     int cpl_ready = 100;
     int mt_ready = 100;
     int ar_ready = 100;
@@ -237,6 +243,8 @@ package rrd_tb_pkg;
     longint unsigned occupancy_start [$];
     longint unsigned occupancy_end [$];
     int arid_last_unit_end [8];
+    longint unsigned stream_starts [$];         // cycle of the first beat of every unit
+    int host_wait_worst;
 
     // REPORTING
     function void fail(string message);
@@ -280,6 +288,7 @@ package rrd_tb_pkg;
       corrected_low = 0;
       corrected_high = 0;
       foreach (arid_last_unit_end[i]) arid_last_unit_end[i] = 0;
+      stream_starts.delete();
     endfunction
 
     // DESCRIPTORS
@@ -479,6 +488,7 @@ package rrd_tb_pkg;
         u.requested = requested_mask(d.first, d.count, u.unit);
         u.first_beat_cycle = at;
         units[key] = u;
+        stream_starts.push_back(at);
       end
       u = units[key];
       source = decode_beat(data);
@@ -564,6 +574,7 @@ package rrd_tb_pkg;
       decision_queue_t options;
       longint unsigned request_cycle = 0;
       longint unsigned take_cycle = 0;
+      longint unsigned ready_cycle = 0;
       bit matched = 0;
       bit error_seen = 0;
       bit clean_seen = 0;
@@ -588,6 +599,7 @@ package rrd_tb_pkg;
         r.consumed = 1'b1;
         request_cycle = r.rise;
         take_cycle = r.first_beat;
+        ready_cycle = r.finish_cycle;
       end
 
       // buffer reads of the unit
@@ -606,9 +618,11 @@ package rrd_tb_pkg;
           fail($sformatf("unit %h reads the buffer at cycle %0d, before its first media beat at %0d", u.unit, r.rise,
                          take_cycle));
         if (u.media == 0 && (request_cycle == 0 || r.rise < request_cycle)) request_cycle = r.rise;
+        if (r.finish_cycle > ready_cycle) ready_cycle = r.finish_cycle;
         reads.delete(r.serial);
       end
       if (u.media == 0) take_cycle = request_cycle;
+      host_wait(u, ready_cycle);
       if (u.media != 0) media.delete(u.media_serial);
       if (id >= 0) begin
         if (first_read <= arid_last_unit_end[id])
@@ -667,6 +681,23 @@ package rrd_tb_pkg;
       if (u.media == 0) occupancy_start.push_back(take_cycle);
       d.units_done++;
       if (d.units_done == d.units) d.last_beat_cycle = at;
+    endfunction
+
+    // HOST STREAM WAIT
+    // Counts the units that began on the host stream after the last sector of this one was
+    // accepted and before its own first beat. The bound is checked with $error as well, so
+    // that it stops every simulator at the first unit that breaks it.
+    function void host_wait(rrd_unit u, longint unsigned ready_cycle);
+      int passed = 0;
+      for (int i = stream_starts.size() - 1; i >= 0 && stream_starts[i] > ready_cycle; i--)
+        if (stream_starts[i] < u.first_beat_cycle) passed++;
+      if (passed > host_wait_worst) host_wait_worst = passed;
+      if (passed > HOST_WAIT_UNITS) begin
+        string text = $sformatf("unit %h (tag %h index %0d) waited for %0d other units on the host stream, bound %0d; last sector at cycle %0d, first beat at %0d",
+                                u.unit, u.desc.tag, u.index, passed, HOST_WAIT_UNITS, ready_cycle, u.first_beat_cycle);
+        fail(text);
+        $error("%s", text);
+      end
     endfunction
 
     // COMPLETIONS

@@ -389,6 +389,7 @@
       "both_reset": test_both_reset();
       "tags":       test_tags();
       "updates":    test_updates();
+      "slow_host":  test_slow_host();
       default:      sb.fail($sformatf("unknown test %s", cfg.test));
     endcase
     final_checks();
@@ -1627,6 +1628,55 @@
     cfg.read_long = 4;
     cfg.apb_auto = 1;
     tick(30000);
+  endtask
+
+  // SLOW HOST
+  // Short reads of fresh and stale units keep 32 descriptors outstanding while the host takes
+  // a beat in one cycle of eight, then bursts of 24 beats with long gaps. Every assembly slot
+  // then holds a complete unit most of the time, and the scoreboard checks for each unit how
+  // many others began on the host stream while it was ready.
+  task automatic test_slow_host();
+    int peak;
+    int crowded;
+    int delivered;
+
+    cycle_limit = 120000;
+    stall_limit = 10000;
+    cfg.write_units = 16;
+    populate(16);
+
+    cfg.media_latency_min = 20;
+    cfg.media_latency_max = 300;
+    cfg.media_any_order = 1;
+    cfg.buffer_latency_min = 2;
+    cfg.buffer_latency_max = 12;
+    cfg.buffer_switch = 30;
+    cfg.read_auto = 1;
+    cfg.read_units_max = 1;
+    cfg.read_pool = 70;
+    cfg.read_unaligned = 100;
+    cfg.read_empty = 0;
+
+    // one beat in eight cycles
+    cfg.hs_on = 1;
+    cfg.hs_off = 7;
+    tick(25000);
+    delivered = sb.units_delivered;
+
+    // bursts with long gaps
+    cfg.hs_on = 24;
+    cfg.hs_off = 200;
+    tick(25000);
+    cfg.read_auto = 0;
+    cfg.hs_on = 0;
+
+    peak = sb.occupancy_peak(crowded);
+    $display("rrd_tb: slow host, %0d and %0d units delivered, assembly peak %0d units, worst wait %0d units",
+             delivered, sb.units_delivered - delivered, peak, sb.host_wait_worst);
+    // The ports show a slot only from the unit's first media beat or buffer read address to
+    // its last beat, which is not exact, so one slot less is asked for.
+    if (peak < rrd_pkg::ASM_SLOTS - 1)
+      sb.fail($sformatf("slow host: at most %0d units in assembly, so the slots never filled", peak));
   endtask
 
   // CORE RESET
