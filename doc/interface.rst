@@ -179,6 +179,16 @@ the index and the landing table as they stand in the unit's merge cycle.
    descriptor's completion carries the index-error flag. A single-bit error
    is corrected, counted in ``CORRECTED``, and has no other effect.
 
+A unit can be valid in two ways of its set only through a fault of the
+write path or of an index SRAM, because a LAND of a unit that is valid in
+another way is dropped. The lookup then takes neither way and treats the
+set as it treats an uncorrectable word. Every requested sector of the unit
+is read from media with one map-table request and no buffer read is
+issued for it. ``UNITS`` counts the unit and ``HITS`` does not, ``ERROR``
+bit 5 is set, and the completion carries the index-error flag. The index
+is not changed, so every lookup of the unit does the same until the write
+path evicts one of the two ways.
+
 Sectors in the requested mask and the fresh mask are read from the buffer.
 The other requested sectors are read from media. A unit with no media
 sectors sends no map-table request.
