@@ -89,3 +89,32 @@ bench-verilator: $(BENCH_DIR)/verilator/rrd_tb
 
 bench-clean:
 	rm -rf $(BENCH_DIR)/bench.f $(BENCH_DIR)/sim $(BENCH_DIR)/verilator $(BENCH_DIR)/verilator.build.log
+
+# INDEX FAULT BENCH
+# A unit held valid in two ways of a set comes only from a fault of the write path or of an
+# index SRAM, so no port can make it. rrd_index_fault_tb stands above rrd_tb and writes the
+# SRAM words of the kit's model, which sign-off's bench may not do, so this run is kept out of
+# design.json's list and runs here, in the simulator and in Verilator.
+.PHONY: bench-index-fault
+
+$(BENCH_DIR)/index_fault.f: $(BENCH_DIR)/bench.f tb/rrd_index_fault_tb.sv
+	{ cat $<; echo tb/rrd_index_fault_tb.sv; } > $@
+
+$(BENCH_DIR)/index_fault/rrd_index_fault_tb: $(BENCH_DIR)/index_fault.f
+	verilator --binary --timing -Wno-fatal --x-initial unique --x-assign unique --timescale 1ns/1ps $(BENCH_DEFINES) -f $< \
+	  --top-module rrd_index_fault_tb -j $(BENCH_JOBS) --Mdir $(@D) -o rrd_index_fault_tb > $(@D).build.log 2>&1 \
+	  || { tail -n 30 $(@D).build.log; exit 1; }
+
+bench-index-fault: $(BENCH_DIR)/index_fault.f $(BENCH_DIR)/index_fault/rrd_index_fault_tb
+	rm -f $(BENCH_DIR)/index_fault/summary.txt
+	failed=0; \
+	name="test=index_fault (simulator)"; log=$(BENCH_DIR)/index_fault/sim.log; start=$$(date +%s.%N); \
+	timeout $(BENCH_LIMIT) $(SIMULATE) -f $(BENCH_DIR)/index_fault.f $(BENCH_DEFINES) --timescale 1ns/1ps \
+	  --top-module rrd_index_fault_tb +test=index_fault +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	$(call bench_judge,$(BENCH_DIR)/index_fault/summary.txt); \
+	name="test=index_fault (Verilator)"; log=$(BENCH_DIR)/index_fault/verilator.log; start=$$(date +%s.%N); \
+	timeout $(BENCH_LIMIT) $(BENCH_DIR)/index_fault/rrd_index_fault_tb +test=index_fault +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	$(call bench_judge,$(BENCH_DIR)/index_fault/summary.txt); \
+	[ $$failed -eq 0 ]

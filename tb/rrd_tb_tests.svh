@@ -390,6 +390,7 @@
       "tags":       test_tags();
       "updates":    test_updates();
       "slow_host":  test_slow_host();
+      "index_fault": test_index_fault();
       default:      sb.fail($sformatf("unknown test %s", cfg.test));
     endcase
     final_checks();
@@ -1628,6 +1629,109 @@
     cfg.read_long = 4;
     cfg.apb_auto = 1;
     tick(30000);
+  endtask
+
+  // INDEX BACKDOOR
+  // Only the index fault bench, which stands above this one, serves these requests, because
+  // a run of sign-off's bench may not reach inside the design. Unserved, a request fails.
+  int        backdoor_requests = 0;
+  int        backdoor_served = 0;
+  bit        backdoor_write;
+  int        backdoor_way;
+  bit [8:0]  backdoor_set;
+  bit [63:0] backdoor_data;
+
+  task automatic index_word(bit write, int way, bit [8:0] set, inout bit [63:0] data);
+    backdoor_write = write;
+    backdoor_way = way;
+    backdoor_set = set;
+    backdoor_data = data;
+    backdoor_requests++;
+    #0.01;
+    if (backdoor_served != backdoor_requests) begin
+      sb.fail("index fault: no bench serves the index backdoor (run it in the index fault bench)");
+      finish_run();
+    end
+    data = backdoor_data;
+  endtask
+
+  // The model takes a word written through the backdoor as part of the latest state of its set.
+  function automatic void model_way(bit [8:0] set, int way, way_t entry);
+    int last = sb.model.set_history[set].size() - 1;
+    set_version_t version = sb.model.set_history[set][last];
+    version.ways[way] = entry;
+    sb.model.set_history[set][last] = version;
+    sb.model.index[set][way] = entry;
+  endfunction
+
+  // INDEX FAULT
+  // For each pair of ways, a unit is landed in the first way and its word is saved. The way is
+  // cleared through the backdoor and the unit is landed again in the second way with another
+  // slot. The saved word is then put back into the first way, so that both ways decode without
+  // error to valid words of the unit's tag. A read of the unit must be an index error: every
+  // sector comes from media, the completion carries the index-error flag, ERROR bit 5 is set
+  // and HITS does not count it. Once the write path evicts the first way, the unit hits its
+  // second slot.
+  task automatic test_index_fault();
+    int pair = 0;
+    cycle_limit = 100000;
+    cfg.media_latency_min = 40;
+    cfg.media_latency_max = 40;
+    for (int first = 0; first < WAYS; first++)
+      for (int second = first + 1; second < WAYS; second++) begin
+        bit [36:0] unit = cfg.pool_unit(300 + pair);
+        bit [8:0] set = unit[8:0];
+        bit [10:0] first_slot;
+        bit [10:0] second_slot;
+        bit [63:0] saved;
+        bit [63:0] word;
+        way_t saved_entry;
+        longint unsigned hits;
+        rrd_desc d;
+        string what = $sformatf("index fault, ways %0d and %0d", first, second);
+
+        // unit in both ways
+        land_unit(unit, 8'hFF, first, first_slot);
+        tick(10);
+        index_word(1'b0, first, set, saved);
+        saved_entry = sb.model.index[set][first];
+        if (!saved_entry.valid || saved_entry.tag != unit[36:9] || saved_entry.slot != first_slot)
+          sb.fail($sformatf("%s: the model does not hold the unit in way %0d", what, first));
+        word = saved;
+        word[54:0] = '0;
+        index_word(1'b1, first, set, word);
+        model_way(set, first, '0);
+        land_unit(unit, 8'hFF, second, second_slot);
+        wait_quiet(5000, {what, ", set-up"});
+        index_word(1'b0, first, set, word);
+        word[54:0] = saved[54:0];
+        index_word(1'b1, first, set, word);
+        model_way(set, first, saved_entry);
+
+        // read of the unit
+        hits = sb.units_hit;
+        d = read_unit(unit, pair % 8);
+        wait_desc(d, 2000, what);
+        if (!d.index_error_must) sb.fail($sformatf("%s: the read was not an index error", what));
+        if (sb.units_hit != hits) sb.fail($sformatf("%s: the read took sectors from the buffer", what));
+        wait_quiet(5000, what);
+        expect_errors(10'h020, what);
+
+        // first way evicted
+        evict_way(set, first, -1, {what, ", evict of the first way"});
+        d = read_unit(unit, pair % 8);
+        wait_desc(d, 2000, {what, ", first way evicted"});
+        if (d.index_error_may || d.units_hit != 1)
+          sb.fail($sformatf("%s, first way evicted: index error %0d, %0d units hit", what, d.index_error_may,
+                            d.units_hit));
+        evict_way(set, second, -1, {what, ", evict of the second way"});
+        wait_quiet(5000, {what, ", first way evicted"});
+        if (sb.model.slot_state[first_slot] != SLOT_FREE || sb.model.slot_state[second_slot] != SLOT_FREE)
+          sb.fail($sformatf("%s: slots %0d and %0d are %s and %s at the end", what, first_slot, second_slot,
+                            sb.model.slot_state[first_slot].name(), sb.model.slot_state[second_slot].name()));
+        expect_errors(10'h000, {what, ", first way evicted"});
+        pair++;
+      end
   endtask
 
   // SLOW HOST
