@@ -8,15 +8,16 @@ the 20 drawn in control logic. The draw is that of commit c115c1d, and it
 did not move, because neither the RTL nor the seed changed. We took each
 mutation from the check's report, worked out from the interface note what
 it changes at the ports, and wrote a directed test for it. Two of the six
-change nothing that any legal stimulus can show.
+change nothing that any legal stimulus can show, and are answered below by
+a fault test and a proof.
 
 =============  ===================================================  ================================
 survivor       mutation, as the report gives it                     answer
 =============  ===================================================  ================================
-6 (all)        ``rtl/rrd_lookup.sv:226``, the term                  equivalent at the ports
-               ``stage5_hit[1] && (stage5_hit[2] ||
+6 (all)        ``rtl/rrd_lookup.sv:226``, the term                  index fault run, outside
+               ``stage5_hit[1] && (stage5_hit[2] ||                 sign-off's bench
                stage5_hit[3])`` of ``multiple_hits`` stuck at 0
-7 (all)        ``rtl/rrd_tracker.sv:209``, ``fresh_head_select``    equivalent at the ports
+7 (all)        ``rtl/rrd_tracker.sv:209``, ``fresh_head_select``    proved equivalent from reset
                never reset
 24 (all)       ``rtl/rrd_tracker.sv:285``, ``!fresh_next_valid``    tags run, fresh unit at a free
                stuck at 1 in ``fresh_idle``                         slot
@@ -85,8 +86,8 @@ survivor    run          first failure on the mutant
                          mask
 ==========  ===========  ===========================================================
 
-Equivalent mutants
-------------------
+Survivors 6 and 7
+-----------------
 
 Survivor 6 drops the two-way hit of ways 1 and 2, and of ways 1 and 3. The
 lookup ORs ``multiple_hits`` with the uncorrectable flag of the set, so the
@@ -102,17 +103,78 @@ words of one tag. No sequence of updates builds such a set:
   tag, or bits 1 and 2, which leaves an uncorrectable word that makes the
   lookup an index error through the other term.
 
-The two-way check guards against SRAM faults that the code miscorrects,
-which no port can produce. The sign-off proof cannot decide the mutant,
-because the SRAM macros are cut out of it and their read data is free.
+Such a set is therefore a fault of the write path or of an index SRAM. The
+interface note now gives its outcome (Ornans-RRD interface, Lookup): the
+lookup is an index error, every requested sector comes from media, the
+completion carries the index-error flag and ``ERROR`` bit 5 is set, until
+the write path evicts one of the two ways. The sign-off proof cannot decide
+the mutant, because the SRAM macros are cut out of it and their read data
+is free.
 
-Survivor 7 removes the reset of ``fresh_head_select``. The flop loads the
-one-hot of ``fresh_head_next`` at every clock edge and is read only by the
-all-fresh read stage, which loads only while ``fresh_count`` is not 0. The
-mutant therefore differs from the design only in reset and up to the first
-clock edge after it, and ``fresh_count`` is 0 from the reset until the
-first all-fresh decision, which cannot come before the 512-cycle index
-clear has ended.
+The new ``index_fault`` run builds the fault for each of the six pairs of
+ways. It lands a unit in the first way through the write path, saves that
+word, clears the way, lands the unit again in the second way with another
+slot and puts the saved word back, so both words are the design's own
+encodings. The read of the unit must be an index error that takes nothing
+from the buffer, and after an EVICT of the first way the unit must hit its
+second slot. The words are written into the kit's SRAM model by a bench
+that stands above ``rrd_tb`` (``tb/rrd_index_fault_tb.sv``). Sign-off's
+bench may not reach inside the design, so the run is not in design.json's
+list. It runs in the simulator and in Verilator:
+
+.. code-block:: none
+
+   make -f tools/tools.mk -f tb/bench.mk bench-index-fault
+
+Run as ``+test=index_fault`` in the plain bench, it fails at once, because
+no bench serves its SRAM writes. We replaced the term by ``1'b0`` in a copy
+of the RTL outside the repository and ran the same target there. The run
+passed on the RTL as written and failed on the mutant in both simulators,
+at the pairs 1-2 and 1-3 only, with the first line
+
+.. code-block:: none
+
+   BENCH ERROR 1 at cycle 5578 (42910000): unit 000000112f (tag 0006 index 0, requested 11111111) took buffer 11111111 slot 7 gen 1 and media 00000000; no state between versions 22 and 22 explains it: [v22 waits 0 error 1 fresh 00000000 slot 0 gen 0]
+
+The mutant took the unit as a hit and read every sector from the buffer at
+slot 7, the OR of the slots of the two ways (6 and 7).
+
+Survivor 7 removes the reset of ``fresh_head_select``, so the register loads
+the one-hot of ``fresh_head_next`` at every clock edge, in reset too, and
+powers up at any value. The flop is read only by the all-fresh read stage,
+which loads only while ``fresh_count`` is not 0, and ``fresh_count`` is
+cleared by the reset. We proved the mutant equivalent from reset with
+``tests/mutant7_proof/run.sh``. It writes two copies of ``rrd_tracker`` into
+a miter on shared inputs, the module as written and one with the register
+moved out of the reset block, holds ``rst_n`` low in the first cycle only
+and asserts that every output is equal in every cycle. Resets later in a
+run are left free, so they are covered too. A bounded check with sby (ABC's
+bmc3, 8 cycles) builds the AIGER model of the miter, and ABC's ``dprove``
+then proves it:
+
+.. code-block:: none
+
+   K-step (K= 1,I= 46):  Latches =     0. Nodes =      0. Time =   304.22 sec
+   Networks are equivalent.  Time =   330.08 sec
+   mutant7 proof (mutant7): bounded check to 8 cycles pass, proof equivalent
+
+The runner passes only on that line of ``dprove``. A time-out after an hour
+or any other end fails. On a copy that loads ``fresh_head_select`` from the
+present head instead of the next one (``run.sh OUT changed``), the bounded
+check fails at step 5, ``dprove`` prints ``Networks are not equivalent.``
+at frame 5, and the runner exits 1.
+
+The proof rests on these choices, which both copies share:
+
+- The registers behind the entry and fill clock gates load on the gates'
+  enables at every ``clk`` edge, because the proof steps every register on
+  one clock. The gates themselves are not part of it.
+- Registers that no reset sets power up at 0 in both copies. Only the
+  mutated register powers up free.
+- The allocation assertion in the tracker is removed, since the miter does
+  not model the lookup's credit.
+- The mutation is written in the RTL by hand, as the check's report
+  describes it. It is not the check's own netlist.
 
 Results
 -------
@@ -141,6 +203,22 @@ coverage, branches            99.55%                  99.55% (445 of 447)
 
 Most of the added time is in the lookup run (0.45 to 0.71 ms). The twelve
 runs took 12.5 s of CPU time in the sign-off bench, well under its 40 s.
-The check still reports 6 and 7 as survivors, because its proof did not
-decide them. Their equivalence above is an argument from the RTL, not a
-proof by a tool.
+The check still reports 6 and 7 as survivors. The index fault run that
+catches 6 is not among sign-off's runs, and for 7 the check's own proof
+ends undecided within its time limit, where ours took 330 s.
+
+==========================  =====================================  =============================
+survivor                    run                                    result
+==========================  =====================================  =============================
+6, RTL as written           bench-index-fault, simulator and       BENCH PASS in both
+                            Verilator
+6, mutant                   the same, on a mutated copy            BENCH FAIL in both, pairs 1-2
+                                                                   and 1-3
+7, mutant                   ``tests/mutant7_proof/run.sh``         equivalent (rc 0)
+7, changed copy             ``tests/mutant7_proof/run.sh OUT       not equivalent at frame 5
+                            changed``                              (rc 1)
+==========================  =====================================  =============================
+
+The mutants check was not run again for these changes. It needs every run
+of the bench to pass, and the slow_host run fails on the present RTL (see
+Host stream wait bound).
