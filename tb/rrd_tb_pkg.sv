@@ -685,8 +685,8 @@ package rrd_tb_pkg;
 
     // HOST STREAM WAIT
     // Counts the units that began on the host stream after the last sector of this one was
-    // accepted and before its own first beat. The bound is checked with $error as well, so
-    // that it stops every simulator at the first unit that breaks it.
+    // accepted and before its own first beat. A unit over the bound is also reported with
+    // $error, at which Verilator stops the run.
     function void host_wait(rrd_unit u, longint unsigned ready_cycle);
       int passed = 0;
       for (int i = stream_starts.size() - 1; i >= 0 && stream_starts[i] > ready_cycle; i--)
