@@ -84,11 +84,20 @@ core_reset, updates
 The workload's unit waited 75,486 cycles, which is the wait that the layout
 run showed.
 
+Sign-off's bench on the same RTL (``signoff run signoff/rrd.toml --only
+design,bench``) passes the design rules, with twelve runs and no reach into
+the design, and fails the same eight runs, each at its first unit over the
+bound:
+
+.. code-block:: none
+
+   FAIL  bench        8 of 16 items passed, 478 s
+           fail run/test=slow_host: %Error: rrd_tb_pkg.sv:699: Assertion failed in rrd_tb_pkg.rrd_scoreboard.host_wait.unnamedblk20: unit 0000001000 (tag 000f index 0) waited for 56 other units on the host stream, bound 8; last sector at cycle 1008, first beat at 33791; see ...
+
 Not checked
 -----------
 
-- The run was not yet judged by sign-off's bench, mutants or coverage
-  checks, because those need every run to pass.
+- Coverage and mutants were not run, because both need every run to pass.
 - The seven-unit floor on the assembly count is a port estimate, since the
   ports show a slot only from a unit's first media beat or buffer read
   address. It read 8 and 9 in runs of the simulator.
