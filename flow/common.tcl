@@ -441,12 +441,16 @@ proc drives_tree {inst limit} {
 
 # Each signal net over the fanout limit loses its buffers and gets a tree that is balanced by
 # location, one buffer at the centre of each group of loads, level by level up to the driver.
+# Tie cells are left to repair, which gives each group of loads a tie cell of its own. A tree
+# under a tie is a constant net that the timer does not repair, and one such leaf net ran 1 mm
+# to the reset pins of flops without reset, at 1.04 ns of slew.
 proc rebuild_fanout_trees {limit leaf_cell branch_cell} {
   set block [ord::get_db_block]
   set zones [placement_zones]
+  set tie_cells [list [lindex [setting TIEHI_CELL_AND_PORT] 0] [lindex [setting TIELO_CELL_AND_PORT] 0]]
   set roots {}
   foreach inst [$block getInsts] {
-    if {[is_plain_buffer $inst] || [[$inst getMaster] isBlock]} {
+    if {[is_plain_buffer $inst] || [[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $tie_cells} {
       continue
     }
     foreach iterm [$inst getITerms] {
