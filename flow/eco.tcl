@@ -302,11 +302,20 @@ for {set round 0} {$round < [setting ECO_ROUNDS]} {incr round} {
   global_route -end_incremental
 
   # ROUTE
+  # The router can stop at its iteration limit with markers left, around new cells packed into a
+  # crowded place (18 markers and 20 antenna nets in run lay-2). A second pass starts from its wires and
+  # clears them, and only then does the next round judge the timing.
   filler_placement [setting FILL_CELLS]
   global_connect
-  detailed_route -output_drc $markers -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
-    -top_routing_layer [setting MAX_ROUTING_LAYER] -droute_end_iter [setting DRT_END_ITERATION] -verbose 1 \
-    {*}[optional DETAIL_ROUTE_ARGS]
+  for {set pass 0} {$pass < 2} {incr pass} {
+    detailed_route -output_drc $markers -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
+      -top_routing_layer [setting MAX_ROUTING_LAYER] -droute_end_iter [setting DRT_END_ITERATION] -verbose 1 \
+      {*}[optional DETAIL_ROUTE_ARGS]
+    if {[route_markers $markers] == 0} {
+      break
+    }
+    puts "eco: round $round route pass $pass left [route_markers $markers] router violations"
+  }
 }
 save_stage 10_eco
 write_verilog -remove_cells [setting FILL_CELLS] [setting FLOW_DIR]/10_eco.v
