@@ -161,8 +161,10 @@ set spacings {}
 foreach layer $trunk_layers {
     lassign [layer_rules $layer $trunk_factor] width spacing needed
     set trunk_width [expr {round($trunk_factor * $width / $grid) * $grid}]
-    set trunk_spacing [expr {round($trunk_factor * $spacing / $grid) * $grid}]
-    if {![on_grid [expr {$trunk_factor * $width}]] || ![on_grid [expr {$trunk_factor * $spacing}]]} {
+    # The trunk keeps the spacing that the kit asks of a wire of its width. A doubled spacing could not
+    # be held beside the grid's via stacks, where the router then dropped the trunk to single width.
+    set trunk_spacing [expr {ceil($needed / $grid - 1e-6) * $grid}]
+    if {![on_grid [expr {$trunk_factor * $width}]]} {
         fail "$layer trunk rule is off the $grid um grid"
     }
     row "$layer trunk width (um)" $width $trunk_width [expr {$trunk_width >= $trunk_factor * $width - 1e-9}]
