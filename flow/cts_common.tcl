@@ -435,14 +435,18 @@ proc check_sram_lead_range {} {
   puts [format "cts: SRAM clock lead %.3f to %.3f ns, within %.2f to %.2f ns at the slow corner" $least $most $low $high]
 }
 
-# Largest slews on the pins of the clock networks, worst first.
+# Largest slews on the pins of the clock networks, the clock ports included, worst first.
 proc worst_clock_slews {ports count} {
   set slews {}
   set block [ord::get_db_block]
   foreach port $ports {
     foreach name [dict keys [clock_network $port]] {
-      foreach iterm [[$block findNet $name] getITerms] {
+      set net [$block findNet $name]
+      foreach iterm [$net getITerms] {
         lappend slews [list [iterm_name $iterm] [get_property [get_pins [iterm_name $iterm]] slew_max]]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend slews [list [$bterm getName] [get_property [sta::find_pin [$bterm getName]] slew_max]]
       }
     }
   }

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/cts_common.tcl
+source flow/route_common.tcl
 
 proc fail {message} {
   puts "trunk audit: FAIL: $message"
@@ -169,17 +170,30 @@ if {[dict size $nets] > 0} {
 }
 
 # CLOCK TRANSITION
-# Routed wires are extracted. Before routing the clock wires are estimated as the clock tree stage
-# estimates them.
+# Every pin of every clock net at the slow corner, on the slow libraries and the constraints with the
+# grade. Routed wires are extracted as sign-off extracts them, with the kit's cut resistance and the
+# wire capacitance scaled by the slow corner's factor. The timer sees an extraction only through a
+# SPEF file, so the scaled copy is read back. Before routing the clock wires are estimated as the clock
+# tree stage estimates them.
 set ::clock_tree_built 1
 foreach sdc [setting TRUNK_AUDIT_SDC [setting SDC_FILE]] {
   read_sdc $sdc
 }
 source [setting RC_TCL]
 if {$def ne ""} {
+  foreach {layer ohms} [setting CUT_RESISTANCE] {
+    [$tech findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [setting RCX_RULES]
-  set parasitics "extracted with [setting RCX_RULES]"
+  close [file tempfile extracted .spef]
+  close [file tempfile scaled .spef]
+  write_spef $extracted
+  set scale [corner_cap_scale slow]
+  scale_spef_capacitance $extracted $scaled $scale
+  read_spef $scaled
+  file delete $extracted $scaled
+  set parasitics "extracted with [file tail [setting RCX_RULES]], capacitance times $scale"
 } else {
   set_wire_rc -clock {*}[setting CTS_CLOCK_WIRE_RC]
   estimate_parasitics -placement

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-if [ -z "${RUN_PNR:-}" ] || [ -z "${TECH_LEF:-}" ] || [ -z "${TRUNK_WIDTH_FACTOR:-}" ]; then
+if [ -z "${RUN_PNR:-}" ] || [ -z "${TECH_LEF:-}" ] || [ -z "${TRUNK_WIDTH_FACTOR:-}" ] || [ -z "${CORNER_CAP_SCALE:-}" ]; then
     echo "trunk audit test: FAIL: run it through make test-trunk-audit, which gives the tool, the kit and the settings"
     exit 1
 fi
@@ -42,12 +42,20 @@ grep -qF "checked the wires of 2 trunk nets" "$scratch/good.log" \
     || { echo "FAIL good: the audit did not say what it checked"; failures=$((failures + 1)); }
 grep -qF "worst clock transition" "$scratch/good.log" \
     || { echo "FAIL good: no clock transition"; failures=$((failures + 1)); }
+slow_scale=$(echo "$CORNER_CAP_SCALE" | awk '{ for (i = 1; i < NF; i += 2) if ($i == "slow") print $(i + 1) }')
+grep -qF "capacitance times $slow_scale" "$scratch/good.log" \
+    || { echo "FAIL good: the wires were not scaled to the slow corner"; failures=$((failures + 1)); }
 
 # BAD INPUTS
 expect metal2 1 "trunk runs on Metal2" $cases/metal2.def
 expect single_width 1 "trunk is 0.20 um wide on Metal" $cases/single_width.def
 expect unparsable 1 "FAIL" $cases/unparsable.def
 expect missing 1 "is missing or empty" $cases/no_such_file.def
+
+# CLOCK TRANSITION
+# The trunk runs 4.2 mm at double width to the tap. Its wire alone brings the tap's input over the
+# grade's clock limit, so the figure must come from the extracted wire.
+expect long_trunk 1 "is over 0.35 ns" $cases/long_trunk.def
 
 if [ "$failures" -ne 0 ]; then
     echo "trunk audit test: $failures failed"
