@@ -1,0 +1,137 @@
+Trunk taper and the audit's clock transition
+============================================
+
+The trunk audit read the final DEF of clean-4 (flow of commit 2fe3e40) and
+found 318 wire segments under the trunk width on 82 of the 4,158 trunk
+nets, none off Metal4 and Metal5. The router itself writes 313 of them as
+TAPER, most far from any pin, and five are slivers 0.02 to 0.10 um wide.
+The audit also read a worst clock transition of 0.193 ns where the flow's
+final report read 0.248 ns. This record covers both. The taper is
+diagnosed but not yet cured, and the clock transition is one figure now.
+
+Where the taper comes from
+--------------------------
+
+The router widens a trunk net to the double-width rule wherever the
+rule's 0.42 um spacing can be kept, and writes the rest at the default
+width as TAPER. Its log for clean-4 gives 959.6 um of such wire on 98
+nets away from pins, beside the intended taper at the buffer pins.
+
+Every piece far from a pin lies beside the core grid's via stacks. The
+core grid joins each Metal1 rail to the TopMetal1 straps with a stack
+through Metal2 to Metal5 (Ornans-RRD plan, section *Power grid*), so that
+Metal5 carries a 3.98 by 0.62 um pad and Metal4 a 3.89 by 0.29 um pad at
+every rail, in columns 4 um wide every 25 um over the whole core. Where a
+trunk changes track or layer next to such a column, the step cannot keep
+0.42 um from a pad and is tapered. For example
+``clknet_leaf_8_cts_tap315622`` runs on Metal5 at y = 991.62 um and steps
+down to 990.78 um between x = 896.88 and 901.45 um, 140 um from its
+nearest pin. The steps are tapered, and the VSS column at x = 895.04 to
+899.04 um has a pad at every rail beside them. Of the 207 far pieces on
+Metal5, 182 lie within 3 um of a grid shape.
+
+The guides were not the cause. Most guides of a trunk net that touch a
+pin's gcell are marked as reaching the pin, some of them hundreds of
+microns long on Metal5, but clearing that mark changed nothing. Routing
+the trunk nets before all others changed nothing either.
+
+Each row below is the detailed route alone on the global route of
+clean-4, with the audit on its result. The router is deterministic here,
+and the first row repeats clean-4 exactly.
+
+=========================================================  ==========  =====  ====================
+variant                                                    segments    nets   wire kept narrow
+=========================================================  ==========  =====  ====================
+as clean-4                                                 318         82     959.6 um, 98 nets
+trunk nets routed first                                    318         82     959.6 um, 98 nets
+wires allowed between tracks                               318         82     959.6 um, 98 nets
+trunk nets alone, every other signal net emptied           91          41     251.5 um, 44 nets
+trunk nets alone, no guide marked as reaching a pin        91          41     251.5 um, 44 nets
+trunk nets alone, grid pads on Metal4 and Metal5 removed   2           1      233.7 um, 1 net
+all nets, grid pads on Metal4 and Metal5 removed           16          7      269.8 um, 4 nets
+global route again as in the flow                          391         91     1206.9 um, 108 nets
+global route again, upper layers kept on tracks            186         56     654.6 um, 61 nets
+the same, trunk nets alone                                 33          17     242.2 um, 17 nets
+the same, Metal4 and Metal5 shares 0.3 at global route     100         37     392.5 um, 41 nets
+obstructions 0.21 um around the grid pads                  505         141    1212.9 um, 141 nets
+stacks of two cuts across                                  282         144    688.2 um, 144 nets
+TopMetal1 straps 2 um wide                                 170         63     461.5 um, 65 nets
+TopMetal1 straps every 100 um                              237         64     1199.0 um, 64 nets
+straps only on the trunk layers (below)                    40          12     438.0 um, 12 nets
+=========================================================  ==========  =====  ====================
+
+Removing the pads clears 95% of the segments, and the trunk nets alone
+keep 91 with the pads in place, so the pads are the cause and the other
+nets' wires roughly triple their effect. The remaining few without pads
+are on ``pclk``, which then runs along the south edge at y = 0.84 um, and
+on three tracker gate copies. The last row replaces the stacks in the
+core with Metal4 straps 2 um wide under the TopMetal1 straps, Metal5 straps
+2 um wide every 30 um across the core and a connection from the rails to
+Metal4 alone, so that the trunk layers hold straps and no loose pads. The
+grid checked connected and the router ended with no violation. That grid
+is the fix we propose. It changes the power grid stage and the plan's
+grid table, which lie outside the routing stages, and it was not run
+through the whole flow or the IR check.
+
+The five slivers are metal patches that the router adds where a tapered
+piece meets a full-width one, to fill the notch between their edges. On
+``cts_root315712`` a 0.415 by 0.02 um patch sits at (1078.86, 1029.20) um
+at the corner of a tapered step, and on ``clknet_leaf_13_cts_tap315614`` a
+0.1 by 0.03 um patch at (219.43, 790.64) um. They go with the steps.
+
+Global routing kept on tracks (rt-26)
+-------------------------------------
+
+Keeping the upper layers on the design's tracks at global routing cut
+the count by about half on the routed trunks, so we took it through the
+whole flow from the clock tree stage on (rt-26, six threads, 10 minutes). It is not
+taken, because sign-off's slack check failed in shift mode:
+
+.. code-block:: text
+
+   fail recovery/shift/slow_1p08V_125C: -0.08062 ns (at least 0), rst_n to u_update.error_event[1]$_DFF_PP0_/RESET_B
+   fail setup/shift/slow_1p08V_125C: -0.061496 ns (at least 0), rst_n to u_landing.g_entry[30].u_gate.u_cell_copy5/GATE
+
+The flow's own figures after the ECO stage were +0.433 ns setup and
++0.142 and +0.016 ns hold, no router violation, no antenna, and 194
+segments on 51 trunk nets in the audit.
+
+The clock transition
+--------------------
+
+The place-and-route tool hands an extraction to the timer only through a
+SPEF file. The audit extracted the routed DEF but never read the result
+back, so it timed the clock nets on their pin loads alone and found its
+worst at an output pin with no wire. It also left the wire capacitance at
+the extraction's own value, while sign-off scales it by 1.12 at the slow
+corner and the flow does the same. Both counted every pin of every clock
+net, and the grade's derates do not change a transition.
+
+The audit now sets the kit's cut resistance, extracts with the same rules
+as sign-off, writes the SPEF, scales its capacitance unit by the slow
+corner's factor and reads it back, as sign-off's extraction and the
+flow's final stage do. The clock ports count among the pins, in the audit
+and in the flow's tree reports.
+
+===============================================  =======  ======================================
+figure, slow corner                              ns       worst pin
+===============================================  =======  ======================================
+clean-4, audit as it was                         0.193    ``clkbuf_2_1__f_cts_tap315634/X``
+clean-4, extracted wires, capacitance as is      0.236    ``u_tracker.g_entry[50]...copy10/CLK``
+clean-4, extracted wires, capacitance x 1.12     0.248    the same
+clean-4, flow's final report                     0.248    the same
+rt-26, audit                                     0.259    the same
+rt-26, flow's final report                       0.259    the same
+===============================================  =======  ======================================
+
+The audit's test has a new case, a trunk of 4.2 mm at double width to its
+tap. It reads 0.436 ns at the tap and fails, where the audit as it was
+read 0.052 ns and passed. With the audit as it was, the test failed on
+that case and on the check that the good case's wires were scaled.
+
+Not checked
+-----------
+
+Sign-off was run on rt-26 only for slack and the electrical checks. The
+electrical check passed at 0.779 ns worst, and hold read +0.036 ns. The proposed grid was not built
+by the power grid stage, not placed around and not checked for IR drop.
