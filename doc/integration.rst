@@ -362,11 +362,14 @@ early cell and net derate                    1           0.95
 maximum transition, data nets (ns)           2.507       0.8
 maximum transition, clock nets (ns)          2.507       0.35
 trunk width on Metal4 and Metal5 (um)        0.2         0.4
-trunk spacing on Metal4 and Metal5 (um)      0.24        0.42
+trunk spacing on Metal4 and Metal5 (um)      0.24        0.24
 ===========================================  ==========  ==========
 
 The slow-corner late derate is 1.06 for end of life on top of 5% OCV. The
 early derate stays at the OCV value, so hold takes no credit for aging.
+The trunk spacing is the kit's own for a 0.4 um wire. Twice the least
+spacing (0.42 um) could not be held beside the grid's via stacks, and the
+router then wrote those pieces of trunk at single width.
 The SRAMs keep their own, tighter pin transition limits (0.595 ns at the
 slow corner).
 

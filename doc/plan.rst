@@ -1016,7 +1016,7 @@ the tree as built (*SRAM timing*), not against a level count.
   tree builder makes the lower levels and the leaves.
 - Every net from the clock pin to the last buffer level before the leaves
   is trunk. A script gives every trunk net the double-width rule (0.4 um
-  wide, 0.42 um spacing) and the Metal4 to Metal5 layer range before
+  wide, 0.24 um spacing) and the Metal4 to Metal5 layer range before
   routing. Only the leaf nets use the ordinary rules. The clock ribs run
   between the Metal5 power straps.
 - The SRAM clock pins hang from a high level on their rib, for the lead
@@ -1106,11 +1106,14 @@ early cell and net derate                    1           0.95
 maximum transition, data nets (ns)           2.507       0.8
 maximum transition, clock nets (ns)          2.507       0.35
 trunk width on Metal4 and Metal5 (um)        0.2         0.4
-trunk spacing on Metal4 and Metal5 (um)      0.24        0.42
+trunk spacing on Metal4 and Metal5 (um)      0.24        0.24
 ===========================================  ==========  ==========
 
 The slow-corner late derate is 1.06 for end of life on top of 5% OCV. The
 early derate stays at the OCV value, so hold takes no credit for aging.
+The trunk spacing is the kit's own for a 0.4 um wire. Twice the least
+spacing (0.42 um) could not be held beside the grid's via stacks, and the
+router then wrote those pieces of trunk at single width.
 The SRAM models keep their own, tighter pin transition limits.
 
 Protocol models
