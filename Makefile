@@ -163,6 +163,7 @@ CI_FUNCTION_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mut
 ci:
 	signoff lock
 	signoff run signoff/rrd.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
+	$(MAKE) bench-index-fault
 	$(MAKE) test-checks
 	$(MAKE) synth
 	$(MAKE) report
@@ -234,6 +235,9 @@ include flow/cts.mk
 
 # ROUTING STAGES
 include flow/route.mk
+
+# TESTBENCH RUNS
+include tb/bench.mk
 
 # SCAN SHIFT AND RESET SIMULATIONS
 include scripts/scan_shift.mk
