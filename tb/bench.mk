@@ -20,9 +20,9 @@ BENCH_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("design.js
 # Plusargs of each run, one line each, with "+" kept and spaces as "@".
 BENCH_RUNS = $(shell python3 -c 'import json; [print(p.replace(" ", "@")) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
 
-# Runs that start from a random state of the design in the simulator. SIM_RANDOM_START, from
-# the tools include, gives the simulator's options for a seed.
-BENCH_RANDOM_START ?= +test=both_reset
+# Runs that start from a random state of the design, each a plusarg list with spaces as "@".
+# SIM_RANDOM_START, from the tools include, gives the simulator's options for a seed.
+BENCH_RANDOM_START ?= +test=core_reset +test=apb_reset +test=both_reset
 
 .PHONY: bench bench-verilator bench-clean
 
@@ -55,7 +55,7 @@ bench: $(BENCH_DIR)/bench.f
 	  args=$$(echo $$run | tr '@' ' '); name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	  log=$(BENCH_DIR)/sim/$$name.log; seed=$$(echo $$args | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
 	  start=$$(date +%s.%N); \
-	  extra=""; case " $$args " in *" $(BENCH_RANDOM_START) "*) extra="$(call SIM_RANDOM_START,$${seed:-1})";; esac; \
+	  extra=""; case " $(BENCH_RANDOM_START) " in *" $$run "*) extra="$(call SIM_RANDOM_START,$${seed:-1})";; esac; \
 	  timeout $(BENCH_LIMIT) $(SIMULATE) -f $(BENCH_DIR)/bench.f $(BENCH_DEFINES) --timescale 1ns/1ps $$extra \
 	    --top-module rrd_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
@@ -77,7 +77,7 @@ bench-verilator: $(BENCH_DIR)/verilator/rrd_tb
 	for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr '@' ' '); name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	  log=$(BENCH_DIR)/verilator/$$name.log; start=$$(date +%s.%N); \
-	  extra=""; case " $$args " in *" $(BENCH_RANDOM_START) "*) extra="+verilator+rand+reset+2";; esac; \
+	  extra=""; case " $(BENCH_RANDOM_START) " in *" $$run "*) extra="+verilator+rand+reset+2";; esac; \
 	  timeout $(BENCH_LIMIT) $< $$args $$extra +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); total=$$(awk "BEGIN { print $$total + $$seconds }"); \
 	  $(call bench_judge,$(BENCH_DIR)/verilator/summary.txt); \

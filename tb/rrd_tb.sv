@@ -30,15 +30,19 @@ module rrd_tb;
   logic test_mode = 1'b0;
   real period = 7.692;
   real pclk_offset = 0.0;
+  bit clk_run = 1'b0;     // set by the power-up sequence
+  bit pclk_run = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period)) period = 7.692;
+    wait (clk_run);
     forever #(period / 2.0) clk = ~clk;
   end
 
   initial begin
     automatic rrd_random phase = new(20);
     pclk_offset = real'(phase.range(100, 9900)) / 1000.0;
+    wait (pclk_run);
     #(pclk_offset);
     forever #(PCLK_NS / 2.0) pclk = ~pclk;
   end

@@ -82,6 +82,8 @@
   // Both resets assert before the first clock edge, so a random start state never runs
   // unreset logic.
   task automatic power_up(bit random_start);
+    clk_run = 1'b1;
+    pclk_run = 1'b1;
     #(0.5 + real'(test_random.range(0, 2000)) / 1000.0);
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -105,6 +107,98 @@
       end
     join
     wait_clear();
+  endtask
+
+  // A lone reset from the start state. The other domain is reset first while the clock of
+  // the domain under test stands, so that no unreset logic runs, and the reset under test
+  // then acts alone, at minimum length, with both clocks running.
+  task automatic power_up_core();
+    pclk_run = 1'b1;
+    #(0.5 + real'(test_random.range(0, 2000)) / 1000.0);
+    presetn = 1'b0;
+    #(100.0);
+    presetn = 1'b1;
+    apb_up = 1;
+    ptick(4);
+
+    $display("rrd_tb: core start state at the ports: controls %b, cpl_data %h, mt_req %h, bm_araddr %h",
+             {rd_ready, cpl_valid, hs_tvalid, bm_arvalid, bm_rready, mt_valid, iu_ready, iu_rel_valid, mr_ready},
+             cpl_data, mt_req, bm_araddr);
+    rst_n = 1'b0;
+    sb.core_reset();
+    clk_run = 1'b1;
+    fork
+      begin
+        #(RESET_MIN_NS);
+        rst_n = 1'b1;
+        core_up = 1;
+      end
+      // apb_irq follows the core's start state until the reset has passed its synchronizer
+      begin
+        fork
+          @(posedge clk);
+          repeat (3) @(posedge pclk);
+        join
+        #0.1;
+        checks_on = 1;
+        if (apb_irq !== 1'b0) sb.fail("apb_irq high three pclk edges into the core reset from the start state");
+      end
+    join
+    wait_clear();
+  endtask
+
+  // The core leaves reset while the APB domain still holds its start state, so the crossing
+  // may carry out one access that the APB side never made. Every writable core register is
+  // set again after the APB reset, as software does after its own reset.
+  task automatic power_up_apb();
+    bit [31:0] value;
+    bit error;
+    int waits;
+    bit abandoned;
+
+    clk_run = 1'b1;
+    #(0.5 + real'(test_random.range(0, 2000)) / 1000.0);
+    rst_n = 1'b0;
+    sb.core_reset();
+    #(100.0);
+    rst_n = 1'b1;
+    core_up = 1;
+    tick(test_random.range(0, 12));
+
+    $display("rrd_tb: APB start state at the ports: pready %b, pslverr %b, prdata %h, irq %b", apb_pready, apb_pslverr,
+             apb_prdata, apb_irq);
+    presetn = 1'b0;
+    pclk_run = 1'b1;
+    fork
+      begin
+        #(RESET_MIN_NS);
+        presetn = 1'b1;
+        apb_up = 1;
+        u_apb.access(1'b0, REG_ID, 0, 0, value, error, waits, abandoned);
+        if (error || abandoned || value != {16'h5244, 8'h01, 8'(T)})
+          sb.fail($sformatf("APB reset from the start state: first access reads ID %h, error %0d abandoned %0d", value,
+                            error, abandoned));
+      end
+      begin
+        @(posedge pclk);
+        #0.1;
+        checks_on = 1;
+      end
+    join
+    wait_clear();
+
+    register_write(REG_ERROR, 32'hFFFF_FFFF);
+    register_write(REG_IRQ_ENABLE, 32'h0);
+    register_write(REG_CORRECTED, 32'h0);
+    register_write(REG_UNITS, 32'h0);
+    register_write(REG_HITS, 32'h0);
+    register_write(REG_INJECT, 32'h0);
+    expect_register(REG_ERROR, 32'h0, "ERROR after the APB reset from the start state");
+    expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the APB reset from the start state");
+    expect_register(REG_CORRECTED, 32'h0, "CORRECTED after the APB reset from the start state");
+    expect_register(REG_UNITS, 32'h0, "UNITS after the APB reset from the start state");
+    expect_register(REG_HITS, 32'h0, "HITS after the APB reset from the start state");
+    expect_register(REG_INJECT, 32'h0, "INJECT after the APB reset from the start state");
   endtask
 
   // The second reset releases after a random delay, either domain first.
@@ -377,7 +471,9 @@
     cfg.period_ns = period;
     $display("rrd_tb: test %s, seed %0d, clk %0.3f ns, %0d tracker entries", cfg.test, cfg.seed, period, T);
     crc_self_test();
-    power_up(cfg.test == "both_reset");
+    if (cfg.test == "core_reset") power_up_core();
+    else if (cfg.test == "apb_reset") power_up_apb();
+    else power_up(cfg.test == "both_reset");
     case (cfg.test)
       "workload":   test_workload();
       "lookup":     test_lookup();
