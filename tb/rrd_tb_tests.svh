@@ -1615,6 +1615,25 @@
     register_write(REG_CORRECTED, 32'h0);
     expect_register(REG_CORRECTED, 32'h0, "CORRECTED after a write");
 
+    // counter clears, each leaving the other counters as they were
+    if (sb.units_decided <= sb.units_hit || sb.units_hit == 0)
+      sb.fail($sformatf("counter clears: %0d units and %0d hits do not tell the counters apart", sb.units_decided,
+                        sb.units_hit));
+    expect_register(REG_UNITS, 32'(sb.units_decided), "UNITS after a write of CORRECTED");
+    expect_register(REG_HITS, 32'(sb.units_hit), "HITS after a write of CORRECTED");
+    register_write(REG_UNITS, 32'(test_random.next()) | 32'h1);
+    expect_register(REG_UNITS, 32'h0, "UNITS after a write");
+    expect_register(REG_HITS, 32'(sb.units_hit), "HITS after a write of UNITS");
+    register_write(REG_HITS, 32'(test_random.next()) | 32'h1);
+    expect_register(REG_HITS, 32'h0, "HITS after a write");
+    expect_register(REG_UNITS, 32'h0, "UNITS after a write of HITS");
+    d = read_unit(single, 1);
+    wait_desc(d, 2000, "count after the clears");
+    expect_register(REG_UNITS, 32'h1, "UNITS after one unit from a clear");
+    expect_register(REG_HITS, 32'h1, "HITS after one hit from a clear");
+    expect_register(REG_CORRECTED, 32'h1, "CORRECTED after one corrected lookup from a clear");
+    register_write(REG_CORRECTED, 32'h0);
+
     // double error, seen as an index error by every lookup of the set
     register_write(REG_INJECT, 32'h3);
     expect_register(REG_INJECT, 32'h3, "INJECT pending");
