@@ -2067,9 +2067,11 @@
     expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after test mode");
   endtask
 
-  // Core reset asserted at every point of a core-register read. A read still open at the
-  // assertion ends by the third pclk edge after it, either with the value from before the
-  // reset or with PSLVERR and data 0, because the core's answer may still be crossing.
+  // Core reset asserted at every point of a core-register read, then of a write. An access
+  // still open at the assertion ends by the third pclk edge after it, either normally or with
+  // PSLVERR, because the core's answer may still be crossing. A read that ends normally gives
+  // the value from before the reset and one with PSLVERR gives 0. The reset clears what a
+  // write set, and a write must not take effect after the release.
   task automatic core_reset_sweep();
     bit [31:0] value;
     bit error;
@@ -2077,61 +2079,65 @@
     bit abandoned;
     int length;
     real step = 3.7;
-    int normal = 0;
-    int refused = 0;
+    int normal [2] = '{0, 0};
+    int refused [2] = '{0, 0};
 
     wait_quiet(5000, "core reset sweep");
     register_write(REG_IRQ_ENABLE, 32'h155);
     u_apb.access(1'b0, REG_IRQ_ENABLE, 0, 0, value, error, waits, abandoned);
     length = waits + 2;
-    for (int point = 0; point * step < length * PCLK_NS; point++) begin
-      bit [9:0] enabled = irq_enable;
-      bit answered;
-      realtime asserted;
-      realtime third_edge;
-      fork
-        u_apb.access(1'b0, REG_IRQ_ENABLE, 0, 0, value, error, waits, abandoned);
-        begin
-          @(posedge apb_psel);
-          #(point * step);
-          answered = apb_psel && apb_penable && apb_pready;
-          rst_n = 1'b0;
-          core_up = 0;
-          asserted = $realtime;
-          sb.core_reset();
-          irq_enable = 0;
-          fork
-            begin
-              repeat (3) @(posedge pclk);
-              third_edge = $realtime;
-            end
-            begin
-              #(RESET_MIN_NS);
-              rst_n = 1'b1;
-              core_up = 1;
-            end
-          join
+    for (int write = 0; write < 2; write++) begin
+      string kind = write ? "write" : "read";
+      for (int point = 0; point * step < length * PCLK_NS; point++) begin
+        bit [9:0] enabled = irq_enable;
+        bit [9:0] pattern = 10'(test_random.next()) | 10'h001;
+        bit answered;
+        realtime asserted;
+        realtime third_edge;
+        fork
+          u_apb.access(1'(write), REG_IRQ_ENABLE, {22'h0, pattern}, 0, value, error, waits, abandoned);
+          begin
+            @(posedge apb_psel);
+            #(point * step);
+            answered = apb_psel && apb_penable && apb_pready;
+            rst_n = 1'b0;
+            core_up = 0;
+            asserted = $realtime;
+            sb.core_reset();
+            irq_enable = 0;
+            fork
+              begin
+                repeat (3) @(posedge pclk);
+                third_edge = $realtime;
+              end
+              begin
+                #(RESET_MIN_NS);
+                rst_n = 1'b1;
+                core_up = 1;
+              end
+            join
+          end
+        join
+        if (abandoned) sb.fail($sformatf("core reset sweep: %s abandoned", kind));
+        else if (u_apb.done_time > asserted && !answered) begin
+          if (u_apb.done_time > third_edge + 0.01)
+            sb.fail($sformatf("core reset sweep: %s open at the reset ends %0.1f ns later, after the third pclk edge at %0.1f ns",
+                              kind, u_apb.done_time - asserted, third_edge - asserted));
+          if (!write && (error ? value != 0 : value != {22'h0, enabled}))
+            sb.fail($sformatf("core reset sweep: read open at the reset ends with error %0d data %h, expected data %h, or 0 with an error",
+                              error, value, {22'h0, enabled}));
+          if (error) refused[write]++;
+          else normal[write]++;
+        end else if (error || (!write && value != {22'h0, enabled})) begin
+          sb.fail($sformatf("core reset sweep: %s before the reset gives error %0d data %h", kind, error, value));
         end
-      join
-      if (abandoned) sb.fail("core reset sweep: access abandoned");
-      else if (u_apb.done_time > asserted && !answered) begin
-        if (u_apb.done_time > third_edge + 0.01)
-          sb.fail($sformatf("core reset sweep: read open at the reset ends %0.1f ns later, after the third pclk edge at %0.1f ns",
-                            u_apb.done_time - asserted, third_edge - asserted));
-        if (error ? value != 0 : value != {22'h0, enabled})
-          sb.fail($sformatf("core reset sweep: read open at the reset ends with error %0d data %h, expected data %h, or 0 with an error",
-                            error, value, {22'h0, enabled}));
-        if (error) refused++;
-        else normal++;
-      end else if (error || value != {22'h0, enabled}) begin
-        sb.fail($sformatf("core reset sweep: read before the reset gives error %0d data %h", error, value));
+        wait_clear();
+        expect_register(REG_IRQ_ENABLE, 32'h0, $sformatf("IRQ_ENABLE after a reset over a %s in the sweep", kind));
+        register_write(REG_IRQ_ENABLE, 32'h155);
       end
-      wait_clear();
-      expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a reset in the sweep");
-      register_write(REG_IRQ_ENABLE, 32'h155);
     end
-    $display("rrd_tb: core reset sweep, %0d reads open at the reset ended with their data and %0d with PSLVERR", normal,
-             refused);
+    $display("rrd_tb: core reset sweep, reads open at the reset: %0d ended normally, %0d with PSLVERR; writes: %0d and %0d",
+             normal[0], refused[0], normal[1], refused[1]);
   endtask
 
   // APB RESET
