@@ -2209,8 +2209,88 @@
     release_both();
   endtask
 
+  // Both resets asserted at every point of a core-register access, reads and writes in turn,
+  // while apb_irq is high. An access still open is abandoned, and one that ended before the
+  // assertion ended normally. A STATUS read offered as presetn rises is served, with PSLVERR
+  // and data 0 while the APB side still sees the core in reset, else during the index clear.
+  // The write never takes effect after the release.
+  task automatic both_reset_sweep();
+    bit [31:0] value;
+    bit error;
+    int waits;
+    bit abandoned;
+    int length;
+    real step = 2.3;
+    int open_count = 0;
+    int refused = 0;
+
+    wait_quiet(5000, "both reset sweep");
+    register_write(REG_IRQ_ENABLE, 32'h200);
+    u_apb.access(1'b0, REG_IRQ_ENABLE, 0, 0, value, error, waits, abandoned);
+    length = waits + 2;
+    for (int point = 0; point * step < length * PCLK_NS; point++) begin
+      bit write = point % 2 == 1;
+      string kind = write ? "write" : "read";
+      bit [9:0] enabled = irq_enable;
+      bit [9:0] pattern = 10'(test_random.next()) | 10'h001;
+      realtime asserted;
+      bit [31:0] first_value;
+      bit first_error;
+      int first_waits;
+      bit first_abandoned;
+
+      // interrupt pending
+      u_buffer.send_stray(3'(point));
+      wait_quiet(2000, "both reset sweep, stray read data");
+      ptick(4);
+      if (apb_irq !== 1'b1) sb.fail("both reset sweep: apb_irq low with ERROR bit 9 enabled");
+
+      fork
+        u_apb.access(write, REG_IRQ_ENABLE, {22'h0, pattern}, 0, value, error, waits, abandoned);
+        begin
+          @(posedge apb_psel);
+          #(point * step);
+          rst_n = 1'b0;
+          presetn = 1'b0;
+          core_up = 0;
+          apb_up = 0;
+          asserted = $realtime;
+          sb.core_reset();
+          irq_enable = 0;
+          #(RESET_MIN_NS);
+          fork
+            release_both();
+            begin
+              wait (presetn);
+              u_apb.access(1'b0, REG_STATUS, 0, 0, first_value, first_error, first_waits, first_abandoned);
+            end
+          join
+        end
+      join
+
+      if (abandoned) open_count++;
+      else if (u_apb.done_time > asserted)
+        sb.fail($sformatf("both reset sweep: %s ends %0.1f ns after both resets asserted", kind,
+                          u_apb.done_time - asserted));
+      else if (error || (!write && value != {22'h0, enabled}))
+        sb.fail($sformatf("both reset sweep: %s before the resets gives error %0d data %h", kind, error, value));
+      if (first_abandoned || first_value != (first_error ? 32'h0 : 32'h1))
+        sb.fail($sformatf("both reset sweep: STATUS read as the resets release gives error %0d data %h, abandoned %0d",
+                          first_error, first_value, first_abandoned));
+      if (first_error) refused++;
+
+      wait_clear();
+      expect_register(REG_IRQ_ENABLE, 32'h0, $sformatf("IRQ_ENABLE after both resets over a %s", kind));
+      expect_register(REG_ERROR, 32'h0, $sformatf("ERROR after both resets over a %s", kind));
+      check_irq($sformatf("both resets over a %s", kind));
+      register_write(REG_IRQ_ENABLE, 32'h200);
+    end
+    $display("rrd_tb: both reset sweep, %0d accesses open at the resets, %0d STATUS reads at the release with PSLVERR",
+             open_count, refused);
+  endtask
+
   task automatic test_both_reset();
-    cycle_limit = 200000;
+    cycle_limit = 250000;
     stress_traffic();
     cfg.apb_auto = 1;
     tick(5000);
@@ -2218,8 +2298,11 @@
     both_reset_pulse();
     expect_register(REG_ID, {16'h5244, 8'h01, 8'(T)}, "ID after both resets");
     wait_clear();
+    stop_traffic();
+    both_reset_sweep();
     register_write(REG_IRQ_ENABLE, 32'h3FF);
     stress_traffic();
+    cfg.apb_auto = 1;
     tick(5000);
     stop_traffic();
   endtask
