@@ -2138,6 +2138,9 @@
     end
     $display("rrd_tb: core reset sweep, reads open at the reset: %0d ended normally, %0d with PSLVERR; writes: %0d and %0d",
              normal[0], refused[0], normal[1], refused[1]);
+
+    // The sweep moves no data, so the stall watchdog counts from its end.
+    sb.last_progress = cycle;
   endtask
 
   // APB RESET
@@ -2234,6 +2237,7 @@
       bit [9:0] enabled = irq_enable;
       bit [9:0] pattern = 10'(test_random.next()) | 10'h001;
       realtime asserted;
+      realtime ended;
       bit [31:0] first_value;
       bit first_error;
       int first_waits;
@@ -2246,7 +2250,10 @@
       if (apb_irq !== 1'b1) sb.fail("both reset sweep: apb_irq low with ERROR bit 9 enabled");
 
       fork
-        u_apb.access(write, REG_IRQ_ENABLE, {22'h0, pattern}, 0, value, error, waits, abandoned);
+        begin
+          u_apb.access(write, REG_IRQ_ENABLE, {22'h0, pattern}, 0, value, error, waits, abandoned);
+          ended = u_apb.done_time;
+        end
         begin
           @(posedge apb_psel);
           #(point * step);
@@ -2269,9 +2276,8 @@
       join
 
       if (abandoned) open_count++;
-      else if (u_apb.done_time > asserted)
-        sb.fail($sformatf("both reset sweep: %s ends %0.1f ns after both resets asserted", kind,
-                          u_apb.done_time - asserted));
+      else if (ended > asserted)
+        sb.fail($sformatf("both reset sweep: %s ends %0.1f ns after both resets asserted", kind, ended - asserted));
       else if (error || (!write && value != {22'h0, enabled}))
         sb.fail($sformatf("both reset sweep: %s before the resets gives error %0d data %h", kind, error, value));
       if (first_abandoned || first_value != (first_error ? 32'h0 : 32'h1))
@@ -2287,6 +2293,7 @@
     end
     $display("rrd_tb: both reset sweep, %0d accesses open at the resets, %0d STATUS reads at the release with PSLVERR",
              open_count, refused);
+    sb.last_progress = cycle;
   endtask
 
   task automatic test_both_reset();
