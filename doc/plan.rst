@@ -488,8 +488,7 @@ handshake of the register crossing:
 The specification's minimum for each reset is 62 ns with both clocks
 running, which is three ``pclk`` cycles and eight ``clk`` cycles and
 two and a half times the longer need above. Section *Verification*
-gives the runs that test this length and the reset cases that no run
-covers yet.
+gives the runs that test this length.
 
 Performance
 -----------
@@ -1127,8 +1126,9 @@ SEC-DED correction and index errors,     ``errors`` and ``errors +seed=2``; ``up
 guard and read errors, stray returns     ``errors``                                      pass
 and read IDs, interrupt mask,
 register map
-clearing ``UNITS`` and ``HITS`` by a     no run (coverage misses these four lines of     open
-write                                    ``rrd_reg_cdc``)
+clearing ``UNITS`` and ``HITS`` by a     ``errors``: each counter cleared by a write of  not run
+write                                    random data with the other counters unchanged,
+                                         then one unit counted from zero
 media tag generation, entry reuse        ``tags``                                        pass
 during a return, tracker queues
 completions in submission order per      ``lookup``: a descriptor joins each queue at    pass
@@ -1163,16 +1163,20 @@ minimum length, together                 ``both_reset``: both at a random point 
 from a random start state, together      ``both_reset`` powers up at minimum length;     pass
                                          ``gatesim`` starts every run on both netlists
                                          from three random states and all ones
-from a random start state, alone         no run: every run powers up with both resets,   open
-                                         and a lone reset starts from the state that
-                                         traffic leaves
+from a random start state, alone         ``core_reset`` and ``apb_reset`` power up with  not run
+                                         their own reset alone at minimum length, the
+                                         other domain reset first while the clock under
+                                         test stands
 in each cycle of a transfer between      ``core_reset``: ``rst_n`` at every 3.7 ns       reads pass,
-the clocks, core alone                   point of a core-register read; no sweep over a  writes open
-                                         write
+the clocks, core alone                   point of a core-register read, then of a        writes not run
+                                         write, which must not take effect after the
+                                         release
 in each cycle of a transfer between      ``apb_reset``: ``presetn`` at every 2.3 ns      pass
 the clocks, APB alone                    point of register writes and reads
-in each cycle of a transfer between      no run: ``both_reset`` asserts both once, at a  open
-the clocks, together                     random point
+in each cycle of a transfer between      ``both_reset``: both at every 2.3 ns point of   not run
+the clocks, together                     a core-register read or write with ``apb_irq``
+                                         high, released in either order, and a
+                                         ``STATUS`` read as ``presetn`` rises
 reset bypass in ``test_mode``            ``core_reset``, test mode phase                 pass
 no control output unknown after reset    four-state reset simulation (``make xsim``) on  XSIM PASS
                                          the RTL and the layout netlist
@@ -1180,6 +1184,9 @@ no control output unknown after reset    four-state reset simulation (``make xsi
 
 A sweep step under the 7.692 ns ``clk`` period and the 20 ns ``pclk``
 period puts the reset in every cycle of both clocks during the access.
+The reset runs start from a random state in the bench targets and in
+``gatesim``, while sign-off's ``bench`` check starts every run from
+zeros.
 
 Sign-off and the project's own checks:
 
