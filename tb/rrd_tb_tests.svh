@@ -82,6 +82,8 @@
   // Both resets assert before the first clock edge, so a random start state never runs
   // unreset logic.
   task automatic power_up(bit random_start);
+    clk_run = 1'b1;
+    pclk_run = 1'b1;
     #(0.5 + real'(test_random.range(0, 2000)) / 1000.0);
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -105,6 +107,98 @@
       end
     join
     wait_clear();
+  endtask
+
+  // A lone reset from the start state. The other domain is reset first while the clock of
+  // the domain under test stands, so that no unreset logic runs, and the reset under test
+  // then acts alone, at minimum length, with both clocks running.
+  task automatic power_up_core();
+    pclk_run = 1'b1;
+    #(0.5 + real'(test_random.range(0, 2000)) / 1000.0);
+    presetn = 1'b0;
+    #(100.0);
+    presetn = 1'b1;
+    apb_up = 1;
+    ptick(4);
+
+    $display("rrd_tb: core start state at the ports: controls %b, cpl_data %h, mt_req %h, bm_araddr %h",
+             {rd_ready, cpl_valid, hs_tvalid, bm_arvalid, bm_rready, mt_valid, iu_ready, iu_rel_valid, mr_ready},
+             cpl_data, mt_req, bm_araddr);
+    rst_n = 1'b0;
+    sb.core_reset();
+    clk_run = 1'b1;
+    fork
+      begin
+        #(RESET_MIN_NS);
+        rst_n = 1'b1;
+        core_up = 1;
+      end
+      // apb_irq follows the core's start state until the reset has passed its synchronizer
+      begin
+        fork
+          @(posedge clk);
+          repeat (3) @(posedge pclk);
+        join
+        #0.1;
+        checks_on = 1;
+        if (apb_irq !== 1'b0) sb.fail("apb_irq high three pclk edges into the core reset from the start state");
+      end
+    join
+    wait_clear();
+  endtask
+
+  // The core leaves reset while the APB domain still holds its start state, so the crossing
+  // may carry out one access that the APB side never made. Every writable core register is
+  // set again after the APB reset, as software does after its own reset.
+  task automatic power_up_apb();
+    bit [31:0] value;
+    bit error;
+    int waits;
+    bit abandoned;
+
+    clk_run = 1'b1;
+    #(0.5 + real'(test_random.range(0, 2000)) / 1000.0);
+    rst_n = 1'b0;
+    sb.core_reset();
+    #(100.0);
+    rst_n = 1'b1;
+    core_up = 1;
+    tick(test_random.range(0, 12));
+
+    $display("rrd_tb: APB start state at the ports: pready %b, pslverr %b, prdata %h, irq %b", apb_pready, apb_pslverr,
+             apb_prdata, apb_irq);
+    presetn = 1'b0;
+    pclk_run = 1'b1;
+    fork
+      begin
+        #(RESET_MIN_NS);
+        presetn = 1'b1;
+        apb_up = 1;
+        u_apb.access(1'b0, REG_ID, 0, 0, value, error, waits, abandoned);
+        if (error || abandoned || value != {16'h5244, 8'h01, 8'(T)})
+          sb.fail($sformatf("APB reset from the start state: first access reads ID %h, error %0d abandoned %0d", value,
+                            error, abandoned));
+      end
+      begin
+        @(posedge pclk);
+        #0.1;
+        checks_on = 1;
+      end
+    join
+    wait_clear();
+
+    register_write(REG_ERROR, 32'hFFFF_FFFF);
+    register_write(REG_IRQ_ENABLE, 32'h0);
+    register_write(REG_CORRECTED, 32'h0);
+    register_write(REG_UNITS, 32'h0);
+    register_write(REG_HITS, 32'h0);
+    register_write(REG_INJECT, 32'h0);
+    expect_register(REG_ERROR, 32'h0, "ERROR after the APB reset from the start state");
+    expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the APB reset from the start state");
+    expect_register(REG_CORRECTED, 32'h0, "CORRECTED after the APB reset from the start state");
+    expect_register(REG_UNITS, 32'h0, "UNITS after the APB reset from the start state");
+    expect_register(REG_HITS, 32'h0, "HITS after the APB reset from the start state");
+    expect_register(REG_INJECT, 32'h0, "INJECT after the APB reset from the start state");
   endtask
 
   // The second reset releases after a random delay, either domain first.
@@ -377,7 +471,9 @@
     cfg.period_ns = period;
     $display("rrd_tb: test %s, seed %0d, clk %0.3f ns, %0d tracker entries", cfg.test, cfg.seed, period, T);
     crc_self_test();
-    power_up(cfg.test == "both_reset");
+    if (cfg.test == "core_reset") power_up_core();
+    else if (cfg.test == "apb_reset") power_up_apb();
+    else power_up(cfg.test == "both_reset");
     case (cfg.test)
       "workload":   test_workload();
       "lookup":     test_lookup();
@@ -1519,6 +1615,25 @@
     register_write(REG_CORRECTED, 32'h0);
     expect_register(REG_CORRECTED, 32'h0, "CORRECTED after a write");
 
+    // counter clears, each leaving the other counters as they were
+    if (sb.units_decided <= sb.units_hit || sb.units_hit == 0)
+      sb.fail($sformatf("counter clears: %0d units and %0d hits do not tell the counters apart", sb.units_decided,
+                        sb.units_hit));
+    expect_register(REG_UNITS, 32'(sb.units_decided), "UNITS after a write of CORRECTED");
+    expect_register(REG_HITS, 32'(sb.units_hit), "HITS after a write of CORRECTED");
+    register_write(REG_UNITS, 32'(test_random.next()) | 32'h1);
+    expect_register(REG_UNITS, 32'h0, "UNITS after a write");
+    expect_register(REG_HITS, 32'(sb.units_hit), "HITS after a write of UNITS");
+    register_write(REG_HITS, 32'(test_random.next()) | 32'h1);
+    expect_register(REG_HITS, 32'h0, "HITS after a write");
+    expect_register(REG_UNITS, 32'h0, "UNITS after a write of HITS");
+    d = read_unit(single, 1);
+    wait_desc(d, 2000, "count after the clears");
+    expect_register(REG_UNITS, 32'h1, "UNITS after one unit from a clear");
+    expect_register(REG_HITS, 32'h1, "HITS after one hit from a clear");
+    expect_register(REG_CORRECTED, 32'h1, "CORRECTED after one corrected lookup from a clear");
+    register_write(REG_CORRECTED, 32'h0);
+
     // double error, seen as an index error by every lookup of the set
     register_write(REG_INJECT, 32'h3);
     expect_register(REG_INJECT, 32'h3, "INJECT pending");
@@ -1952,9 +2067,11 @@
     expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after test mode");
   endtask
 
-  // Core reset asserted at every point of a core-register read. A read still open at the
-  // assertion ends by the third pclk edge after it, either with the value from before the
-  // reset or with PSLVERR and data 0, because the core's answer may still be crossing.
+  // Core reset asserted at every point of a core-register read, then of a write. An access
+  // still open at the assertion ends by the third pclk edge after it, either normally or with
+  // PSLVERR, because the core's answer may still be crossing. A read that ends normally gives
+  // the value from before the reset and one with PSLVERR gives 0. The reset clears what a
+  // write set, and a write must not take effect after the release.
   task automatic core_reset_sweep();
     bit [31:0] value;
     bit error;
@@ -1962,61 +2079,68 @@
     bit abandoned;
     int length;
     real step = 3.7;
-    int normal = 0;
-    int refused = 0;
+    int normal [2] = '{0, 0};
+    int refused [2] = '{0, 0};
 
     wait_quiet(5000, "core reset sweep");
     register_write(REG_IRQ_ENABLE, 32'h155);
     u_apb.access(1'b0, REG_IRQ_ENABLE, 0, 0, value, error, waits, abandoned);
     length = waits + 2;
-    for (int point = 0; point * step < length * PCLK_NS; point++) begin
-      bit [9:0] enabled = irq_enable;
-      bit answered;
-      realtime asserted;
-      realtime third_edge;
-      fork
-        u_apb.access(1'b0, REG_IRQ_ENABLE, 0, 0, value, error, waits, abandoned);
-        begin
-          @(posedge apb_psel);
-          #(point * step);
-          answered = apb_psel && apb_penable && apb_pready;
-          rst_n = 1'b0;
-          core_up = 0;
-          asserted = $realtime;
-          sb.core_reset();
-          irq_enable = 0;
-          fork
-            begin
-              repeat (3) @(posedge pclk);
-              third_edge = $realtime;
-            end
-            begin
-              #(RESET_MIN_NS);
-              rst_n = 1'b1;
-              core_up = 1;
-            end
-          join
+    for (int write = 0; write < 2; write++) begin
+      string kind = write ? "write" : "read";
+      for (int point = 0; point * step < length * PCLK_NS; point++) begin
+        bit [9:0] enabled = irq_enable;
+        bit [9:0] pattern = 10'(test_random.next()) | 10'h001;
+        bit answered;
+        realtime asserted;
+        realtime third_edge;
+        fork
+          u_apb.access(1'(write), REG_IRQ_ENABLE, {22'h0, pattern}, 0, value, error, waits, abandoned);
+          begin
+            @(posedge apb_psel);
+            #(point * step);
+            answered = apb_psel && apb_penable && apb_pready;
+            rst_n = 1'b0;
+            core_up = 0;
+            asserted = $realtime;
+            sb.core_reset();
+            irq_enable = 0;
+            fork
+              begin
+                repeat (3) @(posedge pclk);
+                third_edge = $realtime;
+              end
+              begin
+                #(RESET_MIN_NS);
+                rst_n = 1'b1;
+                core_up = 1;
+              end
+            join
+          end
+        join
+        if (abandoned) sb.fail($sformatf("core reset sweep: %s abandoned", kind));
+        else if (u_apb.done_time > asserted && !answered) begin
+          if (u_apb.done_time > third_edge + 0.01)
+            sb.fail($sformatf("core reset sweep: %s open at the reset ends %0.1f ns later, after the third pclk edge at %0.1f ns",
+                              kind, u_apb.done_time - asserted, third_edge - asserted));
+          if (!write && (error ? value != 0 : value != {22'h0, enabled}))
+            sb.fail($sformatf("core reset sweep: read open at the reset ends with error %0d data %h, expected data %h, or 0 with an error",
+                              error, value, {22'h0, enabled}));
+          if (error) refused[write]++;
+          else normal[write]++;
+        end else if (error || (!write && value != {22'h0, enabled})) begin
+          sb.fail($sformatf("core reset sweep: %s before the reset gives error %0d data %h", kind, error, value));
         end
-      join
-      if (abandoned) sb.fail("core reset sweep: access abandoned");
-      else if (u_apb.done_time > asserted && !answered) begin
-        if (u_apb.done_time > third_edge + 0.01)
-          sb.fail($sformatf("core reset sweep: read open at the reset ends %0.1f ns later, after the third pclk edge at %0.1f ns",
-                            u_apb.done_time - asserted, third_edge - asserted));
-        if (error ? value != 0 : value != {22'h0, enabled})
-          sb.fail($sformatf("core reset sweep: read open at the reset ends with error %0d data %h, expected data %h, or 0 with an error",
-                            error, value, {22'h0, enabled}));
-        if (error) refused++;
-        else normal++;
-      end else if (error || value != {22'h0, enabled}) begin
-        sb.fail($sformatf("core reset sweep: read before the reset gives error %0d data %h", error, value));
+        wait_clear();
+        expect_register(REG_IRQ_ENABLE, 32'h0, $sformatf("IRQ_ENABLE after a reset over a %s in the sweep", kind));
+        register_write(REG_IRQ_ENABLE, 32'h155);
       end
-      wait_clear();
-      expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a reset in the sweep");
-      register_write(REG_IRQ_ENABLE, 32'h155);
     end
-    $display("rrd_tb: core reset sweep, %0d reads open at the reset ended with their data and %0d with PSLVERR", normal,
-             refused);
+    $display("rrd_tb: core reset sweep, reads open at the reset: %0d ended normally, %0d with PSLVERR; writes: %0d and %0d",
+             normal[0], refused[0], normal[1], refused[1]);
+
+    // The sweep moves no data, so the stall watchdog counts from its end.
+    sb.last_progress = cycle;
   endtask
 
   // APB RESET
@@ -2088,8 +2212,92 @@
     release_both();
   endtask
 
+  // Both resets asserted at every point of a core-register access, reads and writes in turn,
+  // while apb_irq is high. An access still open is abandoned, and one that ended before the
+  // assertion ended normally. A STATUS read offered as presetn rises is served, with PSLVERR
+  // and data 0 while the APB side still sees the core in reset, else during the index clear.
+  // The write never takes effect after the release.
+  task automatic both_reset_sweep();
+    bit [31:0] value;
+    bit error;
+    int waits;
+    bit abandoned;
+    int length;
+    real step = 2.3;
+    int open_count = 0;
+    int refused = 0;
+
+    wait_quiet(5000, "both reset sweep");
+    register_write(REG_IRQ_ENABLE, 32'h200);
+    u_apb.access(1'b0, REG_IRQ_ENABLE, 0, 0, value, error, waits, abandoned);
+    length = waits + 2;
+    for (int point = 0; point * step < length * PCLK_NS; point++) begin
+      bit write = point % 2 == 1;
+      string kind = write ? "write" : "read";
+      bit [9:0] enabled = irq_enable;
+      bit [9:0] pattern = 10'(test_random.next()) | 10'h001;
+      realtime asserted;
+      realtime ended;
+      bit [31:0] first_value;
+      bit first_error;
+      int first_waits;
+      bit first_abandoned;
+
+      // interrupt pending
+      u_buffer.send_stray(3'(point));
+      wait_quiet(2000, "both reset sweep, stray read data");
+      ptick(4);
+      if (apb_irq !== 1'b1) sb.fail("both reset sweep: apb_irq low with ERROR bit 9 enabled");
+
+      fork
+        begin
+          u_apb.access(write, REG_IRQ_ENABLE, {22'h0, pattern}, 0, value, error, waits, abandoned);
+          ended = u_apb.done_time;
+        end
+        begin
+          @(posedge apb_psel);
+          #(point * step);
+          rst_n = 1'b0;
+          presetn = 1'b0;
+          core_up = 0;
+          apb_up = 0;
+          asserted = $realtime;
+          sb.core_reset();
+          irq_enable = 0;
+          #(RESET_MIN_NS);
+          fork
+            release_both();
+            begin
+              wait (presetn);
+              u_apb.access(1'b0, REG_STATUS, 0, 0, first_value, first_error, first_waits, first_abandoned);
+            end
+          join
+        end
+      join
+
+      if (abandoned) open_count++;
+      else if (ended > asserted)
+        sb.fail($sformatf("both reset sweep: %s ends %0.1f ns after both resets asserted", kind, ended - asserted));
+      else if (error || (!write && value != {22'h0, enabled}))
+        sb.fail($sformatf("both reset sweep: %s before the resets gives error %0d data %h", kind, error, value));
+      if (first_abandoned || first_value != (first_error ? 32'h0 : 32'h1))
+        sb.fail($sformatf("both reset sweep: STATUS read as the resets release gives error %0d data %h, abandoned %0d",
+                          first_error, first_value, first_abandoned));
+      if (first_error) refused++;
+
+      wait_clear();
+      expect_register(REG_IRQ_ENABLE, 32'h0, $sformatf("IRQ_ENABLE after both resets over a %s", kind));
+      expect_register(REG_ERROR, 32'h0, $sformatf("ERROR after both resets over a %s", kind));
+      check_irq($sformatf("both resets over a %s", kind));
+      register_write(REG_IRQ_ENABLE, 32'h200);
+    end
+    $display("rrd_tb: both reset sweep, %0d accesses open at the resets, %0d STATUS reads at the release with PSLVERR",
+             open_count, refused);
+    sb.last_progress = cycle;
+  endtask
+
   task automatic test_both_reset();
-    cycle_limit = 200000;
+    cycle_limit = 250000;
     stress_traffic();
     cfg.apb_auto = 1;
     tick(5000);
@@ -2097,8 +2305,11 @@
     both_reset_pulse();
     expect_register(REG_ID, {16'h5244, 8'h01, 8'(T)}, "ID after both resets");
     wait_clear();
+    stop_traffic();
+    both_reset_sweep();
     register_write(REG_IRQ_ENABLE, 32'h3FF);
     stress_traffic();
+    cfg.apb_auto = 1;
     tick(5000);
     stop_traffic();
   endtask
