@@ -10,3 +10,6 @@ SIM_LIBRARY  = -v
 # The kit's cell and SRAM models run with their specify blocks off. At zero delay the SRAM model's
 # hold checks fail at every clock edge.
 SIM_MODEL_ARGS = -nospecify
+
+# A random two-state start of the design's own registers, for the seed in $(1).
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module rrd_top
