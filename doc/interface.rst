@@ -445,12 +445,18 @@ event                  behaviour
                        from before the reset, if the core had answered it, or
                        with ``apb_pslverr`` and read data 0. The ports do not
                        show which, because the core's answer may still be in
-                       the synchronizer.
+                       the synchronizer. The same holds for a write, and a
+                       write never takes effect after the release, since the
+                       reset clears the register it aimed at.
 ``rst_n`` release      Two ``clk`` cycles later the index clear starts. It writes
                        an invalid entry, with its check bits, into every set of
                        the four ways, taking 512 cycles. ``rd_ready`` and
                        ``iu_ready`` stay low until it ends. Registers keep their
                        reset values (``ERROR``, counters and ``INJECT`` are 0).
+                       Core-domain registers are served again from the third
+                       ``pclk`` edge that samples ``rst_n`` high, and until then
+                       complete with ``apb_pslverr``. ``STATUS`` bit 0 reads 1
+                       while the clear runs.
 ``presetn`` low        The APB domain is cleared and ``apb_irq`` is low. An access
                        in progress is abandoned. A write that had already crossed
                        into the core domain takes effect there, others do not.
@@ -464,6 +470,12 @@ both low               Both domains are cleared. Either may release first.
 Each reset must stay low for at least 62 ns, which is three ``pclk`` cycles
 and eight ``clk`` cycles, with both clocks running. That covers the
 synchronizers of both domains and the handshake of the register crossing.
+
+At power-up both resets must be asserted. A domain that has not yet been
+reset holds an unknown state, and an APB domain in that state can carry one
+write that no access made into a core-domain register. Software that applies
+the core reset alone at power-up must therefore write every writable
+register again after the APB reset.
 
 Registers
 ---------
@@ -491,7 +503,9 @@ offset  name            domain  access  contents
 0x1C    ``INJECT``      core    RW      1:0 index error injection, below
 ======  ==============  ======  ======  ===================================================
 
-The counters are 32 bits and wrap.
+The counters are 32 bits and wrap. A unit decided in the ``clk`` cycle in
+which a write clears ``UNITS`` or ``HITS`` may or may not be counted; either
+is correct.
 
 ``ERROR`` bits 0 to 4 are the update errors above. The others are:
 
