@@ -58,7 +58,22 @@ proc repair_hold {margin} {
     -filter "lib_pin_name == [setting SRAM_CLOCK_PIN]"]
   set_clock_uncertainty -hold [expr {[setting CTS_HOLD_UNCERTAINTY] + [setting HOLD_SLACK_MARGIN]}] $sram_clocks
   unset_dont_use [setting CTS_HOLD_CELLS]
+
+  # A delay cell ahead of a clock gate's enable needs the gate free, and a held gate stopped repair
+  # with RSZ-3017 (run cand-1). The gates are freed for it and held again; their clock nets and
+  # their placement stay held.
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [is_clock_gate $inst]} {
+      $inst setDoNotTouch 0
+      lappend gates $inst
+    }
+  }
   repair_timing -hold -hold_margin $margin
+  foreach inst $gates {
+    $inst setDoNotTouch 1
+  }
+
   unset_clock_uncertainty -hold $sram_clocks
   set_dont_use [setting CTS_HOLD_CELLS]
 }
