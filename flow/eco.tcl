@@ -277,8 +277,10 @@ for {set round 0} {$round < [setting ECO_ROUNDS]} {incr round} {
   global_route -start_incremental
   hold_clock_trees [clock_ports] 1
   upsize_clock_drivers $clock_drivers
+  set gates [free_clock_gates]
   buffer_detours $detours
   mend_data_drivers $data_drivers
+  hold_clock_gates $gates
   free_mode_ports 1
   # Repair works on the incremental global routes, which read many nets slower than their extraction
   # (655 slew misses against 93 in run clean-2). In later rounds it strung buffers on a reset path

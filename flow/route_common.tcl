@@ -51,6 +51,27 @@ proc free_mode_ports {free} {
   }
 }
 
+# GATE ENABLES
+# A buffer ahead of a clock gate's enable needs the gate free, and a held gate stopped hold repair and
+# the detour buffers with RSZ-3017 (runs cand-1 and cand-2). The gates are freed for those steps and
+# held again, while their clock nets and their placement stay held.
+proc free_clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [is_clock_gate $inst]} {
+      $inst setDoNotTouch 0
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc hold_clock_gates {gates} {
+  foreach inst $gates {
+    $inst setDoNotTouch 1
+  }
+}
+
 # SRAM HOLD
 # Repair gives the SRAM inputs HOLD_SLACK_MARGIN more than the rest, as at the clock tree stage.
 proc repair_hold {margin} {
@@ -59,20 +80,9 @@ proc repair_hold {margin} {
   set_clock_uncertainty -hold [expr {[setting CTS_HOLD_UNCERTAINTY] + [setting HOLD_SLACK_MARGIN]}] $sram_clocks
   unset_dont_use [setting CTS_HOLD_CELLS]
 
-  # A delay cell ahead of a clock gate's enable needs the gate free, and a held gate stopped repair
-  # with RSZ-3017 (run cand-1). The gates are freed for it and held again; their clock nets and
-  # their placement stay held.
-  set gates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch] && [is_clock_gate $inst]} {
-      $inst setDoNotTouch 0
-      lappend gates $inst
-    }
-  }
+  set gates [free_clock_gates]
   repair_timing -hold -hold_margin $margin
-  foreach inst $gates {
-    $inst setDoNotTouch 1
-  }
+  hold_clock_gates $gates
 
   unset_clock_uncertainty -hold $sram_clocks
   set_dont_use [setting CTS_HOLD_CELLS]
