@@ -96,6 +96,35 @@ The flow's own figures after the ECO stage were +0.433 ns setup and
 +0.142 and +0.016 ns hold, no router violation, no antenna, and 194
 segments on 51 trunk nets in the audit.
 
+The kit's spacing for the trunk rule
+------------------------------------
+
+The router keeps the double width only where it can also keep the rule's
+spacing. The requirement is double width on Metal4 and Metal5, and the
+kit asks 0.24 um beside a 0.4 um wire, while the grade had taken twice the
+least spacing (0.42 um). We routed clean-4's placement again with the
+trunk rule at 0.24 um on Metal4 and Metal5, with the same experiments as
+above:
+
+=========================================================  ==========  =====  =========
+variant, on clean-4's placement                            segments    nets   router
+=========================================================  ==========  =====  =========
+trunk nets alone, 0.42 um (as above)                       91          41     0
+trunk nets alone, 0.24 um                                  19          10     0
+all nets, clean-4's global route, 0.24 um                  130         n/a    0
+all nets, global route redone, 0.24 um                     184         41     0
+all nets, global route redone on tracks, 0.24 um           52          20     0
+=========================================================  ==========  =====  =========
+
+We took the kit's spacing into the grade and the tracks into global
+routing, since together they cut the segments by five sixths with no
+router violation. The shift-mode miss of rt-26 is not a result of the
+tracks alone: the ECO stage's own repair moved on every later run, and
+the closing runs were judged whole by sign-off. The straps in place of
+the stacks were not taken, because they change the power grid, its IR
+figures and the placement under them, and no run took them through the
+whole flow.
+
 The clock transition
 --------------------
 
