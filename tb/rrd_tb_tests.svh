@@ -2026,26 +2026,50 @@
     test_mode_reset();
   endtask
 
-  // With test_mode high the core reset bypasses its synchronizer, so the core-domain
+  // With test_mode high the core reset bypasses its synchronizers, so the core-domain
   // registers answer while rst_n is high and refuse an access that starts while it is low.
-  // The reset drops the traffic still in flight. The phase stays well inside the index clear
-  // and sends no traffic, because the SRAMs are off in test mode.
+  // The reset drops the traffic still in flight. The phase sends no traffic, because the
+  // SRAMs are off in test mode.
   task automatic test_mode_reset();
     bit [31:0] value;
     bit error;
     int waits;
     bit abandoned;
+    int test_cycles;
+    int function_cycles;
+    bit [10:0] slot;
+    bit [36:0] unit = cfg.pool_unit(302);
+    rrd_desc d;
 
-    @(posedge clk);
-    #(period / 4.0);
-    rst_n = 1'b0;
-    core_up = 0;
-    sb.core_reset();
-    irq_enable = 0;
+    // no background access may hold the APB master
+    ptick(210);
+    while (u_apb.busy) ptick(1);
+
+    // setup phase ends at the first pclk edge that samples rst_n high
     test_mode = 1'b1;
-    #(RESET_MIN_NS);
-    rst_n = 1'b1;
-    core_up = 1;
+    fork
+      timed_core_reset(test_cycles);
+      begin
+        @(negedge rst_n);
+        ptick(2);
+        u_apb.access(1'b0, REG_STATUS, 0, 0, value, error, waits, abandoned);
+        if (!error || value != 0 || waits != 0)
+          sb.fail($sformatf("test mode: STATUS read ending its setup phase as rst_n rises gives error %0d data %h after %0d waits",
+                            error, value, waits));
+      end
+    join
+
+    // setup phase ends at the second pclk edge that samples rst_n high
+    fork
+      timed_core_reset(test_cycles);
+      begin
+        @(posedge rst_n);
+        u_apb.access(1'b0, REG_STATUS, 0, 0, value, error, waits, abandoned);
+        if (error || value != 32'h1)
+          sb.fail($sformatf("test mode: STATUS read starting at the first pclk edge after the release gives error %0d data %h, expected data 00000001",
+                            error, value));
+      end
+    join
     register_write(REG_IRQ_ENABLE, 32'h0AA);
     expect_register(REG_IRQ_ENABLE, 32'h0AA, "test mode");
 
@@ -2065,6 +2089,49 @@
     core_up = 1;
     wait_clear();
     expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after test mode");
+
+    // the same release in function mode, two clk cycles slower
+    timed_core_reset(function_cycles);
+    $display("rrd_tb: rd_ready rises %0d clk edges after the release in test mode, %0d in function mode", test_cycles,
+             function_cycles);
+    if (test_cycles != function_cycles - 2)
+      sb.fail($sformatf("test mode: rd_ready rises %0d clk edges after the release, %0d in function mode",
+                        test_cycles, function_cycles));
+    tick(2);
+
+    land_unit(unit, 8'hFF, -1, slot);
+    d = read_unit(unit, 2);
+    wait_desc(d, 2000, "hit after leaving test mode");
+  endtask
+
+  // A minimum-length core reset that rises half a clk period after a clk edge and 3 to 11 ns
+  // after a pclk edge, so that the first edge of each clock to sample it high does not depend
+  // on the phase between the clocks. Cycles counts the clk edges from the release to the
+  // one after which rd_ready is high.
+  task automatic timed_core_reset(output int cycles);
+    realtime pclk_edge;
+    realtime release_time;
+
+    @(posedge pclk);
+    pclk_edge = $realtime;
+    @(posedge clk);
+    release_time = $realtime + period / 2.0;
+    while (release_time < pclk_edge + 4 * PCLK_NS + 3.0) release_time += period;
+    #(release_time - RESET_MIN_NS - $realtime);
+    rst_n = 1'b0;
+    core_up = 0;
+    sb.core_reset();
+    irq_enable = 0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    core_up = 1;
+
+    cycles = 0;
+    do begin
+      tick(1);
+      cycles++;
+    end while (rd_ready !== 1'b1 && cycles < 2000);
+    if (rd_ready !== 1'b1) sb.fail("rd_ready still low 2000 cycles after a timed core reset");
   endtask
 
   // Core reset asserted at every point of a core-register read, then of a write. An access
