@@ -477,6 +477,13 @@ write that no access made into a core-domain register. Software that applies
 the core reset alone at power-up must therefore write every writable
 register again after the APB reset.
 
+With ``test_mode`` high the synchronizers are bypassed, so the index clear
+starts in the first ``clk`` cycle after ``rst_n`` rises and ``rd_ready``
+rises two ``clk`` cycles earlier than in function. Core-domain registers are
+then served from the first ``pclk`` edge that samples ``rst_n`` high instead
+of the third, and an access whose setup phase ends at that edge still
+completes with ``apb_pslverr``.
+
 Registers
 ---------
 
