@@ -2041,12 +2041,22 @@
     bit [36:0] unit = cfg.pool_unit(302);
     rrd_desc d;
 
+    @(posedge clk);
+    #(period / 4.0);
+    rst_n = 1'b0;
+    core_up = 0;
+    sb.core_reset();
+    irq_enable = 0;
+    test_mode = 1'b1;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    core_up = 1;
+
     // no background access may hold the APB master
     ptick(210);
     while (u_apb.busy) ptick(1);
 
     // setup phase ends at the first pclk edge that samples rst_n high
-    test_mode = 1'b1;
     fork
       timed_core_reset(test_cycles);
       begin
