@@ -222,3 +222,47 @@ survivor                    run                                    result
 The mutants check was not run again for these changes. It needs every run
 of the bench to pass, and the slow_host run fails on the present RTL (see
 Host stream wait bound).
+
+Survivor 18
+-----------
+
+The mutants check on the RTL of commit 13012b0 reports survivor 18 (all
+modules): ``rtl/rrd_reset_sync.sv:26``, ``rst_n`` stuck at 0 in
+``test_mode && rst_n`` of ``u_regs.u_core_reset_sync``. That instance is
+the APB side's view of the core reset, so the mutant keeps the two-flop
+delay in test mode and refuses core-domain registers for two more ``pclk``
+edges after ``rst_n`` rises. The core_reset run's test mode phase had
+caught it only when the random delay of its first register write happened
+to fall in those two edges.
+
+The phase now releases ``rst_n`` at the minimum length, half a ``clk``
+period after a ``clk`` edge and 3 to 11 ns after a ``pclk`` edge, so the
+first edge of each clock that samples it high is fixed whatever the phase
+between the clocks. Following the interface note (Ornans-RRD interface,
+Resets), it checks that:
+
+- a ``STATUS`` read whose setup phase ends at the first ``pclk`` edge that
+  samples ``rst_n`` high completes with ``apb_pslverr`` and no wait state,
+- a ``STATUS`` read started at that edge is served and reads exactly
+  ``00000001`` (index clear running, nothing in use),
+- ``rd_ready`` rises two ``clk`` edges earlier than after the same release
+  in function mode (513 against 515 edges),
+- after a function-mode reset a landed unit hits again.
+
+The phase adds about 20 us of simulated time to the run. We applied the
+mutation to a copy of the RTL outside the repository, in a copy of the
+module that only ``rrd_regs`` instantiates, and ran core_reset in the
+simulator and in Verilator. The run passed on the RTL as written and
+failed on the mutant in both, with the same first line. The cycle differs
+because the two start from different random states.
+
+.. code-block:: none
+
+   simulator: BENCH ERROR 1 at cycle 53554 (412111000): test mode: STATUS read starting at the first pclk edge after the release gives error 1 data 00000000, expected data 00000001
+   Verilator: BENCH ERROR 1 at cycle 57951 (445931000): test mode: STATUS read starting at the first pclk edge after the release gives error 1 data 00000000, expected data 00000001
+
+All twelve runs pass on the RTL as written in Verilator, and sign-off's
+bench (``signoff run signoff/rrd.toml --only bench``) reads
+``PASS  bench        16 of 16 items passed``. The mutants check itself was
+not run again for this test, so the survivor's verdict under the check is
+still to be confirmed.
