@@ -3,10 +3,7 @@
 # The router stops after DRT_TIME_LIMIT seconds with what violations are left, so that a route that
 # cannot close ends the run in time and is judged by its markers. Global routing goes on past its
 # overflow, because no placement routes yet and CI must still reach detailed routing and its markers.
-# It also keeps the upper layers on the design's tracks (-keep_to_tracks). Without that it moves them
-# off the tracks in step with the power straps (GRT-9013), and the detailed router then jogs the
-# double-width trunks beside the straps' via stacks and writes those pieces as TAPER.
-export GLOBAL_ROUTE_ARGS = -allow_congestion -keep_to_tracks
+export GLOBAL_ROUTE_ARGS = -allow_congestion
 export DETAIL_ROUTE_ARGS = -droute_time_limit $(DRT_TIME_LIMIT)
 # Extraction keeps its result on a layout with router shorts left, so that a failed route still gets
 # its timing and markers reported.
