@@ -116,12 +116,14 @@ all nets, global route redone, 0.24 um                     184         41     0
 all nets, global route redone on tracks, 0.24 um           52          20     0
 =========================================================  ==========  =====  =========
 
-We took the kit's spacing into the grade and the tracks into global
-routing, since together they cut the segments by five sixths with no
-router violation. The shift-mode miss of rt-26 is not a result of the
-tracks alone: the ECO stage's own repair moved on every later run, and
-the closing runs were judged whole by sign-off. The straps in place of
-the stacks were not taken, because they change the power grid, its IR
+We took the kit's spacing into the grade, since it cut the segments by
+three fifths on the same routes with no router violation. The tracks at
+global routing went into the flow as well, for run cand-3, whose global
+route read -0.849 ns of setup and an overflow that the ECO stage's route
+could not clear: it ended with 22 router violations, 88 slew violations
+and failing timing. The same commit without the tracks (run cand-b) routed
+with no violation, so the tracks were taken out again. The straps in place
+of the stacks were not taken, because they change the power grid, its IR
 figures and the placement under them, and no run took them through the
 whole flow.
 
