@@ -1,9 +1,10 @@
 # RESETS
 # Both resets assert asynchronously and are released through a two-flop synchronizer, in test mode straight
-# to the registers. Bound them to one period of their own domain instead of timing them against a clock.
-set_max_delay -ignore_clock_latency 7.692 -from [get_ports rst_n]
+# to the registers. Bound them to one period of their own domain in the mode instead of timing them against
+# a clock: in shift that is the tester's period, which the mode file gives.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n] ;# asynchronous assertion, no hold relation to core_clk
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
+set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn] ;# asynchronous assertion, no hold relation to apb_clk
 
 # CORE_CLK AND APB_CLK

@@ -1,7 +1,9 @@
 # CLOCKS
 # Both clock ports carry the 25 MHz tester clock during shift.
-create_clock -name core_clk -period 40.0 [get_ports clk]
-create_clock -name apb_clk -period 40.0 [get_ports pclk]
+set core_period 40.0
+set apb_period 40.0
+create_clock -name core_clk -period $core_period [get_ports clk]
+create_clock -name apb_clk -period $apb_period [get_ports pclk]
 set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
