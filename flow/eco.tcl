@@ -250,7 +250,7 @@ for {set round 0} {$round < [setting ECO_ROUNDS]} {incr round} {
   # incremental global route takes over the parasitics.
   # Data nets are judged with the test and scan enables free, as sign-off judges their slew in every
   # mode: under the function mode's case analysis their nets have no slew at all.
-  set clock_drivers [clock_slew_drivers [clock_ports] [setting CTS_CLOCK_SLEW] [setting CTS_LEAF_SLEW]]
+  set clock_drivers [clock_slew_drivers [clock_ports] [setting CTS_CLOCK_SLEW] [setting ECO_LEAF_SLEW]]
   free_mode_ports 1
   set detours [detoured_nets [setting ECO_DETOUR_SLEW] [setting ECO_DETOUR_RATIO]]
   set detoured_names [lmap item $detours { get_full_name [get_nets -of_objects [get_pins [lindex $item 0]]] }]

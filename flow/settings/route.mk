@@ -33,6 +33,10 @@ export DRT_TIME_LIMIT    = 1800
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN  = 0.01
 export ECO_ROUNDS       = 3
+# Leaf drivers with a register clock pin slower than this at the slow corner grow one size. A leaf net
+# with a long wire reads 0.77 of its slow slew at the typical corner, where sign-off holds clock pins to
+# 0.15 ns: at 0.197 ns slow one such net read 0.152 ns typical (run cand-b).
+export ECO_LEAF_SLEW    = 0.185
 # Two-pin data nets that detour around an SRAM row, with the slew at their load over this at the slow
 # corner, get a buffer on their route.
 export ECO_DETOUR_SLEW  = 0.7
