@@ -41,6 +41,13 @@ rt-25            5378ea2+     final, GDS     +0.398     0          +0.021       
 ci-3             6cc1ed5      ECO stage      +0.398     0          +0.021          n/a       0      make ci of a clean clone, 20 min
 clean-3          f6861bc      final, GDS     +0.398     0          +0.021          n/a       0      SIGNOFF PASS, 109,906 inst.
 clean-4          f6861bc      final, GDS     +0.398     0          +0.021          n/a       0      SIGNOFF PASS, lock checked
+lay-1            84beb7f      final, GDS     +0.152     0          +0.012          n/a       0      4 threads, slew fails
+lay-2            84beb7f+     final, GDS     +0.132     0          +0.011          n/a       18     ties repaired, slew fails
+taper-s24        ee9a7e3+     detail route   n/a        n/a        n/a             n/a       0      kit's trunk spacing, see record
+cand-1           96c89cf      ECO stage      n/a        n/a        n/a             n/a       n/a    stopped, RSZ-3017 at a gate
+cand-2           13012b0      ECO stage      n/a        n/a        n/a             n/a       n/a    stopped, RSZ-3017 at a gate
+cand-3           c9108d8      final, GDS     -0.267     n/a        +0.010          n/a       22     tracks at global route, not taken
+cand-b           930578e      final, GDS     +0.127     0          +0.012          n/a       0      111,849 inst., 2.47 mm2
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -127,6 +134,14 @@ Records of the runs that decided something:
   clean-3 and clean-4, with the project's own checks of ``make signoff``.
 - Surviving mutants of the c115c1d draw (mutant_survivors.rst): the
   mutants check before and after the tests written for them.
+- SRAM clock lead range (sram_lead_range.rst): the range derived again
+  from the SRAM slacks of clean-4, and the clock tree stage's check of it.
+- Host stream wait bound (host_wait_bound.rst): the slow_host run on the
+  RTL before the oldest-first order.
+- Trunk taper and the audit's clock transition (trunk_taper.rst): taper-1
+  to taper-16, rt-26, taper-s24 and cand-3.
+- Closing runs (signoff_close.rst): lay-1, lay-2, cand-1 to cand-3,
+  cand-b, ci-4 and close-2.
 
 Overflow of rt-3 is in units of the congestion report (13.0k against rt-1's
 56.6k), since that run stopped at global routing. lead-2 to lead-5 ran the
