@@ -1319,34 +1319,33 @@ figure is entered with the name of the run that made it.
 =================================  ======================  =====================  ==========
 figure                             estimate                measured               run
 =================================  ======================  =====================  ==========
-instances, routed                  about 95,000            109,906 and 12 SRAMs   clean-4
-cells after synthesis              about 93,000            76,058 and 12 SRAMs    clean-4
-cell area                          1.7 mm\ :sup:`2`        2.450 mm2 routed       clean-4
-flops                              about 15,000            23,127                 clean-4
+instances, routed                  about 95,000            111,853 and 12 SRAMs   close-3
+cells after synthesis              about 93,000            76,284 and 12 SRAMs    close-3
+cell area                          1.7 mm\ :sup:`2`        2.475 mm2 routed       close-3
+flops                              about 15,000            23,212                 close-3
 die outline at RTL freeze          2,878 x 2,060 um        2,880.48 x 2,075.22    clean-1
                                                            um
-utilization, column / bands /      72% / 56% / 66%         78 / 33-49 / 64        clean-3
+utilization, column / bands /      72% / 56% / 66%         78 / 39-48 / 64.5      close-3
 core
 tracker area, fence height         0.81 mm\ :sup:`2`,      0.95 mm2, 1,338 um     clean-1
                                    1,610 um
 scan chains and longest chain      32, under 1,000         32, 745                dirty-1
-SRAM clock lead, slow corner       0.7 to 1.2 ns           0.838 to 1.052 ns      clean-3
-SRAM read path slack, slow         0.76 to 0.96 ns         +0.488 ns              clean-3
-SRAM input hold slack, slow /      under 0.1 / about       +0.415 / +0.160 ns     clean-3
+SRAM clock lead, slow corner       0.7 to 1.2 ns           0.831 to 1.030 ns      close-3
+SRAM read path slack, slow         0.76 to 0.96 ns         +0.520 ns              close-3
+SRAM input hold slack, slow /      under 0.1 / about       +0.432 / +0.161 ns     close-3
 fast                               0.15 ns
-worst leaf clock slew, slow        0.22 ns                 0.193 ns               clean-3
-worst clock transition             under 0.35 ns           0.248 ns               clean-3
+worst leaf clock slew, slow        0.22 ns                 0.185 ns               close-3
+worst clock transition             under 0.35 ns           0.263 ns               close-3
 static IR drop, worst rail         under 3%                0.15%                  clean-3
 ``unit_cycles``                    256 or less             256.0                  clean-1
 ``lookup_latency``                 7, or 8 all fresh       8                      lookup
 ``lookup_interval``                1.0                     1.0                    lookup
 =================================  ======================  =====================  ==========
 
-The SRAM clock lead, the SRAM input hold slack, the worst leaf clock slew
-and the worst clock transition of clean-3 come from the flow's own
-extraction after the ECO stage, with the kit's via resistance; the SRAM
-read path slack, the IR drop and the cell area come from sign-off. The
-lead is within the range derived from the routed slacks (SRAM timing),
-and every slack item passes.
-Sign-off read a worst clock pin slew of 0.125 ns at the typical corner on
-clean-3. The tracker area and fence height are those of clean-1.
+The SRAM clock lead, the SRAM slacks, the worst leaf clock slew and the
+worst clock transition of close-3 come from the flow's own extraction
+after the ECO stage (the final stage's reports), and the trunk audit reads
+the same worst clock transition. The lead is within the range derived from
+the routed slacks (SRAM timing). The IR drop is that of clean-3 until the
+closing run's sign-off replaces it. The tracker area and fence height are
+those of clean-1.
