@@ -48,23 +48,23 @@ Edges and pins
 Every functional port name starts with the prefix of its interface, and
 each prefix has one edge. The SRAM rows reach the north, south and east
 core edges, so pins sit only on the parts of those edges that face logic.
-The spans below are the pin centres in the final DEF of clean-4.
+The spans below are the pin centres in the final DEF of close-3.
 
 =====  =====================================  =====  =======  =========================================
 edge   prefixes                               pins   layer    span
 =====  =====================================  =====  =======  =========================================
 west   ``rd_``, ``cpl_``, ``hs_``, ``clk``,   302    Metal3   y = 34.44 to 2,041.20 um
        ``rst_n``
-north  ``bm_``, ``mt_``                       268    Metal2   x = 462.72 to 1,227.84 um
+north  ``bm_``, ``mt_``                       268    Metal2   x = 624.96 to 1,227.84 um
 south  ``iu_``, ``apb_``, ``pclk``,           237    Metal2   x = 35.52 to 1,227.84 um
        ``presetn``, test ports
-east   ``mr_``                                158    Metal3   y = 1,021.44 to 1,176.84 um and
-                                                              1,568.28 to 1,785.84 um
+east   ``mr_``                                158    Metal3   y = 991.20 to 1,176.84 um and
+                                                              1,568.28 to 1,797.60 um
 =====  =====================================  =====  =======  =========================================
 
 ``clk`` is on Metal5 at y = 1,037.82 um on the west edge, and ``pclk`` on
-Metal4 at x = 631.68 um on the south edge. ``rst_n`` is at y = 442.68 um on
-the west edge and ``presetn`` at x = 559.68 um on the south edge. The east
+Metal4 at x = 631.68 um on the south edge. ``rst_n`` is at y = 398.16 um on
+the west edge and ``presetn`` at x = 454.08 um on the south edge. The east
 pins are shared out over two windows, at the ends of the bands that hold
 the assembly banks.
 
@@ -124,19 +124,18 @@ The block synchronizes everything that crosses between ``clk`` and
 needed.
 
 The insertion delay is the mean arrival of the clock at the block's
-register clock pins, from the clock port. Until the timing models state
-it, the figures below are taken from the sign-off timing reports of
-clean-4 (function mode, the shift mode reads the same). The spread is that
-of the 23,068 core registers, and the port registers stay within 0.294 ns
-of the mean at the slow corner.
+register clock pins, from the clock port, as the timing models state it
+(``make views``, ``rrd_top.insertion.txt``). The figures below are those
+of run close-3, in function mode. The spread is that of the 23,153 core
+registers.
 
 ==================  =====================  ==================  =====================
 corner              ``clk`` insertion      ``clk`` spread      ``pclk`` insertion
 ==================  =====================  ==================  =====================
-slow, 1.08 V, 125C  2.114 ns               1.802 to 2.438 ns   0.382 ns
-typical, 1.20 V,    1.335 ns               1.146 to 1.561 ns   0.231 ns
+slow, 1.08 V, 125C  2.159 ns               1.831 to 2.502 ns   0.320 ns
+typical, 1.20 V,    1.350 ns               1.146 to 1.573 ns   0.193 ns
 25C
-fast, 1.32 V, -40C  0.922 ns               0.785 to 1.092 ns   0.153 ns
+fast, 1.32 V, -40C  0.944 ns               0.799 to 1.108 ns   0.132 ns
 ==================  =====================  ==================  =====================
 
 Port budgets count from that mean arrival. An input budget is the time
@@ -271,15 +270,14 @@ is on one of 32 chains, and each chain stays in one clock domain. Chain
 *n* runs from ``scan_in[n]`` to ``scan_out[n]`` and is shifted by the
 clock port of its domain. The chain list that the stitch stage writes
 (``build/flow/scan_chains.txt``) gives the flops of every chain in order.
-The lengths below are those of clean-4, and its scan shift simulation
-(``make scan-sim``) on the layout netlist agreed with the chain list on
-every chain.
+The lengths below are those of close-3, from the chain description of
+``make views`` (``rrd_top.scan_chains.txt``).
 
 ==========  ========  ==============================  ======  ===============
 domain      clock     chains                          flops   flops a chain
 ==========  ========  ==============================  ======  ===============
-core        ``clk``   0 to 15, 17 to 31 (31 chains)   23,068  744 or 745
-APB         ``pclk``  16                              59      59
+core        ``clk``   0 to 14, 16 to 31 (31 chains)   23,153  746 or 747
+APB         ``pclk``  15                              59      59
 ==========  ========  ==============================  ======  ===============
 
 To shift, the tester holds ``test_mode``, ``scan_en``, ``rst_n`` and
@@ -287,7 +285,7 @@ To shift, the tester holds ``test_mode``, ``scan_en``, ``rst_n`` and
 in phase. Every chain takes exactly as many shift clocks as it has flops,
 with no lock-up latch and no inversion, so a flop's value reaches
 ``scan_out`` as shifted in. All chains shift together, so the tester pads
-the patterns of the APB chain to the 745 shift clocks of the longest
+the patterns of the APB chain to the 747 shift clocks of the longest
 chain. Shift is timed with 10 ns on every constrained port, and sign-off
 of clean-4 read +0.204 ns of setup at the slow corner and +0.048 ns of
 hold at the fast corner in that mode. The block is constrained in
@@ -379,7 +377,7 @@ Hand-off views
 ``make views`` writes the views from the routed database (``10_eco.odb``
 of the flow, with the final DEF and GDS of the same run) into
 ``build/vsim/views`` and then checks them (``make views-check``). On the
-database of run clean-4 it takes 70 to 80 s at four threads. Only the
+database of run close-3 it took 60 s at four threads. Only the
 pin-order document is committed.
 
 =====================  ====================================  ================================================
@@ -473,7 +471,7 @@ port, which give the clock to output time, late and early. A model slack
 may lie at most 5 ps above the flat block's and at most 50 ps below it.
 
 - Above, the model would be optimistic. Only rounding in the tables can
-  put it there, and we measured at most 0.1 ps.
+  put it there, and we measured at most 0.2 ps.
 - Below, the model is pessimistic. At the slow corner the chip derates a
   whole clock to output arc by the cell derate of 1.113, while the flat
   block derates the wire part by the net derate of 1.05, so the model
@@ -483,12 +481,12 @@ may lie at most 5 ps above the flat block's and at most 50 ps below it.
 =======  =========================  =========================  ==============  ========
 corner   setup, most below          hold, most below           most above      slacks
 =======  =========================  =========================  ==============  ========
-slow     35.8 ps, ``hs_tdata[57]``  3.7 ps, ``hs_tdata[119]``  0.0 ps          1,776
-typ      3.5 ps, ``mt_req[52]``     2.6 ps, ``hs_tdata[126]``  0.0 ps          1,776
-fast     1.7 ps, ``bm_araddr[0]``   1.6 ps, ``hs_tdata[125]``  0.1 ps          1,776
+slow     35.5 ps, ``hs_tdata[19]``  3.5 ps, ``hs_tdata[104]``  0.2 ps          1,776
+typ      4.2 ps, ``mt_req[19]``     2.4 ps, ``hs_tdata[106]``  0.2 ps          1,776
+fast     3.1 ps, ``mt_req[19]``     1.7 ps, ``hs_tuser[29]``   0.1 ps          1,776
 =======  =========================  =========================  ==============  ========
 
-The figures are those of run clean-4. Ports without a timed path in the
+The figures are those of run close-3. Ports without a timed path in the
 function mode (the inputs that reach no cell and the outputs driven by tie
 cells, such as ``bm_arlen``) must have none in the model either. The
 clock, reset and mode ports have no port delay and are not compared.
