@@ -5,8 +5,8 @@ Ornans-RRD is delivered as one flat hard block on IHP SG13G2, with twelve
 512x64 SRAMs inside. It uses Metal1 to TopMetal1 and draws nothing on
 TopMetal2, which is left to the chip. The ports, their encodings and the
 register map are in the interface note (Ornans-RRD interface). Figures
-below come from run clean-4, the signed-off layout, unless a row names
-another run.
+below come from run close-3, the layout of release 1.0, unless a row
+names another run.
 
 Outline and keep-outs
 ---------------------
@@ -95,13 +95,13 @@ The specification allows a static drop of 3% per rail, and the drops of
 the chip and the block add, so the chip's own drop from its pads to the
 feed points must stay within what the block leaves. The block's figures
 come from sign-off's static analysis at 1.2 V, with the power of the
-workload run at the typical corner (100.9 mW).
+workload run at the typical corner (102.7 mW).
 
 =====  ===================  ==================  ==========================
-rail   limit, 3% of 1.2 V   block, clean-4      left to the chip
+rail   limit, 3% of 1.2 V   block, close-3      left to the chip
 =====  ===================  ==================  ==========================
-VDD    36.0 mV              1.78 mV (0.15%)     34.2 mV (2.85%)
-VSS    36.0 mV              1.12 mV (0.09%)     34.9 mV (2.91%)
+VDD    36.0 mV              2.01 mV (0.17%)     34.0 mV (2.83%)
+VSS    36.0 mV              1.90 mV (0.16%)     34.1 mV (2.84%)
 =====  ===================  ==================  ==========================
 
 Clocks
@@ -287,8 +287,10 @@ with no lock-up latch and no inversion, so a flop's value reaches
 ``scan_out`` as shifted in. All chains shift together, so the tester pads
 the patterns of the APB chain to the 747 shift clocks of the longest
 chain. Shift is timed with 10 ns on every constrained port, and sign-off
-of clean-4 read +0.204 ns of setup at the slow corner and +0.048 ns of
-hold at the fast corner in that mode. The block is constrained in
+of close-3 read +3.750 ns of setup at the slow corner and +0.047 ns of
+hold at the fast corner in that mode. ``rst_n`` and ``presetn`` are bound
+there by the 40 ns tester period, since ``test_mode`` takes them past
+their synchronizers straight to the registers. The block is constrained in
 function and shift only.
 
 The SRAMs are not tested through the chains. Their BIST ports are tied
@@ -298,7 +300,8 @@ Metal density and fill
 ----------------------
 
 The block was not checked for metal density. The DRC deck of the sign-off
-run (clean-4, 862 rules, no marker) notes that density was not checked,
+run (close-3, 590 rules with the release bars, the kit's extra rules left
+out, no marker) notes that density was not checked,
 and the block holds filler cells in its rows but no metal fill. The SRAM
 outlines hold the kit's own layout and were checked as black boxes.
 
@@ -325,9 +328,9 @@ GatPoly              global density (GFil.g)              at least 15%
 ===================  ===================================  =====================
 
 The block was extracted and timed without metal fill. Fill adds
-capacitance that this timing did not see, and the worst slacks of clean-4
-are +0.204 ns of setup (shift, slow corner) and +0.048 ns of hold (fast
-corner), so the chip must time the block with its fill in the
+capacitance that this timing did not see, and the worst slacks of close-3
+are +0.233 ns of setup (function, slow corner) and +0.047 ns of hold
+(fast corner), so the chip must time the block with its fill in the
 extraction.
 
 Grade set-up
@@ -348,7 +351,7 @@ scripts/grade_setup.tcl`` with ``-lib``, ``-macro_lib``, ``-lef`` and
 
 The script only tightens. It prints each value beside the kit's, and it
 fails if any value is looser than the kit's, or if the kit's Liberty
-holds OCV tables, which it does not read. From ``grade.txt`` of clean-4:
+holds OCV tables, which it does not read. From ``grade.txt`` of close-3:
 
 ===========================================  ==========  ==========
 item                                         kit         grade

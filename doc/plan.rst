@@ -723,8 +723,9 @@ DOUT capture hold, fast             +1.760 ns       g_bank[2] hi (1.052)
 - Input hold. Each 0.1 ns of lead below the measured one takes about
   0.04 ns off the fast-corner hold at the inputs. Down to 0.7 ns that is
   at most 0.15 ns, and every SRAM keeps at least +0.025 ns at the fast
-  corner on the cells of clean-4, so no new hold cells are needed. Below that, hold repair grows toward the 1,600 delay
-  cells estimated above for a lead of 0.3 to 0.5 ns.
+  corner on the cells of clean-4, so no new hold cells are needed. Below
+  that, hold repair grows toward the 1,600 delay cells estimated above
+  for a lead of 0.3 to 0.5 ns.
 - Input setup and DOUT hold leave over 1.3 ns at any lead below 2 ns, so
   they set no upper end.
 - The upper end comes from the tree. Pads can only delay, so the flops
@@ -1176,19 +1177,18 @@ module of the testbench runs in every run: it fails an unknown core
 control output, any core valid or ready output high while ``rst_n`` is
 low, ``apb_irq`` high in an APB reset, and ``rd_ready`` or ``iu_ready``
 high within the 512 cycles of the index clear. Results are those of run
-clean-4.
+close-3.
 
 Function and performance:
 
 =======================================  ==============================================  ===================
-requirement                              run or check                                    clean-4
+requirement                              run or check                                    close-3
 =======================================  ==============================================  ===================
-every transfer as the reference model    every run; ``stress`` and ``stress +seed=2``    bench 12 of 12,
-gives it, with stalls on every link      with random readies, latencies, updates and     gatesim 24 of 24
-                                         reads
+every transfer as the reference model    every run; ``stress`` with random readies,      bench 12 of 12,
+gives it, with stalls on every link      latencies, updates and reads                    gatesim 24 of 24
 one unit per 256 cycles while media      ``workload``, media latency 0.95 x *T* x 256,   ``unit_cycles``
 latency is under *T* x 256 cycles,       at least one unit in ten partly fresh; its      256.0 (limit 258),
-and the activity for power               activity feeds sign-off's power check           100.9 mW
+and the activity for power               activity feeds sign-off's power check           102.7 mW
 decision within 8 cycles of accept       ``lookup``, 24 uncontended probes of misses,    ``lookup_latency`` 8
                                          fresh and partly fresh units
 one map unit per cycle                   ``lookup``, one all-miss descriptor of *T* - 8  ``lookup_interval``
@@ -1203,7 +1203,7 @@ SEC-DED correction and index errors,     ``errors`` and ``errors +seed=2``; ``up
 guard and read errors, stray returns     ``errors``                                      pass
 and read IDs, interrupt mask,
 register map
-clearing ``UNITS`` and ``HITS`` by a     ``errors``: each counter cleared by a write of  not run
+clearing ``UNITS`` and ``HITS`` by a     ``errors``: each counter cleared by a write of  pass
 write                                    random data with the other counters unchanged,
                                          then one unit counted from zero
 media tag generation, entry reuse        ``tags``                                        pass
@@ -1211,13 +1211,14 @@ during a return, tracker queues
 completions in submission order per      ``lookup``: a descriptor joins each queue at    pass
 queue                                    every offset around the last completion; the
                                          model's order in every run
-host stream wait bound of 8 units        ``slow_host``, being added to the bench list    not run
+host stream wait bound of 8 units        ``slow_host``, a slow host with every slot      pass, 7 at most
+                                         full; the bound is checked in every run
 =======================================  ==============================================  ===================
 
 Resets, each case of the specification. A minimum-length reset is 62 ns.
 
 =======================================  ==============================================  ===================
-case                                     run                                             clean-4
+case                                     run                                             close-3
 =======================================  ==============================================  ===================
 core reset alone, in mid-traffic         ``core_reset``: minimum-length ``rst_n`` while  pass
                                          the host stream, media returns, buffer reads
@@ -1240,17 +1241,17 @@ minimum length, together                 ``both_reset``: both at a random point 
 from a random start state, together      ``both_reset`` powers up at minimum length;     pass
                                          ``gatesim`` starts every run on both netlists
                                          from three random states and all ones
-from a random start state, alone         ``core_reset`` and ``apb_reset`` power up with  not run
+from a random start state, alone         ``core_reset`` and ``apb_reset`` power up with  pass
                                          their own reset alone at minimum length, the
                                          other domain reset first while the clock under
                                          test stands
-in each cycle of a transfer between      ``core_reset``: ``rst_n`` at every 3.7 ns       reads pass,
-the clocks, core alone                   point of a core-register read, then of a        writes not run
+in each cycle of a transfer between      ``core_reset``: ``rst_n`` at every 3.7 ns       pass
+the clocks, core alone                   point of a core-register read, then of a        pass
                                          write, which must not take effect after the
                                          release
 in each cycle of a transfer between      ``apb_reset``: ``presetn`` at every 2.3 ns      pass
 the clocks, APB alone                    point of register writes and reads
-in each cycle of a transfer between      ``both_reset``: both at every 2.3 ns point of   not run
+in each cycle of a transfer between      ``both_reset``: both at every 2.3 ns point of   pass
 the clocks, together                     a core-register read or write with ``apb_irq``
                                          high, released in either order, and a
                                          ``STATUS`` read as ``presetn`` rises
@@ -1268,18 +1269,18 @@ zeros.
 Sign-off and the project's own checks:
 
 =======================================  ==============================================  ===================
-check                                    what it covers                                  clean-4
+check                                    what it covers                                  close-3
 =======================================  ==============================================  ===================
 ``bench``                                the bench list on the RTL, with the three       16 of 16
                                          figures against their limits
 ``gatesim``                              the bench list on the synthesized and layout    24 of 24
                                          netlists from random states
-``coverage``                             lines and branches of the RTL                   99.65%, 99.55%
+``coverage``                             lines and branches of the RTL                   100%, 99.78%
 ``mutants``                              30 mutants and 20 control mutants               28 of 30, 20 of 20
                                                                                          (survivors 6, 7)
 ``equiv``                                the layout netlist against the synthesized      6 of 6
                                          one, register by register, ``scan_en`` at 0
-``rtl``                                  the layout netlist against the RTL              7 of 7, 46 points on
+``rtl``                                  the layout netlist against the RTL              7 of 7, 40 points on
                                                                                          random cycles
 ``crossings``                            every crossing in function mode, by structure   7 of 7
 ``slack``, ``clocks``, ``electrical``,   setup, hold, recovery, removal and port         42 of 42, 16 of 16,
@@ -1294,13 +1295,15 @@ four-state reset simulation              ``make xsim``: no control output unknow
                                          reset, on the RTL and the layout netlist
 =======================================  ==============================================  ===================
 
-- The two surviving mutants are a term of ``multiple_hits`` in the lookup
-  and ``fresh_head_select`` in the tracker left without reset. Their run
-  record (Surviving mutants of the c115c1d draw) finds both equivalent at
-  the ports.
-- The 46 points that the rtl check leaves to random cycles are proved
-  through the synthesized netlist (Whole sign-off runs clean-3 and
-  clean-4, section *Compare points left to random cycles*).
+- The two survivors of the mutants check are a term of ``multiple_hits``
+  in the lookup and ``fresh_head_select`` in the tracker left without
+  reset. The index fault bench (``make bench-index-fault``) kills the
+  first, and a proof from reset (``tests/mutant7_proof/run.sh``) shows the
+  second equivalent (Surviving mutants of the c115c1d draw).
+- The 46 points that the rtl check left to random cycles on clean-4 are
+  proved through the synthesized netlist (Whole sign-off runs clean-3 and
+  clean-4, section *Compare points left to random cycles*). close-3 leaves
+  40, which were not examined one by one.
 - The crossings check judges structure only, and leaves pulse widths,
   data stability and reset-domain crossings to the bench. The bench
   exercises them at the register crossing, ``apb_irq`` and in the reset
@@ -1336,7 +1339,7 @@ SRAM input hold slack, slow /      under 0.1 / about       +0.432 / +0.161 ns   
 fast                               0.15 ns
 worst leaf clock slew, slow        0.22 ns                 0.185 ns               close-3
 worst clock transition             under 0.35 ns           0.263 ns               close-3
-static IR drop, worst rail         under 3%                0.15%                  clean-3
+static IR drop, worst rail         under 3%                0.17%                  close-3
 ``unit_cycles``                    256 or less             256.0                  clean-1
 ``lookup_latency``                 7, or 8 all fresh       8                      lookup
 ``lookup_interval``                1.0                     1.0                    lookup
@@ -1346,6 +1349,5 @@ The SRAM clock lead, the SRAM slacks, the worst leaf clock slew and the
 worst clock transition of close-3 come from the flow's own extraction
 after the ECO stage (the final stage's reports), and the trunk audit reads
 the same worst clock transition. The lead is within the range derived from
-the routed slacks (SRAM timing). The IR drop is that of clean-3 until the
-closing run's sign-off replaces it. The tracker area and fence height are
-those of clean-1.
+the routed slacks (SRAM timing). The IR drop comes from sign-off. The
+tracker area and fence height are those of clean-1.

@@ -48,6 +48,8 @@ cand-1           96c89cf      ECO stage      n/a        n/a        n/a          
 cand-2           13012b0      ECO stage      n/a        n/a        n/a             n/a       n/a    stopped, RSZ-3017 at a gate
 cand-3           c9108d8      final, GDS     -0.267     n/a        +0.010          n/a       22     tracks at global route, not taken
 cand-b           930578e      final, GDS     +0.127     0          +0.012          n/a       0      111,849 inst., 2.47 mm2
+ci-4             31222ff      ECO stage      +0.127     0          +0.012          n/a       0      make ci of a clean clone, 35 min
+close-3          faedd83      final, GDS     +0.176     0          +0.012          n/a       0      SIGNOFF PASS, release bars
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.

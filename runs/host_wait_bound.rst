@@ -64,22 +64,22 @@ the simulator (both_reset from a reset start), seven of the eleven other
 runs fail on it, most with units that were ready within the first few
 thousand cycles and left only when the traffic stopped:
 
-==================  ===============================================  ========
-run                 first unit over the bound                        result
-==================  ===============================================  ========
-slow_host           unit 1000, 56 others, ready at 1,008, out at      FAIL
-                    33,791 (Verilator)
-workload            unit 100f, 294 others, ready at 26,244, out at    FAIL
-                    101,730
-errors              unit 1025, 91 others                             FAIL
-errors, seed 2      unit 1010, 101 others                            FAIL
-stress              unit 1204, 122 others                            FAIL
-apb_reset           unit 1007, 113 others                            FAIL
-both_reset          unit 1004, 84 others                             FAIL
-tags                unit 1003, 35 others                             FAIL
-lookup, landing,    none                                             pass
+=====================  ===============================================  ========
+run                    first unit over the bound                        result
+=====================  ===============================================  ========
+slow_host              unit 1000, 56 others, ready at 1,008, out at      FAIL
+                       33,791 (Verilator)
+workload               unit 100f, 294 others, ready at 26,244, out at    FAIL
+                       101,730
+errors                 unit 1025, 91 others                             FAIL
+errors, seed 2         unit 1010, 101 others                            FAIL
+stress                 unit 1204, 122 others                            FAIL
+apb_reset              unit 1007, 113 others                            FAIL
+both_reset             unit 1004, 84 others                             FAIL
+tags                   unit 1003, 35 others                             FAIL
+lookup, landing,       none                                             pass
 core_reset, updates
-==================  ===============================================  ========
+=====================  ===============================================  ========
 
 The workload's unit waited 75,486 cycles, which is the wait that the layout
 run showed.
@@ -93,6 +93,14 @@ bound:
 
    FAIL  bench        8 of 16 items passed, 478 s
            fail run/test=slow_host: %Error: rrd_tb_pkg.sv:699: Assertion failed in rrd_tb_pkg.rrd_scoreboard.host_wait.unnamedblk20: unit 0000001000 (tag 000f index 0) waited for 56 other units on the host stream, bound 8; last sector at cycle 1008, first beat at 33791; see ...
+
+After the change
+----------------
+
+With ready units served oldest first, the twelve runs pass in the
+simulator, in Verilator and in sign-off's bench, and the worst wait in
+``slow_host`` is 7 other units (6 and 7 with seeds 2 and 3). The closing
+run close-3 passed the bench 16 of 16 and gatesim 24 of 24 on that RTL.
 
 Not checked
 -----------
