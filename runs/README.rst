@@ -50,6 +50,7 @@ cand-3           c9108d8      final, GDS     -0.267     n/a        +0.010       
 cand-b           930578e      final, GDS     +0.127     0          +0.012          n/a       0      111,849 inst., 2.47 mm2
 ci-4             31222ff      ECO stage      +0.127     0          +0.012          n/a       0      make ci of a clean clone, 35 min
 close-3          faedd83      final, GDS     +0.176     0          +0.012          n/a       0      SIGNOFF PASS, release bars
+ci-5             faedd83      ECO stage      +0.176     0          +0.012          n/a       0      make ci of a clean clone, 39 min
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -143,7 +144,7 @@ Records of the runs that decided something:
 - Trunk taper and the audit's clock transition (trunk_taper.rst): taper-1
   to taper-16, rt-26, taper-s24 and cand-3.
 - Closing runs (signoff_close.rst): lay-1, lay-2, cand-1 to cand-3,
-  cand-b, ci-4 and close-2.
+  cand-b, ci-4, close-3 and ci-5.
 
 Overflow of rt-3 is in units of the congestion report (13.0k against rt-1's
 56.6k), since that run stopped at global routing. lead-2 to lead-5 ran the

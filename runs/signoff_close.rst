@@ -144,6 +144,27 @@ trunk segments under width         318             167             167
 worst clock transition, slow       0.248 ns        0.263 ns        0.263 ns
 =================================  ==============  ==============  ==============
 
+Hand-off views of close-3
+-------------------------
+
+``make views`` on the routed database of close-3 took 60 s at four
+threads and passed. Its check lines:
+
+.. code-block:: text
+
+   gds layers: Metal1 to TopMetal1 drawn, nothing on TopMetal2
+   views: antenna figures added to 47 pins that the abstract left without them
+   views: 32 chains of 23212 flops described
+   views: 1776 slacks compared at the slow corner, 0 beyond 0.005 ns above or 0.050 ns below
+   views: 1776 slacks compared at the typ corner, 0 beyond 0.005 ns above or 0.050 ns below
+   views: 1776 slacks compared at the fast corner, 0 beyond 0.005 ns above or 0.050 ns below
+   views: every view is present, and the abstract and the fast model match the 965 ports
+
+The committed pin-order document equalled the one made from the final DEF.
+The clock insertion delays of the models are 2.159, 1.350 and 0.944 ns on
+``clk`` and 0.320, 0.193 and 0.132 ns on ``pclk`` at the slow, typical and
+fast corners.
+
 Not run, or not checked
 -----------------------
 
@@ -152,10 +173,17 @@ Not run, or not checked
   ``--release``. Density was not checked (integration notes, *Metal
   density and fill*).
 - The ``rtl`` check leaves 40 of 73,397 compare points on 20,000 random
-  cycles, per its note.
+  cycles, per its note. Its ``points.txt`` names them as undecided
+  registers: ``u_splice.media_term[15:0]`` and ``buffer_term[15:0]``,
+  ``u_index.encoded[49,51,53]`` and ``u_landing.open_count[4:0]``, the
+  same kinds of point as the 46 of clean-4 (Whole sign-off runs clean-3
+  and clean-4). The check's own equivalence proof of the layout netlist
+  against the synthesized one passed (``equiv`` 6 of 6).
 - The mutants check still reports survivors 6 and 7, which the index
   fault bench and the proof from reset answer outside it (Surviving
   mutants of the c115c1d draw).
-- CI ran on commit 31222ff (ci-4), whose flow lacks the last two changes,
-  and on the release commit (ci-5).
+- CI ran on commit 31222ff (ci-4, 35 minutes), whose flow lacks the last
+  two changes, and on the release commit (ci-5, 39 minutes, route check
+  PASS on the same ECO netlist as close-3, routed proof EQUIVALENT). Both
+  took longer than the 30 minutes aimed at, on a shared machine.
 
