@@ -1303,7 +1303,7 @@ four-state reset simulation              ``make xsim``: no control output unknow
 - The 46 points that the rtl check left to random cycles on clean-4 are
   proved through the synthesized netlist (Whole sign-off runs clean-3 and
   clean-4, section *Compare points left to random cycles*). close-3 leaves
-  40, which were not examined one by one.
+  40 of the same kinds, named in its record (Closing runs).
 - The crossings check judges structure only, and leaves pulse widths,
   data stability and reset-domain crossings to the bench. The bench
   exercises them at the register crossing, ``apb_irq`` and in the reset
