@@ -1056,6 +1056,11 @@ and ``VDDARRAY!`` pins join ``VDD`` and their ``VSS!`` pins join ``VSS``.
 layer       direction   straps
 ==========  ==========  ==========================================================
 Metal1      horizontal  follow-pins along every cell row, 0.44 um
+Metal4      vertical    under each TopMetal1 strap outside the SRAMs, 2 um wide and
+                        centred on it, so each net every 50 um
+Metal5      horizontal  across the core outside the SRAMs, 2 um wide, each net every
+                        60 um, first ``VDD`` centred 15 um above the core's south
+                        edge and ``VSS`` 30 um above that
 Metal5      horizontal  over each SRAM, 2 um wide, each net every 30 um, reaching
                         the macro's Metal4 supply pins
 TopMetal1   vertical    over the whole core, 4 um wide, the two nets alternating
@@ -1063,9 +1068,72 @@ TopMetal1   vertical    over the whole core, 4 um wide, the two nets alternating
                         core's west edge. These are the block's supply pins.
 ==========  ==========  ==========================================================
 
-Via stacks join Metal1 to TopMetal1 wherever a strap crosses a rail, and
-Metal4 to Metal5 to TopMetal1 over the SRAMs. The clock ribs run between
-the Metal5 straps. TopMetal2 is left to the chip.
+The rails join the Metal4 straps alone: a stack through Metal2 and Metal3
+stands wherever a Metal4 strap crosses a rail of its net. The Metal4
+straps join the Metal5 straps where they cross, and the Metal5 straps
+join the TopMetal1 straps above them, so the two trunk layers hold only
+straps and no via pad of their own. Over the SRAMs the Metal5 straps of
+the SRAM grid cross the macros' Metal4 supply pins and join the TopMetal1
+straps above, as before. In the 48 um street between the two SRAMs of a
+row the core's Metal5 straps are cut out, and the stacks that the
+generator leaves there from TopMetal1 to the Metal4 straps stand alone on
+Metal5. The power grid stage removes them, since no rail lies in the
+street, and fails if any pad on Metal4 or Metal5 is left outside a strap
+of its net or an SRAM.
+
+Until release 1.0 the rails were joined to TopMetal1 by a stack at every
+crossing, which left a loose pad on Metal4 and Metal5 at every rail in
+columns 4 um wide every 25 um. The router cannot keep the trunk rule's
+spacing where a trunk steps beside such a column, and writes the step at
+the default width: that was the whole of the trunk audit's failure in
+release 1.0 (trunk taper record).
+
+Budget. The shares below are of the routing tracks over the west column
+and band B2, outside the SRAMs, counting a track as taken where a supply
+shape lies within the least spacing of a wire on it. They are measured
+on the power grid stage's output.
+
+============  ==========================  ==========================
+layer         release 1.0 grid            strap grid
+============  ==========================  ==========================
+Metal2        18% of tracks crossed by    10% crossed by a pad,
+              a pad, 0.7% of length       0.4% of length
+Metal3        11% crossed, 0.9% of        11% crossed, 0.4% of
+              length                      length
+Metal4        18% crossed by a pad        10% taken whole by straps,
+              column, 0.7% of length      none crossed
+Metal5        33% crossed by a pad,       8.5% taken whole by
+              2.7% of length              straps, none crossed
+============  ==========================  ==========================
+
+The strap grid takes about a tenth of Metal4 and Metal5 whole, where the
+old grid took little length but broke a third of the Metal5 tracks and a
+fifth of the Metal4 tracks every 25 um. Long routes in the west column and
+the bands, and the trunks, now keep their track between the straps. The
+spine and the column's Metal4 routes run between the Metal4 straps, 23 um
+apart. The Metal5 ribs and the long Metal5 routes run between the Metal5
+straps, 28 um apart, and the street's north-south routes keep Metal4
+between its two straps. Metal2 and Metal3 lose about half their pad
+crossings, since the stacks are 2 um wide where they were 4 um. The
+placement is unchanged: no strap or pad lies on Metal1 beyond the rails.
+
+IR. The feed points stay as they are. Current takes the same path through
+the rails to the stack at each strap, 25 um at most, which made nearly all
+of release 1.0's drop (0.17% on each rail). It then rises through at most
+30 um of a Metal4 strap, 2 um wide at 0.103 ohm a square, to a Metal5
+strap and a cut array into TopMetal1. At the block's current density of
+about 15 mA per mm\ :sup:`2` one strap segment carries under 50 uA, so
+the new path adds under 0.2 mV, and the drop is expected to stay near
+0.2% on each rail against the limit of 3%. Sign-off's static analysis
+decides it.
+
+Timing. The clock wires were estimated as trunk all along and the
+placement does not see the straps, so the clock tree and setup slack are
+expected to move only with the new routes. The Metal5 capacity that long
+routes can use rises, and the Metal4 capacity falls by a tenth, so the
+global route's overflow and the congestion maps of the west column and of
+the channels beside the SRAM rows decide the grid before detailed
+routing.
 
 The chip feeds the block from TopMetal2 straps that cross the TopMetal1
 straps, so the IR analysis takes its sources at those crossings, one
@@ -1073,7 +1141,7 @@ strap of each net every 100 um (Ornans-RRD integration notes, section
 *Power*). The static drop limit is 3% per rail for the block, measured
 from the crossings. The block is flat, so no share of the limit goes to a
 lower level, and the chip's own drop to the crossings is outside this
-figure.
+figure. TopMetal2 is left to the chip.
 
 Scan and test
 -------------
