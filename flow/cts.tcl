@@ -249,20 +249,15 @@ lappend trunk_cells $root
 puts "cts: root, [llength $root_loads] spine drivers, [dict size $rib_loads] ribs, [llength $tap_nets] taps, [llength $srams] SRAM drivers"
 
 # APB ROOT
-# One buffer at the centre of the APB registers, fed by a short trunk from the south pin.
-set apb_net [[$block findBTerm [setting APB_CLOCK_PORT]] getNet]
-set sum_x 0
-set sum_y 0
-set count 0
-foreach iterm [$apb_net getITerms] {
-  lassign [inst_centre [$iterm getInst]] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-  incr count
-}
+# One buffer straight north of the south pin, just inside the core, so that the trunk from the pin is a
+# single Metal4 wire. Placed at the registers' centre, it took a run of 280 um along the die edge.
+set apb_port [$block findBTerm [setting APB_CLOCK_PORT]]
+set apb_net [$apb_port getNet]
+set apb_pin [$apb_port getBBox]
+set apb_x [um [expr {([$apb_pin xMin] + [$apb_pin xMax]) / 2}]]
+set apb_y [expr {[um [[$block getCoreArea] yMin]] + [setting CTS_APB_ROOT_INSET]}]
 set apb_root [insert_buffer -net [$apb_net getName] -buffer_cell [setting CTS_TAP_CELL] \
-  -location [list [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]] \
-  -buffer_name cts_apb -net_name cts_apb]
+  -location [list $apb_x $apb_y] -buffer_name cts_apb -net_name cts_apb]
 lappend trunk_cells $apb_root
 set apb_nets [list [output_net $apb_root]]
 

@@ -24,6 +24,8 @@ export CTS_GATE_CELL    = sg13g2_buf_8
 export CTS_GATE_COPY_GROUP = 20
 export CLOCK_GATE_CELLS = sg13g2_slgcp_1 sg13g2_lgcp_1
 export APB_CLOCK_PORT   = pclk
+# The APB root's height above the core's south edge.
+export CTS_APB_ROOT_INSET = 5.67
 export CORE_CLOCK_PORT  = clk
 
 # SRAM CLOCKS
