@@ -11,7 +11,10 @@ it then stood before the fix. Rows F1 to F6 come from a review of the
 floorplan change that put the assembly banks in B1 and B2, opened a street
 between the SRAMs of each row and set the outline from the routed area.
 Row L1 is a fault that a testbench run on a layout found after RTL
-freeze.
+freeze. Rows G1 to G6 come from a review of the power grid with straps on
+the trunk layers (plan, *Power grid*) against the routing, IR and timing
+budgets, on the grid as the power grid stage built it, before any
+placement or routing on it.
 
 .. list-table::
    :header-rows: 1
@@ -341,3 +344,62 @@ freeze.
        bound in units and cycles.
      - slow_host run (``+test=slow_host``), and the workload run with
        ``unit_cycles`` unchanged at 256.00
+   * - G1
+     - The grid removes every loose pad on Metal4 and Metal5, but the
+       trunk taper record's runs without pads still kept 16 segments on 7
+       nets, on ``pclk`` along the die's south edge at y = 0.84 um and on
+       three tracker gate copies, and its run of a strap grid kept 40 on
+       12 nets. The plan called the pads the whole cause.
+     - high
+     - The plan gives the pads' share and treats ``pclk`` apart: its root
+       buffer stands straight north of the pin, so the trunk from the pin
+       is one Metal4 wire. The detailed route alone was run on close-3's
+       global route with the new grid before the full run, and each
+       segment left is traced in the release 1.1 trunk record.
+     - runs dr-1 and g-1 with the trunk audit (runs/trunk_taper.rst)
+   * - G2
+     - With the first ``VDD`` Metal5 strap 15 um above the core's edge, a
+       ``VSS`` strap lies at y = 1,038.02 to 1,040.02 um, beside the
+       ``clk`` pin (1,037.72 to 1,037.92 um), the root and ribs B2 and C3
+       at 1,037.61 um; a double-width wire there must step off its track
+       about 70 um from the pin, and 18 trunk cells have pins under the
+       strap.
+     - medium
+     - ``PDN_M5_OFFSET`` of 17 um, which keeps every rib and the pin over
+       3 um from a strap centre.
+     - run g-1, trunk audit and clock report
+   * - G3
+     - The Metal4 straps were offset by half the width difference, but
+       the generator's offset gives a strap's centre, so they stood
+       1 um east of the TopMetal1 centres, flush with their east edge.
+     - low
+     - The Metal4 straps take the TopMetal1 offset.
+     - power grid stage output, checked by the loose-pad check
+   * - G4
+     - Budget check: the straps take 10.8% of Metal4 and 9.0% of Metal5
+       tracks in the column (the plan's 8.5% counted a narrower wire),
+       and 11.6% and 9.8% for a trunk wire. The spine lies in a 22 um
+       corridor between straps; cut arrays, the two-cut rule and strap-end
+       enclosures meet the technology LEF. The empty rows in the street
+       keep 266 stacks a net under its two straps.
+     - note
+     - None needed; the global route's overflow and congestion maps judge
+       the capacity. The street rows are left as they are.
+     - run g-1, global route
+   * - G5
+     - IR check: 85.6 mA a net, about 46 uA through each Via4 and TopVia1
+       array (under 1% of the LEF's current limits) and about 0.13 mV
+       added, so about 0.18% expected. A 50 um rail span drops only about
+       6 uV at the average density, so release 1.0's 2 mV does not come
+       from the rails as the plan had said.
+     - low
+     - The plan no longer names the rails as the source of the drop.
+     - sign-off IR of the release run
+   * - G6
+     - With G2 left as it was, ribs B2 and C3 would run 0.42 um from a
+       ``VSS`` strap for 1,180 and 1,620 um, adding about 0.04 to
+       0.065 fF/um and up to 30 ps at their far taps, most of the hold
+       margin of +0.047 ns on paths they capture.
+     - medium
+     - The G2 offset.
+     - sign-off hold of the release run

@@ -1043,8 +1043,12 @@ the tree as built (*SRAM timing*), not against a level count.
   gate's output. A copy that fails this stops the proof. The merged
   netlist is then proved equal to the RTL.
 
-``apb_clk`` enters on ``pclk`` on the south edge and has a short Metal4
-trunk to the register block, which is placed by the south pins.
+``apb_clk`` enters on ``pclk`` on the south edge. Its root buffer stands
+straight north of the pin, a row and a half inside the core, so that the
+trunk from the pin is one Metal4 wire of about 37 um between two Metal4
+straps; the tree below it reaches the register block, which is placed by
+the south pins. With the root at the registers' centre, the router ran
+the trunk 280 um along the die edge, beside the other south pins.
 
 Power grid
 ----------
@@ -1059,7 +1063,7 @@ Metal1      horizontal  follow-pins along every cell row, 0.44 um
 Metal4      vertical    under each TopMetal1 strap outside the SRAMs, 2 um wide and
                         centred on it, so each net every 50 um
 Metal5      horizontal  across the core outside the SRAMs, 2 um wide, each net every
-                        60 um, first ``VDD`` centred 15 um above the core's south
+                        60 um, first ``VDD`` centred 17 um above the core's south
                         edge and ``VSS`` 30 um above that
 Metal5      horizontal  over each SRAM, 2 um wide, each net every 30 um, reaching
                         the macro's Metal4 supply pins
@@ -1085,8 +1089,10 @@ Until release 1.0 the rails were joined to TopMetal1 by a stack at every
 crossing, which left a loose pad on Metal4 and Metal5 at every rail in
 columns 4 um wide every 25 um. The router cannot keep the trunk rule's
 spacing where a trunk steps beside such a column, and writes the step at
-the default width: that was the whole of the trunk audit's failure in
-release 1.0 (trunk taper record).
+the default width. In the trunk taper record's runs the pads made about
+95% of the audit's segments; the rest lay on ``pclk``, which ran along
+the die's south edge, and on three tracker clock gate copies, and are
+treated apart (*Clock structure*).
 
 Budget. The shares below are of the routing tracks over the west column
 and band B2, outside the SRAMs, counting a track as taken where a supply
@@ -1118,14 +1124,16 @@ crossings, since the stacks are 2 um wide where they were 4 um. The
 placement is unchanged: no strap or pad lies on Metal1 beyond the rails.
 
 IR. The feed points stay as they are. Current takes the same path through
-the rails to the stack at each strap, 25 um at most, which made nearly all
-of release 1.0's drop (0.17% on each rail). It then rises through at most
-30 um of a Metal4 strap, 2 um wide at 0.103 ohm a square, to a Metal5
-strap and a cut array into TopMetal1. At the block's current density of
-about 15 mA per mm\ :sup:`2` one strap segment carries under 50 uA, so
-the new path adds under 0.2 mV, and the drop is expected to stay near
-0.2% on each rail against the limit of 3%. Sign-off's static analysis
-decides it.
+the rails to the stack at each strap, 25 um at most. It then rises through
+at most 30 um of a Metal4 strap, 2 um wide at 0.103 ohm a square, to a
+Metal5 strap, a 4 by 4 Via4 array and a 1 by 4 TopVia1 array into
+TopMetal1. At the block's current density of about 15 mA per
+mm\ :sup:`2` one strap segment carries under 50 uA, so the new path adds
+about 0.13 mV, and the drop is expected to stay near 0.2% on each rail
+(release 1.0: 0.17%) against the limit of 3%. The straps and cuts carry
+about 1% of their current limits in the technology LEF. Where release
+1.0's drop of 2 mV arises was not traced, and the change leaves the SRAM
+grid as it was. Sign-off's static analysis decides it.
 
 Timing. The clock wires were estimated as trunk all along and the
 placement does not see the straps, so the clock tree and setup slack are
