@@ -114,6 +114,7 @@ port               dir   width  edge   meaning
 =================  ====  =====  =====  ===========================================
 ``test_mode``      in    1      south  0 in function; 1 bypasses the reset
                                        synchronizers and turns the SRAMs off
+                                       (Test mode, below)
 ``scan_en``        in    1      south  scan shift enable, also the clock-gate
                                        test enable
 ``scan_in``        in    N      south  scan chain inputs
@@ -483,6 +484,46 @@ rises two ``clk`` cycles earlier than in function. Core-domain registers are
 then served from the first ``pclk`` edge that samples ``rst_n`` high instead
 of the third, and an access whose setup phase ends at that edge still
 completes with ``apb_pslverr``.
+
+Test mode
+---------
+
+``test_mode`` is high for scan test only. It holds the memory enable of
+every SRAM low, which the kit's data sheet for the macro
+(RM_IHPSG13_1P_512x64_c2_bm_bist, operation table) gives as no operation:
+the macro writes nothing, and its output keeps the word of its last read.
+In a cycle with ``test_mode`` high, therefore:
+
+- an index update, and each write of the index clear, is lost, and a
+  lookup reads in each way the last word that the way read before
+  ``test_mode`` rose, so its decision does not follow the index,
+- a sector that the splice writes into the assembly buffer is lost,
+- a read of the assembly buffer for the host stream returns the last word
+  that its bank read before ``test_mode`` rose.
+
+On the host stream only ``hs_tdata`` changes. The order of units and
+sectors, ``hs_tuser``, ``hs_tid``, ``hs_tlast`` and the completions are
+kept as in function, since they come from flops. The sector bad flag and
+the completion flags still follow the guards of the sectors as they
+arrived, so a held word is not flagged. Counting from the first ``clk``
+edge that samples ``test_mode`` high:
+
+- A beat that transfers at that edge or at one of the four after it was
+  read before it and carries its own data. At most nine beats carry their
+  own data from that edge on, the eight of the DMA's output queue and the
+  one in the stream register.
+- Every later beat carries the held word of its bank. A unit that was
+  being read when ``test_mode`` rose repeats the word of its last beat
+  read before, and a unit whose reads all fall in test mode carries the
+  same word on every beat.
+
+A core reset released with ``test_mode`` high runs its index clear
+(``STATUS`` bit 0, ``rd_ready`` low for 512 cycles) but writes nothing,
+so the index keeps the words that it held. Traffic still in flight when
+``test_mode`` rises is delivered with held words, so the tester stops the
+traffic, or holds the core in reset, before it raises ``test_mode``.
+Function traffic starts only after a core reset released with
+``test_mode`` low.
 
 Registers
 ---------

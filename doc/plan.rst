@@ -1085,9 +1085,12 @@ which at 1,000 flops a chain allows up to 32,000 flops, one chain or more
 of them in the APB domain.
 
 In ``test_mode`` the reset synchronizers are bypassed, so the tester
-drives the resets directly, and the SRAMs are disabled. ``scan_en`` is
-also the test enable of every clock gate. In the shift mode both clock
-ports carry the 25 MHz tester clock under their own clock names.
+drives the resets directly, and the SRAMs are disabled. A disabled SRAM
+writes nothing and keeps the word of its last read, and the interface note
+gives what the ports then show (Ornans-RRD interface, section *Test
+mode*). ``scan_en`` is also the test enable of every clock gate. In the
+shift mode both clock ports carry the 25 MHz tester clock under their own
+clock names.
 
 Grade set-up
 ------------
@@ -1256,6 +1259,10 @@ the clocks, together                     a core-register read or write with ``ap
                                          high, released in either order, and a
                                          ``STATUS`` read as ``presetn`` rises
 reset bypass in ``test_mode``            ``core_reset``, test mode phase                 pass
+SRAMs off in ``test_mode``, with         ``core_reset_traffic``, also with               pass, 1 and 1,671
+traffic in flight                        ``+test_mode_hold=3000``: ``test_mode`` rises   held beats
+                                         over traffic, and the host stream carries the
+                                         held words (``make bench`` only)
 no control output unknown after reset    four-state reset simulation (``make xsim``) on  XSIM PASS
                                          the RTL and the layout netlist
 =======================================  ==============================================  ===================
@@ -1265,6 +1272,12 @@ period puts the reset in every cycle of both clocks during the access.
 The reset runs start from a random state in the bench targets and in
 ``gatesim``, while sign-off's ``bench`` check starts every run from
 zeros.
+
+The row for test mode over traffic came after close-3, and its figures
+are those of ``make bench`` in the simulator on the commit that added
+it. The two ``core_reset_traffic``
+runs are not in sign-off's list of twelve, so ``gatesim``, coverage and
+mutants do not run them.
 
 Sign-off and the project's own checks:
 

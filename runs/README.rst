@@ -141,6 +141,9 @@ Records of the runs that decided something:
   from the SRAM slacks of clean-4, and the clock tree stage's check of it.
 - Host stream wait bound (host_wait_bound.rst): the slow_host run on the
   RTL before the oldest-first order.
+- Test mode over traffic in flight (test_mode_traffic.rst): the first form
+  of the core_reset test mode phase on the released RTL, and the runs that
+  keep it.
 - Trunk taper and the audit's clock transition (trunk_taper.rst): taper-1
   to taper-16, rt-26, taper-s24 and cand-3.
 - Closing runs (signoff_close.rst): lay-1, lay-2, cand-1 to cand-3,

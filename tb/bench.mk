@@ -20,9 +20,14 @@ BENCH_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("design.js
 # Plusargs of each run, one line each, with "+" kept and spaces as "@".
 BENCH_RUNS = $(shell python3 -c 'import json; [print(p.replace(" ", "@")) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
 
+# Runs beyond sign-off's twelve, written the same way. They run here only, and do not count
+# towards the 40 s that sign-off allows its runs together.
+BENCH_EXTRA_RUNS ?= +test=core_reset_traffic +test=core_reset_traffic@+test_mode_hold=3000
+
 # Runs that start from a random state of the design, each a plusarg list with spaces as "@".
 # SIM_RANDOM_START, from the tools include, gives the simulator's options for a seed.
-BENCH_RANDOM_START ?= +test=core_reset +test=apb_reset +test=both_reset
+BENCH_RANDOM_START ?= +test=core_reset +test=apb_reset +test=both_reset +test=core_reset_traffic \
+                      +test=core_reset_traffic@+test_mode_hold=3000
 
 .PHONY: bench bench-verilator bench-clean
 
@@ -51,7 +56,7 @@ bench: $(BENCH_DIR)/bench.f
 	mkdir -p $(BENCH_DIR)/sim
 	rm -f $(BENCH_DIR)/sim/summary.txt
 	failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) $(BENCH_EXTRA_RUNS); do \
 	  args=$$(echo $$run | tr '@' ' '); name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	  log=$(BENCH_DIR)/sim/$$name.log; seed=$$(echo $$args | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
 	  start=$$(date +%s.%N); \
@@ -74,15 +79,16 @@ $(BENCH_DIR)/verilator/rrd_tb: $(BENCH_DIR)/bench.f
 bench-verilator: $(BENCH_DIR)/verilator/rrd_tb
 	rm -f $(BENCH_DIR)/verilator/summary.txt
 	failed=0; total=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) $(BENCH_EXTRA_RUNS); do \
 	  args=$$(echo $$run | tr '@' ' '); name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	  log=$(BENCH_DIR)/verilator/$$name.log; start=$$(date +%s.%N); \
 	  extra=""; case " $(BENCH_RANDOM_START) " in *" $$run "*) extra="+verilator+rand+reset+2";; esac; \
 	  timeout $(BENCH_LIMIT) $< $$args $$extra +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
-	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); total=$$(awk "BEGIN { print $$total + $$seconds }"); \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  case " $(BENCH_EXTRA_RUNS) " in *" $$run "*) ;; *) total=$$(awk "BEGIN { print $$total + $$seconds }");; esac; \
 	  $(call bench_judge,$(BENCH_DIR)/verilator/summary.txt); \
 	done; \
-	printf '%-28s %-22s %6.2f s\n' "all runs" "" "$$total" | tee -a $(BENCH_DIR)/verilator/summary.txt; \
+	printf '%-28s %-22s %6.2f s\n' "sign-off's runs" "" "$$total" | tee -a $(BENCH_DIR)/verilator/summary.txt; \
 	grep -h '^FIGURE' $(BENCH_DIR)/verilator/*.log || true; \
 	if awk "BEGIN { exit !($$total >= 40) }"; then echo "runs take $$total s, over 40 s"; failed=1; fi; \
 	[ $$failed -eq 0 ]

@@ -9,6 +9,12 @@ package rrd_tb_pkg;
   // the unit's own first beat, one for each assembly slot.
   localparam int HOST_WAIT_UNITS = rrd_pkg::ASM_SLOTS;
 
+  // Beats of the DMA's output queue and its stream register, read before test_mode rose,
+  // that can still leave with their own data, and the edges after the rise in which a beat
+  // that transfers was read before it.
+  localparam int TEST_MODE_OWN_BEATS = 9;
+  localparam int TEST_MODE_OWN_EDGES = 4;
+
   // MEDIA TAG
   localparam int MEDIA_TAG_BITS = 8;
   typedef bit [MEDIA_TAG_BITS-1:0] media_tag_t;
@@ -203,6 +209,10 @@ package rrd_tb_pkg;
     int              buffer_serial [8];
     bit [7:0]        bad;
     longint unsigned first_beat_cycle;
+    bit [127:0]      last_word;                 // data of the last beat that carried its own
+    bit              has_word;
+    bit              held;                      // a beat read in test mode has left
+    bit [127:0]      held_word;
   endclass
 
   // SCOREBOARD
@@ -245,6 +255,12 @@ package rrd_tb_pkg;
     int arid_last_unit_end [8];
     longint unsigned stream_starts [$];         // cycle of the first beat of every unit
     int host_wait_worst;
+
+    bit test_mode_on;
+    longint unsigned test_mode_edge;            // first clk edge that samples test_mode high
+    int test_mode_own;                          // beats from that edge on with their own data
+    int test_mode_held;                         // beats with a held word
+    bit test_mode_reset_seen;                   // a core reset emptied the queue in test mode
 
     // REPORTING
     function void fail(string message);
@@ -289,6 +305,7 @@ package rrd_tb_pkg;
       corrected_high = 0;
       foreach (arid_last_unit_end[i]) arid_last_unit_end[i] = 0;
       stream_starts.delete();
+      if (test_mode_on) test_mode_reset_seen = 1'b1;
     endfunction
 
     // DESCRIPTORS
@@ -464,6 +481,7 @@ package rrd_tb_pkg;
       rrd_unit u;
       beat_source_t source;
       bit expect_last;
+      bit held;
 
       last_progress = at;
       if (!tag_outstanding(tag)) begin
@@ -492,6 +510,8 @@ package rrd_tb_pkg;
       end
       u = units[key];
       source = decode_beat(data);
+      held = test_mode_on && at >= test_mode_edge && !own_data(u, source, sector);
+      if (test_mode_on && at >= test_mode_edge) test_mode_beat(u, held, data, sector, at);
 
       // sector start
       if (u.beat == 0) begin
@@ -506,7 +526,7 @@ package rrd_tb_pkg;
         u.user = user;
         u.sector_media = source.media;
         u.sector_serial = source.serial;
-        if (source.media) begin
+        if (!held && source.media) begin
           if (!media.exists(source.serial)) fail($sformatf("media data of unknown request %0d", source.serial));
           else begin
             rrd_media_request r = media[source.serial];
@@ -525,7 +545,7 @@ package rrd_tb_pkg;
               fail($sformatf("unit %h sector %0d from media: bad flag %0d, expected %0d", u.unit, sector, bad, r.bad[sector]));
             if (bad) u.bad[sector] = 1'b1;
           end
-        end else if (source.buffer) begin
+        end else if (!held && source.buffer) begin
           if (!reads.exists(source.serial)) fail($sformatf("buffer data of unknown read %0d", source.serial));
           else begin
             rrd_buffer_read r = reads[source.serial];
@@ -547,7 +567,7 @@ package rrd_tb_pkg;
               fail($sformatf("unit %h sector %0d from buffer: bad flag %0d, expected %0d", u.unit, sector, bad, expect_bad));
             if (bad) u.bad[sector] = 1'b1;
           end
-        end else begin
+        end else if (!held) begin
           fail($sformatf("unit %h sector %0d beat 0 matches no source: %h", u.unit, sector, data));
         end
       end else if (user != u.user) begin
@@ -555,9 +575,13 @@ package rrd_tb_pkg;
       end
 
       // every beat
-      if (!(source.media || source.buffer) || source.sector != u.sector || source.beat != u.beat ||
-          source.serial != u.sector_serial || source.media != u.sector_media)
+      if (!held && (!(source.media || source.buffer) || source.sector != u.sector || source.beat != u.beat ||
+                    source.serial != u.sector_serial || source.media != u.sector_media))
         fail($sformatf("unit %h sector %0d beat %0d carries %h", u.unit, u.sector, u.beat, data));
+      if (!held) begin
+        u.last_word = data;
+        u.has_word = 1'b1;
+      end
       u.beat++;
       if (u.beat == 32) begin
         u.done[u.sector] = 1'b1;
@@ -567,6 +591,54 @@ package rrd_tb_pkg;
       if (last != expect_last) fail($sformatf("hs_tlast %0d on unit %h sector %0d beat %0d", last, u.unit, sector,
                                               u.beat == 0 ? 31 : u.beat - 1));
       if (expect_last) unit_complete(u, at);
+    endfunction
+
+    // TEST MODE
+    // With test_mode high every SRAM is disabled and holds its output, so a beat read from
+    // the assembly buffer then carries the last word that its bank read before. A unit that
+    // was being read keeps sending the word of its last beat read before the rise, and one
+    // whose reads all fall in test mode sends one word throughout.
+    function void test_mode_begin(longint unsigned edge_cycle);
+      test_mode_on = 1'b1;
+      test_mode_edge = edge_cycle;
+      test_mode_own = 0;
+      test_mode_held = 0;
+      test_mode_reset_seen = 1'b0;
+    endfunction
+
+    function void test_mode_end();
+      test_mode_on = 1'b0;
+    endfunction
+
+    // Once a unit has sent a held word, its later reads all fall in test mode.
+    function bit own_data(rrd_unit u, beat_source_t source, bit [2:0] sector);
+      if (u.held) return 1'b0;
+      if (!(source.media || source.buffer) || source.sector != sector || source.beat != u.beat) return 1'b0;
+      if (u.beat != 0) return source.serial == u.sector_serial && source.media == u.sector_media;
+      if (source.media) return source.unit == u.unit;
+      return reads.exists(source.serial) && reads[source.serial].slot == source.slot;
+    endfunction
+
+    function void test_mode_beat(rrd_unit u, bit held, bit [127:0] data, bit [2:0] sector, longint unsigned at);
+      string where = $sformatf("unit %h sector %0d beat %0d at %0d edges into test mode", u.unit, sector, u.beat,
+                               at - test_mode_edge);
+      if (!held) begin
+        test_mode_own++;
+        if (test_mode_held != 0 || test_mode_reset_seen)
+          fail($sformatf("test mode: %s carries its own data after a held word or a reset", where));
+        else if (test_mode_own > TEST_MODE_OWN_BEATS)
+          fail($sformatf("test mode: %s carries its own data, the %0dth such beat", where, test_mode_own));
+        return;
+      end
+      test_mode_held++;
+      if (at <= test_mode_edge + TEST_MODE_OWN_EDGES)
+        fail($sformatf("test mode: %s was read before test_mode rose but carries %h", where, data));
+      if (!u.held) begin
+        u.held = 1'b1;
+        u.held_word = u.has_word ? u.last_word : data;
+      end
+      if (data != u.held_word) fail($sformatf("test mode: %s carries %h, expected the held word %h", where, data,
+                                              u.held_word));
     endfunction
 
     function void unit_complete(rrd_unit u, longint unsigned at);
@@ -589,6 +661,14 @@ package rrd_tb_pkg;
       units.delete({d.tag, 14'(u.index)});
       d.done[u.index] = 1'b1;
       note($sformatf("hs tag %h unit %0d (%h) buffer %b media %b bad %b", d.tag, u.index, u.unit, u.buffer, u.media, u.bad));
+
+      // A held unit shows no source, so only its count is kept. A core reset follows.
+      if (u.held) begin
+        units_delivered++;
+        d.units_done++;
+        if (d.units_done == d.units) d.last_beat_cycle = at;
+        return;
+      end
 
       // media request of the unit
       if (u.media != 0) begin

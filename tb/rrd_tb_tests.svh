@@ -471,7 +471,7 @@
     cfg.period_ns = period;
     $display("rrd_tb: test %s, seed %0d, clk %0.3f ns, %0d tracker entries", cfg.test, cfg.seed, period, T);
     crc_self_test();
-    if (cfg.test == "core_reset") power_up_core();
+    if (cfg.test == "core_reset" || cfg.test == "core_reset_traffic") power_up_core();
     else if (cfg.test == "apb_reset") power_up_apb();
     else power_up(cfg.test == "both_reset");
     case (cfg.test)
@@ -480,7 +480,8 @@
       "landing":    test_landing();
       "errors":     test_errors();
       "stress":     test_stress();
-      "core_reset": test_core_reset();
+      "core_reset": test_core_reset(1'b0);
+      "core_reset_traffic": test_core_reset(1'b1);
       "apb_reset":  test_apb_reset();
       "both_reset": test_both_reset();
       "tags":       test_tags();
@@ -1942,7 +1943,7 @@
     end
   endtask
 
-  task automatic test_core_reset();
+  task automatic test_core_reset(bit traffic);
     bit [36:0] held = cfg.pool_unit(300);
     bit [10:0] slot;
     bit [31:0] value;
@@ -2023,14 +2024,16 @@
     stress_traffic();
     tick(3000);
     stop_traffic();
-    test_mode_reset();
+    test_mode_reset(traffic);
   endtask
 
   // With test_mode high the core reset bypasses its synchronizers, so the core-domain
   // registers answer while rst_n is high and refuse an access that starts while it is low.
-  // The reset drops the traffic still in flight. The phase sends no traffic, because the
-  // SRAMs are off in test mode.
-  task automatic test_mode_reset();
+  // The phase sends no traffic, because the SRAMs are off in test mode, and a reset drops
+  // the traffic still in flight as test_mode rises. With traffic set, test_mode rises while
+  // the work in flight still moves, as the phase first did, and the host stream must then
+  // carry the words that the assembly SRAMs hold.
+  task automatic test_mode_reset(bit traffic);
     bit [31:0] value;
     bit error;
     int waits;
@@ -2041,20 +2044,41 @@
     bit [36:0] unit = cfg.pool_unit(302);
     rrd_desc d;
 
-    @(posedge clk);
-    #(period / 4.0);
-    rst_n = 1'b0;
-    core_up = 0;
-    sb.core_reset();
-    irq_enable = 0;
-    test_mode = 1'b1;
-    #(RESET_MIN_NS);
-    rst_n = 1'b1;
-    core_up = 1;
+    if (!traffic) begin
+      @(posedge clk);
+      #(period / 4.0);
+      rst_n = 1'b0;
+      core_up = 0;
+      sb.core_reset();
+      irq_enable = 0;
+      test_mode = 1'b1;
+      sb.test_mode_begin(cycle);
+      #(RESET_MIN_NS);
+      rst_n = 1'b1;
+      core_up = 1;
+    end
 
     // no background access may hold the APB master
     ptick(210);
     while (u_apb.busy) ptick(1);
+
+    // test mode over traffic in flight
+    // The timed reset below asserts about six clk cycles after test_mode rises, so one beat
+    // at most is held. +test_mode_hold=N keeps test_mode high for N cycles before it, with a
+    // host that stalls, so that units start and end in test mode.
+    if (traffic) begin
+      int hold_cycles = 0;
+      void'($value$plusargs("test_mode_hold=%d", hold_cycles));
+      $display("rrd_tb: test mode rises with %0d descriptors outstanding and %0d units on the host stream, held %0d cycles",
+               sb.descs.size(), sb.units.size(), hold_cycles);
+      test_mode = 1'b1;
+      sb.test_mode_begin(cycle);
+      if (hold_cycles > 0) begin
+        cfg.hs_ready = 60;
+        tick(hold_cycles);
+        cfg.hs_ready = 100;
+      end
+    end
 
     // setup phase ends at the first pclk edge that samples rst_n high
     fork
@@ -2080,6 +2104,9 @@
                             error, value));
       end
     join
+    if (traffic)
+      $display("rrd_tb: test mode, %0d beats left with their own data and %0d with a held word before the reset",
+               sb.test_mode_own, sb.test_mode_held);
     register_write(REG_IRQ_ENABLE, 32'h0AA);
     expect_register(REG_IRQ_ENABLE, 32'h0AA, "test mode");
 
@@ -2094,6 +2121,7 @@
       sb.fail($sformatf("test mode: IRQ_ENABLE read in core reset gives error %0d data %h after %0d waits", error,
                         value, waits));
     test_mode = 1'b0;
+    sb.test_mode_end();
     #(RESET_MIN_NS);
     rst_n = 1'b1;
     core_up = 1;

@@ -127,7 +127,8 @@ runs the sign-off command's release bars. `make views` builds the hand-off
 views from the routed database and checks them (below). Other targets:
 `make synth`, the stage targets from `make floorplan` to `make final` and
 `make gds`, `make bench` and `make bench-verilator` (the twelve testbench
-runs), `make equiv` and `make equiv-routed`, `make model` for the protocol
+runs of sign-off's list and the two test mode runs over traffic),
+`make equiv` and `make equiv-routed`, `make model` for the protocol
 models, and `tests/mutant7_proof/run.sh` for the proof from reset of
 mutant 7 (about six minutes, outside CI).
 
@@ -170,10 +171,11 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   because it reaches inside the design, and survivor 7 is proved
   equivalent from reset by `tests/mutant7_proof/run.sh` (330 s), a proof
   that rests on choices both copies share (runs/mutant_survivors.rst).
-- A simulator run of the core_reset test mode phase on a mutated copy,
-  with traffic left running after the bench stopped feeding it, reported
-  a wrong sector whose cause was not found. The test now resets before it
-  waits, and the case was not run on the real RTL.
+- The two runs of test mode over traffic in flight (`core_reset_traffic`,
+  once as first written and once held 3,000 cycles) are in `make bench`
+  and `make bench-verilator` only, because sign-off's list is full at
+  twelve runs. Gatesim, coverage and mutants do not run them
+  (runs/test_mode_traffic.rst).
 - The host stream's bound in cycles (2,049 N + 2,576 for a host ready
   once in N cycles) is derived by hand, and no test checks it; the bound
   in units is checked in every run.
