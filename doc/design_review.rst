@@ -339,5 +339,6 @@ freeze.
        placed beside the two oldest complete units, so that a unit that
        must go next seldom meets a fill in its bank. The plan derives the
        bound in units and cycles.
-     - slow_host run (``+test=slow_host``), and the workload run with
+     - slow_host run (``+test=slow_host``), which also holds every unit
+       to the bound in cycles, and the workload run with
        ``unit_cycles`` unchanged at 256.00

@@ -595,11 +595,12 @@ and we bound those cycles separately:
   cycles (15 for a media sector and 14 for a buffer sector in simulation
   of the RTL).
 
-The wait is therefore at most 2,049 *N* + 2,576 cycles. With the old
-choice, in turn after the slot streamed last, a unit could be passed
-without bound, and the testbench run on a layout found a ready unit that
-waited about 75,000 cycles under a slow host (Ornans-RRD design review,
-row L1).
+The wait is therefore at most 2,049 *N* + 2,576 cycles. The ``slow_host``
+run holds every unit to it, with *N* taken from ``hs_tready`` in the
+unit's own wait. With the old choice, in turn after the slot streamed
+last, a unit could be passed without bound, and the testbench run on a
+layout found a ready unit that waited about 75,000 cycles under a slow
+host (Ornans-RRD design review, row L1).
 
 Measured figures
 ~~~~~~~~~~~~~~~~
@@ -1216,6 +1217,8 @@ queue                                    every offset around the last completion
                                          model's order in every run
 host stream wait bound of 8 units        ``slow_host``, a slow host with every slot      pass, 7 at most
                                          full; the bound is checked in every run
+host stream wait bound of 2,049 *N* +    ``slow_host``, every unit, with *N* taken from  6,633 of 18,968
+2,576 cycles                             ``hs_tready`` in its wait (8, 201 and 1)        cycles, *N* = 8
 =======================================  ==============================================  ===================
 
 Resets, each case of the specification. A minimum-length reset is 62 ns.
@@ -1273,9 +1276,9 @@ The reset runs start from a random state in the bench targets and in
 ``gatesim``, while sign-off's ``bench`` check starts every run from
 zeros.
 
-The row for test mode over traffic came after close-3, and its figures
-are those of ``make bench`` in the simulator on the commit that added
-it. The two ``core_reset_traffic``
+The rows for the wait in cycles and for test mode over traffic came
+after close-3, and their figures are those of ``make bench`` in the
+simulator on the commit that added them. The two ``core_reset_traffic``
 runs are not in sign-off's list of twelve, so ``gatesim``, coverage and
 mutants do not run them.
 

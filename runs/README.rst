@@ -140,7 +140,7 @@ Records of the runs that decided something:
 - SRAM clock lead range (sram_lead_range.rst): the range derived again
   from the SRAM slacks of clean-4, and the clock tree stage's check of it.
 - Host stream wait bound (host_wait_bound.rst): the slow_host run on the
-  RTL before the oldest-first order.
+  RTL before the oldest-first order, and the check of the bound in cycles.
 - Test mode over traffic in flight (test_mode_traffic.rst): the first form
   of the core_reset test mode phase on the released RTL, and the runs that
   keep it.

@@ -102,6 +102,83 @@ simulator, in Verilator and in sign-off's bench, and the worst wait in
 ``slow_host`` is 7 other units (6 and 7 with seeds 2 and 3). The closing
 run close-3 passed the bench 16 of 16 and gatesim 24 of 24 on that RTL.
 
+Bound in cycles
+---------------
+
+The interface note also bounds the wait in cycles (Ornans-RRD interface,
+Host stream): a unit begins at most 2,049 *N* + 2,576 cycles after it
+becomes ready, for a host that raises ``hs_tready`` at least once in every
+*N* cycles. The plan derives it by hand (Ornans-RRD plan, section *Host
+stream order*). The ``slow_host`` run now checks it for every unit.
+
+- The wait is counted in ``clk`` edges from the one at which the last beat
+  of the unit's last sector transfers on ``mr_`` or ``bm_r``, which is
+  where the plan starts the bound, to the one at which the unit's first
+  beat transfers on the host stream. Both come from the ports, as for the
+  bound in units.
+- *N* is taken from the port as well: one more than the longest run of
+  edges with ``hs_tready`` low inside that wait. The run's host gives 8 in
+  its first phase (one beat in eight cycles), 201 in its second (24 edges
+  high, 200 low) and 1 in the drain. A wait inside one burst of the second
+  phase gives less.
+- A unit over the bound fails the run with ``$error`` naming the unit, its
+  wait, the bound and *N*, so Verilator stops there. The run also prints
+  the worst wait for each *N* and the unit with the least margin.
+- ``+host_wait_constant=C`` replaces 2,576 by C, so that the check can be
+  shown to fail. Sign-off's list runs ``slow_host`` without it.
+
+The run now drains the host stream before it prints these figures, so the
+units of the drain are counted. We ran it with seeds 1 to 3 in each
+simulator, seed 1 in ``make bench`` and ``make bench-verilator``, and the
+others as ``make bench BENCH_RUNS=+test=slow_host@+seed=2
+BENCH_EXTRA_RUNS=`` and ``build/tb/verilator/rrd_tb +test=slow_host
++seed=2 +period_ns=7.692``. Every unit passed. Waits are in cycles, with the bound for each *N* in the
+header.
+
+==============  =====  ==============  ===============  ============  ==============
+run, seed       units  *N* = 8         *N* = 201        *N* = 1       least margin
+                       (18,968)        (414,425)        (4,625)
+==============  =====  ==============  ===============  ============  ==============
+simulator, 1    113    6,633           6,482            610           4,015, *N* = 1
+simulator, 2    102    8,454           8,693            482           4,143, *N* = 1
+simulator, 3    97     7,078           6,208            479           4,146, *N* = 1
+Verilator, 1    88     7,113           9,137            450           4,175, *N* = 1
+Verilator, 2    95     6,285           7,767            450           4,175, *N* = 1
+Verilator, 3    98     5,833           8,706            386           4,239, *N* = 1
+==============  =====  ==============  ===============  ============  ==============
+
+The worst wait against its bound is 8,454 of 18,968 cycles (45%) at *N* =
+8, simulator seed 2. The longest wait, 9,137 cycles at *N* = 201, uses 2%
+of its bound, and the least margin is 4,015 cycles at *N* = 1, a unit that
+waited 610 cycles of 4,625 in the drain. One seed gives other figures in
+the two simulators, as it does for the bound in units.
+
+To see the check fail, we lowered the constant by one cycle more than that
+least margin, to -1,440, so that the bound at *N* = 1 is 609 cycles:
+
+.. code-block:: none
+
+   make bench BENCH_RUNS=+test=slow_host@+host_wait_constant=-1440 BENCH_EXTRA_RUNS=
+
+.. code-block:: none
+
+   rrd_tb: host wait bound in cycles with the constant -1440
+   BENCH ERROR 1 at cycle 52402 (403080000): unit 0010361355 (tag 005e index 0) waited 610 cycles for the host stream, bound 609 for N = 1; last sector at cycle 51761, first beat at 52371
+   BENCH ERROR 2 at cycle 52434 (403326000): unit 000000100a (tag 006d index 0) waited 610 cycles for the host stream, bound 609 for N = 1; last sector at cycle 51793, first beat at 52403
+   rrd_tb: slow host, 113 waits judged in cycles, worst 6633 at N = 8, least margin -1 cycles (wait 610 at N = 1)
+   BENCH FAIL
+
+The run fails on exactly the two units that waited 610 cycles, and the
+target exits 1. In Verilator, whose least margin is 4,175 cycles, the
+same constant passes, and -1,600 stops the run at its first unit over
+(``make bench-verilator BENCH_RUNS=+test=slow_host@+host_wait_constant=-1600
+BENCH_EXTRA_RUNS=``):
+
+.. code-block:: none
+
+   BENCH ERROR 1 at cycle 51494 (396096000): unit 001032121e (tag 0050 index 0) waited 450 cycles for the host stream, bound 449 for N = 1; last sector at cycle 51013, first beat at 51463
+   [396096000] %Error: rrd_tb_pkg.sv:853: Assertion failed in rrd_tb_pkg.rrd_scoreboard.host_wait_cycles.unnamedblk23: unit 001032121e (tag 0050 index 0) waited 450 cycles for the host stream, bound 449 for N = 1; last sector at cycle 51013, first beat at 51463
+
 Not checked
 -----------
 
@@ -109,3 +186,12 @@ Not checked
 - The seven-unit floor on the assembly count is a port estimate, since the
   ports show a slot only from a unit's first media beat or buffer read
   address. It read 8 and 9 in runs of the simulator.
+- The bound in cycles is checked in ``slow_host`` only. The other runs
+  keep the bound in units. No run comes near the bound in cycles, whose
+  worst case needs eight full units ahead of the unit and a bank clash at
+  each, while the units of ``slow_host`` hold one to a few sectors. The
+  check therefore catches a wait that grows far beyond the derivation, not
+  a few cycles too many.
+- Sign-off's bench on the new check was not run. ``make bench-verilator``
+  builds the bench as sign-off does, and its twelve runs took 33.1 s and
+  34.9 s in two runs, of the 40 s allowed.

@@ -31,6 +31,7 @@ module rrd_tb_host (
       hs_tready <= 1'b0;
       cpl_ready <= 1'b0;
     end else begin
+      if (sb.host_cycles_check) sb.host_ready(hs_tready, cycle);
       if (hs_tvalid && hs_tready) begin
         beats++;
         if (cfg.hs_beats > 0) cfg.hs_beats--;

@@ -9,6 +9,12 @@ package rrd_tb_pkg;
   // the unit's own first beat, one for each assembly slot.
   localparam int HOST_WAIT_UNITS = rrd_pkg::ASM_SLOTS;
 
+  // Bound in cycles on the same wait, for a host that raises hs_tready at least once in
+  // every N cycles: HOST_WAIT_BEATS + 1 beats that each wait N cycles at most, and the
+  // cycles in which the stream stands empty.
+  localparam int HOST_WAIT_BEATS    = HOST_WAIT_UNITS * 256;
+  localparam int HOST_WAIT_CONSTANT = 2576;
+
   // Beats of the DMA's output queue and its stream register, read before test_mode rose,
   // that can still leave with their own data, and the edges after the rise in which a beat
   // that transfers was read before it.
@@ -256,6 +262,20 @@ package rrd_tb_pkg;
     longint unsigned stream_starts [$];         // cycle of the first beat of every unit
     int host_wait_worst;
 
+    bit host_cycles_check;                      // judge every wait against the bound in cycles
+    int host_wait_constant = HOST_WAIT_CONSTANT;
+    bit ready_low;
+    longint unsigned ready_low_since;
+    longint unsigned ready_low_first [$];       // runs of edges with hs_tready low
+    longint unsigned ready_low_last [$];
+    int host_cycles_units;
+    longint unsigned host_cycles_worst;
+    int host_cycles_worst_period;
+    longint host_cycles_margin = -1;
+    longint unsigned host_cycles_margin_wait;
+    int host_cycles_margin_period;
+    longint unsigned period_worst [int];        // worst wait for each N
+
     bit test_mode_on;
     longint unsigned test_mode_edge;            // first clk edge that samples test_mode high
     int test_mode_own;                          // beats from that edge on with their own data
@@ -305,6 +325,9 @@ package rrd_tb_pkg;
       corrected_high = 0;
       foreach (arid_last_unit_end[i]) arid_last_unit_end[i] = 0;
       stream_starts.delete();
+      ready_low = 0;
+      ready_low_first.delete();
+      ready_low_last.delete();
       if (test_mode_on) test_mode_reset_seen = 1'b1;
     endfunction
 
@@ -775,6 +798,57 @@ package rrd_tb_pkg;
       if (passed > HOST_WAIT_UNITS) begin
         string text = $sformatf("unit %h (tag %h index %0d) waited for %0d other units on the host stream, bound %0d; last sector at cycle %0d, first beat at %0d",
                                 u.unit, u.desc.tag, u.index, passed, HOST_WAIT_UNITS, ready_cycle, u.first_beat_cycle);
+        fail(text);
+        $error("%s", text);
+      end
+      if (host_cycles_check) host_wait_cycles(u, ready_cycle);
+    endfunction
+
+    // Called at every clk edge out of reset with hs_tready as sampled there.
+    function void host_ready(bit ready, longint unsigned at);
+      if (!ready && !ready_low) begin
+        ready_low = 1'b1;
+        ready_low_since = at;
+      end else if (ready && ready_low) begin
+        ready_low = 1'b0;
+        ready_low_first.push_back(ready_low_since);
+        ready_low_last.push_back(at - 1);
+      end
+    endfunction
+
+    // N is taken from the port: one more than the longest run of edges with hs_tready low
+    // inside the wait.
+    function void host_wait_cycles(rrd_unit u, longint unsigned ready_cycle);
+      longint unsigned wait_cycles = u.first_beat_cycle - ready_cycle;
+      longint unsigned longest = 0;
+      longint bound;
+      longint margin;
+      int period;
+      for (int i = ready_low_last.size() - 1; i >= 0 && ready_low_last[i] > ready_cycle; i--) begin
+        longint unsigned first = ready_low_first[i] > ready_cycle ? ready_low_first[i] : ready_cycle + 1;
+        longint unsigned last = ready_low_last[i] < u.first_beat_cycle ? ready_low_last[i] : u.first_beat_cycle - 1;
+        if (last >= first && last - first + 1 > longest) longest = last - first + 1;
+      end
+      period = int'(longest) + 1;
+      bound = longint'(HOST_WAIT_BEATS + 1) * period + host_wait_constant;
+      margin = bound - longint'(wait_cycles);
+
+      host_cycles_units++;
+      if (wait_cycles > host_cycles_worst) begin
+        host_cycles_worst = wait_cycles;
+        host_cycles_worst_period = period;
+      end
+      if (host_cycles_margin < 0 || margin < host_cycles_margin) begin
+        host_cycles_margin = margin;
+        host_cycles_margin_wait = wait_cycles;
+        host_cycles_margin_period = period;
+      end
+      if (!period_worst.exists(period) || wait_cycles > period_worst[period]) period_worst[period] = wait_cycles;
+
+      if (longint'(wait_cycles) > bound) begin
+        string text = $sformatf("unit %h (tag %h index %0d) waited %0d cycles for the host stream, bound %0d for N = %0d; last sector at cycle %0d, first beat at %0d",
+                                u.unit, u.desc.tag, u.index, wait_cycles, bound, period, ready_cycle,
+                                u.first_beat_cycle);
         fail(text);
         $error("%s", text);
       end

@@ -1854,7 +1854,7 @@
   // Short reads of fresh and stale units keep 32 descriptors outstanding while the host takes
   // a beat in one cycle of eight, then bursts of 24 beats with long gaps. Every assembly slot
   // then holds a complete unit most of the time, and the scoreboard checks for each unit how
-  // many others began on the host stream while it was ready.
+  // many others began on the host stream while it was ready, and how many cycles it waited.
   task automatic test_slow_host();
     int peak;
     int crowded;
@@ -1862,6 +1862,9 @@
 
     cycle_limit = 120000;
     stall_limit = 10000;
+    sb.host_cycles_check = 1;
+    if ($value$plusargs("host_wait_constant=%d", sb.host_wait_constant))
+      $display("rrd_tb: host wait bound in cycles with the constant %0d", sb.host_wait_constant);
     cfg.write_units = 16;
     populate(16);
 
@@ -1889,10 +1892,17 @@
     tick(25000);
     cfg.read_auto = 0;
     cfg.hs_on = 0;
+    wait_quiet(20000, "slow host, drain");
 
     peak = sb.occupancy_peak(crowded);
     $display("rrd_tb: slow host, %0d and %0d units delivered, assembly peak %0d units, worst wait %0d units",
              delivered, sb.units_delivered - delivered, peak, sb.host_wait_worst);
+    $display("rrd_tb: slow host, %0d waits judged in cycles, worst %0d at N = %0d, least margin %0d cycles (wait %0d at N = %0d)",
+             sb.host_cycles_units, sb.host_cycles_worst, sb.host_cycles_worst_period, sb.host_cycles_margin,
+             sb.host_cycles_margin_wait, sb.host_cycles_margin_period);
+    foreach (sb.period_worst[period])
+      $display("rrd_tb: slow host, worst wait at N = %0d is %0d cycles, bound %0d", period, sb.period_worst[period],
+               (HOST_WAIT_BEATS + 1) * period + sb.host_wait_constant);
     // The ports show a slot only from the unit's first media beat or buffer read address to
     // its last beat, which is not exact, so one slot less is asked for.
     if (peak < rrd_pkg::ASM_SLOTS - 1)

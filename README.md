@@ -71,6 +71,7 @@ stage of the same layout.
 | power, typical corner, workload | | 102.7 mW (clock 32.1 mW, SRAMs 27.3 mW) | close-3, sign-off |
 | testbench, coverage, mutants | | bench 16 of 16 and gatesim 24 of 24 pass; 100% of lines and 99.78% of branches; 28 of 30 mutants (93%) and 20 of 20 control mutants | close-3, sign-off |
 | host stream wait of a ready unit | at most 8 other units begin first (interface, host stream) | bound checked in every run, which all pass; 7 at most in `slow_host` (runs/host_wait_bound.rst) | close-3, sign-off bench |
+| host stream wait in cycles | at most 2,049 N + 2,576 for a host ready once in N cycles (interface, host stream) | checked for every unit of `slow_host`, which all pass; seed 1 in the simulator gives 6,633 cycles at worst, at N = 8 against 18,968, and a least margin of 4,015 cycles, at N = 1 (runs/host_wait_bound.rst) | `make bench` |
 | routed equivalence in CI | proved | EQUIVALENT, with the clock gate copies merged onto their gates | ci-5 |
 | instances | about 95,000, an estimate the plan corrects to the measured size | 111,853 without fill (23,212 registers, 5,910 clock tree cells, 2,555 clock gates, 3,469 hold cells, 4,953 ties); 76,284 cells after synthesis against the locked ceiling of 190,000 | close-3 |
 | standard-cell area, utilization | 66% of the core less the SRAMs | 2.475 mm2, 64.5% | close-3 |
@@ -176,9 +177,6 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   and `make bench-verilator` only, because sign-off's list is full at
   twelve runs. Gatesim, coverage and mutants do not run them
   (runs/test_mode_traffic.rst).
-- The host stream's bound in cycles (2,049 N + 2,576 for a host ready
-  once in N cycles) is derived by hand, and no test checks it; the bound
-  in units is checked in every run.
 - Sign-off's bench starts every run from zeros. The reset runs start from
   a random state in `make bench` and in gatesim only.
 - CI took 39 minutes on a shared machine (ci-5), over the 30 aimed at.
