@@ -595,11 +595,12 @@ and we bound those cycles separately:
   cycles (15 for a media sector and 14 for a buffer sector in simulation
   of the RTL).
 
-The wait is therefore at most 2,049 *N* + 2,576 cycles. With the old
-choice, in turn after the slot streamed last, a unit could be passed
-without bound, and the testbench run on a layout found a ready unit that
-waited about 75,000 cycles under a slow host (Ornans-RRD design review,
-row L1).
+The wait is therefore at most 2,049 *N* + 2,576 cycles. The ``slow_host``
+run holds every unit to it, with *N* taken from ``hs_tready`` in the
+unit's own wait. With the old choice, in turn after the slot streamed
+last, a unit could be passed without bound, and the testbench run on a
+layout found a ready unit that waited about 75,000 cycles under a slow
+host (Ornans-RRD design review, row L1).
 
 Measured figures
 ~~~~~~~~~~~~~~~~
@@ -1161,9 +1162,12 @@ which at 1,000 flops a chain allows up to 32,000 flops, one chain or more
 of them in the APB domain.
 
 In ``test_mode`` the reset synchronizers are bypassed, so the tester
-drives the resets directly, and the SRAMs are disabled. ``scan_en`` is
-also the test enable of every clock gate. In the shift mode both clock
-ports carry the 25 MHz tester clock under their own clock names.
+drives the resets directly, and the SRAMs are disabled. A disabled SRAM
+writes nothing and keeps the word of its last read, and the interface note
+gives what the ports then show (Ornans-RRD interface, section *Test
+mode*). ``scan_en`` is also the test enable of every clock gate. In the
+shift mode both clock ports carry the 25 MHz tester clock under their own
+clock names.
 
 Grade set-up
 ------------
@@ -1289,6 +1293,8 @@ queue                                    every offset around the last completion
                                          model's order in every run
 host stream wait bound of 8 units        ``slow_host``, a slow host with every slot      pass, 7 at most
                                          full; the bound is checked in every run
+host stream wait bound of 2,049 *N* +    ``slow_host``, every unit, with *N* taken from  6,633 of 18,968
+2,576 cycles                             ``hs_tready`` in its wait (8, 201 and 1)        cycles, *N* = 8
 =======================================  ==============================================  ===================
 
 Resets, each case of the specification. A minimum-length reset is 62 ns.
@@ -1332,6 +1338,10 @@ the clocks, together                     a core-register read or write with ``ap
                                          high, released in either order, and a
                                          ``STATUS`` read as ``presetn`` rises
 reset bypass in ``test_mode``            ``core_reset``, test mode phase                 pass
+SRAMs off in ``test_mode``, with         ``core_reset_traffic``, also with               pass, 1 and 1,671
+traffic in flight                        ``+test_mode_hold=3000``: ``test_mode`` rises   held beats
+                                         over traffic, and the host stream carries the
+                                         held words (``make bench`` only)
 no control output unknown after reset    four-state reset simulation (``make xsim``) on  XSIM PASS
                                          the RTL and the layout netlist
 =======================================  ==============================================  ===================
@@ -1341,6 +1351,12 @@ period puts the reset in every cycle of both clocks during the access.
 The reset runs start from a random state in the bench targets and in
 ``gatesim``, while sign-off's ``bench`` check starts every run from
 zeros.
+
+The rows for the wait in cycles and for test mode over traffic came
+after close-3, and their figures are those of ``make bench`` in the
+simulator on the commit that added them. The two ``core_reset_traffic``
+runs are not in sign-off's list of twelve, so ``gatesim``, coverage and
+mutants do not run them.
 
 Sign-off and the project's own checks:
 

@@ -71,6 +71,7 @@ stage of the same layout.
 | power, typical corner, workload | | 102.7 mW (clock 32.1 mW, SRAMs 27.3 mW) | close-3, sign-off |
 | testbench, coverage, mutants | | bench 16 of 16 and gatesim 24 of 24 pass; 100% of lines and 99.78% of branches; 28 of 30 mutants (93%) and 20 of 20 control mutants | close-3, sign-off |
 | host stream wait of a ready unit | at most 8 other units begin first (interface, host stream) | bound checked in every run, which all pass; 7 at most in `slow_host` (runs/host_wait_bound.rst) | close-3, sign-off bench |
+| host stream wait in cycles | at most 2,049 N + 2,576 for a host ready once in N cycles (interface, host stream) | checked for every unit of `slow_host`, which all pass; seed 1 in the simulator gives 6,633 cycles at worst, at N = 8 against 18,968, and a least margin of 4,015 cycles, at N = 1 (runs/host_wait_bound.rst) | `make bench` |
 | routed equivalence in CI | proved | EQUIVALENT, with the clock gate copies merged onto their gates | ci-5 |
 | instances | about 95,000, an estimate the plan corrects to the measured size | 111,853 without fill (23,212 registers, 5,910 clock tree cells, 2,555 clock gates, 3,469 hold cells, 4,953 ties); 76,284 cells after synthesis against the locked ceiling of 190,000 | close-3 |
 | standard-cell area, utilization | 66% of the core less the SRAMs | 2.475 mm2, 64.5% | close-3 |
@@ -127,7 +128,8 @@ runs the sign-off command's release bars. `make views` builds the hand-off
 views from the routed database and checks them (below). Other targets:
 `make synth`, the stage targets from `make floorplan` to `make final` and
 `make gds`, `make bench` and `make bench-verilator` (the twelve testbench
-runs), `make equiv` and `make equiv-routed`, `make model` for the protocol
+runs of sign-off's list and the two test mode runs over traffic),
+`make equiv` and `make equiv-routed`, `make model` for the protocol
 models, and `tests/mutant7_proof/run.sh` for the proof from reset of
 mutant 7 (about six minutes, outside CI).
 
@@ -170,13 +172,11 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   because it reaches inside the design, and survivor 7 is proved
   equivalent from reset by `tests/mutant7_proof/run.sh` (330 s), a proof
   that rests on choices both copies share (runs/mutant_survivors.rst).
-- A simulator run of the core_reset test mode phase on a mutated copy,
-  with traffic left running after the bench stopped feeding it, reported
-  a wrong sector whose cause was not found. The test now resets before it
-  waits, and the case was not run on the real RTL.
-- The host stream's bound in cycles (2,049 N + 2,576 for a host ready
-  once in N cycles) is derived by hand, and no test checks it; the bound
-  in units is checked in every run.
+- The two runs of test mode over traffic in flight (`core_reset_traffic`,
+  once as first written and once held 3,000 cycles) are in `make bench`
+  and `make bench-verilator` only, because sign-off's list is full at
+  twelve runs. Gatesim, coverage and mutants do not run them
+  (runs/test_mode_traffic.rst).
 - Sign-off's bench starts every run from zeros. The reset runs start from
   a random state in `make bench` and in gatesim only.
 - CI took 39 minutes on a shared machine (ci-5), over the 30 aimed at.
