@@ -238,7 +238,8 @@ for {set round 0} {$round < [setting ECO_ROUNDS]} {incr round} {
   }
   set failing 0
   foreach corner {slow fast} {
-    if {[worst_slack -max -scene $corner] < [setting ECO_SETUP_MARGIN] || [worst_slack -min -scene $corner] < 0} {
+    if {[worst_slack -max -scene $corner] < [setting ECO_SETUP_MARGIN] ||
+        [worst_slack -min -scene $corner] < [setting ECO_HOLD_MARGIN]} {
       set failing 1
     }
   }
@@ -318,6 +319,12 @@ for {set round 0} {$round < [setting ECO_ROUNDS]} {incr round} {
     }
     puts "eco: round $round route pass $pass left [route_markers $markers] router violations"
   }
+}
+# TRUNKS
+# The trunk nets that the router left narrow are routed again once timing is repaired, so that no
+# later repair moves them.
+if {[route_markers $markers] == 0} {
+  mend_trunks $markers
 }
 save_stage 10_eco
 write_verilog -remove_cells [setting FILL_CELLS] [setting FLOW_DIR]/10_eco.v

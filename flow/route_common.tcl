@@ -228,3 +228,74 @@ proc report_routing {stage markers} {
   puts $summary "antenna_nets [check_antennas -report_file [report_file ${stage}_antenna.rpt]]"
   close $summary
 }
+
+# TRUNK MEND
+# Trunk nets with wire under the trunk width, or off the trunk layers, further than the pin-access
+# reach from any pin of the net. The router writes such pieces as taper where a step cannot keep the
+# trunk rule's spacing.
+proc narrow_trunk_nets {} {
+  global grade_trunk_layers
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set reach [dbu [setting TRUNK_PIN_ACCESS]]
+  set widths {}
+  foreach name $grade_trunk_layers {
+    dict set widths $name [expr {[setting TRUNK_WIDTH_FACTOR] * [[$tech findLayer $name] getWidth]}]
+  }
+  set narrow {}
+  foreach port [clock_ports] {
+    dict for {name info} [clock_network $port] {
+      if {[lindex $info 0]} continue
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      set boxes {}
+      foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+      set shapes [odb::dbWireShapeItr]
+      set shape [odb::dbShape]
+      $shapes begin $wire
+      set pieces 0
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} continue
+        set layer [[$shape getTechLayer] getName]
+        if {[dict exists $widths $layer] &&
+            min([$shape getDX], [$shape getDY]) >= [dict get $widths $layer]} continue
+        set near 0
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
+            set near 1
+            break
+          }
+        }
+        if {!$near} { incr pieces }
+      }
+      if {$pieces > 0} { dict set narrow $name $pieces }
+    }
+  }
+  return $narrow
+}
+
+# Routes the narrow trunk nets again, first and alone. Their neighbours keep their wires, which the
+# router moves aside. Returns the count of narrow nets left.
+proc mend_trunks {markers} {
+  source [setting GRADE_TCL]
+  set block [ord::get_db_block]
+  set narrow [narrow_trunk_nets]
+  for {set round 0} {$round < [setting TRUNK_MEND_ROUNDS] && [dict size $narrow] > 0} {incr round} {
+    puts "trunk mend: round $round, [dict size $narrow] nets with [tcl::mathop::+ {*}[dict values $narrow]] narrow pieces: [dict keys $narrow]"
+    foreach name [dict keys $narrow] {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    detailed_route -output_drc $markers -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
+      -top_routing_layer [setting MAX_ROUTING_LAYER] -droute_end_iter [setting DRT_END_ITERATION] -verbose 1 \
+      -first_nets [dict keys $narrow] {*}[optional DETAIL_ROUTE_ARGS]
+    set narrow [narrow_trunk_nets]
+  }
+  puts "trunk mend: [dict size $narrow] trunk nets left narrow, [route_markers $markers] router violations"
+  return [dict size $narrow]
+}

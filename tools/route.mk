@@ -5,6 +5,9 @@
 # overflow, because no placement routes yet and CI must still reach detailed routing and its markers.
 export GLOBAL_ROUTE_ARGS = -allow_congestion
 export DETAIL_ROUTE_ARGS = -droute_time_limit $(DRT_TIME_LIMIT)
+# The router's option for nets that are routed first and give way last, with the design's other wires
+# moved aside for them; the trunk mend names the narrow trunk nets with it.
+export FIRST_NETS_ARG = -first_nets
 # Extraction keeps its result on a layout with router shorts left, so that a failed route still gets
 # its timing and markers reported.
 export EXTRACT_ARGS = -allow_connection_faults

@@ -30,9 +30,13 @@ export DRT_TIME_LIMIT    = 1800
 # ECO
 # Each round extracts the routed wires again and mends what they show. After one round a repair's new
 # net across the SRAM rows was at 1.83 ns (run clean-2); in run rt-25 the third round found nothing left.
+# A round starts wherever hold is under ECO_HOLD_MARGIN. Sign-off read the worst scan hold path 20 ps
+# better than this extraction, and at a margin of 0.01 ns its hold came to 0.038 ns (run g-1), so the
+# margin is 0.05 ns; 15 endpoints lay under it. A fourth round judges what the third round's buffers
+# left: in run g-1 three pins were over 0.8 ns after it, up to 1.0 ns, unjudged.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN  = 0.01
-export ECO_ROUNDS       = 3
+export ECO_HOLD_MARGIN  = 0.05
+export ECO_ROUNDS       = 4
 # Leaf drivers with a register clock pin slower than this at the slow corner grow one size. A leaf net
 # with a long wire reads 0.77 of its slow slew at the typical corner, where sign-off holds clock pins to
 # 0.15 ns: at 0.197 ns slow one such net read 0.152 ns typical (run cand-b).
@@ -47,3 +51,8 @@ export ECO_DETOUR_CELL  = sg13g2_buf_4
 export ECO_SLEW_TARGET    = 0.75
 export ECO_BUFFER_CHAIN   = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export ECO_INVERTER_CHAIN = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+
+# TRUNK MEND
+# After the last round, each trunk net that the router left narrower than the trunk width away from
+# its pins is routed again alone, ahead of every other net, which makes way for it. Rounds at most.
+export TRUNK_MEND_ROUNDS = 3
