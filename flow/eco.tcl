@@ -88,17 +88,23 @@ proc detoured_nets {slew_limit ratio} {
   set core [list [dbu [expr {$x0 + 5}]] [dbu [expr {$y0 + 5}]] [dbu [expr {$x1 - 5}]] [dbu [expr {$y1 - 5}]]]
   set found {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 || [$net getWire] eq "NULL"} {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2 || [$net getWire] eq "NULL"} {
       continue
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       continue
     }
+    # The slowest load is buffered alone, so that loads beside the driver stay on it.
     set load ""
+    set slowest 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        set load $iterm
+        set slew [get_property [get_pins [iterm_name $iterm]] slew_max]
+        if {$load eq "" || $slew > $slowest} {
+          set load $iterm
+          set slowest $slew
+        }
       }
     }
     if {$load eq ""} {
@@ -108,7 +114,8 @@ proc detoured_nets {slew_limit ratio} {
     lassign [$load getAvgXY] ok lx ly
     set span [expr {abs($dx - $lx) + abs($dy - $ly)}]
     set length [[$net getWire] getLength]
-    if {$length <= $ratio * $span || [get_property [get_pins [iterm_name $load]] slew_max] <= $slew_limit} {
+    set limit [expr {[llength [$net getITerms]] == 2 ? $slew_limit : [setting ECO_DETOUR_FANOUT_SLEW]}]
+    if {$length <= $ratio * $span || $slowest <= $limit} {
       continue
     }
     set best -1

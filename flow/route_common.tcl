@@ -293,7 +293,7 @@ proc mend_trunks {markers} {
     }
     detailed_route -output_drc $markers -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
       -top_routing_layer [setting MAX_ROUTING_LAYER] -droute_end_iter [setting DRT_END_ITERATION] -verbose 1 \
-      -first_nets [dict keys $narrow] {*}[optional DETAIL_ROUTE_ARGS]
+      [setting FIRST_NETS_ARG] [dict keys $narrow] {*}[optional DETAIL_ROUTE_ARGS]
     set narrow [narrow_trunk_nets]
   }
   puts "trunk mend: [dict size $narrow] trunk nets left narrow, [route_markers $markers] router violations"

@@ -32,18 +32,22 @@ export DRT_TIME_LIMIT    = 1800
 # net across the SRAM rows was at 1.83 ns (run clean-2); in run rt-25 the third round found nothing left.
 # A round starts wherever hold is under ECO_HOLD_MARGIN. Sign-off read the worst scan hold path 20 ps
 # better than this extraction, and at a margin of 0.01 ns its hold came to 0.038 ns (run g-1), so the
-# margin is 0.05 ns; 15 endpoints lay under it. A fourth round judges what the third round's buffers
+# margin is 0.05 ns; 15 endpoints lay under it. Later rounds judge what the third round's buffers
 # left: in run g-1 three pins were over 0.8 ns after it, up to 1.0 ns, unjudged.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN  = 0.05
-export ECO_ROUNDS       = 4
+export ECO_ROUNDS       = 5
 # Leaf drivers with a register clock pin slower than this at the slow corner grow one size. A leaf net
 # with a long wire reads 0.77 of its slow slew at the typical corner, where sign-off holds clock pins to
 # 0.15 ns: at 0.197 ns slow one such net read 0.152 ns typical (run cand-b).
 export ECO_LEAF_SLEW    = 0.185
 # Two-pin data nets that detour around an SRAM row, with the slew at their load over this at the slow
-# corner, get a buffer on their route.
+# corner, get a buffer on their route. Nets with more loads get one on the route to their slowest load
+# only where it is over the grade's limit: run g-2 left a three-pin net at 1.07 ns, whose far load lay
+# 1.2 mm away behind the SRAM rows while the other sat beside its driver, already the largest. Taking
+# them at 0.7 ns as well buffered 153 nets in the first round, and three new ones were left over.
 export ECO_DETOUR_SLEW  = 0.7
+export ECO_DETOUR_FANOUT_SLEW = 0.8
 export ECO_DETOUR_RATIO = 1.5
 export ECO_DETOUR_CELL  = sg13g2_buf_4
 # Drivers of data nets with a load slower than this on the extracted wires at the slow corner grow one
@@ -55,4 +59,4 @@ export ECO_INVERTER_CHAIN = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 
 # TRUNK MEND
 # After the last round, each trunk net that the router left narrower than the trunk width away from
 # its pins is routed again alone, ahead of every other net, which makes way for it. Rounds at most.
-export TRUNK_MEND_ROUNDS = 3
+export TRUNK_MEND_ROUNDS = 5
