@@ -1019,7 +1019,11 @@ the tree as built (*SRAM timing*), not against a level count.
   is trunk. A script gives every trunk net the double-width rule (0.4 um
   wide, 0.24 um spacing) and the Metal4 to Metal5 layer range before
   routing. Only the leaf nets use the ordinary rules. The clock ribs run
-  between the Metal5 power straps.
+  between the Metal5 power straps. The router keeps the default width
+  where a step cannot hold the rule's spacing, so the ECO stage ends with
+  a trunk mend: each trunk net left narrower than the rule further than
+  the pin-access reach from its pins is routed again alone, ahead of the
+  other nets, which make way for it.
 - The SRAM clock pins hang from a high level on their rib, for the lead
   given in *SRAM timing*.
 - Leaf nets are held to 0.22 ns of slew at the slow corner. That is about

@@ -164,5 +164,100 @@ Not checked
 -----------
 
 Sign-off was run on rt-26 only for slack and the electrical checks. The
-electrical check passed at 0.779 ns worst, and hold read +0.036 ns. The proposed grid was not built
-by the power grid stage, not placed around and not checked for IR drop.
+electrical check passed at 0.779 ns worst, and hold read +0.036 ns. The
+proposed grid was not built by the power grid stage, not placed around and
+not checked for IR drop in release 1.0; release 1.1 did that (below).
+
+Release 1.1: the strap grid and the trunk mend
+==============================================
+
+Release 1.1 takes the grid with straps on the trunk layers through the
+whole flow (plan, *Power grid*) and mends the few tapers that it leaves
+on the routed database. Every run below is at eight threads unless it
+says four, and the router repeats exactly at a fixed thread count.
+
+The grid
+--------
+
+The power grid stage builds Metal4 straps under the TopMetal1 straps,
+Metal5 straps across the core every 60 um, and joins the rails to Metal4
+alone. Between the two SRAMs of a row the generator cuts the Metal5
+straps out and leaves their stacks to TopMetal1 standing alone, 39 pads
+of 4 by 2 um on Metal5; the stage removes them with their 78 cuts. The
+stage then fails if any pad on Metal4 or Metal5 lies outside a strap of
+its net or an SRAM. It was seen to fail once, on a copy of the stage with
+the removal taken out::
+
+   power: VDD: 63 pads on Metal4 or Metal5 outside a strap
+   Error: power_nodrop.tcl, 136 power: VDD has cut pads on the trunk layers outside its straps
+
+The review of the grid before the first run (design review, rows G1 to
+G6) moved the Metal5 straps 2 um north, clear of the clock pin, the root
+and the middle ribs, centred the Metal4 straps under TopMetal1, and
+asked for the detailed route alone on close-3's global route first.
+
+==============================================================  ========  =====  ========
+run                                                             segments  nets   router
+==============================================================  ========  =====  ========
+close-3, release 1.0 grid (audit of its final DEF)              167       46     0
+dr-1: close-3's global route, strap grid, detailed route alone  18        6      0
+  (four threads)
+g-1: whole flow on the strap grid and the APB root beside its   10        5      0
+  pin (commit 70d32ef and its documents)
+==============================================================  ========  =====  ========
+
+dr-1 kept no taper on ``pclk``, whose old route ran along the die edge
+only when the pads were gone, and 16 of its 18 segments lay in the
+tracker's fence. In g-1, ``pclk`` runs from its pin straight north on
+Metal4 to its root buffer and has no narrow piece. Its global route had
+110 gcell edges over the adjusted capacity where close-3 had 3,097, and
+98 entries in the congestion report where close-3 had 2,416 (29 in the
+west column against 2,073). Setup after global route repair read
++0.477 ns (close-3: +0.526 ns), and after the ECO stage +0.383 ns
+(close-3: +0.176 ns).
+
+What g-1 left
+-------------
+
+All ten segments lay within 30 um of one point of the tracker fence, at
+x = 513 to 534 um and y = 582 to 611 um, around the crossing of a ``VSS``
+Metal4 strap and a ``VDD`` Metal5 strap, on four nets from gate buffers
+and tap leaves to their loads, plus one 0.02 um notch patch on a rib
+(``cts_rib338428``). A picture of the routes there shows every Metal5
+track in use by signal wires: a double-width trunk also needs the track
+on each side of its own free, and the router kept the default width
+where it could not clear them. The gates there are not packed more than
+elsewhere (at most 14 in any 30 um square of the fence, 10 there), and
+the same experiments on other placements left their few segments at
+other places of the fence. Each row below starts from g-1's clock tree
+stage; the first four route it again, the last three start from its
+routed database after the ECO stage.
+
+==============================================================  ========  =====  ===========
+variant on g-1                                                  segments  nets   note
+==============================================================  ========  =====  ===========
+detailed route alone, as g-1 (audit of its detailed route)      10        5      0 router
+every trunk net routed first, router without timing (4 thr.)    52        12     2 off layer
+router without timing alone (4 threads)                         52        12     2 off layer
+Metal4 and Metal5 capacity cut by a quarter in the fence at     9         5      global route:
+  global route, then detailed route                                              1,779 edges
+                                                                                 over, setup
+                                                                                 +0.255 ns
+narrow nets and every net within 1 um of their pieces routed    12        5      0 router
+  again, the narrow nets first (4 threads)
+the same within 5 um, four rounds (4 threads)                   10, 30,   5 to   diverges
+                                                                13 ...    43
+                                                                244
+the narrow nets alone routed again, first, with the others      0         0      0 router
+  left in place (4 threads)
+==============================================================  ========  =====  ===========
+
+Ripping up the neighbours only moves the conflict: they come back on the
+same tracks, and the wider the rip-up the more trunks meet them. Routing
+the narrow trunk nets alone again, ahead of all others, lets the router
+push the neighbours' sound wires aside, and cleared all ten at once. The
+ECO stage now ends with that step, the trunk mend: it finds each trunk
+net with wire under the trunk width or off the trunk layers further than
+the pin-access reach from its pins, by the audit's definition, destroys
+its wires and routes it again first, for up to three rounds. The audit is
+unchanged.
