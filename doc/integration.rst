@@ -81,6 +81,14 @@ it, up to 2,797.04 um, and ``VSS`` straps 25 um east of them, from 72.04 to
 2,822.04 um. The SRAM supplies (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are
 joined to ``VDD`` and ``VSS`` inside the block.
 
+Inside the block, from release 1.1, the rails reach TopMetal1 through
+Metal4 straps 2 um wide under each TopMetal1 strap and Metal5 straps 2 um
+wide across the core, each net every 60 um (first ``VDD`` centred at
+y = 51.02 um, ``VSS`` 30 um above it); over the SRAMs the Metal5 straps of
+the SRAM grid, each net every 30 um, cross the macros' Metal4 supply pins.
+None of these is a pin, and the chip sees only the TopMetal1 straps (Ornans-RRD
+plan, section *Power grid*).
+
 The chip feeds the straps from TopMetal2 straps that run east to west
 across them, one of each net every 100 um. The ``VDD`` straps are centred
 at y = 84.02 um and every 100 um after it, up to 1,984.02 um, and the
