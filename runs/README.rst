@@ -51,6 +51,13 @@ cand-b           930578e      final, GDS     +0.127     0          +0.012       
 ci-4             31222ff      ECO stage      +0.127     0          +0.012          n/a       0      make ci of a clean clone, 35 min
 close-3          faedd83      final, GDS     +0.176     0          +0.012          n/a       0      SIGNOFF PASS, release bars
 ci-5             faedd83      ECO stage      +0.176     0          +0.012          n/a       0      make ci of a clean clone, 39 min
+dr-1             83f028e+     detail route   n/a        n/a        n/a             n/a       0      strap grid on close-3's routes
+g-1              c6a2162      final, GDS     +0.383     0          +0.018          110 edg.  0      strap grid; slew fails, 10 tapers
+g-2              801019e-     final, GDS     +0.370     0          +0.051          110 edg.  0      trunk mend, one slew miss
+g-3              g-2+         final, GDS     +0.177     0          +0.050          n/a       0      detours of 0.7 ns, not taken
+g-4              801019e      final, GDS     +0.291     0          +0.051          n/a       0      trunk audit passes
+rel-1            68ba7a4      final, GDS     +0.291     0          +0.051          110 edg.  0      SIGNOFF PASS, exit 0, release 1.1
+ci-6             e37fffd      ECO stage      +0.291     0          +0.051          n/a       0      make ci of a clean clone, 34 min
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -122,6 +129,18 @@ same final DEF by checksum, the same sign-off figures (the RTL simulation
 time aside), and SIGNOFF PASS with the lock check passing (30 passed;
 not applicable: frozen, rebuilt, levels, faults).
 
+The release 1.1 rows: dr-1 is commit 83f028e with the strap grid of the
+power grid stage applied to close-3's global route, and only the
+detailed route run. g-1 to g-4 ran the strap grid. Their overflow column
+gives the global router's gcell edges over the adjusted capacity at the
+first global route (close-3: 3,097). rel-1 is the release run of release
+1.1 and ci-6 the CI run on its flow (release record). g-2 ran the flow of commit 801019e less its last ECO settings
+(``801019e-``: multi-load detours and five rounds not yet in), from an
+empty build folder; g-3 and g-4 ran the ECO stage again on g-2's detailed
+route, g-3 with a variant that was taken out (``g-2+``) and g-4 with the
+flow of 801019e. WNS and hold are the flow's own after the ECO stage, hold
+at the fast corner.
+
 Records of the runs that decided something:
 
 - First synthesis and trial placement (first_synthesis.rst): synth-1 and
@@ -148,6 +167,9 @@ Records of the runs that decided something:
   to taper-16, rt-26, taper-s24 and cand-3.
 - Closing runs (signoff_close.rst): lay-1, lay-2, cand-1 to cand-3,
   cand-b, ci-4, close-3 and ci-5.
+- Release 1.1 runs (release_1_1.rst): dr-1, g-1 to g-4, the record run of
+  g-4, rel-1 and ci-6, and the views of rel-1; the trunk record's section
+  *Release 1.1* holds the variants tried on g-1's routes.
 
 Overflow of rt-3 is in units of the congestion report (13.0k against rt-1's
 56.6k), since that run stopped at global routing. lead-2 to lead-5 ran the
