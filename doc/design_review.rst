@@ -14,7 +14,8 @@ Row L1 is a fault that a testbench run on a layout found after RTL
 freeze. Rows G1 to G6 come from a review of the power grid with straps on
 the trunk layers (plan, *Power grid*) against the routing, IR and timing
 budgets, on the grid as the power grid stage built it, before any
-placement or routing on it.
+placement or routing on it. Rows V1 to V3 are findings of a review of
+release 1.0, each run on the released design.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +405,33 @@ placement or routing on it.
      - medium
      - The G2 offset.
      - sign-off hold of the release run
+   * - V1
+     - A simulator run of the core_reset test mode phase with traffic still
+       in flight reported a wrong sector, whose cause was not found, on a
+       mutated copy. Run on the released RTL it fails with two seeds of
+       six: a beat carries the word of the beat before it.
+     - medium
+     - No RTL change: with ``test_mode`` high every SRAM is disabled and
+       keeps its last read word, which a pin trace showed. The interface
+       note (section *Test mode*) states what the host stream carries
+       then, and the bench expects exactly that.
+     - ``core_reset_traffic``, as first written and held 3,000 cycles, in
+       ``make bench`` (runs/test_mode_traffic.rst)
+   * - V2
+     - The host stream's bound in cycles, 2,049 *N* + 2,576 for a host
+       ready once in *N* cycles, was derived by hand and checked by no
+       test.
+     - low
+     - ``slow_host`` measures each unit's wait in cycles, takes *N* from
+       ``hs_tready`` and fails on a wait over the bound; it failed once with
+       the constant set to -1,440 cycles, a bound of 609 cycles at *N* = 1
+       against waits of 610.
+     - every ``slow_host`` run (runs/host_wait_bound.rst)
+   * - V3
+     - A clean checkout run as a new user would, with no locked limits
+       beside it, gave ``29 passed; not applicable: lock, ...`` where the
+       README quoted 30 passed.
+     - low
+     - The README states which line a checkout gives with and without the
+       locked limits installed where the sign-off command looks for them.
+     - run rel-1 (with them: 30 passed)

@@ -5,7 +5,7 @@ Ornans-RRD is delivered as one flat hard block on IHP SG13G2, with twelve
 512x64 SRAMs inside. It uses Metal1 to TopMetal1 and draws nothing on
 TopMetal2, which is left to the chip. The ports, their encodings and the
 register map are in the interface note (Ornans-RRD interface). Figures
-below come from run close-3, the layout of release 1.0, unless a row
+below come from run rel-1, the layout of release 1.1, unless a row
 names another run.
 
 Outline and keep-outs
@@ -48,7 +48,8 @@ Edges and pins
 Every functional port name starts with the prefix of its interface, and
 each prefix has one edge. The SRAM rows reach the north, south and east
 core edges, so pins sit only on the parts of those edges that face logic.
-The spans below are the pin centres in the final DEF of close-3.
+The spans below are the pin centres in the final DEF of rel-1, which
+places every pin where close-3 (release 1.0) did.
 
 =====  =====================================  =====  =======  =========================================
 edge   prefixes                               pins   layer    span
@@ -103,14 +104,18 @@ The specification allows a static drop of 3% per rail, and the drops of
 the chip and the block add, so the chip's own drop from its pads to the
 feed points must stay within what the block leaves. The block's figures
 come from sign-off's static analysis at 1.2 V, with the power of the
-workload run at the typical corner (102.7 mW).
+workload run at the typical corner (102.9 mW).
 
 =====  ===================  ==================  ==========================
-rail   limit, 3% of 1.2 V   block, close-3      left to the chip
+rail   limit, 3% of 1.2 V   block, rel-1        left to the chip
 =====  ===================  ==================  ==========================
-VDD    36.0 mV              2.01 mV (0.17%)     34.0 mV (2.83%)
-VSS    36.0 mV              1.90 mV (0.16%)     34.1 mV (2.84%)
+VDD    36.0 mV              2.17 mV (0.181%)    33.8 mV (2.82%)
+VSS    36.0 mV              2.17 mV (0.181%)    33.8 mV (2.82%)
 =====  ===================  ==================  ==========================
+
+Release 1.0's grid read 2.01 and 1.90 mV (close-3); the straps on
+Metal4 and Metal5 add the drop of a longer path from the rails to
+TopMetal1.
 
 Clocks
 ------
@@ -134,16 +139,16 @@ needed.
 The insertion delay is the mean arrival of the clock at the block's
 register clock pins, from the clock port, as the timing models state it
 (``make views``, ``rrd_top.insertion.txt``). The figures below are those
-of run close-3, in function mode. The spread is that of the 23,153 core
+of run rel-1, in function mode. The spread is that of the 23,153 core
 registers.
 
 ==================  =====================  ==================  =====================
 corner              ``clk`` insertion      ``clk`` spread      ``pclk`` insertion
 ==================  =====================  ==================  =====================
-slow, 1.08 V, 125C  2.159 ns               1.831 to 2.502 ns   0.320 ns
-typical, 1.20 V,    1.350 ns               1.146 to 1.573 ns   0.193 ns
+slow, 1.08 V, 125C  2.115 ns               1.761 to 2.420 ns   0.378 ns
+typical, 1.20 V,    1.305 ns               1.087 to 1.491 ns   0.229 ns
 25C
-fast, 1.32 V, -40C  0.944 ns               0.799 to 1.108 ns   0.132 ns
+fast, 1.32 V, -40C  0.902 ns               0.752 to 1.028 ns   0.155 ns
 ==================  =====================  ==================  =====================
 
 Port budgets count from that mean arrival. An input budget is the time
@@ -278,7 +283,7 @@ is on one of 32 chains, and each chain stays in one clock domain. Chain
 *n* runs from ``scan_in[n]`` to ``scan_out[n]`` and is shifted by the
 clock port of its domain. The chain list that the stitch stage writes
 (``build/flow/scan_chains.txt``) gives the flops of every chain in order.
-The lengths below are those of close-3, from the chain description of
+The lengths below are those of rel-1, from the chain description of
 ``make views`` (``rrd_top.scan_chains.txt``).
 
 ==========  ========  ==============================  ======  ===============
@@ -295,7 +300,7 @@ with no lock-up latch and no inversion, so a flop's value reaches
 ``scan_out`` as shifted in. All chains shift together, so the tester pads
 the patterns of the APB chain to the 747 shift clocks of the longest
 chain. Shift is timed with 10 ns on every constrained port, and sign-off
-of close-3 read +3.750 ns of setup at the slow corner and +0.047 ns of
+of rel-1 read +3.927 ns of setup at the slow corner and +0.059 ns of
 hold at the fast corner in that mode. ``rst_n`` and ``presetn`` are bound
 there by the 40 ns tester period, since ``test_mode`` takes them past
 their synchronizers straight to the registers. The block is constrained in
@@ -308,7 +313,7 @@ Metal density and fill
 ----------------------
 
 The block was not checked for metal density. The DRC deck of the sign-off
-run (close-3, 590 rules with the release bars, the kit's extra rules left
+run (rel-1, 590 rules with the release bars, the kit's extra rules left
 out, no marker) notes that density was not checked,
 and the block holds filler cells in its rows but no metal fill. The SRAM
 outlines hold the kit's own layout and were checked as black boxes.
@@ -336,8 +341,8 @@ GatPoly              global density (GFil.g)              at least 15%
 ===================  ===================================  =====================
 
 The block was extracted and timed without metal fill. Fill adds
-capacitance that this timing did not see, and the worst slacks of close-3
-are +0.233 ns of setup (function, slow corner) and +0.047 ns of hold
+capacitance that this timing did not see, and the worst slacks of rel-1
+are +0.384 ns of setup (function, slow corner) and +0.059 ns of hold
 (fast corner), so the chip must time the block with its fill in the
 extraction.
 
@@ -359,7 +364,7 @@ scripts/grade_setup.tcl`` with ``-lib``, ``-macro_lib``, ``-lef`` and
 
 The script only tightens. It prints each value beside the kit's, and it
 fails if any value is looser than the kit's, or if the kit's Liberty
-holds OCV tables, which it does not read. From ``grade.txt`` of close-3:
+holds OCV tables, which it does not read. From ``grade.txt`` of rel-1:
 
 ===========================================  ==========  ==========
 item                                         kit         grade
@@ -388,7 +393,7 @@ Hand-off views
 ``make views`` writes the views from the routed database (``10_eco.odb``
 of the flow, with the final DEF and GDS of the same run) into
 ``build/vsim/views`` and then checks them (``make views-check``). On the
-database of run close-3 it took 60 s at four threads. Only the
+database of run rel-1 it took 65 s. Only the
 pin-order document is committed.
 
 =====================  ====================================  ================================================
@@ -482,7 +487,8 @@ port, which give the clock to output time, late and early. A model slack
 may lie at most 5 ps above the flat block's and at most 50 ps below it.
 
 - Above, the model would be optimistic. Only rounding in the tables can
-  put it there, and we measured at most 0.2 ps.
+  put it there: at most 0.2 ps in close-3 and under 0.05 ps in
+  rel-1.
 - Below, the model is pessimistic. At the slow corner the chip derates a
   whole clock to output arc by the cell derate of 1.113, while the flat
   block derates the wire part by the net derate of 1.05, so the model
@@ -492,12 +498,12 @@ may lie at most 5 ps above the flat block's and at most 50 ps below it.
 =======  =========================  =========================  ==============  ========
 corner   setup, most below          hold, most below           most above      slacks
 =======  =========================  =========================  ==============  ========
-slow     35.5 ps, ``hs_tdata[19]``  3.5 ps, ``hs_tdata[104]``  0.2 ps          1,776
-typ      4.2 ps, ``mt_req[19]``     2.4 ps, ``hs_tdata[106]``  0.2 ps          1,776
-fast     3.1 ps, ``mt_req[19]``     1.7 ps, ``hs_tuser[29]``   0.1 ps          1,776
+slow     32.2 ps, ``hs_tdata[30]``  3.3 ps, ``hs_tuser[16]``   0.0 ps          1,776
+typ      3.9 ps, ``scan_out[9]``    2.4 ps, ``hs_tdata[88]``   0.0 ps          1,776
+fast     1.4 ps, ``mt_req[7]``      1.8 ps, ``hs_tdata[88]``   0.0 ps          1,776
 =======  =========================  =========================  ==============  ========
 
-The figures are those of run close-3. Ports without a timed path in the
+The figures are those of run rel-1. Ports without a timed path in the
 function mode (the inputs that reach no cell and the outputs driven by tie
 cells, such as ``bm_arlen``) must have none in the model either. The
 clock, reset and mode ports have no port delay and are not compared.

@@ -1138,7 +1138,8 @@ about 0.13 mV, and the drop is expected to stay near 0.2% on each rail
 (release 1.0: 0.17%) against the limit of 3%. The straps and cuts carry
 about 1% of their current limits in the technology LEF. Where release
 1.0's drop of 2 mV arises was not traced, and the change leaves the SRAM
-grid as it was. Sign-off's static analysis decides it.
+grid as it was. Sign-off's static analysis decides it: in run rel-1 it
+read 2.17 mV (0.181%) on each rail.
 
 Timing. The clock wires were estimated as trunk all along and the
 placement does not see the straps, so the clock tree and setup slack are
@@ -1261,18 +1262,19 @@ module of the testbench runs in every run: it fails an unknown core
 control output, any core valid or ready output high while ``rst_n`` is
 low, ``apb_irq`` high in an APB reset, and ``rd_ready`` or ``iu_ready``
 high within the 512 cycles of the index clear. Results are those of run
-close-3.
+rel-1, the release run of release 1.1, whose RTL and bench runs are those
+of close-3 (release 1.0) with the cycle check added to ``slow_host``.
 
 Function and performance:
 
 =======================================  ==============================================  ===================
-requirement                              run or check                                    close-3
+requirement                              run or check                                    rel-1
 =======================================  ==============================================  ===================
 every transfer as the reference model    every run; ``stress`` with random readies,      bench 12 of 12,
 gives it, with stalls on every link      latencies, updates and reads                    gatesim 24 of 24
 one unit per 256 cycles while media      ``workload``, media latency 0.95 x *T* x 256,   ``unit_cycles``
 latency is under *T* x 256 cycles,       at least one unit in ten partly fresh; its      256.0 (limit 258),
-and the activity for power               activity feeds sign-off's power check           102.7 mW
+and the activity for power               activity feeds sign-off's power check           102.9 mW
 decision within 8 cycles of accept       ``lookup``, 24 uncontended probes of misses,    ``lookup_latency`` 8
                                          fresh and partly fresh units
 one map unit per cycle                   ``lookup``, one all-miss descriptor of *T* - 8  ``lookup_interval``
@@ -1304,7 +1306,7 @@ host stream wait bound of 2,049 *N* +    ``slow_host``, every unit, with *N* tak
 Resets, each case of the specification. A minimum-length reset is 62 ns.
 
 =======================================  ==============================================  ===================
-case                                     run                                             close-3
+case                                     run                                             rel-1
 =======================================  ==============================================  ===================
 core reset alone, in mid-traffic         ``core_reset``: minimum-length ``rst_n`` while  pass
                                          the host stream, media returns, buffer reads
@@ -1356,16 +1358,17 @@ The reset runs start from a random state in the bench targets and in
 ``gatesim``, while sign-off's ``bench`` check starts every run from
 zeros.
 
-The rows for the wait in cycles and for test mode over traffic came
-after close-3, and their figures are those of ``make bench`` in the
-simulator on the commit that added them. The two ``core_reset_traffic``
+The figures of the rows for the wait in cycles and for test mode over
+traffic are those of ``make bench`` in the simulator on the commit that
+added them. In rel-1 the cycle check ran in ``slow_host`` within
+sign-off's bench, which passed. The two ``core_reset_traffic``
 runs are not in sign-off's list of twelve, so ``gatesim``, coverage and
 mutants do not run them.
 
 Sign-off and the project's own checks:
 
 =======================================  ==============================================  ===================
-check                                    what it covers                                  close-3
+check                                    what it covers                                  rel-1
 =======================================  ==============================================  ===================
 ``bench``                                the bench list on the RTL, with the three       16 of 16
                                          figures against their limits
@@ -1398,8 +1401,9 @@ four-state reset simulation              ``make xsim``: no control output unknow
   second equivalent (Surviving mutants of the c115c1d draw).
 - The 46 points that the rtl check left to random cycles on clean-4 are
   proved through the synthesized netlist (Whole sign-off runs clean-3 and
-  clean-4, section *Compare points left to random cycles*). close-3 leaves
-  40 of the same kinds, named in its record (Closing runs).
+  clean-4, section *Compare points left to random cycles*). close-3 and
+  rel-1 leave 40 of the same kinds, named in close-3's record (Closing
+  runs).
 - The crossings check judges structure only, and leaves pulse widths,
   data stability and reset-domain crossings to the bench. The bench
   exercises them at the register crossing, ``apb_irq`` and in the reset
@@ -1418,31 +1422,31 @@ figure is entered with the name of the run that made it.
 =================================  ======================  =====================  ==========
 figure                             estimate                measured               run
 =================================  ======================  =====================  ==========
-instances, routed                  about 95,000            111,853 and 12 SRAMs   close-3
+instances, routed                  about 95,000            112,830 and 12 SRAMs   rel-1
 cells after synthesis              about 93,000            76,284 and 12 SRAMs    close-3
-cell area                          1.7 mm\ :sup:`2`        2.475 mm2 routed       close-3
-flops                              about 15,000            23,212                 close-3
+cell area                          1.7 mm\ :sup:`2`        2.491 mm2 routed       rel-1
+flops                              about 15,000            23,212                 rel-1
 die outline at RTL freeze          2,878 x 2,060 um        2,880.48 x 2,075.22    clean-1
                                                            um
-utilization, column / bands /      72% / 56% / 66%         78 / 39-48 / 64.5      close-3
+utilization, column / bands /      72% / 56% / 66%         79 / 36-49 / 64.9      rel-1
 core
 tracker area, fence height         0.81 mm\ :sup:`2`,      0.95 mm2, 1,338 um     clean-1
                                    1,610 um
 scan chains and longest chain      32, under 1,000         32, 745                dirty-1
-SRAM clock lead, slow corner       0.7 to 1.2 ns           0.831 to 1.030 ns      close-3
-SRAM read path slack, slow         0.76 to 0.96 ns         +0.520 ns              close-3
-SRAM input hold slack, slow /      under 0.1 / about       +0.432 / +0.161 ns     close-3
+SRAM clock lead, slow corner       0.7 to 1.2 ns           0.823 to 1.011 ns      rel-1
+SRAM read path slack, slow         0.76 to 0.96 ns         +0.506 ns              rel-1
+SRAM input hold slack, slow /      under 0.1 / about       +0.519 / +0.201 ns     rel-1
 fast                               0.15 ns
-worst leaf clock slew, slow        0.22 ns                 0.185 ns               close-3
-worst clock transition             under 0.35 ns           0.263 ns               close-3
-static IR drop, worst rail         under 3%                0.17%                  close-3
+worst leaf clock slew, slow        0.22 ns                 0.185 ns               rel-1
+worst clock transition             under 0.35 ns           0.254 ns               rel-1
+static IR drop, worst rail         under 3%                0.18%                  rel-1
 ``unit_cycles``                    256 or less             256.0                  clean-1
 ``lookup_latency``                 7, or 8 all fresh       8                      lookup
 ``lookup_interval``                1.0                     1.0                    lookup
 =================================  ======================  =====================  ==========
 
 The SRAM clock lead, the SRAM slacks, the worst leaf clock slew and the
-worst clock transition of close-3 come from the flow's own extraction
+worst clock transition of rel-1 come from the flow's own extraction
 after the ECO stage (the final stage's reports), and the trunk audit reads
 the same worst clock transition. The lead is within the range derived from
 the routed slacks (SRAM timing). The IR drop comes from sign-off. The
