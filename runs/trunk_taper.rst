@@ -186,10 +186,9 @@ straps out and leaves their stacks to TopMetal1 standing alone, 39 pads
 of 4 by 2 um on Metal5; the stage removes them with their 78 cuts. The
 stage then fails if any pad on Metal4 or Metal5 lies outside a strap of
 its net or an SRAM. It was seen to fail once, on a copy of the stage with
-the removal taken out::
+the removal taken out, where the stage stopped with its error after::
 
    power: VDD: 63 pads on Metal4 or Metal5 outside a strap
-   Error: power_nodrop.tcl, 136 power: VDD has cut pads on the trunk layers outside its straps
 
 The review of the grid before the first run (design review, rows G1 to
 G6) moved the Metal5 straps 2 um north, clear of the clock pin, the root
