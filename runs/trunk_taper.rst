@@ -208,10 +208,17 @@ g-1: whole flow on the strap grid and the APB root beside its   10        5     
 dr-1 kept no taper on ``pclk``, whose old route ran along the die edge
 only when the pads were gone, and 16 of its 18 segments lay in the
 tracker's fence. In g-1, ``pclk`` runs from its pin straight north on
-Metal4 to its root buffer and has no narrow piece. Its global route had
-110 gcell edges over the adjusted capacity where close-3 had 3,097, and
-98 entries in the congestion report where close-3 had 2,416 (29 in the
-west column against 2,073). Setup after global route repair read
+Metal4 to its root buffer and has no narrow piece. Its first global
+route had 110 gcell edges over the adjusted capacity where close-3 had
+3,097, none of them short of free tracks, so no overflow; the router's
+warning that a tenth of the die asked for more than detailed routing can
+fill, which close-3 carried, was gone. The congestion report had 98
+entries where close-3 had 2,416: 29 in the west column against 2,073,
+12 in the street against 134, and 57 in the bands and the channels beside
+the SRAM rows against 209, most at the west mouth of band B2. The
+placement does not see the straps: of the cell area in the column, 7.96%
+lies under a Metal4 strap and 6.59% under a Metal5 strap, the straps'
+shares of its width and height (8.00% and 6.67%). Setup after global route repair read
 +0.477 ns (close-3: +0.526 ns), and after the ECO stage +0.383 ns
 (close-3: +0.176 ns).
 
