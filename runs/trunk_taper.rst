@@ -215,7 +215,7 @@ warning that a tenth of the die asked for more than detailed routing can
 fill, which close-3 carried, was gone. The congestion report had 98
 entries where close-3 had 2,416: 29 in the west column against 2,073,
 12 in the street against 134, and 57 in the bands and the channels beside
-the SRAM rows against 209, most at the west mouth of band B2. The
+the SRAM rows against 209, most near the west ends of bands B2 and B3. The
 placement does not see the straps: of the cell area in the column, 7.96%
 lies under a Metal4 strap and 6.59% under a Metal5 strap, the straps'
 shares of its width and height (8.00% and 6.67%). Setup after global route repair read
