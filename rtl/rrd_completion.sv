@@ -138,6 +138,18 @@ module rrd_completion
     end
   end
 
+  // ENTRY CLOCK
+  // The entry gates hang from this gate, which opens only with a descriptor or a delivery, and in
+  // reset.
+  logic entries_clk;
+
+  rrd_clock_gate u_entries_gate (
+    .clk         (clk),
+    .enable      (descriptor_valid || delivered_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (entries_clk)
+  );
+
   // TABLE ENTRIES
   for (genvar entry = 0; entry < DESC_ENTRIES; entry++) begin : g_entry
     logic                        write_hit;
@@ -160,7 +172,7 @@ module rrd_completion
     // Open in reset as well, so that done_q clears on clock edges when a
     // simulation starts in reset with no reset edge
     rrd_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (entries_clk),
       .enable      (write_hit || deliver_hit || link_hit || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)

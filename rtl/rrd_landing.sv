@@ -36,6 +36,17 @@ module rrd_landing
   logic [SLOT_WIDTH-1:0]      entry_slot [LANDING_ENTRIES];
   logic [7:0]                 entry_mask [LANDING_ENTRIES];
 
+  // ENTRY CLOCK
+  // The entry gates hang from this gate, which opens only with an open or a clear, and in reset.
+  logic entries_clk;
+
+  rrd_clock_gate u_entries_gate (
+    .clk         (clk),
+    .enable      (open || clear || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (entries_clk)
+  );
+
   // ENTRIES
   for (genvar entry = 0; entry < LANDING_ENTRIES; entry++) begin : g_entry
     logic                  entry_open_hit;
@@ -53,7 +64,7 @@ module rrd_landing
     // as well. A simulation that starts in reset from a random state sees no
     // reset edge.
     rrd_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (entries_clk),
       .enable      (entry_open_hit || entry_clear_hit || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)

@@ -90,6 +90,18 @@ module rrd_tracker
     free_select[free_index] = 1'b1;
   end
 
+  // ENTRY CLOCK
+  // Entries and links load only with a decision. The entry gates are copied near their registers
+  // all over the column, so they hang from this gate and see no clock between decisions.
+  logic entries_clk;
+
+  rrd_clock_gate u_entries_gate (
+    .clk         (clk),
+    .enable      (decision_valid),
+    .test_enable (scan_en),
+    .gated_clk   (entries_clk)
+  );
+
   // ENTRY STORAGE
   // Entry fields load from the decision through the entry's own clock gate
   // and need no reset, because entry_valid qualifies every read.
@@ -102,7 +114,7 @@ module rrd_tracker
     assign entry_write[e] = store & free_select[e];
 
     rrd_clock_gate u_clock_gate (
-      .clk         (clk),
+      .clk         (entries_clk),
       .enable      (entry_write[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -113,7 +125,7 @@ module rrd_tracker
       info_q <= decision_info;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge entries_clk) begin
       if (link_write && link_index == ENTRY_WIDTH'(e)) begin
         next_q <= free_index;
       end
