@@ -6,7 +6,9 @@ and clock. The equivalence checker finds no partner in the RTL for such a copy. 
 model of the proof, a copy whose every input pin reaches, through buffers alone, the same net as the
 same pin of its gate has the gate's output from the first low phase of its clock on, since its latch
 then holds the same value. Each such copy is written as a buffer from its gate's output to its own
-output net, under its own name.
+output net, under its own name. A gate may hang from another gate's output: a copy of the lower gate
+is clocked from a copy of the upper one, so copies are merged in rounds, and a merged copy counts as
+a buffer when the next round traces the clocks of the copies below it.
 
 A copy whose inputs do not trace back to its gate's nets, or a copy without its gate, is an error:
 the script then writes nothing and exits 1, so that no proof runs on a netlist that it did not merge
@@ -75,34 +77,42 @@ def main():
         return net
 
     copy_name = re.compile(r'^(.*)_copy\d+$')
-    faults = []
-    edits = []
-    for name, (cell, pins, span) in gates.items():
-        # Escaped names end before the space: the copy suffix sits inside the escape.
+
+    def check_copy(name, cell, pins):
         found = copy_name.match(name)
-        if not found:
-            continue
         gate = found.group(1)
         if gate not in gates:
-            faults.append(f'{name}: no gate {gate}')
-            continue
+            return f'{name}: no gate {gate}'
         gate_cell, gate_pins, _ = gates[gate]
         if gate_cell != cell:
-            faults.append(f'{name}: cell {cell}, its gate {gate_cell}')
-            continue
+            return f'{name}: cell {cell}, its gate {gate_cell}'
         inputs = sorted(pin for pin in pins if pin != args.output_pin)
         if inputs != sorted(pin for pin in gate_pins if pin != args.output_pin):
-            faults.append(f'{name}: pins {inputs} differ from its gate\'s')
-            continue
+            return f'{name}: pins {inputs} differ from its gate\'s'
         differ = [pin for pin in inputs if root(pins[pin]) != root(gate_pins[pin])]
         if differ:
-            faults.append(f'{name}: pins {", ".join(differ)} reach other nets than its gate\'s')
-            continue
+            return f'{name}: pins {", ".join(differ)} reach other nets than its gate\'s'
         if args.output_pin not in pins or args.output_pin not in gate_pins:
-            faults.append(f'{name}: no {args.output_pin} on the copy or its gate')
-            continue
-        edits.append((span, f' {args.buffer_cell} {written(name)} (.{buffer_in}({written(gate_pins[args.output_pin])}),\n'
-                             f'    .{buffer_out}({written(pins[args.output_pin])}));\n'))
+            return f'{name}: no {args.output_pin} on the copy or its gate'
+        return None
+
+    # Escaped names end before the space: the copy suffix sits inside the escape.
+    pending = {name: entry for name, entry in gates.items() if copy_name.match(name)}
+    edits = []
+    while True:
+        merged = []
+        for name, (cell, pins, span) in pending.items():
+            if check_copy(name, cell, pins) is None:
+                gate_output = gates[copy_name.match(name).group(1)][1][args.output_pin]
+                edits.append((span, f' {args.buffer_cell} {written(name)} (.{buffer_in}({written(gate_output)}),\n'
+                                     f'    .{buffer_out}({written(pins[args.output_pin])}));\n'))
+                merged.append((name, pins[args.output_pin], gate_output))
+        if not merged:
+            break
+        for name, output, gate_output in merged:
+            del pending[name]
+            driven_by[output] = gate_output
+    faults = [check_copy(name, cell, pins) for name, (cell, pins, span) in pending.items()]
 
     if faults:
         for fault in faults[:20]:

@@ -36,11 +36,22 @@ else
     cat $scratch/good.log
 fi
 
+# An entry gate's copy clocked from a copy of its upper gate is merged once the upper copy is.
+if merge $cases/nested.v $scratch/nested.v > $scratch/nested.log 2>&1 \
+   && grep -q 'sg13g2_buf_1 \\u_up.u_cell_copy1  (.A(up0),' $scratch/nested.v \
+   && grep -q 'sg13g2_buf_1 \\u_entry.u_cell_copy1  (.A(gclk0),' $scratch/nested.v \
+   && [ "$(grep -c slgcp_1 $scratch/nested.v)" = 2 ]; then
+    check "nested copies merged in rounds" 1
+else
+    check "nested copies merged in rounds" 0
+    cat $scratch/nested.log
+fi
+
 # A netlist without copies is written unchanged.
 merge $scratch/good.v $scratch/again.v > /dev/null 2>&1 && cmp -s $scratch/good.v $scratch/again.v
 check "netlist without copies unchanged" $([ $? -eq 0 ] && echo 1 || echo 0)
 
-for bad in other_enable orphan missing; do
+for bad in other_enable orphan nested_other_clock missing; do
     rm -f $scratch/$bad.v
     merge $cases/$bad.v $scratch/$bad.v > $scratch/$bad.log 2>&1
     status=$?
