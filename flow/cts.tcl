@@ -73,10 +73,10 @@ foreach rib $ribs {
 # The tracker's gates each clocked registers over a millimetre or more, and their gated trees then
 # arrived up to 0.5 ns apart on global routes, which cost thousands of hold cells on the scan data,
 # and ran most of the clock wire above the leaves. A gate gets a copy for each tap that is the nearest
-# to some of its registers, and for each further group of CTS_GATE_COPY_GROUP registers there. Each
-# copy stands at the centre of its registers.
-set copies {}
-foreach gate $gates {
+# to some of its registers, and for each further group of registers there. Each copy stands at the
+# centre of its registers.
+proc copy_gate {gate taps group_size} {
+  set block [ord::get_db_block]
   set gate_net [[cell_output $gate] getNet]
   set by_tap {}
   foreach iterm [$gate_net getITerms] {
@@ -86,8 +86,9 @@ foreach gate $gates {
   }
   set groups {}
   foreach items [dict values $by_tap] {
-    lappend groups {*}[split_groups $items [setting CTS_GATE_COPY_GROUP]]
+    lappend groups {*}[split_groups $items $group_size]
   }
+  set copies {}
   set index 0
   foreach group $groups {
     set sum_x 0
@@ -126,21 +127,66 @@ foreach gate $gates {
     lappend copies $copy
     incr index
   }
+  return $copies
 }
+
+# Entry gates that hang from an upper gate are copied first. The upper gate then gets one copy for
+# each tap near its entry gates and registers, and a gated tree behind each, so that between its
+# openings no entry gate sees a clock.
+set entry_gates {}
+set upper_gates {}
+foreach gate $gates {
+  foreach iterm [[[cell_output $gate] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [is_tree_cell $inst]} {
+      if {![is_clock_gate $inst]} {
+        error "cts: clock gate [$gate getName] already drives the buffer [$inst getName]"
+      }
+      foreach lower [[[cell_output $inst] getNet] getITerms] {
+        if {![$lower isOutputSignal] && [is_tree_cell [$lower getInst]]} {
+          error "cts: [[$lower getInst] getName] is more than two gates below the clock port"
+        }
+      }
+      lappend entry_gates $inst
+      if {$gate ni $upper_gates} {
+        lappend upper_gates $gate
+      }
+    }
+  }
+}
+set entry_copies {}
+foreach gate $entry_gates {
+  lappend entry_copies {*}[copy_gate $gate $taps [setting CTS_GATE_COPY_GROUP]]
+}
+set copies {}
+foreach gate $gates {
+  if {$gate in $upper_gates} {
+    lappend copies {*}[copy_gate $gate $taps [setting CTS_UPPER_GATE_GROUP]]
+  } else {
+    lappend copies {*}[copy_gate $gate $taps [setting CTS_GATE_COPY_GROUP]]
+  }
+}
+lappend entry_gates {*}$entry_copies
 lappend gates {*}$copies
 global_connect
-puts "cts: [llength $copies] clock gate copies, [llength $gates] gates in all"
+puts "cts: [llength $copies] clock gate copies, [llength $gates] gates from the clock, [llength $upper_gates] of\
+  them upper gates over [llength $entry_gates] entry gates with [llength $entry_copies] copies"
 
 # GATE BUFFERS
 # A gate drives one buffer, and the tree builder grows the gated tree from that buffer's net.
-set gated_nets {}
-foreach gate $gates {
-  set output [cell_output $gate]
-  lassign [inst_centre $gate] x y
-  set buffer [insert_buffer -net [[$output getNet] getName] -buffer_cell [setting CTS_GATE_CELL] \
-    -location [list [um $x] [um $y]] -buffer_name cts_gate -net_name cts_gate]
-  lappend gated_nets [output_net $buffer]
+proc buffer_gates {gates} {
+  set nets {}
+  foreach gate $gates {
+    set output [cell_output $gate]
+    lassign [inst_centre $gate] x y
+    set buffer [insert_buffer -net [[$output getNet] getName] -buffer_cell [setting CTS_GATE_CELL] \
+      -location [list [um $x] [um $y]] -buffer_name cts_gate -net_name cts_gate]
+    lappend nets [output_net $buffer]
+  }
+  return $nets
 }
+set entry_nets [buffer_gates $entry_gates]
+set gated_nets [buffer_gates $gates]
 
 # Each register and gate goes to its nearest tap.
 foreach iterm [concat $registers [lmap gate $gates { $gate findITerm CLK }]] {
@@ -266,11 +312,14 @@ adopt_tree_cells
 detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
 
 # TREE
-# Clock wires are estimated as trunk. The gated trees are built first, so that the trees under the
-# taps are balanced against the time behind each gate.
+# Clock wires are estimated as trunk. The gated trees are built from the bottom up, so that each tree
+# is balanced against the time behind the gates that it drives.
 set_clock_wire_rc
 set tree_args [list -buf_list [setting CTS_BUFFERS] -sink_clustering_size [setting CTS_CLUSTER_SIZE] \
   -apply_ndr none {*}[optional CLOCK_TREE_ARGS]]
+if {[llength $entry_nets]} {
+  clock_tree_synthesis -clk_nets $entry_nets {*}$tree_args
+}
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_args
 clock_tree_synthesis -clk_nets [concat $tap_nets $apb_nets] {*}$tree_args
 
