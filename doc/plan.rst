@@ -1047,6 +1047,13 @@ the tree as built (*SRAM timing*), not against a level count.
   output once its clock has been low, and is written as a buffer from the
   gate's output. A copy that fails this stops the proof. The merged
   netlist is then proved equal to the RTL.
+- The entry gates of the tracker, the landing table and the completion
+  table hang from one upper gate in each unit (*Power*). The stage copies
+  the entry gates first, as above, and then each upper gate once for
+  every tap near its loads, with a gated tree behind each copy. A copy of
+  an entry gate is then clocked from a copy of its upper gate, so the
+  proof merges the copies in rounds, and a merged upper copy counts as a
+  buffer when the entry copies below it are traced.
 
 ``apb_clk`` enters on ``pclk`` on the south edge. Its root buffer stands
 straight north of the pin, a row and a half inside the core, so that the
@@ -1156,6 +1163,96 @@ strap of each net every 100 um (Ornans-RRD integration notes, section
 from the crossings. The block is flat, so no share of the limit goes to a
 lower level, and the chip's own drop to the crossings is outside this
 figure. TopMetal2 is left to the chip.
+
+Power
+-----
+
+Power is judged by sign-off on the workload run of the bench at the
+typical corner and the signed-off period of 7.692 ns, from the routed
+netlist with its parasitics and the activity of a gate-level simulation.
+Release 1.1 (run rel-1) drew 102.9 mW. Release 1.2 aims at 92.6 mW or
+less, 10% below it, with every other signed-off figure held. The causes
+are ranked in the power record (runs/power_recovery.rst).
+
+=====================  =========  ==========  ==========================================
+group                  rel-1      budget      what sets it
+=====================  =========  ==========  ==========================================
+clock                  31.6 mW    19 mW       tree buffers 26.3 mW, gates and copies
+                                              5.3 mW
+sequential             35.0 mW    27 mW       flops clocked in a cycle, about 5.5 uW
+                                              each even with no new data
+macro                  27.3 mW    27.3 mW     SRAM accesses, buffer SRAMs 3.2 to 3.4 mW
+                                              each, index SRAMs 0.2 mW
+combinational          9.1 mW     9.1 mW      logic, repair buffers, hold cells 0.7 mW
+total                  102.9 mW   at most     
+                                  92.6 mW
+=====================  =========  ==========  ==========================================
+
+About 7,500 of the 23,212 flops are clocked in most cycles. A flop
+behind a closed gate draws almost nothing, but a gate's clock pin
+toggles in every cycle, and so does the leaf net that feeds it. The
+clock tree stage copies each gate near its registers (*Clock structure*),
+so the 208 gates of the netlist were 2,562 gates with clock pins that
+toggle in every cycle, about 5.5 uW each with their share of the leaf
+buffers (buf_8 and buf_16 leaves drive them at about 3.5 uW a load).
+The tracker's 96 entry gates alone became 1,861 of them, while each
+entry gate was open in under 0.0001 of the cycles.
+
+We take the changes in this order:
+
+1. **Upper gates.** The tracker, the landing table and the completion
+   table each get one gate from which their entry gates are clocked. Its
+   enable is the union of the entry enables, which the unit already has
+   as one signal: a decision (``decision_valid``) in the tracker, an open
+   or a clear in the landing table, a descriptor or a delivery in the
+   completion table, and reset in both tables, whose entries clear on
+   clock edges. The tracker's entry links (672 flops, clocked in every
+   cycle) load only with a decision, so they move behind the upper gate
+   too. The clock tree stage copies the entry gates as before and then
+   the upper gate once for each tap near its loads, with a gated tree
+   behind each copy. Expected saving: 2,182 always-clocked copies less
+   about 100 upper copies, some 11 mW, and 3.5 mW in the links.
+2. **Registers with no new data.** Register sets that are clocked in
+   every cycle while their data changes in under 1% of the cycles go
+   behind gates of their own, on the load condition that the RTL already
+   has, with at least 8 bits behind each gate: the SRAM output registers
+   (12 x 64 bits, loaded only in the cycle after a read), the index
+   words, the lookup's wait masks and stage registers, the request
+   queues, the buffer CRCs and other sets of the power record. Expected
+   saving: 5 to 10 mW for about 2,000 to 3,000 flops.
+3. **Clock tree buffers.** Fewer and smaller leaf buffers where the
+   first two changes leave leaves that drive only a few gates, within
+   the 0.35 ns clock transition limit and sign-off's clock pin slew. The
+   trunks stay at double width on Metal4 and Metal5.
+4. **Data side.** SRAM accesses that the function does not need, wide
+   compares without a new operand, and the hold cells (4,301 cells,
+   0.7 mW, repaired to 0.05 ns), only if the first three fall short.
+
+What each change can cost, and how it is checked:
+
+- *Setup at the gate enables.* An upper gate's copies stand near the
+  taps, so their enables must arrive about a gate and a tree earlier
+  than the entry gates'. ``decision_valid``, ``open``, ``clear``,
+  ``descriptor_valid`` and ``delivered_valid`` come from registers of
+  the unit's neighbours. Gate enables of change 2 are load conditions
+  of one or two levels. The clock gating checks are part of sign-off's
+  setup items.
+- *Latency and hold.* An entry register now sits behind two gates and
+  two trees, about 0.3 ns later than an ungated flop before the tap
+  pads. The tree builder balances each tree against the gates that it
+  drives, and the tap pads balance the taps. Hold across the tracker's
+  scan data and its reads is repaired to the same margin as before.
+- *Scan, test mode and resets.* ``scan_en`` is the test enable of every
+  new gate, so shift clocks every flop. No synchronizer or reset
+  synchronizer goes behind a gate, and an asynchronous reset stays as it
+  is. A table whose entries clear on clock edges keeps its gate open in
+  reset at both levels.
+- *Area and trunks.* Each upper copy's tree reaches no register, so its
+  nets are trunk and take the double-width rule on Metal4 and Metal5,
+  about 1,000 short nets more in the column. New gates and trees add
+  about 0.5% of cell area.
+- *Equivalence.* A copy of an entry gate hangs from a copy of its upper
+  gate, so the routed proof merges copies in rounds (*Clock structure*).
 
 Scan and test
 -------------
