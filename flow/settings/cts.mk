@@ -22,9 +22,10 @@ export CTS_TAP_CELL     = sg13g2_buf_8
 # nets came out over CTS_CLOCK_SLEW once routed and extracted, up to 0.39 ns (run clean-2).
 export CTS_GATE_CELL    = sg13g2_buf_8
 export CTS_GATE_COPY_GROUP = 20
-# An upper gate, which clocks other gates, gets one copy for each tap near its loads and a gated tree
-# behind it, so its groups are never split.
-export CTS_UPPER_GATE_GROUP = 100000
+# An upper gate, which clocks other gates, gets a copy for each tap near its loads and a gated tree
+# behind each. At most 64 loads a copy keep that tree to two levels, since each level delays every
+# entry register behind it.
+export CTS_UPPER_GATE_GROUP = 64
 export CLOCK_GATE_CELLS = sg13g2_slgcp_1 sg13g2_lgcp_1
 export APB_CLOCK_PORT   = pclk
 # The APB root's height above the core's south edge.
