@@ -43,11 +43,25 @@ $(FLOW_DIR)/final.gds: $(call hash,$(FLOW_DIR)/final.def scripts/gds_merge.py)
 	  --gds $(PDK_GDS) --map $(GDS_LAYER_MAP) --top $(DESIGN_NAME) --out $@ 2>&1 | tee $(FLOW_DIR)/logs/gds_merge.log
 
 # ROUTE CHECK
-# Router markers, unrouted nets and negative slack of the last routed stage, unless signoff/pending
-# lists them.
+# Router markers, unrouted nets and negative slack of the last routed stage, and the trunk audit of its
+# wires, unless signoff/pending lists them. The audit's exit status is ignored here: the check reads its
+# verdict from the log, so that a listed miss can pass and an audit that stopped early fails.
 ROUTE_CHECK_STAGE ?= 10_eco
-check-route: $(FLOW_DIR)/10_eco.odb
-	python3 scripts/route_check.py --reports $(FLOW_DIR)/reports --stage $(ROUTE_CHECK_STAGE) --pending signoff/pending
+ROUTE_CHECK_DEF   ?= $(FLOW_DIR)/$(ROUTE_CHECK_STAGE).def
+ROUTE_TRUNK_LOG    = $(FLOW_DIR)/logs/$(ROUTE_CHECK_STAGE)_trunk_audit.log
+
+# The audit reads a DEF of the stage's database. It goes by the database's date, as the stage DEFs do:
+# with the database's content hash as prerequisite, make took the floorplan as stale when check-route
+# asked for the DEF, in a build where every stage was done.
+$(FLOW_DIR)/10_eco.def: $(FLOW_DIR)/10_eco.odb flow/eco_def.tcl
+	$(call RUN_STAGE,eco_def,10_eco_def)
+	test -s $@
+
+check-route: $(ROUTE_CHECK_DEF)
+	mkdir -p $(dir $(ROUTE_TRUNK_LOG))
+	TRUNK_AUDIT_DEF=$< $(RUN_PNR) scripts/trunk_audit.tcl > $(ROUTE_TRUNK_LOG) 2>&1 || true
+	python3 scripts/route_check.py --reports $(FLOW_DIR)/reports --stage $(ROUTE_CHECK_STAGE) --pending $(PENDING_FILE) \
+	  --trunk-audit $(ROUTE_TRUNK_LOG)
 
 test-route-check:
 	tests/route_check.sh
