@@ -267,3 +267,72 @@ net with wire under the trunk width or off the trunk layers further than
 the pin-access reach from its pins, by the audit's definition, destroys
 its wires and routes it again first, for up to three rounds. The audit is
 unchanged.
+
+Route check after the ECO stage
+-------------------------------
+
+The trunk mend printed what it left but did not fail on it, so a change
+that brought a narrow trunk back would pass CI and show only in the
+audit of ``make signoff``. The route check that CI runs after the ECO
+stage now runs the trunk audit itself:
+
+- ``make check-route`` writes a DEF of the ECO stage's database
+  (``10_eco.def``) and runs the unchanged audit on it, with the settings
+  that ``make signoff`` gives it. The DEF is the one the final stage
+  writes, since that stage only reads the same database.
+- The route check reads the audit's log. A trunk net with wire under the
+  trunk width, or off Metal4 and Metal5, beyond the pin-access reach
+  fails unless signoff/pending lists ``route_trunk``, and a clock
+  transition over the grade's limit fails unless it lists
+  ``route_clock_slew``. A listed row under which nothing fails is stale
+  and fails, as for the other items. Any other fault of the audit, or a
+  log without its verdict, fails always.
+
+The route check's test runs ``make check-route`` on the audit's good
+case and on a copy in which one Metal5 segment of the trunk net is
+marked as taper, which gives it the default width. The copy fails::
+
+   FAIL    route_trunk        1 (trunk)
+   route check: FAIL: trunk nets left narrow 1 (trunk)
+
+With ``check-route`` as it was, without the audit, the same test failed
+on six of its seven new cases: the tapered copy passed the check.
+
+We ran the new check (commit 8dd8302) on a copy of rel-1's build
+folder, in which make took every stage up to the ECO stage as done and
+wrote only the DEF (31 s in all). The DEF equals rel-1's ``final.def``
+but for its first line. For the failing run we marked one 116.6 um
+Metal5 segment of the rib net ``cts_rib338428``, far from its pins, as
+taper in a copy of the DEF and gave it to the check
+(``ROUTE_CHECK_DEF``).
+
+=========================================  ============  ===============  =======
+DEF checked                                narrow trunk  worst clock      route
+                                           nets          transition (ns)  check
+=========================================  ============  ===============  =======
+rel-1's ECO stage                          0             0.254            PASS
+the same, one segment of a rib tapered     1             0.254            FAIL
+=========================================  ============  ===============  =======
+
+From the first run, the audit's log and then the check::
+
+   trunk audit: checked the wires of 4158 trunk nets in the routed DEF build/flow/10_eco.def
+   trunk audit: 71272 wire segments
+   trunk audit: PASS
+   ok      route_trunk        0
+   ok      route_clock_slew   0.254 ns at clkbuf_1_0__f_cts_tap338358/A, limit 0.35 ns
+   route check: PASS (10_eco)
+
+From the second::
+
+   trunk audit: cts_rib338428 is 0.20 um wide on Metal5 at (389.24 643.34) to (506.05 643.54)
+   trunk audit: 1 segments under the trunk width
+   trunk audit: 1 of the trunk nets have such segments
+   FAIL    route_trunk        1 (cts_rib338428)
+   route check: FAIL: trunk nets left narrow 1 (cts_rib338428)
+
+Neither the ECO stage nor ``make ci`` was run again, so CI's time with
+the audit is estimated from these runs at about half a minute more. In
+that copied build, make asked for the floorplan again when the DEF
+depended on the database's content hash, so the DEF follows the
+database by its date instead.

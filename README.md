@@ -132,9 +132,11 @@ project's own checks; synthesis; the flow to detailed placement; the
 constraint check; `signoff run --early` on the placed DEF; the floorplan
 check; the clock tree, global and detailed routing and the ECO stage; the
 route check, which fails on an unrouted net, a router violation, an
-antenna or a negative slack of the ECO stage that signoff/pending does not
-list; and the equivalence proof of the ECO netlist against the RTL, with
-each clock gate copy merged onto its gate first
+antenna or a negative slack of the ECO stage, and on a trunk net left
+narrow or a clock transition over the grade's limit that the trunk audit
+finds in a DEF of that stage, where signoff/pending does not list it;
+and the equivalence proof of the ECO netlist against the RTL, with each
+clock gate copy merged onto its gate first
 (scripts/merge_gate_copies.py). A proof that does not end passes only
 where signoff/pending lists `route_equiv`, and a difference never does.
 On a clean clone of commit e37fffd, whose flow is release 1.1's, with an
@@ -199,9 +201,7 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 - The trunk audit passes only with the trunk mend, which rerouted 5 or 6
   narrow trunk nets in one to three rounds in the runs so far (g-2, g-4,
   rel-1); the router itself still leaves about ten narrow segments in the
-  tracker's fence, where every Metal5 track is in use. The flow prints
-  what the mend leaves and does not fail on it; the audit in `make
-  signoff` does.
+  tracker's fence, where every Metal5 track is in use.
 - Sign-off's bench starts every run from zeros. The reset runs start from
   a random state in `make bench` and in gatesim only.
 - CI took 34 minutes (ci-6) on a shared machine, over the 30 aimed at.
