@@ -239,12 +239,6 @@ report_stage_timing 10_eco_before
 # and repairs once more, for ECO_ROUNDS rounds at most.
 set markers [report_file 10_eco_drc.rpt]
 file copy -force [report_file 9_route_drc.rpt] $markers
-
-# Setup repair here may only resize, and by default it stops where a larger cell costs more area than
-# the slack that it gains is worth. The core has room, so ECO_REPAIR_TCL prices a near miss higher.
-if {[optional ECO_REPAIR_TCL] ne ""} {
-  source [setting ECO_REPAIR_TCL]
-}
 for {set round 0} {$round < [setting ECO_ROUNDS]} {incr round} {
   if {$round > 0} {
     extract_routed 10_eco_round$round

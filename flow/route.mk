@@ -21,7 +21,7 @@ $(FLOW_DIR)/9_detail_route.odb: $(call hash,$(FLOW_DIR)/8_global_route.odb flow/
 # Repairs on the routed database, which passes through unchanged when nothing fails.
 eco: $(FLOW_DIR)/10_eco.odb
 $(FLOW_DIR)/10_eco.v: $(FLOW_DIR)/10_eco.odb
-$(FLOW_DIR)/10_eco.odb: $(call hash,$(FLOW_DIR)/9_detail_route.odb flow/eco.tcl $(ECO_REPAIR_TCL) $(ROUTE_INPUTS))
+$(FLOW_DIR)/10_eco.odb: $(call hash,$(FLOW_DIR)/9_detail_route.odb flow/eco.tcl $(ROUTE_INPUTS))
 	$(call RUN_STAGE,eco,10_eco)
 
 # FINAL VIEWS
