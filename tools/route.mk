@@ -16,7 +16,3 @@ export EXTRACT_ARGS = -allow_connection_faults
 # The router's per-net layer setting, which the routing stages source with the trunk nets in
 # trunk_nets and the grade's layers in grade_trunk_layers.
 export TRUNK_LAYERS_TCL = tools/trunk_layers.tcl
-
-# ECO REPAIR
-# Options of the router's own for setup repair in the ECO stage, which flow/eco.tcl sources.
-export ECO_REPAIR_TCL = tools/eco_repair.tcl
