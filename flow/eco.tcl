@@ -197,6 +197,48 @@ proc slow_data_drivers {limit skip} {
   return $drivers
 }
 
+# Drivers on the worst setup paths that fail, whose net reaches a load slower than the limit at the
+# slow corner. Placement can spread one path over several nets of 500 um or more, each on a small cell,
+# which setup repair here, by resizing alone, did not mend (run p-1: 0.22 ns short, one cell resized).
+# Registers and clock gates are left as they are.
+proc setup_path_drivers {limit count skip} {
+  set drivers {}
+  set seen {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $count \
+                      -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [llength [get_cells -quiet -of_objects $pin]] == 0} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set net [get_nets -of_objects $pin]
+      if {$name in $seen || [get_full_name $net] in $skip} {
+        continue
+      }
+      lappend seen $name
+      set inst [[ord::get_db_block] findInst $name]
+      set register [[$inst getMaster] isBlock]
+      foreach clock [setting CLOCK_PINS] {
+        if {[$inst findITerm $clock] ne "NULL"} {
+          set register 1
+        }
+      }
+      if {$register} {
+        continue
+      }
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $load slew_max] > $limit} {
+          lappend drivers [list $name [get_full_name $net]]
+          break
+        }
+      }
+    }
+  }
+  return $drivers
+}
+
 proc mend_data_drivers {drivers} {
   set block [ord::get_db_block]
   set grown 0
@@ -264,9 +306,17 @@ for {set round 0} {$round < [setting ECO_ROUNDS]} {incr round} {
   set detoured_names [lmap item $detours { get_full_name [get_nets -of_objects [get_pins [lindex $item 0]]] }]
   set data_drivers [slow_data_drivers [setting ECO_SLEW_TARGET] $detoured_names]
   free_mode_ports 0
+  set known [lmap item $data_drivers { lindex $item 0 }]
+  set path_drivers {}
+  foreach item [setup_path_drivers [setting ECO_PATH_SLEW] [setting ECO_PATH_COUNT] $detoured_names] {
+    if {[lindex $item 0] ni $known} {
+      lappend path_drivers $item
+    }
+  }
+  lappend data_drivers {*}$path_drivers
   puts "eco: round $round, setup or hold failing $failing, $slew slew violations,\
     [llength $clock_drivers] clock drivers over the tree's limits, [llength $detours] detours,\
-    [llength $data_drivers] data drivers over the slew target, $count router violations"
+    [llength $data_drivers] data drivers over the slew target or slow on a failing path, $count router violations"
   if {$count > 0 || !($failing || $slew > 0 || [llength $clock_drivers] > 0 || [llength $detours] > 0 || \
                       [llength $data_drivers] > 0)} {
     break

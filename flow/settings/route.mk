@@ -53,6 +53,10 @@ export ECO_DETOUR_CELL  = sg13g2_buf_4
 # Drivers of data nets with a load slower than this on the extracted wires at the slow corner grow one
 # size along their chain, or get a buffer beside them where they are not on a chain.
 export ECO_SLEW_TARGET    = 0.75
+# On the worst ECO_PATH_COUNT setup paths that fail, drivers with a load slower than ECO_PATH_SLEW are
+# mended the same way. Run p-1 missed by 0.22 ns on a path whose five long nets read 0.30 to 0.49 ns.
+export ECO_PATH_SLEW      = 0.3
+export ECO_PATH_COUNT     = 20
 export ECO_BUFFER_CHAIN   = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export ECO_INVERTER_CHAIN = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 
