@@ -14,8 +14,11 @@ Row L1 is a fault that a testbench run on a layout found after RTL
 freeze. Rows G1 to G6 come from a review of the power grid with straps on
 the trunk layers (plan, *Power grid*) against the routing, IR and timing
 budgets, on the grid as the power grid stage built it, before any
-placement or routing on it. Rows V1 to V3 are findings of a review of
-release 1.0, each run on the released design.
+placement or routing on it. Rows V1 to V4 are findings of a review of
+release 1.0 and 1.1, each run on the released design. Rows P1 to P8 come
+from a review of the power plan (plan, *Power*) against function, timing
+and routing, on the upper gates' RTL and the clock tree stage's copy rule
+as written, before any layout run of them.
 
 .. list-table::
    :header-rows: 1
@@ -435,3 +438,84 @@ release 1.0, each run on the released design.
      - The README states which line a checkout gives with and without the
        locked limits installed where the sign-off command looks for them.
      - run rel-1 (with them: 30 passed)
+   * - V4
+     - The trunk audit passed only with the trunk mend, and the ECO stage
+       printed what the mend left without failing, so CI would pass a
+       layout with a narrow trunk that only ``make signoff`` would see.
+     - medium
+     - The route check after the ECO stage runs the trunk audit, with the
+       same definition, on a DEF of the ECO stage and fails on a trunk net
+       left narrow unless signoff/pending lists it. Its test tapers one
+       Metal5 segment and sees the check fail; the check as it was passed
+       that case.
+     - ``tests/route_check.sh`` in ``make ci``; rel-1's ECO layout passes,
+       a copy with one rib segment tapered fails naming the net
+       (runs/trunk_taper.rst)
+   * - P1
+     - An entry register behind two gates and two trees was estimated to
+       arrive 0.45 to 0.9 ns later at the slow corner than before, with
+       300 to 2,000 more hold cells in the tracker fence, since the tree
+       builder does not balance gated branches.
+     - medium
+     - An upper gate copy drives at most 64 loads, so its gated tree has
+       two levels. Bars before routing: flop arrival spread and hold cells
+       near release 1.1's.
+     - run p-1: the tree builder put the upper copies on the tap nets;
+       flop clock arrival 1.750 to 2.258 ns at the slow corner after the
+       clock tree stage (rel-1 1.733 to 2.219 ns), 4,279 hold and delay
+       cells after the ECO stage (rel-1 4,301)
+   * - P2
+     - Gating the SRAM output registers on a read would move the mean
+       arrival of the flops that set each SRAM's clock lead, drop the lead
+       of bank 0 and bank 1 low halves under 0.7 ns, and change what the
+       ports show in test mode, where these registers reload the held word
+       in every cycle. Reads are 32% of cycles in the assembly SRAMs, so
+       the saving is small (about 1.9 mW).
+     - medium
+     - The SRAM output registers stay ungated.
+     - the SRAM lead and test mode runs of the release run
+   * - P3
+     - A register behind a new gate launches later, and some registers in
+       the plan's change 2 launch the worst paths (``u_lookup.decision``,
+       +0.384 ns in rel-1).
+     - medium
+     - A register set gets a gate of its own only where its worst launch
+       slack in rel-1 is 1.0 ns or more.
+     - sign-off setup of the release run
+   * - P4
+     - The upper gates' enables must arrive earlier than the entry gates'.
+     - low
+     - None needed: the enables come from flops, and the tightest, the
+       reset term into the landing table, keeps about 0.6 ns.
+     - sign-off setup of the release run
+   * - P5
+     - Function of the upper gates in reset, test mode, scan shift and a
+       simulation that starts in reset.
+     - low
+     - None needed: every entry enable implies its upper gate's enable,
+       reset opens both levels, and ``scan_en`` opens both in shift.
+     - ``make bench`` (14 of 14), the routed equivalence proof and the
+       scan shift simulation
+   * - P6
+     - Nets from an upper copy to entry gates reach no register, so they
+       are trunk at double width on Metal4 and Metal5, and they are held
+       to the trunk slew limit rather than the leaf limit.
+     - low
+     - None: sign-off's clock pin slew counts register clock pins, and the
+       gates' clock pins were on trunk nets in release 1.1 too.
+     - run p-1: 4,189 trunk nets after the clock tree stage (rel-1
+       4,158), worst clock transition 0.258 ns
+   * - P7
+     - Merging copies in rounds could merge a copy onto the wrong gate.
+     - low
+     - None found: a copy merges only onto its own gate's output once
+       every input traces to its gate's nets.
+     - ``tests/merge_gate_copies.sh`` (nested case merges, an entry copy
+       on another gate's clock fails)
+   * - P8
+     - The plan's saving of change 1 was read from rel-1's figures: about
+       14.5 mW, to about 88 mW.
+     - low
+     - None.
+     - run p-1, sign-off power: 84.4 mW (clock 17.8 mW, sequential
+       31.3 mW), 18.6 mW below rel-1

@@ -1215,11 +1215,14 @@ We take the changes in this order:
 2. **Registers with no new data.** Register sets that are clocked in
    every cycle while their data changes in under 1% of the cycles go
    behind gates of their own, on the load condition that the RTL already
-   has, with at least 8 bits behind each gate: the SRAM output registers
-   (12 x 64 bits, loaded only in the cycle after a read), the index
-   words, the lookup's wait masks and stage registers, the request
-   queues, the buffer CRCs and other sets of the power record. Expected
-   saving: 5 to 10 mW for about 2,000 to 3,000 flops.
+   has, with at least 8 bits behind each gate, and only where the set's
+   worst launch slack in release 1.1 is 1.0 ns or more, since a gated
+   register launches later: the index words, the lookup's wait masks,
+   the request queues, the buffer CRCs and other sets of the power
+   record. The SRAM output registers stay ungated. They set each SRAM's
+   clock lead with the flops around them, they reload the held word in
+   test mode, and reads take a third of the cycles in the assembly
+   SRAMs. Expected saving: 3 to 8 mW for about 1,500 to 2,500 flops.
 3. **Clock tree buffers.** Fewer and smaller leaf buffers where the
    first two changes leave leaves that drive only a few gates, within
    the 0.35 ns clock transition limit and sign-off's clock pin slew. The
