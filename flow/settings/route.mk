@@ -34,9 +34,7 @@ export DRT_TIME_LIMIT    = 1800
 # better than this extraction, and at a margin of 0.01 ns its hold came to 0.038 ns (run g-1), so the
 # margin is 0.05 ns; 15 endpoints lay under it. Later rounds judge what the third round's buffers
 # left: in run g-1 three pins were over 0.8 ns after it, up to 1.0 ns, unjudged.
-# A round also starts wherever setup is under ECO_SETUP_MARGIN. Run p-3 ended at +0.165 ns here and
-# +0.249 ns in sign-off, 16 ps over release 1.0's floor of +0.233 ns, on an input path to an early leaf.
-export ECO_SETUP_MARGIN = 0.2
+export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN  = 0.05
 export ECO_ROUNDS       = 5
 # Leaf drivers with a register clock pin slower than this at the slow corner grow one size. A leaf net
@@ -55,8 +53,8 @@ export ECO_DETOUR_CELL  = sg13g2_buf_4
 # Drivers of data nets with a load slower than this on the extracted wires at the slow corner grow one
 # size along their chain, or get a buffer beside them where they are not on a chain.
 export ECO_SLEW_TARGET    = 0.75
-# On the worst ECO_PATH_COUNT setup paths under ECO_SETUP_MARGIN, drivers with a load slower than
-# ECO_PATH_SLEW are mended the same way. Run p-1 missed by 0.22 ns on a path whose five long nets read 0.30 to 0.49 ns.
+# On the worst ECO_PATH_COUNT setup paths that fail, drivers with a load slower than ECO_PATH_SLEW are
+# mended the same way. Run p-1 missed by 0.22 ns on a path whose five long nets read 0.30 to 0.49 ns.
 export ECO_PATH_SLEW      = 0.3
 export ECO_PATH_COUNT     = 20
 export ECO_BUFFER_CHAIN   = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
