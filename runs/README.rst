@@ -58,6 +58,14 @@ g-3              g-2+         final, GDS     +0.177     0          +0.050       
 g-4              801019e      final, GDS     +0.291     0          +0.051          n/a       0      trunk audit passes
 rel-1            68ba7a4      final, GDS     +0.291     0          +0.051          110 edg.  0      SIGNOFF PASS, exit 0, release 1.1
 ci-6             e37fffd      ECO stage      +0.291     0          +0.051          n/a       0      make ci of a clean clone, 34 min
+p-1              e77c797      final, GDS     -0.223     -1.802     +0.050          56 edg.   0      upper gates; 84.4 mW sign-off
+p-2              93dc966      final, GDS     -0.223     -1.802     +0.050          56 edg.   0      repair pricing, not taken
+p-3              b81b1b2      final, GDS     +0.105     0          +0.050          56 edg.   0      path mend; sign-off +0.249 ns
+p-4              32f4bb0      final, GDS     +0.171     0          +0.048          56 edg.   0      setup margin 0.2 ns, not taken
+p-5              a1f201b+     global route   -0.699     -3.028     +0.053          616 edg.  n/a    nine register gates, stopped
+rel-2            a1f201b      final, GDS     +0.105     0          +0.050          56 edg.   0      29 passed, record failed
+rel-3            0f53dbc      final, GDS     +0.105     0          +0.050          56 edg.   0      SIGNOFF PASS, exit 0, release 1.2
+ci-7             a1f201b      ECO stage      +0.105     0          +0.050          n/a       0      make ci of a clean clone, 35 min
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -141,6 +149,27 @@ route, g-3 with a variant that was taken out (``g-2+``) and g-4 with the
 flow of 801019e. WNS and hold are the flow's own after the ECO stage, hold
 at the fast corner.
 
+The release 1.2 rows: p-1 to p-4 ran the upper gates of the tracker,
+landing and completion tables (commit e33843b) with the clock tree
+stage's copy rule for them. p-1 ran from an empty build folder; p-2 to p-4
+took p-1's placement and clock tree, and ran global routing again (each
+with the same result, 56 gcell edges over the adjusted capacity at the
+first global route) with the ECO stage's changes of their commits: p-2
+with a higher price on setup in the ECO stage's repair, which changed
+nothing; p-3 with the path mend, which grows the drivers of slow nets on
+failing setup paths; p-4 with a setup margin of 0.2 ns on top, which left
+one trunk net narrow after the mend and was taken out. p-5 ran
+``a1f201b+``, that commit with nine register clock gates of the branch
+``register-gating``, from an empty build folder, and was stopped in
+detailed routing; its WNS and hold are those after the global route
+stage.
+rel-2 and rel-3 are release runs of clean clones; rel-3's commit adds
+the figures recorded from rel-2's layout, and both built p-3's final DEF.
+The power and sign-off figures of each are in the power record's section
+*Release 1.2*. rel-3 took 68 minutes, and ``make views`` on its build
+folder passed once the pin-order document was regenerated (889 pins
+moved along their edges).
+
 Records of the runs that decided something:
 
 - First synthesis and trial placement (first_synthesis.rst): synth-1 and
@@ -170,6 +199,8 @@ Records of the runs that decided something:
 - Release 1.1 runs (release_1_1.rst): dr-1, g-1 to g-4, the record run of
   g-4, rel-1 and ci-6, and the views of rel-1; the trunk record's section
   *Release 1.1* holds the variants tried on g-1's routes.
+- Power recovery (power_recovery.rst): where rel-1's power went, p-1 to
+  p-4 and their sign-off runs, and the release run of release 1.2.
 
 Overflow of rt-3 is in units of the congestion report (13.0k against rt-1's
 56.6k), since that run stopped at global routing. lead-2 to lead-5 ran the

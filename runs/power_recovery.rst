@@ -152,6 +152,155 @@ Doubts and what was not checked
 - No flow, timing or power run was made for this record. The savings are
   arithmetic on rel-1's per-instance figures.
 
+Release 1.2
+-----------
+
+The ranking above puts the gate cells second, but we took them first
+(plan, *Power*): one upper gate in each of the tracker, the landing
+table and the completion table clocks the unit's entry gates, so the
+2,182 entry gate copies see a clock only in the cycles where one of
+their entries may load (commit e33843b). The tracker's 672 link flops
+(``next_q``), the largest ungated register of the ranking, load from the
+tracker's upper gate too. The clock tree stage copies the entry gates as
+before and each upper gate once per tap, with at most 64 loads a copy
+(ee7f95d, e77c797), and the routed proof merges the copies in rounds
+(4dd9258). The ECO stage gained one step for a setup miss that p-1 left
+(b81b1b2). No other RTL changed.
+
+=============================  ===========  ===========  =========
+sign-off figure                rel-1 (1.1)  rel-3 (1.2)  change
+=============================  ===========  ===========  =========
+power                          102.945 mW   84.379 mW    -18.0%
+clock                          31.604 mW    17.790 mW    -13.814
+sequential                     34.971 mW    31.321 mW    -3.651
+combinational                  9.111 mW     8.009 mW     -1.102
+macro                          27.259 mW    27.259 mW    0.000
+leakage                        0.039 mW     0.038 mW     -0.000
+workload energy                81,556 nJ    66,847 nJ    -18.0%
+IR drop, worst rail            0.181%       0.074%
+setup, worst                   +0.384 ns    +0.249 ns
+hold, worst                    +0.059 ns    +0.067 ns
+=============================  ===========  ===========  =========
+
+By the kinds of the generated tables, the gate cells on the
+always-clocked tree fell from 14.551 to 2.446 mW, and the ungated flops
+with their tree share from 41.516 to 36.117 mW (5,315 to 4,643 flops).
+The full tables of rel-3 are in runs/power_release_1_2.rst, written by
+the same script.
+
+The runs:
+
+======  ========  =============================================  =========  ==========  ==========
+run     commit    change                                         power      setup       hold
+======  ========  =============================================  =========  ==========  ==========
+p-1     e77c797   upper gates, copy rule                         84.376 mW  -0.223 ns*  +0.050 ns*
+p-2     93dc966   p-1 with a higher price on setup in the        not run    -0.223 ns*  +0.050 ns*
+                  ECO stage's repair
+p-3     b81b1b2   p-1 with the path mend in the ECO stage        84.379 mW  +0.249 ns   +0.067 ns
+p-4     32f4bb0   p-3 with a setup margin of 0.2 ns in the ECO   not run    +0.171 ns*  +0.048 ns*
+p-5     a1f201b+  p-3 with nine register gates                   not run    -0.699 ns*  +0.053 ns*
+rel-2   a1f201b   release run of p-3's flow and RTL              84.379 mW  +0.249 ns   +0.067 ns
+rel-3   0f53dbc   release run, with rel-2's recorded figures     84.379 mW  +0.249 ns   +0.067 ns
+======  ========  =============================================  =========  ==========  ==========
+
+Figures marked * are the flow's own after the ECO stage (p-5: after the
+global route stage), the others sign-off's. p-1's ECO stage ended 0.22 ns
+short on a path from the splice to the assembly that placement had
+spread over five nets of 490 to 650 um, each driven by an ``inv_2`` or
+``buf_2`` and slow at its loads (0.30 to 0.49 ns). Setup repair in the
+ECO stage may only resize, and it changed one cell in five rounds, also
+with a higher price on setup (p-2, taken out). The path mend grows such
+drivers on the worst failing setup paths one size, or buffers them, as
+the stage already did for drivers over its slew target, and p-3 met
+setup in two rounds. A setup margin of 0.2 ns on top (p-4) gained
+0.065 ns in the flow's final report, but ran all five rounds and left
+one trunk net narrow after the trunk mend, so it was taken out. rel-2
+signed every check but the record, whose committed figures were still
+release 1.1's, with the same final DEF as p-3 by checksum.
+
+p-5 tried the next row of the ranking: nine clock gates in the RTL for
+1,427 flops that the workload leaves unchanged in most cycles (the
+lookup's wait masks, the assembly's read register and sector flags, the
+request queue, the splice's buffer CRCs, the fetch state, the index's
+entry code, the intake's descriptor state and the register crossing's
+counters), about 6.5 mW by the same arithmetic. Each was taken only where
+its registers launch with 1.0 ns of slack or more in rel-1, and none sits
+by an SRAM (design review, P2 and P3). The bench passed and synthesis
+proved equivalent, but the layout did not close:
+
+================================================  =======  =======
+figure                                            p-1      p-5
+================================================  =======  =======
+gates at the clock port, copies                   51, 396  60, 491
+trunk nets                                        4,189    4,586
+setup after the clock tree stage                  +0.030   -0.379 ns
+gcell edges over at the first global route        56       616
+setup after the global route stage                +0.326   -0.699 ns
+worst clock transition after global routing       0.269    0.381 ns
+flop clock arrival, mean, after global routing    2.238    2.308 ns
+================================================  =======  =======
+
+Each new gate is copied by tap, and the nets from the copies to their
+buffers are trunk at double width on Metal4 and Metal5. The 400 new
+trunk nets crowded the routing layers, so that the global routes of the
+clock nets grew: one rib buffer reached 0.381 ns, over the 0.35 ns limit,
+and the mean arrival that the port budgets count from came 70 ps later.
+We stopped p-5 in detailed routing. Gating these
+registers needs a copy rule for gates whose registers lie close
+together, with their nets on the leaf rule, which release 1.2 does not
+have. The register gates are kept on the branch ``register-gating``,
+fourteen commits on release 1.1's RTL, and are not in the release. p-5
+took nine of them and left out five: the SRAM output and input
+registers (design review, P2), and the lookup's stage and decision
+registers, the update's request register and the DMA's unit fields,
+whose worst launch slack in rel-1 is under 1.0 ns (P3). On that branch
+the bench passes in both simulators, synthesis proves equivalent, and
+sign-off's coverage (100% of lines, 99.78% of branches) and mutants
+(28 of 30, 20 of 20 control) equal release 1.1's.
+
+The release run rel-3
+~~~~~~~~~~~~~~~~~~~~~
+
+rel-3 is ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
+commit 0f53dbc beside the locked limits, with an empty build folder. It
+exited 0 after 68 minutes, and its final DEF equals rel-2's and p-3's
+by checksum (sha256 2563efe481c5fbd3...). Excerpts of its log:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1074 s
+   PASS  power        4 of 4 items passed, 2068 s
+   PASS  mutants      2 of 2 items passed, 2312 s
+   PASS  ir           2 of 2 items passed, 2342 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rrd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   trunk audit: checked the wires of 4189 trunk nets in the routed DEF build/flow/final.def
+   trunk audit: 71138 wire segments
+   trunk audit: worst clock transition 0.306 ns at cts_gate353111/A, slow corner, extracted with rcx_patterns.rules, capacitance times 1.12 (limit 0.35 ns)
+   trunk audit: PASS
+   SCAN SHIFT PASS
+   XSIM PASS rtl
+   XSIM PASS netlist
+
+Sign-off's figures: ``power_mw`` 84.379, ``clock_power_mw`` 17.790,
+``sequential_power_mw`` 31.321, ``combinational_power_mw`` 8.009,
+``macro_power_mw`` 27.259, ``workload_energy_nj`` 66,847, ``ir_drop_mv``
+0.885 (0.074%), ``clock_slew_ps`` 128.5, setup +0.249 ns and hold
++0.207 ns (function, slow), hold +0.067 ns (function, fast), setup
++3.801 ns (shift, slow), 112,340 placed cells, 11.77 m of wire, no
+router or DRC violation. The full tables of its power are in
+runs/power_release_1_2.rst.
+
+``make views`` on rel-3's build folder first failed its pin-order check,
+since the placement of release 1.2 put 889 of the 965 pins elsewhere on
+their edges (up to 693 um; none changed edge or layer). With the
+pin-order document regenerated it passed in 108 s: the models read at
+most 39.6 ps below the flat block (slow corner, setup to
+``hs_tdata[4]``) and 0.2 ps above it (fast corner, ``mt_req[48]``), at
+1,776 slacks a corner, and the mean ``clk`` insertion delay is 2.129,
+1.302 and 0.891 ns at the slow, typical and fast corners. The stitch put
+the APB domain's 59 flops on chain 13 (15 in release 1.1).
+
 .. Generated by scripts/power_record.py from the sign-off output of rel-1 (commit 68ba7a4). Run it again rather than editing.
 
 The tables come from the sign-off folder ``/var/cache/rel1-build/signoff`` of rel-1 (commit 68ba7a4): ``report.json``, ``power/instances.tsv`` (typical corner, extracted parasitics, the workload's activity) and ``activity/activity.tcl``, and from the layout's netlist ``/var/cache/rel1-build/flow/final.v``. Power is in mW unless a column says uW.
