@@ -5,7 +5,7 @@ Ornans-RRD is delivered as one flat hard block on IHP SG13G2, with twelve
 512x64 SRAMs inside. It uses Metal1 to TopMetal1 and draws nothing on
 TopMetal2, which is left to the chip. The ports, their encodings and the
 register map are in the interface note (Ornans-RRD interface). Figures
-below come from run rel-1, the layout of release 1.1, unless a row
+below come from run rel-3, the layout of release 1.2, unless a row
 names another run.
 
 Outline and keep-outs
@@ -48,24 +48,28 @@ Edges and pins
 Every functional port name starts with the prefix of its interface, and
 each prefix has one edge. The SRAM rows reach the north, south and east
 core edges, so pins sit only on the parts of those edges that face logic.
-The spans below are the pin centres in the final DEF of rel-1, which
-places every pin where close-3 (release 1.0) did.
+The spans below are the pin centres in the final DEF of rel-3 (release
+1.2). Release 1.2's placement moved 889 of the 965 pins along their
+edges, by up to 693 um, against release 1.1; no pin changed its edge or
+layer, and ``clk`` and ``pclk`` stayed where they were. The chip must
+take the pin positions of the pin-order document of the release it
+builds with.
 
 =====  =====================================  =====  =======  =========================================
 edge   prefixes                               pins   layer    span
 =====  =====================================  =====  =======  =========================================
 west   ``rd_``, ``cpl_``, ``hs_``, ``clk``,   302    Metal3   y = 34.44 to 2,041.20 um
        ``rst_n``
-north  ``bm_``, ``mt_``                       268    Metal2   x = 624.96 to 1,227.84 um
+north  ``bm_``, ``mt_``                       268    Metal2   x = 597.12 to 1,227.84 um
 south  ``iu_``, ``apb_``, ``pclk``,           237    Metal2   x = 35.52 to 1,227.84 um
        ``presetn``, test ports
-east   ``mr_``                                158    Metal3   y = 991.20 to 1,176.84 um and
-                                                              1,568.28 to 1,797.60 um
+east   ``mr_``                                158    Metal3   y = 1,028.16 to 1,176.84 um and
+                                                              1,568.28 to 1,802.64 um
 =====  =====================================  =====  =======  =========================================
 
 ``clk`` is on Metal5 at y = 1,037.82 um on the west edge, and ``pclk`` on
-Metal4 at x = 631.68 um on the south edge. ``rst_n`` is at y = 398.16 um on
-the west edge and ``presetn`` at x = 454.08 um on the south edge. The east
+Metal4 at x = 631.68 um on the south edge. ``rst_n`` is at y = 402.36 um on
+the west edge and ``presetn`` at x = 510.72 um on the south edge. The east
 pins are shared out over two windows, at the ends of the bands that hold
 the assembly banks.
 
@@ -104,18 +108,38 @@ The specification allows a static drop of 3% per rail, and the drops of
 the chip and the block add, so the chip's own drop from its pads to the
 feed points must stay within what the block leaves. The block's figures
 come from sign-off's static analysis at 1.2 V, with the power of the
-workload run at the typical corner (102.9 mW).
+workload run at the typical corner.
 
 =====  ===================  ==================  ==========================
-rail   limit, 3% of 1.2 V   block, rel-1        left to the chip
+rail   limit, 3% of 1.2 V   block, rel-3        left to the chip
 =====  ===================  ==================  ==========================
-VDD    36.0 mV              2.17 mV (0.181%)    33.8 mV (2.82%)
-VSS    36.0 mV              2.17 mV (0.181%)    33.8 mV (2.82%)
+VDD    36.0 mV              0.885 mV (0.074%)   35.1 mV (2.93%)
+VSS    36.0 mV              0.885 mV (0.074%)   35.1 mV (2.93%)
 =====  ===================  ==================  ==========================
 
-Release 1.0's grid read 2.01 and 1.90 mV (close-3); the straps on
-Metal4 and Metal5 add the drop of a longer path from the rails to
-TopMetal1.
+Release 1.1 read 2.17 mV (0.181%) on each rail at 102.9 mW (rel-1), and
+release 1.0 2.01 and 1.90 mV (close-3). The grid is the same in release
+1.2, and the drop fell with the current.
+
+Sign-off's power of the workload at the typical corner, by its groups:
+
+=============  ==============  ==============
+group          release 1.2     release 1.1
+               (rel-3)         (rel-1)
+=============  ==============  ==============
+clock          17.790 mW       31.604 mW
+sequential     31.321 mW       34.971 mW
+macro          27.259 mW       27.259 mW
+combinational  8.009 mW        9.111 mW
+total          84.379 mW       102.945 mW
+=============  ==============  ==============
+
+The workload of sign-off's bench (792 us at 130 MHz) takes 66,847 nJ.
+The chip's own power analysis should use its traffic, since the block's
+power follows how often the tracker, landing and completion tables take
+new entries: in release 1.2 each of the three has one clock gate above
+its entry gates, which opens only in the cycles where an entry may load,
+and the twelve SRAMs take a third of the total.
 
 Clocks
 ------
@@ -139,16 +163,16 @@ needed.
 The insertion delay is the mean arrival of the clock at the block's
 register clock pins, from the clock port, as the timing models state it
 (``make views``, ``rrd_top.insertion.txt``). The figures below are those
-of run rel-1, in function mode. The spread is that of the 23,153 core
+of run rel-3, in function mode. The spread is that of the 23,153 core
 registers.
 
 ==================  =====================  ==================  =====================
 corner              ``clk`` insertion      ``clk`` spread      ``pclk`` insertion
 ==================  =====================  ==================  =====================
-slow, 1.08 V, 125C  2.115 ns               1.761 to 2.420 ns   0.378 ns
-typical, 1.20 V,    1.305 ns               1.087 to 1.491 ns   0.229 ns
+slow, 1.08 V, 125C  2.129 ns               1.727 to 2.428 ns   0.384 ns
+typical, 1.20 V,    1.302 ns               1.061 to 1.477 ns   0.229 ns
 25C
-fast, 1.32 V, -40C  0.902 ns               0.752 to 1.028 ns   0.155 ns
+fast, 1.32 V, -40C  0.891 ns               0.730 to 1.005 ns   0.154 ns
 ==================  =====================  ==================  =====================
 
 Port budgets count from that mean arrival. An input budget is the time
@@ -283,14 +307,16 @@ is on one of 32 chains, and each chain stays in one clock domain. Chain
 *n* runs from ``scan_in[n]`` to ``scan_out[n]`` and is shifted by the
 clock port of its domain. The chain list that the stitch stage writes
 (``build/flow/scan_chains.txt``) gives the flops of every chain in order.
-The lengths below are those of rel-1, from the chain description of
-``make views`` (``rrd_top.scan_chains.txt``).
+The lengths below are those of rel-3, from the chain description of
+``make views`` (``rrd_top.scan_chains.txt``). The stitch orders the
+chains by placement, so the APB chain's number can change with the
+layout: it was 15 in release 1.1 and is 13 in release 1.2.
 
 ==========  ========  ==============================  ======  ===============
 domain      clock     chains                          flops   flops a chain
 ==========  ========  ==============================  ======  ===============
-core        ``clk``   0 to 14, 16 to 31 (31 chains)   23,153  746 or 747
-APB         ``pclk``  15                              59      59
+core        ``clk``   0 to 12, 14 to 31 (31 chains)   23,153  746 or 747
+APB         ``pclk``  13                              59      59
 ==========  ========  ==============================  ======  ===============
 
 To shift, the tester holds ``test_mode``, ``scan_en``, ``rst_n`` and
@@ -300,7 +326,7 @@ with no lock-up latch and no inversion, so a flop's value reaches
 ``scan_out`` as shifted in. All chains shift together, so the tester pads
 the patterns of the APB chain to the 747 shift clocks of the longest
 chain. Shift is timed with 10 ns on every constrained port, and sign-off
-of rel-1 read +3.927 ns of setup at the slow corner and +0.059 ns of
+of rel-3 read +3.801 ns of setup at the slow corner and +0.067 ns of
 hold at the fast corner in that mode. ``rst_n`` and ``presetn`` are bound
 there by the 40 ns tester period, since ``test_mode`` takes them past
 their synchronizers straight to the registers. The block is constrained in
@@ -313,7 +339,7 @@ Metal density and fill
 ----------------------
 
 The block was not checked for metal density. The DRC deck of the sign-off
-run (rel-1, 590 rules with the release bars, the kit's extra rules left
+run (rel-3, 590 rules with the release bars, the kit's extra rules left
 out, no marker) notes that density was not checked,
 and the block holds filler cells in its rows but no metal fill. The SRAM
 outlines hold the kit's own layout and were checked as black boxes.
@@ -341,8 +367,8 @@ GatPoly              global density (GFil.g)              at least 15%
 ===================  ===================================  =====================
 
 The block was extracted and timed without metal fill. Fill adds
-capacitance that this timing did not see, and the worst slacks of rel-1
-are +0.384 ns of setup (function, slow corner) and +0.059 ns of hold
+capacitance that this timing did not see, and the worst slacks of rel-3
+are +0.249 ns of setup (function, slow corner) and +0.067 ns of hold
 (fast corner), so the chip must time the block with its fill in the
 extraction.
 
@@ -364,7 +390,7 @@ scripts/grade_setup.tcl`` with ``-lib``, ``-macro_lib``, ``-lef`` and
 
 The script only tightens. It prints each value beside the kit's, and it
 fails if any value is looser than the kit's, or if the kit's Liberty
-holds OCV tables, which it does not read. From ``grade.txt`` of rel-1:
+holds OCV tables, which it does not read. From ``grade.txt`` of rel-3:
 
 ===========================================  ==========  ==========
 item                                         kit         grade
@@ -393,7 +419,7 @@ Hand-off views
 ``make views`` writes the views from the routed database (``10_eco.odb``
 of the flow, with the final DEF and GDS of the same run) into
 ``build/vsim/views`` and then checks them (``make views-check``). On the
-database of run rel-1 it took 65 s. Only the
+database of run rel-3 it took 108 s. Only the
 pin-order document is committed.
 
 =====================  ====================================  ================================================
@@ -455,16 +481,18 @@ Clock insertion delay
 Each model states the mean clock arrival at the registers in its
 ``comment`` attribute. The arrivals count from an ideal edge at the clock
 pin, like the model's arcs, so the chip's own clock driver comes on top.
-The flow, which drives ``clk`` through the ``sg13g2_buf_4`` of the
-constraints, reads a mean of 2.333 ns at the slow corner.
+Sign-off, which drives ``clk`` through the ``sg13g2_buf_4`` of the
+constraints, reports a mean clock arrival of 2.162 ns at the slow corner
+in rel-3. The figures below are those of ``make views`` on rel-3's
+layout.
 
 ======  ==============================  ==============================
 corner  ``clk`` (core_clk), ns          ``pclk`` (apb_clk), ns
         mean (least to most)            mean (least to most)
 ======  ==============================  ==============================
-slow    2.086 (1.734 to 2.434)          0.332 (0.329 to 0.334)
-typ     1.287 (1.079 to 1.524)          0.201 (0.199 to 0.203)
-fast    0.889 (0.751 to 1.068)          0.137 (0.135 to 0.139)
+slow    2.129 (1.727 to 2.428)          0.384 (0.376 to 0.388)
+typ     1.302 (1.061 to 1.477)          0.229 (0.222 to 0.231)
+fast    0.891 (0.730 to 1.005)          0.154 (0.147 to 0.156)
 ======  ==============================  ==============================
 
 Timing model and derates
@@ -487,8 +515,8 @@ port, which give the clock to output time, late and early. A model slack
 may lie at most 5 ps above the flat block's and at most 50 ps below it.
 
 - Above, the model would be optimistic. Only rounding in the tables can
-  put it there: at most 0.2 ps in close-3 and under 0.05 ps in
-  rel-1.
+  put it there: at most 0.2 ps in close-3, under 0.05 ps in
+  rel-1 and at most 0.2 ps in rel-3.
 - Below, the model is pessimistic. At the slow corner the chip derates a
   whole clock to output arc by the cell derate of 1.113, while the flat
   block derates the wire part by the net derate of 1.05, so the model
@@ -498,12 +526,12 @@ may lie at most 5 ps above the flat block's and at most 50 ps below it.
 =======  =========================  =========================  ==============  ========
 corner   setup, most below          hold, most below           most above      slacks
 =======  =========================  =========================  ==============  ========
-slow     32.2 ps, ``hs_tdata[30]``  3.3 ps, ``hs_tuser[16]``   0.0 ps          1,776
-typ      3.9 ps, ``scan_out[9]``    2.4 ps, ``hs_tdata[88]``   0.0 ps          1,776
-fast     1.4 ps, ``mt_req[7]``      1.8 ps, ``hs_tdata[88]``   0.0 ps          1,776
+slow     39.6 ps, ``hs_tdata[4]``   3.4 ps, ``hs_tdata[4]``    0.1 ps          1,776
+typ      4.0 ps, ``scan_out[26]``   2.3 ps, ``hs_tuser[2]``    0.0 ps          1,776
+fast     3.3 ps, ``mt_req[35]``     1.6 ps, ``hs_tdata[57]``   0.2 ps          1,776
 =======  =========================  =========================  ==============  ========
 
-The figures are those of run rel-1. Ports without a timed path in the
+The figures are those of run rel-3. Ports without a timed path in the
 function mode (the inputs that reach no cell and the outputs driven by tie
 cells, such as ``bm_arlen``) must have none in the model either. The
 clock, reset and mode ports have no port delay and are not compared.

@@ -1039,7 +1039,9 @@ the tree as built (*SRAM timing*), not against a level count.
   tree stage therefore copies each gate for every tap that is the nearest
   to some of its registers, and again for every further 20 registers
   there, and places each copy at the centre of its registers. The 208
-  gates of the netlist become 2,630. The copies share the gate's enable
+  gates of the netlist became 2,630 in clean-4. In release 1.2 the
+  netlist's 211 gates become 2,559 (rel-3), 2,112 of them below the three
+  upper gates. The copies share the gate's enable
   and test enable, so the function is unchanged. The equivalence checker
   finds no partner in the RTL for a copy, so the routed equivalence proof
   first merges each copy onto its gate: a copy whose enable, test enable
@@ -1197,6 +1199,12 @@ toggle in every cycle, about 5.5 uW each with their share of the leaf
 buffers (buf_8 and buf_16 leaves drive them at about 3.5 uW a load).
 The tracker's 96 entry gates alone became 1,861 of them, while each
 entry gate was open in under 0.0001 of the cycles.
+
+Release 1.2 (run rel-3) measured 84.4 mW: clock 17.8 mW, sequential
+31.3 mW, macro 27.3 mW and combinational 8.0 mW. Change 1 below gave all
+of the saving. Change 2 was tried and stopped at the layout (run p-5,
+power record, *Release 1.2*), so the sequential group stays over its
+budget, and changes 3 and 4 were not needed for the target.
 
 We take the changes in this order:
 
@@ -1362,19 +1370,19 @@ module of the testbench runs in every run: it fails an unknown core
 control output, any core valid or ready output high while ``rst_n`` is
 low, ``apb_irq`` high in an APB reset, and ``rd_ready`` or ``iu_ready``
 high within the 512 cycles of the index clear. Results are those of run
-rel-1, the release run of release 1.1, whose RTL and bench runs are those
-of close-3 (release 1.0) with the cycle check added to ``slow_host``.
+rel-3, the release run of release 1.2, whose bench is release 1.1's, as
+locked, and whose RTL adds the upper clock gates (*Power*).
 
 Function and performance:
 
 =======================================  ==============================================  ===================
-requirement                              run or check                                    rel-1
+requirement                              run or check                                    rel-3
 =======================================  ==============================================  ===================
 every transfer as the reference model    every run; ``stress`` with random readies,      bench 12 of 12,
 gives it, with stalls on every link      latencies, updates and reads                    gatesim 24 of 24
 one unit per 256 cycles while media      ``workload``, media latency 0.95 x *T* x 256,   ``unit_cycles``
 latency is under *T* x 256 cycles,       at least one unit in ten partly fresh; its      256.0 (limit 258),
-and the activity for power               activity feeds sign-off's power check           102.9 mW
+and the activity for power               activity feeds sign-off's power check           84.4 mW
 decision within 8 cycles of accept       ``lookup``, 24 uncontended probes of misses,    ``lookup_latency`` 8
                                          fresh and partly fresh units
 one map unit per cycle                   ``lookup``, one all-miss descriptor of *T* - 8  ``lookup_interval``
@@ -1406,7 +1414,7 @@ host stream wait bound of 2,049 *N* +    ``slow_host``, every unit, with *N* tak
 Resets, each case of the specification. A minimum-length reset is 62 ns.
 
 =======================================  ==============================================  ===================
-case                                     run                                             rel-1
+case                                     run                                             rel-3
 =======================================  ==============================================  ===================
 core reset alone, in mid-traffic         ``core_reset``: minimum-length ``rst_n`` while  pass
                                          the host stream, media returns, buffer reads
@@ -1460,7 +1468,7 @@ zeros.
 
 The figures of the rows for the wait in cycles and for test mode over
 traffic are those of ``make bench`` in the simulator on the commit that
-added them. In rel-1 the cycle check ran in ``slow_host`` within
+added them. In rel-3 the cycle check ran in ``slow_host`` within
 sign-off's bench, which passed. The two ``core_reset_traffic``
 runs are not in sign-off's list of twelve, so ``gatesim``, coverage and
 mutants do not run them.
@@ -1468,18 +1476,19 @@ mutants do not run them.
 Sign-off and the project's own checks:
 
 =======================================  ==============================================  ===================
-check                                    what it covers                                  rel-1
+check                                    what it covers                                  rel-3
 =======================================  ==============================================  ===================
 ``bench``                                the bench list on the RTL, with the three       16 of 16
                                          figures against their limits
 ``gatesim``                              the bench list on the synthesized and layout    24 of 24
                                          netlists from random states
 ``coverage``                             lines and branches of the RTL                   100%, 99.78%
-``mutants``                              30 mutants and 20 control mutants               28 of 30, 20 of 20
-                                                                                         (survivors 6, 7)
+``mutants``                              30 mutants and 20 control mutants               28 of 30, 19 of 20
+                                                                                         (survivors 6, 7;
+                                                                                         control 95)
 ``equiv``                                the layout netlist against the synthesized      6 of 6
                                          one, register by register, ``scan_en`` at 0
-``rtl``                                  the layout netlist against the RTL              7 of 7, 40 points on
+``rtl``                                  the layout netlist against the RTL              7 of 7, 47 points on
                                                                                          random cycles
 ``crossings``                            every crossing in function mode, by structure   7 of 7
 ``slack``, ``clocks``, ``electrical``,   setup, hold, recovery, removal and port         42 of 42, 16 of 16,
@@ -1503,7 +1512,11 @@ four-state reset simulation              ``make xsim``: no control output unknow
   proved through the synthesized netlist (Whole sign-off runs clean-3 and
   clean-4, section *Compare points left to random cycles*). close-3 and
   rel-1 leave 40 of the same kinds, named in close-3's record (Closing
-  runs).
+  runs). rel-3 leaves 47, which were not sorted by kind.
+- Control mutant 95, ``link_write`` stuck at 1 in the tracker, survives
+  from release 1.2 on. The links load only with a decision since the
+  upper gate, and the locked bench makes no case in which a stray link
+  write in such a cycle changes a result. It is not proved equivalent.
 - The crossings check judges structure only, and leaves pulse widths,
   data stability and reset-domain crossings to the bench. The bench
   exercises them at the register crossing, ``apb_irq`` and in the reset
@@ -1522,31 +1535,32 @@ figure is entered with the name of the run that made it.
 =================================  ======================  =====================  ==========
 figure                             estimate                measured               run
 =================================  ======================  =====================  ==========
-instances, routed                  about 95,000            112,830 and 12 SRAMs   rel-1
-cells after synthesis              about 93,000            76,284 and 12 SRAMs    close-3
-cell area                          1.7 mm\ :sup:`2`        2.491 mm2 routed       rel-1
-flops                              about 15,000            23,212                 rel-1
+instances, routed                  about 95,000            112,352 and 12 SRAMs   rel-3
+cells after synthesis              about 93,000            76,462 and 12 SRAMs    rel-3
+cell area                          1.7 mm\ :sup:`2`        2.477 mm2 routed       rel-3
+flops                              about 15,000            23,212                 rel-3
 die outline at RTL freeze          2,878 x 2,060 um        2,880.48 x 2,075.22    clean-1
                                                            um
-utilization, column / bands /      72% / 56% / 66%         79 / 36-49 / 64.9      rel-1
+utilization, column / bands /      72% / 56% / 66%         79 / 32-50 / 64.5      rel-3
 core
 tracker area, fence height         0.81 mm\ :sup:`2`,      0.95 mm2, 1,338 um     clean-1
                                    1,610 um
 scan chains and longest chain      32, under 1,000         32, 745                dirty-1
-SRAM clock lead, slow corner       0.7 to 1.2 ns           0.823 to 1.011 ns      rel-1
-SRAM read path slack, slow         0.76 to 0.96 ns         +0.506 ns              rel-1
-SRAM input hold slack, slow /      under 0.1 / about       +0.519 / +0.201 ns     rel-1
+SRAM clock lead, slow corner       0.7 to 1.2 ns           0.915 to 1.045 ns      rel-3
+SRAM read path slack, slow         0.76 to 0.96 ns         +0.523 ns              rel-3
+SRAM input hold slack, slow /      under 0.1 / about       +0.522 / +0.203 ns     rel-3
 fast                               0.15 ns
-worst leaf clock slew, slow        0.22 ns                 0.185 ns               rel-1
-worst clock transition             under 0.35 ns           0.254 ns               rel-1
-static IR drop, worst rail         under 3%                0.18%                  rel-1
+worst leaf clock slew, slow        0.22 ns                 0.186 ns               rel-3
+worst clock transition             under 0.35 ns           0.306 ns               rel-3
+static IR drop, worst rail         under 3%                0.074%                 rel-3
+power, workload, typical corner    at most 92.6 mW         84.4 mW                rel-3
 ``unit_cycles``                    256 or less             256.0                  clean-1
 ``lookup_latency``                 7, or 8 all fresh       8                      lookup
 ``lookup_interval``                1.0                     1.0                    lookup
 =================================  ======================  =====================  ==========
 
 The SRAM clock lead, the SRAM slacks, the worst leaf clock slew and the
-worst clock transition of rel-1 come from the flow's own extraction
+worst clock transition of rel-3 come from the flow's own extraction
 after the ECO stage (the final stage's reports), and the trunk audit reads
 the same worst clock transition. The lead is within the range derived from
 the routed slacks (SRAM timing). The IR drop comes from sign-off. The
