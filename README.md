@@ -11,55 +11,81 @@ at 130 MHz at the slow corner with a long-life grade (6% end-of-life late
 derate, 0.8 ns data and 0.35 ns clock transition, double-width clock
 trunks).
 
-![Routed design, run rel-1](runs/routed.png)
+![Routed design, run rel-3](runs/routed.png)
 
-**Status: signed off, release 1.1.** `make signoff SIGNOFF_ARGS=--release`
-on a clean clone of commit 68ba7a4 beside the project's folder, with an
-empty build folder (run rel-1, runs/release_1_1.rst), exited 0 after 41
-minutes: the sign-off run ended `SIGNOFF PASS rrd: 30 passed; not
+**Status: signed off, release 1.2.** `make signoff SIGNOFF_ARGS=--release`
+on a clean clone of commit 0f53dbc beside the project's folder, with an
+empty build folder (run rel-3, runs/power_recovery.rst), exited 0 after
+68 minutes: the sign-off run ended `SIGNOFF PASS rrd: 30 passed; not
 applicable: frozen, rebuilt, levels, faults` with the release bars
 (`"release": true`) and the locked limits, the outline goal included;
-the trunk audit passed on all 4,158 trunk nets and reported a worst clock
-transition of 0.254 ns; the scan shift simulation and the four-state
-reset simulation passed. signoff/pending is empty.
+the trunk audit passed on all 4,189 trunk nets and reported a worst clock
+transition of 0.306 ns; the scan shift simulation and the four-state
+reset simulation passed. signoff/pending is empty. Release 1.2 draws
+84.4 mW on the workload at the typical corner, 18.0% below release 1.1's
+102.9 mW.
 
 Which verdict line a checkout gives depends on the customer's locked
 limits. The sign-off command's lock check compares the project's copy of
-the limits with the locked originals, which it looks for beside the
-checkout (`signoff help`, *lock*). Where they are installed there, the
-line reads `30 passed; not applicable: frozen, rebuilt, levels, faults`,
-as in rel-1. Where they are not, as in a fresh checkout elsewhere, the
-lock check has nothing to compare and the line reads `29 passed; not
-applicable: lock, frozen, rebuilt, levels, faults`, with every figure the
-same; `make signoff` still exits 0 when all else passes.
+the limits, and of the testbench and reference model, with the locked
+originals, which it looks for beside the checkout (`signoff help`,
+*lock*). Where they are installed there, the line reads `30 passed; not
+applicable: frozen, rebuilt, levels, faults`, as in rel-3. Where they are
+not, as in a fresh checkout elsewhere, the lock check has nothing to
+compare and the line reads `29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults`, with every figure the same; `make signoff`
+still exits 0 when all else passes.
 
 **RTL freeze** is declared at commit 39f2af5, and the outline is fixed
-with it (2,880.48 x 2,075.22 um, now a goal of the locked limits). One RTL
-change followed, with its reason: a layout run found a ready unit that
-waited about 75,000 cycles for the host stream, so ready units are now
-served oldest first, with at most 8 other units beginning ahead of one
-(interface note, host stream; design review row L1). Release 1.1 changes
-no RTL. The size target is the specification's estimate of about 95,000
+with it (2,880.48 x 2,075.22 um, now a goal of the locked limits). Two
+RTL changes followed, each with its reason:
+
+- A layout run found a ready unit that waited about 75,000 cycles for the
+  host stream, so ready units are now served oldest first, with at most 8
+  other units beginning ahead of one (interface note, host stream; design
+  review row L1). In release 1.0.
+- Release 1.1's power record showed the entry gates of the tracker, the
+  landing table and the completion table open in at most 0.0005 of the
+  workload's cycles, while their 2,182 copies in the layout were clocked
+  in every cycle (14.6 mW with their leaf buffers), and the tracker's
+  entry links clocked in every cycle with no new data (672 flops). Each
+  of the three units now has an upper clock gate from which its entry
+  gates are clocked, and the tracker's links load from it (commit
+  e33843b; plan, *Power*; design review rows P1 to P8). In release 1.2.
+
+The size target is the specification's estimate of about 95,000
 instances, which the plan corrects to the measured size (plan, Size). The
 locked limit of 190,000 cells is a ceiling on synthesized cells, about
 twice the estimate, that catches a runaway netlist; synthesis gives
-76,284.
+76,462.
 
 ## Releases
 
-Release 1.1 is commit 68ba7a4, the commit of run rel-1, whose sign-off
-run is the release run (`signoff run signoff/rrd.toml --release`, called
-by `make signoff SIGNOFF_ARGS=--release`). It changes the physical design
-only: the power grid carries straps on Metal4 and Metal5 in place of
-loose via pads there (plan, *Power grid*), the APB clock's root buffer
-stands straight north of its pin, the ECO stage repairs hold to a margin
-of 0.05 ns and buffers detours with several loads, and it ends with the
-trunk mend, which routes each trunk net that the router left narrow again
-ahead of the others (runs/trunk_taper.rst, *Release 1.1*). The hand-off
-views were built by `make views` from the routed database of rel-1 and
-passed their check. CI passed on commit e37fffd, whose flow is the
-release's (run ci-6, 34 minutes). The commits after 68ba7a4 change
-documents and runs/ only.
+Release 1.2 is commit 0f53dbc, the commit of run rel-3, whose sign-off
+run is the release run. It recovers power in the design: the upper gates
+above (RTL), a clock tree stage that copies the entry gates under each
+upper gate's copies, one for each tap (plan, *Clock structure*), a routed
+equivalence proof that merges gate copies in rounds, and an ECO step
+that grows the drivers of slow nets on failing setup paths. The route
+check after the ECO stage now runs the trunk audit and fails on a trunk
+net left narrow (design review, V4). The hand-off views were built by
+`make views` from the routed database of rel-3 and passed their check
+once the pin-order document was regenerated: release 1.2's placement
+moved 889 of the 965 pins along their edges, by up to 693 um, none to
+another edge or layer, and the APB scan chain is now chain 13 (integration
+notes, *Edges and pins* and *Scan test*).
+CI passed on commit a1f201b, whose flow and RTL are the release's (run
+ci-7, 35 minutes). rel-2, the first release run of that commit, signed
+every check but the record, since runs/signoff.csv still held release
+1.1's figures; the release commit adds the figures recorded from rel-2's
+layout, which rel-3 rebuilt to the same final DEF. The commits after
+0f53dbc change documents and runs/ only.
+
+Release 1.1 was commit 68ba7a4 (run rel-1), signed off: SIGNOFF PASS
+with the release bars, trunk audit PASS, 102.9 mW (runs/release_1_1.rst).
+It changed the physical design only: the power grid's straps on Metal4
+and Metal5, the APB clock root north of its pin, the ECO stage's hold
+margin and detour buffers, and the trunk mend.
 
 Release 1.0 was commit faedd83 (run close-3): SIGNOFF PASS with the
 release bars, but its one miss was the trunk audit, which failed on 167
@@ -68,52 +94,59 @@ tapered segments on 46 trunk nets, so it went out not signed off
 
 ## Targets and results
 
-Figures come from run rel-1, `make signoff SIGNOFF_ARGS=--release` on a
-clean clone of commit 68ba7a4, unless the run column names another.
+Figures come from run rel-3, `make signoff SIGNOFF_ARGS=--release` on a
+clean clone of commit 0f53dbc, unless the run column names another.
 Flow figures are the flow's own after the ECO stage of the same layout,
-whose final DEF equals that of run g-4 by checksum. The last column gives
-release 1.0's figure (close-3).
+whose final DEF equals that of runs p-3 and rel-2 by checksum. The last
+column gives release 1.1's figure (rel-1).
 
-| target | specification | measured | run | release 1.0 |
+| target | specification | measured | run | release 1.1 |
 |---|---|---|---|---|
-| setup, every mode and corner | >= 0 | +0.384 ns worst (function, slow); shift +3.927 ns; 42 of 42 slack items pass | rel-1, sign-off | +0.233 ns |
-| hold, every mode and corner | >= 0 | +0.059 ns worst (fast) | rel-1, sign-off | +0.047 ns |
-| setup and hold after the ECO stage, flow's extraction | >= 0 | +0.291 ns slow, hold +0.166 ns slow and +0.051 ns fast | rel-1 | +0.176, +0.130, +0.012 ns |
-| clock pin slew, typical corner | at most 0.15 ns | 126.6 ps worst of 23,212 pins | rel-1, sign-off | 128.6 ps |
-| data transition | at most 0.8 ns | 0.781 ns worst, slow corner | rel-1, sign-off | 0.770 ns |
-| worst clock transition, slow corner | at most 0.35 ns | 0.254 ns at `clkbuf_1_0__f_cts_tap338358/A`, the same in the trunk audit and the flow | rel-1 | 0.263 ns |
-| SRAM clock lead, slow corner | 0.7 to 1.2 ns, derived from the routed SRAM slacks (plan, SRAM timing) | 0.823 to 1.011 ns (flow) | rel-1 | 0.831 to 1.030 ns |
-| router violations, opens, shorts, antenna | 0 | 0 violations, 0 opens of 115,411 nets, 0 shorts, 0 antenna violations | rel-1, sign-off | 0 |
-| DRC, LVS | clean | DRC clean on 590 KLayout rules (the kit's extra rules and density not run, per its notes), LVS clean with the SRAMs as the kit's black boxes | rel-1, sign-off | clean |
-| IR drop per rail | at most 3% | VDD 2.17 mV (0.181%), VSS 2.17 mV (0.181%) | rel-1, sign-off | 0.17%, 0.16% |
-| power, typical corner, workload | | 102.9 mW (clock 31.6 mW, SRAMs 27.3 mW) | rel-1, sign-off | 102.7 mW |
-| testbench, coverage, mutants | | bench 16 of 16 and gatesim 24 of 24 pass; 100% of lines and 99.78% of branches; 28 of 30 mutants (93%) and 20 of 20 control mutants | rel-1, sign-off | the same |
-| host stream wait of a ready unit | at most 8 other units begin first, and at most 2,049 N + 2,576 cycles (interface, host stream) | units checked in every run, cycles in every `slow_host` run; all pass (runs/host_wait_bound.rst) | rel-1, sign-off bench | units only |
-| routed equivalence in CI | proved | EQUIVALENT, with 2,354 clock gate copies merged onto their gates | ci-6 | EQUIVALENT |
-| instances | about 95,000, an estimate the plan corrects to the measured size | 112,830 without fill (23,212 registers, 5,870 clock tree cells, 2,562 clock gates, 4,301 hold cells, 4,954 ties); 76,284 cells after synthesis against the locked ceiling of 190,000 | rel-1 | 111,853 |
-| standard-cell area, utilization | 66% of the core less the SRAMs | 2.491 mm2, 64.9% | rel-1 | 2.475 mm2, 64.5% |
-| die area | at most 5,977,700 um2 (outline fixed at RTL freeze) | 5,977,630 um2 (2,880.48 x 2,075.22 um) | rel-1, sign-off | the same |
-| trunk audit | pass | PASS: 71,272 segments on 4,158 trunk nets, none under double width on Metal4 and Metal5 or off those layers beyond the 5 um pin-access reach | rel-1, make signoff | FAIL, 167 segments on 46 nets |
-| scan shift, four-state reset | pass | SCAN SHIFT PASS, XSIM PASS (RTL and layout netlist) | rel-1, make signoff | the same |
-| hand-off views | built and checked | every view present, models within 32.2 ps below and under 0.05 ps above the flat block at 1,776 port slacks a corner, nothing on TopMetal2, pin order unchanged | rel-1, make views | 35.5 ps, 0.2 ps |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, 4 not applicable | rel-1, sign-off | the same |
+| power, typical corner, workload | at most 92.6 mW for release 1.2, 10% below release 1.1 | 84.379 mW (-18.0%) | rel-3, sign-off | 102.945 mW |
+| clock power (`clock_power_mw`) | | 17.790 mW | rel-3, sign-off | 31.604 mW |
+| sequential power (`sequential_power_mw`) | | 31.321 mW | rel-3, sign-off | 34.971 mW |
+| workload energy (`workload_energy_nj`) | | 66,847 nJ | rel-3, sign-off | 81,556 nJ |
+| setup, every mode and corner | >= 0, and at least release 1.0's +0.233 ns | +0.249 ns worst (function, slow); shift +3.801 ns; 42 of 42 slack items pass | rel-3, sign-off | +0.384 ns |
+| hold, every mode and corner | >= 0, and at least release 1.0's +0.047 ns | +0.067 ns worst (fast) | rel-3, sign-off | +0.059 ns |
+| setup and hold after the ECO stage, flow's extraction | >= 0 | +0.105 ns slow, hold +0.191 ns slow and +0.050 ns fast | rel-3 | +0.291, +0.166, +0.051 ns |
+| clock pin slew, typical corner | at most 0.15 ns | 128.5 ps worst of 23,212 pins | rel-3, sign-off | 126.6 ps |
+| data transition | at most 0.8 ns | 0.756 ns worst, slow corner | rel-3, sign-off | 0.781 ns |
+| worst clock transition, slow corner | at most 0.35 ns | 0.306 ns at `cts_gate353111/A` in the trunk audit | rel-3 | 0.254 ns |
+| SRAM clock lead, slow corner | 0.7 to 1.2 ns, derived from the routed SRAM slacks (plan, SRAM timing) | 0.915 to 1.045 ns (flow) | rel-3 | 0.823 to 1.011 ns |
+| router violations, opens, shorts, antenna | 0 | 0 violations, 0 opens of 115,084 nets, 0 shorts, 0 antenna violations | rel-3, sign-off | 0 |
+| DRC, LVS | clean | DRC clean on 590 KLayout rules (the kit's extra rules and density not run, per its notes), LVS clean with the SRAMs as the kit's black boxes | rel-3, sign-off | clean |
+| IR drop per rail | at most 3% | 0.885 mV (0.074%) worst rail, from the same 1,120 feed points a rail | rel-3, sign-off | 2.17 mV (0.181%) |
+| testbench, coverage, mutants | not below release 1.1 | bench 16 of 16 and gatesim 24 of 24 pass; 100% of lines and 99.78% of branches; 28 of 30 mutants (93%) and 19 of 20 control mutants (open items) | rel-3, sign-off | 28 of 30, 20 of 20 |
+| host stream wait of a ready unit | at most 8 other units begin first, and at most 2,049 N + 2,576 cycles (interface, host stream) | units checked in every run, cycles in every `slow_host` run; all pass (runs/host_wait_bound.rst) | rel-3, sign-off bench | the same |
+| routed equivalence in CI | proved | EQUIVALENT, with 2,348 clock gate copies merged onto their gates in rounds | ci-7 | EQUIVALENT, 2,354 copies |
+| instances | about 95,000, an estimate the plan corrects to the measured size | 112,352 without fill (23,212 registers, 5,797 clock tree cells, 2,559 clock gates and copies, 4,277 hold cells, 4,955 ties); 76,462 cells after synthesis against the locked ceiling of 190,000 | rel-3 | 112,830 |
+| standard-cell area, utilization | 66% of the core less the SRAMs | 2.477 mm2, 64.5% | rel-3 | 2.491 mm2, 64.9% |
+| die area | at most 5,977,700 um2 (outline fixed at RTL freeze) | 5,977,630 um2 (2,880.48 x 2,075.22 um) | rel-3, sign-off | the same |
+| trunk audit | pass | PASS: 71,138 segments on 4,189 trunk nets, none under double width on Metal4 and Metal5 or off those layers beyond the 5 um pin-access reach | rel-3, make signoff | PASS, 4,158 nets |
+| scan shift, four-state reset | pass | SCAN SHIFT PASS, XSIM PASS (RTL and layout netlist) | rel-3, make signoff | the same |
+| hand-off views | built and checked | passed: models at most 39.6 ps below the flat block (slow corner, setup to `hs_tdata[4]`) and 0.2 ps above it, at 1,776 slacks a corner; `clk` insertion delay 2.129, 1.302 and 0.891 ns; pin order regenerated (889 pins moved along their edges) | rel-3, make views | 32.2 ps, <0.05 ps |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, 4 not applicable | rel-3, sign-off | the same |
 
-What the strap grid and the closure work cost against release 1.0: the IR
-drop rose by 0.16 mV on VDD and 0.27 mV on VSS (0.181% against 0.17% and
-0.16%), as the plan's estimate of about 0.13 mV for the longer path
-through the straps had it; the ECO stage's hold margin and detour buffers
-added 832 hold cells and 977 instances in all, 0.016 mm2 of cells
-(+0.6%) and 0.2 mW of power; the worst data transition rose from 0.770
-to 0.781 ns, under the limit of 0.8 ns. Setup, hold, the clock pin slew
-and the worst clock transition all improved.
+What the power recovery cost against release 1.1: setup fell from
++0.384 to +0.249 ns at sign-off, 16 ps over release 1.0's floor, on an
+input path from `hs_tready` to a register on an early leaf, since the
+mean clock arrival that the port budgets count from moved 25 ps later
+(2.162 ns at the slow corner); the worst clock transition rose from 0.254
+to 0.306 ns, at a gate's buffer, under the limit of 0.35 ns; the clock
+pin slew rose by 1.9 ps; one control mutant more survives (open items);
+the trunk nets rose by 31; and the flow placed 889 of the 965 pins
+elsewhere on their edges, so the chip takes release 1.2's pin order, and
+the APB scan chain moved from chain 15 to chain 13. Hold, the data transition, the IR drop, the
+cell area (-0.6%), the wire length (-4.9%) and the hold cells (-24)
+improved.
 
 ## Exit criteria
 
 | exit criterion of the specification | result | run |
 |---|---|---|
-| The grade set-up rebuilds from the installed kit and only tightens its limits | passes its test (tests/grade_setup_test.sh, among the checks' tests of `make ci`), and built `build/grade` for rel-1 | ci-6, rel-1 |
-| SIGNOFF PASS with the derate and transition limits applied | SIGNOFF PASS with `--release`, 42 of 42 slack items and 19 of 19 electrical items under the grade's derates and transition limits | rel-1 |
-| The trunk audit passes and reports the worst clock transition | PASS, worst clock transition 0.254 ns, as the flow reads it | rel-1 |
+| The grade set-up rebuilds from the installed kit and only tightens its limits | passes its test (tests/grade_setup_test.sh, among the checks' tests of `make ci`), and built `build/grade` for rel-3 | ci-7, rel-3 |
+| SIGNOFF PASS with the derate and transition limits applied | SIGNOFF PASS with `--release`, 42 of 42 slack items and 19 of 19 electrical items under the grade's derates and transition limits | rel-3 |
+| The trunk audit passes and reports the worst clock transition | PASS, worst clock transition 0.306 ns | rel-3 |
 
 ## Building and testing
 
@@ -139,13 +172,10 @@ and the equivalence proof of the ECO netlist against the RTL, with each
 clock gate copy merged onto its gate first
 (scripts/merge_gate_copies.py). A proof that does not end passes only
 where signoff/pending lists `route_equiv`, and a difference never does.
-On a clean clone of commit e37fffd, whose flow is release 1.1's, with an
-empty HOME, `.ci/run` passed in 34 minutes (run ci-6), beside the release
-run and the record run on the same machine; on the release 1.0 commit
-faedd83 it took 39 (ci-5). Both are over the 30 minutes aimed at. ci-6's
-route check read the ECO stage of rel-1 exactly (setup +0.291 ns, hold
-+0.166 and +0.051 ns, no router violation or antenna), and its routed
-proof ended EQUIVALENT (exit 0).
+On a clean clone of commit a1f201b, whose flow and RTL are release 1.2's,
+with an empty HOME, `.ci/run` passed in 35 minutes (run ci-7), beside
+the release runs on the same machine; on release 1.1's flow it took 34
+(ci-6). ci-7's route check read the same ECO stage as the release runs (the ECO netlist equals rel-2's by checksum): setup +0.105 ns, hold +0.191 and +0.050 ns, no router violation or antenna, no trunk net left narrow and a worst clock transition of 0.306 ns; its routed proof ended EQUIVALENT (exit 0).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS,
 regenerates the IR feed points from the final DEF, and runs the sign-off
@@ -186,8 +216,9 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 - Survivors 6 and 7 of the mutants check remain in its report. Survivor 6
   is killed by the index fault bench, which sign-off's bench cannot hold
   because it reaches inside the design, and survivor 7 is proved
-  equivalent from reset by `tests/mutant7_proof/run.sh` (330 s), a proof
-  that rests on choices both copies share (runs/mutant_survivors.rst).
+  equivalent from reset by `tests/mutant7_proof/run.sh` (415 s on
+  release 1.2's tracker, run again for it), a proof that rests on choices
+  both copies share (runs/mutant_survivors.rst).
 - The two runs of test mode over traffic in flight (`core_reset_traffic`,
   once as first written and once held 3,000 cycles) are in `make bench`
   and `make bench-verilator` only, because sign-off's list is full at
@@ -198,13 +229,37 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 - The host stream's cycle bound is checked against waits far below it
   (the worst at 45% of its bound), so the check catches a wait without
   bound rather than a small overrun, and only in `slow_host`.
-- The trunk audit passes only with the trunk mend, which rerouted 5 or 6
+- Control mutant 95 (`rtl/rrd_tracker.sv`: `link_write` stuck at 1)
+  survives in release 1.2, where release 1.1's bench killed it: 19 of 20
+  control mutants against 20 of 20. The tracker's links now load only in
+  cycles with a decision, so the stuck write lands only then. It harms
+  the result only where the stale tail of the other queue points at an
+  entry that is now linked inside a queue, and no run of the locked bench
+  makes that case in a decision cycle. The mutant is not proved
+  equivalent, and the bench is locked, so no test was added.
+- Release 1.2's setup is +0.249 ns at sign-off, 16 ps over release 1.0's
+  floor of +0.233 ns and 0.135 ns under release 1.1's. A setup margin of
+  0.2 ns in the ECO stage gained 0.065 ns in the flow but left a trunk net
+  narrow after the mend (run p-4), and was taken out.
+- The next power step is not in the release. Flops that no gate covers
+  still take 36.1 mW with their share of the tree (4,643 flops, power
+  record of rel-3). Nine RTL gates over 1,427 of them (run p-5) passed the
+  bench and the synthesized proof, but the clock tree stage copied each
+  new gate by tap and made 400 more trunk nets: the first global route
+  had 616 gcell edges over (p-1: 56), and after global routing the worst
+  clock transition reached 0.381 ns at a rib and setup -0.699 ns, so the
+  run was stopped (runs/power_recovery.rst, *Release 1.2*). Such gates need
+  a copy rule of their own, with their nets on the leaf rule. The gates
+  are kept on the branch `register-gating`, outside the release.
+- The trunk audit passes only with the trunk mend, which rerouted 5 to 16
   narrow trunk nets in one to three rounds in the runs so far (g-2, g-4,
-  rel-1); the router itself still leaves about ten narrow segments in the
-  tracker's fence, where every Metal5 track is in use.
+  rel-1, rel-3); the router itself still leaves narrow segments in the
+  tracker's fence, where every Metal5 track is in use. The route check
+  after the ECO stage now fails on what the mend leaves (run p-4 would
+  have failed it).
 - Sign-off's bench starts every run from zeros. The reset runs start from
   a random state in `make bench` and in gatesim only.
-- CI took 34 minutes (ci-6) on a shared machine, over the 30 aimed at.
+- CI took 35 minutes (ci-7) on a shared machine, against the 30 aimed at.
 - The timing models carry no derate on clock to output, so the chip must
   derate the block with the grade (integration notes). The views check
   compares outputs at a 10 fF load and an ideal input slew only.
