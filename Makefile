@@ -164,6 +164,7 @@ ci:
 	signoff lock
 	signoff run signoff/rrd.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
 	$(MAKE) bench-index-fault
+	$(MAKE) bench-tracker-links
 	$(MAKE) test-checks
 	$(MAKE) synth
 	$(MAKE) report
@@ -242,6 +243,9 @@ include tb/bench.mk
 # SCAN SHIFT AND RESET SIMULATIONS
 include scripts/scan_shift.mk
 include scripts/xsim.mk
+
+# DIRECTED BENCH OF THE TRACKER'S QUEUE LINKS
+include scripts/tracker_links.mk
 
 # HAND-OFF VIEWS
 include flow/views.mk
