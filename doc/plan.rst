@@ -1514,9 +1514,16 @@ four-state reset simulation              ``make xsim``: no control output unknow
   rel-1 leave 40 of the same kinds, named in close-3's record (Closing
   runs). rel-3 leaves 47, which were not sorted by kind.
 - Control mutant 95, ``link_write`` stuck at 1 in the tracker, survives
-  from release 1.2 on. The links load only with a decision since the
-  upper gate, and the locked bench makes no case in which a stray link
-  write in such a cycle changes a result. It is not proved equivalent.
+  the mutants check from release 1.2 on. The links load only with a
+  decision since the upper gate, and the locked bench makes no case in
+  which a stray link write in such a cycle changes a result. The directed
+  bench of the tracker's queue links (``make bench-tracker-links``, in
+  ``make ci``) makes one, an all-fresh unit decided while the empty
+  all-fresh queue's stale tail names an entry inside the request queue,
+  and fails on the mutant with a wrong map-table request (Surviving
+  mutants of the c115c1d draw, *Control mutant 95 in release 1.2*). The
+  check's figure stays at 19 of 20, since it runs only sign-off's bench
+  list.
 - The crossings check judges structure only, and leaves pulse widths,
   data stability and reset-domain crossings to the bench. The bench
   exercises them at the register crossing, ``apb_irq`` and in the reset

@@ -266,3 +266,55 @@ bench (``signoff run signoff/rrd.toml --only bench``) reads
 ``PASS  bench        16 of 16 items passed``. The mutants check itself was
 not run again for this test, so the survivor's verdict under the check is
 still to be confirmed.
+
+Control mutant 95 in release 1.2
+--------------------------------
+
+The mutants check of the release runs of release 1.2 (rel-2, rel-3)
+reports control mutant 95 alive again: ``link_write`` stuck at 1 in
+``rtl/rrd_tracker.sv``, which the tags run had killed since commit
+2338610 (*New tests*, entry in both queues). Release 1.2 clocks the
+tracker's links from the tracker's upper gate (commit e33843b), so they
+load only in cycles with a decision, and the stuck write lands only
+then. It writes the next pointer of ``link_index``, which is the request
+queue's tail when the decision enters the request queue and the
+all-fresh queue's tail otherwise, so it cuts the request queue only when
+an all-fresh unit is decided, or a media unit goes straight to the link,
+while the all-fresh queue is empty and its stale tail names an entry in
+the middle of the request queue. The tags run decides only misses while
+the request queue is full, and no run of the locked bench makes that
+case, so the bench was not changed and cannot be.
+
+The directed bench of the tracker's queue links
+(``tests/tracker_links/rrd_tracker_links_tb.sv``, ``make
+bench-tracker-links``, in ``make ci``) drives the tracker alone. It
+sends media unit M0 straight to the link, holds the link's room low,
+queues M1, gives all-fresh unit A entry 2 and lets it fill a slot, so that
+the empty all-fresh queue's tail names entry 2, then gives entry 2 to
+media unit M2 at the head of the request queue, queues M3 behind it and
+decides all-fresh unit F with no slot free. It checks that the
+map-table requests come out as M0, M1, M2, M3 with full masks, and that
+A and F fill in that order. The target runs it on the RTL and on a copy
+of the tracker whose ``link_write`` is ``1'b1``, and fails unless the RTL
+passes and the copy fails with a wrong map-table request. On commit
+06eb3a2:
+
+.. code-block:: none
+
+   tracker links rtl: PASS
+   tracker links link_write_1: PASS (the bad copy fails the bench)
+   BENCH ERROR map-table request 4: unit 0000000201 mask 00, expected unit 0000000103 mask ff
+
+The target was also seen to fail on bad inputs, each on a copy of the
+repository outside it: with a bad copy that differs only by a comment
+(``tracker links link_write_1: FAIL (the bad copy passes the bench)``),
+and with the RTL's ``push_unit`` taken from the request read stage even
+on the bypass (``tracker links rtl: FAIL (the RTL fails the bench)``).
+Two other changes of the tracker that were tried as bad inputs pass the
+bench: ``link_index`` always the all-fresh tail (in this bench that tail
+equals the request queue's tail when M3 links) and a dequeue that waits
+for the read stage to empty (slower, not wrong). The bench is aimed at
+mutant 95 alone.
+
+Sign-off's mutants check runs only sign-off's bench list, so it still
+reports 19 of 20 control mutants for release 1.2.

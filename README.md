@@ -116,7 +116,7 @@ column gives release 1.1's figure (rel-1).
 | router violations, opens, shorts, antenna | 0 | 0 violations, 0 opens of 115,084 nets, 0 shorts, 0 antenna violations | rel-3, sign-off | 0 |
 | DRC, LVS | clean | DRC clean on 590 KLayout rules (the kit's extra rules and density not run, per its notes), LVS clean with the SRAMs as the kit's black boxes | rel-3, sign-off | clean |
 | IR drop per rail | at most 3% | 0.885 mV (0.074%) worst rail, from the same 1,120 feed points a rail | rel-3, sign-off | 2.17 mV (0.181%) |
-| testbench, coverage, mutants | not below release 1.1 | bench 16 of 16 and gatesim 24 of 24 pass; 100% of lines and 99.78% of branches; 28 of 30 mutants (93%) and 19 of 20 control mutants (open items) | rel-3, sign-off | 28 of 30, 20 of 20 |
+| testbench, coverage, mutants | not below release 1.1 | bench 16 of 16 and gatesim 24 of 24 pass; 100% of lines and 99.78% of branches; 28 of 30 mutants (93%) and 19 of 20 control mutants; control mutant 95 is killed by the directed bench of the tracker's links outside sign-off (open items) | rel-3, sign-off | 28 of 30, 20 of 20 |
 | host stream wait of a ready unit | at most 8 other units begin first, and at most 2,049 N + 2,576 cycles (interface, host stream) | units checked in every run, cycles in every `slow_host` run; all pass (runs/host_wait_bound.rst) | rel-3, sign-off bench | the same |
 | routed equivalence in CI | proved | EQUIVALENT, with 2,348 clock gate copies merged onto their gates in rounds | ci-7 | EQUIVALENT, 2,354 copies |
 | instances | about 95,000, an estimate the plan corrects to the measured size | 112,352 without fill (23,212 registers, 5,797 clock tree cells, 2,559 clock gates and copies, 4,277 hold cells, 4,955 ties); 76,462 cells after synthesis against the locked ceiling of 190,000 | rel-3 | 112,830 |
@@ -160,7 +160,9 @@ needs the Debian package rumur.
 The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs, in order: `signoff lock`; the sign-off function checks
 (lock, design, bench, mutants); the index fault bench (`make
-bench-index-fault`, a unit valid in two ways of its set); the tests of the
+bench-index-fault`, a unit valid in two ways of its set); the directed
+bench of the tracker's queue links (`make bench-tracker-links`, on the
+RTL and on a copy with control mutant 95, which it must fail); the tests of the
 project's own checks; synthesis; the flow to detailed placement; the
 constraint check; `signoff run --early` on the placed DEF; the floorplan
 check; the clock tree, global and detailed routing and the ECO stage; the
@@ -230,13 +232,17 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   (the worst at 45% of its bound), so the check catches a wait without
   bound rather than a small overrun, and only in `slow_host`.
 - Control mutant 95 (`rtl/rrd_tracker.sv`: `link_write` stuck at 1)
-  survives in release 1.2, where release 1.1's bench killed it: 19 of 20
-  control mutants against 20 of 20. The tracker's links now load only in
-  cycles with a decision, so the stuck write lands only then. It harms
-  the result only where the stale tail of the other queue points at an
-  entry that is now linked inside a queue, and no run of the locked bench
-  makes that case in a decision cycle. The mutant is not proved
-  equivalent, and the bench is locked, so no test was added.
+  survives sign-off's mutants check in release 1.2, where release 1.1's
+  bench killed it: 19 of 20 control mutants against 20 of 20. The
+  tracker's links now load only in cycles with a decision, so the stuck
+  write lands only then. It harms the result only where the stale tail
+  of the empty all-fresh queue names an entry inside the request queue
+  when an all-fresh unit is decided, and no run of the locked bench makes
+  that case. The project's directed bench of the tracker's queue links
+  (`make bench-tracker-links`, in `make ci`) makes it and kills the mutant
+  with a wrong map-table request, but sign-off's check runs only its own
+  bench list, so its figure stays at 19 of 20
+  (runs/mutant_survivors.rst, *Control mutant 95 in release 1.2*).
 - Release 1.2's setup is +0.249 ns at sign-off, 16 ps over release 1.0's
   floor of +0.233 ns and 0.135 ns under release 1.1's. A setup margin of
   0.2 ns in the ECO stage gained 0.065 ns in the flow but left a trunk net
