@@ -64,8 +64,10 @@ p-3              b81b1b2      final, GDS     +0.105     0          +0.050       
 p-4              32f4bb0      final, GDS     +0.171     0          +0.048          56 edg.   0      setup margin 0.2 ns, not taken
 p-5              a1f201b+     global route   -0.699     -3.028     +0.053          616 edg.  n/a    nine register gates, stopped
 rel-2            a1f201b      final, GDS     +0.105     0          +0.050          56 edg.   0      29 passed, record failed
-rel-3            0f53dbc      final, GDS     +0.105     0          +0.050          56 edg.   0      SIGNOFF PASS, exit 0, release 1.2
+rel-3            0f53dbc      final, GDS     +0.105     0          +0.050          56 edg.   0      SIGNOFF PASS, exit 0, design of 1.2
 ci-7             a1f201b      ECO stage      +0.105     0          +0.050          n/a       0      make ci of a clean clone, 35 min
+rel-4            1a76d91      final, GDS     +0.105     0          +0.050          56 edg.   0      SIGNOFF PASS, exit 0, release 1.2
+ci-8             1a76d91      ECO stage      +0.105     0          +0.050          n/a       0      make ci of a clean clone, 58 min
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -168,7 +170,12 @@ the figures recorded from rel-2's layout, and both built p-3's final DEF.
 The power and sign-off figures of each are in the power record's section
 *Release 1.2*. rel-3 took 68 minutes, and ``make views`` on its build
 folder passed once the pin-order document was regenerated (889 pins
-moved along their edges).
+moved along their edges). rel-4 is the release run of the release commit
+1a76d91, which adds the regenerated pin-order document, the directed
+bench of the tracker's links and documents to 0f53dbc; it built the same
+final DEF in 73 minutes, and ``make views`` on it passed unchanged. ci-8
+is ``.ci/run`` on a clean clone of 1a76d91 with an empty HOME, beside
+rel-4 at a lower priority.
 
 Records of the runs that decided something:
 

@@ -11,12 +11,12 @@ at 130 MHz at the slow corner with a long-life grade (6% end-of-life late
 derate, 0.8 ns data and 0.35 ns clock transition, double-width clock
 trunks).
 
-![Routed design, run rel-3](runs/routed.png)
+![Routed design, run rel-4](runs/routed.png)
 
 **Status: signed off, release 1.2.** `make signoff SIGNOFF_ARGS=--release`
-on a clean clone of commit 0f53dbc beside the project's folder, with an
-empty build folder (run rel-3, runs/power_recovery.rst), exited 0 after
-68 minutes: the sign-off run ended `SIGNOFF PASS rrd: 30 passed; not
+on a clean clone of commit 1a76d91 beside the project's folder, with an
+empty build folder (run rel-4, runs/power_recovery.rst), exited 0 after
+73 minutes: the sign-off run ended `SIGNOFF PASS rrd: 30 passed; not
 applicable: frozen, rebuilt, levels, faults` with the release bars
 (`"release": true`) and the locked limits, the outline goal included;
 the trunk audit passed on all 4,189 trunk nets and reported a worst clock
@@ -30,7 +30,7 @@ limits. The sign-off command's lock check compares the project's copy of
 the limits, and of the testbench and reference model, with the locked
 originals, which it looks for beside the checkout (`signoff help`,
 *lock*). Where they are installed there, the line reads `30 passed; not
-applicable: frozen, rebuilt, levels, faults`, as in rel-3. Where they are
+applicable: frozen, rebuilt, levels, faults`, as in rel-4. Where they are
 not, as in a fresh checkout elsewhere, the lock check has nothing to
 compare and the line reads `29 passed; not applicable: lock, frozen,
 rebuilt, levels, faults`, with every figure the same; `make signoff`
@@ -61,7 +61,7 @@ twice the estimate, that catches a runaway netlist; synthesis gives
 
 ## Releases
 
-Release 1.2 is commit 0f53dbc, the commit of run rel-3, whose sign-off
+Release 1.2 is commit 1a76d91, the commit of run rel-4, whose sign-off
 run is the release run. It recovers power in the design: the upper gates
 above (RTL), a clock tree stage that copies the entry gates under each
 upper gate's copies, one for each tap (plan, *Clock structure*), a routed
@@ -69,17 +69,25 @@ equivalence proof that merges gate copies in rounds, and an ECO step
 that grows the drivers of slow nets on failing setup paths. The route
 check after the ECO stage now runs the trunk audit and fails on a trunk
 net left narrow (design review, V4). The hand-off views were built by
-`make views` from the routed database of rel-3 and passed their check
-once the pin-order document was regenerated: release 1.2's placement
+`make views` from the routed database of rel-4 and passed their check.
+On rel-3's database they had first failed it until the pin-order
+document was regenerated: release 1.2's placement
 moved 889 of the 965 pins along their edges, by up to 693 um, none to
 another edge or layer, and the APB scan chain is now chain 13 (integration
 notes, *Edges and pins* and *Scan test*).
-CI passed on commit a1f201b, whose flow and RTL are the release's (run
-ci-7, 35 minutes). rel-2, the first release run of that commit, signed
-every check but the record, since runs/signoff.csv still held release
-1.1's figures; the release commit adds the figures recorded from rel-2's
-layout, which rel-3 rebuilt to the same final DEF. The commits after
-0f53dbc change documents and runs/ only.
+CI passed on the release commit (run ci-8, 58 minutes beside rel-4 at a
+lower priority; ci-7 on commit a1f201b, whose flow and RTL are the
+release's, took 35). The design and flow of release 1.2 are those of
+commit 0f53dbc: rel-2, the first release run of a1f201b, signed every
+check but the record, since runs/signoff.csv still held release 1.1's
+figures; 0f53dbc adds the figures recorded from rel-2's layout, and its
+release run rel-3 passed with the same final DEF. The commits from
+0f53dbc to 1a76d91 regenerate the pin-order document, add the directed
+bench of the tracker's queue links to `make ci`, and update documents
+and runs/. rel-4 built the same final DEF again (sha256
+2563efe481c5fbd3...), and all 93 of its sign-off figures equal rel-3's
+but the simulation's run time. The commits after 1a76d91 change the
+README and runs/ only.
 
 Release 1.1 was commit 68ba7a4 (run rel-1), signed off: SIGNOFF PASS
 with the release bars, trunk audit PASS, 102.9 mW (runs/release_1_1.rst).
@@ -94,38 +102,39 @@ tapered segments on 46 trunk nets, so it went out not signed off
 
 ## Targets and results
 
-Figures come from run rel-3, `make signoff SIGNOFF_ARGS=--release` on a
-clean clone of commit 0f53dbc, unless the run column names another.
+Figures come from run rel-4, `make signoff SIGNOFF_ARGS=--release` on a
+clean clone of commit 1a76d91, unless the run column names another;
+rel-3 on commit 0f53dbc gave the same figures.
 Flow figures are the flow's own after the ECO stage of the same layout,
 whose final DEF equals that of runs p-3 and rel-2 by checksum. The last
 column gives release 1.1's figure (rel-1).
 
 | target | specification | measured | run | release 1.1 |
 |---|---|---|---|---|
-| power, typical corner, workload | at most 92.6 mW for release 1.2, 10% below release 1.1 | 84.379 mW (-18.0%) | rel-3, sign-off | 102.945 mW |
-| clock power (`clock_power_mw`) | | 17.790 mW | rel-3, sign-off | 31.604 mW |
-| sequential power (`sequential_power_mw`) | | 31.321 mW | rel-3, sign-off | 34.971 mW |
-| workload energy (`workload_energy_nj`) | | 66,847 nJ | rel-3, sign-off | 81,556 nJ |
-| setup, every mode and corner | >= 0, and at least release 1.0's +0.233 ns | +0.249 ns worst (function, slow); shift +3.801 ns; 42 of 42 slack items pass | rel-3, sign-off | +0.384 ns |
-| hold, every mode and corner | >= 0, and at least release 1.0's +0.047 ns | +0.067 ns worst (fast) | rel-3, sign-off | +0.059 ns |
-| setup and hold after the ECO stage, flow's extraction | >= 0 | +0.105 ns slow, hold +0.191 ns slow and +0.050 ns fast | rel-3 | +0.291, +0.166, +0.051 ns |
-| clock pin slew, typical corner | at most 0.15 ns | 128.5 ps worst of 23,212 pins | rel-3, sign-off | 126.6 ps |
-| data transition | at most 0.8 ns | 0.756 ns worst, slow corner | rel-3, sign-off | 0.781 ns |
-| worst clock transition, slow corner | at most 0.35 ns | 0.306 ns at `cts_gate353111/A` in the trunk audit | rel-3 | 0.254 ns |
-| SRAM clock lead, slow corner | 0.7 to 1.2 ns, derived from the routed SRAM slacks (plan, SRAM timing) | 0.915 to 1.045 ns (flow) | rel-3 | 0.823 to 1.011 ns |
-| router violations, opens, shorts, antenna | 0 | 0 violations, 0 opens of 115,084 nets, 0 shorts, 0 antenna violations | rel-3, sign-off | 0 |
-| DRC, LVS | clean | DRC clean on 590 KLayout rules (the kit's extra rules and density not run, per its notes), LVS clean with the SRAMs as the kit's black boxes | rel-3, sign-off | clean |
-| IR drop per rail | at most 3% | 0.885 mV (0.074%) worst rail, from the same 1,120 feed points a rail | rel-3, sign-off | 2.17 mV (0.181%) |
-| testbench, coverage, mutants | not below release 1.1 | bench 16 of 16 and gatesim 24 of 24 pass; 100% of lines and 99.78% of branches; 28 of 30 mutants (93%) and 19 of 20 control mutants; control mutant 95 is killed by the directed bench of the tracker's links outside sign-off (open items) | rel-3, sign-off | 28 of 30, 20 of 20 |
-| host stream wait of a ready unit | at most 8 other units begin first, and at most 2,049 N + 2,576 cycles (interface, host stream) | units checked in every run, cycles in every `slow_host` run; all pass (runs/host_wait_bound.rst) | rel-3, sign-off bench | the same |
-| routed equivalence in CI | proved | EQUIVALENT, with 2,348 clock gate copies merged onto their gates in rounds | ci-7 | EQUIVALENT, 2,354 copies |
-| instances | about 95,000, an estimate the plan corrects to the measured size | 112,352 without fill (23,212 registers, 5,797 clock tree cells, 2,559 clock gates and copies, 4,277 hold cells, 4,955 ties); 76,462 cells after synthesis against the locked ceiling of 190,000 | rel-3 | 112,830 |
-| standard-cell area, utilization | 66% of the core less the SRAMs | 2.477 mm2, 64.5% | rel-3 | 2.491 mm2, 64.9% |
-| die area | at most 5,977,700 um2 (outline fixed at RTL freeze) | 5,977,630 um2 (2,880.48 x 2,075.22 um) | rel-3, sign-off | the same |
-| trunk audit | pass | PASS: 71,138 segments on 4,189 trunk nets, none under double width on Metal4 and Metal5 or off those layers beyond the 5 um pin-access reach | rel-3, make signoff | PASS, 4,158 nets |
-| scan shift, four-state reset | pass | SCAN SHIFT PASS, XSIM PASS (RTL and layout netlist) | rel-3, make signoff | the same |
-| hand-off views | built and checked | passed: models at most 39.6 ps below the flat block (slow corner, setup to `hs_tdata[4]`) and 0.2 ps above it, at 1,776 slacks a corner; `clk` insertion delay 2.129, 1.302 and 0.891 ns; pin order regenerated (889 pins moved along their edges) | rel-3, make views | 32.2 ps, <0.05 ps |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, 4 not applicable | rel-3, sign-off | the same |
+| power, typical corner, workload | at most 92.6 mW for release 1.2, 10% below release 1.1 | 84.379 mW (-18.0%) | rel-4, sign-off | 102.945 mW |
+| clock power (`clock_power_mw`) | | 17.790 mW | rel-4, sign-off | 31.604 mW |
+| sequential power (`sequential_power_mw`) | | 31.321 mW | rel-4, sign-off | 34.971 mW |
+| workload energy (`workload_energy_nj`) | | 66,847 nJ | rel-4, sign-off | 81,556 nJ |
+| setup, every mode and corner | >= 0, and at least release 1.0's +0.233 ns | +0.249 ns worst (function, slow); shift +3.801 ns; 42 of 42 slack items pass | rel-4, sign-off | +0.384 ns |
+| hold, every mode and corner | >= 0, and at least release 1.0's +0.047 ns | +0.067 ns worst (fast) | rel-4, sign-off | +0.059 ns |
+| setup and hold after the ECO stage, flow's extraction | >= 0 | +0.105 ns slow, hold +0.191 ns slow and +0.050 ns fast | rel-4 | +0.291, +0.166, +0.051 ns |
+| clock pin slew, typical corner | at most 0.15 ns | 128.5 ps worst of 23,212 pins | rel-4, sign-off | 126.6 ps |
+| data transition | at most 0.8 ns | 0.756 ns worst, slow corner | rel-4, sign-off | 0.781 ns |
+| worst clock transition, slow corner | at most 0.35 ns | 0.306 ns at `cts_gate353111/A` in the trunk audit | rel-4 | 0.254 ns |
+| SRAM clock lead, slow corner | 0.7 to 1.2 ns, derived from the routed SRAM slacks (plan, SRAM timing) | 0.915 to 1.045 ns (flow) | rel-4 | 0.823 to 1.011 ns |
+| router violations, opens, shorts, antenna | 0 | 0 violations, 0 opens of 115,084 nets, 0 shorts, 0 antenna violations | rel-4, sign-off | 0 |
+| DRC, LVS | clean | DRC clean on 590 KLayout rules (the kit's extra rules and density not run, per its notes), LVS clean with the SRAMs as the kit's black boxes | rel-4, sign-off | clean |
+| IR drop per rail | at most 3% | 0.885 mV (0.074%) worst rail, from the same 1,120 feed points a rail | rel-4, sign-off | 2.17 mV (0.181%) |
+| testbench, coverage, mutants | not below release 1.1 | bench 16 of 16 and gatesim 24 of 24 pass; 100% of lines and 99.78% of branches; 28 of 30 mutants (93%) and 19 of 20 control mutants; control mutant 95 is killed by the directed bench of the tracker's links outside sign-off (open items) | rel-4, sign-off | 28 of 30, 20 of 20 |
+| host stream wait of a ready unit | at most 8 other units begin first, and at most 2,049 N + 2,576 cycles (interface, host stream) | units checked in every run, cycles in every `slow_host` run; all pass (runs/host_wait_bound.rst) | rel-4, sign-off bench | the same |
+| routed equivalence in CI | proved | EQUIVALENT, with 2,348 clock gate copies merged onto their gates in rounds | ci-8 | EQUIVALENT, 2,354 copies |
+| instances | about 95,000, an estimate the plan corrects to the measured size | 112,352 without fill (23,212 registers, 5,797 clock tree cells, 2,559 clock gates and copies, 4,277 hold cells, 4,955 ties); 76,462 cells after synthesis against the locked ceiling of 190,000 | rel-4 | 112,830 |
+| standard-cell area, utilization | 66% of the core less the SRAMs | 2.477 mm2, 64.5% | rel-4 | 2.491 mm2, 64.9% |
+| die area | at most 5,977,700 um2 (outline fixed at RTL freeze) | 5,977,630 um2 (2,880.48 x 2,075.22 um) | rel-4, sign-off | the same |
+| trunk audit | pass | PASS: 71,138 segments on 4,189 trunk nets, none under double width on Metal4 and Metal5 or off those layers beyond the 5 um pin-access reach | rel-4, make signoff | PASS, 4,158 nets |
+| scan shift, four-state reset | pass | SCAN SHIFT PASS, XSIM PASS (RTL and layout netlist) | rel-4, make signoff | the same |
+| hand-off views | built and checked | passed: models at most 39.6 ps below the flat block (slow corner, setup to `hs_tdata[4]`) and 0.2 ps above it, at 1,776 slacks a corner; `clk` insertion delay 2.129, 1.302 and 0.891 ns; pin order regenerated (889 pins moved along their edges) | rel-4, make views | 32.2 ps, <0.05 ps |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, 4 not applicable | rel-4, sign-off | the same |
 
 What the power recovery cost against release 1.1: setup fell from
 +0.384 to +0.249 ns at sign-off, 16 ps over release 1.0's floor, on an
@@ -144,9 +153,9 @@ improved.
 
 | exit criterion of the specification | result | run |
 |---|---|---|
-| The grade set-up rebuilds from the installed kit and only tightens its limits | passes its test (tests/grade_setup_test.sh, among the checks' tests of `make ci`), and built `build/grade` for rel-3 | ci-7, rel-3 |
-| SIGNOFF PASS with the derate and transition limits applied | SIGNOFF PASS with `--release`, 42 of 42 slack items and 19 of 19 electrical items under the grade's derates and transition limits | rel-3 |
-| The trunk audit passes and reports the worst clock transition | PASS, worst clock transition 0.306 ns | rel-3 |
+| The grade set-up rebuilds from the installed kit and only tightens its limits | passes its test (tests/grade_setup_test.sh, among the checks' tests of `make ci`), and built `build/grade` for rel-4 | ci-8, rel-4 |
+| SIGNOFF PASS with the derate and transition limits applied | SIGNOFF PASS with `--release`, 42 of 42 slack items and 19 of 19 electrical items under the grade's derates and transition limits | rel-4 |
+| The trunk audit passes and reports the worst clock transition | PASS, worst clock transition 0.306 ns | rel-4 |
 
 ## Building and testing
 
@@ -174,10 +183,17 @@ and the equivalence proof of the ECO netlist against the RTL, with each
 clock gate copy merged onto its gate first
 (scripts/merge_gate_copies.py). A proof that does not end passes only
 where signoff/pending lists `route_equiv`, and a difference never does.
-On a clean clone of commit a1f201b, whose flow and RTL are release 1.2's,
-with an empty HOME, `.ci/run` passed in 35 minutes (run ci-7), beside
-the release runs on the same machine; on release 1.1's flow it took 34
-(ci-6). ci-7's route check read the same ECO stage as the release runs (the ECO netlist equals rel-2's by checksum): setup +0.105 ns, hold +0.191 and +0.050 ns, no router violation or antenna, no trunk net left narrow and a worst clock transition of 0.306 ns; its routed proof ended EQUIVALENT (exit 0).
+On a clean clone of the release commit 1a76d91 with an empty HOME,
+`.ci/run` passed in 58 minutes (run ci-8), at a lower priority beside
+the release run rel-4 on the same machine. On a clean clone of commit
+a1f201b, whose flow and RTL are release 1.2's, it passed in 35 minutes
+(ci-7), and on release 1.1's flow in 34 (ci-6). ci-8's route check read
+the same ECO stage as the release runs (the ECO netlist equals rel-4's
+by checksum): setup +0.105 ns, hold +0.191 and +0.050 ns, no router
+violation, unrouted net or antenna, no trunk net left narrow and a worst
+clock transition of 0.306 ns; the directed bench of the tracker's links
+passed on the RTL and failed on control mutant 95 as it must; its routed
+proof ended EQUIVALENT (exit 0) with 2,348 clock gate copies merged.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS,
 regenerates the IR feed points from the final DEF, and runs the sign-off
@@ -265,7 +281,9 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   have failed it).
 - Sign-off's bench starts every run from zeros. The reset runs start from
   a random state in `make bench` and in gatesim only.
-- CI took 35 minutes (ci-7) on a shared machine, against the 30 aimed at.
+- CI took 58 minutes on the release commit (ci-8, beside the release
+  run at a lower priority) and 35 on its flow alone (ci-7), against the
+  30 aimed at.
 - The timing models carry no derate on clock to output, so the chip must
   derate the block with the grade (integration notes). The views check
   compares outputs at a 10 fF load and an ideal input slew only.
