@@ -73,7 +73,7 @@ $(SYNTH_NETLIST): $(call hash,$(SYNTH_SOURCES) $(CONSTRAINTS) tools/synth.tcl fl
 # LAYOUT STAGES
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 $(FLOW_DIR)/1_floorplan.odb: $(call hash,$(SYNTH_NETLIST) flow/floorplan.tcl flow/settings/floorplan.mk \
-                               flow/settings/scan.mk $(CONSTRAINTS) $(STAGE_COMMON))
+                               flow/settings/scan.mk $(PIN_PLACEMENT) $(CONSTRAINTS) $(STAGE_COMMON))
 	$(call RUN_STAGE,floorplan,1_floorplan)
 
 scan_swap: $(FLOW_DIR)/2_scan_swap.odb

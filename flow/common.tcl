@@ -254,6 +254,91 @@ proc constrain_pins {} {
   }
 }
 
+# HELD PINS
+# Every signal pin takes the layer, shape and position that the pin placement (a DEF excerpt of a
+# released layout) gives it, and is fixed there, so that no later stage moves it. A port without a
+# pin there, a pin without a port, or a pin that is not one box in orientation N stops the flow.
+proc place_held_pins {path} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set units [lsearch -inline -regexp $lines {^UNITS DISTANCE MICRONS \d+ ;}]
+  if {$units eq ""} {
+    error "pins: $path states no distance unit"
+  }
+  set scale [expr {[$block getDbUnitsPerMicron] / double([lindex $units 3])}]
+
+  set pins {}
+  set inside 0
+  set name ""
+  foreach line $lines {
+    if {!$inside} {
+      if {[regexp {^PINS (\d+) ;} $line]} {
+        set inside 1
+      }
+      continue
+    }
+    if {[regexp {^END PINS} $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+) \+ NET \S+(.*)$} $line -> name rest]} {
+      dict set pins $name [dict create special [string match {*+ SPECIAL*} $rest] shapes {} places {}]
+    } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+      dict with pins $name {
+        lappend shapes [list $layer $x0 $y0 $x1 $y1]
+      }
+    } elseif {[regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;} $line -> status x y orient]} {
+      dict with pins $name {
+        lappend places [list $x $y $orient]
+      }
+    }
+  }
+  if {!$inside} {
+    error "pins: $path has no PINS section"
+  }
+
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set port [$bterm getName]
+    if {![dict exists $pins $port]} {
+      error "pins: $path places no pin for the port $port"
+    }
+    set pin [dict get $pins $port]
+    dict unset pins $port
+    if {[llength [dict get $pin shapes]] != 1 || [llength [dict get $pin places]] != 1} {
+      error "pins: $port has [llength [dict get $pin shapes]] shapes and [llength [dict get $pin places]] positions in $path"
+    }
+    lassign [lindex [dict get $pin shapes] 0] layer_name x0 y0 x1 y1
+    lassign [lindex [dict get $pin places] 0] x y orient
+    if {$orient ne "N"} {
+      error "pins: $port stands in orientation $orient in $path"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "pins: $port is on the unknown layer $layer_name"
+    }
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
+      [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]
+    $bpin setPlacementStatus FIRM
+    incr placed
+  }
+  dict for {port pin} $pins {
+    if {![dict get $pin special]} {
+      error "pins: $path places a pin for $port, which the design does not have"
+    }
+  }
+  puts "pins: $placed pins placed and fixed from $path"
+}
+
 # REGIONS
 # Buffers that placement and repair add join no region. One whose every neighbour lies in one
 # strip or fence joins that region too, so that legalization keeps it beside them.

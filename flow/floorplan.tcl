@@ -258,14 +258,20 @@ puts [format "floorplan: tracker fence %.2f %.2f %.2f %.2f, %d cells, %.0f um2" 
   $fence_x0 $fence_y0 $fence_x1 $fence_y1 [llength $tracker] $area]
 
 # PINS
-lassign [setting DIE_AREA] die_x0 die_y0 die_x1 die_y1
-lassign [dict get $geometry core] core_x0 core_y0 core_x1 core_y1
-place_pin -pin_name clk -layer [setting CLOCK_PIN_LAYER] \
-  -location [list $die_x0 [expr {($core_y0 + $core_y1) / 2}]] -force_to_die_boundary
-place_pin -pin_name pclk -layer [setting APB_CLOCK_PIN_LAYER] \
-  -location [list [expr {($core_x0 + $cx1) / 2}] $die_y0] -force_to_die_boundary
-constrain_pins
-place_pins -hor_layers [setting IO_PLACER_H] -ver_layers [setting IO_PLACER_V] -min_distance 2 -min_distance_in_tracks
+# Held at the committed pin placement, the clock pins too. Without one, the pin placer puts each port
+# on its edge here and again after the first global placement, as up to release 1.2.
+if {[optional PIN_PLACEMENT] ne ""} {
+  place_held_pins [optional PIN_PLACEMENT]
+} else {
+  lassign [setting DIE_AREA] die_x0 die_y0 die_x1 die_y1
+  lassign [dict get $geometry core] core_x0 core_y0 core_x1 core_y1
+  place_pin -pin_name clk -layer [setting CLOCK_PIN_LAYER] \
+    -location [list $die_x0 [expr {($core_y0 + $core_y1) / 2}]] -force_to_die_boundary
+  place_pin -pin_name pclk -layer [setting APB_CLOCK_PIN_LAYER] \
+    -location [list [expr {($core_x0 + $cx1) / 2}] $die_y0] -force_to_die_boundary
+  constrain_pins
+  place_pins -hor_layers [setting IO_PLACER_H] -ver_layers [setting IO_PLACER_V] -min_distance 2 -min_distance_in_tracks
+}
 
 # OUTLINE CHECK
 # The outline is fixed from the measured cell area at 66% of the core less the macros.

@@ -121,13 +121,14 @@ if {$held == 0} {
   error "global placement: no cell matches [setting RESET_SYNC_PATTERN]"
 }
 
-# The first pass places the cells with the pins free, so that the pins can then be placed on their
-# edges against real cell positions.
+# The first pass places the cells with the pins left out. Held pins stay where the floorplan fixed
+# them; otherwise the pins are then placed on their edges against real cell positions.
 set options [list -density [setting PLACE_DENSITY] -random_seed [setting PLACE_SEED]]
 global_placement -skip_io {*}$options
-
-constrain_pins
-place_pins -hor_layers [setting IO_PLACER_H] -ver_layers [setting IO_PLACER_V] -min_distance 2 -min_distance_in_tracks
+if {[optional PIN_PLACEMENT] eq ""} {
+  constrain_pins
+  place_pins -hor_layers [setting IO_PLACER_H] -ver_layers [setting IO_PLACER_V] -min_distance 2 -min_distance_in_tracks
+}
 
 if {[setting GPL_TIMING_DRIVEN]} {
   lappend options -timing_driven

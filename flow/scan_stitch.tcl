@@ -69,9 +69,10 @@ foreach inst [$block getInsts] {
   dict lappend flops [dict get $domain_of_port $port] [list $inst $x $y]
 }
 
-# CHAIN COUNT
-# Each domain gets the fewest chains that keep it within the limit, and the ports left over go
-# one at a time to the domain with the longest chains.
+# CHAIN COUNT AND PORTS
+# Each domain has a fixed list of scan port pairs, one chain each, its chains taking them west to east
+# by the centre of their strips. The lists hold the pairs of release 1.2, so the tester's map of
+# chains to ports does not follow the placement. Every port pair of the design is listed once.
 set chain_ports 0
 while {[$block findBTerm "[setting SCAN_IN_PORT]\[$chain_ports\]"] ne "NULL"} {
   incr chain_ports
@@ -79,27 +80,40 @@ while {[$block findBTerm "[setting SCAN_IN_PORT]\[$chain_ports\]"] ne "NULL"} {
 if {$chain_ports == 0} {
   error "scan stitch: the design has no [setting SCAN_IN_PORT] ports"
 }
-set chains_of {}
-set needed 0
-dict for {domain members} $flops {
-  set count [expr {int(ceil([llength $members] / double($max_length)))}]
-  dict set chains_of $domain $count
-  incr needed $count
-}
-if {$needed > $chain_ports} {
-  error "scan stitch: $needed chains are needed and the design has $chain_ports scan ports"
-}
-for {set spare [expr {$chain_ports - $needed}]} {$spare > 0} {incr spare -1} {
-  set longest ""
-  set worst 0
-  dict for {domain count} $chains_of {
-    set length [expr {[llength [dict get $flops $domain]] / double($count)}]
-    if {$length > $worst} {
-      set worst $length
-      set longest $domain
+set ports_of {}
+set listed {}
+foreach entry [setting SCAN_CHAIN_PORTS] {
+  lassign [split $entry :] domain indices
+  set indices [split $indices ,]
+  dict set ports_of $domain $indices
+  foreach index $indices {
+    if {![string is integer -strict $index] || $index < 0 || $index >= $chain_ports} {
+      error "scan stitch: $domain lists the port pair $index, and the design has pairs 0 to [expr {$chain_ports - 1}]"
     }
+    if {[dict exists $listed $index]} {
+      error "scan stitch: the port pair $index is listed twice"
+    }
+    dict set listed $index $domain
   }
-  dict incr chains_of $longest
+}
+if {[dict size $listed] != $chain_ports} {
+  error "scan stitch: [dict size $listed] of $chain_ports port pairs are listed"
+}
+set chains_of {}
+dict for {domain members} $flops {
+  if {![dict exists $ports_of $domain]} {
+    error "scan stitch: no port pairs are listed for $domain"
+  }
+  set count [llength [dict get $ports_of $domain]]
+  if {[llength $members] > $count * $max_length} {
+    error "scan stitch: $domain has [llength $members] flops for $count chains of at most $max_length"
+  }
+  dict set chains_of $domain $count
+}
+dict for {domain indices} $ports_of {
+  if {![dict exists $flops $domain]} {
+    error "scan stitch: $domain is listed and clocks no scan flop"
+  }
 }
 
 # ORDER BY LOCATION
@@ -162,18 +176,20 @@ dict for {domain members} $flops {
 }
 
 # PORTS
-# Chains and port pairs are matched west to east.
-set ports {}
-for {set i 0} {$i < $chain_ports} {incr i} {
-  set bterm [$block findBTerm "[setting SCAN_IN_PORT]\[$i\]"]
-  set x 0
-  foreach pin [$bterm getBPins] {
-    set x [[$pin getBBox] xMin]
+# Each domain's chains take its listed port pairs west to east.
+set assigned {}
+foreach domain [dict keys $chains_of] {
+  set own {}
+  foreach chain $chains {
+    if {[lindex $chain 1] eq $domain} {
+      lappend own $chain
+    }
   }
-  lappend ports [list $i $x]
+  foreach chain [lsort -real -index 0 $own] index [dict get $ports_of $domain] {
+    lappend assigned [list $index $chain]
+  }
 }
-set ports [lsort -integer -index 1 $ports]
-set chains [lsort -real -index 0 $chains]
+set assigned [lsort -integer -index 0 $assigned]
 
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
@@ -223,9 +239,9 @@ proc remove_dead_driver {net} {
 set report [open [report_file 5_scan_chains.rpt] w]
 set listing [open [setting FLOW_DIR]/scan_chains.txt w]
 puts $report [format "%-6s %-8s %7s %10s  %-12s %-12s %s" chain domain length wire_um scan_in scan_out last]
-foreach chain $chains port $ports {
+foreach entry $assigned {
+  lassign $entry index chain
   lassign $chain centre domain order
-  set index [lindex $port 0]
   set in_name "[setting SCAN_IN_PORT]\[$index\]"
   set out_name "[setting SCAN_OUT_PORT]\[$index\]"
 

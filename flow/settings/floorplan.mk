@@ -49,6 +49,10 @@ export TRACKER_FENCE_EAST  = 60
 export TRACKER_FENCE_END_ROOM = 100
 
 # PINS
+# Every pin is held where release 1.2 placed it: the excerpt of its final DEF, written by
+# scripts/pin_placement.py, gives each pin's layer, shape and position. The edges, layers and clock pin
+# layers below serve only a flow without it.
+export PIN_PLACEMENT = flow/pins/release_1_2.def
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export PINS_WEST   = rd_ cpl_ hs_ clk rst_n

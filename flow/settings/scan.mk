@@ -13,5 +13,9 @@ export SCAN_OUT_PORT    = scan_out
 export SCAN_MAX_LENGTH  = 1000
 # Chains are stitched within one clock domain, named by the port that clocks it.
 export SCAN_DOMAINS = clk:core_clk pclk:apb_clk
+# Scan port pairs of each domain, taken by its chains west to east: those of release 1.2, held from
+# then on. The core pairs stand in the order of their pins along the south edge, west first.
+export SCAN_CHAIN_PORTS = apb_clk:13 \
+  core_clk:0,10,11,12,14,15,16,17,18,19,1,20,21,22,23,24,25,26,27,28,29,2,30,31,3,4,5,6,7,8,9
 # First stages of the synchronizers, which no chain may end on.
 export SCAN_SYNC_FIRST = [./]first_stage
