@@ -1274,6 +1274,15 @@ flops and stays in one clock domain. ``SCAN_CHAINS`` in ``rrd_pkg`` is 32,
 which at 1,000 flops a chain allows up to 32,000 flops, one chain or more
 of them in the APB domain.
 
+From release 1.3 on, the chains keep the scan port pairs of release 1.2
+whatever the placement: the APB chain is on ``scan_in[13]`` and
+``scan_out[13]``, and the 31 core chains take the other pairs, west to
+east by the centre of their strips, in the order of their pins along the
+south edge (0, 10 to 12, 14 to 19, 1, 20 to 29, 2, 30, 31, 3 to 9). The
+stitch still orders the flops within each chain by placement. Every pin
+keeps the edge, layer, shape and position of release 1.2, read from an
+excerpt of release 1.2's final DEF.
+
 In ``test_mode`` the reset synchronizers are bypassed, so the tester
 drives the resets directly, and the SRAMs are disabled. A disabled SRAM
 writes nothing and keeps the word of its last read, and the interface note
@@ -1281,6 +1290,113 @@ gives what the ports then show (Ornans-RRD interface, section *Test
 mode*). ``scan_en`` is also the test enable of every clock gate. In the
 shift mode both clock ports carry the 25 MHz tester clock under their own
 clock names.
+
+Spare cells and ECOs
+--------------------
+
+From release 1.3 on, the base layers (wells, diffusion, poly and the
+cells' own layers) are meant to last through a late functional fix: such
+a fix is then a patch to the metal and via layers only. For that, the
+standard-cell area carries groups of spare cells, tied off, and a stage
+of the flow connects them by a patch on the routed database.
+
+*Contents of a group.* Each group holds seventeen spare cells and their
+tie cells. The kinds are those that the small fixes of this design
+need: an enable term on a register or clock gate, a mux select, one
+bit of a compare, a register with its own gate.
+
+==========================  =====  =====================================================
+cell                        count  what a fix uses it for
+==========================  =====  =====================================================
+``sg13g2_sdfrbp_1``         2      a register with reset and scan pins, of the same kind
+                                   as every register of the design: a delayed flag, a
+                                   state bit, a pipeline stage
+``sg13g2_slgcp_1``          1      a clock gate with test enable, like the design's own,
+                                   for a spare register or a new group of registers
+``sg13g2_nand2_1``          2      inverting AND: an enable term, a qualifier
+``sg13g2_nor2_1``           2      inverting OR: a kill term, an either-of condition
+``sg13g2_and2_1``           1      an enable term without a change of polarity
+``sg13g2_or2_1``            1      a set term without a change of polarity
+``sg13g2_a21o_1``           1      AND-OR: a qualified term added to an existing condition
+``sg13g2_o21ai_1``          1      OR-AND (inverting): a condition held off by a third
+``sg13g2_mux2_1``           1      a 2:1 mux: a select added in a data or next-state path
+``sg13g2_xor2_1``           1      one bit of a compare, or a polarity fix
+``sg13g2_inv_1``            2      a polarity fix; as a pair, a delay or a function-neutral
+                                   repeater; from a tie net, a constant 1
+``sg13g2_buf_1``            1      a weak repeater or a hold delay
+``sg13g2_buf_4``            1      a strong repeater for a long or loaded net
+``sg13g2_tielo``            5      the ties of the 40 spare inputs, eight loads at most
+==========================  =====  =====================================================
+
+The fourteen logic gates give every two-input function with one or two
+cells, and the two inverters a constant 1 where a fix needs one. No tie-high
+cell is placed: a spare input that a fix needs at 1 takes an inverter's
+output.
+
+*Placement.* Groups stand over the whole standard-cell area, so that
+every register of the design lies within 150 um of a group (straight
+line from the register's centre to the centre of the box around the
+group's cells). The west column (1,193 by
+2,007 um) takes a grid of 6 by 11 groups at 198.9 by 182.5 um, each at
+the centre of its grid cell, which leaves any point at most 135 um from a
+group. Each band (1,617 by 284 um) takes two rows of seven groups at
+231 um, a quarter of the band's height from its north and south edges,
+which leaves any point of the band at most 136 um from a group. That is
+66 + 42 = 108 groups. A group is two rows of about 45 um, placed on the
+row and site grid at its grid point, or at the nearest free place, clear
+of the SRAMs with their halos, the streets, the keep-out strips at the
+SRAM pins, the DOUT capture flops and the reset synchronizer. A group
+inside the tracker fence joins the fence. The groups are placed and fixed
+(``FIRM``) at the start of global placement, ahead of the placer, so that
+the design's cells are placed around them, and no later stage moves them.
+Spare cells are named ``spare_gNNN_KIND`` and their tie cells
+``spare_gNNN_tieN``, with ``NNN`` the group's number; the ECO stage, the
+spare list and the spare check go by the prefix ``spare_``.
+
+*Tie-off.* Every input of every spare cell is tied low through the
+group's tie cells; no input floats, and outputs are left open. The spare
+registers have their clock, reset, data, scan data and scan enable low:
+they are held in reset with Q at 0, and draw no clock power. The spare
+clock gate has its clock, enable and test enable low, so its output stays
+low. The spare logic cells, the tie cells and the tie nets are held from
+repair (``dont_touch``); the spare registers are left free, since the clock
+tree builder stops on a held register. The scan stitch leaves every cell
+with the prefix out, so the spare registers sit on no chain; the chains
+keep their length and their ports.
+
+*Cost.* 108 groups of 303.2 um\ :sup:`2` of spare cells and 36.3 um\ :sup:`2`
+of tie cells take 36,644 um\ :sup:`2`, 1.5% of release 1.2's 2.477 mm\ :sup:`2`
+of standard cells, inside the range of 1% to 2.5% that the plan allows.
+Utilization of the core less the SRAMs grows from 64.5% (release 1.2) to
+about 65.5%, under the outline's 66%; the west column, the densest
+region, from 78.8% to about 79.7%. The spare cells draw leakage only; the
+sign-off power figure states it.
+
+*Timing and routing.* A fixed group moves the placement around it: the
+design's cells there shift by up to a group's width, and a net through a
+group's place bends around it. Two rows of 45 um leave room on every side
+of a group, and the 108 groups are spread too thinly to crowd a channel.
+The worst setup path of release 1.2 (from ``hs_tready`` to a register on
+an early leaf) runs at the west edge; placement's worst paths are read
+against release 1.0's floor before routing.
+
+*A metal-only fix.* A patch file names the spare cells that a fix uses
+and the new connections of their pins and of the design's pins: new nets,
+pins moved from a tie net or a design net to another net. It adds,
+removes and moves no cell. The ECO stage reads the routed database, keeps
+every cell and the fill where they are, applies the patch, takes away
+the wires of the touched nets, and routes those nets again
+(incremental global route, then detailed route). It writes a layout of
+its own flow variant, which sign-off then judges against the released
+layout with ``base_layers``, ``pins`` and ``outline`` held. A functional
+fix also changes the RTL; its equivalence is proved against the new
+RTL's synthesis.
+
+*Checks.* The project's spare check reads the final DEF and fails on a
+register farther than 150 um from the centre of every spare group, or on a spare
+input that is not driven by a tie cell of the prefix. A spare list
+(every spare cell with its kind, position and unit region), generated
+from the final DEF, joins the hand-off views.
 
 Grade set-up
 ------------
