@@ -87,12 +87,12 @@ $(FLOW_DIR)/3_power.odb: $(call hash,$(FLOW_DIR)/2_scan_swap.odb flow/power.tcl 
 	$(call RUN_STAGE,power,3_power)
 
 global_place: $(FLOW_DIR)/4_global_place.odb
-$(FLOW_DIR)/4_global_place.odb: $(call hash,$(FLOW_DIR)/3_power.odb flow/global_place.tcl flow/settings/place.mk \
+$(FLOW_DIR)/4_global_place.odb: $(call hash,$(FLOW_DIR)/3_power.odb flow/global_place.tcl flow/spare_cells.tcl flow/settings/place.mk flow/settings/scan.mk \
                                   flow/settings/floorplan.mk $(CONSTRAINTS) $(STAGE_COMMON))
 	$(call RUN_STAGE,global_place,4_global_place)
 
 scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
-$(FLOW_DIR)/5_scan_stitch.odb: $(call hash,$(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl flow/settings/scan.mk \
+$(FLOW_DIR)/5_scan_stitch.odb: $(call hash,$(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl flow/settings/scan.mk flow/settings/place.mk \
                                  flow/settings/floorplan.mk $(CONSTRAINTS) $(STAGE_COMMON))
 	$(call RUN_STAGE,scan_stitch,5_scan_stitch)
 

@@ -121,6 +121,8 @@ if {$held == 0} {
   error "global placement: no cell matches [setting RESET_SYNC_PATTERN]"
 }
 
+source flow/spare_cells.tcl
+
 # The first pass places the cells with the pins left out. Held pins stay where the floorplan fixed
 # them; otherwise the pins are then placed on their edges against real cell positions.
 set options [list -density [setting PLACE_DENSITY] -random_seed [setting PLACE_SEED]]

@@ -58,7 +58,7 @@ foreach pair [setting SCAN_DOMAINS] {
 set scan_cells [setting SCAN_CELLS]
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_cells} {
+  if {[[$inst getMaster] getName] ni $scan_cells || [string match [setting SPARE_PREFIX]* [$inst getName]]} {
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]

@@ -618,10 +618,14 @@ def check_scan(report, design, settings, macros):
                     not sync_first.search(chain[-1]),
                     f"chain {port} at most {max_length} flops in one domain, not ending on a first stage",
                     f"{len(chain)} flops, {', '.join(sorted(str(c) for c in clocks))}, last {chain[-1] if chain else '-'}")
-    flops = [name for name, c in components.items() if c["master"] in scan_cells]
+    spare_prefix = need(settings, "SPARE_PREFIX")
+    flops = [name for name, c in components.items() if c["master"] in scan_cells and not name.startswith(spare_prefix)]
     missing = [name for name in flops if name not in on_chain]
     report.item(not missing, "every scan flop on a chain",
                 f"{len(missing)} off the chains, such as {missing[0]}" if missing else f"{len(flops)} flops")
+    spares = sorted(name for name in on_chain if name.startswith(spare_prefix))
+    report.item(not spares, "no spare flop on a chain",
+                f"{len(spares)} on the chains, such as {spares[0]}" if spares else "")
     if lengths:
         print(f"INFO  {len(lengths)} chains, {min(lengths)} to {max(lengths)} flops")
 

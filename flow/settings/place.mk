@@ -33,3 +33,18 @@ export SRAM_CLOCK_PIN  = A_CLK
 # A net that a cell drives ties it to the bands of all its loads. Of the nets that it only reads,
 # those of up to this many pins tie it too; larger ones are trees that repair rebuilds by location.
 export BAND_NET_FANOUT = 32
+
+# SPARE CELLS
+# One group: master, name and count of each kind. Every input is tied low, eight loads to a tie cell.
+export SPARE_PREFIX = spare_
+export SPARE_GROUP  = sg13g2_sdfrbp_1:sdfrbp:2 sg13g2_slgcp_1:slgcp:1 sg13g2_nand2_1:nand2:2 \
+                      sg13g2_nor2_1:nor2:2 sg13g2_and2_1:and2:1 sg13g2_or2_1:or2:1 sg13g2_a21o_1:a21o:1 \
+                      sg13g2_o21ai_1:o21ai:1 sg13g2_mux2_1:mux2:1 sg13g2_xor2_1:xor2:1 sg13g2_inv_1:inv:2 \
+                      sg13g2_buf_1:buf1:1 sg13g2_buf_4:buf4:1
+export SPARE_TIE_FANOUT = 8
+# Groups over the west column on a grid of columns by rows, and over each band in two rows a quarter of
+# its height from its edges, so that no point of either lies over 136 um from a group's centre.
+export SPARE_COLUMN_GRID = 6 11
+export SPARE_BAND_GROUPS = 7
+# How far a group may move from its grid point to a free place.
+export SPARE_SEARCH = 60
