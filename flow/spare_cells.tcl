@@ -9,6 +9,10 @@ set row_height [[$first_row getSite] getHeight]
 set core_x0 [[$first_row getBBox] xMin]
 
 # GROUP CONTENTS
+set clock_net [[$block findBTerm [setting SPARE_CLOCK_PORT]] getNet]
+if {$clock_net eq "NULL"} {
+  error "spare cells: the port [setting SPARE_CLOCK_PORT] has no net"
+}
 set members {}
 set inputs 0
 foreach entry [setting SPARE_GROUP] {
@@ -18,7 +22,8 @@ foreach entry [setting SPARE_GROUP] {
     error "spare cells: no cell $master_name"
   }
   foreach mterm [$master getMTerms] {
-    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && \
+          [list $kind [$mterm getName]] ni {{slgcp CLK} {slgcp GATE} {sdfrbpq CLK}}} {
       incr inputs $count
     }
   }
@@ -205,6 +210,8 @@ foreach point $points {
   lappend obstacles [list $gx $gy [expr {$gx + $group_width}] [expr {$gy + $group_height}]]
 
   set group [format "%sg%03d" $prefix $number]
+  set enable [odb::dbNet_create $block ${group}_enable]
+  set gated [odb::dbNet_create $block ${group}_clock]
   set nets {}
   for {set t 0} {$t < $ties} {incr t} {
     lappend nets [odb::dbNet_create $block ${group}_tie$t]
@@ -220,19 +227,31 @@ foreach point $points {
       $inst setPlacementStatus FIRM
       set cx [expr {$cx + [$master getWidth]}]
       incr area [expr {[$master getWidth] * [$master getHeight]}]
-      if {[string match tie* $kind]} {
-        [$inst findITerm $tie_port] connect [lindex $nets [string range $kind 3 end]]
-      } else {
-        foreach iterm [$inst getITerms] {
-          set mterm [$iterm getMTerm]
-          if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-            $iterm connect [lindex $nets [expr {$load / $fanout}]]
-            incr load
+      switch -glob -- $kind {
+        tie* {
+          [$inst findITerm $tie_port] connect [lindex $nets [string range $kind 3 end]]
+        }
+        slgcp_0 {
+          [$inst findITerm CLK] connect $clock_net
+          [$inst findITerm GATE] connect $enable
+          [$inst findITerm GCLK] connect $gated
+        }
+        sdfrbpq_* {
+          [$inst findITerm CLK] connect $gated
+          if {$kind eq "sdfrbpq_0"} {
+            [$inst findITerm Q] connect $enable
           }
         }
       }
-      # The tree builder stops on a held register, so spare flops stay free.
-      if {[$master getName] ni [setting SCAN_CELLS]} {
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+          $iterm connect [lindex $nets [expr {$load / $fanout}]]
+          incr load
+        }
+      }
+      # The tree builder stops on a held register or gate, so the spare clock cells stay free.
+      if {![string match sdfrbpq_* $kind] && ![string match slgcp_* $kind]} {
         $inst setDoNotTouch 1
       }
       if {$inside} {
