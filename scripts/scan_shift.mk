@@ -5,6 +5,7 @@ SCAN_NETLIST    ?= $(FLOW_DIR)/final.v
 SCAN_CHAIN_LIST ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_SIM_DIR    ?= $(BUILD)/vsim/scan
 SCAN_SIM_LIMIT  ?= 600
+SCAN_SPARE_PREFIX ?= $(SPARE_PREFIX)
 SCAN_CLOCK_PORTS = $(foreach domain,$(SCAN_DOMAINS),$(firstword $(subst :, ,$(domain))))
 # The tester holds both resets high while it shifts, and test_mode bypasses their synchronizers.
 SCAN_HELD_HIGH  ?= rst_n presetn test_mode $(SCAN_ENABLE_PORT)
@@ -22,7 +23,7 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
 	python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_LIST) \
 	  --top $(DESIGN_NAME) --out $(SCAN_SIM_DIR) --scan-in $(SCAN_IN_PORT) --scan-out $(SCAN_OUT_PORT) \
 	  --clock $(SCAN_CLOCK_PORTS) --high $(SCAN_HELD_HIGH) --scan-cells '$(subst $(space),|,$(SCAN_CELLS))' \
-	  --max-length $(SCAN_MAX_LENGTH)
+	  --max-length $(SCAN_MAX_LENGTH) --spare-prefix $(SCAN_SPARE_PREFIX)
 	start=$$(date +%s); \
 	timeout $(SCAN_SIM_LIMIT) $(SIMULATE) $(SIM_ARGS) $(SIM_MODEL_ARGS) $(SIM_INCLUDE)$(SCAN_SIM_DIR) \
 	  $(SIM_TOP) scan_shift_tb $(SCAN_NETLIST) $(SRAM_MODELS) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) \

@@ -129,7 +129,12 @@ def prepare(args):
             listed[flop] = index
             if flop not in cells:
                 raise ScanError(f"{flop} of chain {index} is not in the netlist")
-    scan_flops = {inst for inst, cell in cells.items() if re.fullmatch(args.scan_cells, cell)}
+    # Spare flops stay off the chains.
+    spares = sorted(flop for flop in listed if flop.startswith(args.spare_prefix))
+    if spares:
+        raise ScanError(f"{len(spares)} spare flops are on a chain, the first {spares[0]}")
+    scan_flops = {inst for inst, cell in cells.items()
+                  if re.fullmatch(args.scan_cells, cell) and not inst.startswith(args.spare_prefix)}
     off_chain = sorted(scan_flops - set(listed))
     if off_chain:
         raise ScanError(f"{len(off_chain)} scan flops are on no chain, the first {off_chain[0]}")
@@ -305,6 +310,7 @@ def main():
     make.add_argument("--high", nargs="*", default=[])
     make.add_argument("--scan-cells", required=True, help="pattern of scan flop cells")
     make.add_argument("--max-length", type=int, required=True)
+    make.add_argument("--spare-prefix", required=True, help="name prefix of spare cells, which no chain holds")
 
     verdict = commands.add_parser("judge")
     verdict.add_argument("--plan", required=True)

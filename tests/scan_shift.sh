@@ -34,6 +34,7 @@ check fail order "flops wrong" SCAN_NETLIST=$cases/scan_good.v SCAN_CHAIN_LIST=$
 check fail length "stitched as 2" SCAN_NETLIST=$cases/scan_good.v SCAN_CHAIN_LIST=$cases/scan_length_chains.txt
 check fail unreadable "cannot read" SCAN_NETLIST=$cases/scan_good.v SCAN_CHAIN_LIST=$cases/scan_unreadable_chains.txt
 check fail too_long "no chain of 2 flops or fewer" "${good[@]}" SCAN_MAX_LENGTH=2
+check fail spare "spare flops are on a chain" "${good[@]}" SCAN_SPARE_PREFIX=u_core.sec
 check fail broken "simulation ended with [1-9]" SCAN_NETLIST=$cases/scan_broken.v SCAN_CHAIN_LIST=$cases/scan_good_chains.txt
 check fail timeout "simulation ended with 124" "${good[@]}" SCAN_SIM_LIMIT=0.01
 check fail missing "No rule to make target" SCAN_NETLIST=$cases/scan_missing.v SCAN_CHAIN_LIST=$cases/scan_good_chains.txt
