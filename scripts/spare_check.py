@@ -362,16 +362,61 @@ def parse_arguments(description):
 
 
 # CONNECTIONS
+# Every spare input is tied, and every output open, except the clock cells of a group: its gate takes
+# the clock on CLK and its enable from a spare flop of the group, and clocks the group's flops from
+# GCLK. Buffers of the flow may stand on those nets.
 def tie_faults(layout, macros, groups, prefix):
     pin_nets = {}
     for net, connections in layout.nets.items():
         for instance, pin in connections:
             pin_nets[(instance, pin)] = net
 
+    def is_gate(macro):
+        return "GATE" in macro.inputs and "GCLK" in macro.outputs
+
+    def is_flop(macro):
+        return "CLK" in macro.inputs and "Q" in macro.outputs and not is_gate(macro)
+
+    def is_buffer(instance):
+        component = layout.components.get(instance)
+        macro = macros.get(component.master) if component else None
+        return (macro is not None and not unescape(instance).startswith(prefix)
+                and len(macro.inputs) == 1 and len(macro.outputs) == 1)
+
+    def source(net, depth=0):
+        drivers = [(instance, pin) for instance, pin in layout.nets.get(net, [])
+                   if instance != "PIN" and instance in layout.components
+                   and macros[layout.components[instance].master].directions.get(pin) == "OUTPUT"]
+        if len(drivers) != 1 or depth > 8:
+            return None
+        instance, pin = drivers[0]
+        if is_buffer(instance):
+            upstream = pin_nets.get((instance, macros[layout.components[instance].master].inputs[0]))
+            return source(upstream, depth + 1) if upstream else None
+        return drivers[0]
+
+    def sinks(net, depth=0):
+        found = []
+        for instance, pin in layout.nets.get(net, []):
+            if instance == "PIN" or instance not in layout.components:
+                found.append((instance, pin))
+                continue
+            macro = macros[layout.components[instance].master]
+            if macro.directions.get(pin) == "OUTPUT":
+                continue
+            if is_buffer(instance) and depth < 8:
+                downstream = pin_nets.get((instance, macro.outputs[0]))
+                found.extend(sinks(downstream, depth + 1) if downstream else [(instance, pin)])
+            else:
+                found.append((instance, pin))
+        return found
+
     floating = []
     badly_driven = []
     open_outputs = []
     for group in groups.values():
+        gates = [cell.name for cell in group.spares if is_gate(macros[cell.master])]
+        flops = [cell.name for cell in group.spares if is_flop(macros[cell.master])]
         for cell in group.spares:
             macro = macros[cell.master]
             name = unescape(cell.name)
@@ -380,6 +425,20 @@ def tie_faults(layout, macros, groups, prefix):
                 if net is None:
                     floating.append(f"{name}/{pin}")
                     continue
+                if is_gate(macro) and pin == "CLK":
+                    drivers = net_drivers(layout, macros, net)
+                    if len(drivers) != 1 or drivers[0][1] or unescape(drivers[0][0]).startswith(prefix):
+                        badly_driven.append(f"{name}/CLK on {unescape(net)}, which is no clock of the design")
+                    continue
+                driver = source(net)
+                if is_gate(macro) and pin == "GATE":
+                    if driver is None or driver[0] not in flops or driver[1] != "Q":
+                        badly_driven.append(f"{name}/GATE on {unescape(net)}, not from a spare flop of its group")
+                    continue
+                if is_flop(macro) and pin == "CLK":
+                    if driver is None or driver[0] not in gates or driver[1] != "GCLK":
+                        badly_driven.append(f"{name}/CLK on {unescape(net)}, not from the gate of its group")
+                    continue
                 drivers = net_drivers(layout, macros, net)
                 tied = len(drivers) == 1 and drivers[0][1] and unescape(drivers[0][0]).startswith(prefix)
                 if not tied:
@@ -387,8 +446,16 @@ def tie_faults(layout, macros, groups, prefix):
                     badly_driven.append(f"{name}/{pin} on {unescape(net)} driven by {shown}")
             for pin in macro.outputs:
                 net = pin_nets.get((cell.name, pin))
-                if net is not None:
-                    open_outputs.append(f"{name}/{pin} on {unescape(net)}")
+                if net is None:
+                    continue
+                loads = sinks(net)
+                if is_gate(macro) and pin == "GCLK" and loads and all(load in [(flop, "CLK") for flop in flops]
+                                                                      for load in loads):
+                    continue
+                if is_flop(macro) and pin == "Q" and loads and all(load in [(gate, "GATE") for gate in gates]
+                                                                   for load in loads):
+                    continue
+                open_outputs.append(f"{name}/{pin} on {unescape(net)}")
     return floating, badly_driven, open_outputs
 
 

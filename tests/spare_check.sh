@@ -14,14 +14,14 @@ python3 - "$scratch" <<'EOF'
 import sys
 
 scratch = sys.argv[1]
-widths = {"sdfrbp_1": 18.24, "slgcp_1": 8.16, "nand2_1": 1.92, "nor2_1": 1.92, "and2_1": 2.4, "or2_1": 2.4,
+widths = {"sdfrbpq_1": 16.80, "slgcp_1": 8.16, "nand2_1": 1.92, "nor2_1": 1.92, "and2_1": 2.4, "or2_1": 2.4,
           "a21o_1": 3.36, "o21ai_1": 2.4, "mux2_1": 4.8, "xor2_1": 3.84, "inv_1": 1.44, "buf_1": 1.92,
           "buf_4": 3.84, "tielo": 1.92}
-inputs = {"sdfrbp_1": "D SCD SCE RESET_B CLK", "slgcp_1": "GATE SCE CLK", "nand2_1": "A B", "nor2_1": "A B",
+inputs = {"sdfrbpq_1": "D SCD SCE RESET_B", "slgcp_1": "SCE", "nand2_1": "A B", "nor2_1": "A B",
           "and2_1": "A B", "or2_1": "A B", "a21o_1": "A1 A2 B1", "o21ai_1": "A1 A2 B1", "mux2_1": "A0 A1 S",
           "xor2_1": "A B", "inv_1": "A", "buf_1": "A", "buf_4": "A"}
 rows = [
-    [("sdfrbp0", "sdfrbp_1"), ("sdfrbp1", "sdfrbp_1"), ("slgcp0", "slgcp_1"), ("nand2_0", "nand2_1"),
+    [("sdfrbp0", "sdfrbpq_1"), ("sdfrbp1", "sdfrbpq_1"), ("slgcp0", "slgcp_1"), ("nand2_0", "nand2_1"),
      ("nand2_1", "nand2_1"), ("nor2_0", "nor2_1"), ("nor2_1", "nor2_1"), ("and2_0", "and2_1")],
     [("or2_0", "or2_1"), ("a21o_0", "a21o_1"), ("o21ai_0", "o21ai_1"), ("mux2_0", "mux2_1"), ("xor2_0", "xor2_1"),
      ("inv_0", "inv_1"), ("inv_1", "inv_1"), ("buf1_0", "buf_1"), ("buf4_0", "buf_4"), ("tie0", "tielo"),
@@ -51,14 +51,25 @@ for group, (x0, y0) in groups.items():
     for tie in range(5):
         loads = " ".join(f"( {name} {pin} )" for name, pin in spare_inputs[8 * tie:8 * tie + 8])
         nets.append(f"    - spare_g{group}_low{tie} ( spare_g{group}_tie{tie} L_LO ) {loads} + USE SIGNAL ;")
+    # The group's gate on the clock, its enable from the first spare flop, its output to both flops,
+    # through a buffer of the flow in g002.
+    flops = f"( spare_g{group}_sdfrbp0 CLK ) ( spare_g{group}_sdfrbp1 CLK )"
+    nets.append(f"    - spare_g{group}_enable ( spare_g{group}_sdfrbp0 Q ) ( spare_g{group}_slgcp0 GATE ) + USE SIGNAL ;")
+    if group == "002":
+        nets.append(f"    - spare_g{group}_clock ( spare_g{group}_slgcp0 GCLK ) ( _102_ A ) + USE SIGNAL ;")
+        nets.append(f"    - spare_g{group}_leaf ( _102_ X ) {flops} + USE SIGNAL ;")
+    else:
+        nets.append(f"    - spare_g{group}_clock ( spare_g{group}_slgcp0 GCLK ) {flops} + USE SIGNAL ;")
 for name, x, y in registers:
     components.append(f"    - {name} sg13g2_sdfrbpq_1 + PLACED ( {x} {y} ) N ;")
 components += ["    - _100_ sg13g2_nand2_1 + PLACED ( 460800 850500 ) N ;",
                "    - _101_ sg13g2_buf_1 + PLACED ( 470400 850500 ) N ;",
+               "    - _102_ sg13g2_buf_2 + PLACED ( 1620480 990360 ) N ;",
                "    - FILLER_0_0 sg13g2_fill_8 + SOURCE DIST + PLACED ( 35040 34020 ) N ;"]
 clocked = " ".join(f"( {name} CLK )" for name, _, _ in registers[:4])
 nets += [
-    f"    - clk ( PIN clk ) {clocked}\n      ( {registers[4][0]} CLK ) + USE CLOCK ;",
+    f"    - clk ( PIN clk ) {clocked}\n      ( {registers[4][0]} CLK ) ( spare_g000_slgcp0 CLK ) ( spare_g001_slgcp0 CLK )"
+    " ( spare_g002_slgcp0 CLK ) + USE CLOCK ;",
     f"    - _001_ ( {registers[0][0]} Q ) ( _100_ A ) + USE SIGNAL\n"
     "      + ROUTED Metal2 ( 396960 836460 ) ( * 851580 )\n"
     "      NEW Metal1 ( 396960 851580 ) Via1_XY ;",
@@ -90,15 +101,21 @@ good=$scratch/good.def
 move_register() {
     sed 's/^\(    - u_intake.descriptor\\\[9\\\]\$_DFFE_PP_ .*\) ( [0-9]* [0-9]* ) N ;/\1 ( '"$1"' 1891890 ) N ;/' $good
 }
-move_register 204480 > "$scratch/near.def"
-move_register 214080 > "$scratch/far.def"
+move_register 203040 > "$scratch/near.def"
+move_register 212640 > "$scratch/far.def"
 sed 's/ ( spare_g001_nand2_0 A )//' $good > "$scratch/floating.def"
 sed -e 's/ ( spare_g001_nand2_0 B )//' \
     -e 's/^\(    - _001_ .*\) + USE SIGNAL$/\1 ( spare_g001_nand2_0 B ) + USE SIGNAL/' $good > "$scratch/design_driver.def"
 sed 's/^\(    - _002_ .*\) + USE SIGNAL$/\1 ( spare_g002_inv_0 Y ) + USE SIGNAL/' $good > "$scratch/output.def"
 sed '/^NETS/,/^END NETS/d' $good > "$scratch/no_nets.def"
+# The first spare flop of g001 clocked from a tie net, as the spare flops once were, and the gate of g002
+# enabled from a tie net.
+sed -e 's/ ( spare_g001_sdfrbp0 CLK )//' -e 's/^\(    - spare_g001_low4 .*\) + USE SIGNAL ;/\1 ( spare_g001_sdfrbp0 CLK ) + USE SIGNAL ;/' \
+    $good > "$scratch/clock_tied.def"
+sed -e 's/ ( spare_g002_slgcp0 GATE )//' -e 's/^\(    - spare_g002_low4 .*\) + USE SIGNAL ;/\1 ( spare_g002_slgcp0 GATE ) + USE SIGNAL ;/' \
+    $good > "$scratch/gate_tied.def"
 sed 's/^\(    - _100_ sg13g2_nand2_1\) + PLACED/\1 PLACED/' $good > "$scratch/unparsed.def"
-for edited in near far floating design_driver output no_nets unparsed; do
+for edited in near far floating design_driver output no_nets clock_tied gate_tied unparsed; do
     if cmp -s $good "$scratch/$edited.def"; then
         echo "FAIL $edited: the edit changed nothing"
         failures=$((failures + 1))
@@ -124,7 +141,7 @@ check=(python3 scripts/spare_check.py --lef $lef --registers 'sg13g2_*df*' --dis
 
 # SPARE CHECK
 expect good 0 "spare check: PASS: 31 registers, 3 groups, 51 spare cells" "${check[@]}" $good
-expect good_area 0 "sg13g2_sdfrbp_1 6, sg13g2_slgcp_1 3, sg13g2_xor2_1 3) of 909.0 um2" "${check[@]}" $good
+expect good_area 0 "sg13g2_sdfrbpq_1 6, sg13g2_slgcp_1 3, sg13g2_xor2_1 3) of 876.4 um2" "${check[@]}" $good
 expect near 0 "worst register distance 145.2 um (u_intake.descriptor[9]\$_DFFE_PP_)" "${check[@]}" "$scratch/near.def"
 expect far 1 "FAIL: registers farther than 150 um from every spare group: 1 (u_intake.descriptor[9]\$_DFFE_PP_ 154.8 um)" \
     "${check[@]}" "$scratch/far.def"
@@ -135,6 +152,10 @@ expect design_driver 1 \
     "${check[@]}" "$scratch/design_driver.def"
 expect output 1 "FAIL: spare outputs on a net: 1 (spare_g002_inv_0/Y on _002_)" "${check[@]}" "$scratch/output.def"
 expect no_nets 1 "no_nets.def has no NETS section" "${check[@]}" "$scratch/no_nets.def"
+expect clock_tied 1 "spare_g001_sdfrbp0/CLK on spare_g001_low4, not from the gate of its group" \
+    "${check[@]}" "$scratch/clock_tied.def"
+expect gate_tied 1 "spare_g002_slgcp0/GATE on spare_g002_low4, not from a spare flop of its group" \
+    "${check[@]}" "$scratch/gate_tied.def"
 expect no_spares 1 "FAIL: no spare cell with the prefix spare_" "${check[@]}" "$scratch/no_spares.def"
 expect unparsed 1 "unparsed.def:108 cannot read the options of _100_" "${check[@]}" "$scratch/unparsed.def"
 expect missing 1 "no_such.def is missing" "${check[@]}" "$scratch/no_such.def"
@@ -150,7 +171,7 @@ expect list 0 "spare list: 51 spare cells in 3 groups" \
 cat > "$scratch/expected_rows.csv" <<EOF
 # Generated by scripts/spare_list.py from $good
 instance,master,group,x_um,y_um,orientation,region,unit
-spare_g000_sdfrbp0,sg13g2_sdfrbp_1,g000,409.440,795.690,N,tracker fence,u_tracker
+spare_g000_sdfrbp0,sg13g2_sdfrbpq_1,g000,408.720,795.690,N,tracker fence,u_tracker
 spare_g001_xor2_0,sg13g2_xor2_1,g001,55.200,1895.670,FS,column,u_intake
 spare_g002_buf4_0,sg13g2_buf_4,g002,1623.840,988.470,FS,B2,u_assembly
 EOF
