@@ -1277,9 +1277,9 @@ of them in the APB domain.
 From release 1.3 on, the chains keep the scan port pairs of release 1.2
 whatever the placement: the APB chain is on ``scan_in[13]`` and
 ``scan_out[13]``, and the 31 core chains take the other pairs, west to
-east by the centre of their strips, in the order of their pins along the
-south edge (0, 10 to 12, 14 to 19, 1, 20 to 29, 2, 30, 31, 3 to 9). The
-stitch still orders the flops within each chain by placement. Every pin
+east by the centre of their strips, in the order of their ``scan_in``
+pins along the south edge (0, 10 to 12, 14 to 19, 1, 20 to 29, 2, 30, 31,
+3 to 9). The stitch still orders the flops within each chain by placement. Every pin
 keeps the edge, layer, shape and position of release 1.2, read from an
 excerpt of release 1.2's final DEF.
 
@@ -1300,7 +1300,7 @@ a fix is then a patch to the metal and via layers only. For that, the
 standard-cell area carries groups of spare cells, tied off, and a stage
 of the flow connects them by a patch on the routed database.
 
-*Contents of a group.* Each group holds seventeen spare cells and their
+*Contents of a group.* Each group holds eighteen spare cells and their
 tie cells. The kinds are those that the small fixes of this design
 need: an enable term on a register or clock gate, a mux select, one
 bit of a compare, a register with its own gate.
@@ -1308,11 +1308,11 @@ bit of a compare, a register with its own gate.
 ==========================  =====  =====================================================
 cell                        count  what a fix uses it for
 ==========================  =====  =====================================================
-``sg13g2_sdfrbp_1``         2      a register with reset and scan pins, of the same kind
-                                   as every register of the design: a delayed flag, a
-                                   state bit, a pipeline stage
+``sg13g2_sdfrbpq_1``        2      a register with reset and scan pins, the cell of
+                                   nearly every register of the design: a delayed flag,
+                                   a state bit, a pipeline stage
 ``sg13g2_slgcp_1``          1      a clock gate with test enable, like the design's own,
-                                   for a spare register or a new group of registers
+                                   which clocks the two spare registers
 ``sg13g2_nand2_1``          2      inverting AND: an enable term, a qualifier
 ``sg13g2_nor2_1``           2      inverting OR: a kill term, an either-of condition
 ``sg13g2_and2_1``           1      an enable term without a change of polarity
@@ -1321,56 +1321,65 @@ cell                        count  what a fix uses it for
 ``sg13g2_o21ai_1``          1      OR-AND (inverting): a condition held off by a third
 ``sg13g2_mux2_1``           1      a 2:1 mux: a select added in a data or next-state path
 ``sg13g2_xor2_1``           1      one bit of a compare, or a polarity fix
-``sg13g2_inv_1``            2      a polarity fix; as a pair, a delay or a function-neutral
+``sg13g2_inv_1``            2      a polarity fix; as a pair, a function-neutral
                                    repeater; from a tie net, a constant 1
-``sg13g2_buf_1``            1      a weak repeater or a hold delay
+``sg13g2_buf_1``            1      a weak repeater
 ``sg13g2_buf_4``            1      a strong repeater for a long or loaded net
-``sg13g2_tielo``            5      the ties of the 40 spare inputs, eight loads at most
+``sg13g2_dlygate4sd3_1``    1      a hold delay, for a fix whose new path is short
+``sg13g2_tielo``            5      the ties of the 37 tied spare inputs, eight loads at most
 ==========================  =====  =====================================================
 
-The fourteen logic gates give every two-input function with one or two
-cells, and the two inverters a constant 1 where a fix needs one. No tie-high
+The fifteen logic cells give every two-input function with one or two
+cells, and the inverters a constant 1 where a fix needs one. No tie-high
 cell is placed: a spare input that a fix needs at 1 takes an inverter's
 output.
 
 *Placement.* Groups stand over the whole standard-cell area, so that
 every register of the design lies within 150 um of a group (straight
 line from the register's centre to the centre of the box around the
-group's cells). The west column (1,193 by
-2,007 um) takes a grid of 6 by 11 groups at 198.9 by 182.5 um, each at
-the centre of its grid cell, which leaves any point at most 135 um from a
-group. Each band (1,617 by 284 um) takes two rows of seven groups at
-231 um, a quarter of the band's height from its north and south edges,
-which leaves any point of the band at most 136 um from a group. That is
-66 + 42 = 108 groups. A group is two rows of about 45 um, placed on the
-row and site grid at its grid point, or at the nearest free place, clear
-of the SRAMs with their halos, the streets, the keep-out strips at the
-SRAM pins, the DOUT capture flops and the reset synchronizer. A group
-inside the tracker fence joins the fence. The groups are placed and fixed
-(``FIRM``) at the start of global placement, ahead of the placer, so that
-the design's cells are placed around them, and no later stage moves them.
-Spare cells are named ``spare_gNNN_KIND`` and their tie cells
-``spare_gNNN_tieN``, with ``NNN`` the group's number; the ECO stage, the
-spare list and the spare check go by the prefix ``spare_``.
+group's cells). The west column (1,193 by 2,007 um) takes a grid of 6 by
+11 groups at 198.9 by 182.5 um, each at the centre of its grid cell,
+which leaves any point at most 135 um from a group. Each band (1,617 by
+284 um) takes two rows of seven groups at 231 um, a quarter of the band's
+height from its north and south edges, which leaves any point of the band
+at most 136 um from a group. That is 66 + 42 = 108 groups. A group is two
+rows of about 45 um, placed on the row and site grid at its grid point,
+or at the nearest free place, clear of the SRAMs with their halos, the
+streets, the keep-out strips at the SRAM pins, the DOUT capture flops and
+the reset synchronizer. A group inside the tracker fence joins the fence.
+The groups are placed and fixed (``FIRM``) at the start of global
+placement, ahead of the placer, so that the design's cells are placed
+around them, and no later stage moves them. Spare cells are named
+``spare_gNNN_KIND`` and their tie cells ``spare_gNNN_tieN``, with ``NNN``
+the group's number; the ECO stage, the spare list and the spare check go
+by the prefix ``spare_``.
 
-*Tie-off.* Every input of every spare cell is tied low through the
-group's tie cells; no input floats, and outputs are left open. The spare
-registers have their clock, reset, data, scan data and scan enable low:
-they are held in reset with Q at 0, and draw no clock power. The spare
-clock gate has its clock, enable and test enable low, so its output stays
-low. The spare logic cells, the tie cells and the tie nets are held from
-repair (``dont_touch``); the spare registers are left free, since the clock
-tree builder stops on a held register. The scan stitch leaves every cell
-with the prefix out, so the spare registers sit on no chain; the chains
-keep their length and their ports.
+*Tie-off and clock.* A register whose clock is tied has no clock, and
+the timer lists it as unclocked, which the constraint check and sign-off
+do not allow. The group's clock gate therefore takes the core clock on
+its clock pin, and its enable from the first spare register, which is
+held in reset (reset, data, scan data and scan enable tied low), so the
+enable is 0. Both spare registers are clocked from the gate, whose output
+stays low. The registers are timed like any other and switch no clock;
+the gate's clock pin is a sink of the clock tree (108 sinks) and draws
+clock power, which the sign-off power figure holds. Every other spare
+input, the gate's test enable among them, is tied low through the
+group's tie cells; no input floats, and the outputs of the logic cells
+are open. The spare logic cells, the tie cells and the tie nets are held
+from repair (``dont_touch``); the spare registers and the gate are left
+free, since the clock tree builder stops on a held register. The scan
+stitch and the scan shift simulation leave every cell with the prefix
+out, so the spare registers sit on no chain; the chains keep their
+length and their ports. The spare registers are in the core clock
+domain; a fix in the APB domain uses logic cells only.
 
-*Cost.* 108 groups of 303.2 um\ :sup:`2` of spare cells and 36.3 um\ :sup:`2`
-of tie cells take 36,644 um\ :sup:`2`, 1.5% of release 1.2's 2.477 mm\ :sup:`2`
-of standard cells, inside the range of 1% to 2.5% that the plan allows.
-Utilization of the core less the SRAMs grows from 64.5% (release 1.2) to
-about 65.5%, under the outline's 66%; the west column, the densest
-region, from 78.8% to about 79.7%. The spare cells draw leakage only; the
-sign-off power figure states it.
+*Cost.* 108 groups of 308.4 um\ :sup:`2` of spare cells and 36.3 um\ :sup:`2`
+of tie cells take 37,231 um\ :sup:`2`, 1.5% of release 1.2's
+2.477 mm\ :sup:`2` of standard cells. The spare area is held between 1%
+and 2.5% of the standard-cell area, the upper end so that utilization of
+the core less the SRAMs stays under the outline's 66%. It grows from
+64.5% (release 1.2) to about 65.5%, and in the west column, the densest
+region, from 78.8% to about 79.7%. The spare logic draws leakage only.
 
 *Timing and routing.* A fixed group moves the placement around it: the
 design's cells there shift by up to a group's width, and a net through a
@@ -1383,20 +1392,34 @@ against release 1.0's floor before routing.
 *A metal-only fix.* A patch file names the spare cells that a fix uses
 and the new connections of their pins and of the design's pins: new nets,
 pins moved from a tie net or a design net to another net. It adds,
-removes and moves no cell. The ECO stage reads the routed database, keeps
-every cell and the fill where they are, applies the patch, takes away
-the wires of the touched nets, and routes those nets again
-(incremental global route, then detailed route). It writes a layout of
-its own flow variant, which sign-off then judges against the released
-layout with ``base_layers``, ``pins`` and ``outline`` held. A functional
-fix also changes the RTL; its equivalence is proved against the new
-RTL's synthesis.
+removes and moves no cell, and moves no output of a design cell. The ECO
+stage reads the routed database, keeps every cell and the fill where
+they are, applies the patch, takes away the wires of the touched nets,
+and routes those nets again (incremental global route, then detailed
+route). It writes a layout of its own flow variant, which sign-off then
+judges against the released layout with ``base_layers``, ``pins`` and
+``outline`` held. Rules for a patch:
+
+- A spare register is clocked only from its own group's gate, which is
+  already on the tree. A patch that uses the registers first gives the
+  gate its enable. The ECO stage refuses any change to a clock net of the
+  design, so the tree and its balance stay as built.
+- No diode or cell can be added, so the ECO stage fails on any router or
+  antenna violation that it leaves. Such a fix takes a nearer group, or
+  routes the net with a higher bottom layer.
+- A functional fix also changes the RTL. Its sign-off then compares the
+  patched layout with the new RTL and its synthesis, in a configuration
+  of its own; the released RTL is not changed for it. A function-neutral
+  patch (buffers, inverter pairs) is compared with the released RTL.
 
 *Checks.* The project's spare check reads the final DEF and fails on a
-register farther than 150 um from the centre of every spare group, or on a spare
-input that is not driven by a tie cell of the prefix. A spare list
-(every spare cell with its kind, position and unit region), generated
-from the final DEF, joins the hand-off views.
+register farther than 150 um from the centre of every spare group, on a
+spare input that is not driven by a tie cell of the prefix (other than
+the gate's clock and enable and the spare registers' clocks, which it
+traces to the design's clock, the first spare register and the group's
+gate), or on a spare output that drives anything else. A spare list
+(every spare cell with its kind, position, region and nearest unit),
+generated from the final DEF, joins the hand-off views.
 
 Grade set-up
 ------------
