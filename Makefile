@@ -173,6 +173,8 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) eco
 	$(MAKE) check-route
+	$(MAKE) check-spares SPARE_CHECK_DEF=$(ROUTE_CHECK_DEF)
+	signoff run signoff/rrd.toml --only frozen -D final=$(ROUTE_CHECK_DEF) --out $(CI_DIR)/frozen
 	$(MAKE) equiv-listed
 
 # A routed proof that does not end (the checker's exit code 2 in its report) fails the run unless
@@ -203,6 +205,7 @@ signoff:
 	status=0; \
 	signoff run signoff/rrd.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) trunk-audit TRUNK_AUDIT_DEF=$(FLOW_DIR)/final.def || status=1; \
+	$(MAKE) check-spares || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xsim || status=1; \
 	exit $$status
@@ -246,6 +249,9 @@ include scripts/xsim.mk
 
 # DIRECTED BENCH OF THE TRACKER'S QUEUE LINKS
 include scripts/tracker_links.mk
+
+# SPARE CELLS
+include scripts/spares.mk
 
 # HAND-OFF VIEWS
 include flow/views.mk
