@@ -58,6 +58,7 @@ views: $(VIEWS_DB) $(VIEWS_DEF) $(VIEWS_GDS) $(VIEWS_SCAN_CHAINS) $(GRADE_DIR)/g
 	cat $(VIEWS_DIR)/$(DESIGN_NAME).insertion.txt
 	$(call VIEW_STEP,scan,scan)
 	$(MAKE) pin-order
+	$(MAKE) spare-list
 	$(MAKE) views-check
 
 views-check:

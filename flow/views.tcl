@@ -351,6 +351,26 @@ switch $step {
       puts $out [format "%-5s %-12s %-13s %-9s %-5s %s" {*}$chain]
     }
     puts $out ""
+    puts $out "# PORT PAIRS"
+    puts $out "Fixed from release 1.2 on, whatever the placement; each domain's chains take its pairs west to east."
+    foreach entry [setting SCAN_CHAIN_PORTS] {
+      lassign [split $entry :] clock pairs
+      puts $out [format "%-9s %s" $clock [string map {, " "} $pairs]]
+    }
+    puts $out ""
+    puts $out "# SPARE FLOPS"
+    set spares 0
+    foreach inst [$block getInsts] {
+      if {[string match [setting SPARE_PREFIX]* [$inst getName]] && [[$inst getMaster] getName] in $scan_cells} {
+        set scd [[$inst findITerm SCD] getNet]
+        if {$scd eq "NULL" || ![string match [setting SPARE_PREFIX]* [$scd getName]]} {
+          error "views: the spare flop [$inst getName] has its scan input on [expr {$scd eq "NULL" ? "no net" : [$scd getName]}]"
+        }
+        incr spares
+      }
+    }
+    puts $out "$spares spare flops ([setting SPARE_PREFIX]*) are on no chain: scan enable, scan input, data, clock and reset are tied low."
+    puts $out ""
     puts $out "# FLOPS FROM SCAN_IN TO SCAN_OUT"
     foreach chain $chains {
       puts $out [join [dict get $order [lindex $chain 0]] "\n"]
@@ -367,7 +387,8 @@ switch $step {
     # below the flat block's.
     set corner [setting VIEWS_CORNER]
     set failures {}
-    set files [list $views_dir/$design.v $views_dir/$design.lef $views_dir/$design.scan_chains.txt]
+    set files [list $views_dir/$design.v $views_dir/$design.lef $views_dir/$design.scan_chains.txt \
+      $views_dir/$design.spares.csv]
     foreach mode [setting VIEWS_MODES] {
       lappend files $views_dir/$design.$mode.sdc
     }
