@@ -99,8 +99,11 @@ proc copy_gate {gate taps group_size} {
     }
     set x [expr {$sum_x / [llength $group]}]
     set y [expr {$sum_y / [llength $group]}]
+    # A fixed gate, a spare one, stays where it is.
     if {$index == 0} {
-      $gate setLocation $x $y
+      if {[$gate getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        $gate setLocation $x $y
+      }
       incr index
       continue
     }

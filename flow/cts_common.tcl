@@ -291,7 +291,8 @@ proc hold_clock_trees {ports value} {
       set net [$block findNet $name]
       $net setDoNotTouch $value
       set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [is_tree_cell [$driver getInst]]} {
+      if {$driver ne "NULL" && [is_tree_cell [$driver getInst]] && \
+            ![string match [setting SPARE_PREFIX]* [[$driver getInst] getName]]} {
         set inst [$driver getInst]
         $inst setDoNotTouch $value
         $inst setPlacementStatus [expr {$value ? "FIRM" : "PLACED"}]
