@@ -189,7 +189,14 @@ proc buffer_gates {gates} {
   return $nets
 }
 set entry_nets [buffer_gates $entry_gates]
-set gated_nets [buffer_gates $gates]
+# A spare gate clocks its two spare flops beside it directly, and gets neither buffer nor tree.
+set buffered_gates {}
+foreach gate $gates {
+  if {![string match [setting SPARE_PREFIX]* [$gate getName]]} {
+    lappend buffered_gates $gate
+  }
+}
+set gated_nets [buffer_gates $buffered_gates]
 
 # Each register and gate goes to its nearest tap.
 foreach iterm [concat $registers [lmap gate $gates { $gate findITerm CLK }]] {
