@@ -252,6 +252,7 @@ include scripts/tracker_links.mk
 
 # SPARE CELLS
 include scripts/spares.mk
+include flow/spare_eco.mk
 
 # HAND-OFF VIEWS
 include flow/views.mk
