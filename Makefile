@@ -174,6 +174,7 @@ ci:
 	$(MAKE) eco
 	$(MAKE) check-route
 	$(MAKE) check-spares SPARE_CHECK_DEF=$(ROUTE_CHECK_DEF)
+	$(MAKE) test-spare-eco
 	signoff run signoff/rrd.toml --only frozen -D final=$(ROUTE_CHECK_DEF) --out $(CI_DIR)/frozen
 	$(MAKE) equiv-listed
 

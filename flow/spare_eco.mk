@@ -17,7 +17,7 @@ export TRIAL_SETUP_SLACK ?= 1.0
 export TRIAL_HOLD_SLACK  ?= 0.1
 export TRIAL_PATCH       ?= flow/patches/trial.patch
 
-.PHONY: spare-eco spare-eco-signoff trial-patch
+.PHONY: spare-eco spare-eco-signoff trial-patch test-spare-eco
 
 trial-patch: $(FLOW_DIR)/10_eco.odb
 	mkdir -p $(dir $(TRIAL_PATCH))
@@ -41,3 +41,7 @@ spare-eco-signoff: $(SPARE_ECO_DIR)/final.gds
 	signoff run signoff/rrd_eco.toml -D flow=$(FLOW_DIR) -D variant=$(SPARE_ECO_VARIANT) \
 	  --only $(SPARE_ECO_CHECKS) --out $(SPARE_ECO_SIGNOFF)
 	$(MAKE) trunk-audit TRUNK_AUDIT_DEF=$(SPARE_ECO_DIR)/final.def
+
+# Bad patches on the routed database of the build, each of which must stop the stage.
+test-spare-eco: $(FLOW_DIR)/10_eco.odb
+	FLOW_DIR=$(FLOW_DIR) bash tests/routed/spare_eco.sh
