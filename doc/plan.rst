@@ -1350,8 +1350,9 @@ the reset synchronizer. A group inside the tracker fence joins the fence.
 The groups are placed and fixed (``FIRM``) at the start of global
 placement, ahead of the placer, so that the design's cells are placed
 around them, and no later stage moves them. Spare cells are named
-``spare_gNNN_KIND`` and their tie cells ``spare_gNNN_tieN``, with ``NNN``
-the group's number; the ECO stage, the spare list and the spare check go
+``spare_gNNN_KIND``, their tie cells ``spare_gNNN_tieN`` and the tie nets
+``spare_gNNN_lowN`` (a net may not share a cell's name in the netlist),
+with ``NNN`` the group's number; the ECO stage, the spare list and the spare check go
 by the prefix ``spare_``.
 
 *Tie-off and clock.* A register whose clock is tied has no clock, and

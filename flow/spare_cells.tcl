@@ -214,7 +214,7 @@ foreach point $points {
   set gated [odb::dbNet_create $block ${group}_clock]
   set nets {}
   for {set t 0} {$t < $ties} {incr t} {
-    lappend nets [odb::dbNet_create $block ${group}_tie$t]
+    lappend nets [odb::dbNet_create $block ${group}_low$t]
   }
   set load 0
   foreach row {0 1} {

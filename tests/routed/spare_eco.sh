@@ -26,8 +26,8 @@ check() {
 : "${FLOW_DIR:=build/flow}"
 export FLOW_DIR
 check design_output "is an output of a design cell" \
-  'connect u_core_reset_sync.second_stage$_DFF_PN0_ Q spare_g000_tie0'
-check clock_net "is a clock net of the design" 'connect spare_g000_slgcp_0 CLK spare_g000_tie0'
+  'connect u_core_reset_sync.second_stage$_DFF_PN0_ Q spare_g000_low0'
+check clock_net "is a clock net of the design" 'connect spare_g000_slgcp_0 CLK spare_g000_low0'
 check unknown_net "no net no_such_net" 'connect spare_g000_buf1_0 A no_such_net'
 check no_move "moves no pin" 'net spare_g000_unused'
 exit $failed
