@@ -18,7 +18,11 @@ placement or routing on it. Rows V1 to V4 are findings of a review of
 release 1.0 and 1.1, each run on the released design. Rows P1 to P8 come
 from a review of the power plan (plan, *Power*) against function, timing
 and routing, on the upper gates' RTL and the clock tree stage's copy rule
-as written, before any layout run of them.
+as written, before any layout run of them. Rows E1 to E10 come from a
+review of the plan's *Spare cells and ECOs* section against function,
+scan, timing, routing and power, read beside the first placement run of
+the spare cells (p-1). Rows N1 to N3 are findings of a review of release
+1.2.
 
 .. list-table::
    :header-rows: 1
@@ -519,3 +523,124 @@ as written, before any layout run of them.
      - None.
      - run p-1, sign-off power: 84.4 mW (clock 17.8 mW, sequential
        31.3 mW), 18.6 mW below rel-1
+   * - E1
+     - A spare flop with its clock tied low is an unclocked register:
+       run p-1's placement listed 216 unclocked register pins in
+       ``check_setup``, which the constraint check of CI and sign-off's
+       ``constrained`` check refuse. Case analysis on the pin, or a tied
+       gate in front of the flops, leaves them unclocked.
+     - high
+     - The group's clock gate takes the core clock, its enable comes from
+       the first spare flop held in reset, and it clocks both spare
+       flops (plan, *Spare cells and ECOs*). The flops are timed and
+       switch no clock; the 102 gate clock pins cost clock power.
+     - run p-2: ``check_setup`` clean and the constraint check passes;
+       sign-off ``constrained`` and power of the release run;
+       ``tests/spare_check.sh`` fails a spare flop clocked from a tie net
+   * - E2
+     - The scan shift simulation counts every cell of a scan flop master
+       as a scan flop that some chain must hold, so the 216 spare flops
+       stop ``make scan-sim``.
+     - high
+     - The simulation leaves cells with the spare prefix out, and fails
+       if one is on a chain.
+     - ``tests/scan_shift.sh`` (a chain list that names a flop with the
+       prefix fails); SCAN SHIFT PASS of the release run
+   * - E3
+     - The plan's spare flop, ``sg13g2_sdfrbp_1``, is not the design's
+       register (23,116 ``sg13g2_sdfrbpq_1`` and 96 of its second
+       size in release 1.2), and costs 10.9 um\ :sup:`2` a group more.
+     - low
+     - The spare flops are ``sg13g2_sdfrbpq_1``.
+     - the spare list of the release views
+   * - E4
+     - A functional fix judged by the released configuration compares
+       the patched layout with the unpatched RTL and synthesis, so
+       ``equiv`` and ``rtl`` fail.
+     - medium
+     - The plan states that a functional fix is judged against its own
+       RTL and synthesis in a configuration of its own; the trial patch
+       is function-neutral and is judged against the released RTL.
+     - the trial patch's sign-off (``equiv`` and ``rtl``); no functional
+       fix has been run
+   * - E5
+     - A rerouted net can break the antenna rule, and a diode is a new
+       cell, which a metal-only change cannot add.
+     - medium
+     - The ECO stage fails on any router or antenna violation that it
+       leaves; the plan names a nearer group or a higher bottom layer as
+       the way out.
+     - the trial patch's ECO stage and sign-off ``antenna``
+   * - E6
+     - A fix that hangs a spare flop on a clock leaf of the design can
+       break the fanout limit (994 of release 1.2's 4,605 clock nets to
+       register pins carry eight loads) or reroute a trunk net, which
+       the ECO stage does not give its trunk rules again.
+     - medium
+     - A spare flop is clocked only from its own group's gate, and the
+       ECO stage refuses any change to a clock net of the design.
+     - the ECO stage's patch reader (a clock net of the design is
+       refused); the trunk audit of the trial patch's layout
+   * - E7
+     - How sign-off's ``structure``, ``equiv`` and ``rtl`` and the
+       routed equivalence proof of CI treat 324 spare registers and gates
+       without an RTL partner and 1,836 spare cells with open outputs was
+       never run.
+     - medium
+     - None before a run; listed entries are added only if a check
+       fails on them.
+     - the release run's sign-off and CI's routed proof on the spare
+       layout
+   * - E8
+     - ``free_clock_gates`` frees every held clock gate during hold
+       repair and the ECO rounds, the spare gates among them.
+     - low
+     - None needed: the spare gate and flops are left free from the
+       start, since the tree builder stops on a held register, and only
+       the spare logic, ties and tie nets are held.
+     - the spare check of the release run (every spare input tied or
+       traced)
+   * - E9
+     - A group has no delay cell, so a fix whose new path is short has
+       nothing that a metal change can lengthen for hold.
+     - low
+     - Each group held a ``sg13g2_dlygate4sd3_1`` in runs sp-2 and
+       sp-3. It was taken out again with the second NAND2 and NOR2 when
+       the core passed 66% (sp-3, 66.16%), and the plan states instead
+       that a short new path takes its data from a driver a gate away or
+       is lengthened by the buffer or the inverter pair. The weakness
+       stands.
+     - the spare list of the release views (no delay cell)
+   * - E10
+     - The plan cites a spare area range of 1% to 2.5% that it states
+       nowhere else, and the port order that it gives is that of the
+       ``scan_in`` pins only.
+     - low
+     - The plan states the range with its reason once, and the order as
+       that of the ``scan_in`` pins.
+     - text
+   * - N1
+     - The pins followed the placement: release 1.2 moved 889 of its 965
+       pins against release 1.1, by up to 693 um, and the APB chain went
+       from port pair 15 to 13, so the chip would route its side and the
+       tester map a chain again at every release.
+     - high
+     - Every pin is placed and fixed from an excerpt of release 1.2's
+       final DEF, and each domain's chains take fixed port pairs.
+     - sign-off ``frozen`` (pins, pin order, outline against release
+       1.2) in the release run and in CI; ``make views`` with the pin
+       order document unchanged; the chain list of the release run
+   * - N2
+     - The two power records name the machine's own folders that they
+       were read from, which no other checkout has.
+     - low
+     - The record's generator names the run and a path inside the
+       checkout's build folder, and both records are generated again.
+     - the records as generated again, with equal figures
+   * - N3
+     - Release 1.2's setup is 16 ps over release 1.0's floor, on the path
+       from ``hs_tready`` to a register on an early leaf, and fixed pins
+       and spare groups move the placement.
+     - medium
+     - The worst paths are read at placement before routing.
+     - run p-2's placement report; sign-off setup of the release run

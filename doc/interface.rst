@@ -126,6 +126,9 @@ stitched in the layout, so the RTL drives ``scan_out`` to 0 and reads
 ``scan_in`` nowhere. In the layout netlist each ``scan_out`` is the output
 of the last flop of its chain, so in function it follows that flop's state
 and carries no meaning. The testbench checks it only for being 0 or 1.
+The chain on each port pair is fixed from release 1.2 on: the APB clock
+domain's chain is on ``scan_in[13]`` and ``scan_out[13]``, and the core
+clock domain's chains on the other 31 pairs.
 
 Read descriptors
 ----------------
