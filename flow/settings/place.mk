@@ -39,15 +39,15 @@ export BAND_NET_FANOUT = 32
 # from the first spare flop, held in reset, and clocks both spare flops, so that they are timed and
 # switch no clock. Every other input is tied low, eight loads to a tie cell.
 export SPARE_PREFIX = spare_
-export SPARE_GROUP  = sg13g2_sdfrbpq_1:sdfrbpq:2 sg13g2_slgcp_1:slgcp:1 sg13g2_nand2_1:nand2:1 \
-                      sg13g2_nor2_1:nor2:1 sg13g2_and2_1:and2:1 sg13g2_or2_1:or2:1 sg13g2_a21o_1:a21o:1 \
+export SPARE_GROUP  = sg13g2_sdfrbpq_1:sdfrbpq:2 sg13g2_slgcp_1:slgcp:1 sg13g2_nand2_1:nand2:2 \
+                      sg13g2_nor2_1:nor2:2 sg13g2_and2_1:and2:1 sg13g2_or2_1:or2:1 sg13g2_a21o_1:a21o:1 \
                       sg13g2_o21ai_1:o21ai:1 sg13g2_mux2_1:mux2:1 sg13g2_xor2_1:xor2:1 sg13g2_inv_1:inv:2 \
-                      sg13g2_buf_1:buf1:1 sg13g2_buf_4:buf4:1
+                      sg13g2_buf_1:buf1:1 sg13g2_buf_4:buf4:1 sg13g2_dlygate4sd3_1:delay:1
 export SPARE_CLOCK_PORT = clk
 export SPARE_TIE_FANOUT = 8
 # Groups over the west column on a grid of columns by rows, and over each band in two rows a quarter of
-# its height from its edges, so that no point lies over 142 um from a group's centre.
-export SPARE_COLUMN_GRID = 6 10
+# its height from its edges, so that no point of either lies over 136 um from a group's centre.
+export SPARE_COLUMN_GRID = 6 11
 export SPARE_BAND_GROUPS = 7
 # How far a group may move from its grid point to a free place.
 export SPARE_SEARCH = 60
