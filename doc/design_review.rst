@@ -533,7 +533,7 @@ the spare cells (p-1). Rows N1 to N3 are findings of a review of release
      - The group's clock gate takes the core clock, its enable comes from
        the first spare flop held in reset, and it clocks both spare
        flops (plan, *Spare cells and ECOs*). The flops are timed and
-       switch no clock; the 102 gate clock pins cost clock power.
+       switch no clock; the 108 gate clock pins cost clock power.
      - run p-2: ``check_setup`` clean and the constraint check passes;
        sign-off ``constrained`` and power of the release run;
        ``tests/spare_check.sh`` fails a spare flop clocked from a tie net
@@ -604,13 +604,8 @@ the spare cells (p-1). Rows N1 to N3 are findings of a review of release
      - A group has no delay cell, so a fix whose new path is short has
        nothing that a metal change can lengthen for hold.
      - low
-     - Each group held a ``sg13g2_dlygate4sd3_1`` in runs sp-2 and
-       sp-3. It was taken out again with the second NAND2 and NOR2 when
-       the core passed 66% (sp-3, 66.16%), and the plan states instead
-       that a short new path takes its data from a driver a gate away or
-       is lengthened by the buffer or the inverter pair. The weakness
-       stands.
-     - the spare list of the release views (no delay cell)
+     - Each group holds a ``sg13g2_dlygate4sd3_1``.
+     - the spare list of the release views
    * - E10
      - The plan cites a spare area range of 1% to 2.5% that it states
        nowhere else, and the port order that it gives is that of the

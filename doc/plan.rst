@@ -1300,7 +1300,7 @@ a fix is then a patch to the metal and via layers only. For that, the
 standard-cell area carries groups of spare cells, tied off, and a stage
 of the flow connects them by a patch on the routed database.
 
-*Contents of a group.* Each group holds fifteen spare cells and their
+*Contents of a group.* Each group holds eighteen spare cells and their
 tie cells. The kinds are those that the small fixes of this design
 need: an enable term on a register or clock gate, a mux select, one
 bit of a compare, a register with its own gate.
@@ -1313,8 +1313,8 @@ cell                        count  what a fix uses it for
                                    a state bit, a pipeline stage
 ``sg13g2_slgcp_1``          1      a clock gate with test enable, like the design's own,
                                    which clocks the two spare registers
-``sg13g2_nand2_1``          1      inverting AND: an enable term, a qualifier
-``sg13g2_nor2_1``           1      inverting OR: a kill term, an either-of condition
+``sg13g2_nand2_1``          2      inverting AND: an enable term, a qualifier
+``sg13g2_nor2_1``           2      inverting OR: a kill term, an either-of condition
 ``sg13g2_and2_1``           1      an enable term without a change of polarity
 ``sg13g2_or2_1``            1      a set term without a change of polarity
 ``sg13g2_a21o_1``           1      AND-OR: a qualified term added to an existing condition
@@ -1323,16 +1323,14 @@ cell                        count  what a fix uses it for
 ``sg13g2_xor2_1``           1      one bit of a compare, or a polarity fix
 ``sg13g2_inv_1``            2      a polarity fix; as a pair, a function-neutral
                                    repeater; from a tie net, a constant 1
-``sg13g2_buf_1``            1      a weak repeater, or a little hold delay
+``sg13g2_buf_1``            1      a weak repeater
 ``sg13g2_buf_4``            1      a strong repeater for a long or loaded net
-``sg13g2_tielo``            4      the ties of the 32 tied spare inputs, eight loads each
+``sg13g2_dlygate4sd3_1``    1      a hold delay, for a fix whose new path is short
+``sg13g2_tielo``            5      the ties of the 37 tied spare inputs, eight loads at most
 ==========================  =====  =====================================================
 
-The twelve logic cells give every two-input function with one or two
-cells, and the inverters a constant 1 where a fix needs one. A group has
-no delay cell, so a fix whose new path is short takes its data from a
-driver at least one gate away, or lengthens it with the buffer or the
-inverter pair. No tie-high
+The fifteen logic cells give every two-input function with one or two
+cells, and the inverters a constant 1 where a fix needs one. No tie-high
 cell is placed: a spare input that a fix needs at 1 takes an inverter's
 output.
 
@@ -1340,12 +1338,12 @@ output.
 every register of the design lies within 150 um of a group (straight
 line from the register's centre to the centre of the box around the
 group's cells). The west column (1,193 by 2,007 um) takes a grid of 6 by
-10 groups at 198.9 by 200.7 um, each at the centre of its grid cell,
-which leaves any point at most 141.3 um from a group. Each band (1,617 by
+11 groups at 198.9 by 182.5 um, each at the centre of its grid cell,
+which leaves any point at most 135 um from a group. Each band (1,617 by
 284 um) takes two rows of seven groups at 231 um, a quarter of the band's
 height from its north and south edges, which leaves any point of the band
-at most 136 um from a group. That is 60 + 42 = 102 groups. A group is two
-rows of about 41 um, placed on the row and site grid at its grid point,
+at most 136 um from a group. That is 66 + 42 = 108 groups. A group is two
+rows of about 45 um, placed on the row and site grid at its grid point,
 or at the nearest free place, clear of the SRAMs with their halos, the
 streets, the keep-out strips at the SRAM pins, the DOUT capture flops and
 the reset synchronizer. A group inside the tracker fence joins the fence.
@@ -1364,7 +1362,7 @@ its clock pin, and its enable from the first spare register, which is
 held in reset (reset, data, scan data and scan enable tied low), so the
 enable is 0. Both spare registers are clocked from the gate, whose output
 stays low. The registers are timed like any other and switch no clock;
-the gate's clock pin is a sink of the clock tree (102 sinks) and draws
+the gate's clock pin is a sink of the clock tree (108 sinks) and draws
 clock power, which the sign-off power figure holds. Every other spare
 input, the gate's test enable among them, is tied low through the
 group's tie cells; no input floats, and the outputs of the logic cells
@@ -1376,22 +1374,24 @@ out, so the spare registers sit on no chain; the chains keep their
 length and their ports. The spare registers are in the core clock
 domain; a fix in the APB domain uses logic cells only.
 
-*Cost.* 102 groups of 277.6 um\ :sup:`2` of spare cells and 29.0 um\ :sup:`2`
-of tie cells take 31,277 um\ :sup:`2`, 1.3% of release 1.2's
+*Cost.* 108 groups of 308.4 um\ :sup:`2` of spare cells and 36.3 um\ :sup:`2`
+of tie cells take 37,231 um\ :sup:`2`, 1.5% of release 1.2's
 2.477 mm\ :sup:`2` of standard cells. The spare area is held between 1%
 and 2.5% of the standard-cell area, the upper end so that utilization of
-the core less the SRAMs stays under the outline's 66%. Release 1.2 stood
-at 64.5%. The groups also move the placement, and in the first runs with
-spares the design's own cells grew by about 26,000 um\ :sup:`2` (more gate
-copies, hold cells and repair buffers), which left the core at 66.2%
-with 108 groups of eighteen cells, so the groups were cut to the kinds
-above once each and the column grid to 6 by 10. The spare logic draws
-leakage only.
+the core less the SRAMs can stay under the outline's 66%. Release 1.2
+stood at 64.5%, and the spares alone would take it to about 65.5%. The
+groups also move the placement, and the design's own cells grew by about
+26,000 um\ :sup:`2` against release 1.2 (more gate copies, hold cells and
+repair buffers), so the core stands at 66.2%, over the 66% that the
+plan allows (runs/spare_cells.rst). Smaller groups (102 groups of
+fifteen cells, 31,277 um\ :sup:`2`) brought it to 65.6%, but left trunk
+nets narrow in the tracker fence, and are not used. The spare logic
+draws leakage only.
 
 *Timing and routing.* A fixed group moves the placement around it: the
 design's cells there shift by up to a group's width, and a net through a
-group's place bends around it. Two rows of 41 um leave room on every side
-of a group, and the 102 groups are spread too thinly to crowd a channel.
+group's place bends around it. Two rows of 45 um leave room on every side
+of a group, and the 108 groups are spread too thinly to crowd a channel.
 The worst setup path of release 1.2 (from ``hs_tready`` to a register on
 an early leaf) runs at the west edge; placement's worst paths are read
 against release 1.0's floor before routing.
