@@ -369,7 +369,8 @@ switch $step {
         incr spares
       }
     }
-    puts $out "$spares spare flops ([setting SPARE_PREFIX]*) are on no chain: scan enable, scan input, data, clock and reset are tied low."
+    puts $out "$spares spare flops ([setting SPARE_PREFIX]*) are on no chain: scan enable, scan input, data and reset are tied low,"
+    puts $out "and each is clocked from its group's spare clock gate, whose enable is held low."
     puts $out ""
     puts $out "# FLOPS FROM SCAN_IN TO SCAN_OUT"
     foreach chain $chains {
