@@ -48,12 +48,14 @@ Edges and pins
 Every functional port name starts with the prefix of its interface, and
 each prefix has one edge. The SRAM rows reach the north, south and east
 core edges, so pins sit only on the parts of those edges that face logic.
-The spans below are the pin centres in the final DEF of rel-3 (release
-1.2). Release 1.2's placement moved 889 of the 965 pins along their
-edges, by up to 693 um, against release 1.1; no pin changed its edge or
-layer, and ``clk`` and ``pclk`` stayed where they were. The chip must
-take the pin positions of the pin-order document of the release it
-builds with.
+The spans below are the pin centres in the final DEF of release 1.2.
+From release 1.3 on the pins are held there: the floorplan places every
+pin, ``clk`` and ``pclk`` too, with the layer, shape and position that an
+excerpt of release 1.2's final DEF gives it, and fixes it, so the
+placement no longer moves pins. Sign-off's frozen check compares the
+pins, their order along each edge and the outline with release 1.2's
+layout, in every sign-off run and in CI. (Release 1.2's placement had
+moved 889 of the 965 pins along their edges against release 1.1.)
 
 =====  =====================================  =====  =======  =========================================
 edge   prefixes                               pins   layer    span
@@ -307,10 +309,15 @@ is on one of 32 chains, and each chain stays in one clock domain. Chain
 *n* runs from ``scan_in[n]`` to ``scan_out[n]`` and is shifted by the
 clock port of its domain. The chain list that the stitch stage writes
 (``build/flow/scan_chains.txt``) gives the flops of every chain in order.
-The lengths below are those of rel-3, from the chain description of
-``make views`` (``rrd_top.scan_chains.txt``). The stitch orders the
-chains by placement, so the APB chain's number can change with the
-layout: it was 15 in release 1.1 and is 13 in release 1.2.
+The lengths below are those of release 1.3 (run sp-3, whose layout the
+release run built again), from the chain description of
+``make views`` (``rrd_top.scan_chains.txt``). From release 1.3 on each
+domain's chains are on fixed port pairs, those of release 1.2, whatever
+the placement: the APB chain on pair 13, and the 31 core chains, west to
+east, on the other pairs in the order of their ``scan_in`` pins (0, 10
+to 12, 14 to 19, 1, 20 to 29, 2, 30, 31, 3 to 9). The stitch still
+orders the flops within a chain by placement. The spare flops are on no
+chain (*Spare cells*). (The APB chain was on pair 15 in release 1.1.)
 
 ==========  ========  ==============================  ======  ===============
 domain      clock     chains                          flops   flops a chain
@@ -334,6 +341,47 @@ function and shift only.
 
 The SRAMs are not tested through the chains. Their BIST ports are tied
 off inside the block.
+
+Spare cells
+-----------
+
+From release 1.3 on, the block carries 108 groups of spare cells for
+metal-only fixes, so that a late functional fix changes metal and via
+layers only. Release 1.3 is not signed off yet (README, open items): the
+spare cells, held pins and fixed scan ports are those of the layout that
+the flow builds now (run sp-3), and the other figures of these notes are
+release 1.2's. Each group holds two scan flops with reset
+(``sg13g2_sdfrbpq_1``), a clock gate with test enable (``sg13g2_slgcp_1``),
+two each of ``nand2`` and ``nor2``, one each of ``and2``, ``or2``, ``a21o``
+(AND-OR), ``o21ai`` (OR-AND, inverting), ``mux2`` and ``xor2``, two
+inverters, a ``buf_1``, a ``buf_4`` and a delay cell
+(``dlygate4sd3_1``), with five tie-low cells. Sixty-six groups stand on a
+grid of 6 by 11 over the west column and seven in each of two rows in
+each band, so that every register lies within 150 um of a group's
+centre (135.5 um at most in run sp-3). They were placed and fixed
+before the design's cells, and no stage moves them. Names start with
+``spare_gNNN_``.
+
+- Every input of the logic cells, and the flops' reset, data, scan data
+  and scan enable, is tied low through the group's tie cells; the logic
+  outputs are open.
+- The gate takes ``clk`` from the tree, its enable from the first spare
+  flop, which is held in reset, and clocks both spare flops. The spare
+  flops are timed registers of the core domain that never switch: the
+  tree carries 108 more clock pins, and the spare flops sit on no scan
+  chain.
+- A fix is a patch of new nets and moved pins on the routed database.
+  The flow's spare ECO stage applies it, routes the touched nets again,
+  and keeps every cell, the fill, the pins and the outline. A spare flop
+  is clocked only from its own group's gate, and no clock net of the
+  design is changed.
+- The spare cells take 37,231 um\ :sup:`2` with their ties (1.5% of the
+  standard-cell area). At the typical corner on the workload they draw
+  0.47 uW of leakage, and the 108 spare gates' clock pins 0.21 mW (sign-off
+  power of sp-3).
+
+The hand-off views list every spare cell with its kind, position, region
+and nearest unit (``rrd_top.spares.csv``).
 
 Metal density and fill
 ----------------------
@@ -434,9 +482,15 @@ scan netlist           ``rrd_top.v``                         written from the ro
                                                              clock gate copy
 chain description      ``rrd_top.scan_chains.txt``           the shift-mode settings from the shift
                                                              constraints, each chain's ports, clock, clock
-                                                             port and length, and its flops from
-                                                             ``scan_in`` to ``scan_out``. Every flop is
-                                                             found in the database as a scan flop.
+                                                             port and length, the fixed port pairs of each
+                                                             domain, the spare flops left off the chains,
+                                                             and each chain's flops from ``scan_in`` to
+                                                             ``scan_out``. Every flop is found in the
+                                                             database as a scan flop.
+spare list             ``rrd_top.spares.csv``                every spare cell with its master, group,
+                                                             position, orientation, region and the unit of
+                                                             the registers nearest its group, generated
+                                                             from the final DEF by ``scripts/spare_list.py``
 LEF                    ``rrd_top.lef``                       abstract with the die size, the pins with their
                                                              layers and shapes, the supply pins on
                                                              TopMetal1, every layer in use blocked over the

@@ -68,6 +68,13 @@ rel-3            0f53dbc      final, GDS     +0.105     0          +0.050       
 ci-7             a1f201b      ECO stage      +0.105     0          +0.050          n/a       0      make ci of a clean clone, 35 min
 rel-4            1a76d91      final, GDS     +0.105     0          +0.050          56 edg.   0      SIGNOFF PASS, exit 0, release 1.2
 ci-8             1a76d91      ECO stage      +0.105     0          +0.050          n/a       0      make ci of a clean clone, 58 min
+sp-1             d31a744      placement      -0.032     -21.4      -0.712          n/a       n/a    spare flops unclocked, stopped
+sp-2             148ea8d      final, GDS     +0.104     0          +0.046          98 edg.   0      66.02% utilization
+eco-1            sp-2         spare ECO      n/a        n/a        n/a             n/a       0      trial patch; tie net names
+sp-3             631c0ed      final, GDS     +0.252     0          +0.050          114 edg.  0      66.16%, 87.04 mW sign-off
+sp-4             6476415      final, GDS     +0.212     0          +0.050          75 edg.   0      65.6%; 31 trunk nets narrow
+eco-2            sp-3         spare ECO      n/a        n/a        n/a             n/a       0      trial patch, sign-off but DRC
+CI9ROW
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -176,6 +183,14 @@ bench of the tracker's links and documents to 0f53dbc; it built the same
 final DEF in 73 minutes, and ``make views`` on it passed unchanged. ci-8
 is ``.ci/run`` on a clean clone of 1a76d91 with an empty HOME, beside
 rel-4 at a lower priority.
+sp-1 to sp-4 are the runs with spare cells. sp-1 started from an empty
+build folder; sp-2 to sp-4 started at global placement (sp-2's clock tree
+stage after its first stop) in the same folder, whose earlier stages had
+unchanged inputs. sp-1's row gives placement figures without the SRAM
+lead preview (+0.476 ns with it); the others give the flow's figures
+after the ECO stage, and their overflow is the gcell edges over after
+global route. eco-1 and eco-2 are the spare ECO stage with the trial
+patch on the routed database of sp-2 and sp-3.
 
 Records of the runs that decided something:
 
@@ -208,6 +223,8 @@ Records of the runs that decided something:
   *Release 1.1* holds the variants tried on g-1's routes.
 - Power recovery (power_recovery.rst): where rel-1's power went, p-1 to
   p-4 and their sign-off runs, and the release run of release 1.2.
+- Held pins, fixed scan ports and spare cells (spare_cells.rst): sp-1 to
+  sp-4, the trial patches eco-1 and eco-2, and the sign-off of sp-3.
 
 Overflow of rt-3 is in units of the congestion report (13.0k against rt-1's
 56.6k), since that run stopped at global routing. lead-2 to lead-5 ran the
