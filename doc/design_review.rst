@@ -534,8 +534,8 @@ the spare cells (p-1). Rows N1 to N3 are findings of a review of release
        the first spare flop held in reset, and it clocks both spare
        flops (plan, *Spare cells and ECOs*). The flops are timed and
        switch no clock; the 108 gate clock pins cost clock power.
-     - run p-2: ``check_setup`` clean and the constraint check passes;
-       sign-off ``constrained`` and power of the release run;
+     - run sp-2: ``check_setup`` clean and the constraint check passes;
+       sign-off ``constrained`` of sp-3 (runs/spare_cells.rst);
        ``tests/spare_check.sh`` fails a spare flop clocked from a tie net
    * - E2
      - The scan shift simulation counts every cell of a scan flop master
@@ -545,7 +545,7 @@ the spare cells (p-1). Rows N1 to N3 are findings of a review of release
      - The simulation leaves cells with the spare prefix out, and fails
        if one is on a chain.
      - ``tests/scan_shift.sh`` (a chain list that names a flop with the
-       prefix fails); SCAN SHIFT PASS of the release run
+       prefix fails); SCAN SHIFT PASS on sp-3's layout netlist
    * - E3
      - The plan's spare flop, ``sg13g2_sdfrbp_1``, is not the design's
        register (23,116 ``sg13g2_sdfrbpq_1`` and 96 of its second
@@ -561,8 +561,8 @@ the spare cells (p-1). Rows N1 to N3 are findings of a review of release
      - The plan states that a functional fix is judged against its own
        RTL and synthesis in a configuration of its own; the trial patch
        is function-neutral and is judged against the released RTL.
-     - the trial patch's sign-off (``equiv`` and ``rtl``); no functional
-       fix has been run
+     - the trial patch's sign-off (eco-2: ``equiv`` and ``rtl`` pass);
+       no functional fix has been run
    * - E5
      - A rerouted net can break the antenna rule, and a diode is a new
        cell, which a metal-only change cannot add.
@@ -570,7 +570,8 @@ the spare cells (p-1). Rows N1 to N3 are findings of a review of release
      - The ECO stage fails on any router or antenna violation that it
        leaves; the plan names a nearer group or a higher bottom layer as
        the way out.
-     - the trial patch's ECO stage and sign-off ``antenna``
+     - the trial patch's ECO stage (eco-2: no antenna net) and sign-off
+       ``antenna`` (pass)
    * - E6
      - A fix that hangs a spare flop on a clock leaf of the design can
        break the fanout limit (994 of release 1.2's 4,605 clock nets to
@@ -579,8 +580,9 @@ the spare cells (p-1). Rows N1 to N3 are findings of a review of release
      - medium
      - A spare flop is clocked only from its own group's gate, and the
        ECO stage refuses any change to a clock net of the design.
-     - the ECO stage's patch reader (a clock net of the design is
-       refused); the trunk audit of the trial patch's layout
+     - ``tests/routed/spare_eco.sh`` (a clock net of the design is
+       refused), in ``make ci``; the trunk audit of the trial patch's
+       layout was not run
    * - E7
      - How sign-off's ``structure``, ``equiv`` and ``rtl`` and the
        routed equivalence proof of CI treat 324 spare registers and gates
@@ -589,8 +591,9 @@ the spare cells (p-1). Rows N1 to N3 are findings of a review of release
      - medium
      - None before a run; listed entries are added only if a check
        fails on them.
-     - the release run's sign-off and CI's routed proof on the spare
-       layout
+     - sign-off of sp-3: ``structure`` (7 of 7), ``equiv`` (6 of 6) and
+       ``rtl`` pass with the spares in the netlist; CI's routed proof of
+       run ci-9
    * - E8
      - ``free_clock_gates`` frees every held clock gate during hold
        repair and the ECO rounds, the spare gates among them.
@@ -598,8 +601,7 @@ the spare cells (p-1). Rows N1 to N3 are findings of a review of release
      - None needed: the spare gate and flops are left free from the
        start, since the tree builder stops on a held register, and only
        the spare logic, ties and tie nets are held.
-     - the spare check of the release run (every spare input tied or
-       traced)
+     - the spare check of sp-3 (every spare input tied or traced)
    * - E9
      - A group has no delay cell, so a fix whose new path is short has
        nothing that a metal change can lengthen for hold.
@@ -623,8 +625,9 @@ the spare cells (p-1). Rows N1 to N3 are findings of a review of release
      - Every pin is placed and fixed from an excerpt of release 1.2's
        final DEF, and each domain's chains take fixed port pairs.
      - sign-off ``frozen`` (pins, pin order, outline against release
-       1.2) in the release run and in CI; ``make views`` with the pin
-       order document unchanged; the chain list of the release run
+       1.2) on sp-3 and in CI (ci-9); ``make views`` on sp-3's layout
+       with the pin order document unchanged; sp-3's chain list (APB
+       chain on pair 13)
    * - N2
      - The two power records name the machine's own folders that they
        were read from, which no other checkout has.
@@ -638,4 +641,5 @@ the spare cells (p-1). Rows N1 to N3 are findings of a review of release
        and spare groups move the placement.
      - medium
      - The worst paths are read at placement before routing.
-     - run p-2's placement report; sign-off setup of the release run
+     - placement of sp-2: +0.549 ns with the SRAM lead preview
+       (``hs_tready`` +0.843 ns); sign-off setup of sp-3
