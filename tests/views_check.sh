@@ -37,6 +37,7 @@ views() {
   cp $cases/views_top.sdc "$work/$name/rrd_top.func.sdc"
   cp $cases/views_top.spef "$work/$name/rrd_top.slow.spef"
   cp $cases/views_scan_chains.txt "$work/$name/rrd_top.scan_chains.txt"
+  cp $cases/views_spares.csv "$work/$name/rrd_top.spares.csv"
   cp "$work/good.gds" "$work/$name/rrd_top.gds"
   cp $cases/views_flat.txt "$work/$name/work/flat.slow.txt"
   cp $cases/views_model_check.sdc "$work/$name/work/model_check.slow.sdc"
@@ -85,6 +86,10 @@ check fail empty_spef "rrd_top.slow.spef is missing or empty"
 views no_abstract $cases/views_good.lib
 rm "$work/no_abstract/rrd_top.lef"
 check fail no_abstract "rrd_top.lef is missing or empty"
+
+views no_spare_list $cases/views_good.lib
+rm "$work/no_spare_list/rrd_top.spares.csv"
+check fail no_spare_list "rrd_top.spares.csv is missing or empty"
 
 views no_antenna $cases/views_good.lib
 cp $cases/views_no_antenna.lef "$work/no_antenna/rrd_top.lef"

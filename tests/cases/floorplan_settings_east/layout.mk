@@ -34,6 +34,7 @@ export TARGET_BAND_MIDDLE_UTIL = 63
 
 export SCAN_TWINS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1
 export SCAN_CELLS = sg13g2_sdfrbpq_1
+export SPARE_PREFIX = spare_
 export SCAN_DOMAINS = clk:core_clk pclk:apb_clk
 export SCAN_IN_PORT  = scan_in
 export SCAN_OUT_PORT = scan_out
