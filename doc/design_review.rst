@@ -21,7 +21,7 @@ and routing, on the upper gates' RTL and the clock tree stage's copy rule
 as written, before any layout run of them. Rows E1 to E10 come from a
 review of the plan's *Spare cells and ECOs* section against function,
 scan, timing, routing and power, read beside the first placement run of
-the spare cells (p-1). Rows N1 to N3 are findings of a review of release
+the spare cells (sp-1). Rows N1 to N3 are findings of a review of release
 1.2.
 
 .. list-table::

@@ -74,7 +74,8 @@ eco-1            sp-2         spare ECO      n/a        n/a        n/a          
 sp-3             631c0ed      final, GDS     +0.252     0          +0.050          114 edg.  0      66.16%, 87.04 mW sign-off
 sp-4             6476415      final, GDS     +0.212     0          +0.050          75 edg.   0      65.6%; 31 trunk nets narrow
 eco-2            sp-3         spare ECO      n/a        n/a        n/a             n/a       0      trial patch, sign-off but DRC
-CI9ROW
+ci-9             9b869ad      checks' tests  n/a        n/a        n/a             n/a       n/a    failed: floorplan, views tests
+ci-10            5f0486d      see below      n/a        n/a        n/a             n/a       n/a    make ci of a clean clone
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -190,7 +191,12 @@ unchanged inputs. sp-1's row gives placement figures without the SRAM
 lead preview (+0.476 ns with it); the others give the flow's figures
 after the ECO stage, and their overflow is the gcell edges over after
 global route. eco-1 and eco-2 are the spare ECO stage with the trial
-patch on the routed database of sp-2 and sp-3.
+patch on the routed database of sp-2 and sp-3. ci-9 is ``.ci/run`` on a
+clean clone of 9b869ad with an empty HOME; it failed after 1,843 s in the
+tests of the project's checks, whose cases lacked the spare prefix and
+the spare list. ci-10 is the same on 5f0486d, which fixes them.
+Its result is not yet recorded here: it was at the clock tree stage, 55
+minutes in, when this record was written.
 
 Records of the runs that decided something:
 

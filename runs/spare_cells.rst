@@ -170,6 +170,54 @@ sign-off runs and a views run side by side, and ended the run's main
 process, so that run wrote no report and its figures (cells added,
 nets rerouted) are not known. The trial patch is not released.
 
+Checks of sp-3
+--------------
+
+On sp-3's final DEF and netlist, with the commands of ``make signoff``:
+
+.. code-block:: text
+
+   trunk audit: worst clock transition 0.259 ns at clkbuf_leaf_2_cts_tap347690/A, slow corner, ...
+   trunk audit: PASS
+   scan shift: 32 chains, 23212 flops, 3148 cycles
+   SCAN SHIFT PASS
+   XSIM PASS rtl
+   XSIM PASS netlist
+   spare check: PASS: 23212 registers, 108 groups, 1944 spare cells (...) of 33312.4 um2,
+     worst register distance 135.5 um (u_tracker.g_entry[80].info_q[11]$_DFF_P_)
+
+``make views`` on sp-3's database built every view; its pin-order step
+found doc/pin_order.rst unchanged (965 signal pins), the spare list
+holds 1,944 spare cells in 108 groups, the chain description gives the
+APB chain on pair 13, and the views check passed at every corner (models
+at most 43.2 ps below the flat block, slow corner at ``hs_tdata[32]``,
+and 0.2 ps above). The ``clk`` insertion delay is 2.255 ns mean at the
+slow corner (release 1.2: 2.129 ns). A first attempt at the views
+stopped when a sub-make rebuilt placement stages in the copy of sp-3's
+build folder (its ``-o`` options did not reach it); the pin order, spare
+list, chain description and check steps were then run on their own.
+
+Sign-off of sp-3
+----------------
+
+``signoff run signoff/rrd.toml -D flow=FLOW --record`` on a copy of sp-3's
+build folder, at 12 cores beside CI, after a first run was ended by the
+machine for memory (with a views run and the trial patch's sign-off side
+by side). Every check that finished passed:
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, structure, antenna, frozen (3 of 3),
+         equiv (6 of 6), crossings, grid, parasitics, electrical (19 of 19),
+         corners (12 of 12), slack (42 of 42), bench (16 of 16), macros,
+         coverage, power (4 of 4), gatesim (24 of 24), rtl (7 of 7), ir,
+         exceptions, constrained (19 of 19), clocks (16 of 16), sdc (23 of 23),
+         lvs (10 of 10), routing (6 of 6), mutants
+
+The DRC check, the goals and the record had not finished when this
+record was written, so the run has no verdict here yet, and
+runs/signoff.csv still holds release 1.2's figures.
+
 sp-4
 ----
 

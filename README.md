@@ -13,6 +13,26 @@ trunks).
 
 ![Routed design, run rel-4](runs/routed.png)
 
+**Status: release 1.2 is the signed-off release; release 1.3 is not out.**
+Release 1.3 is to hold every pin at release 1.2's place, put the scan
+chains on fixed port pairs, and carry spare cells for metal-only fixes,
+with RTL, testbench and locked limits unchanged. The flow now does all
+three (runs/spare_cells.rst): the floorplan places every pin from an
+excerpt of release 1.2's final DEF, sign-off's frozen check holds pins,
+pin order and outline against it, the stitch puts the APB chain on pair
+13 and each core chain on its release 1.2 pair, and 108 groups of spare
+cells are placed and fixed ahead of global placement. A metal-only ECO
+stage applies a patch of spare cells to the routed database, and a
+function-neutral trial patch passed sign-off's frozen (base layers, pins,
+outline), routing, antenna, LVS, equivalence, RTL and slack checks on
+the patched layout. But the layout with spares (run sp-3) misses two
+bars of the release: the core stands at 66.16% of its area less the
+SRAMs, over 66%, and the workload draws 87.04 mW at the typical corner,
+over the 86.0 mW allowed (release 1.2 plus 2%). Both come from the
+design's own cells, which grew by about 26,000 um² around the fixed
+groups. Release 1.3 therefore was not made; the open items give the
+figures, the attempts and what is left to try.
+
 **Status: signed off, release 1.2.** `make signoff SIGNOFF_ARGS=--release`
 on a clean clone of commit 1a76d91 beside the project's folder, with an
 empty build folder (run rel-4, runs/power_recovery.rst), exited 0 after
@@ -60,6 +80,14 @@ twice the estimate, that catches a runaway netlist; synthesis gives
 76,462.
 
 ## Releases
+
+Release 1.3 is not out (status above, open items). The commits after
+1a76d91 hold its work: the held pins and fixed scan port pairs, the spare
+cell groups with their check and list, the metal-only ECO stage with its
+trial patch, the design review of the spare plan (rows E1 to E10) and of
+release 1.2 (N1 to N3), and the power records written again with paths
+inside the checkout. Sign-off of the current flow's layout is recorded in
+runs/spare_cells.rst.
 
 Release 1.2 is commit 1a76d91, the commit of run rel-4, whose sign-off
 run is the release run. It recovers power in the design: the upper gates
@@ -179,12 +207,21 @@ route check, which fails on an unrouted net, a router violation, an
 antenna or a negative slack of the ECO stage, and on a trunk net left
 narrow or a clock transition over the grade's limit that the trunk audit
 finds in a DEF of that stage, where signoff/pending does not list it;
+the spare check on that DEF (`make check-spares`, below); the spare ECO
+stage's refusal of four bad patches on the routed database
+(`make test-spare-eco`); sign-off's frozen check of pins, pin order and
+outline against release 1.2's layout, on the ECO stage's DEF;
 and the equivalence proof of the ECO netlist against the RTL, with each
 clock gate copy merged onto its gate first
 (scripts/merge_gate_copies.py). A proof that does not end passes only
 where signoff/pending lists `route_equiv`, and a difference never does.
-On a clean clone of the release commit 1a76d91 with an empty HOME,
-`.ci/run` passed in 58 minutes (run ci-8), at a lower priority beside
+On a clean clone of commit 5f0486d, whose flow builds sp-3's layout,
+with an empty HOME, `.ci/run` was started as run ci-10, beside a sign-off
+run of sp-3 at a lower priority; runs/README.rst gives its result. ci-9, on commit 9b869ad, failed after
+31 minutes in the tests of the project's checks: the floorplan check's
+test settings lacked the spare prefix, and the views check's test cases
+a spare list. On a clean clone of the release commit 1a76d91 with an
+empty HOME, `.ci/run` passed in 58 minutes (run ci-8), at a lower priority beside
 the release run rel-4 on the same machine. On a clean clone of commit
 a1f201b, whose flow and RTL are release 1.2's, it passed in 35 minutes
 (ci-7), and on release 1.1's flow in 34 (ci-6). ci-8's route check read
@@ -197,8 +234,17 @@ proof ended EQUIVALENT (exit 0) with 2,348 clock gate copies merged.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS,
 regenerates the IR feed points from the final DEF, and runs the sign-off
-command, the trunk audit, the scan shift simulation (`make scan-sim`) and
-the four-state reset simulation (`make xsim`). `SIGNOFF_ARGS=--release`
+command, the trunk audit, the spare check, the scan shift simulation
+(`make scan-sim`) and the four-state reset simulation (`make xsim`).
+`make check-spares` fails on a register over 150 um from every spare
+group's centre, or on a spare input that is neither tied nor part of its
+group's clocked structure. A metal-only fix is a patch file and one
+target: `make spare-eco SPARE_ECO_VARIANT=NAME` applies
+flow/patches/NAME.patch to the routed database and writes the variant's
+final views and GDS under `build/flow/NAME`, and `make spare-eco-signoff`
+runs sign-off on it against the released layout (base layers, pins and
+outline held) with its own output folder. `make trial-patch` writes the
+function-neutral trial patch from the routed database. `SIGNOFF_ARGS=--release`
 runs the sign-off command's release bars. `make views` builds the hand-off
 views from the routed database and checks them (below). Other targets:
 `make synth`, the stage targets from `make floorplan` to `make final` and
@@ -222,6 +268,7 @@ the ECO stage, and fails when a view is missing or wrong:
 | SPEF at each corner | `rrd_top.{slow,typ,fast}.spef` |
 | SDC of each mode, resolved, with no sourced file | `rrd_top.func.sdc`, `rrd_top.shift.sdc` |
 | pin order, checked against the committed document | `pin_order.rst` against [doc/pin_order.rst](doc/pin_order.rst) |
+| spare cells: master, group, position, region and nearest unit | `rrd_top.spares.csv` |
 
 The grade set-up script is scripts/grade_setup.tcl, which writes the grade
 into `build/grade` from the installed kit. The views check compares each
@@ -231,6 +278,31 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 
 ## Open items
 
+- Release 1.3 is not out. The layout with spare cells (run sp-3, commit
+  631c0ed's flow, built again by this commit's flow) misses two of its
+  bars. Utilization of the core less the SRAMs is 66.16% against 66%
+  (release 1.2: 64.50%), and power on the workload is 87.04 mW against
+  86.0 mW (release 1.2: 84.38 mW). The spares take 37,231 um² and
+  0.21 mW; the rest is the design's own cells around the fixed groups:
+  about 26,000 um² more (156 more entry gate copies, 426 more hold
+  cells, more repair buffers) and 2.45 mW more, 1.63 mW of it in logic
+  and repair buffers and 0.40 mW in hold cells. Three attempts at the
+  utilization: gate buffers behind the spare gates (sp-2, 66.02%), none
+  (sp-3, 66.16%), and 102 smaller groups on a coarser column grid (sp-4,
+  65.6%, but the trunk mend then left 31 trunk nets narrow in the tracker
+  fence and 25 data pins over 0.8 ns). Power had one attempt (sp-3); sp-4's
+  power was not measured. What is left to try: fewer and smaller groups
+  inside the tracker fence, where the groups spread the registers of each
+  entry gate over more taps, or a fence a few rows larger to take them
+  (runs/spare_cells.rst).
+- The trial patch's sign-off (eco-2) passed frozen (base layers, pins,
+  outline), routing, antenna, LVS, equivalence, RTL and slack, but its
+  DRC did not finish: the machine ran out of memory with two sign-off
+  runs side by side and ended the run, so its figures (cells added, nets
+  rerouted) are not known.
+- A spare group has no tie-high cell (a constant 1 takes a spare
+  inverter) and the spare flops are in the core clock domain only, so a
+  fix in the APB domain has spare logic but no spare register.
 - Survivors 6 and 7 of the mutants check remain in its report. Survivor 6
   is killed by the index fault bench, which sign-off's bench cannot hold
   because it reaches inside the design, and survivor 7 is proved
@@ -281,9 +353,9 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   have failed it).
 - Sign-off's bench starts every run from zeros. The reset runs start from
   a random state in `make bench` and in gatesim only.
-- CI took 58 minutes on the release commit (ci-8, beside the release
-  run at a lower priority) and 35 on its flow alone (ci-7), against the
-  30 aimed at.
+- CI took 58 minutes on release 1.2's commit (ci-8, beside the release
+  run) and 35 on release 1.2's flow alone (ci-7), against the 30 aimed
+  at; ci-10's time is in runs/README.rst.
 - The timing models carry no derate on clock to output, so the chip must
   derate the block with the grade (integration notes). The views check
   compares outputs at a 10 fF load and an ideal input slew only.
