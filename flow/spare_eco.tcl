@@ -19,15 +19,19 @@ proc patch_error {number text} {
   error "spare eco: [setting SPARE_ECO_PATCH] line $number: $text"
 }
 
+# A clock net of the design: a clock net, or one with a clock pin, that reaches any cell but a spare.
 proc spare_clock_net {net} {
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
+  set design 0
   foreach iterm [$net getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {($pin in [setting CLOCK_PINS] || [[$iterm getMTerm] getSigType] eq "CLOCK") && \
-          ![string match [setting SPARE_PREFIX]* [[$iterm getInst] getName]]} {
-      return 0
+    if {[[$iterm getMTerm] getName] in [setting CLOCK_PINS] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+    if {![string match [setting SPARE_PREFIX]* [[$iterm getInst] getName]]} {
+      set design 1
     }
   }
-  return 1
+  return [expr {!($clock && $design)}]
 }
 
 set handle [open [setting SPARE_ECO_PATCH]]
@@ -78,7 +82,7 @@ foreach line $lines {
       if {!$spare && ![$iterm isInputSignal]} {
         patch_error $number "$name/$pin is an output of a design cell"
       }
-      # The clock tree stays as built: a patch may only join clock nets whose clock pins are all spares.
+      # The clock tree stays as built: a patch may only change clock nets among a group's spare cells.
       foreach touched_net [list [$iterm getNet] $net] {
         if {$touched_net ne "NULL" && ![spare_clock_net $touched_net]} {
           patch_error $number "[$touched_net getName] is a clock net of the design"
