@@ -75,7 +75,7 @@ sp-3             631c0ed      final, GDS     +0.252     0          +0.050       
 sp-4             6476415      final, GDS     +0.212     0          +0.050          75 edg.   0      65.6%; 31 trunk nets narrow
 eco-2            sp-3         spare ECO      n/a        n/a        n/a             n/a       0      trial patch, sign-off but DRC
 ci-9             9b869ad      checks' tests  n/a        n/a        n/a             n/a       n/a    failed: floorplan, views tests
-ci-10            5f0486d      see below      n/a        n/a        n/a             n/a       n/a    make ci of a clean clone
+ci-10            5f0486d      ECO stage      +0.252     0          +0.050          n/a       0      failed: spare ECO test, 86 min
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.

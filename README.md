@@ -216,8 +216,11 @@ clock gate copy merged onto its gate first
 (scripts/merge_gate_copies.py). A proof that does not end passes only
 where signoff/pending lists `route_equiv`, and a difference never does.
 On a clean clone of commit 5f0486d, whose flow builds sp-3's layout,
-with an empty HOME, `.ci/run` was started as run ci-10, beside a sign-off
-run of sp-3 at a lower priority; runs/README.rst gives its result. ci-9, on commit 9b869ad, failed after
+with an empty HOME, `.ci/run` failed after 86 minutes (run ci-10, beside a
+sign-off run of sp-3 at a lower priority) in the test of the spare ECO
+stage, which let a patch move a spare gate's clock off a leaf net that
+drove only that gate; the stage's rule was fixed after it (runs/README.rst)
+and CI has not been run again, so CI is not green on the current commit. ci-9, on commit 9b869ad, failed after
 31 minutes in the tests of the project's checks: the floorplan check's
 test settings lacked the spare prefix, and the views check's test cases
 a spare list. On a clean clone of the release commit 1a76d91 with an
@@ -353,9 +356,11 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   have failed it).
 - Sign-off's bench starts every run from zeros. The reset runs start from
   a random state in `make bench` and in gatesim only.
-- CI took 58 minutes on release 1.2's commit (ci-8, beside the release
-  run) and 35 on release 1.2's flow alone (ci-7), against the 30 aimed
-  at; ci-10's time is in runs/README.rst.
+- CI is not green on the current commit: ci-10 failed in the spare ECO
+  stage's test, whose defect is fixed, and CI was not run again. It took
+  86 minutes beside a sign-off run (ci-10), 58 on release 1.2's commit
+  (ci-8, beside the release run) and 35 on release 1.2's flow alone
+  (ci-7), against the 30 aimed at.
 - The timing models carry no derate on clock to output, so the chip must
   derate the block with the grade (integration notes). The views check
   compares outputs at a 10 fF load and an ideal input slew only.
