@@ -12,7 +12,8 @@ a buffer when the next round traces the clocks of the copies below it.
 
 A copy whose inputs do not trace back to its gate's nets, or a copy without its gate, is an error:
 the script then writes nothing and exits 1, so that no proof runs on a netlist that it did not merge
-in full. A netlist without copies is written unchanged.
+in full. A buffer whose output is open, such as a spare cell, is passed over; one that drives a net
+without an input pin is an error. A netlist without copies is written unchanged.
 
 Usage: merge_gate_copies.py --gates CELL... --buffers GLOB... --buffer-cell CELL --output-pin PIN IN.v OUT.v
 """
@@ -63,8 +64,11 @@ def main():
             continue
         pins = {pin: net_name(net) for pin, net in PIN.findall(match.group(3))}
         if any(fnmatch.fnmatchcase(cell, pattern) for pattern in args.buffers):
-            if buffer_in not in pins or buffer_out not in pins:
-                sys.exit(f'merge_gate_copies: buffer {name} lacks pin {buffer_in} or {buffer_out}')
+            if buffer_out not in pins:
+                # An open output (a spare buffer) drives no net that a trace could pass through.
+                continue
+            if buffer_in not in pins:
+                sys.exit(f'merge_gate_copies: buffer {name} drives {pins[buffer_out]} without pin {buffer_in}')
             driven_by[pins[buffer_out]] = pins[buffer_in]
         elif cell in args.gates:
             gates[name] = (cell, pins, match.span())

@@ -51,7 +51,7 @@ fi
 merge $scratch/good.v $scratch/again.v > /dev/null 2>&1 && cmp -s $scratch/good.v $scratch/again.v
 check "netlist without copies unchanged" $([ $? -eq 0 ] && echo 1 || echo 0)
 
-for bad in other_enable orphan nested_other_clock missing; do
+for bad in other_enable orphan nested_other_clock missing buffer_no_input; do
     rm -f $scratch/$bad.v
     merge $cases/$bad.v $scratch/$bad.v > $scratch/$bad.log 2>&1
     status=$?

@@ -1,4 +1,5 @@
-// A clock gate, one copy on a buffered enable and another clock branch, and registers behind both.
+// A clock gate, one copy on a buffered enable and another clock branch, registers behind both, and a
+// spare buffer with its input tied low and its output open.
 module top (clk, en, te, d, q0, q1);
  input clk;
  input en;
@@ -11,6 +12,7 @@ module top (clk, en, te, d, q0, q1);
  wire clk_b;
  wire gclk0;
  wire gclk1;
+ wire spare_low;
  sg13g2_buf_4 tap_a (.A(clk),
     .X(clk_a));
  sg13g2_buf_4 tap_b (.A(clk),
@@ -33,4 +35,6 @@ module top (clk, en, te, d, q0, q1);
     .RESET_B(1'b1),
     .CLK(gclk1),
     .Q(q1));
+ sg13g2_tielo spare_tie (.L_LO(spare_low));
+ sg13g2_buf_1 spare_buf (.A(spare_low));
 endmodule
