@@ -198,8 +198,20 @@ foreach gate $gates {
 }
 set gated_nets [buffer_gates $buffered_gates]
 
+# A spare gate's clock leaves the tree until it is built: as a sink of a tap, the tree builder gathered
+# the spare gates, a grid pitch apart, on leaf nets of their own that reached no register, and so were
+# routed as trunk (42 such nets in run sp-3). It then joins a leaf net beside it.
+set spare_clocks {}
+foreach gate $gates {
+  if {[string match [setting SPARE_PREFIX]* [$gate getName]]} {
+    set iterm [$gate findITerm CLK]
+    $iterm disconnect
+    lappend spare_clocks $iterm
+  }
+}
+
 # Each register and gate goes to its nearest tap.
-foreach iterm [concat $registers [lmap gate $gates { $gate findITerm CLK }]] {
+foreach iterm [concat $registers [lmap gate $buffered_gates { $gate findITerm CLK }]] {
   set best [nearest_tap $taps [$iterm getInst]]
   set tap [lindex $taps $best]
   dict lappend tap pins [sta::find_pin [iterm_name $iterm]]
@@ -342,6 +354,9 @@ estimate_parasitics -placement
 # or build nothing on a small one. Such nets get a tree by location below them.
 set clock_ports [list [setting CORE_CLOCK_PORT] [setting APB_CLOCK_PORT]]
 limit_clock_fanout $clock_ports [setting FANOUT_LIMIT]
+if {[llength $spare_clocks]} {
+  attach_spare_gates $spare_clocks [setting CORE_CLOCK_PORT] [setting FANOUT_LIMIT]
+}
 mark_clock_nets $clock_ports
 adopt_tree_cells
 detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]

@@ -229,6 +229,91 @@ proc limit_clock_fanout {ports limit} {
   puts "cts: $nets clock nets over the fanout limit, $inserted buffers below them"
 }
 
+# SPARE GATES
+# Nets below a clock port that no clock gate drives and that reach a register but no SRAM.
+proc ungated_leaf_nets {port} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set seen {}
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set registers 0
+    set sram 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        if {![is_clock_gate $inst] && [[cell_output $inst] getNet] ne "NULL"} {
+          lappend pending [[cell_output $inst] getNet]
+        }
+      } elseif {[[$inst getMaster] isBlock]} {
+        set sram 1
+      } elseif {[[$iterm getMTerm] getName] in [setting CLOCK_PINS]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && !$sram} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Each spare gate's clock pin joins the ungated leaf net with room under the fanout limit that has a
+# load nearest to it, so that the gate sees the free-running clock as the registers around it do and
+# the tree gets neither a sink nor a net for it.
+proc attach_spare_gates {iterms port limit} {
+  set candidates {}
+  foreach net [ungated_leaf_nets $port] {
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend points [inst_centre [$iterm getInst]]
+      }
+    }
+    if {[llength $points] < $limit} {
+      dict set candidates [$net getName] $points
+    }
+  }
+  set farthest 0.0
+  foreach iterm $iterms {
+    if {[dict size $candidates] == 0} {
+      error "cts: no ungated leaf net has room for the clock of [[$iterm getInst] getName]"
+    }
+    lassign [inst_centre [$iterm getInst]] x y
+    set best ""
+    set best_distance Inf
+    dict for {name points} $candidates {
+      foreach point $points {
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$distance < $best_distance} {
+          set best $name
+          set best_distance $distance
+        }
+      }
+    }
+    $iterm connect [[ord::get_db_block] findNet $best]
+    set points [dict get $candidates $best]
+    lappend points [list $x $y]
+    if {[llength $points] >= $limit} {
+      dict unset candidates $best
+    } else {
+      dict set candidates $best $points
+    }
+    set farthest [expr {max($farthest, [um $best_distance])}]
+  }
+  puts [format "cts: %d spare gates on ungated leaf nets, at most %.1f um from a load of the net" \
+    [llength $iterms] $farthest]
+}
+
 # Every net of the clock networks is a clock net, so that estimates take the clock wire values for it.
 proc mark_clock_nets {ports} {
   set block [ord::get_db_block]
