@@ -200,7 +200,7 @@ set gated_nets [buffer_gates $buffered_gates]
 
 # A spare gate's clock leaves the tree until it is built: as a sink of a tap, the tree builder gathered
 # the spare gates, a grid pitch apart, on leaf nets of their own that reached no register, and so were
-# routed as trunk (42 such nets in run sp-3). It then joins a leaf net beside it.
+# routed as trunk (42 such nets in run sp-3). It then joins a net of the tree beside it.
 set spare_clocks {}
 foreach gate $gates {
   if {[string match [setting SPARE_PREFIX]* [$gate getName]]} {
@@ -355,7 +355,7 @@ estimate_parasitics -placement
 set clock_ports [list [setting CORE_CLOCK_PORT] [setting APB_CLOCK_PORT]]
 limit_clock_fanout $clock_ports [setting FANOUT_LIMIT]
 if {[llength $spare_clocks]} {
-  attach_spare_gates $spare_clocks [setting CORE_CLOCK_PORT] [setting FANOUT_LIMIT]
+  attach_spare_gates $spare_clocks $tap_nets [setting FANOUT_LIMIT]
 }
 mark_clock_nets $clock_ports
 adopt_tree_cells

@@ -230,20 +230,18 @@ proc limit_clock_fanout {ports limit} {
 }
 
 # SPARE GATES
-# Nets below a clock port that no clock gate drives and that reach a register but no SRAM.
-proc ungated_leaf_nets {port} {
+# Nets of the trees below the given nets down to the first clock gates: the free-running clock, leaf
+# nets and the nets that feed clock gates alike, but none that reaches an SRAM.
+proc ungated_tree_nets {names} {
   set block [ord::get_db_block]
-  set leaves {}
-  set seen {}
-  set pending [list [[$block findBTerm $port] getNet]]
+  set found {}
+  set pending [lmap name $names { $block findNet $name }]
   while {[llength $pending]} {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
-    if {[dict exists $seen [$net getName]]} {
+    if {[dict exists $found [$net getName]]} {
       continue
     }
-    dict set seen [$net getName] 1
-    set registers 0
     set sram 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -256,43 +254,45 @@ proc ungated_leaf_nets {port} {
         }
       } elseif {[[$inst getMaster] isBlock]} {
         set sram 1
-      } elseif {[[$iterm getMTerm] getName] in [setting CLOCK_PINS]} {
-        incr registers
       }
     }
-    if {$registers > 0 && !$sram} {
-      lappend leaves $net
-    }
+    dict set found [$net getName] [expr {!$sram}]
   }
-  return $leaves
+  return [dict keys [dict filter $found value 1]]
 }
 
-# Each spare gate's clock pin joins the ungated leaf net with room under the fanout limit that has a
-# load nearest to it, so that the gate sees the free-running clock as the registers around it do and
-# the tree gets neither a sink nor a net for it.
-proc attach_spare_gates {iterms port limit} {
+# Each spare gate's clock pin joins the net of the free-running trees below the taps that has a pin
+# nearest to it, among those with room under the fanout limit, as the design's clock gates hang from
+# those trees, so that the gate sees the clock that the registers around it see and the tree gets
+# neither a sink nor a net for it.
+proc attach_spare_gates {iterms tap_nets limit} {
+  set block [ord::get_db_block]
   set candidates {}
-  foreach net [ungated_leaf_nets $port] {
+  foreach name [ungated_tree_nets $tap_nets] {
+    set net [$block findNet $name]
+    set loads 0
     set points {}
     foreach iterm [$net getITerms] {
+      lappend points [inst_centre [$iterm getInst]]
       if {[$iterm isInputSignal]} {
-        lappend points [inst_centre [$iterm getInst]]
+        incr loads
       }
     }
-    if {[llength $points] < $limit} {
-      dict set candidates [$net getName] $points
+    if {$loads < $limit} {
+      dict set candidates $name [list $loads $points]
     }
   }
   set farthest 0.0
+  set total 0.0
   foreach iterm $iterms {
     if {[dict size $candidates] == 0} {
-      error "cts: no ungated leaf net has room for the clock of [[$iterm getInst] getName]"
+      error "cts: no net of the clock trees has room for the clock of [[$iterm getInst] getName]"
     }
     lassign [inst_centre [$iterm getInst]] x y
     set best ""
     set best_distance Inf
-    dict for {name points} $candidates {
-      foreach point $points {
+    dict for {name entry} $candidates {
+      foreach point [lindex $entry 1] {
         set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
         if {$distance < $best_distance} {
           set best $name
@@ -300,18 +300,20 @@ proc attach_spare_gates {iterms port limit} {
         }
       }
     }
-    $iterm connect [[ord::get_db_block] findNet $best]
-    set points [dict get $candidates $best]
+    $iterm connect [$block findNet $best]
+    lassign [dict get $candidates $best] loads points
+    incr loads
     lappend points [list $x $y]
-    if {[llength $points] >= $limit} {
+    if {$loads >= $limit} {
       dict unset candidates $best
     } else {
-      dict set candidates $best $points
+      dict set candidates $best [list $loads $points]
     }
     set farthest [expr {max($farthest, [um $best_distance])}]
+    set total [expr {$total + [um $best_distance]}]
   }
-  puts [format "cts: %d spare gates on ungated leaf nets, at most %.1f um from a load of the net" \
-    [llength $iterms] $farthest]
+  puts [format "cts: %d spare gates on the clock trees, %.1f um from a pin of their net on average, %.1f um at most" \
+    [llength $iterms] [expr {$total / max(1, [llength $iterms])}] $farthest]
 }
 
 # Every net of the clock networks is a clock net, so that estimates take the clock wire values for it.
