@@ -1,5 +1,5 @@
 Release 1.3: held pins, fixed scan ports and spare cells
-=======================================================
+========================================================
 
 Release 1.3 keeps release 1.2's RTL and makes the base layers ready for
 metal-only fixes. The floorplan places every pin from an excerpt of
@@ -120,26 +120,41 @@ Power of sp-3
 Sign-off's power check of sp-3 (typical corner, the workload's activity)
 came to 87.04 mW, against release 1.2's 84.38 mW and the 86.0 mW that
 release 1.3 allows (release 1.2 plus 2%). The sum of sign-off's
-``power/instances.tsv`` by kind of cell, against release 1.2 (rel-4):
+``power/instances.tsv`` of each run by the instances' names and cells,
+against release 1.2 (rel-4); fill and decap cells draw nothing and are
+left out:
 
-===========================================  ==========  ==========  =======
-cells                                        rel-4 mW    sp-3 mW     change
-===========================================  ==========  ==========  =======
-logic and repair buffers                     18.388      20.023      +1.634
-hold cells                                   0.493       0.888       +0.395
-spare cells and ties                         0           0.209       +0.209
-clock tree buffers (buf_2, buf_8, buf_16)    5.635       5.967       +0.331
-clock gates and copies                       1.196       1.258       +0.062
-total                                        84.379      87.039      +2.660
-===========================================  ==========  ==========  =======
+=================================================  =======  =======  =======  =======  =======
+cells                                              rel-4    sp-3     rel-4    sp-3     change
+                                                   count    count    mW       mW       mW
+=================================================  =======  =======  =======  =======  =======
+flops of the units                                 23,212   23,212   31.321   31.311   -0.010
+SRAMs                                              12       12       27.259   27.259   +0.000
+clock tree: the tree builder's buffers             1,034    1,221    10.885   12.239   +1.354
+repair buffers                                     27,738   28,096   5.377    5.810    +0.434
+clock tree: gate, fanout and split buffers         4,578    4,626    3.449    3.607    +0.158
+logic of the units                                 48,757   48,850   2.139    1.987    -0.152
+clock tree: trunk from root to taps, SRAM drivers  75       75       1.861    1.942    +0.080
+clock gates and copies                             2,559    2,736    1.196    1.258    +0.062
+hold cells (and delay cells)                       4,277    4,595    0.493    0.888    +0.395
+clock tree: pads                                   110      150      0.398    0.530    +0.132
+spare cells and ties                               0        2,484    0.000    0.209    +0.209
+total                                              112,352  116,057  84.379   87.039   +2.660
+=================================================  =======  =======  =======  =======  =======
 
-The spares themselves cost 0.21 mW, nearly all of it the internal power
-of the 108 spare gates' clock pins (their leakage is 0.47 uW). The rest
-is the design's own cells: the groups move the placement, and the
-longer data wires, 426 more hold cells and more repair buffers switch
-more. The same cause put the core at 66.16%. This figure was read from a
-sign-off run that the machine stopped for memory (below), from its
-finished power check.
+An earlier version of this table counted the tree builder's buffers as
+logic. The clock trees took 1.72 mW of the 2.66 mW. Tracing the routed
+netlist from the spare gates' clock pins up the tree: 65 clock buffers
+drove spare gates and nothing else, 42 leaf buffers with their parents,
+and drew 1.03 mW. The tree builder had taken each spare gate as a sink of
+its nearest tap and gathered them, a grid pitch apart, on leaf nets of
+their own, which reach no register and so were routed as trunk (4,526
+trunk nets against release 1.2's 4,189); the latest tap arrived at
+2.155 ns against 2.073 ns, and the other taps took 123 pads against 96.
+The spares' own 0.21 mW is nearly all the internal power of the 108
+spare gates' clock pins (their leakage is 0.47 uW). This figure was read
+from a sign-off run that the machine stopped for memory (below), from
+its finished power check.
 
 eco-2: trial patch on sp-3
 --------------------------
