@@ -1361,9 +1361,18 @@ do not allow. The group's clock gate therefore takes the core clock on
 its clock pin, and its enable from the first spare register, which is
 held in reset (reset, data, scan data and scan enable tied low), so the
 enable is 0. Both spare registers are clocked from the gate, whose output
-stays low. The registers are timed like any other and switch no clock;
-the gate's clock pin is a sink of the clock tree (108 sinks) and draws
-clock power, which the sign-off power figure holds. Every other spare
+stays low. The registers are timed like any other and switch no clock.
+The gate's clock pin is no sink of the tree builder: the clock tree stage
+takes it off the core clock until the trees are built, and then hangs it
+from the nearest net of the free-running trees below the taps that has
+room under the fanout limit, as the design's own gates hang from those
+trees, at 36 um from a pin of that net on average (run sp-7). As a sink of its tap,
+the tree builder had gathered the spare gates, a grid pitch apart, on 42
+leaf buffers of their own that reached no register and were routed as
+trunk; with their parents those buffers drew 1.03 mW (run record *Release
+1.3: held pins, fixed scan ports and spare cells*, power of
+sp-3). The gate's clock pin still draws clock power, which the sign-off
+power figure holds. Every other spare
 input, the gate's test enable among them, is tied low through the
 group's tie cells; no input floats, and the outputs of the logic cells
 are open. The spare logic cells, the tie cells and the tie nets are held

@@ -42,8 +42,12 @@ export STRIP_TRACE_DEPTH = 2
 export BAND_MAX_DENSITY = 60
 
 # TRACKER FENCE
+# The fence is sized from the tracker's synthesized cells at this density. The spare groups inside it
+# (35 of 108, 12,065 um2) came on top: in run sp-7 the ECO stage found no free place near a weak driver
+# there and legalized its new buffer 184 um away, which left a data slew of 1.14 ns. At 0.69 the fence
+# gains about 19,700 um2, the spares' share at the old density.
 export TRACKER_PATTERN     = ^u_tracker[./]
-export TRACKER_FENCE_DENSITY = 0.70
+export TRACKER_FENCE_DENSITY = 0.69
 export TRACKER_FENCE_WEST  = 120
 export TRACKER_FENCE_EAST  = 60
 export TRACKER_FENCE_END_ROOM = 100
