@@ -950,12 +950,15 @@ placement), the column to at most 80% and the band middles to at most 63%.
 The tracker, the largest unit, has an exclusive fence in the column, 120
 um from its west edge and 60 um from its east edge (1,013.44 um wide),
 centred in height with at least 100 um of the column left at each end.
-The fence is sized for 70% density from the tracker's area, and repair
-buffers placed inside it stay inside. Together with the band cap it keeps
+The fence is sized for 69% density from the tracker's area, and repair
+buffers placed inside it stay inside. It was sized for 70% until release
+1.2; the 35 spare groups inside it (12,065 um\ :sup:`2`) left the ECO
+stage no free place near a weak driver in run sp-7, and 69% gives the
+fence about the spares' share at the old density. Together with the band cap it keeps
 the tracker's read-port wiring out of the channels between the SRAM rows,
 where Metal1 to Metal4 are blocked over the macros. The fence may be
-1,807 um high, so the tracker may take up to 0.70 x 1,013.44 x 1,807 um,
-or 1.28 mm\ :sup:`2`. In the first outline the fence was 716 um wide and
+1,807 um high, so the tracker may take up to 0.69 x 1,013.44 x 1,807 um,
+or 1.26 mm\ :sup:`2`. In the first outline the fence was 716 um wide and
 the tracker needed 1,879 um of the 1,546 um allowed, which is what moved
 the outline.
 
