@@ -197,7 +197,7 @@ proc slow_data_drivers {limit skip} {
   return $drivers
 }
 
-# Drivers on the worst setup paths that fail, whose net reaches a load slower than the limit at the
+# Drivers on the worst setup paths under ECO_SETUP_MARGIN, whose net reaches a load slower than the limit at the
 # slow corner. Placement can spread one path over several nets of 500 um or more, each on a small cell,
 # which setup repair here, by resizing alone, did not mend (run p-1: 0.22 ns short, one cell resized).
 # Registers and clock gates are left as they are.
@@ -205,7 +205,7 @@ proc setup_path_drivers {limit count skip} {
   set drivers {}
   set seen {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $count \
-                      -endpoint_path_count 1 -slack_max 0] {
+                      -endpoint_path_count 1 -slack_max [setting ECO_SETUP_MARGIN]] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output" || [llength [get_cells -quiet -of_objects $pin]] == 0} {

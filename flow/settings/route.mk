@@ -34,7 +34,10 @@ export DRT_TIME_LIMIT    = 1800
 # better than this extraction, and at a margin of 0.01 ns its hold came to 0.038 ns (run g-1), so the
 # margin is 0.05 ns; 15 endpoints lay under it. Later rounds judge what the third round's buffers
 # left: in run g-1 three pins were over 0.8 ns after it, up to 1.0 ns, unjudged.
-export ECO_SETUP_MARGIN = 0
+# A round also starts wherever setup is under ECO_SETUP_MARGIN: the release keeps release 1.0's floor of
+# +0.233 ns, and sign-off read setup 5 ps above this extraction in run sp-7 (+0.146 against +0.141 ns),
+# on paths inside the tracker that the first rounds left as they were.
+export ECO_SETUP_MARGIN = 0.25
 export ECO_HOLD_MARGIN  = 0.05
 export ECO_ROUNDS       = 5
 # Leaf drivers with a register clock pin slower than this at the slow corner grow one size. A leaf net
