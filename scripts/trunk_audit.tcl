@@ -93,6 +93,56 @@ proc within {shape boxes} {
   return 0
 }
 
+# Parts of a box that a set of boxes leaves uncovered.
+proc uncovered {box cuts} {
+  set left [list $box]
+  foreach cut $cuts {
+    lassign $cut cx0 cy0 cx1 cy1
+    set next {}
+    foreach piece $left {
+      lassign $piece x0 y0 x1 y1
+      if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+        lappend next $piece
+        continue
+      }
+      if {$cx0 > $x0} { lappend next [list $x0 $y0 $cx0 $y1] }
+      if {$cx1 < $x1} { lappend next [list $cx1 $y0 $x1 $y1] }
+      set mx0 [expr {max($x0, $cx0)}]
+      set mx1 [expr {min($x1, $cx1)}]
+      if {$cy0 > $y0} { lappend next [list $mx0 $y0 $mx1 $cy0] }
+      if {$cy1 < $y1} { lappend next [list $mx0 $cy1 $mx1 $y1] }
+    }
+    set left $next
+    if {[llength $left] == 0} {
+      break
+    }
+  }
+  return $left
+}
+
+# A narrow piece adds no narrow metal where the net's wide wires cover it, or where it fills the slot
+# between two of them: both of its long sides then lie along wide wire over their whole length.
+proc inside_wide {shape wide} {
+  set x0 [$shape xMin]
+  set y0 [$shape yMin]
+  set x1 [$shape xMax]
+  set y1 [$shape yMax]
+  if {[llength [uncovered [list $x0 $y0 $x1 $y1] $wide]] == 0} {
+    return 1
+  }
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set sides [list [list $x0 [expr {$y0 - 1}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + 1}]]]
+  } else {
+    set sides [list [list [expr {$x0 - 1}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + 1}] $y1]]
+  }
+  foreach side $sides {
+    if {[llength [uncovered $side $wide]] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set faults {}
 set segments 0
 if {$def ne ""} {
@@ -105,8 +155,22 @@ if {$def ne ""} {
       continue
     }
     set boxes [access_boxes $net $reach]
+    # The net's wires of full trunk width, by layer. A narrower piece that lies wholly inside them, such
+    # as a router's patch at a jog between two wide wires, adds no narrow metal.
+    set wide {}
     set shapes [odb::dbWireShapeItr]
     set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {[dict exists $trunk_layers $layer] && \
+            min([$shape getDX], [$shape getDY]) >= [dict get $trunk_layers $layer]} {
+        dict lappend wide $layer [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
     $shapes begin $wire
     while {[$shapes next $shape]} {
       if {[$shape isVia]} {
@@ -120,7 +184,8 @@ if {$def ne ""} {
         if {![within $shape $boxes]} {
           lappend faults "$name runs on $layer at $where"
         }
-      } elseif {$width < [dict get $trunk_layers $layer] && ![within $shape $boxes]} {
+      } elseif {$width < [dict get $trunk_layers $layer] && ![within $shape $boxes] && \
+                  ![inside_wide $shape [expr {[dict exists $wide $layer] ? [dict get $wide $layer] : {}}]]} {
         lappend faults [format "%s is %.2f um wide on %s at %s" $name [um $width] $layer $where]
       }
     }

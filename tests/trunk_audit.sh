@@ -50,6 +50,10 @@ grep -qF "capacitance times $slow_scale" "$scratch/good.log" \
 expect metal2 1 "trunk runs on Metal2" $cases/metal2.def
 expect single_width 1 "trunk is 0.20 um wide on Metal" $cases/single_width.def
 expect unparsable 1 "FAIL" $cases/unparsable.def
+# A router's patch of 0.02 um on Metal5 that fills the slot between two wide wires of the trunk adds
+# no narrow metal; the same patch run on past the end of one of them does.
+expect covered_patch 0 "trunk audit: PASS" $cases/covered_patch.def
+expect loose_patch 1 "trunk is 0.02 um wide on Metal5" $cases/loose_patch.def
 expect missing 1 "is missing or empty" $cases/no_such_file.def
 
 # CLOCK TRANSITION
