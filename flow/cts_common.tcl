@@ -231,8 +231,7 @@ proc limit_clock_fanout {ports limit} {
 
 # SPARE GATES
 # Nets of the trees below the given nets down to the first clock gates: the free-running clock, leaf
-# nets and the nets that feed clock gates alike, but none that reaches an SRAM. Returns a dict of net
-# name to 1 for a leaf net, one that reaches a register, and 0 for a trunk net.
+# nets and the nets that feed clock gates alike, but none that reaches an SRAM.
 proc ungated_tree_nets {names} {
   set block [ord::get_db_block]
   set found {}
@@ -244,7 +243,6 @@ proc ungated_tree_nets {names} {
       continue
     }
     set sram 0
-    set registers 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -256,25 +254,21 @@ proc ungated_tree_nets {names} {
         }
       } elseif {[[$inst getMaster] isBlock]} {
         set sram 1
-      } elseif {[[$iterm getMTerm] getName] in [setting CLOCK_PINS]} {
-        incr registers
       }
     }
-    dict set found [$net getName] [expr {$sram ? -1 : ($registers > 0)}]
+    dict set found [$net getName] [expr {!$sram}]
   }
-  return [dict filter $found value 0 1]
+  return [dict keys [dict filter $found value 1]]
 }
 
 # Each spare gate's clock pin joins the net of the free-running trees below the taps that has a pin
 # nearest to it, among those with room under the fanout limit, as the design's clock gates hang from
 # those trees, so that the gate sees the clock that the registers around it see and the tree gets
-# neither a sink nor a net for it. A trunk net is routed double wide on the trunk layers, so its
-# distance counts SPARE_TRUNK_WEIGHT times a leaf net's.
+# neither a sink nor a net for it.
 proc attach_spare_gates {iterms tap_nets limit} {
   set block [ord::get_db_block]
-  set weight [setting SPARE_TRUNK_WEIGHT]
   set candidates {}
-  dict for {name leaf} [ungated_tree_nets $tap_nets] {
+  foreach name [ungated_tree_nets $tap_nets] {
     set net [$block findNet $name]
     set loads 0
     set points {}
@@ -285,48 +279,41 @@ proc attach_spare_gates {iterms tap_nets limit} {
       }
     }
     if {$loads < $limit} {
-      dict set candidates $name [list $loads $points [expr {$leaf ? 1.0 : $weight}]]
+      dict set candidates $name [list $loads $points]
     }
   }
   set farthest 0.0
   set total 0.0
-  set on_leaves 0
   foreach iterm $iterms {
     if {[dict size $candidates] == 0} {
       error "cts: no net of the clock trees has room for the clock of [[$iterm getInst] getName]"
     }
     lassign [inst_centre [$iterm getInst]] x y
     set best ""
-    set best_cost Inf
     set best_distance Inf
     dict for {name entry} $candidates {
-      lassign $entry loads points factor
-      foreach point $points {
+      foreach point [lindex $entry 1] {
         set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-        if {$distance * $factor < $best_cost} {
+        if {$distance < $best_distance} {
           set best $name
-          set best_cost [expr {$distance * $factor}]
           set best_distance $distance
         }
       }
     }
     $iterm connect [$block findNet $best]
-    lassign [dict get $candidates $best] loads points factor
+    lassign [dict get $candidates $best] loads points
     incr loads
     lappend points [list $x $y]
-    if {$factor == 1.0} {
-      incr on_leaves
-    }
     if {$loads >= $limit} {
       dict unset candidates $best
     } else {
-      dict set candidates $best [list $loads $points $factor]
+      dict set candidates $best [list $loads $points]
     }
     set farthest [expr {max($farthest, [um $best_distance])}]
     set total [expr {$total + [um $best_distance]}]
   }
-  puts [format "cts: %d spare gates on the clock trees, %d of them on leaf nets, %.1f um from a pin of their net on average, %.1f um at most" \
-    [llength $iterms] $on_leaves [expr {$total / max(1, [llength $iterms])}] $farthest]
+  puts [format "cts: %d spare gates on the clock trees, %.1f um from a pin of their net on average, %.1f um at most" \
+    [llength $iterms] [expr {$total / max(1, [llength $iterms])}] $farthest]
 }
 
 # Every net of the clock networks is a clock net, so that estimates take the clock wire values for it.

@@ -76,10 +76,3 @@ export TRUNK_AUDIT_PORTS  = $(CORE_CLOCK_PORT) $(APB_CLOCK_PORT)
 export TRUNK_WIDTH_FACTOR = 2
 export TRUNK_PIN_ACCESS   = 5
 export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
-
-# SPARE GATES
-# A spare gate's clock pin joins the nearest net of the free-running trees, a trunk net's distance
-# counted this many times a leaf net's: a trunk branch is double wide on Metal4 and Metal5 and takes
-# its via stacks. With equal counts, 74 of sp-7's 108 spare gates hung from trunk nets (28 of them from
-# tap nets), and the trunk's cells drew 0.14 mW more than release 1.2's.
-export SPARE_TRUNK_WEIGHT = 2
