@@ -22,7 +22,8 @@ as written, before any layout run of them. Rows E1 to E10 come from a
 review of the plan's *Spare cells and ECOs* section against function,
 scan, timing, routing and power, read beside the first placement run of
 the spare cells (sp-1). Rows N1 to N3 are findings of a review of release
-1.2.
+1.2. Rows W1 to W4 are faults that the layout runs of the spare cells
+(sp-3 to sp-14) showed, read from their reports.
 
 .. list-table::
    :header-rows: 1
@@ -643,3 +644,53 @@ the spare cells (sp-1). Rows N1 to N3 are findings of a review of release
      - The worst paths are read at placement before routing.
      - placement of sp-2: +0.549 ns with the SRAM lead preview
        (``hs_tready`` +0.843 ns); sign-off setup of sp-3
+   * - W1
+     - The clock tree stage took each spare gate's clock pin as a sink of
+       its tap, and the tree builder gathered the spare gates, a grid pitch
+       apart, on 42 leaf buffers of their own that reached no register and
+       were routed as trunk: with their parents 65 clock buffers drove only
+       spare gates and drew 1.03 mW (sp-3, sign-off power 87.04 mW against
+       86.0 mW allowed).
+     - high
+     - The stage takes the spare gates' clock pins off the core clock
+       until the trees are built, then hangs each from the nearest net of
+       the free-running trees below the taps that has room under the
+       fanout limit (plan, *Spare cells and ECOs*). On leaf nets only, the
+       farthest stood 375.8 um away (sp-5).
+     - sp-7: 86.08 mW, 8,437 clock tree cells against sp-3's 8,597;
+       sp-13's sign-off power
+   * - W2
+     - The tracker fence is sized from the tracker's own cells; the 35
+       spare groups inside it (12,065 um\ :sup:`2`) came on top, and the
+       ECO stage found no free place near a NAND4 and legalized its new
+       buffer 184 um away, leaving a data transition of 1.14 ns (sp-7).
+     - medium
+     - The fence is sized at 69% of the tracker's area instead of 70%.
+     - sp-9 and sp-13: no data pin over 0.8 ns; sign-off
+       ``electrical`` of sp-13
+   * - W3
+     - Every layout from sp-7 to sp-11 ended under release 1.0's setup
+       floor (+0.233 ns), at +0.076 to +0.146 ns, on paths inside the
+       tracker, since the ECO stage repaired failing paths only. With a
+       setup margin of 0.25 ns its rounds reached +0.347 ns on sp-9's
+       layout (sp-13) but made sp-7's and sp-10's worse (-2.237 and
+       -0.709 ns): later rounds gave weak drivers buffers that were
+       legalized far from them.
+     - high
+     - The margin stays, since it made the layout that holds the floor;
+       the flow does not converge on setup in general, and a layout from
+       another placement needs its figures read before release.
+     - sp-12 to sp-14 (runs record *Release 1.3: held pins, fixed scan
+       ports and spare cells*)
+   * - W4
+     - The trunk audit read a router's patch 0.02 um high that fills the
+       slot between two wide Metal5 wires of one trunk net as a narrow
+       segment (sp-13), though the metal there is 0.82 um across. The
+       trunk mend reads it the same way and routes the net again to the
+       same patch.
+     - low
+     - The audit passes a narrow piece that the net's wide wires cover or
+       whose long sides both lie along them. The mend is unchanged, so
+       the flow's log names one narrow net where the audit passes.
+     - ``tests/trunk_audit.sh``: the slot patch passes, the same patch
+       run past a wire's end fails (as both did before)

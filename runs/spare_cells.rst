@@ -23,7 +23,27 @@ sp-4     6476415      final, GDS           102 smaller groups: 65.6%, but 31 tru
                                            and 25 data pins over 0.8 ns
 eco-2    sp-3         spare ECO, sign-off  frozen, routing, antenna, lvs, equiv, rtl and slack pass;
                                            DRC not finished
+sp-5     82e6821      detailed route       spare gates on free-running leaf nets only: farthest
+                                           375.8 um, latest register clock 0.3 ns late; stopped
+sp-6     82e6821 +G   detailed route       the same with 102 groups: farthest 720.8 um; stopped
+sp-7     936effd      final, GDS           spare gates on any free-running tree net: 65.92%,
+                                           86.08 mW, but setup +0.146 ns and 7 data slews over
+sp-8     936effd +G   final, GDS           65.8%, setup +0.244 ns, 13 data slews over 0.8 ns
+sp-9     bc93b88      final, GDS           tracker fence at 69%: setup +0.098 ns, one trunk
+                                           patch left narrow
+sp-10    bc93b88 +G   final, GDS           setup +0.077 ns
+sp-11    71acb7b +G   final, GDS           trunk nets weighted: setup +0.076 ns, 65.98%
+sp-12    sp-7 +E      ECO stage            setup margin 0.25 ns in the ECO stage: setup -2.237 ns
+sp-13    sp-9 +E      ECO stage, sign-off  setup +0.347 ns, 65.88%, no data slew over 0.8 ns;
+                                           the candidate layout (flow of 6229018)
+sp-14    sp-10 +E     ECO stage            setup -0.709 ns
+eco-3    sp-13        spare ECO            trial patch written again; 0 router violations
 =======  ===========  ===================  ==========================================================
+
+In the commit column, +G marks a run with sp-4's groups (102 groups of
+fifteen cells on the 6 by 10 grid), and +E the ECO stage and the final
+views run again on that run's routed database with b90aa12's setup
+margin.
 
 sp-1
 ----
@@ -256,3 +276,110 @@ took sp-3's groups back for the release: three well-founded attempts
 66.16%; smaller and fewer groups, sp-4, 65.6% with the trunk audit and
 data transition lost) leave utilization as the one missed item, at
 66.16%.
+
+sp-5 to sp-11: the spare gates off the tree builder, the tracker fence
+----------------------------------------------------------------------
+
+sp-3's power (above) showed 65 clock buffers that drove spare gates and
+nothing else. From sp-5 on, the clock tree stage takes each spare gate's
+clock pin off the core clock until the trees are built and then hangs it
+from a net of the free-running trees beside it (plan, *Spare cells and
+ECOs*). All these runs started from an empty build folder at eight
+threads; sp-5 to sp-7 keep sp-3's placement up to detailed placement,
+and sp-8 and sp-10 that of sp-4.
+
+- sp-5 (leaf nets only): with the tracker's registers all behind clock
+  gates, the fence holds few free-running leaves; the farthest spare gate
+  stood 375.8 um from a load of its net, and the latest register clock
+  came to 2.709 ns against a 99th percentile of 2.230 ns. sp-6, with
+  sp-4's groups, had a spare gate 720.8 um away. Both were stopped in
+  detailed routing.
+- sp-7 (any net of the free-running trees below the taps): 36.0 um from
+  a pin of the net on average, 137.3 um at most; taps from 1.483 to
+  2.071 ns (90 pads), 8,437 clock tree cells (sp-3 8,597, release 1.2
+  8,145), 4,368 trunk nets (sp-3 4,526). Final: 65.92% (2,531,235
+  um\ :sup:`2`), hold +0.050 ns fast, no router violation or narrow trunk
+  net. Sign-off's ``slack`` and ``power`` checks (``--only``, own
+  ``--out``): 86.084 mW, setup +0.146 ns, hold +0.070 ns. Power came down
+  0.96 mW from sp-3 but stayed 0.08 mW over 86.0 mW, and setup fell under
+  release 1.0's floor of +0.233 ns, on paths inside the tracker; seven
+  data pins ended over 0.8 ns (1.14 ns at most): in the full fence the ECO
+  stage legalized the buffer that it gave a NAND4 184 um from it.
+- sp-8 (sp-7's flow, sp-4's groups): 65.8%, setup +0.244 ns, but 13 data
+  pins over 0.8 ns (1.10 ns at most); the trunk mend converged (59, 32,
+  23, 7, then 0 narrow nets), where sp-4's had left 31.
+- sp-9 and sp-10: the tracker fence sized at 69% of the tracker's area
+  instead of 70%, for the 35 (or 30) spare groups inside it. sp-9: 1,982
+  entry gate copies (sp-7 2,108), 65.9%, no data slew over 0.8 ns, but
+  setup +0.098 ns and one trunk net with a 0.02 um patch left by the
+  mend. sp-10: setup +0.077 ns.
+- sp-11 (sp-10's groups, trunk nets weighted twice against leaf nets
+  when a spare gate picks its net): 66 of 102 spare gates on leaf nets,
+  65.98%, setup +0.076 ns, no slew or trunk fault.
+
+sp-12 to sp-14: a setup margin in the ECO stage
+-----------------------------------------------
+
+The ECO stage repaired only failing paths, and every one of sp-7 to
+sp-11 ended under the floor on paths inside the tracker. With b90aa12 its
+rounds also start under +0.25 ns and mend the drivers of the paths under
+that margin. The ECO stage and the final views were run again on the
+routed databases of sp-7, sp-9 and sp-10 (the stages before it do not
+read the margin):
+
+=======  ========  ========================  ===========  ==================================
+run      from      ECO rounds                setup, slow  result
+=======  ========  ========================  ===========  ==================================
+sp-12    sp-7      5, failing to the last    -2.237 ns    buffers given to weak drivers were
+                                                          legalized far from them
+sp-13    sp-9      1 (round 1 found none)    +0.347 ns    the candidate layout
+sp-14    sp-10     5, failing to the last    -0.709 ns    as sp-12 (a NAND4 driving a buffer
+                                                          at 0.815 ns)
+=======  ========  ========================  ===========  ==================================
+
+The margin helped where one round of repair reached it and did harm
+where later rounds kept adding buffers beside weak drivers in the full
+fence. This is a weakness of the flow: the margin is kept because it made
+the one layout that holds the floor, not because it converges in
+general.
+
+sp-13, the candidate
+--------------------
+
+The flow of commit 6229018 (tracker fence at 69%, spare gates on the
+nearest net of the free-running trees, the ECO setup margin) on sp-9's
+routed database. Flow figures: setup +0.347 ns slow, hold +0.055 ns
+fast, no router violation, no antenna net, no data pin over 0.8 ns,
+utilization 65.88% (2,529,495 um\ :sup:`2` of the core's 3,839,750 less
+the SRAMs). Clock tree: 1,982 entry gate copies, 8,295 clock tree cells,
+taps from 1.467 to 2.213 ns with 147 pads, spare gates 36.9 um from a pin
+of their net on average (125.7 um at most). The trunk mend left one net,
+``u_landing.g_entry[6].u_gate.u_cell_copy2_clock``, with a Metal5 patch
+0.02 um high that fills the slot between two of its wide wires at a jog
+(1080.51 136.70 to 1080.92 136.72 um), and routed it again in four
+rounds to the same patch. The trunk audit read that patch as narrow
+(FAIL, 1 fault); the metal there is 0.82 um across, and the audit now
+passes a narrow piece that the net's wide wires cover or whose two long
+sides lie along them (e64f344, with a test case of each kind), and
+passes sp-13. The mend still counts such a piece, so the flow's log
+says one trunk net left narrow where the audit passes.
+
+eco-3: trial patch on sp-13
+---------------------------
+
+``make trial-patch`` on sp-13's routed database wrote the committed
+flow/patches/trial.patch again (groups 48 in ``u_completion``, 33 in
+``u_tracker`` and 72 in ``u_media``, as before), and ``make spare-eco``
+moved 17 pins of six spare cells and routed 17 nets again: the router's
+first pass left 26 violations, its second none, with no antenna net.
+
+Views of sp-13
+--------------
+
+``make views`` on sp-13's database: the pin-order step found
+doc/pin_order.rst unchanged (965 signal pins), the spare list holds 1,944
+spare cells in 108 groups, 32 chains of 23,212 flops are described, and
+the check passed at every corner: 1,776 slacks a corner, models at most
+38.6 ps below the flat block (slow corner, ``hs_tdata[46]``) and 0.2 ps
+above; nothing on TopMetal2. The ``clk`` insertion delay is 2.249 ns
+mean at the slow corner.
