@@ -347,10 +347,9 @@ Spare cells
 
 From release 1.3 on, the block carries 108 groups of spare cells for
 metal-only fixes, so that a late functional fix changes metal and via
-layers only. Release 1.3 is not signed off yet (README, open items): the
-spare cells, held pins and fixed scan ports are those of the layout that
-the flow builds now (run sp-3), and the other figures of these notes are
-release 1.2's. Each group holds two scan flops with reset
+layers only. The figures of this section are those of release 1.3's
+layout (run sp-13; its release run is named in the README). Each group
+holds two scan flops with reset
 (``sg13g2_sdfrbpq_1``), a clock gate with test enable (``sg13g2_slgcp_1``),
 two each of ``nand2`` and ``nor2``, one each of ``and2``, ``or2``, ``a21o``
 (AND-OR), ``o21ai`` (OR-AND, inverting), ``mux2`` and ``xor2``, two
@@ -358,18 +357,21 @@ inverters, a ``buf_1``, a ``buf_4`` and a delay cell
 (``dlygate4sd3_1``), with five tie-low cells. Sixty-six groups stand on a
 grid of 6 by 11 over the west column and seven in each of two rows in
 each band, so that every register lies within 150 um of a group's
-centre (135.5 um at most in run sp-3). They were placed and fixed
+centre (135.5 um at most in run sp-3, the same placement of groups in
+sp-13). They were placed and fixed
 before the design's cells, and no stage moves them. Names start with
 ``spare_gNNN_``.
 
 - Every input of the logic cells, and the flops' reset, data, scan data
   and scan enable, is tied low through the group's tie cells; the logic
   outputs are open.
-- The gate takes ``clk`` from the tree, its enable from the first spare
-  flop, which is held in reset, and clocks both spare flops. The spare
-  flops are timed registers of the core domain that never switch: the
-  tree carries 108 more clock pins, and the spare flops sit on no scan
-  chain.
+- The gate takes ``clk`` from the nearest net of the free-running clock
+  trees (36.9 um from a pin of that net on average, 125.7 um at most),
+  its enable from the first spare flop, which is held in reset, and
+  clocks both spare flops. The spare flops are timed registers of the
+  core domain that never switch, and sit on no scan chain; the spare
+  gates are no sinks of the tree builder and get no buffers of their
+  own.
 - A fix is a patch of new nets and moved pins on the routed database.
   The flow's spare ECO stage applies it, routes the touched nets again,
   and keeps every cell, the fill, the pins and the outline. A spare flop
@@ -378,7 +380,7 @@ before the design's cells, and no stage moves them. Names start with
 - The spare cells take 37,231 um\ :sup:`2` with their ties (1.5% of the
   standard-cell area). At the typical corner on the workload they draw
   0.47 uW of leakage, and the 108 spare gates' clock pins 0.21 mW (sign-off
-  power of sp-3).
+  power of sp-13).
 
 The hand-off views list every spare cell with its kind, position, region
 and nearest unit (``rrd_top.spares.csv``).

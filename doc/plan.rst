@@ -1392,13 +1392,15 @@ of tie cells take 37,231 um\ :sup:`2`, 1.5% of release 1.2's
 and 2.5% of the standard-cell area, the upper end so that utilization of
 the core less the SRAMs can stay under the outline's 66%. Release 1.2
 stood at 64.5%, and the spares alone would take it to about 65.5%. The
-groups also move the placement, and the design's own cells grew by about
-26,000 um\ :sup:`2` against release 1.2 (more gate copies, hold cells and
-repair buffers), so the core stands at 66.2%, over the 66% that the
-plan allows (runs/spare_cells.rst). Smaller groups (102 groups of
-fifteen cells, 31,277 um\ :sup:`2`) brought it to 65.6%, but left trunk
-nets narrow in the tracker fence, and are not used. The spare logic
-draws leakage only.
+groups also move the placement, and the design's own cells grew against
+release 1.2 (more gate copies, hold cells and repair buffers): with the
+spare gates as sinks of the tree builder and the fence at 70% the core
+stood at 66.2% (run sp-3), and with the spare gates on the trees and the
+fence at 69% it stands at 65.88% (run sp-13, 2,529,495 um\ :sup:`2`).
+Smaller groups (102 groups of fifteen cells, 31,277 um\ :sup:`2`) brought
+it to 65.6% (sp-4), but their layouts missed setup or data transition
+(sp-4, sp-8, sp-10, sp-11), and are not used. The spare logic draws
+leakage only; the spare gates' clock pins draw 0.21 mW.
 
 *Timing and routing.* A fixed group moves the placement around it: the
 design's cells there shift by up to a group's width, and a net through a

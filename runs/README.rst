@@ -76,6 +76,21 @@ sp-4             6476415      final, GDS     +0.212     0          +0.050       
 eco-2            sp-3         spare ECO      n/a        n/a        n/a             n/a       0      trial patch, sign-off but DRC
 ci-9             9b869ad      checks' tests  n/a        n/a        n/a             n/a       n/a    failed: floorplan, views tests
 ci-10            5f0486d      ECO stage      +0.252     0          +0.050          n/a       0      failed: spare ECO test, 86 min
+ci-11            82e6821      ECO stage      n/a        n/a        n/a             n/a       0      make ci passed, 73 min
+sp-5             82e6821      detail route   +0.454 gr  0          +0.061 gr       94 edg.   n/a    spare gates on leaves; stopped
+sp-6             82e6821 +G   detail route   +0.441 gr  0          +0.050 gr       66 edg.   n/a    the same, 102 groups; stopped
+sp-7             936effd      final, GDS     +0.141     0          +0.050          85 edg.   0      65.92%; 86.08 mW, +0.146 sign-off
+sp-8             936effd +G   final, GDS     +0.244     0          +0.050          63 edg.   0      65.8%; 13 data slews over
+sp-9             bc93b88      final, GDS     +0.098     0          +0.055          211 edg.  0      fence 69%; 65.9%
+sp-10            bc93b88 +G   final, GDS     +0.077     0          +0.050          541 edg.  0      setup under the floor
+sp-11            71acb7b +G   final, GDS     +0.076     0          +0.051          483 edg.  0      65.98%
+sp-12            sp-7 +E      ECO stage      -2.237     n/a        n/a             n/a       0      ECO setup margin; not taken
+sp-13            sp-9 +E      ECO stage      +0.347     0          +0.055          211 edg.  0      65.88%; 85.74 mW sign-off
+sp-14            sp-10 +E     ECO stage      -0.709     n/a        n/a             n/a       0      ECO setup margin; not taken
+eco-3            sp-13        spare ECO      n/a        n/a        n/a             n/a       0      trial patch again
+ci-12            7957baa      ECO stage      +0.347     0          +0.055          n/a       0      make ci passed, 60 min
+rel-5            7957baa      final, GDS     +0.347     0          +0.055          211 edg.  0      sign-off refused --release --record
+eco-4            sp-13        spare ECO      n/a        n/a        n/a             n/a       0      trial patch sign-off
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -194,9 +209,18 @@ global route. eco-1 and eco-2 are the spare ECO stage with the trial
 patch on the routed database of sp-2 and sp-3. ci-9 is ``.ci/run`` on a
 clean clone of 9b869ad with an empty HOME; it failed after 1,843 s in the
 tests of the project's checks, whose cases lacked the spare prefix and
-the spare list. ci-10 is the same on 5f0486d, which fixes them.
-Its result is not yet recorded here: it was at the clock tree stage, 55
-minutes in, when this record was written.
+the spare list. ci-10 is the same on 5f0486d, which fixes them; it
+failed after 86 minutes in the spare ECO stage's test, whose rule was
+then fixed. ci-11 is the same on 82e6821 and passed in 73 minutes, and
+ci-12 on 7957baa, whose ECO netlist equals sp-13's, in 60 minutes. rel-5
+is ``make signoff SIGNOFF_ARGS="--release --record"`` on a clean clone of
+7957baa: the flow and the project's checks passed on sp-13's layout, and
+the sign-off command refused the pair of options.
+sp-5 to sp-14 started from an empty build folder at eight threads, or
+(+E) ran the ECO stage and the final views again on the routed database
+of the run named, with the ECO setup margin of b90aa12; +G marks sp-4's
+groups (102 groups of fifteen cells). sp-5 and sp-6 give global route
+figures (gr); they were stopped in detailed routing.
 
 Records of the runs that decided something:
 
@@ -230,7 +254,9 @@ Records of the runs that decided something:
 - Power recovery (power_recovery.rst): where rel-1's power went, p-1 to
   p-4 and their sign-off runs, and the release run of release 1.2.
 - Held pins, fixed scan ports and spare cells (spare_cells.rst): sp-1 to
-  sp-4, the trial patches eco-1 and eco-2, and the sign-off of sp-3.
+  sp-14, the trial patches eco-1 to eco-3, the sign-off runs of sp-3,
+  sp-7 and sp-13, the views of sp-13, and the release run of release
+  1.3.
 
 Overflow of rt-3 is in units of the congestion report (13.0k against rt-1's
 56.6k), since that run stopped at global routing. lead-2 to lead-5 ran the
