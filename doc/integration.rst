@@ -348,8 +348,8 @@ Spare cells
 From release 1.3 on, the block carries 108 groups of spare cells for
 metal-only fixes, so that a late functional fix changes metal and via
 layers only. The figures of this section are those of release 1.3's
-layout (run sp-13; its release run is named in the README). Each group
-holds two scan flops with reset
+candidate layout (run sp-13); release 1.3 is not signed off yet (README,
+open items). Each group holds two scan flops with reset
 (``sg13g2_sdfrbpq_1``), a clock gate with test enable (``sg13g2_slgcp_1``),
 two each of ``nand2`` and ``nor2``, one each of ``and2``, ``or2``, ``a21o``
 (AND-OR), ``o21ai`` (OR-AND, inverting), ``mux2`` and ``xor2``, two
