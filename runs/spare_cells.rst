@@ -383,3 +383,88 @@ the check passed at every corner: 1,776 slacks a corner, models at most
 38.6 ps below the flat block (slow corner, ``hs_tdata[46]``) and 0.2 ps
 above; nothing on TopMetal2. The ``clk`` insertion delay is 2.249 ns
 mean at the slow corner.
+
+Sign-off of sp-13
+-----------------
+
+``signoff run signoff/rrd.toml --record -j 8`` on sp-13's build folder
+(its own ``--out``), beside CI and the first release run. Power came to
+85.739 mW on the workload at the typical corner, under the 86.0 mW
+allowed. The sum of ``power/instances.tsv`` by the instances' names and
+cells, against release 1.2 (rel-4), as for sp-3 above:
+
+=================================================  =======  =======  =======  =======  =======
+cells                                              rel-4    sp-13    rel-4    sp-13    change
+                                                   count    count    mW       mW       mW
+=================================================  =======  =======  =======  =======  =======
+flops of the units                                 23,212   23,212   31.321   31.316   -0.005
+SRAMs                                              12       12       27.259   27.259   +0.000
+clock tree: the tree builder's buffers             1,034    1,077    10.885   11.280   +0.395
+repair buffers                                     27,738   27,697   5.377    5.198    -0.178
+clock tree: gate, fanout and split buffers         4,578    4,570    3.449    3.570    +0.121
+logic of the units                                 48,757   48,771   2.139    2.148    +0.008
+clock tree: trunk from root to taps, SRAM drivers  75       75       1.861    1.933    +0.071
+clock gates and copies                             2,559    2,604    1.196    1.253    +0.057
+hold cells (and delay cells)                       4,277    5,107    0.493    0.944    +0.450
+clock tree: pads                                   110      180      0.398    0.629    +0.232
+spare cells and ties                               0        2,484    0.000    0.208    +0.208
+total                                              112,352  115,789  84.379   85.739   +1.360
+=================================================  =======  =======  =======  =======  =======
+
+The later tap (2.213 ns against 2.071 ns in sp-7) cost 57 more pads, and
+the hold cells grew by 830 against release 1.2; the spare groups' own
+share stays 0.21 mW. Every other check of the run that ended passed:
+lock, design, size, structure, frozen (3 of 3), placement, grid, equiv
+(6 of 6), antenna, crossings, lvs (10 of 10), bench (16 of 16), macros,
+electrical (19 of 19), parasitics, corners (12 of 12), slack (42 of 42),
+coverage, power (4 of 4), ir (2 of 2), rtl (7 of 7), routing (6 of 6),
+gatesim (24 of 24), exceptions, constrained (19 of 19), clocks (16 of
+16), sdc (23 of 23) and mutants. Its DRC ran the kit's back-end,
+front-end and well decks and five of its six extra decks with no error;
+the sixth was still running after more than two hours when this record
+was written, so the run had written neither its verdict nor its report,
+nor runs/signoff.csv.
+
+rel-5: the first release run
+----------------------------
+
+``make signoff SIGNOFF_ARGS="--release --record"`` on a clean clone of
+7957baa, with an empty build folder beside the project's folder, so that
+runs/signoff.csv would come from the release run itself. The flow built
+sp-13's layout again (the final DEF equals sp-13's by checksum,
+b370da5685ff34be...), and the project's checks passed on it: the trunk
+audit (4,326 trunk nets, 72,753 segments, worst clock transition
+0.258 ns at ``u_tracker.u_entries_gate.u_cell_copy17/CLK``), the spare
+check (23,212 registers, worst 135.5 um from a group), SCAN SHIFT PASS
+and XSIM PASS on the RTL and the layout netlist. The sign-off command
+refused the pair of options and judged nothing:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so ``make signoff`` exited 2 after 1,529 s. The record has to come from
+a run of its own before the release run, as it did for release 1.2.
+
+eco-4: sign-off of the trial patch on sp-13
+-------------------------------------------
+
+``signoff run signoff/rrd_eco.toml -D flow=build/flow -D variant=trial
+--only frozen,routing,antenna,drc,lvs,equiv,rtl,slack -j 4`` (the checks
+of ``make spare-eco-signoff``, its own ``--out``), with ``[frozen]``
+keeping ``base_layers``, ``pins`` and ``outline`` against sp-13's final
+DEF:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 266 s
+   PASS  equiv        6 of 6 items passed, 461 s
+   PASS  slack        42 of 42 items passed, 723 s
+   PASS  frozen       3 of 3 items passed, 814 s
+   PASS  lvs          10 of 10 items passed, 2178 s
+   PASS  routing      6 of 6 items passed, 4192 s
+
+The trunk audit passed on the patched DEF (72,754 segments). The RTL and
+DRC checks were still running when this record was written (the DRC's
+extra decks take hours here), so the run has no verdict, and DRC of a
+patched layout has not yet been seen to pass.

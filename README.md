@@ -11,27 +11,31 @@ at 130 MHz at the slow corner with a long-life grade (6% end-of-life late
 derate, 0.8 ns data and 0.35 ns clock transition, double-width clock
 trunks).
 
-![Routed design, run rel-4](runs/routed.png)
+![Routed design, run sp-13, the release 1.3 candidate](runs/routed.png)
 
-**Status: release 1.2 is the signed-off release; release 1.3 is not out.**
-Release 1.3 is to hold every pin at release 1.2's place, put the scan
-chains on fixed port pairs, and carry spare cells for metal-only fixes,
-with RTL, testbench and locked limits unchanged. The flow now does all
-three (runs/spare_cells.rst): the floorplan places every pin from an
-excerpt of release 1.2's final DEF, sign-off's frozen check holds pins,
-pin order and outline against it, the stitch puts the APB chain on pair
-13 and each core chain on its release 1.2 pair, and 108 groups of spare
-cells are placed and fixed ahead of global placement. A metal-only ECO
-stage applies a patch of spare cells to the routed database, and a
-function-neutral trial patch passed sign-off's frozen (base layers, pins,
-outline), routing, antenna, LVS, equivalence, RTL and slack checks on
-the patched layout. But the layout with spares (run sp-3) misses two
-bars of the release: the core stands at 66.16% of its area less the
-SRAMs, over 66%, and the workload draws 87.04 mW at the typical corner,
-over the 86.0 mW allowed (release 1.2 plus 2%). Both come from the
-design's own cells, which grew by about 26,000 um² around the fixed
-groups. Release 1.3 therefore was not made; the open items give the
-figures, the attempts and what is left to try.
+**Status: release 1.2 is the signed-off release; release 1.3 is not out,
+and its candidate layout meets every bar judged so far.** Release 1.3
+holds every pin at release 1.2's place, puts the scan chains on release
+1.2's port pairs (the APB chain on pair 13), and carries 108 groups of
+spare cells for metal-only fixes, with a metal-only ECO stage tried on a
+function-neutral patch; RTL, testbench and locked limits are unchanged
+(runs/spare_cells.rst). The flow of this commit builds run sp-13's layout
+(CI run ci-12 on commit 7957baa built the same ECO netlist, by checksum):
+utilization 65.88% of the core less the SRAMs (at most 66%; release 1.2
+64.50%), and in sp-13's whole sign-off run with `--record` power
+85.74 mW on the workload at the typical corner (at most 86.0 mW; release
+1.2 84.38 mW), 42 of 42 slack items (the flow reads setup +0.347 ns and
+hold +0.055 ns), 19 of 19 electrical items, and every other check that
+had ended passed: all but the DRC, which had run all its decks but one
+with no error and was still running when this was written. The trunk audit, the spare check, the scan shift simulation and
+both four-state reset simulations passed on the same layout in the first
+release run, rel-5, which then stopped: sign-off refuses `--release`
+together with `--record` ("CI and releases compare figures with the
+record; write it in a run of your own"), so the record must come first
+from a run of its own, as for release 1.2. sp-13's `--record` run had
+not ended, so runs/signoff.csv still holds release 1.2's figures. The release run
+itself, `make signoff SIGNOFF_ARGS=--release` on a clean clone, is the
+one step left (open items).
 
 **Status: signed off, release 1.2.** `make signoff SIGNOFF_ARGS=--release`
 on a clean clone of commit 1a76d91 beside the project's folder, with an
@@ -84,9 +88,14 @@ twice the estimate, that catches a runaway netlist; synthesis gives
 Release 1.3 is not out (status above, open items). The commits after
 1a76d91 hold its work: the held pins and fixed scan port pairs, the spare
 cell groups with their check and list, the metal-only ECO stage with its
-trial patch, the design review of the spare plan (rows E1 to E10) and of
-release 1.2 (N1 to N3), and the power records written again with paths
-inside the checkout. Sign-off of the current flow's layout is recorded in
+trial patch, the spare gates hung from the free-running clock trees
+instead of the tree builder's own leaves, the tracker fence at 69%, the
+ECO stage's setup margin, the trunk audit's reading of slot patches, the
+design review of the spare plan (rows E1 to E10), of release 1.2 (N1 to
+N3) and of the spare layouts (W1 to W4), and the power records written
+again with paths inside the checkout. Commit 7957baa is the release
+candidate: its flow builds sp-13's layout, and the commits after it
+change documents, runs/ and the record only. The runs are recorded in
 runs/spare_cells.rst.
 
 Release 1.2 is commit 1a76d91, the commit of run rel-4, whose sign-off
@@ -215,15 +224,25 @@ and the equivalence proof of the ECO netlist against the RTL, with each
 clock gate copy merged onto its gate first
 (scripts/merge_gate_copies.py). A proof that does not end passes only
 where signoff/pending lists `route_equiv`, and a difference never does.
-On a clean clone of commit 5f0486d, whose flow builds sp-3's layout,
-with an empty HOME, `.ci/run` failed after 86 minutes (run ci-10, beside a
-sign-off run of sp-3 at a lower priority) in the test of the spare ECO
-stage, which let a patch move a spare gate's clock off a leaf net that
-drove only that gate; the stage's rule was fixed after it (runs/README.rst)
-and CI has not been run again, so CI is not green on the current commit. ci-9, on commit 9b869ad, failed after
-31 minutes in the tests of the project's checks: the floorplan check's
-test settings lacked the spare prefix, and the views check's test cases
-a spare list. On a clean clone of the release commit 1a76d91 with an
+On a clean clone of commit 7957baa, whose flow builds sp-13's layout,
+with an empty HOME, `.ci/run` passed in 60 minutes (run ci-12, beside a
+sign-off run of sp-13 at a lower priority): its route check read setup
++0.347 ns slow, hold +0.133 and +0.055 ns, no router violation, unrouted
+net or antenna, no narrow trunk net and a worst clock transition of
+0.258 ns; the spare check passed (worst register 135.5 um from a group),
+the spare ECO stage refused its four bad patches, sign-off's frozen check
+passed 3 of 3, and the routed proof ended EQUIVALENT (exit 0) with 2,393
+clock gate copies merged and the spare cells in the netlist. Its ECO
+netlist equals sp-13's by checksum. ci-11, on commit 82e6821, passed in
+73 minutes; ci-10, on commit 5f0486d, failed after 86 minutes in the
+test of the spare ECO stage, which let a patch move a spare gate's clock
+off a leaf net that drove only that gate, and ci-9, on commit 9b869ad,
+failed after 31 minutes in the tests of the project's checks (the
+floorplan check's test settings lacked the spare prefix, and the views
+check's test cases a spare list); both were fixed (runs/README.rst). The
+routed proof of commit 32ae081 had stopped on the spare buffers, whose
+outputs are open, before the gate copy merge passed over them.
+On a clean clone of the release commit 1a76d91 with an
 empty HOME, `.ci/run` passed in 58 minutes (run ci-8), at a lower priority beside
 the release run rel-4 on the same machine. On a clean clone of commit
 a1f201b, whose flow and RTL are release 1.2's, it passed in 35 minutes
@@ -281,28 +300,40 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 
 ## Open items
 
-- Release 1.3 is not out. The layout with spare cells (run sp-3, commit
-  631c0ed's flow, built again by this commit's flow) misses two of its
-  bars. Utilization of the core less the SRAMs is 66.16% against 66%
-  (release 1.2: 64.50%), and power on the workload is 87.04 mW against
-  86.0 mW (release 1.2: 84.38 mW). The spares take 37,231 um² and
-  0.21 mW; the rest is the design's own cells around the fixed groups:
-  about 26,000 um² more (156 more entry gate copies, 426 more hold
-  cells, more repair buffers) and 2.45 mW more, 1.63 mW of it in logic
-  and repair buffers and 0.40 mW in hold cells. Three attempts at the
-  utilization: gate buffers behind the spare gates (sp-2, 66.02%), none
-  (sp-3, 66.16%), and 102 smaller groups on a coarser column grid (sp-4,
-  65.6%, but the trunk mend then left 31 trunk nets narrow in the tracker
-  fence and 25 data pins over 0.8 ns). Power had one attempt (sp-3); sp-4's
-  power was not measured. What is left to try: fewer and smaller groups
-  inside the tracker fence, where the groups spread the registers of each
-  entry gate over more taps, or a fence a few rows larger to take them
-  (runs/spare_cells.rst).
-- The trial patch's sign-off (eco-2) passed frozen (base layers, pins,
-  outline), routing, antenna, LVS, equivalence, RTL and slack, but its
-  DRC did not finish: the machine ran out of memory with two sign-off
-  runs side by side and ended the run, so its figures (cells added, nets
-  rerouted) are not known.
+- Release 1.3's release run. The candidate (commit 7957baa, layout of
+  sp-13) has passed every check of sign-off that has run on it, in sp-13's
+  `--record` run and in rel-5's project checks, but `make signoff
+  SIGNOFF_ARGS=--release` on a clean clone has not been run to its end:
+  rel-5 asked for `--record` in the same run, which the sign-off command
+  refuses. What is left: sp-13's record run to its end (its DRC's last
+  extra deck), runs/signoff.csv from it, and then the release run, about
+  two hours on this machine with the DRC's extra decks.
+- The trial patch's sign-off (eco-4, on sp-13's layout) passed frozen
+  (base layers, pins, outline), routing, antenna, LVS, equivalence and
+  slack, and the trunk audit passed on its DEF; its RTL and DRC checks
+  had not ended, so DRC of a patched layout has not been seen to pass
+  (eco-2 on sp-3 did not finish its DRC either).
+- Utilization stands at 65.88%, under the 66% bar by 0.12 points, with
+  little room for a later fix that adds cells: the spare groups and the
+  design's growth around them (more gate copies and hold cells) took the
+  core from release 1.2's 64.50%. Release 1.3's own runs show how narrow
+  the flow's margins are: every layout from sp-7 to sp-11 ended under
+  release 1.0's setup floor on paths inside the tracker, and the ECO
+  stage's setup margin of 0.25 ns reached the floor on one layout (sp-13)
+  and made two others worse (sp-12 at -2.237 ns, sp-14 at -0.709 ns):
+  later rounds give weak drivers buffers that legalization puts far from
+  them in the full tracker fence (design review, W3). A layout from any
+  other placement needs its figures read before a release.
+- The trunk mend still counts a router's patch that fills the slot
+  between two wide wires of a trunk net as narrow, and routes such a net
+  again to the same patch (sp-13: one net, four rounds), so the flow's
+  log names one narrow trunk net where the trunk audit passes (design
+  review, W4).
+- Power is 85.74 mW against the 86.0 mW allowed: 1.36 mW over release
+  1.2, of which 0.21 mW are the spare gates' clock pins, 0.45 mW hold
+  cells, 0.23 mW clock pads and 0.40 mW the tree builder's buffers
+  (runs record *Release 1.3: held pins, fixed scan ports and spare cells*,
+  sp-13).
 - A spare group has no tie-high cell (a constant 1 takes a spare
   inverter) and the spare flops are in the core clock domain only, so a
   fix in the APB domain has spare logic but no spare register.
@@ -356,11 +387,8 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   have failed it).
 - Sign-off's bench starts every run from zeros. The reset runs start from
   a random state in `make bench` and in gatesim only.
-- CI is not green on the current commit: ci-10 failed in the spare ECO
-  stage's test, whose defect is fixed, and CI was not run again. It took
-  86 minutes beside a sign-off run (ci-10), 58 on release 1.2's commit
-  (ci-8, beside the release run) and 35 on release 1.2's flow alone
-  (ci-7), against the 30 aimed at.
+- CI took 60 minutes on the current flow (ci-12, beside a sign-off run),
+  against the 30 aimed at; 35 on release 1.2's flow alone (ci-7).
 - The timing models carry no derate on clock to output, so the chip must
   derate the block with the grade (integration notes). The views check
   compares outputs at a 10 fF load and an ideal input slew only.
