@@ -413,17 +413,22 @@ total                                              112,352  115,789  84.379   85
 
 The later tap (2.213 ns against 2.071 ns in sp-7) cost 57 more pads, and
 the hold cells grew by 830 against release 1.2; the spare groups' own
-share stays 0.21 mW. Every other check of the run that ended passed:
-lock, design, size, structure, frozen (3 of 3), placement, grid, equiv
-(6 of 6), antenna, crossings, lvs (10 of 10), bench (16 of 16), macros,
-electrical (19 of 19), parasitics, corners (12 of 12), slack (42 of 42),
-coverage, power (4 of 4), ir (2 of 2), rtl (7 of 7), routing (6 of 6),
-gatesim (24 of 24), exceptions, constrained (19 of 19), clocks (16 of
-16), sdc (23 of 23) and mutants. Its DRC ran the kit's back-end,
-front-end and well decks and five of its six extra decks with no error;
-the sixth was still running after more than two hours when this record
-was written, so the run had written neither its verdict nor its report,
-nor runs/signoff.csv.
+share stays 0.21 mW. The run ended after 11,681 s of DRC (its extra
+decks included) with every check passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11681 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rrd: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures: setup +0.459 ns (function, slow), hold +0.080 ns, power
+85.739 mW (clock 18.874 mW, sequential 31.316 mW, combinational
+8.290 mW), IR drop 0.981 mV (0.082%), clock pin slew 113.8 ps, 0 DRC
+violations, 2.529 mm\ :sup:`2` of cells, 11.89 m of wire. The 16 record
+figures are committed in runs/signoff.csv. This run is not the release
+run: it ran without the release bars.
 
 rel-5: the first release run
 ----------------------------

@@ -14,7 +14,7 @@ trunks).
 ![Routed design, run sp-13, the release 1.3 candidate](runs/routed.png)
 
 **Status: release 1.2 is the signed-off release; release 1.3 is not out,
-and its candidate layout meets every bar judged so far.** Release 1.3
+and its candidate layout passed a whole sign-off run.** Release 1.3
 holds every pin at release 1.2's place, puts the scan chains on release
 1.2's port pairs (the APB chain on pair 13), and carries 108 groups of
 spare cells for metal-only fixes, with a metal-only ECO stage tried on a
@@ -24,16 +24,17 @@ function-neutral patch; RTL, testbench and locked limits are unchanged
 utilization 65.88% of the core less the SRAMs (at most 66%; release 1.2
 64.50%), and in sp-13's whole sign-off run with `--record` power
 85.74 mW on the workload at the typical corner (at most 86.0 mW; release
-1.2 84.38 mW), 42 of 42 slack items (the flow reads setup +0.347 ns and
-hold +0.055 ns), 19 of 19 electrical items, and every other check that
-had ended passed: all but the DRC, which had run all its decks but one
-with no error and was still running when this was written. The trunk audit, the spare check, the scan shift simulation and
+1.2 84.38 mW; clock 18.87 mW), setup +0.459 ns and hold +0.080 ns
+(release 1.0's floors +0.233 and +0.047 ns; release 1.2 +0.249 and
++0.067 ns), IR drop 0.082%, DRC clean with the kit's extra decks, and
+`SIGNOFF PASS rrd: 30 passed; not applicable: rebuilt, levels, faults,
+record` without the release bars. The trunk audit, the spare check, the scan shift simulation and
 both four-state reset simulations passed on the same layout in the first
 release run, rel-5, which then stopped: sign-off refuses `--release`
 together with `--record` ("CI and releases compare figures with the
 record; write it in a run of your own"), so the record must come first
-from a run of its own, as for release 1.2. sp-13's `--record` run had
-not ended, so runs/signoff.csv still holds release 1.2's figures. The release run
+from a run of its own, as for release 1.2. sp-13's `--record` run wrote
+runs/signoff.csv, now committed. The release run
 itself, `make signoff SIGNOFF_ARGS=--release` on a clean clone, is the
 one step left (open items).
 
@@ -305,9 +306,11 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   `--record` run and in rel-5's project checks, but `make signoff
   SIGNOFF_ARGS=--release` on a clean clone has not been run to its end:
   rel-5 asked for `--record` in the same run, which the sign-off command
-  refuses. What is left: sp-13's record run to its end (its DRC's last
-  extra deck), runs/signoff.csv from it, and then the release run, about
-  two hours on this machine with the DRC's extra decks.
+  refuses. sp-13's own `--record` run then ended SIGNOFF PASS (without
+  the release bars) and its figures are committed in runs/signoff.csv;
+  what is left is the release run on a clean clone of the commit that
+  holds them, about two hours on this machine with the DRC's extra decks,
+  and the README's release lines.
 - The trial patch's sign-off (eco-4, on sp-13's layout) passed frozen
   (base layers, pins, outline), routing, antenna, LVS, equivalence and
   slack, and the trunk audit passed on its DEF; its RTL and DRC checks
