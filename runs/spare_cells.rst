@@ -468,8 +468,9 @@ DEF:
    PASS  frozen       3 of 3 items passed, 814 s
    PASS  lvs          10 of 10 items passed, 2178 s
    PASS  routing      6 of 6 items passed, 4192 s
+   PASS  rtl          7 of 7 items passed, 4461 s
 
-The trunk audit passed on the patched DEF (72,754 segments). The RTL and
-DRC checks were still running when this record was written (the DRC's
-extra decks take hours here), so the run has no verdict, and DRC of a
-patched layout has not yet been seen to pass.
+The trunk audit passed on the patched DEF (72,754 segments). The DRC was
+still running its extra decks when the run was stopped at the end of
+work, so the run has no verdict, and DRC of a patched layout has not yet
+been seen to pass.

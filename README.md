@@ -312,9 +312,9 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   holds them, about two hours on this machine with the DRC's extra decks,
   and the README's release lines.
 - The trial patch's sign-off (eco-4, on sp-13's layout) passed frozen
-  (base layers, pins, outline), routing, antenna, LVS, equivalence and
-  slack, and the trunk audit passed on its DEF; its RTL and DRC checks
-  had not ended, so DRC of a patched layout has not been seen to pass
+  (base layers, pins, outline), routing, antenna, LVS, equivalence, RTL
+  and slack, and the trunk audit passed on its DEF; its DRC was stopped
+  unfinished, so DRC of a patched layout has not been seen to pass
   (eco-2 on sp-3 did not finish its DRC either).
 - Utilization stands at 65.88%, under the 66% bar by 0.12 points, with
   little room for a later fix that adds cells: the spare groups and the
