@@ -154,11 +154,11 @@ equiv-routed: $(EQUIV_NETLIST)
 	$(call EQUIV_CHECK,$(EQUIV_ROUTED_DIR)) 2>&1 | tee $(EQUIV_ROUTED_DIR)/equiv.log
 
 # CONTINUOUS INTEGRATION
-# The steps run in this order and the first failure ends the run. CI_MUTANTS=1 adds the mutants to
-# the function checks once the testbench passes.
+# The steps run in this order and the first failure ends the run. The function checks include line
+# and branch coverage, and CI_MUTANTS=1 adds the mutants once the testbench passes.
 CI_DIR     ?= $(BUILD)/ci
 CI_MUTANTS ?= 1
-CI_FUNCTION_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_FUNCTION_CHECKS = lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 ci:
 	signoff lock
