@@ -152,7 +152,8 @@ sectors is a short unit. A unit with some sectors from the buffer and some
 from media is a partially fresh unit.
 
 A descriptor with a count of 0 covers no unit. It is accepted and gets a
-completion with the invalid flag, in its queue's order.
+completion with the invalid flag, in its queue's order. A descriptor whose
+range runs past sector 2\ :sup:`40` - 1 is outside the specification.
 
 At most 32 descriptors are outstanding, from acceptance to the completion
 transfer. The intake splits one unit per cycle. ``rd_ready`` is low while 32
@@ -208,10 +209,16 @@ descriptor's acceptance is still open in that state. A write filled later
 may still be open, and the unit then reads the data that the index held
 before that write lands.
 
-Uncontended, the first unit of a descriptor raises ``mt_valid`` or
-``bm_arvalid`` at most 8 cycles after the descriptor's acceptance, and an
-all-miss descriptor of ``T`` less 8 units issues one map-table request per
-cycle when ``mt_ready`` stays high and the tracker starts empty.
+A descriptor is uncontended when, from its acceptance until its first
+unit's ``mt_valid`` or ``bm_arvalid``, nothing transfers on ``iu_`` or
+``iu_rel_``, no landing entry overlaps that unit, ``mt_ready`` and
+``bm_arready`` are high, and a tracker entry and an assembly slot are free.
+A slot release counts as contention because the write that clears its held
+bit takes an index cycle ahead of new units. Uncontended, the first unit of
+a descriptor raises ``mt_valid`` or ``bm_arvalid`` at most 8 cycles after
+the descriptor's acceptance, and an all-miss descriptor of ``T`` less 8
+units issues one map-table request per cycle when ``mt_ready`` stays high
+and the tracker starts empty.
 
 Map-table requests
 ------------------
@@ -231,37 +238,42 @@ that return, and the redirector never sends a tag that is live. Tag bits
 6:0 name the unit's tracker entry and bit 7 is that entry's generation,
 which changes each time the entry is given to a unit that needs media.
 Its value after a reset is not specified.
-The entry itself is freed at the first media beat, and since returns never
-interleave, at most one freed entry can still have a live tag, the one of
+The entry, and with it its count in ``STATUS`` bits 15:8, is freed when the
+return's first beat takes an assembly slot. Since returns never interleave,
+at most one freed entry can still have a live tag, the one of
 the return in progress, which its next holder's generation tells apart.
 
 Media return
 ------------
 
-The flash read path returns the sectors of one request back to back, in
+The flash read path returns the sectors of one request in one return, in
 ascending sector order, 32 beats each, with ``mr_tag`` equal to the
 request's tag, ``mr_sector`` the sector number within the unit, and
 ``mr_last`` on the 32nd beat of each sector. ``mr_guard`` on that beat is the
-sector's guard. Returns of different requests come in any order but never
-interleave. A return carries exactly the sectors of its request's media
+sector's guard. A return may pause between beats (``mr_valid`` low), and
+never interleaves with another. Returns of different requests come in any
+order. A return carries exactly the sectors of its request's media
 mask. A return that breaks this is outside the specification.
 
 A unit takes an assembly slot at its first media beat and issues its buffer
 reads then. ``mr_ready`` may be low in any cycle. While no assembly slot is
-free, the first beat of a new return is held inside the redirector and
-``mr_ready`` falls within a few cycles, because the media bus is registered
-at the east edge and carried west in two more stages. No beat is lost. A
+free, the first beat of a new return is held inside the redirector. The
+media bus is registered at the east edge and carried west in two more
+stages, so at most six beats of that return are accepted before
+``mr_ready`` falls, and it stays low until a slot is free. No beat is lost. A
 return whose tag names no unit waiting for media (an entry that waits for
 no media, or waits with the other generation) is accepted, dropped and
-flagged in ``ERROR``.
+flagged in ``ERROR``. A dropped return's guards are not checked, so it sets
+bit 8 alone.
 
 Buffer reads
 ------------
 
 Each fresh sector is one AXI4 read burst of 32 beats at
 ``bm_araddr = slot * 4096 + sector * 512``, with ``bm_arid`` the unit's
-assembly slot (0 to 7). Bursts of one unit are issued in ascending sector
-order, and only while the unit holds its assembly slot. A unit holds its
+assembly slot (0 to 7). Which free slot a unit takes is free. Bursts of one
+unit are issued in ascending sector order, and only while the unit holds its
+assembly slot. A unit holds its
 slot until the cycle after its last host-stream beat transfers, so an ID is
 reused only after the unit that held it has been delivered. The buffer manager
 returns bursts of one ID in order. Bursts of different IDs may interleave
@@ -328,9 +340,9 @@ sector's 32 beats.
 Completions
 -----------
 
-One completion leaves for each descriptor after the last beat of its last
-unit has been transferred on the host stream. Completions of one queue
-leave in the order in which their descriptors were accepted. Completions of
+One completion leaves for each descriptor after the last beat of every
+unit of the descriptor has transferred on the host stream. Completions of
+one queue leave in the order in which their descriptors were accepted. Completions of
 different queues leave in any order.
 
 =========  ===================================================
@@ -398,6 +410,10 @@ a unit valid in another way                          3
 op 0                                                 4
 ===================================================  =========
 
+An OPEN that breaks both of its rules sets bits 0 and 1. A LAND that sets
+bit 2 is not checked for bit 3. An OPEN reads only the held bit, which the
+code does not cover, and never sets bit 5.
+
 The redirector releases the outgoing slot as the update gives it and does
 not compare it with the word that it reads from the index, which serves
 only the checks in the table above. A LAND or EVICT that reads an
@@ -411,7 +427,8 @@ the transfer of its release on ``iu_rel_``. After a core reset every slot is
 free.
 
 ``iu_ready`` is low during reset and the index clear, while the release
-table is full, and for the cycles in which an accepted update reads and
+table, counting the slot of an update between its read and its write, is
+full, and for the cycles in which an accepted update reads and
 writes the index (at most 5 cycles from acceptance). Every operation reads
 the index first: OPEN for the slot's held bit, LAND and EVICT for the ways
 of the set.
@@ -459,8 +476,9 @@ event                  behaviour
                        reset values (``ERROR``, counters and ``INJECT`` are 0).
                        Core-domain registers are served again from the third
                        ``pclk`` edge that samples ``rst_n`` high, and until then
-                       complete with ``apb_pslverr``. ``STATUS`` bit 0 reads 1
-                       while the clear runs.
+                       complete with ``apb_pslverr``. An access whose setup
+                       phase ends at that third edge may complete either way.
+                       ``STATUS`` bit 0 reads 1 while the clear runs.
 ``presetn`` low        The APB domain is cleared and ``apb_irq`` is low. An access
                        in progress is abandoned. A write that had already crossed
                        into the core domain takes effect there, others do not.
@@ -555,8 +573,11 @@ offset  name            domain  access  contents
 ======  ==============  ======  ======  ===================================================
 
 The counters are 32 bits and wrap. A unit decided in the ``clk`` cycle in
-which a write clears ``UNITS`` or ``HITS`` may or may not be counted; either
-is correct.
+which a write clears ``UNITS`` or ``HITS`` may or may not be counted, and
+either is correct. An event in the cycle of a write that clears its
+``ERROR`` bit leaves the bit set. A write to ``ID`` or ``STATUS`` completes
+without ``apb_pslverr`` and has no effect. Bits that the table does not
+list read 0, and writes to them have no effect.
 
 ``ERROR`` bits 0 to 4 are the update errors above. The others are:
 

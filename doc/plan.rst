@@ -203,12 +203,14 @@ the protocol models check them (section *Protocol models* below).
    tracker entry or assembly slot will still read the slot, it is offered
    back to the write path on ``iu_rel_``. The write path reuses a slot
    only after its release. ``iu_ready`` falls for lack of room only while
-   the release table is full.
+   the release table, counting the slot of an update between its read and
+   its write, is full.
 5. A unit that needs media takes an assembly slot at its first media beat
    and sends its buffer reads then. A unit with every requested sector
    fresh takes a slot when it sends its first buffer read. Buffer reads
    are sent only while the unit holds its slot. The flash read path
-   returns the stale sectors of one unit back to back.
+   returns the stale sectors of one unit in one return, which may pause
+   between beats and never interleaves with another.
 6. The tracker entry is freed when its unit takes an assembly slot, and
    the slot carries the unit's state from then on. The media tag of a
    unit stays live until the last beat of its return, which can be long
@@ -370,7 +372,8 @@ uses the slot in the cycle after it is registered. A slot found without a
 reader stays free, because no new reader of a slot can appear once it has
 left the index, and is then offered on ``iu_rel_``. A slot can therefore
 wait up to eight cycles longer than the last read of it. ``iu_ready``
-falls when the slots in the table and the one in flight would fill it.
+is low while the release table, counting the slot of an update between
+its read and its write, is full.
 
 When a release transfers, the slot's held bit is cleared by a write of its
 own in the first cycle that no update's read or write takes, and the next
@@ -641,9 +644,9 @@ from the end, before the flow of reads runs dry, and must hold at least
 64 units. The figure is the number of cycles between the two last beats
 divided by the number of units delivered after the first of them.
 
-For ``lookup_latency`` uncontended means no update on ``iu_`` in the
-window, no landing overlap, ``mt_ready`` and ``bm_arready`` high, a free
-tracker entry and a free assembly slot.
+For ``lookup_latency`` a descriptor is uncontended as the interface
+defines it (Ornans-RRD interface, section *Lookup*), so a slot release on
+``iu_rel_`` in the window is contention.
 
 For ``lookup_interval`` one descriptor of *T* - 8 units (88 at *T* = 96)
 with every unit a miss is offered to an empty tracker, with ``mt_ready``
