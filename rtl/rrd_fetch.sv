@@ -52,13 +52,15 @@ module rrd_fetch
   assign bm_arburst = 2'd1;
 
   // PER-SLOT SEQUENCE
-  // issued marks the sectors whose burst has been put on AR, received those
+  // issued marks the sectors whose burst AR has accepted, received those
   // whose last beat has gone to the splice. Bursts of one ID return in
   // order, so the lowest sector issued and not received is the one arriving.
   // A slot that fills in this cycle is seen through its fill fields, so that
-  // its first burst can be put on AR in the same cycle.
+  // its first burst can be put on AR in the same cycle. The sector held in
+  // the AR register is left out of the pick until its handshake.
   logic [7:0]                issued   [ASM_SLOTS];
   logic [7:0]                received [ASM_SLOTS];
+  logic [7:0]                offered  [ASM_SLOTS];
   logic [4:0]                beat     [ASM_SLOTS];
   logic [ASM_SLOTS-1:0]      fill_hit;
   logic [ASM_SLOTS-1:0]      issue_select;
@@ -71,16 +73,19 @@ module rrd_fetch
 
   for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_sequence
     assign fill_hit[k]     = fill_valid && fill_slot == ASM_SLOT_WIDTH'(k);
-    assign live_sectors[k] = fill_hit[k] ? fill_info.fresh : (slot_valid[k] ? slot_info[k].fresh & ~issued[k] : 8'd0);
+    assign offered[k]      = (bm_arvalid && bm_arid == ASM_SLOT_WIDTH'(k)) ? issue_sector_bit : 8'd0;
+    assign live_sectors[k] = fill_hit[k] ? fill_info.fresh : (slot_valid[k] ? slot_info[k].fresh & ~issued[k] & ~offered[k] : 8'd0);
     assign live_buffer[k]  = fill_hit[k] ? fill_info.slot : slot_info[k].slot;
 
+    // No burst of a slot is on AR when it fills, since its last unit has
+    // been delivered.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         issued[k]   <= '0;
         received[k] <= '0;
         beat[k]     <= '0;
       end else if (fill_hit[k]) begin
-        issued[k]   <= issue_select[k] ? issue_sector_bit : 8'd0;
+        issued[k]   <= '0;
         received[k] <= '0;
         beat[k]     <= '0;
       end else begin
@@ -109,6 +114,7 @@ module rrd_fetch
   logic [2:0]                pick_sector;
   logic [ASM_SLOT_WIDTH-1:0] last_served;
   logic                      address_load;
+  logic                      address_accept;
 
   for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_pending
     assign pending[k] = live_sectors[k] != 8'd0;
@@ -130,8 +136,9 @@ module rrd_fetch
   end
 
   assign address_load     = !bm_arvalid || bm_arready;
-  assign issue_select     = address_load ? pick : '0;
-  assign issue_sector_bit = 8'd1 << pick_sector;
+  assign address_accept   = bm_arvalid && bm_arready;
+  assign issue_select     = address_accept ? (ASM_SLOTS'(1) << bm_arid) : '0;
+  assign issue_sector_bit = 8'd1 << bm_araddr[11:9];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,6 +161,7 @@ module rrd_fetch
 
   // READ DATA SKID
   typedef struct packed {
+    logic                  stray;
     logic [2:0]            id;
     logic [BEAT_WIDTH-1:0] data;
     logic [1:0]            resp;
@@ -222,16 +230,35 @@ module rrd_fetch
     spare <= incoming;
   end
 
+  // STRAY BEATS
+  // A beat is judged at its own transfer. Its ID has a burst on the link when
+  // more bursts are issued and not received than the skid holds last beats
+  // of that ID. A beat in the cycle of its burst's AR handshake is stray.
+  logic [7:0] unreceived [ASM_SLOTS];
+  logic [2:0] backlog    [ASM_SLOTS];        // bit n: more than n bursts unreceived
+  logic [1:0] held_lasts;
+
+  for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_backlog
+    logic [7:0] above_one;
+    logic [7:0] above_two;
+
+    assign unreceived[k] = issued[k] & ~received[k];
+    assign above_one     = unreceived[k] & (unreceived[k] - 8'd1);
+    assign above_two     = above_one & (above_one - 8'd1);
+    assign backlog[k]    = {above_two != 8'd0, above_one != 8'd0, unreceived[k] != 8'd0};
+  end
+
+  assign held_lasts = 2'(head_valid && !head.stray && head.last && head.id == bm_rid)
+                    + 2'(spare_valid && !spare.stray && spare.last && spare.id == bm_rid);
+  assign incoming.stray = !backlog[bm_rid][held_lasts];
+
   // READ DATA DISPATCH
-  // Data for an ID with no burst outstanding is dropped and flagged.
   logic [7:0] awaited;
-  logic       outstanding;
   logic       drop;
 
-  assign awaited     = issued[head.id] & ~received[head.id];
-  assign outstanding = awaited != 8'd0;
-  assign drop        = head_valid && !outstanding;
-  assign consume     = drop || (buffer_valid && buffer_ready);
+  assign awaited = unreceived[head.id];
+  assign drop    = head_valid && head.stray;
+  assign consume = drop || (buffer_valid && buffer_ready);
 
   always_comb begin
     buffer_sector = 3'd0;
@@ -242,7 +269,7 @@ module rrd_fetch
     end
   end
 
-  assign buffer_valid = head_valid && outstanding;
+  assign buffer_valid = head_valid && !head.stray;
   assign buffer_slot  = head.id;
   assign buffer_beat  = beat[head.id];
   assign buffer_data  = head.data;
