@@ -165,6 +165,7 @@ ci:
 	signoff run signoff/rrd.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
 	$(MAKE) bench-index-fault
 	$(MAKE) bench-tracker-links
+	$(MAKE) bench-apb-reset-write
 	$(MAKE) test-checks
 	$(MAKE) synth
 	$(MAKE) report
@@ -250,6 +251,9 @@ include scripts/xsim.mk
 
 # DIRECTED BENCH OF THE TRACKER'S QUEUE LINKS
 include scripts/tracker_links.mk
+
+# APB RESET IN A CORE-REGISTER WRITE
+include scripts/apb_reset_write.mk
 
 # SPARE CELLS
 include scripts/spares.mk
