@@ -237,12 +237,13 @@ alone           and every core valid and ready output is low. APB keeps running.
                 ``clk`` edge, counting the first edge that samples ``rst_n`` high
                 as the first. Core-domain registers can be read from the third
                 ``pclk`` edge after release, during the clear.
-``presetn``     The APB slave and the core half of the register crossing clear at
-alone           once, and ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are low.
-                An access in progress is abandoned. A write whose request had
-                already reached the core has taken effect, any other has not. The
-                core keeps working and its registers keep their values. Accesses
-                are served from the second ``pclk`` edge after release.
+``presetn``     The APB slave clears at once, and ``apb_pready``, ``apb_pslverr`` and
+alone           ``apb_irq`` are low. The core half of the register crossing clears at
+                the second ``clk`` edge that samples the reset. An access in progress
+                is abandoned. A write whose request had already reached the core
+                takes effect whole, any other has not. The core keeps working and
+                its registers keep their values. Accesses are served from the
+                second ``pclk`` edge after release.
 both            Both domains clear. Either may be released first.
 ==============  ======================================================================
 
@@ -253,8 +254,9 @@ release is needed: either reset may be released first, at any time after
 the other, and no access is lost or repeated. The partners on core-domain
 links need do nothing after a core reset but wait for ready.
 
-With ``test_mode`` high the synchronizers are bypassed, and the tester
-drives the resets directly.
+With ``test_mode`` high the reset synchronizers are bypassed, and the
+tester drives the resets directly. The core half of the register crossing
+still samples ``presetn`` through its synchronizer on ``clk``.
 
 Write path
 ----------

@@ -463,8 +463,8 @@ event                  behaviour
                        while the clear runs.
 ``presetn`` low        The APB domain is cleared and ``apb_irq`` is low. An access
                        in progress is abandoned. A write that had already crossed
-                       into the core domain takes effect there, others do not.
-                       Core-domain registers keep their values, and the core
+                       into the core domain takes effect there whole, others do
+                       not. Core-domain registers keep their values, and the core
                        keeps working.
 ``presetn`` release    Two ``pclk`` cycles later APB accesses are served
                        normally, the first access included.

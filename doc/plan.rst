@@ -412,9 +412,19 @@ in both, synchronized into ``pclk`` as ``apb_irq``.
 
 Each side watches the other side's reset. The APB side resynchronizes
 ``rst_n`` on ``pclk`` (asynchronous assert, two-flop release, one more
-flop before use). The core half of the crossing has a reset synchronizer
-of its own on ``clk``, fed by ``rst_n`` and ``presetn`` together, so that
-either reset clears it.
+flop before use). The core half of the crossing takes ``presetn`` as
+data through a two-flop synchronizer on ``clk``. While that shows the
+APB reset, the core half holds the synchronized request low, so no
+access starts and the acknowledge falls at the next edge. The core half
+therefore enters and leaves the APB reset at a ``clk`` edge, and an
+access is never cut off between edges. The core reset clears the core
+half at once, together with the registers.
+
+The APB reset does not clear the held address, write flag and write
+data. A request that is already in the core's synchronizer may still be
+carried out after ``presetn`` falls, and it must then decode the whole
+access. The request qualifies the held fields, so their value while no
+request is up does not matter.
 
 Reset of each domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -449,11 +459,14 @@ core alone   Every core-domain flop is cleared at once, including the lookup
              registers again from its third ``pclk`` edge that samples
              ``rst_n`` high, so ``STATUS`` can be read during the clear.
 APB alone    The APB domain is cleared at once, with ``apb_pready``,
-             ``apb_pslverr`` and ``apb_irq`` low, and so is the core half of
-             the crossing. An access in progress is abandoned. A write whose
-             request had already reached the core's synchronizer output has
-             taken effect, and any other has not. The core keeps working, and
-             its registers keep their values. APB accesses are served from
+             ``apb_pslverr`` and ``apb_irq`` low, except for the held
+             address, write flag and write data. The core half of the
+             crossing is cleared at the second ``clk`` edge that samples
+             ``presetn`` low. An access in progress is abandoned. A write
+             whose request had reached the core's synchronizer output by
+             the first of those edges takes effect whole, and any other has
+             not. The core keeps working, and its registers keep their
+             values. APB accesses are served from
              edge 2 on, the first one included. The slave leaves reset just
              after edge 2, so an access whose setup phase ends at edge 2 is
              taken up in its first access cycle and has one more wait state.
@@ -466,9 +479,10 @@ both         Both domains are cleared. Either may release first. While the
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Both resets assert asynchronously, so every flop of the domain and of the
-other domain's reset synchronizer clears at once. The length is set by the
-handshake of the register crossing:
+Both resets assert asynchronously. A core reset clears every core flop
+and the APB side's view of the core reset at once. An APB reset clears
+the APB slave at once, and the core half of the crossing at a ``clk``
+edge. The length is set by the handshake of the register crossing:
 
 - A core reset in the middle of an access must not leave the request
   standing when the core comes back, or the core would carry out an
@@ -479,12 +493,18 @@ handshake of the register crossing:
   rises (two for its reset synchronizer, one for the request
   synchronizer), at least 2 x 7.692 = 15.4 ns after the rise. ``rst_n``
   must therefore stay low for at least 40 - 15.4 = 24.6 ns.
-- An APB reset clears both halves of the crossing at once. The core half
-  is released two ``clk`` edges after ``presetn`` rises and the APB slave
+- An APB reset clears the APB slave and its request at once. The core
+  half of the crossing samples ``presetn`` through a synchronizer and is
+  cleared at the second ``clk`` edge that samples it low, so ``presetn``
+  must be low at one ``clk`` edge at least, which takes one ``clk``
+  period (7.7 ns) and the flop's setup and hold. Once the request has
+  fallen, the acknowledge falls within four ``clk`` edges (30.8 ns),
+  and the APB slave first samples it at its third ``pclk`` edge after
+  ``presetn`` rises, at least 40 ns after the rise. The core half is
+  released two ``clk`` edges after ``presetn`` rises and the APB slave
   two ``pclk`` edges after. A request raised before the core half is
-  released waits at its synchronizer, so no order of release loses or
-  repeats an access, and ``presetn`` needs only the flops' minimum reset
-  pulse.
+  released waits behind its synchronizer, so no order of release loses
+  or repeats an access.
 
 The specification's minimum for each reset is 62 ns with both clocks
 running, which is three ``pclk`` cycles and eight ``clk`` cycles and
@@ -1687,7 +1707,12 @@ four-state reset simulation              ``make xsim``: no control output unknow
 - The crossings check judges structure only, and leaves pulse widths,
   data stability and reset-domain crossings to the bench. The bench
   exercises them at the register crossing, ``apb_irq`` and in the reset
-  sweeps above, and no other check judges them.
+  sweeps above, and no other check judges them. The bench of an APB
+  reset in a core-register write (``make bench-apb-reset-write``, in
+  ``make ci``) adds routed delays on the held fields and on ``presetn``,
+  and drops ``presetn`` at every 0.05 ns point of the 24 ns before the
+  ``clk`` edge at which the core takes a write of ``INJECT``. Every other
+  core register must keep its value.
 - The protocol models (``make model``) check the ordering rules outside
   sign-off, and their counterexamples T1 to T5 are sequences of the
   ``landing`` run. No timing across a hierarchy is needed, because the

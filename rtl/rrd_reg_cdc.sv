@@ -4,9 +4,7 @@ module rrd_reg_cdc
 (
   input  logic                  clk,
   input  logic                  rst_n,          // synchronized core reset
-  input  logic                  core_reset_n,   // core reset port
   input  logic                  apb_reset_n,    // APB reset port
-  input  logic                  test_mode,
 
   // crossing from the APB domain
   input  logic                  core_request,
@@ -42,30 +40,33 @@ module rrd_reg_cdc
   localparam logic [2:0] ADDR_INJECT     = 3'd7;
 
   // CROSSING RESET
-  // The core half of the handshake also restarts with the APB domain. Both
-  // reset ports meet ahead of one synchronizer, so that the reset of these
-  // flops comes from a single flop.
-  logic crossing_rst_n;
+  // The core half of the handshake also restarts with the APB domain. The
+  // APB reset enters as data through a synchronizer and holds the request
+  // low from a clk edge on, so that access never falls between edges, where
+  // the core registers could take part of a write.
+  logic apb_running;
 
-  rrd_reset_sync u_crossing_reset_sync (
-    .clk        (clk),
-    .rst_n      (core_reset_n && apb_reset_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (crossing_rst_n)
+  rrd_sync u_apb_running_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (apb_reset_n),
+    .q     (apb_running)
   );
 
   // HANDSHAKE
+  logic request_seen;
   logic request;
   logic access;
 
   rrd_sync u_request_sync (
     .clk   (clk),
-    .rst_n (crossing_rst_n),
+    .rst_n (rst_n),
     .d     (core_request),
-    .q     (request)
+    .q     (request_seen)
   );
 
-  assign access = request && !core_acknowledge;
+  assign request = request_seen && apb_running;
+  assign access  = request && !core_acknowledge;
 
   // Address and data from the APB domain are stable while the request is high
   logic write_access;
@@ -159,8 +160,8 @@ module rrd_reg_cdc
     endcase
   end
 
-  always_ff @(posedge clk or negedge crossing_rst_n) begin
-    if (!crossing_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       core_acknowledge <= 1'b0;
     end else begin
       core_acknowledge <= request;

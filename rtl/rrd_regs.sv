@@ -79,14 +79,14 @@ module rrd_regs
   // A core access holds the bus in pending until the acknowledge returns.
   // The request rises only after the previous acknowledge has fallen, which
   // completes the four-phase handshake.
+  logic raise_request;
+
+  assign raise_request = pending && core_running && !core_request && !acknowledge && !apb_pready;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       pending         <= 1'b0;
       core_request    <= 1'b0;
-      core_address    <= '0;
-      core_write      <= 1'b0;
-      core_write_data <= '0;
       apb_pready      <= 1'b0;
       apb_pslverr     <= 1'b0;
       apb_prdata      <= '0;
@@ -117,12 +117,21 @@ module rrd_regs
         core_request <= 1'b0;
         apb_pready   <= 1'b1;
         apb_prdata   <= core_write ? '0 : core_read_data;
-      end else if (pending && !core_request && !acknowledge) begin
-        core_request    <= 1'b1;
-        core_address    <= apb_paddr[4:2];
-        core_write      <= apb_pwrite;
-        core_write_data <= apb_pwdata;
+      end else if (raise_request) begin
+        core_request <= 1'b1;
       end
+    end
+  end
+
+  // HELD FIELDS
+  // The APB reset leaves these alone, since the core may still take a
+  // request that is already in its synchronizer and must then decode the
+  // whole access. The request qualifies them.
+  always_ff @(posedge pclk) begin
+    if (raise_request) begin
+      core_address    <= apb_paddr[4:2];
+      core_write      <= apb_pwrite;
+      core_write_data <= apb_pwdata;
     end
   end
 

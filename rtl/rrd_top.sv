@@ -350,9 +350,7 @@ module rrd_top
   rrd_reg_cdc u_reg_cdc (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .core_reset_n     (rst_n),
     .apb_reset_n      (presetn),
-    .test_mode        (test_mode),
     .core_request     (core_request),
     .core_address     (core_address),
     .core_write       (core_write),

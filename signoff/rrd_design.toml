@@ -43,7 +43,7 @@ reason = "request and acknowledge of the four-phase register handshake, and the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_address", "u_regs.core_write", "u_regs.core_write_data"]
-reason = "held by the APB side while the request is high, and taken by the core only after the synchronized request"
+reason = "held by the APB side while the request is high, kept through an APB reset, and taken by the core only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -54,7 +54,7 @@ reason = "held by the core side while the acknowledge is high, and taken by the 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous assertion, release through a two-flop reset synchronizer in each domain that uses the reset"
+reason = "asynchronous assertion, release through a two-flop reset synchronizer in each domain that uses the reset, and presetn also as the data input of a two-flop synchronizer into the core half of the register crossing"
 
 [[crossing]]
 scheme = "other"

@@ -48,7 +48,6 @@ module rrd_apb_reset_write_tb;
   // PORTS
   logic                  rst_n = 1'b0;
   logic                  presetn = 1'b0;
-  logic                  core_reset_n;
   logic                  test_mode = 1'b0;
   logic                  apb_psel = 1'b0;
   logic                  apb_pwrite = 1'b0;
@@ -63,8 +62,6 @@ module rrd_apb_reset_write_tb;
   logic                  count_hit = 1'b0;
   logic                  count_corrected = 1'b0;
   logic [1:0]            inject;
-
-  assign core_reset_n = rst_n;
 
   // RESET SYNCHRONIZERS
   logic core_rst_n;
@@ -132,9 +129,7 @@ module rrd_apb_reset_write_tb;
   rrd_reg_cdc u_reg_cdc (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .core_reset_n     (core_reset_n),
     .apb_reset_n      (crossing_presetn),
-    .test_mode        (test_mode),
     .core_request     (core_request),
     .core_address     (core_address),
     .core_write       (core_write),
