@@ -166,6 +166,7 @@ ci:
 	$(MAKE) bench-index-fault
 	$(MAKE) bench-tracker-links
 	$(MAKE) bench-fetch-stray
+	$(MAKE) bench-apb-reset-write
 	$(MAKE) test-checks
 	$(MAKE) synth
 	$(MAKE) report
@@ -254,6 +255,9 @@ include scripts/tracker_links.mk
 
 # DIRECTED BENCH OF STRAY READ DATA
 include scripts/fetch_stray.mk
+
+# APB RESET IN A CORE-REGISTER WRITE
+include scripts/apb_reset_write.mk
 
 # SPARE CELLS
 include scripts/spares.mk
