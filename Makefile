@@ -167,6 +167,7 @@ ci:
 	$(MAKE) bench-tracker-links
 	$(MAKE) bench-fetch-stray
 	$(MAKE) bench-apb-reset-write
+	$(MAKE) bench-sustained
 	$(MAKE) test-checks
 	$(MAKE) synth
 	$(MAKE) report
@@ -258,6 +259,9 @@ include scripts/fetch_stray.mk
 
 # APB RESET IN A CORE-REGISTER WRITE
 include scripts/apb_reset_write.mk
+
+# SUSTAINED WORKLOAD WITH INTERLEAVED BUFFER READS
+include scripts/sustained.mk
 
 # SPARE CELLS
 include scripts/spares.mk
