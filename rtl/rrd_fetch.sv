@@ -103,26 +103,43 @@ module rrd_fetch
   end
 
   // ADDRESS ISSUE
-  // Slots take AR in turn, starting after the one served last. Each issues
-  // its fresh sectors in ascending order.
-  logic [ASM_SLOTS-1:0]      pending;
-  logic [ASM_SLOTS-1:0]      after_last;
-  logic [ASM_SLOTS-1:0]      candidates;
-  logic [ASM_SLOTS-1:0]      pick;
-  logic [ASM_SLOT_WIDTH-1:0] pick_index;
-  logic [7:0]                pick_sectors;
-  logic [2:0]                pick_sector;
-  logic [ASM_SLOT_WIDTH-1:0] last_served;
-  logic                      address_load;
-  logic                      address_accept;
+  // The oldest slot with fresh sectors left takes AR, and issues them in
+  // ascending order. At most BURSTS_OPEN bursts are open, from loading AR to
+  // the last beat, so that the buffer manager cannot spread its beats over
+  // many units: interleaved over every slot, all units complete late and
+  // together, and the host stream runs dry meanwhile.
+  localparam int BURSTS_OPEN = 4;
+
+  logic [ASM_SLOTS-1:0]                pending;
+  logic [ASM_SLOTS-1:0][ASM_SLOTS-1:0] older;       // slots filled earlier
+  logic [ASM_SLOTS-1:0][ASM_SLOTS-1:0] older_now;
+  logic [ASM_SLOTS-1:0]                oldest;
+  logic [ASM_SLOTS-1:0]                pick;
+  logic [ASM_SLOT_WIDTH-1:0]           pick_index;
+  logic [7:0]                          pick_sectors;
+  logic [2:0]                          pick_sector;
+  logic [3:0]                          bursts_open;
+  logic                                burst_room;
+  logic                                burst_start;
+  logic                                burst_end;
+  logic                                address_load;
+  logic                                address_accept;
 
   for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_pending
-    assign pending[k] = live_sectors[k] != 8'd0;
+    assign pending[k]   = live_sectors[k] != 8'd0;
+    assign older_now[k] = fill_hit[k] ? (slot_valid & ~(ASM_SLOTS'(1) << k)) : (older[k] & ~fill_hit);
+    assign oldest[k]    = pending[k] && (older_now[k] & pending) == '0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        older[k] <= '0;
+      end else begin
+        older[k] <= older_now[k];
+      end
+    end
   end
 
-  assign after_last   = pending & ~((ASM_SLOTS'(2) << last_served) - ASM_SLOTS'(1));
-  assign candidates   = (after_last != '0) ? after_last : pending;
-  assign pick         = candidates & ~(candidates - ASM_SLOTS'(1));
+  assign pick         = oldest & ~(oldest - ASM_SLOTS'(1));
   assign pick_index   = {|pick[7:4], |{pick[7:6], pick[3:2]}, |{pick[7], pick[5], pick[3], pick[1]}};
   assign pick_sectors = live_sectors[pick_index];
 
@@ -140,20 +157,24 @@ module rrd_fetch
   assign issue_select     = address_accept ? (ASM_SLOTS'(1) << bm_arid) : '0;
   assign issue_sector_bit = 8'd1 << bm_araddr[11:9];
 
+  assign burst_room  = bursts_open < 4'(BURSTS_OPEN);
+  assign burst_start = address_load && pending != '0 && burst_room;
+  assign burst_end   = receive_select != '0 && receive_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bm_arvalid  <= 1'b0;
-      last_served <= '0;
-    end else if (address_load) begin
-      bm_arvalid <= pending != '0;
-      if (pending != '0) begin
-        last_served <= pick_index;
+      bursts_open <= '0;
+    end else begin
+      if (address_load) begin
+        bm_arvalid <= burst_start;
       end
+      bursts_open <= bursts_open + 4'(burst_start) - 4'(burst_end);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (address_load && pending != '0) begin
+    if (burst_start) begin
       bm_araddr <= {9'd0, live_buffer[pick_index], pick_sector, 9'd0};
       bm_arid   <= pick_index;
     end

@@ -24,7 +24,8 @@ module rrd_media
   input  logic                      bind_mask_valid,
   input  logic [7:0]                bind_mask,
 
-  // beats to the splice, always taken
+  // beats to the splice
+  input  logic                      hold,
   output logic                      beat_valid,
   output logic [ASM_SLOT_WIDTH-1:0] beat_slot,
   output logic [2:0]                beat_sector,
@@ -199,6 +200,8 @@ module rrd_media
   // entry, and is dropped and flagged if not. The unit's media mask arrives
   // two cycles after the bind, long before the first sector ends, and the
   // return lasts until every sector of that mask has had its last beat.
+  // Inside a return a beat waits while the splice asks for a hold. The beat
+  // that starts a return never waits for it, so the bind is unchanged.
   logic                      active;
   logic [ASM_SLOT_WIDTH-1:0] active_slot;
   logic [7:0]                remaining;
@@ -216,7 +219,7 @@ module rrd_media
   assign bind_request = first && west_main.waiting;
   assign bind_tag     = west_main.beat.tag[TRACKER_ENTRY_WIDTH-1:0];
   assign drop         = first && !west_main.waiting;
-  assign forward      = west_valid && (active || bind_grant);
+  assign forward      = west_valid && ((active && !hold) || bind_grant);
   assign west_take    = forward || drop;
 
   assign known_remaining = bind_mask_valid ? (remaining & bind_mask) : remaining;

@@ -6,7 +6,7 @@ module rrd_splice
   input  logic                      rst_n,
   input  logic                      scan_en,
 
-  // media beats, taken in every cycle
+  // media beats, held back for a blocked buffer beat
   input  logic                      media_valid,
   input  logic [ASM_SLOT_WIDTH-1:0] media_slot,
   input  logic [2:0]                media_sector,
@@ -14,6 +14,7 @@ module rrd_splice
   input  logic [BEAT_WIDTH-1:0]     media_data,
   input  logic                      media_last,
   input  logic [15:0]               media_guard,
+  output logic                      media_hold,
 
   // buffer beats
   input  logic                      buffer_valid,
@@ -143,8 +144,13 @@ module rrd_splice
 
   // BUFFER WRITE
   // A buffer beat waits while the media beat of the same cycle uses its bank.
+  // The media path then holds its next beat for a cycle, so that the bank is
+  // free for the buffer beat at the next edge. Without the hold, a media return
+  // into the bank kept the buffer beat, and every buffer beat behind it, for
+  // up to a whole return.
   logic                      buffer_held;
   logic [ASM_SLOT_WIDTH-1:0] buffer_write_slot;
+  logic                      buffer_blocked;
   logic                      buffer_go;
   logic                      buffer_load;
   logic                      buffer_clk;
@@ -155,7 +161,9 @@ module rrd_splice
   logic [15:0]               buffer_held_guard;
 
   assign buffer_write_bank = buffer_write_slot[2:1];
-  assign buffer_go         = buffer_held && !(media_write && media_write_bank == buffer_write_bank);
+  assign buffer_blocked    = buffer_held && media_write && media_write_bank == buffer_write_bank;
+  assign buffer_go         = buffer_held && !buffer_blocked;
+  assign media_hold        = buffer_blocked;
   assign buffer_ready      = !buffer_held || buffer_go;
   assign buffer_load       = buffer_valid && buffer_ready;
   assign buffer_write      = buffer_go;

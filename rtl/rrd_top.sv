@@ -401,6 +401,7 @@ module rrd_top
   logic [ASM_SLOTS-1:0]          slot_reading;
   logic [ASM_SLOTS-1:0]          slot_claimed;
 
+  logic                          media_beat_hold;
   logic                          media_beat_valid;
   logic [ASM_SLOT_WIDTH-1:0]     media_beat_slot;
   logic [2:0]                    media_beat_sector;
@@ -564,6 +565,7 @@ module rrd_top
     .free_slot       (free_slot),
     .bind_mask_valid (media_bind_mask_valid),
     .bind_mask       (media_bind_mask),
+    .hold           (media_beat_hold),
     .beat_valid     (media_beat_valid),
     .beat_slot      (media_beat_slot),
     .beat_sector    (media_beat_sector),
@@ -586,6 +588,7 @@ module rrd_top
     .media_data         (media_beat_data),
     .media_last         (media_beat_last),
     .media_guard        (media_beat_guard),
+    .media_hold         (media_beat_hold),
     .buffer_valid       (buffer_beat_valid),
     .buffer_ready       (buffer_beat_ready),
     .buffer_slot        (buffer_beat_slot),

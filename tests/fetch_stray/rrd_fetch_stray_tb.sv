@@ -97,6 +97,9 @@ module rrd_fetch_stray_tb;
   int         next_beat [ASM_SLOTS];
   int         ar_order [$];
   longint     ar_cycles [$];
+  int         ar_ids [$];
+  longint     last_cycles [$];              // last beats handed to the splice
+  int         open_bursts = 0;              // ARs transferred, last beat not yet handed on
   beat_t      expected [ASM_SLOTS][$];
   int         bursts_due = 0;
   int         strays_sent = 0;
@@ -139,7 +142,12 @@ module rrd_fetch_stray_tb;
         end
         addressed[id][sector] = 1'b1;
         accepted[id].push_back(sector);
+        if (open_bursts >= 4) begin
+          report_error($sformatf("AR ID %0d transferred with %0d bursts open", id, open_bursts));
+        end
+        open_bursts++;
         ar_order.push_back(id);
+        ar_ids.push_back(id);
         ar_cycles.push_back(cycle);
       end
     end
@@ -149,6 +157,10 @@ module rrd_fetch_stray_tb;
   always @(posedge clk) begin
     if (rst_n && buffer_valid && buffer_ready) begin
       beats_delivered++;
+      if (buffer_last) begin
+        open_bursts--;
+        last_cycles.push_back(cycle);
+      end
       if (buffer_last && buffer_beat != 5'd31) begin
         report_error($sformatf("slot %0d sector %0d ends at beat %0d", buffer_slot, buffer_sector, buffer_beat));
       end
@@ -202,6 +214,9 @@ module rrd_fetch_stray_tb;
     end
     ar_order.delete();
     ar_cycles.delete();
+    ar_ids.delete();
+    last_cycles.delete();
+    open_bursts     = 0;
     bursts_due      = 0;
     strays_sent     = 0;
     strays_flagged  = 0;
@@ -220,6 +235,8 @@ module rrd_fetch_stray_tb;
     end
     ar_order.delete();
     ar_cycles.delete();
+    ar_ids.delete();
+    last_cycles.delete();
     bursts_due = 0;
   endtask
 
@@ -460,8 +477,9 @@ module rrd_fetch_stray_tb;
     end_test(8'h10);
   endtask
 
-  // Two units with AR always ready, bursts returned whole in AR order. Every AR must transfer
-  // in consecutive cycles.
+  // Two units with AR always ready, bursts returned whole in AR order. The older unit's
+  // bursts go first. The first four ARs transfer in consecutive cycles, and each later one
+  // two cycles after the last beat that leaves fewer than four bursts open.
   task automatic in_order();
     begin_test("in_order");
     bm_arready = 1'b1;
@@ -470,9 +488,17 @@ module rrd_fetch_stray_tb;
     fill(6, 8'hff, 11'h066);
     ready_percent = 70;
     return_bursts(1'b0, 0, {});
+    for (int i = 1; i < ar_ids.size(); i++) begin
+      if (ar_ids[i] == 0 && ar_ids[i - 1] == 6) begin
+        report_error($sformatf("AR %0d of the older slot 0 transferred after one of slot 6", i));
+      end
+    end
     for (int i = 1; i < ar_cycles.size(); i++) begin
-      if (ar_cycles[i] != ar_cycles[i - 1] + 1) begin
-        report_error($sformatf("AR %0d transferred %0d cycles after the one before", i, ar_cycles[i] - ar_cycles[i - 1]));
+      longint due;
+      due = (i < 4) ? ar_cycles[i - 1] + 1 : last_cycles[i - 4] + 2;
+      if (i >= 4 && ar_cycles[i - 1] + 1 > due) due = ar_cycles[i - 1] + 1;
+      if (ar_cycles[i] != due) begin
+        report_error($sformatf("AR %0d transferred at cycle %0d, expected %0d", i, ar_cycles[i], due));
       end
     end
     end_test(8'h41);
