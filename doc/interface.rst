@@ -273,7 +273,9 @@ Each fresh sector is one AXI4 read burst of 32 beats at
 ``bm_araddr = slot * 4096 + sector * 512``, with ``bm_arid`` the unit's
 assembly slot (0 to 7). Which free slot a unit takes is free. Bursts of one
 unit are issued in ascending sector order, and only while the unit holds its
-assembly slot. A unit holds its
+assembly slot. Units issue their bursts in the order in which they took
+their slots, and at most four bursts are open at once, from ``bm_arvalid``
+to the last beat. A unit holds its
 slot until the cycle after its last host-stream beat transfers, so an ID is
 reused only after the unit that held it has been delivered. The buffer manager
 returns bursts of one ID in order. Bursts of different IDs may interleave

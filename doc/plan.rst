@@ -310,10 +310,21 @@ has no burst outstanding, and a media beat that would start a return but
 whose tag names no unit waiting for media. Such a return is dropped beat
 by beat.
 
-The splice gives every bank to a media beat first, because media beats
-are never held at the splice. A buffer beat waits while a media beat of
-the same cycle uses its bank, and a DMA read takes a bank only in a cycle
-in which no write uses it.
+The splice gives a bank to the media beat of the cycle first. A buffer
+beat that is refused its bank holds the media path's next beat for one
+cycle, so the buffer beat writes at the next edge and the two alternate
+at a shared bank. The beat that starts a return is never held, so a
+buffer beat waits at most two cycles for its bank. Without the hold, one
+buffer beat behind a media return into its bank kept every buffer beat of
+every slot waiting for up to a whole return. A DMA read takes a bank only
+in a cycle in which no write uses it.
+
+The fetch issues the fresh sectors of the oldest unit first, in the order
+in which the units took their slots, and keeps at most four bursts open
+from loading AR to the last beat. Four cover the buffer manager's answer
+of a few cycles. With more, a buffer manager that interleaves bursts beat
+by beat spreads its data over every slot, all units complete late and
+together, and the host stream runs dry meanwhile.
 
 Protocol errors
 ---------------
@@ -587,10 +598,8 @@ sector accepted on ``mr_`` or ``bm_r``) and the first beat of *U*.
   becomes ready, or takes a slot later. A unit that takes a slot later
   fills at least one sector after that, so it becomes complete after
   *U*, and is younger. *U* is complete 6 cycles after a media sector is
-  accepted and 5 after a buffer sector, unless its last buffer beat waits
-  in the splice for its bank. Then only the media return into the other
-  slot of that bank can complete meanwhile, since the buffer path is held
-  behind that beat.
+  accepted and 5 after a buffer sector, and a buffer beat waits at most
+  two cycles for its bank, behind at most two others (6 cycles).
 - Younger units pass *U* at most once. The mark is monotone in age,
   because every load that passes *U* also passes all older waiting units,
   so after the first pass the oldest unit is marked and every later load
@@ -612,15 +621,18 @@ and we bound those cycles separately:
   is being streamed. At most 9 units are read in the window (8 others and
   *U*, or one already streaming, 7 others and *U*), so bank clashes cost
   at most 2,304 cycles.
-- *U*'s last buffer beat can wait in the splice for up to 256 cycles while
-  a media return fills the other slot of its bank.
+- *U*'s last buffer beat can wait in the splice for up to 6 cycles for
+  its bank.
 - From acceptance to the first beat on an idle stream takes at most 16
   cycles (15 for a media sector and 14 for a buffer sector in simulation
   of the RTL).
 
-The wait is therefore at most 2,049 *N* + 2,576 cycles. The ``slow_host``
-run holds every unit to it, with *N* taken from ``hs_tready`` in the
-unit's own wait. With the old choice, in turn after the slot streamed
+The wait is therefore at most 2,049 *N* + 2,326 cycles. The ``slow_host``
+run holds every unit to 2,049 *N* + 2,576 cycles, with *N* taken from
+``hs_tready`` in the unit's own wait, which is 250 cycles looser than the
+bound. The sustained bench (``make bench-sustained``) measures the
+buffer beats' wait for their bank, and fails above 9 cycles from
+``bm_r`` to the bank. With the old choice, in turn after the slot streamed
 last, a unit could be passed without bound, and the testbench run on a
 layout found a ready unit that waited about 75,000 cycles under a slow
 host (Ornans-RRD design review, row L1).
