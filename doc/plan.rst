@@ -1728,6 +1728,21 @@ four-state reset simulation              ``make xsim``: no control output unknow
   and drops ``presetn`` at every 0.05 ns point of the 24 ns before the
   ``clk`` edge at which the core takes a write of ``INJECT``. Every other
   core register must keep its value.
+- The directed bench of the buffer reads (``make bench-fetch-stray``, in
+  ``make ci``) runs ``rrd_fetch`` alone. It sends stray beats while AR
+  offers a burst of their ID, in the cycle of that burst's AR handshake,
+  with ``bm_rlast`` while waiting in the read-data skid as a burst of their
+  ID is accepted, and behind a held last beat, then whole and interleaved
+  bursts with stray beats of idle IDs. Every beat handed to the splice is
+  checked, and so are the order of units on AR and the four open bursts.
+- The sustained bench (``make bench-sustained``, in ``make ci``) runs the
+  ``workload`` run with the buffer manager answering in 1 to 4 cycles and
+  interleaving bursts beat by beat, at 96 tracker entries (seeds 1, 3, 4
+  and 5) and at 32 (seeds 1 to 4). A run fails above 258 cycles a unit,
+  or when a buffer beat waits more than 9 cycles from ``bm_r`` to its
+  bank. Seed 2 at 96 entries and seed 6 at 32 are left out, because their
+  traffic never holds five units in assembly at once, which the
+  ``workload`` run requires.
 - The protocol models (``make model``) check the ordering rules outside
   sign-off, and their counterexamples T1 to T5 are sequences of the
   ``landing`` run. No timing across a hierarchy is needed, because the
