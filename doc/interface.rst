@@ -593,6 +593,29 @@ bit  set by
 9    buffer read data with an ID that has no burst outstanding
 ===  =========================================================
 
+Each bit is set within the bound below, counted in ``clk`` cycles from the
+edge of the port event to the first edge after which ``ERROR`` holds the bit.
+
+===  ===================================================  ===============
+bit  counted from                                         most clk cycles
+===  ===================================================  ===============
+0    OPEN on ``iu_``                                      5
+1    OPEN on ``iu_``                                      5
+2    LAND on ``iu_``                                      2
+3    LAND on ``iu_``                                      5
+4    update with op 0 on ``iu_``                          2
+5    LAND or EVICT on ``iu_``                             5
+5    lookup, the unit's request first offered on ``mt_``  0
+6    last beat of a media sector on ``mr_``               11
+6    last beat of a buffer sector on ``bm_r``             8
+7    beat with a response other than OKAY on ``bm_r``     5
+8    first beat of a dropped return on ``mr_``            9
+9    stray beat on ``bm_r``                               4
+===  ===================================================  ===============
+
+Bits 6 and 7 of a sector are set at least 10 cycles before the first beat
+of that sector on the host stream.
+
 ``apb_irq`` is high while any bit of ``ERROR`` and ``IRQ_ENABLE`` is set in
 both, through a two-flop synchronizer into ``pclk``.
 
