@@ -377,6 +377,27 @@ for {set round 0} {$round < [setting ECO_ROUNDS]} {incr round} {
     puts "eco: round $round route pass $pass left [route_markers $markers] router violations"
   }
 }
+# ANTENNAS
+# The router's own jumpers can leave a net over the ratio (net317519 on Metal5 in run fx-1, ratio 482).
+# A diode beside the gate and another pass of the router clear it.
+for {set round 0} {$round < [setting ANTENNA_ROUTE_ROUNDS]} {incr round} {
+  set antennas [check_antennas]
+  puts "eco: $antennas nets over the antenna ratio after routing, round $round"
+  if {$antennas == 0 || [route_markers $markers] > 0} {
+    break
+  }
+  remove_fillers
+  unset_dont_use [setting ANTENNA_DIODE_CELL]
+  repair_antennas [setting ANTENNA_DIODE_CELL] -ratio_margin [setting ANTENNA_RATIO_MARGIN]
+  set_dont_use [setting ANTENNA_DIODE_CELL]
+  check_placement -verbose
+  filler_placement [setting FILL_CELLS]
+  global_connect
+  detailed_route -output_drc $markers -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
+    -top_routing_layer [setting MAX_ROUTING_LAYER] -droute_end_iter [setting DRT_END_ITERATION] -verbose 1 \
+    {*}[optional DETAIL_ROUTE_ARGS]
+}
+
 # TRUNKS
 # The trunk nets that the router left narrow are routed again once timing is repaired, so that no
 # later repair moves them.
