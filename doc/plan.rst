@@ -631,7 +631,7 @@ The wait is therefore at most 2,049 *N* + 2,326 cycles. The ``slow_host``
 run holds every unit to 2,049 *N* + 2,576 cycles, with *N* taken from
 ``hs_tready`` in the unit's own wait, which is 250 cycles looser than the
 bound. The sustained bench (``make bench-sustained``) measures the
-buffer beats' wait for their bank, and fails above 9 cycles from
+buffer beats' wait for their bank, and fails above 6 cycles from
 ``bm_r`` to the bank. With the old choice, in turn after the slot streamed
 last, a unit could be passed without bound, and the testbench run on a
 layout found a ready unit that waited about 75,000 cycles under a slow
@@ -1739,7 +1739,7 @@ four-state reset simulation              ``make xsim``: no control output unknow
   ``workload`` run with the buffer manager answering in 1 to 4 cycles and
   interleaving bursts beat by beat, at 96 tracker entries (seeds 1, 3, 4
   and 5) and at 32 (seeds 1 to 4). A run fails above 258 cycles a unit,
-  or when a buffer beat waits more than 9 cycles from ``bm_r`` to its
+  or when a buffer beat waits more than 6 cycles from ``bm_r`` to its
   bank. Seed 2 at 96 entries and seed 6 at 32 are left out, because their
   traffic never holds five units in assembly at once, which the
   ``workload`` run requires.

@@ -8,9 +8,10 @@ module rrd_sustained_tb;
   localparam int  LATENCY        = 95 * T * 256 / 100;
   localparam real UNIT_CYCLES_MAX = 258.0;
 
-  // Cycles from a beat's transfer on bm_r to its write into a bank. Two beats can be ahead of
-  // it inside the redirector, and each waits at most two cycles at its bank.
-  localparam int BUFFER_WAIT_MAX = 9;
+  // Cycles from a beat's transfer on bm_r to its write into a bank. Two cycles pass without a
+  // wait, and the beat can wait one cycle in each of the fetch's two skid registers and the
+  // splice's register, and one more where a media return's first beat takes its bank.
+  localparam int BUFFER_WAIT_MAX = 6;
 
   rrd_tb bench ();
 
