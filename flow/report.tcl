@@ -16,14 +16,52 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_f
 
 # CONSTRAINT COVERAGE
 # Unconstrained endpoints, unclocked registers, loops and the like. The lines between the two markers
-# must stay empty.
+# must stay empty. check_setup also lists an endpoint that only a set_max_delay from an unclocked port
+# times, such as presetn into the register crossing's synchronizer. An endpoint that a timed path
+# reaches goes to a report of its own instead.
 with_output_to_variable coverage {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
+set kept {}
+set timed {}
+set listed {}
+set endpoints 0
+foreach line [split [string trimright $coverage "\n"] "\n"] {
+  if {[regexp {unconstrained endpoint} $line]} {
+    set endpoints 1
+    continue
+  }
+  if {$endpoints && [string match " *" $line]} {
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [llength [find_timing_paths -to $pin -path_delay max]] > 0} {
+      lappend timed $name
+    } else {
+      lappend listed $name
+    }
+    continue
+  }
+  set endpoints 0
+  lappend kept $line
+}
 set out [open [report_file 6_check_setup.rpt] w]
 puts $out "# check_setup of [setting SDC_FILE]"
-puts -nonewline $out $coverage
+if {[llength $listed]} {
+  puts $out "Warning: [llength $listed] unconstrained endpoints."
+  foreach name $listed {
+    puts $out "  $name"
+  }
+}
+foreach line $kept {
+  puts $out $line
+}
 puts $out "# end of check_setup"
+close $out
+set out [open [report_file 6_path_delay_endpoints.rpt] w]
+puts $out "# endpoints that check_setup lists as unconstrained and that only a path delay exception times"
+foreach name $timed {
+  puts $out $name
+}
 close $out
 
 # SRAM PATHS
