@@ -6,7 +6,9 @@ Ornans-RRD is delivered as one flat hard block on IHP SG13G2, with twelve
 TopMetal2, which is left to the chip. The ports, their encodings and the
 register map are in the interface note (Ornans-RRD interface). Figures
 below come from run rel-3, the layout of release 1.2, unless a row
-names another run.
+names another run. The section *Release 1.4's candidate layout* at the
+end gives the figures of run fx-2, which carries the mends of release
+1.4 and holds every pin in place.
 
 Outline and keep-outs
 ---------------------
@@ -350,8 +352,8 @@ Spare cells
 From release 1.3 on, the block carries 108 groups of spare cells for
 metal-only fixes, so that a late functional fix changes metal and via
 layers only. The figures of this section are those of release 1.3's
-candidate layout (run sp-13); release 1.3 is not signed off yet (README,
-open items). Each group holds two scan flops with reset
+candidate layout (run sp-13); release 1.3 was not released, and its
+groups stand at the same places in release 1.4's candidate (fx-2). Each group holds two scan flops with reset
 (``sg13g2_sdfrbpq_1``), a clock gate with test enable (``sg13g2_slgcp_1``),
 two each of ``nand2`` and ``nor2``, one each of ``and2``, ``or2``, ``a21o``
 (AND-OR), ``o21ai`` (OR-AND, inverting), ``mux2`` and ``xor2``, two
@@ -593,3 +595,32 @@ The figures are those of run rel-3. Ports without a timed path in the
 function mode (the inputs that reach no cell and the outputs driven by tie
 cells, such as ``bm_arlen``) must have none in the model either. The
 clock, reset and mode ports have no port delay and are not compared.
+
+Release 1.4's candidate layout
+------------------------------
+
+Run fx-2 is the layout of the RTL with the mends of release 1.4 (buffer
+reads, register crossing and the sustained rate; README). Its pins,
+outline, scan port pairs and spare groups are those of release 1.3, and
+``make views`` on its routed database regenerated the pin-order document
+without a change. Its figures, where they differ from the ones above:
+
+======================================  ==================================
+figure                                  fx-2
+======================================  ==================================
+static drop, VDD / VSS                  1.09 mV (0.091%) / 0.797 mV (0.066%)
+power, workload, typical corner         89.24 mW (clock 18.68, sequential
+                                        32.20, macro 27.43, combinational
+                                        10.94)
+workload energy                         70,696 nJ over 792 us
+``clk`` insertion, slow / typ / fast    2.118 / 1.297 / 0.889 ns
+``pclk`` insertion, slow / typ / fast   0.551 / 0.330 / 0.223 ns
+shift mode, setup slow / hold fast      +3.526 ns / +0.076 ns
+timing models against the flat block    at most 38.9 ps below and 0.2 ps
+                                        above, 1,776 slacks a corner
+======================================  ==================================
+
+The APB reset also reaches the core half of the register crossing as
+the data input of a two-flop synchronizer on ``clk`` (section *Resets*
+above), and the constraints bound that input to one ``pclk`` period, like
+the port's other paths.
