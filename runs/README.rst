@@ -91,6 +91,11 @@ eco-3            sp-13        spare ECO      n/a        n/a        n/a          
 ci-12            7957baa      ECO stage      +0.347     0          +0.055          n/a       0      make ci passed, 60 min
 rel-5            7957baa      final, GDS     +0.347     0          +0.055          211 edg.  0      sign-off refused --release --record
 eco-4            sp-13        spare ECO      n/a        n/a        n/a             n/a       0      trial patch sign-off
+fx-1             c57d0f5      final, GDS     +0.123     0          +0.041          69 edg.   0      66.27%; antenna fail at sign-off
+fx-2             fx-1 +E      final, GDS     +0.123     0          +0.041          69 edg.   0      66.27%; 89.24 mW, +0.193 sign-off
+ci-13            779f491      detail place   n/a        n/a        n/a             n/a       n/a    make ci failed, constraint check
+ci-14            61a91c4      ECO stage      +0.123     0          +0.041          n/a       0      make ci passed, 55 min
+rel-6            f0ca570      final, GDS     +0.123     0          +0.041          69 edg.   0      release 1.4, SIGNOFF PASS
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -216,6 +221,18 @@ ci-12 on 7957baa, whose ECO netlist equals sp-13's, in 60 minutes. rel-5
 is ``make signoff SIGNOFF_ARGS="--release --record"`` on a clean clone of
 7957baa: the flow and the project's checks passed on sp-13's layout, and
 the sign-off command refused the pair of options.
+fx-1 is the flow of the mends of three RTL faults from an empty build
+folder at eight threads, and fx-2 the ECO stage and final views of
+commit 066a6fe on fx-1's routed database. ci-13 is ``.ci/run`` on a
+clean clone of 779f491 with an empty HOME; it failed after the benches
+and the tests of the project's checks, in the constraint check, on the
+synchronizer input that the mended register crossing adds
+(runs/rtl_faults.rst).
+ci-14 is the same on 61a91c4, which sets such an endpoint apart in the
+report stage; it passed in 55 minutes beside rel-6. rel-6 is ``make
+signoff SIGNOFF_ARGS=--release`` on a clean clone of f0ca570, whose
+commit adds fx-2's recorded figures; it built fx-2's final DEF again
+(sha256 e3979549ed260a28...) and passed in 42 minutes.
 sp-5 to sp-14 started from an empty build folder at eight threads, or
 (+E) ran the ECO stage and the final views again on the routed database
 of the run named, with the ECO setup margin of b90aa12; +G marks sp-4's
@@ -253,6 +270,9 @@ Records of the runs that decided something:
   *Release 1.1* holds the variants tried on g-1's routes.
 - Power recovery (power_recovery.rst): where rel-1's power went, p-1 to
   p-4 and their sign-off runs, and the release run of release 1.2.
+- Stray read data, an APB reset in a register write, and the sustained
+  rate (rtl_faults.rst): the three benches before and after their mends,
+  fx-1, fx-2 and their sign-off runs, ci-13, ci-14 and the release run rel-6.
 - Held pins, fixed scan ports and spare cells (spare_cells.rst): sp-1 to
   sp-14, the trial patches eco-1 to eco-3, the sign-off runs of sp-3,
   sp-7 and sp-13, the views of sp-13, and the release run of release
