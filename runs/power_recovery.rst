@@ -253,8 +253,9 @@ and the mean arrival that the port budgets count from came 70 ps later.
 We stopped p-5 in detailed routing. Gating these
 registers needs a copy rule for gates whose registers lie close
 together, with their nets on the leaf rule, which release 1.2 does not
-have. The register gates are kept on the branch ``register-gating``,
-fourteen commits on release 1.1's RTL, and are not in the release. p-5
+have. The register gates were kept on a branch ``register-gating``,
+fourteen commits on release 1.1's RTL, which this repository no longer
+holds, and are not in the release. p-5
 took nine of them and left out five: the SRAM output and input
 registers (design review, P2), and the lookup's stage and decision
 registers, the update's request register and the DMA's unit fields,

@@ -361,7 +361,8 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   clock transition reached 0.381 ns at a rib and setup -0.699 ns, so the
   run was stopped (runs/power_recovery.rst, *Release 1.2*). Such gates need
   a copy rule of their own, with their nets on the leaf rule. The gates
-  are kept on the branch `register-gating`, outside the release.
+  were kept on a branch `register-gating`, which this repository no
+  longer holds, so run p-5 cannot be built again from it.
 - The trunk audit passes only with the trunk mend, which rerouted 5 to 16
   narrow trunk nets in one to three rounds in the runs so far (g-2, g-4,
   rel-1, rel-3); the router itself still leaves narrow segments in the
