@@ -263,6 +263,9 @@ include scripts/apb_reset_write.mk
 # SUSTAINED WORKLOAD WITH INTERLEAVED BUFFER READS
 include scripts/sustained.mk
 
+# MEDIA RETURN BEFORE ITS TAG IS LIVE
+include scripts/media_early.mk
+
 # SPARE CELLS
 include scripts/spares.mk
 include flow/spare_eco.mk
