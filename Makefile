@@ -168,6 +168,7 @@ ci:
 	$(MAKE) bench-fetch-stray
 	$(MAKE) bench-apb-reset-write
 	$(MAKE) bench-sustained
+	$(MAKE) bench-media-early
 	$(MAKE) test-checks
 	$(MAKE) synth
 	$(MAKE) report
