@@ -263,10 +263,14 @@ free, the first beat of a new return is held inside the redirector. The
 media bus is registered at the east edge and carried west in two more
 stages, so at most six beats of that return are accepted before
 ``mr_ready`` falls, and it stays low until a slot is free. No beat is lost. A
-return whose tag names no unit waiting for media (an entry that waits for
-no media, or waits with the other generation) is accepted, dropped and
-flagged in ``ERROR``. A dropped return's guards are not checked, so it sets
-bit 8 alone.
+return whose tag is not live at the transfer of its first beat (its
+request transfers in that cycle or later, or the entry waits for no media,
+or waits with the other generation) is accepted, dropped whole and flagged
+in ``ERROR``. A dropped return's guards are not checked, so it sets bit 8
+alone. Its sectors are not known, so a dropped return ends at the last
+beat (``mr_last``) that is followed by a beat with another tag or with a
+sector number not above that last beat's. A return of the same tag that
+follows a dropped one at once, from a higher sector, is dropped with it.
 
 Buffer reads
 ------------

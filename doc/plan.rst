@@ -306,9 +306,11 @@ records the cause.
 
 Beats that name no waiting transfer are accepted, so that the link keeps
 moving, then dropped and flagged. This covers read data with an ID that
-has no burst outstanding, and a media beat that would start a return but
-whose tag names no unit waiting for media. Such a return is dropped beat
-by beat.
+has no burst outstanding, and a media return whose tag is not live at
+its first beat. The media path judges a return once, at its first beat,
+with the tracker's waiting bit and a mark that each held beat takes when a
+request for its entry transfers while the beat is inside, and then drops
+the whole return (Ornans-RRD interface, section *Media return*).
 
 The splice gives a bank to the media beat of the cycle first. A buffer
 beat that is refused its bank holds the media path's next beat for one

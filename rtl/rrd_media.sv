@@ -14,6 +14,10 @@ module rrd_media
   input  logic                      mr_last,
   input  logic [15:0]               mr_guard,
 
+  // map-table request transferred in the cycle before
+  input  logic                      sent_valid,
+  input  logic [TRACKER_ENTRY_WIDTH-1:0] sent_tag,
+
   // tracker lookup and binding
   output logic [TAG_WIDTH-1:0]      lookup_tag,
   input  logic                      lookup_waiting,
@@ -50,6 +54,14 @@ module rrd_media
     logic        waiting;
   } held_beat_t;
 
+  // EARLY BEATS
+  // A beat that is already inside when a request for its entry transfers came
+  // before that request, so its tag was not live at its own transfer. Each
+  // register marks such a beat, and the mark travels with it.
+  function automatic logic requested_after(input logic [TAG_WIDTH-1:0] tag);
+    return sent_valid && tag[TRACKER_ENTRY_WIDTH-1:0] == sent_tag;
+  endfunction
+
   // EAST AND MIDDLE STAGES
   // Each stage is a skid pair with a registered ready, so back-pressure moves
   // one stage per cycle and no ready crosses the die in one cycle.
@@ -58,6 +70,7 @@ module rrd_media
   logic        stage_ready [3];
   logic        main_valid  [2];
   logic        spare_valid [2];
+  logic        stage_early [3];             // travels with stage_in
 
   assign stage_in[0].data   = mr_data;
   assign stage_in[0].tag    = mr_tag;
@@ -65,6 +78,7 @@ module rrd_media
   assign stage_in[0].last   = mr_last;
   assign stage_in[0].guard  = mr_guard;
   assign stage_valid[0]     = mr_valid;
+  assign stage_early[0]     = 1'b0;
   assign mr_ready           = stage_ready[0];
 
   for (genvar s = 0; s < 2; s++) begin : g_stage
@@ -76,11 +90,28 @@ module rrd_media
     logic        spare_load;
     media_beat_t main;
     media_beat_t spare;
+    logic        main_early;
+    logic        spare_early;
+    logic        main_early_now;
+    logic        spare_early_now;
 
     assign accept     = stage_valid[s] && stage_ready[s];
     assign advance    = !main_valid[s] || stage_ready[s+1];
     assign main_load  = advance && (spare_valid[s] || accept);
     assign spare_load = !advance && accept;
+
+    assign main_early_now  = main_early || requested_after(main.tag);
+    assign spare_early_now = spare_early || requested_after(spare.tag);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        main_early  <= 1'b0;
+        spare_early <= 1'b0;
+      end else begin
+        main_early  <= main_load ? (spare_valid[s] ? spare_early_now : stage_early[s]) : main_early_now;
+        spare_early <= spare_load ? stage_early[s] : spare_early_now;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -125,13 +156,14 @@ module rrd_media
 
     assign stage_in[s+1]    = main;
     assign stage_valid[s+1] = main_valid[s];
+    assign stage_early[s+1] = main_early_now;
   end
 
   // WEST STAGE
   // The tracker's waiting bit, with the generation check, is read with the
-  // middle stage's tag and travels with the beat. It cannot change before the
-  // beat binds, since only this stage binds and an entry keeps its generation
-  // until it is freed.
+  // middle stage's tag and travels with the beat. It can rise before the beat
+  // binds only through a request that transfers after the lookup, and that
+  // request marks the beat early.
   held_beat_t west_in;
   held_beat_t west_main;
   held_beat_t west_spare;
@@ -144,6 +176,10 @@ module rrd_media
   logic       west_take;
   logic       west_main_clk;
   logic       west_spare_clk;
+  logic       west_main_early;
+  logic       west_spare_early;
+  logic       west_early_now;
+  logic       west_spare_early_now;
 
   assign lookup_tag      = stage_in[2].tag;
   assign west_in.beat    = stage_in[2];
@@ -187,6 +223,20 @@ module rrd_media
     .gated_clk   (west_spare_clk)
   );
 
+  assign west_early_now       = west_main_early || requested_after(west_main.beat.tag);
+  assign west_spare_early_now = west_spare_early || requested_after(west_spare.beat.tag);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      west_main_early  <= 1'b0;
+      west_spare_early <= 1'b0;
+    end else begin
+      west_main_early  <= west_main_load ? (west_spare_valid ? west_spare_early_now : stage_early[2])
+                                         : west_early_now;
+      west_spare_early <= west_spare_load ? stage_early[2] : west_spare_early_now;
+    end
+  end
+
   always_ff @(posedge west_main_clk) begin
     west_main <= west_spare_valid ? west_spare : west_in;
   end
@@ -196,17 +246,20 @@ module rrd_media
   end
 
   // RETURN STATE
-  // A beat outside a return starts one: it binds if its tag names a waiting
-  // entry, and is dropped and flagged if not. The unit's media mask arrives
-  // two cycles after the bind, long before the first sector ends, and the
-  // return lasts until every sector of that mask has had its last beat.
-  // Inside a return a beat waits while the splice asks for a hold. The beat
-  // that starts a return never waits for it, so the bind is unchanged.
+  // A beat outside a return starts one. It binds if its tag names a waiting
+  // entry and was live at the beat's transfer, and is dropped and flagged if
+  // not. The unit's media mask arrives two cycles after the bind, long before
+  // the first sector ends, and the return lasts until every sector of that
+  // mask has had its last beat. Inside a return a beat waits while the splice
+  // asks for a hold. The beat that starts a return never waits for it, so the
+  // bind is unchanged.
   logic                      active;
   logic [ASM_SLOT_WIDTH-1:0] active_slot;
   logic [7:0]                remaining;
   logic [4:0]                beat_count;
+  logic                      start;
   logic                      first;
+  logic                      live;
   logic                      forward;
   logic                      drop;
   logic [7:0]                known_remaining;
@@ -215,10 +268,22 @@ module rrd_media
   logic [7:0]                next_remaining;
   logic [4:0]                base_count;
 
-  assign first        = west_valid && !active;
-  assign bind_request = first && west_main.waiting;
+  // DROPPED RETURN
+  // The mask of a dropped return is not known, so it lasts until a beat after
+  // a last beat carries another tag or a sector number not above the last
+  // one. Returns carry their sectors in ascending order and never interleave.
+  logic                      dropping;
+  logic [TAG_WIDTH-1:0]      dropped_tag;
+  logic [2:0]                dropped_sector;
+  logic                      dropped_last;
+
+  assign start        = !dropping || (dropped_last && (west_main.beat.tag != dropped_tag ||
+                                                       west_main.beat.sector <= dropped_sector));
+  assign first        = west_valid && !active && start;
+  assign live         = west_main.waiting && !west_early_now;
+  assign bind_request = first && live;
   assign bind_tag     = west_main.beat.tag[TRACKER_ENTRY_WIDTH-1:0];
-  assign drop         = first && !west_main.waiting;
+  assign drop         = west_valid && !active && !(start && live);
   assign forward      = west_valid && ((active && !hold) || bind_grant);
   assign west_take    = forward || drop;
 
@@ -230,11 +295,15 @@ module rrd_media
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active      <= 1'b0;
-      active_slot <= '0;
-      remaining   <= '0;
-      beat_count  <= '0;
-      error_tag   <= 1'b0;
+      active         <= 1'b0;
+      active_slot    <= '0;
+      remaining      <= '0;
+      beat_count     <= '0;
+      dropping       <= 1'b0;
+      dropped_tag    <= '0;
+      dropped_sector <= '0;
+      dropped_last   <= 1'b0;
+      error_tag      <= 1'b0;
     end else begin
       if (forward) begin
         active     <= next_remaining != 8'd0;
@@ -245,8 +314,15 @@ module rrd_media
       end
       if (bind_grant) begin
         active_slot <= free_slot;
+        dropping    <= 1'b0;
       end
-      error_tag <= drop;
+      if (drop) begin
+        dropping       <= 1'b1;
+        dropped_tag    <= west_main.beat.tag;
+        dropped_sector <= west_main.beat.sector;
+        dropped_last   <= west_main.beat.last;
+      end
+      error_tag <= drop && start;
     end
   end
 

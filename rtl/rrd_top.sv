@@ -557,6 +557,8 @@ module rrd_top
     .mr_sector      (mr_sector),
     .mr_last        (mr_last),
     .mr_guard       (mr_guard),
+    .sent_valid     (request_sent_valid),
+    .sent_tag       (request_sent_tag),
     .lookup_tag      (media_lookup_tag),
     .lookup_waiting  (media_lookup_waiting),
     .bind_request    (media_bind_request),
