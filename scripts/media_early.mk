@@ -2,7 +2,10 @@
 # The whole top with a media return that starts before the request of its tag transfers
 # (tests/media_early). The request transfers once inside the return's sector 1, and then held
 # on mt_ready to 1 cycle before, in the cycle of, and 1 to 6 cycles after the return's first
-# beat. The run must end with BENCH PASS.
+# beat. Then a dropped return is followed at once by another tag's return from a higher sector,
+# and a buffer burst stalls the media path so that the next return's first beat waits in the
+# stage and spare registers, while requests for other entries transfer in every cycle or while
+# its own request transfers 0 to 6 cycles after that beat. The run must end with BENCH PASS.
 MEDIA_EARLY_DIR   ?= $(BUILD)/tests/media_early
 MEDIA_EARLY_LIMIT ?= 120
 
