@@ -268,6 +268,80 @@ proc mend_data_drivers {drivers} {
   puts "eco: $grown data net drivers made one size larger, $buffered given a buffer"
 }
 
+# SETUP SIZING
+# repair_timing in the rounds judges the incremental global routes, and in run fx-3 it left eight
+# release-check paths up to 0.32 ns short on the extracted wires, through small buffers and gates of
+# earlier repairs. On the extracted wires, each cell of a path under the setup margin is tried one size
+# larger and kept where its own worst path gains, the worst setup slack does not lose, and hold at
+# either corner stays above its margin or does not lose. The cells are then put back, so that the
+# incremental global route sees the change, and the whole is repeated on the new wires.
+set ::eco_larger_cell {
+  sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_a21oi_1 sg13g2_a21oi_2 sg13g2_a21o_1 sg13g2_a21o_2 sg13g2_and2_1 sg13g2_and2_2
+  sg13g2_nand2_1 sg13g2_nand2_2 sg13g2_nand2b_1 sg13g2_nand2b_2 sg13g2_nor2_1 sg13g2_nor2_2
+  sg13g2_nor2b_1 sg13g2_nor2b_2 sg13g2_or2_1 sg13g2_or2_2 sg13g2_or4_1 sg13g2_or4_2
+}
+
+proc hold_worst {} {
+  return [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
+}
+
+proc through_slack {pin} {
+  set paths [find_timing_paths -path_delay max -scene slow -through $pin -group_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc setup_sizes {setup_margin hold_margin} {
+  set original {}
+  set before [worst_slack -max -scene slow]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 200 -endpoint_path_count 20 \
+                    -slack_max $setup_margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend names [get_full_name $pin]
+        }
+      }
+    }
+    set kept 0
+    foreach pin [lsort -unique $names] {
+      set inst [get_cells -of_objects [get_pins $pin]]
+      set name [get_full_name $inst]
+      set cell [get_property $inst ref_name]
+      if {![dict exists $::eco_larger_cell $cell] || [[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+        continue
+      }
+      set setup [worst_slack -max -scene slow]
+      set own [through_slack $pin]
+      set hold [hold_worst]
+      replace_cell $name [dict get $::eco_larger_cell $cell]
+      if {[through_slack $pin] < $own + 0.001 || [worst_slack -max -scene slow] < $setup ||
+          ([hold_worst] < $hold_margin && [hold_worst] < $hold)} {
+        replace_cell $name $cell
+        continue
+      }
+      if {![dict exists $original $name]} {
+        dict set original $name $cell
+      }
+      incr kept
+    }
+    if {$kept == 0} {
+      break
+    }
+  }
+  set after [worst_slack -max -scene slow]
+  set sizes {}
+  dict for {name cell} $original {
+    lappend sizes $name [get_property [get_cells $name] ref_name]
+    replace_cell $name $cell
+  }
+  puts [format "eco: setup sizing, %d cells larger, worst setup at the slow corner %.3f ns before, %.3f ns on the old wires" \
+    [dict size $original] $before $after]
+  return $sizes
+}
+
 load_routing_stage 9_detail_route
 set_layers
 extract_routed 10_eco_before
@@ -377,6 +451,45 @@ for {set round 0} {$round < [setting ECO_ROUNDS]} {incr round} {
     puts "eco: round $round route pass $pass left [route_markers $markers] router violations"
   }
 }
+# SETUP SIZING
+for {set round 0} {$round < 3 && [route_markers $markers] == 0} {incr round} {
+  extract_routed 10_eco_sizing$round
+  set sizes [setup_sizes [setting ECO_SETUP_MARGIN] [setting ECO_HOLD_MARGIN]]
+  if {[llength $sizes] == 0} {
+    break
+  }
+  remove_fillers
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  foreach {name cell} $sizes {
+    replace_cell $name $cell
+    [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+  }
+  detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental
+  filler_placement [setting FILL_CELLS]
+  global_connect
+  for {set pass 0} {$pass < 2} {incr pass} {
+    detailed_route -output_drc $markers -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
+      -top_routing_layer [setting MAX_ROUTING_LAYER] -droute_end_iter [setting DRT_END_ITERATION] -verbose 1 \
+      {*}[optional DETAIL_ROUTE_ARGS]
+    if {[route_markers $markers] == 0} {
+      break
+    }
+    puts "eco: setup sizing round $round route pass $pass left [route_markers $markers] router violations"
+  }
+}
+
 # ANTENNAS
 # The router's own jumpers can leave a net over the ratio (net317519 on Metal5 in run fx-1, ratio 482).
 # A diode beside the gate and another pass of the router clear it.
