@@ -168,6 +168,7 @@ ci:
 	$(MAKE) bench-fetch-stray
 	$(MAKE) bench-apb-reset-write
 	$(MAKE) bench-sustained
+	$(MAKE) bench-sustained-mix
 	$(MAKE) bench-media-early
 	$(MAKE) test-checks
 	$(MAKE) synth
@@ -263,6 +264,9 @@ include scripts/apb_reset_write.mk
 
 # SUSTAINED WORKLOAD WITH INTERLEAVED BUFFER READS
 include scripts/sustained.mk
+
+# SUSTAINED WORKLOAD WITH MIXED UNITS
+include scripts/sustained_mix.mk
 
 # MEDIA RETURN BEFORE ITS TAG IS LIVE
 include scripts/media_early.mk
