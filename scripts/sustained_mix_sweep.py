@@ -12,6 +12,7 @@ FIGURE = re.compile(r"^rrd_sustained_mix_tb: unit_cycles ([0-9.]+) ", re.M)
 ERROR = re.compile(r"^BENCH ERROR \d+ at cycle \d+ \([^)]*\): (.*)$", re.M)
 SHARED = re.compile(r"^rrd_sustained_mix_tb: (\d+) all-fresh units filled beside a filling slot, (\d+) bank reads refused", re.M)
 STALL = re.compile(r"^rrd_sustained_mix_tb: longest stall (\d+) cycles from cycle (\d+), slot (\d+)", re.M)
+GAP = re.compile(r"^rrd_sustained_mix_tb: longest gap between units (\d+) cycles from cycle (\d+), slot (\d+)", re.M)
 
 
 def run(binary, out, latency, seed, limit, period, extra):
@@ -26,6 +27,7 @@ def run(binary, out, latency, seed, limit, period, extra):
     text = log.read_text(errors="replace")
     figure = FIGURE.search(text)
     stall = STALL.search(text)
+    gap = GAP.search(text)
     error = ERROR.search(text)
     shared = SHARED.search(text)
     passed = status == 0 and "BENCH PASS" in text.splitlines() and not re.search(r"BENCH FAIL|BENCH ERROR|%Error", text)
@@ -34,6 +36,7 @@ def run(binary, out, latency, seed, limit, period, extra):
         "seed": seed,
         "figure": float(figure.group(1)) if figure else None,
         "stall": stall.groups() if stall else None,
+        "gap": gap.groups() if gap else None,
         "status": status,
         "passed": passed,
         "error": error.group(1) if error else "",
@@ -79,6 +82,7 @@ def main():
                          f"best {figures[0]:.2f}")
         for r in measured[:args.worst]:
             stall = "stall {} cycles at cycle {} slot {}".format(*r["stall"]) if r["stall"] else "no stall"
+            stall += ", gap {} cycles at cycle {} slot {}".format(*r["gap"]) if r["gap"] else ", no gap"
             lines.append(f"  seed {r['seed']:4d}  unit_cycles {r['figure']:7.2f}  {stall}, "
                          f"{r['shared'][0]} all-fresh fills beside a filling slot, {r['shared'][1]} reads refused"
                          f"{'' if r['passed'] else '  BENCH FAIL ' + r['error']}")
@@ -88,7 +92,7 @@ def main():
     (args.out / "summary.txt").write_text(summary + "\n")
     (args.out / "figures.txt").write_text("".join(
         f"{r['latency']} {r['seed']} {r['figure'] if r['figure'] is not None else '-'} "
-        f"{' '.join(r['stall']) if r['stall'] else '- - -'} {' '.join(r['shared'])} {'pass' if r['passed'] else 'fail'}\n"
+        f"{' '.join(r['stall']) if r['stall'] else '- - -'} {' '.join(r['gap']) if r['gap'] else '- - -'} {' '.join(r['shared'])} {'pass' if r['passed'] else 'fail'}\n"
         for r in sorted(results, key=lambda r: (r["latency"], r["seed"]))))
     print(summary)
     return 1 if any(r["figure"] is None for r in results) else 0

@@ -12,7 +12,7 @@ module rrd_sustained_mix_tb;
   localparam int  DESCS            = UNITS / DESC_UNITS;
   localparam int  REGION           = 64;            // first pool unit read, past the write path's 64
   localparam real UNIT_CYCLES_MAX  = 258.0;
-  localparam int  GAP_COUNTED      = 32;            // shortest stall listed
+  localparam int  GAP_COUNTED      = 32;            // shortest idle run counted
 
   rrd_tb bench ();
 
@@ -121,26 +121,28 @@ module rrd_sustained_mix_tb;
   endtask
 
   // HOST STREAM GAPS
-  // hs_tready stays high, so a cycle without a beat inside a unit is a stall of the stream.
-  // Sampled between edges. The bank writes counted are those of the streaming unit's bank.
-  bit              in_unit = 1'b0;
-  int              stream_slot;
-  int              gap_length = 0;
-  longint unsigned gap_first;
-  int              gap_blocked;
-  int              gap_buffer_writes [rrd_pkg::ASM_SLOTS];
-  int              gap_media_writes [rrd_pkg::ASM_SLOTS];
-  bit [7:0]        gap_fresh [rrd_pkg::ASM_SLOTS];
-  int              gaps_counted = 0;
-  int              worst_length = 0;
-  longint unsigned worst_first;
-  int              worst_slot;
-  int              worst_blocked;
-  int              worst_buffer_writes [rrd_pkg::ASM_SLOTS];
-  int              worst_media_writes [rrd_pkg::ASM_SLOTS];
-  bit [7:0]        worst_fresh [rrd_pkg::ASM_SLOTS];
-  int              fresh_beside_filling = 0;        // all-fresh units placed beside a filling slot
-  int              reads_refused = 0;               // host DMA reads held back by a bank write
+  // hs_tready stays high, so every cycle without a beat is lost to the stream. Each idle run is
+  // kept with the slots that were filling when it began, the writes that each slot took during
+  // it and the host reads that a bank write held back. Sampled between edges.
+  typedef struct {
+    longint unsigned                   first;
+    int                                length;
+    bit                                mid_unit;       // inside a unit, after its first beat
+    int                                slot;           // streaming slot, or the next one to stream
+    int                                refused;
+    bit [rrd_pkg::ASM_SLOTS-1:0]       filling;
+    bit [rrd_pkg::ASM_SLOTS-1:0][7:0]  fresh;
+    bit [rrd_pkg::ASM_SLOTS-1:0][15:0] buffer_writes;
+    bit [rrd_pkg::ASM_SLOTS-1:0][15:0] media_writes;
+  } gap_t;
+
+  gap_t gaps [$];
+  gap_t gap;
+  bit   in_unit = 1'b0;
+  int   stream_slot = 0;
+  bit   idle = 1'b0;
+  int   fresh_beside_filling = 0;                     // all-fresh units placed beside a filling slot
+  int   reads_refused = 0;                            // host reads held back by a bank write
 
   always @(negedge bench.clk) begin
     if (started && !judged) begin
@@ -150,39 +152,50 @@ module rrd_sustained_mix_tb;
         fresh_beside_filling++;
       if (bench.dut.u_assembly.read_main_valid && !bench.dut.u_assembly.read_grant) reads_refused++;
 
-      // stalls inside a unit
+      // idle runs
       if (bench.hs_tvalid && bench.hs_tready) begin
-        if (gap_length >= GAP_COUNTED) gaps_counted++;
-        if (gap_length > worst_length) begin
-          worst_length = gap_length;
-          worst_first = gap_first;
-          worst_slot = stream_slot;
-          worst_blocked = gap_blocked;
-          worst_buffer_writes = gap_buffer_writes;
-          worst_media_writes = gap_media_writes;
-          worst_fresh = gap_fresh;
+        if (idle) begin
+          if (!gap.mid_unit) gap.slot = int'(bench.dut.u_dma.out_slot);
+          gaps.push_back(gap);
         end
-        gap_length = 0;
+        idle = 1'b0;
         in_unit = !bench.hs_tlast;
         stream_slot = int'(bench.dut.u_dma.out_slot);
-      end else if (in_unit) begin
-        automatic int bank = stream_slot / 2;
-        if (gap_length == 0) begin
-          gap_first = cycle;
-          gap_blocked = 0;
-          foreach (gap_buffer_writes[s]) gap_buffer_writes[s] = 0;
-          foreach (gap_media_writes[s]) gap_media_writes[s] = 0;
-          foreach (gap_fresh[s]) gap_fresh[s] = bench.dut.u_assembly.slot_info[s].fresh;
+      end else begin
+        if (!idle) begin
+          idle = 1'b1;
+          gap = '{default: '0};
+          gap.first = cycle;
+          gap.mid_unit = in_unit;
+          gap.slot = stream_slot;
+          gap.filling = bench.dut.u_assembly.slot_filling;
+          for (int k = 0; k < rrd_pkg::ASM_SLOTS; k++) gap.fresh[k] = bench.dut.u_assembly.slot_info[k].fresh;
         end
-        gap_length++;
-        if (bench.dut.u_assembly.read_main_valid && !bench.dut.u_assembly.read_grant) gap_blocked++;
-        if (bench.dut.u_assembly.buffer_write && int'(bench.dut.u_assembly.buffer_write_bank) == bank)
-          gap_buffer_writes[2 * bank + int'(bench.dut.u_assembly.buffer_write_row[8])]++;
-        if (bench.dut.u_assembly.media_write && int'(bench.dut.u_assembly.media_write_bank) == bank)
-          gap_media_writes[2 * bank + int'(bench.dut.u_assembly.media_write_row[8])]++;
+        gap.length++;
+        if (bench.dut.u_assembly.read_main_valid && !bench.dut.u_assembly.read_grant) gap.refused++;
+        if (bench.dut.u_assembly.buffer_write)
+          gap.buffer_writes[{bench.dut.u_assembly.buffer_write_bank, bench.dut.u_assembly.buffer_write_row[8]}]++;
+        if (bench.dut.u_assembly.media_write)
+          gap.media_writes[{bench.dut.u_assembly.media_write_bank, bench.dut.u_assembly.media_write_row[8]}]++;
       end
     end
   end
+
+  function automatic string describe(gap_t g);
+    string text = $sformatf("%0d cycles from cycle %0d, slot %0d (fresh %b) of bank %0d", g.length, g.first, g.slot,
+                            g.fresh[g.slot], g.slot / 2);
+    string writes = "";
+    if (g.mid_unit) text = {text, " streaming"};
+    else text = {text, " next"};
+    for (int k = 0; k < rrd_pkg::ASM_SLOTS; k++) begin
+      if (g.buffer_writes[k] == 0 && g.media_writes[k] == 0) continue;
+      writes = {writes, $sformatf(" slot %0d (fresh %b", k, g.fresh[k])};
+      if (g.filling[k]) writes = {writes, ", filling"};
+      writes = {writes, $sformatf(") %0d buffer and %0d media;", g.buffer_writes[k], g.media_writes[k])};
+    end
+    if (writes == "") writes = " none";
+    return {text, $sformatf(", %0d reads refused; writes:", g.refused), writes};
+  endfunction
 
   // RESULT
   // The window opens at the first unit delivered more than L + 1,024 cycles after the first
@@ -221,16 +234,26 @@ module rrd_sustained_mix_tb;
 
     $display("rrd_sustained_mix_tb: %0d all-fresh units filled beside a filling slot, %0d bank reads refused for a write",
              fresh_beside_filling, reads_refused);
-    $display("rrd_sustained_mix_tb: %0d stalls of %0d cycles or more inside a unit on hs_", gaps_counted, GAP_COUNTED);
-    if (worst_length > 0) begin
-      string writes = "";
-      foreach (worst_buffer_writes[s])
-        if (worst_buffer_writes[s] != 0 || worst_media_writes[s] != 0)
-          writes = {writes, $sformatf(" slot %0d (fresh %b) %0d buffer and %0d media;", s, worst_fresh[s],
-                                      worst_buffer_writes[s], worst_media_writes[s])};
-      $display("rrd_sustained_mix_tb: longest stall %0d cycles from cycle %0d, slot %0d (fresh %b) streaming from bank %0d, %0d reads refused; bank writes:%s",
-               worst_length, worst_first, worst_slot, worst_fresh[worst_slot], worst_slot / 2, worst_blocked,
-               writes == "" ? " none" : writes);
+    if (window_first >= 0 && window_last > window_first) begin
+      gap_t stall_worst = '{default: '0};
+      gap_t gap_worst = '{default: '0};
+      int   idle_mid_unit = 0;
+      int   idle_between = 0;
+      int   refused = 0;
+      int   counted = 0;
+      foreach (gaps[i]) begin
+        if (gaps[i].first <= sb.delivered_cycles[window_first] || gaps[i].first >= sb.delivered_cycles[window_last]) continue;
+        if (gaps[i].mid_unit) idle_mid_unit += gaps[i].length;
+        else idle_between += gaps[i].length;
+        refused += gaps[i].refused;
+        if (gaps[i].length >= GAP_COUNTED) counted++;
+        if (gaps[i].mid_unit && gaps[i].length > stall_worst.length) stall_worst = gaps[i];
+        if (!gaps[i].mid_unit && gaps[i].length > gap_worst.length) gap_worst = gaps[i];
+      end
+      $display("rrd_sustained_mix_tb: %0d idle cycles on hs_ in the window, %0d inside units and %0d between them, %0d runs of %0d or more, %0d reads refused in them",
+               idle_mid_unit + idle_between, idle_mid_unit, idle_between, counted, GAP_COUNTED, refused);
+      if (stall_worst.length > 0) $display("rrd_sustained_mix_tb: longest stall %s", describe(stall_worst));
+      if (gap_worst.length > 0) $display("rrd_sustained_mix_tb: longest gap between units %s", describe(gap_worst));
     end
   endtask
 
