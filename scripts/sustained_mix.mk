@@ -52,8 +52,8 @@ MIX_PAIRS    = $(foreach size,$(MIX_SIZES),$(foreach latency,$(call mix_latencie
 MIX_RUNS     = $(foreach pair,$(MIX_PAIRS),$(foreach seed,$(MIX_SEEDS_$(subst :,_,$(pair))),$(pair):$(seed)))
 MIX_UNSEEDED = $(foreach pair,$(MIX_PAIRS),$(if $(MIX_SEEDS_$(subst :,_,$(pair))),,MIX_SEEDS_$(subst :,_,$(pair))))
 
-# A run fails unless it exits cleanly, ends with BENCH PASS, reports no failure and prints a
-# figure within the limit.
+# A run fails unless it prints a figure within the limit, exits cleanly, ends with BENCH PASS and
+# reports no failure.
 bench-sustained-mix: $(MIX_BINARIES)
 	rm -f $(MIX_BUILD)/summary.txt
 	failed=0; \
@@ -66,14 +66,15 @@ bench-sustained-mix: $(MIX_BINARIES)
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  figure=$$(sed -n 's/^rrd_sustained_mix_tb: unit_cycles \([0-9.]*\) .*/\1/p' $$log); \
 	  stall=$$(sed -n 's/^rrd_sustained_mix_tb: longest stall \([0-9]*\) cycles from cycle \([0-9]*\), slot \([0-9]*\).*/\1 at \2 slot \3/p' $$log); \
-	  if [ $$status -ne 0 ]; then verdict="FAIL (exit $$status)"; \
+	  gap=$$(sed -n 's/^rrd_sustained_mix_tb: longest gap between units \([0-9]*\) cycles from cycle \([0-9]*\), slot \([0-9]*\).*/\1 at \2 slot \3/p' $$log); \
+	  if [ -z "$$figure" ]; then verdict="FAIL (no figure)"; \
+	  elif awk "BEGIN { exit !($$figure > $(MIX_FIGURE)) }"; then verdict="FAIL (over $(MIX_FIGURE))"; \
+	  elif [ $$status -ne 0 ]; then verdict="FAIL (exit $$status)"; \
 	  elif grep -q -E 'BENCH FAIL|BENCH ERROR|%Error|^ERROR' $$log; then verdict=FAIL; \
 	  elif ! grep -q '^BENCH PASS$$' $$log; then verdict="FAIL (no BENCH PASS)"; \
-	  elif [ -z "$$figure" ]; then verdict="FAIL (no figure)"; \
-	  elif awk "BEGIN { exit !($$figure > $(MIX_FIGURE)) }"; then verdict="FAIL (over $(MIX_FIGURE))"; \
 	  else verdict=PASS; fi; \
-	  printf 'T=%-4s L=%-6s seed %-4s unit_cycles %-7s stall %-24s %-18s %6.2f s\n' $$size $$latency $$seed \
-	    "$${figure:--}" "$${stall:--}" "$$verdict" $$seconds | tee -a $(MIX_BUILD)/summary.txt; \
+	  printf 'T=%-3s L=%-5s seed %-4s unit_cycles %-6s stall %-21s gap %-21s %-18s %6.2f s\n' $$size $$latency \
+	    $$seed "$${figure:--}" "$${stall:--}" "$${gap:--}" "$$verdict" $$seconds | tee -a $(MIX_BUILD)/summary.txt; \
 	  [ "$$verdict" = PASS ] || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
