@@ -1745,6 +1745,22 @@ four-state reset simulation              ``make xsim``: no control output unknow
   bank. Seed 2 at 96 entries and seed 6 at 32 are left out, because their
   traffic never holds five units in assembly at once, which the
   ``workload`` run requires.
+- The sustained bench of mixed units (``make bench-sustained-mix``, in
+  ``make ci``) runs the ``workload`` run at 32 tracker entries with its
+  reads replaced by 80 descriptors of four whole units. Each run of four
+  units is held by the write path with a chance of one in four, and each
+  held unit is all fresh with a chance of one in five, the others partly
+  fresh. The write path keeps opening, landing and evicting units of other
+  sets, and the buffer manager answers as in the sustained bench. The
+  media latency is 7,782 cycles (95% of *T* x 256) or 7,992 (*T* x 256
+  less 200). The figure is taken over the window of *Measured figures*,
+  and a run also fails when fewer than one unit in ten is partially fresh
+  or five units are never in assembly at once. The seeds are 2286, 572,
+  265 and 1088 at 7,782 cycles and 1088, 1988, 978 and 580 at 7,992, near
+  the limit in sweeps of 3,000 seeds at 7,782 cycles and 1,500 at 7,992.
+  Seed 1088 at 7,992 cycles gives 258.36, so the bench fails on the
+  current RTL. ``make sustained-mix-sweep SEEDS=...`` runs many seeds
+  outside CI, and ``MIX_RTL`` points both targets at another RTL folder.
 - The protocol models (``make model``) check the ordering rules outside
   sign-off, and their counterexamples T1 to T5 are sequences of the
   ``landing`` run. No timing across a hierarchy is needed, because the

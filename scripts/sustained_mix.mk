@@ -17,8 +17,8 @@ MIX_PLUSARGS ?=
 
 mix_latencies = $(shell echo $$((95 * $(1) * 256 / 100)) $$(($(1) * 256 - 200)))
 
-MIX_SEEDS_32_7782  ?= 1 2 3 4
-MIX_SEEDS_32_7992  ?= 1 2 3 4
+MIX_SEEDS_32_7782  ?= 2286 572 265 1088
+MIX_SEEDS_32_7992  ?= 1088 1988 978 580
 MIX_SEEDS_96_23347 ?= 1 2
 MIX_SEEDS_96_24376 ?= 1 2
 

@@ -214,7 +214,9 @@ directed bench of the buffer reads (`make bench-fetch-stray`); the bench
 of an APB reset in a core-register write (`make bench-apb-reset-write`,
 on the RTL and on a copy whose held fields the APB reset clears, which
 it must fail); the sustained bench (`make bench-sustained`, eight runs
-at 96 and 32 tracker entries); the tests of the project's own checks;
+at 96 and 32 tracker entries); the sustained bench of mixed units (`make
+bench-sustained-mix`, eight runs at 32 entries, which fails on the
+current RTL, open items); the tests of the project's own checks;
 synthesis; the flow to detailed placement; the constraint check;
 `signoff run --early` on the placed DEF; the floorplan check; the clock
 tree, global and detailed routing and the ECO stage; the route check,
@@ -289,6 +291,19 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 
 ## Open items
 
+- The sustained bench of mixed units fails on the current RTL. At 32
+  tracker entries and a media latency of 7,992 cycles, seed 1088 gives
+  `unit_cycles` 258.36. Its 728 idle cycles on `hs_` all fall between
+  cycles 14,777 and 16,785, where a run of held units with mostly fresh
+  sectors fills from the buffer. 566 of them are short stalls inside
+  units, in which a bank write held back 303 host reads (the longest, 29
+  cycles from cycle 15,746, has slot 0 streaming from bank 0 while slot 1
+  fills), and 162 are waits between units (the longest, 153 cycles from
+  cycle 15,299, waits for slot 0 while slots 0, 2 and 6 fill from the
+  buffer). A sweep of seeds 1 to 1,500 at 7,992 cycles found no other
+  seed over 258, and seeds 1 to 3,000 at 7,782 cycles found none (worst
+  257.98, seed 2286). The target runs seed 1088 at both latencies, with
+  three passing seeds near the limit at each.
 - The metal-only ECO stage has been tried only on sp-13's layout: the
   trial patch's sign-off there (eco-4) passed frozen, routing, antenna,
   LVS, equivalence, RTL and slack, and its DRC was stopped unfinished, so
