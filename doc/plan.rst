@@ -1759,8 +1759,11 @@ four-state reset simulation              ``make xsim``: no control output unknow
   265 and 1088 at 7,782 cycles and 1088, 1988, 978 and 580 at 7,992, near
   the limit in sweeps of 3,000 seeds at 7,782 cycles and 1,500 at 7,992.
   Seed 1088 at 7,992 cycles gives 258.36, so the bench fails on the
-  current RTL. ``make sustained-mix-sweep SEEDS=...`` runs many seeds
-  outside CI, and ``MIX_RTL`` points both targets at another RTL folder.
+  current RTL. With ``MIX_SIZES=96`` it runs at 96 entries, with latencies
+  of 23,347 and 24,376 cycles and the two worst passing seeds of 150 at
+  each (257.16 and 257.20 at worst). ``make sustained-mix-sweep
+  SEEDS=...`` runs many seeds outside CI, and ``MIX_RTL`` points both
+  targets at another RTL folder.
 - The protocol models (``make model``) check the ordering rules outside
   sign-off, and their counterexamples T1 to T5 are sequences of the
   ``landing`` run. No timing across a hierarchy is needed, because the

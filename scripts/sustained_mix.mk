@@ -19,8 +19,8 @@ mix_latencies = $(shell echo $$((95 * $(1) * 256 / 100)) $$(($(1) * 256 - 200)))
 
 MIX_SEEDS_32_7782  ?= 2286 572 265 1088
 MIX_SEEDS_32_7992  ?= 1088 1988 978 580
-MIX_SEEDS_96_23347 ?= 1 2
-MIX_SEEDS_96_24376 ?= 1 2
+MIX_SEEDS_96_23347 ?= 17 108
+MIX_SEEDS_96_24376 ?= 17 41
 
 MIX_RTL_SOURCES = $(wildcard $(MIX_RTL)/*.sv)
 MIX_DEFINES     = $(subst +incdir+rtl,+incdir+$(MIX_RTL),$(BENCH_DEFINES))
