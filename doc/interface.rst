@@ -257,17 +257,17 @@ never interleaves with another. Returns of different requests come in any
 order. A return carries exactly the sectors of its request's media
 mask. A return that breaks this is outside the specification.
 
-A unit takes an assembly slot at its first media beat and issues its buffer
-reads then. ``mr_ready`` may be low in any cycle. While no assembly slot is
-free, the first beat of a new return is held inside the redirector. The
-media bus is registered at the east edge and carried west in two more
-stages, so at most six beats of that return are accepted before
-``mr_ready`` falls, and it stays low until a slot is free. No beat is lost. A
-return whose tag is not live at the transfer of its first beat (its
-request transfers in that cycle or later, or the entry waits for no media,
-or waits with the other generation) is accepted, dropped whole and flagged
-in ``ERROR``. A dropped return's guards are not checked, so it sets bit 8
-alone. Its sectors are not known, so a dropped return ends at the last
+A unit takes an assembly slot at its first media beat, and its buffer reads
+follow in the order given in section *Buffer reads*. ``mr_ready`` may be low
+in any cycle. While no assembly slot is free, the first beat of a new return
+is held inside the redirector. The media bus is registered at the east edge
+and carried west in two more stages, so at most six beats of that return are
+accepted before ``mr_ready`` falls, and it stays low until a slot is free.
+No beat is lost. A return whose tag is not live at the transfer of its first
+beat (its request transfers in that cycle or later, or the entry waits for
+no media, or waits with the other generation) is accepted, dropped whole and
+flagged in ``ERROR``. A dropped return's guards are not checked, so it sets
+bit 8 alone. Its sectors are not known, so a dropped return ends at the last
 beat (``mr_last``) that is followed by a beat with another tag or with a
 sector number not above that last beat's. A return of the same tag that
 follows a dropped one at once, from a higher sector, is dropped with it.
@@ -281,11 +281,13 @@ assembly slot (0 to 7). Which free slot a unit takes is free. Bursts of one
 unit are issued in ascending sector order, and only while the unit holds its
 assembly slot. Units issue their bursts in the order in which they took
 their slots, and at most four bursts are open at once, from ``bm_arvalid``
-to the last beat. A unit holds its
-slot until the cycle after its last host-stream beat transfers, so an ID is
-reused only after the unit that held it has been delivered. The buffer manager
-returns bursts of one ID in order. Bursts of different IDs may interleave
-beat by beat.
+to the last beat. Slots *s* and *s* XOR 1 share one SRAM bank, so a unit in
+slot *s* issues no burst while slot *s* XOR 1 holds a unit that the host
+stream is taking or one of the two oldest complete units, and goes on once
+that unit has left. A unit holds its slot until the cycle after its last
+host-stream beat transfers, so an ID is reused only after the unit that held
+it has been delivered. The buffer manager returns bursts of one ID in order.
+Bursts of different IDs may interleave beat by beat.
 
 ``bm_ruser`` on the ``bm_rlast`` beat is the sector's guard. A response
 other than OKAY on any beat marks the sector bad, like a guard mismatch,

@@ -102,8 +102,8 @@ cycle  unit        step
 
 A new unit can enter cycle 1 in every cycle. ``mt_valid`` goes high at
 edge 6. A unit with every requested sector fresh raises ``bm_arvalid`` at
-edge 7, once its slot is held. A unit that needs media sends its buffer
-reads only at its first media beat (rule 5).
+edge 7, once its slot is held. A unit that needs media sends no buffer
+read before its first media beat (rule 5).
 
 The lookup has eight entries. A unit takes one in cycle 1 and keeps it
 through any replays until its decision, so at most eight units are
@@ -205,10 +205,10 @@ the protocol models check them (section *Protocol models* below).
    only after its release. ``iu_ready`` falls for lack of room only while
    the release table, counting the slot of an update between its read and
    its write, is full.
-5. A unit that needs media takes an assembly slot at its first media beat
-   and sends its buffer reads then. A unit with every requested sector
-   fresh takes a slot when it sends its first buffer read. Buffer reads
-   are sent only while the unit holds its slot. The flash read path
+5. A unit that needs media takes an assembly slot at its first media beat.
+   A unit with every requested sector fresh takes a free slot at its
+   decision, or waits in the tracker until one is free. Buffer reads are
+   sent only while the unit holds its slot. The flash read path
    returns the stale sectors of one unit in one return, which may pause
    between beats and never interleaves with another.
 6. The tracker entry is freed when its unit takes an assembly slot, and
@@ -327,6 +327,14 @@ from loading AR to the last beat. Four cover the buffer manager's answer
 of a few cycles. With more, a buffer manager that interleaves bursts beat
 by beat spreads its data over every slot, all units complete late and
 together, and the host stream runs dry meanwhile.
+
+A unit can wait long in this order, so a unit placed beside one that is
+still filling may fill only after that neighbour is complete and being
+streamed, and its writes would take the bank ahead of every DMA read for
+up to a whole unit. The fetch therefore sends no burst for a slot whose
+bank partner the DMA has claimed (the unit being streamed, or one of the
+two oldest complete units, the set that the allocation avoids), and
+resumes once that unit has left. Bursts already open finish.
 
 Protocol errors
 ---------------
@@ -563,8 +571,10 @@ unit is about to be streamed. It never goes beside a unit being streamed
 or beside one of the two oldest complete units, which are streamed next.
 The DMA takes the oldest complete unit unless the splice is filling the
 other slot of its bank, and starts the next unit on the cycle after the
-last read of the current one. A fill and a stream therefore rarely meet
-in one bank.
+last read of the current one. The fetch holds back the buffer reads of a
+slot beside a unit that the DMA has claimed. A fill and a stream therefore
+rarely meet in one bank, and then mostly through media beats or bursts
+already open.
 
 Host stream order
 ~~~~~~~~~~~~~~~~~

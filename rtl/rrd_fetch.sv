@@ -12,6 +12,7 @@ module rrd_fetch
   input  logic                      fill_valid,
   input  logic [ASM_SLOT_WIDTH-1:0] fill_slot,
   input  unit_info_t                fill_info,
+  input  logic [ASM_SLOTS-1:0]      slot_claimed,
 
   // read address
   output logic                      bm_arvalid,
@@ -107,7 +108,9 @@ module rrd_fetch
   // ascending order. At most BURSTS_OPEN bursts are open, from loading AR to
   // the last beat, so that the buffer manager cannot spread its beats over
   // many units: interleaved over every slot, all units complete late and
-  // together, and the host stream runs dry meanwhile.
+  // together, and the host stream runs dry meanwhile. A slot whose bank
+  // partner the host DMA has claimed sends no burst until that unit has been
+  // streamed, since its writes would take the bank ahead of every read.
   localparam int BURSTS_OPEN = 4;
 
   logic [ASM_SLOTS-1:0]                pending;
@@ -126,7 +129,7 @@ module rrd_fetch
   logic                                address_accept;
 
   for (genvar k = 0; k < ASM_SLOTS; k++) begin : g_pending
-    assign pending[k]   = live_sectors[k] != 8'd0;
+    assign pending[k]   = live_sectors[k] != 8'd0 && !slot_claimed[k ^ 1];
     assign older_now[k] = fill_hit[k] ? (slot_valid & ~(ASM_SLOTS'(1) << k)) : (older[k] & ~fill_hit);
     assign oldest[k]    = pending[k] && (older_now[k] & pending) == '0;
 

@@ -518,6 +518,7 @@ module rrd_top
     .fill_valid     (fill_valid),
     .fill_slot      (fill_slot),
     .fill_info      (fill_info),
+    .slot_claimed   (slot_claimed),
     .bm_arvalid     (bm_arvalid),
     .bm_arready     (bm_arready),
     .bm_araddr      (bm_araddr),
