@@ -209,18 +209,19 @@ descriptor's acceptance is still open in that state. A write filled later
 may still be open, and the unit then reads the data that the index held
 before that write lands.
 
-A descriptor is uncontended when nothing transfers on ``iu_`` or
-``iu_rel_`` from four cycles before its acceptance until its first unit's
-``mt_valid`` or ``bm_arvalid``, and in that time no landing entry overlaps
-that unit, ``mt_ready`` and ``bm_arready`` are high, a tracker entry and an
-assembly slot are free, and fewer than four buffer bursts are open. An
-update accepted up to four cycles earlier still uses the index, and a slot
-release counts as contention because the write that clears its held bit
-takes an index cycle ahead of new units. Uncontended, the first unit of
-a descriptor raises ``mt_valid`` or ``bm_arvalid`` at most 8 cycles after
-the descriptor's acceptance, and an all-miss descriptor of ``T`` less 8
-units issues one map-table request per cycle when ``mt_ready`` stays high
-and the tracker starts empty.
+A descriptor is uncontended when nothing transfers on ``iu_`` or ``iu_rel_``
+from four cycles before its acceptance until its first unit's ``mt_valid``
+or ``bm_arvalid``, and in that time no landing entry overlaps that unit,
+``mt_ready`` and ``bm_arready`` are high, a tracker entry and an assembly
+slot are free, fewer than four buffer bursts are open, no burst of another
+unit transfers on ``bm_ar``, and no complete unit waits for the host stream.
+An update accepted up to four cycles earlier still uses the index, and a
+slot release counts as contention because the write that clears its held bit
+takes an index cycle ahead of new units. Uncontended, the first unit of a
+descriptor raises ``mt_valid`` or ``bm_arvalid`` at most 8 cycles after the
+descriptor's acceptance, and an all-miss descriptor of ``T`` less 8 units
+issues one map-table request per cycle when ``mt_ready`` stays high and the
+tracker starts empty.
 
 Map-table requests
 ------------------
