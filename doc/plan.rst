@@ -1766,10 +1766,10 @@ four-state reset simulation              ``make xsim``: no control output unknow
   less 200). The figure is taken over the window of *Measured figures*,
   and a run also fails when fewer than one unit in ten is partially fresh
   or five units are never in assembly at once. The seeds are 2286, 572,
-  265 and 1088 at 7,782 cycles and 1088, 1988, 978 and 580 at 7,992, near
-  the limit in sweeps of 3,000 seeds at 7,782 cycles and 1,500 at 7,992.
-  Seed 1088 at 7,992 cycles gives 258.36, so the bench fails on the
-  current RTL. With ``MIX_SIZES=96`` it runs at 96 entries, with latencies
+  265 and 1088 at 7,782 cycles and 1088, 1988, 978 and 580 at 7,992, the
+  worst of sweeps of 3,000 seeds at 7,782 cycles and 1,500 at 7,992 on the
+  RTL without the fetch's bank-partner rule (run record *Early media
+  returns and bank fills*). With ``MIX_SIZES=96`` it runs at 96 entries, with latencies
   of 23,347 and 24,376 cycles and the two worst passing seeds of 150 at
   each (257.16 and 257.20 at worst). ``make sustained-mix-sweep
   SEEDS=...`` runs many seeds outside CI, and ``MIX_RTL`` points both
