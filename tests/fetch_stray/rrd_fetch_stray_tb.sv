@@ -14,6 +14,7 @@ module rrd_fetch_stray_tb;
   logic                       fill_valid = 1'b0;
   logic [ASM_SLOT_WIDTH-1:0]  fill_slot = '0;
   unit_info_t                 fill_info = '0;
+  logic [ASM_SLOTS-1:0]       slot_claimed = '0;          // no unit is streamed here
   logic                       bm_arvalid;
   logic                       bm_arready = 1'b0;
   logic [31:0]                bm_araddr;
@@ -49,6 +50,7 @@ module rrd_fetch_stray_tb;
     .fill_valid     (fill_valid),
     .fill_slot      (fill_slot),
     .fill_info      (fill_info),
+    .slot_claimed   (slot_claimed),
     .bm_arvalid     (bm_arvalid),
     .bm_arready     (bm_arready),
     .bm_araddr      (bm_araddr),
