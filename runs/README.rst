@@ -96,6 +96,10 @@ fx-2             fx-1 +E      final, GDS     +0.123     0          +0.041       
 ci-13            779f491      detail place   n/a        n/a        n/a             n/a       n/a    make ci failed, constraint check
 ci-14            61a91c4      ECO stage      +0.123     0          +0.041          n/a       0      make ci passed, 55 min
 rel-6            f0ca570      final, GDS     +0.123     0          +0.041          69 edg.   0      release 1.4, SIGNOFF PASS
+fx-3             b078929+     final, GDS     -0.317     -1.903     +0.104          n/a       0      fetch mend; release check short
+e-3              fx-3         ECO sizing     +0.132     0          +0.104          n/a       0      sizing step tried on fx-3's DB
+fx-4             6116601      final, GDS     -0.045     -0.108     +0.104          n/a       0      so-t4: slack pass, slew fails
+ci-15            6937f76      benches        n/a        n/a        n/a             n/a       n/a    failed: fetch stray bench port
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -233,6 +237,14 @@ report stage; it passed in 55 minutes beside rel-6. rel-6 is ``make
 signoff SIGNOFF_ARGS=--release`` on a clean clone of f0ca570, whose
 commit adds fx-2's recorded figures; it built fx-2's final DEF again
 (sha256 e3979549ed260a28...) and passed in 42 minutes.
+fx-3 is the flow of the two mends of release 1.4's RTL faults (commit
+b078929 with the fetch mend of d8de0eb, uncommitted at the time) from an
+empty build folder at eight threads; e-3 is the ECO stage's new sizing
+step tried on fx-3's routed database; fx-4 is the flow of 6116601 from
+an empty build folder, and so-t4 sign-off's timing group on its final
+views. ci-15 is ``.ci/run`` on a clean clone of 6937f76; it failed in
+the stray read data bench, which left the fetch's new input unconnected
+(mended in 1e4d08f). Record: *Early media returns and bank fills*.
 sp-5 to sp-14 started from an empty build folder at eight threads, or
 (+E) ran the ECO stage and the final views again on the routed database
 of the run named, with the ECO setup margin of b90aa12; +G marks sp-4's
@@ -273,6 +285,8 @@ Records of the runs that decided something:
 - Stray read data, an APB reset in a register write, and the sustained
   rate (rtl_faults.rst): the three benches before and after their mends,
   fx-1, fx-2 and their sign-off runs, ci-13, ci-14 and the release run rel-6.
+- Early media returns and bank fills (media_bank_faults.rst): the two
+  benches before and after their mends, fx-3, e-3, fx-4 and so-t4.
 - Held pins, fixed scan ports and spare cells (spare_cells.rst): sp-1 to
   sp-14, the trial patches eco-1 to eco-3, the sign-off runs of sp-3,
   sp-7 and sp-13, the views of sp-13, and the release run of release

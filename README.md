@@ -11,10 +11,34 @@ at 130 MHz at the slow corner with a long-life grade (6% end-of-life late
 derate, 0.8 ns data and 0.35 ns clock transition, double-width clock
 trunks).
 
-![Routed design, run fx-2](runs/routed.png)
+![Routed design, run fx-2 (release 1.4)](runs/routed.png)
 
-**Status: signed off, release 1.4.** `make signoff SIGNOFF_ARGS=--release`
-on a clean clone of commit f0ca570 beside the project's folder, with an
+**Status: the head is not signed off; release 1.4 is.** The head
+carries the mends of two more RTL faults, found by tests of the project's
+own that fail on release 1.4's RTL and pass now (run record *Early media
+returns and bank fills*, runs/media_bank_faults.rst):
+
+- a media return that starts before its tag is live: the media path
+  judges a return once, at its first beat, by the tag's state at that
+  beat's transfer, and drops a dropped return whole (commit 6b020b0;
+  `make bench-media-early`);
+- a fill beside a unit that is being streamed: the fetch sends no burst
+  for a slot whose bank partner the host DMA has claimed (commit d8de0eb;
+  `make bench-sustained-mix`, seed 1088 at a media latency of 7,992
+  cycles 258.36 before and 256.52 after).
+
+Their layout is not signed off. Run fx-4 (the flow of commit 6116601 with
+those mends, from an empty build folder) ended its ECO stage at -0.045 ns
+of setup on the flow's extraction, and sign-off's timing group on it
+(`signoff run --only timing`, run so-t4) passed slack (setup +0.065 ns,
+hold +0.066 ns) but failed electrical (66 pins over the 0.8 ns
+transition limit at the slow corner, worst 2.119 ns at
+`u_assembly._3455_/B`, and one driver at 320 fF) and clocks (3 clock pins
+at 174 ps at the typical corner, limit 150 ps). The rest of sign-off was
+not run on it (open items).
+
+Release 1.4 is commit f0ca570: `make signoff SIGNOFF_ARGS=--release`
+on a clean clone of it beside the project's folder, with an
 empty build folder (run rel-6), exited 0 after 42 minutes: the sign-off
 run ended `SIGNOFF PASS rrd: 31 passed; not applicable: rebuilt, levels,
 faults` with the release bars (`"release": true`), the locked limits and
@@ -23,15 +47,15 @@ e3979549ed260a28...); the trunk audit, the spare check, the scan shift
 simulation and the four-state reset simulation on the RTL and on the
 layout netlist `build/flow/final.v` passed. signoff/pending is empty. CI
 (`.ci/run` on a clean clone of commit 61a91c4, whose flow is the
-release's, with an empty HOME) passed in 55 minutes (run ci-14). The
-commits after f0ca570 change documents and runs/ only. Two figures miss
-targets that earlier releases set for themselves, though no locked
-limit: power 89.24 mW against release 1.3's own 86.0 mW, and setup
-+0.193 ns against release 1.0's floor of +0.233 ns; utilization is
-66.27% against the 66% for which the outline was sized (open items).
+release's, with an empty HOME) passed in 55 minutes (run ci-14). Two
+figures of release 1.4 miss targets that earlier releases set for
+themselves, though no locked limit: power 89.24 mW against release 1.3's
+own 86.0 mW, and setup +0.193 ns against release 1.0's floor of
++0.233 ns; utilization is 66.27% against the 66% for which the outline
+was sized (open items).
 
-This layout carries the mends of three RTL faults, each found by a test
-of the project's own that failed on release 1.3's candidate (commit
+Release 1.4's layout carries the mends of three RTL faults, each found by
+a test of the project's own that failed on release 1.3's candidate (commit
 2626d94) and passes now (runs/rtl_faults.rst):
 
 - stray read data on the buffer reads: a burst now counts from its AR
@@ -56,7 +80,7 @@ Its figures at sign-off: setup +0.193 ns, hold +0.076 ns, power
 own run, 2.544 mm2 of cells (targets below).
 
 **RTL freeze** is declared at commit 39f2af5, and the outline is fixed
-with it (2,880.48 x 2,075.22 um, now a goal of the locked limits). Five
+with it (2,880.48 x 2,075.22 um, now a goal of the locked limits). Seven
 RTL changes followed, each with its reason:
 
 - A layout run found a ready unit that waited about 75,000 cycles for the
@@ -80,6 +104,14 @@ RTL changes followed, each with its reason:
   and wrote 0 into `IRQ_ENABLE` (interface, *Resets*). Commit b8c5ccb.
 - The sustained bench failed at 258 cycles a unit on both tracker sizes
   (requirements' rate; plan, *Measured figures*). Commit d31ca89.
+- The early media return bench failed: a return that started before its
+  tag's request transferred bound in its middle once the tag was live,
+  and the unit was delivered with another return's data (interface,
+  *Media return*). Commit 6b020b0.
+- The mixed sustained bench failed at 258 cycles a unit at 32 tracker
+  entries: a unit filled beside one being streamed and held its reads
+  off the bank (requirements' rate; plan, *Measured figures*). Commit
+  d8de0eb.
 
 The size target is the specification's estimate of about 95,000
 instances, which the plan corrects to the measured size (plan, Size). The
@@ -88,6 +120,14 @@ twice the estimate, that catches a runaway netlist; synthesis gives
 76,563.
 
 ## Releases
+
+The head (after release 1.4) mends two RTL faults (an early media return
+and a fill beside a unit being streamed), adds their benches to `make
+ci`, states in the interface how a dropped return ends and when a
+descriptor is uncontended (other units' bursts on `bm_ar` and complete
+units waiting for the host stream are contention), and gives the ECO
+stage a setup sizing step on the extracted wires. It is not released:
+its layout fails sign-off's electrical and clock checks (status above).
 
 Release 1.4 is commit f0ca570, the commit of run rel-6, whose sign-off
 run is the release run. It mends three RTL faults (stray read data on
@@ -153,7 +193,8 @@ tapered segments on 46 trunk nets, so it went out not signed off
 
 ## Targets and results
 
-Figures come from run fx-2's whole sign-off run with `--record` (`make
+The table is release 1.4's, whose RTL is older than the head's. Figures
+come from run fx-2's whole sign-off run with `--record` (`make
 signoff` on its build folder, commit 066a6fe) unless the run column
 names another. The release run rel-6 built the same final DEF, and every
 one of its recorded figures matched fx-2's within the record's tolerance. Flow figures are the flow's own after the ECO
@@ -215,8 +256,9 @@ of an APB reset in a core-register write (`make bench-apb-reset-write`,
 on the RTL and on a copy whose held fields the APB reset clears, which
 it must fail); the sustained bench (`make bench-sustained`, eight runs
 at 96 and 32 tracker entries); the sustained bench of mixed units (`make
-bench-sustained-mix`, eight runs at 32 entries, which fails on the
-current RTL, open items); the tests of the project's own checks;
+bench-sustained-mix`, eight runs at 32 entries); the early media return
+bench (`make bench-media-early`, 18 cases on the whole top); the tests
+of the project's own checks;
 synthesis; the flow to detailed placement; the constraint check;
 `signoff run --early` on the placed DEF; the floorplan check; the clock
 tree, global and detailed routing and the ECO stage; the route check,
@@ -291,19 +333,39 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 
 ## Open items
 
-- The sustained bench of mixed units fails on the current RTL. At 32
-  tracker entries and a media latency of 7,992 cycles, seed 1088 gives
-  `unit_cycles` 258.36. Its 728 idle cycles on `hs_` all fall between
-  cycles 14,777 and 16,785, where a run of held units with mostly fresh
-  sectors fills from the buffer. 566 of them are short stalls inside
-  units, in which a bank write held back 303 host reads (the longest, 29
-  cycles from cycle 15,746, has slot 0 streaming from bank 0 while slot 1
-  fills), and 162 are waits between units (the longest, 153 cycles from
-  cycle 15,299, waits for slot 0 while slots 0, 2 and 6 fill from the
-  buffer). A sweep of seeds 1 to 1,500 at 7,992 cycles found no other
-  seed over 258, and seeds 1 to 3,000 at 7,782 cycles found none (worst
-  257.98, seed 2286). The target runs seed 1088 at both latencies, with
-  three passing seeds near the limit at each.
+- The head's layout is not signed off. fx-4 is the flow of commit
+  6116601 (RTL of d8de0eb) from an empty build folder. Its ECO stage ran
+  out of rounds with slew misses left (round 4 of 5: 13 slew violations,
+  3 detours and 7 slow data drivers, as in fx-3, the same flow without
+  the sizing step), and its setup sizing step then legalized grown cells
+  up to 191 um from their places, which left long new nets. The flow read
+  -0.045 ns of setup at the end of the stage; sign-off's timing group
+  (run so-t4) read setup +0.065 ns and hold +0.066 ns but failed
+  electrical (66 pins over 0.8 ns at the slow corner, worst 2.119 ns) and
+  clocks (3 clock pins at 174 ps at the typical corner). The other checks
+  of sign-off were not run on fx-4, and no record or release run was
+  made. The next layout needs the round's slew and detour mends after the
+  sizing step, and a sizing that keeps grown cells near their places.
+- The mixed sustained bench finds the bank fault through many short
+  stalls (seed 1088 at 7,992 cycles, 566 stall cycles in its window, the
+  longest 29), not through the single stall of 228 cycles inside one unit
+  that the mechanism can give: in 4,500 swept traffics on the old RTL
+  the longest stall inside a unit was 151 cycles, and one traffic went
+  over 258. The mended fetch's rule is shown on these eight traffics and
+  the locked testbench's runs, and proved for no other.
+- Sign-off's mutants check (locked testbench only) leaves two new control
+  mutants of the media path alive: 92 (`u_media.west_early_now` stuck at
+  0) and 107 (the entry compare of the west spare register's mark stuck
+  at 1), beside survivors 7, 8 and 96 of before. Hand-made copies of the
+  RTL with either fault, and with the same faults on the other five
+  registers of the path and each term of the dropped return's end rule,
+  fail `make bench-media-early`; these copies are not the sign-off
+  command's own mutant files.
+- The bound of `ERROR` bit 8 (9 cycles from the first beat of a dropped
+  return) rests on the proof about the media path before its mend, which
+  was not made again; the mended path sets the bit from the same first
+  beat at the same stage, and `make bench-media-early` checks only that
+  the bit is set 20 cycles after each return.
 - The metal-only ECO stage has been tried only on sp-13's layout: the
   trial patch's sign-off there (eco-4) passed frozen, routing, antenna,
   LVS, equivalence, RTL and slack, and its DRC was stopped unfinished, so
@@ -339,7 +401,8 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 - A spare group has no tie-high cell (a constant 1 takes a spare
   inverter) and the spare flops are in the core clock domain only, so a
   fix in the APB domain has spare logic but no spare register.
-- Survivors 6 and 7 of the mutants check remain in its report. Survivor 6
+- Survivors 6 and 7 of the mutants check remain in its report (7 and 8
+  in the head's numbering, which the media path's new lines shift). Survivor 6
   is killed by the index fault bench, which sign-off's bench cannot hold
   because it reaches inside the design, and survivor 7 is proved
   equivalent from reset by `tests/mutant7_proof/run.sh` (415 s on
@@ -355,7 +418,8 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 - The host stream's cycle bound is checked against waits far below it
   (the worst at 45% of its bound), so the check catches a wait without
   bound rather than a small overrun, and only in `slow_host`.
-- Control mutant 95 (`rtl/rrd_tracker.sv`: `link_write` stuck at 1)
+- Control mutant 95 (96 in the head's numbering; `rtl/rrd_tracker.sv`:
+  `link_write` stuck at 1)
   survives sign-off's mutants check in release 1.2, where release 1.1's
   bench killed it: 19 of 20 control mutants against 20 of 20. The
   tracker's links now load only in cycles with a decision, so the stuck
