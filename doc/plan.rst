@@ -1747,6 +1747,16 @@ four-state reset simulation              ``make xsim``: no control output unknow
   ID is accepted, and behind a held last beat, then whole and interleaved
   bursts with stray beats of idle IDs. Every beat handed to the splice is
   checked, and so are the order of units on AR and the four open bursts.
+- The early media return bench (``make bench-media-early``, in ``make
+  ci``) runs the whole top. A return with a tag that is not yet live
+  starts while the next unit's request transfers inside its sector 1, or
+  0 to 6 cycles after its first beat, or one cycle before it, and the
+  unit's own return follows. A media path stalled by a buffer burst into
+  the bank of a return's tail takes the next first beat through every
+  register of the path while requests for other entries transfer, and a
+  dropped return is followed at once by another tag's return from a
+  higher sector. Every host beat of the unit is checked against its own
+  return, and ``ERROR`` bit 8 after each return.
 - The sustained bench (``make bench-sustained``, in ``make ci``) runs the
   ``workload`` run with the buffer manager answering in 1 to 4 cycles and
   interleaving bursts beat by beat, at 96 tracker entries (seeds 1, 3, 4
