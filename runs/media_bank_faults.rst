@@ -151,6 +151,18 @@ run --only timing``):
            fail slew/func/typ_1p20V_25C: 174.19 ps (at most 150), u_tracker.g_entry[10].info_q[61]$_DFF_P_/CLK; 3 of 23516 pins over
    figures: setup_slack_ns=0.065013 hold_slack_ns=0.06562
 
+The trunk mend at the end of the stage then failed: in five rounds over
+36 to 77 narrow nets of the trunk and the tracker's clock gates, the
+router's last pass stopped with 2,084 violations and 27 trunk nets left
+narrow (fx-3: 1,727 and 15), and the trunk audit of the stage's DEF
+stopped on 1,317 extraction faults (``make check-route``):
+
+.. code-block:: none
+
+   trunk mend: 27 trunk nets left narrow, 2084 router violations
+   [ERROR RCX-0577] 1317 faults of the layout; no parasitics are kept.
+   route check: FAIL: the trunk audit stopped (26 of the trunk nets have such segments)
+
 The layout is therefore not signed off, and no record or release run was
 made on it. The ECO stage needs its slew, detour and clock-driver mends
 after the sizing step, and a sizing that keeps grown cells near their

@@ -34,8 +34,13 @@ of setup on the flow's extraction, and sign-off's timing group on it
 hold +0.066 ns) but failed electrical (66 pins over the 0.8 ns
 transition limit at the slow corner, worst 2.119 ns at
 `u_assembly._3455_/B`, and one driver at 320 fF) and clocks (3 clock pins
-at 174 ps at the typical corner, limit 150 ps). The rest of sign-off was
-not run on it (open items).
+at 174 ps at the typical corner, limit 150 ps). Worse, the ECO stage's
+trunk mend ended with 2,084 router violations and 27 trunk nets still
+narrow (fx-3, the same flow without the sizing step, ended with 1,727 and
+15), and the trunk audit stops on 1,317 extraction faults of the stage's
+DEF, so the layout is not routed clean. The rest of sign-off was not run
+on it, and `make ci` on the head is expected to fail in the route check
+(open items).
 
 Release 1.4 is commit f0ca570: `make signoff SIGNOFF_ARGS=--release`
 on a clean clone of it beside the project's folder, with an
@@ -333,19 +338,24 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 
 ## Open items
 
-- The head's layout is not signed off. fx-4 is the flow of commit
-  6116601 (RTL of d8de0eb) from an empty build folder. Its ECO stage ran
-  out of rounds with slew misses left (round 4 of 5: 13 slew violations,
-  3 detours and 7 slow data drivers, as in fx-3, the same flow without
-  the sizing step), and its setup sizing step then legalized grown cells
-  up to 191 um from their places, which left long new nets. The flow read
-  -0.045 ns of setup at the end of the stage; sign-off's timing group
-  (run so-t4) read setup +0.065 ns and hold +0.066 ns but failed
-  electrical (66 pins over 0.8 ns at the slow corner, worst 2.119 ns) and
-  clocks (3 clock pins at 174 ps at the typical corner). The other checks
-  of sign-off were not run on fx-4, and no record or release run was
-  made. The next layout needs the round's slew and detour mends after the
-  sizing step, and a sizing that keeps grown cells near their places.
+- The head's layout is not signed off, and its CI is expected to fail in
+  the route check. fx-4 is the flow of commit 6116601 (RTL of d8de0eb)
+  from an empty build folder. Its ECO stage ran out of rounds with slew
+  misses left (round 4 of 5: 13 slew violations, 3 detours and 7 slow
+  data drivers, as in fx-3, the same flow without the sizing step), its
+  setup sizing step legalized grown cells up to 191 um from their places,
+  and its trunk mend ended with 2,084 router violations and 27 trunk nets
+  narrow (fx-3: 1,727 and 15), in five rounds over 36 to 77 nets of the
+  tracker's clock gates and the trunk. The flow read -0.045 ns of setup
+  at the end of the stage; sign-off's timing group (run so-t4) read setup
+  +0.065 ns and hold +0.066 ns but failed electrical (66 pins over 0.8 ns
+  at the slow corner, worst 2.119 ns) and clocks (3 clock pins at 174 ps
+  at the typical corner); the trunk audit on the stage's DEF stopped on
+  1,317 extraction faults. The other checks of sign-off were not run on
+  fx-4, and no record or release run was made. The head's placement
+  needs layout work in the tracker's fence (trunk mend), the round's
+  slew and detour mends after the sizing step, and a sizing that keeps
+  grown cells near their places.
 - The mixed sustained bench finds the bank fault through many short
   stalls (seed 1088 at 7,992 cycles, 566 stall cycles in its window, the
   longest 29), not through the single stall of 228 cycles inside one unit
