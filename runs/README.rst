@@ -97,7 +97,7 @@ ci-13            779f491      detail place   n/a        n/a        n/a          
 ci-14            61a91c4      ECO stage      +0.123     0          +0.041          n/a       0      make ci passed, 55 min
 rel-6            f0ca570      final, GDS     +0.123     0          +0.041          69 edg.   0      release 1.4, SIGNOFF PASS
 fx-3             b078929+     final, GDS     -0.317     -1.903     +0.104          n/a       1,727  fetch mend; trunk mend fails
-e-3              fx-3         ECO sizing     +0.132     0          +0.104          n/a       0      sizing step tried on fx-3's DB
+e-3              fx-3         ECO sizing     +0.132     0          +0.104          n/a       n/a    sizing step tried on fx-3's DB
 fx-4             6116601      final, GDS     -0.045     -0.108     +0.104          n/a       2,084  so-t4: slack pass, slew fails
 ci-15            6937f76      benches        n/a        n/a        n/a             n/a       n/a    failed: fetch stray bench port
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================

@@ -118,8 +118,10 @@ The path had 0.46 ns of clock skew against it and ran through small
 buffers and gates of earlier repairs, which ``repair_timing`` in the
 rounds, judging the incremental global routes, had left. The ECO stage now
 ends with a sizing step on the extracted wires (commit 6116601). Tried on
-fx-3's database it took 39 and then 11 cells one size larger and gave
-+0.132 ns, hold unchanged. fx-4 is the flow with that step.
+fx-3's database (run e-3) it took 39 and then 11 cells one size larger
+and gave +0.132 ns, hold unchanged. e-3 started from an empty marker
+file, so it did not see the router violations that fx-3's trunk mend had
+left (below). fx-4 is the flow with that step.
 
 fx-4 ran the flow of commit 6116601 from an empty build folder. Its repair
 rounds went exactly as fx-3's and ran out at round 4 of 5 with 13 slew
