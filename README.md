@@ -355,7 +355,12 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   fx-4, and no record or release run was made. The head's placement
   needs layout work in the tracker's fence (trunk mend), the round's
   slew and detour mends after the sizing step, and a sizing that keeps
-  grown cells near their places.
+  grown cells near their places. `.ci/run` on a clean clone of 1e4d08f
+  with an empty HOME (run ci-16) passed the function checks (bench 16 of
+  16, coverage 3 of 3, mutants 2 of 2), every bench of `make ci` (the
+  sustained bench 256.00 to 256.38, the mixed sustained bench 256.26 to
+  257.29, the early media return bench) and the tests of the project's
+  checks, and was stopped in the flow, before the route check.
 - The mixed sustained bench finds the bank fault through many short
   stalls (seed 1088 at 7,992 cycles, 566 stall cycles in its window, the
   longest 29), not through the single stall of 228 cycles inside one unit
