@@ -24,6 +24,40 @@ repair_design -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REP
 adopt_new_cells
 adopt_cells_inside [setting ADOPTING_FENCES]
 
+# SPREAD
+# The trees and the repair put their buffers beside their loads, and where the tracker's entries meet
+# they took squares of 100 um of its fence from 70% to 92% (run fx-4). The clock tree then filled those
+# past 100%, the router kept the trunk rule off 2,264 um of trunk wire there, and the ECO stage's trunk
+# mend ended with 2,084 router violations. Now that the buffers are in, the fence's cells are placed
+# again with the placement's own aims, every cell outside the fence held where it stands, and repair
+# follows on the new places. The first route of run sp-b kept the rule off 144 um.
+set block [ord::get_db_block]
+set fence [lindex [[$block findRegion [setting ADOPTING_FENCES]] getGroups] 0]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getGroup] ne $fence} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+set options [list -density [setting PLACE_DENSITY] -random_seed [setting PLACE_SEED]]
+if {[setting GPL_TIMING_DRIVEN]} {
+  lappend options -timing_driven
+}
+if {[setting GPL_ROUTABILITY_DRIVEN]} {
+  lappend options -routability_driven
+}
+global_placement -incremental {*}$options -keep_resize_below_overflow 0
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+puts "spread: the fence's cells placed again, [llength $held] cells outside it held"
+estimate_parasitics -placement
+repair_design -slew_margin [setting REPAIR_SLEW_MARGIN] -cap_margin [setting REPAIR_CAP_MARGIN] \
+  {*}[optional REPAIR_DESIGN_ARGS]
+adopt_new_cells
+adopt_cells_inside [setting ADOPTING_FENCES]
+
 # LEGALIZE
 remove_density_caps
 detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
