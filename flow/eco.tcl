@@ -342,6 +342,55 @@ proc setup_sizes {setup_margin hold_margin} {
   return $sizes
 }
 
+# MARKER MEND
+# Markers that the router's passes leave are mended as the trunks are: the nets that they name lose
+# their wires and are routed again first, with their neighbours moved aside, in up to three passes. In
+# run sp-b three shorts on TopMetal1 at an SRAM row's edge, beside the mouth of its band, stood through
+# both passes of the first round and ended the repair rounds with 19 slew violations left; one such
+# pass cleared them (run sp-b2).
+set ::marker_mend_rounds 3
+
+# Signal and clock nets that the markers in a report of the router's checker name.
+proc marker_nets {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  set block [ord::get_db_block]
+  set names {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc mend_markers {markers label} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $::marker_mend_rounds && [route_markers $markers] > 0} {incr round} {
+    set names [marker_nets $markers]
+    puts "marker mend: $label, pass $round, [route_markers $markers] router violations on [llength $names] nets: $names"
+    if {[llength $names] == 0} {
+      break
+    }
+    foreach name $names {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -output_drc $markers -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
+      -top_routing_layer [setting MAX_ROUTING_LAYER] -droute_end_iter [setting DRT_END_ITERATION] -verbose 1 \
+      [setting FIRST_NETS_ARG] $names {*}[optional DETAIL_ROUTE_ARGS]
+  }
+  puts "marker mend: $label, [route_markers $markers] router violations left"
+}
+
 load_routing_stage 9_detail_route
 set_layers
 extract_routed 10_eco_before
@@ -450,6 +499,9 @@ for {set round 0} {$round < [setting ECO_ROUNDS]} {incr round} {
     }
     puts "eco: round $round route pass $pass left [route_markers $markers] router violations"
   }
+  if {[route_markers $markers] > 0} {
+    mend_markers $markers "round $round"
+  }
 }
 # SETUP SIZING
 for {set round 0} {$round < 3 && [route_markers $markers] == 0} {incr round} {
@@ -487,6 +539,9 @@ for {set round 0} {$round < 3 && [route_markers $markers] == 0} {incr round} {
       break
     }
     puts "eco: setup sizing round $round route pass $pass left [route_markers $markers] router violations"
+  }
+  if {[route_markers $markers] > 0} {
+    mend_markers $markers "setup sizing round $round"
   }
 }
 
