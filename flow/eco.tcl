@@ -275,6 +275,10 @@ proc mend_data_drivers {drivers} {
 # larger and kept where its own worst path gains, the worst setup slack does not lose, and hold at
 # either corner stays above its margin or does not lose. The cells are then put back, so that the
 # incremental global route sees the change, and the whole is repeated on the new wires.
+# The step takes only paths that fail, not those under the rounds' margin: legalization moves grown
+# cells far in the full tracker fence, and in run sp-b2 two steps toward the margin took setup from
+# +0.095 ns to -0.333 ns once routed and left 393 router violations.
+set ::eco_sizing_margin 0
 set ::eco_larger_cell {
   sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
   sg13g2_a21oi_1 sg13g2_a21oi_2 sg13g2_a21o_1 sg13g2_a21o_2 sg13g2_and2_1 sg13g2_and2_2
@@ -506,7 +510,7 @@ for {set round 0} {$round < [setting ECO_ROUNDS]} {incr round} {
 # SETUP SIZING
 for {set round 0} {$round < 3 && [route_markers $markers] == 0} {incr round} {
   extract_routed 10_eco_sizing$round
-  set sizes [setup_sizes [setting ECO_SETUP_MARGIN] [setting ECO_HOLD_MARGIN]]
+  set sizes [setup_sizes $::eco_sizing_margin [setting ECO_HOLD_MARGIN]]
   if {[llength $sizes] == 0} {
     break
   }
