@@ -395,6 +395,98 @@ proc mend_markers {markers label} {
   puts "marker mend: $label, [route_markers $markers] router violations left"
 }
 
+# TRUNK HOPS
+# The router cures an antenna on a long trunk net with a bridge, a hop up to TopMetal1 and back, which
+# takes the trunk off its layers. In run rel-7 the net from the clock pin to the root buffer, which
+# crosses the column's west half, kept such a hop through every round of the trunk mend, at a new place
+# each time; routed without the cure, it had no hop and one antenna violation. A trunk net with a hop
+# gets a diode beside each of its loads and is routed again first; on rel-7's database that left no
+# hop and no router violation.
+proc trunk_hop_nets {} {
+  global grade_trunk_layers
+  set block [ord::get_db_block]
+  set reach [dbu [setting TRUNK_PIN_ACCESS]]
+  set nets {}
+  foreach port [clock_ports] {
+    dict for {name info} [clock_network $port] {
+      if {[lindex $info 0]} continue
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      set boxes {}
+      foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+      set shapes [odb::dbWireShapeItr]
+      set shape [odb::dbShape]
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] in $grade_trunk_layers} continue
+        set near 0
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
+            set near 1
+            break
+          }
+        }
+        if {!$near} {
+          lappend nets $name
+          break
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc mend_trunk_hops {markers} {
+  set block [ord::get_db_block]
+  set names [trunk_hop_nets]
+  if {[llength $names] == 0} {
+    return
+  }
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set master [[ord::get_db] findMaster [setting ANTENNA_DIODE_CELL]]
+  set diodes 0
+  foreach name $names {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set diode [odb::dbInst_create $block $master "trunk_diode_$diodes"]
+      [$diode findITerm A] connect $net
+      $diode setLocation {*}[[$iterm getInst] getLocation]
+      $diode setPlacementStatus PLACED
+      set group [[$iterm getInst] getGroup]
+      if {$group ne "NULL"} {
+        $group addInst $diode
+      }
+      incr diodes
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_placement -max_displacement [setting DPL_MAX_DISPLACEMENT]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  filler_placement [setting FILL_CELLS]
+  global_connect
+  detailed_route -output_drc $markers -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
+    -top_routing_layer [setting MAX_ROUTING_LAYER] -droute_end_iter [setting DRT_END_ITERATION] -verbose 1 \
+    [setting FIRST_NETS_ARG] $names {*}[optional DETAIL_ROUTE_ARGS]
+  puts "trunk hops: $diodes diodes beside the loads of $names; [llength [trunk_hop_nets]] trunk nets still off their layers, [route_markers $markers] router violations"
+}
+
 load_routing_stage 9_detail_route
 set_layers
 extract_routed 10_eco_before
@@ -575,6 +667,7 @@ for {set round 0} {$round < [setting ANTENNA_ROUTE_ROUNDS]} {incr round} {
 # later repair moves them.
 if {[route_markers $markers] == 0} {
   mend_trunks $markers
+  mend_trunk_hops $markers
 }
 save_stage 10_eco
 write_verilog -remove_cells [setting FILL_CELLS] [setting FLOW_DIR]/10_eco.v
