@@ -679,9 +679,14 @@ the spare cells (sp-1). Rows N1 to N3 are findings of a review of release
      - high
      - The margin stays, since it made the layout that holds the floor;
        the flow does not converge on setup in general, and a layout from
-       another placement needs its figures read before release.
+       another placement needs its figures read before release. The ECO
+       stage's setup sizing step takes failing paths only: on sp-b's
+       routes two steps toward the margin took setup from +0.095 to
+       -0.333 ns once routed (sp-b2), and release 1.5's layout (rel-7)
+       ends under the floor (README, open items).
      - sp-12 to sp-14 (runs record *Release 1.3: held pins, fixed scan
-       ports and spare cells*)
+       ports and spare cells*); sp-b2 and rel-7 (runs record *Early media
+       returns and bank fills*)
    * - W4
      - The trunk audit read a router's patch 0.02 um high that fills the
        slot between two wide Metal5 wires of one trunk net as a narrow

@@ -6,9 +6,10 @@ Ornans-RRD is delivered as one flat hard block on IHP SG13G2, with twelve
 TopMetal2, which is left to the chip. The ports, their encodings and the
 register map are in the interface note (Ornans-RRD interface). Figures
 below come from run rel-3, the layout of release 1.2, unless a row
-names another run. The section *Release 1.4's candidate layout* at the
+names another run. The section *Release 1.4's candidate layout* near the
 end gives the figures of run fx-2, which carries the mends of release
-1.4 and holds every pin in place.
+1.4 and holds every pin in place, and the section *Release 1.5's layout*
+after it those of run rel-7, the layout of release 1.5.
 
 Outline and keep-outs
 ---------------------
@@ -624,3 +625,33 @@ The APB reset also reaches the core half of the register crossing as
 the data input of a two-flop synchronizer on ``clk`` (section *Resets*
 above), and the constraints bound that input to one ``pclk`` period, like
 the port's other paths.
+
+Release 1.5's layout
+--------------------
+
+Run rel-7 is the layout of release 1.5, with the mends of the early media
+return and the fill beside a unit being streamed (README), laid out anew.
+Its pins, outline, scan port pairs and spare groups are those of release
+1.4, and ``make views`` on its routed database (the same final DEF built
+by rel-8) regenerated the pin-order document without a change. Its
+figures, where they differ from those of fx-2 above:
+
+======================================  ==================================
+figure                                  rel-7
+======================================  ==================================
+static drop, VDD / VSS                  1.10 mV (0.091%) / 1.06 mV (0.088%)
+power, workload, typical corner         89.89 mW (clock 19.29, sequential
+                                        32.28, macro 27.43, combinational
+                                        10.89)
+``clk`` insertion, slow / typ / fast    2.309 / 1.423 / 0.982 ns (mean
+                                        at the registers)
+``pclk`` insertion, slow / typ / fast   0.382 / 0.233 / 0.160 ns
+function setup slow / hold fast         +0.177 ns / +0.067 ns
+shift setup slow / hold fast            +3.606 ns / +0.067 ns
+timing models against the flat block    at most 43.2 ps below and 0.1 ps
+                                        above, 1,776 slacks a corner
+======================================  ==================================
+
+The ``clk`` insertion delay is 0.19 ns longer at the slow corner than
+fx-2's, so a chip that balanced its own tree to release 1.4's views needs
+the new ones.

@@ -1073,7 +1073,10 @@ the tree as built (*SRAM timing*), not against a level count.
   where a step cannot hold the rule's spacing, so the ECO stage ends with
   a trunk mend: each trunk net left narrower than the rule further than
   the pin-access reach from its pins is routed again alone, ahead of the
-  other nets, which make way for it.
+  other nets, which make way for it. The router cures the antenna of a
+  long trunk net with a bridge up to TopMetal1, so a trunk net that it
+  takes off its layers then gets a diode beside each of its loads and is
+  routed again first.
 - The SRAM clock pins hang from a high level on their rib, for the lead
   given in *SRAM timing*.
 - Leaf nets are held to 0.22 ns of slew at the slow corner. That is about

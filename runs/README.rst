@@ -100,6 +100,13 @@ fx-3             b078929+     final, GDS     -0.317     -1.903     +0.104       
 e-3              fx-3         ECO sizing     +0.132     0          +0.104          n/a       n/a    sizing step tried on fx-3's DB
 fx-4             6116601      final, GDS     -0.045     -0.108     +0.104          n/a       2,084  so-t4: slack pass, slew fails
 ci-15            6937f76      benches        n/a        n/a        n/a             n/a       n/a    failed: fetch stray bench port
+ci-16            1e4d08f      flow           n/a        n/a        n/a             n/a       n/a    benches pass; stopped in flow
+sp-a             632462f+     detail route   -0.697     -8.912     +0.031          n/a       0      fence spread after repair
+sp-b             632462f+     detail route   -0.000     -0.000     +0.064          n/a       0      fence spread, taken (e4574b3)
+sp-b2            sp-b +E      ECO stage      -0.930     n/a        n/a             n/a       393    marker mend; sizing, stopped
+rel-7            7169624      final, GDS     +0.083     0          +0.054          n/a       0      trunk audit fails: clk hop
+rel-7            594c7e5      final, GDS     +0.083     0          +0.054          n/a       0      SIGNOFF PASS, record written
+rel-8            f6075c4      final, GDS     +0.083     0          +0.054          n/a       0      release run not ended
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -244,7 +251,25 @@ step tried on fx-3's routed database; fx-4 is the flow of 6116601 from
 an empty build folder, and so-t4 sign-off's timing group on its final
 views. ci-15 is ``.ci/run`` on a clean clone of 6937f76; it failed in
 the stray read data bench, which left the fetch's new input unconnected
-(mended in 1e4d08f). Record: *Early media returns and bank fills*.
+(mended in 1e4d08f). ci-16 is the same on 1e4d08f: the function checks,
+every bench of ``make ci`` and the checks' tests passed, and it was
+stopped in the flow. The CI run on 632462f then failed in the route check
+on fx-4's trunk audit, as the README of that commit said it would.
+sp-a and sp-b ran the flow of 632462f as far as
+the detailed route, each with a form of the fence's new placement at
+detailed placement in its working tree (632462f+; sp-b's is commit
+e4574b3); their figures are the global route stage's. sp-b2 ran the ECO stage with the marker
+mend of commit 3b221f6 on sp-b's routes and was stopped in its setup
+sizing step. rel-7 is a clean clone beside the project's folder whose
+build folder began empty at e4574b3 and was brought to 7169624 and then
+594c7e5 with ``make final``, which ran the ECO stage and the final views
+again; at 594c7e5 its ``make signoff SIGNOFF_ARGS=--record`` wrote the
+figures of runs/signoff.csv. rel-8 is a second clean clone whose build
+folder began empty at 7169624 (same final DEF as rel-7's there), brought
+to 594c7e5 in the same way and then to the release commit; the release
+commit changes no input of the flow. routed.png is the picture that
+flow/image.tcl draws of rel-8's final DEF (``IMAGE_DEF`` set to
+``build/flow/final.def``). Record: *Early media returns and bank fills*.
 sp-5 to sp-14 started from an empty build folder at eight threads, or
 (+E) ran the ECO stage and the final views again on the routed database
 of the run named, with the ECO setup margin of b90aa12; +G marks sp-4's

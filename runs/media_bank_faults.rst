@@ -165,7 +165,197 @@ stopped on 1,317 extraction faults (``make check-route``):
    [ERROR RCX-0577] 1317 faults of the layout; no parasitics are kept.
    route check: FAIL: the trunk audit stopped (26 of the trunk nets have such segments)
 
-The layout is therefore not signed off, and no record or release run was
-made on it. The ECO stage needs its slew, detour and clock-driver mends
-after the sizing step, and a sizing that keeps grown cells near their
-places, before the next layout run.
+fx-4's layout was therefore not signed off, and no record or release run
+was made on it.
+
+Where fx-4 did not route
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trouble lay in one part of the tracker fence. Of the 2,069 markers in
+the report of fx-4's trunk mend, 2,008 lay between x = 400 and 800 um and
+y = 800 and 1,200 um. Its first detailed route (9_detail_route) kept the
+trunk rule off 3,813 um of trunk wire, 1,190 um of it in the one square of
+100 um from (500, 1,000) um, around the middle rib's fourth clock tap at
+(523, 1,037) um; fx-2's first route kept it off 1,471 um, at most 44 um in
+any such square. The figures below are cell area over each square of 100
+um, read from the stage databases of fx-4 and fx-2 (the layout of release
+1.4), fill cells left out:
+
+- After global placement both fences stand at 67 to 74% in every square
+  of that part.
+- After detailed placement fx-4's four squares from (500, 900) to (700,
+  1,100) um stand at 86 to 89% (fx-2: 71 to 85%). Its trees and repair
+  put 820 buffers (``fanout_tree``, ``fanout``, ``load_slew``) into those
+  squares, against 385 in fx-2's final layout.
+- After the clock tree all three fences of this record (fx-4, fx-2 and sp-b
+  below) read a mean of 84 to 85% over their 140 squares, with 47 to 50
+  squares over 90%, so the density of squares of 100 um alone does not
+  tell the layout that routes from the one that does not.
+
+Spreading the fence again (sp-a, sp-b)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed placement stage now places the fence's cells again once the
+trees and the first repair are in, every cell outside the fence held, and
+repairs on the new places (commit e4574b3). Two forms were run with the
+flow of 632462f as far as the detailed route:
+
+- sp-a placed again for density alone, after the repair. Its first route
+  kept the rule off 1,975 um (99 um in the square at the tap), but the
+  spread had moved the reset tree's repair buffers in the fence, and the
+  reset reached three clock gates of the completion table 0.70 ns late at
+  global route. Not taken.
+- sp-b placed again with the placement's own aims (timing and routes) and
+  repaired after it. Its densest square after detailed placement read 90%
+  (fx-4: 92%) and the four squares above 77 to 83%. Its first global
+  route had 223 gcell edges over their adjusted capacity (fx-4: 531), and
+  the stage ended at worst setup -0.000 ns after repair (fx-4: +0.377
+  ns). The detailed route reached no violation at its
+  12th iteration (fx-4: 25th) and kept the rule off 1,773 um of trunk
+  wire, 76 um at most in a square. Taken.
+
+The main flow reproduced sp-b's detailed placement exactly (the same DEF
+sha256, 1977269c9e079...), and a clean clone its routed netlist.
+
+ECO stage on sp-b's routes (sp-b2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage of commit e4574b3 on sp-b's routes stopped after its first
+round: three shorts on TopMetal1 at the south edge of the SRAM
+``u_assembly.g_bank[2].u_sram_hi``, at x = 1,254 to 1,307 um beside the
+mouth of band B2, stood through both route passes, and a round with
+markers ends the rounds. It ended with 19 slew violations, 56 antenna nets
+and no trunk mend. Commit 3b221f6 routes the nets of such markers again,
+first, before the next round; on sp-b's routes (run sp-b2) one pass
+cleared them and the rounds went on:
+
+.. code-block:: none
+
+   marker mend: round 0, 0 router violations left
+   eco: round 1, setup or hold failing 1, 24 slew violations, 2 clock drivers over the tree's limits, 30 detours, 27 data drivers over the slew target or slow on a failing path, 0 router violations
+   eco: round 2, setup or hold failing 1, 4 slew violations, 0 clock drivers over the tree's limits, 4 detours, 11 data drivers over the slew target or slow on a failing path, 0 router violations
+   eco: round 3, setup or hold failing 1, 2 slew violations, 0 clock drivers over the tree's limits, 1 detours, 2 data drivers over the slew target or slow on a failing path, 0 router violations
+   eco: round 4, setup or hold failing 1, 0 slew violations, 0 clock drivers over the tree's limits, 0 detours, 2 data drivers over the slew target or slow on a failing path, 0 router violations
+   eco: setup sizing, 36 cells larger, worst setup at the slow corner 0.095 ns before, 0.264 ns on the old wires
+   eco: setup sizing, 36 cells larger, worst setup at the slow corner -0.333 ns before, -0.197 ns on the old wires
+   eco: setup sizing round 1 route pass 0 left 393 router violations
+
+The sizing step, made for fx-3's miss of 0.317 ns, then took setup from
++0.095 to -0.333 ns once routed, and its second round left 393 router
+violations, after whose mend the third round read -0.930 ns; sp-b2 was
+stopped there. Commit 7169624 takes the step to failing paths alone, so
+that it does not run on a layout whose rounds end above 0 ns.
+
+The new layout (rel-7, rel-8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rel-7 is a clean clone beside the project's folder whose build folder
+began empty at commit e4574b3 and was brought to each later commit of the
+ECO stage with ``make final``, which runs again only the stages whose
+inputs changed (here the ECO stage and the final views). With the ECO
+stage of commit 7169624 its rounds went as sp-b2's up to round 4, the
+sizing step found no failing path and grew no cell, no antenna net was
+left, and the trunk mend ended with one net:
+
+.. code-block:: none
+
+   eco: round 4, setup or hold failing 1, 0 slew violations, 0 clock drivers over the tree's limits, 0 detours, 2 data drivers over the slew target or slow on a failing path, 0 router violations
+   eco: setup sizing, 0 cells larger, worst setup at the slow corner 0.095 ns before, 0.095 ns on the old wires
+   eco: 0 nets over the antenna ratio after routing, round 0
+   trunk mend: 1 trunk nets left narrow, 0 router violations
+   timing: setup at the slow corner, worst 0.083 ns, total 0.000 ns
+   timing: hold at the fast corner, worst 0.054 ns, total 0.000 ns
+
+``make check-route`` failed on that net, the one from the clock pin to
+the root buffer:
+
+.. code-block:: none
+
+   trunk audit: clk runs on TopMetal1 at (583.01 903.86) to (586.30 905.50)
+   route check: FAIL: trunk nets left narrow 1 (clk)
+
+The net runs from the pin on the west edge at y = 1,037.8 um to the root
+buffer at (640.6, 1,037.8) um, the height of the middle rib, and the
+router took it 133 um south, on Metal5 at y = 904.7 um. The hop is the
+router's cure of that long wire's antenna, a bridge up to TopMetal1 and
+back. On rel-7's database, routing the net again first with the
+neighbours within 3 um of the hop taken off moved the hop in each of
+three passes (to x = 590, 586 and 556 um); routing it without the
+antenna cure left no hop and one antenna violation on ``clk``; a diode
+beside the root buffer and a new route of the net, first, left no hop,
+no narrow trunk net, no router violation and no antenna violation.
+Commit 594c7e5 adds that step after the trunk mend. rel-8 is a second
+clean clone, whose build folder began empty at 7169624: its final DEF
+equalled rel-7's (sha256 6248822c3ecfec5c...).
+
+Sign-off of the new layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At commit 594c7e5, ``make check-route`` on rel-7 passed (trunk audit:
+75,865 segments on 4,447 trunk nets, worst clock transition 0.317 ns at
+``cts_root374076/A``), and ``make signoff SIGNOFF_ARGS=--record`` exited
+0 after 106 minutes, with the trunk audit, the spare check, the scan
+shift simulation (32 chains, 23,300 flops) and the four-state reset
+simulation on the RTL and the layout netlist passing after the sign-off
+run. Its summary:
+
+.. code-block:: none
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  structure    7 of 7 items passed, 91 s
+   PASS  antenna      1 of 1 items passed, 168 s
+   PASS  grid         7 of 7 items passed, 193 s
+   PASS  placement    3 of 3 items passed, 197 s
+   PASS  equiv        6 of 6 items passed, 377 s
+   PASS  frozen       3 of 3 items passed, 478 s
+   PASS  crossings    7 of 7 items passed, 478 s
+   PASS  bench        16 of 16 items passed, 790 s
+   PASS  parasitics   3 of 3 items passed, 844 s
+   PASS  electrical   19 of 19 items passed, 844 s
+   PASS  corners      12 of 12 items passed, 859 s
+   PASS  slack        42 of 42 items passed, 861 s
+   PASS  coverage     3 of 3 items passed, 867 s
+   PASS  macros       7 of 7 items passed, 893 s
+   PASS  rtl          7 of 7 items passed, 1192 s
+   PASS  gatesim      24 of 24 items passed, 1756 s
+   PASS  lvs          10 of 10 items passed, 1809 s
+   PASS  routing      6 of 6 items passed, 1810 s
+   PASS  power        4 of 4 items passed, 1836 s
+   PASS  exceptions   3 of 3 items passed, 1897 s
+   PASS  clocks       16 of 16 items passed, 1898 s
+   PASS  constrained  19 of 19 items passed, 1898 s
+   PASS  sdc          23 of 23 items passed, 1899 s
+   PASS  mutants      2 of 2 items passed, 1935 s
+   PASS  ir           2 of 2 items passed, 2069 s
+   PASS  drc          3 of 3 items passed, 6275 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rrd: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Figures and items of its report (build/signoff/report.json), in short:
+
+.. code-block:: none
+
+   slack: setup +0.177 ns (function, slow corner, u_tracker.free_index[4]), hold +0.067 ns (fast corner)
+   electrical: slew/func/slow_1p08V_125C 0 pins over; worst u_dma.g_queue[3].u_meta_gate.u_cell_copy3/GATE 0.7691 ns (at most 0.8)
+   clocks: slew/func/typ_1p20V_25C 144.42 ps (at most 150), u_tracker.g_entry[21].info_q[61]$_DFF_P_/CLK; 0 of 23516 pins over
+   routing: 0 of 119898 signal nets open, 0 violations, 0 shorts
+   ir: drop/VDD 0.091417 % (at most 3); drop/VSS 0.088167 % (at most 3)
+   drc: ran 862 KLayout rules, 0 violations
+   power: 89.886 mW on the workload at the typical corner (clock 19.286, sequential 32.281)
+   mutants: 28 of 30 mutants and 17 of 20 control mutants killed
+
+The clock pin slew at the typical corner, 144 ps against 150 ps, has
+less margin than fx-2's 118 ps; the leaf drivers are grown in the ECO
+stage only above 0.185 ns at the slow corner. rel-8 built the same final
+DEF (sha256 ffb0f633a4d81d54...), and ``make views`` on it passed (models
+at most 43.2 ps below the flat block, pin order unchanged). On rel-8's
+database the steps of ``make ci`` after the ECO stage passed: route
+check, spare check, the spare ECO test, sign-off's frozen check, and the
+routed proof, EQUIVALENT (exit 0). The layout picture runs/routed.png is
+rel-8's final DEF.

@@ -11,12 +11,12 @@ at 130 MHz at the slow corner with a long-life grade (6% end-of-life late
 derate, 0.8 ns data and 0.35 ns clock transition, double-width clock
 trunks).
 
-![Routed design, run fx-2 (release 1.4)](runs/routed.png)
+![Routed design, run rel-7 (release 1.5)](runs/routed.png)
 
-**Status: the head is not signed off; release 1.4 is.** The head
-carries the mends of two more RTL faults, found by tests of the project's
-own that fail on release 1.4's RTL and pass now (run record *Early media
-returns and bank fills*, runs/media_bank_faults.rst):
+**Status: release 1.5 is signed off.** It carries the mends of two more
+RTL faults, found by tests of the project's own that fail on release
+1.4's RTL and pass now (run record *Early media returns and bank fills*,
+runs/media_bank_faults.rst):
 
 - a media return that starts before its tag is live: the media path
   judges a return once, at its first beat, by the tag's state at that
@@ -27,41 +27,45 @@ returns and bank fills*, runs/media_bank_faults.rst):
   `make bench-sustained-mix`, seed 1088 at a media latency of 7,992
   cycles 258.36 before and 256.52 after).
 
-Their layout is not signed off. Run fx-4 (the flow of commit 6116601 with
-those mends, from an empty build folder) ended its ECO stage at -0.045 ns
-of setup on the flow's extraction, and sign-off's timing group on it
-(`signoff run --only timing`, run so-t4) passed slack (setup +0.065 ns,
-hold +0.066 ns) but failed electrical (66 pins over the 0.8 ns
-transition limit at the slow corner, worst 2.119 ns at
-`u_assembly._3455_/B`, and one driver at 320 fF) and clocks (3 clock pins
-at 174 ps at the typical corner, limit 150 ps). Worse, the ECO stage's
-trunk mend ended with 2,084 router violations and 27 trunk nets still
-narrow (fx-3, the same flow without the sizing step, ended with 1,727 and
-15), and the trunk audit stops on 1,317 extraction faults of the stage's
-DEF, so the layout is not routed clean. The rest of sign-off was not run
-on it, and `make ci` on the head is expected to fail in the route check
-(open items).
+The mended RTL got a new layout, not an ECO of release 1.4's. Its first
+run (fx-4) did not route clean, and four changes of the flow, in the
+detailed placement and ECO stages, made it route (same record):
 
-Release 1.4 is commit f0ca570: `make signoff SIGNOFF_ARGS=--release`
-on a clean clone of it beside the project's folder, with an
-empty build folder (run rel-6), exited 0 after 42 minutes: the sign-off
-run ended `SIGNOFF PASS rrd: 31 passed; not applicable: rebuilt, levels,
-faults` with the release bars (`"release": true`), the locked limits and
-the record of fx-2, whose final DEF it built again (sha256
-e3979549ed260a28...); the trunk audit, the spare check, the scan shift
-simulation and the four-state reset simulation on the RTL and on the
-layout netlist `build/flow/final.v` passed. signoff/pending is empty. CI
-(`.ci/run` on a clean clone of commit 61a91c4, whose flow is the
-release's, with an empty HOME) passed in 55 minutes (run ci-14). Two
-figures of release 1.4 miss targets that earlier releases set for
-themselves, though no locked limit: power 89.24 mW against release 1.3's
-own 86.0 mW, and setup +0.193 ns against release 1.0's floor of
-+0.233 ns; utilization is 66.27% against the 66% for which the outline
-was sized (open items).
+- detailed placement places the tracker fence's cells again once the
+  fanout trees and the first repair are in, every cell outside the fence
+  held (commit e4574b3): fx-4's trees and repair had crowded one part of
+  the fence, where its trunk mend ended with 2,084 router violations;
+- the ECO stage routes the nets of markers that its route passes leave
+  again, first, before the next round (commit 3b221f6);
+- its setup sizing step takes failing paths only, not those under the
+  rounds' margin (commit 7169624), since legalizing grown cells in the
+  full fence lost 0.43 ns once routed;
+- it gives a trunk net that the router bridges off Metal4 and Metal5 (the
+  cure of an antenna) a diode beside its loads and routes it again
+  (commit 594c7e5): the net from the clock pin to the root buffer kept
+  such a hop through every round of the trunk mend.
 
-Release 1.4's layout carries the mends of three RTL faults, each found by
-a test of the project's own that failed on release 1.3's candidate (commit
-2626d94) and passes now (runs/rtl_faults.rst):
+Release 1.5 is commit f6075c4, which adds the figures of rel-7's
+sign-off run to runs/signoff.csv. rel-7 is a clean clone beside the
+project's folder, its build folder begun empty at commit e4574b3 and
+brought to 594c7e5 by `make final`; its `make signoff
+SIGNOFF_ARGS=--record` exited 0 after 106 minutes: the sign-off run
+ended `SIGNOFF PASS rrd: 30 passed; not applicable: rebuilt, levels,
+faults, record` with the locked limits, and the trunk audit, the spare
+check, the scan shift simulation and the four-state reset simulation on
+the RTL and on the layout netlist `build/flow/final.v` passed.
+signoff/pending is empty. The release run, `make signoff
+SIGNOFF_ARGS=--release` on rel-8 (a second clean clone, its build
+folder begun empty at 7169624 and brought to f6075c4 the same way, with
+the same final DEF), had not ended at this commit (open items). Three figures miss targets that
+earlier releases set for themselves, though no locked limit: setup
++0.177 ns against release 1.0's floor of +0.233 ns, power 89.89 mW
+against release 1.3's own 86.0 mW, and utilization 66.82% against the
+66% for which the outline was sized (open items).
+
+Release 1.5 also carries release 1.4's mends of three RTL faults, each
+found by a test of the project's own that failed on release 1.3's
+candidate (commit 2626d94) and passes now (runs/rtl_faults.rst):
 
 - stray read data on the buffer reads: a burst now counts from its AR
   handshake, and a beat is judged at its own transfer (commit 2ba486c;
@@ -76,13 +80,11 @@ a test of the project's own that failed on release 1.3's candidate (commit
   d31ca89; `make bench-sustained`, unit_cycles 256.00 to 256.73 against
   260.86 to 267.01 before).
 
-The flow of commit 066a6fe builds run fx-2's layout from an empty build
-folder: fx-1's placement, clock tree and routes (commit c57d0f5, whose
-flow and RTL are the same), with the ECO stage's diode step, which
-cleared the one antenna net that failed sign-off on fx-1.
-Its figures at sign-off: setup +0.193 ns, hold +0.076 ns, power
-89.24 mW, IR drop 0.091%, DRC clean with the kit's extra decks in fx-2's
-own run, 2.544 mm2 of cells (targets below).
+The flow of commit 594c7e5 builds run rel-7's layout: rel-8, a clean
+clone whose build folder began empty, built the same final DEF (sha256
+ffb0f633a4d81d54...). Its figures at sign-off: setup +0.177 ns, hold +0.067 ns, power
+89.89 mW, IR drop 0.091%, DRC clean with the kit's extra decks, 2.566
+mm2 of cells (targets below).
 
 **RTL freeze** is declared at commit 39f2af5, and the outline is fixed
 with it (2,880.48 x 2,075.22 um, now a goal of the locked limits). Seven
@@ -126,13 +128,18 @@ twice the estimate, that catches a runaway netlist; synthesis gives
 
 ## Releases
 
-The head (after release 1.4) mends two RTL faults (an early media return
-and a fill beside a unit being streamed), adds their benches to `make
-ci`, states in the interface how a dropped return ends and when a
-descriptor is uncontended (other units' bursts on `bm_ar` and complete
-units waiting for the host stream are contention), and gives the ECO
-stage a setup sizing step on the extracted wires. It is not released:
-its layout fails sign-off's electrical and clock checks (status above).
+Release 1.5 is commit f6075c4, whose figures come from rel-7's sign-off
+run (status above). It mends two RTL faults (an early media return and a
+fill beside a unit being streamed), adds their benches to `make ci`,
+states in the interface how a dropped return ends and when a descriptor
+is uncontended (other units' bursts on `bm_ar` and complete units waiting
+for the host stream are contention), and lays the design out anew with
+the flow changes listed under the status above. The hand-off views were
+built by `make views` from rel-8's routed database, whose final DEF is
+rel-7's, and passed their check: the models lie at most 43.2 ps below
+the flat block and 0.1 ps above it, and the pin-order document is
+unchanged. The `clk` insertion delay is 2.309 ns at the slow corner,
+0.19 ns more than release 1.4's (integration notes).
 
 Release 1.4 is commit f0ca570, the commit of run rel-6, whose sign-off
 run is the release run. It mends three RTL faults (stray read data on
@@ -198,48 +205,46 @@ tapered segments on 46 trunk nets, so it went out not signed off
 
 ## Targets and results
 
-The table is release 1.4's, whose RTL is older than the head's. Figures
-come from run fx-2's whole sign-off run with `--record` (`make
-signoff` on its build folder, commit 066a6fe) unless the run column
-names another. The release run rel-6 built the same final DEF, and every
-one of its recorded figures matched fx-2's within the record's tolerance. Flow figures are the flow's own after the ECO
-stage. The last column gives sp-13, release 1.3's candidate, where its
-record has the figure.
+The table is release 1.5's. Figures come from run rel-7's whole sign-off
+run with `--record` (`make signoff` on its build folder, commit 594c7e5)
+unless the run column names another. Flow figures are the flow's own
+after the ECO stage. The last column gives fx-2, release 1.4's layout,
+where its record has the figure.
 
-| target | specification | measured | run | sp-13 |
+| target | specification | measured | run | fx-2 |
 |---|---|---|---|---|
-| data path rate, sustained workload | one unit per 256 cycles, `unit_cycles` at most 258 | 256 in sign-off's `workload` run; 256.00 to 256.73 in the sustained bench with interleaved bursts (8 runs at 96 and 32 entries) | fx-2, sign-off; `make bench-sustained` on d31ca89 | 256; 260.86 to 267.01 in the sustained bench |
-| lookup latency, interval | at most 8 cycles, 1.0 a request | 8, 1.0 | fx-2, sign-off | 8, 1.0 |
-| power, typical corner, workload | not a locked limit; release 1.3 allowed itself 86.0 mW | 89.236 mW (miss against 86.0, open items) | fx-2, sign-off | 85.739 mW |
-| clock, sequential power | | 18.678 mW, 32.196 mW | fx-2, sign-off | 18.874, 31.316 mW |
-| setup, every mode and corner | >= 0, and at least release 1.0's +0.233 ns | +0.193 ns worst (function, slow), under the floor on two endpoints (open items); shift +3.526 ns; 42 of 42 slack items pass | fx-2, sign-off | +0.459 ns |
-| hold, every mode and corner | >= 0, and at least release 1.0's +0.047 ns | +0.076 ns worst (fast) | fx-2, sign-off | +0.080 ns |
-| setup and hold after the ECO stage, flow's extraction | >= 0 | +0.123 ns slow, hold +0.145 ns slow and +0.041 ns fast | fx-2 | +0.347, +0.055 ns fast |
-| clock pin slew, typical corner | at most 0.15 ns | 118.3 ps worst | fx-2, sign-off | 113.8 ps |
-| data transition | at most 0.8 ns | 0.766 ns worst, slow corner | fx-2, sign-off | n/a |
-| worst clock transition, slow corner | at most 0.35 ns | 0.258 ns at `clkbuf_leaf_2_cts_tap327176/A` in the trunk audit | fx-2, make signoff | n/a |
-| SRAM clock lead, slow corner | 0.7 to 1.2 ns, derived from the routed SRAM slacks (plan, SRAM timing) | 0.930 to 1.062 ns (flow, final stage) | fx-2 | n/a |
-| router violations, opens, shorts, antenna | 0 | 0 violations, 0 opens of 117,833 nets, 0 shorts, 0 antenna violations (fx-1: one antenna net, mended in the ECO stage) | fx-2, sign-off | 0 |
-| DRC, LVS | clean | DRC clean on 862 KLayout rules with the kit's extra decks (density not checked), LVS clean with the SRAMs as the kit's black boxes | fx-2, sign-off | clean |
-| IR drop per rail | at most 3% | 1.093 mV (0.091%) worst rail | fx-2, sign-off | 0.981 mV (0.082%) |
-| testbench, coverage, mutants | not below release 1.1 | bench 16 of 16 and gatesim 24 of 24 pass; 100% of lines and 99.78% of branches; 28 of 30 mutants and 19 of 20 control mutants (open items) | fx-2, sign-off | the same |
-| project's own benches | pass | index fault, tracker links, stray read data, APB reset in a register write and sustained benches pass, and the two benches with a bad copy see it fail | `make ci` (ci-14) | n/a |
-| host stream wait of a ready unit | at most 8 other units begin first, and at most 2,049 N + 2,326 cycles (plan, host stream order) | units checked in every run; cycles checked in every `slow_host` run against the older 2,049 N + 2,576 (open items); all pass | fx-2, sign-off bench | the same |
-| instances | about 95,000, an estimate the plan corrects to the measured size | 116,847 without fill (23,495 registers with the spare flops, 5,672 clock tree cells, 2,854 clock gates and copies, 4,577 hold cells, 5,492 ties, 44 diodes); 76,563 cells after synthesis against the locked ceiling of 190,000 | fx-2 | 115,789 |
-| standard-cell area, utilization | 66% of the core less the SRAMs, for which the outline was sized | 2.544 mm2, 66.27% (over by 0.27 points, open items) | fx-2 | 2.529 mm2, 65.88% |
-| die area | at most 5,977,700 um2 (outline fixed at RTL freeze) | 5,977,630 um2 (2,880.48 x 2,075.22 um) | fx-2, sign-off | the same |
-| trunk audit | pass | PASS: 69,915 segments on 4,214 trunk nets | fx-2, make signoff | PASS |
-| scan shift, four-state reset | pass | SCAN SHIFT PASS, 32 chains; XSIM PASS on the RTL and on the layout netlist `build/flow/final.v` | fx-2, make signoff | the same, on the synthesized netlist |
-| hand-off views | built and checked | passed: models at most 38.9 ps below the flat block (slow corner, setup to `hs_tdata[42]`) and 0.2 ps above it, at 1,776 slacks a corner; `clk` insertion delay 2.118, 1.297 and 0.889 ns; pin-order document unchanged | fx-2, make views | passed |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (record written); with the release bars and the record compared, 31 passed (rel-6) | fx-2, rel-6, sign-off | SIGNOFF PASS |
+| data path rate, sustained workload | one unit per 256 cycles, `unit_cycles` at most 258 | 256 in sign-off's `workload` run; 256.00 to 256.38 in the sustained bench and 256.26 to 257.29 in the mixed sustained bench (ci-16) | rel-7, sign-off; `make bench-sustained`, `make bench-sustained-mix` | 256; 258.36 in the mixed sustained bench (seed 1088) |
+| lookup latency, interval | at most 8 cycles, 1.0 a request | 8, 1.0 | rel-7, sign-off | 8, 1.0 |
+| power, typical corner, workload | not a locked limit; release 1.3 allowed itself 86.0 mW | 89.886 mW | rel-7, sign-off | 89.236 mW |
+| clock, sequential power |  | 19.286 mW, 32.281 mW | rel-7, sign-off | 18.678, 32.196 mW |
+| setup, every mode and corner | >= 0, and at least release 1.0's +0.233 ns | +0.177 ns worst (function, slow), under the floor (open items); shift +3.606 ns; 42 of 42 slack items pass | rel-7, sign-off | +0.193 ns |
+| hold, every mode and corner | >= 0, and at least release 1.0's +0.047 ns | +0.067 ns worst (fast) | rel-7, sign-off | +0.076 ns |
+| setup and hold after the ECO stage, flow's extraction | >= 0 | +0.083 ns slow, hold +0.153 ns slow and +0.054 ns fast | rel-7 | +0.123, +0.041 ns fast |
+| clock pin slew, typical corner | at most 0.15 ns | 144.4 ps worst | rel-7, sign-off | 118.3 ps |
+| data transition | at most 0.8 ns | 0.769 ns worst, slow corner (`u_dma.g_queue[3].u_meta_gate.u_cell_copy3/GATE`) | rel-7, sign-off | 0.766 ns |
+| worst clock transition, slow corner | at most 0.35 ns | 0.317 ns at `cts_root374076/A` in the trunk audit | rel-7, make signoff | 0.258 ns |
+| SRAM clock lead, slow corner | 0.7 to 1.2 ns, derived from the routed SRAM slacks (plan, SRAM timing) | 0.909 to 1.060 ns (flow, final stage) | rel-7 | 0.930 to 1.062 ns |
+| router violations, opens, shorts, antenna | 0 | 0 violations, 0 opens of 119,898 signal nets, 0 shorts, 0 antenna violations | rel-7, sign-off | 0 |
+| DRC, LVS | clean | DRC PASS, 0 violations, with the kit's extra decks (density not checked); LVS PASS with the SRAMs as the kit's black boxes | rel-7, sign-off | clean |
+| IR drop per rail | at most 3% | 1.097 mV (0.091%) worst rail | rel-7, sign-off | 1.093 mV (0.091%) |
+| testbench, coverage, mutants | not below release 1.1 | bench 16 of 16 and gatesim 24 of 24; 100% of lines and 99.79% of branches; 28 of 30 mutants and 17 of 20 control mutants (open items) | rel-7, sign-off | bench 16 of 16, gatesim 24 of 24; 100%, 99.78%; 28 of 30, 19 of 20 |
+| project's own benches | pass | index fault, tracker links, stray read data, APB reset in a register write, sustained, mixed sustained and early media return benches pass, and the two benches with a bad copy see it fail | `make ci` (ci-16, on 1e4d08f, whose RTL is the release's) | pass |
+| host stream wait of a ready unit | at most 8 other units begin first, and at most 2,049 N + 2,326 cycles (plan, host stream order) | units checked in every run; cycles checked in every `slow_host` run against the older 2,049 N + 2,576 (open items); all pass | rel-7, sign-off bench | the same |
+| instances | about 95,000, an estimate the plan corrects to the measured size | 118,886 cells without fill (23,516 registers with the spare flops, 6,119 clock tree cells, 2,774 clock gates and copies, 4,938 hold cells, 5,495 ties, 1 diode); 76,838 cells after synthesis against the locked ceiling of 190,000 | rel-7 | 116,847 |
+| standard-cell area, utilization | 66% of the core less the SRAMs, for which the outline was sized | 2.566 mm2, 66.82% (open items) | rel-7 | 2.544 mm2, 66.27% |
+| die area | at most 5,977,700 um2 (outline fixed at RTL freeze) | 5,977,630 um2 (2,880.48 x 2,075.22 um) | rel-7, sign-off | the same |
+| trunk audit | pass | PASS: 75,865 segments on 4,447 trunk nets | rel-7, make signoff | PASS, 69,915 segments on 4,214 nets |
+| scan shift, four-state reset | pass | SCAN SHIFT PASS, 32 chains; XSIM PASS on the RTL and on the layout netlist `build/flow/final.v` | rel-7, make signoff | the same |
+| hand-off views | built and checked | passed: models at most 43.2 ps below the flat block (slow corner, setup to `hs_tdata[56]`) and 0.1 ps above it, at 1,776 slacks a corner; `clk` insertion delay 2.309, 1.423 and 0.982 ns; pin-order document unchanged | rel-8, make views | passed |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (record written) | rel-7, sign-off | SIGNOFF PASS |
 
 ## Exit criteria
 
 | exit criterion of the specification | result | run |
 |---|---|---|
-| The grade set-up rebuilds from the installed kit and only tightens its limits | passes its test (tests/grade_setup_test.sh, among the checks' tests of `make ci`), and built `build/grade` for fx-1 | fx-1, ci-14 |
-| SIGNOFF PASS with the derate and transition limits applied | SIGNOFF PASS, 42 of 42 slack items and 19 of 19 electrical items under the grade's derates and transition limits | fx-2, rel-6 |
-| The trunk audit passes and reports the worst clock transition | PASS, worst clock transition 0.258 ns | fx-2 |
+| The grade set-up rebuilds from the installed kit and only tightens its limits | passes its test (tests/grade_setup_test.sh, among the checks' tests of `make ci`), and built `build/grade` for rel-7 and rel-8 from empty build folders | rel-7, rel-8, ci-14 |
+| SIGNOFF PASS with the derate and transition limits applied | SIGNOFF PASS, 42 of 42 slack items and 19 of 19 electrical items under the grade's derates and transition limits | rel-7 (fx-2, rel-6 for release 1.4) |
+| The trunk audit passes and reports the worst clock transition | PASS, worst clock transition 0.317 ns (fx-2: 0.258 ns) | rel-7 |
 
 ## Building and testing
 
@@ -288,7 +293,13 @@ ended EQUIVALENT (exit 0) with 2,535 clock gate copies merged. ci-13, on
 commit 779f491, failed in the constraint check on the synchronizer input
 that the mended register crossing adds, which only a path delay
 exception times; the report stage now sets such an endpoint apart
-(runs/rtl_faults.rst).
+(runs/rtl_faults.rst). On release 1.5's flow, `.ci/run` was not run
+whole on a clean clone: ci-16 (commit 1e4d08f, the release's RTL and
+benches) passed the function checks, every bench and the checks' tests
+and was stopped in the flow, and on rel-8's routed database (commit
+594c7e5) the steps of `make ci` after the ECO stage passed: the route
+check, the spare check, the spare ECO test, sign-off's frozen check and
+the routed proof, EQUIVALENT (exit 0).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS,
 regenerates the IR feed points from the final DEF, and runs the sign-off
@@ -338,29 +349,32 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 
 ## Open items
 
-- The head's layout is not signed off, and its CI is expected to fail in
-  the route check. fx-4 is the flow of commit 6116601 (RTL of d8de0eb)
-  from an empty build folder. Its ECO stage ran out of rounds with slew
-  misses left (round 4 of 5: 13 slew violations, 3 detours and 7 slow
-  data drivers, as in fx-3, the same flow without the sizing step), its
-  setup sizing step legalized grown cells up to 191 um from their places,
-  and its trunk mend ended with 2,084 router violations and 27 trunk nets
-  narrow (fx-3: 1,727 and 15), in five rounds over 36 to 77 nets of the
-  tracker's clock gates and the trunk. The flow read -0.045 ns of setup
-  at the end of the stage; sign-off's timing group (run so-t4) read setup
-  +0.065 ns and hold +0.066 ns but failed electrical (66 pins over 0.8 ns
-  at the slow corner, worst 2.119 ns) and clocks (3 clock pins at 174 ps
-  at the typical corner); the trunk audit on the stage's DEF stopped on
-  1,317 extraction faults. The other checks of sign-off were not run on
-  fx-4, and no record or release run was made. The head's placement
-  needs layout work in the tracker's fence (trunk mend), the round's
-  slew and detour mends after the sizing step, and a sizing that keeps
-  grown cells near their places. `.ci/run` on a clean clone of 1e4d08f
-  with an empty HOME (run ci-16) passed the function checks (bench 16 of
-  16, coverage 3 of 3, mutants 2 of 2), every bench of `make ci` (the
-  sustained bench 256.00 to 256.38, the mixed sustained bench 256.26 to
-  257.29, the early media return bench) and the tests of the project's
-  checks, and was stopped in the flow, before the route check.
+- The layout's margins are narrow. The ECO stage's rounds ended at
+  +0.095 ns of setup on the flow's extraction, under their margin of
+  0.25 ns, and the final stage read +0.083 ns (rel-7); sign-off read +0.177 ns, under release 1.0's floor of
+  +0.233 ns on one endpoint of the 20 in its report,
+  `u_tracker.free_index[4]` (from `free_index[6]` through 50 cells, 29
+  of them buffers), the next at +0.236 ns. The
+  setup sizing step now takes failing paths only, because on rel-7's
+  routes two steps toward the margin took setup to -0.333 ns once routed
+  and left 393 router violations (sp-b2): grown cells are legalized far
+  away in the full tracker fence. The fence's new placement (commit
+  e4574b3) was judged on one placement, fx-4's, against release 1.4's
+  (fx-2); after the clock tree the fences of fx-4, fx-2 and rel-7 read the
+  same mean density (84 to 85% over squares of 100 um), so what made
+  fx-4's fence unroutable is known only as far as the run record traces
+  it. The net from the clock pin to the root buffer runs on the middle
+  rib's height and is routed 133 um away from it, with the worst clock
+  transition of the trunk audit at the root buffer's input (0.317 ns
+  against 0.35 ns; fx-2: 0.258 ns), and it now carries a diode for its
+  antenna.
+- The release run with the release bars (rel-8 on f6075c4) had not ended
+  at this commit, so release 1.5 rests on rel-7's sign-off run without
+  the release bars. `.ci/run` was not run on a clean clone of the release
+  commit with an empty HOME; ci-16 (commit 1e4d08f) passed the function
+  checks, every bench and the checks' tests and was stopped in the flow,
+  and the flow and the post-route steps of `make ci` were run on rel-7
+  and rel-8 (Building and testing).
 - The mixed sustained bench finds the bank fault through many short
   stalls (seed 1088 at 7,992 cycles, 566 stall cycles in its window, the
   longest 29), not through the single stall of 228 cycles inside one unit
@@ -368,8 +382,9 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   the longest stall inside a unit was 151 cycles, and one traffic went
   over 258. The mended fetch's rule is shown on these eight traffics and
   the locked testbench's runs, and proved for no other.
-- Sign-off's mutants check (locked testbench only) leaves two new control
-  mutants of the media path alive: 92 (`u_media.west_early_now` stuck at
+- Sign-off's mutants check (locked testbench only) passes with 28 of 30
+  mutants and 17 of 20 control mutants killed (rel-7; release 1.4: 19 of
+  20). It leaves two new control mutants of the media path alive: 92 (`u_media.west_early_now` stuck at
   0) and 107 (the entry compare of the west spare register's mark stuck
   at 1), beside survivors 7, 8 and 96 of before. Hand-made copies of the
   RTL with either fault, and with the same faults on the other five
@@ -385,34 +400,38 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   trial patch's sign-off there (eco-4) passed frozen, routing, antenna,
   LVS, equivalence, RTL and slack, and its DRC was stopped unfinished, so
   DRC of a patched layout has not been seen to pass. No trial patch has
-  been written for fx-2's layout.
-- Utilization is 66.27% (fx-2) of the core less the SRAMs, over the 66% for
-  which the outline was sized at RTL freeze, and 0.39 points above sp-13
-  (65.88%). The outline and die area are unchanged, and the locked goal
+  been written for fx-2's or rel-7's layout.
+- Utilization is 66.82% (rel-7) of the core less the SRAMs, over the 66%
+  for which the outline was sized at RTL freeze, and 0.55 points above
+  fx-2 (66.27%). The outline and die area are unchanged, and the locked goal
   is the die area. The flow's margins stay narrow: on release 1.3's
   layouts the ECO stage's setup margin of 0.25 ns reached the floor on
   one (sp-13) and made two others worse (sp-12 at -2.237 ns, sp-14 at
   -0.709 ns), since later rounds give weak drivers buffers that
   legalization puts far from them in the full tracker fence (design
-  review, W3). fx-2's ECO stage ended at +0.123 ns in the flow. A layout
-  from any other placement needs its figures read before a release.
+  review, W3). fx-2's ECO stage ended at +0.123 ns in the flow and
+  rel-7's at +0.083 ns. A layout from any other placement needs its
+  figures read before a release.
 - The trunk mend still counts a router's patch that fills the slot
   between two wide wires of a trunk net as narrow, and routes such a net
   again to the same patch (sp-13: one net, four rounds), so the flow's
   log can name a narrow trunk net where the trunk audit passes (design
-  review, W4). fx-2's mend left none.
-- Power is 89.24 mW on the workload at the typical corner (fx-2), 3.24 mW
-  over the 86.0 mW that release 1.3 allowed itself and 3.50 mW over
-  sp-13. Repair buffers take 2.68 mW more, mostly slew buffers on data
+  review, W4). fx-2's mend left none; rel-7's left `clk`, which the
+  router had bridged to TopMetal1 for its antenna, until the diode step
+  after the mend.
+- Power is 89.89 mW on the workload at the typical corner (rel-7), 3.89
+  mW over the 86.0 mW that release 1.3 allowed itself and 0.65 mW over
+  fx-2 (89.24 mW), most of it in the clock (19.29 against 18.68 mW). fx-2
+  was 3.50 mW over sp-13. Repair buffers take 2.68 mW more, mostly slew buffers on data
   nets, and the flops 0.88 mW more (runs/rtl_faults.rst, power_fx2.rst).
   sp-13's power per instance was not kept, so the rise has not been
   traced net by net.
-- Setup at sign-off is +0.193 ns (fx-2), 40 ps under release 1.0's floor
-  of +0.233 ns, on two endpoints of the update unit's release check
-  (`u_update.release_free[5]` and `[1]`, from `release_check_slot[4]`
-  through 21 cells, nine of them buffers). Every other endpoint has at
-  least +0.234 ns. The ECO stage held its setup margin of 0.25 ns on the
-  flow's extraction (+0.123 ns there) and did not reach it.
+- Setup at sign-off is +0.177 ns (rel-7), 56 ps under release 1.0's floor
+  of +0.233 ns, on one endpoint (`u_tracker.free_index[4]`, from
+  `free_index[6]` through 50 cells, 29 of them buffers); the next reads
+  +0.236 ns. fx-2 read +0.193 ns on two endpoints of the update unit's
+  release check. The ECO stage's rounds aim at a setup margin of 0.25 ns
+  and ended at +0.095 ns on rel-7's routes (flow's extraction).
 - A spare group has no tie-high cell (a constant 1 takes a spare
   inverter) and the spare flops are in the core clock domain only, so a
   fix in the APB domain has spare logic but no spare register.
@@ -470,10 +489,9 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 - The timing models carry no derate on clock to output, so the chip must
   derate the block with the grade (integration notes). The views check
   compares outputs at a 10 fF load and an ideal input slew only.
-- The DRC run of the release left the kit's extra rules and metal density
-  unchecked, per the sign-off command's notes; fx-2's own sign-off run
-  ran the extra rules (862 rules, clean) but not density. Fill and
-  density are the chip's (integration notes).
+- Metal density was not checked by any DRC run, per the sign-off
+  command's notes; rel-7's sign-off run ran the kit's extra rules (862
+  rules, clean). Fill and density are the chip's (integration notes).
 - The routed equivalence rule's passing case for a listed open proof
   (`route_equiv`) is exercised by no test: the small design gives no such
   proof, and the full design's proof passes.
