@@ -355,12 +355,12 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   +0.233 ns on one endpoint of the 20 in its report,
   `u_tracker.free_index[4]` (from `free_index[6]` through 50 cells, 29
   of them buffers), the next at +0.236 ns. The
-  setup sizing step now takes failing paths only, because on rel-7's
+  setup sizing step now takes failing paths only, because on sp-b's (rel-7's)
   routes two steps toward the margin took setup to -0.333 ns once routed
   and left 393 router violations (sp-b2): grown cells are legalized far
   away in the full tracker fence. The fence's new placement (commit
   e4574b3) was judged on one placement, fx-4's, against release 1.4's
-  (fx-2); after the clock tree the fences of fx-4, fx-2 and rel-7 read the
+  (fx-2); after the clock tree the fences of fx-4, fx-2 and sp-b (rel-7's) read the
   same mean density (84 to 85% over squares of 100 um), so what made
   fx-4's fence unroutable is known only as far as the run record traces
   it. The net from the clock pin to the root buffer runs on the middle
@@ -436,7 +436,7 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   inverter) and the spare flops are in the core clock domain only, so a
   fix in the APB domain has spare logic but no spare register.
 - Survivors 6 and 7 of the mutants check remain in its report (7 and 8
-  in the head's numbering, which the media path's new lines shift). Survivor 6
+  in release 1.5's numbering, which the media path's new lines shift). Survivor 6
   is killed by the index fault bench, which sign-off's bench cannot hold
   because it reaches inside the design, and survivor 7 is proved
   equivalent from reset by `tests/mutant7_proof/run.sh` (415 s on
@@ -452,7 +452,7 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 - The host stream's cycle bound is checked against waits far below it
   (the worst at 45% of its bound), so the check catches a wait without
   bound rather than a small overrun, and only in `slow_host`.
-- Control mutant 95 (96 in the head's numbering; `rtl/rrd_tracker.sv`:
+- Control mutant 95 (96 in release 1.5's numbering; `rtl/rrd_tracker.sv`:
   `link_write` stuck at 1)
   survives sign-off's mutants check in release 1.2, where release 1.1's
   bench killed it: 19 of 20 control mutants against 20 of 20. The
