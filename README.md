@@ -46,7 +46,8 @@ detailed placement and ECO stages, made it route (same record):
   such a hop through every round of the trunk mend.
 
 Release 1.5 is commit f6075c4, which adds the figures of rel-7's
-sign-off run to runs/signoff.csv. rel-7 is a clean clone beside the
+sign-off run to runs/signoff.csv; the commits after it change the README,
+runs/ and documents only. rel-7 is a clean clone beside the
 project's folder, its build folder begun empty at commit e4574b3 and
 brought to 594c7e5 by `make final`; its `make signoff
 SIGNOFF_ARGS=--record` exited 0 after 106 minutes: the sign-off run
