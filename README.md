@@ -350,32 +350,36 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 
 ## Open items
 
-- The layout's margins are narrow. The ECO stage's rounds ended at
-  +0.095 ns of setup on the flow's extraction, under their margin of
-  0.25 ns, and the final stage read +0.083 ns (rel-7); sign-off read +0.177 ns, under release 1.0's floor of
-  +0.233 ns on one endpoint of the 20 in its report,
-  `u_tracker.free_index[4]` (from `free_index[6]` through 50 cells, 29
-  of them buffers), the next at +0.236 ns. The
-  setup sizing step now takes failing paths only, because on sp-b's (rel-7's)
-  routes two steps toward the margin took setup to -0.333 ns once routed
-  and left 393 router violations (sp-b2): grown cells are legalized far
-  away in the full tracker fence. The fence's new placement (commit
-  e4574b3) was judged on one placement, fx-4's, against release 1.4's
-  (fx-2); after the clock tree the fences of fx-4, fx-2 and sp-b (rel-7's) read the
-  same mean density (84 to 85% over squares of 100 um), so what made
-  fx-4's fence unroutable is known only as far as the run record traces
-  it. The net from the clock pin to the root buffer runs on the middle
-  rib's height and is routed 133 um away from it, with the worst clock
+- The layout's margins are narrow. The ECO stage's rounds ended at +0.095
+  ns of setup on the flow's extraction, under their margin of 0.25 ns, and
+  the final stage read +0.083 ns (rel-7); sign-off read +0.177 ns, under
+  release 1.0's floor of +0.233 ns on one endpoint of the 20 in its
+  report, `u_tracker.free_index[4]` (from `free_index[6]` through 50
+  cells, 29 of them buffers), the next at +0.236 ns. The setup sizing step
+  now takes failing paths only, because on sp-b's (rel-7's) routes two
+  steps toward the margin took setup to -0.333 ns once routed and left 393
+  router violations (sp-b2): grown cells are legalized far away in the
+  full tracker fence. The fence's new placement (commit e4574b3) was
+  judged on one placement, fx-4's, against release 1.4's (fx-2); after the
+  clock tree the fences of fx-4, fx-2 and sp-b (rel-7's) read the same
+  mean density (84 to 85% over squares of 100 um), so what made fx-4's
+  fence unroutable is known only as far as the run record traces it. The
+  net from the clock pin to the root buffer runs on the middle rib's
+  height and is routed 133 um away from it, with the worst clock
   transition of the trunk audit at the root buffer's input (0.317 ns
   against 0.35 ns; fx-2: 0.258 ns), and it now carries a diode for its
-  antenna.
+  antenna. The clock pin slew at the typical corner reads 144.4 ps against
+  sign-off's 150 ps (fx-2: 118.3 ps); the ECO stage grows leaf drivers
+  only above 0.185 ns at the slow corner.
 - The release run with the release bars (rel-8 on f6075c4) had not ended
   at this commit, so release 1.5 rests on rel-7's sign-off run without
   the release bars. `.ci/run` was not run on a clean clone of the release
   commit with an empty HOME; ci-16 (commit 1e4d08f) passed the function
   checks, every bench and the checks' tests and was stopped in the flow,
-  and the flow and the post-route steps of `make ci` were run on rel-7
-  and rel-8 (Building and testing).
+  and the other steps of `make ci` were run on rel-7 and rel-8: the
+  flow, the report stage, the constraint check, sign-off's early check,
+  the floorplan check and the steps after the ECO stage (Building and
+  testing).
 - The mixed sustained bench finds the bank fault through many short
   stalls (seed 1088 at 7,992 cycles, 566 stall cycles in its window, the
   longest 29), not through the single stall of 228 cycles inside one unit
