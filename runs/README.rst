@@ -106,7 +106,7 @@ sp-b             632462f+     detail route   -0.000     -0.000     +0.064       
 sp-b2            sp-b +E      ECO stage      -0.930     n/a        n/a             n/a       393    marker mend; sizing, stopped
 rel-7            7169624      final, GDS     +0.083     0          +0.054          n/a       0      trunk audit fails: clk hop
 rel-7            594c7e5      final, GDS     +0.083     0          +0.054          n/a       0      SIGNOFF PASS, record written
-rel-8            f6075c4      final, GDS     +0.083     0          +0.054          n/a       0      release run not ended
+rel-8            f6075c4      final, GDS     +0.083     0          +0.054          n/a       0      release 1.5, SIGNOFF PASS
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.

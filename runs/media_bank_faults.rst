@@ -359,3 +359,10 @@ database the steps of ``make ci`` after the ECO stage passed: route
 check, spare check, the spare ECO test, sign-off's frozen check, and the
 routed proof, EQUIVALENT (exit 0). The layout picture runs/routed.png is
 rel-8's final DEF.
+
+rel-8's release run, ``make signoff SIGNOFF_ARGS=--release`` on commit
+f6075c4, which adds rel-7's recorded figures, exited 0 after 32 minutes:
+
+.. code-block:: none
+
+   SIGNOFF PASS rrd: 31 passed; not applicable: rebuilt, levels, faults

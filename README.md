@@ -58,7 +58,10 @@ the RTL and on the layout netlist `build/flow/final.v` passed.
 signoff/pending is empty. The release run, `make signoff
 SIGNOFF_ARGS=--release` on rel-8 (a second clean clone, its build
 folder begun empty at 7169624 and brought to f6075c4 the same way, with
-the same final DEF), had not ended at this commit (open items). Three figures miss targets that
+the same final DEF), exited 0 after 32 minutes: the sign-off run ended `SIGNOFF PASS rrd: 31 passed; not applicable: rebuilt, levels, faults` with the release
+bars (`"release": true`), the locked limits and the record compared,
+and the trunk audit, the spare check, the scan shift simulation and the
+four-state reset simulation passed. Three figures miss targets that
 earlier releases set for themselves, though no locked limit: setup
 +0.177 ns against release 1.0's floor of +0.233 ns, power 89.89 mW
 against release 1.3's own 86.0 mW, and utilization 66.82% against the
@@ -129,8 +132,9 @@ twice the estimate, that catches a runaway netlist; synthesis gives
 
 ## Releases
 
-Release 1.5 is commit f6075c4, whose figures come from rel-7's sign-off
-run (status above). It mends two RTL faults (an early media return and a
+Release 1.5 is commit f6075c4, the commit of run rel-8, whose sign-off
+run is the release run; its figures come from rel-7's sign-off run
+(status above). It mends two RTL faults (an early media return and a
 fill beside a unit being streamed), adds their benches to `make ci`,
 states in the interface how a dropped return ends and when a descriptor
 is uncontended (other units' bursts on `bm_ar` and complete units waiting
@@ -237,7 +241,7 @@ where its record has the figure.
 | trunk audit | pass | PASS: 75,865 segments on 4,447 trunk nets | rel-7, make signoff | PASS, 69,915 segments on 4,214 nets |
 | scan shift, four-state reset | pass | SCAN SHIFT PASS, 32 chains; XSIM PASS on the RTL and on the layout netlist `build/flow/final.v` | rel-7, make signoff | the same |
 | hand-off views | built and checked | passed: models at most 43.2 ps below the flat block (slow corner, setup to `hs_tdata[56]`) and 0.1 ps above it, at 1,776 slacks a corner; `clk` insertion delay 2.309, 1.423 and 0.982 ns; pin-order document unchanged | rel-8, make views | passed |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (record written) | rel-7, sign-off | SIGNOFF PASS |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (record written); with the release bars and the record compared, 31 passed (rel-8) | rel-7, sign-off | SIGNOFF PASS |
 
 ## Exit criteria
 
@@ -371,9 +375,7 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   antenna. The clock pin slew at the typical corner reads 144.4 ps against
   sign-off's 150 ps (fx-2: 118.3 ps); the ECO stage grows leaf drivers
   only above 0.185 ns at the slow corner.
-- The release run with the release bars (rel-8 on f6075c4) had not ended
-  at this commit, so release 1.5 rests on rel-7's sign-off run without
-  the release bars. `.ci/run` was not run on a clean clone of the release
+- `.ci/run` was not run on a clean clone of the release
   commit with an empty HOME; ci-16 (commit 1e4d08f) passed the function
   checks, every bench and the checks' tests and was stopped in the flow,
   and the other steps of `make ci` were run on rel-7 and rel-8: the
