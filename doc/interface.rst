@@ -271,7 +271,8 @@ flagged in ``ERROR``. A dropped return's guards are not checked, so it sets
 bit 8 alone. Its sectors are not known, so a dropped return ends at the last
 beat (``mr_last``) that is followed by a beat with another tag or with a
 sector number not above that last beat's. A return of the same tag that
-follows a dropped one at once, from a higher sector, is dropped with it.
+is next on ``mr_`` after a dropped one, however late, from a higher sector,
+is dropped with it.
 
 Buffer reads
 ------------
@@ -281,11 +282,11 @@ Each fresh sector is one AXI4 read burst of 32 beats at
 assembly slot (0 to 7). Which free slot a unit takes is free. Bursts of one
 unit are issued in ascending sector order, and only while the unit holds its
 assembly slot. Units issue their bursts in the order in which they took
-their slots, and at most four bursts are open at once, from ``bm_arvalid``
-to the last beat. Slots *s* and *s* XOR 1 share one SRAM bank, so a unit in
-slot *s* issues no burst while slot *s* XOR 1 holds a unit that the host
-stream is taking or one of the two oldest complete units, and goes on once
-that unit has left. A unit holds its slot until the cycle after its last
+their slots, passing a unit that the bank rule below holds, and at most four
+bursts are open at once, from ``bm_arvalid`` to the last beat. Slots *s*
+and *s* XOR 1 share one SRAM bank, so a unit in slot *s* issues no burst
+while slot *s* XOR 1 holds a unit that the host stream is taking or one of
+the two oldest complete units, and goes on once that unit has left. A unit holds its slot until the cycle after its last
 host-stream beat transfers, so an ID is reused only after the unit that held
 it has been delivered. The buffer manager returns bursts of one ID in order.
 Bursts of different IDs may interleave beat by beat.
