@@ -170,6 +170,7 @@ ci:
 	$(MAKE) bench-sustained
 	$(MAKE) bench-sustained-mix
 	$(MAKE) bench-media-early
+	$(MAKE) bench-bank-share
 	$(MAKE) test-checks
 	$(MAKE) synth
 	$(MAKE) report
@@ -270,6 +271,9 @@ include scripts/sustained_mix.mk
 
 # MEDIA RETURN BEFORE ITS TAG IS LIVE
 include scripts/media_early.mk
+
+# A UNIT TAKEN BY THE HOST DMA WHILE THE OTHER SLOT OF ITS BANK FILLS
+include scripts/bank_share.mk
 
 # SPARE CELLS
 include scripts/spares.mk
