@@ -145,14 +145,14 @@ module rrd_assembly
   end
 
   // ALLOCATION
-  // A unit being streamed has its bank before the splice, so a unit filling
-  // beside it would wait, and hold the media link or the buffer read data,
-  // for the whole stream. A new unit goes to a bank with both slots free,
-  // else beside a unit still filling, else beside a complete unit that the
-  // host DMA has not started (it then waits while this one fills). A slot
-  // beside a unit that the host DMA claims (one being streamed, or one of the
-  // two oldest complete units) is not offered. The new unit waits until that
-  // unit has been streamed, which frees the whole bank.
+  // A unit being streamed has its bank before a media return and shares it
+  // with buffer beats, so a unit filling beside it would hold the media link
+  // for the whole stream, or slow it. A new unit goes to a bank with both
+  // slots free, else beside a unit still filling, else beside a complete unit
+  // that the host DMA has not started (it then waits while this one fills). A
+  // slot beside a unit that the host DMA claims (one being streamed, or one
+  // of the two oldest complete units) is not offered. The new unit waits
+  // until that unit has been streamed, which frees the whole bank.
   logic [ASM_SLOTS-1:0]      vacant;
   logic [ASM_SLOTS-1:0]      partner_vacant;
   logic [ASM_SLOTS-1:0]      partner_filling;
@@ -235,9 +235,9 @@ module rrd_assembly
   // BANKS
   // The splice never sends two writes to one bank, and a read takes a bank
   // only in a cycle in which neither write uses it. A read waiting for its
-  // bank holds the splice's writes into the other slot of that bank, a media
-  // return in rrd_media and a buffer beat in rrd_splice, so a unit being
-  // streamed keeps its bank against a fill beside it from either source.
+  // bank holds a media return into the other slot of that bank (rrd_media)
+  // and goes once before a buffer beat into it (rrd_splice), so a fill beside
+  // a unit being streamed, from either source, never holds its reads back.
   logic [BANKS-1:0]                 media_hit;
   logic [BANKS-1:0]                 buffer_hit;
   logic [BANKS-1:0]                 read_hit;
