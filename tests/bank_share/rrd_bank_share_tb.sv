@@ -18,9 +18,10 @@ module rrd_bank_share_tb;
   // splice for its bank, and from the acceptance of its last sector to its first beat on an
   // idle stream takes at most 16 cycles.
   localparam int READY_BOUND = 6 + 16;
-  // Idle cycles allowed on hs_ from the last beat of one unit to the last beat of the next one
-  // that the DMA takes at once; units follow each other with no gap.
-  localparam int HANDOVER_IDLE = 0;
+  // Longest run of idle cycles allowed on hs_ from the last beat of one unit to the last beat
+  // of the next one, which the DMA takes at once: a read waits at most one cycle for a buffer
+  // beat into the other slot of its bank.
+  localparam int HANDOVER_RUN = 1;
 
   // The partly fresh unit P reads sectors 0, 1, 3, 5 and 7 from the buffer and 2, 4 and 6 from
   // media, like unit U3 of the traffic that found the fault.
@@ -266,6 +267,20 @@ module rrd_bank_share_tb;
     int count = 0;
     foreach (idle_edges[i]) if (idle_edges[i] > from && idle_edges[i] <= through) count++;
     return count;
+  endfunction
+
+  // The longest run of consecutive idle edges on hs_ after from and up to through.
+  function automatic int idle_run(longint unsigned from, longint unsigned through);
+    int run = 0;
+    int longest = 0;
+    longint unsigned previous = 0;
+    foreach (idle_edges[i]) begin
+      if (idle_edges[i] <= from || idle_edges[i] > through) continue;
+      run = (run > 0 && idle_edges[i] == previous + 1) ? run + 1 : 1;
+      previous = idle_edges[i];
+      if (run > longest) longest = run;
+    end
+    return longest;
   endfunction
 
   // RETURNS
@@ -761,9 +776,9 @@ module rrd_bank_share_tb;
   // keep a burst open each and stay incomplete, and the third gets all of it and streams.
   // Q's first burst opens in the last place of the four. P's last burst is sent P_BURST_AT
   // cycles into the third blocking unit's stream and Q's open burst Q_BURST_AT cycles into
-  // it, so the DMA takes P as that stream ends while Q's beats arrive at one per cycle. No
-  // more than HANDOVER_IDLE cycles may pass on hs_ without a beat from the end of the
-  // blocking unit to the end of P.
+  // it, so the DMA takes P as that stream ends while Q's beats arrive at one per cycle. From
+  // the end of the blocking unit to the end of P, no run of more than HANDOVER_RUN cycles may
+  // pass on hs_ without a beat.
   task automatic run_buffer_case(string name, int number);
     logic [36:0]     base = 37'h0_0600_0000 + 37'(number * 256);
     logic [36:0]     q_unit = base + 37'd8;
@@ -777,6 +792,7 @@ module rrd_bank_share_tb;
     longint unsigned streamed;
     longint unsigned handover;
     int              idle;
+    int              run;
     bit              ok;
 
     begin_case(name, number, ok);
@@ -825,14 +841,15 @@ module rrd_bank_share_tb;
     if (!ok) return;
     handover = last_host_edge[b_command[2]];
     idle = idle_between(handover, last_host_edge[p_command]);
-    $display("- %s: P's last buffer beat at cycle %0d, the stream before it ended at cycle %0d, P's first host beat at %0d and last at %0d, %0d idle cycles; Q's open burst %s",
-             name, mark_edge[1], handover, first_host_edge[p_command], last_host_edge[p_command], idle,
+    run  = idle_run(handover, last_host_edge[p_command]);
+    $display("- %s: P's last buffer beat at cycle %0d, the stream before it ended at cycle %0d, P's first host beat at %0d and last at %0d, %0d idle cycles, at most %0d in a row; Q's open burst %s",
+             name, mark_edge[1], handover, first_host_edge[p_command], last_host_edge[p_command], idle, run,
              mark_edge.exists(2) ? $sformatf("ended at cycle %0d", mark_edge[2]) : "not ended");
     if (mark_edge[1] >= handover) report_error("P was not complete when the stream before it ended, so the case did not arise");
     if (beats_seen[q_command] != 0) report_error("Q streamed before P");
-    if (idle > HANDOVER_IDLE)
-      report_error($sformatf("%0d idle cycles on hs_ from the end of the stream before P to the end of P, over %0d", idle,
-                             HANDOVER_IDLE));
+    if (run > HANDOVER_RUN)
+      report_error($sformatf("%0d idle cycles in a row on hs_ from the end of the stream before P to the end of P, over %0d",
+                             run, HANDOVER_RUN));
 
     // every unit out
     for (int k = 0; k < 2; k++) send_beats(b_command[k], held[k], 31, 32, 0);
