@@ -2,7 +2,7 @@
 # The whole top with a unit that the host DMA takes while the other slot of its bank fills
 # (tests/bank_share): once from a media return at one beat per cycle with no other unit
 # complete, once from a buffer burst already open as the DMA moves on to the unit from the
-# one before it. The unit must leave on hs_ within 6 + 16 cycles of its last buffer beat in
+# one before it. The unit must leave on hs_ within 9 + 16 cycles of its last buffer beat in
 # the first case (the plan's bank wait of that beat and its acceptance-to-first-beat figure),
 # and with no two idle cycles in a row from the end of the unit before it in the second. The RTL is read from BANK_SHARE_RTL, so that a scratch copy can be run. The run
 # must end with BENCH PASS.

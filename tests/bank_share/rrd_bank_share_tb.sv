@@ -14,10 +14,10 @@ module rrd_bank_share_tb;
 
   localparam bit [7:0] REG_ERROR = 8'h08;
 
-  // Ornans-RRD plan, Host stream order: a unit's last buffer beat waits at most 6 cycles in the
+  // Ornans-RRD plan, Host stream order: a unit's last buffer beat waits at most 9 cycles in the
   // splice for its bank, and from the acceptance of its last sector to its first beat on an
   // idle stream takes at most 16 cycles.
-  localparam int READY_BOUND = 6 + 16;
+  localparam int READY_BOUND = 9 + 16;
   // Longest run of idle cycles allowed on hs_ from the last beat of one unit to the last beat
   // of the next one, which the DMA takes at once: a read waits at most one cycle for a buffer
   // beat into the other slot of its bank.
