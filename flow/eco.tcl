@@ -489,14 +489,6 @@ proc mend_trunk_hops {markers} {
 
 load_routing_stage 9_detail_route
 set_layers
-# The rounds' incremental global routes count each layer's tracks as the global route stage does. The
-# layer adjustments were set only in that stage's session, so the rounds routed with the router's
-# defaults, and in run rel-9 the first round's new nets crowded TopMetal1 at the south edge of the SRAM
-# row above band B2, at the band's mouth, where twelve shorts stood through every pass of the router
-# and of the marker mend and ended the repair rounds.
-foreach {layer share} [setting GRT_LAYER_ADJUSTMENTS] {
-  set_global_routing_layer_adjustment $layer $share
-}
 extract_routed 10_eco_before
 report_stage_timing 10_eco_before
 
