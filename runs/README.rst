@@ -107,6 +107,12 @@ sp-b2            sp-b +E      ECO stage      -0.930     n/a        n/a          
 rel-7            7169624      final, GDS     +0.083     0          +0.054          n/a       0      trunk audit fails: clk hop
 rel-7            594c7e5      final, GDS     +0.083     0          +0.054          n/a       0      SIGNOFF PASS, record written
 rel-8            f6075c4      final, GDS     +0.083     0          +0.054          n/a       0      release 1.5, SIGNOFF PASS
+bf-1             934b1c5      ECO stage      -0.410     -0.724     +0.051          n/a       12     bank mend; ECO ends on shorts
+rel-9            0a5c046      final, GDS     -0.410     -0.724     +0.051          n/a       12     clean clone, same as bf-1
+rel-9            4a428f0      final, GDS     -0.410     -0.724     +0.051          n/a       12     ECO layer adjustments: same
+bf-2             4a428f0+     ECO stage      -0.417     -0.740     +0.051          n/a       2      two global mend passes
+rel-9            73e317f      final, GDS     -0.436     -0.770     +0.051          n/a       4      four global mend passes
+bf-3             73e317f+     ECO stage      n/a        n/a        n/a             n/a       12     round 0 clean at 7th pass
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -270,6 +276,28 @@ to 594c7e5 in the same way and then to the release commit; the release
 commit changes no input of the flow. routed.png is the picture that
 flow/image.tcl draws of rel-8's final DEF (``IMAGE_DEF`` set to
 ``build/flow/final.def``). Record: *Early media returns and bank fills*.
+bf-1 ran the flow of commit 934b1c5, the mended bank arbitration, at
+eight threads from an empty build folder beside the project's folder.
+Its global route stage read +0.257 ns of setup; its ECO stage's first
+round left twelve router violations that the marker mend could not clear,
+so the repair rounds stopped with setup at -0.410 ns and 65 nets over the
+antenna ratio (the figures are the stage's own). rel-9 is a clean clone
+whose build folder began empty at 0a5c046 (the same RTL and flow) and
+built the same result; at 4a428f0 it ran the ECO stage again with the
+global route stage's layer adjustments set, with the same counts. bf-2
+ran the ECO stage on bf-1's routed database with those adjustments and
+two passes that give the marked nets new global routes (4a428f0 with
+that change in the working tree): twelve markers became six and then two,
+and the rounds stopped again. Commit 73e317f is that change with four
+such passes; rel-9 ran its ECO stage again at that commit, and the passes
+left six, two, two and four markers, all at the south-west corner of the
+SRAM row above band B2, so the rounds stopped there as well. Commit
+3ab3534 takes the mend and these ECO changes back. bf-3 ran that ECO stage with up to eight global
+passes on bf-1's routed database (73e317f with that count in the working
+tree); its seventh pass cleared the first round's markers, and its
+second round was running when this table was written, so it gives no
+timing figure. Record: *Bank
+fills beside a stream*.
 sp-5 to sp-14 started from an empty build folder at eight threads, or
 (+E) ran the ECO stage and the final views again on the routed database
 of the run named, with the ECO setup margin of b90aa12; +G marks sp-4's
@@ -278,6 +306,8 @@ figures (gr); they were stopped in detailed routing.
 
 Records of the runs that decided something:
 
+- Bank fills beside a stream (bank_fills.rst): bf-1, rel-9 and bf-2, with
+  the sweeps and benches of the bank mend.
 - First synthesis and trial placement (first_synthesis.rst): synth-1 and
   place-1.
 - Tracker sizing (tracker_sizing.rst): size-96 to size-112 and place-102.

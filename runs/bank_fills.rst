@@ -1,10 +1,10 @@
 Bank fills beside a stream
 ==========================
 
-Release 1.5 (commit 3791b54, layout rel-7) still missed the rate of one
-unit per 256 cycles at 32 tracker entries in about one traffic of 1,000 of
-the plan's workload. The cause is in the assembly's bank arbitration:
-the splice's writes went ahead of every host DMA read, so a fill of one
+Release 1.5 (commit 3791b54, layout rel-7) could lose the stream for most
+of a media return at 32 tracker entries, against the rate of one unit per
+256 cycles. The cause is in the assembly's bank arbitration: the
+splice's writes went ahead of every host DMA read, so a fill of one
 slot at one beat per cycle held off every read of the other slot of its
 bank for as long as it lasted. Release 1.5's fetch rule stopped new
 bursts into a slot beside a claimed unit, but a media return that began
@@ -14,34 +14,41 @@ taken by the DMA, and bursts already open finished beat by beat.
 The fault
 ---------
 
-The traffic that showed it: a partly fresh unit U3 (buffer sectors 0, 1,
-3, 5 and 7, media 2, 4 and 6) takes slot 0 at its first media beat, and
-the buffer manager interleaves its bursts with a younger unit's, so that
-its last buffer beat arrives late. An all-media unit U5 takes slot 1,
-beside U3, which is still filling, since the allocation allows a bank
-whose other slot is not complete. The unit before U3 ends on ``hs_`` with
-no other unit complete. U3 becomes complete and the DMA takes it, while
-slot 1's media beats write bank 0 in every cycle, and 136 of U3's reads
-are refused: U3's first beat leaves 144 cycles after the DMA took it, and
-the stream is idle for 283 cycles. That run gave 258.11 cycles a unit.
+A partly fresh unit takes its slot at its first media beat, and its
+bursts go out in the fetch's order; a buffer manager that interleaves
+bursts beat by beat can bring its last buffer beat late. An all-media unit
+then takes the other slot of the same bank at its first beat, since the
+allocation allows a bank whose other slot is not complete. When the
+partly fresh unit becomes complete with no other unit complete, the DMA
+takes it, and the media return beside it writes the bank in every cycle,
+so that every read of the taken unit is refused until the return ends.
+The stream is idle for that time. In the mixed sustained bench on release
+1.5's RTL, seed 964 at a media latency of 7,782 cycles shows it: the
+longest gap between units is 237 cycles, in which 202 reads of the next
+unit (slot 0, partly fresh) were refused while slot 1's media return
+wrote 225 beats; the run gives 257.14 cycles a unit.
 
 The mend
 --------
 
-Commit bfd3192 made every DMA read that waits for its bank keep both
-kinds of fill out of it: the media path holds the next beat of a return
-into that bank, and the splice held a buffer beat for it, with
-``bm_rready`` low, until no read waited there. The media hold stays.
-Holding buffer beats stopped the whole read-data channel for up to a
-unit's 256 reads, and every unit behind the held beat completed late.
-Commit 934b1c5 replaces that with turns: a buffer beat whose bank has a
-read waiting lets one read go and writes at the next edge. A read is now
-refused at most twice in a row, for a media beat already in the splice's
+The mend is in commits bfd3192 and 934b1c5, with its tests and documents
+in 7668441 to 0a5c046; commit 3ab3534 takes it back, because no layout of
+it routes clean yet (section *Layout*), so the head's RTL is release
+1.5's. Commit bfd3192 made every DMA read that waits for its bank keep
+both kinds of fill out of it: the media path held the next beat of a
+return into that bank, and the splice held a buffer beat for it, with
+``bm_rready`` low, until no read waited there. Holding buffer beats
+stopped the whole read-data channel for up to a unit's 256 reads, and
+every unit behind the held beat completed late. Commit 934b1c5 kept the
+media hold and replaced the buffer hold with turns: a buffer beat whose
+bank has a read waiting lets one read go and writes at the next edge. A
+read is then refused at most twice in a row, for a media beat already in the splice's
 write register and then for a buffer beat that has let a read go, and a
 unit that the DMA has taken streams at one beat per cycle beside a media
 return and loses one cycle to each beat of a burst already open beside
-it (plan, *Guard and read errors* and *Performance*; interface, *Media
-return* and *Host stream*).
+it (the plan's *Guard and read errors* and *Performance* and the
+interface's *Media return* and *Host stream* as commit 0a5c046 states
+them).
 
 Tests that fail on release 1.5's RTL
 ------------------------------------
@@ -60,17 +67,21 @@ RTL                               media case: last buffer beat to  buffer case: 
                                   first host beat (limit 9 + 16)   longest run (limit 1)
 ================================  ===============================  ==================================
 release 1.5 (3791b54)             179 cycles, FAIL                 25, 25 in a row, FAIL
-media hold only                   18 cycles                        25, 25 in a row, FAIL
-bfd3192 (buffer beats held)       18 cycles                        0, PASS
+media hold only (1)               18 cycles                        25, FAIL
+bfd3192 (buffer beats held) (1)   18 cycles                        0, PASS
 934b1c5 (buffer beats take turns) 18 cycles                        25, none two in a row, PASS
 ================================  ===============================  ==================================
 
-The mixed sustained bench (``make bench-sustained-mix``) now fails a run
-in which a host read is refused its bank more than twice in a row
-(commit a8b2709), and runs seeds 964 at a media latency of 7,782 cycles
-and 152 at 7,992: traffics of a sweep of seeds 1 to 1,000 at each latency
-on release 1.5's RTL in which a partly fresh unit became complete beside
-an all-media return with no other unit complete. On release 1.5's RTL six
+(1) With the bench's first form (commit 7668441), which allowed no idle
+cycle in the buffer case and did not count runs; the buffer path of the
+media-hold-only copy is release 1.5's.
+
+With commit a8b2709 the mixed sustained bench (``make
+bench-sustained-mix``) fails a run in which a host read is refused its
+bank more than twice in a row, and runs seeds 964 at a media latency of
+7,782 cycles and 152 at 7,992: traffics of the sweep below on release
+1.5's RTL in which a partly fresh unit became complete beside an
+all-media return with no other unit complete. On release 1.5's RTL six
 of its ten runs fail that check (202 and 162 refusals in a row for seeds
 964 and 152, 246 for seed 580 at 7,992 cycles, and 18, 5 and 4); on
 934b1c5 all ten pass with at most one refusal in a row, at 256.26 to
@@ -88,17 +99,65 @@ figure, and the figure is counted.
 ==========================  ===========  ===========  ===========  ===========
 RTL                         7,782 worst  7,782 median 7,992 worst  7,992 median
 ==========================  ===========  ===========  ===========  ===========
-release 1.5 (3791b54)       257.33       256.07       256.97 (1)   256.09 (1)
-media hold only             257.01       256.04       256.74 (2)   256.07 (2)
-bfd3192                     257.48       256.01       257.76 (3)   256.05 (3)
+release 1.5 (3791b54)       257.33       256.07       256.97 (a)   256.09 (a)
+media hold only             257.01       256.04       256.74 (b)   256.07 (b)
+bfd3192                     257.48       256.01       257.76 (c)   256.05 (c)
 934b1c5                     257.01       256.04       257.30       256.05
 ==========================  ===========  ===========  ===========  ===========
 
-(1) 231 seeds, (2) 251 seeds, (3) about 400 seeds: those sweeps were
+(a) 231 seeds, (b) 251 seeds, (c) about 400 seeds: those sweeps were
 stopped once the choice was made. No seed of these sweeps reached 258.01
-on release 1.5's RTL; the traffic that found the fault is not among them.
+on release 1.5's RTL.
 The worst run on 934b1c5, seed 329 at 7,992 cycles (257.30), gives the
 same figure on release 1.5's RTL, so the mend does not touch it. bfd3192's
 worst seeds were worse than release 1.5's (seed 185 at 7,992 cycles: 256.44
 on release 1.5, 257.47 with a gap of 213 cycles after a stopped read-data
 channel), which is why its buffer rule was replaced.
+
+At 96 entries, seeds 1 to 500 at each latency on 934b1c5
+(``MIX_SIZES=96``): worst 257.05 at 23,347 cycles and 257.15 at 24,376,
+medians 256.06 and 256.07. Release 1.5's RTL was not swept at 96 entries
+here.
+
+Layout
+------
+
+The flow of commit 934b1c5 ran from an empty build folder beside the
+project's folder (bf-1), and again in rel-9, a clean clone whose build
+folder began empty at 0a5c046 (the same RTL and flow), with the same
+result: the global route stage read +0.257 ns of setup and the detailed
+route stage left no violation, but the ECO stage's first round, after
+its repairs (241 slew violations, 147 detours, 151 data drivers), left 47
+and then 45 router violations, and the marker mend's passes 45, 28 and
+34, and twelve at the end: shorts on Metal5 and TopMetal1 at x = 1,231 to
+1,440 um, y = 1,183 to 1,197 um, the south edge of the SRAM row above
+band B2 at the band's mouth, between nets from the column's east edge to
+B2's top rows and to band B1, many of them the round's new slew buffers.
+The router held them through every iteration, and the repair rounds stop
+on router violations, so the stage ended with setup at -0.410 ns on the
+flow's extraction, hold +0.051 ns at the fast corner, and 65 nets over
+the antenna ratio unrepaired. ``make ci``'s route check fails on such a
+layout.
+
+Trials on rel-9's database of the ECO stage: the router's own finishing
+step left 11 of the twelve; routing the marked nets again with wires off
+the tracks left 7 after 949 s; ripping up every net that any pass had
+named was still at 29 when stopped; new global routes for the marked
+nets, in a session without the global route stage's layer adjustments,
+left 25 and then 16. In the ECO stage with the adjustments set (commit
+4a428f0, reverted in 98519a6 since alone it changed no count), two such
+global passes took the twelve to six and two (bf-2), and four (commit
+73e317f, rel-9 again) to six, two, two and four, all at the row's
+south-west corner (x = 1,229 to 1,232 um, y = 1,180 to 1,184 um, Metal5).
+bf-3, with up to eight such passes on bf-1's database, cleared them at
+its seventh global pass (6, 2, 2, 4, 3, 3, then none), and the second
+round began; its route passes left 45 and then 12 router violations,
+which its marker mend was working on, and the run was still
+going when this record was written. Each global pass's detailed route
+ran for 5 to 25 minutes.
+
+Commit 3ab3534 takes the mend, the mixed bench's new check and seeds, the
+ECO stage's changes and the documents of the mend back, so that the head
+is release 1.5's design, which routes and signs off (rel-7, rel-8), and
+``make ci`` is release 1.5's. The bank share bench stays, outside ``make
+ci``, and fails on the head's RTL.

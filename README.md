@@ -13,9 +13,38 @@ trunks).
 
 ![Routed design, run rel-7 (release 1.5)](runs/routed.png)
 
-**Status: release 1.5 is signed off.** It carries the mends of two more
-RTL faults, found by tests of the project's own that fail on release
-1.4's RTL and pass now (run record *Early media returns and bank fills*,
+**Status: release 1.5 is signed off, and the mend of one more RTL fault
+is not in it yet.** The fault is in the assembly's bank arbitration:
+writes to a bank went ahead of every host DMA read, so a media return
+into the other slot of a bank held every read of a unit that the DMA had
+taken for as long as the return ran, and a burst already open there did
+the same beat by beat (run record *Bank fills beside a stream*,
+runs/bank_fills.rst). Commits bfd3192 and 934b1c5 mend it: a DMA read
+that waits for its bank holds a media return into the other slot and
+takes turns with buffer beats into it, so a read is refused at most
+twice in a row. On that RTL the bank share bench (`make
+bench-bank-share`) passes, where release 1.5's RTL fails it (179 cycles
+from a taken unit's last buffer beat to its first host beat; 18 with the
+mend), and so do sign-off's function checks, every bench of `make ci`
+and sweeps of the mixed sustained bench (257.30 at worst over 2,000
+traffics at 32 entries, 257.15 over 1,000 at 96).
+
+No layout of the mended RTL routes clean yet: its first ECO round left
+shorts at the south-west corner of the SRAM row above band B2 that no
+pass of the router cleared (runs bf-1, rel-9 and bf-2), so `make ci`'s
+route check would fail on it and no sign-off run could be made. Commit
+3ab3534 therefore takes the mend back: the RTL, the flow, the plan, the
+interface and the design review are release 1.5's, with the interface's
+two sentences of commit 1497d71 (*Buffer reads*: units pass one that the
+bank rule holds; *Media return*: a same-tag return next on `mr_` after a
+dropped one is dropped however late), and `make ci` is release 1.5's.
+The bank share bench stays in the tree outside `make ci`, as a listed
+miss (open items). The mend, its tests and documents are commits 7668441
+to 73e317f.
+
+Release 1.5 carries the mends of two earlier RTL faults, found by tests
+of the project's own that fail on release 1.4's RTL and pass on release
+1.5's (run record *Early media returns and bank fills*,
 runs/media_bank_faults.rst):
 
 - a media return that starts before its tag is live: the media path
@@ -27,7 +56,7 @@ runs/media_bank_faults.rst):
   `make bench-sustained-mix`, seed 1088 at a media latency of 7,992
   cycles 258.36 before and 256.52 after).
 
-The mended RTL got a new layout, not an ECO of release 1.4's. Its first
+Release 1.5's RTL got a new layout, not an ECO of release 1.4's. Its first
 run (fx-4) did not route clean, and four changes of the flow, in the
 detailed placement and ECO stages, made it route (same record):
 
@@ -46,8 +75,11 @@ detailed placement and ECO stages, made it route (same record):
   such a hop through every round of the trunk mend.
 
 Release 1.5 is commit f6075c4, which adds the figures of rel-7's
-sign-off run to runs/signoff.csv; the commits after it change the README,
-runs/ and documents only. rel-7 is a clean clone beside the
+sign-off run to runs/signoff.csv. At the head the RTL, flow,
+constraints and testbench are still release 1.5's, since the bank mend
+and two ECO changes made after it are taken back in commit 3ab3534; the
+commits after it add the interface's two sentences, the bank share bench
+outside `make ci`, and documents and runs/. rel-7 is a clean clone beside the
 project's folder, its build folder begun empty at commit e4574b3 and
 brought to 594c7e5 by `make final`; its `make signoff
 SIGNOFF_ARGS=--record` exited 0 after 106 minutes: the sign-off run
@@ -92,7 +124,7 @@ mm2 of cells (targets below).
 
 **RTL freeze** is declared at commit 39f2af5, and the outline is fixed
 with it (2,880.48 x 2,075.22 um, now a goal of the locked limits). Seven
-RTL changes followed, each with its reason:
+RTL changes followed, each with its reason, and an eighth was taken back:
 
 - A layout run found a ready unit that waited about 75,000 cycles for the
   host stream, so ready units are now served oldest first, with at most 8
@@ -123,6 +155,12 @@ RTL changes followed, each with its reason:
   entries: a unit filled beside one being streamed and held its reads
   off the bank (requirements' rate; plan, *Measured figures*). Commit
   d8de0eb.
+- The bank share bench failed: a unit that the host DMA took while a
+  media return filled the other slot of its bank waited for the whole
+  return, and a burst already open beside it held its reads beat by beat
+  (requirements' rate; plan, *Performance*). Commits bfd3192 and 934b1c5
+  mend it, and commit 3ab3534 takes the mend back until a layout of it
+  routes (status above).
 
 The size target is the specification's estimate of about 95,000
 instances, which the plan corrects to the measured size (plan, Size). The
@@ -354,6 +392,50 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 
 ## Open items
 
+- **Listed miss: the bank share bench fails on the landed RTL.** `make
+  bench-bank-share` (tests/bank_share, outside `make ci`) fails both its
+  cases on release 1.5's RTL, which the head carries: a unit that the
+  host DMA takes while an all-media return fills the other slot of its
+  bank leaves on `hs_` 179 cycles after its last buffer beat (limit 25),
+  and a burst already open beside such a unit costs it 25 idle cycles in
+  a row (limit 1). The same fault lets the stream run dry for most of a
+  media return, against the requirements' rate. The mend (commits
+  bfd3192, 934b1c5) passes both; it is taken back until a layout of it
+  routes clean.
+- The layout of the mended RTL does not close. bf-1 and rel-9 (its flow
+  from empty build folders, the same result) ended the ECO stage after
+  the first round: its route passes left 47 and 45 router violations,
+  and twelve shorts on Metal5 and TopMetal1 at the south edge of the SRAM
+  row above band B2, at the band's mouth, stood through the marker mend,
+  so the repair rounds stopped with setup at -0.410 ns on the flow's
+  extraction and 65 nets over the antenna ratio. The global route stage
+  of the same run read +0.257 ns. Passes that give the marked nets new
+  global routes (commit 73e317f, taken back with the mend) took the
+  twelve to six and then two (bf-2) and ended at four after four passes
+  (rel-9), all at the row's south-west corner. No sign-off run, release
+  run or `make views` has been made on a layout of the mended RTL, and
+  runs/signoff.csv holds release 1.5's figures. bf-3, the same ECO
+  stage with up to eight global passes on bf-1's routed database, cleared
+  the first round's markers at its seventh global pass (6, 2, 2, 4, 3, 3,
+  then none), and its second round's route passes left 45 and then 12
+  router violations, which its marker mend was working on; it was still
+  running at the time of this commit. The stuck markers all lie
+  where nets from the column's east edge turn round the SRAM row's corner
+  into B2's top rows.
+- The mixed sustained bench as it is in `make ci` does not catch the bank
+  fault: no traffic among seeds 1 to 1,000 at 7,782 cycles, or 1 to 231
+  at 7,992, goes over 258 on release 1.5's RTL (257.33 at worst). With
+  the mend, the bench also fails a run in which a host read is refused
+  its bank more than twice in a row, and adds seeds 964 and 152, traffics
+  in which a partly fresh unit is taken beside an all-media return with
+  no other unit complete (257.14 and 256.89 on release 1.5's RTL, with
+  202 and 162 refusals in a row); that form is commit a8b2709, taken back
+  with the mend, since six of its ten runs fail on release 1.5's RTL.
+- With the mend, a media return beside a unit that the DMA has taken
+  pauses on `mr_` for up to that unit's 256 reads, which later returns
+  pay; the sweeps include it, and no bench bounds it. At 96 tracker
+  entries only the mended RTL was swept (seeds 1 to 500 at each latency,
+  257.15 at worst).
 - The layout's margins are narrow. The ECO stage's rounds ended at +0.095
   ns of setup on the flow's extraction, under their margin of 0.25 ns, and
   the final stage read +0.083 ns (rel-7); sign-off read +0.177 ns, under
