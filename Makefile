@@ -170,6 +170,7 @@ ci:
 	$(MAKE) bench-sustained
 	$(MAKE) bench-sustained-mix
 	$(MAKE) bench-media-early
+	$(MAKE) bench-bank-share
 	$(MAKE) test-checks
 	$(MAKE) synth
 	$(MAKE) report

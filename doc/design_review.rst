@@ -107,10 +107,16 @@ the spare cells (sp-1). Rows N1 to N3 are findings of a review of release
      - Two units in one bank, one streamed and one filled, need the
        single-port bank in the same cycle, and one access is lost.
      - medium
-     - Each bank is arbitrated every cycle, splice first, DMA behind a
-       skid buffer, and allocation and streaming prefer different banks.
+     - Each bank is arbitrated every cycle, and allocation and streaming
+       prefer different banks. A DMA read waiting in its skid buffer goes
+       before a media return into the other slot of its bank and takes
+       turns with buffer beats into it, so a fill never holds a unit that
+       the DMA has taken for more than two cycles in a row.
      - workload and stress runs with bank clashes, and an assertion that
-       no bank sees two accesses in one cycle
+       no bank sees two accesses in one cycle; ``make bench-bank-share``
+       and the mixed sustained bench's check that no read is refused its
+       bank more than twice in a row (runs record *Bank fills beside a
+       stream*)
    * - R9
      - The column west of the SRAMs had to hold 76k of 92k instances,
        1.36 mm\ :sup:`2` in 1.51 mm\ :sup:`2`, which is 90% before the

@@ -264,7 +264,10 @@ in any cycle. While no assembly slot is free, the first beat of a new return
 is held inside the redirector. The media bus is registered at the east edge
 and carried west in two more stages, so at most six beats of that return are
 accepted before ``mr_ready`` falls, and it stays low until a slot is free.
-No beat is lost. A return whose tag is not live at the transfer of its first
+No beat is lost. A return also pauses inside the redirector, with
+``mr_ready`` falling in the same way, while the host DMA reads the unit in
+the other slot of its slot's bank (section *Buffer reads*), for up to that
+unit's 256 reads. A return whose tag is not live at the transfer of its first
 beat (its request transfers in that cycle or later, or the entry waits for
 no media, or waits with the other generation) is accepted, dropped whole and
 flagged in ``ERROR``. A dropped return's guards are not checked, so it sets
@@ -315,7 +318,10 @@ that is, in the cycle in which the last beat (``mr_last`` or ``bm_rlast``)
 of the last of those sectors transfers on ``mr_`` or ``bm_r``. A ready unit
 is streamed. Its requested sectors leave in ascending order, 32 beats each,
 with ``hs_tlast`` on the last beat of the unit. A unit begins on the host
-stream in the cycle in which its first beat transfers.
+stream in the cycle in which its first beat transfers. A fill of the other
+slot of its bank holds a unit's beats back by at most two cycles at a time:
+a media return into that slot pauses (section *Media return*), and each
+beat of a buffer burst into it costs the unit at most one cycle.
 
 Ready units are served oldest first, and queues play no part in the
 order. The order on the stream is still not exactly the order of

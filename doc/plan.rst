@@ -316,10 +316,20 @@ The splice gives a bank to the media beat of the cycle first. A buffer
 beat that is refused its bank holds the media path's next beat for one
 cycle, so the buffer beat writes at the next edge and the two alternate
 at a shared bank. The beat that starts a return is never held, so a
-buffer beat waits at most two cycles for its bank. Without the hold, one
-buffer beat behind a media return into its bank kept every buffer beat of
-every slot waiting for up to a whole return. A DMA read takes a bank only
-in a cycle in which no write uses it.
+buffer beat waits at most two cycles for a media beat. Without the hold,
+one buffer beat behind a media return into its bank kept every buffer beat
+of every slot waiting for up to a whole return.
+
+A DMA read takes a bank in a cycle in which no write uses it, and a read
+that waits for its bank keeps the fills of the other slot back. The media
+path holds the next beat of a return into that bank until no read waits
+there. A buffer beat for it lets one read go first and writes at the next
+edge, so the reads and the buffer beats take turns. A unit that the DMA
+has taken therefore streams at one beat per cycle beside a media return,
+which waits for its reads, and loses at most one cycle to each beat of a
+buffer burst into the other slot. A read is refused at most twice in a
+row: for a media beat already on its way, and then for a buffer beat that
+has let a read go.
 
 The fetch issues the fresh sectors of the oldest unit first, in the order
 in which the units took their slots, and keeps at most four bursts open
@@ -330,7 +340,7 @@ together, and the host stream runs dry meanwhile.
 
 A unit can wait long in this order, so a unit placed beside one that is
 still filling may fill only after that neighbour is complete and being
-streamed, and its writes would take the bank ahead of every DMA read for
+streamed, and its beats would take turns with the neighbour's reads for
 up to a whole unit. The fetch therefore sends no burst for a slot whose
 bank partner the DMA has claimed (the unit being streamed, or one of the
 two oldest complete units, the set that the allocation avoids), and
@@ -564,17 +574,22 @@ bind, and its tracker entry fills the slot two cycles later, when the
 entry is freed. An all-fresh unit fills its slot at once.
 
 Slots 2\ *b* and 2\ *b* + 1 live in bank *b*, and each bank is single
-ported. The splice's writes have the bank first and the DMA reads behind
-a two-entry skid buffer. A new unit goes first to a bank with both slots
-free, then to a bank whose other slot is not complete, since a complete
-unit is about to be streamed. It never goes beside a unit being streamed
-or beside one of the two oldest complete units, which are streamed next.
-The DMA takes the oldest complete unit unless the splice is filling the
-other slot of its bank, and starts the next unit on the cycle after the
-last read of the current one. The fetch holds back the buffer reads of a
-slot beside a unit that the DMA has claimed. A fill and a stream therefore
-rarely meet in one bank, and then mostly through media beats or bursts
-already open.
+ported. The DMA reads wait in a two-entry skid buffer, and a read that
+waits there goes before a media return into the other slot of its bank
+and takes turns with buffer beats into it (*Guard and read errors*). A
+media return beside a unit being streamed therefore pauses on ``mr_`` for
+up to the unit's 256 reads, and a burst already open beside it costs the
+stream a cycle for each of its beats. A new unit goes first to a bank with
+both slots free, then to a bank whose other slot is not complete, since a
+complete unit is about to be streamed. It never goes beside a unit being
+streamed or beside one of the two oldest complete units, which are
+streamed next. The DMA takes the oldest complete unit unless the splice is
+filling the other slot of its bank, and starts the next unit on the cycle
+after the last read of the current one. The fetch holds back the buffer
+reads of a slot beside a unit that the DMA has claimed. A fill and a
+stream therefore meet in one bank only through a media return or a burst
+already open beside a unit that completes and is taken, and then the
+media return waits for the stream.
 
 Host stream order
 ~~~~~~~~~~~~~~~~~
@@ -611,7 +626,8 @@ sector accepted on ``mr_`` or ``bm_r``) and the first beat of *U*.
   fills at least one sector after that, so it becomes complete after
   *U*, and is younger. *U* is complete 6 cycles after a media sector is
   accepted and 5 after a buffer sector, and a buffer beat waits at most
-  two cycles for its bank, behind at most two others (6 cycles).
+  three cycles for its bank (two for a media beat, one for a read),
+  behind at most two others (9 cycles).
 - Younger units pass *U* at most once. The mark is monotone in age,
   because every load that passes *U* also passes all older waiting units,
   so after the first pass the oldest unit is marked and every later load
@@ -628,20 +644,22 @@ beats and *U*'s first beat waits at most *N* cycles once it is valid,
 which gives 2,049 *N* cycles. The stream can also be empty in the window,
 and we bound those cycles separately:
 
-- The splice writes at most 256 beats into the other slot of a bank while
-  one unit is read from it, because no unit is placed beside a unit that
-  is being streamed. At most 9 units are read in the window (8 others and
-  *U*, or one already streaming, 7 others and *U*), so bank clashes cost
-  at most 2,304 cycles.
-- *U*'s last buffer beat can wait in the splice for up to 6 cycles for
+- A read is refused its bank only for a media beat already on its way or
+  a buffer beat that has let a read go, and while one unit is read the
+  splice writes at most 256 beats into the other slot of its bank,
+  because no unit is placed beside a unit that is being streamed. At most
+  9 units are read in the window (8 others and *U*, or one already
+  streaming, 7 others and *U*), so bank clashes cost at most 2,304
+  cycles.
+- *U*'s last buffer beat can wait in the splice for up to 9 cycles for
   its bank.
 - From acceptance to the first beat on an idle stream takes at most 16
   cycles (15 for a media sector and 14 for a buffer sector in simulation
   of the RTL).
 
-The wait is therefore at most 2,049 *N* + 2,326 cycles. The ``slow_host``
+The wait is therefore at most 2,049 *N* + 2,329 cycles. The ``slow_host``
 run holds every unit to 2,049 *N* + 2,576 cycles, with *N* taken from
-``hs_tready`` in the unit's own wait, which is 250 cycles looser than the
+``hs_tready`` in the unit's own wait, which is 247 cycles looser than the
 bound. The sustained bench (``make bench-sustained``) measures the
 buffer beats' wait for their bank, and fails above 6 cycles from
 ``bm_r`` to the bank. With the old choice, in turn after the slot streamed
@@ -1777,16 +1795,33 @@ four-state reset simulation              ``make xsim``: no control output unknow
   sets, and the buffer manager answers as in the sustained bench. The
   media latency is 7,782 cycles (95% of *T* x 256) or 7,992 (*T* x 256
   less 200). The figure is taken over the window of *Measured figures*,
-  and a run also fails when fewer than one unit in ten is partially fresh
-  or five units are never in assembly at once. The seeds are 2286, 572,
-  265 and 1088 at 7,782 cycles and 1088, 1988, 978 and 580 at 7,992, the
-  worst of sweeps of 3,000 seeds at 7,782 cycles and 1,500 at 7,992 on the
-  RTL without the fetch's bank-partner rule (run record *Early media
-  returns and bank fills*). With ``MIX_SIZES=96`` it runs at 96 entries, with latencies
+  and a run also fails when fewer than one unit in ten is partially fresh,
+  when five units are never in assembly at once, or when a host read is
+  refused its bank more than twice in a row. The seeds are 2286, 572, 265,
+  1088 and 964 at 7,782 cycles and 1088, 1988, 978, 580 and 152 at 7,992.
+  The first four at each latency are the worst of sweeps of 3,000 seeds at
+  7,782 cycles and 1,500 at 7,992 on the RTL without the fetch's
+  bank-partner rule (run record *Early media returns and bank fills*).
+  Seeds 964 and 152 are traffics in which a partly fresh unit became
+  complete beside an all-media return into the other slot of its bank,
+  with no other unit complete, on the RTL in which writes went before
+  every read (run record *Bank fills beside a stream*). With
+  ``MIX_SIZES=96`` it runs at 96 entries, with latencies
   of 23,347 and 24,376 cycles and the two worst passing seeds of 150 at
   each (257.16 and 257.20 at worst). ``make sustained-mix-sweep
   SEEDS=...`` runs many seeds outside CI, and ``MIX_RTL`` points both
   targets at another RTL folder.
+- The bank share bench (``make bench-bank-share``, in ``make ci``) runs
+  the whole top. A partly fresh unit becomes complete, with no other unit
+  complete, while an all-media return fills the other slot of its bank at
+  one beat per cycle; its first host beat must follow its last buffer beat
+  within 9 + 16 cycles (*Host stream order*), and it must stream with no
+  idle cycle. Then the DMA moves on to such a unit while a buffer burst
+  already open into the other slot delivers a beat per cycle, and no two
+  cycles in a row may be idle on ``hs_`` until the unit ends. Three
+  all-fresh units with unanswered bursts in the other banks make the
+  allocation place the neighbour, and the bench checks inside the design
+  which slots hold units before it judges.
 - The protocol models (``make model``) check the ordering rules outside
   sign-off, and their counterexamples T1 to T5 are sequences of the
   ``landing`` run. No timing across a hierarchy is needed, because the

@@ -351,8 +351,12 @@ proc setup_sizes {setup_margin hold_margin} {
 # their wires and are routed again first, with their neighbours moved aside, in up to three passes. In
 # run sp-b three shorts on TopMetal1 at an SRAM row's edge, beside the mouth of its band, stood through
 # both passes of the first round and ended the repair rounds with 19 slew violations left; one such
-# pass cleared them (run sp-b2).
+# pass cleared them (run sp-b2). Markers left after those passes lie where the nets' global routes
+# crowd a place, and the nets get new global routes as well, in up to four passes: in run rel-9 twelve
+# shorts on Metal5 and TopMetal1 at the south edge of the SRAM row above band B2, at the band's mouth,
+# stood through every pass of the router and of the first kind, and ended the repair rounds.
 set ::marker_mend_rounds 3
+set ::marker_global_rounds 4
 
 # Signal and clock nets that the markers in a report of the router's checker name.
 proc marker_nets {path} {
@@ -388,6 +392,31 @@ proc mend_markers {markers label} {
         odb::dbWire_destroy $wire
       }
     }
+    detailed_route -output_drc $markers -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
+      -top_routing_layer [setting MAX_ROUTING_LAYER] -droute_end_iter [setting DRT_END_ITERATION] -verbose 1 \
+      [setting FIRST_NETS_ARG] $names {*}[optional DETAIL_ROUTE_ARGS]
+  }
+  for {set round 0} {$round < $::marker_global_rounds && [route_markers $markers] > 0} {incr round} {
+    set names [marker_nets $markers]
+    puts "marker mend: $label, global pass $round, [route_markers $markers] router violations on [llength $names] nets: $names"
+    if {[llength $names] == 0} {
+      break
+    }
+    foreach name $names {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    # A pin that leaves its net and joins it again marks the net for the incremental global route.
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental
     detailed_route -output_drc $markers -bottom_routing_layer [setting MIN_ROUTING_LAYER] \
       -top_routing_layer [setting MAX_ROUTING_LAYER] -droute_end_iter [setting DRT_END_ITERATION] -verbose 1 \
       [setting FIRST_NETS_ARG] $names {*}[optional DETAIL_ROUTE_ARGS]
@@ -489,6 +518,13 @@ proc mend_trunk_hops {markers} {
 
 load_routing_stage 9_detail_route
 set_layers
+# The rounds' incremental global routes count each layer's tracks as the global route stage does; the
+# layer adjustments were set only in that stage's session. The first round's routes came out the same
+# with them (run rel-9), but the marker mend's global passes below need them: on rel-9's database they
+# took twelve markers to six in one pass with them, and to 25 without.
+foreach {layer share} [setting GRT_LAYER_ADJUSTMENTS] {
+  set_global_routing_layer_adjustment $layer $share
+}
 extract_routed 10_eco_before
 report_stage_timing 10_eco_before
 

@@ -47,6 +47,7 @@ module rrd_assembly
   // host DMA reads
   input  logic                                  read_valid,
   output logic                                  read_ready,
+  output logic [BANKS-1:0]                      bank_reading,
   input  logic [BANK_WIDTH-1:0]                 read_bank,
   input  logic [ROW_WIDTH-1:0]                  read_row,
   output logic                                  read_data_valid,
@@ -144,13 +145,14 @@ module rrd_assembly
   end
 
   // ALLOCATION
-  // The splice goes first at a bank, so a unit filling beside one that is
-  // being streamed would stall the host stream. A new unit goes to a bank
-  // with both slots free, else beside a unit still filling, else beside a
-  // complete unit that the host DMA has not started (it then waits while this
-  // one fills). A slot beside a unit that the host DMA claims (one being
-  // streamed, or one of the two oldest complete units) is not offered. The new
-  // unit waits until that unit has been streamed, which frees the whole bank.
+  // A unit being streamed has its bank before a media return and shares it
+  // with buffer beats, so a unit filling beside it would hold the media link
+  // for the whole stream, or slow it. A new unit goes to a bank with both
+  // slots free, else beside a unit still filling, else beside a complete unit
+  // that the host DMA has not started (it then waits while this one fills). A
+  // slot beside a unit that the host DMA claims (one being streamed, or one
+  // of the two oldest complete units) is not offered. The new unit waits
+  // until that unit has been streamed, which frees the whole bank.
   logic [ASM_SLOTS-1:0]      vacant;
   logic [ASM_SLOTS-1:0]      partner_vacant;
   logic [ASM_SLOTS-1:0]      partner_filling;
@@ -232,7 +234,10 @@ module rrd_assembly
 
   // BANKS
   // The splice never sends two writes to one bank, and a read takes a bank
-  // only in a cycle in which neither write uses it.
+  // only in a cycle in which neither write uses it. A read waiting for its
+  // bank holds a media return into the other slot of that bank (rrd_media)
+  // and goes once before a buffer beat into it (rrd_splice), so a fill beside
+  // a unit being streamed, from either source, never holds its reads back.
   logic [BANKS-1:0]                 media_hit;
   logic [BANKS-1:0]                 buffer_hit;
   logic [BANKS-1:0]                 read_hit;
@@ -248,6 +253,7 @@ module rrd_assembly
     assign media_hit[b]  = media_write && media_write_bank == BANK_WIDTH'(b);
     assign buffer_hit[b] = buffer_write && buffer_write_bank == BANK_WIDTH'(b);
     assign read_hit[b]   = read_main_valid && read_main_bank == BANK_WIDTH'(b) && !media_hit[b] && !buffer_hit[b];
+    assign bank_reading[b] = read_main_valid && read_main_bank == BANK_WIDTH'(b);
 
     rrd_clock_gate u_data_gate (
       .clk         (clk),

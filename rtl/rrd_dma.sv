@@ -51,13 +51,14 @@ module rrd_dma
 
   // NEXT UNIT
   // Complete units are served oldest first, and the next one is chosen a cycle
-  // ahead. The splice goes first at a bank, so while the other slot of the
-  // oldest unit's bank is filling, a unit of another bank may go ahead of it:
-  // best one beside a complete unit that is not started, then one beside a
-  // slot that is not filling, oldest first within each. A unit that has been
-  // passed once by a younger unit is due, and goes next whatever its bank, so
-  // a complete unit waits for at most the other seven slots and one younger
-  // unit.
+  // ahead. A unit's reads hold back a media return into the other slot of
+  // its bank and take turns with buffer beats into it, so while that slot of
+  // the oldest unit's bank is filling, a unit of another bank may go ahead of
+  // it: best one beside a complete unit that is not started, then one beside
+  // a slot that is not filling, oldest first within each. A unit that has
+  // been passed once by a younger unit is due, and goes next whatever its
+  // bank, so a complete unit waits for at most the other seven slots and one
+  // younger unit.
   logic [ASM_SLOTS-1:0]                started;
   logic [ASM_SLOTS-1:0]                waiting;
   logic [ASM_SLOTS-1:0]                queued;          // waiting in the cycle before

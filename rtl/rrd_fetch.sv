@@ -110,7 +110,7 @@ module rrd_fetch
   // many units: interleaved over every slot, all units complete late and
   // together, and the host stream runs dry meanwhile. A slot whose bank
   // partner the host DMA has claimed sends no burst until that unit has been
-  // streamed, since its writes would take the bank ahead of every read.
+  // streamed, since its beats would take turns with that unit's reads.
   localparam int BURSTS_OPEN = 4;
 
   logic [ASM_SLOTS-1:0]                pending;

@@ -30,6 +30,7 @@ module rrd_media
 
   // beats to the splice
   input  logic                      hold,
+  input  logic [BANKS-1:0]          bank_reading,
   output logic                      beat_valid,
   output logic [ASM_SLOT_WIDTH-1:0] beat_slot,
   output logic [2:0]                beat_sector,
@@ -251,8 +252,9 @@ module rrd_media
   // not. The unit's media mask arrives two cycles after the bind, long before
   // the first sector ends, and the return lasts until every sector of that
   // mask has had its last beat. Inside a return a beat waits while the splice
-  // asks for a hold. The beat that starts a return never waits for it, so the
-  // bind is unchanged.
+  // asks for a hold, and while a host DMA read waits for the bank of the
+  // return's slot, so a unit being streamed beside the return is read first.
+  // The beat that starts a return never waits, so the bind is unchanged.
   logic                      active;
   logic [ASM_SLOT_WIDTH-1:0] active_slot;
   logic [7:0]                remaining;
@@ -260,6 +262,7 @@ module rrd_media
   logic                      start;
   logic                      first;
   logic                      live;
+  logic                      read_held;
   logic                      forward;
   logic                      drop;
   logic [7:0]                known_remaining;
@@ -284,7 +287,8 @@ module rrd_media
   assign bind_request = first && live;
   assign bind_tag     = west_main.beat.tag[TRACKER_ENTRY_WIDTH-1:0];
   assign drop         = west_valid && !active && !(start && live);
-  assign forward      = west_valid && ((active && !hold) || bind_grant);
+  assign read_held    = bank_reading[active_slot[ASM_SLOT_WIDTH-1:1]];
+  assign forward      = west_valid && ((active && !hold && !read_held) || bind_grant);
   assign west_take    = forward || drop;
 
   assign known_remaining = bind_mask_valid ? (remaining & bind_mask) : remaining;

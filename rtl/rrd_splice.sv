@@ -16,6 +16,9 @@ module rrd_splice
   input  logic [15:0]               media_guard,
   output logic                      media_hold,
 
+  // banks with a host DMA read waiting
+  input  logic [BANKS-1:0]          bank_reading,
+
   // buffer beats
   input  logic                      buffer_valid,
   output logic                      buffer_ready,
@@ -117,8 +120,9 @@ module rrd_splice
   endfunction
 
   // MEDIA WRITE
-  // Media beats have the first claim on every bank, so the register drains in
-  // every cycle.
+  // A media beat in this register has the first claim on its bank, so the
+  // register drains in every cycle. The media path holds a beat back while a
+  // host DMA read waits for its bank.
   logic                      media_clk;
 
   rrd_clock_gate u_media_gate (
@@ -147,10 +151,15 @@ module rrd_splice
   // The media path then holds its next beat for a cycle, so that the bank is
   // free for the buffer beat at the next edge. Without the hold, a media return
   // into the bank kept the buffer beat, and every buffer beat behind it, for
-  // up to a whole return.
+  // up to a whole return. A host DMA read that waits for the bank goes first,
+  // once, and the buffer beat writes at the next edge, so a burst into the
+  // other slot of a unit being streamed takes turns with that unit's reads,
+  // and neither waits more than a cycle for the other.
   logic                      buffer_held;
   logic [ASM_SLOT_WIDTH-1:0] buffer_write_slot;
   logic                      buffer_blocked;
+  logic                      read_first;
+  logic                      buffer_yielded;
   logic                      buffer_go;
   logic                      buffer_load;
   logic                      buffer_clk;
@@ -161,9 +170,10 @@ module rrd_splice
   logic [15:0]               buffer_held_guard;
 
   assign buffer_write_bank = buffer_write_slot[2:1];
-  assign buffer_blocked    = buffer_held && media_write && media_write_bank == buffer_write_bank;
+  assign media_hold        = buffer_held && media_write && media_write_bank == buffer_write_bank;
+  assign read_first        = buffer_held && bank_reading[buffer_write_bank] && !buffer_yielded;
+  assign buffer_blocked    = media_hold || read_first;
   assign buffer_go         = buffer_held && !buffer_blocked;
-  assign media_hold        = buffer_blocked;
   assign buffer_ready      = !buffer_held || buffer_go;
   assign buffer_load       = buffer_valid && buffer_ready;
   assign buffer_write      = buffer_go;
@@ -177,9 +187,13 @@ module rrd_splice
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_held <= 1'b0;
-    end else if (buffer_ready) begin
-      buffer_held <= buffer_valid;
+      buffer_held    <= 1'b0;
+      buffer_yielded <= 1'b0;
+    end else begin
+      if (buffer_ready) begin
+        buffer_held <= buffer_valid;
+      end
+      buffer_yielded <= !buffer_go && (read_first || buffer_yielded);
     end
   end
 

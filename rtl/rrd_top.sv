@@ -438,6 +438,7 @@ module rrd_top
 
   logic                          dma_read_valid;
   logic                          dma_read_ready;
+  logic [BANKS-1:0]              bank_reading;
   logic [BANK_WIDTH-1:0]         dma_read_bank;
   logic [ROW_WIDTH-1:0]          dma_read_row;
   logic                          dma_read_data_valid;
@@ -569,6 +570,7 @@ module rrd_top
     .bind_mask_valid (media_bind_mask_valid),
     .bind_mask       (media_bind_mask),
     .hold           (media_beat_hold),
+    .bank_reading   (bank_reading),
     .beat_valid     (media_beat_valid),
     .beat_slot      (media_beat_slot),
     .beat_sector    (media_beat_sector),
@@ -592,6 +594,7 @@ module rrd_top
     .media_last         (media_beat_last),
     .media_guard        (media_beat_guard),
     .media_hold         (media_beat_hold),
+    .bank_reading       (bank_reading),
     .buffer_valid       (buffer_beat_valid),
     .buffer_ready       (buffer_beat_ready),
     .buffer_slot        (buffer_beat_slot),
@@ -657,6 +660,7 @@ module rrd_top
     .buffer_done_bad    (buffer_done_bad),
     .read_valid         (dma_read_valid),
     .read_ready         (dma_read_ready),
+    .bank_reading       (bank_reading),
     .read_bank          (dma_read_bank),
     .read_row           (dma_read_row),
     .read_data_valid    (dma_read_data_valid),

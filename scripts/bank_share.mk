@@ -3,11 +3,9 @@
 # (tests/bank_share): once from a media return at one beat per cycle with no other unit
 # complete, once from a buffer burst already open as the DMA moves on to the unit from the
 # one before it. The unit must leave on hs_ within 9 + 16 cycles of its last buffer beat in
-# the first case (the wait of that beat for its bank, 9 cycles with the mend of commit 934b1c5,
-# and the plan's 16 from acceptance to first beat), and with no two idle cycles in a row from
-# the end of the unit before it in the second. The RTL is read from BANK_SHARE_RTL, so that a scratch copy can be run.
-# The run must end with BENCH PASS. It is not in make ci: the RTL of this commit fails it
-# (README, open items), and the RTL of commit 934b1c5 passes it.
+# the first case (the plan's bank wait of that beat and its acceptance-to-first-beat figure),
+# and with no two idle cycles in a row from the end of the unit before it in the second. The RTL is read from BANK_SHARE_RTL, so that a scratch copy can be run. The run
+# must end with BENCH PASS.
 BANK_SHARE_DIR   ?= $(BUILD)/tests/bank_share
 BANK_SHARE_RTL   ?= rtl
 BANK_SHARE_LIMIT ?= 120

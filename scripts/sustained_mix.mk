@@ -4,7 +4,8 @@
 # 95% of T x 256 cycles and T x 256 - 200. The RTL is read from MIX_RTL, and each RTL folder
 # builds in a folder of its own under MIX_DIR, so a scratch copy of the RTL can be measured
 # beside the shipped one. Every run must end with BENCH PASS and print a unit_cycles figure of
-# at most 258. The seeds are kept by size and latency.
+# at most 258, and the bench fails a run in which a host read is refused its bank more than
+# twice in a row. The seeds are kept by size and latency.
 MIX_DIR    ?= $(BUILD)/tests/sustained_mix
 MIX_RTL    ?= rtl
 MIX_TAG    ?= $(if $(filter rtl rtl/,$(MIX_RTL)),rtl,$(subst /,_,$(patsubst /%,%,$(abspath $(MIX_RTL)))))
@@ -17,8 +18,8 @@ MIX_PLUSARGS ?=
 
 mix_latencies = $(shell echo $$((95 * $(1) * 256 / 100)) $$(($(1) * 256 - 200)))
 
-MIX_SEEDS_32_7782  ?= 2286 572 265 1088
-MIX_SEEDS_32_7992  ?= 1088 1988 978 580
+MIX_SEEDS_32_7782  ?= 2286 572 265 1088 964
+MIX_SEEDS_32_7992  ?= 1088 1988 978 580 152
 MIX_SEEDS_96_23347 ?= 17 108
 MIX_SEEDS_96_24376 ?= 17 41
 

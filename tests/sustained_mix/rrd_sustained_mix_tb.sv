@@ -13,6 +13,9 @@ module rrd_sustained_mix_tb;
   localparam int  REGION           = 64;            // first pool unit read, past the write path's 64
   localparam real UNIT_CYCLES_MAX  = 258.0;
   localparam int  GAP_COUNTED      = 32;            // shortest idle run counted
+  // Ornans-RRD plan, Guard and read errors: a host DMA read is refused its bank at most twice in
+  // a row, for a media beat already on its way and then a buffer beat that has let a read go.
+  localparam int  READ_WAIT_MAX    = 2;
 
   rrd_tb bench ();
 
@@ -143,6 +146,9 @@ module rrd_sustained_mix_tb;
   bit   idle = 1'b0;
   int   fresh_beside_filling = 0;                     // all-fresh units placed beside a filling slot
   int   reads_refused = 0;                            // host reads held back by a bank write
+  int   refused_run = 0;                              // the current read's refusals in a row
+  int   refused_run_worst = 0;
+  longint unsigned refused_run_cycle = 0;
 
   always @(negedge bench.clk) begin
     if (started && !judged) begin
@@ -150,7 +156,16 @@ module rrd_sustained_mix_tb;
       if (bench.dut.u_assembly.fill_valid && bench.dut.u_assembly.fill_info.fresh == bench.dut.u_assembly.fill_info.requested &&
           bench.dut.u_assembly.slot_filling[bench.dut.u_assembly.fill_slot ^ 1])
         fresh_beside_filling++;
-      if (bench.dut.u_assembly.read_main_valid && !bench.dut.u_assembly.read_grant) reads_refused++;
+      if (bench.dut.u_assembly.read_main_valid && !bench.dut.u_assembly.read_grant) begin
+        reads_refused++;
+        refused_run++;
+        if (refused_run > refused_run_worst) begin
+          refused_run_worst = refused_run;
+          refused_run_cycle = cycle;
+        end
+      end else begin
+        refused_run = 0;
+      end
 
       // idle runs
       if (bench.hs_tvalid && bench.hs_tready) begin
@@ -234,6 +249,11 @@ module rrd_sustained_mix_tb;
 
     $display("rrd_sustained_mix_tb: %0d all-fresh units filled beside a filling slot, %0d bank reads refused for a write",
              fresh_beside_filling, reads_refused);
+    $display("rrd_sustained_mix_tb: a host read was refused its bank %0d cycles in a row at most, ending at cycle %0d, limit %0d",
+             refused_run_worst, refused_run_cycle, READ_WAIT_MAX);
+    if (refused_run_worst > READ_WAIT_MAX)
+      sb.fail($sformatf("mixed traffic: a host read was refused its bank %0d cycles in a row, over %0d", refused_run_worst,
+                        READ_WAIT_MAX));
     if (window_first >= 0 && window_last > window_first) begin
       gap_t stall_worst = '{default: '0};
       gap_t gap_worst = '{default: '0};
