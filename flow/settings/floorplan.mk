@@ -27,9 +27,13 @@ export SRAM_ROW_ORIENT = R0 MX R0 MX R0 MX
 export SRAM_GAP_X = 48.00
 export SRAM_GAP_Y = 3.78
 export MACRO_HALO = 2.0
-# East and west of a macro the rows stop further off: at 2.0 um the last cell's N-well stood 1.78 um
-# from the SRAM's own beside the MX rows, under the 1.8 um of rule NW.b1.
-export MACRO_HALO_X = 2.5
+# East and west of a macro the rows stop further off. Beside the column this leaves a channel without
+# cells along the SRAM rows, where the column's wires turn into the mouths of the bands. At 2.5 um the
+# drivers of band B2's strip stood beside the SRAM above it, and the ECO stage's wires into the strip
+# crowded the row's corner on Metal5 and TopMetal1 until the router could not clear them (run bf-1);
+# at 22.5 um the same RTL routed clean through every ECO round (run hx-2). The rule NW.b1 alone needs
+# 2.5 um.
+export MACRO_HALO_X = 22.5
 
 # KEEP-OUTS
 # A strip at each pin edge holds only the capture and input registers of that row and the gates
