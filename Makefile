@@ -136,6 +136,10 @@ equiv: $(SYNTH_NETLIST)
 EQUIV_NETLIST      ?= $(FLOW_DIR)/10_eco.v
 EQUIV_ROUTED_DIR   ?= $(FLOW_DIR)/equiv
 EQUIV_SCAN_OUTPUTS ?= scan_out
+# Logic cells that timing repair may copy to split a load, so that a clock gate copy's enable comes
+# from a clone of its gate's enable driver. The merge takes two such cells with the same inputs as one.
+EQUIV_CLONE_CELLS  ?= sg13g2_and* sg13g2_nand* sg13g2_or* sg13g2_nor* sg13g2_xor* sg13g2_xnor* sg13g2_inv_* \
+                      sg13g2_a21* sg13g2_a22* sg13g2_a221* sg13g2_o21* sg13g2_mux*
 CLOCK_GATE_OUTPUT  ?= GCLK
 REMOVE_OUTPUTS = perl -0777 -pe 'for $$port (qw($(EQUIV_SCAN_OUTPUTS))) { \
                    s/^(module\s+\w+\s*\([^;]*?)\s*,\s*$$port\b/$$1/s or die "no port $$port in the header\n"; \
@@ -147,7 +151,7 @@ equiv-routed: $(EQUIV_NETLIST)
 	$(call EQUIV_REFERENCE,$(EQUIV_ROUTED_DIR),$(EQUIV_SCAN_OUTPUTS))
 	$(REMOVE_OUTPUTS) $(EQUIV_NETLIST) > $(EQUIV_ROUTED_DIR)/stitched.v
 	python3 scripts/merge_gate_copies.py --gates $(CLOCK_GATE_CELLS) --buffers '$(BUFFER_CELLS)' \
-	  --buffer-cell $(lastword $(CTS_BUFFERS)) --output-pin $(CLOCK_GATE_OUTPUT) $(EQUIV_ROUTED_DIR)/stitched.v \
+	  --clones $(foreach cell,$(EQUIV_CLONE_CELLS),'$(cell)') --buffer-cell $(lastword $(CTS_BUFFERS)) --output-pin $(CLOCK_GATE_OUTPUT) $(EQUIV_ROUTED_DIR)/stitched.v \
 	  $(EQUIV_ROUTED_DIR)/in/netlist.v
 	cp $(LIB_FILES) $(EQUIV_ROUTED_DIR)/in/
 	$(call EQUIV_JOB,$(EQUIV_ROUTED_DIR),tools/equiv_routed.yaml)

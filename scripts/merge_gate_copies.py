@@ -5,7 +5,10 @@ The clock tree stage copies a clock gate NAME as NAME_copyN, with the gate's own
 and clock. The equivalence checker finds no partner in the RTL for such a copy. In the zero-delay
 model of the proof, a copy whose every input pin reaches, through buffers alone, the same net as the
 same pin of its gate has the gate's output from the first low phase of its clock on, since its latch
-then holds the same value. Each such copy is written as a buffer from its gate's output to its own
+then holds the same value. Timing repair may also split a load by copying a logic cell, so that an
+enable reaches a copy through a clone of the cell that drives its gate's: two instances of one
+combinational cell (--clones) whose input pins reach the same nets drive equal nets in that model,
+and are taken as one. Each such copy is written as a buffer from its gate's output to its own
 output net, under its own name. A gate may hang from another gate's output: a copy of the lower gate
 is clocked from a copy of the upper one, so copies are merged in rounds, and a merged copy counts as
 a buffer when the next round traces the clocks of the copies below it.
@@ -15,7 +18,8 @@ the script then writes nothing and exits 1, so that no proof runs on a netlist t
 in full. A buffer whose output is open, such as a spare cell, is passed over; one that drives a net
 without an input pin is an error. A netlist without copies is written unchanged.
 
-Usage: merge_gate_copies.py --gates CELL... --buffers GLOB... --buffer-cell CELL --output-pin PIN IN.v OUT.v
+Usage: merge_gate_copies.py --gates CELL... --buffers GLOB... [--clones GLOB...] --buffer-cell CELL --output-pin PIN
+       IN.v OUT.v
 """
 
 import argparse
@@ -45,6 +49,8 @@ def main():
     parser.add_argument('--buffer-cell', required=True, help='cell written in place of a merged copy')
     parser.add_argument('--buffer-pins', nargs=2, default=['A', 'X'], help='input and output pin of buffers')
     parser.add_argument('--output-pin', required=True, help="a gate's output pin")
+    parser.add_argument('--clones', nargs='*', default=[], help='combinational cells whose clones count as one, as glob patterns')
+    parser.add_argument('--clone-outputs', nargs='+', default=['X', 'Y'], help='output pins of those cells')
     parser.add_argument('netlist')
     parser.add_argument('out')
     args = parser.parse_args()
@@ -58,6 +64,7 @@ def main():
     buffer_in, buffer_out = args.buffer_pins
     driven_by = {}
     gates = {}
+    logic = {}
     for match in INSTANCE.finditer(text):
         cell, name = match.group(1), match.group(2).strip()
         if cell in ('module', 'endmodule', 'input', 'output', 'wire', 'assign'):
@@ -72,6 +79,11 @@ def main():
             driven_by[pins[buffer_out]] = pins[buffer_in]
         elif cell in args.gates:
             gates[name] = (cell, pins, match.span())
+        elif any(fnmatch.fnmatchcase(cell, pattern) for pattern in args.clones):
+            outputs = [pin for pin in pins if pin in args.clone_outputs]
+            if len(outputs) == 1:
+                inputs = tuple(sorted((pin, net) for pin, net in pins.items() if pin != outputs[0]))
+                logic[pins[outputs[0]]] = (cell, inputs)
 
     def root(net):
         seen = set()
@@ -79,6 +91,18 @@ def main():
             seen.add(net)
             net = driven_by[net]
         return net
+
+    # Nets that reach the same net through buffers, or are driven by clones with such inputs.
+    def same(first, second, depth=8):
+        first, second = root(first), root(second)
+        if first == second:
+            return True
+        if depth == 0 or first not in logic or second not in logic:
+            return False
+        (cell, inputs), (other_cell, other_inputs) = logic[first], logic[second]
+        if cell != other_cell or [pin for pin, _ in inputs] != [pin for pin, _ in other_inputs]:
+            return False
+        return all(same(net, other, depth - 1) for (_, net), (_, other) in zip(inputs, other_inputs))
 
     copy_name = re.compile(r'^(.*)_copy\d+$')
 
@@ -93,7 +117,7 @@ def main():
         inputs = sorted(pin for pin in pins if pin != args.output_pin)
         if inputs != sorted(pin for pin in gate_pins if pin != args.output_pin):
             return f'{name}: pins {inputs} differ from its gate\'s'
-        differ = [pin for pin in inputs if root(pins[pin]) != root(gate_pins[pin])]
+        differ = [pin for pin in inputs if not same(pins[pin], gate_pins[pin])]
         if differ:
             return f'{name}: pins {", ".join(differ)} reach other nets than its gate\'s'
         if args.output_pin not in pins or args.output_pin not in gate_pins:

@@ -1,6 +1,7 @@
 #!/bin/bash
 # The merge of clock gate copies before the routed equivalence proof: a copy whose inputs reach its
-# gate's nets through buffers becomes a buffer from the gate's output, and any other copy stops it.
+# gate's nets through buffers, or through clones of one logic cell, becomes a buffer from the gate's
+# output, and any other copy stops it.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -11,7 +12,7 @@ cases=tests/cases/gate_copies
 
 merge() {
     python3 scripts/merge_gate_copies.py --gates sg13g2_slgcp_1 sg13g2_lgcp_1 --buffers 'sg13g2_buf_*' \
-        --buffer-cell sg13g2_buf_1 --output-pin GCLK "$1" "$2"
+        --clones 'sg13g2_and*' 'sg13g2_or*' --buffer-cell sg13g2_buf_1 --output-pin GCLK "$1" "$2"
 }
 
 check() {
@@ -47,11 +48,21 @@ else
     cat $scratch/nested.log
 fi
 
+# A copy whose enable comes from a clone of its gate's enable driver is merged.
+if merge $cases/clone.v $scratch/clone.v > $scratch/clone.log 2>&1 \
+   && grep -q 'sg13g2_buf_1 \\u_gate.u_cell_copy1  (.A(gclk0),' $scratch/clone.v \
+   && [ "$(grep -c slgcp_1 $scratch/clone.v)" = 1 ]; then
+    check "copy on a cloned enable driver merged" 1
+else
+    check "copy on a cloned enable driver merged" 0
+    cat $scratch/clone.log
+fi
+
 # A netlist without copies is written unchanged.
 merge $scratch/good.v $scratch/again.v > /dev/null 2>&1 && cmp -s $scratch/good.v $scratch/again.v
 check "netlist without copies unchanged" $([ $? -eq 0 ] && echo 1 || echo 0)
 
-for bad in other_enable orphan nested_other_clock missing buffer_no_input; do
+for bad in other_enable orphan nested_other_clock missing buffer_no_input clone_other_input clone_other_cell; do
     rm -f $scratch/$bad.v
     merge $cases/$bad.v $scratch/$bad.v > $scratch/$bad.log 2>&1
     status=$?
