@@ -1003,7 +1003,10 @@ three parts:
   splice, the assembly's bank logic and part of the host stream queue sit
   in B1 and B2, and the lookup, the landing table and the update unit's
   index writes in B3.
-- A halo of 2 um along each macro.
+- A halo of 2 um north and south of each macro. East and west the rows
+  stop 22.5 um from it, so that a channel without cells runs along the
+  column's edge beside the SRAM rows, where the column's wires turn into
+  the mouths of the bands.
 
 The plan expected the bands to hold about 30% of the logic. A cell of a
 band middle that shares a net with another band is placed again in the

@@ -113,6 +113,15 @@ rel-9            4a428f0      final, GDS     -0.410     -0.724     +0.051       
 bf-2             4a428f0+     ECO stage      -0.417     -0.740     +0.051          n/a       2      two global mend passes
 rel-9            73e317f      final, GDS     -0.436     -0.770     +0.051          n/a       4      four global mend passes
 bf-3             73e317f+     ECO stage      n/a        n/a        n/a             n/a       12     round 0 clean at 7th pass
+pe-1             73e317f+     ECO stage      n/a        n/a        n/a             n/a       43     pin edges cut 0.6, stopped
+pe-2             73e317f+     ECO stage      n/a        n/a        n/a             n/a       30     pin edges cut 0.9, stopped
+pe-3             73e317f+     ECO stage      n/a        n/a        n/a             n/a       31     cut at global route too
+mo-1             73e317f+     ECO stage      n/a        n/a        n/a             n/a       60     band mouths cut, stopped
+hx-1             73e317f+     ECO stage      +0.042     0          +0.050          n/a       0      rows 12.5 um from the SRAMs
+hx-2             73e317f+     ECO stage      +0.346     0          +0.051          n/a       0      rows 22.5 um, taken (0ecfe9b)
+rel-10           0ecfe9b      final, GDS     +0.346     0          +0.051          n/a       0      SIGNOFF PASS, record written
+ci-17            0ecfe9b      ECO stage      +0.346     0          +0.051          n/a       0      failed: gate copy merge
+ci-18            53f74be      ECO stage      +0.346     0          +0.051          n/a       0      make ci passed
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -292,12 +301,26 @@ and the rounds stopped again. Commit 73e317f is that change with four
 such passes; rel-9 ran its ECO stage again at that commit, and the passes
 left six, two, two and four markers, all at the south-west corner of the
 SRAM row above band B2, so the rounds stopped there as well. Commit
-3ab3534 takes the mend and these ECO changes back. bf-3 ran that ECO stage with up to eight global
+3ab3534 took the mend and these ECO changes back, and 17bd515 puts them
+back. bf-3 ran that ECO stage with up to eight global
 passes on bf-1's routed database (73e317f with that count in the working
 tree); its seventh pass cleared the first round's markers, and its
-second round was running when this table was written, so it gives no
-timing figure. Record: *Bank
-fills beside a stream*.
+second round's route passes left twelve markers at the same corner, and
+the run was stopped in its marker mend, so it gives no timing figure. pe-1 and pe-2 ran the ECO stage on
+bf-1's routed database with Metal5 and TopMetal1 capacity cut over 20 um
+of each SRAM's pin edge, by 0.6 and 0.9, pe-3 the same cut (0.6) from
+the global route stage on, and mo-1 the ECO stage with every layer cut
+by 0.5 at each band's west mouth; each was stopped in its first round,
+and the DRC column gives the last count it reported. hx-1 and hx-2 ran
+bf-1's flow from synthesis (the same netlist) with the cell rows 12.5 and 22.5 um
+east and west of the SRAMs (73e317f with that setting in the working
+tree); hx-2's setting is commit 0ecfe9b. All of these ran at eight
+threads beside each other. rel-10 is the project's folder at 0ecfe9b: its
+build folder, bf-3's, was rebuilt from the floorplan stage by ``make signoff
+SIGNOFF_ARGS=--record``, and its ECO database equals hx-2's. ci-17 is
+``make ci`` with an empty HOME on a clean clone of 0ecfe9b whose build
+folder began empty, and rel-11 the release run on that clone, brought to
+the release commit. Record: *Bank fills beside a stream*.
 sp-5 to sp-14 started from an empty build folder at eight threads, or
 (+E) ran the ECO stage and the final views again on the routed database
 of the run named, with the ECO setup margin of b90aa12; +G marks sp-4's
@@ -306,8 +329,9 @@ figures (gr); they were stopped in detailed routing.
 
 Records of the runs that decided something:
 
-- Bank fills beside a stream (bank_fills.rst): bf-1, rel-9 and bf-2, with
-  the sweeps and benches of the bank mend.
+- Bank fills beside a stream (bank_fills.rst): bf-1, rel-9, bf-2, bf-3,
+  pe-1 to pe-3, mo-1, hx-1, hx-2, rel-10, ci-17 and rel-11, with the
+  sweeps and benches of the bank mend.
 - First synthesis and trial placement (first_synthesis.rst): synth-1 and
   place-1.
 - Tracker sizing (tracker_sizing.rst): size-96 to size-112 and place-102.

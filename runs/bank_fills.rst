@@ -32,9 +32,9 @@ The mend
 --------
 
 The mend is in commits bfd3192 and 934b1c5, with its tests and documents
-in 7668441 to 0a5c046; commit 3ab3534 takes it back, because no layout of
-it routes clean yet (section *Layout*), so the head's RTL is release
-1.5's. Commit bfd3192 made every DMA read that waits for its bank keep
+in 7668441 to 0a5c046. Commit 3ab3534 took it back while no layout of
+it routed clean, and commit 17bd515 puts it back with the floorplan
+change of section *The channel*. Commit bfd3192 made every DMA read that waits for its bank keep
 both kinds of fill out of it: the media path held the next beat of a
 return into that bank, and the splice held a buffer beat for it, with
 ``bm_rready`` low, until no read waited there. Holding buffer beats
@@ -151,13 +151,74 @@ global passes took the twelve to six and two (bf-2), and four (commit
 south-west corner (x = 1,229 to 1,232 um, y = 1,180 to 1,184 um, Metal5).
 bf-3, with up to eight such passes on bf-1's database, cleared them at
 its seventh global pass (6, 2, 2, 4, 3, 3, then none), and the second
-round began; its route passes left 45 and then 12 router violations,
-which its marker mend was working on, and the run was still
-going when this record was written. Each global pass's detailed route
+round began; its route passes left 45 and then 12 router violations at
+the same corner, and its marker mend had 16 left when the run was
+stopped, unfinished. Each global pass's detailed route
 ran for 5 to 25 minutes.
 
-Commit 3ab3534 takes the mend, the mixed bench's new check and seeds, the
+Commit 3ab3534 took the mend, the mixed bench's new check and seeds, the
 ECO stage's changes and the documents of the mend back, so that the head
-is release 1.5's design, which routes and signs off (rel-7, rel-8), and
-``make ci`` is release 1.5's. The bank share bench stays, outside ``make
-ci``, and fails on the head's RTL.
+was release 1.5's design, which routes and signs off (rel-7, rel-8), and
+commit 17bd515 puts them back.
+
+The channel
+-----------
+
+The nets that the markers named show the cause. The drivers of band B2's
+strip registers (the inverters ahead of ``g_bank[2].data_q``) and the
+slew buffers of nets between the two bank bands stood in the column at
+x = 1,209 to 1,232 um, y = 1,196 to 1,240 um: beside the SRAM row above
+the band, north of its pin edge, 2.5 um from the macro. Their wires
+reached the strip either round the row's corner, through the band's
+mouth, where the global route stage already left overflow (34 of 31
+horizontal and 20 of 17 vertical tracks in the gcells at x = 1,224 to
+1,231 um, y = 1,166 to 1,181 um), or over the row's pin edge on Metal5 and
+TopMetal1, stepping down to Metal4 outside the macro beside its own Metal5
+supply strap. The router's note on the stalled passes named the wires
+over ``g_bank[2].u_sram_hi`` as the cause.
+
+Four trials cut global routing capacity there instead, so that the
+ECO stage's new wires would go round. None routed, and each was stopped
+in the first round:
+
+======  ==========================================================  ==================================
+run     change to the flow of 73e317f                               first ECO round
+======  ==========================================================  ==================================
+pe-1    ECO stage: Metal5 and TopMetal1 cut by 0.6 over 20 um of    route passes 75 and 43
+        each SRAM's pin edge
+pe-2    the same, cut by 0.9                                        43 and 43; marker mend 43, 43, 30
+pe-3    pe-1's cut at the global route stage as well                20 and 20; marker mend 20, 31
+mo-1    ECO stage: Metal2 to TopMetal1 cut by 0.5 at each band's    70 and 60
+        west mouth, 45 um into the column and 60 um into the band
+======  ==========================================================  ==================================
+
+pe-3's global route stage read -0.122 ns of setup, with 623 congestion
+report entries against bf-1's 56.
+
+Commit 0ecfe9b stops the cell rows 22.5 um east and west of each SRAM in
+place of 2.5 um (``MACRO_HALO_X``), which leaves a channel without cells
+along the column's edge beside the SRAM rows; to the east of the SRAMs
+lie only the street and the core edge, where no rows were. A strip's
+drivers then stand beside their band, and the turns into the band mouths
+have room on every layer. hx-1 and hx-2 ran bf-1's flow from
+synthesis with the rows 12.5 and 22.5 um off (73e317f with that
+setting in the working tree), at eight threads, on the same synthesized
+netlist. Both routed clean through every ECO round; hx-2 is commit
+0ecfe9b's setting. Figures are the flow's own:
+
+==============================  ===========  ===========  ===========
+figure                          bf-1 (2.5)   hx-1 (12.5)  hx-2 (22.5)
+==============================  ===========  ===========  ===========
+column utilization, placement   71.2%        71.2%        70.7%
+global route setup (ns)         +0.257       +0.018       +0.384
+congestion report entries       56           126          81
+detailed route violations       0            0            0
+ECO stage, setup before (ns)    -0.994       -0.551       +0.353
+first round's route passes      47, 45       0            0
+ECO rounds, router violations   stopped, 12  5, 0         4, 0
+ECO end setup (ns)              -0.410       +0.042       +0.346
+ECO end hold, fast corner (ns)  +0.051       +0.050       +0.051
+==============================  ===========  ===========  ===========
+
+The marker mend's global passes of commit 73e317f stay in the ECO stage;
+on this layout no route pass leaves a marker, so they do not run.
