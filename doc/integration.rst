@@ -8,8 +8,10 @@ register map are in the interface note (Ornans-RRD interface). Figures
 below come from run rel-3, the layout of release 1.2, unless a row
 names another run. The section *Release 1.4's candidate layout* near the
 end gives the figures of run fx-2, which carries the mends of release
-1.4 and holds every pin in place, and the section *Release 1.5's layout*
-after it those of run rel-7, the layout of release 1.5.
+1.4 and holds every pin in place, the section *Release 1.5's layout*
+after it those of run rel-7, the layout of release 1.5, and the section
+*Release 1.6's layout* at the end those of run rel-10, the layout of
+release 1.6.
 
 Outline and keep-outs
 ---------------------
@@ -655,3 +657,33 @@ timing models against the flat block    at most 43.2 ps below and 0.1 ps
 The ``clk`` insertion delay is 0.19 ns longer at the slow corner than
 fx-2's, so a chip that balanced its own tree to release 1.4's views needs
 the new ones.
+
+Release 1.6's layout
+--------------------
+
+Run rel-10 is the layout of release 1.6, with the mend of the bank
+arbitration (README), laid out anew with the cell rows 22.5 um from the
+SRAMs east and west. The SRAMs, pins, outline, scan port pairs and spare
+groups are those of release 1.5, and ``make views`` on its routed
+database regenerated the pin-order document without a change. Its
+figures, where they differ from those of rel-7 above:
+
+======================================  ==================================
+figure                                  rel-10
+======================================  ==================================
+static drop, worst rail                 1.48 mV (0.124%)
+power, workload, typical corner         88.09 mW (clock 19.01, sequential
+                                        32.30, macro 27.43, combinational
+                                        9.34)
+``clk`` insertion, slow / typ / fast    2.122 / 1.296 / 0.885 ns (mean
+                                        at the registers)
+``pclk`` insertion, slow / typ / fast   0.394 / 0.237 / 0.158 ns
+function setup slow / hold fast         +0.272 ns / +0.027 ns
+shift setup slow / hold fast            +3.657 ns / +0.027 ns
+timing models against the flat block    at most 41.9 ps below and 0.2 ps
+                                        above, 1,776 slacks a corner
+======================================  ==================================
+
+The ``clk`` insertion delay is 0.19 ns shorter at the slow corner than
+rel-7's, so a chip that balanced its own tree to release 1.5's views
+needs the new ones.
