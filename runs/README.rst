@@ -122,6 +122,7 @@ hx-2             73e317f+     ECO stage      +0.346     0          +0.051       
 rel-10           0ecfe9b      final, GDS     +0.346     0          +0.051          n/a       0      SIGNOFF PASS, record written
 ci-17            0ecfe9b      ECO stage      +0.346     0          +0.051          n/a       0      failed: gate copy merge
 ci-18            53f74be      ECO stage      +0.346     0          +0.051          n/a       0      make ci passed
+rel-11           c2a7532      final, GDS     +0.346     0          +0.051          n/a       0      release 1.6, SIGNOFF PASS
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -319,8 +320,10 @@ threads beside each other. rel-10 is the project's folder at 0ecfe9b: its
 build folder, bf-3's, was rebuilt from the floorplan stage by ``make signoff
 SIGNOFF_ARGS=--record``, and its ECO database equals hx-2's. ci-17 is
 ``make ci`` with an empty HOME on a clean clone of 0ecfe9b whose build
-folder began empty, and rel-11 the release run on that clone, brought to
-the release commit. Record: *Bank fills beside a stream*.
+folder began empty, and ci-18 ``make ci`` again on that clone at 53f74be.
+rel-11 is the release run on a clean clone of the release commit whose
+build folder is a copy of ci-17's; its flow ran again from synthesis and
+built rel-10's final DEF. Record: *Bank fills beside a stream*.
 sp-5 to sp-14 started from an empty build folder at eight threads, or
 (+E) ran the ECO stage and the final views again on the routed database
 of the run named, with the ECO setup margin of b90aa12; +G marks sp-4's

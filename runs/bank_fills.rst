@@ -222,3 +222,44 @@ ECO end hold, fast corner (ns)  +0.051       +0.050       +0.051
 
 The marker mend's global passes of commit 73e317f stay in the ECO stage;
 on this layout no route pass leaves a marker, so they do not run.
+
+Sign-off
+--------
+
+rel-10 is ``make signoff SIGNOFF_ARGS=--record`` in the project's folder
+at commit 0ecfe9b; its build folder was rebuilt from the floorplan stage
+and its ECO database equals hx-2's. It exited 0 after 77 minutes with
+``SIGNOFF PASS rrd: 30 passed; not applicable: rebuilt, levels, faults,
+record``, and the trunk audit, spare check, scan shift and four-state
+reset simulations passed. Its figures against release 1.5's (rel-7):
+
+==========================  ===========  ===========
+figure                      rel-7        rel-10
+==========================  ===========  ===========
+setup, worst (ns)           +0.177       +0.272
+hold, worst (ns)            +0.067       +0.027
+power, workload (mW)        89.886       88.092
+cell area (mm2)             2.566        2.543
+IR drop, worst rail         0.091%       0.124%
+worst clock transition      0.317 ns     0.256 ns
+wire length (m)             12.78        11.95
+==========================  ===========  ===========
+
+The worst hold endpoint is ``u_tracker.fresh_next_info[57]`` at the fast
+corner, which the flow's extraction read at +0.051 ns after the ECO
+stage. ci-17, ``make ci`` on a clean clone of 0ecfe9b whose build folder
+began empty, built the same ECO database and passed every step up to the
+routed proof, whose preparation stopped: timing repair had cloned the
+AND gate that drives the enable of ``u_media.g_stage[0].u_main_gate``,
+and copy 12 of that gate took its enable from the clone, so the merge of
+clock gate copies found the copy's enable on another net and wrote
+nothing. Commit 53f74be lets the merge take two instances of one logic
+cell with the same inputs as one net; on ci-17's netlist it then merged
+2,498 copies, and the proof ended EQUIVALENT (exit 0). ci-18 is ``make
+ci`` on the same clone at 53f74be, and passed. rel-11, the release run (``make signoff
+SIGNOFF_ARGS=--release``) on a clean clone of the release commit c2a7532
+whose build folder is a copy of ci-17's, built the same final DEF as
+rel-10 (sha256 d0d96ff8eda895ff...) and exited 0 after 31 minutes with
+``SIGNOFF PASS rrd: 31 passed; not applicable: rebuilt, levels, faults``,
+the release bars and the record compared; its DRC ran 590 of the deck's
+rules, where rel-10's ran 862 with the kit's extra rules.

@@ -11,40 +11,53 @@ at 130 MHz at the slow corner with a long-life grade (6% end-of-life late
 derate, 0.8 ns data and 0.35 ns clock transition, double-width clock
 trunks).
 
-![Routed design, run rel-7 (release 1.5)](runs/routed.png)
+![Routed design, run rel-10 (release 1.6)](runs/routed.png)
 
-**Status: release 1.5 is signed off, and the mend of one more RTL fault
-is not in it yet.** The fault is in the assembly's bank arbitration:
-writes to a bank went ahead of every host DMA read, so a media return
-into the other slot of a bank held every read of a unit that the DMA had
-taken for as long as the return ran, and a burst already open there did
-the same beat by beat (run record *Bank fills beside a stream*,
-runs/bank_fills.rst). Commits bfd3192 and 934b1c5 mend it: a DMA read
-that waits for its bank holds a media return into the other slot and
-takes turns with buffer beats into it, so a read is refused at most
-twice in a row. On that RTL the bank share bench (`make
-bench-bank-share`) passes, where release 1.5's RTL fails it (179 cycles
-from a taken unit's last buffer beat to its first host beat; 18 with the
-mend), and so do sign-off's function checks, every bench of `make ci`
-and sweeps of the mixed sustained bench (257.30 at worst over 2,000
-traffics at 32 entries, 257.15 over 1,000 at 96).
+**Status: release 1.6 is signed off.** It mends one more RTL fault, in
+the assembly's bank arbitration: writes to a bank went ahead of every
+host DMA read, so a media return into the other slot of a bank held
+every read of a unit that the DMA had taken for as long as the return
+ran, and a burst already open there did the same beat by beat (run
+record *Bank fills beside a stream*, runs/bank_fills.rst). Commits
+bfd3192 and 934b1c5 mend it: a DMA read that waits for its bank holds a
+media return into the other slot and takes turns with buffer beats into
+it, so a read is refused at most twice in a row (plan, *Performance*;
+interface, *Media return* and *Host stream*). Two tests fail on release
+1.5's RTL and pass on the mend, both in `make ci`:
 
-No layout of the mended RTL routes clean yet: its first ECO round left
-shorts at the south-west corner of the SRAM row above band B2 that no
-pass of the router cleared (runs bf-1, rel-9 and bf-2), so `make ci`'s
-route check would fail on it and no sign-off run could be made. Commit
-3ab3534 therefore takes the mend back: the RTL, the flow, the plan, the
-interface and the design review are release 1.5's, with the interface's
-two sentences of commit 1497d71 (*Buffer reads*: units pass one that the
-bank rule holds; *Media return*: a same-tag return next on `mr_` after a
-dropped one is dropped however late), and `make ci` is release 1.5's.
-The bank share bench stays in the tree outside `make ci`, as a listed
-miss (open items). The mend, its tests and documents are commits 7668441
-to 73e317f.
+- the bank share bench (`make bench-bank-share`, tests/bank_share): a
+  partly fresh unit that the DMA takes while an all-media return fills
+  the other slot of its bank left on `hs_` 179 cycles after its last
+  buffer beat (limit 25; 18 with the mend), and a burst already open
+  beside a taken unit cost it 25 idle cycles in a row (limit 1; never
+  two in a row with the mend);
+- the mixed sustained bench (`make bench-sustained-mix`), which now also
+  fails a run in which a host read is refused its bank more than twice
+  in a row, and runs seeds 964 and 152, traffics of that case at 32
+  tracker entries: six of its ten runs fail on release 1.5's RTL, and
+  all ten pass on the mend, at 256.26 to 256.94 cycles a unit. Sweeps of
+  the mend gave 257.30 at worst over 2,000 traffics at 32 entries and
+  257.15 over 1,000 at 96.
 
-Release 1.5 carries the mends of two earlier RTL faults, found by tests
-of the project's own that fail on release 1.4's RTL and pass on release
-1.5's (run record *Early media returns and bank fills*,
+The mended RTL got a new layout. With the cell rows 2.5 um from the
+SRAMs it did not route: the ECO stage's first round left shorts on
+Metal5 and TopMetal1 at the south-west corner of the SRAM row above
+band B2 that no router pass cleared (runs bf-1, rel-9, bf-3). Commit
+0ecfe9b stops the rows 22.5 um east and west of each SRAM, which leaves
+a channel without cells along the column's edge beside the SRAM rows,
+where the column's wires turn into the band mouths (plan, *SRAM rows*).
+The layout then routes clean through every ECO round, and the rounds end
+at +0.346 ns of setup on the flow's extraction, against release 1.5's
++0.083 ns (run hx-2). Four trials that cut global routing capacity at
+that corner instead did not route (runs pe-1 to pe-3 and mo-1). The ECO
+stage's marker mend with new global routes (commit 73e317f), made for
+the earlier layout, stays in the flow; on this layout no route pass
+leaves a marker, so it does not run. No ECO patch or metal change was
+needed.
+
+Release 1.6 also carries release 1.5's mends of two earlier RTL faults,
+found by tests of the project's own that fail on release 1.4's RTL and
+pass on release 1.5's (run record *Early media returns and bank fills*,
 runs/media_bank_faults.rst):
 
 - a media return that starts before its tag is live: the media path
@@ -58,7 +71,8 @@ runs/media_bank_faults.rst):
 
 Release 1.5's RTL got a new layout, not an ECO of release 1.4's. Its first
 run (fx-4) did not route clean, and four changes of the flow, in the
-detailed placement and ECO stages, made it route (same record):
+detailed placement and ECO stages, made it route (same record); they
+stay in release 1.6's flow:
 
 - detailed placement places the tracker fence's cells again once the
   fanout trees and the first repair are in, every cell outside the fence
@@ -74,32 +88,42 @@ detailed placement and ECO stages, made it route (same record):
   (commit 594c7e5): the net from the clock pin to the root buffer kept
   such a hop through every round of the trunk mend.
 
-Release 1.5 is commit f6075c4, which adds the figures of rel-7's
-sign-off run to runs/signoff.csv. At the head the RTL, flow,
-constraints and testbench are still release 1.5's, since the bank mend
-and two ECO changes made after it are taken back in commit 3ab3534; the
-commits after it add the interface's two sentences, the bank share bench
-outside `make ci`, and documents and runs/. rel-7 is a clean clone beside the
-project's folder, its build folder begun empty at commit e4574b3 and
-brought to 594c7e5 by `make final`; its `make signoff
-SIGNOFF_ARGS=--record` exited 0 after 106 minutes: the sign-off run
-ended `SIGNOFF PASS rrd: 30 passed; not applicable: rebuilt, levels,
-faults, record` with the locked limits, and the trunk audit, the spare
-check, the scan shift simulation and the four-state reset simulation on
-the RTL and on the layout netlist `build/flow/final.v` passed.
-signoff/pending is empty. The release run, `make signoff
-SIGNOFF_ARGS=--release` on rel-8 (a second clean clone, its build
-folder begun empty at 7169624 and brought to f6075c4 the same way, with
-the same final DEF), exited 0 after 32 minutes: the sign-off run ended `SIGNOFF PASS rrd: 31 passed; not applicable: rebuilt, levels, faults` with the release
-bars (`"release": true`), the locked limits and the record compared,
-and the trunk audit, the spare check, the scan shift simulation and the
-four-state reset simulation passed. Three figures miss targets that
-earlier releases set for themselves, though no locked limit: setup
-+0.177 ns against release 1.0's floor of +0.233 ns, power 89.89 mW
-against release 1.3's own 86.0 mW, and utilization 66.82% against the
-66% for which the outline was sized (open items).
+Release 1.6 is commit c2a7532, which adds the figures of rel-10's
+sign-off run to runs/signoff.csv. rel-10 is the project's folder at
+commit 0ecfe9b, its build folder rebuilt from the floorplan stage; its
+`make signoff SIGNOFF_ARGS=--record` exited 0 after 77 minutes: the
+sign-off run ended `SIGNOFF PASS rrd: 30 passed; not applicable: rebuilt,
+levels, faults, record` with the locked limits, and the trunk audit, the
+spare check, the scan shift simulation and the four-state reset
+simulation on the RTL and on the layout netlist `build/flow/final.v`
+passed. signoff/pending is empty. The release run, `make signoff
+SIGNOFF_ARGS=--release` on rel-11 (a clean clone of c2a7532 whose build
+folder is a copy of ci-17's; the flow ran again there from synthesis to
+the same final DEF), exited 0 after 31 minutes: the sign-off run ended
+`SIGNOFF PASS rrd: 31 passed; not applicable: rebuilt, levels, faults`
+with the release bars (`"release": true`), the locked limits and the
+record compared, and the trunk audit, the spare check, the scan shift
+simulation and the four-state reset simulation passed. Commit 53f74be, between
+the layout and the record, changes only how `make ci` prepares the routed
+equivalence proof: timing repair had cloned the AND gate that drives one
+clock gate's enable, and the merge of the gate's copies, which wants each
+copy's enable on its gate's net, wrote nothing, so `make ci` failed in
+its last step on a clean clone (ci-17). The merge now takes two instances
+of one logic cell with the same inputs as one net, and the proof ended
+EQUIVALENT (exit 0). Two figures miss targets that earlier releases set
+for themselves, though no locked limit: hold +0.027 ns against release
+1.0's +0.047 ns, and power 88.09 mW against release 1.3's own 86.0 mW
+(open items). Setup, +0.272 ns, is above release 1.0's floor of +0.233
+ns again, and utilization is 66.22%.
 
-Release 1.5 also carries release 1.4's mends of three RTL faults, each
+The flow of commit 0ecfe9b builds run rel-10's layout: ci-17, a clean
+clone whose build folder began empty, built the same ECO database
+(sha256 1e55406a53989e50...), and rel-11 the same final DEF as rel-10 (sha256
+d0d96ff8eda895ff...). Its figures at sign-off:
+setup +0.272 ns, hold +0.027 ns, power 88.09 mW, IR drop 0.124%, DRC
+clean with the kit's extra decks, 2.543 mm2 of cells (targets below).
+
+Release 1.6 also carries release 1.4's mends of three RTL faults, each
 found by a test of the project's own that failed on release 1.3's
 candidate (commit 2626d94) and passes now (runs/rtl_faults.rst):
 
@@ -116,15 +140,9 @@ candidate (commit 2626d94) and passes now (runs/rtl_faults.rst):
   d31ca89; `make bench-sustained`, unit_cycles 256.00 to 256.73 against
   260.86 to 267.01 before).
 
-The flow of commit 594c7e5 builds run rel-7's layout: rel-8, a clean
-clone whose build folder began empty, built the same final DEF (sha256
-ffb0f633a4d81d54...). Its figures at sign-off: setup +0.177 ns, hold +0.067 ns, power
-89.89 mW, IR drop 0.091%, DRC clean with the kit's extra decks, 2.566
-mm2 of cells (targets below).
-
 **RTL freeze** is declared at commit 39f2af5, and the outline is fixed
-with it (2,880.48 x 2,075.22 um, now a goal of the locked limits). Seven
-RTL changes followed, each with its reason, and an eighth was taken back:
+with it (2,880.48 x 2,075.22 um, now a goal of the locked limits). Eight
+RTL changes followed, each with its reason:
 
 - A layout run found a ready unit that waited about 75,000 cycles for the
   host stream, so ready units are now served oldest first, with at most 8
@@ -158,9 +176,8 @@ RTL changes followed, each with its reason, and an eighth was taken back:
 - The bank share bench failed: a unit that the host DMA took while a
   media return filled the other slot of its bank waited for the whole
   return, and a burst already open beside it held its reads beat by beat
-  (requirements' rate; plan, *Performance*). Commits bfd3192 and 934b1c5
-  mend it, and commit 3ab3534 takes the mend back until a layout of it
-  routes (status above).
+  (requirements' rate; plan, *Performance*). Commits bfd3192 and 934b1c5,
+  in release 1.6.
 
 The size target is the specification's estimate of about 95,000
 instances, which the plan corrects to the measured size (plan, Size). The
@@ -169,6 +186,21 @@ twice the estimate, that catches a runaway netlist; synthesis gives
 76,563.
 
 ## Releases
+
+Release 1.6 is commit c2a7532, whose sign-off figures come from rel-10
+and whose release run is rel-11 (status above). It mends the bank
+arbitration fault (a fill of one slot holding off the reads of a unit
+being streamed from the other), adds the bank share bench and the mixed
+bench's new check and seeds to `make ci`, and lays the design out anew
+with the cell rows 22.5 um from the SRAMs. It also carries the
+interface's two sentences of commit 1497d71 (*Buffer reads*: units pass
+one that the bank rule holds; *Media return*: a return of the same tag
+next on `mr_` after a dropped one is dropped with it, however late). The
+hand-off views were built by `make views` from rel-10's routed database
+and passed their check: the models lie at most 41.9 ps below the flat
+block and 0.2 ps above it, and the pin-order document is unchanged. The
+`clk` insertion delay is 2.122 ns at the slow corner, 0.19 ns less than
+release 1.5's (integration notes).
 
 Release 1.5 is commit f6075c4, the commit of run rel-8, whose sign-off
 run is the release run; its figures come from rel-7's sign-off run
@@ -248,46 +280,46 @@ tapered segments on 46 trunk nets, so it went out not signed off
 
 ## Targets and results
 
-The table is release 1.5's. Figures come from run rel-7's whole sign-off
-run with `--record` (`make signoff` on its build folder, commit 594c7e5)
+The table is release 1.6's. Figures come from run rel-10's whole sign-off
+run with `--record` (`make signoff` on its build folder, commit 0ecfe9b)
 unless the run column names another. Flow figures are the flow's own
-after the ECO stage. The last column gives fx-2, release 1.4's layout,
-where its record has the figure.
+after the ECO stage. The last column gives rel-7, release 1.5's layout.
 
-| target | specification | measured | run | fx-2 |
+| target | specification | measured | run | rel-7 |
 |---|---|---|---|---|
-| data path rate, sustained workload | one unit per 256 cycles, `unit_cycles` at most 258 | 256 in sign-off's `workload` run; 256.00 to 256.38 in the sustained bench and 256.26 to 257.29 in the mixed sustained bench (ci-16) | rel-7, sign-off; `make bench-sustained`, `make bench-sustained-mix` | 256; 258.36 in the mixed sustained bench (seed 1088) |
-| lookup latency, interval | at most 8 cycles, 1.0 a request | 8, 1.0 | rel-7, sign-off | 8, 1.0 |
-| power, typical corner, workload | not a locked limit; release 1.3 allowed itself 86.0 mW | 89.886 mW | rel-7, sign-off | 89.236 mW |
-| clock, sequential power |  | 19.286 mW, 32.281 mW | rel-7, sign-off | 18.678, 32.196 mW |
-| setup, every mode and corner | >= 0, and at least release 1.0's +0.233 ns | +0.177 ns worst (function, slow), under the floor (open items); shift +3.606 ns; 42 of 42 slack items pass | rel-7, sign-off | +0.193 ns |
-| hold, every mode and corner | >= 0, and at least release 1.0's +0.047 ns | +0.067 ns worst (fast) | rel-7, sign-off | +0.076 ns |
-| setup and hold after the ECO stage, flow's extraction | >= 0 | +0.083 ns slow, hold +0.153 ns slow and +0.054 ns fast | rel-7 | +0.123, +0.041 ns fast |
-| clock pin slew, typical corner | at most 0.15 ns | 144.4 ps worst | rel-7, sign-off | 118.3 ps |
-| data transition | at most 0.8 ns | 0.769 ns worst, slow corner (`u_dma.g_queue[3].u_meta_gate.u_cell_copy3/GATE`) | rel-7, sign-off | 0.766 ns |
-| worst clock transition, slow corner | at most 0.35 ns | 0.317 ns at `cts_root374076/A` in the trunk audit | rel-7, make signoff | 0.258 ns |
-| SRAM clock lead, slow corner | 0.7 to 1.2 ns, derived from the routed SRAM slacks (plan, SRAM timing) | 0.909 to 1.060 ns (flow, final stage) | rel-7 | 0.930 to 1.062 ns |
-| router violations, opens, shorts, antenna | 0 | 0 violations, 0 opens of 119,898 signal nets, 0 shorts, 0 antenna violations | rel-7, sign-off | 0 |
-| DRC, LVS | clean | DRC PASS, 0 violations, with the kit's extra decks (density not checked); LVS PASS with the SRAMs as the kit's black boxes | rel-7, sign-off | clean |
-| IR drop per rail | at most 3% | 1.097 mV (0.091%) worst rail | rel-7, sign-off | 1.093 mV (0.091%) |
-| testbench, coverage, mutants | not below release 1.1 | bench 16 of 16 and gatesim 24 of 24; 100% of lines and 99.79% of branches; 28 of 30 mutants and 17 of 20 control mutants (open items) | rel-7, sign-off | bench 16 of 16, gatesim 24 of 24; 100%, 99.78%; 28 of 30, 19 of 20 |
-| project's own benches | pass | index fault, tracker links, stray read data, APB reset in a register write, sustained, mixed sustained and early media return benches pass, and the two benches with a bad copy see it fail | `make ci` (ci-16, on 1e4d08f, whose RTL is the release's) | pass |
-| host stream wait of a ready unit | at most 8 other units begin first, and at most 2,049 N + 2,326 cycles (plan, host stream order) | units checked in every run; cycles checked in every `slow_host` run against the older 2,049 N + 2,576 (open items); all pass | rel-7, sign-off bench | the same |
-| instances | about 95,000, an estimate the plan corrects to the measured size | 118,886 cells without fill (23,516 registers with the spare flops, 6,119 clock tree cells, 2,774 clock gates and copies, 4,938 hold cells, 5,495 ties, 1 diode); 76,838 cells after synthesis against the locked ceiling of 190,000 | rel-7 | 116,847 |
-| standard-cell area, utilization | 66% of the core less the SRAMs, for which the outline was sized | 2.566 mm2, 66.82% (open items) | rel-7 | 2.544 mm2, 66.27% |
-| die area | at most 5,977,700 um2 (outline fixed at RTL freeze) | 5,977,630 um2 (2,880.48 x 2,075.22 um) | rel-7, sign-off | the same |
-| trunk audit | pass | PASS: 75,865 segments on 4,447 trunk nets | rel-7, make signoff | PASS, 69,915 segments on 4,214 nets |
-| scan shift, four-state reset | pass | SCAN SHIFT PASS, 32 chains; XSIM PASS on the RTL and on the layout netlist `build/flow/final.v` | rel-7, make signoff | the same |
-| hand-off views | built and checked | passed: models at most 43.2 ps below the flat block (slow corner, setup to `hs_tdata[56]`) and 0.1 ps above it, at 1,776 slacks a corner; `clk` insertion delay 2.309, 1.423 and 0.982 ns; pin-order document unchanged | rel-8, make views | passed |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (record written); with the release bars and the record compared, 31 passed (rel-8) | rel-7, sign-off | SIGNOFF PASS |
+| data path rate, sustained workload | one unit per 256 cycles, `unit_cycles` at most 258 | 256 in sign-off's `workload` run; 256.00 to 256.38 in the sustained bench and 256.26 to 256.94 in the mixed sustained bench, none refused its bank more than twice in a row (ci-17) | rel-10, sign-off; `make bench-sustained`, `make bench-sustained-mix` | 256; 256.26 to 257.29 |
+| bank share | a unit taken beside a fill of its bank's other slot streams without waiting for the fill | media case 18 cycles from the last buffer beat to the first host beat (limit 25); buffer case never two idle cycles in a row (ci-17) | `make bench-bank-share` | 179 cycles; 25 in a row (fails) |
+| lookup latency, interval | at most 8 cycles, 1.0 a request | 8, 1.0 | rel-10, sign-off | 8, 1.0 |
+| power, typical corner, workload | not a locked limit; release 1.3 allowed itself 86.0 mW | 88.092 mW | rel-10, sign-off | 89.886 mW |
+| clock, sequential power |  | 19.013 mW, 32.303 mW | rel-10, sign-off | 19.286, 32.281 mW |
+| setup, every mode and corner | >= 0, and at least release 1.0's +0.233 ns | +0.272 ns worst (function, slow); shift +3.657 ns; 42 of 42 slack items pass | rel-10, sign-off | +0.177 ns |
+| hold, every mode and corner | >= 0, and at least release 1.0's +0.047 ns | +0.027 ns worst (fast, `u_tracker.fresh_next_info[57]`), under release 1.0's figure (open items) | rel-10, sign-off | +0.067 ns |
+| setup and hold after the ECO stage, flow's extraction | >= 0 | +0.346 ns slow, hold +0.178 ns slow and +0.051 ns fast | rel-10 | +0.083, +0.054 ns fast |
+| clock pin slew, typical corner | at most 0.15 ns | 120.9 ps worst | rel-10, sign-off | 144.4 ps |
+| data transition | at most 0.8 ns | 0.791 ns worst, slow corner (`remap392128/A2`) | rel-10, sign-off | 0.769 ns |
+| worst clock transition, slow corner | at most 0.35 ns | 0.256 ns at `clkbuf_leaf_3_cts_tap382403/A` in the trunk audit | rel-10, make signoff | 0.317 ns |
+| SRAM clock lead, slow corner | 0.7 to 1.2 ns, derived from the routed SRAM slacks (plan, SRAM timing) | 0.916 to 1.053 ns (flow, final stage) | rel-10 | 0.909 to 1.060 ns |
+| router violations, opens, shorts, antenna | 0 | 0 violations, 0 opens of 118,324 signal nets, 0 shorts, 0 antenna violations | rel-10, sign-off | 0 |
+| DRC, LVS | clean | DRC PASS, 0 violations, with the kit's extra decks (862 rules; density not checked); LVS PASS with the SRAMs as the kit's black boxes | rel-10, sign-off | clean |
+| IR drop per rail | at most 3% | 1.482 mV (0.124%) worst rail | rel-10, sign-off | 1.097 mV (0.091%) |
+| testbench, coverage, mutants | not below release 1.1 | bench 16 of 16 and gatesim 24 of 24; 100% of lines and 100% of branches; 28 of 30 mutants and 17 of 20 control mutants (open items) | rel-10, sign-off | bench 16 of 16, gatesim 24 of 24; 100%, 99.79%; 28 of 30, 17 of 20 |
+| project's own benches | pass | index fault, tracker links, stray read data, APB reset in a register write, sustained, mixed sustained, early media return and bank share benches pass, and the two benches with a bad copy see it fail | `make ci` (ci-17) | pass, without the bank share bench |
+| host stream wait of a ready unit | at most 8 other units begin first, and at most 2,049 N + 2,329 cycles (plan, host stream order) | units checked in every run; cycles checked in every `slow_host` run against the older 2,049 N + 2,576 (open items); all pass | rel-10, sign-off bench | the same |
+| instances | about 95,000, an estimate the plan corrects to the measured size | 117,304 cells without fill (23,517 registers with the spare flops, 5,816 clock tree cells, 2,817 clock gates and copies, 4,620 hold cells, 5,494 ties); 77,025 cells after synthesis against the locked ceiling of 190,000 | rel-10 | 118,886 |
+| standard-cell area, utilization | 66% of the core less the SRAMs, for which the outline was sized | 2.543 mm2, 66.22% | rel-10 | 2.566 mm2, 66.82% |
+| die area | at most 5,977,700 um2 (outline fixed at RTL freeze) | 5,977,630 um2 (2,880.48 x 2,075.22 um) | rel-10, sign-off | the same |
+| trunk audit | pass | PASS: 72,104 segments on 4,282 trunk nets | rel-10, make signoff | PASS, 75,865 segments on 4,447 nets |
+| scan shift, four-state reset | pass | SCAN SHIFT PASS, 32 chains; XSIM PASS on the RTL and on the layout netlist `build/flow/final.v` | rel-10, make signoff | the same |
+| hand-off views | built and checked | passed: models at most 41.9 ps below the flat block (slow corner, setup to `hs_tdata[39]`) and 0.2 ps above it, at 1,776 slacks a corner; `clk` insertion delay 2.122, 1.296 and 0.885 ns; pin-order document unchanged | rel-10, make views | passed |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (record written); with the release bars and the record compared, 31 passed (rel-11) | rel-10, sign-off | SIGNOFF PASS |
 
 ## Exit criteria
 
 | exit criterion of the specification | result | run |
 |---|---|---|
-| The grade set-up rebuilds from the installed kit and only tightens its limits | passes its test (tests/grade_setup_test.sh, among the checks' tests of `make ci`), and built `build/grade` for rel-7 and rel-8 from empty build folders | rel-7, rel-8, ci-14 |
-| SIGNOFF PASS with the derate and transition limits applied | SIGNOFF PASS, 42 of 42 slack items and 19 of 19 electrical items under the grade's derates and transition limits | rel-7 (fx-2, rel-6 for release 1.4) |
-| The trunk audit passes and reports the worst clock transition | PASS, worst clock transition 0.317 ns (fx-2: 0.258 ns) | rel-7 |
+| The grade set-up rebuilds from the installed kit and only tightens its limits | passes its test (tests/grade_setup_test.sh, among the checks' tests of `make ci`), and built `build/grade` for ci-17 from an empty build folder | ci-17 |
+| SIGNOFF PASS with the derate and transition limits applied | SIGNOFF PASS, 42 of 42 slack items and 19 of 19 electrical items under the grade's derates and transition limits | rel-10 (rel-7 for release 1.5) |
+| The trunk audit passes and reports the worst clock transition | PASS, worst clock transition 0.256 ns (rel-7: 0.317 ns) | rel-10 |
 
 ## Building and testing
 
@@ -309,9 +341,11 @@ of an APB reset in a core-register write (`make bench-apb-reset-write`,
 on the RTL and on a copy whose held fields the APB reset clears, which
 it must fail); the sustained bench (`make bench-sustained`, eight runs
 at 96 and 32 tracker entries); the sustained bench of mixed units (`make
-bench-sustained-mix`, eight runs at 32 entries); the early media return
-bench (`make bench-media-early`, 18 cases on the whole top); the tests
-of the project's own checks;
+bench-sustained-mix`, ten runs at 32 entries, each failing over 258
+cycles a unit or on a host read refused its bank more than twice in a
+row); the early media return bench (`make bench-media-early`, 18 cases
+on the whole top); the bank share bench (`make bench-bank-share`, two
+cases on the whole top); the tests of the project's own checks;
 synthesis; the flow to detailed placement; the constraint check;
 `signoff run --early` on the placed DEF; the floorplan check; the clock
 tree, global and detailed routing and the ECO stage; the route check,
@@ -327,22 +361,20 @@ equivalence proof of the ECO netlist against the RTL, with each clock
 gate copy merged onto its gate first (scripts/merge_gate_copies.py). A
 proof that does not end passes only where signoff/pending lists
 `route_equiv`, and a difference never does. On a clean clone of commit
-61a91c4, whose flow is release 1.4's, with an empty HOME, `.ci/run`
-passed in 55 minutes (run ci-14, beside the release run): the function
-checks passed (bench 16 of 16, coverage 3 of 3, mutants 2 of 2), every
-bench above passed and the two bad copies failed their benches, the
-constraint, floorplan and route checks passed, and the routed proof
-ended EQUIVALENT (exit 0) with 2,535 clock gate copies merged. ci-13, on
-commit 779f491, failed in the constraint check on the synchronizer input
-that the mended register crossing adds, which only a path delay
-exception times; the report stage now sets such an endpoint apart
-(runs/rtl_faults.rst). On release 1.5's flow, `.ci/run` was not run
-whole on a clean clone: ci-16 (commit 1e4d08f, the release's RTL and
-benches) passed the function checks, every bench and the checks' tests
-and was stopped in the flow, and on rel-8's routed database (commit
-594c7e5) the steps of `make ci` after the ECO stage passed: the route
-check, the spare check, the spare ECO test, sign-off's frozen check and
-the routed proof, EQUIVALENT (exit 0).
+0ecfe9b with an empty HOME and an empty build folder, `make ci` (the
+command that `.ci/run` calls after installing its packages) ran every
+step but the last in 55 minutes (run ci-17): the function checks passed
+(bench 16 of 16, coverage 3 of 3, mutants 2 of 2), every bench above
+passed and the two bad copies failed their benches, and the constraint,
+floorplan and route checks, the spare check, the spare ECO test and the
+frozen check passed; the routed proof's preparation then failed on a
+clock gate copy whose enable came from a clone of its gate's enable
+driver. Commit 53f74be mends that merge (status above); `make ci` on
+the same clone at that commit (ci-18, with another empty HOME) passed,
+with the benches and the flow up to date from ci-17 and not run again,
+and the routed proof ended EQUIVALENT (exit 0) with 2,498 clock gate
+copies merged. `.ci/run` itself, with its package installation, was not
+run here.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS,
 regenerates the IR feed points from the final DEF, and runs the sign-off
@@ -392,78 +424,40 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
 
 ## Open items
 
-- **Listed miss: the bank share bench fails on the landed RTL.** `make
-  bench-bank-share` (tests/bank_share, outside `make ci`) fails both its
-  cases on release 1.5's RTL, which the head carries: a unit that the
-  host DMA takes while an all-media return fills the other slot of its
-  bank leaves on `hs_` 179 cycles after its last buffer beat (limit 25),
-  and a burst already open beside such a unit costs it 25 idle cycles in
-  a row (limit 1). The same fault lets the stream run dry for most of a
-  media return, against the requirements' rate. The mend (commits
-  bfd3192, 934b1c5) passes both; it is taken back until a layout of it
-  routes clean.
-- The layout of the mended RTL does not close. bf-1 and rel-9 (its flow
-  from empty build folders, the same result) ended the ECO stage after
-  the first round: its route passes left 47 and 45 router violations,
-  and twelve shorts on Metal5 and TopMetal1 at the south edge of the SRAM
-  row above band B2, at the band's mouth, stood through the marker mend,
-  so the repair rounds stopped with setup at -0.410 ns on the flow's
-  extraction and 65 nets over the antenna ratio. The global route stage
-  of the same run read +0.257 ns. Passes that give the marked nets new
-  global routes (commit 73e317f, taken back with the mend) took the
-  twelve to six and then two (bf-2) and ended at four after four passes
-  (rel-9), all at the row's south-west corner. No sign-off run, release
-  run or `make views` has been made on a layout of the mended RTL, and
-  runs/signoff.csv holds release 1.5's figures. bf-3, the same ECO
-  stage with up to eight global passes on bf-1's routed database, cleared
-  the first round's markers at its seventh global pass (6, 2, 2, 4, 3, 3,
-  then none), and its second round's route passes left 45 and then 12
-  router violations, which its marker mend was working on; it was still
-  running at the time of this commit. The stuck markers all lie
-  where nets from the column's east edge turn round the SRAM row's corner
-  into B2's top rows.
-- The mixed sustained bench as it is in `make ci` does not catch the bank
-  fault: no traffic among seeds 1 to 1,000 at 7,782 cycles, or 1 to 231
-  at 7,992, goes over 258 on release 1.5's RTL (257.33 at worst). With
-  the mend, the bench also fails a run in which a host read is refused
-  its bank more than twice in a row, and adds seeds 964 and 152, traffics
-  in which a partly fresh unit is taken beside an all-media return with
-  no other unit complete (257.14 and 256.89 on release 1.5's RTL, with
-  202 and 162 refusals in a row); that form is commit a8b2709, taken back
-  with the mend, since six of its ten runs fail on release 1.5's RTL.
+- The traffic of the rate figure itself (258.11 and 258.02 cycles a unit,
+  at a media latency of 7,782 cycles) is not among the mixed bench's
+  seeds: no seed of 1 to 1,000 at 7,782 cycles, or 1 to 231 at 7,992,
+  went over 258 on release 1.5's RTL (257.33 at worst). The bench finds
+  the bank fault through its check that a host read is refused its bank
+  at most twice in a row, which seeds 964 and 152 break on release 1.5's
+  RTL (202 and 162 refusals in a row), and the bank share bench through
+  its directed cases; the rate of 258 is shown on the swept traffics and
+  proved for no other.
+- The channel beside the SRAM rows (rows 22.5 um from the SRAMs) was
+  judged on this RTL alone, at two widths (hx-1 at 12.5 um, hx-2 at
+  22.5 um). The marker mend's global passes (commit 73e317f) stay in the
+  ECO stage but do not run on this layout, and were seen to clear a
+  round's markers only once, at their seventh pass (bf-3).
 - With the mend, a media return beside a unit that the DMA has taken
   pauses on `mr_` for up to that unit's 256 reads, which later returns
   pay; the sweeps include it, and no bench bounds it. At 96 tracker
   entries only the mended RTL was swept (seeds 1 to 500 at each latency,
   257.15 at worst).
-- The layout's margins are narrow. The ECO stage's rounds ended at +0.095
-  ns of setup on the flow's extraction, under their margin of 0.25 ns, and
-  the final stage read +0.083 ns (rel-7); sign-off read +0.177 ns, under
-  release 1.0's floor of +0.233 ns on one endpoint of the 20 in its
-  report, `u_tracker.free_index[4]` (from `free_index[6]` through 50
-  cells, 29 of them buffers), the next at +0.236 ns. The setup sizing step
-  now takes failing paths only, because on sp-b's (rel-7's) routes two
-  steps toward the margin took setup to -0.333 ns once routed and left 393
-  router violations (sp-b2): grown cells are legalized far away in the
-  full tracker fence. The fence's new placement (commit e4574b3) was
-  judged on one placement, fx-4's, against release 1.4's (fx-2); after the
-  clock tree the fences of fx-4, fx-2 and sp-b (rel-7's) read the same
-  mean density (84 to 85% over squares of 100 um), so what made fx-4's
-  fence unroutable is known only as far as the run record traces it. The
-  net from the clock pin to the root buffer runs on the middle rib's
-  height and is routed 133 um away from it, with the worst clock
-  transition of the trunk audit at the root buffer's input (0.317 ns
-  against 0.35 ns; fx-2: 0.258 ns), and it now carries a diode for its
-  antenna. The clock pin slew at the typical corner reads 144.4 ps against
-  sign-off's 150 ps (fx-2: 118.3 ps); the ECO stage grows leaf drivers
-  only above 0.185 ns at the slow corner.
-- `.ci/run` was not run on a clean clone of the release
-  commit with an empty HOME; ci-16 (commit 1e4d08f) passed the function
-  checks, every bench and the checks' tests and was stopped in the flow,
-  and the other steps of `make ci` were run on rel-7 and rel-8: the
-  flow, the report stage, the constraint check, sign-off's early check,
-  the floorplan check and the steps after the ECO stage (Building and
-  testing).
+- Hold at sign-off is +0.027 ns at the fast corner (rel-10), 20 ps under
+  release 1.0's +0.047 ns, on `u_tracker.fresh_next_info[57]` from
+  `u_tracker.g_entry[37].info_q[51]`; the next endpoint reads +0.039 ns.
+  The flow's extraction read +0.051 ns at the fast corner after the ECO
+  stage, whose hold margin is 0.05 ns, so sign-off reads this layout's
+  hold 24 ps below the flow (release 1.5: +0.054 and +0.067 ns). It is not
+  a locked limit. Setup at sign-off is +0.272 ns, above release 1.0's
+  floor of +0.233 ns. The net from the clock pin to the root buffer runs
+  on the middle rib's height, and the worst clock transition of the trunk
+  audit is 0.256 ns (release 1.5: 0.317 ns at the root buffer).
+- `.ci/run` was not run whole here. `make ci` ran on a clean clone of
+  0ecfe9b with an empty HOME and build folder (ci-17), where every step
+  passed but the routed proof's preparation, and again on that clone at
+  53f74be, which mends it (ci-18); the release commit adds documents and
+  runs/ only.
 - The mixed sustained bench finds the bank fault through many short
   stalls (seed 1088 at 7,992 cycles, 566 stall cycles in its window, the
   longest 29), not through the single stall of 228 cycles inside one unit
@@ -472,8 +466,8 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   over 258. The mended fetch's rule is shown on these eight traffics and
   the locked testbench's runs, and proved for no other.
 - Sign-off's mutants check (locked testbench only) passes with 28 of 30
-  mutants and 17 of 20 control mutants killed (rel-7; release 1.4: 19 of
-  20). It leaves two new control mutants of the media path alive: 92 (`u_media.west_early_now` stuck at
+  mutants and 17 of 20 control mutants killed (rel-10, as rel-7; release
+  1.4: 19 of 20). It leaves two new control mutants of the media path alive: 92 (`u_media.west_early_now` stuck at
   0) and 107 (the entry compare of the west spare register's mark stuck
   at 1), beside survivors 7, 8 and 96 of before. Hand-made copies of the
   RTL with either fault, and with the same faults on the other five
@@ -489,46 +483,41 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   trial patch's sign-off there (eco-4) passed frozen, routing, antenna,
   LVS, equivalence, RTL and slack, and its DRC was stopped unfinished, so
   DRC of a patched layout has not been seen to pass. No trial patch has
-  been written for fx-2's or rel-7's layout.
-- Utilization is 66.82% (rel-7) of the core less the SRAMs, over the 66%
-  for which the outline was sized at RTL freeze, and 0.55 points above
-  fx-2 (66.27%). The outline and die area are unchanged, and the locked goal
-  is the die area. The flow's margins stay narrow: on release 1.3's
+  been written for the layouts of fx-2, rel-7 or rel-10.
+- Utilization is 66.22% (rel-10) of the core less the SRAMs, over the
+  66% for which the outline was sized at RTL freeze (rel-7: 66.82%). The
+  outline and die area are unchanged, and the locked goal is the die
+  area. The flow's margins stay narrow: on release 1.3's
   layouts the ECO stage's setup margin of 0.25 ns reached the floor on
   one (sp-13) and made two others worse (sp-12 at -2.237 ns, sp-14 at
   -0.709 ns), since later rounds give weak drivers buffers that
   legalization puts far from them in the full tracker fence (design
-  review, W3). fx-2's ECO stage ended at +0.123 ns in the flow and
-  rel-7's at +0.083 ns. A layout from any other placement needs its
-  figures read before a release.
+  review, W3). fx-2's ECO stage ended at +0.123 ns in the flow, rel-7's at
+  +0.083 ns and rel-10's at +0.346 ns. A layout from any other placement
+  needs its figures read before a release.
 - The trunk mend still counts a router's patch that fills the slot
   between two wide wires of a trunk net as narrow, and routes such a net
   again to the same patch (sp-13: one net, four rounds), so the flow's
   log can name a narrow trunk net where the trunk audit passes (design
   review, W4). fx-2's mend left none; rel-7's left `clk`, which the
   router had bridged to TopMetal1 for its antenna, until the diode step
-  after the mend.
-- Power is 89.89 mW on the workload at the typical corner (rel-7), 3.89
-  mW over the 86.0 mW that release 1.3 allowed itself and 0.65 mW over
-  fx-2 (89.24 mW), most of it in the clock (19.29 against 18.68 mW). fx-2
-  was 3.50 mW over sp-13. Repair buffers take 2.68 mW more, mostly slew buffers on data
+  after the mend; rel-10's rerouted four nets in one round and left none.
+- Power is 88.09 mW on the workload at the typical corner (rel-10), 2.09
+  mW over the 86.0 mW that release 1.3 allowed itself and 1.79 mW under
+  rel-7 (89.89 mW); the clock takes 19.01 mW (rel-7: 19.29). rel-7 was
+  0.65 mW over fx-2 (89.24 mW), and fx-2 3.50 mW over sp-13. Repair buffers take 2.68 mW more, mostly slew buffers on data
   nets, and the flops 0.88 mW more (runs/rtl_faults.rst, power_fx2.rst).
   sp-13's power per instance was not kept, so the rise has not been
   traced net by net.
-- Setup at sign-off is +0.177 ns (rel-7), 56 ps under release 1.0's floor
-  of +0.233 ns, on one endpoint (`u_tracker.free_index[4]`, from
-  `free_index[6]` through 50 cells, 29 of them buffers); the next reads
-  +0.236 ns. fx-2 read +0.193 ns on two endpoints of the update unit's
-  release check. The ECO stage's rounds aim at a setup margin of 0.25 ns
-  and ended at +0.095 ns on rel-7's routes (flow's extraction).
 - A spare group has no tie-high cell (a constant 1 takes a spare
   inverter) and the spare flops are in the core clock domain only, so a
   fix in the APB domain has spare logic but no spare register.
-- Survivors 6 and 7 of the mutants check remain in its report (7 and 8
-  in release 1.5's numbering, which the media path's new lines shift). Survivor 6
-  is killed by the index fault bench, which sign-off's bench cannot hold
-  because it reaches inside the design, and survivor 7 is proved
-  equivalent from reset by `tests/mutant7_proof/run.sh` (415 s on
+- Survivors 7 and 8 of the mutants check remain in its report (6 and 7
+  before the media path's mend of release 1.5 shifted the numbering).
+  Survivor 7 is killed by the index fault bench, which sign-off's bench
+  cannot hold because it reaches inside the design, and survivor 8 is
+  proved equivalent from reset by `tests/mutant7_proof/run.sh`, named by
+  the old numbering (415 s on
   release 1.2's tracker, run again for it), a proof that rests on choices
   both copies share (runs/mutant_survivors.rst).
 - The two runs of test mode over traffic in flight (`core_reset_traffic`,
@@ -573,13 +562,14 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   have failed it).
 - Sign-off's bench starts every run from zeros. The reset runs start from
   a random state in `make bench` and in gatesim only.
-- CI took 55 minutes on release 1.4's flow (ci-14, beside the release
-  run), against the 30 aimed at; 35 on release 1.2's flow alone (ci-7).
+- CI took 55 minutes without its last step on release 1.6's flow (ci-17,
+  beside the record run), against the 30 aimed at; 55 on release 1.4's
+  (ci-14).
 - The timing models carry no derate on clock to output, so the chip must
   derate the block with the grade (integration notes). The views check
   compares outputs at a 10 fF load and an ideal input slew only.
 - Metal density was not checked by any DRC run, per the sign-off
-  command's notes; rel-7's sign-off run ran the kit's extra rules (862
+  command's notes; rel-10's sign-off run ran the kit's extra rules (862
   rules, clean). Fill and density are the chip's (integration notes).
 - The routed equivalence rule's passing case for a listed open proof
   (`route_equiv`) is exercised by no test: the small design gives no such
