@@ -123,6 +123,7 @@ rel-10           0ecfe9b      final, GDS     +0.346     0          +0.051       
 ci-17            0ecfe9b      ECO stage      +0.346     0          +0.051          n/a       0      failed: gate copy merge
 ci-18            53f74be      ECO stage      +0.346     0          +0.051          n/a       0      make ci passed
 rel-11           c2a7532      final, GDS     +0.346     0          +0.051          n/a       0      release 1.6, SIGNOFF PASS
+ci-19            42fedf3      ECO stage      +0.346     0          +0.051          n/a       0      .ci/run passed, 50 min
 ===============  ===========  =============  =========  =========  ==============  ========  =====  ======================
 
 ``d92d215+`` is that commit with the data path's working tree of the time.
@@ -323,7 +324,9 @@ SIGNOFF_ARGS=--record``, and its ECO database equals hx-2's. ci-17 is
 folder began empty, and ci-18 ``make ci`` again on that clone at 53f74be.
 rel-11 is the release run on a clean clone of the release commit whose
 build folder is a copy of ci-17's; its flow ran again from synthesis and
-built rel-10's final DEF. Record: *Bank fills beside a stream*.
+built rel-10's final DEF. ci-19 is ``.ci/run`` with an empty HOME on a
+clean clone of 42fedf3 whose build folder began empty; its log ends after
+the routed proof with no failing step, and its exit status was not kept. Record: *Bank fills beside a stream*.
 sp-5 to sp-14 started from an empty build folder at eight threads, or
 (+E) ran the ECO stage and the final views again on the routed database
 of the run named, with the ECO setup margin of b90aa12; +G marks sp-4's

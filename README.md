@@ -373,8 +373,12 @@ driver. Commit 53f74be mends that merge (status above); `make ci` on
 the same clone at that commit (ci-18, with another empty HOME) passed,
 with the benches and the flow up to date from ci-17 and not run again,
 and the routed proof ended EQUIVALENT (exit 0) with 2,498 clock gate
-copies merged. `.ci/run` itself, with its package installation, was not
-run here.
+copies merged. `.ci/run` itself, with its package installation, ran on
+a clean clone of commit 42fedf3 (the release's flow with the documents
+of release 1.6) with an empty HOME and an empty build folder (run ci-19):
+every step ran, the route check passed, the ECO database equalled
+rel-10's, and the log ends after the routed proof's EQUIVALENT (exit 0)
+with no failing step, in 50 minutes; its own exit status was not kept.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS,
 regenerates the IR feed points from the final DEF, and runs the sign-off
@@ -453,11 +457,9 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   floor of +0.233 ns. The net from the clock pin to the root buffer runs
   on the middle rib's height, and the worst clock transition of the trunk
   audit is 0.256 ns (release 1.5: 0.317 ns at the root buffer).
-- `.ci/run` was not run whole here. `make ci` ran on a clean clone of
-  0ecfe9b with an empty HOME and build folder (ci-17), where every step
-  passed but the routed proof's preparation, and again on that clone at
-  53f74be, which mends it (ci-18); the release commit adds documents and
-  runs/ only.
+- `.ci/run` ran whole once on a commit of release 1.6's design (ci-19,
+  on 42fedf3), and its exit status was not kept; its log shows every step
+  and no failure.
 - The mixed sustained bench finds the bank fault through many short
   stalls (seed 1088 at 7,992 cycles, 566 stall cycles in its window, the
   longest 29), not through the single stall of 228 cycles inside one unit
@@ -562,9 +564,8 @@ beyond 5 ps above or 50 ps below the flat figure (integration notes,
   have failed it).
 - Sign-off's bench starts every run from zeros. The reset runs start from
   a random state in `make bench` and in gatesim only.
-- CI took 55 minutes without its last step on release 1.6's flow (ci-17,
-  beside the record run), against the 30 aimed at; 55 on release 1.4's
-  (ci-14).
+- CI took 50 minutes on release 1.6's flow (ci-19, alone on the machine),
+  against the 30 aimed at; 55 on release 1.4's (ci-14).
 - The timing models carry no derate on clock to output, so the chip must
   derate the block with the grade (integration notes). The views check
   compares outputs at a 10 fF load and an ideal input slew only.
